@@ -1,0 +1,453 @@
+Dittany-VRF interface
+=====================
+
+Dittany-VRF holds the 32 vector registers of 2,048 bits of one core and executes the matrix extension's tile instructions on them.
+This document gives everything that is seen at its ports and control registers.
+The internal organisation is in the plan (doc/plan.rst).
+
+Ports
+-----
+
+Every port is registered inside the block.
+All ports lie in the middle half of the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 850 MHz
+   * - ``axi_clk``
+     - 1
+     - in
+     -
+     - control clock, 425 MHz, divided from ``clk`` by the core
+   * - ``rst_n``
+     - 1
+     - in
+     - ``clk``
+     - synchronous reset of the ``clk`` domain, active low
+   * - ``axi_rst_n``
+     - 1
+     - in
+     - ``axi_clk``
+     - synchronous reset of the ``axi_clk`` domain, active low
+   * - ``disp_valid``
+     - 1
+     - in
+     - ``clk``
+     - an instruction is offered
+   * - ``disp_instr``
+     - 64
+     - in
+     - ``clk``
+     - decoded instruction word
+   * - ``disp_ready``
+     - 1
+     - out
+     - ``clk``
+     - the block takes the instruction
+   * - ``cmpl_valid``
+     - 1
+     - out
+     - ``clk``
+     - one instruction is reported complete
+   * - ``cmpl_tag``
+     - 8
+     - out
+     - ``clk``
+     - tag of the completed instruction
+   * - ``cmpl_error``
+     - 1
+     - out
+     - ``clk``
+     - the instruction was refused and changed no register
+   * - ``lsu_ld_valid``
+     - 1
+     - in
+     - ``clk``
+     - a load beat is offered
+   * - ``lsu_ld_data``
+     - 256
+     - in
+     - ``clk``
+     - load beat
+   * - ``lsu_ld_ready``
+     - 1
+     - out
+     - ``clk``
+     - the block takes the load beat
+   * - ``lsu_st_valid``
+     - 1
+     - out
+     - ``clk``
+     - a store beat is offered
+   * - ``lsu_st_data``
+     - 256
+     - out
+     - ``clk``
+     - store beat
+   * - ``lsu_st_ready``
+     - 1
+     - in
+     - ``clk``
+     - the load-store unit takes the store beat
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     -
+     - in, out, in
+     - ``axi_clk``
+     - AXI4-Lite write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     -
+     - in, out, in, in
+     - ``axi_clk``
+     - AXI4-Lite write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     -
+     - out, in, out
+     - ``axi_clk``
+     - AXI4-Lite write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     -
+     - in, out, in
+     - ``axi_clk``
+     - AXI4-Lite read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     -
+     - out, in, out, out
+     - ``axi_clk``
+     - AXI4-Lite read data
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - 25 each
+     - in, out
+     - ``clk``, ``axi_clk``
+     - scan chains, see the plan
+
+The AXI4-Lite port has no ``awprot`` or ``arprot``, because the block grants every access alike.
+
+A transfer on a valid/ready pair takes place at a rising clock edge at which both signals are high.
+A ready output may be high while its valid input is low, and a valid output never waits for its ready input.
+An offered transfer must stay valid, with unchanged data, until it is taken, except across a reset (see Resets).
+
+Clocks
+------
+
+``clk`` runs at 850 MHz (1176 ps).
+``axi_clk`` runs at half that rate, and each of its rising edges coincides with a rising edge of ``clk``.
+The two are timed as one synchronous system.
+In scan shift mode both run at 100 MHz.
+
+Instruction word
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``tag``
+     - returned on ``cmpl_tag``
+   * - 11:8
+     - ``opcode``
+     - 0 ``LOAD``, 1 ``STORE``, 2 ``TMMA``, 3 ``TMMA.T``, others unknown
+   * - 16:12
+     - ``vr``
+     - ``vd`` of ``LOAD`` and ``TMMA``, ``vs`` of ``STORE``
+   * - 21:17
+     - ``va``
+     - register holding A (``TMMA``, ``TMMA.T``)
+   * - 26:22
+     - ``vb``
+     - register holding B, or B transposed (``TMMA.T``)
+   * - 63:27
+     -
+     - ignored
+
+Fields that an instruction does not use are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - effect
+   * - ``LOAD vd``
+     - eight 256-bit beats from the load port are written to register ``vd``
+   * - ``STORE vs``
+     - register ``vs`` is sent as eight 256-bit beats on the store port
+   * - ``TMMA vd, va, vb``
+     - C += A x B, with A in ``va``, B in ``vb`` and C in the group ``vd`` to ``vd + 3``
+   * - ``TMMA.T vd, va, vb``
+     - as ``TMMA``, with ``vb`` holding B transposed
+
+An instruction is refused, completes with ``cmpl_error`` set and changes no register when:
+
+- its opcode is unknown;
+- it is a ``TMMA`` or ``TMMA.T`` whose ``vd`` is not a multiple of 4;
+- it is a ``TMMA`` or ``TMMA.T`` whose ``va`` or ``vb`` lies in ``vd`` to ``vd + 3``.
+
+``va`` may equal ``vb``.
+
+Register layout
+---------------
+
+A register holds 256 bytes, byte ``n`` being bits ``8n + 7`` to ``8n``.
+An INT8 tile is stored row by row, so byte ``16i + j`` holds element (i, j).
+Elements are signed (two's complement).
+
+An INT32 accumulator tile C occupies the aligned group ``vd`` to ``vd + 3``.
+Element C(i, j) lies in register ``vd + (i mod 4)``, at bytes ``64 (i div 4) + 4j`` to ``64 (i div 4) + 4j + 3``, least significant byte first.
+Register ``vd + m`` therefore holds rows m, 4 + m, 8 + m and 12 + m of C, each as 64 contiguous bytes, in that order.
+A core moves a row-major C tile with four strided accesses of 64-byte rows.
+
+Tile multiply
+-------------
+
+``TMMA vd, va, vb`` computes, for every i and j from 0 to 15,
+
+    C(i, j) = C(i, j) + sum over k of A(i, k) x B(k, j)
+
+where A(i, k) is byte ``16i + k`` of ``va`` and B(k, j) is byte ``16k + j`` of ``vb``.
+``TMMA.T`` takes B(k, j) from byte ``16j + k`` of ``vb``.
+Products are 16-bit signed, and every sum is taken modulo 2^32, so C wraps without saturation.
+The group registers are read and written as a whole once the instruction completes: no partial result is visible to a ``STORE``, because the scoreboard holds it back.
+
+Load and store beats
+--------------------
+
+A ``LOAD`` takes exactly eight beats from the load port, beats 0 to 7 in that order.
+Beat b carries register bytes ``32b`` to ``32b + 31``: byte ``32b + n`` of the register is bits ``8n + 7`` to ``8n`` of ``lsu_ld_data``.
+A ``STORE`` sends exactly eight beats in the same order and layout on ``lsu_st_data``.
+
+Loads take beats in the order of their dispatch, one ``LOAD`` at a time.
+``lsu_ld_ready`` is low while no ``LOAD`` is taking beats, so a beat offered early waits.
+``lsu_ld_ready`` may also be low between the beats of one ``LOAD``, because a beat is moved only in a cycle in which the register file has a free write slot.
+At most one beat is taken every two cycles.
+
+Stores send their beats in the order of their dispatch.
+``lsu_st_valid`` may be low between the beats of one ``STORE``.
+A store beat that is not taken is held, unchanged, until it is.
+
+Dispatch
+--------
+
+An instruction is taken at an edge at which ``disp_valid`` and ``disp_ready`` are high.
+``disp_ready`` is high while the four-entry dispatch queue has a free entry, apart from the reset and its settling cycles.
+Instructions leave the queue in order.
+The head of the queue issues when the scoreboard finds no conflict with older instructions in flight, and when an execution slot of its kind is free: two for ``TMMA`` and ``TMMA.T``, one for ``LOAD``, one for ``STORE``.
+A refused instruction issues when the completion queue has a free entry, and completes at once.
+
+Ordering between instructions
+-----------------------------
+
+The result of every instruction sequence is that of executing the instructions one by one in dispatch order.
+The block keeps this by stalling the head of the dispatch queue while it conflicts with an older instruction in flight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - new instruction
+     - stalls while an older instruction in flight
+   * - reads a register (``STORE vs``, ``va``, ``vb``, and the group of a ``TMMA``)
+     - will still write it
+   * - writes a register (``LOAD vd``, the group of a ``TMMA``)
+     - will still read or write it
+
+One exception is made: a ``TMMA`` or ``TMMA.T`` does not stall on an older ``TMMA`` or ``TMMA.T`` in flight with the same ``vd`` whose ``va`` and ``vb`` it does not write, provided that it has no other conflict.
+The newer one then accumulates onto the older one's result.
+
+An older instruction's reads of a register end when its last read of that register from the register file has taken place.
+For a ``TMMA``, the reads of ``va`` end after the A slice is fetched and the reads of ``vb`` after the last strip is fetched. When ``va`` equals ``vb`` the register stays held until the later of the two.
+Its writes of the group end with its last write-back.
+
+A ``LOAD`` and a ``STORE`` of different registers, and ``TMMA`` instructions on unrelated registers, run at the same time, and their completions may come in any order.
+
+Completion
+----------
+
+Every instruction that is taken is reported exactly once on the completion port: ``cmpl_valid`` is high for one cycle with its ``cmpl_tag``, and ``cmpl_error`` set if it was refused.
+At most one completion is reported in a cycle, and the port has no ready.
+
+An instruction finishes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - finishes at the edge
+   * - ``LOAD``
+     - at which the last of its words is written to the register file
+   * - ``STORE``
+     - at which its last beat is taken by the load-store unit
+   * - ``TMMA``, ``TMMA.T``
+     - at which the last word of its group is written back
+   * - refused
+     - at which it issues
+
+Finished instructions wait in a completion queue of five entries and are reported oldest first.
+Instructions that finish at the same edge are reported in an order that is free.
+A completion is reported at most 8 cycles after its instruction finishes.
+
+Sustained rate
+--------------
+
+A stream of ``TMMA`` instructions with no conflicts between them issues one every 64 cycles, and their completions come 64 cycles apart in the steady state.
+Two ``LOAD`` instructions, or a ``LOAD`` and a ``STORE``, fit beside each ``TMMA`` without slowing it, given a load-store unit that offers and takes beats at once.
+
+Control registers
+-----------------
+
+The AXI4-Lite slave has 12-bit byte addresses.
+Every access is a whole 32-bit word, ``wstrb`` is ignored, and both responses are always OKAY (0).
+Addresses not listed read as zero and ignore writes.
+Bits not listed read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x44560104
+     - block identity; bits 7:0 are the number of array columns per lane
+   * - 0x004
+     - ``CTRL``
+     - read, write
+     - 0x00000001
+     - bit 0 ``COUNT_EN``: the event counters count while set
+   * - 0x008
+     - ``STATUS``
+     - read
+     - 0x00000000
+     - bit 0 ``BUSY``: an instruction is queued or in flight
+   * - 0x010
+     - ``TMMA_COUNT``
+     - read
+     - 0
+     - completions of ``TMMA`` and ``TMMA.T`` without error
+   * - 0x014
+     - ``LOAD_COUNT``
+     - read
+     - 0
+     - completions of ``LOAD``
+   * - 0x018
+     - ``STORE_COUNT``
+     - read
+     - 0
+     - completions of ``STORE``
+   * - 0x01C
+     - ``ERROR_COUNT``
+     - read
+     - 0
+     - completions with ``cmpl_error`` set
+   * - 0x020
+     - ``STALL_COUNT``
+     - read
+     - 0
+     - cycles in which the head of the dispatch queue is held by the scoreboard
+
+The counters are 32 bits wide and wrap.
+They live in the ``clk`` domain and are reset by ``rst_n`` alone.
+A completion is counted at the edge at which ``cmpl_valid`` rises for it, if ``COUNT_EN`` was set in the cycle before that edge.
+A stall cycle is counted at the edge that ends it, under the same condition.
+
+Write handshake: ``s_axi_awready`` and ``s_axi_wready`` are high together, in a cycle in which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write response is waiting, so address and data are taken at the same edge.
+The register is written at that edge, and ``s_axi_bvalid`` rises after it and stays high until ``s_axi_bready``.
+
+Read handshake: ``s_axi_arready`` is high while no read response is waiting.
+At the edge that takes the address, the addressed register is sampled, and ``s_axi_rvalid`` rises after it and stays high until ``s_axi_rready``.
+A counter read so returns the count of the completions and stall cycles counted at ``clk`` edges before that ``axi_clk`` edge.
+
+When a write of ``CTRL`` and a read of ``CTRL`` are taken at the same edge, the read returns the old value.
+A write of ``COUNT_EN`` acts on events at ``clk`` edges after the edge that takes it.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each acts on its own domain alone.
+The registers of the register file are never reset, so their contents survive either reset.
+
+``rst_n``
+^^^^^^^^^
+
+Let A be the first ``clk`` edge at which ``rst_n`` is sampled low.
+The reset acts at edge A + 1:
+
+- every instruction that was taken at or before A + 1 and has not been reported is discarded, and is never reported;
+- a register that a discarded instruction writes may hold its old words, its new words or a mix of both;
+- ``disp_ready``, ``cmpl_valid``, ``lsu_ld_ready`` and ``lsu_st_valid`` are low after A + 1 and stay low while ``rst_n`` is low;
+- beats taken or offered at or before A + 1 belong to discarded instructions. The load-store unit must drop every outstanding load and store beat at edge A + 1 and start again at beat 0 of the next instruction;
+- the event counters are cleared, and ``STATUS.BUSY`` reads zero.
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles, which covers the reset distribution registers, the lane clock gates and the longest pipeline.
+Let Z be the first edge at which ``rst_n`` is sampled high again.
+``disp_ready`` rises at edge Z + 6 at the latest, so the first instruction can be taken at edge Z + 7.
+
+The AXI4-Lite port, ``CTRL`` and the ``axi_clk`` domain are unaffected by ``rst_n``.
+
+``axi_rst_n``
+^^^^^^^^^^^^^
+
+Let A be the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low.
+The reset acts at edge A + 1 of ``axi_clk``:
+
+- a write or read that was taken at or before A + 1 and whose response has not been taken is discarded, and its response is never given. A write taken at A or A + 1 may or may not have changed ``CTRL``;
+- ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low after A + 1 and stay low while ``axi_rst_n`` is low;
+- ``CTRL`` returns to its reset value.
+
+``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles.
+Let Z be the first ``axi_clk`` edge at which it is sampled high again.
+The slave takes requests from edge Z + 1 on.
+Instructions, the counters and the ``clk`` ports are unaffected by ``axi_rst_n``.
+
+Both resets together
+^^^^^^^^^^^^^^^^^^^^
+
+Each acts as above, independently.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``LOAD vd`` behind a ``TMMA`` that reads or writes ``vd``
+     - the ``LOAD`` waits until those reads or writes have ended
+   * - ``STORE vs`` behind a ``LOAD vs`` or a ``TMMA`` with ``vs`` in its group
+     - the ``STORE`` waits and sends the new contents
+   * - ``TMMA`` behind a ``TMMA`` with the same ``vd`` and no other conflict
+     - both run, the second accumulating on the first's result
+   * - ``TMMA vd, v5, v5`` followed by ``LOAD v5``
+     - the ``LOAD`` waits until the last strip of v5 is read
+   * - a ``LOAD`` word and a write-back to one register file bank in one cycle
+     - never happens: the load word waits for a free write slot
+   * - several instructions finishing at one edge
+     - each is reported once, in free order, within 8 cycles
+   * - a run of refused instructions
+     - each issues when the completion queue has room and is reported once
+   * - a completion and an AXI read of its counter at the same time
+     - the read returns the count as stated under Control registers
+   * - a ``CTRL`` write and read taken together
+     - the read returns the old value
+   * - a transfer at the edge at which a reset acts
+     - discarded as stated under Resets

@@ -1,0 +1,494 @@
+Dittany-VRF plan
+================
+
+Dittany-VRF is the tile-storage vector register file and outer-product unit of one core of a 96-core server processor.
+It holds 32 vector registers of 2,048 bits and executes the matrix extension's tile instructions, which multiply two 16 x 16 INT8 tiles and accumulate into a 16 x 16 INT32 tile.
+It is built in ASAP7 at 850 MHz from four hardened lane partitions (``vrf_lane``) and a top level (``dittany_vrf``) whose own logic is the spine (``vrf_spine``).
+What is seen at the ports and registers is specified in doc/interface.rst.
+This document is the specification of the inside: data layout, schedule, units, clocking, floorplan and budgets.
+
+Organisation
+------------
+
+Each lane holds a 512-bit slice of every register in four 1R1W 64 x 64 banks (``fakeregfile_64x64``) and a 4 x 4 array of INT8 multiply-accumulate cells.
+The spine connects the lanes, orders the instructions and talks to the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ``vrf_bank``
+     - lane
+     - wrapper of one ``fakeregfile_64x64``, with the project's own simulation model
+   * - ``vrf_lane``
+     - lane
+     - bank ports, read and write routing, A, strip, initial-value and write-back registers, links, control registers
+   * - ``vrf_mac_array``, ``vrf_mac``
+     - lane
+     - 4 x ``COLUMNS`` cells, each an 8 x 8 signed multiplier, a product register and a 32-bit accumulate
+   * - ``vrf_prefix_adder``
+     - lane
+     - 32-bit parallel-prefix adder of the accumulate
+   * - ``vrf_spine``
+     - top
+     - dispatch queue, scoreboard, sequencer, crossbar and gather, load-store path, completion queue, counters
+   * - ``vrf_axi_regs``
+     - top
+     - AXI4-Lite slave and ``CTRL`` in the ``axi_clk`` domain
+   * - ``vrf_clock_gate``
+     - both
+     - wrapper of the integrated clock gate cell
+   * - ``dittany_vrf``
+     - top
+     - the spine and the four lanes
+
+``COLUMNS`` is 4, the planned value; the first synthesis record in runs/ gives the count that kept it.
+The bank map and the gather hold for 2 and 4, and 2 misses the sustained rate. Values 3, 5 and 6 would need another map.
+
+Register slices and bank map
+----------------------------
+
+Lane L holds register bytes ``64L`` to ``64L + 63``, which are tile rows ``4L`` to ``4L + 3``.
+In an accumulator group, lane L holds rows ``4L`` to ``4L + 3`` of C, row ``4L + i`` in register ``vd + i``.
+Each lane therefore holds exactly the rows of A and C that its own array computes.
+
+A lane's slice of register r is eight 64-bit words, word w being slice bytes ``8w`` to ``8w + 7``.
+Word w is stored in bank ``(w div 2 + r) mod 4`` at address ``2r + (w mod 2)``.
+Slot m of a read or write names bank ``(m + rot) mod 4``, so that with ``rot = r mod 4`` slot m holds words 2m and 2m + 1 of register r.
+
+.. list-table:: Accesses of one lane in one cycle
+   :header-rows: 1
+
+   * - access
+     - rot
+     - address of slot m
+     - data of slot m
+   * - A half h of ``va``
+     - ``va mod 4``
+     - ``2 va + h``
+     - row m, bytes 8h to 8h + 7
+   * - strip word of ``vb``, row half e
+     - ``vb mod 4``
+     - ``2 vb + e``
+     - row m, bytes 8e to 8e + 7
+   * - initial value or write-back, group g, half h
+     - ``g``
+     - ``2 (vd + m) + h``
+     - accumulators C(m, 4g + 2h) and C(m, 4g + 2h + 1)
+   * - load or store transfer t of beat b
+     - ``vr mod 4``
+     - ``2 vr + t``
+     - slots ``2 (b mod 2)`` and ``2 (b mod 2) + 1``: words ``4 (b mod 2) + t`` and ``4 (b mod 2) + 2 + t``
+
+Every access touches at most one word of each bank.
+
+Tile instruction schedule
+-------------------------
+
+With ``COLUMNS`` = 4 an instruction runs 64 cycles, t = 16g + k, with column group g from 0 to 3 and k from 0 to 15.
+In cycle t cell (i, c) of lane L computes C(4L + i, 4g + c) += A(4L + i, k) x B(k, 4g + c).
+The array is output-stationary: each cell keeps one 32-bit accumulator for a group.
+
+B reaches the lanes as strips.
+Strip g holds rows 0 to 15 and columns 4g to 4g + 3 of B, as four 128-bit beats; beat q holds rows 4q to 4q + 3, byte ``4i + c`` being B(4q + i, 4g + c).
+Untransposed, beat q comes from lane q, which reads the 4-byte chunk ``g mod 2`` of the strip words with ``e = g div 2``.
+Transposed, all four beats come from lane g, which reads chunk ``q mod 2`` with ``e = q div 2``, and the spine turns the beat's 4 x 4 bytes (the strided element gather).
+Every beat is read in its own cycle, so that the four beats pass the links one after another with the same depth, and every lane receives every beat.
+
+Operand path
+^^^^^^^^^^^^
+
+The operand path has a fixed depth and no arbitration.
+Edges are counted from the bank read, the edge at which a bank samples its read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - 0
+     - bank output
+     - lane, outer edge
+   * - 1
+     - up-link register
+     - lane, spine-facing edge
+   * - 2
+     - spine input register
+     - spine, next to the source lane
+   * - 3
+     - spine output register, after crossbar and gather
+     - spine, next to the destination lane
+   * - 4
+     - down-link register
+     - lane, spine-facing edge
+   * - 5
+     - strip register
+     - lane, next to the array
+
+The limit is 7, so two cycles remain as margin.
+An assertion in the lane holds every strip beat to 5 edges from its bank read.
+
+Command timing
+^^^^^^^^^^^^^^
+
+The spine drives every lane with one command word a cycle from its lane control registers (``ctl_*``) and one down-link word (``dn_data``).
+A command is named by the spine edge S at which it enters those registers.
+The lane registers it at S + 1 and acts on it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - bank read
+     - bank read at S + 2; destination register (A, initial value or up-link) written at S + 3
+   * - bank write
+     - bank written at S + 2 with the write-back register or with ``dn_data`` of the same S
+   * - strip write
+     - strip register beat written at S + 2 with ``dn_data`` of the same S
+   * - multiply-accumulate step k
+     - operand registers at S + 2, product registers at S + 3, accumulators at S + 4; a last step also loads the write-back register at S + 4
+
+A strip beat read at S reaches the spine input register at S + 4 and the spine output register at S + 5.
+
+Per-instruction schedule
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+An instruction's schedule is fixed at its start T0, the spine edge of its first multiply-accumulate step.
+All offsets are from T0, and each line applies to every lane unless a lane is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - command
+   * - -12, -11
+     - A read, half h = 0, 1, into A buffer ``abuf``
+   * - 16g - 10 + q
+     - strip read of beat q of group g: lane q untransposed, lane g transposed
+   * - 16g - 5 + q
+     - strip write of beat q into strip buffer ``g mod 2``
+   * - 16g - 4 + h
+     - initial-value read of group g, half h
+   * - 16g + k
+     - multiply-accumulate step k of group g, from A buffer ``abuf`` and strip buffer ``g mod 2``
+   * - 16g + 18 + h
+     - write-back of group g, half h
+   * - 69
+     - the last word is written: the instruction finishes
+
+A ``TMMA`` may start when no other ``TMMA`` is executing, or when the one executing has reached offset 52 or later.
+So a stream starts one every 64 cycles.
+The next instruction's A reads (offsets 52, 53 of the current one) and first strip (54 to 57) fall where the current one has no read, and its steps follow the current one's last.
+The initial-value register is consumed by the accumulate of step 0 (offset 16g + 4), and refilled for the next group at 16g + 15; the write-back register is loaded at 16g + 19 and emptied by 16g + 21.
+A ``TMMA`` of the same group behind another reads group g's initial value at least 40 cycles after the older one wrote it back.
+
+Per 16-cycle group each lane's banks see at most 8 read cycles (4 strip, 2 initial value, 2 A) and 2 write cycles.
+Relative to the start of a group, strip beats occupy the down-links at offsets 11 to 14, and write-backs the bank write ports at 2 and 3.
+
+Load and store transfers
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A load beat moves to its lane as two down-link transfers, each writing two banks.
+It is sent in a cycle in which that lane's down-link and write command are free of the ``TMMA`` schedule.
+A store beat is read from its lane as two transfers, each reading two banks, in cycles in which that lane's read command is free.
+Store words pass the up-link and the spine input register into the store beat buffer, which absorbs back-pressure from the store port; the store engine reads only when the buffer has room.
+So an operand never waits, and two loads fit in each 64-cycle instruction.
+
+Lane interface
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - function
+   * - ``clk``
+     - 1
+     - in
+     - lane clock from its H-tree tap
+   * - ``clk_en``
+     - 1
+     - in
+     - enable of the lane clock gate
+   * - ``rst_n``
+     - 1
+     - in
+     - distributed reset, synchronous, active low
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - 5 each
+     - in, out
+     - scan chains
+   * - ``ctl_rd_en``
+     - 4
+     - in
+     - read enable of each bank
+   * - ``ctl_rd_addr``
+     - 24
+     - in
+     - read address of bank b at bits ``6b + 5`` to ``6b``
+   * - ``ctl_rd_rot``
+     - 2
+     - in
+     - rot of the read
+   * - ``ctl_rd_dest``
+     - 2
+     - in
+     - 0 none, 1 A register, 2 initial-value register, 3 up-link
+   * - ``ctl_rd_half``
+     - 1
+     - in
+     - A or initial-value half h
+   * - ``ctl_rd_buf``
+     - 1
+     - in
+     - A buffer
+   * - ``ctl_rd_store``
+     - 1
+     - in
+     - up-link of a store transfer; else of a strip beat
+   * - ``ctl_rd_sel``
+     - 1
+     - in
+     - strip: chunk of each slot's word; store: slot pair
+   * - ``ctl_wr_en``
+     - 4
+     - in
+     - write enable of each bank
+   * - ``ctl_wr_addr``
+     - 24
+     - in
+     - write address of bank b at bits ``6b + 5`` to ``6b``
+   * - ``ctl_wr_rot``
+     - 2
+     - in
+     - rot of the write
+   * - ``ctl_wr_load``
+     - 1
+     - in
+     - data from ``dn_data``; else from the write-back register
+   * - ``ctl_wr_sel``
+     - 1
+     - in
+     - load: slot pair; write-back: half h
+   * - ``ctl_strip_we``
+     - 1
+     - in
+     - write ``dn_data`` as a strip beat
+   * - ``ctl_strip_beat``
+     - 2
+     - in
+     - beat q
+   * - ``ctl_strip_buf``
+     - 1
+     - in
+     - strip buffer
+   * - ``ctl_mac_en``
+     - 1
+     - in
+     - a multiply-accumulate step
+   * - ``ctl_mac_k``
+     - 4
+     - in
+     - step k: A column and strip row
+   * - ``ctl_mac_first``
+     - 1
+     - in
+     - step 0: accumulate onto the initial value
+   * - ``ctl_mac_last``
+     - 1
+     - in
+     - step 15: load the write-back register
+   * - ``ctl_mac_abuf``
+     - 1
+     - in
+     - A buffer
+   * - ``ctl_mac_sbuf``
+     - 1
+     - in
+     - strip buffer
+   * - ``dn_data``
+     - 128
+     - in
+     - down-link word
+   * - ``up_data``
+     - 128
+     - out
+     - up-link word
+
+Every ``ctl_*`` and ``dn_data`` input is registered at the lane edge, and ``up_data`` comes straight from the up-link register.
+The write-back register holds rows 0 to 3 of the group, row m half h being C(m, 4g + 2h) in bits 31:0 and C(m, 4g + 2h + 1) in bits 63:32.
+A write-back writes bank b with row ``(b - rot) mod 4``, half ``ctl_wr_sel``.
+A load transfer writes slot ``2p`` with ``dn_data[63:0]`` and slot ``2p + 1`` with ``dn_data[127:64]``, p being ``ctl_wr_sel``.
+A store read sends slot ``2p`` on ``up_data[63:0]`` and slot ``2p + 1`` on ``up_data[127:64]``, p being ``ctl_rd_sel``.
+A strip read sends chunk ``ctl_rd_sel`` (bits 31:0 or 63:32) of slot m's word on ``up_data[32m + 31:32m]``.
+A strip write puts ``dn_data`` byte ``4i + c`` into strip row ``4q + i``, column c.
+
+The lane decodes nothing else: every address, rotation and destination comes from the spine, which knows the schedule.
+
+Sequencer
+---------
+
+Dispatch queue
+^^^^^^^^^^^^^^
+
+Four entries, in order, written from the dispatch port register.
+The head is decoded, checked for errors and offered to the scoreboard.
+
+Scoreboard
+^^^^^^^^^^
+
+There are four execution slots: two ``TMMA`` contexts, one load and one store.
+Each slot keeps a read mask and a write mask of the 32 registers, and a ``TMMA`` context keeps its A read mask and B read mask apart, so that ``va`` equal to ``vb`` stays held until the last strip read.
+A new instruction is compared with the OR of the masks of all slots in flight, all of which are older, by the rules of doc/interface.rst.
+The same-group exception compares the group alone: a ``TMMA`` may issue behind a ``TMMA`` context whose write mask equals its own, when the older context's read masks do not meet the new group and the new one's reads do not meet any write mask.
+Masks clear as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - clears at
+   * - ``TMMA`` A read
+     - the bank read of A half 1 (offset -9)
+   * - ``TMMA`` B read
+     - the bank read of the last strip beat (offset 43)
+   * - ``TMMA`` write
+     - the last write-back (offset 69)
+   * - ``LOAD`` write
+     - the last word written
+   * - ``STORE`` read
+     - the bank read of the last transfer
+
+A newer instruction acts on a cleared register only several cycles after the clearing edge, because its own first access is at least two edges after its issue.
+
+Completion queue
+^^^^^^^^^^^^^^^^
+
+Five entries, one for each instruction that can be in flight (two ``TMMA``, a ``LOAD``, a ``STORE`` and a refused one).
+Finishes are entered at the edge after they occur, in the fixed order ``TMMA`` contexts, ``LOAD``, ``STORE``, refused, and one entry leaves a cycle into the completion port register.
+A refused instruction issues only when the queue's count plus the instructions in flight is at most four.
+With at most five entries the largest lag from finish to report is 6 cycles.
+
+Crossbar and gather
+^^^^^^^^^^^^^^^^^^^
+
+The spine input register of each lane takes its ``up_data`` every cycle in which a read of that lane's up-link is due.
+A strip beat passes the gather, which for ``TMMA.T`` sets output byte ``4i + c`` to input byte ``4c + i``, and is broadcast to every lane's spine output register together with the strip write command.
+A load transfer is placed in its lane's spine output register together with its bank write command.
+The two never meet, because the load engine only sends in a cycle that the strip beats leave free.
+
+Load-store path
+^^^^^^^^^^^^^^^
+
+The load port register holds one beat, which leaves as two transfers, so the port takes at most one beat every two cycles.
+The store beat buffer holds two beats, filled from the spine input registers, and drives the store port register.
+
+Control registers and counters
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The AXI4-Lite slave and ``CTRL`` are in the ``axi_clk`` domain.
+The counters are in the ``clk`` domain and count events only.
+The slave reads a counter as one word at an ``axi_clk`` edge, a synchronous crossing that is timed, and ``COUNT_EN`` crosses the other way as a level.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 850 MHz, 1176 ps
+     - 100 MHz
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 425 MHz, 2352 ps
+     - 100 MHz
+
+Setup uncertainty is 35 ps, hold uncertainty 8 ps, and on-chip variation 5% early and late.
+Paths between the two clocks are timed as synchronous.
+
+Reset distribution
+^^^^^^^^^^^^^^^^^^
+
+``rst_n`` is registered once at the port; that register resets all of the spine, so the reset acts on the spine and its port registers at the same edge, A + 1.
+Two further registers carry it to each lane's ``rst_n``, and the lane registers it once more, so a lane is reset from edge A + 3 on.
+Let Z be the first edge at which ``rst_n`` is sampled high again; the lane reset registers release at Z + 3.
+The lane clock enables are forced on from A + 1 to edge Z + 6, so that the lanes see both the reset and its release, and ``disp_ready`` rises at Z + 6, so no command reaches a lane still in reset.
+The minimum length of 8 cycles covers the port register, the two distribution registers, the lane register, the clock gate's latch and the three-stage multiply-accumulate pipeline behind it.
+
+``axi_rst_n`` is registered once at its port and resets the slave and ``CTRL`` from edge A + 1 on; 4 cycles of ``axi_clk`` cover it.
+
+Clock gating
+^^^^^^^^^^^^
+
+Each lane has one integrated clock gate at its clock pin, enabled by the spine's lane enable.
+The enable is on while any instruction is in flight, during reset and its settling cycles, and off otherwise.
+Synthesis adds gates on register enables in both levels.
+While idle only the dispatch port register, the reset registers and the ``axi_clk`` slave run.
+
+Scan
+^^^^
+
+Scan is full, with synchronous resets only, because no ASAP7 scan flop has an asynchronous reset.
+Chains stay within one clock domain and one partition, at most about 1,200 flops each.
+Each lane has five chains, on ``scan_in[4:0]`` and ``scan_out[4:0]``.
+At the top, ``scan_in[5L + n]`` and ``scan_out[5L + n]`` are chain n of lane L, bits 20 to 23 are the spine's ``clk`` chains and bit 24 the ``axi_clk`` chain.
+Every clock gate's test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a rectangle with the spine on its vertical centerline.
+Two lanes are stacked on each side with a plain channel between them, and the right pair is the left pair mirrored about the vertical axis.
+Lanes 0 and 1 are on the left, lane 0 at the bottom; lanes 2 and 3 on the right, lane 2 at the bottom.
+Each lane's four banks form one column on its outer edge, turned so that their pins face inward, and its link pins lie on its spine-facing edge.
+The spine's load-store path and port registers sit at the south end, the crossbar at the height of the lane links.
+
+The lanes route on M1 to M5 and the top on M1 to M7; M8 and M9 carry power.
+A scripted H-tree on M6 and M7 runs from one root at the spine's center to one tap per lane, at the middle of its spine-facing edge.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - plan
+   * - clock insertion, ``clk`` port to any register
+     - 595 ps at SS
+     - 80 port to root, 40 root, 70 H-tree, 330 lane tree
+   * - skew in the ``clk`` domain
+     - 100 ps
+     - spine tree built to the lane latency
+   * - arrival spread across the four taps
+     - 20 ps at SS
+     - mirrored H-tree
+   * - hold buffers
+     - under 10% of cell area
+     - links and bank inputs need most
+   * - SLVT
+     - at most 35% of cells
+     - RVT first, LVT and SLVT by slack
+   * - idle power
+     - 15% of full load at TT
+     - lane gates at the taps
+   * - IR drop
+     - 3%
+     - 1% in a lane, 2% at the top
