@@ -426,7 +426,7 @@ Reset distribution
 ^^^^^^^^^^^^^^^^^^
 
 ``rst_n`` is registered once at the port; that register resets all of the spine, so the reset acts on the spine and its port registers at the same edge, A + 1.
-Two further registers carry it to each lane's ``rst_n``, and the lane registers it once more, so a lane is reset from edge A + 3 on.
+Two further registers carry it to each lane's ``rst_n``, and the lane registers it once more, so the lane's control flops are reset from edge A + 4 on.
 Let Z be the first edge at which ``rst_n`` is sampled high again; the lane reset registers release at Z + 3.
 The lane clock enables are forced on from A + 1 to edge Z + 6, so that the lanes see both the reset and its release, and ``disp_ready`` rises at Z + 6, so no command reaches a lane still in reset.
 The minimum length of 8 cycles covers the port register, the two distribution registers, the lane register, the clock gate's latch and the three-stage multiply-accumulate pipeline behind it.
