@@ -1,0 +1,55 @@
+source flow/setup.tcl
+read_db $build/scan.odb
+foreach lib $libraries { read_liberty $lib }
+set_dont_use $dont_use
+read_constraints $sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# every endpoint constrained
+# The only points allowed to stay open are those that the level's configuration lists, each with its reason.
+with_output_to_variable setup_report { check_setup -verbose }
+puts -nonewline $setup_report
+set open_points {}
+foreach line [split $setup_report \n] {
+  if {![regexp {^\s+(\S+)$} $line -> point]} continue
+  set allowed 0
+  foreach pattern $open_endpoints { if {[string match $pattern $point]} { set allowed 1 } }
+  if {!$allowed} { lappend open_points $point }
+}
+if {[llength $open_points]} {
+  error "constraints: check_setup found [llength $open_points] unconstrained or unclocked points, first [lindex $open_points 0]"
+}
+
+# global placement
+buffer_ports
+global_placement -timing_driven -routability_driven -density $place_density
+write_db $build/global.odb
+
+# electrical repair and legal places
+# Each scan input has its own tie cell until the chains are stitched.
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_design_area
+report_cell_usage
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v

@@ -1,0 +1,25 @@
+source flow/setup.tcl
+set corner $::env(CORNER)
+read_db $build/place.odb
+
+foreach lib [corner_libraries $lib_dir $corner] { read_liberty $lib }
+foreach lib $macro_libs { read_liberty $lib }
+
+# constraints without port drivers
+# A driving cell on the clock port would be counted into every arc of the model, so the views are written without them.
+set source [open $sdc]
+set text [read $source]
+close $source
+set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}]
+set views_sdc $build/views.sdc
+set target [open $views_sdc w]
+puts $target [join $lines \n]
+close $target
+read_constraints $views_sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/$top.lef
+}

@@ -1,0 +1,104 @@
+source flow/setup.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $libraries { read_liberty $lib }
+read_verilog $build/synth.v
+link_design $top
+read_constraints $sdc
+source $platform/setRC.tcl
+
+# area at the start, with every flop already counted as its scan twin
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set bank_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQN(x\d)_} [$master getName] {SDFH\1_} scan_name]} {
+    set master [$db findMaster $scan_name]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set bank_area [expr {$bank_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# core: four bank pitches high, wide enough for the utilization
+set site_width 0.054
+set core_height [expr {4 * $bank_pitch}]
+set core_width [expr {($cell_area + $bank_area) / $utilization / $core_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "lane: cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $bank_area $core_width $core_height $die_width $die_height]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# banks
+# Bank b sits in the b-th quarter of the west edge, mirrored so that its pins face east.
+# Its origin is kept on a 2.16 um step, where rows and the M4 pin tracks meet.
+set step 2.16
+set bank_names [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeregfile_64x64"] { get_full_name $cell }]]
+set bank_height [expr {[[$db findMaster fakeregfile_64x64] getHeight] / double($dbu)}]
+set bank_width [expr {[[$db findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
+set index 0
+foreach name $bank_names {
+  set y [expr {$core_margin + $index * $bank_pitch + ($bank_pitch - $bank_height) / 2}]
+  set y [expr {round($y / $step) * $step}]
+  place_macro -macro_name $name -location [list $core_margin $y] -orientation MY -exact
+  incr index
+}
+
+# rows and taps
+# Rows stay in the gaps between banks, so that their rails join the M5 straps over the banks to the grid.
+lassign $bank_halo halo_x halo_y
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# keep-outs
+# The bank column is closed to cells, and a strip east of it is kept half empty for the hold buffers of the bank inputs.
+# Both blockages leave the end caps of the rows uncovered.
+lassign $hold_room room_width room_density
+set endcap [expr {[[$db findMaster TAPCELL_ASAP7_75t_R] getWidth] / double($dbu)}]
+set row_start 0
+foreach row [$block getRows] { set row_start [expr {max($row_start, [lindex [$row getOrigin] 0])}] }
+set row_start [expr {double($row_start) / $dbu}]
+create_blockage -region [list [expr {$core_margin + $endcap}] $core_margin $row_start [expr {$core_margin + $core_height}]]
+create_blockage -region [list [expr {$row_start + $endcap}] $core_margin [expr {$row_start + $endcap + $room_width}] [expr {$core_margin + $core_height}]] \
+  -max_density $room_density
+
+# pins on the spine-facing edge
+# The data and address bits of bank b face that bank. Shared control, reset, scan and the clock take the middle.
+set middle [expr {$die_height / 2}]
+set common [get_ports {ctl_rd_rot* ctl_rd_dest* ctl_rd_half ctl_rd_buf ctl_rd_store ctl_rd_sel
+  ctl_wr_rot* ctl_wr_load ctl_wr_sel ctl_strip_* ctl_mac_* clk_en rst_n scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names [lmap port $common { get_full_name $port }] \
+  -region [format "right:%.3f-%.3f" [expr {$middle - $middle_pins}] [expr {$middle + $middle_pins}]]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set names [list "ctl_rd_en\[$bank\]" "ctl_wr_en\[$bank\]"]
+  for {set bit [expr {6 * $bank}]} {$bit < 6 * $bank + 6} {incr bit} {
+    lappend names "ctl_rd_addr\[$bit\]" "ctl_wr_addr\[$bit\]"
+  }
+  for {set bit [expr {32 * $bank}]} {$bit < 32 * $bank + 32} {incr bit} {
+    lappend names "dn_data\[$bit\]" "up_data\[$bit\]"
+  }
+  set low [expr {$core_margin + $bank * $bank_pitch}]
+  set high [expr {$low + $bank_pitch}]
+  if {$bank == 1} { set high [expr {$middle - $middle_pins}] }
+  if {$bank == 2} { set low [expr {$middle + $middle_pins}] }
+  set_io_pin_constraint -pin_names $names -region [format "right:%.3f-%.3f" $low $high] -group -order
+}
+place_pin -pin_name clk -layer $pin_layer -location [list $die_width $middle] -force_to_die_boundary
+place_pins -hor_layers $pin_layer -ver_layers M5
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

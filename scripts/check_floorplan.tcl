@@ -1,0 +1,227 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set stage $::env(CHECK_STAGE)
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/$stage.def"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+source flow/$level/config.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeregfile_64x64.lef
+if {$level eq "dittany_vrf"} { read_lef build/vrf_lane/vrf_lane.lef }
+read_def $def
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc result {item state text} {
+  puts [format "%-22s %-4s %s" $item $state $text]
+  if {$state eq "FAIL"} { incr ::failures }
+}
+proc microns {value} { expr {double($value) / $::dbu} }
+proc is_physical {inst} { string match TAPCELL* [[$inst getMaster] getName] }
+
+# utilization at the start
+if {$stage eq "scan"} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set percent [expr {100.0 * $used / $core_area}]
+  if {$level eq "vrf_lane"} {
+    set state [expr {abs($percent - 100.0 * $utilization) <= 1.5 ? "PASS" : "FAIL"}]
+    result utilization $state [format "%.1f%% of the core with scan flops, banks and taps (target %.0f%%)" $percent [expr {100.0 * $utilization}]]
+  } else {
+    result utilization PASS [format "%.1f%% of the core with lanes and taps (no target at the top)" $percent]
+  }
+}
+
+# macros: inside the core, apart, fixed
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
+set bad {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend bad "[$inst getName] outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend bad "[$inst getName] not fixed" }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend bad "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+result macros [expr {[llength $bad] ? "FAIL" : "PASS"}] \
+  [expr {[llength $bad] ? [lindex $bad 0] : "[llength $macros] macros inside the core, apart and fixed"}]
+
+if {$level eq "vrf_lane"} {
+  set banks [lsearch -all -inline -glob -not [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $inst : ""} }] ""]
+
+  # banks: one column on the west edge, pins to the east
+  set bad {}
+  foreach bank $banks {
+    if {[$bank getOrient] ne "MY"} { lappend bad "[$bank getName] is [$bank getOrient], not MY" }
+    if {[[$bank getBBox] xMin] != [$core xMin]} { lappend bad "[$bank getName] is not on the west core edge" }
+  }
+  if {[llength $banks] != 4} { lappend bad "[llength $banks] banks, not 4" }
+  result bank_orientation [expr {[llength $bad] ? "FAIL" : "PASS"}] \
+    [expr {[llength $bad] ? [lindex $bad 0] : "4 banks on the west core edge, mirrored (MY), pins east"}]
+
+  # keep-outs: no standard cell within the halo of a bank
+  lassign $bank_halo halo_x halo_y
+  set grow_x [expr {round($halo_x * $dbu) - 1}]
+  set grow_y [expr {round($halo_y * $dbu) - 1}]
+  set bad {}
+  foreach bank $banks {
+    set box [$bank getBBox]
+    set x0 [expr {[$box xMin] - $grow_x}]
+    set x1 [expr {[$box xMax] + $grow_x}]
+    set y0 [expr {[$box yMin] - $grow_y}]
+    set y1 [expr {[$box yMax] + $grow_y}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [is_physical $inst]} continue
+      set cell [$inst getBBox]
+      if {[$cell xMin] < $x1 && $x0 < [$cell xMax] && [$cell yMin] < $y1 && $y0 < [$cell yMax]} {
+        lappend bad "[$inst getName] within the keep-out of [$bank getName]"
+      }
+    }
+  }
+  result keep_outs [expr {[llength $bad] ? "FAIL" : "PASS"}] \
+    [expr {[llength $bad] ? "[llength $bad] cells, first [lindex $bad 0]" : [format "no cell within %.2f um (x) and %.2f um (y) of a bank" $halo_x $halo_y]}]
+
+  # pins on the spine-facing (east) edge
+  set bad {}
+  set count 0
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    incr count
+    set box [$term getBBox]
+    if {[$box xMax] != [$die xMax]} { lappend bad [$term getName] }
+  }
+  result pin_side [expr {[llength $bad] ? "FAIL" : "PASS"}] \
+    [expr {[llength $bad] ? "[llength $bad] of $count pins off the east edge, first [lindex $bad 0]" : "$count pins on the east edge"}]
+  set top_layer M5
+} else {
+  # lanes: 0 and 1 on the left (R0), 2 and 3 on the right (MY), 0 and 2 at the bottom
+  set bad {}
+  set boxes {}
+  foreach {name side orientation} {u_lane0 left R0 u_lane1 left R0 u_lane2 right MY u_lane3 right MY} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { lappend bad "$name missing"; continue }
+    set box [$inst getBBox]
+    dict set boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getOrient] ne $orientation} { lappend bad "$name is [$inst getOrient], not $orientation" }
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {($side eq "left") != ($middle < ([$die xMin] + [$die xMax]) / 2)} { lappend bad "$name not on the $side" }
+  }
+  if {![llength $bad]} {
+    if {[lindex [dict get $boxes u_lane0] 1] >= [lindex [dict get $boxes u_lane1] 1]} { lappend bad "u_lane0 not below u_lane1" }
+    if {[lindex [dict get $boxes u_lane2] 1] >= [lindex [dict get $boxes u_lane3] 1]} { lappend bad "u_lane2 not below u_lane3" }
+    set spine_middle [expr {([lindex [dict get $boxes u_lane0] 2] + [lindex [dict get $boxes u_lane2] 0]) / 2.0}]
+    set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    if {abs($spine_middle - $die_middle) > 0.06 * $dbu} { lappend bad "spine off the vertical centerline" }
+  }
+  result lane_placement [expr {[llength $bad] ? "FAIL" : "PASS"}] \
+    [expr {[llength $bad] ? [lindex $bad 0] : "lanes 0/1 left (R0), 2/3 right (MY), spine on the centerline"}]
+
+  # channels between stacked lanes
+  if {[dict size $boxes] == 4} {
+    set left_channel [microns [expr {[lindex [dict get $boxes u_lane1] 1] - [lindex [dict get $boxes u_lane0] 3]}]]
+    set right_channel [microns [expr {[lindex [dict get $boxes u_lane3] 1] - [lindex [dict get $boxes u_lane2] 3]}]]
+    set widest [expr {max($left_channel, $right_channel)}]
+    result channels [expr {$widest <= 12.0 && min($left_channel, $right_channel) > 0 ? "PASS" : "FAIL"}] \
+      [format "left %.2f um, right %.2f um (at most 12 um)" $left_channel $right_channel]
+  } else {
+    result channels FAIL "lanes missing"
+  }
+
+  # ports in the middle half of the south edge
+  set low [expr {[$die xMin] + [$die dx] / 4.0}]
+  set high [expr {[$die xMin] + 3.0 * [$die dx] / 4.0}]
+  set bad {}
+  set count 0
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    incr count
+    set box [$term getBBox]
+    if {[$box yMin] != [$die yMin] || [$box xMin] < $low || [$box xMax] > $high} { lappend bad [$term getName] }
+  }
+  result pin_side [expr {[llength $bad] ? "FAIL" : "PASS"}] \
+    [expr {[llength $bad] ? "[llength $bad] of $count ports outside the middle half of the south edge, first [lindex $bad 0]" : "$count ports in the middle half of the south edge"}]
+  set top_layer M7
+}
+
+# routing layers: the flow's setting and the pins
+set highest [lindex [split $signal_layers -] 1]
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set bad {}
+if {[[[ord::get_db_tech] findLayer $highest] getRoutingLevel] > $top_level} { lappend bad "signal layers $signal_layers" }
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend bad "[$term getName] on [[$box getTechLayer] getName]" }
+    }
+  }
+}
+result routing_layers [expr {[llength $bad] ? "FAIL" : "PASS"}] \
+  [expr {[llength $bad] ? [lindex $bad 0] : "signals on $signal_layers, pins at or below $top_layer"}]
+
+# scan chains: one clock domain each
+# A flop's domain is the port that its clock comes from, through buffers, inverters and clock gates.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      foreach input {A CLK} {
+        set pin [$inst findITerm $input]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set next [$pin getNet]; break }
+      }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+set flops 0
+set tied 0
+set crossings 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr flops
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL"} { incr tied; continue }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} { incr tied; continue }
+  set own [clock_root [[$inst findITerm CLK] getNet]]
+  set source [clock_root [[$driver findITerm CLK] getNet]]
+  if {$own ne $source} { incr crossings }
+}
+if {$flops == 0} {
+  result scan_chains FAIL "no scan flops"
+} elseif {$tied == $flops} {
+  result scan_chains OPEN "$flops scan flops, none stitched yet, so clock domains along chains are not judged"
+} else {
+  result scan_chains [expr {$crossings ? "FAIL" : "PASS"}] \
+    "$flops scan flops, [expr {$flops - $tied}] stitched, $crossings links between clock domains"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures items FAIL"
+  exit 1
+}
+puts "check_floorplan: no item fails"
