@@ -25,66 +25,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# lane
-build/vrf_lane/synth.inputs: $(lane_sources) constraints/vrf_lane.func.sdc $(common) FORCE
-	$(stamp)
-build/vrf_lane/synth.v: build/vrf_lane/synth.inputs
-	$(call synthesize,vrf_lane,build/vrf_lane,constraints/vrf_lane.func.sdc,$(lane_sources),$(bank_lib),$(bank_lef))
-
-build/vrf_lane/floorplan.inputs: build/vrf_lane/synth.v flow/vrf_lane/floorplan.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
-	$(stamp)
-build/vrf_lane/floorplan.odb: build/vrf_lane/floorplan.inputs
-	$(call layout,vrf_lane,flow/vrf_lane/floorplan.tcl,floorplan)
-
-build/vrf_lane/power.inputs: build/vrf_lane/floorplan.odb flow/vrf_lane/power.tcl flow/vrf_lane/config.tcl $(common) FORCE
-	$(stamp)
-build/vrf_lane/power.odb: build/vrf_lane/power.inputs
-	$(call layout,vrf_lane,flow/vrf_lane/power.tcl,power)
-
-build/vrf_lane/scan.inputs: build/vrf_lane/power.odb flow/scan.tcl flow/vrf_lane/config.tcl $(common) FORCE
-	$(stamp)
-build/vrf_lane/scan.odb: build/vrf_lane/scan.inputs
-	$(call layout,vrf_lane,flow/scan.tcl,scan)
-
-build/vrf_lane/place.inputs: build/vrf_lane/scan.odb flow/place.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
-	$(stamp)
-build/vrf_lane/place.odb: build/vrf_lane/place.inputs
-	$(call layout,vrf_lane,flow/place.tcl,place)
-
-build/vrf_lane/views.inputs: build/vrf_lane/place.odb flow/views.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
-	$(stamp)
-build/vrf_lane/vrf_lane_SS.lib: build/vrf_lane/views.inputs
-	$(call layout,vrf_lane,flow/views.tcl,views_SS,CORNER=SS)
-	$(call layout,vrf_lane,flow/views.tcl,views_TT,CORNER=TT)
-	$(call layout,vrf_lane,flow/views.tcl,views_FF,CORNER=FF)
-
-# top
-lane_views := build/vrf_lane/vrf_lane_SS.lib build/vrf_lane/vrf_lane.lef
-
-build/dittany_vrf/synth.inputs: $(top_sources) $(lane_views) constraints/dittany_vrf.func.sdc $(common) FORCE
-	$(stamp)
-build/dittany_vrf/synth.v: build/dittany_vrf/synth.inputs
-	$(call synthesize,dittany_vrf,build/dittany_vrf,constraints/dittany_vrf.func.sdc,$(top_sources),build/vrf_lane/vrf_lane_SS.lib,build/vrf_lane/vrf_lane.lef)
-
-build/dittany_vrf/floorplan.inputs: build/dittany_vrf/synth.v $(lane_views) flow/dittany_vrf/floorplan.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
-	$(stamp)
-build/dittany_vrf/floorplan.odb: build/dittany_vrf/floorplan.inputs
-	$(call layout,dittany_vrf,flow/dittany_vrf/floorplan.tcl,floorplan)
-
-build/dittany_vrf/power.inputs: build/dittany_vrf/floorplan.odb flow/dittany_vrf/power.tcl flow/dittany_vrf/config.tcl $(common) FORCE
-	$(stamp)
-build/dittany_vrf/power.odb: build/dittany_vrf/power.inputs
-	$(call layout,dittany_vrf,flow/dittany_vrf/power.tcl,power)
-
-build/dittany_vrf/scan.inputs: build/dittany_vrf/power.odb flow/scan.tcl flow/dittany_vrf/config.tcl $(common) FORCE
-	$(stamp)
-build/dittany_vrf/scan.odb: build/dittany_vrf/scan.inputs
-	$(call layout,dittany_vrf,flow/scan.tcl,scan)
-
-build/dittany_vrf/place.inputs: build/dittany_vrf/scan.odb flow/place.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
-	$(stamp)
-build/dittany_vrf/place.odb: build/dittany_vrf/place.inputs
-	$(call layout,dittany_vrf,flow/place.tcl,place)
+include flow/vrf_lane/rules.mk
+include flow/dittany_vrf/rules.mk
 
 # checks
 check-floorplan-lane: build/vrf_lane/place.odb
@@ -122,3 +64,13 @@ ci-flow: place-lane
 	$(MAKE) check-floorplan-lane check-floorplan-test equiv-lane
 	$(MAKE) early-lane
 	$(MAKE) early-top
+
+# continuous integration
+ci_checks ?= lock,design,bench
+
+.PHONY: ci ci-function
+ci-function:
+	signoff run signoff/vrf_lane.toml --only $(ci_checks) --out build/signoff/ci_vrf_lane
+	signoff run signoff/dittany_vrf.toml --only $(ci_checks) --out build/signoff/ci_dittany_vrf
+
+ci: ci-function ci-flow
