@@ -422,6 +422,57 @@ Clocks, resets and modes
 Setup uncertainty is 35 ps, hold uncertainty 8 ps, and on-chip variation 5% early and late.
 Paths between the two clocks are timed as synchronous.
 
+Port budgets
+^^^^^^^^^^^^
+
+Port delays count from the mean clock arrival at the port registers.
+Drivers are BUFx2_ASAP7_75t_R and loads 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``disp_valid``, ``disp_instr``
+     - ``clk``
+     - 530
+     -
+   * - ``disp_ready``, ``cmpl_*``
+     - ``clk``
+     -
+     - 470
+   * - ``lsu_*``
+     - ``clk``
+     - 590
+     - 590
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 940
+     - 940
+   * - ``rst_n``, scan ports of ``clk`` chains
+     - ``clk``
+     - 588
+     - 588
+   * - ``axi_rst_n``, scan ports of the ``axi_clk`` chain
+     - ``axi_clk``
+     - 1176
+     - 1176
+   * - every port in ``shift`` mode
+     - its clock at 10 ns
+     - 2000
+     - 2000
+
+The resets and scan ports have no budget in the requirements, so the core is assumed to drive them from a register within half a period of its clock.
+Minimum delays are 0.
+
+Every lane input comes from a spine register and every lane output goes to one, a cycle each way through the channel.
+The spine side (clock to output, its logic and the channel wire) is given 40% of the cycle, 470 ps, and a further 100 ps, the skew limit of the ``clk`` domain, covers the difference between spine and lane clock arrival.
+So every lane input has an input delay of 570 ps and every lane output an output delay of 570 ps, which leaves the lane 1176 - 35 - 570 = 571 ps for each registered port path.
+The same set holds in all four placements, because the lane's ports all face the spine and the right pair is a mirror of the left.
+Hold between spine and lane is left to flat timing.
+
 Reset distribution
 ^^^^^^^^^^^^^^^^^^
 
@@ -438,7 +489,8 @@ Clock gating
 
 Each lane has one integrated clock gate at its clock pin, enabled by the spine's lane enable.
 The enable is on while any instruction is in flight, during reset and its settling cycles, and off otherwise.
-Synthesis adds gates on register enables in both levels.
+Synthesis adds gates on register enables in the spine.
+The lane keeps only its gate at the clock pin, because the equivalence check failed on a lane netlist with gates inferred behind it (runs/lane-clock-gates.rst); its idle power is unaffected.
 While idle only the dispatch port register, the reset registers and the ``axi_clk`` slave run.
 
 Scan

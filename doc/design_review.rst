@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it.
+A second reading of the plan and the requirements gave R15 to R17.
+Every finding below holds for the plan as it was read, and each fix is now part of doc/plan.rst or doc/interface.rst.
+Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``TMMA v0, v8, v9`` writes group 0 back in the two cycles after t = 16 on every bank, and a ``LOAD v12`` word written to bank 1 in the same cycle is lost, because the lane cannot stall. Reads collide alike during the initial-value, A and strip reads.
+     - high
+     - The schedule fixes every ``TMMA`` command at an offset from its start. A load transfer is sent only in a cycle whose down-link and bank write command the schedule leaves free, and a store transfer only in a cycle whose read command is free.
+     - runs ``phases`` and ``workload``; spine assertions on one read and one write command per lane and cycle; lane assertion ``read_write_apart``
+   * - R2
+     - A load-store unit that sends beats in address order into lane-interleaved beats scrambles the tile, and four stores of v0 to v3 return C rows 0, 4, 8, 12, 1 and so on.
+     - medium
+     - Beats carry register bytes in address order, so the port runs at one beat every two cycles. The accumulator layout is a stated rule of the extension.
+     - run ``tiles`` (row-major memory image through the stated orders)
+   * - R3
+     - Counters in the ``axi_clk`` domain lose ``clk`` events.
+     - low
+     - Counters are in the ``clk`` domain (see R9).
+     - run ``counters``
+   * - R4
+     - The completion rule covered only two finishes at once.
+     - low
+     - Completion queue of five entries (see R10).
+     - run ``completions``
+   * - R5
+     - At ``COLUMNS`` = 6 a strip row spans two words of one bank, the transposed group spans two lanes, and the initial-value read takes three cycles.
+     - low
+     - ``COLUMNS`` is 4. The map holds for 2 and 4, and 3, 5 or 6 would need a new map.
+     - first synthesis record in runs/
+   * - R6
+     - The lane enable resets to 0 and stays off while idle, so no edge reaches the lanes' synchronous resets, and stale state acts on the first instruction.
+     - high
+     - The lane enable is forced on during reset and its settling cycles, and the minimum reset length covers the distribution registers and the gate.
+     - runs ``reset_sweep`` and ``reset_traffic`` from a random start state; four-state simulation after reset
+   * - R7
+     - X = ``TMMA v0, v8, v12`` clears v12's read after its last strip while Y = ``TMMA v4, v9, v12`` still reads it, so ``LOAD v12`` overwrites Y's B. In a same-group chain, X's completion clears v0 to v3 while Y still writes them, and ``STORE v0`` sends a sum without Y.
+     - high
+     - One read mask and one write mask per execution slot, each instruction clearing only its own bits.
+     - run ``hazards`` (both sequences and every scoreboard rule)
+   * - R8
+     - The distributed reset reaches the queue one edge after ``rst_n`` is sampled while ``disp_ready`` is still 1, so a transfer is accepted and lost silently.
+     - medium
+     - The interface names the edge at which each reset acts, the same for port registers and the logic behind them, and states that work in flight then, including a transfer accepted just before, is discarded without completion.
+     - run ``reset_sweep`` (reset in every cycle of a dispatch, load, store and AXI transfer, and an access in the first cycle after)
+   * - R9
+     - Two completions in consecutive ``clk`` cycles flip a toggle twice between ``axi_clk`` samples, and a reset of either domain alone flips a toggle that no event made.
+     - medium
+     - Counters live in the ``clk`` domain and are read as one word at an ``axi_clk`` edge.
+     - run ``counters`` (back-to-back events, each reset alone)
+   * - R10
+     - A ``LOAD`` and a ``STORE`` finishing at n and a refused instruction at n + 1 need three report slots in two cycles, and the port has no ready.
+     - medium
+     - A completion queue with one entry for each instruction that can be in flight, oldest first. A refused instruction issues only when an entry is free.
+     - run ``completions`` (three or more finishes meeting, streams of refused instructions)
+   * - R11
+     - Double-buffered A and strip registers, accumulators, products, links and control come to about 5,000 flops, beyond the lane area first planned.
+     - medium
+     - The lane is sized at about 64 x 116 um and the outline at about 180 x 250 um, to be set from the first synthesis.
+     - first synthesis record in runs/
+   * - R12
+     - Two gates and three buffer levels in the lane come to 290 to 350 ps at SS, so insertion reaches 520 to 580 ps against 595.
+     - medium
+     - 330 ps in the lane and 70 ps on the H-tree.
+     - insertion and skew check on the first clock tree of each level
+   * - R13
+     - A stock ``axi_clk`` tree gives about 200 ps against 480 ps on ``clk``, so every synchronous crossing needs delay cells and loses 280 ps of setup.
+     - medium
+     - The ``axi_clk`` tree is built to the ``clk`` latency, and the skew check reports both domains.
+     - clock tree record of the top; flat timing of the crossings at SS and FF
+   * - R14
+     - Four lanes reading untransposed strip beats in one cycle put four beats on each down-link at once, and the last reaches the strip register at edge 8.
+     - low
+     - Beat q is read in its own cycle in both layouts, and reaches the strip register at edge 5.
+     - lane assertions ``read_to_up_link`` and ``strip_landing``; spine assertion on the crossbar depth
+   * - R15
+     - ``TMMA.T v0, v5, v5`` then ``LOAD v5``: with one read mask, clearing the A bits after the A slice read clears v5, and the ``LOAD`` overwrites v5 before the strips of groups 1 to 3 are read.
+     - high
+     - Each ``TMMA`` context keeps its A and B read masks apart, so v5 stays held until the last strip read.
+     - run ``hazards``
+   * - R16
+     - The lane's reset register is on the gated clock. With no instruction pending after reset release, the enable turns off while that register still holds reset, and a first ``STORE`` loses its first read.
+     - high
+     - The lane enables stay on until three cycles after the lane reset registers release, and ``disp_ready`` rises only then.
+     - run ``reset_traffic`` (a ``STORE`` and a ``TMMA`` as the first instruction after an idle gap following reset)
+   * - R17
+     - ``LOAD v1`` has taken beats 0 to 2 when ``rst_n`` is asserted. A load-store unit that keeps beat 3 valid joins old beats 3 to 7 to the next ``LOAD``, and stores fail alike.
+     - medium
+     - The interface requires the load-store unit to drop every outstanding beat at the edge at which ``rst_n`` acts and to restart at beat 0.
+     - runs ``reset_sweep`` and ``reset_traffic`` (mid-transfer resets with a load-store model that follows the rule)

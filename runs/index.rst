@@ -1,0 +1,40 @@
+Runs
+====
+
+Each run that decided something has a record beside this table.
+Slack is at SS with 5% OCV and the specification's uncertainty; until the clock tree is built it is taken with ideal clocks.
+Area is the standard-cell area in um2 with taps, ties and repair buffers, banks and lanes not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - ``vrf_lane``
+     - synthesis with inferred clock gates
+     - +2 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 2,472
+     - lane-clock-gates.rst
+   * - 2
+     - ``vrf_lane``
+     - placement
+     - +76.2
+     - 0
+     - not timed
+     - none (global placement estimate 1.03 at the top 1%)
+     - not routed
+     - 3,649
+     - lane-first-synthesis.rst
