@@ -58,7 +58,7 @@
       "tests/cases"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=isa",
@@ -69,8 +69,10 @@
       "+test=counters",
       "+test=reset_sweep",
       "+test=reset_traffic",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/vrf_model.sv",

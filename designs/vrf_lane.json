@@ -46,7 +46,7 @@
       "tests/cases"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=isa",
@@ -57,9 +57,11 @@
       "+test=counters",
       "+test=reset_sweep",
       "+test=reset_traffic",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
-    "instance": "dut.u_lane0"
+    "instance": "dut.u_lane0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/vrf_model.sv",

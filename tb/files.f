@@ -1,0 +1,2 @@
+tb/vrf_model.sv
+tb/dittany_vrf_tb.sv
