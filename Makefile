@@ -8,12 +8,18 @@ top_sources := $(lane_sources) $(filter-out $(lane_sources),$(filter rtl/%,$(she
 platform := $(FLOW_HOME)/platforms/asap7
 bank_lib := $(platform)/lib/NLDM/fakeregfile_64x64.lib
 bank_lef := $(platform)/lef/fakeregfile_64x64.lef
-common := Makefile flow/setup.tcl $(tool_files)
+# The make files themselves are left out, so that a new target rebuilds nothing.
+common := flow/setup.tcl $(tool_files)
 
-.PHONY: synth-lane place-lane synth-top place-top ci-flow check-floorplan-lane check-floorplan-top check-floorplan-test equiv-lane equiv-top early-lane early-top FORCE
+.PHONY: synth-lane place-lane cts-lane route-lane final-lane picture-lane synth-top place-top ci-flow check-floorplan-lane check-floorplan-top check-floorplan-test equiv-lane equiv-top early-lane early-top FORCE
 
 synth-lane: build/vrf_lane/synth.v
 place-lane: build/vrf_lane/place.odb build/vrf_lane/vrf_lane_SS.lib
+cts-lane: build/vrf_lane/cts.odb
+route-lane: build/vrf_lane/route.odb
+final-lane: build/vrf_lane/final.odb build/vrf_lane/final.gds
+	$(MAKE) build/vrf_lane/vrf_lane_SS.lib
+picture-lane: build/vrf_lane/final.png
 synth-top: build/dittany_vrf/synth.v
 place-top: build/dittany_vrf/place.odb
 
@@ -27,6 +33,7 @@ endef
 
 include flow/vrf_lane/rules.mk
 include flow/dittany_vrf/rules.mk
+include scripts/checks.mk
 
 # checks
 check-floorplan-lane: build/vrf_lane/place.odb

@@ -1,0 +1,178 @@
+include tools/checks.mk
+
+checks_dir ?= build/checks
+cell_verilog := $(platform)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call verdict,name,log,command): runs the command and keeps its status for the verdict
+verdict = status=0; $(3) || status=$$?; python3 $(CURDIR)/scripts/verdict.py $(1) $(2) $$status
+
+.PHONY: check-reset_x check-reset_x-test
+
+# reset from an unknown state
+reset_x_run = $(call simulate,$(1)/reset_x.log,reset_x_tb,-f rtl/lane.f -f rtl/spine.f tests/reset_x/reset_x_tb.sv $(call cell_models,$(cell_verilog)))
+
+check-reset_x:
+	@mkdir -p $(checks_dir)
+	@$(call verdict,reset_x,$(checks_dir)/reset_x.log,$(call reset_x_run,$(checks_dir)))
+
+# The RTL with one reset taken out must fail on that output.
+reset_x_case := $(checks_dir)/reset_x_case
+check-reset_x-test:
+	@rm -rf $(reset_x_case) && mkdir -p $(reset_x_case) && cp -r rtl models tests $(reset_x_case)
+	@patch -s -p1 -d $(reset_x_case) < tests/cases/reset_x_bvalid_unreset.patch
+	@if cd $(reset_x_case) && $(call verdict,reset_x,reset_x.log,$(call reset_x_run,.)); then \
+	  echo "reset_x passed tests/cases/reset_x_bvalid_unreset.patch"; false; \
+	fi
+	@grep "s_axi_bvalid is unknown" $(reset_x_case)/reset_x.log
+	@echo "reset_x refused tests/cases/reset_x_bvalid_unreset.patch, as it must"
+
+# hold buffers and thresholds, per level and flat
+.PHONY: check-hold_buffers check-hold_buffers-test check-slvt_share check-slvt_share-test
+
+lane_def ?= build/vrf_lane/final.def
+top_def ?= build/dittany_vrf/final.def
+cell_lefs := $(foreach vt,R L SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+cell_check = python3 scripts/check_cells.py $(1) $(foreach lef,$(cell_lefs) $(bank_lef) build/vrf_lane/vrf_lane.lef,--lef $(lef)) \
+  --lane-def $(2) --top-def $(3)
+hold_logs := --lane-logs build/vrf_lane/cts.log build/vrf_lane/route.log --top-logs build/dittany_vrf/cts.log build/dittany_vrf/route.log
+
+check-hold_buffers:
+	@$(call cell_check,hold_buffers,$(lane_def),$(top_def)) $(hold_logs)
+
+check-slvt_share:
+	@$(call cell_check,slvt_share,$(lane_def),$(top_def))
+
+# A level with a third of its area in hold buffers and half its cells in SLVT must fail both.
+check-hold_buffers-test check-slvt_share-test: check-%-test:
+	@if $(call cell_check,$*,tests/cases/cells_over_limits.def,tests/cases/cells_over_limits.def); then \
+	  echo "$* passed tests/cases/cells_over_limits.def"; false; \
+	fi
+	@echo "$* refused tests/cases/cells_over_limits.def, as it must"
+
+# flat timing of both levels with extracted parasitics, one corner a session
+.PHONY: check-flat_timing check-clock_skew check-tap_spread check-flat_timing-test check-clock_skew-test check-tap_spread-test
+
+lane_signoff ?= build/signoff/vrf_lane
+top_signoff ?= build/signoff/dittany_vrf
+flat_sdc ?= constraints/dittany_vrf.func.sdc
+
+# $(call flat_session,log,corner,constraints)
+flat_session = mkdir -p $(checks_dir); status=0; \
+  $(call check_layout,$(1),scripts/check_flat.tcl,LEVEL=dittany_vrf BUILD=build/dittany_vrf CORNER=$(2) FLAT_SDC=$(3) \
+    TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
+    TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
+    TOP_SPEF=$(top_signoff)/parasitics/$(2).spef LANE_SPEF=$(lane_signoff)/parasitics/$(2).spef) || status=$$?; \
+  echo $$status > $(1).status
+
+$(checks_dir)/flat_SS.log $(checks_dir)/flat_FF.log: $(checks_dir)/flat_%.log: FORCE
+	@$(call flat_session,$@,$*,$(flat_sdc))
+
+status_of = "$$(cat $(1).status 2>/dev/null)"
+
+check-flat_timing: $(checks_dir)/flat_SS.log $(checks_dir)/flat_FF.log
+	@python3 scripts/verdict.py flat_timing flat_timing_SS $< $(call status_of,$<) \
+	  flat_timing_FF $(word 2,$^) $(call status_of,$(word 2,$^))
+
+check-clock_skew check-tap_spread: check-%: $(checks_dir)/flat_SS.log
+	@python3 scripts/verdict.py $* $< $(call status_of,$<)
+
+# 700 ps of setup uncertainty must fail setup, and a tap buffer 150 ps slow must fail skew and spread.
+$(checks_dir)/flat_short_period.log: FORCE
+	@$(call flat_session,$@,SS,tests/cases/flat_short_period.sdc)
+
+$(checks_dir)/flat_late_tap.log: FORCE
+	@$(call flat_session,$@,SS,tests/cases/flat_late_tap.sdc)
+
+check-flat_timing-test: $(checks_dir)/flat_short_period.log
+	@if python3 scripts/verdict.py flat_timing flat_timing_SS $< $(call status_of,$<); then \
+	  echo "flat_timing passed tests/cases/flat_short_period.sdc"; false; \
+	fi
+	@grep -q "^flat_timing_SS FAIL setup WNS -" $<
+	@echo "flat_timing refused tests/cases/flat_short_period.sdc, as it must"
+
+# $(call refused,check,log,case,pattern)
+refused = if python3 scripts/verdict.py $(1) $(2) $(call status_of,$(2)); then echo "$(1) passed $(3)"; false; fi; \
+  grep -q "$(4)" $(2) && echo "$(1) refused $(3), as it must"
+
+check-clock_skew-test: $(checks_dir)/flat_late_tap.log
+	@$(call refused,clock_skew,$<,tests/cases/flat_late_tap.sdc,^clock_skew FAIL clk skew [0-9.]* ps)
+
+check-tap_spread-test: $(checks_dir)/flat_late_tap.log
+	@$(call refused,tap_spread,$<,tests/cases/flat_late_tap.sdc,^tap_spread FAIL spread [0-9.]* ps)
+
+# scan shift through every chain, on the final netlists of both levels
+.PHONY: check-scan_shift check-scan_shift-test
+
+lane_netlist ?= build/vrf_lane/final.v
+top_netlist ?= build/dittany_vrf/final.v
+lane_chains ?= build/vrf_lane/scan_chains.tsv
+top_chains ?= build/dittany_vrf/scan_chains.tsv
+platform_models := $(wildcard $(platform)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# $(call scan_shift_run,log,lane chain report)
+scan_shift_run = if python3 scripts/cell_models.py --out $(1).cells.v --models $(platform_models) \
+      --netlists $(lane_netlist) $(top_netlist) > $(1) 2>&1 && \
+    python3 scripts/scan_chains.py --lane $(2) --top $(top_chains) > $(1).args 2>> $(1); then \
+    $(call simulate,$(1),scan_shift_tb,$(1).cells.v $(lane_netlist) $(top_netlist) models/fakeregfile_64x64.sv \
+      tests/scan_shift/scan_shift_tb.sv $$(cat $(1).args)); \
+  else cat $(1).args >> $(1); false; fi
+
+check-scan_shift:
+	@mkdir -p $(checks_dir)
+	@$(call verdict,scan_shift,$(checks_dir)/scan_shift.log,$(call scan_shift_run,$(checks_dir)/scan_shift.log,$(lane_chains)))
+
+# A chain report that has lane chain 2 one flop longer than the netlist must fail on chains 2, 7, 12 and 17.
+check-scan_shift-test:
+	@mkdir -p $(checks_dir)
+	@awk -f tests/cases/scan_longer_chain.awk $(lane_chains) > $(checks_dir)/scan_long_chain.tsv
+	@if $(call verdict,scan_shift,$(checks_dir)/scan_case.log,$(call scan_shift_run,$(checks_dir)/scan_case.log,$(checks_dir)/scan_long_chain.tsv)); then \
+	  echo "scan_shift passed a lane chain 2 one flop longer than the netlist"; false; \
+	fi
+	@for chain in 2 7 12 17; do grep -q "chain $$chain came out .*after [0-9]* edges, expected" $(checks_dir)/scan_case.log || exit 1; done
+	@echo "scan_shift refused a lane chain 2 one flop longer than the netlist, as it must"
+
+# idle power against full load at TT, from the workload run on the final netlists
+.PHONY: check-idle_power check-idle_power-test
+
+power_netlists = $(lane_signoff)/layout/final.v $(top_signoff)/layout/final.v
+
+$(checks_dir)/workload.log: FORCE
+	@mkdir -p $(checks_dir); status=0; \
+	if python3 scripts/cell_models.py --out $(checks_dir)/power_cells.v --models $(platform_models) --netlists $(power_netlists) > $@ 2>&1; then \
+	  $(call simulate,$@,dittany_vrf_tb power_dump,$(checks_dir)/power_cells.v $(power_netlists) models/fakeregfile_64x64.sv \
+	    +incdir+tests/cases tb/vrf_model.sv tb/dittany_vrf_tb.sv tests/idle_power/power_dump.sv \
+	    +test=workload +dump=$(checks_dir)/workload.vcd) || status=$$?; \
+	else status=1; fi; echo $$status > $@.status
+
+# $(call power_session,log,window,simulation log)
+power_session = status=0; $(call check_layout,$(1),scripts/check_idle_power.tcl,LEVEL=dittany_vrf BUILD=build/dittany_vrf WINDOW=$(2) \
+    TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
+    TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
+    TOP_SPEF=$(top_signoff)/parasitics/TT.spef LANE_SPEF=$(lane_signoff)/parasitics/TT.spef \
+    VCD=$(checks_dir)/workload.vcd SIMULATION_LOG=$(3)) || status=$$?; echo $$status > $(1).status
+
+$(checks_dir)/power_busy.log $(checks_dir)/power_idle.log: $(checks_dir)/power_%.log: $(checks_dir)/workload.log
+	@$(call power_session,$@,$*,$<)
+
+check-idle_power: $(checks_dir)/power_busy.log $(checks_dir)/power_idle.log
+	@python3 scripts/idle_power.py $< $(call status_of,$<) $(word 2,$^) $(call status_of,$(word 2,$^))
+
+# The same run with its two windows swapped must fail.
+$(checks_dir)/workload_swapped.log: $(checks_dir)/workload.log
+	@sed -f tests/cases/idle_power_swapped.sed $< > $@
+
+$(checks_dir)/swapped_busy.log $(checks_dir)/swapped_idle.log: $(checks_dir)/swapped_%.log: $(checks_dir)/workload_swapped.log
+	@$(call power_session,$@,$*,$<)
+
+check-idle_power-test: $(checks_dir)/swapped_busy.log $(checks_dir)/swapped_idle.log
+	@status=0; python3 scripts/idle_power.py $< $(call status_of,$<) $(word 2,$^) $(call status_of,$(word 2,$^)) \
+	  > $(checks_dir)/swapped.out || status=$$?; cat $(checks_dir)/swapped.out; \
+	if [ $$status = 0 ]; then echo "idle_power passed the workload run with its windows swapped"; false; fi
+	@grep -q "^idle_power FAIL [0-9.]*% of full load" $(checks_dir)/swapped.out
+	@echo "idle_power refused the workload run with its windows swapped, as it must"
+
+own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x
+
+.PHONY: checks checks-test
+checks: $(addprefix check-,$(own_checks))
+checks-test: $(addsuffix -test,$(addprefix check-,$(own_checks)))
