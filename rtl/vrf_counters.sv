@@ -1,0 +1,62 @@
+module vrf_counters (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        count_enable,
+  input  logic        report,
+  input  logic [1:0]  report_kind,
+  input  logic        stall,
+  input  logic        active,
+  output logic [31:0] tmma_count,
+  output logic [31:0] load_count,
+  output logic [31:0] store_count,
+  output logic [31:0] error_count,
+  output logic [31:0] stall_count,
+  output logic        busy
+);
+
+  localparam logic [1:0] KIND_TMMA = 2'd0;
+  localparam logic [1:0] KIND_LOAD = 2'd1;
+  localparam logic [1:0] KIND_STORE = 2'd2;
+  localparam logic [1:0] KIND_REFUSED = 2'd3;
+
+  logic counting;
+
+  // count_enable comes straight from CTRL in the axi_clk domain, as a level
+  assign counting = report && count_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tmma_count <= 32'd0;
+      load_count <= 32'd0;
+      store_count <= 32'd0;
+      error_count <= 32'd0;
+      stall_count <= 32'd0;
+    end else begin
+      if (counting && report_kind == KIND_TMMA) begin
+        tmma_count <= tmma_count + 32'd1;
+      end
+      if (counting && report_kind == KIND_LOAD) begin
+        load_count <= load_count + 32'd1;
+      end
+      if (counting && report_kind == KIND_STORE) begin
+        store_count <= store_count + 32'd1;
+      end
+      if (counting && report_kind == KIND_REFUSED) begin
+        error_count <= error_count + 32'd1;
+      end
+      if (stall && count_enable) begin
+        stall_count <= stall_count + 32'd1;
+      end
+    end
+  end
+
+  // status
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= active;
+    end
+  end
+
+endmodule

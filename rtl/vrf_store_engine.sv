@@ -1,0 +1,184 @@
+module vrf_store_engine (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              start,
+  input  logic [4:0]        vs,
+  input  logic [3:0]        lane_read_free,
+  input  logic [3:0][127:0] spine_in,
+  input  logic              lsu_st_ready,
+  output logic              lsu_st_valid,
+  output logic [255:0]      lsu_st_data,
+  output logic              read,
+  output logic [1:0]        read_lane,
+  output logic [3:0]        read_banks,
+  output logic [5:0]        read_addr,
+  output logic [1:0]        read_rot,
+  output logic              read_sel,
+  output logic              read_done,
+  output logic              finish
+);
+
+  localparam int STAGES = 5;
+
+  logic [3:0]              read_beat_q;
+  logic                    read_half_q;
+  logic [1:0]              reserved_q;
+  logic                    fill_entry_q;
+  logic                    drain_entry_q;
+  logic [1:0][1:0]         filled_q;
+  logic [1:0][255:0]       buffer_q;
+  logic [STAGES-1:0]       stage_valid_q;
+  logic [STAGES-1:0][1:0]  stage_lane_q;
+  logic [STAGES-1:0]       stage_half_q;
+  logic [STAGES-1:0]       stage_entry_q;
+  logic [1:0]              last_read_q;
+  logic                    reading;
+  logic                    room;
+  logic                    drain_ready;
+  logic                    move;
+  logic                    port_take;
+  logic [2:0]              moved_q;
+  logic                    port_last_q;
+  logic                    arrive;
+  logic [1:0]              arrive_lane;
+  logic                    arrive_half;
+  logic                    arrive_entry;
+
+  // read transfers
+  assign reading = !read_beat_q[3];
+  assign read_lane = read_beat_q[2:1];
+  assign room = read_half_q || (reserved_q != 2'd2);
+  assign read = reading && lane_read_free[read_lane] && room;
+  assign read_addr = {vs, read_half_q};
+  assign read_rot = vs[1:0];
+  assign read_sel = read_beat_q[0];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_banks[bank] = read && ((2'(bank) - vs[1:0]) >> 1) == {1'b0, read_beat_q[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_beat_q <= 4'd8;
+      read_half_q <= 1'b0;
+    end else if (start) begin
+      read_beat_q <= 4'd0;
+      read_half_q <= 1'b0;
+    end else if (read) begin
+      read_half_q <= !read_half_q;
+      if (read_half_q) begin
+        read_beat_q <= read_beat_q + 4'd1;
+      end
+    end
+  end
+
+  // A read word reaches the spine input register four edges after the read command, and
+  // is written into the buffer at the fifth.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid_q <= '0;
+    end else begin
+      stage_valid_q <= {stage_valid_q[STAGES-2:0], read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_lane_q <= {stage_lane_q[STAGES-2:0], read_lane};
+    stage_half_q <= {stage_half_q[STAGES-2:0], read_half_q};
+    stage_entry_q <= {stage_entry_q[STAGES-2:0], fill_entry_q};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_read_q <= 2'b00;
+    end else begin
+      last_read_q <= {last_read_q[0], read && read_half_q && read_beat_q == 4'd7};
+    end
+  end
+
+  assign read_done = last_read_q[1];
+
+  // beat buffer
+  assign arrive = stage_valid_q[STAGES-1];
+  assign arrive_lane = stage_lane_q[STAGES-1];
+  assign arrive_half = stage_half_q[STAGES-1];
+  assign arrive_entry = stage_entry_q[STAGES-1];
+
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      buffer_q[arrive_entry][64*arrive_half +: 64] <= spine_in[arrive_lane][63:0];
+      buffer_q[arrive_entry][128 + 64*arrive_half +: 64] <= spine_in[arrive_lane][127:64];
+    end
+  end
+
+  assign drain_ready = filled_q[drain_entry_q] == 2'b11;
+  assign port_take = lsu_st_valid && lsu_st_ready;
+  assign move = drain_ready && (!lsu_st_valid || lsu_st_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      filled_q <= '0;
+    end else begin
+      if (move) begin
+        filled_q[drain_entry_q] <= 2'b00;
+      end
+      if (arrive) begin
+        filled_q[arrive_entry][arrive_half] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_entry_q <= 1'b0;
+      drain_entry_q <= 1'b0;
+      reserved_q <= 2'd0;
+    end else begin
+      if (read && read_half_q) begin
+        fill_entry_q <= !fill_entry_q;
+      end
+      if (move) begin
+        drain_entry_q <= !drain_entry_q;
+      end
+      reserved_q <= reserved_q + {1'b0, read && !read_half_q} - {1'b0, move};
+    end
+  end
+
+  // store port register
+  always_ff @(posedge clk) begin
+    if (move) begin
+      lsu_st_data <= buffer_q[drain_entry_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lsu_st_valid <= 1'b0;
+      port_last_q <= 1'b0;
+      moved_q <= 3'd0;
+    end else begin
+      if (move) begin
+        lsu_st_valid <= 1'b1;
+        port_last_q <= moved_q == 3'd7;
+        moved_q <= moved_q + 3'd1;
+      end else if (port_take) begin
+        lsu_st_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign finish = port_take && port_last_q;
+
+  entry_filled_once: assert property (
+    @(posedge clk) disable iff (reset)
+    arrive |-> !filled_q[arrive_entry][arrive_half] && !(move && arrive_entry == drain_entry_q)
+  );
+
+  reserve_bound: assert property (
+    @(posedge clk) disable iff (reset)
+    reserved_q <= 2'd2
+  );
+
+endmodule
