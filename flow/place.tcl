@@ -22,15 +22,19 @@ if {[llength $open_points]} {
 }
 
 # global placement
+# scan_en is under case analysis, which buffer_ports passes by, so its buffer is put in by hand.
 buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_buffer -net_name scan_en_tree
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $build/global.odb
 
+# scan chains by location
+if {[info exists scan_chains]} { source flow/stitch.tcl }
+
 # electrical repair and legal places
-# Each scan input has its own tie cell until the chains are stitched.
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 
 # setup repair

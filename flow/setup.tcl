@@ -32,10 +32,61 @@ set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
 # constraints that name nothing stop the run
+# After the tree the constraints time the design as they are read, and the fast libraries' third group of
+# XOR and XNOR arcs (STA-1122), which the timer passes by, may be reported then. That one is let through.
 proc read_constraints {file} {
   with_output_to_variable messages { read_sdc $file }
   puts -nonewline $messages
+  regsub -all -line {^\[WARNING STA-1122\].*$} $messages {} messages
   if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $messages]} {
     error "$file: reading the constraints gave warnings"
   }
+}
+
+# the slow and the fast corner in one session, the banks' typical view in both
+proc read_corners {} {
+  define_corners slow fast
+  foreach {corner name} {slow SS fast FF} {
+    foreach lib [corner_libraries $::lib_dir $name] { read_liberty -corner $corner $lib }
+    foreach lib $::macro_libs { read_liberty -corner $corner $lib }
+  }
+  set_dont_use $::dont_use
+}
+
+# figures of a stage
+proc report_stage {} {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay min_max -scenes $corner -group_path_count 5 -format end
+  }
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1
+  }
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  report_cell_usage
+
+  # hold buffers and thresholds, as shares of the standard cells
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set hold_area 0.0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + $size}] }
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  puts [format "hold buffers %.1f um2, %.1f%% of %.1f um2 of standard cells" $hold_area [expr {100 * $hold_area / $area}] $area]
+  puts [format "SLVT cells %d, %.1f%% of %d" $slvt [expr {100.0 * $slvt / $cells}] $cells]
 }

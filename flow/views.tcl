@@ -1,9 +1,20 @@
 source flow/setup.tcl
 set corner $::env(CORNER)
-read_db $build/place.odb
+set stage $::env(VIEW_STAGE)
+read_db $build/$stage.odb
 
 foreach lib [corner_libraries $lib_dir $corner] { read_liberty $lib }
 foreach lib $macro_libs { read_liberty $lib }
+source $platform/setRC.tcl
+
+# wires
+# A routed block is timed on its extracted wires and its own tree, a placed one on estimates and ideal clocks.
+if {$stage eq "final"} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
 
 # constraints without port drivers
 # A driving cell on the clock port would be counted into every arc of the model, so the views are written without them.
@@ -11,13 +22,11 @@ set source [open $sdc]
 set text [read $source]
 close $source
 set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}]
-set views_sdc $build/views.sdc
+set views_sdc $build/views_$corner.sdc
 set target [open $views_sdc w]
 puts $target [join $lines \n]
 close $target
 read_constraints $views_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
 if {$corner eq "SS"} {

@@ -12,6 +12,7 @@ set hold_room {3.24 50}
 set tap_distance 25
 set pin_layer M4
 set middle_pins 6.0
+set gate_inset 3.0
 
 # power grid
 set rail_width 0.018
@@ -22,6 +23,10 @@ set strap_offset 2.7
 # routing
 set signal_layers M2-M5
 set clock_layers M4-M5
+set layer_adjustment 0.25
+set route_setup_margin 10
+set route_bottom_layer M1
+set route_top_layer M5
 
 # endpoints allowed to stay unconstrained
 set open_endpoints {}
@@ -29,3 +34,25 @@ set open_endpoints {}
 # placement
 set place_density 0.62
 set setup_margin 0
+
+# scan chains: the chain numbers of each clock source
+set scan_chains {clk {0 1 2 3 4}}
+set scan_chain_limit 1200
+set scan_strip 1.08
+
+# clock tree
+set clock_wire_layer M5
+set clock_skew 30
+set tree_macro_pins {fakeregfile_64x64 {rclk wclk}}
+set macro_clock_offset 1.5
+
+# repair after the tree
+set cts_setup_margin 20
+set hold_margin 10
+
+# fill
+# Each threshold has its own implant, so each gets fill cells of its own flavour.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
+}

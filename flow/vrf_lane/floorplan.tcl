@@ -100,5 +100,13 @@ for {set bank 0} {$bank < 4} {incr bank} {
 place_pin -pin_name clk -layer $pin_layer -location [list $die_width $middle] -force_to_die_boundary
 place_pins -hor_layers $pin_layer -ver_layers M5
 
+# lane clock gate at the clock pin
+# It is fixed before placement, so that the tree starts at the pin where the top's H-tree ends.
+set gate_x [expr {$core_margin + floor(($core_width - $gate_inset) / $site_width) * $site_width}]
+set gate_row [expr {round(($middle - $core_margin) / 0.27)}]
+set gate_y [expr {$core_margin + $gate_row * 0.27}]
+place_inst -name u_clock_gate.u_icg -location [list $gate_x $gate_y] \
+  -orientation [expr {$gate_row % 2 ? "MX" : "R0"}] -status FIRM
+
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

@@ -23,10 +23,40 @@ build/vrf_lane/place.inputs: build/vrf_lane/scan.odb flow/place.tcl flow/vrf_lan
 build/vrf_lane/place.odb: build/vrf_lane/place.inputs
 	$(call layout,vrf_lane,flow/place.tcl,place)
 
-build/vrf_lane/views.inputs: build/vrf_lane/place.odb flow/views.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/cts.inputs: build/vrf_lane/place.odb flow/cts.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+	$(stamp)
+build/vrf_lane/cts.odb: build/vrf_lane/cts.inputs
+	$(call layout,vrf_lane,flow/cts.tcl,cts)
+
+build/vrf_lane/route.inputs: build/vrf_lane/cts.odb flow/route.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+	$(stamp)
+build/vrf_lane/route.odb: build/vrf_lane/route.inputs
+	$(call layout,vrf_lane,flow/route.tcl,route)
+
+build/vrf_lane/final.inputs: build/vrf_lane/route.odb flow/finish.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+	$(stamp)
+build/vrf_lane/final.odb: build/vrf_lane/final.inputs
+	$(call layout,vrf_lane,flow/finish.tcl,finish)
+
+# The bank has no layout of its own, so its cell stays empty in the GDS.
+lane_gds_inputs := build/vrf_lane/final.odb flow/merge_gds.py $(platform)/KLayout/asap7.lyt
+build/vrf_lane/final.gds: $(lane_gds_inputs)
+	$(PYTHON_EXE) flow/merge_gds.py --def build/vrf_lane/final.def --tech $(platform)/KLayout/asap7.lyt \
+	  --lef $(platform)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(bank_lef) \
+	  --gds $(foreach vt,R L SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty fakeregfile_64x64 --out $@ > build/vrf_lane/gds.log 2>&1 || { tail build/vrf_lane/gds.log; false; }
+
+# The lane's views come from the routed lane once it has been routed here, and from the placement until then,
+# as in a fresh clone. The routed source pulls the whole back end behind it.
+lane_view_stage := $(if $(wildcard build/vrf_lane/final.odb),final,place)
+build/vrf_lane/views.inputs: build/vrf_lane/$(lane_view_stage).odb flow/views.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
 	$(stamp)
 build/vrf_lane/vrf_lane_SS.lib: build/vrf_lane/views.inputs
-	$(call layout,vrf_lane,flow/views.tcl,views_SS,CORNER=SS)
-	$(call layout,vrf_lane,flow/views.tcl,views_TT,CORNER=TT)
-	$(call layout,vrf_lane,flow/views.tcl,views_FF,CORNER=FF)
+	$(call layout,vrf_lane,flow/views.tcl,views_SS,CORNER=SS VIEW_STAGE=$(lane_view_stage))
+	$(call layout,vrf_lane,flow/views.tcl,views_TT,CORNER=TT VIEW_STAGE=$(lane_view_stage))
+	$(call layout,vrf_lane,flow/views.tcl,views_FF,CORNER=FF VIEW_STAGE=$(lane_view_stage))
 
+
+build/vrf_lane/final.png: build/vrf_lane/final.odb flow/picture.tcl
+	PICTURE_DEF=build/vrf_lane/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > build/vrf_lane/picture.log 2>&1 || { tail build/vrf_lane/picture.log; false; }
