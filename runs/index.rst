@@ -38,3 +38,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - not routed
      - 3,649
      - lane-first-synthesis.rst
+   * - 3
+     - ``vrf_lane``
+     - sign-off, whole run
+     - +90.7
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 3,549
+     - lane-back-end.rst
