@@ -26,7 +26,7 @@ module vrf_store_engine (
   logic                    fill_entry_q;
   logic                    drain_entry_q;
   logic [1:0][1:0]         filled_q;
-  logic [1:0][255:0]       buffer_q;
+  logic [1:0][3:0][63:0]   buffer_q;
   logic [STAGES-1:0]       stage_valid_q;
   logic [STAGES-1:0][1:0]  stage_lane_q;
   logic [STAGES-1:0]       stage_half_q;
@@ -108,8 +108,8 @@ module vrf_store_engine (
 
   always_ff @(posedge clk) begin
     if (arrive) begin
-      buffer_q[arrive_entry][64*arrive_half +: 64] <= spine_in[arrive_lane][63:0];
-      buffer_q[arrive_entry][128 + 64*arrive_half +: 64] <= spine_in[arrive_lane][127:64];
+      buffer_q[arrive_entry][{1'b0, arrive_half}] <= spine_in[arrive_lane][63:0];
+      buffer_q[arrive_entry][{1'b1, arrive_half}] <= spine_in[arrive_lane][127:64];
     end
   end
 
