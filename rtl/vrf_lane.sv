@@ -326,24 +326,24 @@ module vrf_lane #(
   // the bank read of its words (up-link at edge 1), and a strip beat lands two edges after
   // its command (strip register at edge 5)
   read_to_destination: assert property (
-    @(posedge gated_clk) disable iff (!lane_reset_n)
+    @(posedge gated_clk) disable iff (lane_reset_n !== 1'b1)
     ($past(read_enable) & needed_banks) == needed_banks
   );
 
   read_to_up_link: assert property (
-    @(posedge gated_clk) disable iff (!lane_reset_n)
+    @(posedge gated_clk) disable iff (lane_reset_n !== 1'b1)
     (read_enable != 4'b0000) && (read_destination == TO_UP_LINK) |=> load_up_link
   );
 
   single_destination: assert property (
-    @(posedge gated_clk) disable iff (!lane_reset_n)
+    @(posedge gated_clk) disable iff (lane_reset_n !== 1'b1)
     $onehot0({load_a_buffer, load_initial_value, load_up_link})
   );
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_strip_check
     for (genvar beat = 0; beat < 4; beat++) begin : g_beat
       strip_landing: assert property (
-        @(posedge gated_clk) disable iff (!lane_reset_n)
+        @(posedge gated_clk) disable iff (lane_reset_n !== 1'b1)
         $past(lane_reset_n && ctl_strip_we && (ctl_strip_buf == buffer) && (ctl_strip_beat == beat), 2)
         |-> ({strip[buffer][4*beat+3], strip[buffer][4*beat+2], strip[buffer][4*beat+1], strip[buffer][4*beat]} == $past(dn_data, 2))
       );
@@ -352,18 +352,18 @@ module vrf_lane #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_check
     read_write_apart: assert property (
-      @(posedge gated_clk) disable iff (!lane_reset_n)
+      @(posedge gated_clk) disable iff (lane_reset_n !== 1'b1)
       !(read_enable[bank] && write_enable[bank] && (read_address[6*bank +: 6] == write_address[6*bank +: 6]))
     );
   end
 
   load_slot_pair: assert property (
-    @(posedge gated_clk) disable iff (!lane_reset_n)
+    @(posedge gated_clk) disable iff (lane_reset_n !== 1'b1)
     write_load |-> (write_enable & ~load_banks) == 4'b0000
   );
 
   step_first_or_last: assert property (
-    @(posedge gated_clk) disable iff (!lane_reset_n)
+    @(posedge gated_clk) disable iff (lane_reset_n !== 1'b1)
     step_enable |-> !(step_first && step_last)
   );
 
