@@ -369,7 +369,7 @@ They live in the ``clk`` domain and are reset by ``rst_n`` alone.
 A completion is counted at the edge at which ``cmpl_valid`` rises for it, if ``COUNT_EN`` was set in the cycle before that edge.
 A stall cycle is counted at the edge that ends it, under the same condition.
 
-Write handshake: ``s_axi_awready`` and ``s_axi_wready`` are high together, in a cycle in which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write response is waiting, so address and data are taken at the same edge.
+Write handshake: ``s_axi_awready`` and ``s_axi_wready`` rise together in the cycle after ``s_axi_awvalid`` and ``s_axi_wvalid`` are both seen high with no write response waiting, so address and data are taken at the same edge.
 The register is written at that edge, and ``s_axi_bvalid`` rises after it and stays high until ``s_axi_bready``.
 
 Read handshake: ``s_axi_arready`` is high while no read response is waiting.
@@ -415,7 +415,7 @@ The reset acts at edge A + 1 of ``axi_clk``:
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles.
 Let Z be the first ``axi_clk`` edge at which it is sampled high again.
-The slave takes requests from edge Z + 1 on.
+The slave's ready outputs are high from edge Z + 1 on, so the first read can be taken at edge Z + 2 and the first write, whose ready follows both valids by a cycle, at edge Z + 3.
 Instructions, the counters and the ``clk`` ports are unaffected by ``axi_rst_n``.
 
 Both resets together

@@ -21,7 +21,8 @@ module vrf_counters (
 
   logic counting;
 
-  // count_enable comes straight from CTRL in the axi_clk domain, as a level
+  // COUNT_EN is read straight from CTRL in the axi_clk domain as a timed synchronous
+  // crossing, so a write acts on events from the next clk edge on.
   assign counting = report && count_enable;
 
   always_ff @(posedge clk) begin

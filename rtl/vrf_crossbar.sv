@@ -28,8 +28,8 @@ module vrf_crossbar (
   logic [127:0] strip_word;
   logic [127:0] strip_beat;
 
-  // The lane writes its up-link register three edges after the command enters
-  // uplink_read, so the spine input register takes up_data one edge later.
+  // The lane writes its up-link register three edges after the read enters the lane
+  // control registers, so the spine input register takes up_data one edge later.
   always_ff @(posedge clk) begin
     if (reset) begin
       due_first_q <= 4'b0000;

@@ -20,7 +20,7 @@ module vrf_reset_control (
 
   assign reset = !rst_n_q;
 
-  // two more registers to each lane, which registers the reset once more
+  // two more registers to each lane
   always_ff @(posedge clk) begin
     lane_rst_n_q <= {4{rst_n_q}};
     lane_rst_n <= lane_rst_n_q;

@@ -63,7 +63,7 @@ module vrf_sequencer (
   logic [1:0]       context_mac_sbuf;
   logic [1:0]       context_claim_next;
 
-  // A buffer alternates per started TMMA
+  // A buffer toggle
   always_ff @(posedge clk) begin
     if (reset) begin
       abuf_q <= 1'b0;

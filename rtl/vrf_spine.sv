@@ -171,6 +171,9 @@ module vrf_spine (
   logic [31:0]       error_count;
   logic [31:0]       stall_count;
 
+  logic [3:0]        strip_reads;
+  logic [3:0]        strip_source_lane;
+
   // scan chains are stitched after synthesis
   assign scan_out = 5'd0;
 
@@ -185,9 +188,10 @@ module vrf_spine (
     .lane_clk_en (lane_clk_en)
   );
 
-  // unit clock gates
-  assign tmma_active = tmma_busy != 2'b00 || issue_tmma != 2'b00;
-  assign load_store_active = load_busy || store_busy || issue_load || issue_store;
+  // Each unit clock runs while its kind waits at the queue head, whether it issues or not,
+  // to keep the scoreboard's conflict logic off the gate's enable.
+  assign tmma_active = tmma_busy != 2'b00 || (head_valid && head_is_tmma);
+  assign load_store_active = load_busy || store_busy || (head_valid && (head_is_load || head_is_store));
   assign lanes_active = tmma_active || load_store_active;
   assign sequencer_enable = reset || lanes_active;
   assign load_store_enable = reset || load_store_active;
@@ -503,9 +507,6 @@ module vrf_spine (
 
   // A strip beat enters the spine output register five edges after its read command,
   // three after the bank read, one after the spine input register took it.
-  logic [3:0] strip_reads;
-  logic [3:0] strip_source_lane;
-
   assign strip_reads = tmma_rd_dest == 2'd3 ? tmma_rd_lanes : 4'b0000;
   assign strip_source_lane = 4'b0001 << strip_source;
 

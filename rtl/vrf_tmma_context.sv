@@ -41,45 +41,51 @@ module vrf_tmma_context (
   localparam logic [1:0] TO_INITIAL_VALUE = 2'd2;
   localparam logic [1:0] TO_UP_LINK = 2'd3;
 
-  // The cycle counter is the schedule offset plus 12, so cycle 0 is the first A read and
-  // the command of cycle c enters the lane control registers at the edge that ends it.
+  // The cycle counter is the schedule offset plus 12, so cycle 0 is the first A read. The
+  // command of cycle c is decoded while the counter holds c and is registered here, so it
+  // enters the lane control registers one edge later. The clearing and finish counts are
+  // one higher than the offsets for that reason.
   localparam logic [6:0] STRIP_READ_CYCLE = 7'd2;
   localparam logic [6:0] STRIP_WRITE_CYCLE = 7'd7;
   localparam logic [6:0] INITIAL_READ_CYCLE = 7'd8;
   localparam logic [6:0] MAC_CYCLE = 7'd12;
   localparam logic [6:0] WRITE_BACK_CYCLE = 7'd30;
-  localparam logic [6:0] A_DONE_CYCLE = 7'd3;
-  localparam logic [6:0] B_DONE_CYCLE = 7'd55;
+  localparam logic [6:0] A_DONE_CYCLE = 7'd4;
+  localparam logic [6:0] B_DONE_CYCLE = 7'd56;
   localparam logic [6:0] LATE_CYCLE = 7'd63;
-  localparam logic [6:0] FINISH_CYCLE = 7'd81;
+  localparam logic [6:0] FINISH_CYCLE = 7'd82;
 
-  function automatic logic down_link_claim_at(input logic [6:0] cycle);
-    logic [6:0] strip_step;
-    logic [6:0] write_back_step;
-    strip_step = cycle - STRIP_WRITE_CYCLE;
-    write_back_step = cycle - WRITE_BACK_CYCLE;
-    down_link_claim_at = (strip_step < 7'd64 && strip_step[3:2] == 2'b00) || (write_back_step < 7'd64 && write_back_step[3:1] == 3'b000);
-  endfunction
-
-  logic [6:0] cycle_q;
-  logic       transposed_q;
-  logic       abuf_q;
-  logic [6:0] strip_read_step;
-  logic [6:0] strip_write_step;
-  logic [6:0] initial_step;
-  logic [6:0] mac_step;
-  logic [6:0] write_back_step;
-  logic       a_read;
-  logic       strip_read;
-  logic       initial_read;
-  logic       write_back;
-  logic [1:0] strip_read_group;
-  logic [1:0] strip_read_beat;
-  logic [1:0] strip_read_lane;
-  logic       strip_read_word;
-  logic       strip_read_chunk;
-  logic [1:0] initial_group;
-  logic [1:0] write_back_group;
+  logic [6:0]  cycle_q;
+  logic        transposed_q;
+  logic        abuf_q;
+  logic [6:0]  strip_read_step;
+  logic [6:0]  strip_write_step;
+  logic [6:0]  initial_step;
+  logic [6:0]  mac_step;
+  logic [6:0]  write_back_step;
+  logic        a_read;
+  logic        strip_read;
+  logic        initial_read;
+  logic [1:0]  strip_read_group;
+  logic [1:0]  strip_read_beat;
+  logic [1:0]  strip_read_lane;
+  logic        strip_read_word;
+  logic        strip_read_chunk;
+  logic [1:0]  initial_group;
+  logic [1:0]  write_back_group;
+  logic [3:0]  rd_lanes_d;
+  logic [23:0] rd_addr_d;
+  logic [1:0]  rd_rot_d;
+  logic [1:0]  rd_dest_d;
+  logic        rd_half_d;
+  logic        rd_buf_d;
+  logic        rd_sel_d;
+  logic        wr_d;
+  logic [23:0] wr_addr_d;
+  logic [1:0]  wr_rot_d;
+  logic        wr_sel_d;
+  logic        strip_we_d;
+  logic        mac_en_d;
 
   // counter
   always_ff @(posedge clk) begin
@@ -114,9 +120,9 @@ module vrf_tmma_context (
   assign a_read = busy && cycle_q[6:1] == 6'd0;
   assign strip_read = busy && strip_read_step < 7'd64 && strip_read_step[3:2] == 2'b00;
   assign initial_read = busy && initial_step < 7'd64 && initial_step[3:1] == 3'b000;
-  assign write_back = busy && write_back_step < 7'd64 && write_back_step[3:1] == 3'b000;
-  assign strip_we = busy && strip_write_step < 7'd64 && strip_write_step[3:2] == 2'b00;
-  assign mac_en = busy && mac_step < 7'd64;
+  assign wr_d = busy && write_back_step < 7'd64 && write_back_step[3:1] == 3'b000;
+  assign strip_we_d = busy && strip_write_step < 7'd64 && strip_write_step[3:2] == 2'b00;
+  assign mac_en_d = busy && mac_step < 7'd64;
 
   // strip source
   assign strip_read_group = strip_read_step[5:4];
@@ -128,36 +134,36 @@ module vrf_tmma_context (
 
   // read command
   always_comb begin
-    rd_lanes = 4'b0000;
-    rd_addr = 24'd0;
-    rd_rot = 2'd0;
-    rd_dest = 2'd0;
-    rd_half = 1'b0;
-    rd_buf = 1'b0;
-    rd_sel = 1'b0;
+    rd_lanes_d = 4'b0000;
+    rd_addr_d = 24'd0;
+    rd_rot_d = 2'd0;
+    rd_dest_d = 2'd0;
+    rd_half_d = 1'b0;
+    rd_buf_d = 1'b0;
+    rd_sel_d = 1'b0;
     if (a_read) begin
-      rd_lanes = 4'b1111;
-      rd_addr = {4{va, cycle_q[0]}};
-      rd_rot = va[1:0];
-      rd_dest = TO_A_BUFFER;
-      rd_half = cycle_q[0];
-      rd_buf = abuf_q;
+      rd_lanes_d = 4'b1111;
+      rd_addr_d = {4{va, cycle_q[0]}};
+      rd_rot_d = va[1:0];
+      rd_dest_d = TO_A_BUFFER;
+      rd_half_d = cycle_q[0];
+      rd_buf_d = abuf_q;
     end
     if (strip_read) begin
-      rd_lanes = 4'b0001 << strip_read_lane;
-      rd_addr = {4{vb, strip_read_word}};
-      rd_rot = vb[1:0];
-      rd_dest = TO_UP_LINK;
-      rd_sel = strip_read_chunk;
+      rd_lanes_d = 4'b0001 << strip_read_lane;
+      rd_addr_d = {4{vb, strip_read_word}};
+      rd_rot_d = vb[1:0];
+      rd_dest_d = TO_UP_LINK;
+      rd_sel_d = strip_read_chunk;
     end
     if (initial_read) begin
-      rd_lanes = 4'b1111;
+      rd_lanes_d = 4'b1111;
       for (int bank = 0; bank < 4; bank++) begin
-        rd_addr[6*bank +: 6] = {group, 2'(bank) - initial_group, initial_step[0]};
+        rd_addr_d[6*bank +: 6] = {group, 2'(bank) - initial_group, initial_step[0]};
       end
-      rd_rot = initial_group;
-      rd_dest = TO_INITIAL_VALUE;
-      rd_half = initial_step[0];
+      rd_rot_d = initial_group;
+      rd_dest_d = TO_INITIAL_VALUE;
+      rd_half_d = initial_step[0];
     end
   end
 
@@ -165,38 +171,57 @@ module vrf_tmma_context (
   assign write_back_group = write_back_step[5:4];
 
   always_comb begin
-    wr = write_back;
-    wr_addr = 24'd0;
-    wr_rot = 2'd0;
-    wr_sel = 1'b0;
-    if (write_back) begin
+    wr_addr_d = 24'd0;
+    wr_rot_d = 2'd0;
+    wr_sel_d = 1'b0;
+    if (wr_d) begin
       for (int bank = 0; bank < 4; bank++) begin
-        wr_addr[6*bank +: 6] = {group, 2'(bank) - write_back_group, write_back_step[0]};
+        wr_addr_d[6*bank +: 6] = {group, 2'(bank) - write_back_group, write_back_step[0]};
       end
-      wr_rot = write_back_group;
-      wr_sel = write_back_step[0];
+      wr_rot_d = write_back_group;
+      wr_sel_d = write_back_step[0];
     end
   end
 
-  // strip write command
-  assign strip_beat = strip_we ? strip_write_step[1:0] : 2'd0;
-  assign strip_buf = strip_we && strip_write_step[4];
-  assign strip_source = !strip_we ? 2'd0 : transposed_q ? strip_write_step[5:4] : strip_write_step[1:0];
-  assign strip_transposed = strip_we && transposed_q;
+  // command registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_lanes <= 4'b0000;
+      rd_dest <= 2'd0;
+      wr <= 1'b0;
+      strip_we <= 1'b0;
+      mac_en <= 1'b0;
+    end else begin
+      rd_lanes <= rd_lanes_d;
+      rd_dest <= rd_dest_d;
+      wr <= wr_d;
+      strip_we <= strip_we_d;
+      mac_en <= mac_en_d;
+    end
+  end
 
-  // multiply-accumulate command
-  assign mac_k = mac_en ? mac_step[3:0] : 4'd0;
-  assign mac_first = mac_en && mac_step[3:0] == 4'd0;
-  assign mac_last = mac_en && mac_step[3:0] == 4'd15;
-  assign mac_abuf = mac_en && abuf_q;
-  assign mac_sbuf = mac_en && mac_step[4];
+  // Fields are zero outside their command, because the two contexts are ORed.
+  always_ff @(posedge clk) begin
+    rd_addr <= rd_addr_d;
+    rd_rot <= rd_rot_d;
+    rd_half <= rd_half_d;
+    rd_buf <= rd_buf_d;
+    rd_sel <= rd_sel_d;
+    wr_addr <= wr_addr_d;
+    wr_rot <= wr_rot_d;
+    wr_sel <= wr_sel_d;
+    strip_beat <= strip_we_d ? strip_write_step[1:0] : 2'd0;
+    strip_buf <= strip_we_d && strip_write_step[4];
+    strip_source <= !strip_we_d ? 2'd0 : transposed_q ? strip_write_step[5:4] : strip_write_step[1:0];
+    strip_transposed <= strip_we_d && transposed_q;
+    mac_k <= mac_en_d ? mac_step[3:0] : 4'd0;
+    mac_first <= mac_en_d && mac_step[3:0] == 4'd0;
+    mac_last <= mac_en_d && mac_step[3:0] == 4'd15;
+    mac_abuf <= mac_en_d && abuf_q;
+    mac_sbuf <= mac_en_d && mac_step[4];
+  end
 
   // claims of the next cycle, for the load engine
-  assign down_link_claim_next = busy && !finish && down_link_claim_at(cycle_q + 7'd1);
-
-  claim_matches_schedule: assert property (
-    @(posedge clk) disable iff (reset)
-    (busy && !finish) |=> (down_link_claim_at(cycle_q) == (strip_we || wr))
-  );
+  assign down_link_claim_next = strip_we_d || wr_d;
 
 endmodule
