@@ -73,7 +73,7 @@ ci-flow: place-lane
 	$(MAKE) early-top
 
 # continuous integration
-ci_checks ?= lock,design,bench
+ci_checks ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
 ci-function:
