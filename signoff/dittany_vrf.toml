@@ -1,5 +1,8 @@
-include = "signoff/dittany_vrf.limits.toml"
+include = ["signoff/dittany_vrf.limits.toml", "signoff/dittany_vrf.bumps.toml"]
 design = "designs/dittany_vrf.json"
+
+# Every rising edge of axi_clk falls on a rising edge of clk (Dittany-VRF interface, Clocks).
+related_clocks = [["axi_clk", "clk"]]
 
 [files]
 synth = "build/dittany_vrf/synth.v"
@@ -65,3 +68,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and every clock gate's test enable joins scan_en after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "both AXI4-Lite responses are always OKAY (Dittany-VRF interface, Control registers)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "disp_instr[27]", "disp_instr[28]", "disp_instr[29]", "disp_instr[30]", "disp_instr[31]", "disp_instr[32]",
+  "disp_instr[33]", "disp_instr[34]", "disp_instr[35]", "disp_instr[36]", "disp_instr[37]", "disp_instr[38]",
+  "disp_instr[39]", "disp_instr[40]", "disp_instr[41]", "disp_instr[42]", "disp_instr[43]", "disp_instr[44]",
+  "disp_instr[45]", "disp_instr[46]", "disp_instr[47]", "disp_instr[48]", "disp_instr[49]", "disp_instr[50]",
+  "disp_instr[51]", "disp_instr[52]", "disp_instr[53]", "disp_instr[54]", "disp_instr[55]", "disp_instr[56]",
+  "disp_instr[57]", "disp_instr[58]", "disp_instr[59]", "disp_instr[60]", "disp_instr[61]", "disp_instr[62]",
+  "disp_instr[63]",
+]
+reason = "bits 63 to 27 of the instruction word are ignored (Dittany-VRF interface, Instruction word)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_wdata[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]",
+  "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]",
+  "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]",
+  "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+  "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+  "s_axi_wdata[31]", "s_axi_wstrb",
+]
+reason = "a write changes CTRL bit 0 alone, and wstrb is ignored (Dittany-VRF interface, Control registers)"

@@ -2,6 +2,7 @@ set top dittany_vrf
 set sdc constraints/dittany_vrf.func.sdc
 set macro_libs [list build/vrf_lane/vrf_lane_SS.lib]
 set macro_lefs [list build/vrf_lane/vrf_lane.lef]
+set macro_fast_libs [list build/vrf_lane/vrf_lane_FF.lib]
 
 # floorplan
 set core_margin 0.54
@@ -21,10 +22,25 @@ set strap_offset 2.7
 set upper_width 1.6
 set upper_pitch 21.6
 set upper_offset 5.4
+# M9 runs at half the M8 pitch, so that every bump of the 50 um array covers an M9 strap of its own rail.
+set top_pitch 10.8
+
+# bumps over the core, each rail on a 50 um grid, VSS a half step from VDD in both directions
+set bump_pitch 50.0
+set bump_size 16.0
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
+set top_routing_layer M7
+
+# clock tree
+set tree_buffer BUFx12f_ASAP7_75t_R
+set root_buffer BUFx16f_ASAP7_75t_R
+set tap_buffer BUFx4f_ASAP7_75t_R
+set tap_gap 1.62
+set tree_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set delay_cell BUFx2_ASAP7_75t_R
 
 # endpoints allowed to stay unconstrained
 # Each lane ties its scan outputs low until the chains are stitched, so its timing view has no arc to them.
@@ -33,3 +49,14 @@ set open_endpoints [list {scan_out\[[0-9]\]} {scan_out\[1[0-9]\]}]
 # placement
 set place_density 0.55
 set setup_margin 0
+
+# after the tree
+set hold_margin 10
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
+# scan chains: the chain numbers of each clock source
+set scan_chains {clk {20 21 22 23} axi_clk {24}}
+set scan_chain_limit 1200
+set scan_strip 1.08

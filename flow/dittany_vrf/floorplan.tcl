@@ -57,6 +57,10 @@ tapcell -distance $tap_distance \
 # ports in the middle half of the south edge
 set_io_pin_constraint -pin_names [lmap port [get_ports *] { get_full_name $port }] \
   -region [format "bottom:%.3f-%.3f" [expr {$die_width / 4}] [expr {3 * $die_width / 4}]]
+# The clock enters under the spine, where its trunk starts, with axi_clk beside it.
+set spine_middle [expr {round($die_width / 2 / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $spine_middle 0] -force_to_die_boundary
+place_pin -pin_name axi_clk -layer M5 -location [list [expr {$spine_middle + 2.016}] 0] -force_to_die_boundary
 foreach bus {disp_instr lsu_ld_data lsu_st_data s_axi_wdata s_axi_rdata s_axi_awaddr s_axi_araddr} {
   set_io_pin_constraint -pin_names [lmap port [get_ports $bus*] { get_full_name $port }] -group -order
 }

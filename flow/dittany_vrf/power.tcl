@@ -13,17 +13,18 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width $upper_width -pitch $upper_pitch -offset $upper_offset
-add_pdn_stripe -grid core -layer M9 -width $upper_width -pitch $upper_pitch -offset $upper_offset
+add_pdn_stripe -grid core -layer M9 -width $upper_width -pitch $top_pitch -offset $upper_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The cut pitches keep the V6 and V8 arrays at the spacing that the rules ask.
-add_pdn_connect -grid core -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+# The cut pitches keep the V6 and V8 arrays at the spacing that the rules ask. An M6 shape may be at most
+# 0.64 um across the layer's direction, so the stacks from M5 to M8 take at most seven rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # lanes
 # The M8 straps cross each lane's M5 supply pins and drop to them by via stacks.
 define_pdn_grid -name lanes -macro -cells vrf_lane -voltage_domains CORE
-add_pdn_connect -grid lanes -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 pdngen
 check_power_grid -net VDD

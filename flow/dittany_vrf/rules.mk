@@ -1,5 +1,10 @@
 lane_views := build/vrf_lane/vrf_lane_SS.lib build/vrf_lane/vrf_lane.lef
 
+.PHONY: cts-top route-top final-top
+cts-top: build/dittany_vrf/cts.odb
+route-top: build/dittany_vrf/route.odb
+final-top: build/dittany_vrf/final.gds build/dittany_vrf/top.gds signoff/dittany_vrf.bumps.toml
+
 build/dittany_vrf/synth.inputs: $(top_sources) $(lane_views) constraints/dittany_vrf.func.sdc $(common) FORCE
 	$(stamp)
 build/dittany_vrf/synth.v: build/dittany_vrf/synth.inputs
@@ -25,3 +30,42 @@ build/dittany_vrf/place.inputs: build/dittany_vrf/scan.odb flow/place.tcl flow/d
 build/dittany_vrf/place.odb: build/dittany_vrf/place.inputs
 	$(call layout,dittany_vrf,flow/place.tcl,place)
 
+build/dittany_vrf/htree.inputs: build/dittany_vrf/place.odb flow/dittany_vrf/htree.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+	$(stamp)
+build/dittany_vrf/htree.odb: build/dittany_vrf/htree.inputs
+	$(call layout,dittany_vrf,flow/dittany_vrf/htree.tcl,htree)
+
+build/dittany_vrf/cts.inputs: build/dittany_vrf/htree.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/cts.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+	$(stamp)
+build/dittany_vrf/cts.odb: build/dittany_vrf/cts.inputs
+	$(call layout,dittany_vrf,flow/dittany_vrf/cts.tcl,cts)
+
+build/dittany_vrf/route.inputs: build/dittany_vrf/cts.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/route.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+	$(stamp)
+build/dittany_vrf/route.odb: build/dittany_vrf/route.inputs
+	$(call layout,dittany_vrf,flow/dittany_vrf/route.tcl,route)
+
+build/dittany_vrf/final.inputs: build/dittany_vrf/route.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/final.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+	$(stamp)
+build/dittany_vrf/final.odb: build/dittany_vrf/final.inputs
+	$(call layout,dittany_vrf,flow/dittany_vrf/final.tcl,final)
+
+# layout streams
+# The top's own stream leaves the lanes empty. The merged one takes the lanes' streams, and only the banks,
+# which have no layout, stay empty. The stream reader looks for a relative LEF path beside the DEF, so the
+# lane's abstract goes in by its full path. Without it the mirrored lanes land one lane width off.
+top_stream_lefs := $(platform)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(abspath build/vrf_lane/vrf_lane.lef) $(bank_lef)
+top_stream_cells := $(foreach vt,R L SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+top_stream_inputs := build/dittany_vrf/final.odb flow/merge_gds.py $(platform)/KLayout/asap7.lyt
+build/dittany_vrf/top.gds: $(top_stream_inputs)
+	$(PYTHON_EXE) flow/merge_gds.py --def build/dittany_vrf/final.def --tech $(platform)/KLayout/asap7.lyt \
+	  --lef $(top_stream_lefs) --gds $(top_stream_cells) \
+	  --allow-empty 'vrf_lane|fakeregfile_64x64' --out $@ > build/dittany_vrf/top_gds.log 2>&1 || { tail build/dittany_vrf/top_gds.log; false; }
+build/dittany_vrf/final.gds: $(top_stream_inputs) build/vrf_lane/final.gds
+	$(PYTHON_EXE) flow/merge_gds.py --def build/dittany_vrf/final.def --tech $(platform)/KLayout/asap7.lyt \
+	  --lef $(top_stream_lefs) --gds $(top_stream_cells) build/vrf_lane/final.gds \
+	  --allow-empty fakeregfile_64x64 --out $@ > build/dittany_vrf/final_gds.log 2>&1 || { tail build/dittany_vrf/final_gds.log; false; }
+
+signoff/dittany_vrf.bumps.toml: build/dittany_vrf/power.odb flow/dittany_vrf/bumps.tcl flow/dittany_vrf/config.tcl
+	$(call layout,dittany_vrf,flow/dittany_vrf/bumps.tcl,bumps)

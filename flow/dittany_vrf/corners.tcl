@@ -1,0 +1,5 @@
+# slow corner for setup, fast corner for hold, each with the lanes' own view
+define_corners slow fast
+foreach lib $libraries { read_liberty -corner slow $lib }
+foreach lib [concat [corner_libraries $lib_dir FF] $macro_fast_libs] { read_liberty -corner fast $lib }
+set_dont_use $dont_use

@@ -1,0 +1,105 @@
+source flow/setup.tcl
+read_db $build/htree.odb
+source flow/dittany_vrf/corners.tcl
+source flow/dittany_vrf/reports.tcl
+read_constraints $sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# a clock net and the nets behind its clock gates
+proc gated_nets {name} {
+  set nets [list $name]
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lappend nets {*}[gated_nets [[[$inst findITerm GCLK] getNet] getName]]
+  }
+  return $nets
+}
+
+# trees of the spine and of axi_clk below the H-tree's own nets
+# The builder leaves a net behind a clock gate without a tree unless it is named. The gated trees are built
+# first, so that the trees above them are balanced against the delay behind each gate.
+set roots {clk_spine axi_clk}
+set gated {}
+foreach root $roots { lappend gated {*}[lrange [gated_nets $root] 1 end] }
+puts "cts: [llength $gated] gated nets"
+clock_tree_synthesis -clk_nets $gated -root_buf $tree_buffer -buf_list $tree_buffers
+clock_tree_synthesis -clk_nets $roots -root_buf $tree_buffer -buf_list $tree_buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# latency of the lanes' registers
+set tap_arrivals [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} { get_property [get_pins $lane/clk] arrival_max_rise }]
+set lane_tree [lane_tree_latency [get_property [get_pins u_lane0/clk] slew_max_rise]]
+set target [expr {[tcl::mathop::+ {*}$tap_arrivals] / 4.0 + $lane_tree}]
+puts [format "cts: lane tree %.1f ps, lane registers at %.1f ps" $lane_tree $target]
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  expr {$sum / [llength $pins]}
+}
+
+# delay ahead of a tree until its registers' mean arrival reaches the lanes'
+# Each cell goes between the tree's source and the cell before it. The loop stops within 10 ps of the target,
+# about half the delay of one cell.
+proc delay_tree {name pins load_pins location target} {
+  set count 0
+  set mean [mean_arrival $pins]
+  while {$count < 40 && $target - $mean > 10.0} {
+    set cell [insert_buffer -buffer_cell $::delay_cell -load_pins $load_pins -location $location \
+      -buffer_name ${name}_delay -net_name ${name}_delayed]
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+    set load_pins [get_pins [get_full_name $cell]/A]
+    incr count
+  }
+  puts [format "cts: %s registers at %.1f ps after %d delay cells, target %.1f ps" $name $mean $count $target]
+}
+
+# latency chains of the spine and of axi_clk
+# The axi_clk chain stands 6 um in from the edge, because a crowd of its cells among the port buffers
+# there left a router marker.
+set spine_registers [lsearch -all -inline -not -glob \
+  [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] { get_full_name $pin }] u_lane*]
+set axi_registers [lmap pin [all_registers -clock axi_clk -edge_triggered -clock_pins] { get_full_name $pin }]
+set root_box [[$block findInst clk_spine_buffer] getBBox]
+delay_tree clk_spine [get_pins $spine_registers] [get_pins -of_objects [get_nets clk_spine] -filter "direction == input"] \
+  [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]] $target
+set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+delay_tree axi_clk [get_pins $axi_registers] [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"] \
+  [list [expr {[$port_box xMin] / double($dbu)}] 6.0] $target
+detailed_placement
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# timing repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
+report_cell_usage
+clock_report $build/cts_clock.rpt "after the tree, wires estimated from placement"
+cell_report $build/cts_cells.rpt
+
+write_db $build/cts.odb
+write_def $build/cts.def
