@@ -81,3 +81,11 @@ ci-function:
 	signoff run signoff/dittany_vrf.toml --only $(ci_checks) --out build/signoff/ci_dittany_vrf
 
 ci: ci-function ci-flow
+
+# sign-off of both levels from the routed layouts, then the own checks
+# The lane's whole run comes first, since the top's levels check reads its verdict.
+.PHONY: signoff
+signoff: final-lane final-top
+	signoff run signoff/vrf_lane.toml
+	signoff run signoff/dittany_vrf.toml
+	$(MAKE) -k checks check-floorplan-lane check-floorplan-top

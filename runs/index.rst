@@ -48,3 +48,23 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0
      - 3,549
      - lane-back-end.rst
+   * - 4
+     - ``dittany_vrf``
+     - sign-off, whole run 2
+     - +92.4
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router, 40 drc (rule M4.W.3 inside lane 0)
+     - 2,557
+     - top-back-end.rst
+   * - 5
+     - ``vrf_lane``
+     - GDS, bank vias mended
+     - +77.2 (finish)
+     - 0
+     - +11.4 (finish)
+     - 0
+     - 0 (rule M4.W.3 over the whole lane)
+     - 3,549
+     - lane-bank-vias.rst
