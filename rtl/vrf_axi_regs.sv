@@ -153,9 +153,11 @@ module vrf_axi_regs (
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
+  // Each check starts a clock after its attempt, so that it is disabled by the reset
+  // register before it can judge a random power-up state.
   write_after_offer: assert property (
     @(posedge axi_clk) disable iff (reset)
-    s_axi_awready |-> s_axi_awvalid && s_axi_wvalid
+    1'b1 |=> s_axi_awready |-> s_axi_awvalid && s_axi_wvalid
   );
 
 endmodule

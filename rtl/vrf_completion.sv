@@ -115,9 +115,11 @@ module vrf_completion (
     end
   end
 
+  // Each check starts a clock after its attempt, so that it is disabled by the reset
+  // register before it can judge a random power-up state.
   queue_bound: assert property (
     @(posedge clk) disable iff (reset)
-    count_d <= 3'(ENTRIES) && {1'b0, count_q} + {1'b0, finished_count} <= 4'(ENTRIES)
+    1'b1 |=> count_d <= 3'(ENTRIES) && {1'b0, count_q} + {1'b0, finished_count} <= 4'(ENTRIES)
   );
 
 endmodule

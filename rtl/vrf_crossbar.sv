@@ -69,9 +69,11 @@ module vrf_crossbar (
     end
   end
 
+  // Each check starts a clock after its attempt, so that it is disabled by the reset
+  // register before it can judge a random power-up state.
   strip_or_load: assert property (
     @(posedge clk) disable iff (reset)
-    !(strip_we && load_transfer)
+    1'b1 |=> !(strip_we && load_transfer)
   );
 
 endmodule

@@ -116,14 +116,16 @@ module vrf_dispatch (
 
   assign pending = port_valid_q || head_valid;
 
+  // Each check starts a clock after its attempt, so that it is disabled by the reset
+  // register before it can judge a random power-up state.
   queue_bound: assert property (
     @(posedge clk) disable iff (reset)
-    count_q + {2'b00, port_valid_q} <= 3'd4
+    1'b1 |=> count_q + {2'b00, port_valid_q} <= 3'd4
   );
 
   pop_from_head: assert property (
     @(posedge clk) disable iff (reset)
-    pop |-> head_valid
+    1'b1 |=> pop |-> head_valid
   );
 
 endmodule

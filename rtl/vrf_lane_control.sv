@@ -111,19 +111,21 @@ module vrf_lane_control (
     assign uplink_read[lane] = ctl_rd_en[lane] != 4'b0000 && ctl_rd_dest[lane] == TO_UP_LINK;
 
     // one read command, one write command and one down-link word per lane and cycle
+    // Each check starts a clock after its attempt, so that it is disabled by the reset
+    // register before it can judge a random power-up state.
     read_command_single: assert property (
       @(posedge clk) disable iff (reset)
-      !(tmma_read && store_here)
+      1'b1 |=> !(tmma_read && store_here)
     );
 
     write_command_single: assert property (
       @(posedge clk) disable iff (reset)
-      !(tmma_wr && load_here)
+      1'b1 |=> !(tmma_wr && load_here)
     );
 
     down_link_single: assert property (
       @(posedge clk) disable iff (reset)
-      !(strip_we && load_here)
+      1'b1 |=> !(strip_we && load_here)
     );
   end
 

@@ -110,14 +110,16 @@ module vrf_load_engine (
 
   assign finish = last_written_q;
 
+  // Each check starts a clock after its attempt, so that it is disabled by the reset
+  // register before it can judge a random power-up state.
   beat_register_free: assert property (
     @(posedge clk) disable iff (reset)
-    take |-> (!beat_valid_q || beat_done)
+    1'b1 |=> take |-> (!beat_valid_q || beat_done)
   );
 
   eight_beats: assert property (
     @(posedge clk) disable iff (reset)
-    take |-> busy && !taken_q[3]
+    1'b1 |=> take |-> busy && !taken_q[3]
   );
 
 endmodule

@@ -201,21 +201,23 @@ module vrf_scoreboard (
   end
 
   // writes never reach a register that a slot still reads
+  // Each check starts a clock after its attempt, so that it is disabled by the reset
+  // register before it can judge a random power-up state.
   load_write_unread: assert property (
     @(posedge clk) disable iff (reset)
-    load_writing |-> !(|(register_bit(load_vd) & read_masks))
+    1'b1 |=> load_writing |-> !(|(register_bit(load_vd) & read_masks))
   );
 
   for (genvar i = 0; i < 2; i++) begin : g_write_check
     tmma_write_unread: assert property (
       @(posedge clk) disable iff (reset)
-      tmma_writing[i] |-> !(|(group_bits(tmma_group[i]) & read_masks))
+      1'b1 |=> tmma_writing[i] |-> !(|(group_bits(tmma_group[i]) & read_masks))
     );
   end
 
   finish_of_busy: assert property (
     @(posedge clk) disable iff (reset)
-    ((tmma_finish & ~tmma_busy) == 2'b00) && (!load_finish || load_busy) && (!store_finish || store_busy)
+    1'b1 |=> ((tmma_finish & ~tmma_busy) == 2'b00) && (!load_finish || load_busy) && (!store_finish || store_busy)
   );
 
 endmodule

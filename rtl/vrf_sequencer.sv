@@ -143,24 +143,26 @@ module vrf_sequencer (
   assign down_link_free_next = context_claim_next == 2'b00;
 
   // contexts apart, in every lane because the ORed fields are shared
+  // Each check starts a clock after its attempt, so that it is disabled by the reset
+  // register before it can judge a random power-up state.
   read_apart: assert property (
     @(posedge clk) disable iff (reset)
-    !((context_rd_lanes[0] != 4'b0000) && (context_rd_lanes[1] != 4'b0000))
+    1'b1 |=> !((context_rd_lanes[0] != 4'b0000) && (context_rd_lanes[1] != 4'b0000))
   );
 
   write_apart: assert property (
     @(posedge clk) disable iff (reset)
-    !(context_wr[0] && context_wr[1])
+    1'b1 |=> !(context_wr[0] && context_wr[1])
   );
 
   down_link_apart: assert property (
     @(posedge clk) disable iff (reset)
-    !(context_strip_we[0] && context_strip_we[1])
+    1'b1 |=> !(context_strip_we[0] && context_strip_we[1])
   );
 
   mac_apart: assert property (
     @(posedge clk) disable iff (reset)
-    !(context_mac_en[0] && context_mac_en[1])
+    1'b1 |=> !(context_mac_en[0] && context_mac_en[1])
   );
 
 endmodule

@@ -510,14 +510,16 @@ module vrf_spine (
   assign strip_reads = tmma_rd_dest == 2'd3 ? tmma_rd_lanes : 4'b0000;
   assign strip_source_lane = 4'b0001 << strip_source;
 
+  // Each check starts a clock after its attempt, so that it is disabled by the reset
+  // register before it can judge a random power-up state.
   strip_from_read: assert property (
     @(posedge clk) disable iff (reset)
-    strip_we |-> ($past(strip_reads, 5) == strip_source_lane) && ($past(uplink_capture, 1) & strip_source_lane) != 4'b0000
+    1'b1 |=> strip_we |-> ($past(strip_reads, 5) == strip_source_lane) && ($past(uplink_capture, 1) & strip_source_lane) != 4'b0000
   );
 
   read_to_strip: assert property (
     @(posedge clk) disable iff (reset)
-    ($past(strip_reads, 5) != 4'b0000) && !$past(reset, 5) |-> strip_we && strip_source_lane == $past(strip_reads, 5)
+    1'b1 |=> ($past(strip_reads, 5) != 4'b0000) && !$past(reset, 5) |-> strip_we && strip_source_lane == $past(strip_reads, 5)
   );
 
 endmodule

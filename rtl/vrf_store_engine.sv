@@ -171,14 +171,16 @@ module vrf_store_engine (
 
   assign finish = port_take && port_last_q;
 
+  // Each check starts a clock after its attempt, so that it is disabled by the reset
+  // register before it can judge a random power-up state.
   entry_filled_once: assert property (
     @(posedge clk) disable iff (reset)
-    arrive |-> !filled_q[arrive_entry][arrive_half] && !(move && arrive_entry == drain_entry_q)
+    1'b1 |=> arrive |-> !filled_q[arrive_entry][arrive_half] && !(move && arrive_entry == drain_entry_q)
   );
 
   reserve_bound: assert property (
     @(posedge clk) disable iff (reset)
-    reserved_q <= 2'd2
+    1'b1 |=> reserved_q <= 2'd2
   );
 
 endmodule
