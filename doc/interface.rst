@@ -301,6 +301,14 @@ Finished instructions wait in a completion queue of five entries and are reporte
 Instructions that finish at the same edge are reported in an order that is free.
 A completion is reported at most 8 cycles after its instruction finishes.
 
+Issue timing
+------------
+
+With an empty dispatch queue and nothing in flight, an instruction taken at edge D issues by edge D + 3.
+A ``TMMA`` or ``TMMA.T`` that issues while no other one executes ends its reads of ``va`` within 8 cycles of its issue, its reads of ``vb`` within 60 cycles and the writes of its group within 86 cycles.
+A ``LOAD`` that issues raises ``lsu_ld_ready`` within 4 cycles, and a ``STORE`` raises ``lsu_st_valid`` within 12 cycles.
+These bounds hold whatever the data, so a ``LOAD`` of ``va`` right behind such a ``TMMA`` takes its first beat within 15 cycles of the edge at which the ``TMMA`` was taken.
+
 Sustained rate
 --------------
 

@@ -167,7 +167,7 @@ module dittany_vrf_tb;
   bit last_st_ready = 0;
   logic [255:0] last_st_data;
 
-  bit [7:0] memory[16384];
+  bit [7:0] memory[24576];
 
   // instruction lifetimes, by dispatch order
   typedef struct {
@@ -178,6 +178,11 @@ module dittany_vrf_tb;
 
   life_t lives[$];
   longint tmma_report_edges[$];
+
+  // port edges of each LOAD and STORE, by dispatch order
+  longint load_ready_edge[int];
+  longint load_first_beat_edge[int];
+  longint store_valid_edge[int];
 
   // counters and CTRL
   bit ctrl_may0 = 0;
@@ -672,6 +677,9 @@ module dittany_vrf_tb;
 
   function automatic void drive_load();
     bit may_offer;
+    if (lsu_ld_ready === 1'b1 && load_jobs.size() > 0 && load_jobs[0].order >= 0 &&
+        !load_ready_edge.exists(load_jobs[0].order))
+      load_ready_edge[load_jobs[0].order] = cycle;
     if (!load_offering && armed && load_jobs.size() > 0) begin
       may_offer = core.range(0, 99) >= load_gap_percent;
       if (load_jobs[0].beat_delay > 0 &&
@@ -689,6 +697,7 @@ module dittany_vrf_tb;
                        load_jobs[0].beat, load_jobs[0].tag));
       if (edge_taken - last_load_beat_edge < 2) fail("load beats taken at two consecutive edges");
       last_load_beat_edge = edge_taken;
+      if (load_jobs[0].beat == 0 && load_jobs[0].order >= 0) load_first_beat_edge[load_jobs[0].order] = edge_taken;
       load_jobs[0].beat++;
       if (load_jobs[0].beat == 8) begin
         if (load_jobs[0].order >= 0) load_done_edge[load_jobs[0].order] = edge_taken;
@@ -702,6 +711,8 @@ module dittany_vrf_tb;
     bit ready;
     if (lsu_st_valid === 1'b1) store_valid_cycles++;
     else store_valid_cycles = 0;
+    if (lsu_st_valid === 1'b1 && store_jobs.size() > 0 && !store_valid_edge.exists(store_jobs[0].order))
+      store_valid_edge[store_jobs[0].order] = cycle;
     ready = armed && core.range(0, 99) >= store_stall_percent && store_valid_cycles > store_wait_valid;
     if (store_jobs.size() > 0) begin
       if (store_jobs[0].beat_delay > 0 && cycle + 1 < store_jobs[0].taken_edge + store_jobs[0].beat_delay) ready = 0;
@@ -1132,9 +1143,11 @@ module dittany_vrf_tb;
 
   // tiles through a row-major memory image
   task automatic test_tiles();
-    int cases = 10;
-    bit [31:0] expected[10][16][16];
-    max_cycles = 8000;
+    int cases = 16;
+    bit [31:0] expected[16][16][16];
+    bit [31:0] rises[64];
+    bit [31:0] falls[64];
+    max_cycles = 14000;
 
     for (int c = 0; c < cases; c++) begin
       int base = 1536 * c;
@@ -1153,26 +1166,39 @@ module dittany_vrf_tb;
     // expected C straight from the image
     for (int c = 0; c < cases; c++) begin
       int base = 1536 * c;
-      int b_base = c == 9 ? base : base + 256;
+      int b_base = c == cases - 1 ? base : base + 256;
       bit transposed = c < TILE_CASES ? tile_case_transposed(c) : c % 2 == 1;
       for (int i = 0; i < tile_size; i++)
         for (int j = 0; j < tile_size; j++) begin
+          int mac_cell = 16 * (i / 4) + 4 * (i % 4) + j % 4;
           bit [31:0] sum;
           for (int n = 0; n < 4; n++) sum[8*n +: 8] = memory[base + 512 + 64 * i + 4 * j + n];
           for (int k = 0; k < tile_size; k++) begin
             int a = $signed(memory[base + 16 * i + k]);
             int b = $signed(transposed ? memory[b_base + 16 * j + k] : memory[b_base + 16 * k + j]);
+            bit [31:0] previous = sum;
             sum += 32'(a * b);
+            if (k > 0) begin
+              rises[mac_cell] |= ~previous & sum;
+              falls[mac_cell] |= previous & ~sum;
+            end
           end
           expected[c][i][j] = sum;
         end
     end
 
+    // C(i, j) accumulates in cell (i mod 4, j mod 4) of lane i div 4, so every bit of every
+    // cell must rise and fall between two steps of some group
+    for (int mac_cell = 0; mac_cell < 64; mac_cell++)
+      if (rises[mac_cell] != '1 || falls[mac_cell] != '1)
+        fail($sformatf("tile cases never raise accumulator bits %h or never lower bits %h of cell (%0d,%0d) in lane %0d",
+                       ~rises[mac_cell], ~falls[mac_cell], (mac_cell / 4) % 4, mac_cell % 4, mac_cell / 16));
+
     for (int c = 0; c < cases; c++) begin
       int base = 1536 * c;
       int vd = 4 * (c % 4);
       int va = 16 + 2 * (c % 8);
-      int vb = c == 9 ? va : va + 1;
+      int vb = c == cases - 1 ? va : va + 1;
       bit transposed = c < TILE_CASES ? tile_case_transposed(c) : c % 2 == 1;
       core.load_memory(va, base, -1);
       if (vb != va) core.load_memory(vb, base + 256, -1);
@@ -1180,7 +1206,7 @@ module dittany_vrf_tb;
       core.tmma(vd, va, vb, transposed);
       for (int m = 0; m < 4; m++) core.store_memory(vd + m, base + 512, m);
     end
-    drain();
+    drain(12000);
 
     for (int c = 0; c < cases; c++) begin
       int base = 1536 * c;
@@ -1210,12 +1236,90 @@ module dittany_vrf_tb;
     end
   endtask
 
+  task automatic settle(output int first);
+    drain();
+    wait_cycles(4);
+    first = model.dispatched;
+  endtask
+
+  // an event of the last instruction queued since settle, counted from the edge that took the first
+  task automatic time_from_idle(string name, int first, string event_name, int bound);
+    int last;
+    longint seen = -1;
+    drain();
+    last = model.dispatched - 1;
+    case (event_name)
+      "lsu_ld_ready": if (load_ready_edge.exists(last)) seen = load_ready_edge[last];
+      "first load beat": if (load_first_beat_edge.exists(last)) seen = load_first_beat_edge[last];
+      "lsu_st_valid": if (store_valid_edge.exists(last)) seen = store_valid_edge[last];
+      default: if (lives[last].reported) seen = lives[last].ended;
+    endcase
+    if (last > first && lives[first + 1].taken != lives[first].taken + 1)
+      fail($sformatf("%s: taken at edges %0d and %0d, not back to back", name, lives[first].taken, lives[first + 1].taken));
+    if (seen < 0) fail($sformatf("%s: no %s seen", name, event_name));
+    else begin
+      int cycles = int'(seen - lives[first].taken);
+      $display("issue timing, %s: %s %0d cycles after taken, bound %0d", name, event_name, cycles, bound);
+      if (cycles > bound)
+        fail($sformatf("%s: %s at edge %0d, %0d cycles after the edge %0d that took the first, bound %0d",
+                       name, event_name, seen, cycles, lives[first].taken, bound));
+    end
+  endtask
+
+  // Each bound sums the issue bound (3), the end of the TMMA's reads or writes (8 for va, 60 for vb,
+  // 86 for the group) and the port bound (4 for lsu_ld_ready, 12 for lsu_st_valid, 8 for a report),
+  // the way Dittany-VRF interface, Issue timing, sums them for a LOAD of va.
+  task automatic test_issue_timing();
+    int first;
+    for (int n = 0; n < 2; n++) begin
+      settle(first);
+      core.load(20 + n);
+      time_from_idle("LOAD alone", first, "lsu_ld_ready", 7);
+      settle(first);
+      core.store(20 + n);
+      time_from_idle("STORE alone", first, "lsu_st_valid", 15);
+      settle(first);
+      core.refused();
+      time_from_idle("refused alone", first, "report", 11);
+      settle(first);
+      core.tmma(4 * n, 16 + n, 21 + n, n);
+      time_from_idle("TMMA alone", first, "report", 97);
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      settle(first);
+      core.tmma(4 * n, 16 + n, 21 + n, n % 2);
+      core.load(16 + n);
+      time_from_idle("LOAD va behind TMMA", first, "first load beat", 15);
+    end
+
+    for (int n = 0; n < 2; n++) begin
+      settle(first);
+      core.tmma(8 * n, 17 + n, 22 + n, n);
+      core.load(22 + n);
+      time_from_idle("LOAD vb behind TMMA", first, "first load beat", 67);
+      settle(first);
+      core.tmma(4 + 8 * n, 19 + n, 19 + n, 1 - n);
+      core.load(19 + n);
+      time_from_idle("LOAD va behind TMMA with va = vb", first, "first load beat", 67);
+      settle(first);
+      core.tmma(8 * n, 16 + n, 24 + n, n);
+      core.load(8 * n + 3 * n);
+      time_from_idle("LOAD of the group behind TMMA", first, "first load beat", 93);
+      settle(first);
+      core.tmma(4 + 8 * n, 18 + n, 25 + n, 1 - n);
+      core.store(4 + 8 * n + 2 - n);
+      time_from_idle("STORE of the group behind TMMA", first, "lsu_st_valid", 101);
+    end
+  endtask
+
   // scoreboard rules
   task automatic test_hazards();
     longint taken_before;
-    max_cycles = 12000;
+    max_cycles = 14000;
     load_all();
     drain();
+    test_issue_timing();
 
     // the older TMMA has finished with v12 while the younger still reads it
     core.tmma(0, 8, 12);

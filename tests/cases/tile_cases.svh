@@ -1,9 +1,9 @@
 // hand-computed tiles, each as A, the bytes of vb, C before and C after
 
-localparam int TILE_CASES = 6;
+localparam int TILE_CASES = 12;
 
 function automatic bit tile_case_transposed(int index);
-  return index == 1 || index == 5;
+  return index == 1 || index == 5 || index == 7 || index == 10 || index == 11;
 endfunction
 
 function automatic bit [7:0] tile_case_a(int index, int i, int k);
@@ -12,7 +12,12 @@ function automatic bit [7:0] tile_case_a(int index, int i, int k);
     2: return 8'h80;
     3: return 8'h7F;
     4: return 8'(k - 8);
-    default: return (k == 0) ? 8'd1 : 8'd0;
+    5: return (k == 0) ? 8'd1 : 8'd0;
+    6, 7: return 8'd1;
+    8: return (k == 15) ? 8'hFE : (k % 2 == 0) ? 8'h01 : 8'hFF;
+    9: return 8'h80;
+    10: return 8'h7F;
+    default: return 8'h81;
   endcase
 endfunction
 
@@ -21,7 +26,12 @@ function automatic bit [7:0] tile_case_b(int index, int n);
     0, 1: return 8'(n);
     2, 3: return 8'h80;
     4: return 8'd1;
-    default: return (n % 16 == 0) ? 8'(n / 16 + 1) : 8'd0;
+    5: return (n % 16 == 0) ? 8'(n / 16 + 1) : 8'd0;
+    6, 8: return 8'd1;
+    // transposed, so B(k, j) is this byte for n mod 16 = k
+    7: return (n % 16 == 15) ? 8'd2 : (n % 2 == 0) ? 8'hFF : 8'h01;
+    9, 10: return 8'h80;
+    default: return (n % 16 < 8) ? 8'h81 : 8'h7F;
   endcase
 endfunction
 
@@ -29,7 +39,10 @@ function automatic bit [31:0] tile_case_c0(int index, int i, int j);
   case (index)
     2: return 32'h7FFF_FFFF;
     4: return 32'(16 * i + j);
-    5: return 32'hFFFF_FFFF;
+    5, 6, 8: return 32'hFFFF_FFFF;
+    9: return 32'h7FFC_0000 + 32'h1000 * j;
+    10: return 32'h0003_F800 + 32'(16 * i + j);
+    11: return 32'hFFFF_0000 + 32'(j);
     default: return 32'd0;
   endcase
 endfunction
@@ -46,12 +59,24 @@ function automatic bit [31:0] tile_case_c(int index, int i, int j);
     // the sum of k - 8 over k is -8
     4: return 32'(16 * i + j - 8);
     // only B(0, j) = j + 1 is used, onto -1
-    default: return 32'(j);
+    5: return 32'(j);
+    // -1 plus sixteen products of +1, so step 0 carries through every bit
+    6: return 32'h0000_000F;
+    // partial sums -1, 0, -1 and so on, every bit flipping at each step, and +2 last
+    7: return 32'h0000_0001;
+    // from -1 the same flipping, ending on -2
+    8: return 32'hFFFF_FFFE;
+    // 16 x 16384 carries past 0x7FFFFFFF
+    9: return 32'h8000_0000 + 32'h1000 * j;
+    // 16 x -16256 takes away 0x3F800, crossing 0x30000, 0x20000 and 0x10000
+    10: return 32'(16 * i + j);
+    // eight products of +16129 cross zero upwards, eight of -16129 come back
+    default: return 32'hFFFF_0000 + 32'(j);
   endcase
 endfunction
 
 // case, i, j, C(i, j)
-localparam int TILE_SPOTS = 16;
+localparam int TILE_SPOTS = 26;
 localparam int TILE_SPOT[TILE_SPOTS][4] = '{
   '{0, 0, 0, 32'h0000_0000},
   '{0, 3, 5, 32'h0000_0035},
@@ -68,5 +93,15 @@ localparam int TILE_SPOT[TILE_SPOTS][4] = '{
   '{4, 0, 8, 32'h0000_0000},
   '{4, 15, 15, 32'h0000_00F7},
   '{5, 4, 9, 32'h0000_0009},
-  '{5, 11, 0, 32'h0000_0000}
+  '{5, 11, 0, 32'h0000_0000},
+  '{6, 0, 0, 32'h0000_000F},
+  '{6, 13, 6, 32'h0000_000F},
+  '{7, 2, 11, 32'h0000_0001},
+  '{8, 5, 3, 32'hFFFF_FFFE},
+  '{8, 15, 12, 32'hFFFF_FFFE},
+  '{9, 0, 0, 32'h8000_0000},
+  '{9, 10, 15, 32'h8000_F000},
+  '{10, 7, 14, 32'h0000_007E},
+  '{11, 3, 0, 32'hFFFF_0000},
+  '{11, 12, 9, 32'hFFFF_0009}
 };
