@@ -512,7 +512,47 @@ Each lane's four banks form one column on its outer edge, turned so that their p
 The spine's load-store path and port registers sit at the south end, the crossbar at the height of the lane links.
 
 The lanes route on M1 to M5 and the top on M1 to M7; M8 and M9 carry power.
-A scripted H-tree on M6 and M7 runs from one root at the spine's center to one tap per lane, at the middle of its spine-facing edge.
+
+.. list-table:: Sizes from the first synthesis
+   :header-rows: 1
+
+   * - item
+     - size
+   * - lane die
+     - 65.556 x 122.040 um (core 64.476 x 120.960 um, four bank pitches of 30.24 um)
+   * - lane utilization
+     - 54.5% at the start, cells and banks over the core
+   * - spine
+     - 40 um wide, the full height
+   * - south band under the lanes
+     - 19.44 um, for the load-store path and the port registers
+   * - channel between stacked lanes
+     - 9.72 um
+   * - top die
+     - 172.206 x 278.640 um
+
+The lane core is four bank pitches high, and its width follows from the synthesized area (flops counted as their scan twins) at 54%.
+The top die is two lanes and the spine wide, and two lanes, a channel and the south band high.
+
+Power grid
+^^^^^^^^^^
+
+A lane's grid is M1 and M2 rails under M5 straps of 0.216 um every 5.4 um, which are its supply pins.
+The straps cross the banks' M4 supply pins with vias whose M4 stays inside the pin, because a shape of the pin's full 0.096 um height breaks rule M4.W.3.
+The top adds M8 straps of 1.6 um every 21.6 um and M9 straps of 1.6 um every 10.8 um, joined to the lanes' M5 pins by one via array per stack of at most seven cut rows, so that no M6 pad exceeds the rule's 0.64 um.
+The top is fed from the core's bump array, a 16 um bump of each rail every 50 um in each direction.
+
+Clock tree
+^^^^^^^^^^
+
+The clock enters at the middle of the south edge and runs up the spine on M7 to one root at the centre of the four lane clock pins.
+From the root an M7 wire runs up and down the centreline to a branch buffer level with each lane pair, and an M6 wire runs from each branch buffer to two tap buffers, each beside one lane's clock pin, at mirrored positions.
+Every net of the H therefore joins mirrored points on one straight line, which keeps the router from laying its halves apart (see the lecture notes on adders, parallel prefix and H-tree layout, section 2.4, for the recursive H layout).
+The script finds the lanes and their pins by query and stops if the lanes are not level or not mirrored.
+The H's nets are routed at double spacing and default width, because the M6 and M7 width table holds no width between 0.032 and 0.16 um and the router lays a wider rule at the least width.
+
+Inside a lane the tree is built under the lane's clock gate, with the banks' clock pins taken off it and each bank hung on its own copy of the nearest leaf buffer.
+The spine's own tree grows from a tap at the root, and both it and the ``axi_clk`` tree are lengthened by delay cells to the latency of the taps plus a lane's tree.
 
 Budgets
 -------
@@ -544,3 +584,10 @@ Budgets
    * - IR drop
      - 3%
      - 1% in a lane, 2% at the top
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6721cd3, the RTL of the first whole sign-off runs of both levels.
+A later change of the RTL needs a reason from a sign-off or check report, a review finding or a failing test, named in its commit.
+Coverage (90% of lines and branches) and the mutant bars run in CI from then on.

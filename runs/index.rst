@@ -68,3 +68,23 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 (rule M4.W.3 over the whole lane)
      - 3,549
      - lane-bank-vias.rst
+   * - 6
+     - ``vrf_lane``
+     - sign-off, whole run, SIGNOFF PASS
+     - +90.7
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 3,549
+     - signoff-6721cd3.rst
+   * - 7
+     - ``dittany_vrf``
+     - sign-off, whole run, SIGNOFF FAIL (gatesim, ir, drc)
+     - +110.9
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 router, 1 drc (V0.M1.AUX.3)
+     - 2,639
+     - signoff-6721cd3.rst

@@ -4,43 +4,49 @@ Dittany-VRF is the tile-storage vector register file and outer-product unit of o
 It holds 32 vector registers of 2,048 bits and executes tile instructions that multiply two 16 x 16 INT8 tiles and accumulate into a 16 x 16 INT32 tile, one instruction every 64 cycles.
 It is built in ASAP7 at 850 MHz from four mirrored lane partitions (`vrf_lane`, each with four 64 x 64 register file banks and a 4 x 4 multiply-accumulate array) and a top level (`dittany_vrf`) whose own logic is the spine.
 
-<img src="doc/images/dittany_vrf_placed.png" width="240" alt="placed top level: four lanes beside the spine, ports at the south edge">
+<img src="doc/images/dittany_vrf_final.png" width="240" alt="routed top level: four lane abstracts beside the spine, power straps, ports at the south edge">
 
-The picture is the placed top level (drawn by `scripts/layout_image.tcl`), lanes 0 and 1 on the left and the mirrored lanes 2 and 3 on the right.
+The picture is the routed top level (drawn by `flow/picture.tcl`), lanes 0 and 1 on the left and the mirrored lanes 2 and 3 on the right, with the M8 and M9 power straps over them.
 
 ## Status
 
 The design is **not signed off**.
-Both levels are synthesized and placed at 850 MHz; clock trees, routing, GDS and sign-off are not done yet.
-Figures below come from the runs recorded in runs/, on commit 2fdec51 for the lane; the spine RTL is still being completed.
+The lane partition gives SIGNOFF PASS.
+The top gives SIGNOFF FAIL on three checks, listed in signoff/pending: static IR drop, one DRC marker, and the gate-level simulation, whose lane assertions judge the lanes' power-up state.
+The RTL is frozen at commit 6721cd3.
+Unless a row says otherwise, the figures come from the whole sign-off runs of both levels on the layouts rebuilt from commit 6721cd3 (runs/signoff-6721cd3.rst), and the own checks on them.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup at SS, 5% OCV, flat with parasitics | slack >= 0 | lane +76.2 ps placed, ideal clocks; top not yet | runs/lane-first-synthesis.rst |
-| hold at SS and FF | slack >= 0 | not timed (no clock tree) | |
-| skew in the `clk` domain | 100 ps | not built | |
-| insertion delay | 595 ps | not built | |
-| tap arrival spread at SS | 20 ps | not built | |
-| hold buffers | under 10% of cell area | not built | |
-| SLVT share | at most 35% of cells | lane 4 of 28,813 cells placed | runs/lane-first-synthesis.rst |
-| idle power at TT | at most 15% of full load | not measured | |
-| lane utilization at the start | 54% | 54.5% | runs/lane-first-synthesis.rst |
-| channels between partitions | at most 12 um | 9.72 um | `make check-floorplan-top` |
-| static IR drop | 3% (1% lane, 2% top) | not measured | |
-| sustained rate | 64 cycles per tile | not measured yet | |
+| target | limit | lane | top, flat where stated | run or check |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, extracted | slack >= 0 | +90.7 ps | +110.9 ps; flat see below | sign-off |
+| hold at SS and FF | slack >= 0 | +40.8 ps SS, +11.2 ps FF | +24.9 ps SS, +6.4 ps FF | sign-off |
+| flat timing over both levels | slack >= 0 | | see runs/signoff-6721cd3.rst | `make check-flat_timing` |
+| skew in the `clk` domain | 100 ps | 7.7 ps | 27.3 ps own registers | sign-off, `make check-clock_skew` |
+| insertion delay | 595 ps | 221.6 ps mean | 404.2 ps mean of own registers | sign-off, `make check-clock_skew` |
+| tap arrival spread at SS | 20 ps | | see runs/signoff-6721cd3.rst | `make check-tap_spread` |
+| hold buffers | under 10% of cell area | 2.2% | see runs/signoff-6721cd3.rst | `make check-hold_buffers` |
+| SLVT share | at most 35% of cells | 0.2% | see runs/signoff-6721cd3.rst | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load | | see runs/signoff-6721cd3.rst | `make check-idle_power` |
+| lane utilization at the start | 54% | 54.5% | | `make check-floorplan-lane` |
+| channels between partitions | at most 12 um | | 9.72 um | `make check-floorplan-top` |
+| static IR drop | 1% lane, 2% top | 0.42% | 6.62% (fails) | sign-off |
+| DRC | no marker beyond stock | 0 | 1 (fails) | sign-off |
+| sustained rate | 64 cycles per tile | 64 | 64 | bench workload |
+| cells | about 21,000 a lane, 99,000 in all | 21,320 synthesized | 96,991 over both levels | sign-off |
 
-Open items are listed in signoff/pending as they are found.
+Open items stand in signoff/pending, each with its figure and cause; runs/index.rst lists every run.
 
 ## Use
 
-The project needs the installed tools named in tools/README.rst (synthesis, place and route, simulation, equivalence), OpenROAD, Verilator and the `signoff` command, which is the project's sign-off.
+The project needs the installed tools named in tools/README.rst (synthesis, place and route, simulation, equivalence), OpenROAD, KLayout, Verilator and the `signoff` command, which is the project's sign-off.
 Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: the function checks of both levels, the lane flow through placement, the floorplan check, equivalence and the early sign-off checks |
-| `make place-lane`, `make place-top` | synthesize and place one level |
-| `make check-floorplan-lane`, `make check-floorplan-top` | hold the placed design to the floorplan and scan targets |
+| `make ci` | the CI checks: lock, design, bench, coverage and mutants of both levels, the lane flow through placement, the floorplan check, equivalence and the early sign-off checks |
+| `make final-lane`, `make final-top` | build one level to GDS, with its views or its flat GDS |
+| `make signoff` | rebuild both levels to GDS, run the whole sign-off of the lane and then of the top, and the own checks |
+| `make checks`, `make checks-test` | the own checks of the targets that sign-off does not measure, and the runs that show each refusing a bad input |
 
 `build/` may be a link to a folder elsewhere; the Makefile creates it if it is missing.
 
@@ -50,9 +56,9 @@ Only its verdict SIGNOFF PASS counts as signed off.
 |---|---|
 | doc/ | the plan (specification of the inside), the interface, the design review |
 | rtl/, models/ | RTL, and the simulation model of the register file bank |
-| tb/, tests/ | the testbench and reference model, test inputs |
+| tb/, tests/ | the testbench and reference model, the benches of the own checks, test inputs |
 | constraints/ | SDC by level and mode |
-| flow/, scripts/ | the layout flow by stage and level, own checks |
+| flow/, scripts/ | the layout flow by stage and level, the own checks |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/, designs/ | sign-off configuration and pending items |
 | runs/ | the table of runs and their records |
