@@ -19,11 +19,13 @@ set rail_width 0.018
 set strap_width 0.216
 set strap_pitch 5.4
 set strap_offset 2.7
+# The lanes' 102 mW leave a mesh of 1.6 um straps every 21.6 um on M8 and 10.8 um on M9 at 5.1% of static drop.
+# Both layers now carry a strap of each rail every 5.4 um; wider M9 straps at that pitch break its spacing rule.
 set upper_width 1.6
-set upper_pitch 21.6
+set upper_pitch 5.4
 set upper_offset 5.4
-# M9 runs at half the M8 pitch, so that every bump of the 50 um array covers an M9 strap of its own rail.
-set top_pitch 10.8
+set top_pitch 5.4
+set top_width 1.6
 
 # bumps over the core, each rail on a 50 um grid, VSS a half step from VDD in both directions
 set bump_pitch 50.0

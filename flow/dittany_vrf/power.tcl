@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width $upper_width -pitch $upper_pitch -offset $upper_offset
-add_pdn_stripe -grid core -layer M9 -width $upper_width -pitch $top_pitch -offset $upper_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $upper_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The cut pitches keep the V6 and V8 arrays at the spacing that the rules ask. An M6 shape may be at most

@@ -16,7 +16,8 @@ set gate_inset 3.0
 
 # power grid
 set rail_width 0.018
-set strap_width 0.216
+# The straps are the lane's supply pins, and the top feeds the lane's current along them to its M8 straps.
+set strap_width 0.408
 set strap_pitch 5.4
 set strap_offset 2.7
 
