@@ -308,6 +308,7 @@ With an empty dispatch queue and nothing in flight, an instruction taken at edge
 A ``TMMA`` or ``TMMA.T`` that issues while no other one executes ends its reads of ``va`` within 8 cycles of its issue, its reads of ``vb`` within 60 cycles and the writes of its group within 86 cycles.
 A ``LOAD`` that issues raises ``lsu_ld_ready`` within 4 cycles, and a ``STORE`` raises ``lsu_st_valid`` within 12 cycles.
 These bounds hold whatever the data, so a ``LOAD`` of ``va`` right behind such a ``TMMA`` takes its first beat within 15 cycles of the edge at which the ``TMMA`` was taken.
+A second ``TMMA`` or ``TMMA.T`` that issues while one executes, with no conflict between them, ends its reads of ``va`` within 69 cycles of the older one's issue, because it starts 64 cycles after the older one.
 
 Sustained rate
 --------------

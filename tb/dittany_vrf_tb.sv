@@ -1293,6 +1293,15 @@ module dittany_vrf_tb;
       time_from_idle("LOAD va behind TMMA", first, "first load beat", 15);
     end
 
+    // the second TMMA runs in the other context, 64 cycles behind the first: 3 + 69 + 4
+    for (int n = 0; n < 2; n++) begin
+      settle(first);
+      core.tmma(8 * n, 16 + n, 21 + n, n);
+      core.tmma(4 + 8 * n, 18 + n, 23 + n, 1 - n);
+      core.load(18 + n);
+      time_from_idle("LOAD va behind a second TMMA", first, "first load beat", 76);
+    end
+
     for (int n = 0; n < 2; n++) begin
       settle(first);
       core.tmma(8 * n, 17 + n, 22 + n, n);
