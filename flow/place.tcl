@@ -25,6 +25,13 @@ if {[llength $open_points]} {
 # scan_en is under case analysis, which buffer_ports passes by, so its buffer is put in by hand.
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_buffer -net_name scan_en_tree
+
+# Later repairs removed three input buffers of the top, so the nets between ports and their buffers are kept.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk axi_clk} || [string match scan_* [$bterm getName]]} continue
+  $net setDoNotTouch 1
+}
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $build/global.odb
 

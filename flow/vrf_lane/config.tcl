@@ -17,7 +17,8 @@ set gate_inset 3.0
 # power grid
 set rail_width 0.018
 # The straps are the lane's supply pins, and the top feeds the lane's current along them to its M8 straps.
-set strap_width 0.408
+# At 0.408 um pdngen takes stretched fixed vias onto the bank pins, which break rule M4.W.3; 0.312 um takes none.
+set strap_width 0.312
 set strap_pitch 5.4
 set strap_offset 2.7
 
