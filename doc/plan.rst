@@ -537,9 +537,10 @@ The top die is two lanes and the spine wide, and two lanes, a channel and the so
 Power grid
 ^^^^^^^^^^
 
-A lane's grid is M1 and M2 rails under M5 straps of 0.216 um every 5.4 um, which are its supply pins.
+A lane's grid is M1 and M2 rails under M5 straps of 0.312 um every 5.4 um, which are its supply pins.
 The straps cross the banks' M4 supply pins with vias whose M4 stays inside the pin, because a shape of the pin's full 0.096 um height breaks rule M4.W.3.
-The top adds M8 straps of 1.6 um every 21.6 um and M9 straps of 1.6 um every 10.8 um, joined to the lanes' M5 pins by one via array per stack of at most seven cut rows, so that no M6 pad exceeds the rule's 0.64 um.
+The top adds M8 and M9 straps of 1.6 um, one of each rail every 5.4 um on both layers, joined to the lanes' M5 pins by one via array per stack of at most seven cut rows, so that no M6 pad exceeds the rule's 0.64 um.
+The lanes draw about 102 mW of the top's 107 mW, and the mesh is sized for that current against the top's share of 2% of static drop (runs/ir-drop.rst).
 The top is fed from the core's bump array, a 16 um bump of each rail every 50 um in each direction.
 
 Clock tree

@@ -88,3 +88,33 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 1 drc (V0.M1.AUX.3)
      - 2,639
      - signoff-6721cd3.rst
+   * - 8
+     - ``dittany_vrf``
+     - power and drop checks, four trial grids
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ir-drop.rst
+   * - 9
+     - ``vrf_lane``
+     - sign-off, whole run, SIGNOFF PASS
+     - +105.4
+     - 0
+     - +15.2 (FF)
+     - 0
+     - 0
+     - 3,548
+     - signoff-89aab45.rst
+   * - 10
+     - ``dittany_vrf``
+     - sign-off, whole run, SIGNOFF OPEN (gatesim, drc)
+     - +98.1
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 router, 1 drc (V0.M1.AUX.3)
+     - 2,669
+     - signoff-89aab45.rst

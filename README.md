@@ -12,29 +12,31 @@ The picture is the routed top level (drawn by `flow/picture.tcl`), lanes 0 and 1
 
 The design is **not signed off**.
 The lane partition gives SIGNOFF PASS.
-The top gives SIGNOFF FAIL on three checks, listed in signoff/pending: static IR drop, one DRC marker, and the gate-level simulation, whose lane assertions judge the lanes' power-up state.
+The top gives SIGNOFF OPEN: every check passes but the gate-level simulation, whose lane assertions judge the lanes' power-up state before the distributed reset reaches them, and one DRC marker in the spine.
+Of the project's own checks, flat timing misses hold at FF by 5.6 ps on load data inputs; the others pass.
+Each open item stands in signoff/pending with its figure and cause.
 The RTL is frozen at commit 6721cd3.
-Unless a row says otherwise, the figures come from the whole sign-off runs of both levels on the layouts rebuilt from commit 6721cd3 (runs/signoff-6721cd3.rst), and the own checks on them.
+The figures come from the whole sign-off runs of both levels and the own checks on the layouts of commit 89aab45 (runs/signoff-89aab45.rst).
 
-| target | limit | lane | top, flat where stated | run or check |
+| target | limit | lane | top, or flat where stated | from |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | slack >= 0 | +90.7 ps | +110.9 ps; flat see below | sign-off |
-| hold at SS and FF | slack >= 0 | +40.8 ps SS, +11.2 ps FF | +24.9 ps SS, +6.4 ps FF | sign-off |
-| flat timing over both levels | slack >= 0 | | see runs/signoff-6721cd3.rst | `make check-flat_timing` |
-| skew in the `clk` domain | 100 ps | 7.7 ps | 27.3 ps own registers | sign-off, `make check-clock_skew` |
-| insertion delay | 595 ps | 221.6 ps mean | 404.2 ps mean of own registers | sign-off, `make check-clock_skew` |
-| tap arrival spread at SS | 20 ps | | see runs/signoff-6721cd3.rst | `make check-tap_spread` |
-| hold buffers | under 10% of cell area | 2.2% | see runs/signoff-6721cd3.rst | `make check-hold_buffers` |
-| SLVT share | at most 35% of cells | 0.2% | see runs/signoff-6721cd3.rst | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load | | see runs/signoff-6721cd3.rst | `make check-idle_power` |
+| setup at SS, 5% OCV, extracted | slack >= 0 | +105.4 ps | +98.1 ps; flat +105.3 ps | sign-off; `make check-flat_timing` |
+| hold at SS and FF | slack >= 0 | +45.1 ps SS, +15.2 ps FF | +29.2 ps SS, +3.9 ps FF; flat -5.6 ps at FF (misses) | sign-off; `make check-flat_timing` |
+| skew in the `clk` domain | 100 ps | 12.4 ps | flat 38.5 ps (`axi_clk` 6.7 ps) | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps | 217.9 ps mean | flat 420.9 to 459.3 ps | sign-off; `make check-clock_skew` |
+| tap arrival spread at SS | 20 ps | | 2.2 ps | `make check-tap_spread` |
+| hold buffers | under 10% of cell area | 2.6% | 2.9%, flat 2.7% | `make check-hold_buffers` |
+| SLVT share | at most 35% of cells | 0.0% | 2.5%, flat 0.4% | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load | | 1.8% | `make check-idle_power` |
 | lane utilization at the start | 54% | 54.5% | | `make check-floorplan-lane` |
 | channels between partitions | at most 12 um | | 9.72 um | `make check-floorplan-top` |
-| static IR drop | 1% lane, 2% top | 0.42% | 6.62% (fails) | sign-off |
-| DRC | no marker beyond stock | 0 | 1 (fails) | sign-off |
+| static IR drop | 1% lane, 2% top | 0.46% | 1.73% VDD, 1.83% VSS | sign-off |
+| DRC | no marker beyond stock | 0 | 1 (open) | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | bench workload |
-| cells | about 21,000 a lane, 99,000 in all | 21,320 synthesized | 96,991 over both levels | sign-off |
+| cells | about 21,000 a lane, 99,000 in all | 21,320 synthesized | 96,986 over both levels | sign-off |
 
-Open items stand in signoff/pending, each with its figure and cause; runs/index.rst lists every run.
+runs/index.rst lists every run, and runs/mutants.rst the mutants that survive and why.
+Power and drop figures are estimates, because the banks have a typical view only and count at the 1.2 mW each that the specification gives.
 
 ## Use
 
