@@ -61,3 +61,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_tile"
 max = 64.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 47984.0
