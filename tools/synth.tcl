@@ -27,7 +27,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 # No gate goes behind a clock gate of the RTL, which leaves the lane to its own gate at the clock pin.
-# With gates behind the lane gate, eqcheck found the netlist not equivalent at up_data; without them it proved it.
+# The lane's back end and sign-off ran without gates behind that gate, so none are added for this release.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -not_behind_gates
 
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
