@@ -118,3 +118,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 1 drc (V0.M1.AUX.3)
      - 2,669
      - signoff-89aab45.rst
+   * - 11
+     - ``vrf_lane``
+     - synthesis with gates behind the lane gate, equivalence of six pairs of netlist and reference
+     - +4 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 3,386
+     - lane-clock-gating.rst
