@@ -1,9 +1,17 @@
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set top_netlist $::env(TOP_NETLIST)
 set lane_netlist $::env(LANE_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set lane_spef $::env(LANE_SPEF)
-set checks [expr {$corner eq "SS" ? {flat_timing_SS clock_skew tap_spread} : [list flat_timing_$corner]}]
+if {$mode eq "func"} {
+  set timing_check flat_timing_$corner
+  set where "at $corner"
+} else {
+  set timing_check flat_timing_${mode}_$corner
+  set where "at $corner in the $mode mode"
+}
+set checks [expr {$mode eq "func" && $corner eq "SS" ? [list $timing_check clock_skew tap_spread] : [list $timing_check]}]
 
 proc verdict {name pass text} {
   puts "$name [expr {$pass ? "PASS" : "FAIL"}] $text"
@@ -56,21 +64,29 @@ report_checks -path_delay min -digits 1
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
-proc worst_path {kind} {
-  set paths [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 1]
-  if {![llength $paths]} { return [list "" "no path"] }
-  set path [lindex $paths 0]
-  set slack [expr {[get_property $path slack] * 1.0}]
-  set from [get_full_name [get_property $path startpoint]]
-  set to [get_full_name [get_property $path endpoint]]
-  list $slack "$from to $to"
+proc worst_path {kind args} {
+  lindex [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 1 {*}$args] 0
+}
+
+proc slack_of {path} {
+  if {$path eq ""} { return "" }
+  expr {[get_property $path slack] * 1.0}
+}
+
+proc route_of {path} {
+  if {$path eq ""} { return "no path" }
+  return "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
 
 proc failing_endpoints {kind} {
   llength [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 }
-lassign [worst_path max] setup setup_path
-lassign [worst_path min] hold hold_path
+set setup_worst [worst_path max]
+set hold_worst [worst_path min]
+set setup [slack_of $setup_worst]
+set hold [slack_of $hold_worst]
+set setup_path [route_of $setup_worst]
+set hold_path [route_of $hold_worst]
 set setup_failing [failing_endpoints max]
 set hold_failing [failing_endpoints min]
 
@@ -87,9 +103,9 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
   }
   dict incr starts $kind
 }
-dict for {kind endpoints} $starts { puts "hold under 0 at $corner: $endpoints endpoints from $kind" }
+dict for {kind endpoints} $starts { puts "hold under 0 $where: $endpoints endpoints from $kind" }
 if {$setup eq "" || $hold eq ""} {
-  verdict flat_timing_$corner 0 "no timed path found"
+  verdict $timing_check 0 "no timed path found"
   exit 1
 }
 set failures 0
@@ -99,18 +115,127 @@ if {$unannotated + $partial > 0} {
 } else {
   set note ""
 }
+
+# port delays of the shift mode
+if {$mode eq "shift"} {
+  with_output_to_variable unset_delays { check_setup -no_input_delay -no_output_delay -verbose }
+  if {[string trim $unset_delays] ne ""} {
+    puts $unset_delays
+    incr failures
+    set ports [lmap line [split $unset_delays \n] { if {[regexp {^\s+(\S+)$} $line -> port]} { set port } else continue }]
+    append note ", ports without a delay: [join $ports {, }]"
+  }
+}
+
+# scan chains across the lane boundary
+# The lane's timing views are made in the functional mode, with scan_en held low. Here the chains are timed
+# through the lane's own cells in the shift mode, so every lane scan input must be timed and a timed path must
+# cross each lane scan pin.
+if {$mode eq "shift"} {
+  set kinds [expr {$corner eq "SS" ? {max min} : {min}}]
+  set kind_names {max setup min hold}
+  set scan_inputs [get_pins -quiet [lmap lane $lanes { string cat $lane/*/SI }]]
+  set scan_flops [llength $scan_inputs]
+  if {!$scan_flops} {
+    incr failures
+    append note ", no scan flop found in the lanes"
+  }
+  set counts {}
+  foreach kind $kinds {
+    set timed [llength [find_timing_paths -path_delay $kind -to $scan_inputs -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]]
+    puts "lane scan flops with a timed scan input for [dict get $kind_names $kind] $where: $timed of $scan_flops"
+    lappend counts "$timed of $scan_flops for [dict get $kind_names $kind]"
+    if {$timed < $scan_flops} { incr failures }
+  }
+
+  set crossings {}
+  foreach {direction label} {in "into the lanes" out "out of the lanes"} {
+    set boundary [get_pins -quiet [lmap lane $lanes { string cat $lane/scan_$direction* }]]
+    set uncrossed {}
+    set worst {max "" min ""}
+    foreach pin $boundary {
+      foreach kind $kinds {
+        set path [worst_path $kind -through $pin]
+        if {$path eq ""} {
+          lappend uncrossed [get_full_name $pin]
+        } elseif {[dict get $worst $kind] eq "" || [slack_of $path] < [slack_of [dict get $worst $kind]]} {
+          dict set worst $kind $path
+        }
+      }
+    }
+    set uncrossed [lsort -unique $uncrossed]
+    set crossed [expr {[llength $boundary] - [llength $uncrossed]}]
+    set figures [lmap kind $kinds {
+      set path [dict get $worst $kind]
+      if {$path eq ""} {
+        string cat "no " [dict get $kind_names $kind] " path"
+      } else {
+        format "worst %s %+.1f ps from %s" [dict get $kind_names $kind] [slack_of $path] [route_of $path]
+      }
+    }]
+    puts "scan chains $label $where: $crossed of [llength $boundary] lane scan pins crossed; [join $figures {; }]"
+    foreach kind $kinds {
+      if {[dict get $worst $kind] ne ""} { report_checks -path_delay $kind -through $boundary -digits 1 }
+    }
+    if {![llength $boundary]} {
+      incr failures
+      append note ", no lane scan pin $label"
+    } elseif {[llength $uncrossed]} {
+      incr failures
+      set named [join [lrange $uncrossed 0 3] {, }]
+      if {[llength $uncrossed] > 4} { append named " and [expr {[llength $uncrossed] - 4}] more" }
+      append note ", no timed path $label through $named"
+    }
+    lappend crossings "$crossed of [llength $boundary] $label"
+  }
+  append note ", lane scan inputs timed [join $counts { and }], lane scan pins crossed [join $crossings { and }]"
+}
+
+# hold between lane and spine registers
+# Lane and spine clocks part at the H-tree root, so the derates act in full on the H-tree's long M6 and M7
+# wires to the lane taps.
+if {$mode eq "func" && $corner eq "FF"} {
+  set lane_registers {}
+  set spine_registers {}
+  foreach register [all_registers -edge_triggered] {
+    if {[regexp {^u_lane\d/} [get_full_name $register]]} {
+      lappend lane_registers $register
+    } else {
+      lappend spine_registers $register
+    }
+  }
+  foreach {from to label} [list $lane_registers $spine_registers "lane to spine registers" \
+                               $spine_registers $lane_registers "spine to lane registers"] {
+    set path [worst_path min -from $from -to $to]
+    if {$path eq ""} {
+      puts "hold from $label $where: no path"
+      incr failures
+      append note ", no hold path from $label"
+      continue
+    }
+    set launch_cell [get_cells -of_objects [get_property $path startpoint]]
+    set launch [get_pins -of_objects $launch_cell -filter "direction == input && is_clock"]
+    set capture [get_property $path endpoint_clock_pin]
+    puts [format "hold from %s %s: %+.1f ps from %s, clock arrival %.1f ps early at %s and %.1f ps late at %s" \
+      $label $where [slack_of $path] [route_of $path] [get_property $launch arrival_min_rise] [get_full_name $launch] \
+      [get_property $capture arrival_max_rise] [get_full_name $capture]]
+    report_checks -path_delay min -from $from -to $to -digits 1
+  }
+}
+
 if {$corner eq "SS"} {
   set pass [expr {$setup >= 0 && $hold >= 0 && !$failures}]
-  verdict flat_timing_SS $pass [format "setup WNS %+.1f ps (%s, %d endpoints under 0), hold WNS %+.1f ps (%s, %d endpoints under 0) at SS%s" \
-    $setup $setup_path $setup_failing $hold $hold_path $hold_failing $note]
+  verdict $timing_check $pass [format "setup WNS %+.1f ps (%s, %d endpoints under 0), hold WNS %+.1f ps (%s, %d endpoints under 0) %s%s" \
+    $setup $setup_path $setup_failing $hold $hold_path $hold_failing $where $note]
 } else {
   set pass [expr {$hold >= 0 && !$failures}]
-  verdict flat_timing_$corner $pass [format "hold WNS %+.1f ps (%s, %d endpoints under 0) at %s%s" \
-    $hold $hold_path $hold_failing $corner $note]
+  verdict $timing_check $pass [format "hold WNS %+.1f ps (%s, %d endpoints under 0) %s%s" \
+    $hold $hold_path $hold_failing $where $note]
 }
 if {!$pass} { incr failures }
 
-if {$corner eq "SS"} {
+if {$mode eq "func" && $corner eq "SS"} {
   # clock arrival at every register of both levels, late
   foreach clock {clk axi_clk} {
     set pins [all_registers -clock $clock -edge_triggered -clock_pins]

@@ -55,43 +55,65 @@ check-hold_buffers-test check-slvt_share-test: check-%-test:
 lane_signoff ?= build/signoff/vrf_lane
 top_signoff ?= build/signoff/dittany_vrf
 flat_sdc ?= constraints/dittany_vrf.func.sdc
+flat_shift_sdc ?= constraints/dittany_vrf.shift.sdc
 
-# $(call flat_session,log,corner,constraints)
+# $(call flat_session,log,corner,constraints,mode)
 flat_session = mkdir -p $(checks_dir); status=0; \
-  $(call check_layout,$(1),scripts/check_flat.tcl,LEVEL=dittany_vrf BUILD=build/dittany_vrf CORNER=$(2) FLAT_SDC=$(3) \
+  $(call check_layout,$(1),scripts/check_flat.tcl,LEVEL=dittany_vrf BUILD=build/dittany_vrf CORNER=$(2) FLAT_SDC=$(3) MODE=$(4) \
     TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
     TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
     TOP_SPEF=$(top_signoff)/parasitics/$(2).spef LANE_SPEF=$(lane_signoff)/parasitics/$(2).spef) || status=$$?; \
   echo $$status > $(1).status
 
 $(checks_dir)/flat_SS.log $(checks_dir)/flat_FF.log: $(checks_dir)/flat_%.log: FORCE
-	@$(call flat_session,$@,$*,$(flat_sdc))
+	@$(call flat_session,$@,$*,$(flat_sdc),func)
+
+$(checks_dir)/flat_shift_SS.log $(checks_dir)/flat_shift_FF.log: $(checks_dir)/flat_shift_%.log: FORCE
+	@$(call flat_session,$@,$*,$(flat_shift_sdc),shift)
 
 status_of = "$$(cat $(1).status 2>/dev/null)"
+flat_logs := $(addprefix $(checks_dir)/flat_,SS.log FF.log shift_SS.log shift_FF.log)
 
-check-flat_timing: $(checks_dir)/flat_SS.log $(checks_dir)/flat_FF.log
-	@python3 scripts/verdict.py flat_timing flat_timing_SS $< $(call status_of,$<) \
-	  flat_timing_FF $(word 2,$^) $(call status_of,$(word 2,$^))
+check-flat_timing: $(flat_logs)
+	@python3 scripts/verdict.py flat_timing \
+	  $(foreach log,$^,$(patsubst flat_%.log,flat_timing_%,$(notdir $(log))) $(log) $(call status_of,$(log)))
 
 check-clock_skew check-tap_spread: check-%: $(checks_dir)/flat_SS.log
 	@python3 scripts/verdict.py $* $< $(call status_of,$<)
 
 # 700 ps of setup uncertainty must fail setup, and a tap buffer 150 ps slow must fail skew and spread.
+# In the shift mode, 400 ps of hold uncertainty must fail hold on the chains into the lanes, chains cut at the
+# lane scan pins must fail the crossing, and a port without its delay must fail.
 $(checks_dir)/flat_short_period.log: FORCE
-	@$(call flat_session,$@,SS,tests/cases/flat_short_period.sdc)
+	@$(call flat_session,$@,SS,tests/cases/flat_short_period.sdc,func)
 
 $(checks_dir)/flat_late_tap.log: FORCE
-	@$(call flat_session,$@,SS,tests/cases/flat_late_tap.sdc)
+	@$(call flat_session,$@,SS,tests/cases/flat_late_tap.sdc,func)
 
-check-flat_timing-test: $(checks_dir)/flat_short_period.log
-	@if python3 scripts/verdict.py flat_timing flat_timing_SS $< $(call status_of,$<); then \
-	  echo "flat_timing passed tests/cases/flat_short_period.sdc"; false; \
-	fi
-	@grep -q "^flat_timing_SS FAIL setup WNS -" $<
-	@echo "flat_timing refused tests/cases/flat_short_period.sdc, as it must"
+$(checks_dir)/flat_shift_hold_margin.log: FORCE
+	@$(call flat_session,$@,SS,tests/cases/flat_shift_hold_margin.sdc,shift)
+
+$(checks_dir)/flat_shift_cut_chains.log: FORCE
+	@$(call flat_session,$@,SS,tests/cases/flat_shift_cut_chains.sdc,shift)
+
+$(checks_dir)/flat_shift_no_port_delay.log: FORCE
+	@$(call flat_session,$@,SS,tests/cases/flat_shift_no_port_delay.sdc,shift)
+
+# $(call flat_refused,part,log,case,pattern)
+flat_refused = if python3 scripts/verdict.py flat_timing $(1) $(2) $(call status_of,$(2)); then \
+    echo "flat_timing passed $(3)"; exit 1; fi; \
+  grep -q "$(4)" $(2) && echo "flat_timing refused $(3), as it must"
+
+flat_cases := $(addprefix $(checks_dir)/flat_,short_period.log shift_hold_margin.log shift_cut_chains.log shift_no_port_delay.log)
+
+check-flat_timing-test: $(flat_cases)
+	@$(call flat_refused,flat_timing_SS,$<,tests/cases/flat_short_period.sdc,^flat_timing_SS FAIL setup WNS -)
+	@$(call flat_refused,flat_timing_shift_SS,$(word 2,$^),tests/cases/flat_shift_hold_margin.sdc,^scan chains into the lanes at SS in the shift mode: .*worst hold -)
+	@$(call flat_refused,flat_timing_shift_SS,$(word 3,$^),tests/cases/flat_shift_cut_chains.sdc,^flat_timing_shift_SS FAIL .* no timed path into the lanes through u_lane0/scan_in)
+	@$(call flat_refused,flat_timing_shift_SS,$(word 4,$^),tests/cases/flat_shift_no_port_delay.sdc,^flat_timing_shift_SS FAIL .* ports without a delay: lsu_ld_valid)
 
 # $(call refused,check,log,case,pattern)
-refused = if python3 scripts/verdict.py $(1) $(2) $(call status_of,$(2)); then echo "$(1) passed $(3)"; false; fi; \
+refused = if python3 scripts/verdict.py $(1) $(2) $(call status_of,$(2)); then echo "$(1) passed $(3)"; exit 1; fi; \
   grep -q "$(4)" $(2) && echo "$(1) refused $(3), as it must"
 
 check-clock_skew-test: $(checks_dir)/flat_late_tap.log
