@@ -11,7 +11,7 @@ bank_lef := $(platform)/lef/fakeregfile_64x64.lef
 # The make files themselves are left out, so that a new target rebuilds nothing.
 common := flow/setup.tcl $(tool_files)
 
-.PHONY: synth-lane place-lane cts-lane route-lane final-lane picture-lane synth-top place-top ci-flow check-floorplan-lane check-floorplan-top check-floorplan-test equiv-lane equiv-top early-lane early-top FORCE
+.PHONY: synth-lane place-lane cts-lane route-lane final-lane picture-lane synth-top place-top ci-flow check-floorplan-lane check-floorplan-top check-floorplan-test equiv-lane equiv-top early-lane early-top handoff FORCE
 
 synth-lane: build/vrf_lane/synth.v
 place-lane: build/vrf_lane/place.odb build/vrf_lane/vrf_lane_SS.lib
@@ -34,6 +34,7 @@ endef
 include flow/vrf_lane/rules.mk
 include flow/dittany_vrf/rules.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # checks
 check-floorplan-lane: build/vrf_lane/place.odb

@@ -1,0 +1,472 @@
+Dittany-VRF integration
+=======================
+
+Dittany-VRF is a hard block of 172.206 x 278.640 um in ASAP7, clocked at 850 MHz, that holds the 32 vector registers of one core and executes its tile instructions.
+It is built from four instances of one lane partition (``vrf_lane``) and a top level (``dittany_vrf``) whose own logic is the spine.
+Port behaviour is specified in the Dittany-VRF interface, and the inside in the Dittany-VRF plan.
+
+Figures are quoted with the run that gave them.
+Unless stated otherwise they come from the whole sign-off runs and the own checks on the layouts of commit 89aab45 (runs/signoff-89aab45.rst).
+Figures marked "hand-off" come from ``make handoff`` on the same layouts and are written in the reports under ``build/handoff/``.
+All of them will be refreshed after the next sign-off run.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower left corner.
+Every signal pin lies on the south edge, between x = 43.065 and 129.132 um, inside the middle half of the edge (43.05 to 129.15 um).
+Pins alternate between M3 and M5.
+
+.. list-table:: Pin groups along the south edge, west to east (final layout of commit 89aab45)
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - x (um)
+     - layer
+   * - ``s_axi_wstrb``
+     - 4
+     - 43.065 to 43.209
+     - M3, M5
+   * - ``scan_in``, ``scan_out``
+     - 25 each
+     - 43.212 to 129.132, spread along the edge
+     - M3, M5
+   * - ``lsu_st_data``
+     - 256
+     - 61.548 to 86.028
+     - M5
+   * - ``lsu_ld_data``
+     - 256
+     - 71.073 to 89.433
+     - M3
+   * - ``clk``, ``axi_clk``, ``scan_en``
+     - 3
+     - 86.124, 88.140, 89.772
+     - M5
+   * - ``disp_instr``
+     - 64
+     - 93.612 to 99.660
+     - M5
+   * - ``lsu_st_ready``, ``lsu_st_valid``, ``lsu_ld_ready``, ``lsu_ld_valid``, ``disp_ready``, ``disp_valid``
+     - 6
+     - 93.825 to 97.497
+     - M3
+   * - ``cmpl_tag``, ``cmpl_valid``, ``cmpl_error``
+     - 10
+     - 101.004 to 101.772
+     - M3, M5
+   * - ``s_axi_*`` apart from ``s_axi_wstrb``, and ``axi_rst_n``
+     - 103
+     - 106.641 to 117.324
+     - M3, M5
+   * - ``rst_n``
+     - 1
+     - 117.657
+     - M3
+
+The hand-off carries no abstract or timing view of the whole block, so the exact pin shapes are those of the top's DEF (``build/dittany_vrf/final.def``).
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps (see Power).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - shift mode
+     - insertion, port to registers, SS
+     - skew, SS
+   * - ``clk``
+     - 850 MHz, 1176 ps
+     - 100 MHz
+     - 420.9 to 459.3 ps over 20,161 registers
+     - 38.5 ps (limit 100 ps)
+   * - ``axi_clk``
+     - 425 MHz, 2352 ps
+     - 100 MHz
+     - 431.3 to 438.0 ps over 227 registers
+     - 6.7 ps
+
+``axi_clk`` is divided from ``clk`` by the core, and every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``.
+The block times the two as one synchronous system with the uncertainty of its constraints, 35 ps for setup and 8 ps for hold.
+The core must therefore deliver both clocks to the block's ports in phase, with an error that fits inside that uncertainty.
+The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 420 to 460 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers.
+The hand-off constraints name the register pin nearest that mean (``-reference_pin``), so they need no helper script.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``disp_valid``, ``disp_instr``
+     - ``clk``
+     - 530
+     -
+   * - ``disp_ready``, ``cmpl_*``
+     - ``clk``
+     -
+     - 470
+   * - ``lsu_*``
+     - ``clk``
+     - 590
+     - 590
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 940
+     - 940
+   * - ``rst_n``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - ``clk``
+     - 588
+     - 588
+   * - ``axi_rst_n``, ``scan_in[24]``, ``scan_out[24]``
+     - ``axi_clk``
+     - 1176
+     - 1176
+   * - every port in the shift mode
+     - its clock at 10 ns
+     - 2000
+     - 2000
+
+The functional ports are registered inside the block.
+The resets and scan ports have no budget in the requirements, so the block assumes that the core drives them from a register within half a period of their clock.
+The lanes' chains run from the block's scan ports to the lanes' scan pins through buffers alone, with no spine register between (``build/handoff/budgets.rpt``, hand-off).
+
+Flat timing of both levels misses hold at FF by 5.6 ps on 28 ``lsu_ld_data`` endpoints, at the minimum input delay of 0, into the load beat register (runs/signoff-89aab45.rst).
+The top's own sign-off run passes hold at FF with +3.9 ps, because it takes the mean clock arrival over the top's registers alone.
+Until the top's input hold margin is repaired, the load-store unit must keep ``lsu_ld_data`` from changing until 5.6 ps after the mean clock arrival at the block's registers, that is, with a minimum input delay of 5.6 ps in place of 0.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each acts on its own domain alone.
+The register file contents are never reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - acts at
+     - ready again
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - edge A + 1, A being the first edge that samples it low
+     - ``disp_ready`` rises by edge Z + 6, Z being the first edge that samples it high, so the first instruction is taken at Z + 7
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - ``axi_clk`` edge A + 1
+     - the slave's ready outputs are high from Z + 1, so the first read is taken at Z + 2 and the first write at Z + 3
+
+The 8 cycles of ``rst_n`` cover the port register, the two distribution registers to each lane, the lane's own reset register, the lane clock gate's latch and the three-stage multiply-accumulate pipeline.
+
+At edge A + 1 of ``rst_n`` every instruction taken and not yet reported is discarded and is never reported.
+``disp_ready``, ``cmpl_valid``, ``lsu_ld_ready`` and ``lsu_st_valid`` are low from A + 1 while ``rst_n`` stays low.
+The load-store unit must drop every outstanding load and store beat at edge A + 1 and start again at beat 0 of the next instruction.
+A register that a discarded instruction writes may hold its old words, its new words or a mix of both.
+``axi_rst_n`` discards the AXI4-Lite transfers whose response was not yet taken and returns ``CTRL`` to its reset value.
+The Dittany-VRF interface, section Resets, gives both in full.
+
+Scan
+----
+
+Scan is full, with synchronous resets only, and every chain stays inside one clock domain and one partition.
+``scan_en`` selects the scan path of every flop and is also the test enable of every clock gate.
+It must be low in the functional mode.
+Both modes hold ``scan_en`` constant, so no path from it is timed, and the tester must switch it while both clocks are stopped, or the block's timing does not cover the change.
+The chains shift at 100 MHz on ``clk`` and ``axi_clk``.
+
+.. list-table:: Scan chains (scan chain reports of the layouts of commit 89aab45)
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bit
+     - chain
+     - clock
+     - flops
+   * - 5L to 5L + 3, L = 0 to 3
+     - chains 0 to 3 of lane L
+     - ``clk``
+     - 851 each
+   * - 5L + 4
+     - chain 4 of lane L
+     - ``clk``
+     - 852
+   * - 20 to 22
+     - spine
+     - ``clk``
+     - 780 each
+   * - 23
+     - spine
+     - ``clk``
+     - 781
+   * - 24
+     - spine, the ``axi_clk`` registers
+     - ``axi_clk``
+     - 227
+
+The order of the flops and those that hold their value inverted are listed in ``build/vrf_lane/scan_chains.tsv`` and ``build/dittany_vrf/scan_chains.tsv``, which the scan stage of the flow writes.
+The own check ``scan_shift`` shifts a pattern through all 25 chains of the final netlists and finds each back after exactly its length (runs/signoff-89aab45.rst).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V (TT).
+Its supply pins are M9 straps of 1.6 um, one of each rail every 5.4 um over the whole block, above M8 straps of the same width and pitch.
+The core's bump array feeds them directly: a 16 um bump of each rail every 50 um in each direction, ``VSS`` half a step from ``VDD`` in both directions.
+Over the core of the block that gives 15 ``VDD`` and 24 ``VSS`` bumps.
+The static drop is checked with the feed points under those bumps, listed in signoff/dittany_vrf.bumps.toml.
+If the core's bumps land elsewhere, the drop figures below no longer hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 3% static drop
+     - static drop, TT
+     - power, TT, workload
+   * - ``vrf_lane``
+     - 1%
+     - 0.46%
+     - 25.6 mW each
+   * - ``dittany_vrf``, the lanes counted at their own power
+     - 2%
+     - 1.73% on ``VDD``, 1.83% on ``VSS``
+     - 107.2 mW
+   * - idle, standard cells of both levels, banks left out
+     -
+     -
+     - 0.843 mW, 1.8% of the full load of 48.103 mW (limit 15%)
+
+Each lane's own grid is M1 and M2 rails under M5 straps of 0.312 um every 5.4 um, which are the lane's supply pins.
+The top joins its M8 straps to them by via stacks down to M5.
+``build/handoff/idle_power.rpt`` states the activity behind the idle and full-load figures, and why the full-load figure differs from the 107.2 mW of sign-off.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - inside a lane
+     - over a lane, at the top
+     - rest of the top
+   * - M1 to M5
+     - the lane's signals, clock, rails and supply straps
+     - blocked by the lane abstract
+     - the top's signals from M2 up, and the cell rails
+   * - M6, M7
+     - free
+     - the top's signals
+     - the top's signals and clock trees
+   * - M8, M9
+     - free
+     - the top's power straps
+     - the top's power straps
+
+The lanes route on M1 to M5 and keep M6 and up free, so that the top can cross them.
+The block as a whole uses every routing layer up to M9, with signals up to M7 and the supply mesh on M8 and M9, so the core cannot route across it.
+
+Lane abstract
+-------------
+
+The lane's abstract (``vrf_lane.lef``) is 65.556 x 122.040 um and blocks M1 to M5 over the whole lane apart from its pins.
+Its 351 signal pins lie on M4 along the edge that faces the spine, the east edge as drawn, between y = 23.3 and 98.7 um, with ``clk`` at y = 61.02 um.
+Its supply pins are the M5 straps.
+
+The same abstract and the same timing views serve all four placements.
+Lanes 0 and 1 stand on the west side as drawn (N), lanes 2 and 3 on the east side mirrored about the vertical axis (FN), so that every lane's pins face the spine.
+The hand-off abstract states ``SYMMETRY Y``, which allows the mirrored orientation.
+The abstract written by the flow leaves symmetry out, and a placer that follows the LEF's symmetry rules may then refuse FN.
+
+.. list-table:: Lane placements in the top (final layout of commit 89aab45)
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - orientation
+   * - ``u_lane0``
+     - 0.540, 21.600
+     - N
+   * - ``u_lane1``
+     - 0.540, 153.360
+     - N
+   * - ``u_lane2``
+     - 106.110, 21.600
+     - FN
+   * - ``u_lane3``
+     - 106.110, 153.360
+     - FN
+
+Every lane input comes from a spine register and every lane output goes to one, a cycle each way, apart from ``clk``, the scan ports and ``scan_en``.
+The lane's budgets are those of its functional constraints, ``vrf_lane.func.sdc``, which is the one set for all four placements: 570 ps of input delay on every ``ctl_*``, ``dn_data``, ``clk_en``, ``rst_n`` and ``scan_in`` pin, and 570 ps of output delay on ``up_data`` and ``scan_out``, all from the mean clock arrival at the lane's registers, with ``BUFx2_ASAP7_75t_R`` drivers and 4 fF loads.
+That leaves the lane 1176 - 35 - 570 = 571 ps for each registered port path.
+The spine side is given 470 ps of the cycle and 100 ps for the difference between spine and lane clock arrival.
+The scan pins take the same budget, although they come from the block's ports and not from spine registers.
+
+The lane views at the top bear this out in every placement.
+At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +599.5 ps, into ``clk_en`` and ``rst_n`` +430.6 ps, out of ``up_data`` +385.1 ps, and on the scan pins +109.3 ps.
+At FF the worst hold slack on any timed lane pin is +51.5 ps (``build/handoff/budgets.rpt``, hand-off).
+Hold between spine and lane registers is otherwise left to flat timing.
+
+H-tree
+------
+
+The clock enters at ``clk`` and runs up the spine on M7 to one root at the centre of the four lane clock pins.
+A branch buffer on the centreline level with each lane pair drives two tap buffers on M6, one beside each lane's clock pin, at mirrored positions.
+``flow/dittany_vrf/htree.tcl`` builds it, and the hand-off carries a copy.
+
+.. list-table:: Arrival at the lane clock pins, read at the lane clock gate, flat, extracted wires
+   :header-rows: 1
+
+   * - corner
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - spread (limit 20 ps)
+     - from
+   * - SS
+     - 201.7 ps
+     - 199.7 ps
+     - 201.6 ps
+     - 199.5 ps
+     - 2.2 ps
+     - runs/signoff-89aab45.rst
+   * - SS
+     - 189.4 ps
+     - 188.2 ps
+     - 189.3 ps
+     - 188.0 ps
+     - 1.4 ps
+     - hand-off, ``tap_arrival_SS.rpt``
+   * - FF
+     - 110.5 ps
+     - 109.7 ps
+     - 110.4 ps
+     - 109.5 ps
+     - 1.0 ps
+     - hand-off, ``tap_arrival_FF.rpt``
+
+The two SS rows differ by their parasitics.
+The own check reads those of the sign-off runs, and the hand-off rows read the hand-off's own extraction (see Hand-off files).
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files below into ``build/handoff/`` from the final databases of both levels, reads each back with the tool that will use it, and prints a manifest (``manifest.txt``).
+A file that is missing or fails to read fails the target.
+``make handoff-test`` shows the abstract check, the stream read, the flat link and the manifest each refusing a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corners
+     - read back by
+   * - ``vrf_lane.lef``
+     - lane abstract, with ``SYMMETRY Y``
+     -
+     - the top's timing session, against the lane's Liberty pins
+   * - ``vrf_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - lane timing views
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+     - the top's timing session, with the top netlist
+   * - ``vrf_lane.func.sdc``
+     - lane functional constraints, which are its port budgets
+     -
+     - the lane's timing session
+   * - ``vrf_lane.shift.sdc``, ``dittany_vrf.func.sdc``, ``dittany_vrf.shift.sdc``
+     - constraints of each mode of each level
+     -
+     - the timing session of that level and mode
+   * - ``vrf_lane.v``, ``dittany_vrf.v``
+     - netlist of each level, without fill, decap and tap cells
+     -
+     - the timing session of that level
+   * - ``dittany_vrf_flat.v``
+     - both modules in one file, which links as one design
+     -
+     - ``link_design dittany_vrf`` on the cell libraries
+   * - ``vrf_lane_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - lane parasitics
+     - SS, TT, FF
+     - the lane's timing session
+   * - ``dittany_vrf_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - top parasitics, lanes as abstracts
+     - SS, TT, FF
+     - the top's timing session
+   * - ``vrf_lane.gds``
+     - lane stream, banks left empty
+     -
+     - KLayout
+   * - ``dittany_vrf.gds``
+     - top stream, lanes as references to the lane's cell
+     -
+     - KLayout
+   * - ``dittany_vrf_flat.gds``
+     - stream of both levels, banks left empty
+     -
+     - KLayout
+   * - ``htree.tcl``
+     - the H-tree script
+     -
+     - its hash, against the one the H-tree stage recorded
+   * - ``tap_arrival_SS.rpt``, ``tap_arrival_FF.rpt``
+     - arrival at the four lane clock pins and their spread
+     - SS, FF
+     -
+   * - ``budgets.rpt``
+     - each lane pin group, what drives it, and its worst slack in each placement
+     - SS, FF
+     -
+   * - ``idle_power.rpt``
+     - idle and full-load power, their activity and the comparison with sign-off
+     - TT
+     -
+
+The banks (``fakeregfile_64x64``) have no layout in the kit, so their cells are empty in every stream, and the integrator must merge the memory's own layout.
+The parasitics come from the layout tool's extraction with the kit's rules, which hold a single RC model, so the three SPEF files of a level are the same extraction under the names of the corners they pair with.
+They time slightly slower than the sign-off runs' own parasitics: the lane's setup slack at SS is +95.0 ps with them (hand-off) and +105.4 ps in its sign-off run.
+The hand-off constraints are written by the timing tool from the project's constraints, with every port delay tied to a register pin, and carry ``set_propagated_clock``.
+
+Estimates
+---------
+
+The banks have a typical timing and power view only.
+The figures below rest on it and are therefore estimates until a characterised memory replaces the view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - how it uses the bank view
+   * - power of the lane (25.6 mW) and of the top (107.2 mW)
+     - the banks' power comes from their typical view and the 1.2 mW each that the specification gives
+   * - static drop of both levels
+     - the drop is computed at that power
+   * - setup and hold slack inside the lane, at SS and FF
+     - bank arcs are the typical ones derated by 10% each way
+
+The lane's timing views do not rest on it, because their port arcs start and end at registers at the lane edge and pass through no bank.
+The idle ratio of 1.8% leaves the banks out of both of its figures and does not rest on the bank view.
+
+Open items
+----------
+
+The lane partition is signed off (SIGNOFF PASS).
+The top is not (SIGNOFF OPEN): its gate-level simulation fails on a lane assertion that judges the lanes' power-up state before the distributed reset reaches them, and one V0.M1.AUX.3 marker stands in the spine.
+The flat timing of both levels misses hold at FF by 5.6 ps on ``lsu_ld_data`` (see Port budgets).
+All three items are listed in signoff/pending with their cause (runs/signoff-89aab45.rst).
