@@ -14,11 +14,10 @@ common := flow/setup.tcl $(tool_files)
 .PHONY: synth-lane place-lane cts-lane route-lane final-lane picture-lane synth-top place-top ci-flow check-floorplan-lane check-floorplan-top check-floorplan-test equiv-lane equiv-top early-lane early-top FORCE
 
 synth-lane: build/vrf_lane/synth.v
-place-lane: build/vrf_lane/place.odb build/vrf_lane/vrf_lane_SS.lib
+place-lane: build/vrf_lane/place.odb build/vrf_lane/placed/vrf_lane_SS.lib
 cts-lane: build/vrf_lane/cts.odb
 route-lane: build/vrf_lane/route.odb
-final-lane: build/vrf_lane/final.odb build/vrf_lane/final.gds
-	$(MAKE) build/vrf_lane/vrf_lane_SS.lib
+final-lane: build/vrf_lane/final.odb build/vrf_lane/final.gds build/vrf_lane/vrf_lane_SS.lib
 picture-lane: build/vrf_lane/final.png
 synth-top: build/dittany_vrf/synth.v
 place-top: build/dittany_vrf/place.odb
@@ -64,8 +63,8 @@ equiv-top: build/dittany_vrf/place.odb
 early-lane: build/vrf_lane/place.odb
 	signoff run signoff/vrf_lane.toml --early build/vrf_lane/place.def
 
-early-top: build/dittany_vrf/synth.v
-	signoff run signoff/dittany_vrf.toml --early build/dittany_vrf/synth.v
+early-top: build/dittany_vrf/early/synth.v
+	signoff run signoff/dittany_vrf.toml --early build/dittany_vrf/early/synth.v -D lane=build/vrf_lane/placed -D lane_model=rtl/vrf_lane.sv
 
 ci-flow: place-lane
 	$(MAKE) check-floorplan-lane check-floorplan-test equiv-lane
@@ -78,7 +77,7 @@ ci_checks ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function
 ci-function:
 	signoff run signoff/vrf_lane.toml --only $(ci_checks) --out build/signoff/ci_vrf_lane
-	signoff run signoff/dittany_vrf.toml --only $(ci_checks) --out build/signoff/ci_dittany_vrf
+	signoff run signoff/dittany_vrf.toml --only $(ci_checks) --out build/signoff/ci_dittany_vrf -D lane_model=rtl/vrf_lane.sv
 
 ci: ci-function ci-flow
 

@@ -490,7 +490,10 @@ Clock gating
 Each lane has one integrated clock gate at its clock pin, enabled by the spine's lane enable.
 The enable is on while any instruction is in flight, during reset and its settling cycles, and off otherwise.
 Synthesis adds gates on register enables in the spine.
-The lane keeps only its gate at the clock pin, because the equivalence check failed on a lane netlist with gates inferred behind it (runs/lane-clock-gates.rst); its idle power is unaffected.
+The lane's registers are gated only at the lane clock pin, and synthesis adds no gate behind it.
+The first lane netlist with such gates failed its equivalence check, which was later traced to two drafts of the lane RTL compared with each other (runs/lane-clock-gating.rst), and the frozen RTL with 588 gates behind the pin gate is proved equivalent.
+Those gates stay out of this release, because the lane's back end and sign-off ran without them.
+Idle power is unaffected, since the pin gate stops the whole lane, while active power is higher than with the finer gates.
 While idle only the dispatch port register, the reset registers and the ``axi_clk`` slave run.
 
 Scan
@@ -502,6 +505,13 @@ Each lane has five chains, on ``scan_in[4:0]`` and ``scan_out[4:0]``.
 At the top, ``scan_in[5L + n]`` and ``scan_out[5L + n]`` are chain n of lane L, bits 20 to 23 are the spine's ``clk`` chains and bit 24 the ``axi_clk`` chain.
 Every clock gate's test enable is ``scan_en``.
 
+``scan_en`` reaches its sinks through a planned buffer tree at each level, built after global placement.
+The sinks are halved by position across their longer side until no group holds more than 24, and each group gets a BUFx4 at its centre.
+Those buffers are grouped the same way, at most 16 to a BUFx8 in a lane and 20 at the top, until the port buffer, a BUFx12f, drives the rest.
+Each lane's ``scan_en`` pin has a BUFx4 of its own beside it, which joins the top's grouping like a leaf buffer.
+A lane's tree is then 3 buffers deep and the top's 3 deep to every sink and lane pin, so a lane flop sits 6 buffers below the port.
+The tree's nets are kept out of timing repair, and the final stage of each level reports the depth to every sink.
+
 Floorplan
 ---------
 
@@ -511,7 +521,9 @@ Lanes 0 and 1 are on the left, lane 0 at the bottom; lanes 2 and 3 on the right,
 Each lane's four banks form one column on its outer edge, turned so that their pins face inward, and its link pins lie on its spine-facing edge.
 The spine's load-store path and port registers sit at the south end, the crossbar at the height of the lane links.
 
-The lanes route on M1 to M5 and the top on M1 to M7; M8 and M9 carry power.
+The lanes route signals on M2 to M5 and the top on M2 to M7, and M8 and M9 carry power.
+M1 is left to the cells' pins, which the router reaches through V1, because a routed M1 wire that meets a pin beside the cell's V0 cut breaks rule V0.M1.AUX.3.
+A scripted stage after detailed routing finds any signal wire left below M2 and routes its net again.
 
 .. list-table:: Sizes from the first synthesis
    :header-rows: 1

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 read_corners
 source $platform/setRC.tcl
 
@@ -24,3 +24,7 @@ report_stage
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
+source flow/scan_enable_report.tcl
+
+# netlist without fill and taps, which have no logic view, for the top's gate-level simulation
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $build/final_logic.v

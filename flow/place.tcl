@@ -37,6 +37,7 @@ write_db $build/global.odb
 
 # scan chains by location
 if {[info exists scan_chains]} { source flow/stitch.tcl }
+source flow/scan_enable.tcl
 
 # electrical repair and legal places
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
+set view_dir $::env(VIEW_DIR)
 read_db $build/$stage.odb
 
 foreach lib [corner_libraries $lib_dir $corner] { read_liberty $lib }
@@ -22,13 +23,13 @@ set source [open $sdc]
 set text [read $source]
 close $source
 set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}]
-set views_sdc $build/views_$corner.sdc
+set views_sdc $view_dir/views_$corner.sdc
 set target [open $views_sdc w]
 puts $target [join $lines \n]
 close $target
 read_constraints $views_sdc
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$top.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
 }

@@ -4,6 +4,12 @@ design = "designs/dittany_vrf.json"
 # Every rising edge of axi_clk falls on a rising edge of clk (Dittany-VRF interface, Clocks).
 related_clocks = [["axi_clk", "clk"]]
 
+# The routed lane's views and netlist. The early checks point at the placed lane's views, and the checks
+# that need only the sources at the lane's RTL, since neither has a routed lane to read.
+[vars]
+lane = "build/vrf_lane"
+lane_model = "build/vrf_lane/final_logic.v"
+
 [files]
 synth = "build/dittany_vrf/synth.v"
 def = "build/dittany_vrf/final.def"
@@ -51,11 +57,13 @@ sdc = ["constraints/dittany_vrf.func.sdc"]
 name = "shift"
 sdc = ["constraints/dittany_vrf.shift.sdc"]
 
+# The top's gate-level runs take the lane's routed netlist, so that they simulate both levels as gates.
 [[macro]]
 name = "vrf_lane"
-lef = "build/vrf_lane/vrf_lane.lef"
+model = ["$lane_model"]
+lef = "$lane/vrf_lane.lef"
 gds = "build/vrf_lane/final.gds"
-lib = { slow = "build/vrf_lane/vrf_lane_SS.lib", typical = "build/vrf_lane/vrf_lane_TT.lib", fast = "build/vrf_lane/vrf_lane_FF.lib" }
+lib = { slow = "$lane/vrf_lane_SS.lib", typical = "$lane/vrf_lane_TT.lib", fast = "$lane/vrf_lane_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

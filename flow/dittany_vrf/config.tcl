@@ -34,7 +34,17 @@ set bump_size 16.0
 # routing
 set signal_layers M2-M7
 set clock_layers M6-M7
-set top_routing_layer M7
+# The cells' pins are on M1 beside their V0 cuts, and a routed M1 wire that meets a pin there breaks rule
+# V0.M1.AUX.3, so routing starts on M2 and reaches the pins through V1.
+set route_bottom_layer M2
+set route_top_layer M7
+
+# scan_en tree
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
+set scan_enable_leaf_fanout 24
+set scan_enable_branch_cell BUFx8_ASAP7_75t_R
+set scan_enable_branch_fanout 20
+set scan_enable_trunk_cell BUFx12f_ASAP7_75t_R
 
 # clock tree
 set tree_buffer BUFx12f_ASAP7_75t_R
@@ -54,6 +64,8 @@ set setup_margin 0
 
 # after the tree
 set hold_margin 10
+# The top's own run and flat timing refer the ports to different mean clock arrivals, up to 8 ps apart at SS.
+set input_hold_margin 10
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

@@ -1,4 +1,5 @@
-lane_views := build/vrf_lane/vrf_lane_SS.lib build/vrf_lane/vrf_lane.lef
+lane_views := build/vrf_lane/vrf_lane_SS.lib build/vrf_lane/vrf_lane_TT.lib build/vrf_lane/vrf_lane_FF.lib build/vrf_lane/vrf_lane.lef
+placed_lane_views := $(subst build/vrf_lane/,build/vrf_lane/placed/,$(lane_views))
 
 .PHONY: cts-top route-top final-top
 cts-top: build/dittany_vrf/cts.odb
@@ -9,6 +10,12 @@ build/dittany_vrf/synth.inputs: $(top_sources) $(lane_views) constraints/dittany
 	$(stamp)
 build/dittany_vrf/synth.v: build/dittany_vrf/synth.inputs
 	$(call synthesize,dittany_vrf,build/dittany_vrf,constraints/dittany_vrf.func.sdc,$(top_sources),build/vrf_lane/vrf_lane_SS.lib,build/vrf_lane/vrf_lane.lef)
+
+# synthesis against the placed lane, for the early checks alone
+build/dittany_vrf/early/synth.inputs: $(top_sources) $(placed_lane_views) constraints/dittany_vrf.func.sdc $(common) FORCE
+	$(stamp)
+build/dittany_vrf/early/synth.v: build/dittany_vrf/early/synth.inputs
+	$(call synthesize,dittany_vrf,build/dittany_vrf/early,constraints/dittany_vrf.func.sdc,$(top_sources),build/vrf_lane/placed/vrf_lane_SS.lib,build/vrf_lane/placed/vrf_lane.lef)
 
 build/dittany_vrf/floorplan.inputs: build/dittany_vrf/synth.v $(lane_views) flow/dittany_vrf/floorplan.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
 	$(stamp)
@@ -25,7 +32,7 @@ build/dittany_vrf/scan.inputs: build/dittany_vrf/power.odb flow/scan.tcl flow/di
 build/dittany_vrf/scan.odb: build/dittany_vrf/scan.inputs
 	$(call layout,dittany_vrf,flow/scan.tcl,scan)
 
-build/dittany_vrf/place.inputs: build/dittany_vrf/scan.odb flow/place.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/place.inputs: build/dittany_vrf/scan.odb flow/place.tcl flow/scan_enable.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
 	$(stamp)
 build/dittany_vrf/place.odb: build/dittany_vrf/place.inputs
 	$(call layout,dittany_vrf,flow/place.tcl,place)
@@ -35,17 +42,22 @@ build/dittany_vrf/htree.inputs: build/dittany_vrf/place.odb flow/dittany_vrf/htr
 build/dittany_vrf/htree.odb: build/dittany_vrf/htree.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/htree.tcl,htree)
 
-build/dittany_vrf/cts.inputs: build/dittany_vrf/htree.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/cts.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/cts.inputs: build/dittany_vrf/htree.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/cts.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/flat_reference.tcl build/vrf_lane/scan_chains.tsv flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
 	$(stamp)
 build/dittany_vrf/cts.odb: build/dittany_vrf/cts.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/cts.tcl,cts)
 
-build/dittany_vrf/route.inputs: build/dittany_vrf/cts.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/route.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/route.inputs: build/dittany_vrf/cts.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/route.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/flat_reference.tcl build/vrf_lane/scan_chains.tsv flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
 	$(stamp)
 build/dittany_vrf/route.odb: build/dittany_vrf/route.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/route.tcl,route)
 
-build/dittany_vrf/final.inputs: build/dittany_vrf/route.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/final.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/eco.inputs: build/dittany_vrf/route.odb flow/eco.tcl flow/dittany_vrf/config.tcl $(common) FORCE
+	$(stamp)
+build/dittany_vrf/eco.odb: build/dittany_vrf/eco.inputs
+	$(call layout,dittany_vrf,flow/eco.tcl,eco)
+
+build/dittany_vrf/final.inputs: build/dittany_vrf/eco.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/final.tcl flow/scan_enable_report.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
 	$(stamp)
 build/dittany_vrf/final.odb: build/dittany_vrf/final.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/final.tcl,final)

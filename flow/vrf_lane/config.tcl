@@ -27,7 +27,9 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set layer_adjustment 0.25
 set route_setup_margin 10
-set route_bottom_layer M1
+# The cells' pins are on M1 beside their V0 cuts, and a routed M1 wire that meets a pin there breaks rule
+# V0.M1.AUX.3, so routing starts on M2 and reaches the pins through V1.
+set route_bottom_layer M2
 set route_top_layer M5
 
 # endpoints allowed to stay unconstrained
@@ -41,6 +43,13 @@ set setup_margin 0
 set scan_chains {clk {0 1 2 3 4}}
 set scan_chain_limit 1200
 set scan_strip 1.08
+
+# scan_en tree
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
+set scan_enable_leaf_fanout 24
+set scan_enable_branch_cell BUFx8_ASAP7_75t_R
+set scan_enable_branch_fanout 16
+set scan_enable_trunk_cell BUFx12f_ASAP7_75t_R
 
 # clock tree
 set clock_wire_layer M5

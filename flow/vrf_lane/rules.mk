@@ -18,7 +18,7 @@ build/vrf_lane/scan.inputs: build/vrf_lane/power.odb flow/scan.tcl flow/vrf_lane
 build/vrf_lane/scan.odb: build/vrf_lane/scan.inputs
 	$(call layout,vrf_lane,flow/scan.tcl,scan)
 
-build/vrf_lane/place.inputs: build/vrf_lane/scan.odb flow/place.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/place.inputs: build/vrf_lane/scan.odb flow/place.tcl flow/scan_enable.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
 	$(stamp)
 build/vrf_lane/place.odb: build/vrf_lane/place.inputs
 	$(call layout,vrf_lane,flow/place.tcl,place)
@@ -33,7 +33,12 @@ build/vrf_lane/route.inputs: build/vrf_lane/cts.odb flow/route.tcl flow/vrf_lane
 build/vrf_lane/route.odb: build/vrf_lane/route.inputs
 	$(call layout,vrf_lane,flow/route.tcl,route)
 
-build/vrf_lane/final.inputs: build/vrf_lane/route.odb flow/finish.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/eco.inputs: build/vrf_lane/route.odb flow/eco.tcl flow/vrf_lane/config.tcl $(common) FORCE
+	$(stamp)
+build/vrf_lane/eco.odb: build/vrf_lane/eco.inputs
+	$(call layout,vrf_lane,flow/eco.tcl,eco)
+
+build/vrf_lane/final.inputs: build/vrf_lane/eco.odb flow/finish.tcl flow/scan_enable_report.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
 	$(stamp)
 build/vrf_lane/final.odb: build/vrf_lane/final.inputs
 	$(call layout,vrf_lane,flow/finish.tcl,finish)
@@ -46,16 +51,22 @@ build/vrf_lane/final.gds: $(lane_gds_inputs)
 	  --gds $(foreach vt,R L SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty fakeregfile_64x64 --out $@ > build/vrf_lane/gds.log 2>&1 || { tail build/vrf_lane/gds.log; false; }
 
-# The lane's views come from the routed lane once it has been routed here, and from the placement until then,
-# as in a fresh clone. The routed source pulls the whole back end behind it.
-lane_view_stage := $(if $(wildcard build/vrf_lane/final.odb),final,place)
-build/vrf_lane/views.inputs: build/vrf_lane/$(lane_view_stage).odb flow/views.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+# views
+# The top is built and signed off against the routed lane's views alone. The placed lane's views, under
+# their own folder, serve the early checks, which must not wait for the lane's back end.
+build/vrf_lane/views.inputs: build/vrf_lane/final.odb flow/views.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
 	$(stamp)
-build/vrf_lane/vrf_lane_SS.lib: build/vrf_lane/views.inputs
-	$(call layout,vrf_lane,flow/views.tcl,views_SS,CORNER=SS VIEW_STAGE=$(lane_view_stage))
-	$(call layout,vrf_lane,flow/views.tcl,views_TT,CORNER=TT VIEW_STAGE=$(lane_view_stage))
-	$(call layout,vrf_lane,flow/views.tcl,views_FF,CORNER=FF VIEW_STAGE=$(lane_view_stage))
+build/vrf_lane/vrf_lane_SS.lib build/vrf_lane/vrf_lane_TT.lib build/vrf_lane/vrf_lane_FF.lib build/vrf_lane/vrf_lane.lef &: build/vrf_lane/views.inputs
+	$(call layout,vrf_lane,flow/views.tcl,views_SS,CORNER=SS VIEW_STAGE=final VIEW_DIR=build/vrf_lane)
+	$(call layout,vrf_lane,flow/views.tcl,views_TT,CORNER=TT VIEW_STAGE=final VIEW_DIR=build/vrf_lane)
+	$(call layout,vrf_lane,flow/views.tcl,views_FF,CORNER=FF VIEW_STAGE=final VIEW_DIR=build/vrf_lane)
 
+build/vrf_lane/placed/views.inputs: build/vrf_lane/place.odb flow/views.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+	$(stamp)
+build/vrf_lane/placed/vrf_lane_SS.lib build/vrf_lane/placed/vrf_lane_TT.lib build/vrf_lane/placed/vrf_lane_FF.lib build/vrf_lane/placed/vrf_lane.lef &: build/vrf_lane/placed/views.inputs
+	$(call layout,vrf_lane,flow/views.tcl,placed/views_SS,CORNER=SS VIEW_STAGE=place VIEW_DIR=build/vrf_lane/placed)
+	$(call layout,vrf_lane,flow/views.tcl,placed/views_TT,CORNER=TT VIEW_STAGE=place VIEW_DIR=build/vrf_lane/placed)
+	$(call layout,vrf_lane,flow/views.tcl,placed/views_FF,CORNER=FF VIEW_STAGE=place VIEW_DIR=build/vrf_lane/placed)
 
 build/vrf_lane/final.png: build/vrf_lane/final.odb flow/picture.tcl
 	PICTURE_DEF=build/vrf_lane/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
