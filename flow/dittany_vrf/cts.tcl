@@ -78,7 +78,7 @@ detailed_placement
 
 # port budgets against the built tree
 set ::clock_tree_built 1
-read_constraints $sdc
+read_constraints [flat_reference_constraints $sdc]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

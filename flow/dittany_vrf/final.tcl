@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 source flow/dittany_vrf/corners.tcl
 source flow/dittany_vrf/reports.tcl
 source $platform/setRC.tcl
@@ -22,11 +22,18 @@ check_placement -verbose
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
+source flow/scan_enable_report.tcl
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+
+# port references measured on the extracted wires, first as the top's sign-off takes them, then as flat timing does
+read_constraints [flat_reference_constraints $sdc 0]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+read_constraints $sdc
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

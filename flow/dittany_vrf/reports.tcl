@@ -1,17 +1,18 @@
-# delay from a lane's clock pin to its registers, from the lane's slow view at the given slew
-# The view holds it as max_clock_tree_path, a scalar or a table over the slew at the pin.
-proc lane_tree_latency {slew} {
-  set view [open [lindex $::macro_libs 0]]
+# latency of the lane's own tree at the given clock slew, from a lane view
+proc lane_tree_latency {slew {lib ""} {kind max}} {
+  if {$lib eq ""} { set lib [lindex $::macro_libs 0] }
+  set view [open $lib]
   set text [read $view]
   close $view
-  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([0-9.,]+)"\)} $text -> template values]} {
-    error "no max_clock_tree_path on the clk pin of [lindex $::macro_libs 0]"
+  set pattern [string map [list KIND $kind] {pin\("clk"\).*?KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([0-9.,]+)"\)}]
+  if {![regexp $pattern $text -> template values]} {
+    error "no ${kind}_clock_tree_path on the clk pin of $lib"
   }
   set values [split $values ,]
   if {$template eq "scalar"} { return [lindex $values 0] }
   set at [string first "lu_table_template($template)" $text]
   if {$at < 0 || ![regexp -start $at {index_1\("([0-9.,]+)"\)} $text -> slews]} {
-    error "no index of $template in [lindex $::macro_libs 0]"
+    error "no index of $template in $lib"
   }
   set slews [split $slews ,]
   for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}

@@ -12,12 +12,13 @@ read_constraints $sdc
 set_propagated_clock [all_clocks]
 with_output_to_variable first_update { report_worst_slack -max }
 set ::clock_tree_built 1
-read_constraints $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global route
+# The port references are chosen once the wires are estimated, since they follow the clock arrivals.
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints [flat_reference_constraints $sdc]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -37,6 +38,6 @@ clock_report $build/global_clock.rpt "after global routing, wires estimated from
 write_db $build/global_route.odb
 
 # detailed route
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_routing_layer
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
 write_db $build/route.odb
 write_def $build/route.def

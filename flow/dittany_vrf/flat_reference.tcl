@@ -1,0 +1,56 @@
+# port references as flat timing takes them
+# Flat timing counts every register of both levels into the mean clock arrival that the port budgets count
+# from, and the lanes hold most of them. Here each lane is a view, so its registers count at its tap's arrival
+# plus the tree latency that its view gives for the corner. The reference is then the top's register whose
+# arrival lies closest to that mean in every corner, as in the sign-off procedure.
+proc at_mean_arrival {clock} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict size $found]} { return [list -clock $clock] }
+  set lanes [lsearch -all -inline -glob [lmap pin [get_pins -quiet */clk] { get_full_name $pin }] u_lane*/clk]
+  set views [dict create slow [lindex $::macro_libs 0] fast [lindex $::macro_fast_libs 0]]
+  set off {}
+  dict for {corner pins} $found {
+    set sum [tcl::mathop::+ {*}[dict values $pins]]
+    set count [dict size $pins]
+    if {$clock eq "clk"} {
+      foreach lane $lanes {
+        set pin [get_pins $lane]
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+        set at [string first "(clk ^) r " $text]
+        if {$at < 0 || [scan [string range $text $at+10 end] %f:%f early late] != 2} {
+          error "flat reference: no arrival at $lane in $corner"
+        }
+        set slew [get_property $pin slew_max_rise]
+        set tree [expr {([lane_tree_latency $slew [dict get $views $corner] min] + \
+          [lane_tree_latency $slew [dict get $views $corner] max]) / 2}]
+        set sum [expr {$sum + $::lane_registers * (($early + $late) / 2 + $tree)}]
+        incr count $::lane_registers
+      }
+    }
+    set mean [expr {$sum / $count}]
+    puts [format "flat reference: %s at %s, mean arrival %.1f ps over %d registers, top's own %.1f ps" \
+      $clock $corner $mean $count [::clock_arrival::mean $pins]]
+    dict for {pin time} $pins { dict lappend off $pin [expr {abs($time - $mean)}] }
+  }
+  set ranked [lmap {pin gaps} $off { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
+  list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+# the level's constraints for repair
+# The procedure above takes the place of the sign-off one, and every input's minimum delay is lowered by the
+# input hold margin, so that hold at the ports is repaired for both references at once.
+proc flat_reference_constraints {sdc {margin ""}} {
+  if {$margin eq ""} { set margin $::input_hold_margin }
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  set hook "source /opt/signoff/sdc.tcl"
+  if {[string first $hook $text] < 0} { error "flat reference: $sdc does not source the sign-off procedures" }
+  set lowered [regsub -all -line {^(set_input_delay .* -min )0 } $text "\\1-$margin " text]
+  if {!$lowered} { error "flat reference: no minimum input delay of 0 in $sdc" }
+  set file $::build/flat_reference.sdc
+  set target [open $file w]
+  puts -nonewline $target [string map [list $hook "$hook\nsource flow/dittany_vrf/flat_reference.tcl"] $text]
+  close $target
+  return $file
+}
