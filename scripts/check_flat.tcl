@@ -190,6 +190,31 @@ if {$mode eq "shift"} {
     lappend crossings "$crossed of [llength $boundary] $label"
   }
   append note ", lane scan inputs timed [join $counts { and }], lane scan pins crossed [join $crossings { and }]"
+
+  # scan_en into both levels
+  # The mode holds scan_en high, so its own paths are timed here once the case is lifted, like the mode's
+  # other ports of clk: a fifth of the shift period from the mean clock arrival.
+  set reference [at_mean_arrival clk]
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}$reference -max 2000 [get_ports scan_en]
+  set_input_delay {*}$reference -min 0 [get_ports scan_en]
+  set enable_sinks [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+  set figures {}
+  foreach kind $kinds {
+    set path [worst_path $kind -from [get_ports scan_en]]
+    set reached [llength [find_timing_paths -path_delay $kind -from [get_ports scan_en] -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]]
+    if {$path eq ""} {
+      incr failures
+      lappend figures "no [dict get $kind_names $kind] path"
+      continue
+    }
+    if {[slack_of $path] < 0} { incr failures }
+    lappend figures [format "%s %+.1f ps to %s over %d endpoints" [dict get $kind_names $kind] [slack_of $path] \
+      [get_full_name [get_property $path endpoint]] $reached]
+  }
+  puts "scan_en $where: [llength $enable_sinks] scan enable pins of flops, [join $figures {; }]"
+  append note ", scan_en [join $figures {, }]"
 }
 
 # hold between lane and spine registers

@@ -82,7 +82,7 @@ check-clock_skew check-tap_spread: check-%: $(checks_dir)/flat_SS.log
 	@python3 scripts/verdict.py $* $< $(call status_of,$<)
 
 # 700 ps of setup uncertainty must fail setup, and a tap buffer 150 ps slow must fail skew and spread.
-# In the shift mode, 400 ps of hold uncertainty must fail hold on the chains into the lanes, chains cut at the
+# In the shift mode, 400 ps of hold uncertainty must fail hold on the chains into the lanes and from scan_en, chains cut at the
 # lane scan pins must fail the crossing, and a port without its delay must fail.
 $(checks_dir)/flat_short_period.log: FORCE
 	@$(call flat_session,$@,SS,tests/cases/flat_short_period.sdc,func)
@@ -109,6 +109,7 @@ flat_cases := $(addprefix $(checks_dir)/flat_,short_period.log shift_hold_margin
 check-flat_timing-test: $(flat_cases)
 	@$(call flat_refused,flat_timing_SS,$<,tests/cases/flat_short_period.sdc,^flat_timing_SS FAIL setup WNS -)
 	@$(call flat_refused,flat_timing_shift_SS,$(word 2,$^),tests/cases/flat_shift_hold_margin.sdc,^scan chains into the lanes at SS in the shift mode: .*worst hold -)
+	@grep -q "^scan_en at SS in the shift mode: .* hold -" $(word 2,$^) && echo "flat_timing refused scan_en's hold under tests/cases/flat_shift_hold_margin.sdc, as it must"
 	@$(call flat_refused,flat_timing_shift_SS,$(word 3,$^),tests/cases/flat_shift_cut_chains.sdc,^flat_timing_shift_SS FAIL .* no timed path into the lanes through u_lane0/scan_in)
 	@$(call flat_refused,flat_timing_shift_SS,$(word 4,$^),tests/cases/flat_shift_no_port_delay.sdc,^flat_timing_shift_SS FAIL .* ports without a delay: lsu_ld_valid)
 
