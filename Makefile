@@ -11,7 +11,7 @@ bank_lef := $(platform)/lef/fakeregfile_64x64.lef
 # The make files themselves are left out, so that a new target rebuilds nothing.
 common := flow/setup.tcl $(tool_files)
 
-.PHONY: synth-lane place-lane cts-lane route-lane final-lane picture-lane synth-top place-top ci-flow check-floorplan-lane check-floorplan-top check-floorplan-test equiv-lane equiv-top early-lane early-top handoff FORCE
+.PHONY: synth-lane place-lane cts-lane route-lane final-lane picture-lane picture-top pictures synth-top place-top ci-flow check-floorplan-lane check-floorplan-top check-floorplan-test equiv-lane equiv-top early-lane early-top handoff FORCE
 
 synth-lane: build/vrf_lane/synth.v
 place-lane: build/vrf_lane/place.odb build/vrf_lane/placed/vrf_lane_SS.lib
@@ -19,6 +19,12 @@ cts-lane: build/vrf_lane/cts.odb
 route-lane: build/vrf_lane/route.odb
 final-lane: build/vrf_lane/final.odb build/vrf_lane/final.gds build/vrf_lane/vrf_lane_SS.lib
 picture-lane: build/vrf_lane/final.png
+picture-top: build/dittany_vrf/final.png
+
+# the layout pictures of the documents, drawn from the final layouts
+pictures: build/vrf_lane/final.png build/dittany_vrf/final.png
+	cp build/vrf_lane/final.png doc/images/vrf_lane_final.png
+	cp build/dittany_vrf/final.png doc/images/dittany_vrf_final.png
 synth-top: build/dittany_vrf/synth.v
 place-top: build/dittany_vrf/place.odb
 

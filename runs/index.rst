@@ -128,3 +128,53 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - not routed
      - 3,386
      - lane-clock-gating.rst
+   * - 12
+     - ``vrf_lane``
+     - sign-off, whole run, SIGNOFF PASS (signals from M2, planned ``scan_en`` tree)
+     - +87.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 3,524
+     - routing-from-m2.rst
+   * - 13
+     - ``dittany_vrf``
+     - gate-level simulation alone, lane netlist as the lane model, layouts of 89aab45
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top-gatesim.rst
+   * - 14
+     - ``dittany_vrf``
+     - sign-off, whole run, SIGNOFF FAIL (crossings: a misplaced configuration key; record)
+     - +29.0
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,632
+     - flat-hold.rst
+   * - 15
+     - ``dittany_vrf``
+     - sign-off, whole run with ``--record``, SIGNOFF PASS (flat port references, input hold margin)
+     - +27.4
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,658
+     - flat-hold.rst, scan-enable-tree.rst
+   * - 16
+     - ``vrf_lane``
+     - sign-off, whole run with ``--record``, SIGNOFF PASS, same lane as run 12
+     - +87.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 3,524
+     - routing-from-m2.rst

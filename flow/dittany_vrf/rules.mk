@@ -81,3 +81,8 @@ build/dittany_vrf/final.gds: $(top_stream_inputs) build/vrf_lane/final.gds
 
 signoff/dittany_vrf.bumps.toml: build/dittany_vrf/power.odb flow/dittany_vrf/bumps.tcl flow/dittany_vrf/config.tcl
 	$(call layout,dittany_vrf,flow/dittany_vrf/bumps.tcl,bumps)
+
+# picture of the routed top, the lanes drawn from their abstract
+build/dittany_vrf/final.png: build/dittany_vrf/final.odb build/vrf_lane/vrf_lane.lef flow/picture.tcl
+	PICTURE_DEF=build/dittany_vrf/final.def PICTURE_LEF=build/vrf_lane/vrf_lane.lef PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/dittany_vrf/picture.log 2>&1 || { tail build/dittany_vrf/picture.log; false; }

@@ -69,5 +69,5 @@ build/vrf_lane/placed/vrf_lane_SS.lib build/vrf_lane/placed/vrf_lane_TT.lib buil
 	$(call layout,vrf_lane,flow/views.tcl,placed/views_FF,CORNER=FF VIEW_STAGE=place VIEW_DIR=build/vrf_lane/placed)
 
 build/vrf_lane/final.png: build/vrf_lane/final.odb flow/picture.tcl
-	PICTURE_DEF=build/vrf_lane/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=build/vrf_lane/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > build/vrf_lane/picture.log 2>&1 || { tail build/vrf_lane/picture.log; false; }
