@@ -10,33 +10,33 @@ The picture is the routed top level (drawn by `flow/picture.tcl`), lanes 0 and 1
 
 ## Status
 
-The design is **not signed off**.
-The lane partition gives SIGNOFF PASS.
-The top gives SIGNOFF OPEN: every check passes but the gate-level simulation, whose lane assertions judge the lanes' power-up state before the distributed reset reaches them, and one DRC marker in the spine.
-Of the project's own checks, flat timing misses hold at FF by 5.6 ps on load data inputs; the others pass.
-Each open item stands in signoff/pending with its figure and cause.
+Both levels give SIGNOFF PASS in their whole runs with `--record` (runs 15 and 16 in runs/index.rst), and every own check passes, on the layouts that the flow of commit dc8ef68 builds.
 The RTL is frozen at commit 6721cd3.
-The figures come from the whole sign-off runs of both levels and the own checks on the layouts of commit 89aab45 (runs/signoff-89aab45.rst).
+signoff/pending is empty.
+The release run from a clean checkout has not been made yet, so the design is not released.
 
 | target | limit | lane | top, or flat where stated | from |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | slack >= 0 | +105.4 ps | +98.1 ps; flat +105.3 ps | sign-off; `make check-flat_timing` |
-| hold at SS and FF | slack >= 0 | +45.1 ps SS, +15.2 ps FF | +29.2 ps SS, +3.9 ps FF; flat -5.6 ps at FF (misses) | sign-off; `make check-flat_timing` |
-| skew in the `clk` domain | 100 ps | 12.4 ps | flat 38.5 ps (`axi_clk` 6.7 ps) | sign-off; `make check-clock_skew` |
-| insertion delay | 595 ps | 217.9 ps mean | flat 420.9 to 459.3 ps | sign-off; `make check-clock_skew` |
-| tap arrival spread at SS | 20 ps | | 2.2 ps | `make check-tap_spread` |
-| hold buffers | under 10% of cell area | 2.6% | 2.9%, flat 2.7% | `make check-hold_buffers` |
-| SLVT share | at most 35% of cells | 0.0% | 2.5%, flat 0.4% | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load | | 1.8% | `make check-idle_power` |
+| setup at SS, 5% OCV, extracted | slack >= 0 | +87.9 ps | +27.4 ps; flat +41.5 ps | sign-off; `make check-flat_timing` |
+| hold at SS and FF | slack >= 0 | +32.0 ps SS, +8.2 ps FF | +27.9 ps SS, +7.2 ps FF; flat +24.5 ps SS, +7.2 ps FF | sign-off; `make check-flat_timing` |
+| flat timing in the shift mode | slack >= 0 | | setup +7453.5 ps, hold +24.5 ps SS, +7.2 ps FF | `make check-flat_timing` |
+| skew in the `clk` domain | 100 ps | | flat 30.4 ps (`axi_clk` 10.4 ps) | `make check-clock_skew` |
+| insertion delay | 595 ps | | flat 426.1 to 456.5 ps | `make check-clock_skew` |
+| tap arrival spread at SS | 20 ps | | 0.4 ps | `make check-tap_spread` |
+| hold buffers | under 10% of cell area | 1.8% | 3.8%, flat 2.1% | `make check-hold_buffers` |
+| SLVT share | at most 35% of cells | 0.0% | 3.3%, flat 0.6% | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load | | 1.9% | `make check-idle_power` |
 | lane utilization at the start | 54% | 54.5% | | `make check-floorplan-lane` |
 | channels between partitions | at most 12 um | | 9.72 um | `make check-floorplan-top` |
-| static IR drop | 1% lane, 2% top | 0.46% | 1.73% VDD, 1.83% VSS | sign-off |
-| DRC | no marker beyond stock | 0 | 1 (open) | sign-off |
+| static IR drop | 1% lane, 2% top | 0.46% VDD, 0.35% VSS | 1.73% VDD, 1.83% VSS | sign-off |
+| DRC | no marker beyond stock | 0 | 0 | sign-off |
+| die area | 8,001 um2 lane, 47,984 um2 top | 8,000.5 um2 | 47,983.5 um2 | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | bench workload |
-| cells | about 21,000 a lane, 99,000 in all | 21,320 synthesized | 96,986 over both levels | sign-off |
 
 runs/index.rst lists every run, and runs/mutants.rst the mutants that survive and why.
 Power and drop figures are estimates, because the banks have a typical view only and count at the 1.2 mW each that the specification gives.
+The DRC deck checks a sample of windows: 36 of the lane's 91 and 101 of the top's 504, about 40% and 20% of each die.
+The lane's registers are gated only at the lane clock pin; synthesis adds no gate behind it, because the lane's back end and sign-off ran without such gates (runs/lane-clock-gating.rst).
 
 ## Use
 
@@ -46,17 +46,20 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the CI checks: lock, design, bench, coverage and mutants of both levels, the lane flow through placement, the floorplan check, equivalence and the early sign-off checks |
-| `make final-lane`, `make final-top` | build one level to GDS, with its views or its flat GDS |
+| `make final-lane`, `make final-top` | build one level to GDS, with its views or its flat GDS; the top reads the routed lane's views |
 | `make signoff` | rebuild both levels to GDS, run the whole sign-off of the lane and then of the top, and the own checks |
 | `make checks`, `make checks-test` | the own checks of the targets that sign-off does not measure, and the runs that show each refusing a bad input |
+| `make handoff` | the hand-off views in build/handoff/, each read back by the tool that uses it (doc/integration.rst) |
+| `make pictures` | the layout pictures in doc/images/ from the final layouts |
 
 `build/` may be a link to a folder elsewhere; the Makefile creates it if it is missing.
+A stage runs again only when the contents of its inputs change.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| doc/ | the plan (specification of the inside), the interface, the design review |
+| doc/ | the plan (specification of the inside), the interface, the design review, the integration notes |
 | rtl/, models/ | RTL, and the simulation model of the register file bank |
 | tb/, tests/ | the testbench and reference model, the benches of the own checks, test inputs |
 | constraints/ | SDC by level and mode |
