@@ -95,3 +95,9 @@ signoff: final-lane final-top
 	signoff run signoff/vrf_lane.toml
 	signoff run signoff/dittany_vrf.toml
 	$(MAKE) -k checks check-floorplan-lane check-floorplan-top
+
+# the release bars on the same layouts, after make signoff and make handoff
+.PHONY: release
+release:
+	signoff run signoff/vrf_lane.toml --release
+	signoff run signoff/dittany_vrf.toml --release

@@ -467,6 +467,9 @@ Drivers are BUFx2_ASAP7_75t_R and loads 4 fF.
 The resets and scan ports have no budget in the requirements, so the core is assumed to drive them from a register within half a period of its clock.
 Minimum delays are 0.
 
+Sign-off refers the top's ports to the mean over the spine's registers, and flat timing to the mean over both levels' registers, most of them in the lanes.
+The top's repair takes the second, with each lane's registers at its tap plus the tree latency of its view, and lowers every minimum input delay by 10 ps, because the two means lie up to 8 ps apart at SS.
+
 Every lane input comes from a spine register and every lane output goes to one, a cycle each way through the channel.
 The spine side (clock to output, its logic and the channel wire) is given 40% of the cycle, 470 ps, and a further 100 ps, the skew limit of the ``clk`` domain, covers the difference between spine and lane clock arrival.
 So every lane input has an input delay of 570 ps and every lane output an output delay of 570 ps, which leaves the lane 1176 - 35 - 570 = 571 ps for each registered port path.
