@@ -15,5 +15,9 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_SOURCES="$(4)" \
 layout = $(4) LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) \
   $(PNR) -exit $(2) > build/$(1)/$(3).log 2>&1 || { tail -30 build/$(1)/$(3).log; false; }
 
+# $(call layout_log,level,script,log file,variables), for a log outside the level's folder
+layout_log = $(4) LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) \
+  $(PNR) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); false; }
+
 # $(call equivalence,level,netlist,sources)
 equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3)
