@@ -38,14 +38,14 @@ $(handoff_lane_libs): $(handoff_dir)/vrf_lane_%.lib: build/vrf_lane/vrf_lane_%.l
 $(handoff_dir)/vrf_lane.v $(handoff_lane_spef) &: build/vrf_lane/final.odb flow/handoff/extract.tcl flow/vrf_lane/config.tcl $(common)
 	@mkdir -p $(handoff_logs)
 	@rm -f $(handoff_dir)/vrf_lane.v $(handoff_lane_spef)
-	$(call layout,vrf_lane,flow/handoff/extract.tcl,../../$(handoff_logs)/extract_vrf_lane,HANDOFF=$(handoff_dir)) || \
+	$(call layout_log,vrf_lane,flow/handoff/extract.tcl,$(handoff_logs)/extract_vrf_lane.log,HANDOFF=$(handoff_dir)) || \
 	  { rm -f $(handoff_dir)/vrf_lane.v $(handoff_lane_spef); false; }
 
 $(handoff_dir)/dittany_vrf.v $(handoff_top_spef) &: build/dittany_vrf/final.odb flow/handoff/extract.tcl flow/dittany_vrf/config.tcl \
     $(common)
 	@mkdir -p $(handoff_logs)
 	@rm -f $(handoff_dir)/dittany_vrf.v $(handoff_top_spef)
-	$(call layout,dittany_vrf,flow/handoff/extract.tcl,../../$(handoff_logs)/extract_dittany_vrf,HANDOFF=$(handoff_dir)) || \
+	$(call layout_log,dittany_vrf,flow/handoff/extract.tcl,$(handoff_logs)/extract_dittany_vrf.log,HANDOFF=$(handoff_dir)) || \
 	  { rm -f $(handoff_dir)/dittany_vrf.v $(handoff_top_spef); false; }
 
 $(handoff_dir)/dittany_vrf_flat.v: $(handoff_dir)/vrf_lane.v $(handoff_dir)/dittany_vrf.v
@@ -55,13 +55,13 @@ $(handoff_dir)/dittany_vrf_flat.v: $(handoff_dir)/vrf_lane.v $(handoff_dir)/ditt
 $(handoff_dir)/vrf_lane.%.sdc: constraints/vrf_lane.%.sdc $(handoff_dir)/vrf_lane.v $(handoff_dir)/vrf_lane_SS.spef \
     flow/handoff/constraints.tcl flow/vrf_lane/config.tcl $(common)
 	@rm -f $@
-	$(call layout,vrf_lane,flow/handoff/constraints.tcl,../../$(handoff_logs)/constraints_vrf_lane.$*,HANDOFF=$(handoff_dir) MODE=$*) || \
+	$(call layout_log,vrf_lane,flow/handoff/constraints.tcl,$(handoff_logs)/constraints_vrf_lane.$*.log,HANDOFF=$(handoff_dir) MODE=$*) || \
 	  { rm -f $@; false; }
 
 $(handoff_dir)/dittany_vrf.%.sdc: constraints/dittany_vrf.%.sdc $(handoff_dir)/dittany_vrf.v $(handoff_dir)/dittany_vrf_SS.spef \
     build/vrf_lane/vrf_lane_SS.lib flow/handoff/constraints.tcl flow/dittany_vrf/config.tcl $(common)
 	@rm -f $@
-	$(call layout,dittany_vrf,flow/handoff/constraints.tcl,../../$(handoff_logs)/constraints_dittany_vrf.$*,HANDOFF=$(handoff_dir) MODE=$*) || \
+	$(call layout_log,dittany_vrf,flow/handoff/constraints.tcl,$(handoff_logs)/constraints_dittany_vrf.$*.log,HANDOFF=$(handoff_dir) MODE=$*) || \
 	  { rm -f $@; false; }
 
 # layout streams
@@ -90,18 +90,18 @@ $(handoff_logs)/htree.log: $(handoff_dir)/htree.tcl build/dittany_vrf/htree.inpu
 $(handoff_logs)/read_top_%.log: $(handoff_dir)/vrf_lane.lef $(handoff_lane_libs) $(handoff_dir)/dittany_vrf.v $(handoff_top_spef) \
     $(handoff_dir)/dittany_vrf.%.sdc flow/handoff/read_top.tcl flow/dittany_vrf/config.tcl $(common)
 	@mkdir -p $(@D)
-	-$(call layout,dittany_vrf,flow/handoff/read_top.tcl,../../$(handoff_logs)/read_top_$*,HANDOFF=$(handoff_dir) MODE=$*)
+	-$(call layout_log,dittany_vrf,flow/handoff/read_top.tcl,$(handoff_logs)/read_top_$*.log,HANDOFF=$(handoff_dir) MODE=$*)
 
 $(handoff_dir)/budgets.rpt: $(handoff_logs)/read_top_func.log ;
 
 $(handoff_logs)/read_lane_%.log: $(handoff_dir)/vrf_lane.v $(handoff_lane_spef) $(handoff_dir)/vrf_lane.%.sdc \
     flow/handoff/read_lane.tcl flow/vrf_lane/config.tcl $(common)
 	@mkdir -p $(@D)
-	-$(call layout,vrf_lane,flow/handoff/read_lane.tcl,../../$(handoff_logs)/read_lane_$*,HANDOFF=$(handoff_dir) MODE=$*)
+	-$(call layout_log,vrf_lane,flow/handoff/read_lane.tcl,$(handoff_logs)/read_lane_$*.log,HANDOFF=$(handoff_dir) MODE=$*)
 
 $(handoff_logs)/read_flat.log: $(handoff_dir)/dittany_vrf_flat.v flow/handoff/read_flat.tcl $(common)
 	@mkdir -p $(@D)
-	-$(call layout,dittany_vrf,flow/handoff/read_flat.tcl,../../$(handoff_logs)/read_flat,HANDOFF=$(handoff_dir))
+	-$(call layout_log,dittany_vrf,flow/handoff/read_flat.tcl,$(handoff_logs)/read_flat.log,HANDOFF=$(handoff_dir))
 
 $(handoff_logs)/read_gds_vrf_lane.log: gds_check = --top vrf_lane --block fakeregfile_64x64 --instances 4 --empty fakeregfile_64x64
 $(handoff_logs)/read_gds_dittany_vrf.log: gds_check = --top dittany_vrf --block vrf_lane --instances 4 --mirrored 2 \
@@ -119,7 +119,7 @@ $(handoff_logs)/taps_%.log: $(handoff_dir)/dittany_vrf_flat.v $(handoff_dir)/dit
     $(handoff_dir)/dittany_vrf_%.spef $(handoff_dir)/vrf_lane_%.spef flow/handoff/taps.tcl $(common)
 	@mkdir -p $(@D)
 	@rm -f $(handoff_dir)/tap_arrival_$*.rpt
-	-$(call layout,dittany_vrf,flow/handoff/taps.tcl,../../$(handoff_logs)/taps_$*,HANDOFF=$(handoff_dir) CORNER=$*)
+	-$(call layout_log,dittany_vrf,flow/handoff/taps.tcl,$(handoff_logs)/taps_$*.log,HANDOFF=$(handoff_dir) CORNER=$*)
 
 # idle power, from the own check on the final netlists
 $(handoff_dir)/idle_power.rpt: $(handoff_logs)/idle_power.log ;
@@ -145,13 +145,13 @@ handoff-test: $(handoff_files)
 	@for file in $(notdir $(handoff_lane_libs) $(handoff_top_spef) dittany_vrf.v dittany_vrf.func.sdc); do \
 	  ln -s $(abspath $(handoff_dir))/$$file $(handoff_test)/$$file; done
 	@cp build/vrf_lane/vrf_lane.lef $(handoff_test)/vrf_lane.lef
-	@if $(call layout,dittany_vrf,flow/handoff/read_top.tcl,../../$(handoff_test)/logs/read_top,HANDOFF=$(handoff_test) MODE=func) \
+	@if $(call layout_log,dittany_vrf,flow/handoff/read_top.tcl,$(handoff_test)/logs/read_top.log,HANDOFF=$(handoff_test) MODE=func) \
 	  > /dev/null; then echo "read_top passed an abstract without SYMMETRY Y"; false; fi
 	@grep "^view vrf_lane.lef FAIL no SYMMETRY Y" $(handoff_test)/logs/read_top.log
 	@if $(PYTHON_EXE) flow/handoff/read_gds.py --gds $(handoff_dir)/vrf_lane.gds --top dittany_vrf --block vrf_lane \
 	  --instances 4 --mirrored 2; then echo "read_gds passed the lane's stream as the top's"; false; fi
 	@cp $(handoff_dir)/dittany_vrf.v $(handoff_test)/dittany_vrf_flat.v
-	@if $(call layout,dittany_vrf,flow/handoff/read_flat.tcl,../../$(handoff_test)/logs/read_flat,HANDOFF=$(handoff_test)) \
+	@if $(call layout_log,dittany_vrf,flow/handoff/read_flat.tcl,$(handoff_test)/logs/read_flat.log,HANDOFF=$(handoff_test)) \
 	  > /dev/null; then echo "read_flat linked a flat netlist without vrf_lane"; false; fi
 	@grep "^view dittany_vrf_flat.v FAIL" $(handoff_test)/logs/read_flat.log
 	@if python3 flow/handoff/manifest.py --logs $(handoff_logs) --out $(handoff_test)/manifest.txt \
