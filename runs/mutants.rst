@@ -2,35 +2,197 @@ Mutant survivors
 ================
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
-Both levels pass its bars; this record lists what survives and why, from the runs of commits 6721cd3 and e232be9.
+It simulates each mutant on the level under test as Yosys reads it, flattened down to kit cells and banks, so the clock gate cells (``ICGx2_ASAP7_75t_R``) and the bank macros stay instances while the modules below the level's top do not.
+Both levels pass its bars.
+This record lists the bench checks added for the survivors, what each one catches, and what survives and why.
+
+Bench checks
+------------
+
+The checks are bound into the design by module or cell name from the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - bound to
+     - rule
+   * - ``idle_gate_off``
+     - every ``ICGx2_ASAP7_75t_R`` cell
+     - the enable is low at every falling clock edge of the workload run's idle window of 1,000 cycles, which is the window that the power check reads
+   * - ``up_link_hold``
+     - ``vrf_lane``
+     - ``up_data`` changes only at the second lane edge after a lane edge that registered a bank read with destination 3 (up-link)
+   * - ``product_valid_in_step``
+     - ``vrf_mac``
+     - the accumulate enable, which is the lane's product valid flag, is high only at the lane edge after one with the product enable high
+   * - ``accumulator_hold``
+     - ``vrf_mac``
+     - the accumulator changes only at an edge where the accumulate enable is high
+
+The up-link rule follows the command timing of the design plan (Command timing): a bank read registered by the lane at S + 1 reads the banks at S + 2 and writes the up-link register at S + 3.
+The step rules follow a multiply-accumulate step, which loads the product registers at S + 3 and the accumulators at S + 4.
+The up-link check uses only lane ports, so that it also runs on a lane netlist.
+It takes the lane's edges from ``clk_en`` and ``scan_en`` at the falling edge, and starts three lane edges after it first sees the lane's ``rst_n`` low.
+The enables and flags are sampled at the falling edge, where the clock gate's latch opens.
+
+The workload run fails when no clock gate is bound or when a bound gate was sampled in fewer than 999 cycles of the window.
+Every run prints how many gates, lanes and multiply-accumulate cells it bound.
+A bound check sees only what the simulation model keeps as instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulation model
+     - clock gates
+     - lanes
+     - multiply-accumulate cells
+   * - RTL (bench, coverage)
+     - 6
+     - 4
+     - 64
+   * - top's mutant runs
+     - 6
+     - 0
+     - 0
+   * - lane's mutant runs
+     - 6
+     - 4
+     - 0
+   * - top's gate-level runs
+     - 4, the lanes' gates
+     - 4
+     - 0
+   * - lane's gate-level runs
+     - 2, the spine's gates
+     - 4
+     - 0
+
+The ``ICGx1_ASAP7_75t_R`` gates that synthesis adds on the spine's register enables have no RTL instance and are not checked.
+
+Hand-made mutants
+-----------------
+
+Each survivor was put by hand into a scratch copy of the RTL, as narrow as the drawn mutant, and the bench ran on it in Verilator and in the simulator, 11 runs each.
+A copy without a mutant passes all 11 runs in Verilator and 10 in the simulator, where the counters run fails as described under Open items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in the copy
+     - assertion that fails
+     - failing runs, Verilator
+     - failing runs, simulator
+   * - top 6
+     - ``reset`` stuck at 1 in ``sequencer_enable``
+     - ``idle_gate_off`` on the sequencer gate
+     - 1 (workload)
+     - 1 (workload), besides counters
+   * - top 92
+     - lane 0's up-link register loads in every cycle
+     - ``up_link_hold`` in lane 0
+     - 11
+     - 11
+   * - top 109
+     - lane 1's product valid flag stuck at 1, reset value included
+     - ``product_valid_in_step`` in lane 1
+     - 11
+     - 11
+   * - top 93
+     - accumulate enable stuck at 1 in lane 2, row 2, column 0
+     - ``accumulator_hold``
+     - 11
+     - 11
+   * - lane 101, lane 103
+     - accumulate enable stuck at 1 in row 0, column 2 (column 1 for 103), in every lane
+     - ``accumulator_hold``
+     - 11
+     - 11
+   * - lane 26
+     - bit 11 of the held accumulator stuck at 1 in row 1, column 3, in every lane
+     - ``accumulator_hold``
+     - 11
+     - 11
+
+Two copies of the bench with the idle check broken were run on the same RTL, workload only.
+Without the bind to the gate cells the run fails with "no clock gate bound to the idle check", and without the idle window marked it fails with "0 clock gate enable samples in an idle window of 1000 cycles", in both simulators.
+
+Sign-off runs
+-------------
+
+The runs after the change were made on the working tree on top of commit 154240e, with ``--only bench,coverage,mutants`` into ``/var/cache/dittany/mut/top2`` and ``/var/cache/dittany/mut/lane2``, and with ``--only gatesim`` into ``/var/cache/dittany/mut/gs_top`` and ``/var/cache/dittany/mut/gs_lane``.
+The earlier figures are from the whole runs at commit 89aab45, on the same RTL and with the bench before these checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - coverage, lines and branches
+     - mutants, all
+     - mutants, control
+     - gatesim
+   * - top, commit 89aab45
+     - 15 of 15
+     - 100%, 100%
+     - 27 of 30
+     - 17 of 20
+     - 0 of 22 runs pass
+   * - top, ``top2`` and ``gs_top``
+     - 15 of 15
+     - 100%, 100%
+     - 28 of 30
+     - 17 of 20
+     - 22 of 22
+   * - lane, commit 89aab45
+     - 14 of 14
+     - 100%, 100%
+     - 29 of 30
+     - 18 of 20
+     - 22 of 22
+   * - lane, ``lane2`` and ``gs_lane``
+     - 14 of 14
+     - 100%, 100%
+     - 29 of 30
+     - 18 of 20
+     - 22 of 22
+
+The top's gate-level runs at 89aab45 failed on lane RTL assertions before the lanes were simulated as gates (Gate-level simulation of the top with the lanes as gates), which is unrelated to these checks.
+In ``top2``, top mutant 6 is caught by the workload run at ``idle_gate_off``::
+
+   %Error: dittany_vrf_tb.sv:2010: Assertion failed in dittany_vrf_tb.dut.u_spine.u_sequencer_gate.u_icg.u_idle_check.idle_gate_off: clock gate enable at 1 in the idle window
+
+Survivors
+---------
 
 .. list-table::
    :header-rows: 1
 
    * - level and mutant
      - change
-     - why no test at the ports catches it
-   * - top 1
-     - bit 4 of the second TMMA context's counter inverted in the compare that ends its A reads, so the reads of ``va`` end 16 cycles late
-     - caught since commit 10d965b by the bound on a second TMMA behind a running one (hazards run); it survived before because the bounds covered only a TMMA issued into an idle block, which takes the first context
+     - why it survives
    * - top 5
      - the reset value of the A buffer toggle inverted
      - the two A buffers are alike, so the first TMMA after reset uses the other one with the same result
-   * - top 6
-     - a unit clock gate's enable stuck on
-     - power only
    * - top 13
      - a reset value of the crossbar's capture schedule inverted
      - one extra capture into a spine input register right after reset, which is captured again before any use
    * - top 92
      - the lane's up-link register loads every cycle
-     - the spine samples the up-link only in the cycle after a read that is due, when the register holds that read
+     - ``up_link_hold`` catches it on the RTL, but the top's mutant model has no ``vrf_lane`` to bind to, and at the ports nothing changes, because the spine samples the up-link only in the cycle after a read that is due, when the register holds that read
    * - top 93, top 109, lane 101, lane 103
      - the product valid flag stuck at 1
-     - the accumulators also add between groups, but every group starts from its initial value, and ``mac_last`` comes only with ``mac_en``
+     - the step checks catch them on the RTL, but neither mutant model has a ``vrf_mac`` to bind to, and at the ports nothing changes, because every group starts from its initial value and ``mac_last`` comes only with ``mac_en``
    * - lane 26
      - bit 11 of one cell's held accumulator stuck at 1
-     - the mutated input is the accumulator's held value, used only in cycles without a step, and the next step is always a first step that takes the initial value; a copy with the bit set in every cell passed all runs
+     - ``accumulator_hold`` catches it on the RTL, but the lane's mutant model has no ``vrf_mac``, and the held value is used only in cycles without a step, while the next step is always a first step that takes the initial value
 
-The bench was extended for these (commit e232be9): carry and wrap tiles, a check that every accumulator bit of every cell rises and falls within a group, and the issue timing bounds.
-The signoff runs after commit 10d965b give the current counts.
+Top mutant 1, a late end of the A reads of the second TMMA context, is caught by the hazards run since commit 10d965b.
+
+Open items
+----------
+
+- The counters run fails in the simulator on the lane assertion ``strip_landing`` (64 failures from 4,191.852 ns on), with the committed bench as well as with this one, while it passes in Verilator. The cause has not been traced.
+- The lane and step checks do not run in the mutant runs of the levels that flatten them, so six survivors stay in the counts although a bench check catches each of them on the RTL.
+- The gate-level runs check the idle enables of the clock gates that stay cells only, and run no step check.
