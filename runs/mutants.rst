@@ -4,12 +4,15 @@ Mutant survivors
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
 It simulates each mutant on the level under test as Yosys reads it, flattened down to kit cells and banks, so the clock gate cells (``ICGx2_ASAP7_75t_R``) and the bank macros stay instances while the modules below the level's top do not.
 Both levels pass its bars.
-This record lists the bench checks added for the survivors, what each one catches, and what survives and why.
+This record lists the checks added for the survivors, what each one catches, and what survives and why.
 
-Bench checks
+Bound checks
 ------------
 
-The checks are bound into the design by module or cell name from the testbench.
+The checks are bound into the design by module or cell name, in ``tests/bound_checks/bound_checks.sv``, and run on the RTL in the workload run of the testbench as the own check ``make check-bound_checks``.
+They first stood in the testbench itself (commit 288a366), where sign-off's design check refused them, because its bench may not reach inside the design (``bench/inside``, seen in CI), so they were moved out of the sign-off bench.
+The testbench keeps only the idle-window flag and the counters that the checks share with it.
+``make check-bound_checks-test`` shows the check refusing two copies of the RTL, one whose lane 0 up-link register loads in every cycle (``up_link_hold``) and one whose sequencer gate is always on (``idle_gate_off``).
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +39,9 @@ The up-link check uses only lane ports, so that it also runs on a lane netlist.
 It takes the lane's edges from ``clk_en`` and ``scan_en`` at the falling edge, and starts three lane edges after it first sees the lane's ``rst_n`` low.
 The enables and flags are sampled at the falling edge, where the clock gate's latch opens.
 
-The workload run fails when no clock gate is bound or when a bound gate was sampled in fewer than 999 cycles of the window.
+With +bound_checks the workload run fails when no clock gate is bound or when a bound gate was sampled in fewer than 999 cycles of the window.
 Every run prints how many gates, lanes and multiply-accumulate cells it bound.
-A bound check sees only what the simulation model keeps as instances.
+While the checks stood in the testbench, each sign-off run bound them to what its simulation model keeps as instances.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +124,9 @@ Without the bind to the gate cells the run fails with "no clock gate bound to th
 Sign-off runs
 -------------
 
-The runs after the change were made on the working tree on top of commit 154240e, with ``--only bench,coverage,mutants`` into ``/var/cache/dittany/mut/top2`` and ``/var/cache/dittany/mut/lane2``, and with ``--only gatesim`` into ``/var/cache/dittany/mut/gs_top`` and ``/var/cache/dittany/mut/gs_lane``.
+The runs with the checks in the testbench were made on the working tree on top of commit 154240e, with ``--only bench,coverage,mutants`` into ``/var/cache/dittany/mut/top2`` and ``/var/cache/dittany/mut/lane2``, and with ``--only gatesim`` into ``/var/cache/dittany/mut/gs_top`` and ``/var/cache/dittany/mut/gs_lane``; that run left out the design check, which refuses such a bench.
 The earlier figures are from the whole runs at commit 89aab45, on the same RTL and with the bench before these checks.
+With the checks moved out of the sign-off bench, the sign-off counts return to those of 89aab45 (the release runs, runs/signoff-release-1.0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -178,15 +182,18 @@ Survivors
    * - top 13
      - a reset value of the crossbar's capture schedule inverted
      - one extra capture into a spine input register right after reset, which is captured again before any use
+   * - top 6
+     - a unit clock gate's enable stuck on
+     - power only; ``idle_gate_off`` in ``make check-bound_checks`` catches it, outside sign-off
    * - top 92
      - the lane's up-link register loads every cycle
-     - ``up_link_hold`` catches it on the RTL, but the top's mutant model has no ``vrf_lane`` to bind to, and at the ports nothing changes, because the spine samples the up-link only in the cycle after a read that is due, when the register holds that read
+     - ``up_link_hold`` in ``make check-bound_checks`` catches it on the RTL, and at the ports nothing changes, because the spine samples the up-link only in the cycle after a read that is due, when the register holds that read
    * - top 93, top 109, lane 101, lane 103
      - the product valid flag stuck at 1
-     - the step checks catch them on the RTL, but neither mutant model has a ``vrf_mac`` to bind to, and at the ports nothing changes, because every group starts from its initial value and ``mac_last`` comes only with ``mac_en``
+     - the step checks in ``make check-bound_checks`` catch them on the RTL, and at the ports nothing changes, because every group starts from its initial value and ``mac_last`` comes only with ``mac_en``
    * - lane 26
      - bit 11 of one cell's held accumulator stuck at 1
-     - ``accumulator_hold`` catches it on the RTL, but the lane's mutant model has no ``vrf_mac``, and the held value is used only in cycles without a step, while the next step is always a first step that takes the initial value
+     - ``accumulator_hold`` in ``make check-bound_checks`` catches it on the RTL, and the held value is used only in cycles without a step, while the next step is always a first step that takes the initial value
 
 Top mutant 1, a late end of the A reads of the second TMMA context, is caught by the hazards run since commit 10d965b.
 
@@ -194,5 +201,5 @@ Open items
 ----------
 
 - The counters run fails in the simulator on the lane assertion ``strip_landing`` (64 failures from 4,191.852 ns on), with the committed bench as well as with this one, while it passes in Verilator. The cause has not been traced.
-- The lane and step checks do not run in the mutant runs of the levels that flatten them, so six survivors stay in the counts although a bench check catches each of them on the RTL.
-- The gate-level runs check the idle enables of the clock gates that stay cells only, and run no step check.
+- Sign-off's bench may not reach inside the design, so none of the bound checks counts in sign-off's mutant runs; seven survivors stay in those counts although ``make check-bound_checks`` catches each of them on the RTL.
+- The bound checks run on the RTL only, in the workload run; the gate-level runs do not carry them.

@@ -26,6 +26,35 @@ check-reset_x-test:
 	@grep "s_axi_bvalid is unknown" $(reset_x_case)/reset_x.log
 	@echo "reset_x refused tests/cases/reset_x_bvalid_unreset.patch, as it must"
 
+# bench checks bound into the RTL, for the mutant survivors that no port shows
+# Sign-off's bench may not reach inside the design, so these bound checks run here, on the workload run.
+bound_checks_run = $(call simulate,$(1)/bound_checks.log,dittany_vrf_tb,-f rtl/lane.f -f rtl/spine.f +incdir+tests/cases \
+  tb/vrf_model.sv tb/dittany_vrf_tb.sv tests/bound_checks/bound_checks.sv $(call cell_models,$(cell_verilog)) \
+  +test=workload +bound_checks)
+bound_checks_verdict = status=0; $(call bound_checks_run,$(1)) || status=$$?; \
+  bound=$$(grep -h "^checks bound:" $(1)/bound_checks.log); \
+  if [ $$status = 0 ] && grep -q "^BENCH PASS" $(1)/bound_checks.log && [ -n "$$bound" ] && ! grep -q " 0 clock gates\| 0 lanes\| 0 multiply" <<< "$$bound"; then \
+    echo "bound_checks PASS workload run, $${bound\#checks bound: }"; \
+  else \
+    echo "bound_checks FAIL status $$status, $$(grep -h -m1 "idle_gate_off\|up_link_hold\|product_valid_in_step\|accumulator_hold\|BENCH FAIL" $(1)/bound_checks.log)"; false; \
+  fi
+
+.PHONY: check-bound_checks check-bound_checks-test
+check-bound_checks:
+	@mkdir -p $(checks_dir)
+	@$(call bound_checks_verdict,$(checks_dir))
+
+# The RTL with the up-link register loading every cycle, and with the sequencer's clock gate always on,
+# must each fail its check.
+bound_cases := bound_up_link_every_cycle bound_gate_always_on
+check-bound_checks-test:
+	@for case in $(bound_cases); do \
+	  folder=$(checks_dir)/$$case; rm -rf $$folder && mkdir -p $$folder && cp -r rtl models tb tests $$folder; \
+	  patch -s -p1 -d $$folder < tests/cases/$$case.patch || exit 1; \
+	  if (cd $$folder && $(call bound_checks_verdict,.)); then echo "bound_checks passed tests/cases/$$case.patch"; exit 1; fi; \
+	  echo "bound_checks refused tests/cases/$$case.patch, as it must"; \
+	done
+
 # hold buffers and thresholds, per level and flat
 .PHONY: check-hold_buffers check-hold_buffers-test check-slvt_share check-slvt_share-test
 
@@ -194,7 +223,7 @@ check-idle_power-test: $(checks_dir)/swapped_busy.log $(checks_dir)/swapped_idle
 	@grep -q "^idle_power FAIL [0-9.]*% of full load" $(checks_dir)/swapped.out
 	@echo "idle_power refused the workload run with its windows swapped, as it must"
 
-own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x
+own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks
 
 .PHONY: checks checks-test
 checks: $(addprefix check-,$(own_checks))

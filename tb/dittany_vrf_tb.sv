@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// state shared with the checks bound into the design
+// state shared with the checks that tests/bound_checks binds into the design
 package vrf_bench_pkg;
   bit gates_idle = 0;
   int gates_bound = 0;
@@ -1119,7 +1119,7 @@ module dittany_vrf_tb;
     wait_cycles(1000);
     gates_idle = 0;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
-    check_idle_gates(1000);
+    if ($test$plusargs("bound_checks")) check_idle_gates(1000);
     check_registers(0, 23);
   endtask
 
@@ -1968,8 +1968,9 @@ module dittany_vrf_tb;
       fail("the initial resets did not act");
       finish_run();
     end
-    $display("checks bound: %0d clock gates, %0d lanes, %0d multiply-accumulate cells", gates_bound, lanes_bound,
-             cells_bound);
+    if ($test$plusargs("bound_checks"))
+      $display("checks bound: %0d clock gates, %0d lanes, %0d multiply-accumulate cells", gates_bound, lanes_bound,
+               cells_bound);
 
     case (test_name)
       "workload": test_workload();
@@ -1992,120 +1993,3 @@ module dittany_vrf_tb;
   end
 
 endmodule
-
-// clock gate off while idle
-// the enable is sampled at the falling edge, where the gate's latch opens
-module vrf_gate_check (
-  input logic clock,
-  input logic enable
-);
-  import vrf_bench_pkg::*;
-
-  initial gates_bound++;
-
-  always @(negedge clock) begin
-    if (gates_idle) begin
-      gate_samples++;
-      idle_gate_off: assert (enable === 1'b0)
-        else $error("clock gate enable at %b in the idle window", enable);
-    end
-  end
-
-endmodule
-
-// up-link register loads
-// only lane ports are used, so that the check also runs on a lane netlist, and the lane's
-// edges are taken from clk_en and scan_en because the gated clock has no name there
-module vrf_up_link_check (
-  input logic         clk,
-  input logic         clk_en,
-  input logic         scan_en,
-  input logic         rst_n,
-  input logic [3:0]   ctl_rd_en,
-  input logic [1:0]   ctl_rd_dest,
-  input logic [127:0] up_data
-);
-  import vrf_bench_pkg::*;
-
-  bit lane_edge = 0;
-  bit read_offered = 0;
-  bit [1:0] reads_registered = '0;
-  int edges_after_reset = -1;
-  logic [127:0] held;
-
-  initial lanes_bound++;
-
-  always @(negedge clk) begin
-    if (edges_after_reset >= 3)
-      up_link_hold: assert (up_data === held || lane_edge && reads_registered[1])
-        else $error("up_data changed with no up-link read registered two lane edges before");
-    if (lane_edge) begin
-      reads_registered = {reads_registered[0], read_offered};
-      if (edges_after_reset >= 0 && edges_after_reset < 3) edges_after_reset++;
-    end
-
-    // a reset clears the lane's read routing before the checks start
-    if (rst_n === 1'b0 && edges_after_reset < 0) edges_after_reset = 0;
-    held = up_data;
-    read_offered = (ctl_rd_en != 4'b0000 && ctl_rd_dest == 2'd3) === 1'b1;
-    lane_edge = clk_en === 1'b1 || scan_en === 1'b1;
-  end
-
-endmodule
-
-// multiply-accumulate steps
-// accumulate_enable is the lane's product valid flag
-module vrf_step_check (
-  input logic        clk,
-  input logic        product_enable,
-  input logic        accumulate_enable,
-  input logic [31:0] accumulator
-);
-  import vrf_bench_pkg::*;
-
-  bit started = 0;
-  logic product_before;
-  logic accumulate_before;
-  logic [31:0] held;
-
-  initial cells_bound++;
-
-  always @(negedge clk) begin
-    if (started) begin
-      product_valid_in_step: assert (accumulate_enable !== 1'b1 || product_before === 1'b1)
-        else $error("product valid flag high with no product at the edge before");
-      accumulator_hold: assert (accumulator === held || accumulate_before === 1'b1)
-        else $error("accumulator changed from %h to %h with no accumulate step", held, accumulator);
-    end
-    started = 1;
-    product_before = product_enable;
-    accumulate_before = accumulate_enable;
-    held = accumulator;
-  end
-
-endmodule
-
-// binds
-// a bind reaches no module that the simulation model has flattened, which in the mutant runs
-// is every module below the level's top, and a netlist has no vrf_mac
-bind ICGx2_ASAP7_75t_R vrf_gate_check u_idle_check (
-  .clock  (CLK),
-  .enable (ENA)
-);
-
-bind vrf_lane vrf_up_link_check u_up_link_check (
-  .clk         (clk),
-  .clk_en      (clk_en),
-  .scan_en     (scan_en),
-  .rst_n       (rst_n),
-  .ctl_rd_en   (ctl_rd_en),
-  .ctl_rd_dest (ctl_rd_dest),
-  .up_data     (up_data)
-);
-
-bind vrf_mac vrf_step_check u_step_check (
-  .clk               (clk),
-  .product_enable    (product_enable),
-  .accumulate_enable (accumulate_enable),
-  .accumulator       (accumulator)
-);
