@@ -6,18 +6,18 @@ It is built from four instances of one lane partition (``vrf_lane``) and a top l
 Port behaviour is specified in the Dittany-VRF interface, and the inside in the Dittany-VRF plan.
 
 Figures are quoted with the run that gave them.
-Unless stated otherwise they come from the whole sign-off runs and the own checks on the layouts of commit 89aab45 (runs/signoff-89aab45.rst).
+Unless stated otherwise they come from the release run of commit 527d03a, which holds the whole sign-off runs of both levels and the own checks on the layouts of that commit (runs/signoff-527d03a.rst).
+These are the release layouts.
 Figures marked "hand-off" come from ``make handoff`` on the same layouts and are written in the reports under ``build/handoff/``.
-All of them will be refreshed after the next sign-off run.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner.
 Every signal pin lies on the south edge, between x = 43.065 and 129.132 um, inside the middle half of the edge (43.05 to 129.15 um).
-Pins alternate between M3 and M5.
+The pins lie on M3 and M5.
 
-.. list-table:: Pin groups along the south edge, west to east (final layout of commit 89aab45)
+.. list-table:: Pin groups along the south edge, west to east (final layout of commit 527d03a)
    :header-rows: 1
 
    * - ports
@@ -38,32 +38,32 @@ Pins alternate between M3 and M5.
      - M5
    * - ``lsu_ld_data``
      - 256
-     - 71.073 to 89.433
+     - 71.289 to 89.649
      - M3
    * - ``clk``, ``axi_clk``, ``scan_en``
      - 3
-     - 86.124, 88.140, 89.772
-     - M5
-   * - ``disp_instr``
-     - 64
-     - 93.612 to 99.660
+     - 86.124, 88.140, 88.908
      - M5
    * - ``lsu_st_ready``, ``lsu_st_valid``, ``lsu_ld_ready``, ``lsu_ld_valid``, ``disp_ready``, ``disp_valid``
      - 6
-     - 93.825 to 97.497
+     - 94.401 to 97.548
+     - M3 (``lsu_ld_ready``), M5
+   * - ``disp_instr``
+     - 64
+     - 94.833 to 99.369
      - M3
    * - ``cmpl_tag``, ``cmpl_valid``, ``cmpl_error``
      - 10
-     - 101.004 to 101.772
-     - M3, M5
-   * - ``s_axi_*`` apart from ``s_axi_wstrb``, and ``axi_rst_n``
-     - 103
-     - 106.641 to 117.324
+     - 100.428 to 101.457
      - M3, M5
    * - ``rst_n``
      - 1
-     - 117.657
-     - M3
+     - 101.484
+     - M5
+   * - ``s_axi_*`` apart from ``s_axi_wstrb``, and ``axi_rst_n``
+     - 103
+     - 106.572 to 114.828
+     - M3, M5
 
 The hand-off carries no abstract or timing view of the whole block, so the exact pin shapes are those of the top's DEF (``build/dittany_vrf/final.def``).
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps (see Power).
@@ -82,18 +82,18 @@ Clocks
    * - ``clk``
      - 850 MHz, 1176 ps
      - 100 MHz
-     - 420.9 to 459.3 ps over 20,161 registers
-     - 38.5 ps (limit 100 ps)
+     - 426.1 to 456.5 ps over 20,161 registers
+     - 30.4 ps (limit 100 ps)
    * - ``axi_clk``
      - 425 MHz, 2352 ps
      - 100 MHz
-     - 431.3 to 438.0 ps over 227 registers
-     - 6.7 ps
+     - 428.3 to 438.7 ps over 227 registers
+     - 10.4 ps
 
 ``axi_clk`` is divided from ``clk`` by the core, and every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``.
 The block times the two as one synchronous system with the uncertainty of its constraints, 35 ps for setup and 8 ps for hold.
 The core must therefore deliver both clocks to the block's ports in phase, with an error that fits inside that uncertainty.
-The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 420 to 460 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
+The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 425 to 460 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
 
 Port budgets
 ------------
@@ -143,9 +143,10 @@ The functional ports are registered inside the block.
 The resets and scan ports have no budget in the requirements, so the block assumes that the core drives them from a register within half a period of their clock.
 The lanes' chains run from the block's scan ports to the lanes' scan pins through buffers alone, with no spine register between (``build/handoff/budgets.rpt``, hand-off).
 
-Flat timing of both levels misses hold at FF by 5.6 ps on 28 ``lsu_ld_data`` endpoints, at the minimum input delay of 0, into the load beat register (runs/signoff-89aab45.rst).
-The top's own sign-off run passes hold at FF with +3.9 ps, because it takes the mean clock arrival over the top's registers alone.
-Until the top's input hold margin is repaired, the load-store unit must keep ``lsu_ld_data`` from changing until 5.6 ps after the mean clock arrival at the block's registers, that is, with a minimum input delay of 5.6 ps in place of 0.
+Hold is met at these minimum delays of 0 with either of two means of the clock arrival.
+Flat timing of both levels takes the mean over the registers of both levels and passes hold with +24.5 ps at SS and +7.2 ps at FF.
+The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +27.9 ps at SS and +7.2 ps at FF.
+The hand-off constraints take their reference pins from that second mean, which the top's final stage places 4.5 ps after the flat mean at SS and 1.0 ps before it at FF.
 
 Resets
 ------
@@ -184,10 +185,28 @@ Scan
 Scan is full, with synchronous resets only, and every chain stays inside one clock domain and one partition.
 ``scan_en`` selects the scan path of every flop and is also the test enable of every clock gate.
 It must be low in the functional mode.
-Both modes hold ``scan_en`` constant, so no path from it is timed, and the tester must switch it while both clocks are stopped, or the block's timing does not cover the change.
+It reaches its sinks through a planned buffer tree at each level, 3 buffers deep from the block's port to every spine flop and lane pin, and 3 more from a lane pin to every lane flop, so a lane flop is 6 buffers below the port.
 The chains shift at 100 MHz on ``clk`` and ``axi_clk``.
 
-.. list-table:: Scan chains (scan chain reports of the layouts of commit 89aab45)
+Sign-off holds ``scan_en`` constant in both modes.
+The flat check times the paths from it in the shift mode, as an input of ``clk`` with the mode's port budget (2000 ps, minimum 0), into the enable pins of 20,372 flops and 90 clock gates.
+
+.. list-table:: ``scan_en`` in the shift mode, flat, extracted wires
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - SS
+     - +7045.2 ps
+     - +76.8 ps
+   * - FF
+     -
+     - +32.4 ps
+
+A change of ``scan_en`` is therefore timed at the shift frequency only, and the tester must switch it while both clocks run at 100 MHz or are stopped.
+
+.. list-table:: Scan chains (scan chain reports of the layouts of commit 527d03a)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bit
@@ -216,7 +235,7 @@ The chains shift at 100 MHz on ``clk`` and ``axi_clk``.
      - 227
 
 The order of the flops and those that hold their value inverted are listed in ``build/vrf_lane/scan_chains.tsv`` and ``build/dittany_vrf/scan_chains.tsv``, which the scan stage of the flow writes.
-The own check ``scan_shift`` shifts a pattern through all 25 chains of the final netlists and finds each back after exactly its length (runs/signoff-89aab45.rst).
+The own check ``scan_shift`` shifts a pattern through all 25 chains of the final netlists and finds each back after exactly its length.
 
 Power
 -----
@@ -242,15 +261,15 @@ If the core's bumps land elsewhere, the drop figures below no longer hold.
    * - ``dittany_vrf``, the lanes counted at their own power
      - 2%
      - 1.73% on ``VDD``, 1.83% on ``VSS``
-     - 107.2 mW
+     - 107.6 mW
    * - idle, standard cells of both levels, banks left out
      -
      -
-     - 0.843 mW, 1.8% of the full load of 48.103 mW (limit 15%)
+     - 0.916 mW, 1.9% of the full load of 48.473 mW (limit 15%)
 
 Each lane's own grid is M1 and M2 rails under M5 straps of 0.312 um every 5.4 um, which are the lane's supply pins.
 The top joins its M8 straps to them by via stacks down to M5.
-``build/handoff/idle_power.rpt`` states the activity behind the idle and full-load figures, and why the full-load figure differs from the 107.2 mW of sign-off.
+``build/handoff/idle_power.rpt`` states the activity behind the idle and full-load figures, and why the full-load figure differs from the 107.6 mW of sign-off.
 
 Routing layers
 --------------
@@ -262,10 +281,14 @@ Routing layers
      - inside a lane
      - over a lane, at the top
      - rest of the top
-   * - M1 to M5
-     - the lane's signals, clock, rails and supply straps
+   * - M1
+     - the cells' pins and rails, no signal wires
      - blocked by the lane abstract
-     - the top's signals from M2 up, and the cell rails
+     - the cells' pins and rails, no signal wires
+   * - M2 to M5
+     - the lane's signals and clock, the M2 rails and the M5 supply straps
+     - blocked by the lane abstract
+     - the top's signals, the M2 rails and the M5 supply straps
    * - M6, M7
      - free
      - the top's signals
@@ -275,8 +298,9 @@ Routing layers
      - the top's power straps
      - the top's power straps
 
-The lanes route on M1 to M5 and keep M6 and up free, so that the top can cross them.
-The block as a whole uses every routing layer up to M9, with signals up to M7 and the supply mesh on M8 and M9, so the core cannot route across it.
+Both levels route signals from M2, and the router reaches the cells' M1 pins through V1, because a routed M1 wire that meets a pin beside the cell's V0 cut breaks rule V0.M1.AUX.3.
+The lanes route on M2 to M5 and keep M6 and up free, so that the top can cross them.
+The block as a whole uses every routing layer up to M9, with signals on M2 to M7 and the supply mesh on M8 and M9, so the core cannot route across it.
 
 Lane abstract
 -------------
@@ -290,7 +314,7 @@ Lanes 0 and 1 stand on the west side as drawn (N), lanes 2 and 3 on the east sid
 The hand-off abstract states ``SYMMETRY Y``, which allows the mirrored orientation.
 The abstract written by the flow leaves symmetry out, and a placer that follows the LEF's symmetry rules may then refuse FN.
 
-.. list-table:: Lane placements in the top (final layout of commit 89aab45)
+.. list-table:: Lane placements in the top (final layout of commit 527d03a)
    :header-rows: 1
 
    * - instance
@@ -316,9 +340,9 @@ The spine side is given 470 ps of the cycle and 100 ps for the difference betwee
 The scan pins take the same budget, although they come from the block's ports and not from spine registers.
 
 The lane views at the top bear this out in every placement.
-At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +599.5 ps, into ``clk_en`` and ``rst_n`` +430.6 ps, out of ``up_data`` +385.1 ps, and on the scan pins +109.3 ps.
-At FF the worst hold slack on any timed lane pin is +51.5 ps (``build/handoff/budgets.rpt``, hand-off).
-Hold between spine and lane registers is otherwise left to flat timing.
+At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +632.7 ps, into ``clk_en`` and ``rst_n`` +437.3 ps, out of ``up_data`` +274.5 ps, and on the scan pins +29.8 ps.
+At FF the worst hold slack on any timed lane pin is +48.0 ps (``build/handoff/budgets.rpt``, hand-off).
+Hold between spine and lane registers is otherwise left to flat timing, which passes at FF with +46.7 ps from lane to spine registers and +48.9 ps from spine to lane registers.
 
 H-tree
 ------
@@ -338,25 +362,25 @@ A branch buffer on the centreline level with each lane pair drives two tap buffe
      - spread (limit 20 ps)
      - from
    * - SS
-     - 201.7 ps
-     - 199.7 ps
-     - 201.6 ps
-     - 199.5 ps
-     - 2.2 ps
-     - runs/signoff-89aab45.rst
+     - 202.9 ps
+     - 202.5 ps
+     - 202.7 ps
+     - 202.6 ps
+     - 0.4 ps
+     - runs/signoff-527d03a.rst
    * - SS
-     - 189.4 ps
-     - 188.2 ps
-     - 189.3 ps
-     - 188.0 ps
-     - 1.4 ps
+     - 192.1 ps
+     - 191.4 ps
+     - 192.0 ps
+     - 191.4 ps
+     - 0.7 ps
      - hand-off, ``tap_arrival_SS.rpt``
    * - FF
-     - 110.5 ps
-     - 109.7 ps
-     - 110.4 ps
-     - 109.5 ps
-     - 1.0 ps
+     - 112.1 ps
+     - 111.5 ps
+     - 112.0 ps
+     - 111.5 ps
+     - 0.6 ps
      - hand-off, ``tap_arrival_FF.rpt``
 
 The two SS rows differ by their parasitics.
@@ -439,7 +463,7 @@ A file that is missing or fails to read fails the target.
 
 The banks (``fakeregfile_64x64``) have no layout in the kit, so their cells are empty in every stream, and the integrator must merge the memory's own layout.
 The parasitics come from the layout tool's extraction with the kit's rules, which hold a single RC model, so the three SPEF files of a level are the same extraction under the names of the corners they pair with.
-They time slightly slower than the sign-off runs' own parasitics: the lane's setup slack at SS is +95.0 ps with them (hand-off) and +105.4 ps in its sign-off run.
+They time slightly slower than the sign-off runs' own parasitics, so the lane's setup slack at SS is +79.5 ps with them (hand-off) against +87.9 ps in its sign-off run.
 The hand-off constraints are written by the timing tool from the project's constraints, with every port delay tied to a register pin, and carry ``set_propagated_clock``.
 
 Estimates
@@ -453,7 +477,7 @@ The figures below rest on it and are therefore estimates until a characterised m
 
    * - figure
      - how it uses the bank view
-   * - power of the lane (25.6 mW) and of the top (107.2 mW)
+   * - power of the lane (25.6 mW) and of the top (107.6 mW)
      - the banks' power comes from their typical view and the 1.2 mW each that the specification gives
    * - static drop of both levels
      - the drop is computed at that power
@@ -461,12 +485,19 @@ The figures below rest on it and are therefore estimates until a characterised m
      - bank arcs are the typical ones derated by 10% each way
 
 The lane's timing views do not rest on it, because their port arcs start and end at registers at the lane edge and pass through no bank.
-The idle ratio of 1.8% leaves the banks out of both of its figures and does not rest on the bank view.
+The idle ratio of 1.9% leaves the banks out of both of its figures and does not rest on the bank view.
 
-Open items
-----------
+Limitations
+-----------
 
-The lane partition is signed off (SIGNOFF PASS).
-The top is not (SIGNOFF OPEN): its gate-level simulation fails on a lane assertion that judges the lanes' power-up state before the distributed reset reaches them, and one V0.M1.AUX.3 marker stands in the spine.
-The flat timing of both levels misses hold at FF by 5.6 ps on ``lsu_ld_data`` (see Port budgets).
-All three items are listed in signoff/pending with their cause (runs/signoff-89aab45.rst).
+Both levels pass sign-off (SIGNOFF PASS), and no item is left open.
+The figures and views above have these limits:
+
+- The banks have a typical view only, so the figures listed under Estimates are estimates.
+- The sign-off deck runs on a sample of windows, 36 of the lane's 91 and 101 of the top's 504, and the rest of the layout was not checked. Markers of the rules that the kit's stock blocks also break are not judged (31,971 markers of 9 rules in the lane, 84,483 of 14 rules at the top).
+- The kit has no LVS deck and no antenna rules. The streams' metal and vias were traced to the cells' pins, with no device extracted, and no antenna check was run.
+- The kit's extraction rules hold a single RC model. The three SPEF files of each level in the hand-off are one extraction, and the slow and fast corners of sign-off share it too, so the corners differ in their cells alone.
+- The hand-off has no abstract or timing view of the whole block (see Outline and pins).
+- The hand-off's lane abstract is the flow's own with ``SYMMETRY Y`` added by ``make handoff`` (see Lane abstract).
+- The top's gate-level runs simulate each lane as its routed netlist without fill and tap cells, the same netlist as the hand-off's ``vrf_lane.v``. That netlist has no assertions, so nothing inside a lane is judged in those runs, while the lane's own gate-level runs still judge it.
+- Power comes from simulation without cell delays, so glitch power is left out.

@@ -513,7 +513,7 @@ The sinks are halved by position across their longer side until no group holds m
 Those buffers are grouped the same way, at most 16 to a BUFx8 in a lane and 20 at the top, until the port buffer, a BUFx12f, drives the rest.
 Each lane's ``scan_en`` pin has a BUFx4 of its own beside it, which joins the top's grouping like a leaf buffer.
 A lane's tree is then 3 buffers deep and the top's 3 deep to every sink and lane pin, so a lane flop sits 6 buffers below the port.
-The tree's nets are kept out of timing repair, and the final stage of each level reports the depth to every sink.
+The tree's nets are kept out of timing repair, which may still size its buffers (the lane's end as BUFx2 and BUFx3), and the final stage of each level reports the depth to every sink.
 
 Floorplan
 ---------

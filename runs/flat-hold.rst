@@ -45,7 +45,7 @@ The route stage now chooses the references on the estimated global routes, and t
      - +7.2 ps
      - +7.2 ps
 
-The means of the flat reference against the top's own, from the final stage on extracted wires: 398.1 against 404.2 ps at SS, 225.8 against 226.6 ps at FF.
+The means of the flat reference against the top's own, from the final stage on extracted wires: 397.5 against 402.0 ps at SS, 225.2 against 224.2 ps at FF.
 Hold buffers rose from 2.9% to 3.8% of the top's cell area.
 Setup at the top fell to +27.4 ps in sign-off, on ``scan_in`` ports into the lanes, whose path from the south edge now runs through a chain of repair buffers.
 

@@ -126,7 +126,7 @@ Sign-off runs
 
 The runs with the checks in the testbench were made on the working tree on top of commit 154240e, with ``--only bench,coverage,mutants`` into ``/var/cache/dittany/mut/top2`` and ``/var/cache/dittany/mut/lane2``, and with ``--only gatesim`` into ``/var/cache/dittany/mut/gs_top`` and ``/var/cache/dittany/mut/gs_lane``; that run left out the design check, which refuses such a bench.
 The earlier figures are from the whole runs at commit 89aab45, on the same RTL and with the bench before these checks.
-With the checks moved out of the sign-off bench, the sign-off counts return to those of 89aab45 (the release runs, runs/signoff-release-1.0.rst).
+With the checks moved out of the sign-off bench, the sign-off counts return to those of 89aab45 (the release runs, runs/signoff-527d03a.rst).
 
 .. list-table::
    :header-rows: 1

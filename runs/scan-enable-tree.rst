@@ -10,7 +10,7 @@ After global placement and scan stitching, ``flow/scan_enable.tcl`` takes out th
 The sinks are halved by position across their longer side until no group holds more than 24, and each group gets a BUFx4 at its centre.
 Those buffers are grouped the same way, at most 16 to a BUFx8 in a lane and 20 at the top, until the port buffer, sized to BUFx12f, can drive the rest.
 Each lane pin gets a BUFx4 beside it, which the top groups like a leaf buffer.
-The tree's nets are kept out of repair, and the final stage of each level reports the depth to every sink (``scan_enable_tree.rpt``).
+The tree's nets are kept out of repair, which may still size its buffers, and the final stage of each level reports the depth to every sink (``scan_enable_tree.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ The tree's nets are kept out of repair, and the final stage of each level report
      - 4,257
      - 229
      - 1 to 7
-     - 256 BUFx4, 16 BUFx8, port BUFx12f
+     - 256 leaves and 16 branches, sized down by repair to 245 BUFx2 and 27 BUFx3, port BUFx12f
      - 3 to every sink
    * - ``dittany_vrf``
      - 3,434 cells and 4 lane pins
