@@ -178,3 +178,23 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0
      - 3,524
      - routing-from-m2.rst
+   * - 17
+     - ``vrf_lane``
+     - clean checkout: make signoff, make release; SIGNOFF PASS at the release bars
+     - +87.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 3,524
+     - signoff-527d03a.rst
+   * - 18
+     - ``dittany_vrf``
+     - clean checkout: make signoff, make handoff, make release; SIGNOFF PASS at the release bars
+     - +27.4
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,658
+     - signoff-527d03a.rst

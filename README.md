@@ -10,16 +10,16 @@ The picture is the routed top level (drawn by `flow/picture.tcl`), lanes 0 and 1
 
 ## Status
 
-Both levels give SIGNOFF PASS in their whole runs with `--record` (runs 15 and 16 in runs/index.rst), and every own check passes, on the layouts that the flow of commit dc8ef68 builds.
-The RTL is frozen at commit 6721cd3.
-signoff/pending is empty.
-The release run from a clean checkout has not been made yet, so the design is not released.
+Release 1.0 is signed off (doc/release.rst).
+A clean checkout of commit 527d03a ran `make signoff`, `make handoff` and `make release`, and both levels give SIGNOFF PASS at the release bars, with every own check passing (runs/signoff-527d03a.rst).
+The RTL is frozen at commit 6721cd3, and signoff/pending is empty.
+The figures below come from those runs.
 
 | target | limit | lane | top, or flat where stated | from |
 |---|---|---|---|---|
 | setup at SS, 5% OCV, extracted | slack >= 0 | +87.9 ps | +27.4 ps; flat +41.5 ps | sign-off; `make check-flat_timing` |
 | hold at SS and FF | slack >= 0 | +32.0 ps SS, +8.2 ps FF | +27.9 ps SS, +7.2 ps FF; flat +24.5 ps SS, +7.2 ps FF | sign-off; `make check-flat_timing` |
-| flat timing in the shift mode | slack >= 0 | | setup +7453.5 ps, hold +24.5 ps SS, +7.2 ps FF | `make check-flat_timing` |
+| flat timing in the shift mode | slack >= 0 | | setup +7453.5 ps, hold +24.5 ps SS, +7.2 ps FF; `scan_en` hold +32.4 ps FF | `make check-flat_timing` |
 | skew in the `clk` domain | 100 ps | | flat 30.4 ps (`axi_clk` 10.4 ps) | `make check-clock_skew` |
 | insertion delay | 595 ps | | flat 426.1 to 456.5 ps | `make check-clock_skew` |
 | tap arrival spread at SS | 20 ps | | 0.4 ps | `make check-tap_spread` |
@@ -33,7 +33,7 @@ The release run from a clean checkout has not been made yet, so the design is no
 | die area | 8,001 um2 lane, 47,984 um2 top | 8,000.5 um2 | 47,983.5 um2 | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | bench workload |
 
-runs/index.rst lists every run, and runs/mutants.rst the mutants that survive and why.
+runs/index.rst lists every run, and runs/mutants.rst the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
 Power and drop figures are estimates, because the banks have a typical view only and count at the 1.2 mW each that the specification gives.
 The DRC deck checks a sample of windows: 36 of the lane's 91 and 101 of the top's 504, about 40% and 20% of each die.
 The lane's registers are gated only at the lane clock pin; synthesis adds no gate behind it, because the lane's back end and sign-off ran without such gates (runs/lane-clock-gating.rst).
@@ -49,6 +49,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make final-lane`, `make final-top` | build one level to GDS, with its views or its flat GDS; the top reads the routed lane's views |
 | `make signoff` | rebuild both levels to GDS, run the whole sign-off of the lane and then of the top, and the own checks |
 | `make checks`, `make checks-test` | the own checks of the targets that sign-off does not measure, and the runs that show each refusing a bad input |
+| `make release` | the release runs of both levels at the sign-off command's release bars, after `make signoff` and `make handoff` |
 | `make handoff` | the hand-off views in build/handoff/, each read back by the tool that uses it (doc/integration.rst) |
 | `make pictures` | the layout pictures in doc/images/ from the final layouts |
 
