@@ -26,9 +26,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-# No gate goes behind a clock gate of the RTL, which leaves the lane to its own gate at the clock pin.
-# The lane's back end and sign-off ran without gates behind that gate, so none are added for this release.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -not_behind_gates
+# clock gates
+# A level that sets SYNTH_NESTED_GATES to 1 gets gates behind the clock gates of its RTL as well.
+set gating [list -cells ICGx1_ASAP7_75t_R -min_bits 4]
+if {![info exists ::env(SYNTH_NESTED_GATES)] || $::env(SYNTH_NESTED_GATES) ne "1"} {
+  lappend gating -not_behind_gates
+}
+set_clock_gating {*}$gating
 
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
