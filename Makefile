@@ -36,6 +36,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the same, with settings that the stage takes from its command line
+define stamp_settings
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 include flow/vrf_lane/rules.mk
 include flow/dittany_vrf/rules.mk
 include scripts/checks.mk

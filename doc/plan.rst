@@ -492,12 +492,24 @@ Clock gating
 
 Each lane has one integrated clock gate at its clock pin, enabled by the spine's lane enable.
 The enable is on while any instruction is in flight, during reset and its settling cycles, and off otherwise.
-Synthesis adds gates on register enables in the spine.
-The lane's registers are gated only at the lane clock pin, and synthesis adds no gate behind it.
-The first lane netlist with such gates failed its equivalence check, which was later traced to two drafts of the lane RTL compared with each other (runs/lane-clock-gating.rst), and the frozen RTL with 588 gates behind the pin gate is proved equivalent.
-Those gates stay out of this release, because the lane's back end and sign-off ran without them.
-Idle power is unaffected, since the pin gate stops the whole lane, while active power is higher than with the finer gates.
 While idle only the dispatch port register, the reset registers and the ``axi_clk`` slave run.
+
+Behind that gate, synthesis turns the enables of the lane's registers into ICGx1 gates, 588 of them for 4,032 of the 4,256 lane flops.
+The other 224 flops load every cycle (link, address and enable registers) and sit on the lane gate's own tree with the banks.
+Synthesis does the same in the spine, behind its two RTL gates as well, with 391 gates for 2,602 bits (84 for 524 bits when gates stayed outside the RTL gates).
+Every gate's test enable is ``scan_en``, so the shift mode clocks every flop.
+
+The smallest gated group is 4 bits.
+A gate replaces the hold multiplexer of each bit behind it, about 0.16 um2 a bit in the lane's netlists (3,881.8 um2 with multiplexers against 3,385.5 um2 with gates, plus the 154.3 um2 of the gates, over 4,032 bits).
+The gate costs 0.26 um2 and the tree builder puts a leaf buffer of about 0.22 um2 behind it, so the area breaks even at 3 bits, and 4 leaves a margin.
+In power the gate's clock pin toggles each cycle like one flop's, while each bit behind it saves its clock pin in every cycle its enable is off, so any group that pays in area also pays in power.
+
+A gated flop's clock passes the lane gate, the tree to the gate, the gate and its leaf buffer.
+At SS the ICGx1 and its buffer take about 50 ps of the lane tree's 330 ps share of the insertion budget, and the mean lane arrival is 260 ps (218 ps without the gates).
+The tree builder balances the gated branches against the free ones, so the flops behind gates and the 224 free flops are clocked together within the lane's skew.
+Each gate is placed by global placement among its registers, since it drives them and no other cell.
+A gate's enable must settle before the rising edge at its clock pin, like a flop's data input, and is timed so in both modes.
+In the shift mode ``scan_en`` holds every gate open.
 
 Scan
 ^^^^
@@ -528,15 +540,17 @@ The lanes route signals on M2 to M5 and the top on M2 to M7, and M8 and M9 carry
 M1 is left to the cells' pins, which the router reaches through V1, because a routed M1 wire that meets a pin beside the cell's V0 cut breaks rule V0.M1.AUX.3.
 A scripted stage after detailed routing finds any signal wire left below M2 and routes its net again.
 
-.. list-table:: Sizes from the first synthesis
+.. list-table:: Sizes from the synthesis with gates behind the lane gate
    :header-rows: 1
 
    * - item
      - size
+   * - lane netlist
+     - 13,719 cells, 4,256 flops, 588 ICGx1 and the pin gate, 3,385.5 um2 with the banks
    * - lane die
-     - 65.556 x 122.040 um (core 64.476 x 120.960 um, four bank pitches of 30.24 um)
+     - 57.996 x 122.040 um (core 56.916 x 120.960 um, four bank pitches of 30.24 um)
    * - lane utilization
-     - 54.5% at the start, cells and banks over the core
+     - 54.0% at the start, cells as scan twins and banks over the core (54.4% with the taps)
    * - spine
      - 40 um wide, the full height
    * - south band under the lanes
@@ -544,10 +558,13 @@ A scripted stage after detailed routing finds any signal wire left below M2 and 
    * - channel between stacked lanes
      - 9.72 um
    * - top die
-     - 172.206 x 278.640 um
+     - 157.086 x 278.640 um
 
 The lane core is four bank pitches high, and its width follows from the synthesized area (flops counted as their scan twins) at 54%.
+The first synthesis, without gates behind the lane gate, gave 21,324 cells and a core 64.476 um wide.
+The gates replace most of the hold multiplexers, so the lane is 7.5 um narrower on the same function and the same rate (``COLUMNS`` stays 4).
 The top die is two lanes and the spine wide, and two lanes, a channel and the south band high.
+Each lane has 353 pins on its east edge (M4, 122 um), the same count and edge length as before, and the top's 755 ports share the middle half of its south edge, 78.5 um on M3 and M5.
 
 Power grid
 ^^^^^^^^^^
@@ -567,7 +584,9 @@ Every net of the H therefore joins mirrored points on one straight line, which k
 The script finds the lanes and their pins by query and stops if the lanes are not level or not mirrored.
 The H's nets are routed at double spacing and default width, because the M6 and M7 width table holds no width between 0.032 and 0.16 um and the router lays a wider rule at the least width.
 
-Inside a lane the tree is built under the lane's clock gate, with the banks' clock pins taken off it and each bank hung on its own copy of the nearest leaf buffer.
+Inside a lane the tree is built under the lane's clock gate and through the gates behind it.
+The banks' clock pins are taken off the tree first, and each bank is then hung on a BUFx12f of its own at its clock pins, fed by the parent of the nearest leaf buffer that drives free flops or gates.
+A leaf behind a gate never serves, since it would clock the bank by another register's enable.
 The spine's own tree grows from a tap at the root, and both it and the ``axi_clk`` tree are lengthened by delay cells to the latency of the taps plus a lane's tree.
 
 Budgets

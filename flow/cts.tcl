@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $tree_macro_pins $master]} continue
   foreach name [dict get $tree_macro_pins $master] {
     set pin [$inst findITerm $name]
-    lappend macro_clocks $pin
+    lappend macro_clocks $pin [[$pin getNet] getName]
     $pin disconnect
   }
 }
@@ -28,30 +28,44 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -max_skew $clock_skew
 
 # macro clock pins on a leaf buffer of their own
-# Each macro gets a copy of the nearest leaf buffer, fed from the same parent net and placed at its clock
-# pins, so that it is clocked at the level of the registers around it.
+# Each macro gets a buffer fed from the parent net of the nearest leaf buffer and placed at its clock pins,
+# so that it is clocked at the level of the registers around it. A leaf drives registers or clock gates.
 proc middle {shape} {
   set box [$shape getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set leaf_buffers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
+# Only buffers reached from the macro's own clock net through buffers qualify, since a leaf behind one of the
+# clock gates that synthesis put in would clock the macro by another register's enable.
+proc leaf_buffers {net} {
+  set leaves {}
   set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] || [string match ICG* $master]} { incr registers; continue }
+      if {[string match BUF* $master] || [string match CLKBUF* $master]} {
+        lappend leaves {*}[leaf_buffers [[$inst findITerm Y] getNet]]
+      }
+    }
   }
-  if {$registers && $driver ne "" && [$driver findITerm A] ne "NULL"} { lappend leaf_buffers $driver }
+  if {$registers} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} { lappend leaves [$driver getInst] }
+  }
+  return $leaves
 }
 set dbu [$block getDbUnitsPerMicron]
 set macro_pins {}
-foreach pin $macro_clocks { dict lappend macro_pins [$pin getInst] $pin }
+set macro_roots {}
+foreach {pin root} $macro_clocks {
+  dict lappend macro_pins [$pin getInst] $pin
+  dict set macro_roots [$pin getInst] $root
+}
 dict for {macro pins} $macro_pins {
   lassign [middle [lindex $pins 0]] x y
   set best ""
-  foreach buffer $leaf_buffers {
+  foreach buffer [leaf_buffers [$block findNet [dict get $macro_roots $macro]]] {
     lassign [middle $buffer] buffer_x buffer_y
     set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -59,8 +73,9 @@ dict for {macro pins} $macro_pins {
       set best_distance $distance
     }
   }
+  if {$best eq ""} { error "cts: no leaf buffer on the clock net of [$macro getName]" }
   set name [string map {. _ \\ {} [ _ ] {}} [$macro getName]]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$name]
   set net [odb::dbNet_create $block clknet_macro_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -70,7 +85,7 @@ dict for {macro pins} $macro_pins {
   set side [expr {[$macro_box xMax] - $x < $x - [$macro_box xMin] ? 1 : -1}]
   $buffer setLocation [expr {$x + $side * round($macro_clock_offset * $dbu)}] $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s, a copy of %s, %.1f um away" [$macro getName] [$buffer getName] \
+  puts [format "cts: %s clocked by %s, beside %s, %.1f um away" [$macro getName] [$buffer getName] \
     [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement

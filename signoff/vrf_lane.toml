@@ -6,6 +6,11 @@ synth = "build/vrf_lane/synth.v"
 def = "build/vrf_lane/final.def"
 gds = "build/vrf_lane/final.gds"
 
+# Power on the workload at TT, with gates behind the lane's own gate (release 1.0: 25.58 mW).
+[[goal]]
+figure = "power_mw"
+max = 23.0
+
 # The lane's port budgets are its own, one set for all four placements. Every link input comes from a spine
 # register and every output goes to one. Besides the 100 ps of skew, the spine side has 470 ps of the cycle.
 [[timing.port]]

@@ -38,7 +38,7 @@ puts [format "top: die %.3f x %.3f um, lane %.3f x %.3f um, spine %.1f um, chann
   $die_width $die_height $lane_width $lane_height $spine_width [expr {$upper - $lower - $lane_height}]]
 set left $core_margin
 set right [expr {$die_width - $core_margin - $lane_width}]
-set right [expr {floor($right / 0.054) * 0.054}]
+set right [expr {floor($right / 0.054 + 1e-6) * 0.054}]
 foreach {name x y orientation} [list \
     u_lane0 $left $lower R0 \
     u_lane1 $left $upper R0 \

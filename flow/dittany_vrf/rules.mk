@@ -6,16 +6,18 @@ cts-top: build/dittany_vrf/cts.odb
 route-top: build/dittany_vrf/route.odb
 final-top: build/dittany_vrf/final.gds build/dittany_vrf/top.gds signoff/dittany_vrf.bumps.toml
 
+# Synthesis puts clock gates behind the spine's own gates too.
+top_synth_settings := SYNTH_NESTED_GATES=1
 build/dittany_vrf/synth.inputs: $(top_sources) $(lane_views) constraints/dittany_vrf.func.sdc $(common) FORCE
-	$(stamp)
+	$(call stamp_settings,$(top_synth_settings))
 build/dittany_vrf/synth.v: build/dittany_vrf/synth.inputs
-	$(call synthesize,dittany_vrf,build/dittany_vrf,constraints/dittany_vrf.func.sdc,$(top_sources),build/vrf_lane/vrf_lane_SS.lib,build/vrf_lane/vrf_lane.lef)
+	$(top_synth_settings) $(call synthesize,dittany_vrf,build/dittany_vrf,constraints/dittany_vrf.func.sdc,$(top_sources),build/vrf_lane/vrf_lane_SS.lib,build/vrf_lane/vrf_lane.lef)
 
 # synthesis against the placed lane, for the early checks alone
 build/dittany_vrf/early/synth.inputs: $(top_sources) $(placed_lane_views) constraints/dittany_vrf.func.sdc $(common) FORCE
-	$(stamp)
+	$(call stamp_settings,$(top_synth_settings))
 build/dittany_vrf/early/synth.v: build/dittany_vrf/early/synth.inputs
-	$(call synthesize,dittany_vrf,build/dittany_vrf/early,constraints/dittany_vrf.func.sdc,$(top_sources),build/vrf_lane/placed/vrf_lane_SS.lib,build/vrf_lane/placed/vrf_lane.lef)
+	$(top_synth_settings) $(call synthesize,dittany_vrf,build/dittany_vrf/early,constraints/dittany_vrf.func.sdc,$(top_sources),build/vrf_lane/placed/vrf_lane_SS.lib,build/vrf_lane/placed/vrf_lane.lef)
 
 build/dittany_vrf/floorplan.inputs: build/dittany_vrf/synth.v $(lane_views) flow/dittany_vrf/floorplan.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
 	$(stamp)

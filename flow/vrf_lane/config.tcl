@@ -56,6 +56,8 @@ set clock_wire_layer M5
 set clock_skew 30
 set tree_macro_pins {fakeregfile_64x64 {rclk wclk}}
 set macro_clock_offset 1.5
+# Both clock pins of a bank load 50 fF.
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
 
 # repair after the tree
 set cts_setup_margin 20

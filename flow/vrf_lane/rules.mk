@@ -1,7 +1,9 @@
+# Synthesis puts clock gates behind the lane's own gate too.
+lane_synth_settings := SYNTH_NESTED_GATES=1
 build/vrf_lane/synth.inputs: $(lane_sources) constraints/vrf_lane.func.sdc $(common) FORCE
-	$(stamp)
+	$(call stamp_settings,$(lane_synth_settings))
 build/vrf_lane/synth.v: build/vrf_lane/synth.inputs
-	$(call synthesize,vrf_lane,build/vrf_lane,constraints/vrf_lane.func.sdc,$(lane_sources),$(bank_lib),$(bank_lef))
+	$(lane_synth_settings) $(call synthesize,vrf_lane,build/vrf_lane,constraints/vrf_lane.func.sdc,$(lane_sources),$(bank_lib),$(bank_lef))
 
 build/vrf_lane/floorplan.inputs: build/vrf_lane/synth.v flow/vrf_lane/floorplan.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
 	$(stamp)
