@@ -340,12 +340,14 @@ module vrf_lane #(
     $onehot0({load_a_buffer, load_initial_value, load_up_link})
   );
 
+  // the word is compared with === because a TMMA may read a register never loaded since
+  // power-up, and its unknown bits must land as they were sent instead of failing the check
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_strip_check
     for (genvar beat = 0; beat < 4; beat++) begin : g_beat
       strip_landing: assert property (
         @(posedge gated_clk) disable iff (lane_reset_n !== 1'b1)
         $past(lane_reset_n && ctl_strip_we && (ctl_strip_buf == buffer) && (ctl_strip_beat == beat), 2)
-        |-> ({strip[buffer][4*beat+3], strip[buffer][4*beat+2], strip[buffer][4*beat+1], strip[buffer][4*beat]} == $past(dn_data, 2))
+        |-> ({strip[buffer][4*beat+3], strip[buffer][4*beat+2], strip[buffer][4*beat+1], strip[buffer][4*beat]} === $past(dn_data, 2))
       );
     end
   end
