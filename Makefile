@@ -22,9 +22,10 @@ picture-lane: build/vrf_lane/final.png
 picture-top: build/dittany_vrf/final.png
 
 # the layout pictures of the documents, drawn from the final layouts
-pictures: build/vrf_lane/final.png build/dittany_vrf/final.png
+pictures: build/vrf_lane/final.png build/dittany_vrf/final.png build/dittany_vrf/floorplan.png
 	cp build/vrf_lane/final.png doc/images/vrf_lane_final.png
 	cp build/dittany_vrf/final.png doc/images/dittany_vrf_final.png
+	cp build/dittany_vrf/floorplan.png doc/images/dittany_vrf_floorplan.png
 synth-top: build/dittany_vrf/synth.v
 place-top: build/dittany_vrf/place.odb
 

@@ -100,3 +100,85 @@ Bench runs are named by their ``+test`` plusarg.
      - medium
      - The interface requires the load-store unit to drop every outstanding beat at the edge at which ``rst_n`` acts and to restart at beat 0.
      - runs ``reset_sweep`` and ``reset_traffic`` (mid-transfer resets with a load-store model that follows the rule)
+
+Gates behind the lane gate and the smaller outlines
+---------------------------------------------------
+
+The change of the lane's clock structure and of both outlines for release 1.1 was reviewed the same way, by a reader who had only the requirements and the changed sections of the plan (port budgets, clock gating, floorplan, power grid, clock tree and budgets).
+The reader worked the cases with the library's cells in small timing runs, with clock wires as lumped loads.
+Where a finding rested on an estimate that the layout does not bear out, the row gives the measured figure and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - By the library an ICGx1 and its leaf buffer take 72 to 77 ps at SS, not the 50 ps the plan gave, so gated flops would arrive near 299 ps and the spine tree and the 10 ps input hold margin would rest on a wrong lane latency.
+     - medium
+     - The plan gives the latency of each sink class as laid out: gate clock pins 174 ps, gated flops 234 ps, free flops 235 ps, banks 191 ps on average by the flow's timer, so the gate and its buffer take about 60 ps. The spine tree follows the lane's view latency (260 ps at SS in sign-off).
+     - lane sign-off, clocks (mean arrival 260 ps, skew 19 ps); flat timing ``clock_skew`` (insertion 429.0 to 486.8 ps at SS)
+   * - N2
+     - If the builder left the free flops and banks on unpadded branches, they would arrive 64 to 81 ps before the gated flops, and with a 20 ps tap spread the ``clk`` domain would exceed its 100 ps skew limit.
+     - high
+     - No change. The builder balances gated and free branches: gated flops arrive at 220 to 246 ps and free flops at 215 to 241 ps. The banks sit 42 ps ahead of the flops on purpose, which helps their input hold, and their setup paths pass.
+     - lane sign-off, clocks and slack; flat timing ``clock_skew`` (57.9 ps) and ``tap_spread`` (0.6 ps)
+   * - N3
+     - At FF with the 5% derate a link bit needs about 58 ps of data delay for hold while clock to output gives 33 to 38 ps, and the lane budget sets no minimum delay.
+     - medium
+     - No change. Hold between spine and lane is closed at the top against flat timing, whose hold repair refers the ports as flat timing does, with 10 ps of input hold margin.
+     - flat timing at FF: hold +8.5 ps, lane to spine +48.3 ps, spine to lane +51.2 ps
+   * - N4
+     - An ICGx1 enable needs 65 to 71 ps of setup against 10.5 ps for a flop and its clock pin is 60 ps earlier, so an enable has about 140 ps less than the multiplexer select it replaces.
+     - medium
+     - No change, the enables are timed as clock-gating checks at the gate's clock pin. The worst enable has 700 ps of setup slack at SS and 63 ps of hold slack at FF in the lane.
+     - lane sign-off, slack (gating checks in both modes)
+   * - N5
+     - ``scan_en`` comes from a top port with a 588 ps input delay, over the lane's 570 ps input budget.
+     - medium
+     - No change. In the ``func`` mode sign-off holds ``scan_en`` at 0, so it has no timed path there, and the ``shift`` mode times it at 2 ns. The scan enable tree's own paths are timed by flat timing in the shift mode.
+     - lane and top sign-off, sdc and constrained; flat timing in the shift mode
+   * - N6
+     - The 0.16 um2 a bit that the plan took for a hold multiplexer came from two whole netlists. By the library a multiplexer costs 0.087 to 0.131 um2, so a gate breaks even at 3.7 to 5.7 bits, and a 4-bit group can lose area.
+     - medium
+     - The plan derives the bound from the library's cells and notes that it hardly binds, since no lane enable is left ungated and the spine leaves 30 bits in small sets.
+     - synthesis logs (``SEQ-011``)
+   * - N7
+     - The power argument left out the leaf buffer behind each gate, and a 4-bit group whose enable is on most cycles, such as the accumulators while a tile runs, costs power.
+     - medium
+     - The plan says so, and takes the workload's figure as the measure: the lane draws 22.91 mW with the gates against 25.57 mW without them.
+     - lane sign-off, power; goal ``power_mw`` at most 23.0
+   * - N8
+     - The lane's power density changes and the plan gave no figure for the lane's 1% share of static drop.
+     - medium
+     - The plan gives the lane's drop, 0.46% at 22.9 mW, at about the same power density as before.
+     - lane and top sign-off, ir
+   * - N9
+     - The per-rail pitch of the lane's M5 straps was not stated, so a bank could lie between two straps of one rail.
+     - low
+     - The plan states a VDD and a VSS strap in every 5.4 um, so every bank's M4 supply pin is crossed by both rails.
+     - lane sign-off, grid and macros
+   * - N10
+     - The top height from its parts is 274.32 um against the plan's 278.64 um.
+     - low
+     - The plan derives the height, 277.56 um rounded up to the 2.16 um step, and the channel and north margin that follow.
+     - floorplan check of the top
+   * - N11
+     - The lane clock pin position was not given, so the H-tree lengths could not be checked.
+     - low
+     - The plan gives it, on M4 in the middle of the east edge, 61.02 um above the lane's origin.
+     - H-tree script checks (pins level and mirrored); flat timing ``tap_spread``
+   * - N12
+     - The 0.64 um limit on M6 pads is not in the technology LEF, whose M6 width table ends at 0.544 um.
+     - low
+     - No change in this release, the figure comes from the kit's DRC deck, not the LEF. The via arrays were sized in release 1.0 and the top's DRC passes.
+     - top sign-off, drc (sampled windows)
+   * - N13
+     - Signals route from M2, while the requirements give M1 to M5 in a lane and M1 to M7 at the top.
+     - low
+     - No change. M2 to M5 and M2 to M7 lie within those ranges, and the plan gives the reason that M1 is left to the cells' pins.
+     - floorplan check (routing layers); sign-off routing

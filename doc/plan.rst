@@ -496,17 +496,25 @@ While idle only the dispatch port register, the reset registers and the ``axi_cl
 
 Behind that gate, synthesis turns the enables of the lane's registers into ICGx1 gates, 588 of them for 4,032 of the 4,256 lane flops.
 The other 224 flops load every cycle (link, address and enable registers) and sit on the lane gate's own tree with the banks.
-Synthesis does the same in the spine, behind its two RTL gates as well, with 391 gates for 2,602 bits (84 for 524 bits when gates stayed outside the RTL gates).
+In the spine synthesis adds gates only outside its two RTL gates, 84 for 524 bits.
+Gates behind those two as well (391 for 2,602 bits) took 0.8 mW off the spine, but the spine's tree then spread its registers' arrivals by about 60 ps more, and the flat ``clk`` skew rose to 88 ps, with hold buffers at 11.7% of the top's cells, so they were left out (runs/lane-gates-1-1.rst).
 Every gate's test enable is ``scan_en``, so the shift mode clocks every flop.
 
 The smallest gated group is 4 bits.
-A gate replaces the hold multiplexer of each bit behind it, about 0.16 um2 a bit in the lane's netlists (3,881.8 um2 with multiplexers against 3,385.5 um2 with gates, plus the 154.3 um2 of the gates, over 4,032 bits).
-The gate costs 0.26 um2 and the tree builder puts a leaf buffer of about 0.22 um2 behind it, so the area breaks even at 3 bits, and 4 leaves a margin.
-In power the gate's clock pin toggles each cycle like one flop's, while each bit behind it saves its clock pin in every cycle its enable is off, so any group that pays in area also pays in power.
+A gate replaces the hold multiplexer of each bit behind it, 0.087 to 0.131 um2 a bit by the library's multiplexer cells.
+The gate costs 0.26 um2 and the tree builder puts a leaf buffer of about 0.22 um2 behind it, so the area breaks even between 3.7 and 5.7 bits.
+The bound hardly binds, because the lane's enables all cover more than 4 bits (synthesis leaves none ungated) and the spine leaves 30 bits in small sets.
+Over the whole lane the gated netlist is 3,385.5 um2 with the banks against 3,881.8 um2 with multiplexers.
+In power a gate and its buffer cost about one flop's clock pin in each cycle the gate is open, while each bit behind it saves its clock pin in each cycle the enable is off.
+A small group whose enable is on in most cycles can therefore cost power, as the accumulators do while a tile runs, so the workload decides.
+On the workload at TT the lane draws 22.91 mW with the gates against 25.57 mW without them, 0.98 mW of it sequential against 3.36 mW.
 
 A gated flop's clock passes the lane gate, the tree to the gate, the gate and its leaf buffer.
-At SS the ICGx1 and its buffer take about 50 ps of the lane tree's 330 ps share of the insertion budget, and the mean lane arrival is 260 ps (218 ps without the gates).
-The tree builder balances the gated branches against the free ones, so the flops behind gates and the 224 free flops are clocked together within the lane's skew.
+At SS the gate and its buffer take about 60 ps of the lane tree's 330 ps share of the insertion budget, the gates' clock pins being reached at 174 ps on average and the gated flops at 234 ps by the flow's timer.
+The tree builder balances the gated branches against the free ones, and the 4,032 gated flops (220 to 246 ps) and the 224 free flops (215 to 241 ps) arrive together.
+The banks hang on the free branch at 187 to 195 ps, ahead of the flops, which helps their 50 ps hold at the inputs.
+Sign-off gives the lane a mean arrival of 260 ps at SS (218 ps without the gates) and a skew of 19 ps, and the top balances to the lane's view latency.
+
 Each gate is placed by global placement among its registers, since it drives them and no other cell.
 A gate's enable must settle before the rising edge at its clock pin, like a flop's data input, and is timed so in both modes.
 In the shift mode ``scan_en`` holds every gate open.
@@ -564,15 +572,19 @@ The lane core is four bank pitches high, and its width follows from the synthesi
 The first synthesis, without gates behind the lane gate, gave 21,324 cells and a core 64.476 um wide.
 The gates replace most of the hold multiplexers, so the lane is 7.5 um narrower on the same function and the same rate (``COLUMNS`` stays 4).
 The top die is two lanes and the spine wide, and two lanes, a channel and the south band high.
+Its height is 2 x 0.54 + 19.44 + 2 x 122.04 + 10.8 + 2.16 = 277.56 um, rounded up to the 2.16 um step of rows and M4 tracks, 278.64 um.
+The upper lanes' origin is rounded down to the same step, so the channel is 9.72 um and the north margin 3.24 um.
+A lane's clock pin is on M4 in the middle of its east edge, 61.02 um above its origin, so the taps of each pair are level and mirrored.
 Each lane has 353 pins on its east edge (M4, 122 um), the same count and edge length as before, and the top's 755 ports share the middle half of its south edge, 78.5 um on M3 and M5.
 
 Power grid
 ^^^^^^^^^^
 
-A lane's grid is M1 and M2 rails under M5 straps of 0.312 um every 5.4 um, which are its supply pins.
+A lane's grid is M1 and M2 rails under M5 straps of 0.312 um, a VDD and a VSS strap in every 5.4 um, which are its supply pins.
 The straps cross the banks' M4 supply pins with vias whose M4 stays inside the pin, because a shape of the pin's full 0.096 um height breaks rule M4.W.3.
 The top adds M8 and M9 straps of 1.6 um, one of each rail every 5.4 um on both layers, joined to the lanes' M5 pins by one via array per stack of at most seven cut rows, so that no M6 pad exceeds the rule's 0.64 um.
-The lanes draw about 102 mW of the top's 107 mW, and the mesh is sized for that current against the top's share of 2% of static drop (runs/ir-drop.rst).
+The mesh was sized for the 102 mW that the lanes drew in release 1.0 against the top's share of 2% of static drop (runs/ir-drop.rst), and the lanes now draw about 92 mW.
+A lane's own drop is 0.46% of the supply at 22.9 mW on its 7,078 um2, a power density of 3.24 mW per 1,000 um2 against 3.20 before.
 The top is fed from the core's bump array, a 16 um bump of each rail every 50 um in each direction.
 
 Clock tree

@@ -9,26 +9,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a clock net and the nets behind its clock gates
-proc gated_nets {name} {
-  set nets [list $name]
+# the nets behind a clock net's gates, with the number of gates above each
+proc gated_nets {name depth} {
+  set nets {}
   foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    lappend nets {*}[gated_nets [[[$inst findITerm GCLK] getNet] getName]]
+    set net [[[$inst findITerm GCLK] getNet] getName]
+    lappend nets $net $depth {*}[gated_nets $net [expr {$depth + 1}]]
   }
   return $nets
 }
 
 # trees of the spine and of axi_clk below the H-tree's own nets
 # The builder leaves a net behind a clock gate without a tree unless it is named. The gated trees are built
-# first, so that the trees above them are balanced against the delay behind each gate.
+# from the deepest gates up, so that each tree is balanced against the delay behind the gates below it.
 set roots {clk_spine axi_clk}
-set gated {}
-foreach root $roots { lappend gated {*}[lrange [gated_nets $root] 1 end] }
-puts "cts: [llength $gated] gated nets"
-clock_tree_synthesis -clk_nets $gated -root_buf $tree_buffer -buf_list $tree_buffers
+set levels {}
+foreach root $roots {
+  foreach {net depth} [gated_nets $root 1] { dict lappend levels $depth $net }
+}
+foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+  puts "cts: [llength [dict get $levels $depth]] nets behind $depth gates"
+  clock_tree_synthesis -clk_nets [dict get $levels $depth] -root_buf $tree_buffer -buf_list $tree_buffers
+}
 clock_tree_synthesis -clk_nets $roots -root_buf $tree_buffer -buf_list $tree_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

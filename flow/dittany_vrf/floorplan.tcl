@@ -55,8 +55,9 @@ tapcell -distance $tap_distance \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ports in the middle half of the south edge
+# The region is drawn in by 0.1 um, since the placer bounds the pins' centres and a pin's shape is 24 nm wide.
 set_io_pin_constraint -pin_names [lmap port [get_ports *] { get_full_name $port }] \
-  -region [format "bottom:%.3f-%.3f" [expr {$die_width / 4}] [expr {3 * $die_width / 4}]]
+  -region [format "bottom:%.3f-%.3f" [expr {$die_width / 4 + 0.1}] [expr {3 * $die_width / 4 - 0.1}]]
 # The clock enters under the spine, where its trunk starts, with axi_clk beside it.
 set spine_middle [expr {round($die_width / 2 / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $spine_middle 0] -force_to_die_boundary

@@ -6,8 +6,9 @@ cts-top: build/dittany_vrf/cts.odb
 route-top: build/dittany_vrf/route.odb
 final-top: build/dittany_vrf/final.gds build/dittany_vrf/top.gds signoff/dittany_vrf.bumps.toml
 
-# Synthesis puts clock gates behind the spine's own gates too.
-top_synth_settings := SYNTH_NESTED_GATES=1
+# The spine's inferred gates stay outside its two RTL gates. With gates behind them too (391 in all), the
+# spine's clock tree spread the flat clk skew to 88 ps and its hold buffers to 11.7% of the top's cells.
+top_synth_settings := SYNTH_NESTED_GATES=0
 build/dittany_vrf/synth.inputs: $(top_sources) $(lane_views) constraints/dittany_vrf.func.sdc $(common) FORCE
 	$(call stamp_settings,$(top_synth_settings))
 build/dittany_vrf/synth.v: build/dittany_vrf/synth.inputs
@@ -88,3 +89,9 @@ signoff/dittany_vrf.bumps.toml: build/dittany_vrf/power.odb flow/dittany_vrf/bum
 build/dittany_vrf/final.png: build/dittany_vrf/final.odb build/vrf_lane/vrf_lane.lef flow/picture.tcl
 	PICTURE_DEF=build/dittany_vrf/final.def PICTURE_LEF=build/vrf_lane/vrf_lane.lef PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/dittany_vrf/picture.log 2>&1 || { tail build/dittany_vrf/picture.log; false; }
+
+# floorplan picture of the routed top: lane outlines with their banks, the spine's cells and the clock wires
+build/dittany_vrf/floorplan.png: build/dittany_vrf/final.odb build/vrf_lane/vrf_lane.lef build/vrf_lane/final.odb flow/floorplan_picture.tcl
+	PICTURE_DEF=build/dittany_vrf/final.def PICTURE_LEF=build/vrf_lane/vrf_lane.lef PICTURE_LANE_DEF=build/vrf_lane/final.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/floorplan_picture.tcl > build/dittany_vrf/floorplan_picture.log 2>&1 || { tail build/dittany_vrf/floorplan_picture.log; false; }
