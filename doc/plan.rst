@@ -513,7 +513,7 @@ A gated flop's clock passes the lane gate, the tree to the gate, the gate and it
 At SS the gate and its buffer take about 60 ps of the lane tree's 330 ps share of the insertion budget, the gates' clock pins being reached at 174 ps on average and the gated flops at 234 ps by the flow's timer.
 The tree builder balances the gated branches against the free ones, and the 4,032 gated flops (220 to 246 ps) and the 224 free flops (215 to 241 ps) arrive together.
 The banks hang on the free branch at 187 to 195 ps, ahead of the flops, which helps their 50 ps hold at the inputs.
-Sign-off gives the lane a mean arrival of 260 ps at SS (218 ps without the gates) and a skew of 19 ps, and the top balances to the lane's view latency.
+Sign-off gives the lane a mean arrival of 260 ps at SS (220 ps in release 1.0, without the gates) and a skew of 19 ps, and the top balances to the lane's view latency.
 
 Each gate is placed by global placement among its registers, since it drives them and no other cell.
 A gate's enable must settle before the rising edge at its clock pin, like a flop's data input, and is timed so in both modes.

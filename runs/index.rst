@@ -198,3 +198,43 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 2,658
      - signoff-527d03a.rst
+   * - 19
+     - ``vrf_lane``
+     - clock tree with gates behind the lane gate; stopped at the hold buffer limit (banks on gated leaves)
+     - +93.2
+     - 0
+     - -137.0
+     - not routed
+     - not routed
+     - not reached
+     - lane-gates-1-1.rst
+   * - 20
+     - ``vrf_lane``
+     - sign-off, whole run, gates behind the lane gate, core at 54%; SIGNOFF PASS
+     - +85.7
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 3,109
+     - lane-gates-1-1.rst
+   * - 21
+     - ``dittany_vrf``
+     - sign-off, whole run, gates behind the spine's gates too; SIGNOFF FAIL (ir, 2.14% VSS)
+     - +82.8
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,720
+     - lane-gates-1-1.rst
+   * - 22
+     - ``dittany_vrf``
+     - sign-off, whole run, spine gates outside its RTL gates, bump array at the best phase; SIGNOFF PASS
+     - +58.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,664
+     - lane-gates-1-1.rst
