@@ -1,12 +1,12 @@
 Dittany-VRF integration
 =======================
 
-Dittany-VRF is a hard block of 172.206 x 278.640 um in ASAP7, clocked at 850 MHz, that holds the 32 vector registers of one core and executes its tile instructions.
+Dittany-VRF is a hard block of 157.086 x 278.640 um in ASAP7, clocked at 850 MHz, that holds the 32 vector registers of one core and executes its tile instructions.
 It is built from four instances of one lane partition (``vrf_lane``) and a top level (``dittany_vrf``) whose own logic is the spine.
 Port behaviour is specified in the Dittany-VRF interface, and the inside in the Dittany-VRF plan.
 
 Figures are quoted with the run that gave them.
-Unless stated otherwise they come from the release run of commit 527d03a, which holds the whole sign-off runs of both levels and the own checks on the layouts of that commit (runs/signoff-527d03a.rst).
+Unless stated otherwise they come from the release run of commit e485b42 (release 1.1), which holds the whole sign-off runs of both levels and the own checks on the layouts of that commit (runs/signoff-e485b42.rst).
 These are the release layouts.
 Figures marked "hand-off" come from ``make handoff`` on the same layouts and are written in the reports under ``build/handoff/``.
 
@@ -14,10 +14,10 @@ Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner.
-Every signal pin lies on the south edge, between x = 43.065 and 129.132 um, inside the middle half of the edge (43.05 to 129.15 um).
+Every signal pin lies on the south edge, between x = 39.372 and 117.708 um, inside the middle half of the edge (39.27 to 117.81 um).
 The pins lie on M3 and M5.
 
-.. list-table:: Pin groups along the south edge, west to east (final layout of commit 527d03a)
+.. list-table:: Pin groups along the south edge, west to east (final layout of commit e485b42)
    :header-rows: 1
 
    * - ports
@@ -26,43 +26,39 @@ The pins lie on M3 and M5.
      - layer
    * - ``s_axi_wstrb``
      - 4
-     - 43.065 to 43.209
-     - M3, M5
-   * - ``scan_in``, ``scan_out``
-     - 25 each
-     - 43.212 to 129.132, spread along the edge
+     - 39.372 to 117.513, spread along the edge
      - M3, M5
    * - ``lsu_st_data``
      - 256
-     - 61.548 to 86.028
+     - 53.964 to 78.444
      - M5
+   * - ``scan_in``, ``scan_out``
+     - 25 each
+     - 57.825 to 117.708, spread along the edge
+     - M3, M5
    * - ``lsu_ld_data``
      - 256
-     - 71.289 to 89.649
+     - 64.521 to 82.881
      - M3
-   * - ``clk``, ``axi_clk``, ``scan_en``
+   * - ``axi_clk``, ``clk``, ``scan_en``
      - 3
-     - 86.124, 88.140, 88.908
+     - 78.540, 80.556, 80.940
      - M5
-   * - ``lsu_st_ready``, ``lsu_st_valid``, ``lsu_ld_ready``, ``lsu_ld_valid``, ``disp_ready``, ``disp_valid``
+   * - ``lsu_ld_valid``, ``lsu_ld_ready``, ``disp_ready``, ``disp_valid``, ``lsu_st_valid``, ``lsu_st_ready``
      - 6
-     - 94.401 to 97.548
-     - M3 (``lsu_ld_ready``), M5
+     - 83.724 to 90.441
+     - M3 (``lsu_ld_valid`` on M5)
    * - ``disp_instr``
      - 64
-     - 94.833 to 99.369
-     - M3
-   * - ``cmpl_tag``, ``cmpl_valid``, ``cmpl_error``
-     - 10
-     - 100.428 to 101.457
-     - M3, M5
-   * - ``rst_n``
-     - 1
-     - 101.484
+     - 86.508 to 92.556
      - M5
+   * - ``cmpl_valid``, ``cmpl_tag``, ``cmpl_error``, ``rst_n``
+     - 11
+     - 93.177 to 94.185
+     - M3, M5
    * - ``s_axi_*`` apart from ``s_axi_wstrb``, and ``axi_rst_n``
      - 103
-     - 106.572 to 114.828
+     - 96.588 to 108.108
      - M3, M5
 
 The hand-off carries no abstract or timing view of the whole block, so the exact pin shapes are those of the top's DEF (``build/dittany_vrf/final.def``).
@@ -82,18 +78,18 @@ Clocks
    * - ``clk``
      - 850 MHz, 1176 ps
      - 100 MHz
-     - 426.1 to 456.5 ps over 20,161 registers
-     - 30.4 ps (limit 100 ps)
+     - 429.0 to 486.8 ps over 20,161 registers
+     - 57.9 ps (limit 100 ps)
    * - ``axi_clk``
      - 425 MHz, 2352 ps
      - 100 MHz
-     - 428.3 to 438.7 ps over 227 registers
-     - 10.4 ps
+     - 453.3 to 458.4 ps over 227 registers
+     - 5.1 ps
 
 ``axi_clk`` is divided from ``clk`` by the core, and every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``.
 The block times the two as one synchronous system with the uncertainty of its constraints, 35 ps for setup and 8 ps for hold.
 The core must therefore deliver both clocks to the block's ports in phase, with an error that fits inside that uncertainty.
-The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 425 to 460 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
+The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 430 to 490 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
 
 Port budgets
 ------------
@@ -144,9 +140,9 @@ The resets and scan ports have no budget in the requirements, so the block assum
 The lanes' chains run from the block's scan ports to the lanes' scan pins through buffers alone, with no spine register between (``build/handoff/budgets.rpt``, hand-off).
 
 Hold is met at these minimum delays of 0 with either of two means of the clock arrival.
-Flat timing of both levels takes the mean over the registers of both levels and passes hold with +24.5 ps at SS and +7.2 ps at FF.
-The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +27.9 ps at SS and +7.2 ps at FF.
-The hand-off constraints take their reference pins from that second mean, which the top's final stage places 4.5 ps after the flat mean at SS and 1.0 ps before it at FF.
+Flat timing of both levels takes the mean over the registers of both levels and passes hold with +35.4 ps at SS and +8.5 ps at FF.
+The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +35.8 ps at SS and +8.4 ps at FF.
+The hand-off constraints take their reference pins from that second mean, which the top's final stage places 7.9 ps after the flat mean at SS and 1.0 ps before it at FF.
 
 Resets
 ------
@@ -189,7 +185,7 @@ It reaches its sinks through a planned buffer tree at each level, 3 buffers deep
 The chains shift at 100 MHz on ``clk`` and ``axi_clk``.
 
 Sign-off holds ``scan_en`` constant in both modes.
-The flat check times the paths from it in the shift mode, as an input of ``clk`` with the mode's port budget (2000 ps, minimum 0), into the enable pins of 20,372 flops and 90 clock gates.
+The flat check times the paths from it in the shift mode, as an input of ``clk`` with the mode's port budget (2000 ps, minimum 0), into 22,814 scan enable and test enable pins of flops and clock gates.
 
 .. list-table:: ``scan_en`` in the shift mode, flat, extracted wires
    :header-rows: 1
@@ -198,15 +194,15 @@ The flat check times the paths from it in the shift mode, as an input of ``clk``
      - setup
      - hold
    * - SS
-     - +7045.2 ps
-     - +76.8 ps
+     - +7036.5 ps
+     - +81.4 ps
    * - FF
      -
-     - +32.4 ps
+     - +36.4 ps
 
 A change of ``scan_en`` is therefore timed at the shift frequency only, and the tester must switch it while both clocks run at 100 MHz or are stopped.
 
-.. list-table:: Scan chains (scan chain reports of the layouts of commit 527d03a)
+.. list-table:: Scan chains (scan chain reports of the layouts of commit e485b42)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bit
@@ -243,9 +239,10 @@ Power
 The block has one supply, ``VDD`` and ``VSS`` at 0.7 V (TT).
 Its supply pins are M9 straps of 1.6 um, one of each rail every 5.4 um over the whole block, above M8 straps of the same width and pitch.
 The core's bump array feeds them directly: a 16 um bump of each rail every 50 um in each direction, ``VSS`` half a step from ``VDD`` in both directions.
-Over the core of the block that gives 15 ``VDD`` and 24 ``VSS`` bumps.
-The static drop is checked with the feed points under those bumps, listed in signoff/dittany_vrf.bumps.toml.
-If the core's bumps land elsewhere, the drop figures below no longer hold.
+The block must be placed on that array with a ``VDD`` bump centred at x = 13.0 um and y = 23.5 um from the block's origin (a ``VSS`` bump at 38.0, 48.5 um), so that every lane's centre lies within 19 um of a bump of each rail.
+Over the core of the block that gives 15 ``VDD`` and 15 ``VSS`` bumps.
+The static drop is checked with the feed points under those bumps, listed in signoff/dittany_vrf.bumps.toml, which ``flow/dittany_vrf/bumps.tcl`` writes.
+If the core's bumps land elsewhere, the drop figures below no longer hold: with the array centred on the block the drop on ``VSS`` was 2.07%, over the top's 2% share (runs/lane-gates-1-1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -256,20 +253,23 @@ If the core's bumps land elsewhere, the drop figures below no longer hold.
      - power, TT, workload
    * - ``vrf_lane``
      - 1%
-     - 0.46%
-     - 25.6 mW each
+     - 0.46% on ``VDD``, 0.35% on ``VSS``
+     - 22.9 mW each
    * - ``dittany_vrf``, the lanes counted at their own power
      - 2%
-     - 1.73% on ``VDD``, 1.83% on ``VSS``
-     - 107.6 mW
+     - 1.66% on ``VDD``, 1.78% on ``VSS``
+     - 96.5 mW
    * - idle, standard cells of both levels, banks left out
      -
      -
-     - 0.916 mW, 1.9% of the full load of 48.473 mW (limit 15%)
+     - 0.891 mW, 2.5% of the full load of 36.242 mW (limit 15%)
 
-Each lane's own grid is M1 and M2 rails under M5 straps of 0.312 um every 5.4 um, which are the lane's supply pins.
+The lane's Liberty views carry timing only, with no internal or leakage power.
+The top's sign-off counts each lane at the 22.9 mW of the lane's own run on the workload at TT, and a power analysis of the block from the hand-off views must add that figure for each lane in the same way.
+
+Each lane's own grid is M1 and M2 rails under M5 straps of 0.312 um, a ``VDD`` and a ``VSS`` strap in every 5.4 um, which are the lane's supply pins.
 The top joins its M8 straps to them by via stacks down to M5.
-``build/handoff/idle_power.rpt`` states the activity behind the idle and full-load figures, and why the full-load figure differs from the 107.6 mW of sign-off.
+``build/handoff/idle_power.rpt`` states the activity behind the idle and full-load figures, and why the full-load figure differs from the 96.5 mW of sign-off.
 
 Routing layers
 --------------
@@ -305,7 +305,7 @@ The block as a whole uses every routing layer up to M9, with signals on M2 to M7
 Lane abstract
 -------------
 
-The lane's abstract (``vrf_lane.lef``) is 65.556 x 122.040 um and blocks M1 to M5 over the whole lane apart from its pins.
+The lane's abstract (``vrf_lane.lef``) is 57.996 x 122.040 um and blocks M1 to M5 over the whole lane apart from its pins.
 Its 351 signal pins lie on M4 along the edge that faces the spine, the east edge as drawn, between y = 23.3 and 98.7 um, with ``clk`` at y = 61.02 um.
 Its supply pins are the M5 straps.
 
@@ -314,7 +314,7 @@ Lanes 0 and 1 stand on the west side as drawn (N), lanes 2 and 3 on the east sid
 The hand-off abstract states ``SYMMETRY Y``, which allows the mirrored orientation.
 The abstract written by the flow leaves symmetry out, and a placer that follows the LEF's symmetry rules may then refuse FN.
 
-.. list-table:: Lane placements in the top (final layout of commit 527d03a)
+.. list-table:: Lane placements in the top (final layout of commit e485b42)
    :header-rows: 1
 
    * - instance
@@ -327,10 +327,10 @@ The abstract written by the flow leaves symmetry out, and a placer that follows 
      - 0.540, 153.360
      - N
    * - ``u_lane2``
-     - 106.110, 21.600
+     - 98.550, 21.600
      - FN
    * - ``u_lane3``
-     - 106.110, 153.360
+     - 98.550, 153.360
      - FN
 
 Every lane input comes from a spine register and every lane output goes to one, a cycle each way, apart from ``clk``, the scan ports and ``scan_en``.
@@ -340,9 +340,9 @@ The spine side is given 470 ps of the cycle and 100 ps for the difference betwee
 The scan pins take the same budget, although they come from the block's ports and not from spine registers.
 
 The lane views at the top bear this out in every placement.
-At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +632.7 ps, into ``clk_en`` and ``rst_n`` +437.3 ps, out of ``up_data`` +274.5 ps, and on the scan pins +29.8 ps.
-At FF the worst hold slack on any timed lane pin is +48.0 ps (``build/handoff/budgets.rpt``, hand-off).
-Hold between spine and lane registers is otherwise left to flat timing, which passes at FF with +46.7 ps from lane to spine registers and +48.9 ps from spine to lane registers.
+At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +680.7 ps, into ``clk_en`` and ``rst_n`` +404.7 ps, out of ``up_data`` +517.9 ps, and on the scan pins +77.1 ps.
+At FF the worst hold slack on any timed lane pin is +51.8 ps (``build/handoff/budgets.rpt``, hand-off).
+Hold between spine and lane registers is otherwise left to flat timing, which passes at FF with +48.3 ps from lane to spine registers and +51.2 ps from spine to lane registers.
 
 H-tree
 ------
@@ -362,24 +362,24 @@ A branch buffer on the centreline level with each lane pair drives two tap buffe
      - spread (limit 20 ps)
      - from
    * - SS
-     - 202.9 ps
      - 202.5 ps
-     - 202.7 ps
-     - 202.6 ps
-     - 0.4 ps
-     - runs/signoff-527d03a.rst
+     - 202.8 ps
+     - 202.2 ps
+     - 202.5 ps
+     - 0.6 ps
+     - runs/signoff-e485b42.rst
    * - SS
-     - 192.1 ps
-     - 191.4 ps
-     - 192.0 ps
-     - 191.4 ps
-     - 0.7 ps
+     - 194.3 ps
+     - 193.8 ps
+     - 194.1 ps
+     - 193.6 ps
+     - 0.8 ps
      - hand-off, ``tap_arrival_SS.rpt``
    * - FF
-     - 112.1 ps
-     - 111.5 ps
-     - 112.0 ps
-     - 111.5 ps
+     - 113.5 ps
+     - 113.0 ps
+     - 113.3 ps
+     - 112.8 ps
      - 0.6 ps
      - hand-off, ``tap_arrival_FF.rpt``
 
@@ -463,7 +463,7 @@ A file that is missing or fails to read fails the target.
 
 The banks (``fakeregfile_64x64``) have no layout in the kit, so their cells are empty in every stream, and the integrator must merge the memory's own layout.
 The parasitics come from the layout tool's extraction with the kit's rules, which hold a single RC model, so the three SPEF files of a level are the same extraction under the names of the corners they pair with.
-They time slightly slower than the sign-off runs' own parasitics, so the lane's setup slack at SS is +79.5 ps with them (hand-off) against +87.9 ps in its sign-off run.
+They time slightly slower than the sign-off runs' own parasitics, so the lane's setup slack at SS is +73.0 ps with them (hand-off) against +85.7 ps in its sign-off run.
 The hand-off constraints are written by the timing tool from the project's constraints, with every port delay tied to a register pin, and carry ``set_propagated_clock``.
 
 Estimates
@@ -477,7 +477,7 @@ The figures below rest on it and are therefore estimates until a characterised m
 
    * - figure
      - how it uses the bank view
-   * - power of the lane (25.6 mW) and of the top (107.6 mW)
+   * - power of the lane (22.9 mW) and of the top (96.5 mW)
      - the banks' power comes from their typical view and the 1.2 mW each that the specification gives
    * - static drop of both levels
      - the drop is computed at that power
@@ -485,7 +485,7 @@ The figures below rest on it and are therefore estimates until a characterised m
      - bank arcs are the typical ones derated by 10% each way
 
 The lane's timing views do not rest on it, because their port arcs start and end at registers at the lane edge and pass through no bank.
-The idle ratio of 1.9% leaves the banks out of both of its figures and does not rest on the bank view.
+The idle ratio of 2.5% leaves the banks out of both of its figures and does not rest on the bank view.
 
 Limitations
 -----------
@@ -494,7 +494,7 @@ Both levels pass sign-off (SIGNOFF PASS), and no item is left open.
 The figures and views above have these limits:
 
 - The banks have a typical view only, so the figures listed under Estimates are estimates.
-- The sign-off deck runs on a sample of windows, 36 of the lane's 91 and 101 of the top's 504, and the rest of the layout was not checked. Markers of the rules that the kit's stock blocks also break are not judged (31,971 markers of 9 rules in the lane, 84,483 of 14 rules at the top).
+- The sign-off deck runs on a sample of windows, 36 of the lane's 78 and 90 of the top's 448, and the rest of the layout was not checked. Markers of the rules that the kit's stock blocks also break are not judged (36,039 markers of 9 rules in the lane, 76,983 of 13 rules at the top).
 - The kit has no LVS deck and no antenna rules. The streams' metal and vias were traced to the cells' pins, with no device extracted, and no antenna check was run.
 - The kit's extraction rules hold a single RC model. The three SPEF files of each level in the hand-off are one extraction, and the slow and fast corners of sign-off share it too, so the corners differ in their cells alone.
 - The hand-off has no abstract or timing view of the whole block (see Outline and pins).

@@ -497,7 +497,7 @@ While idle only the dispatch port register, the reset registers and the ``axi_cl
 Behind that gate, synthesis turns the enables of the lane's registers into ICGx1 gates, 588 of them for 4,032 of the 4,256 lane flops.
 The other 224 flops load every cycle (link, address and enable registers) and sit on the lane gate's own tree with the banks.
 In the spine synthesis adds gates only outside its two RTL gates, 84 for 524 bits.
-Gates behind those two as well (391 for 2,602 bits) took 0.8 mW off the spine, but the spine's tree then spread its registers' arrivals by about 60 ps more, and the flat ``clk`` skew rose to 88 ps, with hold buffers at 11.7% of the top's cells, so they were left out (runs/lane-gates-1-1.rst).
+Gates behind those two as well (391 for 2,602 bits) took about 0.6 mW off the spine, but the spine's tree then spread its registers' arrivals by about 60 ps more, and the flat ``clk`` skew rose to 88 ps, with hold buffers at 11.7% of the top's cells, so they were left out (runs/lane-gates-1-1.rst).
 Every gate's test enable is ``scan_en``, so the shift mode clocks every flop.
 
 The smallest gated group is 4 bits.
@@ -506,7 +506,7 @@ The gate costs 0.26 um2 and the tree builder puts a leaf buffer of about 0.22 um
 The bound hardly binds, because the lane's enables all cover more than 4 bits (synthesis leaves none ungated) and the spine leaves 30 bits in small sets.
 Over the whole lane the gated netlist is 3,385.5 um2 with the banks against 3,881.8 um2 with multiplexers.
 In power a gate and its buffer cost about one flop's clock pin in each cycle the gate is open, while each bit behind it saves its clock pin in each cycle the enable is off.
-A small group whose enable is on in most cycles can therefore cost power, as the accumulators do while a tile runs, so the workload decides.
+A small group whose enable is on in most cycles can therefore cost power, so the workload decides.
 On the workload at TT the lane draws 22.91 mW with the gates against 25.57 mW without them, 0.98 mW of it sequential against 3.36 mW.
 
 A gated flop's clock passes the lane gate, the tree to the gate, the gate and its leaf buffer.
@@ -515,7 +515,7 @@ The tree builder balances the gated branches against the free ones, and the 4,03
 The banks hang on the free branch at 187 to 195 ps, ahead of the flops, which helps their 50 ps hold at the inputs.
 Sign-off gives the lane a mean arrival of 260 ps at SS (220 ps in release 1.0, without the gates) and a skew of 19 ps, and the top balances to the lane's view latency.
 
-Each gate is placed by global placement among its registers, since it drives them and no other cell.
+Each gate is placed by global placement among its registers, since it drives them and no other cell: in the final lane a gate lies 0.9 um from the centre of its registers at the median and 28.3 um at the most.
 A gate's enable must settle before the rising edge at its clock pin, like a flop's data input, and is timed so in both modes.
 In the shift mode ``scan_en`` holds every gate open.
 
@@ -638,3 +638,4 @@ RTL freeze
 The RTL is frozen at commit 6721cd3, the RTL of the first whole sign-off runs of both levels.
 A later change of the RTL needs a reason from a sign-off or check report, a review finding or a failing test, named in its commit.
 Coverage (90% of lines and branches) and the mutant bars run in CI from then on.
+Since the freeze only the lane assertion ``strip_landing`` has changed, for the counters run that failed it in the simulator (runs/counters-trace.rst), and the netlist is the same.

@@ -238,3 +238,23 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 2,664
      - lane-gates-1-1.rst
+   * - 23
+     - ``vrf_lane``
+     - clean checkout of e485b42: make signoff, make release; SIGNOFF PASS at the release bars
+     - +85.7
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 3,109
+     - signoff-e485b42.rst
+   * - 24
+     - ``dittany_vrf``
+     - clean checkout of e485b42: make signoff, make handoff, make release; SIGNOFF PASS at the release bars
+     - +58.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,664
+     - signoff-e485b42.rst

@@ -90,7 +90,7 @@ Release 1.0 against 1.1
      - lane 1.1
      - top 1.0
      - top 1.1
-   * - synthesized cells
+   * - synthesized cells, as sign-off counts them
      - 21,320
      - 13,715
      - 11,753

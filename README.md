@@ -4,39 +4,44 @@ Dittany-VRF is the tile-storage vector register file and outer-product unit of o
 It holds 32 vector registers of 2,048 bits and executes tile instructions that multiply two 16 x 16 INT8 tiles and accumulate into a 16 x 16 INT32 tile, one instruction every 64 cycles.
 It is built in ASAP7 at 850 MHz from four mirrored lane partitions (`vrf_lane`, each with four 64 x 64 register file banks and a 4 x 4 multiply-accumulate array) and a top level (`dittany_vrf`) whose own logic is the spine.
 
-<img src="doc/images/dittany_vrf_final.png" width="240" alt="routed top level: four lane abstracts beside the spine, power straps, ports at the south edge">
+<img src="doc/images/dittany_vrf_floorplan.png" width="240" alt="floorplan of the routed top level: lane outlines with their banks, the spine's cells and clock wires, the south band"> <img src="doc/images/dittany_vrf_final.png" width="240" alt="routed top level: four lane abstracts beside the spine, power straps, ports at the south edge">
 
-The picture is the routed top level (drawn by `flow/picture.tcl`), lanes 0 and 1 on the left and the mirrored lanes 2 and 3 on the right, with the M8 and M9 power straps over them.
+The left picture is the floorplan of the routed top level (drawn by `flow/floorplan_picture.tcl`): lanes 0 and 1 on the left and the mirrored lanes 2 and 3 on the right, each with its four banks on its outer edge, the spine's placed cells between them, its clock wires on M6 and M7 with the H-tree's branches to the lane pins, and the band of port registers along the south edge.
+The right picture is the same layout with every layer shown (drawn by `flow/picture.tcl`), mostly the M8 and M9 power straps.
 
 ## Status
 
-Release 1.0 is signed off (doc/release.rst).
-A clean checkout of commit 527d03a ran `make signoff`, `make handoff` and `make release`, and both levels give SIGNOFF PASS at the release bars, with every own check passing (runs/signoff-527d03a.rst).
-The RTL is frozen at commit 6721cd3, and signoff/pending is empty.
-The figures below come from those runs.
+Release 1.1 is signed off (doc/release.rst).
+A clean checkout of commit e485b42 ran `make signoff`, `make handoff` and `make release`, and both levels give SIGNOFF PASS at the release bars, with the power goals of this release met and every own check passing (runs/signoff-e485b42.rst).
+Release 1.1 puts 588 clock gates behind each lane's own gate and shrinks the lane to 54% start utilization (runs/lane-gates-1-1.rst); release 1.0 (commit 527d03a) remains rebuildable from its commit.
+The RTL was frozen at commit 6721cd3; since then only the lane assertion `strip_landing` has changed (runs/counters-trace.rst).
+signoff/pending is empty.
+The figures below come from the runs of commit e485b42.
 
 | target | limit | lane | top, or flat where stated | from |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | slack >= 0 | +87.9 ps | +27.4 ps; flat +41.5 ps | sign-off; `make check-flat_timing` |
-| hold at SS and FF | slack >= 0 | +32.0 ps SS, +8.2 ps FF | +27.9 ps SS, +7.2 ps FF; flat +24.5 ps SS, +7.2 ps FF | sign-off; `make check-flat_timing` |
-| flat timing in the shift mode | slack >= 0 | | setup +7453.5 ps, hold +24.5 ps SS, +7.2 ps FF; `scan_en` hold +32.4 ps FF | `make check-flat_timing` |
-| skew in the `clk` domain | 100 ps | | flat 30.4 ps (`axi_clk` 10.4 ps) | `make check-clock_skew` |
-| insertion delay | 595 ps | | flat 426.1 to 456.5 ps | `make check-clock_skew` |
-| tap arrival spread at SS | 20 ps | | 0.4 ps | `make check-tap_spread` |
-| hold buffers | under 10% of cell area | 1.8% | 3.8%, flat 2.1% | `make check-hold_buffers` |
-| SLVT share | at most 35% of cells | 0.0% | 3.3%, flat 0.6% | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load | | 1.9% | `make check-idle_power` |
-| lane utilization at the start | 54% | 54.5% | | `make check-floorplan-lane` |
+| power at TT on the workload | goal 23.0 mW lane, 97.0 mW top | 22.9 mW | 96.5 mW | sign-off |
+| setup at SS, 5% OCV, extracted | slack >= 0 | +85.7 ps | +58.0 ps; flat +58.1 ps | sign-off; `make check-flat_timing` |
+| hold at SS and FF | slack >= 0 | +35.3 ps SS, +12.5 ps FF | +35.8 ps SS, +8.4 ps FF; flat +35.4 ps SS, +8.5 ps FF | sign-off; `make check-flat_timing` |
+| flat timing in the shift mode | slack >= 0 | | setup +7472.1 ps, hold +35.4 ps SS, +8.5 ps FF; `scan_en` hold +36.4 ps FF | `make check-flat_timing` |
+| skew in the `clk` domain | 100 ps | 19.4 ps | flat 57.9 ps (`axi_clk` 5.1 ps) | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps | | flat 429.0 to 486.8 ps | `make check-clock_skew` |
+| tap arrival spread at SS | 20 ps | | 0.6 ps | `make check-tap_spread` |
+| hold buffers | under 10% of cell area | 4.1% | 4.7%, flat 4.2% | `make check-hold_buffers` |
+| SLVT share | at most 35% of cells | 0.6% | 2.0%, flat 0.9% | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load | | 2.5% | `make check-idle_power` |
+| lane utilization at the start | 54% | 54.4% with taps | | `make check-floorplan-lane` |
 | channels between partitions | at most 12 um | | 9.72 um | `make check-floorplan-top` |
-| static IR drop | 1% lane, 2% top | 0.46% VDD, 0.35% VSS | 1.73% VDD, 1.83% VSS | sign-off |
+| static IR drop | 1% lane, 2% top | 0.46% VDD, 0.35% VSS | 1.66% VDD, 1.78% VSS | sign-off |
 | DRC | no marker beyond stock | 0 | 0 | sign-off |
-| die area | 8,001 um2 lane, 47,984 um2 top | 8,000.5 um2 | 47,983.5 um2 | sign-off |
+| die area | 8,001 um2 lane, 47,984 um2 top | 7,077.8 um2 | 43,770.4 um2 | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | bench workload |
 
 runs/index.rst lists every run, and runs/mutants.rst the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
 Power and drop figures are estimates, because the banks have a typical view only and count at the 1.2 mW each that the specification gives.
-The DRC deck checks a sample of windows: 36 of the lane's 91 and 101 of the top's 504, about 40% and 20% of each die.
-The lane's registers are gated only at the lane clock pin; synthesis adds no gate behind it, because the lane's back end and sign-off ran without such gates (runs/lane-clock-gating.rst).
+The power goals hold with little room (0.1 mW in a lane, 0.5 mW at the top); the banks' clocks, which run in every cycle of a running lane, draw most of a lane's power.
+The DRC deck checks a sample of windows: 36 of the lane's 78 and 90 of the top's 448.
+The static drop at the top holds for the block placed on the core's bump array at the phase given in doc/integration.rst.
 
 ## Use
 
@@ -51,7 +56,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make checks`, `make checks-test` | the own checks of the targets that sign-off does not measure, and the runs that show each refusing a bad input |
 | `make release` | the release runs of both levels at the sign-off command's release bars, after `make signoff` and `make handoff` |
 | `make handoff` | the hand-off views in build/handoff/, each read back by the tool that uses it (doc/integration.rst) |
-| `make pictures` | the layout pictures in doc/images/ from the final layouts |
+| `make pictures` | the layout and floorplan pictures in doc/images/ from the final layouts |
 
 `build/` may be a link to a folder elsewhere; the Makefile creates it if it is missing.
 A stage runs again only when the contents of its inputs change.
