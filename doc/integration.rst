@@ -40,7 +40,7 @@ The pins lie on M3 and M5.
      - 256
      - 64.521 to 82.881
      - M3
-   * - ``axi_clk``, ``clk``, ``scan_en``
+   * - ``clk``, ``axi_clk``, ``scan_en``
      - 3
      - 78.540, 80.556, 80.940
      - M5
