@@ -175,7 +175,7 @@ Where a finding rested on an estimate that the layout does not bear out, the row
    * - N12
      - The 0.64 um limit on M6 pads is not in the technology LEF, whose M6 width table ends at 0.544 um.
      - low
-     - No change in this release, the figure comes from the kit's DRC deck, not the LEF. The via arrays were sized in release 1.0 and the top's DRC passes.
+     - No change. The limit is rule M6.W.2 of the kit's DRC deck (maximum vertical width of M6, 640 nm), which the LEF's width table does not hold, and the top's DRC passes.
      - top sign-off, drc (sampled windows)
    * - N13
      - Signals route from M2, while the requirements give M1 to M5 in a lane and M1 to M7 at the top.
