@@ -500,6 +500,18 @@ In the spine synthesis adds gates only outside its two RTL gates, 84 for 524 bit
 Gates behind those two as well (391 for 2,602 bits) took about 0.6 mW off the spine, but the spine's tree then spread its registers' arrivals by about 60 ps more, and the flat ``clk`` skew rose to 88 ps, with hold buffers at 11.7% of the top's cells, so they were left out (runs/lane-gates-1-1.rst).
 Every gate's test enable is ``scan_en``, so the shift mode clocks every flop.
 
+Each bank port has a gate of its own in the bank wrapper, enabled by that port's enable register (``read_enable`` or ``write_enable`` of the bank), so a port is clocked only in the cycles that read or write it.
+The wrapper's ICGx2 is swapped for an ICGx5 when the tree is built, because a port's clock pin loads 25 fF, on which the ICGx2 gave 204 ps of slew at SS.
+The register file keeps its enable pins, so the gates change its power and not its function.
+The enable registers are free flops on the lane gate's tree, loaded in every cycle, so they never wait on the port gate that they open.
+An enable launched at one edge is latched by the gate while the clock is low, and the gate passes the next edge exactly when the register file would have sampled the enable high at it.
+
+A clock pin of the register file takes 1.345 pJ on each edge by its Liberty view.
+On the workload the lane gate is open in 75.2% of the cycles, so a port clocked in each of them draws 1.720 mW, and the eight ports drew 13.76 mW of the lane's 22.91 mW in release 1.1.
+Each bank reads in 11.1% and writes in 8.4% of all the workload's cycles (14.7% and 11.2% of the cycles in which the lane runs).
+Gated, the ports were expected to draw 1.78 mW in all and the lane 10.93 mW (runs/bank-clock-gates.rst).
+The schedule's bound is 8 reads and 2 writes in 16 cycles, since a tile instruction writes 8 accumulator words to each bank of a lane in 64 cycles, so at full rate a bank draws 1.43 mW on its clock pins.
+
 The smallest gated group is 4 bits.
 A gate replaces the hold multiplexer of each bit behind it, 0.087 to 0.131 um2 a bit by the library's multiplexer cells.
 The gate costs 0.26 um2 and the tree builder puts a leaf buffer of about 0.22 um2 behind it, so the area breaks even between 3.7 and 5.7 bits.
@@ -517,7 +529,8 @@ Sign-off gives the lane a mean arrival of 260 ps at SS (220 ps in release 1.0, w
 
 Each gate is placed by global placement among its registers, since it drives them and no other cell: in the final lane a gate lies 0.9 um from the centre of its registers at the median and 28.3 um at the most.
 A gate's enable must settle before the rising edge at its clock pin, like a flop's data input, and is timed so in both modes.
-In the shift mode ``scan_en`` holds every gate open.
+In the shift mode ``scan_en`` holds every gate open, the bank port gates included, so the banks are clocked at every shift edge as in release 1.1 and read and write as the shifted enable registers say.
+Their contents are therefore not kept across a scan load, and test patterns treat the bank outputs as unknown.
 
 Scan
 ^^^^
@@ -554,7 +567,7 @@ A scripted stage after detailed routing finds any signal wire left below M2 and 
    * - item
      - size
    * - lane netlist
-     - 13,719 cells, 4,256 flops, 588 ICGx1 and the pin gate, 3,385.5 um2 with the banks
+     - 13,737 cells, 4,256 flops, 588 ICGx1, 8 bank port gates and the pin gate, 3,384.9 um2 with the banks
    * - lane die
      - 57.996 x 122.040 um (core 56.916 x 120.960 um, four bank pitches of 30.24 um)
    * - lane utilization
@@ -597,7 +610,8 @@ The script finds the lanes and their pins by query and stops if the lanes are no
 The H's nets are routed at double spacing and default width, because the M6 and M7 width table holds no width between 0.032 and 0.16 um and the router lays a wider rule at the least width.
 
 Inside a lane the tree is built under the lane's clock gate and through the gates behind it.
-The banks' clock pins are taken off the tree first, and each bank is then hung on a BUFx12f of its own at its clock pins, fed by the parent of the nearest leaf buffer that drives free flops or gates.
+The bank port gates are taken off the tree first, and each is then hung, in place of a leaf buffer, on the parent of the leaf buffer nearest its port's clock pin that drives free flops or gates, and placed 1.5 um from that pin.
+A port's clock thus passes the same number of stages as a flop's and the gate's delay stands for the leaf buffer's, which balances the bank branch against the flops.
 A leaf behind a gate never serves, since it would clock the bank by another register's enable.
 The spine's own tree grows from a tap at the root, and both it and the ``axi_clk`` tree are lengthened by delay cells to the latency of the taps plus a lane's tree.
 

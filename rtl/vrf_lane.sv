@@ -169,6 +169,7 @@ module vrf_lane #(
 
     vrf_bank u_bank (
       .clk           (gated_clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable[bank]),
       .read_address  (read_address[6*bank +: 6]),
       .read_data     (bank_read_data[bank]),

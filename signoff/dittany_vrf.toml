@@ -15,10 +15,10 @@ synth = "build/dittany_vrf/synth.v"
 def = "build/dittany_vrf/final.def"
 gds = "build/dittany_vrf/final.gds"
 
-# Power on the workload at TT, with gates behind the lane's own gate (release 1.0: 107.58 mW).
+# Power on the workload at TT, with each bank port clocked only when enabled (release 1.1: 96.45 mW).
 [[goal]]
 figure = "power_mw"
-max = 97.0
+max = 70.0
 
 # Ports that the specification's budgets leave out: the resets and the scan chains at half the period
 # of their clock, the clock drivers, and every port in the shift mode at a fifth of its period.

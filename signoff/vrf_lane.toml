@@ -6,10 +6,10 @@ synth = "build/vrf_lane/synth.v"
 def = "build/vrf_lane/final.def"
 gds = "build/vrf_lane/final.gds"
 
-# Power on the workload at TT, with gates behind the lane's own gate (release 1.0: 25.58 mW).
+# Power on the workload at TT, with each bank port clocked only when enabled (release 1.1: 22.91 mW).
 [[goal]]
 figure = "power_mw"
-max = 23.0
+max = 16.0
 
 # The lane's port budgets are its own, one set for all four placements. Every link input comes from a spine
 # register and every output goes to one. Besides the 100 ps of skew, the spine side has 470 ps of the cycle.
