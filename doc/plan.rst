@@ -501,7 +501,7 @@ Gates behind those two as well (391 for 2,602 bits) took about 0.6 mW off the sp
 Every gate's test enable is ``scan_en``, so the shift mode clocks every flop.
 
 Each bank port has a gate of its own in the bank wrapper, enabled by that port's enable register (``read_enable`` or ``write_enable`` of the bank), so a port is clocked only in the cycles that read or write it.
-The wrapper's ICGx2 is swapped for an ICGx5 when the tree is built, because a port's clock pin loads 25 fF, on which the ICGx2 gave 204 ps of slew at SS.
+The wrapper's ICGx2 is swapped for an SLVT ICGx5 when the tree is built, because a port's clock pin loads 25 fF, on which the ICGx2 gave 204 ps of slew at SS, and an RVT ICGx5 clocked the port 16 ps after its address registers at FF.
 The register file keeps its enable pins, so the gates change its power and not its function.
 The enable registers are free flops on the lane gate's tree, loaded in every cycle, so they never wait on the port gate that they open.
 An enable launched at one edge is latched by the gate while the clock is low, and the gate passes the next edge exactly when the register file would have sampled the enable high at it.
@@ -610,8 +610,9 @@ The script finds the lanes and their pins by query and stops if the lanes are no
 The H's nets are routed at double spacing and default width, because the M6 and M7 width table holds no width between 0.032 and 0.16 um and the router lays a wider rule at the least width.
 
 Inside a lane the tree is built under the lane's clock gate and through the gates behind it.
-The bank port gates are taken off the tree first, and each is then hung, in place of a leaf buffer, on the parent of the leaf buffer nearest its port's clock pin that drives free flops or gates, and placed 1.5 um from that pin.
-A port's clock thus passes the same number of stages as a flop's and the gate's delay stands for the leaf buffer's, which balances the bank branch against the flops.
+The bank port gates are taken off the tree first, and each is then hung on the clock net, on the branch of the leaf buffer nearest its port's clock pin that drives free flops or gates, from which its port is clocked nearest 55 ps ahead of the flops' mean arrival by the flow's timer at SS, and placed 1.5 um from that pin.
+The tree stage stops if a port lands more than 15 ps from that target.
+The tree's levels lie about 60 ps apart and every port lands on the same level, the parent net of the leaves, 56 to 69 ps ahead of the flops' mean, which balances the eight ports against each other and keeps them ahead of the flops at FF as well, for their 50 ps input hold.
 A leaf behind a gate never serves, since it would clock the bank by another register's enable.
 The spine's own tree grows from a tap at the root, and both it and the ``axi_clk`` tree are lengthened by delay cells to the latency of the taps plus a lane's tree.
 

@@ -55,6 +55,15 @@ check-bound_checks-test:
 	  echo "bound_checks refused tests/cases/$$case.patch, as it must"; \
 	done
 
+# hold buffers by the endpoint class that they serve, a report for the run records
+.PHONY: hold-buffer-classes
+lane_odb ?= build/vrf_lane/final.odb
+hold-buffer-classes:
+	@mkdir -p $(checks_dir)
+	@$(call check_layout,$(checks_dir)/hold_buffer_classes.log,scripts/hold_buffer_classes.tcl,LAYOUT=$(lane_odb)) || \
+	  { cat $(checks_dir)/hold_buffer_classes.log; false; }
+	@grep -v "^\[\|^read \|^generated-by" $(checks_dir)/hold_buffer_classes.log
+
 # hold buffers and thresholds, per level and flat
 .PHONY: check-hold_buffers check-hold_buffers-test check-slvt_share check-slvt_share-test
 

@@ -56,10 +56,11 @@ set clock_wire_layer M5
 set clock_skew 30
 set tree_port_gates {g_bank*.u_bank.u_read_gate.u_icg g_bank*.u_bank.u_write_gate.u_icg}
 set macro_clock_offset 1.5
-# A port's clock pin loads 25 fF, on which the wrapper's ICGx2 gave 204 ps of slew at SS.
-set port_gate_cell ICGx5_ASAP7_75t_R
+# A port's clock pin loads 25 fF, on which the wrapper's ICGx2 gave 204 ps of slew at SS. The SLVT gate
+# keeps the port ahead of the flops at FF too, where an RVT gate clocked it 16 ps after its address registers.
+set port_gate_cell ICGx5_ASAP7_75t_SL
 # Banks clocked ahead of the flops meet their 50 ps input hold with fewer buffers.
-set bank_clock_lead 30
+set bank_clock_lead 55
 set bank_clock_window 15
 
 # repair after the tree
