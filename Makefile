@@ -109,3 +109,9 @@ signoff: final-lane final-top
 release:
 	signoff run signoff/vrf_lane.toml --release
 	signoff run signoff/dittany_vrf.toml --release
+
+# content digests of the final layouts, the base of a later change in metal alone
+.PHONY: digests
+digests: final-lane final-top
+	python3 scripts/layout_digest.py build/vrf_lane/final.def build/vrf_lane/final.gds \
+	  build/dittany_vrf/final.def build/dittany_vrf/final.gds | tee build/digests.txt
