@@ -38,6 +38,7 @@ write_db $build/global.odb
 # scan chains by location
 if {[info exists scan_chains]} { source flow/stitch.tcl }
 source flow/scan_enable.tcl
+source flow/spares.tcl
 
 # electrical repair and legal places
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L

@@ -62,6 +62,23 @@ set open_endpoints [list {scan_out\[[0-9]\]} {scan_out\[1[0-9]\]}]
 set place_density 0.55
 set setup_margin 0
 
+# spare cells
+set spare_set {
+  inv_a INVx1_ASAP7_75t_R
+  inv_b INVx1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  xor2 XOR2x2_ASAP7_75t_R
+  flop DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch {21.6 21.6}
+set spare_reach 20.5
+
 # after the tree
 set hold_margin 10
 # The top's own run and flat timing refer the ports to different mean clock arrivals, up to 8 ps apart at SS.

@@ -35,7 +35,7 @@ build/dittany_vrf/scan.inputs: build/dittany_vrf/power.odb flow/scan.tcl flow/di
 build/dittany_vrf/scan.odb: build/dittany_vrf/scan.inputs
 	$(call layout,dittany_vrf,flow/scan.tcl,scan)
 
-build/dittany_vrf/place.inputs: build/dittany_vrf/scan.odb flow/place.tcl flow/scan_enable.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/place.inputs: build/dittany_vrf/scan.odb flow/place.tcl flow/scan_enable.tcl flow/spares.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
 	$(stamp)
 build/dittany_vrf/place.odb: build/dittany_vrf/place.inputs
 	$(call layout,dittany_vrf,flow/place.tcl,place)

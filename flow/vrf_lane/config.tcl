@@ -39,6 +39,23 @@ set open_endpoints {}
 set place_density 0.62
 set setup_margin 0
 
+# spare cells
+set spare_set {
+  inv_a INVx1_ASAP7_75t_R
+  inv_b INVx1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  xor2 XOR2x2_ASAP7_75t_R
+  flop DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch {14.4 13.5}
+set spare_reach 18.0
+
 # scan chains: the chain numbers of each clock source
 set scan_chains {clk {0 1 2 3 4}}
 set scan_chain_limit 1200

@@ -20,7 +20,7 @@ build/vrf_lane/scan.inputs: build/vrf_lane/power.odb flow/scan.tcl flow/vrf_lane
 build/vrf_lane/scan.odb: build/vrf_lane/scan.inputs
 	$(call layout,vrf_lane,flow/scan.tcl,scan)
 
-build/vrf_lane/place.inputs: build/vrf_lane/scan.odb flow/place.tcl flow/scan_enable.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/place.inputs: build/vrf_lane/scan.odb flow/place.tcl flow/scan_enable.tcl flow/spares.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
 	$(stamp)
 build/vrf_lane/place.odb: build/vrf_lane/place.inputs
 	$(call layout,vrf_lane,flow/place.tcl,place)
