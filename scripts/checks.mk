@@ -223,7 +223,40 @@ check-idle_power-test: $(checks_dir)/swapped_busy.log $(checks_dir)/swapped_idle
 	@grep -q "^idle_power FAIL [0-9.]*% of full load" $(checks_dir)/swapped.out
 	@echo "idle_power refused the workload run with its windows swapped, as it must"
 
-own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks
+# spare cells on the final layouts of both levels
+.PHONY: check-spares check-spares-test
+
+spare_lefs := $(cell_lefs) $(bank_lef) build/vrf_lane/vrf_lane.lef
+# $(call spare_check,level,layout)
+spare_check = python3 scripts/check_spares.py --level $(1) --def $(2) --config flow/$(1)/config.tcl \
+  --plan build/$(1)/spares.tsv --chains build/$(1)/scan_chains.tsv $(foreach lef,$(spare_lefs),--lef $(lef))
+
+check-spares:
+	@status=0; $(call spare_check,vrf_lane,$(lane_def)) || status=1; $(call spare_check,dittany_vrf,$(top_def)) || status=1; \
+	exit $$status
+
+# Each level's layout without its spares must fail. So must a lane whose first set has lost its flop, whose
+# second set drives scan_en and whose third set lies 20 um from its place.
+check-spares-test:
+	@mkdir -p $(checks_dir)
+	@for level in vrf_lane dittany_vrf; do \
+	  awk -f tests/cases/spares_stripped.awk build/$$level/final.def > $(checks_dir)/$${level}_stripped.def || exit 1; \
+	  if $(call spare_check,$$level,$(checks_dir)/$${level}_stripped.def) > $(checks_dir)/$${level}_stripped.out; then \
+	    cat $(checks_dir)/$${level}_stripped.out; echo "spares passed $$level without its spares"; exit 1; fi; \
+	  cat $(checks_dir)/$${level}_stripped.out; \
+	  grep -q "^spares FAIL $$level: no spare cells" $(checks_dir)/$${level}_stripped.out || exit 1; \
+	  echo "spares refused $$level without its spares (tests/cases/spares_stripped.awk), as it must"; \
+	done
+	@awk -f tests/cases/spares_broken.awk $(lane_def) > $(checks_dir)/vrf_lane_broken.def
+	@if $(call spare_check,vrf_lane,$(checks_dir)/vrf_lane_broken.def) > $(checks_dir)/vrf_lane_broken.out; then \
+	  cat $(checks_dir)/vrf_lane_broken.out; echo "spares passed tests/cases/spares_broken.awk"; false; fi
+	@cat $(checks_dir)/vrf_lane_broken.out
+	@for pattern in "spare_0_0 has no flop" "spare_1_0_inv_a/Y is on the scan_en net scan_en" "spare_1_0_inv_a/Y drives scan_en" \
+	  "spare_2_0 lies [0-9.]* um from its planned centre"; do \
+	  grep -q "$$pattern" $(checks_dir)/vrf_lane_broken.out || { echo "missing: $$pattern"; exit 1; }; done
+	@echo "spares refused tests/cases/spares_broken.awk, as it must"
+
+own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks spares
 
 .PHONY: checks checks-test
 checks: $(addprefix check-,$(own_checks))
