@@ -601,6 +601,92 @@ The banks' clock pins are taken off the tree first, and each bank is then hung o
 A leaf behind a gate never serves, since it would clock the bank by another register's enable.
 The spine's own tree grows from a tap at the root, and both it and the ``axi_clk`` tree are lengthened by delay cells to the latency of the taps plus a lane's tree.
 
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry sets of spare cells, so that a later functional change can be made in the metal layers alone.
+A set holds the ten cells below and a TIELOx1, whose output holds every input of the set low, the flop's clock included.
+The outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - use in a change
+   * - ``inv_a``, ``inv_b``
+     - INVx1
+     - polarity, and the select of the multiplexer built from ``ao22``
+   * - ``buf``
+     - BUFx2
+     - drive or delay on a changed net
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - gating and simple terms
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - inverting and-or and or-and terms of four inputs
+   * - ``ao22``
+     - AO22x1
+     - a 2:1 multiplexer with ``inv_a`` on the select, since the library has no multiplexer cell
+   * - ``xor2``
+     - XOR2x2
+     - compare and parity bits; the x2 is narrower than the x1 in this library (0.594 against 0.648 um)
+   * - ``flop``
+     - DFFHQNx1
+     - a new state bit; it is the plain flop, so the scan swap never takes it
+
+Every cell is of a size that the flow may use, since the xp sizes are barred from it.
+A set is 4.644 um of row, 1.254 um2 with its tie.
+
+The sets are added after global placement, once the chains are stitched and the ``scan_en`` tree is built.
+The free rows, outside blockages and macros, are joined into rectangular areas, and each area is divided into equal tiles no larger than the level's pitch, with one set at the centre of each tile.
+The cells of a set are put side by side in the row under the centre, and detailed placement legalizes them with the rest.
+A set is named ``spare_R_C`` by the row R and column C of its centre among all set centres of the level, counted from the south-west, and its cells ``spare_R_C_KIND`` (``spare_R_C_tie`` for the tie, which drives net ``spare_R_C_low``).
+Every spare cell and tie net is under dont_touch, so that repair neither removes, resizes nor splits them.
+The flop's clock pin is on the tie net, so the tree builder never reaches it, and no spare is on ``scan_en`` or in a chain.
+A change that takes a spare must first clear dont_touch on the spare and on its tie net, because the database refuses to rewire either while it is set.
+
+The spare cells are 1 to 2% of the level's final standard cells, counted on its layout without spares.
+The lane has one area, east of the bank column and of the 3.24 um strip beside it that the floorplan keeps at half density for the hold buffers of the bank inputs (the hold room).
+The top has two, the south band and the spine above it.
+
+.. list-table:: Sizes from runs 25 and 27 (record Spare cells in both levels)
+   :header-rows: 1
+
+   * - item
+     - lane
+     - top (spine and south band)
+   * - final standard cells without spares
+     - 17,568
+     - 18,946
+   * - pitch (x by y)
+     - 14.4 by 13.5 um
+     - 21.6 by 21.6 um
+   * - areas
+     - 43.04 x 120.96 um
+     - band 156.01 x 15.66 um, spine 37.85 x 261.90 um
+   * - tiles
+     - 3 x 9 of 14.35 x 13.44 um
+     - band 8 x 1 of 19.50 x 15.66 um, spine 2 x 13 of 18.93 x 20.15 um
+   * - sets
+     - 27
+     - 34
+   * - spare cells (with ties)
+     - 270 (297)
+     - 340 (374)
+   * - share of the final standard cells without spares
+     - 1.54%
+     - 1.79%
+   * - farthest placed cell from a set's centre, limit
+     - 18.0 um
+     - 20.5 um
+
+A cell inside a tile lies at most half a tile from its centre in each direction, 7.17 + 6.72 = 13.9 um in the lane, 9.47 + 10.07 = 19.5 um in the spine and 9.75 + 7.83 = 17.6 um in the band (Manhattan).
+The hold room lies outside every area, so a cell there can lie 13.9 + 3.24 = 17.1 um from a set.
+About 1 um more covers the legalizer's move of a set, which gives the limits in the table (``spare_reach`` in each level's configuration).
+The own check ``spares`` holds these limits on the final layouts, and holds every set's centre within a quarter of the level's smaller pitch (3.38 um in the lane, 5.40 um at the top) of its planned centre.
+
 Budgets
 -------
 
