@@ -258,3 +258,33 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 2,664
      - signoff-e485b42.rst
+   * - 25
+     - ``vrf_lane``
+     - final layout with 27 spare sets; equivalence, own check spares, sign-off placement, structure, equiv, routing, constrained, clocks and electrical
+     - +90.7 (finish)
+     - 0
+     - +13.0 (finish)
+     - 0
+     - 0 router, drc not run
+     - 3,149
+     - spares.rst
+   * - 26
+     - ``dittany_vrf``
+     - final layout on the lane of run 25, without spares of its own
+     - +52.8, +41.7 (final)
+     - 0
+     - +7.1 (final)
+     - 0
+     - 0 router, drc not run
+     - 2,694
+     - spares.rst
+   * - 27
+     - ``dittany_vrf``
+     - final layout on the lane of run 25 with 34 spare sets; equivalence, own check spares
+     - +50.0, +39.7 (final)
+     - 0
+     - +3.9 (final)
+     - 0
+     - 0 router, drc not run
+     - 2,656
+     - spares.rst
