@@ -94,7 +94,7 @@ ci-function:
 	signoff run signoff/vrf_lane.toml --only $(ci_checks) --out build/signoff/ci_vrf_lane
 	signoff run signoff/dittany_vrf.toml --only $(ci_checks) --out build/signoff/ci_dittany_vrf -D lane_model=rtl/vrf_lane.sv
 
-ci: ci-function ci-flow
+ci: ci-function ci-flow check-bank_gate
 
 # sign-off of both levels from the routed layouts, then the own checks
 # The lane's whole run comes first, since the top's levels check reads its verdict.

@@ -182,3 +182,44 @@ Where a finding rested on an estimate that the layout does not bear out, the row
      - low
      - No change. M2 to M5 and M2 to M7 lie within those ranges, and the plan gives the reason that M1 is left to the cells' pins.
      - floorplan check (routing layers); sign-off routing
+
+Release 1.2: bank port gates and spare cells
+--------------------------------------------
+
+The gates on the bank ports and the spare cells of release 1.2 were reviewed the same way, by a reader who had only the requirements and the changed sections of the plan (clocks and modes, port budgets, clock gating, scan, floorplan with a first draft of the spare cells, clock tree and budgets).
+The reader ran nothing and took delays from the plan's figures, so the rows give the measured figure where the layout differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A gate hung on the parent of the nearest leaf that drives free flops or gates lands at about 176 ps when that leaf clocks other gates and at about 220 ps when it clocks free flops, so the two ports of one bank can be 45 ps apart and the claim of equal stages fails.
+     - medium
+     - Each gate is hung by arrival: on the branch of the nearest leaf, the net from which its port is clocked nearest the flops' mean arrival less 55 ps, and the tree stage stops if a port lands more than 15 ps off (it did stop once, runs/bank-clock-gates.rst). All eight ports land on the leaves' parent nets, within 13 ps of each other.
+     - tree stage of the lane; lane sign-off, slack
+   * - B2
+     - Balancing the banks with the flops removes the 30 ps of lead that their 50 ps input hold relied on in 1.1, about 312 more hold buffers a lane.
+     - medium
+     - The ports are kept ahead of the flops. With RVT ICGx5 gates the bank inputs took 46 hold buffers against 15 in 1.1, because at FF a port was clocked 16 ps after its address registers. SLVT gates 55 ps ahead bring them back to 15.
+     - ``make hold-buffer-classes`` (runs/bank-clock-gates.rst)
+   * - B3
+     - The plan said the enable register launches at the bank's own clock edge. Clocked by its own gated port clock, a register that loads 0 would close the gate for good and the port would never work again.
+     - low
+     - The plan states that the enable registers are free flops on the lane gate's tree, loaded in every cycle.
+     - proof ``make check-bank_gate``; bench runs on the netlist
+   * - B4
+     - Figures of the clock gating section did not recompute: port power 13.72 against 13.8 mW, the gated lane 10.97 against 10.9 mW, writes at 11.2% of running cycles called well under the schedule's 12.5%, and the size table without the bank gates.
+     - low
+     - The section gives the measured figures (8 x 1.720 = 13.76 mW at 850.3 MHz and 75.2% lane duty), says that the access rates are shares of all cycles, gives the schedule's bound as the full rate and lists the bank gates. The sign-off gives 10.82 mW.
+     - lane sign-off, power; ``scripts/bank_power.py``
+   * - B5
+     - The spare cells serve no function and their flops are outside the chains, against the requirements' rule that every cell serves the function and the plan's full scan.
+     - high
+     - No change. Release 1.2 asks for spare cells so that the next release can be a change in metal alone, and a spare serves the function once a change connects it. The spares are named, counted and located by the own check ``spares``, and the plan states that a spare flop taken into use is a plain flop outside the chains. This stays open as a conflict between the requirements and the release, noted in doc/release.rst.
+     - ``make check-spares``

@@ -44,9 +44,9 @@ check-bound_checks:
 	@mkdir -p $(checks_dir)
 	@$(call bound_checks_verdict,$(checks_dir))
 
-# The RTL with the up-link register loading every cycle, and with the sequencer's clock gate always on,
-# must each fail its check.
-bound_cases := bound_up_link_every_cycle bound_gate_always_on
+# The RTL with the up-link register loading every cycle, with the sequencer's clock gate always on, and with
+# the bank ports on the lane's free clock must each fail its check.
+bound_cases := bound_up_link_every_cycle bound_gate_always_on bound_bank_ports_on_free_clock
 check-bound_checks-test:
 	@for case in $(bound_cases); do \
 	  folder=$(checks_dir)/$$case; rm -rf $$folder && mkdir -p $$folder && cp -r rtl models tb tests $$folder; \
@@ -265,8 +265,48 @@ check-spares-test:
 	  grep -q "$$pattern" $(checks_dir)/vrf_lane_broken.out || { echo "missing: $$pattern"; exit 1; }; done
 	@echo "spares refused tests/cases/spares_broken.awk, as it must"
 
-own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks spares
+own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks spares bank_gate
 
 .PHONY: checks checks-test
 checks: $(addprefix check-,$(own_checks))
 checks-test: $(addsuffix -test,$(addprefix check-,$(own_checks)))
+
+# gated bank against the ungated one, proved on the register file model
+.PHONY: check-bank_gate check-bank_gate-test
+
+bank_gate_seconds := 240
+
+# $(call bank_gate_run,folder,tasks): the named tasks, with one result line at the end of folder/bank_gate.log
+# Only a status file that reads PASS for every task passes, so a time-out, an error or a missing tool fails.
+bank_gate_run = ( sby_status=0; start=$$SECONDS; rm -rf $(foreach task,$(2),$(1)/bank_gate_$(task)); \
+  timeout $(bank_gate_seconds) sby -f -j 4 --prefix $(1)/bank_gate tests/bank_gate/bank_gate.sby $(2) \
+    > $(1)/bank_gate.log 2>&1 || sby_status=$$?; \
+  result=PASS; parts="exit status $$sby_status after $$((SECONDS - start)) s"; \
+  [ $$sby_status = 0 ] || result=FAIL; \
+  for task in $(2); do \
+    set -- $$(cat $(1)/bank_gate_$$task/status 2>/dev/null) none; \
+    [ "$$1" = PASS ] || result=FAIL; \
+    parts="$$parts, $$task $$1"; \
+  done; \
+  echo "bank_gate $$result $$parts" >> $(1)/bank_gate.log; [ $$result = PASS ] )
+
+check-bank_gate:
+	@mkdir -p $(checks_dir)
+	@$(call verdict,bank_gate,$(checks_dir)/bank_gate.log,$(call bank_gate_run,$(checks_dir),proof reach))
+
+# The read gate enabled by write_enable and a gate without its latch must each fail an equality, and the write
+# gate's test enable tied high must fail the write clock, which is the only property that it breaks.
+bank_gate_cases := read_gate_on_write_enable:read_data_equal gate_without_latch:read_data_equal+memory_equal \
+  write_test_enable_high:write_clock_exact
+check-bank_gate-test:
+	@for item in $(bank_gate_cases); do \
+	  name=$${item%%:*}; expected=$${item#*:}; expected=$${expected//+/|}; \
+	  folder=$(checks_dir)/bank_gate_$$name; rm -rf $$folder && mkdir -p $$folder && cp -r rtl models tests $$folder; \
+	  patch -s -p1 -d $$folder < tests/cases/bank_gate_$$name.patch || exit 1; \
+	  if (cd $$folder && $(call bank_gate_run,.,proof)); then echo "bank_gate passed tests/cases/bank_gate_$$name.patch"; exit 1; fi; \
+	  failed=$$(grep -o "failed assertion bank_gate_proof\.[a-z_]*" $$folder/bank_gate.log | sed "s/.*\.//" | sort -u | paste -sd " "); \
+	  if ! grep -Eq "failed assertion bank_gate_proof\.($$expected) " $$folder/bank_gate.log; then \
+	    echo "bank_gate failed tests/cases/bank_gate_$$name.patch without failing $$expected: $$(tail -n 1 $$folder/bank_gate.log)"; exit 1; \
+	  fi; \
+	  echo "bank_gate refused tests/cases/bank_gate_$$name.patch, as it must, failing $$failed"; \
+	done

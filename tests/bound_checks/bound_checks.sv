@@ -1,20 +1,37 @@
 `timescale 1ns/1ps
 
 // clock gate off while idle
-// the enable is sampled at the falling edge, where the gate's latch opens
+// the enable is sampled at the falling edge, where the gate's latch opens; a bank port gate sits
+// behind its lane's gate, so its clock must not run at all while idle and it is not counted
 module vrf_gate_check (
   input logic clock,
   input logic enable
 );
   import vrf_bench_pkg::*;
 
-  initial gates_bound++;
+  string path;
+  bit port_gate = 0;
+
+  initial begin
+    path = $sformatf("%m");
+    for (int i = 0; i + 6 <= path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_bank") port_gate = 1;
+    end
+    if (!port_gate) gates_bound++;
+  end
 
   always @(negedge clock) begin
-    if (gates_idle) begin
+    if (gates_idle && !port_gate) begin
       gate_samples++;
       idle_gate_off: assert (enable === 1'b0)
         else $error("clock gate enable at %b in the idle window", enable);
+    end
+  end
+
+  always @(posedge clock) begin
+    if (gates_idle && port_gate) begin
+      idle_port_clock_off: assert (0)
+        else $error("bank port gate clocked in the idle window");
     end
   end
 
