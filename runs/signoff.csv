@@ -4,32 +4,32 @@ dittany_vrf,bench_busy_start_ns,999.6
 dittany_vrf,bench_cycles_per_tile,64
 dittany_vrf,bench_idle_end_ns,3925.49
 dittany_vrf,bench_idle_start_ns,2749.49
-dittany_vrf,cell_area_um2,2664.22
+dittany_vrf,cell_area_um2,2739.74
 dittany_vrf,core_area_um2,43301
 dittany_vrf,die_area_um2,43770.4
 dittany_vrf,excepted_endpoints,0
 dittany_vrf,exceptions,2
-dittany_vrf,hold_slack_ns,0.008438
+dittany_vrf,hold_slack_ns,0.011356
 dittany_vrf,period_ns,1.176
-dittany_vrf,power_mw,96.4513
-dittany_vrf,setup_slack_ns,0.058006
-dittany_vrf,synth_cells,11688
+dittany_vrf,power_mw,48.1442
+dittany_vrf,setup_slack_ns,0.067179
+dittany_vrf,synth_cells,11747
 dittany_vrf,timed_endpoints,15954
-dittany_vrf,wire_length_um,192809
+dittany_vrf,wire_length_um,195380
 vrf_lane,bench_busy_end_ns,2730.67
 vrf_lane,bench_busy_start_ns,999.6
 vrf_lane,bench_cycles_per_tile,64
 vrf_lane,bench_idle_end_ns,3925.49
 vrf_lane,bench_idle_start_ns,2749.49
-vrf_lane,cell_area_um2,3108.54
+vrf_lane,cell_area_um2,3115.45
 vrf_lane,core_area_um2,6884.56
 vrf_lane,die_area_um2,7077.83
 vrf_lane,excepted_endpoints,0
 vrf_lane,exceptions,2
-vrf_lane,hold_slack_ns,0.012452
+vrf_lane,hold_slack_ns,0.009791
 vrf_lane,period_ns,1.176
-vrf_lane,power_mw,22.9064
-vrf_lane,setup_slack_ns,0.08574
-vrf_lane,synth_cells,13715
-vrf_lane,timed_endpoints,19092
-vrf_lane,wire_length_um,149838
+vrf_lane,power_mw,10.8144
+vrf_lane,setup_slack_ns,0.145086
+vrf_lane,synth_cells,13733
+vrf_lane,timed_endpoints,19108
+vrf_lane,wire_length_um,149561
