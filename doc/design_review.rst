@@ -206,7 +206,7 @@ The reader ran nothing and took delays from the plan's figures, so the rows give
    * - B2
      - Balancing the banks with the flops removes the 30 ps of lead that their 50 ps input hold relied on in 1.1, about 312 more hold buffers a lane.
      - medium
-     - The ports are kept ahead of the flops. With RVT ICGx5 gates the bank inputs took 46 hold buffers against 15 in 1.1, because at FF a port was clocked 16 ps after its address registers. SLVT gates 55 ps ahead bring them back to 15.
+     - The ports are kept ahead of the flops. With RVT ICGx5 gates the bank inputs took 46 hold buffers against 15 in 1.1, because at FF a port was clocked 16 ps after its address registers. SLVT gates 55 ps ahead bring them back to 15, and to 4 in the final lane with spare cells.
      - ``make hold-buffer-classes`` (runs/bank-clock-gates.rst)
    * - B3
      - The plan said the enable register launches at the bank's own clock edge. Clocked by its own gated port clock, a register that loads 0 would close the gate for good and the port would never work again.

@@ -6,7 +6,7 @@ It is built from four instances of one lane partition (``vrf_lane``) and a top l
 Port behaviour is specified in the Dittany-VRF interface, and the inside in the Dittany-VRF plan.
 
 Figures are quoted with the run that gave them.
-Unless stated otherwise they come from the release run of commit e485b42 (release 1.1), which holds the whole sign-off runs of both levels and the own checks on the layouts of that commit (runs/signoff-e485b42.rst).
+Unless stated otherwise they come from the release run of commit 38f0067 (release 1.2), which holds the whole sign-off runs of both levels and the own checks on the layouts of that commit (runs/signoff-38f0067.rst).
 These are the release layouts.
 Figures marked "hand-off" come from ``make handoff`` on the same layouts and are written in the reports under ``build/handoff/``.
 
@@ -17,7 +17,7 @@ The block is a rectangle with its origin at the lower left corner.
 Every signal pin lies on the south edge, between x = 39.372 and 117.708 um, inside the middle half of the edge (39.27 to 117.81 um).
 The pins lie on M3 and M5.
 
-.. list-table:: Pin groups along the south edge, west to east (final layout of commit e485b42)
+.. list-table:: Pin groups along the south edge, west to east (final layout of commit 38f0067)
    :header-rows: 1
 
    * - ports
@@ -28,38 +28,46 @@ The pins lie on M3 and M5.
      - 4
      - 39.372 to 117.513, spread along the edge
      - M3, M5
-   * - ``lsu_st_data``
-     - 256
-     - 53.964 to 78.444
-     - M5
-   * - ``scan_in``, ``scan_out``
-     - 25 each
-     - 57.825 to 117.708, spread along the edge
-     - M3, M5
-   * - ``lsu_ld_data``
-     - 256
-     - 64.521 to 82.881
+   * - ``rst_n``
+     - 1
+     - 48.033
      - M3
-   * - ``clk``, ``axi_clk``, ``scan_en``
-     - 3
-     - 78.540, 80.556, 80.940
-     - M5
-   * - ``lsu_ld_valid``, ``lsu_ld_ready``, ``disp_ready``, ``disp_valid``, ``lsu_st_valid``, ``lsu_st_ready``
-     - 6
-     - 83.724 to 90.441
-     - M3 (``lsu_ld_valid`` on M5)
-   * - ``disp_instr``
-     - 64
-     - 86.508 to 92.556
-     - M5
-   * - ``cmpl_valid``, ``cmpl_tag``, ``cmpl_error``, ``rst_n``
-     - 11
-     - 93.177 to 94.185
-     - M3, M5
    * - ``s_axi_*`` apart from ``s_axi_wstrb``, and ``axi_rst_n``
      - 103
-     - 96.588 to 108.108
+     - 48.825 to 60.492
      - M3, M5
+   * - ``scan_in``, ``scan_out``
+     - 25 each
+     - 54.441 to 117.708, spread along the edge
+     - M3, M5
+   * - ``disp_instr``
+     - 64
+     - 60.588 to 66.636
+     - M5
+   * - ``disp_valid``, ``disp_ready``
+     - 2
+     - 63.945, 64.305
+     - M3
+   * - ``cmpl_error``, ``cmpl_valid``, ``cmpl_tag``
+     - 10
+     - 65.097 to 67.545
+     - M3, M5
+   * - ``lsu_st_ready``, ``lsu_st_valid``, ``lsu_ld_valid``, ``lsu_ld_ready``
+     - 4
+     - 68.049 to 70.353
+     - M3
+   * - ``scan_en``, ``clk``, ``axi_clk``
+     - 3
+     - 74.457, 78.540, 80.556
+     - M3, M5, M5
+   * - ``lsu_ld_data``
+     - 256
+     - 75.897 to 94.257
+     - M3
+   * - ``lsu_st_data``
+     - 256
+     - 80.652 to 105.132
+     - M5
 
 The hand-off carries no abstract or timing view of the whole block, so the exact pin shapes are those of the top's DEF (``build/dittany_vrf/final.def``).
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps (see Power).
@@ -78,18 +86,18 @@ Clocks
    * - ``clk``
      - 850 MHz, 1176 ps
      - 100 MHz
-     - 429.0 to 486.8 ps over 20,161 registers
-     - 57.9 ps (limit 100 ps)
+     - 422.4 to 502.7 ps over 20,161 registers, the 16 banks first
+     - 80.3 ps (limit 100 ps), 30.0 ps over the flops alone
    * - ``axi_clk``
      - 425 MHz, 2352 ps
      - 100 MHz
-     - 453.3 to 458.4 ps over 227 registers
-     - 5.1 ps
+     - 488.1 to 495.3 ps over 227 registers
+     - 7.2 ps
 
 ``axi_clk`` is divided from ``clk`` by the core, and every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``.
 The block times the two as one synchronous system with the uncertainty of its constraints, 35 ps for setup and 8 ps for hold.
 The core must therefore deliver both clocks to the block's ports in phase, with an error that fits inside that uncertainty.
-The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 430 to 490 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
+The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 420 to 500 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
 
 Port budgets
 ------------
@@ -140,9 +148,9 @@ The resets and scan ports have no budget in the requirements, so the block assum
 The lanes' chains run from the block's scan ports to the lanes' scan pins through buffers alone, with no spine register between (``build/handoff/budgets.rpt``, hand-off).
 
 Hold is met at these minimum delays of 0 with either of two means of the clock arrival.
-Flat timing of both levels takes the mean over the registers of both levels and passes hold with +35.4 ps at SS and +8.5 ps at FF.
-The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +35.8 ps at SS and +8.4 ps at FF.
-The hand-off constraints take their reference pins from that second mean, which the top's final stage places 7.9 ps after the flat mean at SS and 1.0 ps before it at FF.
+Flat timing of both levels takes the mean over the registers of both levels and passes hold with +34.5 ps at SS and +10.0 ps at FF.
+The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +38.8 ps at SS and +11.4 ps at FF.
+The hand-off constraints take their reference pins from that second mean, which the top's final stage places 22.9 ps after the flat mean at SS and 6.7 ps after it at FF.
 
 Resets
 ------
@@ -185,7 +193,7 @@ It reaches its sinks through a planned buffer tree at each level, 3 buffers deep
 The chains shift at 100 MHz on ``clk`` and ``axi_clk``.
 
 Sign-off holds ``scan_en`` constant in both modes.
-The flat check times the paths from it in the shift mode, as an input of ``clk`` with the mode's port budget (2000 ps, minimum 0), into 22,814 scan enable and test enable pins of flops and clock gates.
+The flat check times the paths from it in the shift mode, as an input of ``clk`` with the mode's port budget (2000 ps, minimum 0), into 22,846 scan enable and test enable pins of flops and clock gates, the bank port gates included.
 
 .. list-table:: ``scan_en`` in the shift mode, flat, extracted wires
    :header-rows: 1
@@ -194,15 +202,15 @@ The flat check times the paths from it in the shift mode, as an input of ``clk``
      - setup
      - hold
    * - SS
-     - +7036.5 ps
-     - +81.4 ps
+     - +6963.6 ps
+     - +75.4 ps
    * - FF
      -
-     - +36.4 ps
+     - +31.2 ps
 
 A change of ``scan_en`` is therefore timed at the shift frequency only, and the tester must switch it while both clocks run at 100 MHz or are stopped.
 
-.. list-table:: Scan chains (scan chain reports of the layouts of commit e485b42)
+.. list-table:: Scan chains (scan chain reports of the layouts of commit 38f0067)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bit
@@ -253,23 +261,23 @@ If the core's bumps land elsewhere, the drop figures below no longer hold: with 
      - power, TT, workload
    * - ``vrf_lane``
      - 1%
-     - 0.46% on ``VDD``, 0.35% on ``VSS``
-     - 22.9 mW each
+     - 0.17% on ``VDD``, 0.13% on ``VSS``
+     - 10.8 mW each
    * - ``dittany_vrf``, the lanes counted at their own power
      - 2%
-     - 1.66% on ``VDD``, 1.78% on ``VSS``
-     - 96.5 mW
+     - 0.79% on ``VDD``, 0.84% on ``VSS``
+     - 48.1 mW
    * - idle, standard cells of both levels, banks left out
      -
      -
-     - 0.891 mW, 2.5% of the full load of 36.242 mW (limit 15%)
+     - 0.994 mW, 2.8% of the full load of 35.644 mW (limit 15%)
 
 The lane's Liberty views carry timing only, with no internal or leakage power.
-The top's sign-off counts each lane at the 22.9 mW of the lane's own run on the workload at TT, and a power analysis of the block from the hand-off views must add that figure for each lane in the same way.
+The top's sign-off counts each lane at the 10.8 mW of the lane's own run on the workload at TT, which rests on the workload's bank access rates because each bank port is clocked only when it is enabled, and a power analysis of the block from the hand-off views must add that figure for each lane in the same way.
 
 Each lane's own grid is M1 and M2 rails under M5 straps of 0.312 um, a ``VDD`` and a ``VSS`` strap in every 5.4 um, which are the lane's supply pins.
 The top joins its M8 straps to them by via stacks down to M5.
-``build/handoff/idle_power.rpt`` states the activity behind the idle and full-load figures, and why the full-load figure differs from the 96.5 mW of sign-off.
+``build/handoff/idle_power.rpt`` states the activity behind the idle and full-load figures, and why the full-load figure differs from the 48.1 mW of sign-off.
 
 Routing layers
 --------------
@@ -314,7 +322,7 @@ Lanes 0 and 1 stand on the west side as drawn (N), lanes 2 and 3 on the east sid
 The hand-off abstract states ``SYMMETRY Y``, which allows the mirrored orientation.
 The abstract written by the flow leaves symmetry out, and a placer that follows the LEF's symmetry rules may then refuse FN.
 
-.. list-table:: Lane placements in the top (final layout of commit e485b42)
+.. list-table:: Lane placements in the top (final layout of commit 38f0067)
    :header-rows: 1
 
    * - instance
@@ -340,9 +348,9 @@ The spine side is given 470 ps of the cycle and 100 ps for the difference betwee
 The scan pins take the same budget, although they come from the block's ports and not from spine registers.
 
 The lane views at the top bear this out in every placement.
-At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +680.7 ps, into ``clk_en`` and ``rst_n`` +404.7 ps, out of ``up_data`` +517.9 ps, and on the scan pins +77.1 ps.
-At FF the worst hold slack on any timed lane pin is +51.8 ps (``build/handoff/budgets.rpt``, hand-off).
-Hold between spine and lane registers is otherwise left to flat timing, which passes at FF with +48.3 ps from lane to spine registers and +51.2 ps from spine to lane registers.
+At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +630.6 ps, into ``clk_en`` and ``rst_n`` +417.8 ps, out of ``up_data`` +489.1 ps, and on the scan pins +91.4 ps.
+At FF the worst hold slack on any timed lane pin is +47.3 ps (``build/handoff/budgets.rpt``, hand-off).
+Hold between spine and lane registers is otherwise left to flat timing, which passes at FF with +49.4 ps from lane to spine registers and +48.0 ps from spine to lane registers.
 
 H-tree
 ------
@@ -362,29 +370,37 @@ A branch buffer on the centreline level with each lane pair drives two tap buffe
      - spread (limit 20 ps)
      - from
    * - SS
-     - 202.5 ps
-     - 202.8 ps
-     - 202.2 ps
-     - 202.5 ps
-     - 0.6 ps
-     - runs/signoff-e485b42.rst
+     - 197.3 ps
+     - 196.5 ps
+     - 197.1 ps
+     - 196.2 ps
+     - 1.1 ps
+     - runs/signoff-38f0067.rst
    * - SS
-     - 194.3 ps
-     - 193.8 ps
-     - 194.1 ps
-     - 193.6 ps
+     - 190.3 ps
+     - 189.8 ps
+     - 190.1 ps
+     - 189.6 ps
      - 0.8 ps
      - hand-off, ``tap_arrival_SS.rpt``
    * - FF
-     - 113.5 ps
-     - 113.0 ps
-     - 113.3 ps
-     - 112.8 ps
-     - 0.6 ps
+     - 110.9 ps
+     - 110.6 ps
+     - 110.7 ps
+     - 110.4 ps
+     - 0.4 ps
      - hand-off, ``tap_arrival_FF.rpt``
 
 The two SS rows differ by their parasitics.
 The own check reads those of the sign-off runs, and the hand-off rows read the hand-off's own extraction (see Hand-off files).
+
+Spare cells
+-----------
+
+Both levels hold spare cells for a later change in metal alone: 27 sets in each lane and 34 in the spine and its south band, each set a TIELOx1 and ten cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, XOR2x2 and a DFFHQNx1) named ``spare_R_C_KIND``.
+Their inputs are tied low, their outputs are open, and they are in no scan chain and on no clock net.
+They are under dont_touch with their tie nets, which a change must clear before it rewires them.
+Such a change starts from the released layouts, whose content digests doc/release.rst gives.
 
 Hand-off files
 --------------
@@ -477,7 +493,7 @@ The figures below rest on it and are therefore estimates until a characterised m
 
    * - figure
      - how it uses the bank view
-   * - power of the lane (22.9 mW) and of the top (96.5 mW)
+   * - power of the lane (10.8 mW) and of the top (48.1 mW)
      - the banks' power comes from their typical view and the 1.2 mW each that the specification gives
    * - static drop of both levels
      - the drop is computed at that power
@@ -485,7 +501,7 @@ The figures below rest on it and are therefore estimates until a characterised m
      - bank arcs are the typical ones derated by 10% each way
 
 The lane's timing views do not rest on it, because their port arcs start and end at registers at the lane edge and pass through no bank.
-The idle ratio of 2.5% leaves the banks out of both of its figures and does not rest on the bank view.
+The idle ratio of 2.8% leaves the banks out of both of its figures and does not rest on the bank view.
 
 Limitations
 -----------

@@ -523,9 +523,10 @@ On the workload at TT the lane draws 22.91 mW with the gates against 25.57 mW wi
 
 A gated flop's clock passes the lane gate, the tree to the gate, the gate and its leaf buffer.
 At SS the gate and its buffer take about 60 ps of the lane tree's 330 ps share of the insertion budget, the gates' clock pins being reached at 174 ps on average and the gated flops at 234 ps by the flow's timer.
-The tree builder balances the gated branches against the free ones, and the 4,032 gated flops (220 to 246 ps) and the 224 free flops (215 to 241 ps) arrive together.
-The banks hang on the free branch at 187 to 195 ps, ahead of the flops, which helps their 50 ps hold at the inputs.
-Sign-off gives the lane a mean arrival of 260 ps at SS (220 ps in release 1.0, without the gates) and a skew of 19 ps, and the top balances to the lane's view latency.
+The tree builder balances the gated branches against the free ones, and in release 1.1 the 4,032 gated flops (220 to 246 ps) and the 224 free flops (215 to 241 ps) arrived together.
+The bank ports are clocked ahead of the flops, which helps their 50 ps hold at the inputs, by 56 to 68 ps against the flops' mean in the final lane by the tree stage's timer (section Clock tree).
+Sign-off gives the lane a mean arrival of 277 ps at SS (260 ps in release 1.1, 220 ps in release 1.0) and a skew of 21.5 ps, and the top balances to the lane's view latency.
+In flat timing the bank ports are the earliest sinks of ``clk``, about 50 ps ahead of the earliest flop, so they set the flat skew (80.3 ps, the flops alone within 30.0 ps).
 
 Each gate is placed by global placement among its registers, since it drives them and no other cell: in the final lane a gate lies 0.9 um from the centre of its registers at the median and 28.3 um at the most.
 A gate's enable must settle before the rising edge at its clock pin, like a flop's data input, and is timed so in both modes.
@@ -739,4 +740,5 @@ RTL freeze
 The RTL is frozen at commit 6721cd3, the RTL of the first whole sign-off runs of both levels.
 A later change of the RTL needs a reason from a sign-off or check report, a review finding or a failing test, named in its commit.
 Coverage (90% of lines and branches) and the mutant bars run in CI from then on.
-Since the freeze only the lane assertion ``strip_landing`` has changed, for the counters run that failed it in the simulator (runs/counters-trace.rst), and the netlist is the same.
+Since the freeze the lane assertion ``strip_landing`` has changed, for the counters run that failed it in the simulator (runs/counters-trace.rst), with the same netlist.
+For release 1.2 the bank wrapper clocks each port through a gate of its own, because the 1.1 sign-off's power report put 13.76 of the lane's 22.91 mW on the banks' clock pins (runs/bank-clock-gates.rst).

@@ -288,3 +288,73 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, drc not run
      - 2,656
      - spares.rst
+   * - 28
+     - ``vrf_lane``
+     - bank port gates (ICGx2) on the parent of the nearest leaf; clock tree stage
+     - +125.2 (tree)
+     - 0
+     - +10.0 (tree)
+     - 0
+     - not routed
+     -
+     - bank-clock-gates.rst
+   * - 29
+     - ``vrf_lane``
+     - ICGx5 gates hung by arrival, 30 ps ahead; whole sign-off, all but the record pass
+     - +149.5
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 3,112
+     - bank-clock-gates.rst
+   * - 30
+     - ``vrf_lane``
+     - RVT gates 45 ps ahead; the tree stage stops, a port 21 ps off its target
+     -
+     -
+     -
+     -
+     -
+     -
+     - bank-clock-gates.rst
+   * - 31
+     - ``vrf_lane``
+     - SLVT ICGx5 55 ps ahead, spare cells; whole sign-off with ``--record``, SIGNOFF PASS at 10.81 mW
+     - +145.1
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 3,116
+     - bank-clock-gates.rst
+   * - 32
+     - ``dittany_vrf``
+     - lane of run 31, spare cells in the spine; whole sign-off with ``--record``, SIGNOFF PASS at 48.14 mW
+     - +67.2
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,740
+     - bank-clock-gates.rst
+   * - 33
+     - ``vrf_lane``
+     - clean checkout of 38f0067: make signoff, make handoff, make release, make digests; SIGNOFF PASS at the release bars
+     - +145.1
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 3,116
+     - signoff-38f0067.rst
+   * - 34
+     - ``dittany_vrf``
+     - the same clean checkout; SIGNOFF PASS at the release bars; a second clean checkout gives the same layout digests
+     - +67.2
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,740
+     - signoff-38f0067.rst

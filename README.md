@@ -11,35 +11,40 @@ The right picture is the same layout with every layer shown (drawn by `flow/pict
 
 ## Status
 
-Release 1.1 is signed off (doc/release.rst).
-A clean checkout of commit e485b42 ran `make signoff`, `make handoff` and `make release`, and both levels give SIGNOFF PASS at the release bars, with the power goals of this release met and every own check passing (runs/signoff-e485b42.rst).
-Release 1.1 puts 588 clock gates behind each lane's own gate and shrinks the lane to 54% start utilization (runs/lane-gates-1-1.rst); release 1.0 (commit 527d03a) remains rebuildable from its commit.
-The RTL was frozen at commit 6721cd3; since then only the lane assertion `strip_landing` has changed (runs/counters-trace.rst).
+Release 1.2 is signed off (doc/release.rst).
+A clean checkout of commit 38f0067 ran `make signoff`, `make handoff` and `make release`, and both levels give SIGNOFF PASS at the release bars, with the power goals of this release met and every own check passing (runs/signoff-38f0067.rst).
+Release 1.2 clocks each bank port only in the cycles that its enable selects, which halves the block's power, and puts spare cells into both levels as a base for a later change in metal alone (runs/bank-clock-gates.rst, runs/spares.rst).
+Releases 1.0 (commit 527d03a) and 1.1 (commit e485b42) remain rebuildable from their commits.
+The RTL was frozen at commit 6721cd3; since then the lane assertion `strip_landing` and the bank wrapper have changed, each for a reason given in doc/plan.rst (section RTL freeze).
 signoff/pending is empty.
-The figures below come from the runs of commit e485b42.
+The figures below come from the runs of commit 38f0067.
 
 | target | limit | lane | top, or flat where stated | from |
 |---|---|---|---|---|
-| power at TT on the workload | goal 23.0 mW lane, 97.0 mW top | 22.9 mW | 96.5 mW | sign-off |
-| setup at SS, 5% OCV, extracted | slack >= 0 | +85.7 ps | +58.0 ps; flat +58.1 ps | sign-off; `make check-flat_timing` |
-| hold at SS and FF | slack >= 0 | +35.3 ps SS, +12.5 ps FF | +35.8 ps SS, +8.4 ps FF; flat +35.4 ps SS, +8.5 ps FF | sign-off; `make check-flat_timing` |
-| flat timing in the shift mode | slack >= 0 | | setup +7472.1 ps, hold +35.4 ps SS, +8.5 ps FF; `scan_en` hold +36.4 ps FF | `make check-flat_timing` |
-| skew in the `clk` domain | 100 ps | 19.4 ps | flat 57.9 ps (`axi_clk` 5.1 ps) | sign-off; `make check-clock_skew` |
-| insertion delay | 595 ps | | flat 429.0 to 486.8 ps | `make check-clock_skew` |
-| tap arrival spread at SS | 20 ps | | 0.6 ps | `make check-tap_spread` |
-| hold buffers | under 10% of cell area | 4.1% | 4.7%, flat 4.2% | `make check-hold_buffers` |
-| SLVT share | at most 35% of cells | 0.6% | 2.0%, flat 0.9% | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load | | 2.5% | `make check-idle_power` |
+| power at TT on the workload | goal 16.0 mW lane, 70.0 mW top | 10.8 mW | 48.1 mW | sign-off |
+| setup at SS, 5% OCV, extracted | slack >= 0 | +145.1 ps | +67.2 ps; flat +71.8 ps | sign-off; `make check-flat_timing` |
+| hold at SS and FF | slack >= 0 | +34.3 ps SS, +9.8 ps FF | +38.8 ps SS, +11.4 ps FF; flat +34.5 ps SS, +10.0 ps FF | sign-off; `make check-flat_timing` |
+| flat timing in the shift mode | slack >= 0 | | setup +7485.8 ps, hold +34.5 ps SS, +10.0 ps FF; `scan_en` hold +31.2 ps FF | `make check-flat_timing` |
+| skew in the `clk` domain | 100 ps | 21.5 ps | flat 80.3 ps, the flops alone 30.0 ps (`axi_clk` 7.2 ps) | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps | | flat 422.4 to 502.7 ps | `make check-clock_skew` |
+| tap arrival spread at SS | 20 ps | | 1.1 ps | `make check-tap_spread` |
+| hold buffers | under 10% of cell area | 3.5% | 7.1%, flat 4.1% | `make check-hold_buffers` |
+| SLVT share | at most 35% of cells | 0.1% | 1.3%, flat 0.4% | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load | | 2.8% | `make check-idle_power` |
 | lane utilization at the start | 54% | 54.4% with taps | | `make check-floorplan-lane` |
 | channels between partitions | at most 12 um | | 9.72 um | `make check-floorplan-top` |
-| static IR drop | 1% lane, 2% top | 0.46% VDD, 0.35% VSS | 1.66% VDD, 1.78% VSS | sign-off |
+| static IR drop | 1% lane, 2% top | 0.17% VDD, 0.13% VSS | 0.79% VDD, 0.84% VSS | sign-off |
 | DRC | no marker beyond stock | 0 | 0 | sign-off |
 | die area | 8,001 um2 lane, 47,984 um2 top | 7,077.8 um2 | 43,770.4 um2 | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | bench workload |
+| spare cells | 1 to 2% of cells (release 1.2) | 270 and 27 ties, 1.54% | 340 and 34 ties, 1.72% | `make check-spares` |
 
 runs/index.rst lists every run, and runs/mutants.rst the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
-Power and drop figures are estimates, because the banks have a typical view only and count at the 1.2 mW each that the specification gives.
-The power goals hold with little room (0.1 mW in a lane, 0.5 mW at the top); the banks' clocks, which run in every cycle of a running lane, draw most of a lane's power.
+`make check-bank_gate` proves the gated bank equal to the ungated one on the register file model.
+Power and drop figures are estimates, because the banks have a typical view only and count at the 1.2 mW each that the specification gives, on top of what their view states.
+The bank ports are clocked about 50 ps ahead of the flops for their input hold, and they set the flat skew.
+The top's hold buffers rose from 4.7% to 7.1% of its cell area, because its spine tree follows the lanes' latest register (runs/bank-clock-gates.rst).
+The spare cells serve no function until a change connects them, against the requirements' rule that every cell serves the function (doc/design_review.rst, row B5).
 The DRC deck checks a sample of windows: 36 of the lane's 78 and 90 of the top's 448.
 The static drop at the top holds for the block placed on the core's bump array at the phase given in doc/integration.rst.
 
@@ -50,13 +55,15 @@ Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: lock, design, bench, coverage and mutants of both levels, the lane flow through placement, the floorplan check, equivalence and the early sign-off checks |
+| `make ci` | the CI checks: lock, design, bench, coverage and mutants of both levels, the lane flow through placement, the floorplan check, equivalence, the early sign-off checks and the proof of the gated bank |
 | `make final-lane`, `make final-top` | build one level to GDS, with its views or its flat GDS; the top reads the routed lane's views |
 | `make signoff` | rebuild both levels to GDS, run the whole sign-off of the lane and then of the top, and the own checks |
 | `make checks`, `make checks-test` | the own checks of the targets that sign-off does not measure, and the runs that show each refusing a bad input |
 | `make release` | the release runs of both levels at the sign-off command's release bars, after `make signoff` and `make handoff` |
 | `make handoff` | the hand-off views in build/handoff/, each read back by the tool that uses it (doc/integration.rst) |
 | `make pictures` | the layout and floorplan pictures in doc/images/ from the final layouts |
+| `make digests` | content digests of both levels' final DEF and GDS, time stamps left out, the base of a change in metal alone |
+| `make hold-buffer-classes` | the lane's hold buffers by the endpoint class that they serve |
 
 `build/` may be a link to a folder elsewhere; the Makefile creates it if it is missing.
 A stage runs again only when the contents of its inputs change.
