@@ -48,6 +48,7 @@ include flow/vrf_lane/rules.mk
 include flow/dittany_vrf/rules.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # checks
 check-floorplan-lane: build/vrf_lane/place.odb

@@ -335,8 +335,8 @@ Bits not listed read as zero.
    * - 0x000
      - ``ID``
      - read
-     - 0x44560104
-     - block identity; bits 7:0 are the number of array columns per lane
+     - 0x44560204
+     - block identity; bits 15:8 are the revision (0x02), bits 7:0 the number of array columns per lane
    * - 0x004
      - ``CTRL``
      - read, write
@@ -344,9 +344,9 @@ Bits not listed read as zero.
      - bit 0 ``COUNT_EN``: the event counters count while set
    * - 0x008
      - ``STATUS``
-     - read
+     - read, write one to clear
      - 0x00000000
-     - bit 0 ``BUSY``: an instruction is queued or in flight
+     - bit 0 ``BUSY``: an instruction is queued or in flight, read only; bit 1 ``ERROR``: a completion with ``cmpl_error`` has been reported since the bit was last cleared
    * - 0x010
      - ``TMMA_COUNT``
      - read
@@ -388,6 +388,18 @@ A counter read so returns the count of the completions and stall cycles counted 
 When a write of ``CTRL`` and a read of ``CTRL`` are taken at the same edge, the read returns the old value.
 A write of ``COUNT_EN`` acts on events at ``clk`` edges after the edge that takes it.
 
+``ID`` bits 15:8 give the revision of the block, so that software can tell the revisions apart.
+Revisions up to release 1.2 read 0x01 there (``ID`` 0x44560104), and release 1.3 reads 0x02.
+
+``STATUS.ERROR`` is sticky and lives in the ``clk`` domain.
+It is set at the ``clk`` edge at which a completion with ``cmpl_error`` is reported, which is the edge at which ``ERROR_COUNT`` would count it, whether ``COUNT_EN`` is set or not.
+A write of ``STATUS`` whose bit 1 is 1 clears it at the edge that takes the write, and a write whose bit 1 is 0 leaves it unchanged.
+When a set and a clear fall on the same edge, the bit ends up set.
+A read of ``STATUS`` returns ``ERROR`` as set or cleared at the ``clk`` edges before the ``axi_clk`` edge that takes the read, as for the counters.
+When a write and a read of ``STATUS`` are taken at the same edge, the read returns the old value.
+``rst_n`` clears the bit, and ``axi_rst_n`` leaves it unchanged.
+Bits 31:2 of ``STATUS`` read as zero, and ``BUSY`` ignores writes.
+
 Resets
 ------
 
@@ -404,7 +416,7 @@ The reset acts at edge A + 1:
 - a register that a discarded instruction writes may hold its old words, its new words or a mix of both;
 - ``disp_ready``, ``cmpl_valid``, ``lsu_ld_ready`` and ``lsu_st_valid`` are low after A + 1 and stay low while ``rst_n`` is low;
 - beats taken or offered at or before A + 1 belong to discarded instructions. The load-store unit must drop every outstanding load and store beat at edge A + 1 and start again at beat 0 of the next instruction;
-- the event counters are cleared, and ``STATUS.BUSY`` reads zero.
+- the event counters and ``STATUS.ERROR`` are cleared, and ``STATUS.BUSY`` reads zero.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles, which covers the reset distribution registers, the lane clock gates and the longest pipeline.
 Let Z be the first edge at which ``rst_n`` is sampled high again.
@@ -418,14 +430,14 @@ The AXI4-Lite port, ``CTRL`` and the ``axi_clk`` domain are unaffected by ``rst_
 Let A be the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low.
 The reset acts at edge A + 1 of ``axi_clk``:
 
-- a write or read that was taken at or before A + 1 and whose response has not been taken is discarded, and its response is never given. A write taken at A or A + 1 may or may not have changed ``CTRL``;
+- a write or read that was taken at or before A + 1 and whose response has not been taken is discarded, and its response is never given. A write taken at A or A + 1 may or may not have changed ``CTRL`` or cleared ``STATUS.ERROR``;
 - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low after A + 1 and stay low while ``axi_rst_n`` is low;
 - ``CTRL`` returns to its reset value.
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles.
 Let Z be the first ``axi_clk`` edge at which it is sampled high again.
 The slave's ready outputs are high from edge Z + 1 on, so the first read can be taken at edge Z + 2 and the first write, whose ready follows both valids by a cycle, at edge Z + 3.
-Instructions, the counters and the ``clk`` ports are unaffected by ``axi_rst_n``.
+Instructions, the counters, ``STATUS.ERROR`` and the ``clk`` ports are unaffected by ``axi_rst_n``.
 
 Both resets together
 ^^^^^^^^^^^^^^^^^^^^
@@ -458,5 +470,9 @@ Requests that meet
      - the read returns the count as stated under Control registers
    * - a ``CTRL`` write and read taken together
      - the read returns the old value
+   * - a ``STATUS`` write and read taken together
+     - the read returns the old value of ``ERROR``
+   * - a refused instruction reported at the edge that takes a write clearing ``STATUS.ERROR``
+     - ``ERROR`` ends up set
    * - a transfer at the edge at which a reset acts
      - discarded as stated under Resets

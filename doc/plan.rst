@@ -703,6 +703,79 @@ The hold room lies outside every area, so a cell there can lie 13.9 + 3.24 = 17.
 About 1 um more covers the legalizer's move of a set, which gives the limits in the table (``spare_reach`` in each level's configuration).
 The own check ``spares`` holds these limits on the final layouts, and holds every set's centre within a quarter of the level's smaller pitch (3.38 um in the lane, 5.40 um at the top) of its planned centre.
 
+Release 1.3 change in metal
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 adds ``STATUS.ERROR`` and moves the revision in ``ID`` from 0x01 to 0x02 (Dittany-VRF interface, Control registers).
+Both are made in the metal layers alone on the released 1.2 layouts, as on a taped-out block.
+Every cell keeps its master, place and orientation, fill and taps stay, and the new logic is built from the spine's spare cells and from nets that already carry what it needs.
+The lane is not changed.
+
+The frozen design's RTL and scripts stay as they are, so that make rebuilds the 1.2 databases from this checkout.
+The change of the RTL and of the bench is kept as patches in ``eco/``, which make applies to a copy under ``build/eco/``.
+The RTL with the patch applied, synthesized alone, is the reference that the patched netlist is proved against.
+
+Logic
+"""""
+
+Four registers are added, each on a spare flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - holds
+   * - ``u_axi_regs.write_clear_q``
+     - ``axi_clk``, the branch gated by the write offer that also clocks ``write_addr_q``
+     - ``s_axi_wdata[1]`` of the offered write, the port register of that bit
+   * - ``u_counters.error_clear_seen``
+     - ``clk``, a free leaf of the spine tree
+     - the clear request one ``clk`` cycle late
+   * - ``u_counters.error_flag``
+     - ``clk``, a free leaf of the spine tree
+     - ``STATUS.ERROR``
+   * - ``u_axi_regs.error_seen_q``
+     - ``axi_clk``, the branch gated by the read take that also clocks ``busy_seen_q``
+     - ``ERROR`` as sampled at the edge that takes a read
+
+``ERROR`` is set by the term that loads ``cmpl_error`` in the completion port register, which is high exactly when a refused instruction is reported.
+It must clear while no instruction runs, so its flop and ``error_clear_seen`` hang on the free spine tree (``clk_spine``), never on the sequencer's or the load-store unit's gated branch.
+
+The clear request is ``write_take``, a decode of ``write_addr_q`` to 0x008 and ``write_clear_q``, all registers of the ``axi_clk`` domain.
+It is high for the whole ``axi_clk`` cycle that ends with the edge that takes the write, so the ``clk`` side sees it at two edges: the one in the middle of that cycle and the one that takes the write.
+``error_clear_seen`` is low at the first of them, because a take is never followed by another in the next cycle, and high at the second.
+The flag is cleared only where both are high, so the clear acts exactly at the edge that takes the write, and a set at that edge wins.
+This crossing is a pulse one ``axi_clk`` cycle long, where the plan's other crossings are levels or toggles.
+A toggle would need two more flops in the ``clk`` domain and one in the ``axi_clk`` domain, and the spares within reach of the control registers hold four.
+An assertion in ``vrf_counters`` holds the request to two ``clk`` edges.
+
+The read path samples ``ERROR`` into ``error_seen_q`` at the edge that takes the read, as ``busy_seen_q`` samples ``BUSY``.
+The read data register's bit 1 takes its old term or'ed with ``error_seen_q`` and the ``STATUS`` decode, which the read mux already has in two parts (the low four address bits, and the upper eight with the reset).
+In the ``ID`` word, bit 8 loses and bit 9 gains the ``ID`` decode term, again a net of the read mux.
+
+The new flops are plain flops outside the scan chains.
+Full scan does not reach them, so no scan pattern finds a stuck-at fault in the added logic, and the shift mode leaves ``ERROR`` in an arbitrary state because the flops keep clocking while the chains shift.
+Software clears ``ERROR`` after a test, as it does the counters by ``rst_n``.
+
+The stage
+"""""""""
+
+``make final-top-1.3`` runs the stage ``flow/dittany_vrf/metal_change.tcl`` on the rebuilt 1.2 database.
+Before it changes anything, make compares the content digests of both levels' final DEF and GDS with those of release 1.2 in the release notes, and stops on a difference.
+
+The patch list ``eco/status_error.tsv`` is read as written.
+It names each spare that it takes, with its set and its distance to the pins that it serves, and each new or changed connection with the logic that it makes.
+The stage clears dont_touch on the spares that the list takes and on nothing else, disconnects their inputs from the tie net, and makes the connections.
+Each new flop's clock pin goes on the leaf net that the list names.
+The changed nets lose their wires and are routed by incremental global routing and detailed routing, with every cell fixed.
+The stage then extracts the wires, reports timing at both corners, and writes the patched netlist, DEF and GDS under ``build/dittany_vrf_1_3/``.
+Timing repair after the change may use spare cells only, and resizes or moves nothing.
+
+The own check ``base_layers`` compares the 1.3 layouts with the 1.2 base.
+In each level's GDS every layer below the first metal must be equal, and each DEF's placed components must be equal in name, master, place and orientation.
+The lane's final DEF and GDS must give the 1.2 digests.
+
 Budgets
 -------
 
