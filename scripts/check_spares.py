@@ -12,6 +12,7 @@ parser.add_argument("--plan", required=True)
 parser.add_argument("--chains", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--clocks", nargs="+", default=["clk", "axi_clk"])
+parser.add_argument("--used", help="patch list whose first table names the spares that a change takes")
 arguments = parser.parse_args()
 level = arguments.level
 
@@ -142,6 +143,10 @@ def tree_nets(port):
             master = cells[cell][0]
             if not re.match(r"(BUF|INV|CKINV|HB|ICG)", master) or directions[master].get(pin) != "INPUT":
                 continue
+            # A clock gate passes only its clock, so scan_en stops at its SE pin rather than spreading onto the
+            # gated clock that a taken flop may rightly be on.
+            if master.startswith("ICG") and pin != "CLK":
+                continue
             for output, direction in directions[master].items():
                 if direction == "OUTPUT" and (cell, output) in net_of:
                     pending.append(net_of[(cell, output)])
@@ -182,7 +187,46 @@ if missing:
 if unplanned:
     problems.append(f"{len(unplanned)} sets not in the plan, first spare_{unplanned[0][0]}_{unplanned[0][1]}")
 
+# spares taken by a change, from the first table of its patch list
+used = {}
+kept = set()
+if arguments.used:
+    tables = [["spare", "set", "distance_um", "serves"], ["instance", "pin", "net", "makes"]]
+    table = -1
+    for number, line in enumerate(read(arguments.used).splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if table + 1 < len(tables) and fields == tables[table + 1]:
+            table += 1
+            continue
+        # A connection may leave its description empty, since one line often describes the next few.
+        required = fields if table == 0 else fields[:3]
+        if table < 0 or len(fields) != len(tables[table]) or not all(required):
+            fail(f"unparsed line {number} in {arguments.used}: {line}")
+        if table == 0:
+            found = member.match(fields[0])
+            if not found or fields[1] != f"{found.group(1)}_{found.group(2)}" or found.group(3) not in spare_set:
+                fail(f"line {number} in {arguments.used}: {fields[0]} is no spare of set {fields[1]}")
+            if fields[0] in used:
+                fail(f"line {number} in {arguments.used}: {fields[0]} is taken twice")
+            try:
+                float(fields[2])
+            except ValueError:
+                fail(f"unparsed distance on line {number} in {arguments.used}: {fields[2]}")
+            used[fields[0]] = (int(found.group(1)), int(found.group(2)))
+        elif re.fullmatch(r"spare_\d+_\d+_low", fields[2]):
+            kept.add((fields[0], fields[1]))
+    if table != len(tables) - 1:
+        fail(f"{arguments.used} lacks the table headed {' '.join(tables[table + 1])}")
+    if not used:
+        fail(f"{arguments.used} takes no spare")
+    absent = sorted(name for name in used if name not in cells)
+    if absent:
+        problems.append(f"{len(absent)} spares taken by {arguments.used} are not in the layout, first {absent[0]}")
+
 expected = dict(spare_set, tie=spare_tie)
+usage_by_set = {}
 centres = {}
 worst_drift = 0.0
 spare_count = 0
@@ -196,8 +240,11 @@ for key, members in sorted(sets.items()):
     for kind in sorted(set(members) - set(expected)):
         problems.append(f"{label}_{kind} is no kind of the set")
     spare_count += len([kind for kind in members if kind != "tie"])
+    taken = len([name for name in members.values() if name in used])
+    usage_by_set[key] = (taken, len([kind for kind in members if kind != "tie"]) - taken)
 
-    # inputs on the set's tie, outputs open, none on a clock or scan_en net
+    # free cells with their inputs on the set's tie and outputs open, taken ones off the tie, none on scan_en
+    # A taken flop's clock pin is on a clock net by design, so only free cells are held off the clock nets.
     tie = members.get("tie")
     tie_net = net_of.get((tie, "L")) if tie else None
     if tie and not tie_net:
@@ -206,10 +253,16 @@ for key, members in sorted(sets.items()):
         master = cells[name][0]
         for pin, direction in directions[master].items():
             net = net_of.get((name, pin))
-            if net in clock_nets:
+            if net in clock_nets and name not in used:
                 problems.append(f"{name}/{pin} is on the clock net {net}")
             if net in scan_enable_nets:
                 problems.append(f"{name}/{pin} is on the scan_en net {net}")
+            if name in used:
+                if direction == "INPUT" and net is None:
+                    problems.append(f"{name}/{pin} is taken and unconnected")
+                elif direction == "INPUT" and net == tie_net and (name, pin) not in kept:
+                    problems.append(f"{name}/{pin} is taken and still on the tie net of {label}")
+                continue
             if direction == "INPUT" and (net is None or net != tie_net):
                 problems.append(f"{name}/{pin} is not on the tie net of {label}")
             if direction == "OUTPUT" and kind != "tie" and net is not None:
@@ -254,13 +307,33 @@ for name, x, y in logic:
 if farthest[1] > reach:
     problems.append(f"{farthest[0]} is {farthest[1]:.1f} um from the nearest set, more than {reach:.1f} um")
 
-share = 100.0 * spare_count / (len(logic) + spare_count)
-summary = (f"{len(sets)} sets of {len(spare_set)} and a tie, {spare_count} spare cells, {share:.2f}% of "
-           f"{len(logic) + spare_count} standard cells; sets within {worst_drift:.2f} um of the plan (limit {drift:.2f}); "
+share = 100.0 * spare_count / len(logic)
+summary = (f"{len(sets)} sets of {len(spare_set)} and a tie, {spare_count} spare cells, {share:.2f}% of the "
+           f"{len(logic)} other standard cells; sets within {worst_drift:.2f} um of the plan (limit {drift:.2f}); "
            f"farthest cell {farthest[0]} {farthest[1]:.1f} um from a set (limit {reach:.1f})")
+if used:
+    taken_sets = [key for key, (taken, _) in usage_by_set.items() if taken]
+    summary += (f"; {sum(taken for taken, _ in usage_by_set.values())} spares taken in {len(taken_sets)} "
+                f"set{'' if len(taken_sets) == 1 else 's'} by "
+                f"{arguments.used}, {sum(free for _, free in usage_by_set.values())} free")
+    rule = ("taken ones off their tie net, free ones tied with outputs open, no free one on a clock net, "
+            "none on scan_en or in a chain")
+else:
+    rule = "inputs tied, outputs open, none on a clock or scan_en net or in a chain"
+
+
+def usage_table():
+    if used:
+        print("  set\tused\tfree")
+        for key, (taken, free) in sorted(usage_by_set.items()):
+            print(f"  {key[0]}_{key[1]}\t{taken}\t{free}")
+
+
 if problems:
     print(f"spares FAIL {level}: {len(problems)} problems; {summary}")
     for problem in problems[:20]:
         print(f"  {problem}")
+    usage_table()
     sys.exit(1)
-print(f"spares PASS {level}: {summary}; inputs tied, outputs open, none on a clock or scan_en net or in a chain")
+print(f"spares PASS {level}: {summary}; {rule}")
+usage_table()

@@ -236,16 +236,32 @@ check-idle_power-test: $(checks_dir)/swapped_busy.log $(checks_dir)/swapped_idle
 .PHONY: check-spares check-spares-test
 
 spare_lefs := $(cell_lefs) $(bank_lef) build/vrf_lane/vrf_lane.lef
-# $(call spare_check,level,layout)
+# $(call spare_check,level,layout[,patch list])
 spare_check = python3 scripts/check_spares.py --level $(1) --def $(2) --config flow/$(1)/config.tcl \
-  --plan build/$(1)/spares.tsv --chains build/$(1)/scan_chains.tsv $(foreach lef,$(spare_lefs),--lef $(lef))
+  --plan build/$(1)/spares.tsv --chains build/$(1)/scan_chains.tsv $(foreach lef,$(spare_lefs),--lef $(lef)) \
+  $(if $(3),--used $(3))
+
+# the patch list of a change in metal, whose spares the top's run counts as taken (eco/status_error.tsv for 1.3)
+spare_patch_list ?=
 
 check-spares:
-	@status=0; $(call spare_check,vrf_lane,$(lane_def)) || status=1; $(call spare_check,dittany_vrf,$(top_def)) || status=1; \
+	@status=0; $(call spare_check,vrf_lane,$(lane_def)) || status=1; \
+	$(call spare_check,dittany_vrf,$(top_def),$(spare_patch_list)) || status=1; \
 	exit $$status
+
+spare_list := tests/cases/spares_patch_list.tsv
+spare_case := $(checks_dir)/spares_patch_list
+# $(call spare_refused,case,description,layout,patch list,pattern)
+spare_refused = if $(call spare_check,dittany_vrf,$(3),$(4)) > $(spare_case)/$(1).out; then \
+    cat $(spare_case)/$(1).out; echo "spares passed $(2)"; exit 1; fi; \
+  head -n 8 $(spare_case)/$(1).out; \
+  grep -q "$(strip $(5))" $(spare_case)/$(1).out || { echo "spares failed $(2) without: $(strip $(5))"; exit 1; }; \
+  echo "spares refused $(2), as it must"
 
 # Each level's layout without its spares must fail. So must a lane whose first set has lost its flop, whose
 # second set drives scan_en and whose third set lies 20 um from its place.
+# The top with the connections of the test patch list made must pass with that list and fail without it. The
+# unchanged top must fail the list on the spares that it takes, and so must the top without its spares.
 check-spares-test:
 	@mkdir -p $(checks_dir)
 	@for level in vrf_lane dittany_vrf; do \
@@ -264,6 +280,112 @@ check-spares-test:
 	  "spare_2_0 lies [0-9.]* um from its planned centre"; do \
 	  grep -q "$$pattern" $(checks_dir)/vrf_lane_broken.out || { echo "missing: $$pattern"; exit 1; }; done
 	@echo "spares refused tests/cases/spares_broken.awk, as it must"
+	@mkdir -p $(spare_case)
+	@awk -f tests/cases/spares_connect.awk $(spare_list) $(top_def) $(top_def) > $(spare_case)/connected.def
+	@$(call spare_check,dittany_vrf,$(spare_case)/connected.def,$(spare_list)) > $(spare_case)/connected.out || \
+	  { cat $(spare_case)/connected.out; echo "spares failed the top connected by $(spare_list)"; exit 1; }
+	@cat $(spare_case)/connected.out
+	@echo "spares passed the top connected by $(spare_list) with that list, as it must"
+	@$(call spare_refused,connected,the top connected by $(spare_list) without that list,$(spare_case)/connected.def,,\
+	  spare_0_2_flop/D is not on the tie net of spare_0_2)
+	@$(call spare_refused,unchanged,the unchanged top with $(spare_list),$(top_def),$(spare_list),\
+	  spare_0_2_flop/D is taken and still on the tie net of spare_0_2)
+	@awk -f tests/cases/spares_stripped.awk $(top_def) > $(spare_case)/stripped.def
+	@$(call spare_refused,stripped,the top without its spares with $(spare_list),$(spare_case)/stripped.def,$(spare_list),\
+	  no spare cells)
+
+# a change in metal alone against its base: the layers below M1 and the placed components
+.PHONY: check-base_layers check-base_layers-test
+
+base_top_def ?= build/dittany_vrf/final.def
+base_top_gds ?= build/dittany_vrf/final.gds
+changed_top_def ?= build/dittany_vrf_1_3/final.def
+changed_top_gds ?= build/dittany_vrf_1_3/final.gds
+
+# $(call base_layers_check,def pair,gds pair): each pair is the base and the changed layout, or empty
+base_layers_check = $(PYTHON_EXE) scripts/check_base_layers.py --tech $(platform)/KLayout/asap7.lyt --threads 4 \
+  $(if $(1),--def dittany_vrf $(1)) $(if $(2),--gds dittany_vrf $(2))
+
+check-base_layers:
+	@$(call base_layers_check,$(base_top_def) $(changed_top_def),$(base_top_gds) $(changed_top_gds))
+
+# The base against itself must pass, and so must a copy with a square added on M2. A top with one cell moved, one
+# with a cell of another master, one with a cell added, one with an unreadable place, one against a missing DEF
+# and a copy with a square added on the gate layer must each fail.
+base_layers_case := $(checks_dir)/base_layers
+comma := ,
+# $(call base_layers_refused,case,description,def pair,gds pair,pattern)
+base_layers_refused = if $(call base_layers_check,$(3),$(4)) > $(base_layers_case)/$(1).out; then \
+    cat $(base_layers_case)/$(1).out; echo "base_layers passed $(2)"; exit 1; fi; \
+  cat $(base_layers_case)/$(1).out; \
+  grep -q "$(strip $(5))" $(base_layers_case)/$(1).out || { echo "base_layers failed $(2) without: $(strip $(5))"; exit 1; }; \
+  echo "base_layers refused $(2), as it must"
+
+check-base_layers-test:
+	@rm -rf $(base_layers_case) && mkdir -p $(base_layers_case)
+	@$(call base_layers_check,$(base_top_def) $(base_top_def),$(base_top_gds) $(base_top_gds)) > $(base_layers_case)/self.out || \
+	  { cat $(base_layers_case)/self.out; echo "base_layers failed the base against itself"; exit 1; }
+	@cat $(base_layers_case)/self.out
+	@echo "base_layers passed the base against itself, as it must"
+	@for edit in moved_cell swapped_master added_cell garbled_line; do \
+	  awk -f tests/cases/base_layers_$$edit.awk $(base_top_def) > $(base_layers_case)/$$edit.def || exit 1; done
+	@$(call base_layers_refused,moved_cell,tests/cases/base_layers_moved_cell.awk,$(base_top_def) $(base_layers_case)/moved_cell.def,,\
+	  ^base_layers FAIL dittany_vrf def: 1 moved or turned$(comma) first spare_0_2_buf PLACED ( 47736 8640 ) N is now PLACED ( 47790 8640 ) N)
+	@$(call base_layers_refused,swapped_master,tests/cases/base_layers_swapped_master.awk,$(base_top_def) $(base_layers_case)/swapped_master.def,,\
+	  ^base_layers FAIL dittany_vrf def: 1 with another master$(comma) first spare_0_2_nand2 NAND2x1_ASAP7_75t_R is now NOR2x1_ASAP7_75t_R)
+	@$(call base_layers_refused,added_cell,tests/cases/base_layers_added_cell.awk,$(base_top_def) $(base_layers_case)/added_cell.def,,\
+	  ^base_layers FAIL dittany_vrf def: 1 added$(comma) first eco_added_buf BUFx2_ASAP7_75t_R)
+	@$(call base_layers_refused,garbled_line,tests/cases/base_layers_garbled_line.awk,$(base_top_def) $(base_layers_case)/garbled_line.def,,\
+	  ^base_layers FAIL dittany_vrf def: .*line [0-9]*: can't parse '- spare_0_2_xor2)
+	@$(call base_layers_refused,missing_def,a missing changed DEF,$(base_top_def) $(base_layers_case)/missing.def,,\
+	  ^base_layers FAIL dittany_vrf def: missing $(base_layers_case)/missing.def)
+	@$(PYTHON_EXE) tests/cases/base_layers_added_shape.py $(base_top_gds) $(base_layers_case)/added_shape.gds dittany_vrf 7/0
+	@$(call base_layers_refused,added_shape,tests/cases/base_layers_added_shape.py on 7/0,,$(base_top_gds) $(base_layers_case)/added_shape.gds,\
+	  ^base_layers FAIL dittany_vrf gds: 1 difference$(comma) first 7/0 Gate drawing: 1 polygon in the XOR)
+	@$(PYTHON_EXE) tests/cases/base_layers_added_shape.py $(base_top_gds) $(base_layers_case)/metal_shape.gds dittany_vrf 20/0
+	@$(call base_layers_check,,$(base_top_gds) $(base_layers_case)/metal_shape.gds) > $(base_layers_case)/metal_shape.out || \
+	  { cat $(base_layers_case)/metal_shape.out; echo "base_layers failed tests/cases/base_layers_added_shape.py on 20/0"; exit 1; }
+	@head -n 1 $(base_layers_case)/metal_shape.out
+	@echo "base_layers passed tests/cases/base_layers_added_shape.py on 20/0 (M2), as it must"
+
+# content digests against those of release 1.2 in the release notes
+# Before the change in metal both levels are checked, after it only the lane (base_digest_levels=vrf_lane).
+.PHONY: check-base_digests check-base_digests-test
+
+base_build ?= build
+base_digest_levels ?= vrf_lane dittany_vrf
+base_digest_check = python3 scripts/check_base_digests.py --notes doc/release.rst --release 1.2
+
+check-base_digests:
+	@$(base_digest_check) $(foreach level,$(base_digest_levels),$(base_build)/$(level)/final.def $(base_build)/$(level)/final.gds)
+
+# Copies of the lane's DEF and GDS with one byte changed must fail, and a copy of its GDS with new library time
+# stamps alone must pass. Release notes whose section Release 1.2 is renamed must fail.
+digest_case := $(checks_dir)/base_digests
+check-base_digests-test:
+	@rm -rf $(digest_case) && mkdir -p $(digest_case)
+	@for item in byte:def byte:gds time:gds; do \
+	  mode=$${item%:*}; suffix=$${item#*:}; \
+	  python3 tests/cases/base_digests_edit.py $$mode $(base_build)/vrf_lane/final.$$suffix \
+	    $(digest_case)/$$mode/build/vrf_lane/final.$$suffix || exit 1; \
+	done
+	@for suffix in def gds; do \
+	  file=$(digest_case)/byte/build/vrf_lane/final.$$suffix; \
+	  if $(base_digest_check) $$file > $(digest_case)/byte_$$suffix.out; then \
+	    cat $(digest_case)/byte_$$suffix.out; echo "base_digests passed the lane's $$suffix with one byte changed"; exit 1; fi; \
+	  cat $(digest_case)/byte_$$suffix.out; \
+	  grep -q "^base_digests FAIL $$file: [0-9a-f]\{64\}, release 1.2 gives" $(digest_case)/byte_$$suffix.out || exit 1; \
+	  echo "base_digests refused the lane's $$suffix with one byte changed, as it must"; \
+	done
+	@$(base_digest_check) $(digest_case)/time/build/vrf_lane/final.gds || \
+	  { echo "base_digests failed the lane's GDS with new library time stamps"; exit 1; }
+	@echo "base_digests passed the lane's GDS with new library time stamps, as it must"
+	@sed 's/^Release 1\.2$$/Release 1.2 draft/' doc/release.rst > $(digest_case)/release.rst
+	@if python3 scripts/check_base_digests.py --notes $(digest_case)/release.rst --release 1.2 $(base_build)/vrf_lane/final.def \
+	  > $(digest_case)/notes.out; then cat $(digest_case)/notes.out; echo "base_digests passed notes without the section"; exit 1; fi
+	@cat $(digest_case)/notes.out
+	@grep -q "^base_digests FAIL 0 sections titled Release 1.2" $(digest_case)/notes.out
+	@echo "base_digests refused release notes without the section Release 1.2, as it must"
 
 own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks spares bank_gate
 
