@@ -22,9 +22,9 @@ picture-lane: build/vrf_lane/final.png
 picture-top: build/dittany_vrf/final.png
 
 # the layout pictures of the documents, drawn from the final layouts
-pictures: build/vrf_lane/final.png build/dittany_vrf/final.png build/dittany_vrf/floorplan.png
+pictures: build/vrf_lane/final.png $(top_build)/final.png build/dittany_vrf/floorplan.png
 	cp build/vrf_lane/final.png doc/images/vrf_lane_final.png
-	cp build/dittany_vrf/final.png doc/images/dittany_vrf_final.png
+	cp $(top_build)/final.png doc/images/dittany_vrf_final.png
 	cp build/dittany_vrf/floorplan.png doc/images/dittany_vrf_floorplan.png
 synth-top: build/dittany_vrf/synth.v
 place-top: build/dittany_vrf/place.odb
@@ -43,6 +43,15 @@ define stamp_settings
 	@{ sha256sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# The top of the release is release 1.3, a change in metal on the rebuilt 1.2 layout (flow/eco.mk).
+# Its RTL and bench are the frozen sources with the patches in eco/ applied to a copy.
+eco_src := build/eco/src
+top_build ?= build/dittany_vrf_1_3
+top_config ?= dittany_vrf_1_3
+rtl_root ?= $(eco_src)
+bench_dir ?= $(eco_src)/tb
+spare_patch_list ?= eco/status_error.tsv
 
 include flow/vrf_lane/rules.mk
 include flow/dittany_vrf/rules.mk
@@ -91,28 +100,29 @@ ci-flow: place-lane
 ci_checks ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
-ci-function:
+ci-function: eco-sources
 	signoff run signoff/vrf_lane.toml --only $(ci_checks) --out build/signoff/ci_vrf_lane
-	signoff run signoff/dittany_vrf.toml --only $(ci_checks) --out build/signoff/ci_dittany_vrf -D lane_model=rtl/vrf_lane.sv
+	signoff run signoff/$(top_config).toml --only $(ci_checks) --out build/signoff/ci_$(top_config) -D lane_model=rtl/vrf_lane.sv
 
 ci: ci-function ci-flow check-bank_gate
 
 # sign-off of both levels from the routed layouts, then the own checks
-# The lane's whole run comes first, since the top's levels check reads its verdict.
+# The lane's whole run comes first, since the top's levels check reads its verdict. The top is release 1.3's.
 .PHONY: signoff
-signoff: final-lane final-top
+signoff: final-lane final-top-1.3 synth-top-1.3
 	signoff run signoff/vrf_lane.toml
-	signoff run signoff/dittany_vrf.toml
+	signoff run signoff/$(top_config).toml
 	$(MAKE) -k checks check-floorplan-lane check-floorplan-top
 
 # the release bars on the same layouts, after make signoff and make handoff
 .PHONY: release
 release:
 	signoff run signoff/vrf_lane.toml --release
-	signoff run signoff/dittany_vrf.toml --release
+	signoff run signoff/$(top_config).toml --release
 
 # content digests of the final layouts, the base of a later change in metal alone
 .PHONY: digests
-digests: final-lane final-top
+digests: final-lane final-top final-top-1.3
 	python3 scripts/layout_digest.py build/vrf_lane/final.def build/vrf_lane/final.gds \
-	  build/dittany_vrf/final.def build/dittany_vrf/final.gds | tee build/digests.txt
+	  build/dittany_vrf/final.def build/dittany_vrf/final.gds \
+	  $(top_build)/final.def $(top_build)/final.gds | tee build/digests.txt

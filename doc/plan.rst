@@ -663,19 +663,19 @@ Every spare cell and tie net is under dont_touch, so that repair neither removes
 The flop's clock pin is on the tie net, so the tree builder never reaches it, and no spare is on ``scan_en`` or in a chain.
 A change that takes a spare must first clear dont_touch on the spare and on its tie net, because the database refuses to rewire either while it is set.
 
-The spare cells are 1 to 2% of the level's final standard cells, counted on its layout without spares.
+The spare cells are 1 to 2% of the level's other standard cells, both counted on the same final layout (ties, fill and taps left out), as the own check ``spares`` counts them.
 The lane has one area, east of the bank column and of the 3.24 um strip beside it that the floorplan keeps at half density for the hold buffers of the bank inputs (the hold room).
 The top has two, the south band and the spine above it.
 
-.. list-table:: Sizes from runs 25 and 27 (record Spare cells in both levels)
+.. list-table:: Sizes from runs 25 and 27 (record Spare cells in both levels), cell counts from the release 1.2 layouts
    :header-rows: 1
 
    * - item
      - lane
      - top (spine and south band)
-   * - final standard cells without spares
-     - 17,568
-     - 18,946
+   * - other standard cells of the final layout (release 1.2)
+     - 17,242
+     - 19,445
    * - pitch (x by y)
      - 14.4 by 13.5 um
      - 21.6 by 21.6 um
@@ -691,9 +691,9 @@ The top has two, the south band and the spine above it.
    * - spare cells (with ties)
      - 270 (297)
      - 340 (374)
-   * - share of the final standard cells without spares
-     - 1.54%
-     - 1.79%
+   * - share of the other standard cells
+     - 1.57%
+     - 1.75%
    * - farthest placed cell from a set's centre, limit
      - 18.0 um
      - 20.5 um
@@ -739,10 +739,11 @@ Four registers are added, each on a spare flop.
      - ``axi_clk``, the branch gated by the read take that also clocks ``busy_seen_q``
      - ``ERROR`` as sampled at the edge that takes a read
 
-``ERROR`` is set by the term that loads ``cmpl_error`` in the completion port register, which is high exactly when a refused instruction is reported.
-It must clear while no instruction runs, so its flop and ``error_clear_seen`` hang on the free spine tree (``clk_spine``), never on the sequencer's or the load-store unit's gated branch.
+``ERROR`` is set by the next state of the completion port register's ``cmpl_error``, which is high exactly at the edge that reports a refused instruction (the report term and the kind, with the reset).
+That register and the flag are both on the free spine tree (``clk_spine``), never on the sequencer's or the load-store unit's gated branch, so the flag clears while no instruction runs.
+The spare flop has no reset, so ``rst_n`` clears the flag through its next state, which ands the held value with the buffered inverse of the spine's reset register, as the completion port register does.
 
-The clear request is ``write_take``, a decode of ``write_addr_q`` to 0x008 and ``write_clear_q``, all registers of the ``axi_clk`` domain.
+The clear request is ``write_take`` (the ``s_axi_awready`` register, high for one cycle before the edge that takes the write), a decode of ``write_addr_q`` to 0x008 and ``write_clear_q``, all registers of the ``axi_clk`` domain.
 It is high for the whole ``axi_clk`` cycle that ends with the edge that takes the write, so the ``clk`` side sees it at two edges: the one in the middle of that cycle and the one that takes the write.
 ``error_clear_seen`` is low at the first of them, because a take is never followed by another in the next cycle, and high at the second.
 The flag is cleared only where both are high, so the clear acts exactly at the edge that takes the write, and a set at that edge wins.
@@ -750,13 +751,16 @@ This crossing is a pulse one ``axi_clk`` cycle long, where the plan's other cros
 A toggle would need two more flops in the ``clk`` domain and one in the ``axi_clk`` domain, and the spares within reach of the control registers hold four.
 An assertion in ``vrf_counters`` holds the request to two ``clk`` edges.
 
-The read path samples ``ERROR`` into ``error_seen_q`` at the edge that takes the read, as ``busy_seen_q`` samples ``BUSY``.
+The read path samples ``ERROR`` into ``error_seen_q`` at the edge that takes the read, as ``busy_seen_q`` samples ``BUSY``, and the read data register takes the word one ``axi_clk`` cycle later.
 The read data register's bit 1 takes its old term or'ed with ``error_seen_q`` and the ``STATUS`` decode, which the read mux already has in two parts (the low four address bits, and the upper eight with the reset).
 In the ``ID`` word, bit 8 loses and bit 9 gains the ``ID`` decode term, again a net of the read mux.
+Bit 8's term is replaced by a constant high from a spare inverter whose input stays on its set's tie.
+
+``s_axi_wdata[1]`` reaches its port register through five spare cells (a buffer, an exclusive-or with its other input on the tie, a buffer and two inverters), by way of the set 0_1, because the port registers' hold at the fast corner needs about the delay of the five hold buffers that each other port of the interface has.
 
 The new flops are plain flops outside the scan chains.
 Full scan does not reach them, so no scan pattern finds a stuck-at fault in the added logic, and the shift mode leaves ``ERROR`` in an arbitrary state because the flops keep clocking while the chains shift.
-Software clears ``ERROR`` after a test, as it does the counters by ``rst_n``.
+After a test, ``rst_n`` clears ``ERROR`` with the counters.
 
 The stage
 """""""""
@@ -766,9 +770,11 @@ Before it changes anything, make compares the content digests of both levels' fi
 
 The patch list ``eco/status_error.tsv`` is read as written.
 It names each spare that it takes, with its set and its distance to the pins that it serves, and each new or changed connection with the logic that it makes.
-The stage clears dont_touch on the spares that the list takes and on nothing else, disconnects their inputs from the tie net, and makes the connections.
+The stage clears dont_touch on the spares that the list takes and on the tie nets of their sets, and on a port's net that the list connects, makes the connections, and sets it again on the nets.
+An input of a taken spare stays on the tie only where the list says so.
 Each new flop's clock pin goes on the leaf net that the list names.
 The changed nets lose their wires and are routed by incremental global routing and detailed routing, with every cell fixed.
+A detailed routing call that leaves violations is followed by another, and from the third call on the nets that the violations name are routed again too.
 The stage then extracts the wires, reports timing at both corners, and writes the patched netlist, DEF and GDS under ``build/dittany_vrf_1_3/``.
 Timing repair after the change may use spare cells only, and resizes or moves nothing.
 

@@ -41,11 +41,11 @@ $(handoff_dir)/vrf_lane.v $(handoff_lane_spef) &: build/vrf_lane/final.odb flow/
 	$(call layout_log,vrf_lane,flow/handoff/extract.tcl,$(handoff_logs)/extract_vrf_lane.log,HANDOFF=$(handoff_dir)) || \
 	  { rm -f $(handoff_dir)/vrf_lane.v $(handoff_lane_spef); false; }
 
-$(handoff_dir)/dittany_vrf.v $(handoff_top_spef) &: build/dittany_vrf/final.odb flow/handoff/extract.tcl flow/dittany_vrf/config.tcl \
+$(handoff_dir)/dittany_vrf.v $(handoff_top_spef) &: $(top_build)/final.odb flow/handoff/extract.tcl flow/dittany_vrf/config.tcl \
     $(common)
 	@mkdir -p $(handoff_logs)
 	@rm -f $(handoff_dir)/dittany_vrf.v $(handoff_top_spef)
-	$(call layout_log,dittany_vrf,flow/handoff/extract.tcl,$(handoff_logs)/extract_dittany_vrf.log,HANDOFF=$(handoff_dir)) || \
+	$(call layout_log,dittany_vrf,flow/handoff/extract.tcl,$(handoff_logs)/extract_dittany_vrf.log,HANDOFF=$(handoff_dir) LAYOUT=$(top_build)/final.odb) || \
 	  { rm -f $(handoff_dir)/dittany_vrf.v $(handoff_top_spef); false; }
 
 $(handoff_dir)/dittany_vrf_flat.v: $(handoff_dir)/vrf_lane.v $(handoff_dir)/dittany_vrf.v
@@ -66,15 +66,15 @@ $(handoff_dir)/dittany_vrf.%.sdc: constraints/dittany_vrf.%.sdc $(handoff_dir)/d
 
 # layout streams
 $(handoff_dir)/vrf_lane.gds: build/vrf_lane/final.gds
-$(handoff_dir)/dittany_vrf.gds: build/dittany_vrf/top.gds
-$(handoff_dir)/dittany_vrf_flat.gds: build/dittany_vrf/final.gds
+$(handoff_dir)/dittany_vrf.gds: $(top_build)/top.gds
+$(handoff_dir)/dittany_vrf_flat.gds: $(top_build)/final.gds
 $(handoff_gds):
 	@mkdir -p $(@D)
 	cp $< $@
 
 # H-tree
 # The copy must be the script whose hash the top's H-tree stage recorded.
-$(handoff_dir)/htree.tcl: flow/dittany_vrf/htree.tcl build/dittany_vrf/final.odb
+$(handoff_dir)/htree.tcl: flow/dittany_vrf/htree.tcl $(top_build)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -124,7 +124,7 @@ $(handoff_logs)/taps_%.log: $(handoff_dir)/dittany_vrf_flat.v $(handoff_dir)/dit
 # idle power, from the own check on the final netlists
 $(handoff_dir)/idle_power.rpt: $(handoff_logs)/idle_power.log ;
 
-$(handoff_logs)/idle_power.log: build/vrf_lane/final.odb build/dittany_vrf/final.odb $(lane_def) $(top_def) \
+$(handoff_logs)/idle_power.log: build/vrf_lane/final.odb $(top_build)/final.odb $(lane_def) $(top_def) \
     $(power_netlists) $(lane_signoff)/parasitics/TT.spef $(top_signoff)/parasitics/TT.spef \
     $(lane_signoff)/report.json $(top_signoff)/report.json scripts/check_idle_power.tcl scripts/idle_power.py \
     flow/handoff/idle_power.py

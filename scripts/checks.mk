@@ -11,9 +11,9 @@ verdict = status=0; $(3) || status=$$?; python3 $(CURDIR)/scripts/verdict.py $(1
 # reset from an unknown state
 reset_x_run = $(call simulate,$(1)/reset_x.log,reset_x_tb,-f rtl/lane.f -f rtl/spine.f tests/reset_x/reset_x_tb.sv $(call cell_models,$(cell_verilog)))
 
-check-reset_x:
+check-reset_x: build/eco/applied
 	@mkdir -p $(checks_dir)
-	@$(call verdict,reset_x,$(checks_dir)/reset_x.log,$(call reset_x_run,$(checks_dir)))
+	@cd $(rtl_root) && $(call verdict,reset_x,$(abspath $(checks_dir))/reset_x.log,$(call reset_x_run,$(abspath $(checks_dir))))
 
 # The RTL with one reset taken out must fail on that output.
 reset_x_case := $(checks_dir)/reset_x_case
@@ -40,9 +40,9 @@ bound_checks_verdict = status=0; $(call bound_checks_run,$(1)) || status=$$?; \
   fi
 
 .PHONY: check-bound_checks check-bound_checks-test
-check-bound_checks:
+check-bound_checks: build/eco/applied
 	@mkdir -p $(checks_dir)
-	@$(call bound_checks_verdict,$(checks_dir))
+	@cd $(rtl_root) && $(call bound_checks_verdict,$(abspath $(checks_dir)))
 
 # The RTL with the up-link register loading every cycle, with the sequencer's clock gate always on, and with
 # the bank ports on the lane's free clock must each fail its check.
@@ -68,7 +68,7 @@ hold-buffer-classes:
 .PHONY: check-hold_buffers check-hold_buffers-test check-slvt_share check-slvt_share-test
 
 lane_def ?= build/vrf_lane/final.def
-top_def ?= build/dittany_vrf/final.def
+top_def ?= $(top_build)/final.def
 cell_lefs := $(foreach vt,R L SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 cell_check = python3 scripts/check_cells.py $(1) $(foreach lef,$(cell_lefs) $(bank_lef) build/vrf_lane/vrf_lane.lef,--lef $(lef)) \
   --lane-def $(2) --top-def $(3)
@@ -91,7 +91,7 @@ check-hold_buffers-test check-slvt_share-test: check-%-test:
 .PHONY: check-flat_timing check-clock_skew check-tap_spread check-flat_timing-test check-clock_skew-test check-tap_spread-test
 
 lane_signoff ?= build/signoff/vrf_lane
-top_signoff ?= build/signoff/dittany_vrf
+top_signoff ?= build/signoff/$(top_config)
 flat_sdc ?= constraints/dittany_vrf.func.sdc
 flat_shift_sdc ?= constraints/dittany_vrf.shift.sdc
 
@@ -165,7 +165,7 @@ check-tap_spread-test: $(checks_dir)/flat_late_tap.log
 .PHONY: check-scan_shift check-scan_shift-test
 
 lane_netlist ?= build/vrf_lane/final.v
-top_netlist ?= build/dittany_vrf/final.v
+top_netlist ?= $(top_build)/final.v
 lane_chains ?= build/vrf_lane/scan_chains.tsv
 top_chains ?= build/dittany_vrf/scan_chains.tsv
 platform_models := $(wildcard $(platform)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
@@ -197,11 +197,11 @@ check-scan_shift-test:
 
 power_netlists = $(lane_signoff)/layout/final.v $(top_signoff)/layout/final.v
 
-$(checks_dir)/workload.log: FORCE
+$(checks_dir)/workload.log: build/eco/applied FORCE
 	@mkdir -p $(checks_dir); status=0; \
 	if python3 scripts/cell_models.py --out $(checks_dir)/power_cells.v --models $(platform_models) --netlists $(power_netlists) > $@ 2>&1; then \
 	  $(call simulate,$@,dittany_vrf_tb power_dump,$(checks_dir)/power_cells.v $(power_netlists) models/fakeregfile_64x64.sv \
-	    +incdir+tests/cases tb/vrf_model.sv tb/dittany_vrf_tb.sv tests/idle_power/power_dump.sv \
+	    +incdir+tests/cases $(bench_dir)/vrf_model.sv $(bench_dir)/dittany_vrf_tb.sv tests/idle_power/power_dump.sv \
 	    +test=workload +dump=$(checks_dir)/workload.vcd) || status=$$?; \
 	else status=1; fi; echo $$status > $@.status
 
@@ -299,8 +299,8 @@ check-spares-test:
 
 base_top_def ?= build/dittany_vrf/final.def
 base_top_gds ?= build/dittany_vrf/final.gds
-changed_top_def ?= build/dittany_vrf_1_3/final.def
-changed_top_gds ?= build/dittany_vrf_1_3/final.gds
+changed_top_def ?= $(top_build)/final.def
+changed_top_gds ?= $(top_build)/final.gds
 
 # $(call base_layers_check,def pair,gds pair): each pair is the base and the changed layout, or empty
 base_layers_check = $(PYTHON_EXE) scripts/check_base_layers.py --tech $(platform)/KLayout/asap7.lyt --threads 4 \
@@ -387,7 +387,8 @@ check-base_digests-test:
 	@grep -q "^base_digests FAIL 0 sections titled Release 1.2" $(digest_case)/notes.out
 	@echo "base_digests refused release notes without the section Release 1.2, as it must"
 
-own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks spares bank_gate
+own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks spares bank_gate \
+  base_layers base_digests
 
 .PHONY: checks checks-test
 checks: $(addprefix check-,$(own_checks))

@@ -4,17 +4,19 @@ design = "designs/dittany_vrf_1_3.json"
 # Every rising edge of axi_clk falls on a rising edge of clk (Dittany-VRF interface, Clocks).
 related_clocks = [["axi_clk", "clk"]]
 
-# The routed lane's views and netlist. The early checks point at the placed lane's views, and the checks
+# The routed lane's views and netlist, and the layout of the top (the unchanged 1.2 layout may be named to
+# show that it fails the proof against the change's RTL). The early checks point at the placed lane's views, and the checks
 # that need only the sources at the lane's RTL, since neither has a routed lane to read.
 [vars]
 lane = "build/vrf_lane"
 lane_model = "build/vrf_lane/final_logic.v"
+layout = "build/dittany_vrf_1_3"
 
 # The patched layout, and the change's RTL synthesized alone as its reference.
 [files]
 synth = "build/dittany_vrf_1_3/synth.v"
-def = "build/dittany_vrf_1_3/final.def"
-gds = "build/dittany_vrf_1_3/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # The change is made in metal alone on the 1.2 layout (doc/plan.rst, Release 1.3 change in metal).
 [frozen]

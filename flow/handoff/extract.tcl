@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set handoff $::env(HANDOFF)
-read_db $build/final.odb
+read_db [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build/final.odb"}]
 
 # netlist without fill, decap and tap cells
 set physical {}
