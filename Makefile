@@ -11,6 +11,15 @@ bank_lef := $(platform)/lef/fakeregfile_64x64.lef
 # The make files themselves are left out, so that a new target rebuilds nothing.
 common := flow/setup.tcl $(tool_files)
 
+# The top of the release is release 1.3, a change in metal on the rebuilt 1.2 layout (flow/eco.mk).
+# Its RTL and bench are the frozen sources with the patches in eco/ applied to a copy.
+eco_src := build/eco/src
+top_build ?= build/dittany_vrf_1_3
+top_config ?= dittany_vrf_1_3
+rtl_root ?= $(eco_src)
+bench_dir ?= $(eco_src)/tb
+spare_patch_list ?= eco/status_error.tsv
+
 .PHONY: synth-lane place-lane cts-lane route-lane final-lane picture-lane picture-top pictures synth-top place-top ci-flow check-floorplan-lane check-floorplan-top check-floorplan-test equiv-lane equiv-top early-lane early-top handoff FORCE
 
 synth-lane: build/vrf_lane/synth.v
@@ -22,10 +31,11 @@ picture-lane: build/vrf_lane/final.png
 picture-top: build/dittany_vrf/final.png
 
 # the layout pictures of the documents, drawn from the final layouts
-pictures: build/vrf_lane/final.png $(top_build)/final.png build/dittany_vrf/floorplan.png
+pictures: build/vrf_lane/final.png $(top_build)/final.png build/dittany_vrf/floorplan.png $(top_build)/change.png
 	cp build/vrf_lane/final.png doc/images/vrf_lane_final.png
 	cp $(top_build)/final.png doc/images/dittany_vrf_final.png
 	cp build/dittany_vrf/floorplan.png doc/images/dittany_vrf_floorplan.png
+	cp $(top_build)/change.png doc/images/dittany_vrf_1_3_change.png
 synth-top: build/dittany_vrf/synth.v
 place-top: build/dittany_vrf/place.odb
 
@@ -43,15 +53,6 @@ define stamp_settings
 	@{ sha256sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-
-# The top of the release is release 1.3, a change in metal on the rebuilt 1.2 layout (flow/eco.mk).
-# Its RTL and bench are the frozen sources with the patches in eco/ applied to a copy.
-eco_src := build/eco/src
-top_build ?= build/dittany_vrf_1_3
-top_config ?= dittany_vrf_1_3
-rtl_root ?= $(eco_src)
-bench_dir ?= $(eco_src)/tb
-spare_patch_list ?= eco/status_error.tsv
 
 include flow/vrf_lane/rules.mk
 include flow/dittany_vrf/rules.mk
@@ -104,7 +105,16 @@ ci-function: eco-sources
 	signoff run signoff/vrf_lane.toml --only $(ci_checks) --out build/signoff/ci_vrf_lane
 	signoff run signoff/$(top_config).toml --only $(ci_checks) --out build/signoff/ci_$(top_config) -D lane_model=rtl/vrf_lane.sv
 
-ci: ci-function ci-flow check-bank_gate
+# Two more draws of the top's mutants, whose seeds put mutants on the lines that release 1.3 adds.
+ci_mutant_seeds ?= 2 4
+.PHONY: ci-mutants-change
+ci-mutants-change: eco-sources
+	for seed in $(ci_mutant_seeds); do \
+	  signoff run signoff/$(top_config).toml --only mutants --seed $$seed --out build/signoff/ci_mutants_seed$$seed \
+	    -D lane_model=rtl/vrf_lane.sv || exit 1; \
+	done
+
+ci: ci-function ci-mutants-change ci-flow check-bank_gate
 
 # sign-off of both levels from the routed layouts, then the own checks
 # The lane's whole run comes first, since the top's levels check reads its verdict. The top is release 1.3's.

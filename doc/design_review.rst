@@ -223,3 +223,85 @@ The reader ran nothing and took delays from the plan's figures, so the rows give
      - high
      - No change. Release 1.2 asks for spare cells so that the next release can be a change in metal alone, and a spare serves the function once a change connects it. The spares are named, counted and located by the own check ``spares``, and the plan states that a spare flop taken into use is a plain flop outside the chains. This stays open as a conflict between the requirements and the release, noted in doc/release.rst.
      - ``make check-spares``
+
+Release 1.3: STATUS.ERROR and the revision in metal
+---------------------------------------------------
+
+The change of release 1.3 was reviewed the same way, by a reader who had only the requirements, the changed sections of the interface (Control registers, Resets, Requests that meet) and the plan of the change (Control registers and counters, Spare cells, Release 1.3 change in metal).
+The reader worked the cycle cases in a small model of the plan against the interface and took delays from small timing runs of a model clock leaf.
+Where a finding rested on a reading of the plan that the design does not bear out, the row says so and gives the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan gave the flag no ``rst_n`` term, and the spare flop has no reset, so a flag set before ``rst_n`` would still read 1 after it, and the flag would start unknown.
+     - high
+     - The design has the term, and the plan now states it: the flag's next state ands the held value with the buffered inverse of the spine's reset register, and the set term carries it too, as the completion port register's does.
+     - bench ``+test=status`` (``rst_n`` case); proofs equiv and rtl; own check ``reset_x``
+   * - C2
+     - Read as written, the plan loaded ``error_seen_q`` and the read data register at the same edge, so a read of ``STATUS`` would return the flag of the previous read.
+     - high
+     - Not a fault of the design: the read data register takes the word one ``axi_clk`` cycle after the take, as for ``BUSY`` and the counters. The plan now says so.
+     - bench ``+test=status``; gate-level runs
+   * - C3
+     - The plan did not name the term that limits the clear request to the cycle before the take. With the decode and ``write_clear_q`` alone, the request would stay high after the take and clear later sets.
+     - medium
+     - The request includes the ``s_axi_awready`` register (``write_take``), named in the plan and in the patch list. The assertion ``clear_request_length`` holds the request to two ``clk`` edges in every bench run.
+     - bench, every run; proof equiv
+   * - C4
+     - If the set term were the output of a register on a gated branch, it would stay high while no instruction runs and a clear would never win.
+     - medium
+     - The set term is the next state of ``cmpl_error``, high only at the edge that reports a refused instruction, and both registers are on the free spine tree.
+     - bench ``+test=status`` (a clear after an idle stretch); proof equiv
+   * - C5
+     - New clock pins at the end of 20 to 60 um branches lag their leaf by up to 23 ps at FF, which can break hold at the new flops and move the skew at the port registers.
+     - medium
+     - The patch list gives each branch's reach (7.3 um at most for the axi_clk flops, 13.1 um for ``error_clear_seen``). The stage reports hold at each new flop, and the sign-off times every path at both corners with the new pins.
+     - stage report; sign-off, slack and clocks; own checks ``flat_timing`` and ``clock_skew``
+   * - C6
+     - ``s_axi_wdata[1]`` was never timed, and its port register lies far from the south edge.
+     - medium
+     - The port register is 14.5 um from the pin, and five spare cells give it the hold delay that the other port registers get from their hold buffers. The port budget of ``s_axi_*`` applies to it in the sign-off, and ``make handoff`` writes the top's netlist, parasitics and constraints from the 1.3 layout.
+     - sign-off, slack and constrained; ``make handoff``
+   * - C7
+     - The plan cleared dont_touch on the taken spares alone, but the tie net refuses a rewire while it is set.
+     - medium
+     - The stage clears it on the tie nets of the taken sets and on the port's net that it connects, and sets it again afterwards. The plan now says so.
+     - the stage's log
+   * - C8
+     - The equivalence check could not partner the four new registers, which keep their spare names.
+     - medium
+     - The sign-off's proofs partner renamed registers, and each new flop holds the value of its RTL register (D in the RTL's polarity, the inverse at QN).
+     - proofs equiv and rtl (pass on the 1.3 netlist, fail on the 1.2 one)
+   * - C9
+     - Scan patterns written for 1.2 expect ``ID`` 0x44560104 and know nothing of the new flops, whose state the shift mode scrambles.
+     - medium
+     - The project writes no scan patterns, only the chain shift check, which runs on the 1.3 netlist with the 1.2 chains. The new flops are outside the chains and their logic outside stuck-at coverage, as the plan states.
+     - own check ``scan_shift``
+   * - C10
+     - A GDS written twice differs in its time stamps, so a digest of the raw file would stop every rebuild.
+     - medium
+     - Not a fault: the content digests leave the time stamps out (release 1.2, make digests), and the rebuilt base gives the 1.2 digests.
+     - ``make check-base_digests``
+   * - C11
+     - The sections read give no sign-off configuration for the change.
+     - medium
+     - The change has its own configuration with the same limits, a ``[frozen]`` table against the 1.2 layout and the 1.2 power goal.
+     - sign-off of ``dittany_vrf_1_3``
+   * - C12
+     - A decode of 0x008 on ``write_addr_q`` does not exist, so the change needs more gates than the plan suggests.
+     - medium
+     - The patch list writes the decode out in ten cells that reuse the read mux's and the ``CTRL`` decode's nets, and the whole change takes 27 spares in four sets, leaving 313 free.
+     - ``make check-spares``
+   * - C13
+     - The spare check lets a set's centre drift by a quarter pitch while the reach limit allows about 1 um for that move.
+     - low
+     - No change. The reach limit is checked on every cell and fails on its own, so a drifted set cannot pass unnoticed. Left as found.
+     - ``make check-spares``
