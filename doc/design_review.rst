@@ -263,7 +263,7 @@ Where a finding rested on a reading of the plan that the design does not bear ou
    * - C5
      - New clock pins at the end of 20 to 60 um branches lag their leaf by up to 23 ps at FF, which can break hold at the new flops and move the skew at the port registers.
      - medium
-     - The patch list gives each branch's reach (7.3 um at most for the axi_clk flops, 13.1 um for ``error_clear_seen``). The stage reports hold at each new flop, and the sign-off times every path at both corners with the new pins.
+     - The new clock branches reach 7.3 and 12.2 um from the nearest register of their ``axi_clk`` leaves and 8.2 and 13.1 um on the ``clk`` leaves. The stage reports hold at each new flop, and the sign-off times every path at both corners with the new pins.
      - stage report; sign-off, slack and clocks; own checks ``flat_timing`` and ``clock_skew``
    * - C6
      - ``s_axi_wdata[1]`` was never timed, and its port register lies far from the south edge.

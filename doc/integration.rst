@@ -398,14 +398,28 @@ Spare cells
 -----------
 
 Both levels hold spare cells for a later change in metal alone: 27 sets in each lane and 34 in the spine and its south band, each set a TIELOx1 and ten cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, XOR2x2 and a DFFHQNx1) named ``spare_R_C_KIND``.
-Their inputs are tied low, their outputs are open, and they are in no scan chain and on no clock net.
+Free spares have their inputs tied low and their outputs open, and they are in no scan chain and on no clock net.
 They are under dont_touch with their tie nets, which a change must clear before it rewires them.
 Such a change starts from the released layouts, whose content digests doc/release.rst gives.
+
+Release 1.3 took 27 spares of the spine's south band, in sets 0_1 (9 cells), 0_2 (9), 0_3 (5) and 1_4 (4), for ``STATUS.ERROR`` and the revision in ``ID`` (``eco/status_error.tsv``).
+The other 313 spares of the top and all 270 of each lane are free.
+Four of the taken cells are flops outside the scan chains, on existing leaves of the ``clk`` and ``axi_clk`` trees.
+
+Release 1.3 against 1.2
+-----------------------
+
+Release 1.3 is a change in the metal layers alone, so the integrator can keep everything of 1.2 that lies below the first metal.
+Every cell of both levels keeps its master, place and orientation, and fill, taps, outline, pins and the lane abstract are unchanged.
+The lane is not changed at all: its DEF and GDS give the 1.2 content digests, and its views, netlist and parasitics are those of 1.2.
+At the top, only wires and vias from M1 up differ, on 71 nets, four of them clock leaves that gained a register.
+The top's netlist, parasitics and constraints of the hand-off are written again from the 1.3 layout, and ``s_axi_wdata[1]`` now has a port register.
+Software tells the two releases apart by ``ID`` bits 15:8 (0x01 up to 1.2, 0x02 from 1.3).
 
 Hand-off files
 --------------
 
-``make handoff`` writes the files below into ``build/handoff/`` from the final databases of both levels, reads each back with the tool that will use it, and prints a manifest (``manifest.txt``).
+``make handoff`` writes the files below into ``build/handoff/`` from the final databases of both levels, the top's being that of release 1.3, reads each back with the tool that will use it, and prints a manifest (``manifest.txt``).
 A file that is missing or fails to read fails the target.
 ``make handoff-test`` shows the abstract check, the stream read, the flat link and the manifest each refusing a bad input.
 

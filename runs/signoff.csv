@@ -16,6 +16,23 @@ dittany_vrf,setup_slack_ns,0.067179
 dittany_vrf,synth_cells,11747
 dittany_vrf,timed_endpoints,15954
 dittany_vrf,wire_length_um,195380
+dittany_vrf_1_3,bench_busy_end_ns,2730.67
+dittany_vrf_1_3,bench_busy_start_ns,999.6
+dittany_vrf_1_3,bench_cycles_per_tile,64
+dittany_vrf_1_3,bench_idle_end_ns,3925.49
+dittany_vrf_1_3,bench_idle_start_ns,2749.49
+dittany_vrf_1_3,cell_area_um2,2739.74
+dittany_vrf_1_3,core_area_um2,43301
+dittany_vrf_1_3,die_area_um2,43770.4
+dittany_vrf_1_3,excepted_endpoints,0
+dittany_vrf_1_3,exceptions,2
+dittany_vrf_1_3,hold_slack_ns,0.011135
+dittany_vrf_1_3,period_ns,1.176
+dittany_vrf_1_3,power_mw,48.1528
+dittany_vrf_1_3,setup_slack_ns,0.06711
+dittany_vrf_1_3,synth_cells,11776
+dittany_vrf_1_3,timed_endpoints,15962
+dittany_vrf_1_3,wire_length_um,196408
 vrf_lane,bench_busy_end_ns,2730.67
 vrf_lane,bench_busy_start_ns,999.6
 vrf_lane,bench_cycles_per_tile,64
