@@ -60,13 +60,15 @@ $(top_build)/final.png: $(top_build)/final.odb build/vrf_lane/vrf_lane.lef flow/
 	PICTURE_DEF=$(top_build)/final.def PICTURE_LEF=build/vrf_lane/vrf_lane.lef PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(top_build)/picture.log 2>&1 || { tail $(top_build)/picture.log; false; }
 
-# wire length and vias of the nets that the change routed, in the base and in the changed layout
+# wire length and vias of the nets that the change routed, and of every net whose wiring differs from the base,
+# in the base and in the changed layout
 .PHONY: metal-change-report
 metal-change-report: $(top_build)/final.odb
-	@for layout in build/dittany_vrf $(top_build); do \
-	  $(call check_layout,$(top_build)/changed_nets.log,scripts/changed_nets.tcl,LAYOUT=$$layout/final.odb NETS=$(top_build)/changed_nets.txt) || exit 1; \
-	  grep "^changed nets" $(top_build)/changed_nets.log; \
-	done
+	@python3 scripts/routed_nets_diff.py build/dittany_vrf/final.def $(top_build)/final.def --out $(top_build)/differing_nets.txt
+	@for nets in changed_nets differing_nets; do for layout in build/dittany_vrf $(top_build); do \
+	  $(call check_layout,$(top_build)/$$nets.log,scripts/changed_nets.tcl,LAYOUT=$$layout/final.odb NETS=$(top_build)/$$nets.txt) || exit 1; \
+	  echo "$$nets: $$(grep "^changed nets" $(top_build)/$$nets.log)"; \
+	done; done
 
 # picture of the change: the changed nets highlighted in the south band
 $(top_build)/change.png: $(top_build)/final.odb build/vrf_lane/vrf_lane.lef flow/change_picture.tcl

@@ -48,6 +48,8 @@ Routing the named nets again from the third call on stays in the stage, since it
 
 The route of run D (the stage's log) went from 41 violations to 21, 26 and 0 over four calls, routing 17 more nets, none of them a clock, beyond the 54 whose pins the patch list changes. Those 54 include the four clock nets that gained a new register, which were routed again whole.
 ``make metal-change-report`` measures the 71 nets that the stage routed: 269.6 um of wire and 781 vias in the 1.2 layout, for the 44 that exist there, and 932.1 um and 941 vias in the 1.3 layout.
+The detailed router also moved the wires of neighbouring nets in its search windows, so 866 of the top's 20,465 nets are wired differently from 1.2 (the sign-off's frozen check counts 862 rerouted): 5,800.7 um and 9,527 vias before, 6,828.6 um and 9,764 vias after.
+The router offers no way to hold the other nets' wires, but it rerouted about 4% of the nets, not all of them, and every cell stayed fixed.
 
 Sign-off of the changed top
 ---------------------------
