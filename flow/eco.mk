@@ -29,7 +29,7 @@ $(top_build)/synth.v: $(top_build)/synth.inputs
 	$(top_synth_settings) $(call synthesize,dittany_vrf,$(top_build),constraints/dittany_vrf.func.sdc,$(eco_top_sources),build/vrf_lane/vrf_lane_SS.lib,build/vrf_lane/vrf_lane.lef)
 
 # The base must be the released 1.2 layout of both levels before anything is changed.
-$(top_build)/base.inputs: build/vrf_lane/final.def build/vrf_lane/final.gds build/dittany_vrf/final.def build/dittany_vrf/final.gds \
+$(top_build)/base.inputs: build/vrf_lane/final.odb build/vrf_lane/final.gds build/dittany_vrf/final.odb build/dittany_vrf/final.gds \
     doc/release.rst scripts/check_base_digests.py scripts/layout_digest.py FORCE
 	$(stamp)
 $(top_build)/base.log: $(top_build)/base.inputs
