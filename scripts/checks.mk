@@ -260,8 +260,8 @@ spare_refused = if $(call spare_check,dittany_vrf,$(3),$(4)) > $(spare_case)/$(1
 
 # Each level's layout without its spares must fail. So must a lane whose first set has lost its flop, whose
 # second set drives scan_en and whose third set lies 20 um from its place.
-# The top with the connections of the test patch list made must pass with that list and fail without it. The
-# unchanged top must fail the list on the spares that it takes, and so must the top without its spares.
+# The 1.2 top with the connections of the test patch list made must pass with that list and fail without it. The
+# unchanged 1.2 top must fail the list on the spares that it takes, and so must the top without its spares.
 check-spares-test:
 	@mkdir -p $(checks_dir)
 	@for level in vrf_lane dittany_vrf; do \
@@ -281,16 +281,16 @@ check-spares-test:
 	  grep -q "$$pattern" $(checks_dir)/vrf_lane_broken.out || { echo "missing: $$pattern"; exit 1; }; done
 	@echo "spares refused tests/cases/spares_broken.awk, as it must"
 	@mkdir -p $(spare_case)
-	@awk -f tests/cases/spares_connect.awk $(spare_list) $(top_def) $(top_def) > $(spare_case)/connected.def
+	@awk -f tests/cases/spares_connect.awk $(spare_list) $(base_top_def) $(base_top_def) > $(spare_case)/connected.def
 	@$(call spare_check,dittany_vrf,$(spare_case)/connected.def,$(spare_list)) > $(spare_case)/connected.out || \
 	  { cat $(spare_case)/connected.out; echo "spares failed the top connected by $(spare_list)"; exit 1; }
 	@cat $(spare_case)/connected.out
 	@echo "spares passed the top connected by $(spare_list) with that list, as it must"
 	@$(call spare_refused,connected,the top connected by $(spare_list) without that list,$(spare_case)/connected.def,,\
 	  spare_0_2_flop/D is not on the tie net of spare_0_2)
-	@$(call spare_refused,unchanged,the unchanged top with $(spare_list),$(top_def),$(spare_list),\
+	@$(call spare_refused,unchanged,the unchanged top with $(spare_list),$(base_top_def),$(spare_list),\
 	  spare_0_2_flop/D is taken and still on the tie net of spare_0_2)
-	@awk -f tests/cases/spares_stripped.awk $(top_def) > $(spare_case)/stripped.def
+	@awk -f tests/cases/spares_stripped.awk $(base_top_def) > $(spare_case)/stripped.def
 	@$(call spare_refused,stripped,the top without its spares with $(spare_list),$(spare_case)/stripped.def,$(spare_list),\
 	  no spare cells)
 
