@@ -7,7 +7,8 @@ Port behaviour is specified in the Dittany-VRF interface, and the inside in the 
 
 Figures are quoted with the run that gave them.
 Unless stated otherwise they come from the release run of commit 38f0067 (release 1.2), which holds the whole sign-off runs of both levels and the own checks on the layouts of that commit (runs/signoff-38f0067.rst).
-These are the release layouts.
+Release 1.3 changed the top in metal alone (section Release 1.3 against 1.2), and its figures, where they differ, come from the release run of commit d6c5343 (runs/signoff-release-1-3.rst).
+The lane's layouts are those of release 1.2.
 Figures marked "hand-off" come from ``make handoff`` on the same layouts and are written in the reports under ``build/handoff/``.
 
 Outline and pins
@@ -86,12 +87,12 @@ Clocks
    * - ``clk``
      - 850 MHz, 1176 ps
      - 100 MHz
-     - 422.4 to 502.7 ps over 20,161 registers, the 16 banks first
-     - 80.3 ps (limit 100 ps), 30.0 ps over the flops alone
+     - 422.4 to 502.8 ps over 20,163 registers in 1.3, the 16 banks first
+     - 80.4 ps (limit 100 ps) in 1.3; 80.3 ps in 1.2, with the flops alone within 30.0 ps
    * - ``axi_clk``
      - 425 MHz, 2352 ps
      - 100 MHz
-     - 488.1 to 495.3 ps over 227 registers
+     - 487.9 to 495.0 ps over 229 registers in 1.3
      - 7.2 ps
 
 ``axi_clk`` is divided from ``clk`` by the core, and every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``.
@@ -148,8 +149,8 @@ The resets and scan ports have no budget in the requirements, so the block assum
 The lanes' chains run from the block's scan ports to the lanes' scan pins through buffers alone, with no spine register between (``build/handoff/budgets.rpt``, hand-off).
 
 Hold is met at these minimum delays of 0 with either of two means of the clock arrival.
-Flat timing of both levels takes the mean over the registers of both levels and passes hold with +34.5 ps at SS and +10.0 ps at FF.
-The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +38.8 ps at SS and +11.4 ps at FF.
+Flat timing of both levels takes the mean over the registers of both levels and passes hold with +34.5 ps at SS and +6.8 ps at FF in release 1.3 (+10.0 ps at FF in 1.2).
+The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +36.4 ps at SS and +11.1 ps at FF in release 1.3 (+38.8 and +11.4 ps in 1.2).
 The hand-off constraints take their reference pins from that second mean, which the top's final stage places 22.9 ps after the flat mean at SS and 6.7 ps after it at FF.
 
 Resets

@@ -821,3 +821,4 @@ A later change of the RTL needs a reason from a sign-off or check report, a revi
 Coverage (90% of lines and branches) and the mutant bars run in CI from then on.
 Since the freeze the lane assertion ``strip_landing`` has changed, for the counters run that failed it in the simulator (runs/counters-trace.rst), with the same netlist.
 For release 1.2 the bank wrapper clocks each port through a gate of its own, because the 1.1 sign-off's power report put 13.76 of the lane's 22.91 mW on the banks' clock pins (runs/bank-clock-gates.rst).
+Release 1.3 leaves the frozen RTL as it is, so that it rebuilds the 1.2 layouts, and keeps its change of the control registers as a patch (``eco/rtl.patch``), requested as a change of the interface.

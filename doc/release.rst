@@ -1,6 +1,230 @@
 Dittany-VRF releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 of Dittany-VRF is built from commit d6c5343.
+It adds two requested changes of the control registers (Dittany-VRF interface, Control registers):
+
+- ``STATUS`` bit 1 ``ERROR``, sticky, set at the ``clk`` edge that reports a completion with ``cmpl_error`` whether ``COUNT_EN`` is set or not, cleared by a write of one to it, cleared by ``rst_n`` and kept by ``axi_rst_n``;
+- the revision in ``ID`` bits 15:8, 0x02 from this release on, so ``ID`` reads 0x44560204.
+
+The change is made in the metal layers alone on the released 1.2 layouts, from 27 spare cells of the top's south band (doc/plan.rst, Release 1.3 change in metal; runs/metal-change-1-3.rst).
+No cell of either level was added, removed, resized or moved, fill and taps are unchanged, and the lane is not changed at all.
+A clean checkout of commit d6c5343, with an empty build folder, ran ``make signoff``, ``make handoff``, ``make release`` and ``make digests``, and both levels give SIGNOFF PASS at the release bars, with the power goals of release 1.2 met.
+Every own check passes on the same layouts, the spare check and the base-layer checks among them, and signoff/pending is empty.
+The runs are recorded in runs/signoff-release-1-3.rst.
+
+The base
+^^^^^^^^
+
+The frozen sources in rtl/ and tb/ and the flow rebuild the 1.2 layouts, and ``make final-top-1.3`` checks their content digests against the table of release 1.2 before it changes anything (``make check-base_digests``).
+In the release run all four matched:
+
+.. list-table:: Digests of the rebuilt 1.2 base, as checked
+   :header-rows: 1
+
+   * - file
+     - digest
+   * - ``build/vrf_lane/final.def``
+     - ``6ab3e823d43d35ed0b7b1588b0097875fa444149256e4f81058963a16ad9b308``
+   * - ``build/vrf_lane/final.gds``
+     - ``f304a9f5d8e7f3afb5031c95ba2ea5efcba585ee0af5d867f1bce59b49a2aa64``
+   * - ``build/dittany_vrf/final.def``
+     - ``5e9d5fa77013340028c0f48d0f7e055a73f7e26529ec13dad11fc9c383ef1c8c``
+   * - ``build/dittany_vrf/final.gds``
+     - ``9f67a38d2869134ca13bd910af2476e0e53747b69f79908408c967d3cfdd54ab``
+
+The change
+^^^^^^^^^^
+
+The RTL of the change (``eco/rtl.patch``) adds four registers: ``write_clear_q``, the port register of ``s_axi_wdata[1]``; ``error_clear_seen`` and ``error_flag`` in the ``clk`` domain; and ``error_seen_q``, the read sample.
+The patch list ``eco/status_error.tsv`` builds them from spare flops and builds the clear decode, the flag's next state and the read data terms from spare gates and existing nets of the read mux, the ``CTRL`` decode and the completion port register.
+The stage ``flow/dittany_vrf/metal_change.tcl`` makes the connections on the rebuilt 1.2 database and routes the changed nets by incremental global and detailed routing.
+The router can not hold the wires of other nets, and it moved neighbours in its search windows, so 866 of the top's 20,465 nets are wired differently from 1.2, every cell fixed.
+
+The patched top netlist is proved equal to the 1.3 RTL synthesized alone (sign-off, equiv) and to the 1.3 RTL (rtl).
+The same two proofs fail on the unchanged 1.2 netlist, on read data bits 1, 8 and 9, with the four new registers unpartnered (runs/metal-change-1-3.rst).
+The sign-off's frozen check holds the 1.3 layout to the 1.2 one (base layers, placement, pins, pin order and outline): 0 cells added, removed, resized or moved.
+The own check ``base_layers`` finds the 352,968 components and the 18 GDS layers below M1 equal to 1.2's, and ``base_digests`` finds the lane's files and the base's unchanged.
+The bench runs its new cases on the RTL and, in the sign-off's gate-level runs, on the synthesized and the patched netlists.
+The scan chains are those of 1.2, and the shift check passes through all 25 of them on the 1.3 netlist.
+
+Spare cells used and left
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - used
+     - free
+     - cells used
+   * - 0_1
+     - 9
+     - 1
+     - flop (``error_clear_seen``), nor2, nand2, aoi22, ao22, oai22, buf, inv_a, inv_b
+   * - 0_2
+     - 9
+     - 1
+     - flop (``write_clear_q``), nand2, oai22, aoi22, nor2, ao22, buf, xor2, inv_b
+   * - 0_3
+     - 5
+     - 5
+     - flop (``error_seen_q``), nor2, aoi22, ao22, oai22
+   * - 1_4
+     - 4
+     - 6
+     - flop (``error_flag``), aoi22, ao22, inv_a
+   * - the other 30 sets of the top
+     - 0
+     - 300
+     -
+   * - each lane's 27 sets
+     - 0
+     - 270
+     -
+
+The top's spares are 1.75% of its 19,445 other standard cells, and the lane's 1.57% of 17,242, both counted on the final layouts by ``make check-spares`` with ties, fill and taps left out.
+This is the one denominator for both levels; the 1.79% of the plan (earlier cell count) and the 1.72% of the 1.2 README (spares counted in the denominator) are replaced by it.
+
+Release 1.3 against 1.2
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: The top; 1.2 from a sign-off run (slack, clocks, power) on the rebuilt 1.2 layout and from the 1.2 release record for the own checks, 1.3 from the release run
+   :header-rows: 1
+
+   * - item
+     - 1.2
+     - 1.3
+   * - setup at SS, functional mode
+     - +67.2 ps
+     - +67.1 ps
+   * - setup at FF, functional mode
+     - +308.1 ps
+     - +308.1 ps
+   * - hold at SS, both modes
+     - +38.8 ps
+     - +36.4 ps
+   * - hold at FF, both modes
+     - +11.4 ps
+     - +11.1 ps
+   * - setup at SS, shift mode
+     - +7481.2 ps
+     - +7481.1 ps
+   * - flat setup at SS, flat hold at SS and FF
+     - +71.8, +34.5, +10.0 ps
+     - +71.8, +34.5, +6.8 ps
+   * - ``clk`` skew at the top's registers, flat
+     - 28.1 ps, 80.3 ps
+     - 28.1 ps, 80.4 ps
+   * - insertion delay, flat ``clk``
+     - 422.4 to 502.7 ps
+     - 422.4 to 502.8 ps
+   * - hold buffers, share of cell area
+     - 7.1%
+     - 7.1%
+   * - power at TT on the workload (goal 70.0 mW)
+     - 48.14 mW
+     - 48.15 mW
+   * - idle power, share of full load
+     - 2.8% (0.994 of 35.644 mW)
+     - 2.8% (1.002 of 35.652 mW)
+   * - nets that the stage routed (71), wire and vias
+     - 269.6 um, 781 vias (44 nets)
+     - 932.1 um, 941 vias
+   * - nets wired differently from 1.2 (866), wire and vias
+     - 5,800.7 um, 9,527 vias (839 nets)
+     - 6,828.6 um, 9,764 vias
+
+The worst flat hold at FF is now the new path from ``write_addr_q[4]`` through the clear decode to ``error_clear_seen``, +6.8 ps.
+
+Digests of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Content digests (SHA-256), ``make digests``
+   :header-rows: 1
+
+   * - file
+     - digest
+   * - ``build/vrf_lane/final.def``
+     - ``6ab3e823d43d35ed0b7b1588b0097875fa444149256e4f81058963a16ad9b308`` (as 1.2)
+   * - ``build/vrf_lane/final.gds``
+     - ``f304a9f5d8e7f3afb5031c95ba2ea5efcba585ee0af5d867f1bce59b49a2aa64`` (as 1.2)
+   * - ``build/dittany_vrf_1_3/final.def``
+     - ``ed8d632eaceae4348ecebdb9f4d97b83b63698ac910bec0db9702767139b09c7``
+   * - ``build/dittany_vrf_1_3/final.gds``
+     - ``f5f060a5903d888ced84fc854b3e2870ba0bdfa7a3ba9a12096306c1064fe9b1``
+
+Testbench changes
+^^^^^^^^^^^^^^^^^
+
+The 1.3 testbench is the frozen 1.2 testbench with ``eco/tb.patch`` applied.
+Two existing lines change and every other change is an addition, so every check of the 1.2 testbench still runs.
+The design description of the change (``designs/dittany_vrf_1_3.json``) lists ``+test=status`` as a twelfth run.
+Line numbers are those of the 1.2 files in tb/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file and line
+     - change
+     - reason
+   * - vrf_model.sv 20
+     - ``ID_VALUE`` changed from 0x44560104 to 0x44560204
+     - ``ID`` bits 15:8 hold the revision, 0x02 from release 1.3 on (Dittany-VRF interface, Control registers)
+   * - vrf_model.sv after 245
+     - class ``error_flag_model`` added
+     - reference model of ``STATUS.ERROR``, kept as the values the bit may hold, because a clearing write taken where ``axi_rst_n`` acts may or may not act (Dittany-VRF interface, Resets)
+   * - dittany_vrf_tb.sv after 246
+     - state of ``STATUS.ERROR`` and of the writes to ``STATUS`` added
+     - used by the lines below
+   * - dittany_vrf_tb.sv after 421
+     - ``update_error`` called at every ``clk`` edge
+     - the bit is set at the edge at which a refused instruction is reported, whether ``COUNT_EN`` is set or not
+   * - dittany_vrf_tb.sv after 598
+     - function ``update_error`` added
+     - steps the reference model with the edge's ``rst_n``, clearing write and refused completion, and counts the reads of ``STATUS`` taken at an edge that sets the bit
+   * - dittany_vrf_tb.sv after 861
+     - a write to ``STATUS`` records the edge that takes it and its bit 1
+     - a write of one to bit 1 clears the bit at that edge, and a write of zero leaves it
+   * - dittany_vrf_tb.sv after 896
+     - reads of ``STATUS`` taken at the edge of a write to it are counted
+     - the ``status`` run must meet that case
+   * - dittany_vrf_tb.sv after 918
+     - a read captures the reference bit together with the counters and ``CTRL``
+     - a read returns the bit as set or cleared at the ``clk`` edges before the ``axi_clk`` edge that takes it
+   * - dittany_vrf_tb.sv 942
+     - bits 31:2 must read zero instead of bits 31:1, and two added lines check bit 1 against the reference model
+     - ``STATUS`` bit 1 is ``ERROR`` from release 1.3 on
+   * - dittany_vrf_tb.sv after 1707
+     - ``refuse_kind``, ``meet_status_write`` and ``test_status`` added
+     - the ``status`` run
+   * - dittany_vrf_tb.sv after 1985
+     - ``+test=status`` selects ``test_status``
+     - the ``status`` run
+
+The check of bit 1 applies to every read of ``STATUS`` in every run.
+The 1.3 design description lists ``+test=status`` as a twelfth run.
+
+The 12 runs pass on the RTL, on the synthesized netlist and on the patched netlist, coverage is 100% of lines and of branches, and the configured mutant draw catches 27 of 30 and 17 of 20.
+That draw places no mutant on the new lines, so CI also runs the draws of seeds 2 and 4, which place one each there (``error_seen_q`` stuck at 1, ``error_clear_seen`` stuck at 0), both caught by the ``status`` run, and which pass both bars (29 of 30 and 18 of 20, 27 of 30 and 18 of 20).
+
+Open, or noticed and left alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Nothing is open against a limit or a goal, and the whole change was made in metal.
+The items of release 1.2 below still stand, and the change adds these:
+
+- The clear request crosses from ``axi_clk`` to ``clk`` as a pulse one ``axi_clk`` cycle long, which the ``clk`` side takes only at the edge that takes the write, where the plan's other crossings are levels or toggles. A toggle needed three more flops than the spares within reach (doc/plan.rst, Release 1.3 change in metal). The assertion ``clear_request_length`` holds the request to two ``clk`` edges in every bench run.
+- The four new flops are plain flops outside the scan chains. Scan tests neither them nor their logic, and the shift mode leaves ``ERROR`` arbitrary until ``rst_n``.
+- The flat hold at FF fell from +10.0 to +6.8 ps on the new path into ``error_clear_seen``; no spare was spent on it.
+- The router moved the wires of 866 nets, not only the 54 whose pins changed, because it can not hold its neighbours' wires. Four clock leaves were routed again whole, which moved the top's hold at SS from +38.8 to +36.4 ps.
+- The branch of ``s_axi_wdata[1]`` runs out to set 0_1, 20 um west, for its hold delay, and ``error_clear`` runs 56.5 um from set 0_1 to set 1_4.
+- Another mutant draw (seed 3) catches 25 of 30, under the bar; its survivors lie in 1.2 logic, power-saving enables and a lane step counter of the kinds that runs/mutants.rst gives, and no test was added for them.
+- The bench's reset cases do not require a clearing write or a read to land exactly at the edge where a reset acts; the reference model judges whatever lands there.
+
 Release 1.2
 -----------
 

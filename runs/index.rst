@@ -358,3 +358,53 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 2,740
      - signoff-38f0067.rst
+   * - 35
+     - ``dittany_vrf`` 1.3
+     - metal change A, three delay cells on ``s_axi_wdata[1]``; routed clean at the third call
+     - +68.5 (stage)
+     - 0
+     - -41.0 (FF, port register of ``s_axi_wdata[1]``)
+     - 0
+     - 0 router
+     - 2,740
+     - metal-change-1-3.rst
+   * - 36
+     - ``dittany_vrf`` 1.3
+     - metal change B, six delay cells by way of set 0_1; stopped with 5 router violations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 5 router
+     - 2,740
+     - metal-change-1-3.rst
+   * - 37
+     - ``dittany_vrf`` 1.3
+     - metal change C, B with the violations' nets routed again; stopped with 3 router violations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 3 router
+     - 2,740
+     - metal-change-1-3.rst
+   * - 38
+     - ``dittany_vrf`` 1.3
+     - metal change D, the constant high from set 0_2; routed clean at the fourth call; whole sign-off with ``--record``, SIGNOFF PASS
+     - +67.1
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,740
+     - metal-change-1-3.rst
+   * - 39
+     - both levels, 1.3
+     - clean checkout of d6c5343: ``make signoff``, ``make handoff``, ``make release``, ``make digests``; SIGNOFF PASS at the release bars, every own check, the 1.2 base digests as released, the 1.3 top's digests as in run 38
+     - +67.1
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,740
+     - signoff-release-1-3.rst

@@ -11,22 +11,24 @@ The right picture is the same layout with every layer shown (drawn by `flow/pict
 
 ## Status
 
-Release 1.2 is signed off (doc/release.rst).
-A clean checkout of commit 38f0067 ran `make signoff`, `make handoff` and `make release`, and both levels give SIGNOFF PASS at the release bars, with the power goals of this release met and every own check passing (runs/signoff-38f0067.rst).
-Release 1.2 clocks each bank port only in the cycles that its enable selects, which halves the block's power, and puts spare cells into both levels as a base for a later change in metal alone (runs/bank-clock-gates.rst, runs/spares.rst).
-Releases 1.0 (commit 527d03a) and 1.1 (commit e485b42) remain rebuildable from their commits.
-The RTL was frozen at commit 6721cd3; since then the lane assertion `strip_landing` and the bank wrapper have changed, each for a reason given in doc/plan.rst (section RTL freeze).
+Release 1.3 is signed off (doc/release.rst).
+It adds the sticky `STATUS.ERROR` bit and the revision 0x02 in `ID` bits 15:8 (doc/interface.rst, Control registers), made in the metal layers alone on the released 1.2 layouts from 27 of the top's spare cells (doc/plan.rst, Release 1.3 change in metal; runs/metal-change-1-3.rst).
+No cell was added, removed, resized or moved, the layers below M1 equal those of 1.2, and the lane is unchanged, with the 1.2 layout digests.
+A clean checkout of commit d6c5343 ran `make signoff`, `make handoff`, `make release` and `make digests`, and both levels give SIGNOFF PASS at the release bars, with the power goals met and every own check passing, the spare and base-layer checks included (runs/signoff-release-1-3.rst).
+The patched top netlist is proved equal to the 1.3 RTL, which the unchanged 1.2 netlist fails.
+The frozen 1.2 sources in rtl/ and tb/ stay as they are, so that make rebuilds the 1.2 layouts as the base of the change; eco/ holds the change of the RTL and the bench as patches, and make applies them to a copy under build/eco/src.
+Releases 1.0 (commit 527d03a), 1.1 (commit e485b42) and 1.2 (commit 38f0067) remain rebuildable from their commits.
 signoff/pending is empty.
-The figures below come from the runs of commit 38f0067.
+The figures below come from the runs of commit d6c5343; the lane's equal those of release 1.2.
 
 | target | limit | lane | top, or flat where stated | from |
 |---|---|---|---|---|
-| power at TT on the workload | goal 16.0 mW lane, 70.0 mW top | 10.8 mW | 48.1 mW | sign-off |
-| setup at SS, 5% OCV, extracted | slack >= 0 | +145.1 ps | +67.2 ps; flat +71.8 ps | sign-off; `make check-flat_timing` |
-| hold at SS and FF | slack >= 0 | +34.3 ps SS, +9.8 ps FF | +38.8 ps SS, +11.4 ps FF; flat +34.5 ps SS, +10.0 ps FF | sign-off; `make check-flat_timing` |
-| flat timing in the shift mode | slack >= 0 | | setup +7485.8 ps, hold +34.5 ps SS, +10.0 ps FF; `scan_en` hold +31.2 ps FF | `make check-flat_timing` |
-| skew in the `clk` domain | 100 ps | 21.5 ps | flat 80.3 ps, the flops alone 30.0 ps (`axi_clk` 7.2 ps) | sign-off; `make check-clock_skew` |
-| insertion delay | 595 ps | | flat 422.4 to 502.7 ps | `make check-clock_skew` |
+| power at TT on the workload | goal 16.0 mW lane, 70.0 mW top | 10.8 mW | 48.2 mW | sign-off |
+| setup at SS, 5% OCV, extracted | slack >= 0 | +145.1 ps | +67.1 ps; flat +71.8 ps | sign-off; `make check-flat_timing` |
+| hold at SS and FF | slack >= 0 | +34.3 ps SS, +9.8 ps FF | +36.4 ps SS, +11.1 ps FF; flat +34.5 ps SS, +6.8 ps FF | sign-off; `make check-flat_timing` |
+| flat timing in the shift mode | slack >= 0 | | setup +7485.8 ps, hold +34.5 ps SS, +6.8 ps FF; `scan_en` hold +31.1 ps FF | `make check-flat_timing` |
+| skew in the `clk` domain | 100 ps | 21.5 ps | 28.1 ps at the top's registers; flat 80.4 ps (`axi_clk` 7.1 ps) | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps | | flat 422.4 to 502.8 ps | `make check-clock_skew` |
 | tap arrival spread at SS | 20 ps | | 1.1 ps | `make check-tap_spread` |
 | hold buffers | under 10% of cell area | 3.5% | 7.1%, flat 4.1% | `make check-hold_buffers` |
 | SLVT share | at most 35% of cells | 0.1% | 1.3%, flat 0.4% | `make check-slvt_share` |
@@ -37,16 +39,21 @@ The figures below come from the runs of commit 38f0067.
 | DRC | no marker beyond stock | 0 | 0 | sign-off |
 | die area | 8,001 um2 lane, 47,984 um2 top | 7,077.8 um2 | 43,770.4 um2 | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | bench workload |
-| spare cells | 1 to 2% of cells (release 1.2) | 270 and 27 ties, 1.54% | 340 and 34 ties, 1.72% | `make check-spares` |
+| spare cells | 1 to 2% of the other standard cells | 270 and 27 ties, 1.57% of 17,242 | 340 and 34 ties, 1.75% of 19,445; 27 taken, 313 free | `make check-spares` |
+| change in metal alone | no cell added, removed, resized or moved; layers below M1 as in 1.2 | 1.2 digests | 352,968 components and 18 layers below M1 equal | sign-off, frozen; `make check-base_layers`, `make check-base_digests` |
 
 runs/index.rst lists every run, and runs/mutants.rst the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
 `make check-bank_gate` proves the gated bank equal to the ungated one on the register file model.
 Power and drop figures are estimates, because the banks have a typical view only and count at the 1.2 mW each that the specification gives, on top of what their view states.
 The bank ports are clocked about 50 ps ahead of the flops for their input hold, and they set the flat skew.
-The top's hold buffers rose from 4.7% to 7.1% of its cell area, because its spine tree follows the lanes' latest register (runs/bank-clock-gates.rst).
+The top's hold buffers are 7.1% of its cell area, because its spine tree follows the lanes' latest register (runs/bank-clock-gates.rst).
+The four flops that release 1.3 adds are plain flops outside the scan chains, so scan does not test them or their logic, and the shift mode leaves `STATUS.ERROR` arbitrary until `rst_n`.
+The router moved the wires of 866 of the top's 20,465 nets in release 1.3, the 54 that the change touches and neighbours in its search windows (runs/metal-change-1-3.rst).
 The spare cells serve no function until a change connects them, against the requirements' rule that every cell serves the function (doc/design_review.rst, row B5).
 The DRC deck checks a sample of windows: 36 of the lane's 78 and 90 of the top's 448.
 The static drop at the top holds for the block placed on the core's bump array at the phase given in doc/integration.rst.
+
+![the release 1.3 change in the south band: the changed nets over the cells, with the branch out to spare set 0_1 at the left](doc/images/dittany_vrf_1_3_change.png)
 
 ## Use
 
@@ -55,14 +62,17 @@ Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: lock, design, bench, coverage and mutants of both levels, the lane flow through placement, the floorplan check, equivalence, the early sign-off checks and the proof of the gated bank |
-| `make final-lane`, `make final-top` | build one level to GDS, with its views or its flat GDS; the top reads the routed lane's views |
-| `make signoff` | rebuild both levels to GDS, run the whole sign-off of the lane and then of the top, and the own checks |
+| `make ci` | the CI checks: lock, design, bench, coverage and mutants of both levels (the top as of release 1.3, with two more mutant draws that reach the lines it adds), the lane flow through placement, the floorplan check, equivalence, the early sign-off checks and the proof of the gated bank |
+| `make final-lane`, `make final-top` | build one level to GDS, with its views or its flat GDS; the top reads the routed lane's views; these are the 1.2 layouts |
+| `make final-top-1.3`, `make synth-top-1.3` | check the 1.2 layouts against their release digests, make the 1.3 change in metal on the top (build/dittany_vrf_1_3/), and synthesize the 1.3 RTL alone as its reference |
+| `make eco-sources` | apply the patches in eco/ to a copy of the sources in build/eco/src |
+| `make metal-change-report` | wire length and vias of the nets that the change routed, and of every net wired differently from 1.2 |
+| `make signoff` | rebuild both levels to GDS and make the 1.3 change, run the whole sign-off of the lane and then of the 1.3 top, and the own checks |
 | `make checks`, `make checks-test` | the own checks of the targets that sign-off does not measure, and the runs that show each refusing a bad input |
 | `make release` | the release runs of both levels at the sign-off command's release bars, after `make signoff` and `make handoff` |
 | `make handoff` | the hand-off views in build/handoff/, each read back by the tool that uses it (doc/integration.rst) |
 | `make pictures` | the layout and floorplan pictures in doc/images/ from the final layouts |
-| `make digests` | content digests of both levels' final DEF and GDS, time stamps left out, the base of a change in metal alone |
+| `make digests` | content digests of the lane's, the 1.2 top's and the 1.3 top's final DEF and GDS, time stamps left out |
 | `make hold-buffer-classes` | the lane's hold buffers by the endpoint class that they serve |
 
 `build/` may be a link to a folder elsewhere; the Makefile creates it if it is missing.
@@ -73,7 +83,8 @@ A stage runs again only when the contents of its inputs change.
 | folder | contents |
 |---|---|
 | doc/ | the plan (specification of the inside), the interface, the design review, the integration notes |
-| rtl/, models/ | RTL, and the simulation model of the register file bank |
+| rtl/, models/ | RTL as frozen for release 1.2, and the simulation model of the register file bank |
+| eco/ | the release 1.3 change: patches of the RTL and the bench, and the patch list of the change in metal |
 | tb/, tests/ | the testbench and reference model, the benches of the own checks, test inputs |
 | constraints/ | SDC by level and mode |
 | flow/, scripts/ | the layout flow by stage and level, the own checks |
