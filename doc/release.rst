@@ -42,7 +42,7 @@ The change
 The RTL of the change (``eco/rtl.patch``) adds four registers: ``write_clear_q``, the port register of ``s_axi_wdata[1]``; ``error_clear_seen`` and ``error_flag`` in the ``clk`` domain; and ``error_seen_q``, the read sample.
 The patch list ``eco/status_error.tsv`` builds them from spare flops and builds the clear decode, the flag's next state and the read data terms from spare gates and existing nets of the read mux, the ``CTRL`` decode and the completion port register.
 The stage ``flow/dittany_vrf/metal_change.tcl`` makes the connections on the rebuilt 1.2 database and routes the changed nets by incremental global and detailed routing.
-The router can not hold the wires of other nets, and it moved neighbours in its search windows, so 866 of the top's 20,465 nets are wired differently from 1.2, every cell fixed.
+The router cannot hold the wires of other nets, and it moved neighbours in its search windows, so 866 of the top's 20,465 nets are wired differently from 1.2, every cell fixed.
 
 The patched top netlist is proved equal to the 1.3 RTL synthesized alone (sign-off, equiv) and to the 1.3 RTL (rtl).
 The same two proofs fail on the unchanged 1.2 netlist, on read data bits 1, 8 and 9, with the four new registers unpartnered (runs/metal-change-1-3.rst).
@@ -138,7 +138,7 @@ Release 1.3 against 1.2
      - 5,800.7 um, 9,527 vias (839 nets)
      - 6,828.6 um, 9,764 vias
 
-The worst flat hold at FF is now the new path from ``write_addr_q[4]`` through the clear decode to ``error_clear_seen``, +6.8 ps.
+The worst flat hold at FF is now the new path from ``write_addr_q[4]`` through the clear decode to ``error_clear_seen``, +6.8 ps, and the top's worst hold at SS the new path from ``error_flag`` to ``error_seen_q``, +36.4 ps.
 
 Digests of release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -220,7 +220,8 @@ The items of release 1.2 below still stand, and the change adds these:
 - The clear request crosses from ``axi_clk`` to ``clk`` as a pulse one ``axi_clk`` cycle long, which the ``clk`` side takes only at the edge that takes the write, where the plan's other crossings are levels or toggles. A toggle needed three more flops than the spares within reach (doc/plan.rst, Release 1.3 change in metal). The assertion ``clear_request_length`` holds the request to two ``clk`` edges in every bench run.
 - The four new flops are plain flops outside the scan chains. Scan tests neither them nor their logic, and the shift mode leaves ``ERROR`` arbitrary until ``rst_n``.
 - The flat hold at FF fell from +10.0 to +6.8 ps on the new path into ``error_clear_seen``; no spare was spent on it.
-- The router moved the wires of 866 nets, not only the 54 whose pins changed, because it can not hold its neighbours' wires. Four clock leaves were routed again whole, which moved the top's hold at SS from +38.8 to +36.4 ps.
+- The router moved the wires of 866 nets, not only the 54 whose pins changed, because it cannot hold its neighbours' wires. Four clock leaves were routed again whole.
+- The top's worst hold at SS is now the new path from ``error_flag`` to ``error_seen_q``, +36.4 ps against +38.8 ps on a scan link in 1.2; at FF the worst path is that of 1.2, 0.2 ps tighter.
 - The branch of ``s_axi_wdata[1]`` runs out to set 0_1, 20 um west, for its hold delay, and ``error_clear`` runs 56.5 um from set 0_1 to set 1_4.
 - Another mutant draw (seed 3) catches 25 of 30, under the bar; its survivors lie in 1.2 logic, power-saving enables and a lane step counter of the kinds that runs/mutants.rst gives, and no test was added for them.
 - The bench's reset cases do not require a clearing write or a read to land exactly at the edge where a reset acts; the reference model judges whatever lands there.
