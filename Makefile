@@ -11,14 +11,15 @@ bank_lef := $(platform)/lef/fakeregfile_64x64.lef
 # The make files themselves are left out, so that a new target rebuilds nothing.
 common := flow/setup.tcl $(tool_files)
 
-# The top of the release is release 1.3, a change in metal on the rebuilt 1.2 layout (flow/eco.mk).
-# Its RTL and bench are the frozen sources with the patches in eco/ applied to a copy.
-eco_src := build/eco/src
-top_build ?= build/dittany_vrf_1_3
-top_config ?= dittany_vrf_1_3
-rtl_root ?= $(eco_src)
-bench_dir ?= $(eco_src)/tb
-spare_patch_list ?= eco/status_error.tsv
+# Both levels are built for the 1.0 GHz grade, and the one layout of each is signed off at both grades.
+lane_configs := vrf_lane vrf_lane_1ghz
+top_configs := dittany_vrf dittany_vrf_1ghz
+lane_flow_sdc := constraints/vrf_lane_1ghz.func.sdc
+top_flow_sdc := constraints/dittany_vrf_1ghz.func.sdc
+top_build ?= build/dittany_vrf
+top_config ?= dittany_vrf
+rtl_root ?= .
+bench_dir ?= tb
 
 .PHONY: synth-lane place-lane cts-lane route-lane final-lane picture-lane picture-top pictures synth-top place-top ci-flow check-floorplan-lane check-floorplan-top check-floorplan-test equiv-lane equiv-top early-lane early-top handoff FORCE
 
@@ -31,11 +32,10 @@ picture-lane: build/vrf_lane/final.png
 picture-top: build/dittany_vrf/final.png
 
 # the layout pictures of the documents, drawn from the final layouts
-pictures: build/vrf_lane/final.png $(top_build)/final.png build/dittany_vrf/floorplan.png $(top_build)/change.png
+pictures: build/vrf_lane/final.png $(top_build)/final.png build/dittany_vrf/floorplan.png
 	cp build/vrf_lane/final.png doc/images/vrf_lane_final.png
 	cp $(top_build)/final.png doc/images/dittany_vrf_final.png
 	cp build/dittany_vrf/floorplan.png doc/images/dittany_vrf_floorplan.png
-	cp $(top_build)/change.png doc/images/dittany_vrf_1_3_change.png
 synth-top: build/dittany_vrf/synth.v
 place-top: build/dittany_vrf/place.odb
 
@@ -58,7 +58,6 @@ include flow/vrf_lane/rules.mk
 include flow/dittany_vrf/rules.mk
 include scripts/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # checks
 check-floorplan-lane: build/vrf_lane/place.odb
@@ -86,11 +85,17 @@ equiv-top: build/dittany_vrf/place.odb
 	EQUIV_CLOCKS="clk axi_clk" EQUIV_MACRO_LIBS=build/vrf_lane/vrf_lane_SS.lib EQUIV_BLACKBOXES=vrf_lane \
 	  $(call equivalence,dittany_vrf,build/dittany_vrf/place.v,$(top_sources))
 
+# the early checks of both grades; each run has a folder of its own
 early-lane: build/vrf_lane/place.odb
-	signoff run signoff/vrf_lane.toml --early build/vrf_lane/place.def
+	for config in $(lane_configs); do \
+	  signoff run signoff/$$config.toml --early build/vrf_lane/place.def --out build/signoff/early_$$config || exit 1; \
+	done
 
 early-top: build/dittany_vrf/early/synth.v
-	signoff run signoff/dittany_vrf.toml --early build/dittany_vrf/early/synth.v -D lane=build/vrf_lane/placed -D lane_model=rtl/vrf_lane.sv
+	for config in $(top_configs); do \
+	  signoff run signoff/$$config.toml --early build/dittany_vrf/early/synth.v --out build/signoff/early_$$config \
+	    -D lane=build/vrf_lane/placed -D lane_model=rtl/vrf_lane.sv || exit 1; \
+	done
 
 ci-flow: place-lane
 	$(MAKE) check-floorplan-lane check-floorplan-test equiv-lane
@@ -98,41 +103,39 @@ ci-flow: place-lane
 	$(MAKE) early-top
 
 # continuous integration
+# The bench, coverage and mutants run at 850 MHz; the 1.0 GHz configurations differ only in their limits,
+# constraints and clock periods, so their lock is compared.
 ci_checks ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/vrf_lane.toml --only $(ci_checks) --out build/signoff/ci_vrf_lane
-	signoff run signoff/$(top_config).toml --only $(ci_checks) --out build/signoff/ci_$(top_config) -D lane_model=rtl/vrf_lane.sv
+	signoff run signoff/dittany_vrf.toml --only $(ci_checks) --out build/signoff/ci_dittany_vrf -D lane_model=rtl/vrf_lane.sv
+	signoff run signoff/vrf_lane_1ghz.toml --only lock --out build/signoff/ci_vrf_lane_1ghz
+	signoff run signoff/dittany_vrf_1ghz.toml --only lock --out build/signoff/ci_dittany_vrf_1ghz -D lane_model=rtl/vrf_lane.sv
 
-# Two more draws of the top's mutants, whose seeds put mutants on the lines that release 1.3 adds.
-ci_mutant_seeds ?= 2 4
-.PHONY: ci-mutants-change
-ci-mutants-change: eco-sources
-	for seed in $(ci_mutant_seeds); do \
-	  signoff run signoff/$(top_config).toml --only mutants --seed $$seed --out build/signoff/ci_mutants_seed$$seed \
-	    -D lane_model=rtl/vrf_lane.sv || exit 1; \
-	done
+ci: ci-function ci-flow check-bank_gate
 
-ci: ci-function ci-mutants-change ci-flow check-bank_gate
-
-# sign-off of both levels from the routed layouts, then the own checks
-# The lane's whole run comes first, since the top's levels check reads its verdict. The top is release 1.3's.
+# sign-off of the one layout of each level at both grades, then the own checks at both grades
+# The lane's whole runs come first, since the top's levels check reads their verdicts.
 .PHONY: signoff
-signoff: final-lane final-top-1.3 synth-top-1.3
+signoff: final-lane final-top
 	signoff run signoff/vrf_lane.toml
-	signoff run signoff/$(top_config).toml
-	$(MAKE) -k checks check-floorplan-lane check-floorplan-top
+	signoff run signoff/vrf_lane_1ghz.toml
+	signoff run signoff/dittany_vrf.toml
+	signoff run signoff/dittany_vrf_1ghz.toml
+	$(MAKE) -k checks checks-1ghz check-floorplan-lane check-floorplan-top
 
 # the release bars on the same layouts, after make signoff and make handoff
 .PHONY: release
 release:
 	signoff run signoff/vrf_lane.toml --release
-	signoff run signoff/$(top_config).toml --release
+	signoff run signoff/vrf_lane_1ghz.toml --release
+	signoff run signoff/dittany_vrf.toml --release
+	signoff run signoff/dittany_vrf_1ghz.toml --release
 
 # content digests of the final layouts, the base of a later change in metal alone
 .PHONY: digests
-digests: final-lane final-top final-top-1.3
+digests: final-lane final-top
 	python3 scripts/layout_digest.py build/vrf_lane/final.def build/vrf_lane/final.gds \
-	  build/dittany_vrf/final.def build/dittany_vrf/final.gds \
-	  $(top_build)/final.def $(top_build)/final.gds | tee build/digests.txt
+	  build/dittany_vrf/final.def build/dittany_vrf/final.gds | tee build/digests.txt

@@ -70,7 +70,8 @@
       "+test=reset_sweep",
       "+test=reset_traffic",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=status"
     ],
     "timescale": "1ns/1ps"
   },

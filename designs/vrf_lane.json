@@ -58,7 +58,8 @@
       "+test=reset_sweep",
       "+test=reset_traffic",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=status"
     ],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"

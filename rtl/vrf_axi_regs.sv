@@ -26,10 +26,12 @@ module vrf_axi_regs (
   input  logic [31:0] store_count,
   input  logic [31:0] error_count,
   input  logic [31:0] stall_count,
-  output logic        count_enable
+  input  logic        error_flag,
+  output logic        count_enable,
+  output logic        status_clear
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4456_0104;
+  localparam logic [31:0] IDENTITY = 32'h4456_0204;
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] CTRL_ADDR = 12'h004;
   localparam logic [11:0] STATUS_ADDR = 12'h008;
@@ -45,11 +47,13 @@ module vrf_axi_regs (
   logic        write_take;
   logic [11:0] write_addr_q;
   logic        write_bit_q;
+  logic        write_clear_q;
   logic        read_take;
   logic        read_pending_q;
   logic [11:0] read_addr_q;
   logic        count_enable_seen_q;
   logic        busy_seen_q;
+  logic        error_seen_q;
   logic [31:0] tmma_count_seen_q;
   logic [31:0] load_count_seen_q;
   logic [31:0] store_count_seen_q;
@@ -85,6 +89,7 @@ module vrf_axi_regs (
     if (write_offer) begin
       write_addr_q <= s_axi_awaddr;
       write_bit_q <= s_axi_wdata[0];
+      write_clear_q <= s_axi_wdata[1];
     end
   end
 
@@ -96,6 +101,9 @@ module vrf_axi_regs (
       count_enable <= write_bit_q;
     end
   end
+
+  // STATUS write, one to clear ERROR in the clk domain
+  assign status_clear = write_take && write_addr_q == STATUS_ADDR && write_clear_q;
 
   // read handshake
   assign read_take = s_axi_arvalid && s_axi_arready;
@@ -119,6 +127,7 @@ module vrf_axi_regs (
       read_addr_q <= s_axi_araddr;
       count_enable_seen_q <= count_enable;
       busy_seen_q <= busy;
+      error_seen_q <= error_flag;
       tmma_count_seen_q <= tmma_count;
       load_count_seen_q <= load_count;
       store_count_seen_q <= store_count;
@@ -131,7 +140,7 @@ module vrf_axi_regs (
     case (read_addr_q)
       ID_ADDR: read_word = IDENTITY;
       CTRL_ADDR: read_word = {31'd0, count_enable_seen_q};
-      STATUS_ADDR: read_word = {31'd0, busy_seen_q};
+      STATUS_ADDR: read_word = {30'd0, error_seen_q, busy_seen_q};
       TMMA_COUNT_ADDR: read_word = tmma_count_seen_q;
       LOAD_COUNT_ADDR: read_word = load_count_seen_q;
       STORE_COUNT_ADDR: read_word = store_count_seen_q;

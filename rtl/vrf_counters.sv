@@ -11,7 +11,9 @@ module vrf_counters (
   output logic [31:0] store_count,
   output logic [31:0] error_count,
   output logic [31:0] stall_count,
-  output logic        busy
+  output logic        busy,
+  input  logic        error_clear,
+  output logic        error_flag
 );
 
   localparam logic [1:0] KIND_TMMA = 2'd0;
@@ -20,6 +22,8 @@ module vrf_counters (
   localparam logic [1:0] KIND_REFUSED = 2'd3;
 
   logic counting;
+  logic error_set;
+  logic error_clear_seen;
 
   // COUNT_EN is read straight from CTRL in the axi_clk domain as a timed synchronous
   // crossing, so a write acts on events from the next clk edge on.
@@ -59,5 +63,29 @@ module vrf_counters (
       busy <= active;
     end
   end
+
+  // STATUS.ERROR
+  // The clear request from the axi_clk domain is high for one axi_clk cycle, so it is seen at two clk
+  // edges. It acts only at the second, which is the edge that takes the write.
+  assign error_set = report && report_kind == KIND_REFUSED;
+
+  always_ff @(posedge clk) begin
+    error_clear_seen <= error_clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error_flag <= 1'b0;
+    end else if (error_set) begin
+      error_flag <= 1'b1;
+    end else if (error_clear && error_clear_seen) begin
+      error_flag <= 1'b0;
+    end
+  end
+
+  clear_request_length: assert property (
+    @(posedge clk) disable iff (reset)
+    error_clear && error_clear_seen |=> !error_clear
+  );
 
 endmodule

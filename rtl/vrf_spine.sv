@@ -165,6 +165,8 @@ module vrf_spine (
 
   logic              count_enable;
   logic              busy;
+  logic              error_flag;
+  logic              status_clear;
   logic [31:0]       tmma_count;
   logic [31:0]       load_count;
   logic [31:0]       store_count;
@@ -472,7 +474,9 @@ module vrf_spine (
     .store_count  (store_count),
     .error_count  (error_count),
     .stall_count  (stall_count),
-    .busy         (busy)
+    .busy         (busy),
+    .error_clear  (status_clear),
+    .error_flag   (error_flag)
   );
 
   // control registers
@@ -502,7 +506,9 @@ module vrf_spine (
     .store_count   (store_count),
     .error_count   (error_count),
     .stall_count   (stall_count),
-    .count_enable  (count_enable)
+    .error_flag    (error_flag),
+    .count_enable  (count_enable),
+    .status_clear  (status_clear)
   );
 
   // A strip beat enters the spine output register five edges after its read command,

@@ -7,7 +7,7 @@ set vcd $::env(VCD)
 set simulation_log $::env(SIMULATION_LOG)
 set name power_$window
 set corner TT
-set constraints constraints/dittany_vrf.func.sdc
+set constraints $::env(POWER_SDC)
 
 proc stop {text} {
   puts "$::name FAIL $text"

@@ -11,7 +11,7 @@ verdict = status=0; $(3) || status=$$?; python3 $(CURDIR)/scripts/verdict.py $(1
 # reset from an unknown state
 reset_x_run = $(call simulate,$(1)/reset_x.log,reset_x_tb,-f rtl/lane.f -f rtl/spine.f tests/reset_x/reset_x_tb.sv $(call cell_models,$(cell_verilog)))
 
-check-reset_x: build/eco/applied
+check-reset_x:
 	@mkdir -p $(checks_dir)
 	@cd $(rtl_root) && $(call verdict,reset_x,$(abspath $(checks_dir))/reset_x.log,$(call reset_x_run,$(abspath $(checks_dir))))
 
@@ -40,7 +40,7 @@ bound_checks_verdict = status=0; $(call bound_checks_run,$(1)) || status=$$?; \
   fi
 
 .PHONY: check-bound_checks check-bound_checks-test
-check-bound_checks: build/eco/applied
+check-bound_checks:
 	@mkdir -p $(checks_dir)
 	@cd $(rtl_root) && $(call bound_checks_verdict,$(abspath $(checks_dir)))
 
@@ -93,6 +93,7 @@ check-hold_buffers-test check-slvt_share-test: check-%-test:
 lane_signoff ?= build/signoff/vrf_lane
 top_signoff ?= build/signoff/$(top_config)
 flat_sdc ?= constraints/dittany_vrf.func.sdc
+bench_period ?= 1.1765
 flat_shift_sdc ?= constraints/dittany_vrf.shift.sdc
 
 # $(call flat_session,log,corner,constraints,mode)
@@ -197,16 +198,17 @@ check-scan_shift-test:
 
 power_netlists = $(lane_signoff)/layout/final.v $(top_signoff)/layout/final.v
 
-$(checks_dir)/workload.log: build/eco/applied FORCE
+$(checks_dir)/workload.log: FORCE
 	@mkdir -p $(checks_dir); status=0; \
 	if python3 scripts/cell_models.py --out $(checks_dir)/power_cells.v --models $(platform_models) --netlists $(power_netlists) > $@ 2>&1; then \
 	  $(call simulate,$@,dittany_vrf_tb power_dump,$(checks_dir)/power_cells.v $(power_netlists) models/fakeregfile_64x64.sv \
 	    +incdir+tests/cases $(bench_dir)/vrf_model.sv $(bench_dir)/dittany_vrf_tb.sv tests/idle_power/power_dump.sv \
-	    +test=workload +dump=$(checks_dir)/workload.vcd) || status=$$?; \
+	    +test=workload +period_ns=$(bench_period) +dump=$(checks_dir)/workload.vcd) || status=$$?; \
 	else status=1; fi; echo $$status > $@.status
 
 # $(call power_session,log,window,simulation log)
 power_session = status=0; $(call check_layout,$(1),scripts/check_idle_power.tcl,LEVEL=dittany_vrf BUILD=build/dittany_vrf WINDOW=$(2) \
+    POWER_SDC=$(flat_sdc) \
     TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
     TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
     TOP_SPEF=$(top_signoff)/parasitics/TT.spef LANE_SPEF=$(lane_signoff)/parasitics/TT.spef \
@@ -241,7 +243,7 @@ spare_check = python3 scripts/check_spares.py --level $(1) --def $(2) --config f
   --plan build/$(1)/spares.tsv --chains build/$(1)/scan_chains.tsv $(foreach lef,$(spare_lefs),--lef $(lef)) \
   $(if $(3),--used $(3))
 
-# the patch list of a change in metal, whose spares the top's run counts as taken (eco/status_error.tsv for 1.3)
+# the patch list of a change in metal, whose spares the top's run counts as taken
 spare_patch_list ?=
 
 check-spares:
@@ -281,118 +283,31 @@ check-spares-test:
 	  grep -q "$$pattern" $(checks_dir)/vrf_lane_broken.out || { echo "missing: $$pattern"; exit 1; }; done
 	@echo "spares refused tests/cases/spares_broken.awk, as it must"
 	@mkdir -p $(spare_case)
-	@awk -f tests/cases/spares_connect.awk $(spare_list) $(base_top_def) $(base_top_def) > $(spare_case)/connected.def
+	@awk -f tests/cases/spares_connect.awk $(spare_list) $(top_def) $(top_def) > $(spare_case)/connected.def
 	@$(call spare_check,dittany_vrf,$(spare_case)/connected.def,$(spare_list)) > $(spare_case)/connected.out || \
 	  { cat $(spare_case)/connected.out; echo "spares failed the top connected by $(spare_list)"; exit 1; }
 	@cat $(spare_case)/connected.out
 	@echo "spares passed the top connected by $(spare_list) with that list, as it must"
 	@$(call spare_refused,connected,the top connected by $(spare_list) without that list,$(spare_case)/connected.def,,\
 	  spare_0_2_flop/D is not on the tie net of spare_0_2)
-	@$(call spare_refused,unchanged,the unchanged top with $(spare_list),$(base_top_def),$(spare_list),\
+	@$(call spare_refused,unchanged,the unchanged top with $(spare_list),$(top_def),$(spare_list),\
 	  spare_0_2_flop/D is taken and still on the tie net of spare_0_2)
-	@awk -f tests/cases/spares_stripped.awk $(base_top_def) > $(spare_case)/stripped.def
+	@awk -f tests/cases/spares_stripped.awk $(top_def) > $(spare_case)/stripped.def
 	@$(call spare_refused,stripped,the top without its spares with $(spare_list),$(spare_case)/stripped.def,$(spare_list),\
 	  no spare cells)
 
-# a change in metal alone against its base: the layers below M1 and the placed components
-.PHONY: check-base_layers check-base_layers-test
+own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks spares bank_gate
 
-base_top_def ?= build/dittany_vrf/final.def
-base_top_gds ?= build/dittany_vrf/final.gds
-changed_top_def ?= $(top_build)/final.def
-changed_top_gds ?= $(top_build)/final.gds
-
-# $(call base_layers_check,def pair,gds pair): each pair is the base and the changed layout, or empty
-base_layers_check = $(PYTHON_EXE) scripts/check_base_layers.py --tech $(platform)/KLayout/asap7.lyt --threads 4 \
-  $(if $(1),--def dittany_vrf $(1)) $(if $(2),--gds dittany_vrf $(2))
-
-check-base_layers:
-	@$(call base_layers_check,$(base_top_def) $(changed_top_def),$(base_top_gds) $(changed_top_gds))
-
-# The base against itself must pass, and so must a copy with a square added on M2. A top with one cell moved, one
-# with a cell of another master, one with a cell added, one with an unreadable place, one against a missing DEF
-# and a copy with a square added on the gate layer must each fail.
-base_layers_case := $(checks_dir)/base_layers
-comma := ,
-# $(call base_layers_refused,case,description,def pair,gds pair,pattern)
-base_layers_refused = if $(call base_layers_check,$(3),$(4)) > $(base_layers_case)/$(1).out; then \
-    cat $(base_layers_case)/$(1).out; echo "base_layers passed $(2)"; exit 1; fi; \
-  cat $(base_layers_case)/$(1).out; \
-  grep -q "$(strip $(5))" $(base_layers_case)/$(1).out || { echo "base_layers failed $(2) without: $(strip $(5))"; exit 1; }; \
-  echo "base_layers refused $(2), as it must"
-
-check-base_layers-test:
-	@rm -rf $(base_layers_case) && mkdir -p $(base_layers_case)
-	@$(call base_layers_check,$(base_top_def) $(base_top_def),$(base_top_gds) $(base_top_gds)) > $(base_layers_case)/self.out || \
-	  { cat $(base_layers_case)/self.out; echo "base_layers failed the base against itself"; exit 1; }
-	@cat $(base_layers_case)/self.out
-	@echo "base_layers passed the base against itself, as it must"
-	@for edit in moved_cell swapped_master added_cell garbled_line; do \
-	  awk -f tests/cases/base_layers_$$edit.awk $(base_top_def) > $(base_layers_case)/$$edit.def || exit 1; done
-	@$(call base_layers_refused,moved_cell,tests/cases/base_layers_moved_cell.awk,$(base_top_def) $(base_layers_case)/moved_cell.def,,\
-	  ^base_layers FAIL dittany_vrf def: 1 moved or turned$(comma) first spare_0_2_buf PLACED ( 47736 8640 ) N is now PLACED ( 47790 8640 ) N)
-	@$(call base_layers_refused,swapped_master,tests/cases/base_layers_swapped_master.awk,$(base_top_def) $(base_layers_case)/swapped_master.def,,\
-	  ^base_layers FAIL dittany_vrf def: 1 with another master$(comma) first spare_0_2_nand2 NAND2x1_ASAP7_75t_R is now NOR2x1_ASAP7_75t_R)
-	@$(call base_layers_refused,added_cell,tests/cases/base_layers_added_cell.awk,$(base_top_def) $(base_layers_case)/added_cell.def,,\
-	  ^base_layers FAIL dittany_vrf def: 1 added$(comma) first eco_added_buf BUFx2_ASAP7_75t_R)
-	@$(call base_layers_refused,garbled_line,tests/cases/base_layers_garbled_line.awk,$(base_top_def) $(base_layers_case)/garbled_line.def,,\
-	  ^base_layers FAIL dittany_vrf def: .*line [0-9]*: can't parse '- spare_0_2_xor2)
-	@$(call base_layers_refused,missing_def,a missing changed DEF,$(base_top_def) $(base_layers_case)/missing.def,,\
-	  ^base_layers FAIL dittany_vrf def: missing $(base_layers_case)/missing.def)
-	@$(PYTHON_EXE) tests/cases/base_layers_added_shape.py $(base_top_gds) $(base_layers_case)/added_shape.gds dittany_vrf 7/0
-	@$(call base_layers_refused,added_shape,tests/cases/base_layers_added_shape.py on 7/0,,$(base_top_gds) $(base_layers_case)/added_shape.gds,\
-	  ^base_layers FAIL dittany_vrf gds: 1 difference$(comma) first 7/0 Gate drawing: 1 polygon in the XOR)
-	@$(PYTHON_EXE) tests/cases/base_layers_added_shape.py $(base_top_gds) $(base_layers_case)/metal_shape.gds dittany_vrf 20/0
-	@$(call base_layers_check,,$(base_top_gds) $(base_layers_case)/metal_shape.gds) > $(base_layers_case)/metal_shape.out || \
-	  { cat $(base_layers_case)/metal_shape.out; echo "base_layers failed tests/cases/base_layers_added_shape.py on 20/0"; exit 1; }
-	@head -n 1 $(base_layers_case)/metal_shape.out
-	@echo "base_layers passed tests/cases/base_layers_added_shape.py on 20/0 (M2), as it must"
-
-# content digests against those of release 1.2 in the release notes
-# Before the change in metal both levels are checked, after it only the lane (base_digest_levels=vrf_lane).
-.PHONY: check-base_digests check-base_digests-test
-
-base_build ?= build
-base_digest_levels ?= vrf_lane dittany_vrf
-base_digest_check = python3 scripts/check_base_digests.py --notes doc/release.rst --release 1.2
-
-check-base_digests:
-	@$(base_digest_check) $(foreach level,$(base_digest_levels),$(base_build)/$(level)/final.def $(base_build)/$(level)/final.gds)
-
-# Copies of the lane's DEF and GDS with one byte changed must fail, and a copy of its GDS with new library time
-# stamps alone must pass. Release notes whose section Release 1.2 is renamed must fail.
-digest_case := $(checks_dir)/base_digests
-check-base_digests-test:
-	@rm -rf $(digest_case) && mkdir -p $(digest_case)
-	@for item in byte:def byte:gds time:gds; do \
-	  mode=$${item%:*}; suffix=$${item#*:}; \
-	  python3 tests/cases/base_digests_edit.py $$mode $(base_build)/vrf_lane/final.$$suffix \
-	    $(digest_case)/$$mode/build/vrf_lane/final.$$suffix || exit 1; \
-	done
-	@for suffix in def gds; do \
-	  file=$(digest_case)/byte/build/vrf_lane/final.$$suffix; \
-	  if $(base_digest_check) $$file > $(digest_case)/byte_$$suffix.out; then \
-	    cat $(digest_case)/byte_$$suffix.out; echo "base_digests passed the lane's $$suffix with one byte changed"; exit 1; fi; \
-	  cat $(digest_case)/byte_$$suffix.out; \
-	  grep -q "^base_digests FAIL $$file: [0-9a-f]\{64\}, release 1.2 gives" $(digest_case)/byte_$$suffix.out || exit 1; \
-	  echo "base_digests refused the lane's $$suffix with one byte changed, as it must"; \
-	done
-	@$(base_digest_check) $(digest_case)/time/build/vrf_lane/final.gds || \
-	  { echo "base_digests failed the lane's GDS with new library time stamps"; exit 1; }
-	@echo "base_digests passed the lane's GDS with new library time stamps, as it must"
-	@sed 's/^Release 1\.2$$/Release 1.2 draft/' doc/release.rst > $(digest_case)/release.rst
-	@if python3 scripts/check_base_digests.py --notes $(digest_case)/release.rst --release 1.2 $(base_build)/vrf_lane/final.def \
-	  > $(digest_case)/notes.out; then cat $(digest_case)/notes.out; echo "base_digests passed notes without the section"; exit 1; fi
-	@cat $(digest_case)/notes.out
-	@grep -q "^base_digests FAIL 0 sections titled Release 1.2" $(digest_case)/notes.out
-	@echo "base_digests refused release notes without the section Release 1.2, as it must"
-
-own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks spares bank_gate \
-  base_layers base_digests
-
-.PHONY: checks checks-test
+.PHONY: checks checks-test checks-1ghz
 checks: $(addprefix check-,$(own_checks))
 checks-test: $(addsuffix -test,$(addprefix check-,$(own_checks)))
+
+# The checks that depend on the clock period again at the 1.0 GHz grade, on the same layouts. The others read
+# cells, chains or the RTL, which the grade does not change.
+grade_checks := flat_timing clock_skew tap_spread idle_power
+checks-1ghz:
+	$(MAKE) -k $(addprefix check-,$(grade_checks)) checks_dir=build/checks_1ghz bench_period=1.0 \
+	  flat_sdc=constraints/dittany_vrf_1ghz.func.sdc top_signoff=build/signoff/dittany_vrf_1ghz lane_signoff=build/signoff/vrf_lane_1ghz
 
 # gated bank against the ungated one, proved on the register file model
 .PHONY: check-bank_gate check-bank_gate-test

@@ -103,11 +103,11 @@ reason = "bits 63 to 27 of the instruction word are ignored (Dittany-VRF interfa
 [[allow]]
 what = "unread_input"
 names = [
-  "s_axi_wdata[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]",
+  "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]",
   "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]",
   "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]",
   "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
   "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
   "s_axi_wdata[31]", "s_axi_wstrb",
 ]
-reason = "a write changes CTRL bit 0 alone, and wstrb is ignored (Dittany-VRF interface, Control registers)"
+reason = "a write changes CTRL bit 0 and STATUS bit 1 alone, and wstrb is ignored (Dittany-VRF interface, Control registers)"

@@ -17,7 +17,7 @@ package vrf_model_pkg;
   localparam int COUNT_ERROR = 3;
   localparam int COUNT_STALL = 4;
 
-  localparam bit [31:0] ID_VALUE = 32'h4456_0104;
+  localparam bit [31:0] ID_VALUE = 32'h4456_0204;
 
   // a variable rather than a localparam, so that simulators keep loops over it rolled
   int tile_size = 16;
@@ -243,6 +243,30 @@ package vrf_model_pkg;
       if (seen < low[index] || seen > high[index])
         return $sformatf("counter %0d read %0d, expected %0d..%0d", index, seen, low[index], high[index]);
       return "";
+    endfunction
+  endclass
+
+  // STATUS.ERROR as the set of values it may hold, because a clearing write
+  // taken at the edge where axi_rst_n acts may or may not have cleared it
+  class error_flag_model;
+    bit may0 = 1;
+    bit may1 = 0;
+
+    // one clk edge: a set wins over a clear at the same edge, and rst_n over both
+    function void step(bit reset, bit clear, bit clear_uncertain, bit set);
+      if (reset) begin
+        may0 = 1;
+        may1 = 0;
+        return;
+      end
+      if (clear) begin
+        may0 = 1;
+        if (!clear_uncertain) may1 = 0;
+      end
+      if (set) begin
+        may0 = 0;
+        may1 = 1;
+      end
     endfunction
   endclass
 

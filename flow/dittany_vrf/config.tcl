@@ -1,5 +1,5 @@
 set top dittany_vrf
-set sdc constraints/dittany_vrf.func.sdc
+set sdc constraints/dittany_vrf_1ghz.func.sdc
 set macro_libs [list build/vrf_lane/vrf_lane_SS.lib]
 set macro_lefs [list build/vrf_lane/vrf_lane.lef]
 set macro_fast_libs [list build/vrf_lane/vrf_lane_FF.lib]

@@ -9,18 +9,18 @@ final-top: build/dittany_vrf/final.gds build/dittany_vrf/top.gds signoff/dittany
 # The spine's inferred gates stay outside its two RTL gates. With gates behind them too (391 in all), the
 # spine's clock tree spread the flat clk skew to 88 ps and its hold buffers to 11.7% of the top's cells.
 top_synth_settings := SYNTH_NESTED_GATES=0
-build/dittany_vrf/synth.inputs: $(top_sources) $(lane_views) constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/synth.inputs: $(top_sources) $(lane_views) $(top_flow_sdc) $(common) FORCE
 	$(call stamp_settings,$(top_synth_settings))
 build/dittany_vrf/synth.v: build/dittany_vrf/synth.inputs
-	$(top_synth_settings) $(call synthesize,dittany_vrf,build/dittany_vrf,constraints/dittany_vrf.func.sdc,$(top_sources),build/vrf_lane/vrf_lane_SS.lib,build/vrf_lane/vrf_lane.lef)
+	$(top_synth_settings) $(call synthesize,dittany_vrf,build/dittany_vrf,$(top_flow_sdc),$(top_sources),build/vrf_lane/vrf_lane_SS.lib,build/vrf_lane/vrf_lane.lef)
 
 # synthesis against the placed lane, for the early checks alone
-build/dittany_vrf/early/synth.inputs: $(top_sources) $(placed_lane_views) constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/early/synth.inputs: $(top_sources) $(placed_lane_views) $(top_flow_sdc) $(common) FORCE
 	$(call stamp_settings,$(top_synth_settings))
 build/dittany_vrf/early/synth.v: build/dittany_vrf/early/synth.inputs
-	$(top_synth_settings) $(call synthesize,dittany_vrf,build/dittany_vrf/early,constraints/dittany_vrf.func.sdc,$(top_sources),build/vrf_lane/placed/vrf_lane_SS.lib,build/vrf_lane/placed/vrf_lane.lef)
+	$(top_synth_settings) $(call synthesize,dittany_vrf,build/dittany_vrf/early,$(top_flow_sdc),$(top_sources),build/vrf_lane/placed/vrf_lane_SS.lib,build/vrf_lane/placed/vrf_lane.lef)
 
-build/dittany_vrf/floorplan.inputs: build/dittany_vrf/synth.v $(lane_views) flow/dittany_vrf/floorplan.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/floorplan.inputs: build/dittany_vrf/synth.v $(lane_views) flow/dittany_vrf/floorplan.tcl flow/dittany_vrf/config.tcl $(top_flow_sdc) $(common) FORCE
 	$(stamp)
 build/dittany_vrf/floorplan.odb: build/dittany_vrf/floorplan.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/floorplan.tcl,floorplan)
@@ -35,22 +35,22 @@ build/dittany_vrf/scan.inputs: build/dittany_vrf/power.odb flow/scan.tcl flow/di
 build/dittany_vrf/scan.odb: build/dittany_vrf/scan.inputs
 	$(call layout,dittany_vrf,flow/scan.tcl,scan)
 
-build/dittany_vrf/place.inputs: build/dittany_vrf/scan.odb flow/place.tcl flow/scan_enable.tcl flow/spares.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/place.inputs: build/dittany_vrf/scan.odb flow/place.tcl flow/scan_enable.tcl flow/spares.tcl flow/dittany_vrf/config.tcl $(top_flow_sdc) $(common) FORCE
 	$(stamp)
 build/dittany_vrf/place.odb: build/dittany_vrf/place.inputs
 	$(call layout,dittany_vrf,flow/place.tcl,place)
 
-build/dittany_vrf/htree.inputs: build/dittany_vrf/place.odb flow/dittany_vrf/htree.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/htree.inputs: build/dittany_vrf/place.odb flow/dittany_vrf/htree.tcl flow/dittany_vrf/config.tcl $(top_flow_sdc) $(common) FORCE
 	$(stamp)
 build/dittany_vrf/htree.odb: build/dittany_vrf/htree.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/htree.tcl,htree)
 
-build/dittany_vrf/cts.inputs: build/dittany_vrf/htree.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/cts.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/flat_reference.tcl build/vrf_lane/scan_chains.tsv flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/cts.inputs: build/dittany_vrf/htree.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/cts.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/flat_reference.tcl build/vrf_lane/scan_chains.tsv flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl $(top_flow_sdc) $(common) FORCE
 	$(stamp)
 build/dittany_vrf/cts.odb: build/dittany_vrf/cts.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/cts.tcl,cts)
 
-build/dittany_vrf/route.inputs: build/dittany_vrf/cts.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/route.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/flat_reference.tcl build/vrf_lane/scan_chains.tsv flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/route.inputs: build/dittany_vrf/cts.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/route.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/flat_reference.tcl build/vrf_lane/scan_chains.tsv flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl $(top_flow_sdc) $(common) FORCE
 	$(stamp)
 build/dittany_vrf/route.odb: build/dittany_vrf/route.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/route.tcl,route)
@@ -60,7 +60,7 @@ build/dittany_vrf/eco.inputs: build/dittany_vrf/route.odb flow/eco.tcl flow/ditt
 build/dittany_vrf/eco.odb: build/dittany_vrf/eco.inputs
 	$(call layout,dittany_vrf,flow/eco.tcl,eco)
 
-build/dittany_vrf/final.inputs: build/dittany_vrf/eco.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/final.tcl flow/scan_enable_report.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl constraints/dittany_vrf.func.sdc $(common) FORCE
+build/dittany_vrf/final.inputs: build/dittany_vrf/eco.odb build/vrf_lane/vrf_lane_FF.lib flow/dittany_vrf/final.tcl flow/scan_enable_report.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/reports.tcl flow/dittany_vrf/config.tcl $(top_flow_sdc) $(common) FORCE
 	$(stamp)
 build/dittany_vrf/final.odb: build/dittany_vrf/final.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/final.tcl,final)

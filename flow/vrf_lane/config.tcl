@@ -1,5 +1,5 @@
 set top vrf_lane
-set sdc constraints/vrf_lane.func.sdc
+set sdc constraints/vrf_lane_1ghz.func.sdc
 set macro_libs [list $lib_dir/fakeregfile_64x64.lib]
 set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
 

@@ -1,11 +1,11 @@
 # Synthesis puts clock gates behind the lane's own gate too.
 lane_synth_settings := SYNTH_NESTED_GATES=1
-build/vrf_lane/synth.inputs: $(lane_sources) constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/synth.inputs: $(lane_sources) $(lane_flow_sdc) $(common) FORCE
 	$(call stamp_settings,$(lane_synth_settings))
 build/vrf_lane/synth.v: build/vrf_lane/synth.inputs
-	$(lane_synth_settings) $(call synthesize,vrf_lane,build/vrf_lane,constraints/vrf_lane.func.sdc,$(lane_sources),$(bank_lib),$(bank_lef))
+	$(lane_synth_settings) $(call synthesize,vrf_lane,build/vrf_lane,$(lane_flow_sdc),$(lane_sources),$(bank_lib),$(bank_lef))
 
-build/vrf_lane/floorplan.inputs: build/vrf_lane/synth.v flow/vrf_lane/floorplan.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/floorplan.inputs: build/vrf_lane/synth.v flow/vrf_lane/floorplan.tcl flow/vrf_lane/config.tcl $(lane_flow_sdc) $(common) FORCE
 	$(stamp)
 build/vrf_lane/floorplan.odb: build/vrf_lane/floorplan.inputs
 	$(call layout,vrf_lane,flow/vrf_lane/floorplan.tcl,floorplan)
@@ -20,17 +20,17 @@ build/vrf_lane/scan.inputs: build/vrf_lane/power.odb flow/scan.tcl flow/vrf_lane
 build/vrf_lane/scan.odb: build/vrf_lane/scan.inputs
 	$(call layout,vrf_lane,flow/scan.tcl,scan)
 
-build/vrf_lane/place.inputs: build/vrf_lane/scan.odb flow/place.tcl flow/scan_enable.tcl flow/spares.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/place.inputs: build/vrf_lane/scan.odb flow/place.tcl flow/scan_enable.tcl flow/spares.tcl flow/vrf_lane/config.tcl $(lane_flow_sdc) $(common) FORCE
 	$(stamp)
 build/vrf_lane/place.odb: build/vrf_lane/place.inputs
 	$(call layout,vrf_lane,flow/place.tcl,place)
 
-build/vrf_lane/cts.inputs: build/vrf_lane/place.odb flow/cts.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/cts.inputs: build/vrf_lane/place.odb flow/cts.tcl flow/vrf_lane/config.tcl $(lane_flow_sdc) $(common) FORCE
 	$(stamp)
 build/vrf_lane/cts.odb: build/vrf_lane/cts.inputs
 	$(call layout,vrf_lane,flow/cts.tcl,cts)
 
-build/vrf_lane/route.inputs: build/vrf_lane/cts.odb flow/route.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/route.inputs: build/vrf_lane/cts.odb flow/route.tcl flow/vrf_lane/config.tcl $(lane_flow_sdc) $(common) FORCE
 	$(stamp)
 build/vrf_lane/route.odb: build/vrf_lane/route.inputs
 	$(call layout,vrf_lane,flow/route.tcl,route)
@@ -40,7 +40,7 @@ build/vrf_lane/eco.inputs: build/vrf_lane/route.odb flow/eco.tcl flow/vrf_lane/c
 build/vrf_lane/eco.odb: build/vrf_lane/eco.inputs
 	$(call layout,vrf_lane,flow/eco.tcl,eco)
 
-build/vrf_lane/final.inputs: build/vrf_lane/eco.odb flow/finish.tcl flow/scan_enable_report.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/final.inputs: build/vrf_lane/eco.odb flow/finish.tcl flow/scan_enable_report.tcl flow/vrf_lane/config.tcl $(lane_flow_sdc) $(common) FORCE
 	$(stamp)
 build/vrf_lane/final.odb: build/vrf_lane/final.inputs
 	$(call layout,vrf_lane,flow/finish.tcl,finish)
@@ -56,14 +56,14 @@ build/vrf_lane/final.gds: $(lane_gds_inputs)
 # views
 # The top is built and signed off against the routed lane's views alone. The placed lane's views, under
 # their own folder, serve the early checks, which must not wait for the lane's back end.
-build/vrf_lane/views.inputs: build/vrf_lane/final.odb flow/views.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/views.inputs: build/vrf_lane/final.odb flow/views.tcl flow/vrf_lane/config.tcl $(lane_flow_sdc) $(common) FORCE
 	$(stamp)
 build/vrf_lane/vrf_lane_SS.lib build/vrf_lane/vrf_lane_TT.lib build/vrf_lane/vrf_lane_FF.lib build/vrf_lane/vrf_lane.lef &: build/vrf_lane/views.inputs
 	$(call layout,vrf_lane,flow/views.tcl,views_SS,CORNER=SS VIEW_STAGE=final VIEW_DIR=build/vrf_lane)
 	$(call layout,vrf_lane,flow/views.tcl,views_TT,CORNER=TT VIEW_STAGE=final VIEW_DIR=build/vrf_lane)
 	$(call layout,vrf_lane,flow/views.tcl,views_FF,CORNER=FF VIEW_STAGE=final VIEW_DIR=build/vrf_lane)
 
-build/vrf_lane/placed/views.inputs: build/vrf_lane/place.odb flow/views.tcl flow/vrf_lane/config.tcl constraints/vrf_lane.func.sdc $(common) FORCE
+build/vrf_lane/placed/views.inputs: build/vrf_lane/place.odb flow/views.tcl flow/vrf_lane/config.tcl $(lane_flow_sdc) $(common) FORCE
 	$(stamp)
 build/vrf_lane/placed/vrf_lane_SS.lib build/vrf_lane/placed/vrf_lane_TT.lib build/vrf_lane/placed/vrf_lane_FF.lib build/vrf_lane/placed/vrf_lane.lef &: build/vrf_lane/placed/views.inputs
 	$(call layout,vrf_lane,flow/views.tcl,placed/views_SS,CORNER=SS VIEW_STAGE=place VIEW_DIR=build/vrf_lane/placed)

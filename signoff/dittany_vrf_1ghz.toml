@@ -1,53 +1,44 @@
-include = ["signoff/dittany_vrf.limits.toml", "signoff/dittany_vrf.bumps.toml"]
-design = "designs/dittany_vrf_1_3.json"
+include = ["signoff/dittany_vrf_1ghz.limits.toml", "signoff/dittany_vrf.bumps.toml"]
+design = "designs/dittany_vrf_1ghz.json"
 
 # Every rising edge of axi_clk falls on a rising edge of clk (Dittany-VRF interface, Clocks).
 related_clocks = [["axi_clk", "clk"]]
 
-# The routed lane's views and netlist, and the layout of the top (the unchanged 1.2 layout may be named to
-# show that it fails the proof against the change's RTL). The early checks point at the placed lane's views, and the checks
+# The routed lane's views and netlist. The early checks point at the placed lane's views, and the checks
 # that need only the sources at the lane's RTL, since neither has a routed lane to read.
 [vars]
 lane = "build/vrf_lane"
 lane_model = "build/vrf_lane/final_logic.v"
-layout = "build/dittany_vrf_1_3"
 
-# The patched layout, and the change's RTL synthesized alone as its reference.
 [files]
-synth = "build/dittany_vrf_1_3/synth.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+synth = "build/dittany_vrf/synth.v"
+def = "build/dittany_vrf/final.def"
+gds = "build/dittany_vrf/final.gds"
 
-# The change is made in metal alone on the 1.2 layout (doc/plan.rst, Release 1.3 change in metal).
-[frozen]
-start = "build/dittany_vrf/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a change in the metal layers alone on the released 1.2 layout"
-
-# Power on the workload at TT, with each bank port clocked only when enabled (release 1.1: 96.45 mW).
+# Power on the workload at TT at the 1.0 GHz grade
 [[goal]]
 figure = "power_mw"
-max = 70.0
+max = 82.3
 
 # Ports that the specification's budgets leave out: the resets and the scan chains at half the period
 # of their clock, the clock drivers, and every port in the shift mode at a fifth of its period.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.588]
+input_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "axi_rst_n"
 modes = ["func"]
-input_ns = [0.0, 1.176]
+input_ns = [0.0, 1.000]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -65,7 +56,7 @@ load_ff = 4.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dittany_vrf.func.sdc"]
+sdc = ["constraints/dittany_vrf_1ghz.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -77,6 +68,7 @@ name = "vrf_lane"
 model = ["$lane_model"]
 lef = "$lane/vrf_lane.lef"
 gds = "build/vrf_lane/final.gds"
+report = "build/signoff/vrf_lane_1ghz/report.json"
 lib = { slow = "$lane/vrf_lane_SS.lib", typical = "$lane/vrf_lane_TT.lib", fast = "$lane/vrf_lane_FF.lib" }
 
 [[macro]]

@@ -1,0 +1,50 @@
+include = "signoff/vrf_lane_1ghz.limits.toml"
+design = "designs/vrf_lane_1ghz.json"
+
+[files]
+synth = "build/vrf_lane/synth.v"
+def = "build/vrf_lane/final.def"
+gds = "build/vrf_lane/final.gds"
+
+# Power on the workload at TT at the 1.0 GHz grade
+[[goal]]
+figure = "power_mw"
+max = 18.8
+
+# The lane's port budgets at the 1.0 GHz grade, one set for all four placements. Besides the 100 ps of skew,
+# the spine side has 375 ps of the cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vrf_lane_1ghz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrf_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and every clock gate's test enable joins scan_en after synthesis"

@@ -11,15 +11,11 @@ The right picture is the same layout with every layer shown (drawn by `flow/pict
 
 ## Status
 
-Release 1.3 is signed off (doc/release.rst).
-It adds the sticky `STATUS.ERROR` bit and the revision 0x02 in `ID` bits 15:8 (doc/interface.rst, Control registers), made in the metal layers alone on the released 1.2 layouts from 27 of the top's spare cells (doc/plan.rst, Release 1.3 change in metal; runs/metal-change-1-3.rst).
-No cell was added, removed, resized or moved, the layers below M1 equal those of 1.2, and the lane is unchanged, with the 1.2 layout digests.
-A clean checkout of commit d6c5343 ran `make signoff`, `make handoff`, `make release` and `make digests`, and both levels give SIGNOFF PASS at the release bars, with the power goals met and every own check passing, the spare and base-layer checks included (runs/signoff-release-1-3.rst).
-The patched top netlist is proved equal to the 1.3 RTL, which the unchanged 1.2 netlist fails.
-The frozen 1.2 sources in rtl/ and tb/ stay as they are, so that make rebuilds the 1.2 layouts as the base of the change; eco/ holds the change of the RTL and the bench as patches, and make applies them to a copy under build/eco/src.
-Releases 1.0 (commit 527d03a), 1.1 (commit e485b42) and 1.2 (commit 38f0067) remain rebuildable from their commits.
-signoff/pending is empty.
-The figures below come from the runs of commit d6c5343; the lane's equal those of release 1.2.
+Release 1.3 remains the released design, built from commit d6c5343 (doc/release.rst).
+Main is working toward release 1.4, which rebuilds both levels from RTL for a 1.0 GHz grade and signs the one layout of each level off twice, against the specification's 850 MHz limits and against the grade's limits (`signoff/vrf_lane_1ghz.toml`, `signoff/dittany_vrf_1ghz.toml`).
+The function is that of release 1.3: its RTL change is folded into rtl/, its bench is the locked bench in tb/, and its four new registers are scan flops like every other.
+The 1.3 change in metal, its configuration and its patch list are retired; releases 1.0 (commit 527d03a), 1.1 (commit e485b42), 1.2 (commit 38f0067) and 1.3 (commit d6c5343) remain rebuildable from their commits.
+No layout of release 1.4 is signed off yet, and the figures below are those of release 1.3, from the runs of commit d6c5343.
 
 | target | limit | lane | top, or flat where stated | from |
 |---|---|---|---|---|
@@ -62,17 +58,14 @@ Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: lock, design, bench, coverage and mutants of both levels (the top as of release 1.3, with two more mutant draws that reach the lines it adds), the lane flow through placement, the floorplan check, equivalence, the early sign-off checks and the proof of the gated bank |
-| `make final-lane`, `make final-top` | build one level to GDS, with its views or its flat GDS; the top reads the routed lane's views; these are the 1.2 layouts |
-| `make final-top-1.3`, `make synth-top-1.3` | check the 1.2 layouts against their release digests, make the 1.3 change in metal on the top (build/dittany_vrf_1_3/), and synthesize the 1.3 RTL alone as its reference |
-| `make eco-sources` | apply the patches in eco/ to a copy of the sources in build/eco/src |
-| `make metal-change-report` | wire length and vias of the nets that the change routed, and of every net wired differently from 1.2 |
-| `make signoff` | rebuild both levels to GDS and make the 1.3 change, run the whole sign-off of the lane and then of the 1.3 top, and the own checks |
-| `make checks`, `make checks-test` | the own checks of the targets that sign-off does not measure, and the runs that show each refusing a bad input |
-| `make release` | the release runs of both levels at the sign-off command's release bars, after `make signoff` and `make handoff` |
+| `make ci` | the CI checks: lock of all four configurations; design, bench, coverage and mutants of both levels at 850 MHz; the lane flow through placement, the floorplan check, equivalence, the early sign-off checks of both grades and the proof of the gated bank |
+| `make final-lane`, `make final-top` | build one level to GDS for the 1.0 GHz grade, with its views or its flat GDS; the top reads the routed lane's views |
+| `make signoff` | rebuild both levels to GDS, run the whole sign-off of the lane and then of the top at both grades, and the own checks at both grades |
+| `make checks`, `make checks-1ghz`, `make checks-test` | the own checks of the targets that sign-off does not measure at 850 MHz, those that depend on the period again at 1.0 GHz, and the runs that show each refusing a bad input |
+| `make release` | the release runs of all four configurations at the sign-off command's release bars, after `make signoff` and `make handoff` |
 | `make handoff` | the hand-off views in build/handoff/, each read back by the tool that uses it (doc/integration.rst) |
 | `make pictures` | the layout and floorplan pictures in doc/images/ from the final layouts |
-| `make digests` | content digests of the lane's, the 1.2 top's and the 1.3 top's final DEF and GDS, time stamps left out |
+| `make digests` | content digests of both levels' final DEF and GDS, time stamps left out |
 | `make hold-buffer-classes` | the lane's hold buffers by the endpoint class that they serve |
 
 `build/` may be a link to a folder elsewhere; the Makefile creates it if it is missing.
@@ -83,10 +76,9 @@ A stage runs again only when the contents of its inputs change.
 | folder | contents |
 |---|---|
 | doc/ | the plan (specification of the inside), the interface, the design review, the integration notes |
-| rtl/, models/ | RTL as frozen for release 1.2, and the simulation model of the register file bank |
-| eco/ | the release 1.3 change: patches of the RTL and the bench, and the patch list of the change in metal |
+| rtl/, models/ | RTL, and the simulation model of the register file bank |
 | tb/, tests/ | the testbench and reference model, the benches of the own checks, test inputs |
-| constraints/ | SDC by level and mode |
+| constraints/ | SDC by level, grade and mode |
 | flow/, scripts/ | the layout flow by stage and level, the own checks |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/, designs/ | sign-off configuration and pending items |
