@@ -14,8 +14,8 @@ common := flow/setup.tcl $(tool_files)
 # Both levels are built for the 1.0 GHz grade, and the one layout of each is signed off at both grades.
 lane_configs := vrf_lane vrf_lane_1ghz
 top_configs := dittany_vrf dittany_vrf_1ghz
-lane_flow_sdc := constraints/vrf_lane_1ghz.func.sdc
-top_flow_sdc := constraints/dittany_vrf_1ghz.func.sdc
+lane_flow_sdc := constraints/vrf_lane.func_1ghz.sdc
+top_flow_sdc := constraints/dittany_vrf.func_1ghz.sdc
 top_build ?= build/dittany_vrf
 top_config ?= dittany_vrf
 rtl_root ?= .
@@ -70,13 +70,19 @@ check-floorplan-top: build/dittany_vrf/place.odb
 	$(call layout,dittany_vrf,scripts/check_floorplan.tcl,check_placed,CHECK_STAGE=place)
 	@grep -h "PASS\|FAIL\|OPEN" build/dittany_vrf/check_start.log build/dittany_vrf/check_placed.log
 
-# The check must refuse a lane whose pins face away from the spine.
+# The check must refuse a lane whose pins face away from the spine, and a placed lane with one pin moved.
 check-floorplan-test: build/vrf_lane/place.odb
 	@if $(call layout,vrf_lane,scripts/check_floorplan.tcl,check_bad_case,CHECK_STAGE=place CHECK_DEF=tests/cases/lane_pins_west.def) 2>/dev/null; then \
 	  echo "check_floorplan passed tests/cases/lane_pins_west.def"; false; \
 	fi
 	@grep "^pin_side *FAIL" build/vrf_lane/check_bad_case.log
 	@echo "check_floorplan refused tests/cases/lane_pins_west.def, as it must"
+	@awk -f tests/cases/lane_pin_moved.awk build/vrf_lane/place.def > build/vrf_lane/pin_moved.def
+	@if $(call layout,vrf_lane,scripts/check_floorplan.tcl,check_pin_moved,CHECK_STAGE=place CHECK_DEF=build/vrf_lane/pin_moved.def) 2>/dev/null; then \
+	  echo "check_floorplan passed tests/cases/lane_pin_moved.awk"; false; \
+	fi
+	@grep "^pin_table *FAIL .*ctl_mac_abuf" build/vrf_lane/check_pin_moved.log
+	@echo "check_floorplan refused tests/cases/lane_pin_moved.awk, as it must"
 
 equiv-lane: build/vrf_lane/place.odb
 	$(call equivalence,vrf_lane,build/vrf_lane/place.v,$(lane_sources))

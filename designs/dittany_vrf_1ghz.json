@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/dittany_vrf/config.tcl",
     "sdc": [
-      "constraints/dittany_vrf_1ghz.func.sdc"
+      "constraints/dittany_vrf.func_1ghz.sdc"
     ]
   },
   "goal": {

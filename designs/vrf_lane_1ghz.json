@@ -73,7 +73,7 @@
   "flow": {
     "config": "flow/vrf_lane/config.tcl",
     "sdc": [
-      "constraints/vrf_lane_1ghz.func.sdc"
+      "constraints/vrf_lane.func_1ghz.sdc"
     ]
   },
   "goal": {

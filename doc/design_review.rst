@@ -305,3 +305,76 @@ Where a finding rested on a reading of the plan that the design does not bear ou
      - low
      - No change. The reach limit is checked on every cell and fails on its own, so a drifted set cannot pass unnoticed. Left as found.
      - ``make check-spares``
+
+Release 1.4: the 1.0 GHz grade
+------------------------------
+
+The plan of the grade (section The 1.0 GHz grade and the sections it changes) was reviewed the same way, by a reader who had only the requirements, the interface and the plan.
+The reader ran nothing and worked each case with the plan's own figures.
+Rows G1 to G4 come from the review of the grade's limits, and rows F1 to F7 from the reading of the plan.
+The rows of release 1.3 describe the change in metal as it stands at commit d6c5343.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Scaled with the period, the port delays would hide the load port's shortfall: the 1.3 path from ``lsu_ld_valid`` through the beat register's enable takes about 480 ps against 375 ps at 1.0 GHz.
+     - high
+     - The port delays stay in picoseconds. The load port register's enable comes from the ready register, so ``lsu_ld_valid`` reaches a handful of registers only.
+     - sign-off of ``dittany_vrf_1ghz``
+   * - G2
+     - Port budgets count from the mean clock arrival at the port registers, so the insertion delay cancels in them only while the port registers stay near that mean and the clock contract holds.
+     - medium
+     - The clock tree and the contract of the integration notes are unchanged, and both grades are held to them.
+     - sign-off clocks check and ``make check-clock_skew`` at both grades
+   * - G3
+     - The shortfall differs by class, so one figure for the whole block would misplace the work.
+     - medium
+     - A timing-only run of the 1.3 layouts at 1.0 GHz gives worst slack and failing endpoints by class, and the retiming follows it.
+     - run record Setup shortfall of the 1.3 layouts at 1.0 GHz; ``make timing-classes``
+   * - G4
+     - The lane port budgets must sum to each grade's period.
+     - medium
+     - 570 + 470 + 100 + 35 = 1176 ps at 850 MHz, 395 + 470 + 100 + 35 = 1000 ps at 1.0 GHz, and 495 + 370 + 100 + 35 = 1000 ps for ``clk_en``.
+     - sign-off of ``vrf_lane_1ghz``; ``make check-flat_timing`` at 1.0 GHz
+   * - F1
+     - In shift mode every register takes an arbitrary value. After a scan load the status clear request can be seen at one ``clk`` edge, the assertions can fail, and a return to the functional mode starts from that state, while neither document asked for a reset after a scan load.
+     - medium
+     - The interface now requires ``rst_n`` and ``axi_rst_n`` after a scan load, before the block is used again. The assertions are disabled under reset, and the bench never shifts, so they judge functional operation alone.
+     - the interface, section Clocks; bench runs ``reset_sweep`` and ``reset_traffic``
+   * - F2
+     - The first store-port change drove ``lsu_st_data`` from a select of three slots, against the interface rule that every port is registered, and its 256-bit select had no budget.
+     - high
+     - The slot scheme was dropped before layout. The store port register keeps its enable, and its path closes once hold repair at the ports adds no margin of its own.
+     - sign-off slack of ``dittany_vrf_1ghz``; ``make check-flat_timing`` at 1.0 GHz
+   * - F3
+     - The plan said that no carry leaves bit 14 of the carry-save product. Every product of 0 or more, such as 127 x 127 (0xBF01 after the offset), sets bit 15.
+     - medium
+     - The plan and the RTL now say that the two vectors add up to the product plus 32768, 16,512 to 49,152, and that bit 15 of both vectors is a constant zero, so their sum may carry into bit 15 and the accumulate adds them as unsigned numbers. The design was right, the wording wrong.
+     - equivalence of the lane netlist with its RTL; bench runs ``tiles``, ``isa`` and ``random``
+   * - F4
+     - The plan called the event counters 31-bit, and the interface gives 32 bits that wrap.
+     - low
+     - The plan now says 32-bit.
+     - bench run ``counters``
+   * - F5
+     - The power grid section still gave the lane's 1.0 figures (22.9 mW a lane), which exceed the grade's 18.8 mW, and a bank clocked at the schedule's bound draws 1.68 mW at 1.0 GHz against the 1.412 mW that the drop counts.
+     - medium
+     - The power grid section gives the figures of release 1.4 at both grades. The drop counts the banks at the limit files' figures, 1.2 and 1.412 mW, as the specification sets them, and no drop was run at 1.68 mW a bank.
+     - sign-off power and ir of all four configurations
+   * - F6
+     - The grade section said every port path loses 176 ps, which holds for ``clk`` ports alone, and scaled the reset and scan budgets with the period although the specification's delays stay in picoseconds.
+     - low
+     - A table now gives the time left to the block for each port group at both grades. The reset and scan ports have no budget in the specification, and half a period of their clock at each grade is the integration notes' contract.
+     - sign-off sdc and slack at both grades
+   * - F7
+     - The interface gave 850 MHz alone, and the grade section cited a run record by file name.
+     - low
+     - The interface gives both grades, and the plan cites the record by its title.
+     - this document

@@ -1,7 +1,7 @@
 Dittany-VRF integration
 =======================
 
-Dittany-VRF is a hard block of 157.086 x 278.640 um in ASAP7, clocked at 850 MHz, that holds the 32 vector registers of one core and executes its tile instructions.
+Dittany-VRF is a hard block of 157.086 x 278.640 um in ASAP7, clocked at 850 MHz or, in the faster grade, at 1.0 GHz, that holds the 32 vector registers of one core and executes its tile instructions.
 It is built from four instances of one lane partition (``vrf_lane``) and a top level (``dittany_vrf``) whose own logic is the spine.
 Port behaviour is specified in the Dittany-VRF interface, and the inside in the Dittany-VRF plan.
 
@@ -190,7 +190,7 @@ Scan
 Scan is full, with synchronous resets only, and every chain stays inside one clock domain and one partition.
 ``scan_en`` selects the scan path of every flop and is also the test enable of every clock gate.
 It must be low in the functional mode.
-It reaches its sinks through a planned buffer tree at each level, 3 buffers deep from the block's port to every spine flop and lane pin, and 3 more from a lane pin to every lane flop, so a lane flop is 6 buffers below the port.
+It reaches its sinks through a planned buffer tree at each level, 3 buffers deep from the block's port to every spine flop and lane pin, and 4 more from a lane pin to every lane flop, so a lane flop is 7 buffers below the port.
 The chains shift at 100 MHz on ``clk`` and ``axi_clk``.
 
 Sign-off holds ``scan_en`` constant in both modes.

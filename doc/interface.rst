@@ -23,12 +23,12 @@ All ports lie in the middle half of the south edge.
      - 1
      - in
      -
-     - core clock, 850 MHz
+     - core clock, 850 MHz or 1.0 GHz
    * - ``axi_clk``
      - 1
      - in
      -
-     - control clock, 425 MHz, divided from ``clk`` by the core
+     - control clock, half the rate of ``clk``, divided from it by the core
    * - ``rst_n``
      - 1
      - in
@@ -144,10 +144,11 @@ An offered transfer must stay valid, with unchanged data, until it is taken, exc
 Clocks
 ------
 
-``clk`` runs at 850 MHz (1176 ps).
+``clk`` runs at 850 MHz (1176 ps), or at 1.0 GHz (1000 ps) in the faster grade.
 ``axi_clk`` runs at half that rate, and each of its rising edges coincides with a rising edge of ``clk``.
 The two are timed as one synchronous system.
 In scan shift mode both run at 100 MHz.
+A scan load leaves every register of the block in an arbitrary state, so ``rst_n`` and ``axi_rst_n`` must both be applied, as section Resets gives, before the block is used again.
 
 Instruction word
 ----------------

@@ -392,6 +392,7 @@ Load-store path
 
 The load port register holds one beat, which leaves as two transfers, so the port takes at most one beat every two cycles.
 The store beat buffer holds two beats, filled from the spine input registers, and drives the store port register.
+The load port register loads at every edge at which ``lsu_ld_ready`` is high, whether a beat comes or not, so that its enable comes from the ready register and not from the port (section The 1.0 GHz grade).
 
 Control registers and counters
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -399,6 +400,42 @@ Control registers and counters
 The AXI4-Lite slave and ``CTRL`` are in the ``axi_clk`` domain.
 The counters are in the ``clk`` domain and count events only.
 The slave reads a counter as one word at an ``axi_clk`` edge, a synchronous crossing that is timed, and ``COUNT_EN`` crosses the other way as a level.
+
+Status error flag
+"""""""""""""""""
+
+Release 1.3 added ``STATUS.ERROR`` and moved the revision in ``ID`` from 0x01 to 0x02 (Dittany-VRF interface, Control registers).
+It was made in the metal layers alone on the 1.2 layouts, from spare cells, by a stage that lives on at commit d6c5343.
+From release 1.4 the logic is part of the RTL, and its four registers are scan flops in the chains like every other functional flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - holds
+   * - ``u_axi_regs.write_clear_q``
+     - ``axi_clk``
+     - ``s_axi_wdata[1]`` of the offered write
+   * - ``u_counters.error_clear_seen``
+     - ``clk``
+     - the clear request one ``clk`` cycle late
+   * - ``u_counters.error_flag``
+     - ``clk``
+     - ``STATUS.ERROR``
+   * - ``u_axi_regs.error_seen_q``
+     - ``axi_clk``
+     - ``ERROR`` as sampled at the edge that takes a read
+
+``ERROR`` is set when the completion port reports a refused instruction, whatever ``COUNT_EN`` holds, and ``rst_n`` clears it.
+The clear request is the write take, a decode of ``write_addr_q`` to 0x008 and ``write_clear_q``, all registers of the ``axi_clk`` domain.
+It is high for the whole ``axi_clk`` cycle that ends with the edge that takes the write, so the ``clk`` side sees it at two edges: the one in the middle of that cycle and the one that takes the write.
+``error_clear_seen`` is low at the first of them, because a take is never followed by another in the next cycle, and high at the second.
+The flag is cleared only where both are high, so the clear acts exactly at the edge that takes the write, and a set at that edge wins.
+This crossing is a pulse one ``axi_clk`` cycle long, where the plan's other crossings are levels or toggles.
+Release 1.4 keeps it, because the status run of the bench covers it at both edges and a toggle would add three flops for no change at the ports.
+The assertion ``clear_request_length`` in ``vrf_counters`` holds the request to two ``clk`` edges.
+The read path samples ``ERROR`` into ``error_seen_q`` at the edge that takes the read, as ``busy_seen_q`` samples ``BUSY``.
 
 Clocks, resets and modes
 ------------------------
@@ -412,11 +449,11 @@ Clocks, resets and modes
      - ``shift``
    * - ``clk``
      - ``clk``
-     - 850 MHz, 1176 ps
+     - 850 MHz, 1176 ps, or 1.0 GHz, 1000 ps
      - 100 MHz
    * - ``axi_clk``
      - ``axi_clk``
-     - 425 MHz, 2352 ps
+     - 425 MHz, 2352 ps, or 500 MHz, 2000 ps
      - 100 MHz
 
 Setup uncertainty is 35 ps, hold uncertainty 8 ps, and on-chip variation 5% early and late.
@@ -453,12 +490,12 @@ Drivers are BUFx2_ASAP7_75t_R and loads 4 fF.
      - 940
    * - ``rst_n``, scan ports of ``clk`` chains
      - ``clk``
-     - 588
-     - 588
+     - 588, or 500 at 1.0 GHz
+     - 588, or 500 at 1.0 GHz
    * - ``axi_rst_n``, scan ports of the ``axi_clk`` chain
      - ``axi_clk``
-     - 1176
-     - 1176
+     - 1176, or 1000 at 1.0 GHz
+     - 1176, or 1000 at 1.0 GHz
    * - every port in ``shift`` mode
      - its clock at 10 ns
      - 2000
@@ -468,7 +505,9 @@ The resets and scan ports have no budget in the requirements, so the core is ass
 Minimum delays are 0.
 
 Sign-off refers the top's ports to the mean over the spine's registers, and flat timing to the mean over both levels' registers, most of them in the lanes.
-The top's repair takes the second, with each lane's registers at its tap plus the tree latency of its view, and lowers every minimum input delay by 10 ps, because the two means lie up to 8 ps apart at SS.
+The top's repair takes the second, with each lane's registers at its tap plus the tree latency of its view.
+At FF that mean lies about 11 ps ahead of the top's own, so hold at the ports is repaired against the earlier launch, with no further margin on the minimum input delays.
+Release 1.3 lowered them by 10 ps more, which left the load and store port paths of the first 1.0 GHz top with about 50 ps of hold at FF and 5 to 16 ps short of setup at SS.
 
 Every lane input comes from a spine register and every lane output goes to one, a cycle each way through the channel.
 The spine side (clock to output, its logic and the channel wire) is given 40% of the cycle, 470 ps, and a further 100 ps, the skew limit of the ``clk`` domain, covers the difference between spine and lane clock arrival.
@@ -494,9 +533,9 @@ Each lane has one integrated clock gate at its clock pin, enabled by the spine's
 The enable is on while any instruction is in flight, during reset and its settling cycles, and off otherwise.
 While idle only the dispatch port register, the reset registers and the ``axi_clk`` slave run.
 
-Behind that gate, synthesis turns the enables of the lane's registers into ICGx1 gates, 588 of them for 4,032 of the 4,256 lane flops.
-The other 224 flops load every cycle (link, address and enable registers) and sit on the lane gate's own tree with the banks.
-In the spine synthesis adds gates only outside its two RTL gates, 84 for 524 bits.
+Behind that gate, synthesis turns the enables of the lane's registers into ICGx1 gates, 618 of them for 4,240 of the 4,463 lane flops in release 1.4 (588 for 4,032 of 4,256 before the multiplier's change).
+The other 223 flops load every cycle (link, address and enable registers) and sit on the lane gate's own tree with the banks.
+In the spine synthesis adds gates only outside its two RTL gates, 82 for 518 bits.
 Gates behind those two as well (391 for 2,602 bits) took about 0.6 mW off the spine, but the spine's tree then spread its registers' arrivals by about 60 ps more, and the flat ``clk`` skew rose to 88 ps, with hold buffers at 11.7% of the top's cells, so they were left out (runs/lane-gates-1-1.rst).
 Every gate's test enable is ``scan_en``, so the shift mode clocks every flop.
 
@@ -544,9 +583,10 @@ Every clock gate's test enable is ``scan_en``.
 
 ``scan_en`` reaches its sinks through a planned buffer tree at each level, built after global placement.
 The sinks are halved by position across their longer side until no group holds more than 24, and each group gets a BUFx4 at its centre.
-Those buffers are grouped the same way, at most 16 to a BUFx8 in a lane and 20 at the top, until the port buffer, a BUFx12f, drives the rest.
+Those buffers are grouped the same way, at most 8 to a BUFx8 in a lane and 20 at the top, until the port buffer, a BUFx12f, drives the rest.
+The lane took 16 to a branch until release 1.4, whose wider lane left the port buffer's net to the branches 0.396 ns of slew at SS, against a limit of 0.32 ns.
 Each lane's ``scan_en`` pin has a BUFx4 of its own beside it, which joins the top's grouping like a leaf buffer.
-A lane's tree is then 3 buffers deep and the top's 3 deep to every sink and lane pin, so a lane flop sits 6 buffers below the port.
+A lane's tree is then 4 buffers deep and the top's 3 deep to every sink and lane pin, so a lane flop sits 7 buffers below the port.
 The tree's nets are kept out of timing repair, which may still size its buffers (the lane's end as BUFx2 and BUFx3), and the final stage of each level reports the depth to every sink.
 
 Floorplan
@@ -562,19 +602,19 @@ The lanes route signals on M2 to M5 and the top on M2 to M7, and M8 and M9 carry
 M1 is left to the cells' pins, which the router reaches through V1, because a routed M1 wire that meets a pin beside the cell's V0 cut breaks rule V0.M1.AUX.3.
 A scripted stage after detailed routing finds any signal wire left below M2 and routes its net again.
 
-.. list-table:: Sizes from the synthesis with gates behind the lane gate
+.. list-table:: Sizes of release 1.4, from the synthesis for 1.0 GHz
    :header-rows: 1
 
    * - item
      - size
    * - lane netlist
-     - 13,737 cells, 4,256 flops, 588 ICGx1, 8 bank port gates and the pin gate, 3,384.9 um2 with the banks
+     - 15,464 cells, 4,463 flops, 618 ICGx1, 8 bank port gates and the pin gate, 3,584.6 um2 with the banks
    * - lane die
-     - 57.996 x 122.040 um (core 56.916 x 120.960 um, four bank pitches of 30.24 um)
+     - 61.236 x 122.040 um (core 60.156 x 120.960 um, four bank pitches of 30.24 um)
    * - lane utilization
      - 54.0% at the start, cells as scan twins and banks over the core (54.4% with the taps)
    * - spine
-     - 40 um wide, the full height
+     - 33.534 um wide, the full height
    * - south band under the lanes
      - 19.44 um, for the load-store path and the port registers
    * - channel between stacked lanes
@@ -585,7 +625,9 @@ A scripted stage after detailed routing finds any signal wire left below M2 and 
 The lane core is four bank pitches high, and its width follows from the synthesized area (flops counted as their scan twins) at 54%.
 The first synthesis, without gates behind the lane gate, gave 21,324 cells and a core 64.476 um wide.
 The gates replace most of the hold multiplexers, so the lane is 7.5 um narrower on the same function and the same rate (``COLUMNS`` stays 4).
-The top die is two lanes and the spine wide, and two lanes, a channel and the south band high.
+Release 1.3's lane was 57.996 um wide, and synthesis for 1.0 GHz with the carry-save multiplier makes it 61.236 um.
+The top die keeps the width of release 1.3, 157.086 um, which was two lanes and a 40 um spine, so the spine now takes what the wider lanes leave, 33.534 um.
+The top die is two lanes, a channel and the south band high.
 Its height is 2 x 0.54 + 19.44 + 2 x 122.04 + 10.8 + 2.16 = 277.56 um, rounded up to the 2.16 um step of rows and M4 tracks, 278.64 um.
 The upper lanes' origin is rounded down to the same step, so the channel is 9.72 um and the north margin 3.24 um.
 A lane's clock pin is on M4 in the middle of its east edge, 61.02 um above its origin, so the taps of each pair are level and mirrored.
@@ -597,8 +639,9 @@ Power grid
 A lane's grid is M1 and M2 rails under M5 straps of 0.312 um, a VDD and a VSS strap in every 5.4 um, which are its supply pins.
 The straps cross the banks' M4 supply pins with vias whose M4 stays inside the pin, because a shape of the pin's full 0.096 um height breaks rule M4.W.3.
 The top adds M8 and M9 straps of 1.6 um, one of each rail every 5.4 um on both layers, joined to the lanes' M5 pins by one via array per stack of at most seven cut rows, so that no M6 pad exceeds the rule's 0.64 um.
-The mesh was sized for the 102 mW that the lanes drew in release 1.0 against the top's share of 2% of static drop (runs/ir-drop.rst), and the lanes now draw about 92 mW.
-A lane's own drop is 0.46% of the supply at 22.9 mW on its 7,078 um2, a power density of 3.24 mW per 1,000 um2 against 3.20 before.
+The mesh was sized for the 102 mW that the lanes drew in release 1.0 against the top's share of 2% of static drop (runs/ir-drop.rst).
+Since the bank ports are gated (release 1.2) a lane draws about 11 mW on the workload at 850 MHz and about 13 mW at 1.0 GHz, so the mesh carries about half the current that it was sized for at either grade.
+The drop counts each bank at the figure of the grade's limits, 1.2 mW at 850 MHz and 1.412 mW at 1.0 GHz, on top of what its view states.
 The top is fed from the core's bump array, a 16 um bump of each rail every 50 um in each direction.
 
 Clock tree
@@ -703,84 +746,167 @@ The hold room lies outside every area, so a cell there can lie 13.9 + 3.24 = 17.
 About 1 um more covers the legalizer's move of a set, which gives the limits in the table (``spare_reach`` in each level's configuration).
 The own check ``spares`` holds these limits on the final layouts, and holds every set's centre within a quarter of the level's smaller pitch (3.38 um in the lane, 5.40 um at the top) of its planned centre.
 
-Release 1.3 change in metal
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
+The 1.0 GHz grade
+-----------------
 
-Release 1.3 adds ``STATUS.ERROR`` and moves the revision in ``ID`` from 0x01 to 0x02 (Dittany-VRF interface, Control registers).
-Both are made in the metal layers alone on the released 1.2 layouts, as on a taped-out block.
-Every cell keeps its master, place and orientation, fill and taps stay, and the new logic is built from the spine's spare cells and from nets that already carry what it needs.
-The lane is not changed.
-
-The frozen design's RTL and scripts stay as they are, so that make rebuilds the 1.2 databases from this checkout.
-The change of the RTL and of the bench is kept as patches in ``eco/``, which make applies to a copy under ``build/eco/``.
-The RTL with the patch applied, synthesized alone, is the reference that the patched netlist is proved against.
-
-Logic
-"""""
-
-Four registers are added, each on a spare flop.
+The processor's faster bin runs its cores at 1.0 GHz and needs this block at that clock, in the same outline and with the same pins.
+From release 1.4 both levels are built for the grade, and the one layout of each level is signed off twice, against the specification's 850 MHz limits and against the grade's.
 
 .. list-table::
    :header-rows: 1
 
-   * - register
-     - clock
-     - holds
-   * - ``u_axi_regs.write_clear_q``
-     - ``axi_clk``, the branch gated by the write offer that also clocks ``write_addr_q``
-     - ``s_axi_wdata[1]`` of the offered write, the port register of that bit
-   * - ``u_counters.error_clear_seen``
-     - ``clk``, a free leaf of the spine tree
-     - the clear request one ``clk`` cycle late
-   * - ``u_counters.error_flag``
-     - ``clk``, a free leaf of the spine tree
-     - ``STATUS.ERROR``
-   * - ``u_axi_regs.error_seen_q``
-     - ``axi_clk``, the branch gated by the read take that also clocks ``busy_seen_q``
-     - ``ERROR`` as sampled at the edge that takes a read
+   * - limit
+     - 850 MHz
+     - 1.0 GHz
+   * - ``clk`` period
+     - 1176 ps
+     - 1000 ps
+   * - ``axi_clk`` period
+     - 2352 ps
+     - 2000 ps
+   * - ``shift`` mode, both clocks
+     - 10 ns
+     - 10 ns
+   * - uncertainty, setup and hold
+     - 35 and 8 ps
+     - 35 and 8 ps
+   * - input delay of ``disp_valid``, ``disp_instr``
+     - 530 ps
+     - 530 ps
+   * - output delay of ``disp_ready``, ``cmpl_*``
+     - 470 ps
+     - 470 ps
+   * - input and output delay of ``lsu_*``
+     - 590 ps
+     - 590 ps
+   * - input and output delay of ``s_axi_*``
+     - 940 ps
+     - 940 ps
+   * - ``rst_n`` and the ``clk`` scan ports, half the period
+     - 588 ps
+     - 500 ps
+   * - ``axi_rst_n`` and the ``axi_clk`` scan ports, half the period
+     - 1176 ps
+     - 1000 ps
+   * - bank power on the drop
+     - 1.2 mW
+     - 1.412 mW
+   * - power on the workload at TT, lane and top
+     - 16.0 and 70.0 mW
+     - 18.8 and 82.3 mW
 
-``ERROR`` is set by the next state of the completion port register's ``cmpl_error``, which is high exactly at the edge that reports a refused instruction (the report term and the kind, with the reset).
-That register and the flag are both on the free spine tree (``clk_spine``), never on the sequencer's or the load-store unit's gated branch, so the flag clears while no instruction runs.
-The spare flop has no reset, so ``rst_n`` clears the flag through its next state, which ands the held value with the buffered inverse of the spine's reset register, as the completion port register does.
+Every other limit is the same at both grades.
+The port delays of the specification stay in picoseconds, because the core's paths are no shorter at the same corner, so the block's share of a ``clk`` port path shrinks by the whole 176 ps and that of an ``axi_clk`` port path by 352 ps.
+The resets and scan ports have no budget in the specification, and the core is assumed to drive them from a register within half a period of its clock at either grade (section Port budgets), which the integration notes give as part of the clock contract.
 
-The clear request is ``write_take`` (the ``s_axi_awready`` register, high for one cycle before the edge that takes the write), a decode of ``write_addr_q`` to 0x008 and ``write_clear_q``, all registers of the ``axi_clk`` domain.
-It is high for the whole ``axi_clk`` cycle that ends with the edge that takes the write, so the ``clk`` side sees it at two edges: the one in the middle of that cycle and the one that takes the write.
-``error_clear_seen`` is low at the first of them, because a take is never followed by another in the next cycle, and high at the second.
-The flag is cleared only where both are high, so the clear acts exactly at the edge that takes the write, and a set at that edge wins.
-This crossing is a pulse one ``axi_clk`` cycle long, where the plan's other crossings are levels or toggles.
-A toggle would need two more flops in the ``clk`` domain and one in the ``axi_clk`` domain, and the spares within reach of the control registers hold four.
-An assertion in ``vrf_counters`` holds the request to two ``clk`` edges.
+.. list-table:: Time left to the block on a port path, after the external delay and 35 ps of uncertainty
+   :header-rows: 1
 
-The read path samples ``ERROR`` into ``error_seen_q`` at the edge that takes the read, as ``busy_seen_q`` samples ``BUSY``, and the read data register takes the word one ``axi_clk`` cycle later.
-The read data register's bit 1 takes its old term or'ed with ``error_seen_q`` and the ``STATUS`` decode, which the read mux already has in two parts (the low four address bits, and the upper eight with the reset).
-In the ``ID`` word, bit 8 loses and bit 9 gains the ``ID`` decode term, again a net of the read mux.
-Bit 8's term is replaced by a constant high from a spare inverter whose input stays on its set's tie.
+   * - ports
+     - 850 MHz
+     - 1.0 GHz
+   * - ``disp_valid``, ``disp_instr``
+     - 611 ps
+     - 435 ps
+   * - ``disp_ready``, ``cmpl_*``
+     - 671 ps
+     - 495 ps
+   * - ``lsu_*``
+     - 551 ps
+     - 375 ps
+   * - ``s_axi_*``
+     - 1377 ps
+     - 1025 ps
+   * - ``rst_n``, scan ports of ``clk`` chains
+     - 553 ps
+     - 465 ps
+   * - ``axi_rst_n``, scan ports of the ``axi_clk`` chain
+     - 1141 ps
+     - 965 ps
 
-``s_axi_wdata[1]`` reaches its port register through five spare cells (a buffer, an exclusive-or with its other input on the tie, a buffer and two inverters), by way of the set 0_1, because the port registers' hold at the fast corner needs about the delay of the five hold buffers that each other port of the interface has.
+Lane budgets
+^^^^^^^^^^^^
 
-The new flops are plain flops outside the scan chains.
-Full scan does not reach them, so no scan pattern finds a stuck-at fault in the added logic, and the shift mode leaves ``ERROR`` in an arbitrary state because the flops keep clocking while the chains shift.
-After a test, ``rst_n`` clears ``ERROR`` with the counters.
+At 1.0 GHz the set is 395 ps for the lane side, 470 ps for the spine side, 100 ps of skew and 35 ps of uncertainty, which sum to the period.
+The spine side and the skew are those of 850 MHz, so the lane's input and output delays stay 570 ps.
+``clk_en`` is the one exception, with 495 ps for the lane side and 370 ps for the spine side, an input delay of 470 ps.
 
-The stage
-"""""""""
+The split comes from the links of the 1.3 layouts (run record Setup shortfall of the 1.3 layouts at 1.0 GHz).
+The largest lane part of a registered link path is 231 ps (``up_data``), and the largest spine part is 423 ps (``up_data``, with the channel wire counted to the spine).
+The lane's clock gate takes ``clk_en`` at the tap, about 245 ps ahead of the lane registers, so counted against those registers its lane part is about 340 ps.
+395 ps leaves 164 ps over the largest register path, and 470 ps leaves the spine 47 ps over its largest part.
+``clk_en`` took 324 ps on the spine side, so 370 ps leaves it 46 ps, and its 495 ps on the lane side leave about 155 ps over its 340 ps.
+The first 1.0 GHz lane, with 395 ps for ``clk_en`` too, missed at the gate's enable by 11.4 ps after routing, while every other port path had 125 ps or more.
+The same set holds in all four placements, for the reason given in section Port budgets.
 
-``make final-top-1.3`` runs the stage ``flow/dittany_vrf/metal_change.tcl`` on the rebuilt 1.2 database.
-Before it changes anything, make compares the content digests of both levels' final DEF and GDS with those of release 1.2 in the release notes, and stops on a difference.
+Shortfall by class
+^^^^^^^^^^^^^^^^^^
 
-The patch list ``eco/status_error.tsv`` is read as written.
-It names each spare that it takes, with its set and its distance to the pins that it serves, and each new or changed connection with the logic that it makes.
-The stage clears dont_touch on the spares that the list takes and on the tie nets of their sets, and on a port's net that the list connects, makes the connections, and sets it again on the nets.
-An input of a taken spare stays on the tie only where the list says so.
-Each new flop's clock pin goes on the leaf net that the list names.
-The changed nets lose their wires and are routed by incremental global routing and detailed routing, with every cell fixed.
-A detailed routing call that leaves violations is followed by another, and from the third call on the nets that the violations name are routed again too.
-The stage then extracts the wires, reports timing at both corners, and writes the patched netlist, DEF and GDS under ``build/dittany_vrf_1_3/``.
-Timing repair after the change may use spare cells only, and resizes or moves nothing.
+The routed 1.3 layouts, timed flat with the 1.0 GHz constraints before any change, miss setup at SS in three classes (run record Setup shortfall of the 1.3 layouts at 1.0 GHz).
 
-The own check ``base_layers`` compares the 1.3 layouts with the 1.2 base.
-In each level's GDS every layer below the first metal must be equal, and each DEF's placed components must be equal in name, master, place and orientation.
-The lane's final DEF and GDS must give the 1.2 digests.
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst setup
+     - failing endpoints
+     - where the time goes
+   * - load and store inputs
+     - -107.3 ps
+     - 528
+     - ``lsu_ld_valid`` fans out to the enables of the 256-bit load port register (176 ps), and ``lsu_st_ready`` to those of the store port register
+   * - spine, register to register
+     - -105.0 ps
+     - 160
+     - the 32-bit event counters, whose increment synthesis for 850 MHz made a ripple of 19 gates, and the scoreboard's hazard compare into the dispatch queue's write enable (-91.3 ps)
+   * - lane, register to register
+     - -40.8 ps
+     - 228
+     - the multiplier: 138 ps of operand fan-out to the four cells of a row or column, partial products, a carry-save tree and the carry chain
+   * - lane links, both directions
+     - +248.9 ps
+     - 0
+     - channel wires and the link registers
+   * - every other class
+     - +7.8 ps or more
+     - 0
+     -
+
+Changes for the grade
+^^^^^^^^^^^^^^^^^^^^^
+
+The fixed latencies stay: an operand read reaches a multiplier in any lane within 7 cycles of its bank read, the INT32 accumulate closes in one cycle, ``COLUMNS`` stays 4 and a tile takes 64 cycles.
+Nothing changes at the ports, cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - change
+     - kept by
+   * - load port
+     - the load port register loads at every edge at which ``lsu_ld_ready`` is high, so its enable comes from a register, and ``lsu_ld_valid`` reaches only the beat count and the beat's valid flag
+     - assertion ``beat_register_free``: at every edge with ``lsu_ld_ready`` high the beat register is empty or sends its last transfer
+   * - multiplier
+     - a radix-4 Booth multiplier whose product register holds the product in carry-save form, a sum and a carry vector, and whose accumulate adds the two and the addend by a row of full adders ahead of the prefix adder
+     - the equivalence check of the lane against its RTL, and the bench
+   * - first-step select
+     - each cell keeps two copies of the first-step flag, one for each half of its addend, loaded with the product registers
+     - the bench
+
+The store port register keeps its enable, which ``lsu_st_ready`` drives through the buffer's move term, because every port is registered (Dittany-VRF interface, Ports).
+Its path fits at 1.0 GHz once hold repair at the ports no longer adds a margin of its own (section Port budgets).
+
+The product register's two vectors add up to the product plus 32768, 16,512 to 49,152, which is never negative, so that every sign extension becomes a constant.
+The order of the reduction leaves bit 15 of both vectors and bits 2 to 0 of the carry vector constant at zero, so the register keeps bits 14 to 0 of the sum and 14 to 3 of the carry.
+The accumulate adds the two vectors as unsigned numbers and takes the 32768 back off with constant ones from bit 15 up.
+The operand, product and accumulator registers still load two, three and four edges after the step command, so the operand latency, the one-cycle accumulate and the write-back's edge are unchanged.
+Each cell's product register grows from 16 to 27 bits and gains the two flag bits, and the lane's shared first-step register goes, so a lane gains 207 flops.
+
+Synthesis and layout read the 1.0 GHz constraints, and the 850 MHz constraints serve sign-off alone.
+At the 1.0 GHz target synthesis maps the counters' increment and the hazard compare for speed, so neither needs a change of the RTL.
+The top keeps the outline and the pins of release 1.3.
+The lanes still start at 54% utilization, so their width follows their cells, and the spine takes what the four lanes leave of the top's width (section Floorplan).
 
 Budgets
 -------

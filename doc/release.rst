@@ -1,6 +1,30 @@
 Dittany-VRF releases
 ====================
 
+Every release is rebuilt from its own commit, with an empty build folder, by the targets that its README names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - rebuilt by
+   * - 1.0
+     - 527d03a
+     - ``make signoff``, ``make handoff``, ``make release``
+   * - 1.1
+     - e485b42
+     - ``make signoff``, ``make handoff``, ``make release``
+   * - 1.2
+     - 38f0067
+     - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
+   * - 1.3
+     - d6c5343
+     - ``make signoff``, ``make handoff``, ``make release``, ``make digests``; ``make final-top-1.3`` builds the 1.2 layouts, checks their digests and makes the change in metal
+
+A checkout of an earlier commit needs the installed tools of its own tools/README.rst.
+Releases 1.0 to 1.3 are built for 850 MHz alone.
+
 Release 1.3
 -----------
 

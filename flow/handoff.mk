@@ -8,14 +8,16 @@ handoff_corners := SS TT FF
 handoff_lane_libs := $(foreach corner,$(handoff_corners),$(handoff_dir)/vrf_lane_$(corner).lib)
 handoff_lane_spef := $(foreach corner,$(handoff_corners),$(handoff_dir)/vrf_lane_$(corner).spef)
 handoff_top_spef := $(foreach corner,$(handoff_corners),$(handoff_dir)/dittany_vrf_$(corner).spef)
-handoff_sdc := $(foreach level,vrf_lane dittany_vrf,$(foreach mode,func shift,$(handoff_dir)/$(level).$(mode).sdc))
+# the func_1ghz mode is the functional mode at the 1.0 GHz grade
+handoff_modes := func func_1ghz shift
+handoff_sdc := $(foreach level,vrf_lane dittany_vrf,$(foreach mode,$(handoff_modes),$(handoff_dir)/$(level).$(mode).sdc))
 handoff_gds := $(addprefix $(handoff_dir)/,vrf_lane.gds dittany_vrf.gds dittany_vrf_flat.gds)
 
 handoff_files := $(handoff_dir)/vrf_lane.lef $(handoff_lane_libs) \
   $(addprefix $(handoff_dir)/,vrf_lane.v dittany_vrf.v dittany_vrf_flat.v) $(handoff_gds) \
   $(handoff_lane_spef) $(handoff_top_spef) $(handoff_sdc) \
-  $(addprefix $(handoff_dir)/,budgets.rpt htree.tcl tap_arrival_SS.rpt tap_arrival_FF.rpt idle_power.rpt)
-handoff_reads := $(addprefix $(handoff_logs)/,read_top_func.log read_top_shift.log read_lane_func.log read_lane_shift.log \
+  $(addprefix $(handoff_dir)/,budgets.rpt budgets_1ghz.rpt htree.tcl tap_arrival_SS.rpt tap_arrival_FF.rpt idle_power.rpt)
+handoff_reads := $(addprefix $(handoff_logs)/,$(foreach mode,$(handoff_modes),read_top_$(mode).log read_lane_$(mode).log) \
   read_flat.log read_gds_vrf_lane.log read_gds_dittany_vrf.log read_gds_dittany_vrf_flat.log \
   taps_SS.log taps_FF.log htree.log idle_power.log)
 
@@ -93,6 +95,7 @@ $(handoff_logs)/read_top_%.log: $(handoff_dir)/vrf_lane.lef $(handoff_lane_libs)
 	-$(call layout_log,dittany_vrf,flow/handoff/read_top.tcl,$(handoff_logs)/read_top_$*.log,HANDOFF=$(handoff_dir) MODE=$*)
 
 $(handoff_dir)/budgets.rpt: $(handoff_logs)/read_top_func.log ;
+$(handoff_dir)/budgets_1ghz.rpt: $(handoff_logs)/read_top_func_1ghz.log ;
 
 $(handoff_logs)/read_lane_%.log: $(handoff_dir)/vrf_lane.v $(handoff_lane_spef) $(handoff_dir)/vrf_lane.%.sdc \
     flow/handoff/read_lane.tcl flow/vrf_lane/config.tcl $(common)

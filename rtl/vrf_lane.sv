@@ -93,7 +93,6 @@ module vrf_lane #(
   logic operand_first;
   logic operand_last;
   logic product_valid;
-  logic product_first;
   logic product_last;
   logic [128*COLUMNS-1:0] sums;
 
@@ -278,7 +277,6 @@ module vrf_lane #(
   always_ff @(posedge gated_clk) begin
     operand_first <= step_first;
     operand_last <= step_last;
-    product_first <= operand_first;
     product_last <= operand_last;
   end
 
@@ -289,7 +287,7 @@ module vrf_lane #(
     .clk               (gated_clk),
     .product_enable    (operand_valid),
     .accumulate_enable (product_valid),
-    .accumulate_first  (product_first),
+    .operand_first     (operand_first),
     .row_operands      (row_operands),
     .column_operands   (column_operands),
     .initial_values    (initial_value),

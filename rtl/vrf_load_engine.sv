@@ -32,10 +32,12 @@ module vrf_load_engine (
   logic         last_written_q;
 
   // load port register
+  // The register loads at every edge at which ready is high, with or without a beat, so that its enable
+  // comes from the ready register and not from the port. The beat register is free at such an edge.
   assign take = lsu_ld_valid && lsu_ld_ready;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (lsu_ld_ready) begin
       beat_q <= lsu_ld_data;
       beat_number_q <= taken_q[2:0];
     end
@@ -114,7 +116,7 @@ module vrf_load_engine (
   // register before it can judge a random power-up state.
   beat_register_free: assert property (
     @(posedge clk) disable iff (reset)
-    1'b1 |=> take |-> (!beat_valid_q || beat_done)
+    1'b1 |=> lsu_ld_ready |-> (!beat_valid_q || beat_done)
   );
 
   eight_beats: assert property (

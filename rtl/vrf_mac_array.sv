@@ -4,7 +4,7 @@ module vrf_mac_array #(
   input  logic                   clk,
   input  logic                   product_enable,
   input  logic                   accumulate_enable,
-  input  logic                   accumulate_first,
+  input  logic                   operand_first,
   input  logic [31:0]            row_operands,
   input  logic [8*COLUMNS-1:0]   column_operands,
   input  logic [128*COLUMNS-1:0] initial_values,
@@ -20,8 +20,8 @@ module vrf_mac_array #(
         .product_enable    (product_enable),
         .row_operand       (row_operands[8*row +: 8]),
         .column_operand    (column_operands[8*column +: 8]),
+        .operand_first     (operand_first),
         .accumulate_enable (accumulate_enable),
-        .first             (accumulate_first),
         .initial_value     (initial_values[32*(COLUMNS*row + column) +: 32]),
         .sum               (sums[32*(COLUMNS*row + column) +: 32])
       );

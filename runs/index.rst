@@ -408,3 +408,63 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 2,740
      - signoff-release-1-3.rst
+   * - 40
+     - both levels, 1.3
+     - flat timing of the routed 1.3 layouts with the 1.0 GHz constraints, before any change; setup fails in three classes
+     - -107.3 (1.0 GHz)
+     - not recorded
+     - +6.8 (FF)
+     - 0
+     - 0 router
+     - 2,740
+     - shortfall-1ghz.rst
+   * - 41
+     - both levels
+     - run A: the 1.3 RTL with the load port change, built for 1.0 GHz; the lane grew out of the outline
+     - -0.1 (top, flat)
+     - -0.1
+     - +10.5 (FF)
+     - 0
+     - 0 router
+     - not recorded
+     - retiming-1ghz.rst
+   * - 42
+     - ``vrf_lane``
+     - run B: multiplier variants, placement only
+     - +54.4 to +135.9 (placed)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 3,044 to 3,390
+     - retiming-1ghz.rst
+   * - 43
+     - ``dittany_vrf``
+     - runs C and D: store slots, then no hold margin of its own on the port inputs
+     - -4.1, then +5.0 (flat)
+     - -6.3, then 0
+     - +9.5 (FF)
+     - 0
+     - 0 router
+     - not recorded
+     - retiming-1ghz.rst
+   * - 44
+     - both levels
+     - runs E and F: multiplier E0 and the fixed outline, then ``clk_en`` at 470 ps; pins moved, ``scan_en`` slew failed in the lane's sign-off
+     - -11.4, then +72.6 (lane); +12.4 (top, flat)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 router
+     - 3,428 (lane)
+     - retiming-1ghz.rst
+   * - 45
+     - both levels
+     - runs G and H: the store port register back, pins from the 1.3 tables, ``scan_en`` branches of 8, port hold margins by clock
+     - +87.0 (lane); +39.8 own, +30.3 flat (top)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router
+     - 3,428 (lane), 2,774 (top)
+     - retiming-1ghz.rst

@@ -38,15 +38,32 @@ vrf_lane,bench_busy_start_ns,999.6
 vrf_lane,bench_cycles_per_tile,64
 vrf_lane,bench_idle_end_ns,3925.49
 vrf_lane,bench_idle_start_ns,2749.49
-vrf_lane,cell_area_um2,3115.45
-vrf_lane,core_area_um2,6884.56
-vrf_lane,die_area_um2,7077.83
+vrf_lane,cell_area_um2,3394.03
+vrf_lane,core_area_um2,7276.47
+vrf_lane,die_area_um2,7473.24
 vrf_lane,excepted_endpoints,0
 vrf_lane,exceptions,2
-vrf_lane,hold_slack_ns,0.009791
+vrf_lane,hold_slack_ns,0.01226
 vrf_lane,period_ns,1.176
-vrf_lane,power_mw,10.8144
-vrf_lane,setup_slack_ns,0.145086
-vrf_lane,synth_cells,13733
-vrf_lane,timed_endpoints,19108
-vrf_lane,wire_length_um,149561
+vrf_lane,power_mw,10.9938
+vrf_lane,setup_slack_ns,0.182913
+vrf_lane,synth_cells,15460
+vrf_lane,timed_endpoints,19996
+vrf_lane,wire_length_um,153921
+vrf_lane_1ghz,bench_busy_end_ns,2322
+vrf_lane_1ghz,bench_busy_start_ns,850
+vrf_lane_1ghz,bench_cycles_per_tile,64
+vrf_lane_1ghz,bench_idle_end_ns,3338
+vrf_lane_1ghz,bench_idle_start_ns,2338
+vrf_lane_1ghz,cell_area_um2,3394.03
+vrf_lane_1ghz,core_area_um2,7276.47
+vrf_lane_1ghz,die_area_um2,7473.24
+vrf_lane_1ghz,excepted_endpoints,0
+vrf_lane_1ghz,exceptions,2
+vrf_lane_1ghz,hold_slack_ns,0.01226
+vrf_lane_1ghz,period_ns,1
+vrf_lane_1ghz,power_mw,12.8405
+vrf_lane_1ghz,setup_slack_ns,0.094509
+vrf_lane_1ghz,synth_cells,15460
+vrf_lane_1ghz,timed_endpoints,19996
+vrf_lane_1ghz,wire_length_um,153921

@@ -159,6 +159,50 @@ if {$level eq "vrf_lane"} {
   set top_layer M7
 }
 
+# pins and outline as in release 1.3
+# Every pin must have the layer, centre and size of its row in the level's pin table, a lane's x counted from
+# the east edge. The top's die must be the configured outline.
+set table_file flow/pins/$level.tsv
+set table [open $table_file]
+set rows {}
+foreach line [split [read $table] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  lassign [split $line \t] name layer x y width height
+  if {$name eq "pin"} { set from_east [expr {$x eq "from_east"}]; continue }
+  dict set rows $name [list $layer $x $y $width $height]
+}
+close $table
+set bad {}
+set count 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  incr count
+  set name [$term getName]
+  if {![dict exists $rows $name]} { lappend bad "$name not in the table"; continue }
+  lassign [dict get $rows $name] layer x y width height
+  if {$from_east} { set x [expr {[microns [$die xMax]] - $x}] }
+  set pins [$term getBPins]
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set found [list [[$box getTechLayer] getName] [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}] \
+    [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}] [microns [$box getDX]] [microns [$box getDY]]]
+  set expected [list $layer $x $y $width $height]
+  if {[llength $pins] != 1 || [lindex $found 0] ne $layer} { lappend bad "$name on [lindex $found 0], not $layer"; continue }
+  foreach have [lrange $found 1 end] want [lrange $expected 1 end] {
+    if {abs($have - $want) > 0.0005} {
+      lappend bad [format "%s at (%.4f %.4f) size %.4f x %.4f, not (%.4f %.4f) size %.4f x %.4f" $name {*}[lrange $found 1 end] {*}[lrange $expected 1 end]]
+      break
+    }
+  }
+}
+if {$count != [dict size $rows]} { lappend bad "$count pins, the table has [dict size $rows]" }
+result pin_table [expr {[llength $bad] ? "FAIL" : "PASS"}] \
+  [expr {[llength $bad] ? "[llength $bad] pins differ from $table_file, first [lindex $bad 0]" : "$count pins as in $table_file"}]
+if {$level eq "dittany_vrf"} {
+  set size [list [microns [$die dx]] [microns [$die dy]]]
+  set same [expr {abs([lindex $size 0] - [lindex $die_size 0]) < 0.0005 && abs([lindex $size 1] - [lindex $die_size 1]) < 0.0005}]
+  result outline [expr {$same ? "PASS" : "FAIL"}] [format "die %.3f x %.3f um, configured %.3f x %.3f um" {*}$size {*}$die_size]
+}
+
 # routing layers: the flow's setting and the pins
 set highest [lindex [split $signal_layers -] 1]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]

@@ -162,6 +162,22 @@ check-clock_skew-test: $(checks_dir)/flat_late_tap.log
 check-tap_spread-test: $(checks_dir)/flat_late_tap.log
 	@$(call refused,tap_spread,$<,tests/cases/flat_late_tap.sdc,^tap_spread FAIL spread [0-9.]* ps)
 
+# flat setup at SS and hold at FF by class of path, at both grades, from the sign-off runs of the 850 MHz
+# configurations (their netlists and parasitics serve both grades), a report for the run records
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(checks_dir)
+	@status=0; for item in SS:850:constraints/dittany_vrf.func.sdc FF:850:constraints/dittany_vrf.func.sdc \
+	    SS:1ghz:constraints/dittany_vrf.func_1ghz.sdc FF:1ghz:constraints/dittany_vrf.func_1ghz.sdc; do \
+	  corner=$${item%%:*}; rest=$${item#*:}; grade=$${rest%%:*}; sdc=$${rest#*:}; log=$(checks_dir)/classes_$${grade}_$$corner.log; \
+	  $(call check_layout,$$log,scripts/shortfall.tcl,LEVEL=dittany_vrf BUILD=build/dittany_vrf CORNER=$$corner FLAT_SDC=$$sdc \
+	    TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
+	    TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
+	    TOP_SPEF=$(top_signoff)/parasitics/$$corner.spef LANE_SPEF=$(lane_signoff)/parasitics/$$corner.spef) || status=1; \
+	  echo "$$grade $$corner: $$(grep -h "^shortfall " $$log)"; \
+	  grep -h "^class " $$log | grep -v "link_" ; \
+	done; exit $$status
+
 # scan shift through every chain, on the final netlists of both levels
 .PHONY: check-scan_shift check-scan_shift-test
 
@@ -262,8 +278,8 @@ spare_refused = if $(call spare_check,dittany_vrf,$(3),$(4)) > $(spare_case)/$(1
 
 # Each level's layout without its spares must fail. So must a lane whose first set has lost its flop, whose
 # second set drives scan_en and whose third set lies 20 um from its place.
-# The 1.2 top with the connections of the test patch list made must pass with that list and fail without it. The
-# unchanged 1.2 top must fail the list on the spares that it takes, and so must the top without its spares.
+# The top with the connections of the test patch list made must pass with that list and fail without it. The
+# unchanged top must fail the list on the spares that it takes, and so must the top without its spares.
 check-spares-test:
 	@mkdir -p $(checks_dir)
 	@for level in vrf_lane dittany_vrf; do \
@@ -307,7 +323,7 @@ checks-test: $(addsuffix -test,$(addprefix check-,$(own_checks)))
 grade_checks := flat_timing clock_skew tap_spread idle_power
 checks-1ghz:
 	$(MAKE) -k $(addprefix check-,$(grade_checks)) checks_dir=build/checks_1ghz bench_period=1.0 \
-	  flat_sdc=constraints/dittany_vrf_1ghz.func.sdc top_signoff=build/signoff/dittany_vrf_1ghz lane_signoff=build/signoff/vrf_lane_1ghz
+	  flat_sdc=constraints/dittany_vrf.func_1ghz.sdc top_signoff=build/signoff/dittany_vrf_1ghz lane_signoff=build/signoff/vrf_lane_1ghz
 
 # gated bank against the ungated one, proved on the register file model
 .PHONY: check-bank_gate check-bank_gate-test

@@ -56,7 +56,7 @@ load_ff = 4.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dittany_vrf_1ghz.func.sdc"]
+sdc = ["constraints/dittany_vrf.func_1ghz.sdc"]
 
 [[mode]]
 name = "shift"

@@ -11,13 +11,20 @@ gds = "build/vrf_lane/final.gds"
 figure = "power_mw"
 max = 18.8
 
-# The lane's port budgets at the 1.0 GHz grade, one set for all four placements. Besides the 100 ps of skew,
-# the spine side has 375 ps of the cycle.
+# The lane's port budgets at the 1.0 GHz grade, one set for all four placements. The spine side keeps its
+# 470 ps and the 100 ps of skew, so the lane side has 395 ps of the cycle. The clock enable's spine side
+# has 370 ps, since the lane's clock gate takes it at the pin, ahead of the registers.
+[[timing.port]]
+name = "clk_en"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.475]
-output_ns = [0.0, 0.475]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.570]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -31,7 +38,7 @@ load_ff = 4.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/vrf_lane_1ghz.func.sdc"]
+sdc = ["constraints/vrf_lane.func_1ghz.sdc"]
 
 [[mode]]
 name = "shift"

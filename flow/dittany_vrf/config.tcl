@@ -1,18 +1,19 @@
 set top dittany_vrf
-set sdc constraints/dittany_vrf_1ghz.func.sdc
+set sdc constraints/dittany_vrf.func_1ghz.sdc
 set macro_libs [list build/vrf_lane/vrf_lane_SS.lib]
 set macro_lefs [list build/vrf_lane/vrf_lane.lef]
 set macro_fast_libs [list build/vrf_lane/vrf_lane_FF.lib]
 
 # floorplan
 set core_margin 0.54
-set spine_width 40.0
+# The outline is that of release 1.3, and the spine takes what the lanes leave of its width.
+set die_size {157.086 278.64}
+set min_spine_width 30.0
 set south_band 19.44
 set channel 10.8
 set north_margin 2.16
 set lane_halo {1.08 5.4}
 set tap_distance 25
-set pin_layers {M3 M5}
 
 # power grid
 set rail_width 0.018
@@ -81,8 +82,11 @@ set spare_reach 20.5
 
 # after the tree
 set hold_margin 10
-# The top's own run and flat timing refer the ports to different mean clock arrivals, up to 8 ps apart at SS.
-set input_hold_margin 10
+# Repair refers the clk ports to a register near the flat mean arrival. At FF its early arrival lies about
+# 24 ps ahead of the top's sign-off reference, so their hold is repaired against an earlier launch already, and
+# their minimum input delays are raised by the general hold margin. A margin on top cost the 1.0 GHz load and
+# store port paths their setup in hold buffers. The axi_clk ports have the same reference in both.
+set input_hold_margins {clk_outside -10 axi_outside 10}
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

@@ -30,7 +30,7 @@ write_spef $build/final.spef
 read_spef $build/final.spef
 
 # port references measured on the extracted wires, first as the top's sign-off takes them, then as flat timing does
-read_constraints [flat_reference_constraints $sdc 0]
+read_constraints [flat_reference_constraints $sdc {clk_outside 0 axi_outside 0}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 read_constraints $sdc

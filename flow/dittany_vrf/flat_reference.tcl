@@ -37,16 +37,20 @@ proc at_mean_arrival {clock} {
 }
 
 # the level's constraints for repair
-# The procedure above takes the place of the sign-off one, and every input's minimum delay is lowered by the
-# input hold margin, so that hold at the ports is repaired for both references at once.
-proc flat_reference_constraints {sdc {margin ""}} {
-  if {$margin eq ""} { set margin $::input_hold_margin }
+# The procedure above takes the place of the sign-off one, and each input's minimum delay is lowered by the
+# input hold margin of its clock, named by the SDC's reference variable, so that hold at the ports is
+# repaired for both references at once. A margin of 0 for every clock leaves the delays as written.
+proc flat_reference_constraints {sdc {margins ""}} {
+  if {$margins eq ""} { set margins $::input_hold_margins }
   set source [open $sdc]
   set text [read $source]
   close $source
   set hook "source /opt/signoff/sdc.tcl"
   if {[string first $hook $text] < 0} { error "flat reference: $sdc does not source the sign-off procedures" }
-  set lowered [regsub -all -line {^(set_input_delay .* -min )0 } $text "\\1-$margin " text]
+  set lowered 0
+  dict for {reference margin} $margins {
+    incr lowered [regsub -all -line "^(set_input_delay \\{\\*\\}\\\$$reference -min )0 " $text "\\1[expr {-$margin}] " text]
+  }
   if {!$lowered} { error "flat reference: no minimum input delay of 0 in $sdc" }
   set file $::build/flat_reference.sdc
   set target [open $file w]

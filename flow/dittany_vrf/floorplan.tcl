@@ -19,10 +19,15 @@ set lane_master [$db findMaster vrf_lane]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set step 2.16
-set die_width [expr {2 * $core_margin + 2 * $lane_width + $spine_width}]
-set die_width [expr {ceil($die_width / 0.054) * 0.054}]
-set die_height [expr {2 * $core_margin + $south_band + 2 * $lane_height + $channel + $north_margin}]
-set die_height [expr {ceil($die_height / $step) * $step}]
+lassign $die_size die_width die_height
+set spine_width [expr {$die_width - 2 * $core_margin - 2 * $lane_width}]
+if {$spine_width < $min_spine_width} {
+  error [format "floorplan: the lanes leave the spine %.3f um, less than %.1f um" $spine_width $min_spine_width]
+}
+set needed_height [expr {2 * $core_margin + $south_band + 2 * $lane_height + $channel + $north_margin}]
+if {$needed_height > $die_height + 1e-6} {
+  error [format "floorplan: the lanes need a die %.3f um high, more than %.3f um" $needed_height $die_height]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -34,7 +39,7 @@ source $platform/openRoad/make_tracks.tcl
 set lower [expr {ceil(($core_margin + $south_band) / $step) * $step}]
 set upper [expr {$lower + $lane_height + $channel}]
 set upper [expr {floor($upper / $step) * $step}]
-puts [format "top: die %.3f x %.3f um, lane %.3f x %.3f um, spine %.1f um, channel %.2f um" \
+puts [format "top: die %.3f x %.3f um, lane %.3f x %.3f um, spine %.3f um, channel %.2f um" \
   $die_width $die_height $lane_width $lane_height $spine_width [expr {$upper - $lower - $lane_height}]]
 set left $core_margin
 set right [expr {$die_width - $core_margin - $lane_width}]
@@ -55,17 +60,10 @@ tapcell -distance $tap_distance \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ports in the middle half of the south edge
-# The region is drawn in by 0.1 um, since the placer bounds the pins' centres and a pin's shape is 24 nm wide.
-set_io_pin_constraint -pin_names [lmap port [get_ports *] { get_full_name $port }] \
-  -region [format "bottom:%.3f-%.3f" [expr {$die_width / 4 + 0.1}] [expr {3 * $die_width / 4 - 0.1}]]
-# The clock enters under the spine, where its trunk starts, with axi_clk beside it.
-set spine_middle [expr {round($die_width / 2 / 0.048) * 0.048}]
-place_pin -pin_name clk -layer M5 -location [list $spine_middle 0] -force_to_die_boundary
-place_pin -pin_name axi_clk -layer M5 -location [list [expr {$spine_middle + 2.016}] 0] -force_to_die_boundary
-foreach bus {disp_instr lsu_ld_data lsu_st_data s_axi_wdata s_axi_rdata s_axi_awaddr s_axi_araddr} {
-  set_io_pin_constraint -pin_names [lmap port [get_ports $bus*] { get_full_name $port }] -group -order
-}
-place_pins -hor_layers M4 -ver_layers $pin_layers
+# The ports keep the places of release 1.3 (flow/pins/dittany_vrf.tsv), with clk under the spine's middle,
+# where its trunk starts, and axi_clk beside it.
+source flow/pin_table.tcl
+place_pin_table flow/pins/dittany_vrf.tsv $die_width
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

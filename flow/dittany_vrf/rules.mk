@@ -20,7 +20,7 @@ build/dittany_vrf/early/synth.inputs: $(top_sources) $(placed_lane_views) $(top_
 build/dittany_vrf/early/synth.v: build/dittany_vrf/early/synth.inputs
 	$(top_synth_settings) $(call synthesize,dittany_vrf,build/dittany_vrf/early,$(top_flow_sdc),$(top_sources),build/vrf_lane/placed/vrf_lane_SS.lib,build/vrf_lane/placed/vrf_lane.lef)
 
-build/dittany_vrf/floorplan.inputs: build/dittany_vrf/synth.v $(lane_views) flow/dittany_vrf/floorplan.tcl flow/dittany_vrf/config.tcl $(top_flow_sdc) $(common) FORCE
+build/dittany_vrf/floorplan.inputs: build/dittany_vrf/synth.v $(lane_views) flow/dittany_vrf/floorplan.tcl flow/pin_table.tcl flow/pins/dittany_vrf.tsv flow/dittany_vrf/config.tcl $(top_flow_sdc) $(common) FORCE
 	$(stamp)
 build/dittany_vrf/floorplan.odb: build/dittany_vrf/floorplan.inputs
 	$(call layout,dittany_vrf,flow/dittany_vrf/floorplan.tcl,floorplan)

@@ -102,7 +102,7 @@ if {$mode eq "func"} {
 }
 view dittany_vrf.$mode.sdc OK "$session: read without warnings, [dict get $results SS] at SS"
 
-if {$mode ne "func"} { exit 0 }
+if {![string match func* $mode]} { exit 0 }
 
 # port budgets of the lane in its four placements
 # Each lane pin is traced to the registers or ports behind it, and its worst slack at SS (setup) and FF (hold)
@@ -147,8 +147,9 @@ set groups [list \
   in "scan_en" {scan_en} \
   out "up_data" {up_data*} \
   out "scan_out" {scan_out*}]
-set report [open $handoff/budgets.rpt w]
-puts $report "# port budgets of vrf_lane in the top, from the lane views and dittany_vrf.func.sdc with extracted wires"
+set budgets [string map {func budgets} $mode].rpt
+set report [open $handoff/$budgets w]
+puts $report "# port budgets of vrf_lane in the top, from the lane views and dittany_vrf.$mode.sdc with extracted wires"
 puts $report "# slack in ps: setup at SS, hold at FF"
 puts $report [format "%-8s %-4s %-16s %-22s %8s %8s" lane side pins "driven from / driving" setup hold]
 foreach lane $lanes {
@@ -159,4 +160,4 @@ foreach lane $lanes {
   }
 }
 close $report
-view budgets.rpt OK "$session: every lane pin traced and timed in the four placements"
+view $budgets OK "$session: every lane pin traced and timed in the four placements"

@@ -1,5 +1,5 @@
 set top vrf_lane
-set sdc constraints/vrf_lane_1ghz.func.sdc
+set sdc constraints/vrf_lane.func_1ghz.sdc
 set macro_libs [list $lib_dir/fakeregfile_64x64.lib]
 set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
 
@@ -10,8 +10,6 @@ set bank_pitch 30.24
 set bank_halo {2.16 0.27}
 set hold_room {3.24 50}
 set tap_distance 25
-set pin_layer M4
-set middle_pins 6.0
 set gate_inset 3.0
 
 # power grid
@@ -65,7 +63,7 @@ set scan_strip 1.08
 set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
 set scan_enable_leaf_fanout 24
 set scan_enable_branch_cell BUFx8_ASAP7_75t_R
-set scan_enable_branch_fanout 16
+set scan_enable_branch_fanout 8
 set scan_enable_trunk_cell BUFx12f_ASAP7_75t_R
 
 # clock tree

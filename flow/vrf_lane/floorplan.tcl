@@ -77,28 +77,11 @@ create_blockage -region [list [expr {$row_start + $endcap}] $core_margin [expr {
   -max_density $room_density
 
 # pins on the spine-facing edge
-# The data and address bits of bank b face that bank. Shared control, reset, scan and the clock take the middle.
+# The pins keep the places of release 1.3 (flow/pins/vrf_lane.tsv). There the data and address bits of
+# bank b face that bank, and shared control, reset, scan and the clock take the middle.
 set middle [expr {$die_height / 2}]
-set common [get_ports {ctl_rd_rot* ctl_rd_dest* ctl_rd_half ctl_rd_buf ctl_rd_store ctl_rd_sel
-  ctl_wr_rot* ctl_wr_load ctl_wr_sel ctl_strip_* ctl_mac_* clk_en rst_n scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names [lmap port $common { get_full_name $port }] \
-  -region [format "right:%.3f-%.3f" [expr {$middle - $middle_pins}] [expr {$middle + $middle_pins}]]
-for {set bank 0} {$bank < 4} {incr bank} {
-  set names [list "ctl_rd_en\[$bank\]" "ctl_wr_en\[$bank\]"]
-  for {set bit [expr {6 * $bank}]} {$bit < 6 * $bank + 6} {incr bit} {
-    lappend names "ctl_rd_addr\[$bit\]" "ctl_wr_addr\[$bit\]"
-  }
-  for {set bit [expr {32 * $bank}]} {$bit < 32 * $bank + 32} {incr bit} {
-    lappend names "dn_data\[$bit\]" "up_data\[$bit\]"
-  }
-  set low [expr {$core_margin + $bank * $bank_pitch}]
-  set high [expr {$low + $bank_pitch}]
-  if {$bank == 1} { set high [expr {$middle - $middle_pins}] }
-  if {$bank == 2} { set low [expr {$middle + $middle_pins}] }
-  set_io_pin_constraint -pin_names $names -region [format "right:%.3f-%.3f" $low $high] -group -order
-}
-place_pin -pin_name clk -layer $pin_layer -location [list $die_width $middle] -force_to_die_boundary
-place_pins -hor_layers $pin_layer -ver_layers M5
+source flow/pin_table.tcl
+place_pin_table flow/pins/vrf_lane.tsv $die_width
 
 # lane clock gate at the clock pin
 # It is fixed before placement, so that the tree starts at the pin where the top's H-tree ends.

@@ -5,7 +5,7 @@ build/vrf_lane/synth.inputs: $(lane_sources) $(lane_flow_sdc) $(common) FORCE
 build/vrf_lane/synth.v: build/vrf_lane/synth.inputs
 	$(lane_synth_settings) $(call synthesize,vrf_lane,build/vrf_lane,$(lane_flow_sdc),$(lane_sources),$(bank_lib),$(bank_lef))
 
-build/vrf_lane/floorplan.inputs: build/vrf_lane/synth.v flow/vrf_lane/floorplan.tcl flow/vrf_lane/config.tcl $(lane_flow_sdc) $(common) FORCE
+build/vrf_lane/floorplan.inputs: build/vrf_lane/synth.v flow/vrf_lane/floorplan.tcl flow/pin_table.tcl flow/pins/vrf_lane.tsv flow/vrf_lane/config.tcl $(lane_flow_sdc) $(common) FORCE
 	$(stamp)
 build/vrf_lane/floorplan.odb: build/vrf_lane/floorplan.inputs
 	$(call layout,vrf_lane,flow/vrf_lane/floorplan.tcl,floorplan)

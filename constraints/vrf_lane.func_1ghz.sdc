@@ -25,16 +25,22 @@ set outside [at_mean_arrival clk]
 
 # spine links
 # Every link input comes from a spine register and every output goes to one, a cycle each way.
-# The spine side is given 375 ps of the cycle and 100 ps of skew between spine and lane registers.
-set links_in [get_ports {ctl_* dn_data* clk_en rst_n}]
+# The spine side is given 470 ps of the cycle and 100 ps of skew between spine and lane registers, as at 850 MHz, so the lane side has 395 ps.
+set links_in [get_ports {ctl_* dn_data* rst_n}]
 set links_out [get_ports up_data*]
-set_input_delay {*}$outside -max 475 $links_in
+set_input_delay {*}$outside -max 570 $links_in
 set_input_delay {*}$outside -min 0 $links_in
-set_output_delay {*}$outside -max 475 $links_out
+set_output_delay {*}$outside -max 570 $links_out
 set_output_delay {*}$outside -min 0 $links_out
 
+# lane clock enable
+# The lane's clock gate is clocked at the pin, about 245 ps ahead of the lane's registers, which the delay counts
+# from. Its spine side is given 370 ps, so the lane side has 495 ps.
+set_input_delay {*}$outside -max 470 [get_ports clk_en]
+set_input_delay {*}$outside -min 0 [get_ports clk_en]
+
 # scan chains
-set_input_delay {*}$outside -max 475 [get_ports scan_in*]
+set_input_delay {*}$outside -max 570 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 475 [get_ports scan_out*]
+set_output_delay {*}$outside -max 570 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
