@@ -351,7 +351,7 @@ The rows of release 1.3 describe the change in metal as it stands at commit d6c5
    * - F2
      - The first store-port change drove ``lsu_st_data`` from a select of three slots, against the interface rule that every port is registered, and its 256-bit select had no budget.
      - high
-     - The slot scheme was dropped before layout. The store port register keeps its enable, and its path closes once hold repair at the ports adds no margin of its own.
+     - The slot scheme was dropped before layout. The store port register stays a register and takes its clock through a gate of its own, enabled by the move term, so ``lsu_st_ready`` drives one enable pin.
      - sign-off slack of ``dittany_vrf_1ghz``; ``make check-flat_timing`` at 1.0 GHz
    * - F3
      - The plan said that no carry leaves bit 14 of the carry-save product. Every product of 0 or more, such as 127 x 127 (0xBF01 after the offset), sets bit 15.

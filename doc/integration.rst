@@ -11,6 +11,41 @@ Release 1.3 changed the top in metal alone (section Release 1.3 against 1.2), an
 The lane's layouts are those of release 1.2.
 Figures marked "hand-off" come from ``make handoff`` on the same layouts and are written in the reports under ``build/handoff/``.
 
+Grades
+------
+
+From release 1.4 one layout of the block serves two grades, signed off against the specification's limits at 850 MHz and against the faster grade's limits at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 850 MHz
+     - 1.0 GHz
+   * - ``clk``, ``axi_clk``
+     - 1176 ps, 2352 ps
+     - 1000 ps, 2000 ps
+   * - the core's port delays
+     - as in Port budgets
+     - the same, in picoseconds
+   * - ``rst_n`` and ``clk`` scan ports, ``axi_rst_n`` and ``axi_clk`` scan ports
+     - 588 ps, 1176 ps
+     - 500 ps, 1000 ps
+   * - constraints in the hand-off
+     - ``dittany_vrf.func.sdc``, ``vrf_lane.func.sdc``
+     - ``dittany_vrf.func_1ghz.sdc``, ``vrf_lane.func_1ghz.sdc``
+   * - lane port budgets (lane side, spine side, skew, uncertainty)
+     - 571, 470, 100, 35 ps
+     - 395, 470, 100, 35 ps; ``clk_en`` 495, 370, 100, 35 ps
+   * - bank power counted in the static drop
+     - 1.2 mW
+     - 1.412 mW
+   * - power goal on the workload at TT, lane and block
+     - 16.0 and 70.0 mW
+     - 18.8 and 82.3 mW
+
+The outline, the pins and their order, the lane abstract's pins, the clock contract, the bump phase, the shift mode and the register map are the same at both grades, and ``ID`` reads 0x44560204 at both, because the function is that of release 1.3.
+
 Outline and pins
 ----------------
 
@@ -248,7 +283,7 @@ Power
 The block has one supply, ``VDD`` and ``VSS`` at 0.7 V (TT).
 Its supply pins are M9 straps of 1.6 um, one of each rail every 5.4 um over the whole block, above M8 straps of the same width and pitch.
 The core's bump array feeds them directly: a 16 um bump of each rail every 50 um in each direction, ``VSS`` half a step from ``VDD`` in both directions.
-The block must be placed on that array with a ``VDD`` bump centred at x = 13.0 um and y = 23.5 um from the block's origin (a ``VSS`` bump at 38.0, 48.5 um), so that every lane's centre lies within 19 um of a bump of each rail.
+The block must be placed on that array with a ``VDD`` bump centred at x = 13.0 um and y = 23.5 um from the block's origin (a ``VSS`` bump at 38.0, 48.5 um), so that every lane's centre lies within 20.3 um of a bump of each rail (19 um before the lanes widened in release 1.4).
 Over the core of the block that gives 15 ``VDD`` and 15 ``VSS`` bumps.
 The static drop is checked with the feed points under those bumps, listed in signoff/dittany_vrf.bumps.toml, which ``flow/dittany_vrf/bumps.tcl`` writes.
 If the core's bumps land elsewhere, the drop figures below no longer hold: with the array centred on the block the drop on ``VSS`` was 2.07%, over the top's 2% share (runs/lane-gates-1-1.rst).
@@ -314,7 +349,8 @@ The block as a whole uses every routing layer up to M9, with signals on M2 to M7
 Lane abstract
 -------------
 
-The lane's abstract (``vrf_lane.lef``) is 57.996 x 122.040 um and blocks M1 to M5 over the whole lane apart from its pins.
+The lane's abstract (``vrf_lane.lef``) is 61.236 x 122.040 um and blocks M1 to M5 over the whole lane apart from its pins.
+Release 1.4 made it 3.24 um wider than the 57.996 um of release 1.3, and its pins keep their layer, their height and their place on the east edge.
 Its 351 signal pins lie on M4 along the edge that faces the spine, the east edge as drawn, between y = 23.3 and 98.7 um, with ``clk`` at y = 61.02 um.
 Its supply pins are the M5 straps.
 
@@ -323,7 +359,7 @@ Lanes 0 and 1 stand on the west side as drawn (N), lanes 2 and 3 on the east sid
 The hand-off abstract states ``SYMMETRY Y``, which allows the mirrored orientation.
 The abstract written by the flow leaves symmetry out, and a placer that follows the LEF's symmetry rules may then refuse FN.
 
-.. list-table:: Lane placements in the top (final layout of commit 38f0067)
+.. list-table:: Lane placements in the top (release 1.4)
    :header-rows: 1
 
    * - instance
@@ -336,16 +372,17 @@ The abstract written by the flow leaves symmetry out, and a placer that follows 
      - 0.540, 153.360
      - N
    * - ``u_lane2``
-     - 98.550, 21.600
+     - 95.310, 21.600
      - FN
    * - ``u_lane3``
-     - 98.550, 153.360
+     - 95.310, 153.360
      - FN
 
 Every lane input comes from a spine register and every lane output goes to one, a cycle each way, apart from ``clk``, the scan ports and ``scan_en``.
 The lane's budgets are those of its functional constraints, ``vrf_lane.func.sdc``, which is the one set for all four placements: 570 ps of input delay on every ``ctl_*``, ``dn_data``, ``clk_en``, ``rst_n`` and ``scan_in`` pin, and 570 ps of output delay on ``up_data`` and ``scan_out``, all from the mean clock arrival at the lane's registers, with ``BUFx2_ASAP7_75t_R`` drivers and 4 fF loads.
 That leaves the lane 1176 - 35 - 570 = 571 ps for each registered port path.
 The spine side is given 470 ps of the cycle and 100 ps for the difference between spine and lane clock arrival.
+At 1.0 GHz the lane's constraints, ``vrf_lane.func_1ghz.sdc``, keep those delays, which leaves the lane 395 ps, apart from ``clk_en``, whose input delay of 470 ps leaves it 495 ps, because the lane's clock gate takes it at the pin, about 245 ps ahead of the lane's registers.
 The scan pins take the same budget, although they come from the block's ports and not from spine registers.
 
 The lane views at the top bear this out in every placement.
@@ -403,24 +440,21 @@ Free spares have their inputs tied low and their outputs open, and they are in n
 They are under dont_touch with their tie nets, which a change must clear before it rewires them.
 Such a change starts from the released layouts, whose content digests doc/release.rst gives.
 
-Release 1.3 took 27 spares of the spine's south band, in sets 0_1 (9 cells), 0_2 (9), 0_3 (5) and 1_4 (4), for ``STATUS.ERROR`` and the revision in ``ID`` (``eco/status_error.tsv``).
-The other 313 spares of the top and all 270 of each lane are free.
-Four of the taken cells are flops outside the scan chains, on existing leaves of the ``clk`` and ``axi_clk`` trees.
+No spare is taken in release 1.4, since its function is that of release 1.3 built from the RTL.
 
-Release 1.3 against 1.2
+Release 1.4 against 1.3
 -----------------------
 
-Release 1.3 is a change in the metal layers alone, so the integrator can keep everything of 1.2 that lies below the first metal.
-Every cell of both levels keeps its master, place and orientation, and fill, taps, outline, pins and the lane abstract are unchanged.
-The lane is not changed at all: its DEF and GDS give the 1.2 content digests, and its views, netlist and parasitics are those of 1.2.
-At the top, only wires and vias from M1 up differ, on 71 nets, four of them clock leaves that gained a register.
-The top's netlist, parasitics and constraints of the hand-off are written again from the 1.3 layout, and ``s_axi_wdata[1]`` now has a port register.
-Software tells the two releases apart by ``ID`` bits 15:8 (0x01 up to 1.2, 0x02 from 1.3).
+Release 1.4 is built again from its RTL, so every layer of both levels differs from release 1.3, and the integrator must take every hand-off file anew.
+The outline, the pins with their layers, shapes and order, the bump phase, the clock contract and the register map are those of release 1.3, and ``ID`` still reads 0x44560204.
+The lane is 3.24 um wider, with its pins in the same places along its east edge, and the spine between the lanes is 33.534 um wide in place of 40 um.
+The four registers that release 1.3 added are scan flops in the chains, so scan patterns reach them and their logic.
+The load port register loads at every edge at which ``lsu_ld_ready`` is high, the store port register has a clock gate of its own, and the multiplier keeps its product in carry-save form, none of which the ports show.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the files below into ``build/handoff/`` from the final databases of both levels, the top's being that of release 1.3, reads each back with the tool that will use it, and prints a manifest (``manifest.txt``).
+``make handoff`` writes the files below into ``build/handoff/`` from the final databases of both levels, reads each back with the tool that will use it, and prints a manifest (``manifest.txt``).
 A file that is missing or fails to read fails the target.
 ``make handoff-test`` shows the abstract check, the stream read, the flat link and the manifest each refusing a bad input.
 
@@ -439,12 +473,12 @@ A file that is missing or fails to read fails the target.
      - lane timing views
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
      - the top's timing session, with the top netlist
-   * - ``vrf_lane.func.sdc``
-     - lane functional constraints, which are its port budgets
+   * - ``vrf_lane.func.sdc``, ``vrf_lane.func_1ghz.sdc``
+     - lane functional constraints at 850 MHz and at 1.0 GHz, which are its port budgets
      -
      - the lane's timing session
-   * - ``vrf_lane.shift.sdc``, ``dittany_vrf.func.sdc``, ``dittany_vrf.shift.sdc``
-     - constraints of each mode of each level
+   * - ``vrf_lane.shift.sdc``, ``dittany_vrf.func.sdc``, ``dittany_vrf.func_1ghz.sdc``, ``dittany_vrf.shift.sdc``
+     - constraints of each mode of each level, the functional mode at both grades
      -
      - the timing session of that level and mode
    * - ``vrf_lane.v``, ``dittany_vrf.v``
@@ -483,8 +517,8 @@ A file that is missing or fails to read fails the target.
      - arrival at the four lane clock pins and their spread
      - SS, FF
      -
-   * - ``budgets.rpt``
-     - each lane pin group, what drives it, and its worst slack in each placement
+   * - ``budgets.rpt``, ``budgets_1ghz.rpt``
+     - each lane pin group, what drives it, and its worst slack in each placement, at each grade
      - SS, FF
      -
    * - ``idle_power.rpt``

@@ -24,7 +24,7 @@ proc place_pin_table {file die_width} {
       expr {round($value * $dbu)}
     }]
     odb::dbBox_create $pin [$tech findLayer $layer] {*}$box
-    $pin setPlacementStatus FIXED
+    $pin setPlacementStatus FIRM
     incr placed
   }
   close $table

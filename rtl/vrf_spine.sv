@@ -341,6 +341,7 @@ module vrf_spine (
 
   vrf_store_engine u_store (
     .clk            (load_store_clk),
+    .scan_en        (scan_en),
     .reset          (reset),
     .start          (issue_store),
     .vs             (store_vs),

@@ -1,5 +1,6 @@
 module vrf_store_engine (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              reset,
   input  logic              start,
   input  logic [4:0]        vs,
@@ -39,6 +40,7 @@ module vrf_store_engine (
   logic                    port_take;
   logic [2:0]              moved_q;
   logic                    port_last_q;
+  logic                    port_clk;
   logic                    arrive;
   logic [1:0]              arrive_lane;
   logic                    arrive_half;
@@ -147,10 +149,17 @@ module vrf_store_engine (
   end
 
   // store port register
-  always_ff @(posedge clk) begin
-    if (move) begin
-      lsu_st_data <= buffer_q[drain_entry_q];
-    end
+  // The register's own clock gate takes the move, so that lsu_st_ready reaches one enable pin and not the
+  // selects of 256 multiplexers.
+  vrf_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    lsu_st_data <= buffer_q[drain_entry_q];
   end
 
   always_ff @(posedge clk) begin

@@ -468,3 +468,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router
      - 3,428 (lane), 2,774 (top)
      - retiming-1ghz.rst
+   * - 46
+     - ``dittany_vrf``
+     - runs I and J: pin shapes drawn exactly, then the store port register on a gate of its own
+     - -2.2 flat, then +66.3 own, +53.6 flat
+     - not recorded, then 0
+     - +9.7 (FF)
+     - 0
+     - 0 router
+     - 2,738
+     - retiming-1ghz.rst

@@ -56,7 +56,17 @@ Runs
      - the ``axi_clk`` inputs keep their 10 ps hold margin
      - +87.0 ps
      - +39.8 ps own, +30.3 ps flat; hold +10.2 ps
-     - taken to sign-off
+     - the lane went to sign-off and passed at both grades
+   * - I
+     - pin shapes drawn by the database, since the pin placer made the 37 nm M3 pins 38 nm high
+     - unchanged
+     - +11.0 ps own, -2.2 ps flat, at ``lsu_st_data``
+     - the store port path moves by 30 ps from one layout to the next, with two hold buffers on the ready net
+   * - J
+     - the store port register clocked through a gate of its own, enabled by the move term
+     - unchanged
+     - +66.3 ps own, +53.6 ps flat, at the load port's ``taken_q``; hold +9.7 ps
+     - the top's registers spread 51.3 ps, the store port flops last at 516 ps; taken to sign-off
 
 Multiplier
 ----------
@@ -113,7 +123,9 @@ Run D dropped the first, and run G raised the ``clk`` ports' minimum delays by t
 The ``axi_clk`` domain has no lane registers, so its two references agree, and run G left its inputs at +3.4 ps of hold. Run H gave them back their margin.
 
 The store port register takes its enable from ``lsu_st_ready`` again in run G, because a select of three slots at the port breaks the interface rule that every port is registered (design review, row F2).
-Its path in run H has about 40 ps to spare.
+Its path had about 40 ps to spare in run H and missed by 2.2 ps in run I, whose only change was 1 nm on the height of 380 pins.
+``lsu_st_ready`` drove the enables of 256 multiplexers through a buffer tree, and hold repair put two buffers (58 ps at SS) on the shared part of the net for the few short paths to the store's control registers.
+In run J the register's clock passes a gate of its own, whose enable is the move term, so the port reaches one enable pin and the data registers need no multiplexer.
 
 ``clk_en`` is captured by the lane's clock gate, whose clock is taken at the lane pin about 245 ps ahead of the lane's registers, so the lane side of that path is about 340 ps and 395 ps left 11.4 ps too little in run E.
 The spine side took 324 ps in the 1.3 layouts, and 370 ps of the cycle are now given to it.
@@ -132,4 +144,5 @@ Not run
 -------
 
 The multiplier variants were not routed, apart from variant H's lane once (+82.3 ps, at the clock gate's enable).
+Runs A to J were not repeated, so the spread from one layout to the next is known from runs H and I alone.
 The flow's own figures are not sign-off figures. The sign-off runs of the layout of run H are recorded in their own run record.

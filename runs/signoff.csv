@@ -4,18 +4,18 @@ dittany_vrf,bench_busy_start_ns,999.6
 dittany_vrf,bench_cycles_per_tile,64
 dittany_vrf,bench_idle_end_ns,3925.49
 dittany_vrf,bench_idle_start_ns,2749.49
-dittany_vrf,cell_area_um2,2739.74
+dittany_vrf,cell_area_um2,2739.55
 dittany_vrf,core_area_um2,43301
 dittany_vrf,die_area_um2,43770.4
 dittany_vrf,excepted_endpoints,0
 dittany_vrf,exceptions,2
-dittany_vrf,hold_slack_ns,0.011356
+dittany_vrf,hold_slack_ns,0.009333
 dittany_vrf,period_ns,1.176
-dittany_vrf,power_mw,48.1442
-dittany_vrf,setup_slack_ns,0.067179
-dittany_vrf,synth_cells,11747
-dittany_vrf,timed_endpoints,15954
-dittany_vrf,wire_length_um,195380
+dittany_vrf,power_mw,56.3143
+dittany_vrf,setup_slack_ns,0.156777
+dittany_vrf,synth_cells,11521
+dittany_vrf,timed_endpoints,15972
+dittany_vrf,wire_length_um,195997
 dittany_vrf_1_3,bench_busy_end_ns,2730.67
 dittany_vrf_1_3,bench_busy_start_ns,999.6
 dittany_vrf_1_3,bench_cycles_per_tile,64

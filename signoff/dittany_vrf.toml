@@ -68,6 +68,7 @@ name = "vrf_lane"
 model = ["$lane_model"]
 lef = "$lane/vrf_lane.lef"
 gds = "build/vrf_lane/final.gds"
+report = "build/signoff/vrf_lane/report.json"
 lib = { slow = "$lane/vrf_lane_SS.lib", typical = "$lane/vrf_lane_TT.lib", fast = "$lane/vrf_lane_FF.lib" }
 
 [[macro]]
