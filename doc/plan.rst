@@ -888,7 +888,7 @@ Nothing changes at the ports, cycle by cycle.
      - the load port register loads at every edge at which ``lsu_ld_ready`` is high, so its enable comes from a register, and ``lsu_ld_valid`` reaches only the beat count and the beat's valid flag
      - assertion ``beat_register_free``: at every edge with ``lsu_ld_ready`` high the beat register is empty or sends its last transfer
    * - store port
-     - the store port register is clocked through a gate of its own, enabled by the buffer's move term, so ``lsu_st_ready`` reaches one enable pin in place of 256 multiplexer selects
+     - the store port register is clocked through a gate of its own on the free spine clock, enabled by the buffer's move term and the unit's enable, so ``lsu_st_ready`` reaches one enable pin in place of 256 multiplexer selects
      - the equivalence check of the top against its RTL, and the bench
    * - multiplier
      - a radix-4 Booth multiplier whose product register holds the product in carry-save form, a sum and a carry vector, and whose accumulate adds the two and the addend by a row of full adders ahead of the prefix adder
@@ -899,7 +899,8 @@ Nothing changes at the ports, cycle by cycle.
 
 The store port register stays a register, because every port is registered (Dittany-VRF interface, Ports), and takes its clock through a gate of its own (``u_store.u_port_gate``) whose enable is the buffer's move term.
 ``lsu_st_ready`` then reaches one enable pin and a few control registers, where it reached the selects of 256 multiplexers, whose path came out between -2.2 and +30.3 ps from one layout to the next.
-The gate sits behind the load-store unit's gate, the one nested gate of the spine, and its 256 flops are the latest of the spine's registers, 36 ps after the mean at SS.
+The gate stands beside the load-store unit's gate on the free spine clock and ands the unit's enable into its own, so the register loads at exactly the edges at which it loaded behind the unit's gate.
+Behind that gate, the tree builder hung it on a leaf and clocked its 256 flops 36 ps after the spine's mean at SS, which took the flat skew to 94.7 ps.
 
 The product register's two vectors add up to the product plus 32768, 16,512 to 49,152, which is never negative, so that every sign extension becomes a constant.
 The order of the reduction leaves bit 15 of both vectors and bits 2 to 0 of the carry vector constant at zero, so the register keeps bits 14 to 0 of the sum and 14 to 3 of the carry.

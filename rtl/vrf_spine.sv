@@ -341,6 +341,8 @@ module vrf_spine (
 
   vrf_store_engine u_store (
     .clk            (load_store_clk),
+    .free_clk       (clk),
+    .clock_enable   (load_store_enable),
     .scan_en        (scan_en),
     .reset          (reset),
     .start          (issue_store),

@@ -1,5 +1,7 @@
 module vrf_store_engine (
   input  logic              clk,
+  input  logic              free_clk,
+  input  logic              clock_enable,
   input  logic              scan_en,
   input  logic              reset,
   input  logic              start,
@@ -150,10 +152,11 @@ module vrf_store_engine (
 
   // store port register
   // The register's own clock gate takes the move, so that lsu_st_ready reaches one enable pin and not the
-  // selects of 256 multiplexers.
+  // selects of 256 multiplexers. The gate stands beside the unit's gate on the free clock, with the unit's
+  // enable in its own, because behind it the builder clocked the register 36 ps after the spine's mean.
   vrf_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (move),
+    .clk         (free_clk),
+    .enable      (move && clock_enable),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );

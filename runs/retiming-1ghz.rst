@@ -66,7 +66,12 @@ Runs
      - the store port register clocked through a gate of its own, enabled by the move term
      - unchanged
      - +66.3 ps own, +53.6 ps flat, at the load port's ``taken_q``; hold +9.7 ps
-     - the top's registers spread 51.3 ps, the store port flops last at 516 ps; taken to sign-off
+     - the top's registers spread 51.3 ps, the store port flops last at 516 ps; its sign-off at 850 MHz passed every check but levels, the flat skew was 94.7 ps
+   * - K
+     - the store port gate on the free spine clock, with the unit's enable in its own
+     - unchanged
+     - +32.3 ps own, +19.0 ps flat, at the store's control registers; hold +11.5 ps
+     - the top's registers spread 19.5 ps
 
 Multiplier
 ----------
@@ -126,6 +131,9 @@ The store port register takes its enable from ``lsu_st_ready`` again in run G, b
 Its path had about 40 ps to spare in run H and missed by 2.2 ps in run I, whose only change was 1 nm on the height of 380 pins.
 ``lsu_st_ready`` drove the enables of 256 multiplexers through a buffer tree, and hold repair put two buffers (58 ps at SS) on the shared part of the net for the few short paths to the store's control registers.
 In run J the register's clock passes a gate of its own, whose enable is the move term, so the port reaches one enable pin and the data registers need no multiplexer.
+That gate sat behind the load-store gate, and the tree builder hung it on a leaf of that gate's tree without counting the delay behind it, so its flops came 36 ps after the spine's mean and the flat skew rose to 94.7 ps.
+A stronger gate (ICGx5, SLVT) and a clock pin moved up to the load-store gate's own net each left the flops at 527 ps.
+In run K the gate stands on the free spine clock with the unit's enable and'ed into its own, a gate of the same depth as the unit's, and the spine's registers spread 19.5 ps.
 
 ``clk_en`` is captured by the lane's clock gate, whose clock is taken at the lane pin about 245 ps ahead of the lane's registers, so the lane side of that path is about 340 ps and 395 ps left 11.4 ps too little in run E.
 The spine side took 324 ps in the 1.3 layouts, and 370 ps of the cycle are now given to it.

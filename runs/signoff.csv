@@ -33,6 +33,23 @@ dittany_vrf_1_3,setup_slack_ns,0.06711
 dittany_vrf_1_3,synth_cells,11776
 dittany_vrf_1_3,timed_endpoints,15962
 dittany_vrf_1_3,wire_length_um,196408
+dittany_vrf_1ghz,bench_busy_end_ns,2322
+dittany_vrf_1ghz,bench_busy_start_ns,850
+dittany_vrf_1ghz,bench_cycles_per_tile,64
+dittany_vrf_1ghz,bench_idle_end_ns,3338
+dittany_vrf_1ghz,bench_idle_start_ns,2338
+dittany_vrf_1ghz,cell_area_um2,2739.55
+dittany_vrf_1ghz,core_area_um2,43301
+dittany_vrf_1ghz,die_area_um2,43770.4
+dittany_vrf_1ghz,excepted_endpoints,0
+dittany_vrf_1ghz,exceptions,2
+dittany_vrf_1ghz,hold_slack_ns,0.009333
+dittany_vrf_1ghz,period_ns,1
+dittany_vrf_1ghz,power_mw,57.1822
+dittany_vrf_1ghz,setup_slack_ns,0.049614
+dittany_vrf_1ghz,synth_cells,11521
+dittany_vrf_1ghz,timed_endpoints,15972
+dittany_vrf_1ghz,wire_length_um,195997
 vrf_lane,bench_busy_end_ns,2730.67
 vrf_lane,bench_busy_start_ns,999.6
 vrf_lane,bench_cycles_per_tile,64
