@@ -3,7 +3,7 @@ Dittany-VRF plan
 
 Dittany-VRF is the tile-storage vector register file and outer-product unit of one core of a 96-core server processor.
 It holds 32 vector registers of 2,048 bits and executes the matrix extension's tile instructions, which multiply two 16 x 16 INT8 tiles and accumulate into a 16 x 16 INT32 tile.
-It is built in ASAP7 at 850 MHz from four hardened lane partitions (``vrf_lane``) and a top level (``dittany_vrf``) whose own logic is the spine (``vrf_spine``).
+It is built in ASAP7 from four hardened lane partitions (``vrf_lane``) and a top level (``dittany_vrf``) whose own logic is the spine (``vrf_spine``), at 850 MHz and, from release 1.4, for a 1.0 GHz grade on the same layout (section The 1.0 GHz grade).
 What is seen at the ports and registers is specified in doc/interface.rst.
 This document is the specification of the inside: data layout, schedule, units, clocking, floorplan and budgets.
 
@@ -952,4 +952,5 @@ A later change of the RTL needs a reason from a sign-off or check report, a revi
 Coverage (90% of lines and branches) and the mutant bars run in CI from then on.
 Since the freeze the lane assertion ``strip_landing`` has changed, for the counters run that failed it in the simulator (runs/counters-trace.rst), with the same netlist.
 For release 1.2 the bank wrapper clocks each port through a gate of its own, because the 1.1 sign-off's power report put 13.76 of the lane's 22.91 mW on the banks' clock pins (runs/bank-clock-gates.rst).
-Release 1.3 leaves the frozen RTL as it is, so that it rebuilds the 1.2 layouts, and keeps its change of the control registers as a patch (``eco/rtl.patch``), requested as a change of the interface.
+Release 1.3 left the frozen RTL as it was, so that it rebuilt the 1.2 layouts, and kept its change of the control registers as a patch, requested as a change of the interface.
+Release 1.4 folds that patch into the RTL and retimes it for the 1.0 GHz grade, for the shortfall of the 1.3 layouts at that clock (section The 1.0 GHz grade): the load port register's enable, the store port register's clock gate and the carry-save multiplier.

@@ -4,18 +4,18 @@ dittany_vrf,bench_busy_start_ns,999.6
 dittany_vrf,bench_cycles_per_tile,64
 dittany_vrf,bench_idle_end_ns,3925.49
 dittany_vrf,bench_idle_start_ns,2749.49
-dittany_vrf,cell_area_um2,2739.55
+dittany_vrf,cell_area_um2,2748.08
 dittany_vrf,core_area_um2,43301
 dittany_vrf,die_area_um2,43770.4
 dittany_vrf,excepted_endpoints,0
 dittany_vrf,exceptions,2
-dittany_vrf,hold_slack_ns,0.009333
+dittany_vrf,hold_slack_ns,0.011032
 dittany_vrf,period_ns,1.176
-dittany_vrf,power_mw,56.3143
-dittany_vrf,setup_slack_ns,0.156777
-dittany_vrf,synth_cells,11521
+dittany_vrf,power_mw,48.6473
+dittany_vrf,setup_slack_ns,0.131236
+dittany_vrf,synth_cells,11549
 dittany_vrf,timed_endpoints,15972
-dittany_vrf,wire_length_um,195997
+dittany_vrf,wire_length_um,193791
 dittany_vrf_1_3,bench_busy_end_ns,2730.67
 dittany_vrf_1_3,bench_busy_start_ns,999.6
 dittany_vrf_1_3,bench_cycles_per_tile,64
@@ -38,18 +38,18 @@ dittany_vrf_1ghz,bench_busy_start_ns,850
 dittany_vrf_1ghz,bench_cycles_per_tile,64
 dittany_vrf_1ghz,bench_idle_end_ns,3338
 dittany_vrf_1ghz,bench_idle_start_ns,2338
-dittany_vrf_1ghz,cell_area_um2,2739.55
+dittany_vrf_1ghz,cell_area_um2,2748.08
 dittany_vrf_1ghz,core_area_um2,43301
 dittany_vrf_1ghz,die_area_um2,43770.4
 dittany_vrf_1ghz,excepted_endpoints,0
 dittany_vrf_1ghz,exceptions,2
-dittany_vrf_1ghz,hold_slack_ns,0.009333
+dittany_vrf_1ghz,hold_slack_ns,0.011032
 dittany_vrf_1ghz,period_ns,1
-dittany_vrf_1ghz,power_mw,57.1822
-dittany_vrf_1ghz,setup_slack_ns,0.049614
-dittany_vrf_1ghz,synth_cells,11521
+dittany_vrf_1ghz,power_mw,56.853
+dittany_vrf_1ghz,setup_slack_ns,0.01745
+dittany_vrf_1ghz,synth_cells,11549
 dittany_vrf_1ghz,timed_endpoints,15972
-dittany_vrf_1ghz,wire_length_um,195997
+dittany_vrf_1ghz,wire_length_um,193791
 vrf_lane,bench_busy_end_ns,2730.67
 vrf_lane,bench_busy_start_ns,999.6
 vrf_lane,bench_cycles_per_tile,64
