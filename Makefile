@@ -120,7 +120,7 @@ ci-function:
 	signoff run signoff/vrf_lane_1ghz.toml --only lock --out build/signoff/ci_vrf_lane_1ghz
 	signoff run signoff/dittany_vrf_1ghz.toml --only lock --out build/signoff/ci_dittany_vrf_1ghz -D lane_model=rtl/vrf_lane.sv
 
-ci: ci-function ci-flow check-bank_gate
+ci: ci-function ci-flow check-bank_gate check-mac
 
 # sign-off of the one layout of each level at both grades, then the own checks at both grades
 # The lane's whole runs come first, since the top's levels check reads their verdicts.

@@ -197,6 +197,34 @@ Survivors
 
 Top mutant 1, a late end of the A reads of the second TMMA context, is caught by the hazards run since commit 10d965b.
 
+Release 1.4
+-----------
+
+The draws of release 1.4 run on its RTL, with the carry-save multiplier, the load port change and the store port gate, and both levels pass the bars at both grades, the draw being the same at both.
+The lane catches 29 of 30 and 18 of 20, and the top 27 of 30 and 17 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mutant
+     - change
+     - why it survives, and what catches it
+   * - top 5, top 13
+     - the reset values of the A buffer toggle and of the crossbar's capture schedule inverted
+     - as top 5 and top 13 above
+   * - top 6
+     - a unit clock gate's enable stuck on
+     - as above; ``idle_gate_off`` in ``make check-bound_checks``
+   * - top 92
+     - the lane's up-link register loads every cycle
+     - as above; ``up_link_hold``
+   * - top 93, top 107, lane 105, lane 109
+     - the product valid flag, or the accumulate enable of one cell, stuck at 1
+     - as above; the step checks in ``make check-bound_checks``
+   * - lane 29
+     - bit 30 of the first level's group generate stuck at 0 where the second level of one cell's prefix adder reads it
+     - no run of the bench tells it apart, and why its accumulations miss this carry was not traced; ``make check-mac``, a test of one cell against a reference model over every operand pair and the addend's carry boundaries, fails on it in 10,939 of 130,544 steps (``make check-mac-test``)
+
 Open items
 ----------
 

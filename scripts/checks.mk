@@ -55,6 +55,26 @@ check-bound_checks-test:
 	  echo "bound_checks refused tests/cases/$$case.patch, as it must"; \
 	done
 
+# one multiply-accumulate cell against a reference model: every operand pair, the carry boundaries of the
+# addend and random groups of steps
+mac_run = $(call simulate,$(1)/mac.log,mac_tb,rtl/vrf_prefix_adder.sv rtl/vrf_mac.sv tests/mac/mac_tb.sv)
+
+.PHONY: check-mac check-mac-test
+check-mac:
+	@mkdir -p $(checks_dir)
+	@$(call verdict,mac,$(checks_dir)/mac.log,$(call mac_run,$(checks_dir)))
+
+# The cell with one bit of the prefix adder's carry tree stuck, the lane mutant that the bench misses, must fail.
+mac_case := $(checks_dir)/mac_case
+check-mac-test:
+	@rm -rf $(mac_case) && mkdir -p $(mac_case) && cp -r rtl tests $(mac_case)
+	@patch -s -p1 -d $(mac_case) < tests/cases/mac_generate_stuck.patch
+	@if cd $(mac_case) && $(call verdict,mac,mac.log,$(call mac_run,.)); then \
+	  echo "mac passed tests/cases/mac_generate_stuck.patch"; false; \
+	fi
+	@grep -q "^mac FAIL" $(mac_case)/mac.log
+	@echo "mac refused tests/cases/mac_generate_stuck.patch, as it must"
+
 # hold buffers by the endpoint class that they serve, a report for the run records
 .PHONY: hold-buffer-classes
 lane_odb ?= build/vrf_lane/final.odb
@@ -312,7 +332,7 @@ check-spares-test:
 	@$(call spare_refused,stripped,the top without its spares with $(spare_list),$(spare_case)/stripped.def,$(spare_list),\
 	  no spare cells)
 
-own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks spares bank_gate
+own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks mac spares bank_gate
 
 .PHONY: checks checks-test checks-1ghz
 checks: $(addprefix check-,$(own_checks))
