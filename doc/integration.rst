@@ -6,9 +6,8 @@ It is built from four instances of one lane partition (``vrf_lane``) and a top l
 Port behaviour is specified in the Dittany-VRF interface, and the inside in the Dittany-VRF plan.
 
 Figures are quoted with the run that gave them.
-Unless stated otherwise they come from the release run of commit 38f0067 (release 1.2), which holds the whole sign-off runs of both levels and the own checks on the layouts of that commit (runs/signoff-38f0067.rst).
-Release 1.3 changed the top in metal alone (section Release 1.3 against 1.2), and its figures, where they differ, come from the release run of commit d6c5343 (runs/signoff-release-1-3.rst).
-The lane's layouts are those of release 1.2.
+Unless stated otherwise they come from the release run of commit 446979c (release 1.4), which holds the whole sign-off runs of both levels at both grades and the own checks on the layouts of that commit (runs/signoff-release-1-4.rst).
+Where a figure differs between the grades, both are given, 850 MHz first.
 Figures marked "hand-off" come from ``make handoff`` on the same layouts and are written in the reports under ``build/handoff/``.
 
 Grades
@@ -53,7 +52,7 @@ The block is a rectangle with its origin at the lower left corner.
 Every signal pin lies on the south edge, between x = 39.372 and 117.708 um, inside the middle half of the edge (39.27 to 117.81 um).
 The pins lie on M3 and M5.
 
-.. list-table:: Pin groups along the south edge, west to east (final layout of commit 38f0067)
+.. list-table:: Pin groups along the south edge, west to east (release 1.2, and the same in releases 1.3 and 1.4)
    :header-rows: 1
 
    * - ports
@@ -120,15 +119,15 @@ Clocks
      - insertion, port to registers, SS
      - skew, SS
    * - ``clk``
-     - 850 MHz, 1176 ps
+     - 850 MHz, 1176 ps, or 1.0 GHz, 1000 ps
      - 100 MHz
-     - 422.4 to 502.8 ps over 20,163 registers in 1.3, the 16 banks first
-     - 80.4 ps (limit 100 ps) in 1.3; 80.3 ps in 1.2, with the flops alone within 30.0 ps
+     - 440.7 to 518.5 ps over 20,991 registers, the 16 banks first
+     - 77.7 ps (limit 100 ps); 80.4 ps in 1.3
    * - ``axi_clk``
-     - 425 MHz, 2352 ps
+     - 425 MHz, 2352 ps, or 500 MHz, 2000 ps
      - 100 MHz
-     - 487.9 to 495.0 ps over 229 registers in 1.3
-     - 7.2 ps
+     - 485.4 to 499.5 ps over 229 registers
+     - 14.1 ps
 
 ``axi_clk`` is divided from ``clk`` by the core, and every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``.
 The block times the two as one synchronous system with the uncertainty of its constraints, 35 ps for setup and 8 ps for hold.
@@ -168,25 +167,26 @@ Minimum delays are 0.
      - 940
    * - ``rst_n``, ``scan_in[23:0]``, ``scan_out[23:0]``
      - ``clk``
-     - 588
-     - 588
+     - 588, or 500 at 1.0 GHz
+     - 588, or 500 at 1.0 GHz
    * - ``axi_rst_n``, ``scan_in[24]``, ``scan_out[24]``
      - ``axi_clk``
-     - 1176
-     - 1176
+     - 1176, or 1000 at 1.0 GHz
+     - 1176, or 1000 at 1.0 GHz
    * - every port in the shift mode
      - its clock at 10 ns
      - 2000
      - 2000
 
 The functional ports are registered inside the block.
-The resets and scan ports have no budget in the requirements, so the block assumes that the core drives them from a register within half a period of their clock.
+The resets and scan ports have no budget in the requirements, so the block assumes that the core drives them from a register within half a period of their clock, at each grade.
 The lanes' chains run from the block's scan ports to the lanes' scan pins through buffers alone, with no spine register between (``build/handoff/budgets.rpt``, hand-off).
 
-Hold is met at these minimum delays of 0 with either of two means of the clock arrival.
-Flat timing of both levels takes the mean over the registers of both levels and passes hold with +34.5 ps at SS and +6.8 ps at FF in release 1.3 (+10.0 ps at FF in 1.2).
-The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +36.4 ps at SS and +11.1 ps at FF in release 1.3 (+38.8 and +11.4 ps in 1.2).
-The hand-off constraints take their reference pins from that second mean, which the top's final stage places 22.9 ps after the flat mean at SS and 6.7 ps after it at FF.
+Hold is met at these minimum delays of 0 with either of two means of the clock arrival, and it does not depend on the grade.
+Flat timing of both levels takes the mean over the registers of both levels and passes hold with +36.9 ps at SS and +11.0 ps at FF.
+The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +38.5 ps at SS and +11.0 ps at FF.
+The hand-off constraints take their reference pins from that second mean, which lies after the flat mean at both corners, so the flat launch is the earlier one for hold.
+Setup at the ports holds at both grades: flat, the worst port path at 1.0 GHz is from ``lsu_st_ready`` to the store port register's gate, +27.4 ps, and at 850 MHz +203.4 ps on the same class (``make timing-classes``).
 
 Resets
 ------
@@ -229,7 +229,7 @@ It reaches its sinks through a planned buffer tree at each level, 3 buffers deep
 The chains shift at 100 MHz on ``clk`` and ``axi_clk``.
 
 Sign-off holds ``scan_en`` constant in both modes.
-The flat check times the paths from it in the shift mode, as an input of ``clk`` with the mode's port budget (2000 ps, minimum 0), into 22,846 scan enable and test enable pins of flops and clock gates, the bank port gates included.
+The flat check times the paths from it in the shift mode, as an input of ``clk`` with the mode's port budget (2000 ps, minimum 0), into 23,799 scan enable and test enable pins of flops and clock gates, the bank port gates included.
 
 .. list-table:: ``scan_en`` in the shift mode, flat, extracted wires
    :header-rows: 1
@@ -238,41 +238,37 @@ The flat check times the paths from it in the shift mode, as an input of ``clk``
      - setup
      - hold
    * - SS
-     - +6963.6 ps
-     - +75.4 ps
+     - +6885.1 ps
+     - +73.4 ps
    * - FF
      -
-     - +31.2 ps
+     - +26.2 ps
 
 A change of ``scan_en`` is therefore timed at the shift frequency only, and the tester must switch it while both clocks run at 100 MHz or are stopped.
 
-.. list-table:: Scan chains (scan chain reports of the layouts of commit 38f0067)
+.. list-table:: Scan chains (scan chain reports of the release 1.4 layouts)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bit
      - chain
      - clock
      - flops
-   * - 5L to 5L + 3, L = 0 to 3
-     - chains 0 to 3 of lane L
+   * - 5L to 5L + 4, L = 0 to 3
+     - chains 0 to 4 of lane L
      - ``clk``
-     - 851 each
-   * - 5L + 4
-     - chain 4 of lane L
-     - ``clk``
-     - 852
-   * - 20 to 22
+     - 892, 893, 892, 893, 893
+   * - 20
      - spine
      - ``clk``
-     - 780 each
-   * - 23
+     - 780
+   * - 21 to 23
      - spine
      - ``clk``
-     - 781
+     - 781 each
    * - 24
      - spine, the ``axi_clk`` registers
      - ``axi_clk``
-     - 227
+     - 229
 
 The order of the flops and those that hold their value inverted are listed in ``build/vrf_lane/scan_chains.tsv`` and ``build/dittany_vrf/scan_chains.tsv``, which the scan stage of the flow writes.
 The own check ``scan_shift`` shifts a pattern through all 25 chains of the final netlists and finds each back after exactly its length.
@@ -297,23 +293,23 @@ If the core's bumps land elsewhere, the drop figures below no longer hold: with 
      - power, TT, workload
    * - ``vrf_lane``
      - 1%
-     - 0.17% on ``VDD``, 0.13% on ``VSS``
-     - 10.8 mW each
+     - 0.17%, 0.20% at 1.0 GHz, worse rail
+     - 10.99 mW each, 12.84 mW at 1.0 GHz
    * - ``dittany_vrf``, the lanes counted at their own power
      - 2%
-     - 0.79% on ``VDD``, 0.84% on ``VSS``
-     - 48.1 mW
+     - 0.86%, 1.00% at 1.0 GHz, worse rail
+     - 48.65 mW, 56.85 mW at 1.0 GHz
    * - idle, standard cells of both levels, banks left out
      -
      -
-     - 0.994 mW, 2.8% of the full load of 35.644 mW (limit 15%)
+     - 0.961 mW, 2.6% of the full load of 36.789 mW; 1.122 mW, 2.6% of 43.258 mW at 1.0 GHz (limit 15%)
 
 The lane's Liberty views carry timing only, with no internal or leakage power.
-The top's sign-off counts each lane at the 10.8 mW of the lane's own run on the workload at TT, which rests on the workload's bank access rates because each bank port is clocked only when it is enabled, and a power analysis of the block from the hand-off views must add that figure for each lane in the same way.
+The top's sign-off counts each lane at the power of the lane's own run of the same grade on the workload at TT, which rests on the workload's bank access rates because each bank port is clocked only when it is enabled, and a power analysis of the block from the hand-off views must add that figure for each lane in the same way.
 
 Each lane's own grid is M1 and M2 rails under M5 straps of 0.312 um, a ``VDD`` and a ``VSS`` strap in every 5.4 um, which are the lane's supply pins.
 The top joins its M8 straps to them by via stacks down to M5.
-``build/handoff/idle_power.rpt`` states the activity behind the idle and full-load figures, and why the full-load figure differs from the 48.1 mW of sign-off.
+``build/handoff/idle_power.rpt`` states the activity behind the idle and full-load figures at 850 MHz, and why the full-load figure differs from the 48.65 mW of sign-off.
 
 Routing layers
 --------------
@@ -386,9 +382,9 @@ At 1.0 GHz the lane's constraints, ``vrf_lane.func_1ghz.sdc``, keep those delays
 The scan pins take the same budget, although they come from the block's ports and not from spine registers.
 
 The lane views at the top bear this out in every placement.
-At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +630.6 ps, into ``clk_en`` and ``rst_n`` +417.8 ps, out of ``up_data`` +489.1 ps, and on the scan pins +91.4 ps.
-At FF the worst hold slack on any timed lane pin is +47.3 ps (``build/handoff/budgets.rpt``, hand-off).
-Hold between spine and lane registers is otherwise left to flat timing, which passes at FF with +49.4 ps from lane to spine registers and +48.0 ps from spine to lane registers.
+At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +642.7 ps (+466.7 ps at 1.0 GHz), into ``clk_en`` and ``rst_n`` +367.0 ps (+191.0 ps), out of ``up_data`` +467.3 ps (+291.3 ps), and on the scan pins +138.1 ps (+50.1 ps).
+At FF the worst hold slack on any timed lane pin is +45.5 ps (``build/handoff/budgets.rpt`` and ``budgets_1ghz.rpt``, hand-off).
+Hold between spine and lane registers is otherwise left to flat timing, which passes at FF with +48.6 ps from lane to spine registers and +46.4 ps from spine to lane registers.
 
 H-tree
 ------
@@ -408,25 +404,25 @@ A branch buffer on the centreline level with each lane pair drives two tap buffe
      - spread (limit 20 ps)
      - from
    * - SS
-     - 197.3 ps
-     - 196.5 ps
-     - 197.1 ps
-     - 196.2 ps
-     - 1.1 ps
-     - runs/signoff-38f0067.rst
+     - 205.7 ps
+     - 206.7 ps
+     - 205.7 ps
+     - 206.3 ps
+     - 1.0 ps
+     - runs/signoff-release-1-4.rst
    * - SS
-     - 190.3 ps
+     - 189.9 ps
+     - 190.2 ps
+     - 189.9 ps
      - 189.8 ps
-     - 190.1 ps
-     - 189.6 ps
-     - 0.8 ps
+     - 0.3 ps
      - hand-off, ``tap_arrival_SS.rpt``
    * - FF
-     - 110.9 ps
      - 110.6 ps
-     - 110.7 ps
-     - 110.4 ps
-     - 0.4 ps
+     - 110.8 ps
+     - 110.6 ps
+     - 110.6 ps
+     - 0.2 ps
      - hand-off, ``tap_arrival_FF.rpt``
 
 The two SS rows differ by their parasitics.
@@ -435,7 +431,7 @@ The own check reads those of the sign-off runs, and the hand-off rows read the h
 Spare cells
 -----------
 
-Both levels hold spare cells for a later change in metal alone: 27 sets in each lane and 34 in the spine and its south band, each set a TIELOx1 and ten cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, XOR2x2 and a DFFHQNx1) named ``spare_R_C_KIND``.
+Both levels hold spare cells for a later change in metal alone: 36 sets in each lane and 34 in the spine and its south band, each set a TIELOx1 and ten cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, XOR2x2 and a DFFHQNx1) named ``spare_R_C_KIND``.
 Free spares have their inputs tied low and their outputs open, and they are in no scan chain and on no clock net.
 They are under dont_touch with their tie nets, which a change must clear before it rewires them.
 Such a change starts from the released layouts, whose content digests doc/release.rst gives.
@@ -528,7 +524,7 @@ A file that is missing or fails to read fails the target.
 
 The banks (``fakeregfile_64x64``) have no layout in the kit, so their cells are empty in every stream, and the integrator must merge the memory's own layout.
 The parasitics come from the layout tool's extraction with the kit's rules, which hold a single RC model, so the three SPEF files of a level are the same extraction under the names of the corners they pair with.
-They time slightly slower than the sign-off runs' own parasitics, so the lane's setup slack at SS is +73.0 ps with them (hand-off) against +85.7 ps in its sign-off run.
+They time slightly slower than the sign-off runs' own parasitics, so the lane's setup slack at SS at 850 MHz is +180.9 ps with them (hand-off) against +182.9 ps in its sign-off run.
 The hand-off constraints are written by the timing tool from the project's constraints, with every port delay tied to a register pin, and carry ``set_propagated_clock``.
 
 Estimates
@@ -542,24 +538,24 @@ The figures below rest on it and are therefore estimates until a characterised m
 
    * - figure
      - how it uses the bank view
-   * - power of the lane (10.8 mW) and of the top (48.1 mW)
-     - the banks' power comes from their typical view and the 1.2 mW each that the specification gives
+   * - power of the lane (10.99 and 12.84 mW) and of the top (48.65 and 56.85 mW)
+     - the banks' power comes from their typical view and the 1.2 or 1.412 mW each that the limits give
    * - static drop of both levels
      - the drop is computed at that power
    * - setup and hold slack inside the lane, at SS and FF
      - bank arcs are the typical ones derated by 10% each way
 
 The lane's timing views do not rest on it, because their port arcs start and end at registers at the lane edge and pass through no bank.
-The idle ratio of 2.8% leaves the banks out of both of its figures and does not rest on the bank view.
+The idle ratio of 2.6% leaves the banks out of both of its figures and does not rest on the bank view.
 
 Limitations
 -----------
 
-Both levels pass sign-off (SIGNOFF PASS), and no item is left open.
+Both levels pass sign-off at both grades (SIGNOFF PASS), and no item is left open.
 The figures and views above have these limits:
 
 - The banks have a typical view only, so the figures listed under Estimates are estimates.
-- The sign-off deck runs on a sample of windows, 36 of the lane's 78 and 90 of the top's 448, and the rest of the layout was not checked. Markers of the rules that the kit's stock blocks also break are not judged (36,039 markers of 9 rules in the lane, 76,983 of 13 rules at the top).
+- The sign-off deck runs on a sample of windows, 36 of the lane's 91 and 90 of the top's 448, and the rest of the layout was not checked. Markers of the rules that the kit's stock blocks also break are not judged (31,571 markers of 10 rules in the lane, 80,531 of 14 rules at the top).
 - The kit has no LVS deck and no antenna rules. The streams' metal and vias were traced to the cells' pins, with no device extracted, and no antenna check was run.
 - The kit's extraction rules hold a single RC model. The three SPEF files of each level in the hand-off are one extraction, and the slow and fast corners of sign-off share it too, so the corners differ in their cells alone.
 - The hand-off has no abstract or timing view of the whole block (see Outline and pins).

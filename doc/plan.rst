@@ -910,6 +910,8 @@ Each cell's product register grows from 16 to 27 bits and gains the two flag bit
 
 Synthesis and layout read the 1.0 GHz constraints, and the 850 MHz constraints serve sign-off alone.
 At the 1.0 GHz target synthesis maps the counters' increment and the hazard compare for speed, so neither needs a change of the RTL.
+Timed flat on the release 1.4 layouts at 1.0 GHz, every class has room: 94.0 ps inside the lanes, 51.8 ps in the spine, 27.4 ps from the load and store ports and 193.3 ps on the links into the lanes, with hold unchanged from 850 MHz (``make timing-classes``, run record Release runs of release 1.4).
+
 The top keeps the outline and the pins of release 1.3.
 The lanes still start at 54% utilization, so their width follows their cells, and the spine takes what the four lanes leave of the top's width (section Floorplan).
 

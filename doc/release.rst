@@ -25,6 +25,174 @@ Every release is rebuilt from its own commit, with an empty build folder, by the
 A checkout of an earlier commit needs the installed tools of its own tools/README.rst.
 Releases 1.0 to 1.3 are built for 850 MHz alone.
 
+Release 1.4
+-----------
+
+Release 1.4 of Dittany-VRF is built from commit 446979c.
+It adds a 1.0 GHz grade: both levels are built again from their RTL for 1.0 GHz, in the outline and with the pins of release 1.3, and the one layout of each level is signed off against the specification's 850 MHz limits and against the grade's limits.
+The function is that of release 1.3, whose patch is now part of the RTL, with its four registers in the scan chains, and ``ID`` still reads 0x44560204.
+A clean checkout of commit 446979c, with an empty build folder, ran ``make signoff``, ``make handoff``, ``make release`` and ``make digests``, and ``vrf_lane``, ``vrf_lane_1ghz``, ``dittany_vrf`` and ``dittany_vrf_1ghz`` give SIGNOFF PASS at the release bars, with the power goals of both grades met.
+Every own check passes on the same layouts at both grades, and signoff/pending is empty.
+The runs are recorded in runs/signoff-release-1-4.rst, the shortfall of release 1.3 at 1.0 GHz in runs/shortfall-1ghz.rst and the retiming in runs/retiming-1ghz.rst.
+
+Changes
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+   * - the load port register loads at every edge at which ``lsu_ld_ready`` is high
+     - ``lsu_ld_valid`` drove the enables of 256 multiplexers, -107.3 ps at 1.0 GHz on the 1.3 layout
+   * - the store port register is clocked through a gate of its own on the free spine clock, enabled by the move term and the unit's enable
+     - ``lsu_st_ready`` drove the enables of 256 multiplexers, and the path moved by about 30 ps from one layout to the next
+   * - a radix-4 Booth multiplier with the product held in carry-save form and a row of full adders ahead of the prefix adder
+     - the multiplier's carry chain and operand fan-out, -40.8 ps at 1.0 GHz on the 1.3 layout
+   * - lane port budgets at 1.0 GHz of 395 ps (lane side) and 470 ps (spine side), ``clk_en`` 495 and 370 ps
+     - the split of the 1.3 link paths (doc/plan.rst, The 1.0 GHz grade)
+   * - both levels take their pins from tables of the 1.3 layouts, and the top keeps the 1.3 outline
+     - the pin placer put 741 of the top's pins elsewhere once the netlist changed
+   * - the spine takes what the wider lanes leave, 33.534 um
+     - the lanes start at 54% utilization, so the lane grew from 57.996 to 61.236 um
+   * - hold repair adds no margin of its own on the ``clk`` port inputs
+     - its flat reference is already about 24 ps early at FF, and the extra buffers cost the load and store port paths their setup
+   * - the lane's ``scan_en`` branches take 8 loads, not 16
+     - the wider lane left 0.396 ns of slew on the trunk, against 0.32 ns
+   * - the bump array keeps the phase of release 1.2
+     - the integrator's placement of the block stays as it was
+
+Release 1.4 against 1.3
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: 1.3 from its release run at 850 MHz and from the timing-only run of its layouts at 1.0 GHz (runs/shortfall-1ghz.rst, sign-off parasitics); 1.4 from its release run
+   :header-rows: 1
+
+   * - item
+     - 1.3, 850 MHz
+     - 1.3, 1.0 GHz
+     - 1.4, 850 MHz
+     - 1.4, 1.0 GHz
+   * - lane setup at SS
+     - +145.1 ps
+     - -31.6 ps (flat, inside the lanes)
+     - +182.9 ps
+     - +94.5 ps
+   * - lane hold at SS and FF
+     - +34.3, +9.8 ps
+     - the same
+     - +36.8, +12.3 ps
+     - the same
+   * - top setup at SS
+     - +67.1 ps
+     - not run
+     - +131.2 ps
+     - +17.5 ps
+   * - top hold at SS and FF
+     - +36.4, +11.1 ps
+     - the same
+     - +38.5, +11.0 ps
+     - the same
+   * - flat setup at SS
+     - +71.8 ps
+     - -104.2 ps, at the load and store port registers
+     - +119.8 ps
+     - +27.4 ps
+   * - flat hold at SS and FF
+     - +34.5, +6.8 ps
+     - the same
+     - +36.9, +11.0 ps
+     - the same
+   * - ``clk`` skew, flat, and insertion
+     - 80.4 ps, 422.4 to 502.8 ps
+     - the same
+     - 77.7 ps, 440.7 to 518.5 ps
+     - the same
+   * - hold buffers, lane and top
+     - 3.5%, 7.1%
+     - the same
+     - 4.3%, 6.8%
+     - the same
+   * - SLVT share, lane and top
+     - 0.1%, 1.3%
+     - the same
+     - 0.0%, 3.7%
+     - the same
+   * - power at TT on the workload, lane and top
+     - 10.81, 48.15 mW
+     - not run
+     - 10.99, 48.65 mW
+     - 12.84, 56.85 mW
+   * - idle power, share of full load
+     - 2.8%
+     - not run
+     - 2.6% (0.961 of 36.789 mW)
+     - 2.6% (1.122 of 43.258 mW)
+   * - standard-cell area, lane and top
+     - 3,115.5, 2,739.7 um2
+     - the same
+     - 3,394.0, 2,748.1 um2
+     - the same
+   * - placed cells, lane and top
+     - 17,242 and 19,445 besides the spares
+     - the same
+     - 19,342 and 19,888 besides the spares
+     - the same
+   * - registers, lane and top
+     - 4,256, 3,352 with the four spare flops that the change took
+     - the same
+     - 4,463, 3,352
+     - the same
+   * - die area, lane and top
+     - 7,077.8, 43,770.4 um2
+     - the same
+     - 7,473.2, 43,770.4 um2
+     - the same
+
+The top's worst setup at 1.0 GHz lies on the store port's control registers behind ``lsu_st_ready``, and the flat one on the path from that port to the store port's gate enable.
+The top's hold buffers serve mostly the load port register's data inputs (631 buffers, 2.1% of the top's cell area) and the spine input registers behind the lane up-links (426, 1.3%): the first take a port whose minimum delay is 0 from the clock's mean, and the second a lane register launched ahead of the spine's registers, which are clocked at the lanes' mean.
+
+Spare cells
+^^^^^^^^^^^
+
+No spare is taken.
+The lane holds 36 sets (360 cells and 36 ties), 1.86% of its 19,342 other standard cells, and the top 34 sets (340 and 34), 1.71% of its 19,888, both counted on the final layouts by ``make check-spares``.
+
+Digests of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^
+
+Content digests of the final layouts from ``make digests``, time stamps left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``build/vrf_lane/final.def``
+     - ``2f70fff83f07f61d37d1c2c19ca4397882ca3fa0b896053d732b1811b8eab351``
+   * - ``build/vrf_lane/final.gds``
+     - ``0a50f76fd095c18212dfe8e68b20789a4d2aae585281f62b1640d33f7797c89d``
+   * - ``build/dittany_vrf/final.def``
+     - ``b851c2cc647a09ad941f5d58aa245535bf5be99cf9f65fe49c0d4ed5c8591bfc``
+   * - ``build/dittany_vrf/final.gds``
+     - ``ecdc892262b1502d0f7c86a029922d9996099b0e84df7851316c8ef7bc9e6d25``
+
+Testbench
+^^^^^^^^^
+
+The testbench is the locked bench of release 1.3 (the 1.2 bench with its 1.3 patch), unchanged, with its twelve runs in every design description.
+It passes on the RTL, on the synthesized netlists and on the routed netlists at both grades, with 100% of lines and branches covered, and the mutant draws catch 96.7% in the lane and 90.0% at the top.
+
+Open, or noticed and left alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Nothing is open against a limit or a goal at either grade.
+- The top's setup at 1.0 GHz has 17.5 ps, the thinnest margin of the release, on a path whose slack moved by about 30 ps from one layout to the next during the work.
+- The clear of ``STATUS.ERROR`` still crosses as a pulse one ``axi_clk`` cycle long, as in release 1.3, and the plan's other crossings are levels or toggles.
+- The static drop counts each bank at the limits' 1.2 or 1.412 mW; at the schedule's bound a bank draws 1.68 mW at 1.0 GHz, and no drop was run at that figure (doc/design_review.rst, row F5).
+- The multiplier's carry-save form rests on the equivalence of the lane's netlist with its RTL and on the bench; an exhaustive simulation of one cell over all operand pairs was run while the change was made, outside the project, and is not part of it.
+- The mutant draws catch 27 of 30 at the top as in release 1.3; no test was added for the survivors (runs/mutants.rst).
+
 Release 1.3
 -----------
 

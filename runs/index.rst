@@ -478,3 +478,23 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router
      - 2,738
      - retiming-1ghz.rst
+   * - 47
+     - both levels, both grades
+     - run K to sign-off: the whole runs of the four configurations with ``--record``, the own checks at both grades and ``make handoff``; SIGNOFF PASS in all four
+     - +182.9 / +94.5 (lane), +131.2 / +17.5 (top), 850 MHz / 1.0 GHz
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 3,394 (lane), 2,748 (top)
+     - signoff-release-1-4.rst
+   * - 48
+     - both levels, both grades
+     - clean checkout of 446979c: ``make signoff``, ``make handoff``, ``make release``, ``make digests``; SIGNOFF PASS at the release bars in all four configurations, every own check at both grades, the layouts of run 47
+     - +182.9 / +94.5 (lane), +131.2 / +17.5 (top), 850 MHz / 1.0 GHz
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 3,394 (lane), 2,748 (top)
+     - signoff-release-1-4.rst
