@@ -2,7 +2,8 @@ Dittany-VRF interface
 =====================
 
 Dittany-VRF holds the 32 vector registers of 2,048 bits of one core and executes the matrix extension's tile instructions on them.
-This document gives everything that is seen at its ports and control registers.
+A derivative, ``dittany_vrf_r64``, holds 64 such registers for cores that have them, with the same ports, clocks, timing and instructions.
+This document gives everything that is seen at the ports and control registers of both, and states where the derivative differs.
 The internal organisation is in the plan (doc/plan.rst).
 
 Ports
@@ -174,11 +175,24 @@ Instruction word
    * - 26:22
      - ``vb``
      - register holding B, or B transposed (``TMMA.T``)
-   * - 63:27
+   * - 27
+     - ``vr_high``
+     - bit 5 of ``vr`` on the derivative, ignored by ``dittany_vrf``
+   * - 28
+     - ``va_high``
+     - bit 5 of ``va`` on the derivative, ignored by ``dittany_vrf``
+   * - 29
+     - ``vb_high``
+     - bit 5 of ``vb`` on the derivative, ignored by ``dittany_vrf``
+   * - 63:30
      -
      - ignored
 
 Fields that an instruction does not use are ignored.
+On ``dittany_vrf`` a register number is the 5-bit field alone, from 0 to 31.
+On the derivative it is the field with its high bit on top, from 0 to 63, so ``vr`` is bits 27 and 16:12.
+Code written for 32 registers must keep bits 29 to 27 at zero: ``dittany_vrf`` ignores them, but the derivative reads them, so that a ``LOAD`` of v5 with bit 27 set writes v37 there.
+Such code then runs unchanged on both blocks.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +214,9 @@ An instruction is refused, completes with ``cmpl_error`` set and changes no regi
 - it is a ``TMMA`` or ``TMMA.T`` whose ``vd`` is not a multiple of 4;
 - it is a ``TMMA`` or ``TMMA.T`` whose ``va`` or ``vb`` lies in ``vd`` to ``vd + 3``.
 
+These cases are judged on the register numbers of the block that runs the instruction, so on the derivative over 0 to 63 with the high bits included.
+``TMMA vd=4, va=5`` with bit 28 set is refused by ``dittany_vrf`` and runs on the derivative, which reads A from v37.
+
 ``va`` may equal ``vb``.
 
 Register layout
@@ -209,7 +226,7 @@ A register holds 256 bytes, byte ``n`` being bits ``8n + 7`` to ``8n``.
 An INT8 tile is stored row by row, so byte ``16i + j`` holds element (i, j).
 Elements are signed (two's complement).
 
-An INT32 accumulator tile C occupies the aligned group ``vd`` to ``vd + 3``.
+An INT32 accumulator tile C occupies the aligned group ``vd`` to ``vd + 3``, one of 8 groups on ``dittany_vrf`` and of 16 on the derivative.
 Element C(i, j) lies in register ``vd + (i mod 4)``, at bytes ``64 (i div 4) + 4j`` to ``64 (i div 4) + 4j + 3``, least significant byte first.
 Register ``vd + m`` therefore holds rows m, 4 + m, 8 + m and 12 + m of C, each as 64 contiguous bytes, in that order.
 A core moves a row-major C tile with four strided accesses of 64-byte rows.
@@ -348,6 +365,11 @@ Bits not listed read as zero.
      - read, write one to clear
      - 0x00000000
      - bit 0 ``BUSY``: an instruction is queued or in flight, read only; bit 1 ``ERROR``: a completion with ``cmpl_error`` has been reported since the bit was last cleared
+   * - 0x00C
+     - ``VREG_COUNT``
+     - read
+     - 64
+     - number of vector registers, on the derivative alone; ``dittany_vrf`` has no register here, so the address reads zero
    * - 0x010
      - ``TMMA_COUNT``
      - read
@@ -391,6 +413,7 @@ A write of ``COUNT_EN`` acts on events at ``clk`` edges after the edge that take
 
 ``ID`` bits 15:8 give the revision of the block, so that software can tell the revisions apart.
 Revisions up to release 1.2 read 0x01 there (``ID`` 0x44560104), and release 1.3 reads 0x02.
+Both blocks read the same ``ID``. Software tells them apart by ``VREG_COUNT``, which reads 64 on the derivative and zero on ``dittany_vrf``.
 
 ``STATUS.ERROR`` is sticky and lives in the ``clk`` domain.
 It is set at the ``clk`` edge at which a completion with ``cmpl_error`` is reported, which is the edge at which ``ERROR_COUNT`` would count it, whether ``COUNT_EN`` is set or not.
