@@ -1195,6 +1195,8 @@ module dittany_vrf_tb;
     read_all_registers();
   endtask
 
+  `include "carry_boundary_case.svh"
+
   // tiles through a row-major memory image
   task automatic test_tiles();
     int cases = 16;
@@ -1288,6 +1290,8 @@ module dittany_vrf_tb;
         fail($sformatf("tile case %0d: C(%0d,%0d) is %h, typed value %h",
                        TILE_SPOT[n][0], TILE_SPOT[n][1], TILE_SPOT[n][2], seen, TILE_SPOT[n][3]));
     end
+
+    carry_boundary_case();
   endtask
 
   task automatic settle(output int first);
