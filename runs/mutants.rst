@@ -225,6 +225,105 @@ The lane catches 29 of 30 and 18 of 20, and the top 27 of 30 and 17 of 20.
      - bit 30 of the first level's group generate stuck at 0 where the second level of one cell's prefix adder reads it
      - no run of the bench tells it apart, and why its accumulations miss this carry was not traced; ``make check-mac``, a test of one cell against a reference model over every operand pair and the addend's carry boundaries, fails on it in 10,939 of 130,544 steps (``make check-mac-test``)
 
+Lane mutant 29 and the carry out of bit 30
+------------------------------------------
+
+Lane mutant 29 clears the generate of bit 30 at the leaves of the prefix adder where the first level merges it, in cell (1, 2).
+The lane's mutant runs put the mutated lane in all four places, so the fault stands in cell (1, 2) of every lane, which computes C(4L + 1, 4g + 2) from A(4L + 1, k) and B(k, 4g + 2) at step k of group g.
+From bit 15 up the product's two rows are all ones and all zeros, so at bit 30 the adder adds the addend's bit 30 inverted and its bit 29.
+Bit 30 therefore generates exactly when the addend's bits 30:29 are 01 (0x20000000 to 0x3FFFFFFF and 0xA0000000 to 0xBFFFFFFF), whatever the product, and in that case the mutant loses the carry into bit 31 and inverts bit 31 of the sum.
+The inversion leaves bits 30:29 as they were, so the next step in the band inverts bit 31 back.
+A stored value is wrong only when an odd number of its group's 16 addends (the initial value and the first 15 sums) lie in the band.
+Sixteen products move a sum by at most 16 x 16,384 = 262,144, so only a group that starts within that distance of 0x20000000, 0x40000000, 0xA0000000 or 0xC0000000 can do so.
+
+The hand-computed tile cases start from 0, 0xFFFFFFFF, 0x7FFFFFFF, 0x7FFC0000 + 0x1000j, 0x3F800 + 16i + j, 0xFFFF0000 + j and 16i + j, none of them near these edges.
+Random initial values, in the last four tile cases and in the random runs, fill whole groups in the band but almost never start near an edge.
+A scratch build of the bench at commit 407b459, with a counter bound into every cell and not committed, ran all 12 runs in Verilator.
+In cell (1, 2) of the four lanes it counted 17,551 steps with the addend in the band over 5,816 groups, about one group in five, and no group with an odd count.
+Over all 64 cells 3 of 93,056 groups had an odd count, all in cell (3, 2) of lane 1 (two in the hazards run, one in the workload run).
+
+The carry case (``tests/cases/carry_boundary_case.svh``) closes the tiles run.
+Its operands are A(i, k) = 127 - ((i + 3k) mod 16) and B(k, j) = 127 - ((5k + j) mod 16) for j < 8 or ((5k + j) mod 16) - 128 for j >= 8, so the products of groups 0 and 1 are positive, those of groups 2 and 3 negative, and all lie between 12,544 and 16,256 in magnitude.
+C(i, j) is set n = 2((i + j) mod 8) + 1 products short of a first addend past an edge, which is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - first addend past the edge
+     - crossing
+     - addends in the band
+   * - 0
+     - 0x40000000
+     - up, out of the band
+     - n
+   * - 1
+     - 0x20000000
+     - up, into the band
+     - 16 - n
+   * - 2
+     - 0x3FFFFFFF
+     - down, into the band
+     - 16 - n
+   * - 3
+     - 0x9FFFFFFF
+     - down, out of the band
+     - n
+
+Every count is odd, n takes every odd value from 1 to 15, and with n = 1 in groups 0 and 3 only the initial value lies in the band.
+The case loads A into v16, B into v17, B transposed into v18 and the same C into v0 to v3 and v4 to v7, runs ``TMMA`` v0, v16, v17 and ``TMMA.T`` v4, v16, v18, and stores v0 to v7, which the bench compares with its reference model.
+So every group of every cell of every lane has the carry decide a stored value, once through each instruction.
+The case fails when an element of its own values has an even count, or when the model does not know a stored register.
+The tiles run grows from 5,064 to 5,651 cycles.
+
+With n made even in a scratch copy, the tiles run fails with "carry case: C(0,0) has 2 addends with bits 30:29 at 01, not an odd number".
+In the simulator the tiles run passes on the RTL (5,651 cycles) and fails on a copy with the mutant put by hand into every cell's adder, from the first store on::
+
+   ERROR cycle 5345 (6285.720 ns): STORE v0 (tag 188) beat 0: first difference at byte 3: expected 40, seen c0
+
+Sign-off's lane mutant 29 is now caught by the tiles run::
+
+   ERROR cycle 5390 (6338.640 ns): STORE v1 (tag 189) beat 0: first difference at byte 11: expected 40, seen c0
+
+The runs after the change were made at commit 7849da4, the lane's ``--only mutants`` into ``build/signoff/m29`` and ``--only design,bench,coverage`` into ``build/signoff/m29_lane``, and the top's, with ``-D lane_model=rtl/vrf_lane.sv``, into ``build/signoff/m29_top`` and ``build/signoff/m29_top_mutants``.
+The figures before are those of the release runs (Release runs of release 1.4), whose top read the lane netlist, and the top's draw is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and run
+     - bench
+     - coverage, lines and branches
+     - mutants, all
+     - mutants, control
+   * - lane, release 1.4
+     - 15 of 15
+     - 117 of 117, 41 of 41
+     - 29 of 30
+     - 18 of 20
+   * - lane, ``m29`` and ``m29_lane``
+     - 15 of 15
+     - 117 of 117, 41 of 41
+     - 30 of 30
+     - 18 of 20
+   * - top, release 1.4
+     - 16 of 16
+     - 602 of 602, 246 of 246
+     - 27 of 30
+     - 17 of 20
+   * - top, ``m29_top`` and ``m29_top_mutants``
+     - 16 of 16
+     - 602 of 602, 246 of 246
+     - 27 of 30
+     - 17 of 20
+
+The lane's survivors are now 105 and 109 of the control draw, and the top's are those of release 1.4.
+Gate-level runs and the 1.0 GHz configurations were not run after the change.
+
+The hand-made copy of mutant 29 that ``make check-mac-test`` patches in (``tests/cases/mac_generate_stuck.patch``) is wider than the drawn mutant.
+It clears the first level's group generate of bit 30 where the second level reads it, which also loses the carry when the addend's bits 30:28 are 001.
+The cell test of ``make check-mac``, run in the simulator, fails in 10,939 of 130,544 steps on the patched copy and in 8,011 on a scratch copy with the drawn mutant alone, so the figure in the table of release 1.4 belongs to the patch and not to the drawn mutant.
+
 Open items
 ----------
 
