@@ -1,4 +1,6 @@
-module vrf_axi_regs (
+module vrf_axi_regs #(
+  parameter int REGISTERS = 32
+) (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        s_axi_awvalid,
@@ -35,6 +37,7 @@ module vrf_axi_regs (
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] CTRL_ADDR = 12'h004;
   localparam logic [11:0] STATUS_ADDR = 12'h008;
+  localparam logic [11:0] VREG_COUNT_ADDR = 12'h00C;
   localparam logic [11:0] TMMA_COUNT_ADDR = 12'h010;
   localparam logic [11:0] LOAD_COUNT_ADDR = 12'h014;
   localparam logic [11:0] STORE_COUNT_ADDR = 12'h018;
@@ -148,6 +151,11 @@ module vrf_axi_regs (
       STALL_COUNT_ADDR: read_word = stall_count_seen_q;
       default: read_word = 32'd0;
     endcase
+
+    // The 32-register block leaves VREG_COUNT unlisted, so that it reads zero there with no logic added.
+    if (REGISTERS != 32 && read_addr_q == VREG_COUNT_ADDR) begin
+      read_word = 32'(REGISTERS);
+    end
   end
 
   always_ff @(posedge axi_clk) begin

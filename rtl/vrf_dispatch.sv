@@ -1,29 +1,43 @@
-module vrf_dispatch (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        settled,
-  input  logic        disp_valid,
-  input  logic [26:0] disp_instr,
-  output logic        disp_ready,
-  input  logic        pop,
-  output logic        head_valid,
-  output logic [7:0]  head_tag,
-  output logic        head_is_load,
-  output logic        head_is_store,
-  output logic        head_is_tmma,
-  output logic        head_transposed,
-  output logic        head_refused,
-  output logic [4:0]  head_vr,
-  output logic [4:0]  head_va,
-  output logic [4:0]  head_vb,
-  output logic        pending
+module vrf_dispatch #(
+  parameter int REGISTERS = 32,
+  localparam int NUMBER_BITS = $clog2(REGISTERS),
+  localparam int INSTR_BITS = REGISTERS > 32 ? 30 : 27
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   settled,
+  input  logic                   disp_valid,
+  input  logic [INSTR_BITS-1:0]  disp_instr,
+  output logic                   disp_ready,
+  input  logic                   pop,
+  output logic                   head_valid,
+  output logic [7:0]             head_tag,
+  output logic                   head_is_load,
+  output logic                   head_is_store,
+  output logic                   head_is_tmma,
+  output logic                   head_transposed,
+  output logic                   head_refused,
+  output logic [NUMBER_BITS-1:0] head_vr,
+  output logic [NUMBER_BITS-1:0] head_va,
+  output logic [NUMBER_BITS-1:0] head_vb,
+  output logic                   pending
 );
 
-  localparam int ENTRY_BITS = 28;
+  // entry fields
+  localparam int VB_BIT = 0;
+  localparam int VA_BIT = NUMBER_BITS;
+  localparam int VR_BIT = 2 * NUMBER_BITS;
+  localparam int REFUSED_BIT = 3 * NUMBER_BITS;
+  localparam int TRANSPOSED_BIT = REFUSED_BIT + 1;
+  localparam int TMMA_BIT = REFUSED_BIT + 2;
+  localparam int STORE_BIT = REFUSED_BIT + 3;
+  localparam int LOAD_BIT = REFUSED_BIT + 4;
+  localparam int TAG_BIT = REFUSED_BIT + 5;
+  localparam int ENTRY_BITS = TAG_BIT + 8;
 
   logic                       take;
   logic                       port_valid_q;
-  logic [26:0]                port_instr_q;
+  logic [INSTR_BITS-1:0]      port_instr_q;
   logic [ENTRY_BITS-1:0]      decoded;
   logic [3:0][ENTRY_BITS-1:0] entry_q;
   logic [3:0][ENTRY_BITS-1:0] entry_d;
@@ -50,17 +64,19 @@ module vrf_dispatch (
   end
 
   // decode and error check
-  vrf_decode u_decode (
+  vrf_decode #(
+    .REGISTERS (REGISTERS)
+  ) u_decode (
     .instr      (port_instr_q),
-    .tag        (decoded[27:20]),
-    .is_load    (decoded[19]),
-    .is_store   (decoded[18]),
-    .is_tmma    (decoded[17]),
-    .transposed (decoded[16]),
-    .refused    (decoded[15]),
-    .vr         (decoded[14:10]),
-    .va         (decoded[9:5]),
-    .vb         (decoded[4:0])
+    .tag        (decoded[TAG_BIT +: 8]),
+    .is_load    (decoded[LOAD_BIT]),
+    .is_store   (decoded[STORE_BIT]),
+    .is_tmma    (decoded[TMMA_BIT]),
+    .transposed (decoded[TRANSPOSED_BIT]),
+    .refused    (decoded[REFUSED_BIT]),
+    .vr         (decoded[VR_BIT +: NUMBER_BITS]),
+    .va         (decoded[VA_BIT +: NUMBER_BITS]),
+    .vb         (decoded[VB_BIT +: NUMBER_BITS])
   );
 
   // queue, head at entry 0
@@ -104,15 +120,15 @@ module vrf_dispatch (
   end
 
   assign head_valid = count_q != 3'd0;
-  assign head_tag = entry_q[0][27:20];
-  assign head_is_load = entry_q[0][19];
-  assign head_is_store = entry_q[0][18];
-  assign head_is_tmma = entry_q[0][17];
-  assign head_transposed = entry_q[0][16];
-  assign head_refused = entry_q[0][15];
-  assign head_vr = entry_q[0][14:10];
-  assign head_va = entry_q[0][9:5];
-  assign head_vb = entry_q[0][4:0];
+  assign head_tag = entry_q[0][TAG_BIT +: 8];
+  assign head_is_load = entry_q[0][LOAD_BIT];
+  assign head_is_store = entry_q[0][STORE_BIT];
+  assign head_is_tmma = entry_q[0][TMMA_BIT];
+  assign head_transposed = entry_q[0][TRANSPOSED_BIT];
+  assign head_refused = entry_q[0][REFUSED_BIT];
+  assign head_vr = entry_q[0][VR_BIT +: NUMBER_BITS];
+  assign head_va = entry_q[0][VA_BIT +: NUMBER_BITS];
+  assign head_vb = entry_q[0][VB_BIT +: NUMBER_BITS];
 
   assign pending = port_valid_q || head_valid;
 

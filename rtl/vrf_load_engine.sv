@@ -1,22 +1,26 @@
-module vrf_load_engine (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         busy,
-  input  logic         start,
-  input  logic [4:0]   vd,
-  input  logic         down_link_free,
-  input  logic         down_link_free_next,
-  input  logic         lsu_ld_valid,
-  input  logic [255:0] lsu_ld_data,
-  output logic         lsu_ld_ready,
-  output logic         transfer,
-  output logic [1:0]   transfer_lane,
-  output logic [3:0]   transfer_banks,
-  output logic [5:0]   transfer_addr,
-  output logic [1:0]   transfer_rot,
-  output logic         transfer_sel,
-  output logic [127:0] transfer_data,
-  output logic         finish
+module vrf_load_engine #(
+  parameter int REGISTERS = 32,
+  localparam int NUMBER_BITS = $clog2(REGISTERS),
+  localparam int ADDRESS_BITS = $clog2(2 * REGISTERS)
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    busy,
+  input  logic                    start,
+  input  logic [NUMBER_BITS-1:0]  vd,
+  input  logic                    down_link_free,
+  input  logic                    down_link_free_next,
+  input  logic                    lsu_ld_valid,
+  input  logic [255:0]            lsu_ld_data,
+  output logic                    lsu_ld_ready,
+  output logic                    transfer,
+  output logic [1:0]              transfer_lane,
+  output logic [3:0]              transfer_banks,
+  output logic [ADDRESS_BITS-1:0] transfer_addr,
+  output logic [1:0]              transfer_rot,
+  output logic                    transfer_sel,
+  output logic [127:0]            transfer_data,
+  output logic                    finish
 );
 
   logic         take;

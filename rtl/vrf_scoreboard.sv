@@ -1,91 +1,95 @@
-module vrf_scoreboard (
-  input  logic            clk,
-  input  logic            reset,
-  input  logic            head_valid,
-  input  logic [7:0]      head_tag,
-  input  logic            head_is_load,
-  input  logic            head_is_store,
-  input  logic            head_is_tmma,
-  input  logic            head_refused,
-  input  logic [4:0]      head_vr,
-  input  logic [4:0]      head_va,
-  input  logic [4:0]      head_vb,
-  input  logic [1:0]      tmma_late,
-  input  logic [1:0]      tmma_a_done,
-  input  logic [1:0]      tmma_b_done,
-  input  logic [1:0]      tmma_finish,
-  input  logic            load_finish,
-  input  logic            store_read_done,
-  input  logic            store_finish,
-  input  logic [2:0]      completion_used,
-  input  logic [1:0]      tmma_writing,
-  input  logic            load_writing,
-  output logic [1:0]      issue_tmma,
-  output logic            issue_load,
-  output logic            issue_store,
-  output logic            issue_refused,
-  output logic            pop,
-  output logic            stall,
-  output logic [1:0]      tmma_busy,
-  output logic [1:0][4:0] tmma_va,
-  output logic [1:0][4:0] tmma_vb,
-  output logic [1:0][2:0] tmma_group,
-  output logic [1:0][7:0] tmma_tag,
-  output logic            load_busy,
-  output logic [4:0]      load_vd,
-  output logic [7:0]      load_tag,
-  output logic            store_busy,
-  output logic [4:0]      store_vs,
-  output logic [7:0]      store_tag
+module vrf_scoreboard #(
+  parameter int REGISTERS = 32,
+  localparam int NUMBER_BITS = $clog2(REGISTERS),
+  localparam int GROUP_BITS = NUMBER_BITS - 2
+) (
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        head_valid,
+  input  logic [7:0]                  head_tag,
+  input  logic                        head_is_load,
+  input  logic                        head_is_store,
+  input  logic                        head_is_tmma,
+  input  logic                        head_refused,
+  input  logic [NUMBER_BITS-1:0]      head_vr,
+  input  logic [NUMBER_BITS-1:0]      head_va,
+  input  logic [NUMBER_BITS-1:0]      head_vb,
+  input  logic [1:0]                  tmma_late,
+  input  logic [1:0]                  tmma_a_done,
+  input  logic [1:0]                  tmma_b_done,
+  input  logic [1:0]                  tmma_finish,
+  input  logic                        load_finish,
+  input  logic                        store_read_done,
+  input  logic                        store_finish,
+  input  logic [2:0]                  completion_used,
+  input  logic [1:0]                  tmma_writing,
+  input  logic                        load_writing,
+  output logic [1:0]                  issue_tmma,
+  output logic                        issue_load,
+  output logic                        issue_store,
+  output logic                        issue_refused,
+  output logic                        pop,
+  output logic                        stall,
+  output logic [1:0]                  tmma_busy,
+  output logic [1:0][NUMBER_BITS-1:0] tmma_va,
+  output logic [1:0][NUMBER_BITS-1:0] tmma_vb,
+  output logic [1:0][GROUP_BITS-1:0]  tmma_group,
+  output logic [1:0][7:0]             tmma_tag,
+  output logic                        load_busy,
+  output logic [NUMBER_BITS-1:0]      load_vd,
+  output logic [7:0]                  load_tag,
+  output logic                        store_busy,
+  output logic [NUMBER_BITS-1:0]      store_vs,
+  output logic [7:0]                  store_tag
 );
 
-  function automatic logic [31:0] register_bit(input logic [4:0] number);
-    register_bit = 32'd1 << number;
+  function automatic logic [REGISTERS-1:0] register_bit(input logic [NUMBER_BITS-1:0] number);
+    register_bit = REGISTERS'(1) << number;
   endfunction
 
-  function automatic logic [31:0] group_bits(input logic [2:0] group);
-    group_bits = 32'hF << {group, 2'b00};
+  function automatic logic [REGISTERS-1:0] group_bits(input logic [GROUP_BITS-1:0] group);
+    group_bits = REGISTERS'(4'hF) << {group, 2'b00};
   endfunction
 
-  logic [1:0]       a_valid_q;
-  logic [1:0]       b_valid_q;
-  logic             store_read_valid_q;
-  logic [1:0][31:0] a_read_mask;
-  logic [1:0][31:0] b_read_mask;
-  logic [1:0][31:0] tmma_write_mask;
-  logic [31:0]      store_read_mask;
-  logic [31:0]      load_write_mask;
-  logic [31:0]      read_masks;
-  logic [31:0]      write_masks;
-  logic [31:0]      head_register;
-  logic [31:0]      head_operands;
-  logic [31:0]      head_group;
-  logic             load_conflict;
-  logic             store_conflict;
-  logic             tmma_conflict;
-  logic             conflict;
-  logic             tmma_may_start;
-  logic [2:0]       busy_count;
-  logic             completion_room;
-  logic             issue_tmma_any;
-  logic             context_choice;
+  logic [1:0]                a_valid_q;
+  logic [1:0]                b_valid_q;
+  logic                      store_read_valid_q;
+  logic [1:0][REGISTERS-1:0] a_read_mask;
+  logic [1:0][REGISTERS-1:0] b_read_mask;
+  logic [1:0][REGISTERS-1:0] tmma_write_mask;
+  logic [REGISTERS-1:0]      store_read_mask;
+  logic [REGISTERS-1:0]      load_write_mask;
+  logic [REGISTERS-1:0]      read_masks;
+  logic [REGISTERS-1:0]      write_masks;
+  logic [REGISTERS-1:0]      head_register;
+  logic [REGISTERS-1:0]      head_operands;
+  logic [REGISTERS-1:0]      head_group;
+  logic                      load_conflict;
+  logic                      store_conflict;
+  logic                      tmma_conflict;
+  logic                      conflict;
+  logic                      tmma_may_start;
+  logic [2:0]                busy_count;
+  logic                      completion_room;
+  logic                      issue_tmma_any;
+  logic                      context_choice;
 
   // masks of the slots in flight
   for (genvar i = 0; i < 2; i++) begin : g_context_masks
-    assign a_read_mask[i] = a_valid_q[i] ? register_bit(tmma_va[i]) : 32'd0;
-    assign b_read_mask[i] = b_valid_q[i] ? register_bit(tmma_vb[i]) : 32'd0;
-    assign tmma_write_mask[i] = tmma_busy[i] ? group_bits(tmma_group[i]) : 32'd0;
+    assign a_read_mask[i] = a_valid_q[i] ? register_bit(tmma_va[i]) : '0;
+    assign b_read_mask[i] = b_valid_q[i] ? register_bit(tmma_vb[i]) : '0;
+    assign tmma_write_mask[i] = tmma_busy[i] ? group_bits(tmma_group[i]) : '0;
   end
 
-  assign store_read_mask = store_read_valid_q ? register_bit(store_vs) : 32'd0;
-  assign load_write_mask = load_busy ? register_bit(load_vd) : 32'd0;
+  assign store_read_mask = store_read_valid_q ? register_bit(store_vs) : '0;
+  assign load_write_mask = load_busy ? register_bit(load_vd) : '0;
   assign read_masks = a_read_mask[0] | a_read_mask[1] | b_read_mask[0] | b_read_mask[1] | store_read_mask;
   assign write_masks = tmma_write_mask[0] | tmma_write_mask[1] | load_write_mask;
 
   // conflicts of the head
   assign head_register = register_bit(head_vr);
   assign head_operands = register_bit(head_va) | register_bit(head_vb);
-  assign head_group = group_bits(head_vr[4:2]);
+  assign head_group = group_bits(head_vr[NUMBER_BITS-1:2]);
 
   assign load_conflict = |(head_register & (read_masks | write_masks));
   assign store_conflict = |(head_register & write_masks);
@@ -153,7 +157,7 @@ module vrf_scoreboard (
       if (issue_tmma[i]) begin
         tmma_va[i] <= head_va;
         tmma_vb[i] <= head_vb;
-        tmma_group[i] <= head_vr[4:2];
+        tmma_group[i] <= head_vr[NUMBER_BITS-1:2];
         tmma_tag[i] <= head_tag;
       end
     end

@@ -1,67 +1,72 @@
-module vrf_sequencer (
-  input  logic            clk,
-  input  logic            reset,
-  input  logic [1:0]      busy,
-  input  logic [1:0]      start,
-  input  logic            start_transposed,
-  input  logic [1:0][4:0] va,
-  input  logic [1:0][4:0] vb,
-  input  logic [1:0][2:0] group,
-  output logic [1:0]      late,
-  output logic [1:0]      a_done,
-  output logic [1:0]      b_done,
-  output logic [1:0]      finish,
-  output logic [1:0]      writing,
-  output logic [3:0]      rd_lanes,
-  output logic [23:0]     rd_addr,
-  output logic [1:0]      rd_rot,
-  output logic [1:0]      rd_dest,
-  output logic            rd_half,
-  output logic            rd_buf,
-  output logic            rd_sel,
-  output logic            wr,
-  output logic [23:0]     wr_addr,
-  output logic [1:0]      wr_rot,
-  output logic            wr_sel,
-  output logic            strip_we,
-  output logic [1:0]      strip_beat,
-  output logic            strip_buf,
-  output logic [1:0]      strip_source,
-  output logic            strip_transposed,
-  output logic            mac_en,
-  output logic [3:0]      mac_k,
-  output logic            mac_first,
-  output logic            mac_last,
-  output logic            mac_abuf,
-  output logic            mac_sbuf,
-  output logic            down_link_free,
-  output logic            down_link_free_next
+module vrf_sequencer #(
+  parameter int REGISTERS = 32,
+  localparam int NUMBER_BITS = $clog2(REGISTERS),
+  localparam int GROUP_BITS = NUMBER_BITS - 2,
+  localparam int ADDRESS_BITS = $clog2(2 * REGISTERS)
+) (
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic [1:0]                  busy,
+  input  logic [1:0]                  start,
+  input  logic                        start_transposed,
+  input  logic [1:0][NUMBER_BITS-1:0] va,
+  input  logic [1:0][NUMBER_BITS-1:0] vb,
+  input  logic [1:0][GROUP_BITS-1:0]  group,
+  output logic [1:0]                  late,
+  output logic [1:0]                  a_done,
+  output logic [1:0]                  b_done,
+  output logic [1:0]                  finish,
+  output logic [1:0]                  writing,
+  output logic [3:0]                  rd_lanes,
+  output logic [4*ADDRESS_BITS-1:0]   rd_addr,
+  output logic [1:0]                  rd_rot,
+  output logic [1:0]                  rd_dest,
+  output logic                        rd_half,
+  output logic                        rd_buf,
+  output logic                        rd_sel,
+  output logic                        wr,
+  output logic [4*ADDRESS_BITS-1:0]   wr_addr,
+  output logic [1:0]                  wr_rot,
+  output logic                        wr_sel,
+  output logic                        strip_we,
+  output logic [1:0]                  strip_beat,
+  output logic                        strip_buf,
+  output logic [1:0]                  strip_source,
+  output logic                        strip_transposed,
+  output logic                        mac_en,
+  output logic [3:0]                  mac_k,
+  output logic                        mac_first,
+  output logic                        mac_last,
+  output logic                        mac_abuf,
+  output logic                        mac_sbuf,
+  output logic                        down_link_free,
+  output logic                        down_link_free_next
 );
 
-  logic             abuf_q;
-  logic [1:0][3:0]  context_rd_lanes;
-  logic [1:0][23:0] context_rd_addr;
-  logic [1:0][1:0]  context_rd_rot;
-  logic [1:0][1:0]  context_rd_dest;
-  logic [1:0]       context_rd_half;
-  logic [1:0]       context_rd_buf;
-  logic [1:0]       context_rd_sel;
-  logic [1:0]       context_wr;
-  logic [1:0][23:0] context_wr_addr;
-  logic [1:0][1:0]  context_wr_rot;
-  logic [1:0]       context_wr_sel;
-  logic [1:0]       context_strip_we;
-  logic [1:0][1:0]  context_strip_beat;
-  logic [1:0]       context_strip_buf;
-  logic [1:0][1:0]  context_strip_source;
-  logic [1:0]       context_strip_transposed;
-  logic [1:0]       context_mac_en;
-  logic [1:0][3:0]  context_mac_k;
-  logic [1:0]       context_mac_first;
-  logic [1:0]       context_mac_last;
-  logic [1:0]       context_mac_abuf;
-  logic [1:0]       context_mac_sbuf;
-  logic [1:0]       context_claim_next;
+  logic                           abuf_q;
+  logic [1:0][3:0]                context_rd_lanes;
+  logic [1:0][4*ADDRESS_BITS-1:0] context_rd_addr;
+  logic [1:0][1:0]                context_rd_rot;
+  logic [1:0][1:0]                context_rd_dest;
+  logic [1:0]                     context_rd_half;
+  logic [1:0]                     context_rd_buf;
+  logic [1:0]                     context_rd_sel;
+  logic [1:0]                     context_wr;
+  logic [1:0][4*ADDRESS_BITS-1:0] context_wr_addr;
+  logic [1:0][1:0]                context_wr_rot;
+  logic [1:0]                     context_wr_sel;
+  logic [1:0]                     context_strip_we;
+  logic [1:0][1:0]                context_strip_beat;
+  logic [1:0]                     context_strip_buf;
+  logic [1:0][1:0]                context_strip_source;
+  logic [1:0]                     context_strip_transposed;
+  logic [1:0]                     context_mac_en;
+  logic [1:0][3:0]                context_mac_k;
+  logic [1:0]                     context_mac_first;
+  logic [1:0]                     context_mac_last;
+  logic [1:0]                     context_mac_abuf;
+  logic [1:0]                     context_mac_sbuf;
+  logic [1:0]                     context_claim_next;
 
   // A buffer toggle
   always_ff @(posedge clk) begin
@@ -73,7 +78,9 @@ module vrf_sequencer (
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_context
-    vrf_tmma_context u_context (
+    vrf_tmma_context #(
+      .REGISTERS (REGISTERS)
+    ) u_context (
       .clk                  (clk),
       .reset                (reset),
       .busy                 (busy[i]),

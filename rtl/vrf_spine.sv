@@ -1,180 +1,186 @@
-module vrf_spine (
-  input  logic              clk,
-  input  logic              axi_clk,
-  input  logic              rst_n,
-  input  logic              axi_rst_n,
-  input  logic              scan_en,
+module vrf_spine #(
+  parameter int REGISTERS = 32,
+  localparam int NUMBER_BITS = $clog2(REGISTERS),
+  localparam int GROUP_BITS = NUMBER_BITS - 2,
+  localparam int ADDRESS_BITS = $clog2(2 * REGISTERS),
+  localparam int INSTR_BITS = REGISTERS > 32 ? 30 : 27
+) (
+  input  logic                           clk,
+  input  logic                           axi_clk,
+  input  logic                           rst_n,
+  input  logic                           axi_rst_n,
+  input  logic                           scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [4:0]        scan_in,
-  input  logic [63:0]       disp_instr,
+  input  logic [4:0]                     scan_in,
+  input  logic [63:0]                    disp_instr,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [4:0]        scan_out,
-  input  logic              disp_valid,
-  output logic              disp_ready,
-  output logic              cmpl_valid,
-  output logic [7:0]        cmpl_tag,
-  output logic              cmpl_error,
-  input  logic              lsu_ld_valid,
-  input  logic [255:0]      lsu_ld_data,
-  output logic              lsu_ld_ready,
-  output logic              lsu_st_valid,
-  output logic [255:0]      lsu_st_data,
-  input  logic              lsu_st_ready,
-  input  logic              s_axi_awvalid,
-  output logic              s_axi_awready,
-  input  logic [11:0]       s_axi_awaddr,
-  input  logic              s_axi_wvalid,
-  output logic              s_axi_wready,
-  input  logic [31:0]       s_axi_wdata,
-  input  logic [3:0]        s_axi_wstrb,
-  output logic              s_axi_bvalid,
-  input  logic              s_axi_bready,
-  output logic [1:0]        s_axi_bresp,
-  input  logic              s_axi_arvalid,
-  output logic              s_axi_arready,
-  input  logic [11:0]       s_axi_araddr,
-  output logic              s_axi_rvalid,
-  input  logic              s_axi_rready,
-  output logic [31:0]       s_axi_rdata,
-  output logic [1:0]        s_axi_rresp,
-  output logic [3:0]        lane_rst_n,
-  output logic [3:0]        lane_clk_en,
-  output logic [3:0][3:0]   ctl_rd_en,
-  output logic [3:0][23:0]  ctl_rd_addr,
-  output logic [3:0][1:0]   ctl_rd_rot,
-  output logic [3:0][1:0]   ctl_rd_dest,
-  output logic [3:0]        ctl_rd_half,
-  output logic [3:0]        ctl_rd_buf,
-  output logic [3:0]        ctl_rd_store,
-  output logic [3:0]        ctl_rd_sel,
-  output logic [3:0][3:0]   ctl_wr_en,
-  output logic [3:0][23:0]  ctl_wr_addr,
-  output logic [3:0][1:0]   ctl_wr_rot,
-  output logic [3:0]        ctl_wr_load,
-  output logic [3:0]        ctl_wr_sel,
-  output logic [3:0]        ctl_strip_we,
-  output logic [3:0][1:0]   ctl_strip_beat,
-  output logic [3:0]        ctl_strip_buf,
-  output logic [3:0]        ctl_mac_en,
-  output logic [3:0][3:0]   ctl_mac_k,
-  output logic [3:0]        ctl_mac_first,
-  output logic [3:0]        ctl_mac_last,
-  output logic [3:0]        ctl_mac_abuf,
-  output logic [3:0]        ctl_mac_sbuf,
-  output logic [3:0][127:0] dn_data,
-  input  logic [3:0][127:0] up_data
+  output logic [4:0]                     scan_out,
+  input  logic                           disp_valid,
+  output logic                           disp_ready,
+  output logic                           cmpl_valid,
+  output logic [7:0]                     cmpl_tag,
+  output logic                           cmpl_error,
+  input  logic                           lsu_ld_valid,
+  input  logic [255:0]                   lsu_ld_data,
+  output logic                           lsu_ld_ready,
+  output logic                           lsu_st_valid,
+  output logic [255:0]                   lsu_st_data,
+  input  logic                           lsu_st_ready,
+  input  logic                           s_axi_awvalid,
+  output logic                           s_axi_awready,
+  input  logic [11:0]                    s_axi_awaddr,
+  input  logic                           s_axi_wvalid,
+  output logic                           s_axi_wready,
+  input  logic [31:0]                    s_axi_wdata,
+  input  logic [3:0]                     s_axi_wstrb,
+  output logic                           s_axi_bvalid,
+  input  logic                           s_axi_bready,
+  output logic [1:0]                     s_axi_bresp,
+  input  logic                           s_axi_arvalid,
+  output logic                           s_axi_arready,
+  input  logic [11:0]                    s_axi_araddr,
+  output logic                           s_axi_rvalid,
+  input  logic                           s_axi_rready,
+  output logic [31:0]                    s_axi_rdata,
+  output logic [1:0]                     s_axi_rresp,
+  output logic [3:0]                     lane_rst_n,
+  output logic [3:0]                     lane_clk_en,
+  output logic [3:0][3:0]                ctl_rd_en,
+  output logic [3:0][4*ADDRESS_BITS-1:0] ctl_rd_addr,
+  output logic [3:0][1:0]                ctl_rd_rot,
+  output logic [3:0][1:0]                ctl_rd_dest,
+  output logic [3:0]                     ctl_rd_half,
+  output logic [3:0]                     ctl_rd_buf,
+  output logic [3:0]                     ctl_rd_store,
+  output logic [3:0]                     ctl_rd_sel,
+  output logic [3:0][3:0]                ctl_wr_en,
+  output logic [3:0][4*ADDRESS_BITS-1:0] ctl_wr_addr,
+  output logic [3:0][1:0]                ctl_wr_rot,
+  output logic [3:0]                     ctl_wr_load,
+  output logic [3:0]                     ctl_wr_sel,
+  output logic [3:0]                     ctl_strip_we,
+  output logic [3:0][1:0]                ctl_strip_beat,
+  output logic [3:0]                     ctl_strip_buf,
+  output logic [3:0]                     ctl_mac_en,
+  output logic [3:0][3:0]                ctl_mac_k,
+  output logic [3:0]                     ctl_mac_first,
+  output logic [3:0]                     ctl_mac_last,
+  output logic [3:0]                     ctl_mac_abuf,
+  output logic [3:0]                     ctl_mac_sbuf,
+  output logic [3:0][127:0]              dn_data,
+  input  logic [3:0][127:0]              up_data
 );
 
-  logic              reset;
-  logic              settled;
-  logic              sequencer_clk;
-  logic              load_store_clk;
-  logic              sequencer_enable;
-  logic              load_store_enable;
-  logic              tmma_active;
-  logic              load_store_active;
-  logic              lanes_active;
-  logic              status_active;
+  logic                        reset;
+  logic                        settled;
+  logic                        sequencer_clk;
+  logic                        load_store_clk;
+  logic                        sequencer_enable;
+  logic                        load_store_enable;
+  logic                        tmma_active;
+  logic                        load_store_active;
+  logic                        lanes_active;
+  logic                        status_active;
 
-  logic              head_valid;
-  logic [7:0]        head_tag;
-  logic              head_is_load;
-  logic              head_is_store;
-  logic              head_is_tmma;
-  logic              head_transposed;
-  logic              head_refused;
-  logic [4:0]        head_vr;
-  logic [4:0]        head_va;
-  logic [4:0]        head_vb;
-  logic              queue_pending;
+  logic                        head_valid;
+  logic [7:0]                  head_tag;
+  logic                        head_is_load;
+  logic                        head_is_store;
+  logic                        head_is_tmma;
+  logic                        head_transposed;
+  logic                        head_refused;
+  logic [NUMBER_BITS-1:0]      head_vr;
+  logic [NUMBER_BITS-1:0]      head_va;
+  logic [NUMBER_BITS-1:0]      head_vb;
+  logic                        queue_pending;
 
-  logic [1:0]        issue_tmma;
-  logic              issue_load;
-  logic              issue_store;
-  logic              issue_refused;
-  logic              pop;
-  logic              stall;
-  logic [1:0]        tmma_busy;
-  logic [1:0][4:0]   tmma_va;
-  logic [1:0][4:0]   tmma_vb;
-  logic [1:0][2:0]   tmma_group;
-  logic [1:0][7:0]   tmma_tag;
-  logic              load_busy;
-  logic [4:0]        load_vd;
-  logic [7:0]        load_tag;
-  logic              store_busy;
-  logic [4:0]        store_vs;
-  logic [7:0]        store_tag;
+  logic [1:0]                  issue_tmma;
+  logic                        issue_load;
+  logic                        issue_store;
+  logic                        issue_refused;
+  logic                        pop;
+  logic                        stall;
+  logic [1:0]                  tmma_busy;
+  logic [1:0][NUMBER_BITS-1:0] tmma_va;
+  logic [1:0][NUMBER_BITS-1:0] tmma_vb;
+  logic [1:0][GROUP_BITS-1:0]  tmma_group;
+  logic [1:0][7:0]             tmma_tag;
+  logic                        load_busy;
+  logic [NUMBER_BITS-1:0]      load_vd;
+  logic [7:0]                  load_tag;
+  logic                        store_busy;
+  logic [NUMBER_BITS-1:0]      store_vs;
+  logic [7:0]                  store_tag;
 
-  logic [1:0]        tmma_late;
-  logic [1:0]        tmma_a_done;
-  logic [1:0]        tmma_b_done;
-  logic [1:0]        tmma_finish;
-  logic [1:0]        tmma_writing;
-  logic [3:0]        tmma_rd_lanes;
-  logic [23:0]       tmma_rd_addr;
-  logic [1:0]        tmma_rd_rot;
-  logic [1:0]        tmma_rd_dest;
-  logic              tmma_rd_half;
-  logic              tmma_rd_buf;
-  logic              tmma_rd_sel;
-  logic              tmma_wr;
-  logic [23:0]       tmma_wr_addr;
-  logic [1:0]        tmma_wr_rot;
-  logic              tmma_wr_sel;
-  logic              strip_we;
-  logic [1:0]        strip_beat;
-  logic              strip_buf;
-  logic [1:0]        strip_source;
-  logic              strip_transposed;
-  logic              mac_en;
-  logic [3:0]        mac_k;
-  logic              mac_first;
-  logic              mac_last;
-  logic              mac_abuf;
-  logic              mac_sbuf;
-  logic              down_link_free;
-  logic              down_link_free_next;
+  logic [1:0]                  tmma_late;
+  logic [1:0]                  tmma_a_done;
+  logic [1:0]                  tmma_b_done;
+  logic [1:0]                  tmma_finish;
+  logic [1:0]                  tmma_writing;
+  logic [3:0]                  tmma_rd_lanes;
+  logic [4*ADDRESS_BITS-1:0]   tmma_rd_addr;
+  logic [1:0]                  tmma_rd_rot;
+  logic [1:0]                  tmma_rd_dest;
+  logic                        tmma_rd_half;
+  logic                        tmma_rd_buf;
+  logic                        tmma_rd_sel;
+  logic                        tmma_wr;
+  logic [4*ADDRESS_BITS-1:0]   tmma_wr_addr;
+  logic [1:0]                  tmma_wr_rot;
+  logic                        tmma_wr_sel;
+  logic                        strip_we;
+  logic [1:0]                  strip_beat;
+  logic                        strip_buf;
+  logic [1:0]                  strip_source;
+  logic                        strip_transposed;
+  logic                        mac_en;
+  logic [3:0]                  mac_k;
+  logic                        mac_first;
+  logic                        mac_last;
+  logic                        mac_abuf;
+  logic                        mac_sbuf;
+  logic                        down_link_free;
+  logic                        down_link_free_next;
 
-  logic              load_transfer;
-  logic [1:0]        load_lane;
-  logic [3:0]        load_banks;
-  logic [5:0]        load_addr;
-  logic [1:0]        load_rot;
-  logic              load_sel;
-  logic [127:0]      load_data;
-  logic              load_finish;
+  logic                        load_transfer;
+  logic [1:0]                  load_lane;
+  logic [3:0]                  load_banks;
+  logic [ADDRESS_BITS-1:0]     load_addr;
+  logic [1:0]                  load_rot;
+  logic                        load_sel;
+  logic [127:0]                load_data;
+  logic                        load_finish;
 
-  logic              store_read;
-  logic [1:0]        store_lane;
-  logic [3:0]        store_banks;
-  logic [5:0]        store_addr;
-  logic [1:0]        store_rot;
-  logic              store_sel;
-  logic              store_read_done;
-  logic              store_finish;
+  logic                        store_read;
+  logic [1:0]                  store_lane;
+  logic [3:0]                  store_banks;
+  logic [ADDRESS_BITS-1:0]     store_addr;
+  logic [1:0]                  store_rot;
+  logic                        store_sel;
+  logic                        store_read_done;
+  logic                        store_finish;
 
-  logic [3:0]        uplink_read;
-  logic [3:0]        uplink_capture;
-  logic [3:0][127:0] spine_in;
+  logic [3:0]                  uplink_read;
+  logic [3:0]                  uplink_capture;
+  logic [3:0][127:0]           spine_in;
 
-  logic              report;
-  logic [1:0]        report_kind;
-  logic [2:0]        completion_used;
-  logic              completion_pending;
+  logic                        report;
+  logic [1:0]                  report_kind;
+  logic [2:0]                  completion_used;
+  logic                        completion_pending;
 
-  logic              count_enable;
-  logic              busy;
-  logic              error_flag;
-  logic              status_clear;
-  logic [31:0]       tmma_count;
-  logic [31:0]       load_count;
-  logic [31:0]       store_count;
-  logic [31:0]       error_count;
-  logic [31:0]       stall_count;
+  logic                        count_enable;
+  logic                        busy;
+  logic                        error_flag;
+  logic                        status_clear;
+  logic [31:0]                 tmma_count;
+  logic [31:0]                 load_count;
+  logic [31:0]                 store_count;
+  logic [31:0]                 error_count;
+  logic [31:0]                 stall_count;
 
-  logic [3:0]        strip_reads;
-  logic [3:0]        strip_source_lane;
+  logic [3:0]                  strip_reads;
+  logic [3:0]                  strip_source_lane;
 
   // scan chains are stitched after synthesis
   assign scan_out = 5'd0;
@@ -213,12 +219,14 @@ module vrf_spine (
   );
 
   // dispatch queue
-  vrf_dispatch u_dispatch (
+  vrf_dispatch #(
+    .REGISTERS (REGISTERS)
+  ) u_dispatch (
     .clk             (clk),
     .reset           (reset),
     .settled         (settled),
     .disp_valid      (disp_valid),
-    .disp_instr      (disp_instr[26:0]),
+    .disp_instr      (disp_instr[INSTR_BITS-1:0]),
     .disp_ready      (disp_ready),
     .pop             (pop),
     .head_valid      (head_valid),
@@ -235,7 +243,9 @@ module vrf_spine (
   );
 
   // scoreboard and issue
-  vrf_scoreboard u_scoreboard (
+  vrf_scoreboard #(
+    .REGISTERS (REGISTERS)
+  ) u_scoreboard (
     .clk             (clk),
     .reset           (reset),
     .head_valid      (head_valid),
@@ -277,7 +287,9 @@ module vrf_spine (
   );
 
   // TMMA schedule
-  vrf_sequencer u_sequencer (
+  vrf_sequencer #(
+    .REGISTERS (REGISTERS)
+  ) u_sequencer (
     .clk                 (sequencer_clk),
     .reset               (reset),
     .busy                (tmma_busy),
@@ -318,7 +330,9 @@ module vrf_spine (
   );
 
   // load-store path
-  vrf_load_engine u_load (
+  vrf_load_engine #(
+    .REGISTERS (REGISTERS)
+  ) u_load (
     .clk                 (load_store_clk),
     .reset               (reset),
     .busy                (load_busy),
@@ -339,7 +353,9 @@ module vrf_spine (
     .finish              (load_finish)
   );
 
-  vrf_store_engine u_store (
+  vrf_store_engine #(
+    .REGISTERS (REGISTERS)
+  ) u_store (
     .clk            (load_store_clk),
     .free_clk       (clk),
     .clock_enable   (load_store_enable),
@@ -363,7 +379,9 @@ module vrf_spine (
   );
 
   // lane control registers
-  vrf_lane_control u_lane_control (
+  vrf_lane_control #(
+    .REGISTERS (REGISTERS)
+  ) u_lane_control (
     .clk            (sequencer_clk),
     .reset          (reset),
     .tmma_rd_lanes  (tmma_rd_lanes),
@@ -483,7 +501,9 @@ module vrf_spine (
   );
 
   // control registers
-  vrf_axi_regs u_axi_regs (
+  vrf_axi_regs #(
+    .REGISTERS (REGISTERS)
+  ) u_axi_regs (
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
     .s_axi_awvalid (s_axi_awvalid),

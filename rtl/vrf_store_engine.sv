@@ -1,24 +1,28 @@
-module vrf_store_engine (
-  input  logic              clk,
-  input  logic              free_clk,
-  input  logic              clock_enable,
-  input  logic              scan_en,
-  input  logic              reset,
-  input  logic              start,
-  input  logic [4:0]        vs,
-  input  logic [3:0]        lane_read_free,
-  input  logic [3:0][127:0] spine_in,
-  input  logic              lsu_st_ready,
-  output logic              lsu_st_valid,
-  output logic [255:0]      lsu_st_data,
-  output logic              read,
-  output logic [1:0]        read_lane,
-  output logic [3:0]        read_banks,
-  output logic [5:0]        read_addr,
-  output logic [1:0]        read_rot,
-  output logic              read_sel,
-  output logic              read_done,
-  output logic              finish
+module vrf_store_engine #(
+  parameter int REGISTERS = 32,
+  localparam int NUMBER_BITS = $clog2(REGISTERS),
+  localparam int ADDRESS_BITS = $clog2(2 * REGISTERS)
+) (
+  input  logic                    clk,
+  input  logic                    free_clk,
+  input  logic                    clock_enable,
+  input  logic                    scan_en,
+  input  logic                    reset,
+  input  logic                    start,
+  input  logic [NUMBER_BITS-1:0]  vs,
+  input  logic [3:0]              lane_read_free,
+  input  logic [3:0][127:0]       spine_in,
+  input  logic                    lsu_st_ready,
+  output logic                    lsu_st_valid,
+  output logic [255:0]            lsu_st_data,
+  output logic                    read,
+  output logic [1:0]              read_lane,
+  output logic [3:0]              read_banks,
+  output logic [ADDRESS_BITS-1:0] read_addr,
+  output logic [1:0]              read_rot,
+  output logic                    read_sel,
+  output logic                    read_done,
+  output logic                    finish
 );
 
   localparam int STAGES = 5;

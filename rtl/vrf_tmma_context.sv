@@ -1,40 +1,45 @@
-module vrf_tmma_context (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        busy,
-  input  logic        start,
-  input  logic        start_transposed,
-  input  logic        start_abuf,
-  input  logic [4:0]  va,
-  input  logic [4:0]  vb,
-  input  logic [2:0]  group,
-  output logic        late,
-  output logic        a_done,
-  output logic        b_done,
-  output logic        finish,
-  output logic [3:0]  rd_lanes,
-  output logic [23:0] rd_addr,
-  output logic [1:0]  rd_rot,
-  output logic [1:0]  rd_dest,
-  output logic        rd_half,
-  output logic        rd_buf,
-  output logic        rd_sel,
-  output logic        wr,
-  output logic [23:0] wr_addr,
-  output logic [1:0]  wr_rot,
-  output logic        wr_sel,
-  output logic        strip_we,
-  output logic [1:0]  strip_beat,
-  output logic        strip_buf,
-  output logic [1:0]  strip_source,
-  output logic        strip_transposed,
-  output logic        mac_en,
-  output logic [3:0]  mac_k,
-  output logic        mac_first,
-  output logic        mac_last,
-  output logic        mac_abuf,
-  output logic        mac_sbuf,
-  output logic        down_link_claim_next
+module vrf_tmma_context #(
+  parameter int REGISTERS = 32,
+  localparam int NUMBER_BITS = $clog2(REGISTERS),
+  localparam int GROUP_BITS = NUMBER_BITS - 2,
+  localparam int ADDRESS_BITS = $clog2(2 * REGISTERS)
+) (
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      busy,
+  input  logic                      start,
+  input  logic                      start_transposed,
+  input  logic                      start_abuf,
+  input  logic [NUMBER_BITS-1:0]    va,
+  input  logic [NUMBER_BITS-1:0]    vb,
+  input  logic [GROUP_BITS-1:0]     group,
+  output logic                      late,
+  output logic                      a_done,
+  output logic                      b_done,
+  output logic                      finish,
+  output logic [3:0]                rd_lanes,
+  output logic [4*ADDRESS_BITS-1:0] rd_addr,
+  output logic [1:0]                rd_rot,
+  output logic [1:0]                rd_dest,
+  output logic                      rd_half,
+  output logic                      rd_buf,
+  output logic                      rd_sel,
+  output logic                      wr,
+  output logic [4*ADDRESS_BITS-1:0] wr_addr,
+  output logic [1:0]                wr_rot,
+  output logic                      wr_sel,
+  output logic                      strip_we,
+  output logic [1:0]                strip_beat,
+  output logic                      strip_buf,
+  output logic [1:0]                strip_source,
+  output logic                      strip_transposed,
+  output logic                      mac_en,
+  output logic [3:0]                mac_k,
+  output logic                      mac_first,
+  output logic                      mac_last,
+  output logic                      mac_abuf,
+  output logic                      mac_sbuf,
+  output logic                      down_link_claim_next
 );
 
   localparam logic [1:0] TO_A_BUFFER = 2'd1;
@@ -55,37 +60,37 @@ module vrf_tmma_context (
   localparam logic [6:0] LATE_CYCLE = 7'd63;
   localparam logic [6:0] FINISH_CYCLE = 7'd82;
 
-  logic [6:0]  cycle_q;
-  logic        transposed_q;
-  logic        abuf_q;
-  logic [6:0]  strip_read_step;
-  logic [6:0]  strip_write_step;
-  logic [6:0]  initial_step;
-  logic [6:0]  mac_step;
-  logic [6:0]  write_back_step;
-  logic        a_read;
-  logic        strip_read;
-  logic        initial_read;
-  logic [1:0]  strip_read_group;
-  logic [1:0]  strip_read_beat;
-  logic [1:0]  strip_read_lane;
-  logic        strip_read_word;
-  logic        strip_read_chunk;
-  logic [1:0]  initial_group;
-  logic [1:0]  write_back_group;
-  logic [3:0]  rd_lanes_d;
-  logic [23:0] rd_addr_d;
-  logic [1:0]  rd_rot_d;
-  logic [1:0]  rd_dest_d;
-  logic        rd_half_d;
-  logic        rd_buf_d;
-  logic        rd_sel_d;
-  logic        wr_d;
-  logic [23:0] wr_addr_d;
-  logic [1:0]  wr_rot_d;
-  logic        wr_sel_d;
-  logic        strip_we_d;
-  logic        mac_en_d;
+  logic [6:0]                cycle_q;
+  logic                      transposed_q;
+  logic                      abuf_q;
+  logic [6:0]                strip_read_step;
+  logic [6:0]                strip_write_step;
+  logic [6:0]                initial_step;
+  logic [6:0]                mac_step;
+  logic [6:0]                write_back_step;
+  logic                      a_read;
+  logic                      strip_read;
+  logic                      initial_read;
+  logic [1:0]                strip_read_group;
+  logic [1:0]                strip_read_beat;
+  logic [1:0]                strip_read_lane;
+  logic                      strip_read_word;
+  logic                      strip_read_chunk;
+  logic [1:0]                initial_group;
+  logic [1:0]                write_back_group;
+  logic [3:0]                rd_lanes_d;
+  logic [4*ADDRESS_BITS-1:0] rd_addr_d;
+  logic [1:0]                rd_rot_d;
+  logic [1:0]                rd_dest_d;
+  logic                      rd_half_d;
+  logic                      rd_buf_d;
+  logic                      rd_sel_d;
+  logic                      wr_d;
+  logic [4*ADDRESS_BITS-1:0] wr_addr_d;
+  logic [1:0]                wr_rot_d;
+  logic                      wr_sel_d;
+  logic                      strip_we_d;
+  logic                      mac_en_d;
 
   // counter
   always_ff @(posedge clk) begin
@@ -135,7 +140,7 @@ module vrf_tmma_context (
   // read command
   always_comb begin
     rd_lanes_d = 4'b0000;
-    rd_addr_d = 24'd0;
+    rd_addr_d = '0;
     rd_rot_d = 2'd0;
     rd_dest_d = 2'd0;
     rd_half_d = 1'b0;
@@ -159,7 +164,7 @@ module vrf_tmma_context (
     if (initial_read) begin
       rd_lanes_d = 4'b1111;
       for (int bank = 0; bank < 4; bank++) begin
-        rd_addr_d[6*bank +: 6] = {group, 2'(bank) - initial_group, initial_step[0]};
+        rd_addr_d[ADDRESS_BITS*bank +: ADDRESS_BITS] = {group, 2'(bank) - initial_group, initial_step[0]};
       end
       rd_rot_d = initial_group;
       rd_dest_d = TO_INITIAL_VALUE;
@@ -171,12 +176,12 @@ module vrf_tmma_context (
   assign write_back_group = write_back_step[5:4];
 
   always_comb begin
-    wr_addr_d = 24'd0;
+    wr_addr_d = '0;
     wr_rot_d = 2'd0;
     wr_sel_d = 1'b0;
     if (wr_d) begin
       for (int bank = 0; bank < 4; bank++) begin
-        wr_addr_d[6*bank +: 6] = {group, 2'(bank) - write_back_group, write_back_step[0]};
+        wr_addr_d[ADDRESS_BITS*bank +: ADDRESS_BITS] = {group, 2'(bank) - write_back_group, write_back_step[0]};
       end
       wr_rot_d = write_back_group;
       wr_sel_d = write_back_step[0];
