@@ -1,38 +1,40 @@
 module vrf_lane #(
-  parameter int COLUMNS = 4
+  parameter int COLUMNS = 4,
+  parameter int REGISTERS = 32,
+  localparam int ADDRESS_BITS = $clog2(2 * REGISTERS)
 ) (
-  input  logic         clk,
-  input  logic         clk_en,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic                      clk,
+  input  logic                      clk_en,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [4:0]   scan_in,
+  input  logic [4:0]                scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [4:0]   scan_out,
-  input  logic [3:0]   ctl_rd_en,
-  input  logic [23:0]  ctl_rd_addr,
-  input  logic [1:0]   ctl_rd_rot,
-  input  logic [1:0]   ctl_rd_dest,
-  input  logic         ctl_rd_half,
-  input  logic         ctl_rd_buf,
-  input  logic         ctl_rd_store,
-  input  logic         ctl_rd_sel,
-  input  logic [3:0]   ctl_wr_en,
-  input  logic [23:0]  ctl_wr_addr,
-  input  logic [1:0]   ctl_wr_rot,
-  input  logic         ctl_wr_load,
-  input  logic         ctl_wr_sel,
-  input  logic         ctl_strip_we,
-  input  logic [1:0]   ctl_strip_beat,
-  input  logic         ctl_strip_buf,
-  input  logic         ctl_mac_en,
-  input  logic [3:0]   ctl_mac_k,
-  input  logic         ctl_mac_first,
-  input  logic         ctl_mac_last,
-  input  logic         ctl_mac_abuf,
-  input  logic         ctl_mac_sbuf,
-  input  logic [127:0] dn_data,
-  output logic [127:0] up_data
+  output logic [4:0]                scan_out,
+  input  logic [3:0]                ctl_rd_en,
+  input  logic [4*ADDRESS_BITS-1:0] ctl_rd_addr,
+  input  logic [1:0]                ctl_rd_rot,
+  input  logic [1:0]                ctl_rd_dest,
+  input  logic                      ctl_rd_half,
+  input  logic                      ctl_rd_buf,
+  input  logic                      ctl_rd_store,
+  input  logic                      ctl_rd_sel,
+  input  logic [3:0]                ctl_wr_en,
+  input  logic [4*ADDRESS_BITS-1:0] ctl_wr_addr,
+  input  logic [1:0]                ctl_wr_rot,
+  input  logic                      ctl_wr_load,
+  input  logic                      ctl_wr_sel,
+  input  logic                      ctl_strip_we,
+  input  logic [1:0]                ctl_strip_beat,
+  input  logic                      ctl_strip_buf,
+  input  logic                      ctl_mac_en,
+  input  logic [3:0]                ctl_mac_k,
+  input  logic                      ctl_mac_first,
+  input  logic                      ctl_mac_last,
+  input  logic                      ctl_mac_abuf,
+  input  logic                      ctl_mac_sbuf,
+  input  logic [127:0]              dn_data,
+  output logic [127:0]              up_data
 );
 
   localparam logic [1:0] TO_NONE = 2'd0;
@@ -44,7 +46,7 @@ module vrf_lane #(
   logic lane_reset_n;
 
   logic [3:0] read_enable;
-  logic [23:0] read_address;
+  logic [4*ADDRESS_BITS-1:0] read_address;
   logic [1:0] read_rotate;
   logic [1:0] read_destination;
   logic read_half;
@@ -52,7 +54,7 @@ module vrf_lane #(
   logic read_store;
   logic read_select;
   logic [3:0] write_enable;
-  logic [23:0] write_address;
+  logic [4*ADDRESS_BITS-1:0] write_address;
   logic [1:0] write_rotate;
   logic write_load;
   logic write_select;
@@ -166,14 +168,16 @@ module vrf_lane #(
     assign writeback_word = writeback[write_slot][write_select];
     assign write_data = write_load ? load_word : writeback_word;
 
-    vrf_bank u_bank (
+    vrf_bank #(
+      .REGISTERS (REGISTERS)
+    ) u_bank (
       .clk           (gated_clk),
       .scan_en       (scan_en),
       .read_enable   (read_enable[bank]),
-      .read_address  (read_address[6*bank +: 6]),
+      .read_address  (read_address[ADDRESS_BITS*bank +: ADDRESS_BITS]),
       .read_data     (bank_read_data[bank]),
       .write_enable  (write_enable[bank]),
-      .write_address (write_address[6*bank +: 6]),
+      .write_address (write_address[ADDRESS_BITS*bank +: ADDRESS_BITS]),
       .write_data    (write_data)
     );
   end
@@ -354,7 +358,8 @@ module vrf_lane #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_check
     read_write_apart: assert property (
       @(posedge gated_clk) disable iff (lane_reset_n !== 1'b1)
-      !(read_enable[bank] && write_enable[bank] && (read_address[6*bank +: 6] == write_address[6*bank +: 6]))
+      !(read_enable[bank] && write_enable[bank]
+        && (read_address[ADDRESS_BITS*bank +: ADDRESS_BITS] == write_address[ADDRESS_BITS*bank +: ADDRESS_BITS]))
     );
   end
 

@@ -91,7 +91,7 @@ module bank_gate_proof (
 
   for (genvar word = 0; word < 64; word++) begin : g_word
     always_comb begin
-      if (!started) assume (gated.u_regfile.memory[word] == ungated.u_regfile.memory[word]);
+      if (!started) assume (gated.g_regfile.u_regfile.memory[word] == ungated.u_regfile.memory[word]);
     end
   end
 
@@ -103,7 +103,7 @@ module bank_gate_proof (
 
   logic [63:0] word_equal;
   for (genvar word = 0; word < 64; word++) begin : g_memory
-    assign word_equal[word] = gated.u_regfile.memory[word] == ungated.u_regfile.memory[word];
+    assign word_equal[word] = gated.g_regfile.u_regfile.memory[word] == ungated.u_regfile.memory[word];
   end
 
   always_comb begin
@@ -126,7 +126,7 @@ module bank_gate_proof (
   logic [5:0]  watched_address;
   logic [63:0] watched_word;
   logic [63:0] watched_word_before;
-  assign watched_word = gated.u_regfile.memory[watched_address];
+  assign watched_word = gated.g_regfile.u_regfile.memory[watched_address];
 
   always_ff @(posedge step) begin
     watched_address <= watched_address;
