@@ -19,7 +19,8 @@ libs=()
 for corner_lib in "$lib_dir"/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_{RVT,LVT,SLVT}_SS_nldm_2[12]*.lib*; do
   libs+=("$corner_lib")
 done
-libs+=("$lib_dir/fakeregfile_64x64.lib")
+# banks of both blocks
+libs+=("$lib_dir/fakeregfile_64x64.lib" "$lib_dir/fakeregfile_128x64.lib")
 for macro_lib in ${EQUIV_MACRO_LIBS:-}; do
   libs+=("$root/$macro_lib")
 done
