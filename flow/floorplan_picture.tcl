@@ -1,7 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeregfile_64x64.lef
+set bank_name $::env(PICTURE_BANK)
+read_lef $platform/lef/$bank_name.lef
 read_lef $::env(PICTURE_LEF)
 read_def $::env(PICTURE_DEF)
 set db [ord::get_db]
@@ -9,11 +10,11 @@ set block [ord::get_db_block]
 
 # banks of each lane
 # The lane's abstract shows no banks, so they are drawn from the lane's own layout, turned with each lane.
-set bank [$db findMaster fakeregfile_64x64]
+set bank [$db findMaster $bank_name]
 set source [open $::env(PICTURE_LANE_DEF)]
 set banks {}
 while {[gets $source line] >= 0} {
-  if {[regexp {^\s*- (\S+) fakeregfile_64x64 \+ \S+ \( (\d+) (\d+) \) (\S+)} $line -> name x y orient]} {
+  if {[regexp {^\s*- (\S+) (\S+) \+ \S+ \( (\d+) (\d+) \) (\S+)} $line -> name master x y orient] && $master eq $bank_name} {
     lappend banks $x $y $orient
   }
 }
@@ -22,7 +23,7 @@ if {[llength $banks] != 12} { error "picture: [expr {[llength $banks] / 3}] bank
 set bank_width [$bank getWidth]
 set index 0
 foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "vrf_lane"} continue
+  if {[[$lane getMaster] getName] ne [file rootname [file tail $::env(PICTURE_LEF)]]} continue
   lassign [$lane getLocation] lane_x lane_y
   set lane_width [[$lane getMaster] getWidth]
   set mirrored [string match *MY* [$lane getOrient]]

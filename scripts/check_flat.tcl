@@ -28,8 +28,8 @@ source scripts/flat_design.tcl
 
 # The top's constraints leave the banks out. They have a typical view only, so they are derated by 10%
 # each way, as in the lane's own constraints.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$bank_master]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$bank_master]
 
 # every net that carries a load annotated
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

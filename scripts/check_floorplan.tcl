@@ -8,8 +8,8 @@ source flow/$level/config.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeregfile_64x64.lef
-if {$level eq "dittany_vrf"} { read_lef build/vrf_lane/vrf_lane.lef }
+read_lef $platform/lef/$bank_master.lef
+if {[string match dittany_vrf* $level]} { read_lef build/$lane_master/$lane_master.lef }
 read_def $def
 
 set block [ord::get_db_block]
@@ -34,7 +34,7 @@ if {$stage eq "scan"} {
   }
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set percent [expr {100.0 * $used / $core_area}]
-  if {$level eq "vrf_lane"} {
+  if {[string match vrf_lane* $level]} {
     set state [expr {abs($percent - 100.0 * $utilization) <= 1.5 ? "PASS" : "FAIL"}]
     result utilization $state [format "%.1f%% of the core with scan flops, banks and taps (target %.0f%%)" $percent [expr {100.0 * $utilization}]]
   } else {
@@ -62,8 +62,8 @@ foreach inst $macros {
 result macros [expr {[llength $bad] ? "FAIL" : "PASS"}] \
   [expr {[llength $bad] ? [lindex $bad 0] : "[llength $macros] macros inside the core, apart and fixed"}]
 
-if {$level eq "vrf_lane"} {
-  set banks [lsearch -all -inline -glob -not [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $inst : ""} }] ""]
+if {[string match vrf_lane* $level]} {
+  set banks [lsearch -all -inline -glob -not [lmap inst $macros { expr {[[$inst getMaster] getName] eq $bank_master ? $inst : ""} }] ""]
 
   # banks: one column on the west edge, pins to the east
   set bad {}
@@ -197,7 +197,7 @@ foreach term [$block getBTerms] {
 if {$count != [dict size $rows]} { lappend bad "$count pins, the table has [dict size $rows]" }
 result pin_table [expr {[llength $bad] ? "FAIL" : "PASS"}] \
   [expr {[llength $bad] ? "[llength $bad] pins differ from $table_file, first [lindex $bad 0]" : "$count pins as in $table_file"}]
-if {$level eq "dittany_vrf"} {
+if {[string match dittany_vrf* $level]} {
   set size [list [microns [$die dx]] [microns [$die dy]]]
   set same [expr {abs([lindex $size 0] - [lindex $die_size 0]) < 0.0005 && abs([lindex $size 1] - [lindex $die_size 1]) < 0.0005}]
   result outline [expr {$same ? "PASS" : "FAIL"}] [format "die %.3f x %.3f um, configured %.3f x %.3f um" {*}$size {*}$die_size]

@@ -30,7 +30,10 @@ def read(path):
 
 
 # settings of the level
+# A derivative's settings source those of its 32-register level, which follow its own, so that its own come first.
 config = read(arguments.config)
+for base in re.findall(r"^source (flow/\S+/config\.tcl)$", config, re.M):
+    config += "\n" + read(base)
 
 
 def setting(name, braced=False):

@@ -1,6 +1,8 @@
 include tools/checks.mk
 
-checks_dir ?= build/checks
+checks_dir ?= build/checks$(suffix)
+# the bench and the own benches build the derivative's top with this define
+bench_defines := $(if $(VARIANT),+define+VRF_R64)
 cell_verilog := $(platform)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # $(call verdict,name,log,command): runs the command and keeps its status for the verdict
@@ -9,7 +11,7 @@ verdict = status=0; $(3) || status=$$?; python3 $(CURDIR)/scripts/verdict.py $(1
 .PHONY: check-reset_x check-reset_x-test
 
 # reset from an unknown state
-reset_x_run = $(call simulate,$(1)/reset_x.log,reset_x_tb,-f rtl/lane.f -f rtl/spine.f tests/reset_x/reset_x_tb.sv $(call cell_models,$(cell_verilog)))
+reset_x_run = $(call simulate,$(1)/reset_x.log,reset_x_tb,$(bench_defines) -f rtl/lane$(suffix).f -f rtl/spine$(suffix).f tests/reset_x/reset_x_tb.sv $(call cell_models,$(cell_verilog)))
 
 check-reset_x:
 	@mkdir -p $(checks_dir)
@@ -28,7 +30,7 @@ check-reset_x-test:
 
 # bench checks bound into the RTL, for the mutant survivors that no port shows
 # Sign-off's bench may not reach inside the design, so these bound checks run here, on the workload run.
-bound_checks_run = $(call simulate,$(1)/bound_checks.log,dittany_vrf_tb,-f rtl/lane.f -f rtl/spine.f +incdir+tests/cases \
+bound_checks_run = $(call simulate,$(1)/bound_checks.log,dittany_vrf_tb,$(bench_defines) -f rtl/lane$(suffix).f -f rtl/spine$(suffix).f +incdir+tests/cases \
   tb/vrf_model.sv tb/dittany_vrf_tb.sv tests/bound_checks/bound_checks.sv $(call cell_models,$(cell_verilog)) \
   +test=workload +bound_checks)
 bound_checks_verdict = status=0; $(call bound_checks_run,$(1)) || status=$$?; \
@@ -77,7 +79,7 @@ check-mac-test:
 
 # hold buffers by the endpoint class that they serve, a report for the run records
 .PHONY: hold-buffer-classes
-lane_odb ?= build/vrf_lane/final.odb
+lane_odb ?= build/$(lane)/final.odb
 hold-buffer-classes:
 	@mkdir -p $(checks_dir)
 	@$(call check_layout,$(checks_dir)/hold_buffer_classes.log,scripts/hold_buffer_classes.tcl,LAYOUT=$(lane_odb)) || \
@@ -87,12 +89,12 @@ hold-buffer-classes:
 # hold buffers and thresholds, per level and flat
 .PHONY: check-hold_buffers check-hold_buffers-test check-slvt_share check-slvt_share-test
 
-lane_def ?= build/vrf_lane/final.def
+lane_def ?= build/$(lane)/final.def
 top_def ?= $(top_build)/final.def
 cell_lefs := $(foreach vt,R L SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-cell_check = python3 scripts/check_cells.py $(1) $(foreach lef,$(cell_lefs) $(bank_lef) build/vrf_lane/vrf_lane.lef,--lef $(lef)) \
+cell_check = python3 scripts/check_cells.py $(1) $(foreach lef,$(cell_lefs) $(bank_lef) build/$(lane)/$(lane).lef,--lef $(lef)) \
   --lane-def $(2) --top-def $(3)
-hold_logs := --lane-logs build/vrf_lane/cts.log build/vrf_lane/route.log --top-logs build/dittany_vrf/cts.log build/dittany_vrf/route.log
+hold_logs := --lane-logs build/$(lane)/cts.log build/$(lane)/route.log --top-logs build/$(top)/cts.log build/$(top)/route.log
 
 check-hold_buffers:
 	@$(call cell_check,hold_buffers,$(lane_def),$(top_def)) $(hold_logs)
@@ -110,7 +112,7 @@ check-hold_buffers-test check-slvt_share-test: check-%-test:
 # flat timing of both levels with extracted parasitics, one corner a session
 .PHONY: check-flat_timing check-clock_skew check-tap_spread check-flat_timing-test check-clock_skew-test check-tap_spread-test
 
-lane_signoff ?= build/signoff/vrf_lane
+lane_signoff ?= build/signoff/$(lane)
 top_signoff ?= build/signoff/$(top_config)
 flat_sdc ?= constraints/dittany_vrf.func.sdc
 bench_period ?= 1.1765
@@ -118,7 +120,7 @@ flat_shift_sdc ?= constraints/dittany_vrf.shift.sdc
 
 # $(call flat_session,log,corner,constraints,mode)
 flat_session = mkdir -p $(checks_dir); status=0; \
-  $(call check_layout,$(1),scripts/check_flat.tcl,LEVEL=dittany_vrf BUILD=build/dittany_vrf CORNER=$(2) FLAT_SDC=$(3) MODE=$(4) \
+  $(call check_layout,$(1),scripts/check_flat.tcl,LEVEL=$(top) BUILD=build/$(top) CORNER=$(2) FLAT_SDC=$(3) MODE=$(4) \
     TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
     TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
     TOP_SPEF=$(top_signoff)/parasitics/$(2).spef LANE_SPEF=$(lane_signoff)/parasitics/$(2).spef) || status=$$?; \
@@ -190,7 +192,7 @@ timing-classes:
 	@status=0; for item in SS:850:constraints/dittany_vrf.func.sdc FF:850:constraints/dittany_vrf.func.sdc \
 	    SS:1ghz:constraints/dittany_vrf.func_1ghz.sdc FF:1ghz:constraints/dittany_vrf.func_1ghz.sdc; do \
 	  corner=$${item%%:*}; rest=$${item#*:}; grade=$${rest%%:*}; sdc=$${rest#*:}; log=$(checks_dir)/classes_$${grade}_$$corner.log; \
-	  $(call check_layout,$$log,scripts/shortfall.tcl,LEVEL=dittany_vrf BUILD=build/dittany_vrf CORNER=$$corner FLAT_SDC=$$sdc \
+	  $(call check_layout,$$log,scripts/shortfall.tcl,LEVEL=$(top) BUILD=build/$(top) CORNER=$$corner FLAT_SDC=$$sdc \
 	    TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
 	    TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
 	    TOP_SPEF=$(top_signoff)/parasitics/$$corner.spef LANE_SPEF=$(lane_signoff)/parasitics/$$corner.spef) || status=1; \
@@ -201,17 +203,17 @@ timing-classes:
 # scan shift through every chain, on the final netlists of both levels
 .PHONY: check-scan_shift check-scan_shift-test
 
-lane_netlist ?= build/vrf_lane/final.v
+lane_netlist ?= build/$(lane)/final.v
 top_netlist ?= $(top_build)/final.v
-lane_chains ?= build/vrf_lane/scan_chains.tsv
-top_chains ?= build/dittany_vrf/scan_chains.tsv
+lane_chains ?= build/$(lane)/scan_chains.tsv
+top_chains ?= build/$(top)/scan_chains.tsv
 platform_models := $(wildcard $(platform)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
 # $(call scan_shift_run,log,lane chain report)
 scan_shift_run = if python3 scripts/cell_models.py --out $(1).cells.v --models $(platform_models) \
       --netlists $(lane_netlist) $(top_netlist) > $(1) 2>&1 && \
     python3 scripts/scan_chains.py --lane $(2) --top $(top_chains) > $(1).args 2>> $(1); then \
-    $(call simulate,$(1),scan_shift_tb,$(1).cells.v $(lane_netlist) $(top_netlist) models/fakeregfile_64x64.sv \
+    $(call simulate,$(1),scan_shift_tb,$(bench_defines) $(1).cells.v $(lane_netlist) $(top_netlist) $(bank_model) \
       tests/scan_shift/scan_shift_tb.sv $$(cat $(1).args)); \
   else cat $(1).args >> $(1); false; fi
 
@@ -237,13 +239,13 @@ power_netlists = $(lane_signoff)/layout/final.v $(top_signoff)/layout/final.v
 $(checks_dir)/workload.log: FORCE
 	@mkdir -p $(checks_dir); status=0; \
 	if python3 scripts/cell_models.py --out $(checks_dir)/power_cells.v --models $(platform_models) --netlists $(power_netlists) > $@ 2>&1; then \
-	  $(call simulate,$@,dittany_vrf_tb power_dump,$(checks_dir)/power_cells.v $(power_netlists) models/fakeregfile_64x64.sv \
+	  $(call simulate,$@,dittany_vrf_tb power_dump,$(bench_defines) $(checks_dir)/power_cells.v $(power_netlists) $(bank_model) \
 	    +incdir+tests/cases $(bench_dir)/vrf_model.sv $(bench_dir)/dittany_vrf_tb.sv tests/idle_power/power_dump.sv \
 	    +test=workload +period_ns=$(bench_period) +dump=$(checks_dir)/workload.vcd) || status=$$?; \
 	else status=1; fi; echo $$status > $@.status
 
 # $(call power_session,log,window,simulation log)
-power_session = status=0; $(call check_layout,$(1),scripts/check_idle_power.tcl,LEVEL=dittany_vrf BUILD=build/dittany_vrf WINDOW=$(2) \
+power_session = status=0; $(call check_layout,$(1),scripts/check_idle_power.tcl,LEVEL=$(top) BUILD=build/$(top) WINDOW=$(2) \
     POWER_SDC=$(flat_sdc) \
     TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
     TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
@@ -273,7 +275,7 @@ check-idle_power-test: $(checks_dir)/swapped_busy.log $(checks_dir)/swapped_idle
 # spare cells on the final layouts of both levels
 .PHONY: check-spares check-spares-test
 
-spare_lefs := $(cell_lefs) $(bank_lef) build/vrf_lane/vrf_lane.lef
+spare_lefs := $(cell_lefs) $(bank_lef) build/$(lane)/$(lane).lef
 # $(call spare_check,level,layout[,patch list])
 spare_check = python3 scripts/check_spares.py --level $(1) --def $(2) --config flow/$(1)/config.tcl \
   --plan build/$(1)/spares.tsv --chains build/$(1)/scan_chains.tsv $(foreach lef,$(spare_lefs),--lef $(lef)) \
@@ -283,8 +285,8 @@ spare_check = python3 scripts/check_spares.py --level $(1) --def $(2) --config f
 spare_patch_list ?=
 
 check-spares:
-	@status=0; $(call spare_check,vrf_lane,$(lane_def)) || status=1; \
-	$(call spare_check,dittany_vrf,$(top_def),$(spare_patch_list)) || status=1; \
+	@status=0; $(call spare_check,$(lane),$(lane_def)) || status=1; \
+	$(call spare_check,$(top),$(top_def),$(spare_patch_list)) || status=1; \
 	exit $$status
 
 spare_list := tests/cases/spares_patch_list.tsv
@@ -342,8 +344,8 @@ checks-test: $(addsuffix -test,$(addprefix check-,$(own_checks)))
 # cells, chains or the RTL, which the grade does not change.
 grade_checks := flat_timing clock_skew tap_spread idle_power
 checks-1ghz:
-	$(MAKE) -k $(addprefix check-,$(grade_checks)) checks_dir=build/checks_1ghz bench_period=1.0 \
-	  flat_sdc=constraints/dittany_vrf.func_1ghz.sdc top_signoff=build/signoff/dittany_vrf_1ghz lane_signoff=build/signoff/vrf_lane_1ghz
+	$(MAKE) -k $(addprefix check-,$(grade_checks)) checks_dir=build/checks$(suffix)_1ghz bench_period=1.0 \
+	  flat_sdc=constraints/dittany_vrf.func_1ghz.sdc top_signoff=build/signoff/$(top)_1ghz lane_signoff=build/signoff/$(lane)_1ghz
 
 # gated bank against the ungated one, proved on the register file model
 .PHONY: check-bank_gate check-bank_gate-test

@@ -23,12 +23,12 @@ foreach {def netlist} [list $::env(TOP_DEF) $top_netlist $::env(LANE_DEF) $lane_
 # libraries of the corner, banks by their typical view
 source flow/setup.tcl
 foreach lib [corner_libraries $lib_dir $corner] { read_liberty $lib }
-read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/$bank_master.lib
 
 # both levels, flat
 read_verilog $lane_netlist
 read_verilog $top_netlist
-link_design dittany_vrf
+link_design $top
 foreach lane $lanes {
   if {[get_cells -quiet $lane] eq ""} { stop "$top_netlist has no $lane" }
 }

@@ -20,8 +20,8 @@ proc stop {text} {
 # the flat design, as the flat check loads it
 set more_inputs [list $constraints]
 if {[catch {source scripts/flat_design.tcl} message]} { stop "the flat design could not be loaded: $message" }
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$bank_master]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$bank_master]
 
 # every net that carries a load annotated
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -56,7 +56,7 @@ if {[string trim $undelayed] ne ""} {
 
 # the parts of the design
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set banks [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_64x64" *]
+set banks [get_cells -quiet -hierarchical -filter "ref_name == $bank_master" *]
 if {[llength $banks] != 16} { stop "[llength $banks] banks found, not 16" }
 set bank_names {}
 foreach cell $banks { dict set bank_names [get_full_name $cell] 1 }

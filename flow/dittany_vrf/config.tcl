@@ -1,8 +1,10 @@
 set top dittany_vrf
 set sdc constraints/dittany_vrf.func_1ghz.sdc
-set macro_libs [list build/vrf_lane/vrf_lane_SS.lib]
-set macro_lefs [list build/vrf_lane/vrf_lane.lef]
-set macro_fast_libs [list build/vrf_lane/vrf_lane_FF.lib]
+set lane_master vrf_lane
+set bank_master fakeregfile_64x64
+set macro_libs [list build/$lane_master/${lane_master}_SS.lib]
+set macro_lefs [list build/$lane_master/$lane_master.lef]
+set macro_fast_libs [list build/$lane_master/${lane_master}_FF.lib]
 
 # floorplan
 set core_margin 0.54
@@ -31,6 +33,8 @@ set top_width 1.6
 # bumps over the core, each rail on a 50 um grid, VSS a half step from VDD in both directions
 set bump_pitch 50.0
 set bump_size 16.0
+# the phase of release 1.2, which the integration notes give
+set bump_phase {13.0 23.5}
 
 # routing
 set signal_layers M2-M7

@@ -15,7 +15,7 @@ source $platform/setRC.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set lane_master [$db findMaster vrf_lane]
+set lane_master [$db findMaster $lane_master]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set step 2.16
@@ -60,10 +60,11 @@ tapcell -distance $tap_distance \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ports in the middle half of the south edge
-# The ports keep the places of release 1.3 (flow/pins/dittany_vrf.tsv), with clk under the spine's middle,
+# The ports keep the places of release 1.3 (flow/pins/dittany_vrf.tsv), and the derivative's table packs the
+# same order into the middle half of its narrower edge, with clk under the spine's middle,
 # where its trunk starts, and axi_clk beside it.
 source flow/pin_table.tcl
-place_pin_table flow/pins/dittany_vrf.tsv $die_width
+place_pin_table flow/pins/$top.tsv $die_width
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

@@ -59,7 +59,7 @@ set clock_net [[$block findBTerm clk] getNet]
 set lane_pins {}
 set spine_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "vrf_lane"} {
+  if {[[[$iterm getInst] getMaster] getName] eq $lane_master} {
     dict set lane_pins [[$iterm getInst] getName] $iterm
   } else {
     lappend spine_pins $iterm

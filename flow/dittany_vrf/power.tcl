@@ -23,7 +23,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # lanes
 # The M8 straps cross each lane's M5 supply pins and drop to them by via stacks.
-define_pdn_grid -name lanes -macro -cells vrf_lane -voltage_domains CORE
+define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 pdngen

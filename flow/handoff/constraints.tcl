@@ -13,9 +13,11 @@ read_spef $handoff/${top}_SS.spef
 # needs no helper. The lanes' views draw one warning (STA-3792), that a model can't know which pins switch
 # together, and it is let through.
 set ::clock_tree_built 1
-with_output_to_variable messages { read_sdc constraints/$top.$mode.sdc }
+# The mode's constraints stand beside the flow's, which are those of the functional mode at 1.0 GHz.
+set mode_sdc [string map [list .func_1ghz.sdc .$mode.sdc] $sdc]
+with_output_to_variable messages { read_sdc $mode_sdc }
 puts -nonewline $messages
 regsub -all -line {^\[WARNING STA-3792\].*$} $messages {} messages
-if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $messages]} { error "constraints/$top.$mode.sdc: reading gave warnings" }
+if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $messages]} { error "$mode_sdc: reading gave warnings" }
 
 write_sdc -no_timestamp $handoff/$top.$mode.sdc

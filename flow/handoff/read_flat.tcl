@@ -7,20 +7,20 @@ proc view {file state text} {
 }
 
 foreach lib [corner_libraries $lib_dir SS] { read_liberty $lib }
-read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/$bank_master.lib
 
-read_verilog $handoff/dittany_vrf_flat.v
-link_design dittany_vrf
+read_verilog $handoff/${top}_flat.v
+link_design $top
 
 # A module that the file lacks is linked as an empty box, which has no Liberty cell.
 set leaves [get_cells -hierarchical -quiet -filter "is_hierarchical == false" *]
 set boxes [lmap cell $leaves { if {[get_property $cell liberty_cell] ni {"" NULL}} continue; get_full_name $cell }]
-if {[llength $boxes]} { view dittany_vrf_flat.v FAIL "[llength $boxes] cells in no Liberty file, first [lindex $boxes 0]" }
+if {[llength $boxes]} { view ${top}_flat.v FAIL "[llength $boxes] cells in no Liberty file, first [lindex $boxes 0]" }
 
 # both levels in one design
 set lanes [get_cells -quiet u_lane*]
-if {[llength $lanes] != 4} { view dittany_vrf_flat.v FAIL "[llength $lanes] lanes" }
+if {[llength $lanes] != 4} { view ${top}_flat.v FAIL "[llength $lanes] lanes" }
 set in_lanes [llength [lsearch -all -glob [lmap cell $leaves { get_full_name $cell }] u_lane*/*]]
-set banks [llength [get_cells -hierarchical -quiet -filter "ref_name == fakeregfile_64x64" *]]
-if {$banks != 16} { view dittany_vrf_flat.v FAIL "$banks banks, not 16" }
-view dittany_vrf_flat.v OK "link_design dittany_vrf with the SS cell libraries: [llength $leaves] cells, $in_lanes of them in the four lanes, 16 banks"
+set banks [llength [get_cells -hierarchical -quiet -filter "ref_name == $bank_master" *]]
+if {$banks != 16} { view ${top}_flat.v FAIL "$banks banks, not 16" }
+view ${top}_flat.v OK "link_design $top with the SS cell libraries: [llength $leaves] cells, $in_lanes of them in the four lanes, 16 banks"

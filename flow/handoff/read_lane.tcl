@@ -16,21 +16,21 @@ foreach corner $corners {
 }
 
 # netlist
-read_verilog $handoff/vrf_lane.v
-link_design vrf_lane
+read_verilog $handoff/$top.v
+link_design $top
 set boxes [lmap cell [get_cells *] { if {[get_property $cell liberty_cell] ni {"" NULL}} continue; get_full_name $cell }]
-if {[llength $boxes]} { view vrf_lane.v FAIL "[llength $boxes] cells in no Liberty file, first [lindex $boxes 0]" }
-set banks [llength [get_cells -quiet -filter "ref_name == fakeregfile_64x64" *]]
-if {$banks != 4} { view vrf_lane.v FAIL "$banks banks, not 4" }
+if {[llength $boxes]} { view $top.v FAIL "[llength $boxes] cells in no Liberty file, first [lindex $boxes 0]" }
+set banks [llength [get_cells -quiet -filter "ref_name == $bank_master" *]]
+if {$banks != 4} { view $top.v FAIL "$banks banks, not 4" }
 set cells [llength [get_cells *]]
 
 # constraints
-with_output_to_variable messages { read_sdc $handoff/vrf_lane.$mode.sdc }
+with_output_to_variable messages { read_sdc $handoff/$top.$mode.sdc }
 puts -nonewline $messages
-if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $messages]} { view vrf_lane.$mode.sdc FAIL "warnings on reading" }
+if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $messages]} { view $top.$mode.sdc FAIL "warnings on reading" }
 
 # parasitics, one file a corner
-foreach corner $corners { read_spef -corner $corner $handoff/vrf_lane_$corner.spef }
+foreach corner $corners { read_spef -corner $corner $handoff/${top}_$corner.spef }
 
 # A driver whose net has no load, such as an unused full-adder output, needs no parasitics.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -64,9 +64,9 @@ foreach corner $corners {
 
 set session "lane timing session ($mode)"
 if {$mode eq "func"} {
-  view vrf_lane.v OK "$session: $cells cells with 4 banks linked"
+  view $top.v OK "$session: $cells cells with 4 banks linked"
   foreach corner $corners {
-    view vrf_lane_$corner.spef OK "$session: every driver with loads annotated, [dict get $results $corner] at $corner"
+    view ${top}_$corner.spef OK "$session: every driver with loads annotated, [dict get $results $corner] at $corner"
   }
 }
-view vrf_lane.$mode.sdc OK "$session: read without warnings, [dict get $results SS] at SS"
+view $top.$mode.sdc OK "$session: read without warnings, [dict get $results SS] at SS"

@@ -12,27 +12,27 @@ proc view {file state text} {
 # abstracts
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_lef $handoff/vrf_lane.lef
+read_lef $handoff/$lane_master.lef
 
 # libraries of the three corners, the lane by its own views
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [corner_libraries $lib_dir $corner] { read_liberty -corner $corner $lib }
-  read_liberty -corner $corner $handoff/vrf_lane_$corner.lib
+  read_liberty -corner $corner $handoff/${lane_master}_$corner.lib
 }
 
 # netlist
-read_verilog $handoff/dittany_vrf.v
-link_design dittany_vrf
+read_verilog $handoff/$top.v
+link_design $top
 set found [lmap lane $lanes { if {[get_cells -quiet $lane] eq ""} continue; set lane }]
-if {[llength $found] != 4} { view dittany_vrf.v FAIL "links with [llength $found] of the four lanes" }
+if {[llength $found] != 4} { view $top.v FAIL "links with [llength $found] of the four lanes" }
 set cells [llength [get_cells *]]
 
 # the lane abstract against its timing views
 # The right pair is placed mirrored about the vertical axis (FN), which a placer allows only under SYMMETRY Y.
-set master [[ord::get_db] findMaster vrf_lane]
-if {$master eq "NULL"} { view vrf_lane.lef FAIL "no macro vrf_lane" }
-if {![$master getSymmetryY]} { view vrf_lane.lef FAIL "no SYMMETRY Y, so the mirrored lanes can't be placed" }
+set master [[ord::get_db] findMaster $lane_master]
+if {$master eq "NULL"} { view $lane_master.lef FAIL "no macro $lane_master" }
+if {![$master getSymmetryY]} { view $lane_master.lef FAIL "no SYMMETRY Y, so the mirrored lanes can't be placed" }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set lef_pins {}
 set supply_pins {}
@@ -43,21 +43,21 @@ foreach mterm [$master getMTerms] {
     lappend lef_pins [$mterm getName]
   }
 }
-set lib_pins [lmap pin [get_lib_pins vrf_lane/*] { get_name $pin }]
+set lib_pins [lmap pin [get_lib_pins $lane_master/*] { get_name $pin }]
 set lef_only [lmap pin $lef_pins { if {$pin in $lib_pins} continue; set pin }]
 set lib_only [lmap pin $lib_pins { if {$pin in $lef_pins} continue; set pin }]
 if {[llength $lef_only] || [llength $lib_only]} {
-  view vrf_lane.lef FAIL "pins differ from the Liberty view: [llength $lef_only] only in the LEF, [llength $lib_only] only in the Liberty"
+  view $lane_master.lef FAIL "pins differ from the Liberty view: [llength $lef_only] only in the LEF, [llength $lib_only] only in the Liberty"
 }
 set size [format "%.3f x %.3f um" [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 
 # constraints
-with_output_to_variable messages { read_sdc $handoff/dittany_vrf.$mode.sdc }
+with_output_to_variable messages { read_sdc $handoff/$top.$mode.sdc }
 puts -nonewline $messages
-if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $messages]} { view dittany_vrf.$mode.sdc FAIL "warnings on reading" }
+if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\]} $messages]} { view $top.$mode.sdc FAIL "warnings on reading" }
 
 # parasitics, one file a corner
-foreach corner $corners { read_spef -corner $corner $handoff/dittany_vrf_$corner.spef }
+foreach corner $corners { read_spef -corner $corner $handoff/${top}_$corner.spef }
 
 # A driver whose net has no load, such as an unused full-adder output, needs no parasitics.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -91,16 +91,16 @@ foreach corner $corners {
 
 set session "top timing session ($mode)"
 if {$mode eq "func"} {
-  view vrf_lane.lef OK "$session: macro $size, SYMMETRY Y, [llength $lef_pins] signal pins as in the Liberty views, supply [join $supply_pins {, }]"
+  view $lane_master.lef OK "$session: macro $size, SYMMETRY Y, [llength $lef_pins] signal pins as in the Liberty views, supply [join $supply_pins {, }]"
   foreach corner $corners {
-    view vrf_lane_$corner.lib OK "$session: 4 lanes linked, [dict get $results $corner] at $corner"
+    view ${lane_master}_$corner.lib OK "$session: 4 lanes linked, [dict get $results $corner] at $corner"
   }
-  view dittany_vrf.v OK "$session: $cells cells with 4 lanes linked from the lane views"
+  view $top.v OK "$session: $cells cells with 4 lanes linked from the lane views"
   foreach corner $corners {
-    view dittany_vrf_$corner.spef OK "$session: every driver with loads annotated at $corner"
+    view ${top}_$corner.spef OK "$session: every driver with loads annotated at $corner"
   }
 }
-view dittany_vrf.$mode.sdc OK "$session: read without warnings, [dict get $results SS] at SS"
+view $top.$mode.sdc OK "$session: read without warnings, [dict get $results SS] at SS"
 
 if {![string match func* $mode]} { exit 0 }
 
@@ -149,7 +149,7 @@ set groups [list \
   out "scan_out" {scan_out*}]
 set budgets [string map {func budgets} $mode].rpt
 set report [open $handoff/$budgets w]
-puts $report "# port budgets of vrf_lane in the top, from the lane views and dittany_vrf.$mode.sdc with extracted wires"
+puts $report "# port budgets of $lane_master in the top, from the lane views and $top.$mode.sdc with extracted wires"
 puts $report "# slack in ps: setup at SS, hold at FF"
 puts $report [format "%-8s %-4s %-16s %-22s %8s %8s" lane side pins "driven from / driving" setup hold]
 foreach lane $lanes {

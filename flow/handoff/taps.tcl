@@ -11,13 +11,13 @@ proc view {file state text} {
 
 # both levels, flat, with the parasitics of each level
 foreach lib [corner_libraries $lib_dir $corner] { read_liberty $lib }
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_verilog $handoff/dittany_vrf_flat.v
-link_design dittany_vrf
-read_sdc $handoff/dittany_vrf.func.sdc
+read_liberty $lib_dir/$bank_master.lib
+read_verilog $handoff/${top}_flat.v
+link_design $top
+read_sdc $handoff/$top.func.sdc
 set_propagated_clock [all_clocks]
-read_spef $handoff/dittany_vrf_$corner.spef
-foreach lane $lanes { read_spef -path $lane $handoff/vrf_lane_$corner.spef }
+read_spef $handoff/${top}_$corner.spef
+foreach lane $lanes { read_spef -path $lane $handoff/${lane_master}_$corner.spef }
 
 # arrival at the lane clock pins
 # A pin of the hierarchy has no arrival of its own, so each lane is read at the first cell pins on its clock

@@ -1,7 +1,8 @@
 set top vrf_lane
 set sdc constraints/vrf_lane.func_1ghz.sdc
-set macro_libs [list $lib_dir/fakeregfile_64x64.lib]
-set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
+set bank_master fakeregfile_64x64
+set macro_libs [list $lib_dir/$bank_master.lib]
+set macro_lefs [list $platform/lef/$bank_master.lef]
 
 # floorplan
 set utilization 0.54
@@ -11,6 +12,7 @@ set bank_halo {2.16 0.27}
 set hold_room {3.24 50}
 set tap_distance 25
 set gate_inset 3.0
+set clock_gate u_clock_gate.u_icg
 
 # power grid
 set rail_width 0.018

@@ -46,15 +46,29 @@ source $platform/openRoad/make_tracks.tcl
 # Bank b sits in the b-th quarter of the west edge, mirrored so that its pins face east.
 # Its origin is kept on a 2.16 um step, where rows and the M4 pin tracks meet.
 set step 2.16
-set bank_names [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeregfile_64x64"] { get_full_name $cell }]]
-set bank_height [expr {[[$db findMaster fakeregfile_64x64] getHeight] / double($dbu)}]
-set bank_width [expr {[[$db findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
+set bank_names [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $bank_master"] { get_full_name $cell }]]
+set bank_height [expr {[[$db findMaster $bank_master] getHeight] / double($dbu)}]
+set bank_width [expr {[[$db findMaster $bank_master] getWidth] / double($dbu)}]
 set index 0
 foreach name $bank_names {
   set y [expr {$core_margin + $index * $bank_pitch + ($bank_pitch - $bank_height) / 2}]
   set y [expr {round($y / $step) * $step}]
   place_macro -macro_name $name -location [list $core_margin $y] -orientation MY -exact
   incr index
+}
+
+# bank pin edge
+# A level may keep a layer off the banks' pin edge, so that the router reaches each pin along M4 and drops no
+# via beside the bank's own supply pins.
+if {[info exists bank_edge_keepout]} {
+  lassign $bank_edge_keepout layer reach
+  set tech [ord::get_db_tech]
+  foreach name $bank_names {
+    set box [[$block findInst $name] getBBox]
+    set edge [$box xMax]
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$edge - round($reach * $dbu)}] [$box yMin] [expr {$edge + round($reach * $dbu)}] [$box yMax]
+  }
 }
 
 # rows and taps
@@ -77,18 +91,19 @@ create_blockage -region [list [expr {$row_start + $endcap}] $core_margin [expr {
   -max_density $room_density
 
 # pins on the spine-facing edge
-# The pins keep the places of release 1.3 (flow/pins/vrf_lane.tsv). There the data and address bits of
-# bank b face that bank, and shared control, reset, scan and the clock take the middle.
+# The pins keep the places of release 1.3 (flow/pins/vrf_lane.tsv), and the derivative's table spreads the
+# same order over its taller edge. There the data and address bits of bank b face that bank, and shared
+# control, reset, scan and the clock take the middle.
 set middle [expr {$die_height / 2}]
 source flow/pin_table.tcl
-place_pin_table flow/pins/vrf_lane.tsv $die_width
+place_pin_table flow/pins/$top.tsv $die_width
 
 # lane clock gate at the clock pin
 # It is fixed before placement, so that the tree starts at the pin where the top's H-tree ends.
 set gate_x [expr {$core_margin + floor(($core_width - $gate_inset) / $site_width) * $site_width}]
 set gate_row [expr {round(($middle - $core_margin) / 0.27)}]
 set gate_y [expr {$core_margin + $gate_row * 0.27}]
-place_inst -name u_clock_gate.u_icg -location [list $gate_x $gate_y] \
+place_inst -name $clock_gate -location [list $gate_x $gate_y] \
   -orientation [expr {$gate_row % 2 ? "MX" : "R0"}] -status FIRM
 
 write_db $build/floorplan.odb

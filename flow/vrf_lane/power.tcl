@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # banks
 # The straps cross the banks' M4 supply pins, which take a via where they meet.
-define_pdn_grid -name banks -macro -cells fakeregfile_64x64 -voltage_domains CORE
+define_pdn_grid -name banks -macro -cells $bank_master -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M4 M5} -max_rows 1
 
 pdngen

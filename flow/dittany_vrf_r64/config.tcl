@@ -1,0 +1,15 @@
+# The derivative's top takes the settings of the 32-register top, apart from these.
+source flow/dittany_vrf/config.tcl
+set top dittany_vrf_r64
+set lane_master vrf_lane_r64
+set bank_master fakeregfile_128x64
+set macro_libs [list build/$lane_master/${lane_master}_SS.lib]
+set macro_lefs [list build/$lane_master/$lane_master.lef]
+set macro_fast_libs [list build/$lane_master/${lane_master}_FF.lib]
+
+# floorplan
+# The lanes are 53.082 x 147.960 um. With the 32-register top's spine of 33.534 um the die is 140.778 um wide,
+# and the lanes, the channel and the band stand 332.64 um high.
+# The band keeps the 32-register top's area, 2.16 um taller on the narrower die.
+set die_size {140.778 332.64}
+set south_band 21.6
