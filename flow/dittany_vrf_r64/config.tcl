@@ -13,3 +13,8 @@ set macro_fast_libs [list build/$lane_master/${lane_master}_FF.lib]
 # The band keeps the 32-register top's area, 2.16 um taller on the narrower die.
 set die_size {140.778 332.64}
 set south_band 21.6
+
+# bumps
+# The phase search over the derivative's outline brings every lane centre within 21.9 um of a bump of each
+# rail at 20.5 18.5 um, where the 32-register block's phase leaves one 31.2 um away.
+set bump_phase {20.5 18.5}
