@@ -378,3 +378,44 @@ The rows of release 1.3 describe the change in metal as it stands at commit d6c5
      - low
      - The interface gives both grades, and the plan cites the record by its title.
      - this document
+
+Release 1.5: the 64-register derivative
+---------------------------------------
+
+The plan of the derivative (section The 64-register derivative) and the interface were read the same way, by a reader who had only the requirements, the interface and the plan.
+Rows H1 to H5 come from the review of the derivative's limits, and rows R1 onwards from the reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The 1.4 interface ignores bits 63 to 27 without requiring them to be zero, so a ``LOAD`` of v5 with bit 27 set writes v37 on the derivative, and ``TMMA vd=4, va=5`` with bit 28 set reads v37 and completes there without the 32-register block's error.
+     - high
+     - Bits 29 to 27 are named as the high bits of ``vr``, ``va`` and ``vb`` and must be zero in code for 32 registers (Dittany-VRF interface, Instruction word).
+     - bench cases with each of bits 29 to 27 set, at both register counts
+   * - H2
+     - Copied 1.4 limits would name a bank that the derivative does not place, so its banks would count at their view's power alone, and the 1.4 die-area goals would pass unnoticed.
+     - high
+     - The derivative has locked limits of its own, with the 128 x 64 bank and its own area goals.
+     - the lock and the derivative's sign-off
+   * - H3
+     - The pin positions, the lane abstract, the bump phase and the clock contract of 1.4 cannot hold in the new outline, and the insertion estimate missed the trunk's growth.
+     - medium
+     - Pin tables, bump phase and clock contract of the derivative's own; the insertion is estimated from the H-tree's new lengths (section Floorplan of the derivative).
+     - the derivative's floorplan check, ``make check-clock_skew`` and the drop at its bump phase
+   * - H4
+     - ``ID`` has no free field for the register count.
+     - medium
+     - ``ID`` keeps its value, and ``VREG_COUNT`` at 0x00C gives the count, reading zero on the 32-register block.
+     - the bench's register-map run at both counts
+   * - H5
+     - The kit's view of the 128 x 64 bank gives the timing and energy of the 64 x 64 bank, so it cannot tell the deeper bank's power.
+     - medium
+     - The bank is counted at twice the specification's 64 x 64 figure, scaled with the clock.
+     - the derivative's sign-off power and drop

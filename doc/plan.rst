@@ -915,6 +915,110 @@ Timed flat on the release 1.4 layouts at 1.0 GHz, every class has room: 94.0 ps 
 The top keeps the outline and the pins of release 1.3.
 The lanes still start at 54% utilization, so their width follows their cells, and the spine takes what the four lanes leave of the top's width (section Floorplan).
 
+The 64-register derivative
+-------------------------
+
+The core of the processor's next product has 64 vector registers.
+Release 1.5 adds a derivative of the block for it, built from the same sources with other banks and another outline: four lanes ``vrf_lane_r64`` and a top ``dittany_vrf_r64``.
+It runs the same instructions at the same rate, and one layout of each level is signed off at 850 MHz and at 1.0 GHz, as for the 32-register block, which stays the released product.
+
+What differs
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``dittany_vrf``
+     - ``dittany_vrf_r64``
+   * - registers, accumulator groups
+     - 32, 8
+     - 64, 16
+   * - register fields of the instruction word
+     - bits 16:12, 21:17, 26:22
+     - with bits 27, 28 and 29 on top
+   * - ``VREG_COUNT`` at 0x00C
+     - unlisted, reads zero
+     - reads 64
+   * - bank
+     - ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um
+   * - bank address
+     - 6 bits, 0 to 63
+     - 7 bits, 0 to 127
+   * - scoreboard mask
+     - 32 bits a slot
+     - 64 bits a slot
+   * - lane address pins ``ctl_rd_addr``, ``ctl_wr_addr``
+     - 24 bits each
+     - 28 bits each
+   * - lane die
+     - 61.236 x 122.040 um
+     - 53.082 x 147.960 um
+   * - top die
+     - 157.086 x 278.640 um
+     - 140.778 x 332.640 um
+   * - bump phase
+     - 13.0, 23.5 um
+     - 20.5, 18.5 um
+
+Everything else stays: the schedule and slot table, ``COLUMNS`` = 4, 64 cycles a tile, the 7-cycle operand latency and the one-cycle accumulate, the bank map, every port, clock and budget, the resets, the scan chains and the shift mode.
+``ID`` reads 0x44560204 on both blocks, since each of its fields already has a meaning, and software reads the register count from ``VREG_COUNT``.
+The register count is the parameter ``REGISTERS`` of the spine's units, the lane and the bank wrapper, which derive every width from it.
+The derivative's lane is a wrapper of its own name around ``vrf_lane`` with 64 registers, so that each hardened lane has its own abstract, and its top repeats the 32-register top's wiring with that lane and the same instance names.
+The bank wrapper chooses the bank in a generate block named ``g_regfile`` in both blocks, which renamed the 32-register lane's four bank instances from release 1.4 (``u_bank.u_regfile`` to ``u_bank.g_regfile.u_regfile``) and changed nothing else of its netlist.
+
+The bank map is unchanged: word w of register r lies in bank (w div 2 + r) mod 4 at address 2r + (w mod 2), now up to 127.
+The 128 x 64 bank has the timing and energy per access of the 64 x 64 bank in the kit's view, which therefore cannot tell its power.
+Every part of a bank's power grows at most in proportion to its rows, so the drop and the power goals count it at twice the specification's figure, 2.4 mW at 850 MHz and 2.824 mW at 1.0 GHz.
+
+Floorplan of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lane keeps its single bank column on its outer edge, pins facing the spine.
+A 128 x 64 bank is 33.6 um high, so the bank pitch grows from 30.24 to 36.72 um, which keeps a gap of about 3 um for the rows between banks and stays on the 2.16 um step of the bank origins.
+The core is four pitches high, 146.88 um, and 52.002 um wide at 54% for the synthesized 2,998.3 um2 of cells as scan twins and 1,123.6 um2 of banks.
+The standard cells grow by about 5 um2 over the 32-register lane, so the lane is 8.2 um narrower and 25.9 um taller.
+
+The 128 x 64 bank's M4 supply pins run every 0.384 um across its whole width, to within 24 nm of its signal pins.
+Two changes of the lane's grid and floorplan keep the router off them: the M5 straps start 1.08 um into the core, 1.9 um from the banks' pin edge, where an offset of 2.7 um put a strap 0.26 um from it, and M5 is kept 0.3 um off that edge, so that every bank pin is reached along M4.
+Routed the first way, the lane had 8 and then 14 M4 spacing faults at the banks' pins.
+
+The top stands the two lanes of a side over the south band, with the 32-register top's spine of 33.534 um, so it is 2 x 53.082 + 33.534 + 2 x 0.54 = 140.778 um wide.
+Its height is 2 x 0.54 + 21.6 + 2 x 147.96 + 10.8 + 2.16 = 331.56 um, rounded up to the 2.16 um step, 332.64 um, which leaves the channel between stacked lanes at 9.72 um.
+The south band holds the port registers and the load-store path, whose cells do not change with the register count.
+It keeps the 32-register top's band area (19.44 x 157.086 um), so on the narrower die it is 21.6 um high.
+
+Both levels take pin tables of their own, drawn from the 32-register tables in the same order by ``scripts/derive_pins.py`` (``make derive-pins``).
+The lane's 361 pins spread over its taller east edge in proportion, the clock pin staying at its middle, 73.98 um above the origin, and each bank's seventh address bit follows its sixth.
+The top's 755 ports fill the middle half of its south edge, 70.4 um on M3 and M5, with ``clk`` under the spine's middle.
+
+The H-tree keeps its shape, and the script finds the lanes and pins by query.
+Its root moves up with the taller lanes from 148.50 to 176.58 um, the taps stand at 97.74 and 255.42 um where they stood at 82.62 and 214.38 um, so the trunk is 28 um longer and each vertical arm 13 um longer, while the arms to the lanes keep their 16.8 um.
+Counted from the port, the insertion grows by the trunk's and arms' wire and the lane's taller tree, about 40 ps at SS over release 1.4's 518.5 ps at most, so about 555 ps against the limit of 595 ps.
+
+The bump array's phase is chosen again for the new outline by the search of release 1.2, which brings every lane centre within 21.9 um of a bump of each rail at 20.5, 18.5 um; at the 32-register block's phase one lane centre lies 31.2 um from one.
+The clock contract is given again for the derivative in the integration notes, from its own sign-off runs.
+
+Risks of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - answer
+   * - the scoreboard's 64-bit masks lengthen the issue path (synthesis put it 60 ps slower at 1.0 GHz)
+     - judged at placement and after routing at both levels; no retiming, so that the 32-register netlist stays the same
+   * - the bank's power is not in its view
+     - counted at the bound of twice the specification's figure in power and drop
+   * - the bank's supply pins crowd its signal pins
+     - strap offset and M5 keep-out at the pin edge, checked by the router's check in sign-off
+   * - the taller outline lengthens the H-tree
+     - insertion and tap spread measured flat by the own checks at both grades
+   * - pins, abstract, bump phase and clock contract of release 1.4 do not hold in the new outline
+     - the derivative's own pin tables, floorplan check, drop at its bump phase and clock contract
+
 Budgets
 -------
 

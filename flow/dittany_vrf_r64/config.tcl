@@ -14,6 +14,11 @@ set macro_fast_libs [list build/$lane_master/${lane_master}_FF.lib]
 set die_size {140.778 332.64}
 set south_band 21.6
 
+# scan_en tree
+# On the taller die the port buffer's net, with 16 branch buffers and the four lane buffers on it, reached the
+# branch buffers with 0.42 ns of slew (limit 0.32 ns). Branches of 8 add a level and leave it 8 loads.
+set scan_enable_branch_fanout 8
+
 # bumps
 # The phase search over the derivative's outline brings every lane centre within 21.9 um of a bump of each
 # rail at 20.5 18.5 um, where the 32-register block's phase leaves one 31.2 um away.

@@ -57,7 +57,11 @@ module reset_x_tb;
   logic [24:0] scan_in = '0;
   logic [24:0] scan_out;
 
+`ifdef VRF_R64
+  dittany_vrf_r64 dut (.*);
+`else
   dittany_vrf dut (.*);
+`endif
 
   // reset bookkeeping
   // A reset acts at edge A + 1, so its outputs are judged from the edge after that on.

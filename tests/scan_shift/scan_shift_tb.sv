@@ -43,7 +43,11 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
+`ifdef VRF_R64
+  dittany_vrf_r64 dut (
+`else
   dittany_vrf dut (
+`endif
     .clk, .axi_clk, .rst_n, .axi_rst_n,
     .disp_valid(1'b0), .disp_instr(64'd0), .disp_ready,
     .cmpl_valid, .cmpl_tag, .cmpl_error,
