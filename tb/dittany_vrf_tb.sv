@@ -69,7 +69,11 @@ module dittany_vrf_tb;
   logic [24:0] scan_in = '0;
   logic [24:0] scan_out;
 
+`ifdef VRF_R64
+  dittany_vrf_r64 dut (.*);
+`else
   dittany_vrf dut (.*);
+`endif
 
   // run state
   string test_name = "";
@@ -271,6 +275,7 @@ module dittany_vrf_tb;
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_CTRL = 12'h004;
   localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [11:0] ADDR_VREG_COUNT = 12'h00C;
   localparam bit [11:0] ADDR_TMMA_COUNT = 12'h010;
   localparam bit [11:0] ADDR_LOAD_COUNT = 12'h014;
   localparam bit [11:0] ADDR_STORE_COUNT = 12'h018;
@@ -320,15 +325,21 @@ module dittany_vrf_tb;
       return value;
     endfunction
 
-    // unused fields and bits 63:27 are random in every word
-    function request_t request(bit [3:0] opcode, int vr, int va, int vb);
+    // The 32-register block ignores bits 29:27, so there they stay random in every word below
+    // v32, as do unused fields and bits 63:30 on both blocks. With exact set, a field is as given.
+    function bit [5:0] field(int number, bit noise, bit exact);
+      if (exact || REGISTERS == 64 || number >= 32) return 6'(number);
+      return {noise, 5'(number)};
+    endfunction
+
+    function request_t request(bit [3:0] opcode, int vr, int va, int vb, bit exact = 0);
       request_t result;
       result.instr.tag = next_tag++;
       result.instr.opcode = opcode;
-      result.instr.vr = 5'(vr);
-      result.instr.va = 5'(va);
-      result.instr.vb = 5'(vb);
       result.filler = {5'(word()), word()};
+      result.instr.vr = field(vr, result.filler[0], exact);
+      result.instr.va = field(va, result.filler[1], exact);
+      result.instr.vb = field(vb, result.filler[2], exact);
       result.load_data = vreg();
       result.gap = 0;
       result.beat_delay = 0;
@@ -343,14 +354,14 @@ module dittany_vrf_tb;
     endfunction
 
     function void load(int vd, int gap = 0, int beat_delay = 0);
-      request_t value = request(OP_LOAD, vd, range(0, 31), range(0, 31));
+      request_t value = request(OP_LOAD, vd, range(0, REGISTERS - 1), range(0, REGISTERS - 1));
       value.gap = gap;
       value.beat_delay = beat_delay;
       push(value);
     endfunction
 
     function void load_memory(int vd, int base, int row);
-      request_t value = request(OP_LOAD, vd, range(0, 31), range(0, 31));
+      request_t value = request(OP_LOAD, vd, range(0, REGISTERS - 1), range(0, REGISTERS - 1));
       for (int b = 0; b < 8; b++)
         for (int n = 0; n < 32; n++)
           value.load_data[256*b + 8*n +: 8] = memory[beat_address(base, row, b) + n];
@@ -358,14 +369,14 @@ module dittany_vrf_tb;
     endfunction
 
     function void store(int vs, int gap = 0, int beat_delay = 0);
-      request_t value = request(OP_STORE, vs, range(0, 31), range(0, 31));
+      request_t value = request(OP_STORE, vs, range(0, REGISTERS - 1), range(0, REGISTERS - 1));
       value.gap = gap;
       value.beat_delay = beat_delay;
       push(value);
     endfunction
 
     function void store_memory(int vs, int base, int row);
-      request_t value = request(OP_STORE, vs, range(0, 31), range(0, 31));
+      request_t value = request(OP_STORE, vs, range(0, REGISTERS - 1), range(0, REGISTERS - 1));
       value.memory_base = base;
       value.memory_row = row;
       push(value);
@@ -381,8 +392,8 @@ module dittany_vrf_tb;
       push(value);
     endfunction
 
-    function void raw(bit [3:0] opcode, int vr, int va, int vb, int gap = 0);
-      request_t value = request(opcode, vr, va, vb);
+    function void raw(bit [3:0] opcode, int vr, int va, int vb, int gap = 0, bit exact = 0);
+      request_t value = request(opcode, vr, va, vb, exact);
       value.gap = gap < 0 ? 0 : gap;
       push(value);
     endfunction
@@ -391,18 +402,18 @@ module dittany_vrf_tb;
     function void refused(int gap = 0);
       int kind = range(0, 3);
       bit [3:0] opcode = range(0, 1) ? OP_TMMA : OP_TMMA_T;
-      int vd = 4 * range(0, 7);
+      int vd = 4 * range(0, GROUPS - 1);
       case (kind)
-        0: raw(4'(range(4, 15)), range(0, 31), range(0, 31), range(0, 31), gap);
-        1: raw(opcode, vd + range(1, 3), (vd + 8) % 32, (vd + 12) % 32, gap);
-        2: raw(opcode, vd, vd + range(0, 3), (vd + 8) % 32, gap);
-        default: raw(opcode, vd, (vd + 8) % 32, vd + range(0, 3), gap);
+        0: raw(4'(range(4, 15)), range(0, REGISTERS - 1), range(0, REGISTERS - 1), range(0, REGISTERS - 1), gap);
+        1: raw(opcode, vd + range(1, 3), (vd + 8) % REGISTERS, (vd + 12) % REGISTERS, gap);
+        2: raw(opcode, vd, vd + range(0, 3), (vd + 8) % REGISTERS, gap);
+        default: raw(opcode, vd, (vd + 8) % REGISTERS, vd + range(0, 3), gap);
       endcase
     endfunction
 
     // hot registers make hazards likely
     function int hot_register();
-      return range(0, 2) == 0 ? range(0, 31) : range(0, 11);
+      return range(0, 2) == 0 ? range(0, REGISTERS - 1) : range(0, 11);
     endfunction
 
     function void random_instruction();
@@ -410,10 +421,10 @@ module dittany_vrf_tb;
       if (choice < 28) load(hot_register(), 0, range(0, 4) == 0 ? range(1, 30) : 0);
       else if (choice < 52) store(hot_register(), 0, range(0, 4) == 0 ? range(1, 30) : 0);
       else if (choice < 90) begin
-        int vd = 4 * range(0, 7);
+        int vd = 4 * range(0, GROUPS - 1);
         int va = hot_register();
         int vb = range(0, 5) == 0 ? va : hot_register();
-        if (in_group(5'(vd), 5'(va)) || in_group(5'(vd), 5'(vb))) vd = (vd + 4 * range(1, 7)) % 32;
+        if (in_group(vd, va) || in_group(vd, vb)) vd = (vd + 4 * range(1, GROUPS - 1)) % REGISTERS;
         tmma(vd, va, vb, range(0, 1));
       end else refused();
     endfunction
@@ -661,8 +672,8 @@ module dittany_vrf_tb;
       job.instr = instr;
       job.order = order;
       job.taken_edge = edge_taken;
-      job.data = model.value[instr.vr];
-      job.known = model.known[instr.vr];
+      job.data = model.value[register_of(instr.vr)];
+      job.known = model.known[register_of(instr.vr)];
       job.beat = 0;
       job.beat_delay = offered.beat_delay;
       job.last_beat_edge = offered.last_beat_edge;
@@ -961,6 +972,9 @@ module dittany_vrf_tb;
         fail($sformatf("counter at %03h read %0d, expected %0d..%0d", address, s_axi_rdata, expect_low, expect_high));
     end else if (address == ADDR_ID) begin
       if (s_axi_rdata !== ID_VALUE) fail($sformatf("ID read %h, expected %h", s_axi_rdata, ID_VALUE));
+    end else if (address == ADDR_VREG_COUNT) begin
+      if (s_axi_rdata !== VREG_COUNT_VALUE)
+        fail($sformatf("VREG_COUNT read %h, expected %h", s_axi_rdata, VREG_COUNT_VALUE));
     end else if (address == ADDR_CTRL) begin
       if (s_axi_rdata[31:1] !== '0 || (s_axi_rdata[0] ? !expect_may1 : !expect_may0))
         fail($sformatf("CTRL read %h, expected COUNT_EN %0d", s_axi_rdata, expect_may1));
@@ -1055,11 +1069,11 @@ module dittany_vrf_tb;
     join
   endtask
 
-  task automatic load_all(int first = 0, int last = 31);
+  task automatic load_all(int first = 0, int last = REGISTERS - 1);
     for (int r = first; r <= last; r++) core.load(r);
   endtask
 
-  task automatic check_registers(int first = 0, int last = 31);
+  task automatic check_registers(int first = 0, int last = REGISTERS - 1);
     for (int r = first; r <= last; r++) core.store(r);
     drain();
   endtask
@@ -1084,7 +1098,7 @@ module dittany_vrf_tb;
 
   function automatic void poll_everything();
     poll_addresses = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_TMMA_COUNT, ADDR_LOAD_COUNT, ADDR_STORE_COUNT,
-                       ADDR_ERROR_COUNT, ADDR_STALL_COUNT, 12'h00C, 12'h024, 12'hFFC};
+                       ADDR_ERROR_COUNT, ADDR_STALL_COUNT, ADDR_VREG_COUNT, 12'h024, 12'hFFC};
     axi_poll = 1;
   endfunction
 
@@ -1170,7 +1184,7 @@ module dittany_vrf_tb;
     load_all();
 
     for (int opcode = 4; opcode < 16; opcode++)
-      core.raw(4'(opcode), core.range(0, 31), core.range(0, 31), core.range(0, 31));
+      core.raw(4'(opcode), core.range(0, REGISTERS - 1), core.range(0, REGISTERS - 1), core.range(0, REGISTERS - 1));
     for (int kind = 0; kind < 2; kind++) begin
       bit [3:0] opcode = kind ? OP_TMMA_T : OP_TMMA;
       for (int vd = 1; vd < 4; vd++) core.raw(opcode, vd + 8 * kind, 20, 21);
@@ -1191,6 +1205,102 @@ module dittany_vrf_tb;
     core.tmma(24, 28, 23);
     core.tmma(8, 4, 4, 1);
     drain();
+    check_registers();
+    read_all_registers();
+    test_register_fields();
+  endtask
+
+  // A word with each field as given, high bit included, and the refusal that each block must give.
+  // The refusals are typed here rather than taken from the model, so that a fault in its decode shows.
+  int field_words = 0;
+  int field_refusals = 0;
+
+  function automatic void field_word(bit [3:0] opcode, int vr, int va, int vb, bit refused32 = 0,
+                                     bit refused64 = 0, int beat_delay = 0);
+    request_t value = core.request(opcode, vr, va, vb, 1);
+    bit expected = REGISTERS == 64 ? refused64 : refused32;
+    value.beat_delay = beat_delay;
+    if (refused(value.instr) != expected)
+      fail($sformatf("%s with fields %0d, %0d, %0d: the model gives refusal %0d, the case %0d",
+                     describe(value.instr), vr, va, vb, refused(value.instr), expected));
+    field_words++;
+    field_refusals += expected;
+    core.push(value);
+  endfunction
+
+  function automatic void field_stores(int first, int last);
+    for (int r = first; r <= last; r++) field_word(OP_STORE, r, 0, 0);
+  endfunction
+
+  // register numbers 31, 32 and 63, groups 28 and 60, bits 29:27 alone, and refusals over 64 registers;
+  // on the 32-register block a field of 32 or more names the register 32 below
+  task automatic test_register_fields();
+    max_cycles += 6000;
+
+    // ends of the file
+    field_word(OP_LOAD, 31, 0, 0);
+    field_word(OP_LOAD, 0, 0, 0);
+    field_word(OP_LOAD, 32, 0, 0);
+    field_word(OP_LOAD, 63, 0, 0);
+    field_stores(31, 32);
+    field_stores(63, 63);
+    field_stores(0, 0);
+
+    // groups 28 and 60, with operands in the other half
+    field_word(OP_TMMA, 28, 8, 9);
+    field_word(OP_TMMA_T, 60, 10, 11);
+    field_word(OP_TMMA, 28, 62, 63, 1, 0);
+    field_word(OP_TMMA_T, 60, 28, 29, 1, 0);
+    field_word(OP_TMMA, 60, 61, 8, 1, 1);
+    field_stores(28, 31);
+    field_stores(60, 63);
+
+    // bit 27, 28 or 29 alone on LOAD and STORE, where only bit 27 is part of a field in use
+    field_word(OP_LOAD, 32 + 5, 1, 2);
+    field_word(OP_LOAD, 6, 32 + 1, 2);
+    field_word(OP_LOAD, 7, 1, 32 + 2);
+    field_word(OP_STORE, 32 + 5, 3, 4);
+    field_word(OP_STORE, 6, 32 + 3, 4);
+    field_word(OP_STORE, 7, 3, 32 + 4);
+    field_stores(5, 5);
+
+    // each bit alone on TMMA and TMMA.T; a group member read through a high bit is refused on 32 registers only
+    field_word(OP_TMMA, 4, 32 + 5, 20, 1, 0);
+    field_word(OP_TMMA_T, 4, 32 + 5, 20, 1, 0);
+    field_word(OP_TMMA, 8, 20, 32 + 9, 1, 0);
+    field_word(OP_TMMA_T, 12, 21, 32 + 14, 1, 0);
+    field_word(OP_TMMA, 32 + 4, 4, 22, 1, 0);
+    field_word(OP_TMMA_T, 32 + 4, 20, 21);
+    field_word(OP_TMMA, 32 + 8, 22, 23);
+    field_word(OP_TMMA, 0, 32 + 21, 22);
+    field_word(OP_TMMA_T, 0, 23, 32 + 24);
+    field_stores(0, 15);
+    field_stores(36, 43);
+
+    // refusals over 64 registers: vd unaligned, va or vb in vd..vd+3 with high bits, unknown opcodes
+    field_word(OP_TMMA, 32 + 1, 8, 9, 1, 1);
+    field_word(OP_TMMA_T, 62, 8, 9, 1, 1);
+    field_word(OP_TMMA, 32 + 4, 32 + 6, 8, 1, 1);
+    field_word(OP_TMMA_T, 60, 8, 63, 1, 1);
+    field_word(OP_TMMA, 44, 20, 32 + 15, 1, 1);
+    field_word(OP_TMMA_T, 32 + 16, 32 + 16, 32 + 17, 1, 1);
+    field_word(4'd4, 32 + 5, 32 + 13, 32 + 28, 1, 1);
+    field_word(4'd9, 32 + 4, 8, 9, 1, 1);
+    field_word(4'd15, 63, 63, 63, 1, 1);
+
+    // hazards on upper registers: the scoreboard must hold a STORE or a LOAD behind v41, v48 and v37
+    field_word(OP_LOAD, 41, 0, 0, 0, 0, 24);
+    field_stores(41, 41);
+    field_word(OP_TMMA, 60, 48, 49);
+    field_word(OP_LOAD, 48, 0, 0);
+    field_stores(60, 63);
+    field_stores(48, 48);
+    field_word(OP_LOAD, 5, 0, 0, 0, 0, 24);
+    field_stores(37, 37);
+    field_stores(5, 5);
+    drain();
+
+    $display("register fields: %0d words, %0d refused on %0d registers", field_words, field_refusals, REGISTERS);
     check_registers();
     read_all_registers();
   endtask
@@ -1248,10 +1358,11 @@ module dittany_vrf_tb;
         fail($sformatf("tile cases never raise accumulator bits %h or never lower bits %h of cell (%0d,%0d) in lane %0d",
                        ~rises[mac_cell], ~falls[mac_cell], (mac_cell / 4) % 4, mac_cell % 4, mac_cell / 16));
 
+    // the derivative runs the group and the operands of some cases in its upper half
     for (int c = 0; c < cases; c++) begin
       int base = 1536 * c;
-      int vd = 4 * (c % 4);
-      int va = 16 + 2 * (c % 8);
+      int vd = 4 * (c % 4) + (REGISTERS == 64 && c % 2 == 1 ? 32 : 0);
+      int va = 16 + 2 * (c % 8) + (REGISTERS == 64 && (c / 2) % 2 == 1 ? 32 : 0);
       int vb = c == cases - 1 ? va : va + 1;
       bit transposed = c < TILE_CASES ? tile_case_transposed(c) : c % 2 == 1;
       core.load_memory(va, base, -1);
@@ -1605,25 +1716,25 @@ module dittany_vrf_tb;
     end
     $display("%0d of 12 rounds reported TMMA, LOAD and STORE within 4 cycles", meetings);
     if (meetings == 0) fail("no round made a TMMA, a LOAD and a STORE finish together");
-    check_registers(8, 31);
+    check_registers(8, REGISTERS - 1);
   endtask
 
   // control registers and counters
   task automatic test_counters();
-    bit [11:0] unlisted[$] = '{12'h00C, 12'h024, 12'h028, 12'h0FC, 12'h400, 12'hFFC};
+    bit [11:0] unwritable[$] = '{ADDR_VREG_COUNT, 12'h024, 12'h028, 12'h0FC, 12'h400, 12'hFFC};
     max_cycles = 12000;
     read_all_registers();
-    foreach (unlisted[n]) axi_read(unlisted[n]);
+    foreach (unwritable[n]) axi_read(unwritable[n]);
 
     // writes to read-only and unlisted addresses change nothing
     axi_write(ADDR_ID, core.word());
     axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
     axi_write(ADDR_TMMA_COUNT, core.word());
     axi_write(ADDR_STALL_COUNT, core.word());
-    foreach (unlisted[n]) axi_write(unlisted[n], core.word());
+    foreach (unwritable[n]) axi_write(unwritable[n], core.word());
     axi_drain();
     read_all_registers();
-    foreach (unlisted[n]) axi_read(unlisted[n]);
+    foreach (unwritable[n]) axi_read(unwritable[n]);
 
     // CTRL keeps bit 0 alone, strobes are ignored, address and data may come apart
     axi_write(ADDR_CTRL, 32'h0, 4'h0);
@@ -1682,6 +1793,14 @@ module dittany_vrf_tb;
     core.tmma(16, 12, 13);
     core.tmma(24, 14, 15, 1);
     core.store(4);
+
+    // upper registers that share their low five bits with the work above, which is no conflict here
+    if (REGISTERS == 64) begin
+      core.load(52);
+      core.store(53);
+      core.tmma(56, 48, 49);
+      core.store(36);
+    end
     drain();
     wait_cycles(8);
     axi_read(ADDR_STALL_COUNT);
@@ -1731,15 +1850,22 @@ module dittany_vrf_tb;
     axi_poll = 0;
     axi_drain();
     read_all_registers();
+
+    // VREG_COUNT seen through the full 12-bit address alone
+    axi_read(ADDR_VREG_COUNT);
+    for (int page = 1; page < 4; page++) axi_read(12'(1024 * page) | ADDR_VREG_COUNT);
+    axi_read(ADDR_ID);
+    axi_drain();
   endtask
 
   // one refused word of each kind: opcodes 4 to 15, then TMMA and TMMA.T with vd
   // unaligned, with va in the group and with vb in the group
   function automatic void refuse_kind(int kind);
-    int group = 4 * core.range(0, 7);
-    int other = (group + 4 * core.range(1, 7)) % 32;
+    int group = 4 * core.range(0, GROUPS - 1);
+    int other = (group + 4 * core.range(1, GROUPS - 1)) % REGISTERS;
     bit [3:0] opcode = kind % 2 ? OP_TMMA_T : OP_TMMA;
-    if (kind < 12) core.raw(4'(kind + 4), core.range(0, 31), core.range(0, 31), core.range(0, 31));
+    if (kind < 12)
+      core.raw(4'(kind + 4), core.range(0, REGISTERS - 1), core.range(0, REGISTERS - 1), core.range(0, REGISTERS - 1));
     else case ((kind - 12) / 2)
       0: core.raw(opcode, group + core.range(1, 3), other, other + 1);
       1: core.raw(opcode, group, group + core.range(0, 3), other);
@@ -1779,7 +1905,7 @@ module dittany_vrf_tb;
 
   // STATUS.ERROR and the new ID
   task automatic test_status();
-    bit [11:0] others[$] = '{ADDR_ID, ADDR_CTRL, 12'h00C, ADDR_ERROR_COUNT, 12'h408, 12'h808, 12'hC08};
+    bit [11:0] others[$] = '{ADDR_ID, ADDR_CTRL, ADDR_VREG_COUNT, ADDR_ERROR_COUNT, 12'h408, 12'h808, 12'hC08};
     bit [31:0] keeping[$] = '{32'h0, 32'hFFFF_FFFD, 32'h1, 32'h8000_0000};
     int meetings[int];
     max_cycles = 14000;
@@ -2151,17 +2277,17 @@ module dittany_vrf_tb;
       wait_cycles(core.range(10, 60));
       dispatch_hold = 0;
       if (round % 2 == 0) begin
-        int r = core.range(0, 31);
-        for (int n = 0; n < 32 && !model.known[r]; n++) r = (r + 1) % 32;
+        int r = core.range(0, REGISTERS - 1);
+        for (int n = 0; n < REGISTERS && !model.known[r]; n++) r = (r + 1) % REGISTERS;
         core.store(r);
       end else begin
         int vd = -1;
-        for (int g = 0; g < 32 && vd < 0; g += 4)
+        for (int g = 0; g < REGISTERS && vd < 0; g += 4)
           if (model.known[g] && model.known[g + 1] && model.known[g + 2] && model.known[g + 3]) vd = g;
         if (vd < 0) core.store(0);
         else begin
-          int va = (vd + 4 + core.range(0, 27)) % 32;
-          for (int n = 0; n < 32 && (!model.known[va] || in_group(5'(vd), 5'(va))); n++) va = (va + 1) % 32;
+          int va = (vd + 4 + core.range(0, REGISTERS - 5)) % REGISTERS;
+          for (int n = 0; n < REGISTERS && (!model.known[va] || in_group(vd, va)); n++) va = (va + 1) % REGISTERS;
           core.tmma(vd, va, va, round % 4 == 1);
           core.store_range(vd, vd + 3);
         end
@@ -2198,7 +2324,7 @@ module dittany_vrf_tb;
     axi_poll = 0;
     axi_drain();
     load_all();
-    core.store(core.range(0, 31));
+    core.store(core.range(0, REGISTERS - 1));
     drain();
     for (int n = 0; n < 60; n++) core.random_instruction();
     drain();

@@ -1,6 +1,11 @@
 package vrf_model_pkg;
 
+`ifdef VRF_R64
+  localparam int REGISTERS = 64;
+`else
   localparam int REGISTERS = 32;
+`endif
+  localparam int GROUPS = REGISTERS / 4;
 
   typedef bit [2047:0] vreg_t;
   typedef bit [255:0] beat_t;
@@ -18,43 +23,56 @@ package vrf_model_pkg;
   localparam int COUNT_STALL = 4;
 
   localparam bit [31:0] ID_VALUE = 32'h4456_0204;
+  localparam bit [31:0] VREG_COUNT_VALUE = REGISTERS == 64 ? 32'd64 : 32'd0;
 
   // a variable rather than a localparam, so that simulators keep loops over it rolled
   int tile_size = 16;
 
+  // register fields as in the word, high bit (29, 28 or 27) on top
   typedef struct {
     bit [7:0] tag;
     bit [3:0] opcode;
-    bit [4:0] vr;
-    bit [4:0] va;
-    bit [4:0] vb;
+    bit [5:0] vr;
+    bit [5:0] va;
+    bit [5:0] vb;
   } instr_t;
 
+  // filler bits 2:0 stand for bits 29:27, which the fields supply
   function automatic bit [63:0] encode(instr_t instr, bit [36:0] filler);
-    return {filler, instr.vb, instr.va, instr.vr, instr.opcode, instr.tag};
+    return {filler[36:3], instr.vb[5], instr.va[5], instr.vr[5], instr.vb[4:0], instr.va[4:0], instr.vr[4:0],
+            instr.opcode, instr.tag};
+  endfunction
+
+  // the register that a field names on this block
+  function automatic int register_of(bit [5:0] field);
+    return int'(field) % REGISTERS;
   endfunction
 
   function automatic bit tile_opcode(bit [3:0] opcode);
     return opcode == OP_TMMA || opcode == OP_TMMA_T;
   endfunction
 
-  function automatic bit in_group(bit [4:0] vd, bit [4:0] r);
-    return r[4:2] == vd[4:2];
+  function automatic bit in_group(int vd, int r);
+    return r / 4 == vd / 4;
   endfunction
 
   function automatic bit refused(instr_t instr);
+    int vd = register_of(instr.vr);
     if (instr.opcode > OP_TMMA_T) return 1;
     if (!tile_opcode(instr.opcode)) return 0;
-    if (instr.vr[1:0] != 2'd0) return 1;
-    return in_group(instr.vr, instr.va) || in_group(instr.vr, instr.vb);
+    if (vd % 4 != 0) return 1;
+    return in_group(vd, register_of(instr.va)) || in_group(vd, register_of(instr.vb));
   endfunction
 
   function automatic string describe(instr_t instr);
+    int vr = register_of(instr.vr);
+    int va = register_of(instr.va);
+    int vb = register_of(instr.vb);
     case (instr.opcode)
-      OP_LOAD: return $sformatf("LOAD v%0d (tag %0d)", instr.vr, instr.tag);
-      OP_STORE: return $sformatf("STORE v%0d (tag %0d)", instr.vr, instr.tag);
-      OP_TMMA: return $sformatf("TMMA v%0d,v%0d,v%0d (tag %0d)", instr.vr, instr.va, instr.vb, instr.tag);
-      OP_TMMA_T: return $sformatf("TMMA.T v%0d,v%0d,v%0d (tag %0d)", instr.vr, instr.va, instr.vb, instr.tag);
+      OP_LOAD: return $sformatf("LOAD v%0d (tag %0d)", vr, instr.tag);
+      OP_STORE: return $sformatf("STORE v%0d (tag %0d)", vr, instr.tag);
+      OP_TMMA: return $sformatf("TMMA v%0d,v%0d,v%0d (tag %0d)", vr, va, vb, instr.tag);
+      OP_TMMA_T: return $sformatf("TMMA.T v%0d,v%0d,v%0d (tag %0d)", vr, va, vb, instr.tag);
       default: return $sformatf("opcode %0d (tag %0d)", instr.opcode, instr.tag);
     endcase
   endfunction
@@ -132,26 +150,29 @@ package vrf_model_pkg;
 
     // register effect of one instruction, in dispatch order
     function void execute(instr_t instr, vreg_t load_data);
+      int vr = register_of(instr.vr);
+      int va = register_of(instr.va);
+      int vb = register_of(instr.vb);
       if (refused(instr)) return;
       case (instr.opcode)
         OP_LOAD: begin
-          value[instr.vr] = load_data;
-          known[instr.vr] = 1;
+          value[vr] = load_data;
+          known[vr] = 1;
         end
         OP_TMMA, OP_TMMA_T: begin
           vreg_t group[4];
           bit all_known;
-          all_known = known[instr.va] && known[instr.vb];
+          all_known = known[va] && known[vb];
           for (int m = 0; m < 4; m++) begin
-            group[m] = value[instr.vr + m];
-            all_known &= known[instr.vr + m];
+            group[m] = value[vr + m];
+            all_known &= known[vr + m];
           end
           if (!all_known) begin
-            forget_group(instr.vr);
+            forget_group(vr);
             return;
           end
-          tile_multiply(group, value[instr.va], value[instr.vb], instr.opcode == OP_TMMA_T);
-          for (int m = 0; m < 4; m++) value[instr.vr + m] = group[m];
+          tile_multiply(group, value[va], value[vb], instr.opcode == OP_TMMA_T);
+          for (int m = 0; m < 4; m++) value[vr + m] = group[m];
         end
         default: ;
       endcase
@@ -198,8 +219,8 @@ package vrf_model_pkg;
       foreach (pending[n]) begin
         instr_t instr = pending[n].instr;
         if (pending[n].error) continue;
-        if (instr.opcode == OP_LOAD) known[instr.vr] = 0;
-        else if (tile_opcode(instr.opcode)) forget_group(instr.vr);
+        if (instr.opcode == OP_LOAD) known[register_of(instr.vr)] = 0;
+        else if (tile_opcode(instr.opcode)) forget_group(register_of(instr.vr));
       end
       pending.delete();
       reset_order();
