@@ -448,8 +448,9 @@ module dittany_vrf_tb;
     capture_read();
     rst_n = rst_level;
     axi_rst_n = axi_rst_level;
-    if (cycle > max_cycles) begin
-      fail($sformatf("watchdog: no end after %0d cycles", max_cycles));
+    // the derivative loads and checks twice as many registers in most runs
+    if (cycle > max_cycles * REGISTERS / 32) begin
+      fail($sformatf("watchdog: no end after %0d cycles", max_cycles * REGISTERS / 32));
       finish_run();
     end
     -> tick;
