@@ -368,8 +368,8 @@ Bits not listed read as zero.
    * - 0x00C
      - ``VREG_COUNT``
      - read
-     - 64
-     - number of vector registers, on the derivative alone; ``dittany_vrf`` has no register here, so the address reads zero
+     - 64 on the derivative
+     - number of vector registers, on the derivative alone; on ``dittany_vrf`` the address is unlisted and reads zero
    * - 0x010
      - ``TMMA_COUNT``
      - read
@@ -412,7 +412,7 @@ When a write of ``CTRL`` and a read of ``CTRL`` are taken at the same edge, the 
 A write of ``COUNT_EN`` acts on events at ``clk`` edges after the edge that takes it.
 
 ``ID`` bits 15:8 give the revision of the block, so that software can tell the revisions apart.
-Revisions up to release 1.2 read 0x01 there (``ID`` 0x44560104), and release 1.3 reads 0x02.
+Revisions up to release 1.2 read 0x01 there (``ID`` 0x44560104), and releases 1.3 to 1.5 of both blocks read 0x02.
 Both blocks read the same ``ID``. Software tells them apart by ``VREG_COUNT``, which reads 64 on the derivative and zero on ``dittany_vrf``.
 
 ``STATUS.ERROR`` is sticky and lives in the ``clk`` domain.

@@ -631,7 +631,7 @@ The top die is two lanes, a channel and the south band high.
 Its height is 2 x 0.54 + 19.44 + 2 x 122.04 + 10.8 + 2.16 = 277.56 um, rounded up to the 2.16 um step of rows and M4 tracks, 278.64 um.
 The upper lanes' origin is rounded down to the same step, so the channel is 9.72 um and the north margin 3.24 um.
 A lane's clock pin is on M4 in the middle of its east edge, 61.02 um above its origin, so the taps of each pair are level and mirrored.
-Each lane has 353 pins on its east edge (M4, 122 um), the same count and edge length as before, and the top's 755 ports share the middle half of its south edge, 78.5 um on M3 and M5.
+Each lane has 351 pins on its east edge (M4, 122 um), the same count and edge length as before, and the top's 753 ports share the middle half of its south edge, 78.5 um on M3 and M5.
 
 Power grid
 ^^^^^^^^^^
@@ -950,8 +950,8 @@ What differs
      - 32 bits a slot
      - 64 bits a slot
    * - lane address pins ``ctl_rd_addr``, ``ctl_wr_addr``
-     - 24 bits each
-     - 28 bits each
+     - 24 bits each, bank b at bits 6b + 5 to 6b
+     - 28 bits each, bank b at bits 7b + 6 to 7b
    * - lane die
      - 61.236 x 122.040 um
      - 53.082 x 147.960 um
@@ -987,15 +987,16 @@ Routed the first way, the lane had 8 and then 14 M4 spacing faults at the banks'
 The top stands the two lanes of a side over the south band, with the 32-register top's spine of 33.534 um, so it is 2 x 53.082 + 33.534 + 2 x 0.54 = 140.778 um wide.
 Its height is 2 x 0.54 + 21.6 + 2 x 147.96 + 10.8 + 2.16 = 331.56 um, rounded up to the 2.16 um step, 332.64 um, which leaves the channel between stacked lanes at 9.72 um.
 The south band holds the port registers and the load-store path, whose cells do not change with the register count.
-It keeps the 32-register top's band area (19.44 x 157.086 um), so on the narrower die it is 21.6 um high.
+On the narrower die it is 21.6 um high, so that its area, 3,041 um2, stays within 0.4% of the 32-register top's 3,054 um2 (19.44 x 157.086 um).
 
 Both levels take pin tables of their own, drawn from the 32-register tables in the same order by ``scripts/derive_pins.py`` (``make derive-pins``).
-The lane's 361 pins spread over its taller east edge in proportion, the clock pin staying at its middle, 73.98 um above the origin, and each bank's seventh address bit follows its sixth.
-The top's 755 ports fill the middle half of its south edge, 70.4 um on M3 and M5, with ``clk`` under the spine's middle.
+The lane's 359 pins (351 and a seventh address bit for each bank on each of the two address buses) spread over its taller east edge in proportion, the clock pin staying at its middle, 73.98 um above the origin, and each bank's seventh address bit follows its sixth.
+No two pins of a layer stand closer than the closest pair of the 32-register table, 0.048 um on M4.
+The top's 753 ports fill the middle half of its south edge, 35.195 to 105.584 um, on M3 and M5 at least 0.072 and 0.096 um apart, as in the 32-register table, with ``clk`` under the spine's middle.
 
 The H-tree keeps its shape, and the script finds the lanes and pins by query.
 Its root moves up with the taller lanes from 148.50 to 176.58 um, the taps stand at 97.74 and 255.42 um where they stood at 82.62 and 214.38 um, so the trunk is 28 um longer and each vertical arm 13 um longer, while the arms to the lanes keep their 16.8 um.
-Counted from the port, the insertion grows by the trunk's and arms' wire and the lane's taller tree, about 40 ps at SS over release 1.4's 518.5 ps at most, so about 555 ps against the limit of 595 ps.
+Counted from the port, the insertion grows by the trunk's and arms' wire, 54 um more of M7 and M6 behind the same buffers, about 15 ps at SS, and by the lane's tree over a 26 um taller core, about 25 ps, so about 40 ps over release 1.4's 518.5 ps at most, 558.5 ps against the limit of 595 ps.
 
 The bump array's phase is chosen again for the new outline by the search of release 1.2, which brings every lane centre within 21.9 um of a bump of each rail at 20.5, 18.5 um; at the 32-register block's phase one lane centre lies 31.2 um from one.
 The clock contract is given again for the derivative in the integration notes, from its own sign-off runs.
@@ -1009,7 +1010,9 @@ Risks of the derivative
    * - risk
      - answer
    * - the scoreboard's 64-bit masks lengthen the issue path (synthesis put it 60 ps slower at 1.0 GHz)
-     - judged at placement and after routing at both levels; no retiming, so that the 32-register netlist stays the same
+     - judged at placement and after routing at both levels; a retimed compare taken only at 64 registers is the fallback, which leaves the 32-register netlist as it is
+   * - the taller die and lanes move the clock arrivals at the registers
+     - flat skew and insertion measured by the own checks at both grades, against 100 and 595 ps
    * - the bank's power is not in its view
      - counted at the bound of twice the specification's figure in power and drop
    * - the bank's supply pins crowd its signal pins
