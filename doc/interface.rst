@@ -9,7 +9,7 @@ The internal organisation is in the plan (doc/plan.rst).
 Ports
 -----
 
-Every port is registered inside the block.
+Every port is registered inside the block, apart from the clocks and ``scan_en``.
 All ports lie in the middle half of the south edge.
 
 .. list-table::

@@ -19,6 +19,11 @@ set south_band 21.6
 # branch buffers with 0.42 ns of slew (limit 0.32 ns). Branches of 8 add a level and leave it 8 loads.
 set scan_enable_branch_fanout 8
 
+# after the tree
+# With the 32-register top's margins the load port's data inputs came out at -0.7 ps of hold at FF in
+# sign-off (beat_q[190]), 2.3 ps under the flow's own view, so the clk ports take 5 ps more hold margin here.
+set input_hold_margins {clk_outside -5 axi_outside 10}
+
 # bumps
 # The phase search over the derivative's outline brings every lane centre within 21.9 um of a bump of each
 # rail at 20.5 18.5 um, where the 32-register block's phase leaves one 31.2 um away.
