@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it.
 A second reading of the plan and the requirements gave R15 to R17.
-Every finding below holds for the plan as it was read, and each fix is now part of doc/plan.rst or doc/interface.rst.
+Every finding below holds for the plan as it was read, and each fix is now part of the Dittany-VRF plan or the Dittany-VRF interface.
 Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -201,13 +201,13 @@ The reader ran nothing and took delays from the plan's figures, so the rows give
    * - B1
      - A gate hung on the parent of the nearest leaf that drives free flops or gates lands at about 176 ps when that leaf clocks other gates and at about 220 ps when it clocks free flops, so the two ports of one bank can be 45 ps apart and the claim of equal stages fails.
      - medium
-     - Each gate is hung by arrival: on the branch of the nearest leaf, the net from which its port is clocked nearest the flops' mean arrival less 55 ps, and the tree stage stops if a port lands more than 15 ps off (it did stop once, runs/bank-clock-gates.rst). All eight ports land on the leaves' parent nets, within 13 ps of each other.
+     - Each gate is hung by arrival: on the branch of the nearest leaf, the net from which its port is clocked nearest the flops' mean arrival less 55 ps, and the tree stage stops if a port lands more than 15 ps off (it did stop once, run record Bank clock gates and spare cells (release 1.2)). All eight ports land on the leaves' parent nets, within 13 ps of each other.
      - tree stage of the lane; lane sign-off, slack
    * - B2
      - Balancing the banks with the flops removes the 30 ps of lead that their 50 ps input hold relied on in 1.1, about 312 more hold buffers a lane.
      - medium
      - The ports are kept ahead of the flops. With RVT ICGx5 gates the bank inputs took 46 hold buffers against 15 in 1.1, because at FF a port was clocked 16 ps after its address registers. SLVT gates 55 ps ahead bring them back to 15, and to 4 in the final lane with spare cells.
-     - ``make hold-buffer-classes`` (runs/bank-clock-gates.rst)
+     - ``make hold-buffer-classes`` (run record Bank clock gates and spare cells (release 1.2))
    * - B3
      - The plan said the enable register launches at the bank's own clock edge. Clocked by its own gated port clock, a register that loads 0 would close the gate for good and the port would never work again.
      - low
@@ -221,7 +221,7 @@ The reader ran nothing and took delays from the plan's figures, so the rows give
    * - B5
      - The spare cells serve no function and their flops are outside the chains, against the requirements' rule that every cell serves the function and the plan's full scan.
      - high
-     - No change. Release 1.2 asks for spare cells so that the next release can be a change in metal alone, and a spare serves the function once a change connects it. The spares are named, counted and located by the own check ``spares``, and the plan states that a spare flop taken into use is a plain flop outside the chains. This stays open as a conflict between the requirements and the release, noted in doc/release.rst.
+     - No change. Release 1.2 asks for spare cells so that the next release can be a change in metal alone, and a spare serves the function once a change connects it. The spares are named, counted and located by the own check ``spares``, and the plan states that a spare flop taken into use is a plain flop outside the chains. This stays open as a conflict between the requirements and the release, noted in the Dittany-VRF release notes.
      - ``make check-spares``
 
 Release 1.3: STATUS.ERROR and the revision in metal

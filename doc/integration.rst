@@ -6,7 +6,7 @@ It is built from four instances of one lane partition (``vrf_lane``) and a top l
 Port behaviour is specified in the Dittany-VRF interface, and the inside in the Dittany-VRF plan.
 
 Figures are quoted with the run that gave them.
-Unless stated otherwise they come from the release run of commit 446979c (release 1.4), which holds the whole sign-off runs of both levels at both grades and the own checks on the layouts of that commit (runs/signoff-release-1-4.rst).
+Unless stated otherwise they come from the release run of commit 446979c (release 1.4), which holds the whole sign-off runs of both levels at both grades and the own checks on the layouts of that commit (run record Release runs of release 1.4).
 Where a figure differs between the grades, both are given, 850 MHz first.
 Figures marked "hand-off" come from ``make handoff`` on the same layouts and are written in the reports under ``build/handoff/``.
 
@@ -282,7 +282,7 @@ The core's bump array feeds them directly: a 16 um bump of each rail every 50 um
 The block must be placed on that array with a ``VDD`` bump centred at x = 13.0 um and y = 23.5 um from the block's origin (a ``VSS`` bump at 38.0, 48.5 um), so that every lane's centre lies within 20.3 um of a bump of each rail (19 um before the lanes widened in release 1.4).
 Over the core of the block that gives 15 ``VDD`` and 15 ``VSS`` bumps.
 The static drop is checked with the feed points under those bumps, listed in signoff/dittany_vrf.bumps.toml, which ``flow/dittany_vrf/bumps.tcl`` writes.
-If the core's bumps land elsewhere, the drop figures below no longer hold: with the array centred on the block the drop on ``VSS`` was 2.07%, over the top's 2% share (runs/lane-gates-1-1.rst).
+If the core's bumps land elsewhere, the drop figures below no longer hold: with the array centred on the block the drop on ``VSS`` was 2.07%, over the top's 2% share (run record Gates behind the lane gate and the smaller outlines (release 1.1)).
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +409,7 @@ A branch buffer on the centreline level with each lane pair drives two tap buffe
      - 205.7 ps
      - 206.3 ps
      - 1.0 ps
-     - runs/signoff-release-1-4.rst
+     - run record Release runs of release 1.4
    * - SS
      - 189.9 ps
      - 190.2 ps
@@ -434,7 +434,7 @@ Spare cells
 Both levels hold spare cells for a later change in metal alone: 36 sets in each lane and 34 in the spine and its south band, each set a TIELOx1 and ten cells (two INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, XOR2x2 and a DFFHQNx1) named ``spare_R_C_KIND``.
 Free spares have their inputs tied low and their outputs open, and they are in no scan chain and on no clock net.
 They are under dont_touch with their tie nets, which a change must clear before it rewires them.
-Such a change starts from the released layouts, whose content digests doc/release.rst gives.
+Such a change starts from the released layouts, whose content digests the Dittany-VRF release notes gives.
 
 No spare is taken in release 1.4, since its function is that of release 1.3 built from the RTL.
 

@@ -4,7 +4,7 @@ Dittany-VRF interface
 Dittany-VRF holds the 32 vector registers of 2,048 bits of one core and executes the matrix extension's tile instructions on them.
 A derivative, ``dittany_vrf_r64``, holds 64 such registers for cores that have them, with the same ports, clocks, timing and instructions.
 This document gives everything that is seen at the ports and control registers of both, and states where the derivative differs.
-The internal organisation is in the plan (doc/plan.rst).
+The internal organisation is in the plan (the Dittany-VRF plan).
 
 Ports
 -----

@@ -4,7 +4,7 @@ Dittany-VRF plan
 Dittany-VRF is the tile-storage vector register file and outer-product unit of one core of a 96-core server processor.
 It holds 32 vector registers of 2,048 bits and executes the matrix extension's tile instructions, which multiply two 16 x 16 INT8 tiles and accumulate into a 16 x 16 INT32 tile.
 It is built in ASAP7 from four hardened lane partitions (``vrf_lane``) and a top level (``dittany_vrf``) whose own logic is the spine (``vrf_spine``), at 850 MHz and, from release 1.4, for a 1.0 GHz grade on the same layout (section The 1.0 GHz grade).
-What is seen at the ports and registers is specified in doc/interface.rst.
+What is seen at the ports and registers is specified in the Dittany-VRF interface.
 This document is the specification of the inside: data layout, schedule, units, clocking, floorplan and budgets.
 
 Organisation
@@ -349,7 +349,7 @@ Scoreboard
 
 There are four execution slots: two ``TMMA`` contexts, one load and one store.
 Each slot keeps a read mask and a write mask of the 32 registers, and a ``TMMA`` context keeps its A read mask and B read mask apart, so that ``va`` equal to ``vb`` stays held until the last strip read.
-A new instruction is compared with the OR of the masks of all slots in flight, all of which are older, by the rules of doc/interface.rst.
+A new instruction is compared with the OR of the masks of all slots in flight, all of which are older, by the rules of the Dittany-VRF interface.
 The same-group exception compares the group alone: a ``TMMA`` may issue behind a ``TMMA`` context whose write mask equals its own, when the older context's read masks do not meet the new group and the new one's reads do not meet any write mask.
 Masks clear as follows.
 
@@ -536,7 +536,7 @@ While idle only the dispatch port register, the reset registers and the ``axi_cl
 Behind that gate, synthesis turns the enables of the lane's registers into ICGx1 gates, 618 of them for 4,240 of the 4,463 lane flops in release 1.4 (588 for 4,032 of 4,256 before the multiplier's change).
 The other 223 flops load every cycle (link, address and enable registers) and sit on the lane gate's own tree with the banks.
 In the spine synthesis adds gates only outside its two RTL gates, 82 for 518 bits.
-Gates behind those two as well (391 for 2,602 bits) took about 0.6 mW off the spine, but the spine's tree then spread its registers' arrivals by about 60 ps more, and the flat ``clk`` skew rose to 88 ps, with hold buffers at 11.7% of the top's cells, so they were left out (runs/lane-gates-1-1.rst).
+Gates behind those two as well (391 for 2,602 bits) took about 0.6 mW off the spine, but the spine's tree then spread its registers' arrivals by about 60 ps more, and the flat ``clk`` skew rose to 88 ps, with hold buffers at 11.7% of the top's cells, so they were left out (run record Gates behind the lane gate and the smaller outlines (release 1.1)).
 Every gate's test enable is ``scan_en``, so the shift mode clocks every flop.
 
 Each bank port has a gate of its own in the bank wrapper, enabled by that port's enable register (``read_enable`` or ``write_enable`` of the bank), so a port is clocked only in the cycles that read or write it.
@@ -548,7 +548,7 @@ An enable launched at one edge is latched by the gate while the clock is low, an
 A clock pin of the register file takes 1.345 pJ on each edge by its Liberty view.
 On the workload the lane gate is open in 75.2% of the cycles, so a port clocked in each of them draws 1.720 mW, and the eight ports drew 13.76 mW of the lane's 22.91 mW in release 1.1.
 Each bank reads in 11.1% and writes in 8.4% of all the workload's cycles (14.7% and 11.2% of the cycles in which the lane runs).
-Gated, the ports were expected to draw 1.78 mW in all and the lane 10.93 mW (runs/bank-clock-gates.rst).
+Gated, the ports were expected to draw 1.78 mW in all and the lane 10.93 mW (run record Bank clock gates and spare cells (release 1.2)).
 The schedule's bound is 8 reads and 2 writes in 16 cycles, since a tile instruction writes 8 accumulator words to each bank of a lane in 64 cycles, so at full rate a bank draws 1.43 mW on its clock pins.
 
 The smallest gated group is 4 bits.
@@ -639,7 +639,7 @@ Power grid
 A lane's grid is M1 and M2 rails under M5 straps of 0.312 um, a VDD and a VSS strap in every 5.4 um, which are its supply pins.
 The straps cross the banks' M4 supply pins with vias whose M4 stays inside the pin, because a shape of the pin's full 0.096 um height breaks rule M4.W.3.
 The top adds M8 and M9 straps of 1.6 um, one of each rail every 5.4 um on both layers, joined to the lanes' M5 pins by one via array per stack of at most seven cut rows, so that no M6 pad exceeds the rule's 0.64 um.
-The mesh was sized for the 102 mW that the lanes drew in release 1.0 against the top's share of 2% of static drop (runs/ir-drop.rst).
+The mesh was sized for the 102 mW that the lanes drew in release 1.0 against the top's share of 2% of static drop (run record Static drop at the top).
 Since the bank ports are gated (release 1.2) a lane draws about 11 mW on the workload at 850 MHz and about 13 mW at 1.0 GHz, so the mesh carries about half the current that it was sized for at either grade.
 The drop counts each bank at the figure of the grade's limits, 1.2 mW at 850 MHz and 1.412 mW at 1.0 GHz, on top of what its view states.
 The top is fed from the core's bump array, a 16 um bump of each rail every 50 um in each direction.
@@ -1059,7 +1059,7 @@ RTL freeze
 The RTL is frozen at commit 6721cd3, the RTL of the first whole sign-off runs of both levels.
 A later change of the RTL needs a reason from a sign-off or check report, a review finding or a failing test, named in its commit.
 Coverage (90% of lines and branches) and the mutant bars run in CI from then on.
-Since the freeze the lane assertion ``strip_landing`` has changed, for the counters run that failed it in the simulator (runs/counters-trace.rst), with the same netlist.
-For release 1.2 the bank wrapper clocks each port through a gate of its own, because the 1.1 sign-off's power report put 13.76 of the lane's 22.91 mW on the banks' clock pins (runs/bank-clock-gates.rst).
+Since the freeze the lane assertion ``strip_landing`` has changed, for the counters run that failed it in the simulator (run record Counters run: strip_landing fails in the four-state simulator), with the same netlist.
+For release 1.2 the bank wrapper clocks each port through a gate of its own, because the 1.1 sign-off's power report put 13.76 of the lane's 22.91 mW on the banks' clock pins (run record Bank clock gates and spare cells (release 1.2)).
 Release 1.3 left the frozen RTL as it was, so that it rebuilt the 1.2 layouts, and kept its change of the control registers as a patch, requested as a change of the interface.
 Release 1.4 folds that patch into the RTL and retimes it for the 1.0 GHz grade, for the shortfall of the 1.3 layouts at that clock (section The 1.0 GHz grade): the load port register's enable, the store port register's clock gate and the carry-save multiplier.

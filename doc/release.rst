@@ -33,7 +33,7 @@ It adds a 1.0 GHz grade: both levels are built again from their RTL for 1.0 GHz,
 The function is that of release 1.3, whose patch is now part of the RTL, with its four registers in the scan chains, and ``ID`` still reads 0x44560204.
 A clean checkout of commit 446979c, with an empty build folder, ran ``make signoff``, ``make handoff``, ``make release`` and ``make digests``, and ``vrf_lane``, ``vrf_lane_1ghz``, ``dittany_vrf`` and ``dittany_vrf_1ghz`` give SIGNOFF PASS at the release bars, with the power goals of both grades met.
 Every own check passes on the same layouts at both grades, and signoff/pending is empty.
-The runs are recorded in runs/signoff-release-1-4.rst, the shortfall of release 1.3 at 1.0 GHz in runs/shortfall-1ghz.rst and the retiming in runs/retiming-1ghz.rst.
+The runs are recorded in run record Release runs of release 1.4, the shortfall of release 1.3 at 1.0 GHz in run record Setup shortfall of the 1.3 layouts at 1.0 GHz and the retiming in run record Retiming and layout for 1.0 GHz.
 
 Changes
 ^^^^^^^
@@ -50,7 +50,7 @@ Changes
    * - a radix-4 Booth multiplier with the product held in carry-save form and a row of full adders ahead of the prefix adder
      - the multiplier's carry chain and operand fan-out, -40.8 ps at 1.0 GHz on the 1.3 layout
    * - lane port budgets at 1.0 GHz of 395 ps (lane side) and 470 ps (spine side), ``clk_en`` 495 and 370 ps
-     - the split of the 1.3 link paths (doc/plan.rst, The 1.0 GHz grade)
+     - the split of the 1.3 link paths (the Dittany-VRF plan, The 1.0 GHz grade)
    * - both levels take their pins from tables of the 1.3 layouts, and the top keeps the 1.3 outline
      - the pin placer put 741 of the top's pins elsewhere once the netlist changed
    * - the spine takes what the wider lanes leave, 33.534 um
@@ -65,7 +65,7 @@ Changes
 Release 1.4 against 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-.. list-table:: 1.3 from its release run at 850 MHz and from the timing-only run of its layouts at 1.0 GHz (runs/shortfall-1ghz.rst, sign-off parasitics); 1.4 from its release run
+.. list-table:: 1.3 from its release run at 850 MHz and from the timing-only run of its layouts at 1.0 GHz (run record Setup shortfall of the 1.3 layouts at 1.0 GHz, sign-off parasitics); 1.4 from its release run
    :header-rows: 1
 
    * - item
@@ -189,9 +189,9 @@ Open, or noticed and left alone
 - Nothing is open against a limit or a goal at either grade.
 - The top's setup at 1.0 GHz has 17.5 ps, the thinnest margin of the release, on a path whose slack moved by about 30 ps from one layout to the next during the work.
 - The clear of ``STATUS.ERROR`` still crosses as a pulse one ``axi_clk`` cycle long, as in release 1.3, and the plan's other crossings are levels or toggles.
-- The static drop counts each bank at the limits' 1.2 or 1.412 mW; at the schedule's bound a bank draws 1.68 mW at 1.0 GHz, and no drop was run at that figure (doc/design_review.rst, row F5).
+- The static drop counts each bank at the limits' 1.2 or 1.412 mW; at the schedule's bound a bank draws 1.68 mW at 1.0 GHz, and no drop was run at that figure (the design review, row F5).
 - The multiplier's carry-save form rests on the equivalence of the lane's netlist with its RTL and on the bench; an exhaustive simulation of one cell over all operand pairs was run while the change was made, outside the project, and is not part of it.
-- The mutant draws catch 27 of 30 at the top as in release 1.3; no test was added for the survivors (runs/mutants.rst).
+- The mutant draws catch 27 of 30 at the top as in release 1.3; no test was added for the survivors (run record Mutant survivors).
 
 Release 1.3
 -----------
@@ -202,11 +202,11 @@ It adds two requested changes of the control registers (Dittany-VRF interface, C
 - ``STATUS`` bit 1 ``ERROR``, sticky, set at the ``clk`` edge that reports a completion with ``cmpl_error`` whether ``COUNT_EN`` is set or not, cleared by a write of one to it, cleared by ``rst_n`` and kept by ``axi_rst_n``;
 - the revision in ``ID`` bits 15:8, 0x02 from this release on, so ``ID`` reads 0x44560204.
 
-The change is made in the metal layers alone on the released 1.2 layouts, from 27 spare cells of the top's south band (doc/plan.rst, Release 1.3 change in metal; runs/metal-change-1-3.rst).
+The change is made in the metal layers alone on the released 1.2 layouts, from 27 spare cells of the top's south band (the Dittany-VRF plan, Release 1.3 change in metal; run record Release 1.3 change in metal).
 No cell of either level was added, removed, resized or moved, fill and taps are unchanged, and the lane is not changed at all.
 A clean checkout of commit d6c5343, with an empty build folder, ran ``make signoff``, ``make handoff``, ``make release`` and ``make digests``, and both levels give SIGNOFF PASS at the release bars, with the power goals of release 1.2 met.
 Every own check passes on the same layouts, the spare check and the base-layer checks among them, and signoff/pending is empty.
-The runs are recorded in runs/signoff-release-1-3.rst.
+The runs are recorded in run record Release runs of release 1.3.
 
 The base
 ^^^^^^^^
@@ -237,7 +237,7 @@ The stage ``flow/dittany_vrf/metal_change.tcl`` makes the connections on the reb
 The router cannot hold the wires of other nets, and it moved neighbours in its search windows, so 866 of the top's 20,465 nets are wired differently from 1.2, every cell fixed.
 
 The patched top netlist is proved equal to the 1.3 RTL synthesized alone (sign-off, equiv) and to the 1.3 RTL (rtl).
-The same two proofs fail on the unchanged 1.2 netlist, on read data bits 1, 8 and 9, with the four new registers unpartnered (runs/metal-change-1-3.rst).
+The same two proofs fail on the unchanged 1.2 netlist, on read data bits 1, 8 and 9, with the four new registers unpartnered (run record Release 1.3 change in metal).
 The sign-off's frozen check holds the 1.3 layout to the 1.2 one (base layers, placement, pins, pin order and outline): 0 cells added, removed, resized or moved.
 The own check ``base_layers`` finds the 352,968 components and the 18 GDS layers below M1 equal to 1.2's, and ``base_digests`` finds the lane's files and the base's unchanged.
 The bench runs its new cases on the RTL and, in the sign-off's gate-level runs, on the synthesized and the patched netlists.
@@ -409,13 +409,13 @@ Open, or noticed and left alone
 Nothing is open against a limit or a goal, and the whole change was made in metal.
 The items of release 1.2 below still stand, and the change adds these:
 
-- The clear request crosses from ``axi_clk`` to ``clk`` as a pulse one ``axi_clk`` cycle long, which the ``clk`` side takes only at the edge that takes the write, where the plan's other crossings are levels or toggles. A toggle needed three more flops than the spares within reach (doc/plan.rst, Release 1.3 change in metal). The assertion ``clear_request_length`` holds the request to two ``clk`` edges in every bench run.
+- The clear request crosses from ``axi_clk`` to ``clk`` as a pulse one ``axi_clk`` cycle long, which the ``clk`` side takes only at the edge that takes the write, where the plan's other crossings are levels or toggles. A toggle needed three more flops than the spares within reach (the Dittany-VRF plan, Release 1.3 change in metal). The assertion ``clear_request_length`` holds the request to two ``clk`` edges in every bench run.
 - The four new flops are plain flops outside the scan chains. Scan tests neither them nor their logic, and the shift mode leaves ``ERROR`` arbitrary until ``rst_n``.
 - The flat hold at FF fell from +10.0 to +6.8 ps on the new path into ``error_clear_seen``; no spare was spent on it.
 - The router moved the wires of 866 nets, not only the 54 whose pins changed, because it cannot hold its neighbours' wires. Four clock leaves were routed again whole.
 - The top's worst hold at SS is now the new path from ``error_flag`` to ``error_seen_q``, +36.4 ps against +38.8 ps on a scan link in 1.2; at FF the worst path is that of 1.2, 0.2 ps tighter.
 - The branch of ``s_axi_wdata[1]`` runs out to set 0_1, 20 um west, for its hold delay, and ``error_clear`` runs 56.5 um from set 0_1 to set 1_4.
-- Another mutant draw (seed 3) catches 25 of 30, under the bar; its survivors lie in 1.2 logic, power-saving enables and a lane step counter of the kinds that runs/mutants.rst gives, and no test was added for them.
+- Another mutant draw (seed 3) catches 25 of 30, under the bar; its survivors lie in 1.2 logic, power-saving enables and a lane step counter of the kinds that run record Mutant survivors gives, and no test was added for them.
 - The bench's reset cases do not require a clearing write or a read to land exactly at the edge where a reset acts; the reference model judges whatever lands there.
 
 Release 1.2
@@ -427,7 +427,7 @@ Each bank port is now clocked through a gate of its own, enabled by that port's 
 Both levels carry spare cells, 27 sets in each lane and 34 in the spine and its south band, so that the next release can be a change in the metal layers of this one.
 A clean checkout of that commit, with an empty build folder, ran ``make signoff``, ``make handoff``, ``make release`` and ``make digests``, and both levels give SIGNOFF PASS at the release bars, with the power goals of this release met.
 Every own check passes on the same layouts, and signoff/pending is empty.
-The runs are recorded in runs/signoff-38f0067.rst, and the work behind the release in runs/bank-clock-gates.rst and runs/spares.rst.
+The runs are recorded in run record Release runs at commit 38f0067, and the work behind the release in run record Bank clock gates and spare cells (release 1.2) and run record Spare cells in both levels.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +521,7 @@ A change in metal alone must start from the released layouts.
 The release run and a second build of commit 38f0067 from another clean checkout (``make digests`` alone) gave these same four digests, as did the runs with ``--record`` at commit 6d43251, whose layout inputs are the same.
 The raw GDS files of the two clean builds differ, in their time stamps alone.
 
-A change that takes a spare must first clear dont_touch on the spare cell and on its tie net, because the database refuses to rewire either while it is set (doc/plan.rst, section Spare cells).
+A change that takes a spare must first clear dont_touch on the spare cell and on its tie net, because the database refuses to rewire either while it is set (the Dittany-VRF plan, section Spare cells).
 
 Open, or noticed and left alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -529,7 +529,7 @@ Open, or noticed and left alone
 Nothing is open against a limit or a goal.
 The following stand as written in the records:
 
-- The spare cells serve no function until a change connects them, which the requirements' rule that every cell serves the function does not foresee, and a spare flop taken into use is a plain flop outside the scan chains (doc/design_review.rst, row B5).
+- The spare cells serve no function until a change connects them, which the requirements' rule that every cell serves the function does not foresee, and a spare flop taken into use is a plain flop outside the scan chains (the design review, row B5).
 - The bank ports are clocked about 50 ps ahead of the flops for their 50 ps input hold, so they are the earliest sinks of ``clk`` and set the flat skew, 80.3 ps against 57.9 ps in 1.1; the flops alone lie within 30.0 ps.
 - The top's hold buffers rose from 4.7% to 7.1% of its cell area, mostly on the spine registers that capture the lanes' outputs, because the spine's tree follows the lane view's latest register, which moved 11 ps later at FF. Building the spine to the lanes' mean arrival was not tried.
 - Most of the lane's hold buffers serve scan links between flops under different clock gates, as in 1.1; stitching the chains by gate group was not tried.
@@ -537,7 +537,7 @@ The following stand as written in the records:
 - Bank contents are not kept across a scan load, as in 1.1.
 - The DRC deck checks a sample of windows, 36 of the lane's 78 and 90 of the top's 448.
 - Power, drop and the bank timing arcs rest on the banks' typical view, so those figures are estimates.
-- The static drop depends on the block's phase on the core's bump array (doc/integration.rst, Power).
+- The static drop depends on the block's phase on the core's bump array (the Dittany-VRF integration notes, Power).
 
 Release 1.1
 -----------
@@ -547,7 +547,7 @@ It keeps the function and the rate of release 1.0 and recovers power and area in
 Synthesis turns the lane registers' enables into 588 clock gates behind each lane's own gate, and the lane and top outlines are derived again from the smaller lane at 54% start utilization.
 A clean checkout of that commit, with an empty build folder, ran ``make signoff``, ``make handoff`` and ``make release``, and both levels give SIGNOFF PASS at the release bars, with the power goals of this release met.
 Every own check passes on the same layouts, and signoff/pending is empty.
-The runs are recorded in runs/signoff-e485b42.rst, and the work behind the release in runs/lane-gates-1-1.rst.
+The runs are recorded in run record Release runs at commit e485b42, and the work behind the release in run record Gates behind the lane gate and the smaller outlines (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -613,11 +613,11 @@ The following stand as written in the records:
 
 - The power goals are met with little room, 0.1 mW in a lane and 0.5 mW at the top. The banks' clocks draw 18.3 of a lane's 22.9 mW, because both bank clocks run in every cycle of a running lane. Gating them by the banks' own enables was not tried.
 - The spine keeps its clock gates outside its two RTL gates, because gates behind them raised the flat skew to 88 ps and the top's hold buffers to 11.7% of its cells.
-- The static drop now depends on where the block sits on the core's bump array. The block must be placed at the phase given in doc/integration.rst (Power).
+- The static drop now depends on where the block sits on the core's bump array. The block must be placed at the phase given in the Dittany-VRF integration notes (Power).
 - The DRC deck checks a sample of windows, 36 of the lane's 78 and 90 of the top's 448.
 - Power, drop and the bank timing arcs rest on the banks' typical view, so those figures are estimates.
-- Seven mutant survivors remain in sign-off's counts, each caught by the bound checks on the RTL outside sign-off (runs/mutants.rst).
-- The counters run of the testbench failed in the simulator on the lane assertion ``strip_landing``, which compared words that a run of unloaded registers leaves unknown. The assertion now compares with ``===``, and the run passes in both simulators (runs/counters-trace.rst). The testbench still gives different stimulus for one seed in the two simulators, because it depends on the order in which a call's arguments are evaluated, and it is locked.
+- Seven mutant survivors remain in sign-off's counts, each caught by the bound checks on the RTL outside sign-off (run record Mutant survivors).
+- The counters run of the testbench failed in the simulator on the lane assertion ``strip_landing``, which compared words that a run of unloaded registers leaves unknown. The assertion now compares with ``===``, and the run passes in both simulators (run record Counters run: strip_landing fails in the four-state simulator). The testbench still gives different stimulus for one seed in the two simulators, because it depends on the order in which a call's arguments are evaluated, and it is locked.
 
 Release 1.0
 -----------
@@ -625,7 +625,7 @@ Release 1.0
 Release 1.0 of Dittany-VRF is built from commit 527d03a.
 A clean checkout of that commit, with an empty build folder, ran ``make signoff``, ``make handoff`` and ``make release``, and both levels, ``vrf_lane`` and ``dittany_vrf``, give SIGNOFF PASS at the release bars of the sign-off command.
 Every own check of the project passes on the same layouts, and signoff/pending is empty.
-The runs are recorded in runs/signoff-527d03a.rst.
+The runs are recorded in run record Release runs at commit 527d03a.
 
 Signed off
 ^^^^^^^^^^
@@ -655,7 +655,7 @@ Signed off
      - 8,000.5 um2
      - 47,983.5 um2
 
-The hand-off views, their corners and their use are given in doc/integration.rst.
+The hand-off views, their corners and their use are given in the Dittany-VRF integration notes.
 
 Limitations
 ^^^^^^^^^^^
@@ -666,6 +666,6 @@ The following stand as written in the records:
 - The DRC deck checks a sample of windows, 36 of the lane's 91 and 101 of the top's 504.
 - Power, drop and the bank timing arcs rest on the banks' typical view, so those figures are estimates.
 - The top's setup margin of +27.4 ps lies on the ``scan_in`` ports into the lanes; the functional paths have more.
-- The lane's registers are gated only at the lane clock pin (runs/lane-clock-gating.rst).
-- Seven mutant survivors remain in sign-off's counts, each caught by the bound checks on the RTL outside sign-off (runs/mutants.rst).
-- The counters run of the testbench fails in the simulator outside sign-off on the lane assertion ``strip_landing``, and passes in sign-off's; the cause is not traced (runs/mutants.rst).
+- The lane's registers are gated only at the lane clock pin (run record Lane clock gates behind the lane gate and the failed proof).
+- Seven mutant survivors remain in sign-off's counts, each caught by the bound checks on the RTL outside sign-off (run record Mutant survivors).
+- The counters run of the testbench fails in the simulator outside sign-off on the lane assertion ``strip_landing``, and passes in sign-off's; the cause is not traced (run record Mutant survivors).

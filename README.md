@@ -11,11 +11,11 @@ The right picture is the same layout with every layer shown (drawn by `flow/pict
 
 ## Status
 
-Release 1.4 is signed off (doc/release.rst).
+Release 1.4 is signed off (the Dittany-VRF release notes).
 It builds both levels again from the RTL for a 1.0 GHz grade, in the outline and with the pins of release 1.3, and signs the one layout of each level off twice: against the specification's 850 MHz limits (`signoff/vrf_lane.toml`, `signoff/dittany_vrf.toml`) and against the 1.0 GHz grade's limits (`signoff/vrf_lane_1ghz.toml`, `signoff/dittany_vrf_1ghz.toml`).
 The function is that of release 1.3, whose change is now part of the RTL, with its four registers in the scan chains.
-A clean checkout of commit 446979c ran `make signoff`, `make handoff`, `make release` and `make digests`, and all four configurations give SIGNOFF PASS at the release bars, with the power goals of both grades met and every own check passing at both grades (runs/signoff-release-1-4.rst).
-Releases 1.0 to 1.3 remain rebuildable from their commits (doc/release.rst).
+A clean checkout of commit 446979c ran `make signoff`, `make handoff`, `make release` and `make digests`, and all four configurations give SIGNOFF PASS at the release bars, with the power goals of both grades met and every own check passing at both grades (run record Release runs of release 1.4).
+Releases 1.0 to 1.3 remain rebuildable from their commits (the Dittany-VRF release notes).
 signoff/pending is empty, and tb/ has no pending list.
 The figures below come from the runs of commit 446979c.
 
@@ -40,16 +40,16 @@ The figures below come from the runs of commit 446979c.
 | sustained rate | 64 cycles per tile | 64 | 64 | bench workload |
 | spare cells | 1 to 2% of the other standard cells | 360 and 36 ties, 1.86% of 19,342 | 340 and 34 ties, 1.71% of 19,888 | `make check-spares` |
 
-runs/index.rst lists every run, and runs/mutants.rst the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
+The table of runs lists every run, and run record Mutant survivors the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
 `make check-bank_gate` proves the gated bank equal to the ungated one on the register file model, and `make check-mac` tests one multiply-accumulate cell against a reference model over every operand pair.
-`make timing-classes` gives flat setup and hold by class of path at both grades (runs/signoff-release-1-4.rst).
+`make timing-classes` gives flat setup and hold by class of path at both grades (run record Release runs of release 1.4).
 Power and drop figures are estimates, because the banks have a typical view only and count at the 1.2 mW (850 MHz) or 1.412 mW (1.0 GHz) each that the limits give, on top of what their view states.
-The top's setup at 1.0 GHz, +17.5 ps, is the thinnest margin of the release, on the store port's control registers behind `lsu_st_ready`, whose slack moved by about 30 ps from one layout to the next during the work (runs/retiming-1ghz.rst).
+The top's setup at 1.0 GHz, +17.5 ps, is the thinnest margin of the release, on the store port's control registers behind `lsu_st_ready`, whose slack moved by about 30 ps from one layout to the next during the work (run record Retiming and layout for 1.0 GHz).
 The bank ports are clocked about 50 ps ahead of the flops for their input hold, and they set the flat skew.
 The top's hold buffers are 6.8% of its cell area, mostly on the load port register's data inputs (2.1%) and the spine input registers behind the lane up-links (1.3%), because their inputs arrive at or near the clock's mean and the spine's registers are clocked at the lanes' mean.
-The spare cells serve no function until a change connects them, against the requirements' rule that every cell serves the function (doc/design_review.rst, row B5).
+The spare cells serve no function until a change connects them, against the requirements' rule that every cell serves the function (the design review, row B5).
 The DRC deck checks a sample of windows: 36 of the lane's 91 and 90 of the top's 448.
-The static drop at the top holds for the block placed on the core's bump array at the phase given in doc/integration.rst.
+The static drop at the top holds for the block placed on the core's bump array at the phase given in the Dittany-VRF integration notes.
 
 ## Use
 
@@ -63,7 +63,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff` | rebuild both levels to GDS, run the whole sign-off of the lane and then of the top at both grades, and the own checks at both grades |
 | `make checks`, `make checks-1ghz`, `make checks-test` | the own checks of the targets that sign-off does not measure at 850 MHz, those that depend on the period again at 1.0 GHz, and the runs that show each refusing a bad input |
 | `make release` | the release runs of all four configurations at the sign-off command's release bars, after `make signoff` and `make handoff` |
-| `make handoff` | the hand-off views in build/handoff/, each read back by the tool that uses it (doc/integration.rst) |
+| `make handoff` | the hand-off views in build/handoff/, each read back by the tool that uses it (the Dittany-VRF integration notes) |
 | `make pictures` | the layout and floorplan pictures in doc/images/ from the final layouts |
 | `make digests` | content digests of both levels' final DEF and GDS, time stamps left out |
 | `make hold-buffer-classes` | the lane's hold buffers by the endpoint class that they serve |
