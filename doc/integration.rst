@@ -447,6 +447,48 @@ The lane is 3.24 um wider, with its pins in the same places along its east edge,
 The four registers that release 1.3 added are scan flops in the chains, so scan patterns reach them and their logic.
 The load port register loads at every edge at which ``lsu_ld_ready`` is high, the store port register has a clock gate of its own, and the multiplier keeps its product in carry-save form, none of which the ports show.
 
+The 64-register derivative
+--------------------------
+
+``dittany_vrf_r64`` is the block for cores with 64 vector registers.
+It has the ports, clocks, modes, port budgets, resets and scan chains of ``dittany_vrf``, runs the same instructions at the same rate, and is signed off at both grades from the same commit.
+The Dittany-VRF interface gives its instruction word, whose register fields take bits 27, 28 and 29 as their high bits, and its register ``VREG_COUNT`` at 0x00C, which reads 64.
+``ID`` reads 0x44560204 on both blocks, so software tells them apart by ``VREG_COUNT``, which reads zero on ``dittany_vrf``.
+Code for 32 registers runs unchanged on the derivative only if it keeps bits 29 to 27 of every instruction at zero, which the 32-register block ignores.
+
+.. list-table:: What the integrator must take anew for the derivative
+   :header-rows: 1
+
+   * - item
+     - ``dittany_vrf``
+     - ``dittany_vrf_r64``
+   * - outline
+     - 157.086 x 278.640 um
+     - 140.778 x 332.640 um
+   * - signal pins on the south edge
+     - 753, x = 39.372 to 117.708 um
+     - 753, x = 35.289 to 105.516 um, inside the middle half (35.195 to 105.584 um)
+   * - ``clk``, ``axi_clk``, ``scan_en``
+     - 78.540, 80.556, 74.457 um
+     - 70.380, 72.204, 66.717 um
+   * - a ``VDD`` bump centred at, from the block's origin
+     - 13.0, 23.5 um
+     - 20.5, 18.5 um, every lane centre within 21.9 um of a bump of each rail, 21 ``VDD`` and 12 ``VSS`` bumps over the core
+   * - lane abstract
+     - ``vrf_lane``, 61.236 x 122.040 um, 351 pins
+     - ``vrf_lane_r64``, 53.082 x 147.960 um, 359 pins
+   * - lane address pins
+     - ``ctl_rd_addr``, ``ctl_wr_addr`` 24 bits each
+     - 28 bits each, 7 for each bank
+   * - hand-off folder
+     - ``build/handoff/``
+     - ``build/handoff_r64/``, the same files with the derivative's names
+
+The pins keep the order, layers and groups of ``dittany_vrf`` along the edge (section Outline and pins), packed into the narrower middle half, and the exact shapes are those of the derivative's top DEF.
+The lane places are 0.540 and 87.156 um in x, and 23.760 and 181.440 um in y, with lanes 2 and 3 mirrored (FN), as in the 32-register block.
+The derivative's lane clock pin is at y = 73.98 um, the middle of its east edge, and its pins lie between y = 28.236 and 119.724 um.
+The supply pins are the M9 straps, and the static drop holds for the block placed on the core's bump array at the derivative's own phase.
+
 Hand-off files
 --------------
 
