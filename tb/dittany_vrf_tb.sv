@@ -1794,15 +1794,15 @@ module dittany_vrf_tb;
     core.tmma(16, 12, 13);
     core.tmma(24, 14, 15, 1);
     core.store(4);
-
-    // upper registers that share their low five bits with the work above, which is no conflict here
-    if (REGISTERS == 64) begin
-      core.load(52);
-      core.store(53);
-      core.tmma(56, 48, 49);
-      core.store(36);
-    end
     drain();
+
+    // v52 shares its low five bits with v20, which a LOAD holds for 60 cycles, and is no conflict
+    if (REGISTERS == 64) begin
+      core.load(20, 0, 60);
+      core.store(52);
+      core.tmma(48, 52, 53, 1);
+      drain();
+    end
     wait_cycles(8);
     axi_read(ADDR_STALL_COUNT);
     axi_drain();
