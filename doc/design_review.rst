@@ -383,7 +383,7 @@ Release 1.5: the 64-register derivative
 ---------------------------------------
 
 The plan of the derivative (section The 64-register derivative) and the interface were read the same way, by a reader who had only the requirements, the interface and the plan.
-Rows H1 to H5 come from the review of the derivative's limits, and rows R1 onwards from the reading of the plan.
+Rows H1 to H5 come from the review of the derivative's limits, and rows R1 to R11 from the reading of the plan, which ran nothing and worked each case with the plan's own figures.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +419,58 @@ Rows H1 to H5 come from the review of the derivative's limits, and rows R1 onwar
      - medium
      - The bank is counted at twice the specification's 64 x 64 figure, scaled with the clock.
      - the derivative's sign-off power and drop
+   * - R1
+     - Counting four banks at 2.4 mW in place of their view's clock-pin share would put the derivative's lane at 18.8 mW, over a goal of 16.0 mW, and the text did not say how the figure enters.
+     - high
+     - The figure is added to what the bank's view states, as for the 32-register block, and the derivative has goals of its own, 20.8 / 24.4 mW (lane) and 89.2 / 104.8 mW (top), the 32-register goals plus the added bank power.
+     - sign-off power of the four derivative configurations: 16.06 / 18.80 mW and 69.38 / 81.25 mW
+   * - R2
+     - At 1.0 GHz the derivative's lanes draw nearly what the top's mesh was sized for, on a taller die with a new bump phase, and the plan gave no drop figure.
+     - medium
+     - The drop is measured at the derivative's bump phase with 2.4 and 2.824 mW a bank.
+     - sign-off ir: 0.12% / 0.14% in the lane, 1.54% / 1.80% at the top
+   * - R3
+     - The spine had 51.8 ps at 1.0 GHz in release 1.4, and the 64-bit masks cost the issue path about 60 ps in synthesis, with no fallback planned.
+     - medium
+     - A retimed compare taken only at 64 registers is the fallback; the layout closed without it.
+     - sign-off slack of ``dittany_vrf_r64_1ghz`` (+20.9 ps) and ``make checks-1ghz`` (flat +11.3 ps)
+   * - R4
+     - Skew was not among the derivative's risks, though both clock trees change.
+     - medium
+     - Skew joins the risks, measured flat at both grades.
+     - ``make check-clock_skew``: 66.7 ps
+   * - R5
+     - 518.5 + 40 ps is 558.5 ps, not 555 ps, and the 40 ps was not broken down.
+     - low
+     - The estimate is given by segment, 558.5 ps.
+     - ``make check-clock_skew``: 560.0 ps at most
+   * - R6
+     - The pin counts were 353 and 755 where the tables have 351 and 753, and no pin spacing was stated.
+     - low
+     - Counts corrected (359 on the derivative's lane), spacings and span stated.
+     - the floorplan checks' pin tables
+   * - R7
+     - The south band did not keep its area exactly (3,041 against 3,054 um2).
+     - low
+     - Reworded as within 0.4%.
+     - the floorplan check and sign-off placement
+   * - R8
+     - The interface issues a refused instruction when the completion queue has a free entry, the plan when its count and the instructions in flight are at most four.
+     - low
+     - Not changed in this release; both blocks share the rule, and the bench checks that each refused instruction is reported exactly once.
+     - the bench's completions and isa runs
+   * - R9
+     - ``VREG_COUNT``'s reset column read 64 for both blocks, and ``ID``'s revision text stopped at release 1.3.
+     - low
+     - Both reworded.
+     - the bench's register-map run at both counts
+   * - R10
+     - "Every port is registered" is false for the clocks and ``scan_en``, and the derivative's lane address bit positions were not stated.
+     - low
+     - Both stated.
+     - the lane's design check and the top's equivalence check
+   * - R11
+     - The documents cited each other and the run records by file name.
+     - low
+     - They cite by title.
+     - none

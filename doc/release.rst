@@ -21,9 +21,154 @@ Every release is rebuilt from its own commit, with an empty build folder, by the
    * - 1.3
      - d6c5343
      - ``make signoff``, ``make handoff``, ``make release``, ``make digests``; ``make final-top-1.3`` builds the 1.2 layouts, checks their digests and makes the change in metal
+   * - 1.4
+     - 446979c
+     - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
 
 A checkout of an earlier commit needs the installed tools of its own tools/README.rst.
 Releases 1.0 to 1.3 are built for 850 MHz alone.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the 64-register derivative, ``vrf_lane_r64`` and ``dittany_vrf_r64``, beside the 32-register block, built from the same sources with the register count as the parameter ``REGISTERS``.
+Both blocks are built from commit 7f640f7, and the one layout of each of the four levels is signed off at 850 MHz and at 1.0 GHz.
+The whole sign-off runs on the layouts of that commit, recorded with ``--record``, give SIGNOFF PASS for the four configurations of the 32-register block and the derivative's two lane configurations, with their power goals met, and every own check passes at both grades for both blocks (run record Sign-off runs of release 1.5).
+The derivative's top fails the mutant bar at both grades, 25 of 30 caught against 26, so the derivative is not signed off, and the item stands in signoff/pending.
+The release runs of a clean checkout have not been run, so release 1.4 stays the released build of the 32-register block, whose layouts and figures 1.5 repeats apart from the lane's four bank names.
+
+Changes
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+   * - ``REGISTERS`` through the spine's units, the lane and the bank wrapper, and the levels ``vrf_lane_r64`` and ``dittany_vrf_r64``
+     - the derivative for cores with 64 registers, with a hardened lane of its own name
+   * - bits 27 to 29 of the instruction word are the high bits of ``vr``, ``va`` and ``vb`` on the derivative and must be zero in 32-register code
+     - a field without its high bit would name the wrong register on the derivative (the design review, row H1)
+   * - ``VREG_COUNT`` at 0x00C, 64 on the derivative, unlisted and zero on the 32-register block
+     - ``ID`` has no free field (row H4)
+   * - the bank wrapper chooses its bank in a block named ``g_regfile``
+     - one path for both banks; the 32-register lane's four bank instances are renamed, and nothing else of its netlist changes
+   * - the bench and reference model build for either count, with directed cases at registers 31, 32 and 63, groups 28 and 60, each high bit set, ``VREG_COUNT`` and the error cases over 64 registers
+     - the derivative's function (run record Testbench for release 1.5)
+   * - a tile case whose accumulators cross the edges at bits 30:29 = 01
+     - lane mutant 29 of release 1.4, which the bench never reached, is caught (run record Mutant survivors)
+   * - the flow, own checks and hand-off build either block with ``VARIANT=r64``, and the derivative's settings change only what differs
+     - one flow for both blocks
+   * - the derivative's lane: bank pitch 36.72 um, M5 straps from 1.08 um, M5 kept 0.3 um off the banks' pin edge
+     - the 128 x 64 bank's supply pins crowd its signal pins (run record Layout of the 64-register derivative)
+   * - the derivative's top: scan_en branches of 8, 5 ps more hold margin on the ``clk`` ports, a bump phase of its own
+     - slew on the scan_en trunk, hold at the load port, the new outline (the same record)
+
+The derivative against the 32-register block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: From the sign-off runs of release 1.5 and the own checks on the same layouts; 850 MHz / 1.0 GHz where they differ
+   :header-rows: 1
+
+   * - item
+     - 32 registers
+     - 64 registers
+   * - lane setup at SS
+     - +182.9 / +94.5 ps
+     - +159.8 / +83.8 ps
+   * - lane hold at SS, FF
+     - +36.8, +12.3 ps
+     - +37.3, +12.5 ps
+   * - top setup at SS
+     - +131.2 / +17.4 ps
+     - +109.5 / +20.9 ps
+   * - top hold at SS, FF
+     - +38.5, +11.0 ps
+     - +31.1, +7.9 ps
+   * - flat setup at SS
+     - +119.8 / +27.4 ps
+     - +99.7 / +11.3 ps
+   * - flat hold at SS, FF
+     - +36.9, +11.0 ps
+     - +31.2, +4.4 ps
+   * - flat ``clk`` skew, insertion at SS
+     - 77.7 ps, 440.7 to 518.5 ps
+     - 66.7 ps, 493.2 to 560.0 ps
+   * - tap spread at SS
+     - 1.0 ps
+     - 0.2 ps
+   * - hold buffers, lane, top, flat
+     - 4.3%, 6.8%, 4.7%
+     - 4.4%, 6.2%, 4.7%
+   * - SLVT, lane, top, flat
+     - 0.0%, 3.7%, 0.8%
+     - 0.0%, 5.0%, 1.1%
+   * - power on the workload at TT, lane
+     - 10.99 / 12.84 mW
+     - 16.06 / 18.80 mW
+   * - power on the workload at TT, block
+     - 48.65 / 56.85 mW
+     - 69.38 / 81.25 mW
+   * - idle power at TT, share of full load
+     - 2.6% / 2.6%
+     - 2.3% / 2.3%
+   * - static drop, lane, top
+     - 0.17% / 0.20%, 0.86% / 1.00%
+     - 0.12% / 0.14%, 1.54% / 1.80%
+   * - lane cells placed, cell area
+     - 19,738, 3,394.0 um2
+     - 20,052, 3,425.1 um2
+   * - top cells placed, cell area
+     - 20,262, 2,748.1 um2
+     - 21,076, 2,881.5 um2
+   * - lane die
+     - 61.236 x 122.040 um, 7,473.2 um2
+     - 53.082 x 147.960 um, 7,854.0 um2
+   * - top die
+     - 157.086 x 278.640 um, 43,770.4 um2
+     - 140.778 x 332.640 um, 46,828.4 um2
+
+The derivative draws more power for its banks alone, which count at twice the 64 x 64 figure, and its top's drop is higher because its die is 54 um taller with 12 ``VSS`` bumps over its core at its phase, against 15.
+Its insertion is 41.5 ps longer, by the longer trunk and arms of the H-tree and the taller lane tree, as the plan estimated.
+
+Digests of release 1.5
+^^^^^^^^^^^^^^^^^^^^^^
+
+Content digests of the final layouts from ``make digests``, time stamps left out.
+The 32-register top's DEF is that of release 1.4 byte for byte, and the lane's DEF differs from it in the four bank instance names and the order of eight clock gate lines alone, so both GDS streams differ too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``build/vrf_lane/final.def``
+     - ``cde70941c60d1444e3826e7b9a7cf8634f23571dfaa37f4c0bd93ca3e675aed1``
+   * - ``build/vrf_lane/final.gds``
+     - ``727da15e8d387d20dbf70a20069750e011738ae4ace329e288b165233d073e94``
+   * - ``build/dittany_vrf/final.def``
+     - ``b851c2cc647a09ad941f5d58aa245535bf5be99cf9f65fe49c0d4ed5c8591bfc``
+   * - ``build/dittany_vrf/final.gds``
+     - ``c7621e2202bfc8bcc128df4a2a76635b1a855043d437778e57da10d81136c2c7``
+   * - ``build/vrf_lane_r64/final.def``
+     - ``80aa2d8e25454032b3720670eefd2f69e381bfea68ddc789b69ba6820cb37af7``
+   * - ``build/vrf_lane_r64/final.gds``
+     - ``06bce435881cda966e6418374dc4273805d0990fce041f542049806ec46085f7``
+   * - ``build/dittany_vrf_r64/final.def``
+     - ``e584ede7f848e4836e874eebf2cbc553d0a23c879d9857f89df26d514e9ff7cc``
+   * - ``build/dittany_vrf_r64/final.gds``
+     - ``3f64168561b263e75cb234b59ce956de36acda0154bc8e4da147c0815f308a98``
+
+Open, or noticed and left alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The derivative's top catches 25 of 30 mutants of the all draw at both grades, one short of the bar (signoff/pending, run record Mutant survivors).
+- The release runs of a clean checkout were not run for 1.5.
+- The derivative's thinnest margins are its top's setup at 1.0 GHz, +20.9 ps (flat +11.3 ps), its flat hold at FF, +4.4 ps, and its top's drop at 1.0 GHz, 1.80% of 2%.
+- The derivative's workload never reaches bank addresses 64 to 127, so its power counts the lower half of each bank, at the bound of twice the 64 x 64 figure.
+- The bank-gate proof covers the 64 x 64 bank only; the 128 x 64 branch of the bank wrapper is not proved.
+- The refused-instruction issue rule of the plan (queue count and instructions in flight) is stricter than the interface's (a free completion entry); both blocks share it, and neither document was changed (the design review, row R8).
+- ``tests/cases/mac_generate_stuck.patch``, the copy of lane mutant 29 that ``make check-mac-test`` uses, is not the drawn mutant; the figure of 10,939 failing steps recorded in release 1.4 comes from the patch (run record Mutant survivors).
 
 Release 1.4
 -----------

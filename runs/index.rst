@@ -498,3 +498,43 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 3,394 (lane), 2,748 (top)
      - signoff-release-1-4.rst
+   * - 49
+     - ``vrf_lane_r64``
+     - three layouts to GDS at 1.0 GHz: straps at 2.7 um (8 router faults), at 1.08 um (14), and with M5 kept off the banks' pin edge (0)
+     - +76.7, +85.9, +81.9
+     - 0
+     - +12.6, +12.3, +13.3
+     - 0
+     - 8, 14, 0 router
+     - 3,413 to 3,425
+     - derivative-layout.rst
+   * - 50
+     - ``dittany_vrf_r64``
+     - to GDS and partial sign-off at 1.0 GHz: scan_en branches of 20 (slew 0.423 ns), then of 8 (hold -0.7 ps at FF), then 5 ps more hold margin on the ``clk`` ports
+     - +13.3, +22.0, +24.8 (flow); +20.9 (sign-off)
+     - 0
+     - +11.2, +1.6, +11.0 (flow); -0.7, +7.9 (sign-off FF)
+     - 0
+     - 0 router
+     - 2,881
+     - derivative-layout.rst
+   * - 51
+     - ``vrf_lane``, ``dittany_vrf``
+     - power and drop at 1.0 GHz with the banks at the schedule's bound of 1.68 mW, outside sign-off
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 3,394 (lane), 2,748 (top)
+     - schedule-bound.rst
+   * - 52
+     - all four levels, both grades
+     - whole sign-off of the eight configurations with ``--record`` on the layouts of 7f640f7, own checks and hand-off of both blocks; six PASS, the derivative's top FAIL on mutants alone (25 of 30)
+     - +182.9 / +94.5, +131.2 / +17.4 (32 registers); +159.8 / +83.8, +109.5 / +20.9 (64)
+     - 0
+     - +11.0 (FF, 32), +7.9 (FF, 64)
+     - 0
+     - 0 router, 0 drc
+     - 3,394, 2,748, 3,425, 2,881
+     - signoff-release-1-5.rst

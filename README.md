@@ -3,53 +3,52 @@
 Dittany-VRF is the tile-storage vector register file and outer-product unit of one core of a 96-core server processor.
 It holds 32 vector registers of 2,048 bits and executes tile instructions that multiply two 16 x 16 INT8 tiles and accumulate into a 16 x 16 INT32 tile, one instruction every 64 cycles.
 It is built in ASAP7 for 850 MHz and a 1.0 GHz grade from four mirrored lane partitions (`vrf_lane`, each with four 64 x 64 register file banks and a 4 x 4 multiply-accumulate array) and a top level (`dittany_vrf`) whose own logic is the spine.
+A derivative for cores with 64 registers, `dittany_vrf_r64` with lanes `vrf_lane_r64` and 128 x 64 banks, is built from the same sources with `VARIANT=r64`.
 
-<img src="doc/images/dittany_vrf_floorplan.png" width="240" alt="floorplan of the routed top level: lane outlines with their banks, the spine's cells and clock wires, the south band"> <img src="doc/images/dittany_vrf_final.png" width="240" alt="routed top level: four lane abstracts beside the spine, power straps, ports at the south edge">
+<img src="doc/images/dittany_vrf_floorplan.png" width="200" alt="floorplan of the routed 32-register top: lane outlines with their banks, the spine's cells and clock wires, the south band"> <img src="doc/images/dittany_vrf_final.png" width="200" alt="routed 32-register top: four lane abstracts beside the spine, power straps, ports at the south edge"> <img src="doc/images/dittany_vrf_r64_floorplan.png" width="160" alt="floorplan of the routed 64-register top, taller and narrower"> <img src="doc/images/dittany_vrf_r64_final.png" width="160" alt="routed 64-register top">
 
-The left picture is the floorplan of the routed top level (drawn by `flow/floorplan_picture.tcl`): lanes 0 and 1 on the left and the mirrored lanes 2 and 3 on the right, each with its four banks on its outer edge, the spine's placed cells between them, its clock wires on M6 and M7 with the H-tree's branches to the lane pins, and the band of port registers along the south edge.
-The right picture is the same layout with every layer shown (drawn by `flow/picture.tcl`), mostly the M8 and M9 power straps.
+The first two pictures are the 32-register top, the last two the derivative's top, each as a floorplan (drawn by `flow/floorplan_picture.tcl`: lanes 0 and 1 on the left and the mirrored lanes 2 and 3 on the right, each with its four banks on its outer edge, the spine's placed cells between them, its clock wires on M6 and M7, and the band of port registers along the south edge) and with every layer shown (drawn by `flow/picture.tcl`, mostly the M8 and M9 power straps).
 
 ## Status
 
-Release 1.4 is signed off (the Dittany-VRF release notes).
-It builds both levels again from the RTL for a 1.0 GHz grade, in the outline and with the pins of release 1.3, and signs the one layout of each level off twice: against the specification's 850 MHz limits (`signoff/vrf_lane.toml`, `signoff/dittany_vrf.toml`) and against the 1.0 GHz grade's limits (`signoff/vrf_lane_1ghz.toml`, `signoff/dittany_vrf_1ghz.toml`).
-The function is that of release 1.3, whose change is now part of the RTL, with its four registers in the scan chains.
-A clean checkout of commit 446979c ran `make signoff`, `make handoff`, `make release` and `make digests`, and all four configurations give SIGNOFF PASS at the release bars, with the power goals of both grades met and every own check passing at both grades (run record Release runs of release 1.4).
-Releases 1.0 to 1.3 remain rebuildable from their commits (the Dittany-VRF release notes).
-signoff/pending is empty, and tb/ has no pending list.
-The figures below come from the runs of commit 446979c.
+Release 1.5 adds the 64-register derivative beside the 32-register block, which stays the released product (the Dittany-VRF release notes).
+Both blocks are built from the same sources, one layout of each level, and each layout is signed off at 850 MHz and at 1.0 GHz: `signoff/vrf_lane.toml`, `vrf_lane_1ghz.toml`, `dittany_vrf.toml`, `dittany_vrf_1ghz.toml` for the 32-register block and the same names with `_r64` for the derivative.
+The whole sign-off runs of the layouts of commit 7f640f7, recorded with `--record` in runs/signoff.csv, give SIGNOFF PASS for the four configurations of the 32-register block and for the derivative's two lane configurations, with their power goals met, and every own check passes at both grades for both blocks (run record Sign-off runs of release 1.5).
+**The derivative's top is not signed off**: both its configurations fail the mutant bar alone, 25 of 30 caught against 26, and the item stands in signoff/pending while better tests for its survivors are written.
+The release runs of a clean checkout (`make signoff`, `make handoff`, `make release`, `make digests`) have not been run for 1.5, so release 1.4 remains the released build of the 32-register block.
+The 32-register block's layouts are those of release 1.4 apart from the names of the lane's four bank instances, which the register count's parameter changed, and its sign-off figures are those of release 1.4.
+tb/ has no pending list.
 
-| target | limit | lane, 850 MHz / 1.0 GHz | top, or flat where stated, 850 MHz / 1.0 GHz | from |
-|---|---|---|---|---|
-| power at TT on the workload | goal 16.0 / 18.8 mW lane, 70.0 / 82.3 mW top | 10.99 / 12.84 mW | 48.65 / 56.85 mW | sign-off |
-| setup at SS, 5% OCV, extracted | slack >= 0 | +182.9 / +94.5 ps | +131.2 / +17.5 ps; flat +119.8 / +27.4 ps | sign-off; `make check-flat_timing`, `make checks-1ghz` |
-| hold at SS and FF | slack >= 0 | +36.8 ps SS, +12.3 ps FF | +38.5 ps SS, +11.0 ps FF; flat +36.9 ps SS, +11.0 ps FF | sign-off; `make check-flat_timing` |
-| flat timing in the shift mode | slack >= 0 | | setup +7531.8 ps, hold +36.9 ps SS, +11.0 ps FF; `scan_en` hold +26.2 ps FF | `make check-flat_timing` |
-| skew in the `clk` domain | 100 ps | 25.6 ps | 32.3 ps at the top's registers; flat 77.7 ps (`axi_clk` 14.1 ps) | sign-off; `make check-clock_skew` |
-| insertion delay | 595 ps | | flat 440.7 to 518.5 ps | `make check-clock_skew` |
-| tap arrival spread at SS | 20 ps | | 1.0 ps | `make check-tap_spread` |
-| hold buffers | under 10% of cell area | 4.3% | 6.8%, flat 4.7% | `make check-hold_buffers` |
-| SLVT share | at most 35% of cells | 0.0% | 3.7%, flat 0.8% | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load | | 2.6% / 2.6% | `make check-idle_power`, `make checks-1ghz` |
-| lane utilization at the start | 54% | 54.5% with taps | | `make check-floorplan-lane` |
-| channels between partitions | at most 12 um | | 9.72 um | `make check-floorplan-top` |
-| outline and pins | those of release 1.3 | 351 pins as in 1.3 | 157.086 x 278.640 um, 753 pins as in 1.3 | `make check-floorplan-lane`, `make check-floorplan-top` |
-| static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | sign-off |
-| DRC | no marker beyond stock | 0 | 0 | sign-off |
-| die area | 8,001 um2 lane, 47,984 um2 top | 7,473.2 um2 | 43,770.4 um2 | sign-off |
-| sustained rate | 64 cycles per tile | 64 | 64 | bench workload |
-| spare cells | 1 to 2% of the other standard cells | 360 and 36 ties, 1.86% of 19,342 | 340 and 34 ties, 1.71% of 19,888 | `make check-spares` |
+| target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
+|---|---|---|---|---|---|---|
+| power at TT on the workload | goals in the note below | 10.99 / 12.84 mW | 48.65 / 56.85 mW | 16.06 / 18.80 mW | 69.38 / 81.25 mW | sign-off |
+| setup at SS, 5% OCV, extracted | slack >= 0 | +182.9 / +94.5 ps | +131.2 / +17.4 ps; flat +119.8 / +27.4 ps | +159.8 / +83.8 ps | +109.5 / +20.9 ps; flat +99.7 / +11.3 ps | sign-off; `make check-flat_timing`, `make checks-1ghz` |
+| hold at SS and FF | slack >= 0 | +36.8 ps SS, +12.3 ps FF | +38.5, +11.0 ps; flat +36.9, +11.0 ps | +37.3, +12.5 ps | +31.1, +7.9 ps; flat +31.2, +4.4 ps | sign-off; `make check-flat_timing` |
+| skew in the `clk` domain | 100 ps | 25.6 ps | 32.3 ps; flat 77.7 ps | 25.0 ps | 35.2 ps; flat 66.7 ps | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps | | flat 440.7 to 518.5 ps | | flat 493.2 to 560.0 ps | `make check-clock_skew` |
+| tap arrival spread at SS | 20 ps | | 1.0 ps | | 0.2 ps | `make check-tap_spread` |
+| hold buffers | under 10% of cell area | 4.3% | 6.8%, flat 4.7% | 4.4% | 6.2%, flat 4.7% | `make check-hold_buffers` |
+| SLVT share | at most 35% of cells | 0.0% | 3.7%, flat 0.8% | 0.0% | 5.0%, flat 1.1% | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load | | 2.6% / 2.6% | | 2.3% / 2.3% | `make check-idle_power`, `make checks-1ghz` |
+| lane utilization at the start | 54% | 54.5% with taps | | 54.5% with taps | | `make check-floorplan-lane` |
+| channels between partitions | at most 12 um | | 9.72 um | | 9.72 um | `make check-floorplan-top` |
+| static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | 0.12% / 0.14% | 1.54% / 1.80% | sign-off |
+| DRC and router markers | none | 0 | 0 | 0 | 0 | sign-off |
+| die area | goal 8,001 and 47,984 um2 (32 registers), 8,348 and 49,371 um2 (64) | 7,473.2 um2 | 43,770.4 um2 | 7,854.0 um2 | 46,828.4 um2 | sign-off |
+| sustained rate | 64 cycles per tile | 64 | 64 | 64 | 64 | bench workload |
+| spare cells | 1 to 2% of the other standard cells | 1.86% of 19,342 | 1.71% of 19,888 | 1.68% of 19,689 | 1.79% of 20,669 | `make check-spares` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 27, 17 | 30, 16 | **25**, 20 (open) | sign-off |
 
+The power goals are 16.0 / 18.8 mW (lane) and 70.0 / 82.3 mW (top) for the 32-register block, and 20.8 / 24.4 mW and 89.2 / 104.8 mW for the derivative, whose banks count at 2.4 / 2.824 mW each, twice the specification's 64 x 64 figure, because the kit's view cannot tell the deeper bank's power.
+Power and drop figures are estimates, because the banks have a typical view only and count at the limits' figure on top of what their view states.
+With its banks at the schedule's bound of 1.68 mW at 1.0 GHz, the 32-register block's drop is 0.23% in the lane and 1.08% at the top, an analysis outside sign-off (run record Static drop at the schedule's bound).
 The table of runs lists every run, and run record Mutant survivors the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
-`make check-bank_gate` proves the gated bank equal to the ungated one on the register file model, and `make check-mac` tests one multiply-accumulate cell against a reference model over every operand pair.
-`make timing-classes` gives flat setup and hold by class of path at both grades (run record Release runs of release 1.4).
-Power and drop figures are estimates, because the banks have a typical view only and count at the 1.2 mW (850 MHz) or 1.412 mW (1.0 GHz) each that the limits give, on top of what their view states.
-The top's setup at 1.0 GHz, +17.5 ps, is the thinnest margin of the release, on the store port's control registers behind `lsu_st_ready`, whose slack moved by about 30 ps from one layout to the next during the work (run record Retiming and layout for 1.0 GHz).
+`make check-bank_gate` proves the gated 64 x 64 bank equal to the ungated one on the register file model, and `make check-mac` tests one multiply-accumulate cell against a reference model over every operand pair.
+The derivative's top has the thinnest margins of the release: setup +20.9 ps at 1.0 GHz (flat +11.3 ps), on the store port's control behind `lsu_st_ready` as in the 32-register block, hold +7.9 ps at FF (flat +4.4 ps) on the load port's data inputs, and a static drop of 1.80% of its 2% share at 1.0 GHz, with 12 `VSS` and 21 `VDD` bumps over its core at its bump phase.
+The derivative's workload never reaches bank addresses 64 to 127, so its power figure reflects the lower half of each bank, and its bank power is the bound of twice the 64 x 64 figure.
 The bank ports are clocked about 50 ps ahead of the flops for their input hold, and they set the flat skew.
-The top's hold buffers are 6.8% of its cell area, mostly on the load port register's data inputs (2.1%) and the spine input registers behind the lane up-links (1.3%), because their inputs arrive at or near the clock's mean and the spine's registers are clocked at the lanes' mean.
 The spare cells serve no function until a change connects them, against the requirements' rule that every cell serves the function (the design review, row B5).
-The DRC deck checks a sample of windows: 36 of the lane's 91 and 90 of the top's 448.
-The static drop at the top holds for the block placed on the core's bump array at the phase given in the Dittany-VRF integration notes.
+The DRC deck checks a sample of windows.
 
 ## Use
 
@@ -58,14 +57,15 @@ Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: lock of all four configurations; design, bench, coverage and mutants of both levels at 850 MHz; the lane flow through placement, the floorplan check, equivalence, the early sign-off checks of both grades, the proof of the gated bank and the multiply-accumulate cell test |
-| `make final-lane`, `make final-top` | build one level to GDS for the 1.0 GHz grade, with its views or its flat GDS; the top reads the routed lane's views |
-| `make signoff` | rebuild both levels to GDS, run the whole sign-off of the lane and then of the top at both grades, and the own checks at both grades |
+| `make ci` | the CI checks: lock of all eight configurations; design, bench, coverage and mutants of the 32-register block at 850 MHz; design, bench and coverage of the derivative; the lane flow of both blocks through placement, the floorplan check, equivalence, the early sign-off checks of both grades, the proof of the gated bank and the multiply-accumulate cell test |
+| `make final-lane`, `make final-top` | build one level to GDS for the 1.0 GHz grade, with its views or its flat GDS; the top reads the routed lane's views; `VARIANT=r64` builds the derivative's |
+| `make signoff` | rebuild both levels of both blocks to GDS, run the whole sign-off of the lane and then of the top at both grades, and the own checks at both grades, the 32-register block first |
 | `make checks`, `make checks-1ghz`, `make checks-test` | the own checks of the targets that sign-off does not measure at 850 MHz, those that depend on the period again at 1.0 GHz, and the runs that show each refusing a bad input |
-| `make release` | the release runs of all four configurations at the sign-off command's release bars, after `make signoff` and `make handoff` |
-| `make handoff` | the hand-off views in build/handoff/, each read back by the tool that uses it (the Dittany-VRF integration notes) |
+| `make release` | the release runs of all eight configurations at the sign-off command's release bars, after `make signoff` and `make handoff` |
+| `make handoff` | the hand-off views in build/handoff/ (build/handoff_r64/ with `VARIANT=r64`), each read back by the tool that uses it (the Dittany-VRF integration notes) |
 | `make pictures` | the layout and floorplan pictures in doc/images/ from the final layouts |
-| `make digests` | content digests of both levels' final DEF and GDS, time stamps left out |
+| `make digests` | content digests of the final DEF and GDS of all four levels, time stamps left out |
+| `make derive-pins` | the derivative's pin tables, drawn from the 32-register block's |
 | `make hold-buffer-classes` | the lane's hold buffers by the endpoint class that they serve |
 | `make timing-classes` | flat setup at SS and hold at FF by class of path, at both grades, from the sign-off runs' netlists and parasitics |
 
