@@ -351,6 +351,41 @@ For 97, 98 and 111 the same change was made by hand in all four lanes (97 in eve
 For 106 the hand-made change in every row passed all twelve bench runs of the derivative, as the schedule predicts.
 No proof of 106 was made.
 
+Second round of the carry case
+------------------------------
+
+The derivative's top first caught 25 of 30 mutants of the draw over all modules.
+Survivor 26, a second-level merge of one cell's prefix adder, needs a group with an odd number of addends in a band that random initial values fill or miss as a whole, as the record of mutant survivors explains (Top of the derivative and the second-level generate).
+The carry case was extended at commit b29684f, and the tiles run is the only run that changes.
+
+.. list-table:: tests/cases/carry_boundary_case.svh
+   :header-rows: 1
+
+   * - lines
+     - change
+     - reason
+     - check added or kept
+   * - ``level_case_past``
+     - eight edges at bits 17 to 26, one for each group of each instruction
+     - each edge bounds the band of two second-level positions, and the eight cover positions 19 to 30
+     - added
+   * - ``carry_case_c0``
+     - takes the edge as an argument
+     - shared by both rounds
+     - the first round's values unchanged
+   * - ``carry_case_run``
+     - loads v0 to v3 and v4 to v7 from two C tiles, runs ``TMMA`` and ``TMMA.T``, stores v0 to v7 and checks that the model knows them
+     - the first round's loads, instructions and stores, now used twice
+     - kept; the first round passes one C for both
+   * - second round
+     - a C tile for each instruction from ``level_case_past``, and a count of the addends in each band
+     - fails unless every cell has a group with an odd count for each position from 19 to 30
+     - added
+
+The tiles run grows from 5,651 to 6,178 cycles at both register counts, and all twelve runs take 3.7 s on the derivative and 2.1 s on the 32-register block (runs ``l64`` and ``l32``).
+The new check fails on a scratch copy whose ``TMMA.T`` edges equal those of the ``TMMA``, for positions 27 to 30 of every cell.
+Positions 2 to 18 of the second level and the other levels below position 19 are left to the tile cases and the random runs, so they have no directed case.
+
 Open items and weaknesses
 -------------------------
 

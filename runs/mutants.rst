@@ -324,6 +324,126 @@ The hand-made copy of mutant 29 that ``make check-mac-test`` patches in (``tests
 It clears the first level's group generate of bit 30 where the second level reads it, which also loses the carry when the addend's bits 30:28 are 001.
 The cell test of ``make check-mac``, run in the simulator, fails in 10,939 of 130,544 steps on the patched copy and in 8,011 on a scratch copy with the drawn mutant alone, so the figure in the table of release 1.4 belongs to the patch and not to the drawn mutant.
 
+Top of the derivative and the second-level generate
+---------------------------------------------------
+
+The first mutant run of ``signoff/dittany_vrf_r64.toml`` caught 25 of 30 of the draw over all modules, one short of the bar, and passed the control draw.
+A copy of its mutant folder is kept in ``/var/cache/dittany/r64_top_mutants_1``.
+Its survivors are 1, 6, 13, 15 and 26.
+
+Mutant 26 clears the term ``previous_propagate[26] & previous_generate[24]`` of the second level (distance 2) of the prefix adder in cell (1, 0) of lane 2.
+The position was read from the mutated model, where the mutant's select gates the AND of the first level's group propagate of bit 26 and group generate of bit 24.
+From bit 16 up the adder adds the addend's bit n inverted and its bit n - 1, so bit n propagates when the addend's bits n and n - 1 are equal and generates when they are 0 and 1.
+The cleared term therefore loses the carry out of bit 26 exactly when the addend's bits 26:22 are 00001 to 00011 (0x00400000 to 0x00FFFFFF modulo 2^27), whatever the product.
+The sum then has bit 27 inverted, and in some cases bit 31 as well.
+As with the bit 30 case above, the next step in the band inverts bit 27 back, so a stored value is wrong only when an odd number of its group's addends lie in the band.
+A random initial value in the band keeps all 16 addends of its group there, which is why no run of the bench told the mutant apart.
+
+The same holds for every position p from 19 to 30, with the band at bits p:p-4, and an edge at bit e bounds the band of positions e + 2 and e + 4.
+Below position 19 the band takes in bit 15 and under, where the product's rows take part.
+
+The carry case now has a second round that follows the first, with the same A and B in v16 to v18 and a new C in each group of v0 to v3 and v4 to v7.
+Each element is n = 2((i + j) mod 8) + 1 products short of a first addend past an edge, as in the first round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ``TMMA`` into v0, edge
+     - ``TMMA.T`` into v4, edge
+     - crossing
+   * - 0
+     - 0x00040000 (bit 18)
+     - 0x04000000 (bit 26)
+     - up
+   * - 1
+     - 0x00020000 (bit 17)
+     - 0x02000000 (bit 25)
+     - up
+   * - 2
+     - 0x003FFFFF (bit 22)
+     - 0x00FFFFFF (bit 24)
+     - down
+   * - 3
+     - 0x001FFFFF (bit 21)
+     - 0x000FFFFF (bit 20)
+     - down
+
+The bench counts the addends in the band of each position from 19 to 30 for every element, and fails unless every cell of every lane has, for each of the 12 positions, a group with an odd count.
+All 768 pairs of cell and position are covered, position 26 of cell (1, 0) of lane 2 by the down crossings of 0x003FFFFF and 0x00FFFFFF.
+A scratch copy with the four edges of the ``TMMA.T`` set to those of the ``TMMA`` fails the tiles run with::
+
+   ERROR cycle 5635 (6626.760 ns): carry case: no group of cell (0,0) in lane 0 has an odd count in the bands of positions 111100000000 (30 down to 19)
+
+The tiles run of the derivative grows from 5,651 to 6,178 cycles.
+
+The mutated model of the copied folder was run with this worktree's bench (commit b29684f), built as the folder's ``bench0/build.log.cmd`` gives with the bench and cases of the worktree, and all 12 runs were run with ``+signoff_mutant=N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - bench of commit 7f640f7 (sign-off's own build)
+     - bench of commit b29684f
+   * - none
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - 26
+     - tiles passes (5,651 cycles)
+     - tiles fails, the other 11 runs pass
+   * - 1, 6, 13, 15
+     - survive
+     - 12 of 12 pass, survive
+
+The tiles run fails on mutant 26 at the first stores of the second round, in C(9, 8) of v1 and C(9, 12) of v5, at bit 27 and at bits 31 and 27::
+
+   ERROR cycle 5935 (6979.560 ns): STORE v1 (tag 207) beat 5: first difference at byte 3: expected 00, seen 08
+   ERROR cycle 6079 (7148.904 ns): STORE v5 (tag 211) beat 5: first difference at byte 3: expected 00, seen 88
+
+The other four survivors cannot be shown at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 1
+     - lane 1's ``lane_reset_n`` stuck at 1
+     - The lane's command registers and step flags load the spine's lane control outputs at every lane edge instead of resetting. Those outputs are reset at edge A + 1, the lane clock runs from A + 2 to Z + 6 and the lane's own reset would act from A + 4, so for every reset of at least 8 cycles the registers hold their reset values over the same edges. Nothing is issued before ``disp_ready`` rises.
+   * - 6
+     - the sequencer clock gate's enable stuck on
+     - power only, as top 6 above; ``idle_gate_off`` in ``make check-bound_checks`` catches it
+   * - 13
+     - the reset value of bit 0 of the crossbar's ``due_second_q`` inverted
+     - One extra capture of lane 0's up-link into spine input register 0, at edge Z + 2. Both readers of that register, the strip broadcast and the store buffer, take it only a fixed number of edges after a read of the same lane that captures it again, and no read can start before the first instruction is taken at Z + 7, so an access right after reset cannot show it.
+   * - 15
+     - test enable stuck at 1 on the read gate of bank 1 of lane 1
+     - The bank's read clock runs in every cycle, but the register file reads only with its read enable, so the read data and all that follows are unchanged. Power only.
+
+With 26 caught the draw over all modules reaches 26 of 30, which is the bar.
+
+The sign-off runs after the change were made at commit b29684f, ``--only design,bench,coverage`` into ``build/signoff/l64`` (``signoff/vrf_lane_r64.toml``) and ``build/signoff/l32`` (``signoff/vrf_lane.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration and run
+     - bench
+     - coverage, lines and branches
+     - simulation, twelve runs
+   * - lane, 64 registers, ``l64``
+     - 15 of 15
+     - 117 of 117, 41 of 41
+     - 3.7 s
+   * - lane, 32 registers, ``l32``
+     - 15 of 15
+     - 117 of 117, 41 of 41
+     - 2.1 s
+
+The top's mutant run into ``build/signoff/t64m`` had not finished when this record was written.
+
+
 Open items
 ----------
 
