@@ -395,7 +395,7 @@ The mutated model of the copied folder was run with this worktree's bench (commi
      - survive
      - 12 of 12 pass, survive
 
-The tiles run fails on mutant 26 at the first stores of the second round, in C(9, 8) of v1 and C(9, 12) of v5, at bit 27 and at bits 31 and 27::
+The tiles run fails on mutant 26 at the first stores of the second round, in C(9, 8) of v1 and of v5 (group 2), at bit 27 and at bits 31 and 27::
 
    ERROR cycle 5935 (6979.560 ns): STORE v1 (tag 207) beat 5: first difference at byte 3: expected 00, seen 08
    ERROR cycle 6079 (7148.904 ns): STORE v5 (tag 211) beat 5: first difference at byte 3: expected 00, seen 88
