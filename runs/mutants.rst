@@ -441,7 +441,24 @@ The sign-off runs after the change were made at commit b29684f, ``--only design,
      - 117 of 117, 41 of 41
      - 2.1 s
 
-The top's mutant run into ``build/signoff/t64m`` had not finished when this record was written.
+The top's ``--only mutants`` run, with ``-D lane_model=rtl/vrf_lane_r64.sv``, was made at commit d6bebc6, whose bench is that of b29684f, into ``build/signoff/t64m``.
+Its draw is that of the first run, and mutant 26 is caught by the tiles run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top of the derivative, run
+     - mutants, all
+     - mutants, control
+   * - first run (``r64_top_mutants_1``)
+     - 25 of 30
+     - 20 of 20
+   * - ``t64m``
+     - 26 of 30
+     - 20 of 20
+
+Its survivors are 1, 6, 13 and 15.
+The top's bench and coverage checks, its gate-level runs and the 1.0 GHz configurations were not run after the change.
 
 
 Open items
