@@ -538,3 +538,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 3,394, 2,748, 3,425, 2,881
      - signoff-release-1-5.rst
+   * - 53
+     - ``dittany_vrf_r64``, both grades
+     - whole sign-off again with ``--record`` on the same layouts, with the second round of the carry case (0f47498): SIGNOFF PASS, mutants 26 of 30, 20 of 20
+     - +109.5 / +20.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,881
+     - signoff-release-1-5.rst

@@ -6,9 +6,11 @@ The layouts are those of commit 7f640f7.
 The 32-register block's runs ran before the bench commit ef1bf01, which changes only cases that the bench builds with ``VRF_R64``, and its figures are those of release 1.4.
 The verdict lines and figures are in excerpts/ (``signoff-1_5.txt``, ``checks-1_5.txt``).
 
-Six configurations give SIGNOFF PASS.
-The derivative's two top configurations fail one check, mutants: 25 of the 30 mutants of the "all" draw are caught against a bar of 26, while the control draw catches 20 of 20.
-The item stands in signoff/pending, and the survivors are listed in run record Mutant survivors.
+Six configurations gave SIGNOFF PASS in these runs.
+The derivative's two top configurations failed one check, mutants: 25 of the 30 mutants of the "all" draw were caught against a bar of 26, while the control draw caught 20 of 20.
+The item stood in signoff/pending until the carry-boundary case gained a second round over the level-2 bands of bits 19 to 30 (commit 0f47498, run record Mutant survivors), which catches survivor 26.
+Both top configurations of the derivative then ran again, whole and with ``--record``, on the same layouts: SIGNOFF PASS, mutants 26 of 30 and 20 of 20, every other figure as before.
+On the same bench the 32-register block's design, bench and coverage checks (lane and top) and the lane's mutant check (30 of 30, 18 of 20) pass again with ``--only``; its whole runs were not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +24,7 @@ The item stands in signoff/pending, and the survivors are listed in run record M
      - PASS / PASS
      - PASS / PASS
      - PASS / PASS
-     - FAIL / FAIL, mutants alone
+     - PASS / PASS, after FAIL / FAIL on mutants alone
    * - power at TT on the workload (goal)
      - 10.99 / 12.84 mW (16.0 / 18.8)
      - 48.65 / 56.85 mW (70.0 / 82.3)
@@ -67,7 +69,7 @@ The item stands in signoff/pending, and the survivors are listed in run record M
      - 30 of 30, 18 of 20
      - 27 of 30, 17 of 20
      - 30 of 30, 16 of 20
-     - 25 of 30, 20 of 20
+     - 26 of 30, 20 of 20 (25 before the second round)
 
 The own checks pass for both blocks at both grades.
 
@@ -112,4 +114,4 @@ Both hand-offs read back 28 of 28 files (``build/handoff/manifest.txt``, ``build
 The derivative's insertion, 560.0 ps at most, is 1.5 ps over the plan's estimate of 558.5 ps and 35 ps under the limit.
 Its worst setup at 1.0 GHz is on the store port's gate enable behind ``lsu_st_ready``, as in the 32-register block, and its worst hold at FF on the load port's data inputs, which took 5 ps more margin in the flow (run record Layout of the 64-register derivative).
 
-Not run: the release runs of a clean checkout (``make signoff``, ``make handoff``, ``make release``, ``make digests`` on an empty build folder) and ``make release``, which would fail on the derivative's open mutant item.
+Not run: the release runs of a clean checkout (``make signoff``, ``make handoff``, ``make release``, ``make digests`` on an empty build folder), and ``make release`` on these layouts.

@@ -12,12 +12,12 @@ The first two pictures are the 32-register top, the last two the derivative's to
 ## Status
 
 Release 1.5 adds the 64-register derivative beside the 32-register block, which stays the released product (the Dittany-VRF release notes).
-Both blocks are built from the same sources, one layout of each level, and each layout is signed off at 850 MHz and at 1.0 GHz: `signoff/vrf_lane.toml`, `vrf_lane_1ghz.toml`, `dittany_vrf.toml`, `dittany_vrf_1ghz.toml` for the 32-register block and the same names with `_r64` for the derivative.
-The whole sign-off runs of the layouts of commit 7f640f7, recorded with `--record` in runs/signoff.csv, give SIGNOFF PASS for the four configurations of the 32-register block and for the derivative's two lane configurations, with their power goals met, and every own check passes at both grades for both blocks (run record Sign-off runs of release 1.5).
-**The derivative's top is not signed off**: both its configurations fail the mutant bar alone, 25 of 30 caught against 26, and the item stands in signoff/pending while better tests for its survivors are written.
+Both blocks are built from the same sources (commit 0f47498), one layout of each level, and each layout is signed off at 850 MHz and at 1.0 GHz: `signoff/vrf_lane.toml`, `vrf_lane_1ghz.toml`, `dittany_vrf.toml`, `dittany_vrf_1ghz.toml` for the 32-register block and the same names with `_r64` for the derivative.
+The whole sign-off runs of the layouts of commit 7f640f7, recorded with `--record` in runs/signoff.csv, give SIGNOFF PASS in all eight configurations with their power goals met, and every own check passes at both grades for both blocks (run record Sign-off runs of release 1.5).
+The derivative's top first failed its mutant bar (25 of 30 caught against 26) and passes since the bench's carry case gained a second round at commit 0f47498, after which its two configurations ran again; the layouts did not change, and the 32-register block's design, bench, coverage and lane mutant checks were run again on that bench and pass.
 The release runs of a clean checkout (`make signoff`, `make handoff`, `make release`, `make digests`) have not been run for 1.5, so release 1.4 remains the released build of the 32-register block.
 The 32-register block's layouts are those of release 1.4 apart from the names of the lane's four bank instances, which the register count's parameter changed, and its sign-off figures are those of release 1.4.
-tb/ has no pending list.
+signoff/pending is empty, and tb/ has no pending list.
 
 | target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
 |---|---|---|---|---|---|---|
@@ -37,7 +37,7 @@ tb/ has no pending list.
 | die area | goal 8,001 and 47,984 um2 (32 registers), 8,348 and 49,371 um2 (64) | 7,473.2 um2 | 43,770.4 um2 | 7,854.0 um2 | 46,828.4 um2 | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | 64 | 64 | bench workload |
 | spare cells | 1 to 2% of the other standard cells | 1.86% of 19,342 | 1.71% of 19,888 | 1.68% of 19,689 | 1.79% of 20,669 | `make check-spares` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 27, 17 | 30, 16 | **25**, 20 (open) | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 27, 17 | 30, 16 | 26, 20 | sign-off |
 
 The power goals are 16.0 / 18.8 mW (lane) and 70.0 / 82.3 mW (top) for the 32-register block, and 20.8 / 24.4 mW and 89.2 / 104.8 mW for the derivative, whose banks count at 2.4 / 2.824 mW each, twice the specification's 64 x 64 figure, because the kit's view cannot tell the deeper bank's power.
 Power and drop figures are estimates, because the banks have a typical view only and count at the limits' figure on top of what their view states.
