@@ -35,7 +35,10 @@ Release 1.5 adds the 64-register derivative, ``vrf_lane_r64`` and ``dittany_vrf_
 Both blocks are built from commit 0f47498, and the one layout of each of the four levels is signed off at 850 MHz and at 1.0 GHz.
 The whole sign-off runs on those layouts, recorded with ``--record``, give SIGNOFF PASS in all eight configurations with their power goals met, and every own check passes at both grades for both blocks (run record Sign-off runs of release 1.5).
 The runs were made on the layouts of commit 7f640f7, which 0f47498 does not change. The derivative's top failed its mutant bar there, 25 of 30 caught against 26, and passed in its runs on the bench of 0f47498, whose carry case gained a second round, while the 32-register block's design, bench, coverage and lane mutant checks passed again on that bench.
-The release runs of a clean checkout have not been run, so release 1.4 stays the released build of the 32-register block, whose layouts and figures 1.5 repeats apart from the lane's four bank names.
+The release runs (``signoff run --release``) of all eight configurations at commit c574ecb, on the same layouts, give SIGNOFF PASS at the release bars, the record check included.
+A clean checkout of c574ecb with an empty build folder rebuilt all four levels in 375 s, and ``make digests`` there gives the digests below, equal to those of the signed-off layouts.
+``make signoff``, ``make handoff`` and ``make release`` ran on the main checkout's build of those layouts, not in one sequence in the clean checkout.
+The 32-register block's layouts and figures are those of release 1.4 apart from the lane's four bank names.
 
 Changes
 ^^^^^^^
@@ -163,7 +166,7 @@ Open, or noticed and left alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - The derivative's top catches exactly the bar, 26 of 30 mutants of the all draw; the four survivors act on no port, which was reasoned from the RTL and not proved (run record Mutant survivors).
-- The release runs of a clean checkout were not run for 1.5.
+- The whole sequence of ``make signoff``, ``make handoff``, ``make release`` and ``make digests`` was not run in one clean checkout; the clean checkout rebuilt the layouts and their digests, and the sign-off and release runs read the main checkout's identical build.
 - The derivative's thinnest margins are its top's setup at 1.0 GHz, +20.9 ps (flat +11.3 ps), its flat hold at FF, +4.4 ps, and its top's drop at 1.0 GHz, 1.80% of 2%.
 - The derivative's workload never reaches bank addresses 64 to 127, so its power counts the lower half of each bank, at the bound of twice the 64 x 64 figure.
 - The bank-gate proof covers the 64 x 64 bank only; the 128 x 64 branch of the bank wrapper is not proved.

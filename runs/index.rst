@@ -548,3 +548,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 2,881
      - signoff-release-1-5.rst
+   * - 54
+     - all four levels, both grades
+     - release runs (``--release``) of the eight configurations at c574ecb: SIGNOFF PASS in all eight; clean checkout of c574ecb rebuilt the four levels with equal digests
+     - as run 52
+     - 0
+     - as run 52
+     - 0
+     - 0 router, 0 drc
+     - 3,394, 2,748, 3,425, 2,881
+     - signoff-release-1-5.rst

@@ -114,4 +114,6 @@ Both hand-offs read back 28 of 28 files (``build/handoff/manifest.txt``, ``build
 The derivative's insertion, 560.0 ps at most, is 1.5 ps over the plan's estimate of 558.5 ps and 35 ps under the limit.
 Its worst setup at 1.0 GHz is on the store port's gate enable behind ``lsu_st_ready``, as in the 32-register block, and its worst hold at FF on the load port's data inputs, which took 5 ps more margin in the flow (run record Layout of the 64-register derivative).
 
-Not run: the release runs of a clean checkout (``make signoff``, ``make handoff``, ``make release``, ``make digests`` on an empty build folder), and ``make release`` on these layouts.
+The release runs of all eight configurations (``signoff run --release``, commit c574ecb) then gave SIGNOFF PASS at the release bars on the same layouts, the record check included, with the mutant draws of the final bench: 30 and 18 (32-register lane), 27 and 17 (top), 30 and 16 (derivative's lane), 26 and 20 (derivative's top), of 30 and 20.
+A clean checkout of c574ecb with an empty build folder rebuilt the four levels in 375 s on 6 threads, and ``make digests`` there equals the digests of these layouts (``digests-1_5.txt``).
+Not run: ``make signoff``, ``make handoff`` and ``make release`` in one sequence in that clean checkout.

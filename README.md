@@ -15,7 +15,8 @@ Release 1.5 adds the 64-register derivative beside the 32-register block, which 
 Both blocks are built from the same sources (commit 0f47498), one layout of each level, and each layout is signed off at 850 MHz and at 1.0 GHz: `signoff/vrf_lane.toml`, `vrf_lane_1ghz.toml`, `dittany_vrf.toml`, `dittany_vrf_1ghz.toml` for the 32-register block and the same names with `_r64` for the derivative.
 The whole sign-off runs of the layouts of commit 7f640f7, recorded with `--record` in runs/signoff.csv, give SIGNOFF PASS in all eight configurations with their power goals met, and every own check passes at both grades for both blocks (run record Sign-off runs of release 1.5).
 The derivative's top first failed its mutant bar (25 of 30 caught against 26) and passes since the bench's carry case gained a second round at commit 0f47498, after which its two configurations ran again; the layouts did not change, and the 32-register block's design, bench, coverage and lane mutant checks were run again on that bench and pass.
-The release runs of a clean checkout (`make signoff`, `make handoff`, `make release`, `make digests`) have not been run for 1.5, so release 1.4 remains the released build of the 32-register block.
+The release runs (`signoff run --release`) of all eight configurations at commit c574ecb, on the same layouts, give SIGNOFF PASS at the release bars, the record check included.
+A clean checkout of c574ecb with an empty build folder rebuilt all four levels in 375 s with content digests equal to those of the signed-off layouts (the Dittany-VRF release notes), so the commit rebuilds them; `make signoff`, `make handoff` and `make release` were not run there in one sequence, but on the main checkout's build of the same layouts.
 The 32-register block's layouts are those of release 1.4 apart from the names of the lane's four bank instances, which the register count's parameter changed, and its sign-off figures are those of release 1.4.
 signoff/pending is empty, and tb/ has no pending list.
 
