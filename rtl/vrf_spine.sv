@@ -74,7 +74,8 @@ module vrf_spine #(
   logic                        reset;
   logic                        settled;
   logic                        sequencer_clk;
-  logic                        load_store_clk;
+  logic                        load_clk;
+  logic                        store_clk;
   logic                        sequencer_enable;
   logic                        load_store_enable;
   logic                        tmma_active;
@@ -211,11 +212,20 @@ module vrf_spine #(
     .gated_clk   (sequencer_clk)
   );
 
-  vrf_clock_gate u_load_store_gate (
+  // The load and store engines have a gate each on one enable, so that the load port's registers can be
+  // clocked ahead of the store port's in the clock tree.
+  vrf_clock_gate u_load_gate (
     .clk         (clk),
     .enable      (load_store_enable),
     .test_enable (scan_en),
-    .gated_clk   (load_store_clk)
+    .gated_clk   (load_clk)
+  );
+
+  vrf_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (load_store_enable),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
   );
 
   // dispatch queue
@@ -333,7 +343,7 @@ module vrf_spine #(
   vrf_load_engine #(
     .REGISTERS (REGISTERS)
   ) u_load (
-    .clk                 (load_store_clk),
+    .clk                 (load_clk),
     .reset               (reset),
     .busy                (load_busy),
     .start               (issue_load),
@@ -356,7 +366,7 @@ module vrf_spine #(
   vrf_store_engine #(
     .REGISTERS (REGISTERS)
   ) u_store (
-    .clk            (load_store_clk),
+    .clk            (store_clk),
     .free_clk       (clk),
     .clock_enable   (load_store_enable),
     .scan_en        (scan_en),
