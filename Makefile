@@ -163,13 +163,14 @@ ci: ci-function ci-flow check-bank_gate check-mac
 	$(MAKE) VARIANT=r64 ci-flow
 
 # sign-off of the one layout of each level of both blocks at both grades, then the own checks at both grades
-# The lane's whole runs come first, since the top's levels check reads their verdicts.
+# The lane's whole runs come first, since the top's levels check reads their verdicts. Each run writes its
+# figures to runs/signoff.csv, against which the release runs hold theirs.
 .PHONY: signoff signoff-block
 signoff-block: final-lane final-top
-	signoff run signoff/$(lane).toml
-	signoff run signoff/$(lane)_1ghz.toml
-	signoff run signoff/$(top).toml
-	signoff run signoff/$(top)_1ghz.toml
+	signoff run signoff/$(lane).toml --record
+	signoff run signoff/$(lane)_1ghz.toml --record
+	signoff run signoff/$(top).toml --record
+	signoff run signoff/$(top)_1ghz.toml --record
 	$(MAKE) -k checks checks-1ghz check-floorplan-lane check-floorplan-top
 
 signoff:

@@ -39,7 +39,8 @@ set_output_delay {*}$clk_outside -min 0 [get_ports cmpl_*]
 
 # load and store
 set_input_delay {*}$clk_outside -max 590 [get_ports {lsu_ld_valid lsu_ld_data* lsu_st_ready}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {lsu_ld_valid lsu_ld_data* lsu_st_ready}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {lsu_ld_valid lsu_ld_data*}]
+set_input_delay {*}$clk_outside -min 0 [get_ports lsu_st_ready]
 set_output_delay {*}$clk_outside -max 590 [get_ports {lsu_ld_ready lsu_st_valid lsu_st_data*}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {lsu_ld_ready lsu_st_valid lsu_st_data*}]
 

@@ -147,7 +147,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+with_hold_cells { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 }
 detailed_placement
 check_placement -verbose
 global_connect

@@ -16,7 +16,7 @@ report_worst_slack -min -digits 1
 
 # repair on global routes
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+with_hold_cells { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 }
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build/congestion.rpt
@@ -32,9 +32,11 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 check_antennas
 
 # repair on extracted wires
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+with_hold_cells {
+  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+}
 global_connect
 
 # reports

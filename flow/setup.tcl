@@ -25,6 +25,16 @@ lappend libraries {*}$macro_libs
 # The scan flops and clock gates come in by their own steps, and DFFHQx4 has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
+# hold repair with the delay cells
+# The list above bars every cell named *xp*, the hold buffers HB1xp67 to HB4xp67 among them. Hold repair alone
+# may use them, because they give more delay for their area than any buffer.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc with_hold_cells {script} {
+  unset_dont_use $::hold_cells
+  uplevel 1 $script
+  set_dont_use $::dont_use
+}
+
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -26,22 +26,111 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A snake through strips of the given width, taken from east to west, or west to east.
-proc snake {flops strip westward} {
+# The clock gate that a clock net comes from, through buffers and inverters, or "" for a free clock.
+proc clock_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A snake through strips of the given width, taken from east to west, or west to east. Items are lists of
+# x, y and the item itself.
+proc snake {items strip westward} {
   set columns {}
-  foreach flop $flops {
-    lassign [center $flop] x y
-    dict lappend columns [expr {int($x / $strip)}] [list $y $flop]
+  foreach item $items {
+    lassign $item x y
+    dict lappend columns [expr {int($x / $strip)}] $item
   }
   set keys [lsort -integer [dict keys $columns]]
   if {$westward} { set keys [lreverse $keys] }
   set order {}
   set upward 1
   foreach key $keys {
-    set column [lsort -real -index 0 [dict get $columns $key]]
+    set column [lsort -real -index 1 [dict get $columns $key]]
     if {!$upward} { set column [lreverse $column] }
-    foreach entry $column { lappend order [lindex $entry 1] }
+    foreach entry $column { lappend order [lindex $entry 2] }
     set upward [expr {!$upward}]
+  }
+  return $order
+}
+
+proc located {flops} { lmap flop $flops { list {*}[center $flop] $flop } }
+
+# Units of flops that share a clock gate, each at most scan_unit flops. A larger group is cut along a snake
+# through its own flops, in strips as wide as the mean distance between them twice over.
+proc gate_units {flops} {
+  set groups {}
+  foreach flop $flops { dict lappend groups [clock_gate [[$flop findITerm CLK] getNet]] $flop }
+  set units {}
+  dict for {gate members} $groups {
+    if {[llength $members] <= $::scan_unit} {
+      lappend units $members
+      continue
+    }
+    set xs [lsort -integer [lmap flop $members { lindex [center $flop] 0 }]]
+    set ys [lsort -integer [lmap flop $members { lindex [center $flop] 1 }]]
+    set area [expr {double([lindex $xs end] - [lindex $xs 0] + 1) * ([lindex $ys end] - [lindex $ys 0] + 1)}]
+    set strip [expr {max(round($::scan_strip * $::dbu), round(2 * sqrt($area / [llength $members])))}]
+    set order [snake [located $members] $strip 1]
+    for {set first 0} {$first < [llength $order]} {incr first $::scan_unit} {
+      lappend units [lrange $order $first [expr {$first + $::scan_unit - 1}]]
+    }
+  }
+  return $units
+}
+
+proc unit_center {unit} {
+  set x 0.0
+  set y 0.0
+  foreach flop $unit {
+    lassign [center $flop] flop_x flop_y
+    set x [expr {$x + $flop_x}]
+    set y [expr {$y + $flop_y}]
+  }
+  list [expr {$x / [llength $unit]}] [expr {$y / [llength $unit]}]
+}
+
+# units cut into parts of about equal flop count, in the order given
+proc split_units {units parts} {
+  set total 0
+  foreach unit $units { incr total [llength $unit] }
+  set result [lrepeat $parts {}]
+  set before 0
+  foreach unit $units {
+    set index [expr {min($parts - 1, int(($before + [llength $unit] / 2.0) * $parts / $total))}]
+    lset result $index [concat [lindex $result $index] [list $unit]]
+    incr before [llength $unit]
+  }
+  return $result
+}
+
+# flops of a unit, each next the nearest to the one before
+proc unit_order {unit x y} {
+  set order {}
+  while {[llength $unit]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $unit {
+      lassign [center $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $unit $best]
+    lappend order $flop
+    lassign [center $flop] x y
+    set unit [lreplace $unit $best $best]
   }
   return $order
 }
@@ -59,10 +148,12 @@ foreach source [dict keys $domains] {
 }
 
 # chains
-# A domain's flops are cut into horizontal bands of equal count, one a chain. Each chain runs west through
-# the lower half of its band and back east through the upper half, so that both of its ends lie on the
-# east side, where the scan pins are.
+# A domain's flops are taken in units that share a clock gate, so that most links join flops on one gated
+# branch of the tree and need no hold delay in shift. The units are cut into horizontal bands of about equal
+# flop count, one a chain. Each chain runs west through the lower half of its band and back east through the
+# upper half, so that both of its ends lie on the east side, where the scan pins are.
 set strip [expr {round($scan_strip * $dbu)}]
+set unit_strip [expr {round($scan_unit_strip * $dbu)}]
 
 # SDFH has only QN, so the bit that a flop holds in shift is the scan_in bit inverted once for each flop
 # ahead of it. The report marks the flops that hold the complement.
@@ -70,19 +161,28 @@ set report [open $build/scan_chains.tsv w]
 puts $report "chain\tposition\tinverted\tinstance"
 dict for {source numbers} $scan_chains {
   if {![dict exists $domains $source]} { error "stitch: no scan flop is clocked from $source" }
-  set flops [lsort -command {apply {{a b} {
-    expr {[lindex [center $a] 1] - [lindex [center $b] 1]}
-  }}} [dict get $domains $source]]
-  set count [llength $flops]
-  set chains [llength $numbers]
-  for {set index 0} {$index < $chains} {incr index} {
+  set units [lsort -real -index 1 [lmap unit [gate_units [dict get $domains $source]] { list {*}[unit_center $unit] $unit }]]
+  set units [lmap entry $units { lindex $entry 2 }]
+  set bands [split_units $units [llength $numbers]]
+  for {set index 0} {$index < [llength $numbers]} {incr index} {
     set number [lindex $numbers $index]
-    set band [lrange $flops [expr {$index * $count / $chains}] [expr {($index + 1) * $count / $chains - 1}]]
-    if {[llength $band] > $scan_chain_limit} {
-      error "stitch: chain $number would hold [llength $band] flops, more than $scan_chain_limit"
+    set band [lindex $bands $index]
+    lassign [split_units $band 2] lower upper
+    set unit_order [concat \
+      [snake [lmap unit $lower { list {*}[unit_center $unit] $unit }] $unit_strip 1] \
+      [snake [lmap unit $upper { list {*}[unit_center $unit] $unit }] $unit_strip 0]]
+    set chain {}
+    set port_box [[$block findBTerm "scan_in\[$number\]"] getBBox]
+    set x [$port_box xMin]
+    set y [$port_box yMin]
+    foreach unit $unit_order {
+      set ordered [unit_order $unit $x $y]
+      lappend chain {*}$ordered
+      lassign [center [lindex $ordered end]] x y
     }
-    set half [expr {[llength $band] / 2}]
-    set chain [concat [snake [lrange $band 0 $half-1] $strip 1] [snake [lrange $band $half end] $strip 0]]
+    if {[llength $chain] > $scan_chain_limit} {
+      error "stitch: chain $number would hold [llength $chain] flops, more than $scan_chain_limit"
+    }
 
     # head: scan_in through its own buffer
     set in_port [$block findBTerm "scan_in\[$number\]"]

@@ -77,14 +77,16 @@ check-mac-test:
 	@grep -q "^mac FAIL" $(mac_case)/mac.log
 	@echo "mac refused tests/cases/mac_generate_stuck.patch, as it must"
 
-# hold buffers by the endpoint class that they serve, a report for the run records
+# hold buffers of both levels by the endpoint class that they serve, a report for the run records
 .PHONY: hold-buffer-classes
-lane_odb ?= build/$(lane)/final.odb
+class_layouts ?= build/$(lane)/final.odb $(top_build)/final.odb
 hold-buffer-classes:
 	@mkdir -p $(checks_dir)
-	@$(call check_layout,$(checks_dir)/hold_buffer_classes.log,scripts/hold_buffer_classes.tcl,LAYOUT=$(lane_odb)) || \
-	  { cat $(checks_dir)/hold_buffer_classes.log; false; }
-	@grep -v "^\[\|^read \|^generated-by" $(checks_dir)/hold_buffer_classes.log
+	@for layout in $(class_layouts); do \
+	  log=$(checks_dir)/hold_buffer_classes_$$(basename $$(dirname $$layout)).log; \
+	  $(call check_layout,$$log,scripts/hold_buffer_classes.tcl,LAYOUT=$$layout) || { cat $$log; exit 1; }; \
+	  grep -v "^\[\|^read \|^generated-by" $$log; \
+	done
 
 # hold buffers and thresholds, per level and flat
 .PHONY: check-hold_buffers check-hold_buffers-test check-slvt_share check-slvt_share-test

@@ -58,6 +58,10 @@ set tap_buffer BUFx4f_ASAP7_75t_R
 set tap_gap 1.62
 set tree_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set delay_cell BUFx2_ASAP7_75t_R
+# gates clocked ahead of the spine's mean, with their lead in ps at SS
+# The load engine takes lsu_ld_data at a minimum input delay of zero. The store engine stays at the mean,
+# because its buffer feeds the store port register on the free clock.
+set early_gates {u_spine.u_load_gate.u_icg 35}
 
 # endpoints allowed to stay unconstrained
 # Each lane ties its scan outputs low until the chains are stitched, so its timing view has no arc to them.
@@ -91,6 +95,9 @@ set hold_margin 10
 # their minimum input delays are raised by the general hold margin. A margin on top cost the 1.0 GHz load and
 # store port paths their setup in hold buffers. The axi_clk ports have the same reference in both.
 set input_hold_margins {clk_outside -10 axi_outside 10}
+# The load port's registers are clocked ahead of the mean, so lsu_ld_data takes its hold delay from cheap delay
+# cells without cost to setup, and it is repaired to the general margin against the flat reference.
+set input_hold_port_margins {lsu_ld_ 2}
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
@@ -99,3 +106,6 @@ set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 set scan_chains {clk {20 21 22 23} axi_clk {24}}
 set scan_chain_limit 1200
 set scan_strip 1.08
+# Chains take flops in units under one clock gate, and a gate's larger group in units of this size.
+set scan_unit 16
+set scan_unit_strip 3.24

@@ -79,6 +79,65 @@ delay_tree clk_spine [get_pins $spine_registers] [get_pins -of_objects [get_nets
 set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
 delay_tree axi_clk [get_pins $axi_registers] [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"] \
   [list [expr {[$port_box xMin] / double($dbu)}] 6.0] $target
+
+# gates moved ahead of the spine's registers
+# A port register that takes an input at a minimum delay of zero needs hold delay on every bit while it is
+# clocked at the mean, because the early and late derates of the two clock paths count in full. Each gate
+# listed is moved up its branch to the first net from which its registers come at or ahead of the spine's mean
+# less the lead, and delay cells in front of its clock pin bring them back to within 10 ps of that.
+proc gate_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend pins [timing_pin $iterm]
+    } elseif {[string match BUF* $master]} {
+      lappend pins {*}[gate_clock_pins [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+proc timing_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc net_arrival {net} {
+  get_property [timing_pin [$net getFirstOutput]] arrival_max_rise
+}
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+if {![info exists early_gates]} { set early_gates {} }
+set spine_mean [mean_arrival [get_pins $spine_registers]]
+foreach {name lead} $early_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "cts: no gate $name" }
+  set pins [gate_clock_pins [[$gate findITerm GCLK] getNet]]
+  if {![llength $pins]} { error "cts: gate $name clocks no register" }
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set offset [expr {[mean_arrival $pins] - [net_arrival $net]}]
+  set target [expr {$spine_mean - $lead}]
+  while {[net_arrival $net] + $offset > $target && [$net getName] ne "clk_spine"} {
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  estimate_parasitics -placement
+  set count 0
+  while {$count < 10 && $target - [mean_arrival $pins] > 10.0} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [timing_pin $clock_pin] -location [lmap value [center_of $gate] { expr {$value / double($dbu)} }] \
+      -buffer_name early_gate_delay -net_name early_gate_delayed
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "cts: %s on %s after %d delay cells, %d registers at %.1f ps for a target of %.1f (spine %.1f)" \
+    $name [[$clock_pin getNet] getName] $count [llength $pins] [mean_arrival $pins] $target $spine_mean]
+}
 detailed_placement
 
 # port budgets against the built tree
@@ -90,7 +149,7 @@ report_worst_slack -min -digits 1
 
 # timing repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement -verbose
 

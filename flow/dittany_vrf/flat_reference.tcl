@@ -38,23 +38,40 @@ proc at_mean_arrival {clock} {
 
 # the level's constraints for repair
 # The procedure above takes the place of the sign-off one, and each input's minimum delay is lowered by the
-# input hold margin of its clock, named by the SDC's reference variable, so that hold at the ports is
-# repaired for both references at once. A margin of 0 for every clock leaves the delays as written.
+# input hold margin of its clock, named by the SDC's reference variable, or by the margin of the first port
+# pattern that its line names, so that hold at the ports is repaired for both references at once. A margin of 0
+# for every clock leaves the delays as written, and then no port margin applies.
 proc flat_reference_constraints {sdc {margins ""}} {
-  if {$margins eq ""} { set margins $::input_hold_margins }
+  set port_margins {}
+  if {$margins eq ""} {
+    set margins $::input_hold_margins
+    if {[info exists ::input_hold_port_margins]} { set port_margins $::input_hold_port_margins }
+  }
   set source [open $sdc]
   set text [read $source]
   close $source
   set hook "source /opt/signoff/sdc.tcl"
   if {[string first $hook $text] < 0} { error "flat reference: $sdc does not source the sign-off procedures" }
   set lowered 0
-  dict for {reference margin} $margins {
-    incr lowered [regsub -all -line "^(set_input_delay \\{\\*\\}\\\$$reference -min )0 " $text "\\1[expr {-$margin}] " text]
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^set_input_delay \{\*\}\$(\w+) -min 0 (.*)$} $line -> reference ports] && [dict exists $margins $reference]} {
+      set margin [dict get $margins $reference]
+      foreach {pattern port_margin} $port_margins {
+        if {[string first $pattern $ports] >= 0} {
+          set margin $port_margin
+          break
+        }
+      }
+      set line "set_input_delay {*}\$$reference -min [expr {-$margin}] $ports"
+      incr lowered
+    }
+    lappend lines $line
   }
   if {!$lowered} { error "flat reference: no minimum input delay of 0 in $sdc" }
   set file $::build/flat_reference.sdc
   set target [open $file w]
-  puts -nonewline $target [string map [list $hook "$hook\nsource flow/dittany_vrf/flat_reference.tcl"] $text]
+  puts -nonewline $target [string map [list $hook "$hook\nsource flow/dittany_vrf/flat_reference.tcl"] [join $lines \n]]
   close $target
   return $file
 }

@@ -26,7 +26,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/congestion.rpt

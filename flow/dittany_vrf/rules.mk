@@ -35,7 +35,7 @@ build/$(top)/scan.inputs: build/$(top)/power.odb flow/scan.tcl $(top_settings) $
 build/$(top)/scan.odb: build/$(top)/scan.inputs
 	$(call layout,$(top),flow/scan.tcl,scan)
 
-build/$(top)/place.inputs: build/$(top)/scan.odb flow/place.tcl flow/scan_enable.tcl flow/spares.tcl $(top_settings) $(top_flow_sdc) $(common) FORCE
+build/$(top)/place.inputs: build/$(top)/scan.odb flow/place.tcl flow/stitch.tcl flow/scan_enable.tcl flow/spares.tcl $(top_settings) $(top_flow_sdc) $(common) FORCE
 	$(stamp)
 build/$(top)/place.odb: build/$(top)/place.inputs
 	$(call layout,$(top),flow/place.tcl,place)

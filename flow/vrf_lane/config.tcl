@@ -60,6 +60,9 @@ set spare_reach 18.0
 set scan_chains {clk {0 1 2 3 4}}
 set scan_chain_limit 1200
 set scan_strip 1.08
+# Chains take flops in units under one clock gate, and a gate's larger group in units of this size.
+set scan_unit 16
+set scan_unit_strip 3.24
 
 # scan_en tree
 set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
@@ -82,7 +85,7 @@ set bank_clock_window 15
 
 # repair after the tree
 set cts_setup_margin 20
-set hold_margin 10
+set hold_margin 13
 
 # fill
 # Each threshold has its own implant, so each gets fill cells of its own flavour.

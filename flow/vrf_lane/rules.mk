@@ -20,7 +20,7 @@ build/$(lane)/scan.inputs: build/$(lane)/power.odb flow/scan.tcl $(lane_settings
 build/$(lane)/scan.odb: build/$(lane)/scan.inputs
 	$(call layout,$(lane),flow/scan.tcl,scan)
 
-build/$(lane)/place.inputs: build/$(lane)/scan.odb flow/place.tcl flow/scan_enable.tcl flow/spares.tcl $(lane_settings) $(lane_flow_sdc) $(common) FORCE
+build/$(lane)/place.inputs: build/$(lane)/scan.odb flow/place.tcl flow/stitch.tcl flow/scan_enable.tcl flow/spares.tcl $(lane_settings) $(lane_flow_sdc) $(common) FORCE
 	$(stamp)
 build/$(lane)/place.odb: build/$(lane)/place.inputs
 	$(call layout,$(lane),flow/place.tcl,place)
