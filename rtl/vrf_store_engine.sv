@@ -43,20 +43,6 @@ module vrf_store_engine #(
   logic                    room;
   logic                    drain_ready;
   logic                    move;
-  logic                    move_taken;
-  logic                    move_held;
-  logic [1:0][1:0]         filled_taken;
-  logic [1:0][1:0]         filled_held;
-  logic                    drain_entry_taken;
-  logic                    drain_entry_held;
-  logic [1:0]              reserved_taken;
-  logic [1:0]              reserved_held;
-  logic                    valid_taken;
-  logic                    valid_held;
-  logic                    last_taken;
-  logic                    last_held;
-  logic [2:0]              moved_taken;
-  logic [2:0]              moved_held;
   logic                    port_take;
   logic [2:0]              moved_q;
   logic                    port_last_q;
@@ -135,52 +121,36 @@ module vrf_store_engine #(
     end
   end
 
-  // lsu_st_ready arrives late in the cycle, so it selects between the two outcomes of each update as the last
-  // step, and the control registers and the port gate see it through one multiplexer.
   assign drain_ready = filled_q[drain_entry_q] == 2'b11;
   assign port_take = lsu_st_valid && lsu_st_ready;
-  assign move_taken = drain_ready;
-  assign move_held = drain_ready && !lsu_st_valid;
-  assign move = lsu_st_ready ? move_taken : move_held;
-
-  // buffer state after a cycle with and without a move
-  always_comb begin
-    filled_taken = filled_q;
-    filled_held = filled_q;
-    if (move_taken) begin
-      filled_taken[drain_entry_q] = 2'b00;
-    end
-    if (move_held) begin
-      filled_held[drain_entry_q] = 2'b00;
-    end
-    if (arrive) begin
-      filled_taken[arrive_entry][arrive_half] = 1'b1;
-      filled_held[arrive_entry][arrive_half] = 1'b1;
-    end
-  end
-
-  assign drain_entry_taken = drain_entry_q ^ move_taken;
-  assign drain_entry_held = drain_entry_q ^ move_held;
-  assign reserved_taken = reserved_q + {1'b0, read && !read_half_q} - {1'b0, move_taken};
-  assign reserved_held = reserved_q + {1'b0, read && !read_half_q} - {1'b0, move_held};
+  assign move = drain_ready && (!lsu_st_valid || lsu_st_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       filled_q <= '0;
-      drain_entry_q <= 1'b0;
-      reserved_q <= 2'd0;
     end else begin
-      filled_q <= lsu_st_ready ? filled_taken : filled_held;
-      drain_entry_q <= lsu_st_ready ? drain_entry_taken : drain_entry_held;
-      reserved_q <= lsu_st_ready ? reserved_taken : reserved_held;
+      if (move) begin
+        filled_q[drain_entry_q] <= 2'b00;
+      end
+      if (arrive) begin
+        filled_q[arrive_entry][arrive_half] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_entry_q <= 1'b0;
-    end else if (read && read_half_q) begin
-      fill_entry_q <= !fill_entry_q;
+      drain_entry_q <= 1'b0;
+      reserved_q <= 2'd0;
+    end else begin
+      if (read && read_half_q) begin
+        fill_entry_q <= !fill_entry_q;
+      end
+      if (move) begin
+        drain_entry_q <= !drain_entry_q;
+      end
+      reserved_q <= reserved_q + {1'b0, read && !read_half_q} - {1'b0, move};
     end
   end
 
@@ -190,7 +160,7 @@ module vrf_store_engine #(
   // enable in its own, because behind it the builder clocked the register 36 ps after the spine's mean.
   vrf_clock_gate u_port_gate (
     .clk         (free_clk),
-    .enable      (lsu_st_ready ? move_taken && clock_enable : move_held && clock_enable),
+    .enable      (move && clock_enable),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -199,23 +169,19 @@ module vrf_store_engine #(
     lsu_st_data <= buffer_q[drain_entry_q];
   end
 
-  // port state after a cycle in which the beat is taken, or not
-  assign valid_taken = move_taken;
-  assign valid_held = lsu_st_valid || move_held;
-  assign last_taken = move_taken ? moved_q == 3'd7 : port_last_q;
-  assign last_held = move_held ? moved_q == 3'd7 : port_last_q;
-  assign moved_taken = moved_q + {2'd0, move_taken};
-  assign moved_held = moved_q + {2'd0, move_held};
-
   always_ff @(posedge clk) begin
     if (reset) begin
       lsu_st_valid <= 1'b0;
       port_last_q <= 1'b0;
       moved_q <= 3'd0;
     end else begin
-      lsu_st_valid <= lsu_st_ready ? valid_taken : valid_held;
-      port_last_q <= lsu_st_ready ? last_taken : last_held;
-      moved_q <= lsu_st_ready ? moved_taken : moved_held;
+      if (move) begin
+        lsu_st_valid <= 1'b1;
+        port_last_q <= moved_q == 3'd7;
+        moved_q <= moved_q + 3'd1;
+      end else if (port_take) begin
+        lsu_st_valid <= 1'b0;
+      end
     end
   end
 
