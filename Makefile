@@ -93,7 +93,8 @@ check-floorplan-top: build/$(top)/place.odb
 	$(call layout,$(top),scripts/check_floorplan.tcl,check_placed,CHECK_STAGE=place)
 	@grep -h "PASS\|FAIL\|OPEN" build/$(top)/check_start.log build/$(top)/check_placed.log
 
-# The check must refuse a lane whose pins face away from the spine, and a placed lane with one pin moved.
+# The check must refuse a lane whose pins face away from the spine, a placed lane with one pin moved, and a
+# placed lane with one scan chain cut.
 check-floorplan-test: build/$(lane)/place.odb
 	@if $(call layout,$(lane),scripts/check_floorplan.tcl,check_bad_case,CHECK_STAGE=place CHECK_DEF=tests/cases/lane_pins_west.def) 2>/dev/null; then \
 	  echo "check_floorplan passed tests/cases/lane_pins_west.def"; false; \
@@ -106,6 +107,12 @@ check-floorplan-test: build/$(lane)/place.odb
 	fi
 	@grep "^pin_table *FAIL .*ctl_mac_abuf" build/$(lane)/check_pin_moved.log
 	@echo "check_floorplan refused tests/cases/lane_pin_moved.awk, as it must"
+	@awk -f tests/cases/scan_chain_cut.awk build/$(lane)/place.def > build/$(lane)/chain_cut.def
+	@if $(call layout,$(lane),scripts/check_floorplan.tcl,check_chain_cut,CHECK_STAGE=place CHECK_DEF=build/$(lane)/chain_cut.def) 2>/dev/null; then \
+	  echo "check_floorplan passed tests/cases/scan_chain_cut.awk"; false; \
+	fi
+	@grep "^scan_chains *FAIL chain [0-9]* stops after" build/$(lane)/check_chain_cut.log
+	@echo "check_floorplan refused tests/cases/scan_chain_cut.awk, as it must"
 
 equiv-lane: build/$(lane)/place.odb
 	$(call equivalence,$(lane),build/$(lane)/place.v,$(lane_sources))

@@ -558,3 +558,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 3,394, 2,748, 3,425, 2,881
      - signoff-release-1-5.rst
+   * - 55
+     - all four levels
+     - floorplan check's ``scan_chains`` item, now following every chain from ``scan_in`` to ``scan_out``, on the placed and scan-stage DEFs of the 1.5 layouts: every scan flop on a chain at all four levels
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - scan-chain-check.rst

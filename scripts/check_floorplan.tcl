@@ -219,7 +219,7 @@ foreach term [$block getBTerms] {
 result routing_layers [expr {[llength $bad] ? "FAIL" : "PASS"}] \
   [expr {[llength $bad] ? [lindex $bad 0] : "signals on $signal_layers, pins at or below $top_layer"}]
 
-# scan chains: one clock domain each
+# scan chains: every scan flop on a chain from scan_in[n] to scan_out[n], one clock domain each
 # A flop's domain is the port that its clock comes from, through buffers, inverters and clock gates.
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -238,30 +238,174 @@ proc clock_root {net} {
   }
   return ""
 }
-set flops 0
-set tied 0
-set crossings 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  incr flops
-  set net [[$inst findITerm SI] getNet]
-  if {$net eq "NULL"} { incr tied; continue }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+
+# the scan pins that a net reaches through buffers and inverters
+# These are the SI pins of scan flops, the scan inputs of lanes and the scan_out ports. Other loads, such as
+# the functional fanout of a QN, end the search there.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} { lappend loads [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> number]} {
+        lappend loads [list lane $inst $number]
+      } elseif {[is_repeater $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
   }
-  if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} { incr tied; continue }
-  set own [clock_root [[$inst findITerm CLK] getNet]]
-  set source [clock_root [[$driver findITerm CLK] getNet]]
-  if {$own ne $source} { incr crossings }
+  return $loads
 }
-if {$flops == 0} {
+
+# the cell or port behind a scan input, past buffers and inverters
+proc scan_driver {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "nothing" }
+    foreach bterm [$net getBTerms] { return "port [$bterm getName]" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "nothing" }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} { return "[$inst getName] ([[$inst getMaster] getName] [[$driver getMTerm] getName])" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "more than 64 buffers"
+}
+
+# scan flops and spare flops
+# A spare is named spare_ROW_COLUMN_KIND and has the master that spare_set gives for that kind.
+proc is_spare {inst} {
+  if {![regexp {^spare_\d+_\d+_(\w+)$} [$inst getName] -> kind] || ![dict exists $::spare_set $kind]} { return 0 }
+  expr {[dict get $::spare_set $kind] eq [[$inst getMaster] getName]}
+}
+set scan_flops {}
+set plain {}
+set spares 0
+set tied 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF)} $master]} continue
+  if {[is_spare $inst]} {
+    incr spares
+  } elseif {[string match SDFH* $master]} {
+    lappend scan_flops $inst
+    if {[regexp {^(nothing|\S+ \(TIE)} [scan_driver [[$inst findITerm SI] getNet]]]} { incr tied }
+  } else {
+    lappend plain $inst
+  }
+}
+
+if {![llength $scan_flops]} {
   result scan_chains FAIL "no scan flops"
-} elseif {$tied == $flops} {
-  result scan_chains OPEN "$flops scan flops, none stitched yet, so clock domains along chains are not judged"
+} elseif {$stage eq "scan" && $tied == [llength $scan_flops]} {
+  result scan_chains OPEN "$tied scan flops, none stitched yet (scan inputs tied), so chains are not judged"
 } else {
-  result scan_chains [expr {$crossings ? "FAIL" : "PASS"}] \
-    "$flops scan flops, [expr {$flops - $tied}] stitched, $crossings links between clock domains"
+  # chains, each followed from its scan_in port
+  set chains {}
+  set on_chain {}
+  set lane_inputs {}
+  set crossings 0
+  set bad {}
+  set numbers {}
+  foreach term [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$term getName] -> number]} { lappend numbers $number }
+  }
+  foreach number [lsort -integer $numbers] {
+    set net [[$block findBTerm "scan_in\[$number\]"] getNet]
+    set count 0
+    set last ""
+    set lanes {}
+    set end ""
+    set where "scan_in\[$number\]"
+    while {$net ne "NULL"} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        lappend bad "chain $number [expr {[llength $loads] ? "forks" : "stops"}] after $where"
+        break
+      }
+      lassign [lindex $loads 0] kind object lane_chain
+      if {$kind eq "port"} {
+        set end [$object getName]
+        break
+      }
+      if {$kind eq "lane"} {
+        if {[dict exists $lane_inputs "[$object getName] $lane_chain"]} {
+          lappend bad "chain $number runs into [$object getName] chain $lane_chain a second time"
+          break
+        }
+        lappend lanes "[$object getName] chain $lane_chain"
+        dict set lane_inputs "[$object getName] $lane_chain" $number
+        set where "[$object getName] chain $lane_chain"
+        set last ""
+        set pin [$object findITerm "scan_out\[$lane_chain\]"]
+        set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+        continue
+      }
+      if {[dict exists $on_chain $object]} {
+        lappend bad "chain $number runs into [$object getName] of chain [dict get $on_chain $object]"
+        break
+      }
+      dict set on_chain $object $number
+      incr count
+      set domain [clock_root [[$object findITerm CLK] getNet]]
+      if {$last ne "" && $domain ne $last_domain} { incr crossings }
+      set last $object
+      set last_domain $domain
+      set where [$object getName]
+      set net [[$object findITerm QN] getNet]
+    }
+    if {$end eq "" && $net eq "NULL"} { lappend bad "chain $number is open after $where" }
+    if {$end ne "" && $end ne "scan_out\[$number\]"} { lappend bad "chain $number ends at $end" }
+    if {$count} { dict set chains $number $count }
+    set path {}
+    if {$count || ![llength $lanes]} { lappend path "$count flops" }
+    if {[llength $lanes]} { lappend path "through [join $lanes {, }]" }
+    puts "  chain $number: [join $path {, }], to [expr {$end eq "" ? "no port" : $end}]"
+  }
+
+  # scan inputs of lanes that no chain of the level reaches
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> lane_chain]} continue
+      if {![dict exists $lane_inputs "[$inst getName] $lane_chain"]} { lappend bad "[$inst getName] chain $lane_chain on no chain of the level" }
+    }
+  }
+
+  # flops on no chain, each with the driver of its scan input
+  set off {}
+  foreach flop $scan_flops {
+    if {[dict exists $on_chain $flop]} continue
+    lappend off $flop
+    puts "  off the chains: [$flop getName] ([[$flop getMaster] getName]), SI from [scan_driver [[$flop findITerm SI] getNet]]"
+  }
+  foreach flop $plain { puts "  not a scan flop: [$flop getName] ([[$flop getMaster] getName])" }
+  if {[llength $off]} { lappend bad "[llength $off] scan flops on no chain, first [[lindex $off 0] getName]" }
+  if {[llength $plain]} { lappend bad "[llength $plain] flops neither scan flops nor spares, first [[lindex $plain 0] getName]" }
+  if {$crossings} { lappend bad "$crossings links between clock domains" }
+
+  set summary "[dict size $on_chain] of [llength $scan_flops] scan flops on [dict size $chains] chains"
+  if {[dict size $chains]} { append summary " ([join [lmap {number count} $chains { expr {"$number: $count"} }] {, }])" }
+  if {[dict size $lane_inputs]} { append summary ", [dict size $lane_inputs] lane chains" }
+  append summary ", $spares spare flops off them, $crossings links between clock domains"
+  if {[llength $bad]} {
+    result scan_chains FAIL "[lindex $bad 0]; $summary"
+    foreach fault [lrange $bad 1 end] { puts "  $fault" }
+  } else {
+    result scan_chains PASS $summary
+  }
 }
 
 if {$failures} {
