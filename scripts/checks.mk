@@ -347,15 +347,21 @@ checks-1ghz:
 	$(MAKE) -k $(addprefix check-,$(grade_checks)) checks_dir=build/checks$(suffix)_1ghz bench_period=1.0 \
 	  flat_sdc=constraints/dittany_vrf.func_1ghz.sdc top_signoff=build/signoff/$(top)_1ghz lane_signoff=build/signoff/$(lane)_1ghz
 
-# gated bank against the ungated one, proved on the register file model
+# gated bank against the ungated one, proved on the register file model for the 64-word bank and the
+# derivative's 128-word bank
 .PHONY: check-bank_gate check-bank_gate-test
 
-bank_gate_seconds := 240
+bank_gate_proofs := proof proof_r64
 
-# $(call bank_gate_run,folder,tasks): the named tasks, with one result line at the end of folder/bank_gate.log
+# A failing run goes on to list every property that it breaks, which took 161 s for the derivative's proof of
+# the read gate on the write enable, so the refusal runs get a longer bound than the check.
+bank_gate_seconds := 240
+bank_gate_test_seconds := 480
+
+# $(call bank_gate_run,folder,tasks,seconds): the named tasks, with one result line at the end of folder/bank_gate.log
 # Only a status file that reads PASS for every task passes, so a time-out, an error or a missing tool fails.
 bank_gate_run = ( sby_status=0; start=$$SECONDS; rm -rf $(foreach task,$(2),$(1)/bank_gate_$(task)); \
-  timeout $(bank_gate_seconds) sby -f -j 4 --prefix $(1)/bank_gate tests/bank_gate/bank_gate.sby $(2) \
+  timeout $(3) sby -f -j 4 --prefix $(1)/bank_gate tests/bank_gate/bank_gate.sby $(2) \
     > $(1)/bank_gate.log 2>&1 || sby_status=$$?; \
   result=PASS; parts="exit status $$sby_status after $$((SECONDS - start)) s"; \
   [ $$sby_status = 0 ] || result=FAIL; \
@@ -368,10 +374,11 @@ bank_gate_run = ( sby_status=0; start=$$SECONDS; rm -rf $(foreach task,$(2),$(1)
 
 check-bank_gate:
 	@mkdir -p $(checks_dir)
-	@$(call verdict,bank_gate,$(checks_dir)/bank_gate.log,$(call bank_gate_run,$(checks_dir),proof reach))
+	@$(call verdict,bank_gate,$(checks_dir)/bank_gate.log,$(call bank_gate_run,$(checks_dir),$(bank_gate_proofs) reach reach_r64,$(bank_gate_seconds)))
 
 # The read gate enabled by write_enable and a gate without its latch must each fail an equality, and the write
-# gate's test enable tied high must fail the write clock, which is the only property that it breaks.
+# gate's test enable tied high must fail the write clock, which is the only property that it breaks. Every
+# case must fail the proofs of both bank sizes.
 bank_gate_cases := read_gate_on_write_enable:read_data_equal gate_without_latch:read_data_equal+memory_equal \
   write_test_enable_high:write_clock_exact
 check-bank_gate-test:
@@ -379,10 +386,14 @@ check-bank_gate-test:
 	  name=$${item%%:*}; expected=$${item#*:}; expected=$${expected//+/|}; \
 	  folder=$(checks_dir)/bank_gate_$$name; rm -rf $$folder && mkdir -p $$folder && cp -r rtl models tests $$folder; \
 	  patch -s -p1 -d $$folder < tests/cases/bank_gate_$$name.patch || exit 1; \
-	  if (cd $$folder && $(call bank_gate_run,.,proof)); then echo "bank_gate passed tests/cases/bank_gate_$$name.patch"; exit 1; fi; \
-	  failed=$$(grep -o "failed assertion bank_gate_proof\.[a-z_]*" $$folder/bank_gate.log | sed "s/.*\.//" | sort -u | paste -sd " "); \
-	  if ! grep -Eq "failed assertion bank_gate_proof\.($$expected) " $$folder/bank_gate.log; then \
-	    echo "bank_gate failed tests/cases/bank_gate_$$name.patch without failing $$expected: $$(tail -n 1 $$folder/bank_gate.log)"; exit 1; \
-	  fi; \
-	  echo "bank_gate refused tests/cases/bank_gate_$$name.patch, as it must, failing $$failed"; \
+	  if (cd $$folder && $(call bank_gate_run,.,$(bank_gate_proofs),$(bank_gate_test_seconds))); then echo "bank_gate passed tests/cases/bank_gate_$$name.patch"; exit 1; fi; \
+	  for task in $(bank_gate_proofs); do \
+	    failed=$$(grep "\[./bank_gate_$$task\] summary: *failed assertion" $$folder/bank_gate.log | \
+	      grep -o "failed assertion bank_gate_proof\.[a-z_]*" | sed "s/.*\.//" | sort -u | paste -sd " "); \
+	    if ! grep -Eq "\[./bank_gate_$$task\] summary: *failed assertion bank_gate_proof\.($$expected) " $$folder/bank_gate.log; then \
+	      echo "bank_gate $$task failed tests/cases/bank_gate_$$name.patch without failing $$expected: $$(tail -n 1 $$folder/bank_gate.log)"; exit 1; \
+	    fi; \
+	    echo "bank_gate $$task refused tests/cases/bank_gate_$$name.patch, as it must, failing $$failed"; \
+	  done; \
+	  tail -n 1 $$folder/bank_gate.log; \
 	done

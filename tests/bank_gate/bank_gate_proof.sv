@@ -1,18 +1,24 @@
-module bank_gate_proof (
-  input logic        step,
-  input logic        clk,
-  input logic        scan_en,
-  input logic        read_enable,
-  input logic [5:0]  read_address,
-  input logic        write_enable,
-  input logic [5:0]  write_address,
-  input logic [63:0] write_data
+module bank_gate_proof #(
+  parameter int REGISTERS = 32,
+  localparam int WORDS = 2 * REGISTERS,
+  localparam int ADDRESS_BITS = $clog2(WORDS)
+) (
+  input logic                    step,
+  input logic                    clk,
+  input logic                    scan_en,
+  input logic                    read_enable,
+  input logic [ADDRESS_BITS-1:0] read_address,
+  input logic                    write_enable,
+  input logic [ADDRESS_BITS-1:0] write_address,
+  input logic [63:0]             write_data
 );
 
   logic [63:0] gated_read_data;
   logic [63:0] ungated_read_data;
 
-  vrf_bank gated (
+  vrf_bank #(
+    .REGISTERS (REGISTERS)
+  ) gated (
     .clk           (clk),
     .scan_en       (scan_en),
     .read_enable   (read_enable),
@@ -23,7 +29,9 @@ module bank_gate_proof (
     .write_data    (write_data)
   );
 
-  vrf_bank_ungated ungated (
+  vrf_bank_ungated #(
+    .REGISTERS (REGISTERS)
+  ) ungated (
     .clk           (clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -36,17 +44,17 @@ module bank_gate_proof (
   // previous solver step
   // The script turns the flops on step into flops on the solver's own clock, so these hold the values of the
   // step before, while clk and the port clocks stay ordinary signals of the model.
-  logic        started = 1'b0;
-  logic        clk_before;
-  logic        scan_en_before;
-  logic        read_enable_before;
-  logic [5:0]  read_address_before;
-  logic        write_enable_before;
-  logic [5:0]  write_address_before;
-  logic [63:0] write_data_before;
-  logic        read_clk_before;
-  logic        write_clk_before;
-  logic [63:0] read_data_before;
+  logic                    started = 1'b0;
+  logic                    clk_before;
+  logic                    scan_en_before;
+  logic                    read_enable_before;
+  logic [ADDRESS_BITS-1:0] read_address_before;
+  logic                    write_enable_before;
+  logic [ADDRESS_BITS-1:0] write_address_before;
+  logic [63:0]             write_data_before;
+  logic                    read_clk_before;
+  logic                    write_clk_before;
+  logic [63:0]             read_data_before;
 
   always_ff @(posedge step) begin
     started <= 1'b1;
@@ -89,9 +97,9 @@ module bank_gate_proof (
     if (!started) assume (gated_read_data == ungated_read_data);
   end
 
-  for (genvar word = 0; word < 64; word++) begin : g_word
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
     always_comb begin
-      if (!started) assume (gated.g_regfile.u_regfile.memory[word] == ungated.u_regfile.memory[word]);
+      if (!started) assume (gated.g_regfile.u_regfile.memory[word] == ungated.g_regfile.u_regfile.memory[word]);
     end
   end
 
@@ -101,9 +109,9 @@ module bank_gate_proof (
     read_data_equal: assert (gated_read_data == ungated_read_data);
   end
 
-  logic [63:0] word_equal;
-  for (genvar word = 0; word < 64; word++) begin : g_memory
-    assign word_equal[word] = gated.g_regfile.u_regfile.memory[word] == ungated.u_regfile.memory[word];
+  logic [WORDS-1:0] word_equal;
+  for (genvar word = 0; word < WORDS; word++) begin : g_memory
+    assign word_equal[word] = gated.g_regfile.u_regfile.memory[word] == ungated.g_regfile.u_regfile.memory[word];
   end
 
   always_comb begin
@@ -122,10 +130,10 @@ module bank_gate_proof (
   end
 
   // writes
-  // One word at a free address, held for the trace, stands for all 64.
-  logic [5:0]  watched_address;
-  logic [63:0] watched_word;
-  logic [63:0] watched_word_before;
+  // One word at a free address, held for the trace, stands for all of them.
+  logic [ADDRESS_BITS-1:0] watched_address;
+  logic [63:0]             watched_word;
+  logic [63:0]             watched_word_before;
   assign watched_word = gated.g_regfile.u_regfile.memory[watched_address];
 
   always_ff @(posedge step) begin
@@ -144,6 +152,7 @@ module bank_gate_proof (
     if (started) begin
       cover (!scan_en && clk_rose && !write_enable_before && !read_enable_before);
       cover (!scan_en && watched_word != watched_word_before);
+      cover (!scan_en && watched_address[ADDRESS_BITS-1] && watched_word != watched_word_before);
       cover (!scan_en && read_address_before == watched_address && gated_read_data != read_data_before);
       cover (scan_en && write_clk_rose && !write_enable_before);
       cover (scan_en && watched_word != watched_word_before);

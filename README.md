@@ -44,7 +44,7 @@ The power goals are 16.0 / 18.8 mW (lane) and 70.0 / 82.3 mW (top) for the 32-re
 Power and drop figures are estimates, because the banks have a typical view only and count at the limits' figure on top of what their view states.
 With its banks at the schedule's bound of 1.68 mW at 1.0 GHz, the 32-register block's drop is 0.23% in the lane and 1.08% at the top, an analysis outside sign-off (run record Static drop at the schedule's bound).
 The table of runs lists every run, and run record Mutant survivors the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
-`make check-bank_gate` proves the gated 64 x 64 bank equal to the ungated one on the register file model, and `make check-mac` tests one multiply-accumulate cell against a reference model over every operand pair.
+`make check-bank_gate` proves the gated bank equal to the ungated one on the register file model, for the 64 x 64 bank and the derivative's 128 x 64 bank, and `make check-mac` tests one multiply-accumulate cell against a reference model over every operand pair.
 The derivative's top has the thinnest margins of the release: setup +20.9 ps at 1.0 GHz (flat +11.3 ps), on the store port's control behind `lsu_st_ready` as in the 32-register block, hold +7.9 ps at FF (flat +4.4 ps) on the load port's data inputs, and a static drop of 1.80% of its 2% share at 1.0 GHz, with 12 `VSS` and 21 `VDD` bumps over its core at its bump phase.
 The derivative's workload never reaches bank addresses 64 to 127, so its power figure reflects the lower half of each bank, and its bank power is the bound of twice the 64 x 64 figure.
 The bank ports are clocked about 50 ps ahead of the flops for their input hold, and they set the flat skew.
