@@ -222,8 +222,8 @@ The lane catches 29 of 30 and 18 of 20, and the top 27 of 30 and 17 of 20.
      - the product valid flag, or the accumulate enable of one cell, stuck at 1
      - as above; the step checks in ``make check-bound_checks``
    * - lane 29
-     - bit 30 of the first level's group generate stuck at 0 where the second level of one cell's prefix adder reads it
-     - no run of the bench tells it apart, and why its accumulations miss this carry was not traced; ``make check-mac``, a test of one cell against a reference model over every operand pair and the addend's carry boundaries, fails on it in 10,939 of 130,544 steps (``make check-mac-test``)
+     - the leaf generate of bit 30 stuck at 0 where the first level of one cell's prefix adder merges it
+     - no run of the bench tells it apart, and why its accumulations miss this carry was not traced; ``make check-mac``, a test of one cell against a reference model over every operand pair and the addend's carry boundaries, fails in 10,939 of 130,544 steps on the hand-made fault of ``make check-mac-test``, which is not this mutant (section Lane mutant 29 and the carry out of bit 30)
 
 Lane mutant 29 and the carry out of bit 30
 ------------------------------------------
@@ -320,8 +320,8 @@ The figures before are those of the release runs (Release runs of release 1.4), 
 The lane's survivors are now 105 and 109 of the control draw, and the top's are those of release 1.4.
 Gate-level runs and the 1.0 GHz configurations were not run after the change.
 
-The hand-made copy of mutant 29 that ``make check-mac-test`` patches in (``tests/cases/mac_generate_stuck.patch``) is wider than the drawn mutant.
-It clears the first level's group generate of bit 30 where the second level reads it, which also loses the carry when the addend's bits 30:28 are 001.
+The bad input of ``make check-mac-test``, ``tests/cases/mac_generate_stuck.patch``, is a hand-made fault of one bit of the prefix adder's carry tree and not the drawn mutant 29.
+It clears the first level's group generate of bit 30 where the second level reads it, where the drawn mutant clears only the leaf generate of bit 30 inside that group generate, so the fault also loses the carry when the addend's bits 30:28 are 001.
 The cell test of ``make check-mac``, run in the simulator, fails in 10,939 of 130,544 steps on the patched copy and in 8,011 on a scratch copy with the drawn mutant alone, so the figure in the table of release 1.4 belongs to the patch and not to the drawn mutant.
 
 Top of the derivative and the second-level generate
