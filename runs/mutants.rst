@@ -229,6 +229,7 @@ Lane mutant 29 and the carry out of bit 30
 ------------------------------------------
 
 Lane mutant 29 clears the generate of bit 30 at the leaves of the prefix adder where the first level merges it, in cell (1, 2).
+The term is read from the lane's mutated model and the cell from the sign-off's list of mutants (section Terms in the mutated models).
 The lane's mutant runs put the mutated lane in all four places, so the fault stands in cell (1, 2) of every lane, which computes C(4L + 1, 4g + 2) from A(4L + 1, k) and B(k, 4g + 2) at step k of group g.
 From bit 15 up the product's two rows are all ones and all zeros, so at bit 30 the adder adds the addend's bit 30 inverted and its bit 29.
 Bit 30 therefore generates exactly when the addend's bits 30:29 are 01 (0x20000000 to 0x3FFFFFFF and 0xA0000000 to 0xBFFFFFFF), whatever the product, and in that case the mutant loses the carry into bit 31 and inverts bit 31 of the sum.
@@ -322,7 +323,13 @@ Gate-level runs and the 1.0 GHz configurations were not run after the change.
 
 The bad input of ``make check-mac-test``, ``tests/cases/mac_generate_stuck.patch``, is a hand-made fault of one bit of the prefix adder's carry tree and not the drawn mutant 29.
 It clears the first level's group generate of bit 30 where the second level reads it, where the drawn mutant clears only the leaf generate of bit 30 inside that group generate, so the fault also loses the carry when the addend's bits 30:28 are 001.
-The cell test of ``make check-mac``, run in the simulator, fails in 10,939 of 130,544 steps on the patched copy and in 8,011 on a scratch copy with the drawn mutant alone, so the figure in the table of release 1.4 belongs to the patch and not to the drawn mutant.
+The cell test of ``make check-mac``, run in the simulator, fails in 10,939 of 130,544 steps on that patch and in 8,011 on ``tests/cases/mac_mutant_29.patch``, which makes the drawn mutant by hand as the lane's mutated model gives it, so the figure in the table of release 1.4 belongs to the patch and not to the drawn mutant.
+``make check-mac-test`` refuses both, and its run on commit 7cec77e with the second patch added gives::
+
+   mac FAIL 8011 of 130544 steps wrong
+   mac refused tests/cases/mac_mutant_29.patch, as it must
+   mac FAIL 10939 of 130544 steps wrong
+   mac refused tests/cases/mac_generate_stuck.patch, as it must
 
 Top of the derivative and the second-level generate
 ---------------------------------------------------
@@ -332,7 +339,7 @@ A copy of its mutant folder is kept in ``/var/cache/dittany/r64_top_mutants_1``.
 Its survivors are 1, 6, 13, 15 and 26.
 
 Mutant 26 clears the term ``previous_propagate[26] & previous_generate[24]`` of the second level (distance 2) of the prefix adder in cell (1, 0) of lane 2.
-The position was read from the mutated model, where the mutant's select gates the AND of the first level's group propagate of bit 26 and group generate of bit 24.
+The position is read from the top's mutated model, where the mutant's select gates the AND of the first level's group propagate of bit 26 and group generate of bit 24, and the cell from the sign-off's list of mutants (section Terms in the mutated models).
 From bit 16 up the adder adds the addend's bit n inverted and its bit n - 1, so bit n propagates when the addend's bits n and n - 1 are equal and generates when they are 0 and 1.
 The cleared term therefore loses the carry out of bit 26 exactly when the addend's bits 26:22 are 00001 to 00011 (0x00400000 to 0x00FFFFFF modulo 2^27), whatever the product.
 The sum then has bit 27 inverted, and in some cases bit 31 as well.
@@ -460,6 +467,50 @@ Its draw is that of the first run, and mutant 26 is caught by the tiles run.
 Its survivors are 1, 6, 13 and 15.
 The top's bench and coverage checks, its gate-level runs and the 1.0 GHz configurations were not run after the change.
 
+
+Terms in the mutated models
+---------------------------
+
+The sign-off's mutant check writes each level's mutated model flat into ``mutants/mutated.v``, with every mutant behind one bit of the select that ``signoff_select`` drives and with no names below the level's top.
+The terms of lane mutant 29 and of the derivative top's mutants 15 and 26 in the sections above were first read from these models with scripts that were never committed.
+``make mutant-terms`` (``scripts/mutant_terms.py``) now reads them.
+For each mutant it finds the one assignment that takes the mutant's select bit, follows its operands back to the propagate and generate vectors of an adder, and gives the (g, p) group that the mutant changes with the group that reads it, or the instance pin that reads it.
+It stops with an error when the model, the list or the select is missing, and exits with status 1 for a mutant that is not in the list or whose select bit is taken by no assignment or by more than one.
+
+It was run on the mutant folders of two runs made on commit 7cec77e, whose RTL and bench are those of release 1.5:
+
+- ``signoff run signoff/vrf_lane.toml --only mutants --out build/signoff/mutant_terms_lane``, 30 of 30 and 18 of 20 caught, in 124 s;
+- ``signoff run signoff/dittany_vrf_r64.toml --only mutants --out build/signoff/mutant_terms_r64 -D lane_model=rtl/vrf_lane_r64.sv``, 26 of 30 and 20 of 20 caught, in 344 s.
+
+The number, draw, change and verdict of every mutant in both lists equal those of the sign-off runs of release 1.5 (54 rows for the lane and 52 for the derivative's top), while the run named as the one that caught a mutant differs in 42 and 36 rows.
+``make mutant-terms mutant_terms_lane=build/signoff/mutant_terms_lane/mutants mutant_terms_top=build/signoff/mutant_terms_r64/mutants`` gives, for mutant 26 of the derivative's top::
+
+   mutant 26 (all, caught, test=tiles)
+     select: _21502_ = _02306_ & ~(_21639_[26])
+     _02306_ = _02204_ & _02195_
+     read by _02307_ = _02203_ | _21502_
+     stuck at 0: merge term p[26:25] & g[24:23]
+     in group generate [26:23]: level 2, position 26, distance 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - statement of this record
+     - what ``make mutant-terms`` gives
+   * - lane 29
+     - the leaf generate of bit 30 cleared where the first level merges it
+     - leaf generate of bit 30 stuck at 0 in group generate [30:29], level 1, position 30, distance 1
+   * - derivative top 26
+     - the term ``previous_propagate[26] & previous_generate[24]`` of the second level (distance 2) cleared
+     - merge term p[26:25] & g[24:23] stuck at 0 in group generate [26:23], level 2, position 26, distance 2
+   * - derivative top 15
+     - test enable stuck at 1 on the read gate of bank 1 of lane 1
+     - pin SE of ``u_lane1.u_lane.g_bank[1].u_bank.u_read_gate.u_icg``
+
+Every statement of the table is reproduced.
+The cell and the lane of each adder mutant are those of ``mutants.csv``, because the model keeps no names that could place the term, and the script does not check them.
+The copy of the first run's folder that the section on the derivative's top names was not found under ``/var/cache/dittany`` when these runs were made, so the first run's draw was not compared.
 
 Open items
 ----------

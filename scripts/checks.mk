@@ -66,17 +66,27 @@ check-mac:
 	@mkdir -p $(checks_dir)
 	@$(call verdict,mac,$(checks_dir)/mac.log,$(call mac_run,$(checks_dir)))
 
-# The cell with a hand-made fault of one bit of the prefix adder's carry tree must fail. The fault lies next to lane
-# mutant 29 of the sign-off's draw and is wider than it.
-mac_case := $(checks_dir)/mac_case
+# The cell must fail with lane mutant 29 of the sign-off's draw made by hand, and with a hand-made fault of one bit
+# of the prefix adder's carry tree next to that mutant and wider than it.
+mac_cases := mac_mutant_29 mac_generate_stuck
 check-mac-test:
-	@rm -rf $(mac_case) && mkdir -p $(mac_case) && cp -r rtl tests $(mac_case)
-	@patch -s -p1 -d $(mac_case) < tests/cases/mac_generate_stuck.patch
-	@if cd $(mac_case) && $(call verdict,mac,mac.log,$(call mac_run,.)); then \
-	  echo "mac passed tests/cases/mac_generate_stuck.patch"; false; \
-	fi
-	@grep -q "^mac FAIL" $(mac_case)/mac.log
-	@echo "mac refused tests/cases/mac_generate_stuck.patch, as it must"
+	@for case in $(mac_cases); do \
+	  folder=$(checks_dir)/$$case; rm -rf $$folder && mkdir -p $$folder && cp -r rtl tests $$folder; \
+	  patch -s -p1 -d $$folder < tests/cases/$$case.patch || exit 1; \
+	  if (cd $$folder && $(call verdict,mac,mac.log,$(call mac_run,.))); then echo "mac passed tests/cases/$$case.patch"; exit 1; fi; \
+	  grep -q "^mac FAIL" $$folder/mac.log || exit 1; \
+	  echo "mac refused tests/cases/$$case.patch, as it must"; \
+	done
+
+# the logic that the mutants of the mutant record change, read from the mutated models of sign-off runs, a
+# report for the run records
+# The models keep no names below the level's top, so the cell of each mutant is the one that mutants.csv gives.
+.PHONY: mutant-terms
+mutant_terms_lane ?= build/signoff/vrf_lane/mutants
+mutant_terms_top ?= build/signoff/dittany_vrf_r64/mutants
+mutant-terms:
+	@python3 scripts/mutant_terms.py $(mutant_terms_lane) 29
+	@python3 scripts/mutant_terms.py $(mutant_terms_top) 15 26
 
 # hold buffers by the endpoint class that they serve, a report for the run records
 .PHONY: hold-buffer-classes

@@ -69,6 +69,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make derive-pins` | the derivative's pin tables, drawn from the 32-register block's |
 | `make hold-buffer-classes` | the lane's hold buffers by the endpoint class that they serve |
 | `make timing-classes` | flat setup at SS and hold at FF by class of path, at both grades, from the sign-off runs' netlists and parasitics |
+| `make mutant-terms` | the adder terms and gate pins that the mutant record's mutants change, read from the mutated models of the sign-off runs |
 
 `build/` may be a link to a folder elsewhere; the Makefile creates it if it is missing.
 A stage runs again only when the contents of its inputs change.
