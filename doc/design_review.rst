@@ -457,8 +457,8 @@ Rows H1 to H5 come from the review of the derivative's limits, and rows R1 to R1
    * - R8
      - The interface issues a refused instruction when the completion queue has a free entry, the plan when its count and the instructions in flight are at most four.
      - low
-     - Not changed in this release; both blocks share the rule, and the bench checks that each refused instruction is reported exactly once.
-     - the bench's completions and isa runs
+     - The interface states the one rule that the RTL implements: a refused instruction issues at an edge that ends a cycle with at most four instructions outstanding, from their issue to the rise of their ``cmpl_valid`` (Dittany-VRF interface, Dispatch). The plan refers to it. Both blocks share the rule.
+     - the assertion ``queue_bound`` of the completion queue, and the bench's completions run, in which a probe in the simulator (not kept) saw 13 cycles with a refused instruction waiting while the completion queue had a free entry and 12 issues at exactly four outstanding; no check compares the edge at which a refused instruction issues with the rule
    * - R9
      - ``VREG_COUNT``'s reset column read 64 for both blocks, and ``ID``'s revision text stopped at release 1.3.
      - low

@@ -266,7 +266,9 @@ An instruction is taken at an edge at which ``disp_valid`` and ``disp_ready`` ar
 ``disp_ready`` is high while the four-entry dispatch queue has a free entry, apart from the reset and its settling cycles.
 Instructions leave the queue in order.
 The head of the queue issues when the scoreboard finds no conflict with older instructions in flight, and when an execution slot of its kind is free: two for ``TMMA`` and ``TMMA.T``, one for ``LOAD``, one for ``STORE``.
-A refused instruction issues when the completion queue has a free entry, and completes at once.
+A refused instruction at the head of the queue issues, and completes at once, at an edge that ends a cycle in which at most four instructions are outstanding.
+An instruction is outstanding from the edge at which it issues to the edge at which its ``cmpl_valid`` rises, so a finished instruction that waits in the completion queue counts as well as one in an execution slot.
+With two ``TMMA``, a ``LOAD`` and a ``STORE`` in flight and one finished instruction not yet reported, a refused instruction therefore waits although the completion queue has free entries.
 
 Ordering between instructions
 -----------------------------
@@ -489,7 +491,7 @@ Requests that meet
    * - several instructions finishing at one edge
      - each is reported once, in free order, within 8 cycles
    * - a run of refused instructions
-     - each issues when the completion queue has room and is reported once
+     - each issues by the rule under Dispatch and is reported once
    * - a completion and an AXI read of its counter at the same time
      - the read returns the count as stated under Control registers
    * - a ``CTRL`` write and read taken together

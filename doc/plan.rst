@@ -376,7 +376,7 @@ Completion queue
 
 Five entries, one for each instruction that can be in flight (two ``TMMA``, a ``LOAD``, a ``STORE`` and a refused one).
 Finishes are entered at the edge after they occur, in the fixed order ``TMMA`` contexts, ``LOAD``, ``STORE``, refused, and one entry leaves a cycle into the completion port register.
-A refused instruction issues only when the queue's count plus the instructions in flight is at most four.
+A refused instruction issues by the rule of the interface (Dittany-VRF interface, Dispatch), so the queue always has room for every finish.
 With at most five entries the largest lag from finish to report is 6 cycles.
 
 Crossbar and gather
