@@ -89,15 +89,17 @@ set spare_pitch {21.6 21.6}
 set spare_reach 20.5
 
 # after the tree
-set hold_margin 10
+# Hold falls by 3 to 4 ps from the repair on global routes to the extracted wires (buffer_q SI at 6.3 ps with
+# 10 ps of margin), so the margin is 13 ps, and the clk ports' raised by as much, which keeps their repair.
+set hold_margin 13
 # Repair refers the clk ports to a register near the flat mean arrival. At FF its early arrival lies about
 # 24 ps ahead of the top's sign-off reference, so their hold is repaired against an earlier launch already, and
 # their minimum input delays are raised by the general hold margin. A margin on top cost the 1.0 GHz load and
 # store port paths their setup in hold buffers. The axi_clk ports have the same reference in both.
-set input_hold_margins {clk_outside -10 axi_outside 10}
+set input_hold_margins {clk_outside -13 axi_outside 10}
 # The load port's registers are clocked ahead of the mean, so lsu_ld_data takes its hold delay from cheap delay
 # cells without cost to setup, and it is repaired to the general margin against the flat reference.
-set input_hold_port_margins {lsu_ld_ 2}
+set input_hold_port_margins {lsu_ld_ 0}
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

@@ -20,9 +20,13 @@ set south_band 21.6
 set scan_enable_branch_fanout 8
 
 # after the tree
-# With the 32-register top's margins the load port's data inputs came out at -0.7 ps of hold at FF in
-# sign-off (beat_q[190]), 2.3 ps under the flow's own view, so the clk ports take 5 ps more hold margin here.
+# With the 32-register top's margins of release 1.5 the load port's data inputs came out at -0.7 ps of hold at
+# FF in sign-off (beat_q[190]), 2.3 ps under the flow's own view, so the clk ports take 5 ps more hold margin
+# here. The derivative keeps the general margin of 10 ps: with the 32-register top's 13 ps its setup at
+# 1.0 GHz behind lsu_st_ready fell from 22.7 to 15.4 ps in the flow's view.
+set hold_margin 10
 set input_hold_margins {clk_outside -5 axi_outside 10}
+set input_hold_port_margins {lsu_ld_ 2}
 
 # bumps
 # The phase search over the derivative's outline brings every lane centre within 21.9 um of a bump of each
