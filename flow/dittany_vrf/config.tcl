@@ -48,7 +48,9 @@ set route_top_layer M7
 set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
 set scan_enable_leaf_fanout 24
 set scan_enable_branch_cell BUFx8_ASAP7_75t_R
-set scan_enable_branch_fanout 20
+# Branches of 20 left the port buffer's net 0.325 ns of slew at SS at two branch buffers (limit 0.32 ns) once
+# the spine's placement changed in 1.6; branches of 8 add a level, as in the derivative.
+set scan_enable_branch_fanout 8
 set scan_enable_trunk_cell BUFx12f_ASAP7_75t_R
 
 # clock tree
