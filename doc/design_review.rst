@@ -474,3 +474,54 @@ Rows H1 to H5 come from the review of the derivative's limits, and rows R1 to R1
      - low
      - They cite by title.
      - none
+
+Release 1.6: hold-buffer recovery
+---------------------------------
+
+The recovery plan (Dittany-VRF plan, section Hold-buffer recovery) was read by a reader who had only the requirements, the interface, the integration notes and that section, ran nothing, and worked five cases through them: a chain that crosses gate groups at its end, shift to functional and back, a stalled store port with ``lsu_st_ready`` falling in each cycle of a beat, the load port at the contract's earliest and latest arrival, and reset in mid-traffic.
+It reported the faults below and found none in the other steps of those cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The integration notes give the lane's scan pins the 570 ps of the link pins at both grades, while the block's scan ports have 588 ps (500 ps at 1.0 GHz) and reach the lane pins through buffers, so the stated lane scan-pin slack does not follow at 1.0 GHz.
+     - high
+     - Not changed in 1.6. The scan pins carry data only in the shift mode, at 100 MHz, where the chains across the lane pins are timed flat in both directions; the functional-mode budgets of those pins time paths that the functional mode never captures. The notes' figures are left as stated and the mismatch is listed as open.
+     - flat timing's shift-mode items (``make check-flat_timing``), which cross every lane scan pin
+   * - K2
+     - The plan called the store port register both gated and clocked from the free clock.
+     - medium
+     - It is clocked from the free clock through a gate of its own, ``u_store.u_port_gate``; the plan says so.
+     - the top's equivalence check
+   * - K3
+     - The plan took port budgets from the mean over the port registers, the integration notes from the mean over the block's registers, and argued that moving the whole band would move that mean with it.
+     - medium
+     - The plan names the top's registers (top's sign-off) and both levels (flat timing) as the reference, as the notes do, and gives the cost of moving the band: its output registers would need the hold delay that its inputs save.
+     - sign-off's port-skew items at both grades
+   * - K4
+     - The clock contract gave about 420 to 500 ps of insertion for both clocks where its own table read 440.7 to 518.5 ps.
+     - medium
+     - The contract states the 1.6 figures at both grades from the sign-off runs and the flat skew check.
+     - ``make check-clock_skew`` at both grades
+   * - K5
+     - A dispatch, a load beat or a store beat can be taken at edge A + 1, at which the reset acts, and is then discarded, while the requirements say that no port accepts a transfer while the logic behind it is in reset.
+     - medium
+     - Not changed in 1.6: the bench is locked and the function of release 1.5 stays. The interface states that such a transfer is discarded. Clearing the ready and valid outputs from the sampled ``rst_n`` is left to a release that may change the bench.
+     - the bench's reset-in-traffic runs, which check the stated outcome
+   * - K6
+     - The flow leaves ``scan_en`` free in the functional repair, where it has no delay, so the clock gates' test-enable pins have no constrained path there.
+     - low
+     - Not changed: with ``scan_en`` free and without a delay its paths start untimed and end at no endpoint, the flow's check of unconstrained endpoints passes, and the freed scan multiplexers let the hold repair see the shift links. Sign-off holds ``scan_en`` in each mode and times the shift mode with its own constraints.
+     - the flow's endpoint check at placement and sign-off's ``constrained`` check in both modes
+   * - K7
+     - One trial of the store engine's gate was given as 40 ps and as 30 ps ahead of the mean.
+     - low
+     - It was set for 30 ps and landed 40 ps ahead; the plan says so.
+     - run record Layout of release 1.6

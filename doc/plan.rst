@@ -583,7 +583,7 @@ Every clock gate's test enable is ``scan_en``.
 
 ``scan_en`` reaches its sinks through a planned buffer tree at each level, built after global placement.
 The sinks are halved by position across their longer side until no group holds more than 24, and each group gets a BUFx4 at its centre.
-Those buffers are grouped the same way, at most 8 to a BUFx8 in a lane and 20 at the top, until the port buffer, a BUFx12f, drives the rest.
+Those buffers are grouped the same way, at most 8 to a BUFx8 (20 at the top until release 1.6), until the port buffer, a BUFx12f, drives the rest.
 The lane took 16 to a branch until release 1.4, whose wider lane left the port buffer's net to the branches 0.396 ns of slew at SS, against a limit of 0.32 ns.
 Each lane's ``scan_en`` pin has a BUFx4 of its own beside it, which joins the top's grouping like a leaf buffer.
 A lane's tree is then 4 buffers deep and the top's 3 deep to every sink and lane pin, so a lane flop sits 7 buffers below the port.
@@ -1063,3 +1063,78 @@ Since the freeze the lane assertion ``strip_landing`` has changed, for the count
 For release 1.2 the bank wrapper clocks each port through a gate of its own, because the 1.1 sign-off's power report put 13.76 of the lane's 22.91 mW on the banks' clock pins (run record Bank clock gates and spare cells (release 1.2)).
 Release 1.3 left the frozen RTL as it was, so that it rebuilt the 1.2 layouts, and kept its change of the control registers as a patch, requested as a change of the interface.
 Release 1.4 folds that patch into the RTL and retimes it for the 1.0 GHz grade, for the shortfall of the 1.3 layouts at that clock (section The 1.0 GHz grade): the load port register's enable, the store port register's clock gate and the carry-save multiplier.
+
+Hold-buffer recovery
+--------------------
+
+Release 1.6 recovers the hold buffers of both blocks at their causes and keeps the function, the outlines, the pin tables and every limit of release 1.5.
+In the 1.5 layouts hold buffers take 6.8% of the 32-register top's standard-cell area and 4.3% of its lane's (6.2% and 4.4% in the derivative), and the thinnest setup path at 1.0 GHz runs from ``lsu_st_ready`` to the store port's clock gate.
+The classes and their causes are those of the run record Hold buffers by class, release 1.5, which gives the worst path of each large class at FF with the clock arrivals at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, 32-register block
+     - share
+     - cause
+     - change
+   * - lane, SI of ``strip``, ``a_buffer``, accumulators, write-back
+     - 2.6% of the lane
+     - chains stitched by location cross clock-gate groups at most links, and neighbours under different gates share only the clock path near the root
+     - chains ordered by gate group
+   * - top, ``u_store.lsu_st_data`` SI
+     - 1.1% of the top
+     - as above
+     - as above
+   * - top, ``u_load.beat_q`` D
+     - 2.1% of the top
+     - ``lsu_ld_data`` at a minimum input delay of zero, counted from the mean arrival, into registers clocked at or after it, with the early and late derates of both clock paths in full
+     - the load engine's registers clocked ahead of the mean
+   * - top, ``u_crossbar.spine_in`` D
+     - 1.3% of the top
+     - the 5% derates on the H-tree's arms between the root and two taps
+     - delay cells in place of buffers
+   * - lane, ``down_link`` D
+     - 1.1% of the lane
+     - as above, in the lane's input delays
+     - delay cells in place of buffers
+
+Scan chains
+^^^^^^^^^^^
+
+A chain now takes its flops in units that share a clock gate, at most 16 flops a unit, and a gate's larger group is cut into units along a snake through its own flops.
+The units are sorted by height and cut into bands of equal flop count, one a chain, and each band is run west through its lower half and east through its upper half, as before, so that both ends of a chain stay near its pins.
+Neighbours in a unit share a gated branch of the tree, whose skew is a few picoseconds, so their link needs no hold delay.
+A chain crosses a gate group only between units, about 620 times in a lane of 4,463 flops against 2,872 times in release 1.5, and most of those links join gates on one leaf buffer.
+Chain lengths stay within a unit of each other.
+The shift mode times the same links with every gate open through its test enable, so it sees the same clock paths as the functional mode, and the repair of both modes (``scan_en`` is left free in the flow) closes its hold with the remaining delay cells.
+
+Delay cells
+^^^^^^^^^^^
+
+The cell list bars every cell named ``*xp*``, which takes the kit's hold buffers HB1xp67 to HB4xp67 with it.
+Hold repair alone may now use them, because they give several times the delay of a BUFx2 for 80 to 140% of its area, and setup repair and synthesis still may not.
+This is what the links between lanes and spine get: the H-tree keeps its four taps, as the requirements ask, and their derate is paid with the cheapest delay.
+An HB4xp67 has about 105 ps of delay at SS, so a delay cell at a register's data pin costs that path's setup more than a buffer did, and hold repair is left to put them where setup allows.
+
+The south band in the clock schedule
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Port budgets count from the mean clock arrival at the registers, taken over the top's own registers in the top's sign-off and over both levels in flat timing, and the registers on port paths must lie within 5% of the period (50 ps at 1.0 GHz) of the mean, as row G2 of the design review keeps them.
+Inside that window, an input register clocked early needs less hold delay and an output register clocked late needs less, while the budgets, 590 ps of 1000 at the load and store ports, leave both setup to spare.
+The load and store engines therefore get a clock gate each on the load-store enable, where release 1.5 had one, and the top's clock tree stage hangs the load engine's gate on the net of the spine's tree from which its 268 registers come nearest 35 ps ahead of the spine registers' mean at SS, with delay cells in front of its clock pin where that net is too early.
+The load registers then land about 33 ps ahead of the port registers' mean at SS, inside the 50 ps window, and ``lsu_ld_data`` is repaired to the general hold margin against the flat reference.
+The store engine stays at the mean, because its buffer feeds the store port register, which is clocked from the free clock through a gate of its own: with the store engine's gate set for 30 ps ahead of the mean, which landed 40 ps ahead, that register's data pins took 754 hold buffers.
+The band as a whole could move early only as far as the window allows, and its output registers (the store port, ``lsu_st_valid``, ``lsu_ld_ready``, the completion port) would then need the hold delay that its inputs save, so only the load engine moves.
+
+The clock contract of the integration notes keeps its form: insertion and skew in the ``clk`` domain at SS, with the load port's registers inside the spread that it states, and the figures of the 1.6 layouts at both grades.
+
+The store port's control
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``lsu_st_ready`` arrives 590 ps into the 1000 ps cycle and reaches the store port's clock gate, the completion unit's gates behind the store's finish, and the store control registers.
+The store port's gate sits high in the spine's tree, about 190 ps ahead of the mean at SS, because 256 registers hang below it, and its enable check takes about 67 ps, so the path has about 120 ps of logic to spare.
+The registers behind ``lsu_st_ready`` are clocked at the mean, so its minimum delay of zero asks for hold delay on the same nets.
+Three changes were tried on the 1.0 GHz layouts: ``lsu_st_ready`` as the last select of each control register, which synthesis folded back into the logic and which fanned it out to every control register; the store engine's gate set for 30 ps ahead of the mean (40 ps as built), which cost the store port register 754 hold buffers; and a gate for each quarter of the store port register, which moved the thinnest path to the completion unit.
+None gave the 30 ps that release 1.6 aims at, so the store engine's RTL is that of release 1.5 and what the interface specifies at the store port is unchanged.
+A fix at the cause would take ``lsu_st_ready`` off the clock gates' enables, which changes when the completion unit sees a store finish and so the function, and is left to a release that may change the bench.
