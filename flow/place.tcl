@@ -51,6 +51,15 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect
+
+# spare sets held where they stand
+# The lane's tree stage places its cells again where it finds the tracks crowded, which took its spare sets up
+# to 40 um from their plan in 1.6.
+if {[info exists lock_spares] && $lock_spares} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -55,6 +55,7 @@ set spare_set {
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_pitch {14.4 13.5}
 set spare_reach 18.0
+set lock_spares 1
 
 # scan chains: the chain numbers of each clock source
 set scan_chains {clk {0 1 2 3 4}}
