@@ -26,6 +26,9 @@ set scan_enable_branch_fanout 8
 # 1.0 GHz behind lsu_st_ready fell from 22.7 to 15.4 ps in the flow's view.
 set hold_margin 10
 set input_hold_margins {clk_outside -5 axi_outside 10}
+# The load engine's control registers (taken_q) came 51.8 ps ahead of the port registers' mean at SS with the
+# 32-register top's lead of 35 ps, over the 50 ps limit of 1.0 GHz.
+set early_gates {u_spine.u_load_gate.u_icg 20}
 set input_hold_port_margins {lsu_ld_ 2}
 
 # bumps
