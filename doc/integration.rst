@@ -121,18 +121,19 @@ Clocks
    * - ``clk``
      - 850 MHz, 1176 ps, or 1.0 GHz, 1000 ps
      - 100 MHz
-     - 440.7 to 518.5 ps over 20,991 registers, the 16 banks first
-     - 77.7 ps (limit 100 ps); 80.4 ps in 1.3
+     - 440.6 to 532.9 ps over 20,991 registers, the 16 banks first (release 1.6)
+     - 92.3 ps (limit 100 ps); 77.7 ps in 1.5
    * - ``axi_clk``
      - 425 MHz, 2352 ps, or 500 MHz, 2000 ps
      - 100 MHz
-     - 485.4 to 499.5 ps over 229 registers
-     - 14.1 ps
+     - 478.4 to 503.0 ps over 229 registers
+     - 24.6 ps
 
 ``axi_clk`` is divided from ``clk`` by the core, and every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``.
 The block times the two as one synchronous system with the uncertainty of its constraints, 35 ps for setup and 8 ps for hold.
 The core must therefore deliver both clocks to the block's ports in phase, with an error that fits inside that uncertainty.
-The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 420 to 500 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
+The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 440 to 535 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
+Since release 1.6 the load engine's registers are clocked about 30 ps ahead of the spine's mean, inside the spread above, and port delays still count from the mean arrival at the block's registers (section Port budgets).
 
 Port budgets
 ------------
@@ -246,7 +247,7 @@ The flat check times the paths from it in the shift mode, as an input of ``clk``
 
 A change of ``scan_en`` is therefore timed at the shift frequency only, and the tester must switch it while both clocks run at 100 MHz or are stopped.
 
-.. list-table:: Scan chains (scan chain reports of the release 1.4 layouts)
+.. list-table:: Scan chains (stitching reports of the release 1.6 layouts; 64-register derivative in brackets)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bit
@@ -256,19 +257,17 @@ A change of ``scan_en`` is therefore timed at the shift frequency only, and the 
    * - 5L to 5L + 4, L = 0 to 3
      - chains 0 to 4 of lane L
      - ``clk``
-     - 892, 893, 892, 893, 893
-   * - 20
+     - 891, 895, 895, 892, 890 (895, 886, 904, 895, 891)
+   * - 20 to 23
      - spine
      - ``clk``
-     - 780
-   * - 21 to 23
-     - spine
-     - ``clk``
-     - 781 each
+     - 778, 782, 783, 780 (796, 795, 804, 799)
    * - 24
      - spine, the ``axi_clk`` registers
      - ``axi_clk``
-     - 229
+     - 229 (229)
+
+Since release 1.6 a chain takes its flops in units that share a clock gate, so its length follows the units and differs from its neighbours' by up to 18 flops.
 
 The order of the flops and those that hold their value inverted are listed in ``build/vrf_lane/scan_chains.tsv`` and ``build/dittany_vrf/scan_chains.tsv``, which the scan stage of the flow writes.
 The own check ``scan_shift`` shifts a pattern through all 25 chains of the final netlists and finds each back after exactly its length.
@@ -490,7 +489,7 @@ The derivative's lane clock pin is at y = 73.98 um, the middle of its east edge,
 The supply pins are the M9 straps, and the static drop holds for the block placed on the core's bump array at the derivative's own phase.
 
 The derivative's clock contract is that of the 32-register block with its own insertion: from port to register at SS, ``clk`` takes 493.2 to 560.0 ps over 21,094 registers with 66.7 ps of skew, and ``axi_clk`` 540.2 to 546.7 ps over 229 registers with 6.6 ps (``make check-clock_skew`` with ``VARIANT=r64``, run record Sign-off runs of release 1.5).
-The core's clock tree must count about 500 to 560 ps of insertion for the derivative, where the 32-register block takes about 420 to 500 ps, and must still deliver both clocks in phase.
+The core's clock tree must count about 500 to 560 ps of insertion for the derivative, where the 32-register block takes about 440 to 535 ps, and must still deliver both clocks in phase.
 Its static drop, 1.54% at 850 MHz and 1.80% at 1.0 GHz at the top and 0.12% and 0.14% in the lane, holds only at its own bump phase.
 
 Hand-off files

@@ -24,9 +24,165 @@ Every release is rebuilt from its own commit, with an empty build folder, by the
    * - 1.4
      - 446979c
      - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
+   * - 1.5
+     - c574ecb
+     - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
+   * - 1.6
+     - fb1521b
+     - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
 
 A checkout of an earlier commit needs the installed tools of its own tools/README.rst.
 Releases 1.0 to 1.3 are built for 850 MHz alone.
+
+Release 1.6
+-----------
+
+Release 1.6 recovers the hold buffers of both blocks at their causes: scan chains ordered by clock-gate unit, delay cells for hold, and the load engine's registers clocked ahead of the mean (Dittany-VRF plan, section Hold-buffer recovery).
+The function, the outlines, the pin tables and every limit are those of release 1.5, and the bench of release 1.5 is locked.
+``make signoff`` in a clean checkout of commit a5df26e gave SIGNOFF PASS in seven configurations, and the derivative's top failed the port skew at 1.0 GHz; commit e46b562 changes the derivative's top alone, and its runs, the hand-off and the release runs follow in that checkout (run record Sign-off runs of release 1.6).
+Until they pass, release 1.5 is the released design.
+
+Changes
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+   * - scan chains take their flops in units that share a clock gate
+     - neighbours on a chain share a gated branch of the tree, so their links need no hold delay (SI hold buffers of the lane 1,085 to 137, of the top 559 to 103)
+   * - hold repair may use the delay cells HB1xp67 to HB4xp67
+     - the most delay for the area, for the derate between lanes and spine, which the H-tree's four taps keep (Dittany-VRF plan, section Hold-buffer recovery)
+   * - the load and store engines have a clock gate each, and the load engine's registers are clocked about 30 ps ahead of the spine's mean
+     - ``lsu_ld_data`` at a minimum input delay of zero needed hold delay on every bit while ``beat_q`` was clocked at the mean
+   * - the flat reference takes a hold margin for each port pattern, and ``lsu_ld_*`` is repaired to the general margin
+     - the load port's registers take their delay without cost to setup
+   * - the 32-register top's hold margin is 13 ps, with the ``clk`` ports' raise of 13 ps; the lane's is 13 ps
+     - hold at FF no lower than in release 1.5
+   * - the 32-register top's ``scan_en`` branches take 8 buffers, as the derivative's
+     - slew at two branch buffers (0.3248 ns against 0.32 ns) in the first sign-off of the 1.6 top
+   * - the floorplan check follows every chain from ``scan_in`` to ``scan_out`` and names the spare flops off them
+     - it counted a flop behind a buffer as unstitched and passed whatever that count was (run record Scan chains in the floorplan check)
+   * - ``make check-bank_gate`` proves the gated 128 x 64 bank of the derivative as well as the 64 x 64 bank
+     - the derivative's bank had no proof
+   * - ``make mutant-terms`` reads the terms of the mutants from the mutated models
+     - the mutant record rested on scripts that were not committed
+   * - the interface states the one rule by which a refused instruction issues, the RTL's, and the plan refers to it
+     - row R8 of the design review
+   * - ``make signoff`` records its runs' figures, and ``make hold-buffer-classes`` reports both levels
+     - ``make release`` holds its runs to the figures of the same checkout
+
+Against release 1.5
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Sign-off runs and own checks; 850 MHz / 1.0 GHz where they differ; the derivative's top at a5df26e
+   :header-rows: 1
+
+   * - item
+     - 32 registers, 1.5
+     - 32 registers, 1.6
+     - 64 registers, 1.5
+     - 64 registers, 1.6
+   * - hold buffers, lane, top, flat
+     - 4.3%, 6.8%, 4.7%
+     - 1.1%, 3.0%, 1.4%
+     - 4.4%, 6.2%, 4.7%
+     - 1.5% (class report), 2.9% (class report), not run
+   * - lane setup at SS
+     - +182.9 / +94.5 ps
+     - +184.3 / +108.3 ps
+     - +159.8 / +83.8 ps
+     - +183.7 / +94.5 ps
+   * - lane hold at SS, FF
+     - +36.8, +12.3 ps
+     - +42.3, +12.7 ps
+     - +37.3, +12.5 ps
+     - +53.7, +18.1 ps
+   * - top setup at SS
+     - +131.2 / +17.4 ps
+     - +106.4 / +3.1 ps
+     - +109.5 / +20.9 ps
+     - +119.0 / +21.5 ps
+   * - top hold at SS, FF
+     - +38.5, +11.0 ps
+     - +33.3, +11.5 ps
+     - +31.1, +7.9 ps
+     - +25.2, +9.0 ps
+   * - flat setup at SS
+     - +119.8 / +27.4 ps
+     - +120.9 / +18.8 ps
+     - +99.7 / +11.3 ps
+     - not run
+   * - flat hold at SS, FF
+     - +36.9, +11.0 ps
+     - +24.7, +11.5 ps
+     - +31.2, +4.4 ps
+     - not run
+   * - flat ``clk`` skew, insertion at SS
+     - 77.7 ps, 440.7 to 518.5 ps
+     - 92.3 ps, 440.6 to 532.9 ps
+     - 66.7 ps, 493.2 to 560.0 ps
+     - not run
+   * - port skew at SS, top
+     - 13.4 ps
+     - 32.9 ps
+     - 18.1 ps
+     - 51.8 ps, fails at 1.0 GHz
+   * - tap spread at SS
+     - 1.0 ps
+     - 0.3 ps
+     - 0.2 ps
+     - not run
+   * - SLVT, lane, top, flat
+     - 0.0%, 3.7%, 0.8%
+     - 0.1%, 3.6%, 0.8%
+     - 0.0%, 5.0%, 1.1%
+     - not run
+   * - standard-cell power at TT, lane: clock, sequential, combinational
+     - 1.495, 1.099, 1.268 mW
+     - 1.522, 1.101, 1.230 mW
+     - 1.707, 1.107, 1.313 mW
+     - 1.699, 1.119, 1.300 mW
+   * - standard-cell power at TT, top: clock, sequential, combinational
+     - 1.456, 2.143, 1.073 mW
+     - 1.508, 2.143, 0.981 mW
+     - 1.780, 2.188, 1.166 mW
+     - 1.807, 2.191, 1.083 mW
+   * - power on the workload at TT, block
+     - 48.65 / 56.85 mW
+     - 48.57 / 56.76 mW
+     - 69.38 / 81.25 mW
+     - 69.30 / 81.15 mW
+   * - idle power at TT, share of full load
+     - 2.6% / 2.6%
+     - 2.4% / 2.4%
+     - 2.3% / 2.3%
+     - not run
+   * - static drop, lane, top
+     - 0.17% / 0.20%, 0.86% / 1.00%
+     - 0.17% / 0.20%, 0.86% / 1.00%
+     - 0.12% / 0.14%, 1.54% / 1.80%
+     - 0.15% / 0.17%, 1.54% / 1.80%
+   * - cells placed, cell area, lane
+     - 19,738, 3,394.0 um2
+     - 18,553, 3,278.5 um2
+     - 20,052, 3,425.1 um2
+     - 19,126, 3,339.7 um2
+   * - cells placed, cell area, top
+     - 20,262, 2,748.1 um2
+     - 19,176, 2,624.6 um2
+     - 21,076, 2,881.5 um2
+     - 20,529, 2,789.8 um2
+   * - mutants, lane, top
+     - 30 and 18, 27 and 17
+     - 30 and 18, 27 and 17
+     - 30 and 16, 26 and 20
+     - 30 and 16, 26 and 20
+
+Targets not met, each after more than three attempts (run record Layout of release 1.6): setup at 1.0 GHz of at least +30 ps at the top and flat, whose best figure in the 32-register top was +36.5 ps on a layout that failed the port skew and is +3.1 ps on the signed-off one; a lower clock class of standard-cell power, which rose by 2 to 4% with the second gated tree and the longer spine root, while the total fell.
+The derivative's top of release 1.5 had no scan flop off its chains: the old count read 285 flops behind repair buffers as unstitched (run record Scan chains in the floorplan check).
+The open items of the locked bench stay: the derivative's workload never reaches bank addresses 64 to 127, the derivative top's survivors 1, 6, 13 and 15 are argued, not shown, to act on no port, and level-2 adder positions 2 to 18 have no directed case.
 
 Release 1.5
 -----------

@@ -568,3 +568,33 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - not run
      - not measured
      - scan-chain-check.rst
+   * - 56
+     - all four levels
+     - hold buffers by class on the 1.5 layouts, and the worst path of each large class at FF with both clock arrivals
+     - not run
+     - not run
+     - +24.6 (``beat_q``), +12.3 (``down_link``), FF
+     - 0
+     - 0
+     - 3,394, 2,748, 3,425, 2,881
+     - hold-classes-1-5.rst
+   * - 57
+     - ``vrf_lane``, ``dittany_vrf``, ``dittany_vrf_r64``
+     - 1.6 layout trials: chains by gate unit, delay cells for hold, the load gate ahead of the mean, hold margins, seven trials on the ``lsu_st_ready`` paths, judged on the flow's view and ``--only slack,clocks,electrical``
+     - +36.5 to -13.5 (1.0 GHz, top)
+     - 0
+     - +4.1 to +13.8 (FF, top)
+     - 0
+     - 0 router
+     - 3,278 (lane), 2,624 to 2,664 (top)
+     - layout-1-6.rst
+   * - 58
+     - all four levels, both grades
+     - ``make signoff`` in a clean checkout of a5df26e: SIGNOFF PASS in seven configurations, the derivative's top at 1.0 GHz failed the port skew (51.8 ps against 50 ps)
+     - +184.3 / +108.3 (lane), +106.4 / +3.1 (top), +119.0 / +21.5 (derivative's top)
+     - 0
+     - +12.7, +11.5, +18.1, +9.0 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 3,279, 2,625, 3,340, 2,790
+     - signoff-release-1-6.rst

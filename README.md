@@ -11,45 +11,49 @@ The first two pictures are the 32-register top, the last two the derivative's to
 
 ## Status
 
-Release 1.5 adds the 64-register derivative beside the 32-register block, which stays the released product (the Dittany-VRF release notes).
-Both blocks are built from the same sources (commit 0f47498), one layout of each level, and each layout is signed off at 850 MHz and at 1.0 GHz: `signoff/vrf_lane.toml`, `vrf_lane_1ghz.toml`, `dittany_vrf.toml`, `dittany_vrf_1ghz.toml` for the 32-register block and the same names with `_r64` for the derivative.
-The whole sign-off runs of the layouts of commit 7f640f7, recorded with `--record` in runs/signoff.csv, give SIGNOFF PASS in all eight configurations with their power goals met, and every own check passes at both grades for both blocks (run record Sign-off runs of release 1.5).
-The derivative's top first failed its mutant bar (25 of 30 caught against 26) and passes since the bench's carry case gained a second round at commit 0f47498, after which its two configurations ran again; the layouts did not change, and the 32-register block's design, bench, coverage and lane mutant checks were run again on that bench and pass.
-The release runs (`signoff run --release`) of all eight configurations at commit c574ecb, on the same layouts, give SIGNOFF PASS at the release bars, the record check included.
-A clean checkout of c574ecb with an empty build folder rebuilt all four levels in 375 s with content digests equal to those of the signed-off layouts (the Dittany-VRF release notes), so the commit rebuilds them; `make signoff`, `make handoff` and `make release` were not run there in one sequence, but on the main checkout's build of the same layouts.
-The 32-register block's layouts are those of release 1.4 apart from the names of the lane's four bank instances, which the register count's parameter changed, and its sign-off figures are those of release 1.4.
-signoff/pending is empty, and tb/ has no pending list.
+Release 1.6 recovers the hold buffers of both blocks at their causes, with the function, the outlines, the pin tables and every limit of release 1.5 (the Dittany-VRF release notes).
+Release 1.5 (commit c574ecb) stays the released design until all eight configurations of 1.6 have passed their release runs.
 
-| target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
-|---|---|---|---|---|---|---|
-| power at TT on the workload | goals in the note below | 10.99 / 12.84 mW | 48.65 / 56.85 mW | 16.06 / 18.80 mW | 69.38 / 81.25 mW | sign-off |
-| setup at SS, 5% OCV, extracted | slack >= 0 | +182.9 / +94.5 ps | +131.2 / +17.4 ps; flat +119.8 / +27.4 ps | +159.8 / +83.8 ps | +109.5 / +20.9 ps; flat +99.7 / +11.3 ps | sign-off; `make check-flat_timing`, `make checks-1ghz` |
-| hold at SS and FF | slack >= 0 | +36.8 ps SS, +12.3 ps FF | +38.5, +11.0 ps; flat +36.9, +11.0 ps | +37.3, +12.5 ps | +31.1, +7.9 ps; flat +31.2, +4.4 ps | sign-off; `make check-flat_timing` |
-| skew in the `clk` domain | 100 ps | 25.6 ps | 32.3 ps; flat 77.7 ps | 25.0 ps | 35.2 ps; flat 66.7 ps | sign-off; `make check-clock_skew` |
-| insertion delay | 595 ps | | flat 440.7 to 518.5 ps | | flat 493.2 to 560.0 ps | `make check-clock_skew` |
-| tap arrival spread at SS | 20 ps | | 1.0 ps | | 0.2 ps | `make check-tap_spread` |
-| hold buffers | under 10% of cell area | 4.3% | 6.8%, flat 4.7% | 4.4% | 6.2%, flat 4.7% | `make check-hold_buffers` |
-| SLVT share | at most 35% of cells | 0.0% | 3.7%, flat 0.8% | 0.0% | 5.0%, flat 1.1% | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load | | 2.6% / 2.6% | | 2.3% / 2.3% | `make check-idle_power`, `make checks-1ghz` |
-| lane utilization at the start | 54% | 54.5% with taps | | 54.5% with taps | | `make check-floorplan-lane` |
-| channels between partitions | at most 12 um | | 9.72 um | | 9.72 um | `make check-floorplan-top` |
-| static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | 0.12% / 0.14% | 1.54% / 1.80% | sign-off |
-| DRC and router markers | none | 0 | 0 | 0 | 0 | sign-off |
-| die area | goal 8,001 and 47,984 um2 (32 registers), 8,348 and 49,371 um2 (64) | 7,473.2 um2 | 43,770.4 um2 | 7,854.0 um2 | 46,828.4 um2 | sign-off |
-| sustained rate | 64 cycles per tile | 64 | 64 | 64 | 64 | bench workload |
-| spare cells | 1 to 2% of the other standard cells | 1.86% of 19,342 | 1.71% of 19,888 | 1.68% of 19,689 | 1.79% of 20,669 | `make check-spares` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 27, 17 | 30, 16 | 26, 20 | sign-off |
+The 1.6 layouts were built in a clean checkout of commit a5df26e with an empty build folder, and `make signoff` ran there: the whole sign-off of six configurations gives SIGNOFF PASS (`vrf_lane`, `vrf_lane_1ghz`, `dittany_vrf`, `dittany_vrf_1ghz`, `vrf_lane_r64`, `vrf_lane_r64_1ghz`) and every own check of the 32-register block passes at both grades.
+The derivative's top passed at 850 MHz and failed at 1.0 GHz on the port skew alone: the load engine's control registers came 51.8 ps ahead of the port registers' mean, against 50 ps.
+Commit e46b562 gives the derivative's load engine a lead of 20 ps where the 32-register top takes 35 ps; its top, rebuilt alone, passes slack, clocks and electrical at 1.0 GHz (port skew 20.1 ps, setup +19.3 ps, hold +10.1 ps at FF).
+The derivative's top is being signed off again at that commit in the same checkout, followed by its own checks, `make handoff` for both blocks, `make release` and `make digests`; the other levels are unchanged by the commit.
+The figures below are those of the `make signoff` runs at a5df26e (run record Sign-off runs of release 1.6).
+
+| target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | from |
+|---|---|---|---|---|---|
+| hold buffers, release 1.6 target at most 3.0% (lane), 4.0% (top) | under 10% of cell area | 1.1% (1.5: 4.3%) | 3.0% (1.5: 6.8%), flat 1.4% | 1.5% (1.5: 4.4%) | `make check-hold_buffers`, `make hold-buffer-classes` |
+| setup at SS, 5% OCV, extracted; 1.6 target at 1.0 GHz at least +30 ps at the top and flat | slack >= 0 | +184.3 / +108.3 ps | +106.4 / +3.1 ps; flat +120.9 / +18.8 ps (1.5: +17.4, flat +27.4 ps) | +183.7 ps at 850 MHz | sign-off; `make check-flat_timing`, `make checks-1ghz` |
+| hold at SS and FF; 1.6 target no lower than 1.5 | slack >= 0 | +42.3, +12.7 ps (1.5: +12.3) | +33.3, +11.5 ps; flat +24.7, +11.5 ps (1.5: +11.0, +11.0) | +53.7, +18.1 ps (1.5: +12.5) | sign-off; `make check-flat_timing` |
+| power at TT on the workload | goals below | 10.99 / 12.83 mW | 48.57 / 56.76 mW | 16.05 mW at 850 MHz | sign-off |
+| skew in the `clk` domain | 100 ps | 32.8 ps | 46.7 ps; flat 92.3 ps (1.5: 77.7 ps) | | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps | | flat 440.6 to 532.9 ps | | `make check-clock_skew` |
+| tap arrival spread at SS | 20 ps | | 0.3 ps | | `make check-tap_spread` |
+| SLVT share | at most 35% of cells | 0.1% | 3.6%, flat 0.8% | | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load | | 2.4% / 2.4% | | `make check-idle_power`, `make checks-1ghz` |
+| static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | 0.15% | sign-off |
+| DRC and router markers | none | 0 | 0 | 0 | sign-off |
+| die area | goal 8,001 and 47,984 um2 (32 registers), 8,348 and 49,371 um2 (64) | 7,473.2 um2 | 43,770.4 um2 | 7,854.0 um2 | sign-off |
+| sustained rate | 64 cycles per tile | 64 | 64 | 64 | bench workload |
+| spare cells | 1 to 2% of the other standard cells | 1.98% of 18,157 | 1.81% of 18,802 | | `make check-spares` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 27, 17 | 30, 16 | sign-off |
+
+Targets of release 1.6 that are not met:
+- Setup at 1.0 GHz is short of +30 ps: the 32-register top has +3.1 ps at SS (flat +18.8 ps), less than release 1.5's +17.4 ps. The thinnest paths run from `lsu_st_ready` to the store port's clock gate and the store control registers, whose input hold delay the same net carries, and they moved by up to 30 ps between layouts that differed in hold margins alone. Seven changes aimed at them failed (run record Layout of release 1.6), and the cause that is left, `lsu_st_ready` on clock-gate enables, changes the function if it is removed.
+- Standard-cell power is lower in total at every level measured (lane 3.853 against 3.863 mW, top 4.632 against 4.672 mW at 850 MHz), but the clock class rose: lane 1.522 against 1.495 mW, top 1.508 against 1.456 mW, from the second gated tree under the load engine's own gate and a longer spine root.
+- The flat `clk` skew rose from 77.7 to 92.3 ps of its 100 ps, because the load engine's registers are now clocked ahead of the mean on purpose.
+
+Open items of the locked bench, listed until its lock lifts: the derivative's workload never reaches bank addresses 64 to 127; the derivative top's surviving mutants 1, 6, 13 and 15 are argued, not shown, to act on no port; level-2 adder positions 2 to 18 have no directed case.
+The design review lists rows K1 (the lane scan pins' functional budgets in the integration notes) and K5 (a transfer at the edge at which a reset acts is taken and then discarded) as open.
 
 The power goals are 16.0 / 18.8 mW (lane) and 70.0 / 82.3 mW (top) for the 32-register block, and 20.8 / 24.4 mW and 89.2 / 104.8 mW for the derivative, whose banks count at 2.4 / 2.824 mW each, twice the specification's 64 x 64 figure, because the kit's view cannot tell the deeper bank's power.
 Power and drop figures are estimates, because the banks have a typical view only and count at the limits' figure on top of what their view states.
-With its banks at the schedule's bound of 1.68 mW at 1.0 GHz, the 32-register block's drop is 0.23% in the lane and 1.08% at the top, an analysis outside sign-off (run record Static drop at the schedule's bound).
 The table of runs lists every run, and run record Mutant survivors the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
 `make check-bank_gate` proves the gated bank equal to the ungated one on the register file model, for the 64 x 64 bank and the derivative's 128 x 64 bank, and `make check-mac` tests one multiply-accumulate cell against a reference model over every operand pair.
-The derivative's top has the thinnest margins of the release: setup +20.9 ps at 1.0 GHz (flat +11.3 ps), on the store port's control behind `lsu_st_ready` as in the 32-register block, hold +7.9 ps at FF (flat +4.4 ps) on the load port's data inputs, and a static drop of 1.80% of its 2% share at 1.0 GHz, with 12 `VSS` and 21 `VDD` bumps over its core at its bump phase.
-The derivative's workload never reaches bank addresses 64 to 127, so its power figure reflects the lower half of each bank, and its bank power is the bound of twice the 64 x 64 figure.
-The bank ports are clocked about 50 ps ahead of the flops for their input hold, and they set the flat skew.
+The bank ports are clocked about 50 ps ahead of the flops for their input hold.
 The spare cells serve no function until a change connects them, against the requirements' rule that every cell serves the function (the design review, row B5).
 The DRC deck checks a sample of windows.
+signoff/pending is empty.
 
 ## Use
 
@@ -67,7 +71,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make pictures` | the layout and floorplan pictures in doc/images/ from the final layouts |
 | `make digests` | content digests of the final DEF and GDS of all four levels, time stamps left out |
 | `make derive-pins` | the derivative's pin tables, drawn from the 32-register block's |
-| `make hold-buffer-classes` | the lane's hold buffers by the endpoint class that they serve |
+| `make hold-buffer-classes` | the hold buffers of the lane and the top by the endpoint class that they serve |
 | `make timing-classes` | flat setup at SS and hold at FF by class of path, at both grades, from the sign-off runs' netlists and parasitics |
 | `make mutant-terms` | the adder terms and gate pins that the mutant record's mutants change, read from the mutated models of the sign-off runs |
 
