@@ -261,7 +261,7 @@ A change of ``scan_en`` is therefore timed at the shift frequency only, and the 
    * - 20 to 23
      - spine
      - ``clk``
-     - 778, 782, 783, 780 (796, 795, 804, 799)
+     - 778, 782, 783, 780 (792, 799, 807, 796)
    * - 24
      - spine, the ``axi_clk`` registers
      - ``axi_clk``
@@ -488,8 +488,8 @@ The lane places are 0.540 and 87.156 um in x, and 23.760 and 181.440 um in y, wi
 The derivative's lane clock pin is at y = 73.98 um, the middle of its east edge, and its pins lie between y = 28.236 and 119.724 um.
 The supply pins are the M9 straps, and the static drop holds for the block placed on the core's bump array at the derivative's own phase.
 
-The derivative's clock contract is that of the 32-register block with its own insertion: from port to register at SS, ``clk`` takes 493.2 to 560.0 ps over 21,094 registers with 66.7 ps of skew, and ``axi_clk`` 540.2 to 546.7 ps over 229 registers with 6.6 ps (``make check-clock_skew`` with ``VARIANT=r64``, run record Sign-off runs of release 1.5).
-The core's clock tree must count about 500 to 560 ps of insertion for the derivative, where the 32-register block takes about 440 to 535 ps, and must still deliver both clocks in phase.
+The derivative's clock contract is that of the 32-register block with its own insertion: from port to register at SS, ``clk`` takes 461.0 to 532.3 ps over 21,094 registers with 71.3 ps of skew, and ``axi_clk`` 512.3 to 517.6 ps over 229 registers with 5.3 ps (``make check-clock_skew`` with ``VARIANT=r64``, run record Sign-off runs of release 1.6).
+The core's clock tree must count about 460 to 535 ps of insertion for the derivative, where the 32-register block takes about 440 to 535 ps, and must still deliver both clocks in phase.
 Its static drop, 1.54% at 850 MHz and 1.80% at 1.0 GHz at the top and 0.12% and 0.14% in the lane, holds only at its own bump phase.
 
 Hand-off files

@@ -76,7 +76,7 @@ Changes
 Against release 1.5
 ^^^^^^^^^^^^^^^^^^^
 
-.. list-table:: Sign-off runs and own checks; 850 MHz / 1.0 GHz where they differ; the derivative's top at a5df26e
+.. list-table:: Sign-off runs and own checks; 850 MHz / 1.0 GHz where they differ; the derivative's top at e46b562
    :header-rows: 1
 
    * - item
@@ -88,7 +88,7 @@ Against release 1.5
      - 4.3%, 6.8%, 4.7%
      - 1.1%, 3.0%, 1.4%
      - 4.4%, 6.2%, 4.7%
-     - 1.5% (class report), 2.9% (class report), not run
+     - 1.5%, 3.4%, 1.8%
    * - lane setup at SS
      - +182.9 / +94.5 ps
      - +184.3 / +108.3 ps
@@ -103,42 +103,42 @@ Against release 1.5
      - +131.2 / +17.4 ps
      - +106.4 / +3.1 ps
      - +109.5 / +20.9 ps
-     - +119.0 / +21.5 ps
+     - +121.8 / +19.3 ps
    * - top hold at SS, FF
      - +38.5, +11.0 ps
      - +33.3, +11.5 ps
      - +31.1, +7.9 ps
-     - +25.2, +9.0 ps
+     - +31.3, +10.1 ps
    * - flat setup at SS
      - +119.8 / +27.4 ps
      - +120.9 / +18.8 ps
      - +99.7 / +11.3 ps
-     - not run
+     - +110.3 / +22.3 ps
    * - flat hold at SS, FF
      - +36.9, +11.0 ps
      - +24.7, +11.5 ps
      - +31.2, +4.4 ps
-     - not run
+     - +21.1, +10.1 ps
    * - flat ``clk`` skew, insertion at SS
      - 77.7 ps, 440.7 to 518.5 ps
      - 92.3 ps, 440.6 to 532.9 ps
      - 66.7 ps, 493.2 to 560.0 ps
-     - not run
+     - 71.3 ps, 461.0 to 532.3 ps
    * - port skew at SS, top
      - 13.4 ps
      - 32.9 ps
      - 18.1 ps
-     - 51.8 ps, fails at 1.0 GHz
+     - 20.1 ps (51.8 ps at a5df26e)
    * - tap spread at SS
      - 1.0 ps
      - 0.3 ps
      - 0.2 ps
-     - not run
+     - 0.8 ps
    * - SLVT, lane, top, flat
      - 0.0%, 3.7%, 0.8%
      - 0.1%, 3.6%, 0.8%
      - 0.0%, 5.0%, 1.1%
-     - not run
+     - 0.1%, 7.8%, 1.7%
    * - standard-cell power at TT, lane: clock, sequential, combinational
      - 1.495, 1.099, 1.268 mW
      - 1.522, 1.101, 1.230 mW
@@ -148,17 +148,17 @@ Against release 1.5
      - 1.456, 2.143, 1.073 mW
      - 1.508, 2.143, 0.981 mW
      - 1.780, 2.188, 1.166 mW
-     - 1.807, 2.191, 1.083 mW
+     - 1.810, 2.191, 1.113 mW
    * - power on the workload at TT, block
      - 48.65 / 56.85 mW
      - 48.57 / 56.76 mW
      - 69.38 / 81.25 mW
-     - 69.30 / 81.15 mW
+     - 69.33 / 81.19 mW
    * - idle power at TT, share of full load
      - 2.6% / 2.6%
      - 2.4% / 2.4%
      - 2.3% / 2.3%
-     - not run
+     - 2.2% / 2.2%
    * - static drop, lane, top
      - 0.17% / 0.20%, 0.86% / 1.00%
      - 0.17% / 0.20%, 0.86% / 1.00%
@@ -173,7 +173,7 @@ Against release 1.5
      - 20,262, 2,748.1 um2
      - 19,176, 2,624.6 um2
      - 21,076, 2,881.5 um2
-     - 20,529, 2,789.8 um2
+     - 20,764, 2,807.7 um2
    * - mutants, lane, top
      - 30 and 18, 27 and 17
      - 30 and 18, 27 and 17

@@ -99,4 +99,33 @@ The own checks of the 32-register block at a5df26e, from the same sequence:
    * - floorplan checks of both levels
      - pass, every scan flop on a chain
 
-The runs of e46b562 (the derivative's top at both grades, its own checks, ``make handoff`` for both blocks, ``make release`` and ``make digests``) follow in the same checkout; until they are recorded here, release 1.6 is not released.
+Commit e46b562
+--------------
+
+The same checkout was brought to e46b562, which rebuilt the derivative's top alone, and ran its two configurations with ``--record``, the derivative's own checks and floorplan checks, and ``make handoff`` for both blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup at SS
+     - hold at SS, FF
+     - power at TT
+     - port skew at SS
+   * - ``dittany_vrf_r64``
+     - SIGNOFF PASS
+     - +121.8 ps
+     - +31.3, +10.1 ps
+     - 69.329 mW
+     - 20.1 ps
+   * - ``dittany_vrf_r64_1ghz``
+     - SIGNOFF PASS
+     - +19.3 ps
+     - +31.3, +10.1 ps
+     - 81.185 mW
+     - 20.1 ps
+
+The derivative's own checks all pass: flat setup +110.3 ps (850 MHz) and +22.3 ps (1.0 GHz), flat hold +21.1 ps at SS and +10.1 ps at FF, ``clk`` skew 71.3 ps with insertion 461.0 to 532.3 ps, tap spread 0.8 ps, hold buffers 1.5% (lane), 3.4% (top) and 1.8% (flat), SLVT 0.1%, 7.8% and 1.7%, idle power 2.2% at both grades, spares 1.76% (lane) and 1.82% (top), every scan flop on a chain (chains of 886 to 904 flops in the lane, 792 to 807 and 229 at the top), and the scan shift, reset, bound, multiply-accumulate and bank-gate checks.
+Both hand-offs were built and read back.
+

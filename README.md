@@ -14,34 +14,34 @@ The first two pictures are the 32-register top, the last two the derivative's to
 Release 1.6 recovers the hold buffers of both blocks at their causes, with the function, the outlines, the pin tables and every limit of release 1.5 (the Dittany-VRF release notes).
 Release 1.5 (commit c574ecb) stays the released design until all eight configurations of 1.6 have passed their release runs.
 
-The 1.6 layouts were built in a clean checkout of commit a5df26e with an empty build folder, and `make signoff` ran there: the whole sign-off of six configurations gives SIGNOFF PASS (`vrf_lane`, `vrf_lane_1ghz`, `dittany_vrf`, `dittany_vrf_1ghz`, `vrf_lane_r64`, `vrf_lane_r64_1ghz`) and every own check of the 32-register block passes at both grades.
-The derivative's top passed at 850 MHz and failed at 1.0 GHz on the port skew alone: the load engine's control registers came 51.8 ps ahead of the port registers' mean, against 50 ps.
-Commit e46b562 gives the derivative's load engine a lead of 20 ps where the 32-register top takes 35 ps; its top, rebuilt alone, passes slack, clocks and electrical at 1.0 GHz (port skew 20.1 ps, setup +19.3 ps, hold +10.1 ps at FF).
-The derivative's top is being signed off again at that commit in the same checkout, followed by its own checks, `make handoff` for both blocks, `make release` and `make digests`; the other levels are unchanged by the commit.
-The figures below are those of the `make signoff` runs at a5df26e (run record Sign-off runs of release 1.6).
+The 1.6 layouts were built in a clean checkout of commit a5df26e with an empty build folder, and `make signoff` ran there: SIGNOFF PASS in seven configurations, with every own check of the 32-register block passing at both grades, while the derivative's top failed the port skew at 1.0 GHz (51.8 ps against 50 ps).
+Commit e46b562 changes the derivative's top alone (a load-engine lead of 20 ps in place of 35), and in the same checkout its two configurations give SIGNOFF PASS and its own checks all pass; both hand-offs were built there.
+The other six layouts are unchanged by that commit, so the eight configurations pass on the layouts that e46b562 builds, but not from one run of `make signoff`.
+The release runs (`make release`) and `make digests` of e46b562 are running in that checkout.
+Figures are from those runs (run record Sign-off runs of release 1.6): the 32-register block's and the derivative lane's at a5df26e, the derivative top's at e46b562.
 
-| target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | from |
-|---|---|---|---|---|---|
-| hold buffers, release 1.6 target at most 3.0% (lane), 4.0% (top) | under 10% of cell area | 1.1% (1.5: 4.3%) | 3.0% (1.5: 6.8%), flat 1.4% | 1.5% (1.5: 4.4%) | `make check-hold_buffers`, `make hold-buffer-classes` |
-| setup at SS, 5% OCV, extracted; 1.6 target at 1.0 GHz at least +30 ps at the top and flat | slack >= 0 | +184.3 / +108.3 ps | +106.4 / +3.1 ps; flat +120.9 / +18.8 ps (1.5: +17.4, flat +27.4 ps) | +183.7 ps at 850 MHz | sign-off; `make check-flat_timing`, `make checks-1ghz` |
-| hold at SS and FF; 1.6 target no lower than 1.5 | slack >= 0 | +42.3, +12.7 ps (1.5: +12.3) | +33.3, +11.5 ps; flat +24.7, +11.5 ps (1.5: +11.0, +11.0) | +53.7, +18.1 ps (1.5: +12.5) | sign-off; `make check-flat_timing` |
-| power at TT on the workload | goals below | 10.99 / 12.83 mW | 48.57 / 56.76 mW | 16.05 mW at 850 MHz | sign-off |
-| skew in the `clk` domain | 100 ps | 32.8 ps | 46.7 ps; flat 92.3 ps (1.5: 77.7 ps) | | sign-off; `make check-clock_skew` |
-| insertion delay | 595 ps | | flat 440.6 to 532.9 ps | | `make check-clock_skew` |
-| tap arrival spread at SS | 20 ps | | 0.3 ps | | `make check-tap_spread` |
-| SLVT share | at most 35% of cells | 0.1% | 3.6%, flat 0.8% | | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load | | 2.4% / 2.4% | | `make check-idle_power`, `make checks-1ghz` |
-| static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | 0.15% | sign-off |
-| DRC and router markers | none | 0 | 0 | 0 | sign-off |
-| die area | goal 8,001 and 47,984 um2 (32 registers), 8,348 and 49,371 um2 (64) | 7,473.2 um2 | 43,770.4 um2 | 7,854.0 um2 | sign-off |
-| sustained rate | 64 cycles per tile | 64 | 64 | 64 | bench workload |
-| spare cells | 1 to 2% of the other standard cells | 1.98% of 18,157 | 1.81% of 18,802 | | `make check-spares` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 27, 17 | 30, 16 | sign-off |
+| target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
+|---|---|---|---|---|---|---|
+| hold buffers, release 1.6 target at most 3.0% (lane), 4.0% (top) | under 10% of cell area | 1.1% (1.5: 4.3%) | 3.0% (1.5: 6.8%), flat 1.4% | 1.5% (1.5: 4.4%) | 3.4% (1.5: 6.2%), flat 1.8% | `make check-hold_buffers`, `make hold-buffer-classes` |
+| setup at SS, 5% OCV, extracted; 1.6 target at 1.0 GHz at least +30 ps at the top and flat | slack >= 0 | +184.3 / +108.3 ps | +106.4 / +3.1 ps; flat +120.9 / +18.8 ps (1.5: +17.4, flat +27.4 ps) | +183.7 / +94.5 ps | +121.8 / +19.3 ps; flat +110.3 / +22.3 ps (1.5: +20.9, flat +11.3 ps) | sign-off; `make check-flat_timing`, `make checks-1ghz` |
+| hold at SS and FF; 1.6 target no lower than 1.5 | slack >= 0 | +42.3, +12.7 ps (1.5: +12.3) | +33.3, +11.5 ps; flat +24.7, +11.5 ps (1.5: +11.0, +11.0) | +53.7, +18.1 ps (1.5: +12.5) | +31.3, +10.1 ps; flat +21.1, +10.1 ps (1.5: +7.9, +4.4) | sign-off; `make check-flat_timing` |
+| power at TT on the workload | goals below | 10.99 / 12.83 mW | 48.57 / 56.76 mW | 16.05 / 18.79 mW | 69.33 / 81.19 mW | sign-off |
+| skew in the `clk` domain | 100 ps | 32.8 ps | 46.7 ps; flat 92.3 ps (1.5: 77.7 ps) |  | 36.6 ps; flat 71.3 ps | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps |  | flat 440.6 to 532.9 ps |  | flat 461.0 to 532.3 ps | `make check-clock_skew` |
+| tap arrival spread at SS | 20 ps |  | 0.3 ps |  | 0.8 ps | `make check-tap_spread` |
+| SLVT share | at most 35% of cells | 0.1% | 3.6%, flat 0.8% |  | 7.8%, flat 1.7% | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load |  | 2.4% / 2.4% |  | 2.2% / 2.2% | `make check-idle_power`, `make checks-1ghz` |
+| static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | 0.15% / 0.17% | 1.54% / 1.80% | sign-off |
+| DRC and router markers | none | 0 | 0 | 0 | 0 | sign-off |
+| die area | goal 8,001 and 47,984 um2 (32 registers), 8,348 and 49,371 um2 (64) | 7,473.2 um2 | 43,770.4 um2 | 7,854.0 um2 | 46,828.4 um2 | sign-off |
+| sustained rate | 64 cycles per tile | 64 | 64 | 64 | 64 | bench workload |
+| spare cells | 1 to 2% of the other standard cells | 1.98% of 18,157 | 1.81% of 18,802 | 1.76% of 18,763 | 1.82% of 20,357 | `make check-spares` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 27, 17 | 30, 16 | 26, 20 | sign-off |
 
 Targets of release 1.6 that are not met:
-- Setup at 1.0 GHz is short of +30 ps: the 32-register top has +3.1 ps at SS (flat +18.8 ps), less than release 1.5's +17.4 ps. The thinnest paths run from `lsu_st_ready` to the store port's clock gate and the store control registers, whose input hold delay the same net carries, and they moved by up to 30 ps between layouts that differed in hold margins alone. Seven changes aimed at them failed (run record Layout of release 1.6), and the cause that is left, `lsu_st_ready` on clock-gate enables, changes the function if it is removed.
+- Setup at 1.0 GHz is short of +30 ps: the 32-register top has +3.1 ps at SS (flat +18.8 ps), less than release 1.5's +17.4 ps, and the derivative's top +19.3 ps (flat +22.3 ps), against +20.9 ps (flat +11.3 ps) in 1.5. The thinnest paths run from `lsu_st_ready` to the store port's clock gate and the store control registers, whose input hold delay the same net carries, and they moved by up to 30 ps between layouts that differed in hold margins alone. Seven changes aimed at them failed (run record Layout of release 1.6), and the cause that is left, `lsu_st_ready` on clock-gate enables, changes the function if it is removed.
 - Standard-cell power is lower in total at every level measured (lane 3.853 against 3.863 mW, top 4.632 against 4.672 mW at 850 MHz), but the clock class rose: lane 1.522 against 1.495 mW, top 1.508 against 1.456 mW, from the second gated tree under the load engine's own gate and a longer spine root.
-- The flat `clk` skew rose from 77.7 to 92.3 ps of its 100 ps, because the load engine's registers are now clocked ahead of the mean on purpose.
+- The flat `clk` skew rose from 77.7 to 92.3 ps of its 100 ps in the 32-register block, because the load engine's registers are now clocked ahead of the mean on purpose, and the derivative top's SLVT share rose from 5.0% to 7.8%.
 
 Open items of the locked bench, listed until its lock lifts: the derivative's workload never reaches bank addresses 64 to 127; the derivative top's surviving mutants 1, 6, 13 and 15 are argued, not shown, to act on no port; level-2 adder positions 2 to 18 have no directed case.
 The design review lists rows K1 (the lane scan pins' functional budgets in the integration notes) and K5 (a transfer at the edge at which a reset acts is taken and then discarded) as open.
