@@ -598,3 +598,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 3,279, 2,625, 3,340, 2,790
      - signoff-release-1-6.rst
+   * - 59
+     - ``dittany_vrf_r64``, both grades
+     - the same checkout at e46b562 (derivative's load-engine lead 20 ps): whole sign-off with ``--record``, SIGNOFF PASS at both grades, own checks and hand-offs pass
+     - +121.8 / +19.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,808
+     - signoff-release-1-6.rst
