@@ -28,7 +28,7 @@ Every release is rebuilt from its own commit, with an empty build folder, by the
      - c574ecb
      - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
    * - 1.6
-     - fb1521b
+     - e46b562
      - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
 
 A checkout of an earlier commit needs the installed tools of its own tools/README.rst.
@@ -39,8 +39,26 @@ Release 1.6
 
 Release 1.6 recovers the hold buffers of both blocks at their causes: scan chains ordered by clock-gate unit, delay cells for hold, and the load engine's registers clocked ahead of the mean (Dittany-VRF plan, section Hold-buffer recovery).
 The function, the outlines, the pin tables and every limit are those of release 1.5, and the bench of release 1.5 is locked.
-``make signoff`` in a clean checkout of commit a5df26e gave SIGNOFF PASS in seven configurations, and the derivative's top failed the port skew at 1.0 GHz; commit e46b562 changes the derivative's top alone, and its runs, the hand-off and the release runs follow in that checkout (run record Sign-off runs of release 1.6).
-Until they pass, release 1.5 is the released design.
+``make signoff`` in a clean checkout of commit a5df26e gave SIGNOFF PASS in seven configurations, and the derivative's top failed the port skew at 1.0 GHz; commit e46b562 changes the derivative's top alone, whose two configurations then passed in that checkout, followed by ``make handoff`` for both blocks, ``make release`` and ``make digests`` (run record Sign-off runs of release 1.6).
+The release runs of all eight configurations at e46b562 give SIGNOFF PASS at the release bars, the record check included.
+The eight configurations were therefore not signed off by one run of ``make signoff`` at one commit, but every layout that e46b562 builds is the one signed off.
+
+Digests of release 1.6
+^^^^^^^^^^^^^^^^^^^^^^
+
+Content digests of the final layouts from ``make digests`` in that checkout, time stamps left out.
+
+::
+
+    83eba855bff2eebb39c103fc98e930c49403362f6d8d6752ec2785d6d453c314  build/vrf_lane/final.def
+    8105efcf9700c2350ee7d12aab69692758b4b9938585cd17c0d4975209d7cf42  build/vrf_lane/final.gds
+    0dc06d4238eec9100f76d40998fc5c523db0f195c00ec0c0f735b2ca5fe69109  build/dittany_vrf/final.def
+    83ca40b56f5844c528152f165fd338ce9676e8b2aa8cf276a05653adbc65ca98  build/dittany_vrf/final.gds
+    495d8b791a9c420f8bf2b09be7855b937e2c727d3f0c152aef13574b5332b64b  build/vrf_lane_r64/final.def
+    d8658cc54b2de30c4f823a99282168f08a725361860507c7e22e0a9902d67ca5  build/vrf_lane_r64/final.gds
+    77d16b3dda67bad837c4d4b92da04a8f4eec20350e5d62f61fd2aeacf2a1ad92  build/dittany_vrf_r64/final.def
+    ee91b8d74ef6f42925459f5acecb138a22473b3432cdf01bc122fd6a29fe9a4c  build/dittany_vrf_r64/final.gds
+
 
 Changes
 ^^^^^^^

@@ -608,3 +608,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 2,808
      - signoff-release-1-6.rst
+   * - 60
+     - all four levels, both grades
+     - release runs (``--release``) of the eight configurations at e46b562 in the same checkout: SIGNOFF PASS in all eight; ``make digests``
+     - as runs 58 and 59
+     - 0
+     - as runs 58 and 59
+     - 0
+     - 0 router, 0 drc
+     - 3,279, 2,625, 3,340, 2,808
+     - signoff-release-1-6.rst

@@ -129,3 +129,4 @@ The same checkout was brought to e46b562, which rebuilt the derivative's top alo
 The derivative's own checks all pass: flat setup +110.3 ps (850 MHz) and +22.3 ps (1.0 GHz), flat hold +21.1 ps at SS and +10.1 ps at FF, ``clk`` skew 71.3 ps with insertion 461.0 to 532.3 ps, tap spread 0.8 ps, hold buffers 1.5% (lane), 3.4% (top) and 1.8% (flat), SLVT 0.1%, 7.8% and 1.7%, idle power 2.2% at both grades, spares 1.76% (lane) and 1.82% (top), every scan flop on a chain (chains of 886 to 904 flops in the lane, 792 to 807 and 229 at the top), and the scan shift, reset, bound, multiply-accumulate and bank-gate checks.
 Both hand-offs were built and read back.
 
+The release runs (``make release``, ``signoff run --release``) of all eight configurations at e46b562 then gave SIGNOFF PASS at the release bars, the record check included, and ``make digests`` wrote the digests that the release notes give (excerpts/release-1_6.txt).

@@ -12,12 +12,12 @@ The first two pictures are the 32-register top, the last two the derivative's to
 ## Status
 
 Release 1.6 recovers the hold buffers of both blocks at their causes, with the function, the outlines, the pin tables and every limit of release 1.5 (the Dittany-VRF release notes).
-Release 1.5 (commit c574ecb) stays the released design until all eight configurations of 1.6 have passed their release runs.
+The release runs (`signoff run --release`) of all eight configurations at commit e46b562 give SIGNOFF PASS at the release bars, the record check included, so release 1.6 replaces release 1.5 (commit c574ecb).
 
 The 1.6 layouts were built in a clean checkout of commit a5df26e with an empty build folder, and `make signoff` ran there: SIGNOFF PASS in seven configurations, with every own check of the 32-register block passing at both grades, while the derivative's top failed the port skew at 1.0 GHz (51.8 ps against 50 ps).
 Commit e46b562 changes the derivative's top alone (a load-engine lead of 20 ps in place of 35), and in the same checkout its two configurations give SIGNOFF PASS and its own checks all pass; both hand-offs were built there.
 The other six layouts are unchanged by that commit, so the eight configurations pass on the layouts that e46b562 builds, but not from one run of `make signoff`.
-The release runs (`make release`) and `make digests` of e46b562 are running in that checkout.
+`make release` and `make digests` then ran in that checkout; the digests are in the release notes.
 Figures are from those runs (run record Sign-off runs of release 1.6): the 32-register block's and the derivative lane's at a5df26e, the derivative top's at e46b562.
 
 | target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
