@@ -436,13 +436,14 @@ The registers of the register file are never reset, so their contents survive ei
 ^^^^^^^^^
 
 Let A be the first ``clk`` edge at which ``rst_n`` is sampled low.
-The reset acts at edge A + 1:
+The last transfer that any ``clk`` port can make before the reset is the one at edge A:
 
-- every instruction that was taken at or before A + 1 and has not been reported is discarded, and is never reported;
+- ``disp_ready``, ``cmpl_valid``, ``lsu_ld_ready`` and ``lsu_st_valid`` are low after edge A and stay low while ``rst_n`` is low, so no instruction, completion or beat is taken at A + 1 or later;
+- every instruction that was taken at or before A and has not been reported is discarded, and is never reported;
+- a completion that would have been presented after A is neither presented, nor counted, nor does it set ``STATUS.ERROR``;
 - a register that a discarded instruction writes may hold its old words, its new words or a mix of both;
-- ``disp_ready``, ``cmpl_valid``, ``lsu_ld_ready`` and ``lsu_st_valid`` are low after A + 1 and stay low while ``rst_n`` is low;
-- beats taken or offered at or before A + 1 belong to discarded instructions. The load-store unit must drop every outstanding load and store beat at edge A + 1 and start again at beat 0 of the next instruction;
-- the event counters and ``STATUS.ERROR`` are cleared, and ``STATUS.BUSY`` reads zero.
+- beats taken or offered at or before A belong to discarded instructions. The load-store unit must drop every outstanding load and store beat and start again at beat 0 of the next instruction;
+- the event counters and ``STATUS.ERROR`` are cleared at edge A + 1, and ``STATUS.BUSY`` reads zero from then on.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles, which covers the reset distribution registers, the lane clock gates and the longest pipeline.
 Let Z be the first edge at which ``rst_n`` is sampled high again.
@@ -454,11 +455,11 @@ The AXI4-Lite port, ``CTRL`` and the ``axi_clk`` domain are unaffected by ``rst_
 ^^^^^^^^^^^^^
 
 Let A be the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low.
-The reset acts at edge A + 1 of ``axi_clk``:
+The last transfer that the AXI4-Lite port can make before the reset is the one at edge A:
 
-- a write or read that was taken at or before A + 1 and whose response has not been taken is discarded, and its response is never given. A write taken at A or A + 1 may or may not have changed ``CTRL`` or cleared ``STATUS.ERROR``;
-- ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low after A + 1 and stay low while ``axi_rst_n`` is low;
-- ``CTRL`` returns to its reset value.
+- ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low after edge A and stay low while ``axi_rst_n`` is low;
+- a write or read that was taken at or before A and whose response has not been taken is discarded, and its response is never given. A write taken at A has changed ``CTRL`` or cleared ``STATUS.ERROR`` as it asked, and a write whose ready was held low by the reset changes neither;
+- ``CTRL`` returns to its reset value at edge A + 1.
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles.
 Let Z be the first ``axi_clk`` edge at which it is sampled high again.
@@ -500,5 +501,5 @@ Requests that meet
      - the read returns the old value of ``ERROR``
    * - a refused instruction reported at the edge that takes a write clearing ``STATUS.ERROR``
      - ``ERROR`` ends up set
-   * - a transfer at the edge at which a reset acts
-     - discarded as stated under Resets
+   * - a transfer at edge A of a reset, the last edge at which its domain's ports are open
+     - taken, and its instruction, beat or access is then discarded as stated under Resets
