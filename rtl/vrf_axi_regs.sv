@@ -76,8 +76,10 @@ module vrf_axi_regs #(
   assign write_offer = s_axi_awvalid && s_axi_wvalid && !s_axi_awready && !s_axi_bvalid;
   assign write_take = s_axi_awready;
 
+  // The handshake outputs fall at the edge that first samples axi_rst_n low, so that no
+  // transfer is taken while the reset register acts.
   always_ff @(posedge axi_clk) begin
-    if (reset) begin
+    if (reset || !axi_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_bvalid <= 1'b0;
@@ -112,14 +114,20 @@ module vrf_axi_regs #(
   assign read_take = s_axi_arvalid && s_axi_arready;
 
   always_ff @(posedge axi_clk) begin
-    if (reset) begin
+    if (reset || !axi_rst_n) begin
       s_axi_arready <= 1'b0;
-      read_pending_q <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
       s_axi_arready <= !read_take && !read_pending_q && !(s_axi_rvalid && !s_axi_rready);
-      read_pending_q <= read_take;
       s_axi_rvalid <= read_pending_q || (s_axi_rvalid && !s_axi_rready);
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (reset) begin
+      read_pending_q <= 1'b0;
+    end else begin
+      read_pending_q <= read_take;
     end
   end
 

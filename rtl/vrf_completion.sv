@@ -1,6 +1,7 @@
 module vrf_completion (
   input  logic            clk,
   input  logic            reset,
+  input  logic            reset_request,
   input  logic [1:0]      tmma_finish,
   input  logic [1:0][7:0] tmma_tag,
   input  logic            load_finish,
@@ -12,7 +13,7 @@ module vrf_completion (
   output logic            cmpl_valid,
   output logic [7:0]      cmpl_tag,
   output logic            cmpl_error,
-  output logic            report,
+  output logic            report_shown,
   output logic [1:0]      report_kind,
   output logic [2:0]      used,
   output logic            pending
@@ -35,6 +36,7 @@ module vrf_completion (
   logic [2:0]                     count_q;
   logic [2:0]                     count_d;
   logic [2:0]                     finished_count;
+  logic                           report;
 
   // finish registers, in the fixed order of entry
   assign finishing = {refused_issue, store_finish, load_finish, tmma_finish};
@@ -101,13 +103,17 @@ module vrf_completion (
   assign pending = report || finished_q != '0;
 
   // completion port register
+  // A completion leaves the queue at the edge that first samples rst_n low but is not shown, so
+  // the counters and STATUS.ERROR take the shown report and not the queue's.
+  assign report_shown = report && !reset_request;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cmpl_valid <= 1'b0;
       cmpl_tag <= 8'd0;
       cmpl_error <= 1'b0;
     end else begin
-      cmpl_valid <= report;
+      cmpl_valid <= report_shown;
       cmpl_error <= report && entry_q[0][9:8] == KIND_REFUSED;
       if (report) begin
         cmpl_tag <= entry_q[0][7:0];

@@ -5,6 +5,7 @@ module vrf_dispatch #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   reset_request,
   input  logic                   settled,
   input  logic                   disp_valid,
   input  logic [INSTR_BITS-1:0]  disp_instr,
@@ -111,8 +112,9 @@ module vrf_dispatch #(
   // cycle counts as a taken entry until the port register has passed it on.
   assign reserved = {1'b0, count_d} + {3'b000, disp_ready};
 
+  // ready falls at the edge that first samples rst_n low, a cycle before the reset register acts
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_request) begin
       disp_ready <= 1'b0;
     end else begin
       disp_ready <= settled && (reserved < 4'd4);

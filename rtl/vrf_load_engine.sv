@@ -5,6 +5,7 @@ module vrf_load_engine #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    reset_request,
   input  logic                    busy,
   input  logic                    start,
   input  logic [NUMBER_BITS-1:0]  vd,
@@ -83,7 +84,7 @@ module vrf_load_engine #(
   assign beat_free_later = !beat_valid_q || beat_done || (transfer && down_link_free_next);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_request) begin
       lsu_ld_ready <= 1'b0;
     end else begin
       lsu_ld_ready <= taking && !lsu_ld_ready && beat_free_later;

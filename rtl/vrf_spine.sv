@@ -72,6 +72,7 @@ module vrf_spine #(
 );
 
   logic                        reset;
+  logic                        reset_request;
   logic                        settled;
   logic                        sequencer_clk;
   logic                        load_clk;
@@ -165,7 +166,7 @@ module vrf_spine #(
   logic [3:0]                  uplink_capture;
   logic [3:0][127:0]           spine_in;
 
-  logic                        report;
+  logic                        report_shown;
   logic [1:0]                  report_kind;
   logic [2:0]                  completion_used;
   logic                        completion_pending;
@@ -196,6 +197,10 @@ module vrf_spine #(
     .lane_rst_n  (lane_rst_n),
     .lane_clk_en (lane_clk_en)
   );
+
+  // The handshake outputs take rst_n as sampled at this edge, so that they are low in the cycle
+  // after edge A, while the reset register acts only at A + 1.
+  assign reset_request = !rst_n;
 
   // Each unit clock runs while its kind waits at the queue head, whether it issues or not,
   // to keep the scoreboard's conflict logic off the gate's enable.
@@ -234,6 +239,7 @@ module vrf_spine #(
   ) u_dispatch (
     .clk             (clk),
     .reset           (reset),
+    .reset_request   (reset_request),
     .settled         (settled),
     .disp_valid      (disp_valid),
     .disp_instr      (disp_instr[INSTR_BITS-1:0]),
@@ -345,6 +351,7 @@ module vrf_spine #(
   ) u_load (
     .clk                 (load_clk),
     .reset               (reset),
+    .reset_request       (reset_request),
     .busy                (load_busy),
     .start               (issue_load),
     .vd                  (load_vd),
@@ -371,6 +378,7 @@ module vrf_spine #(
     .clock_enable   (load_store_enable),
     .scan_en        (scan_en),
     .reset          (reset),
+    .reset_request  (reset_request),
     .start          (issue_store),
     .vs             (store_vs),
     .lane_read_free (~tmma_rd_lanes),
@@ -472,6 +480,7 @@ module vrf_spine #(
   vrf_completion u_completion (
     .clk           (clk),
     .reset         (reset),
+    .reset_request (reset_request),
     .tmma_finish   (tmma_finish),
     .tmma_tag      (tmma_tag),
     .load_finish   (load_finish),
@@ -483,7 +492,7 @@ module vrf_spine #(
     .cmpl_valid    (cmpl_valid),
     .cmpl_tag      (cmpl_tag),
     .cmpl_error    (cmpl_error),
-    .report        (report),
+    .report_shown  (report_shown),
     .report_kind   (report_kind),
     .used          (completion_used),
     .pending       (completion_pending)
@@ -496,7 +505,7 @@ module vrf_spine #(
     .clk          (clk),
     .reset        (reset),
     .count_enable (count_enable),
-    .report       (report),
+    .report       (report_shown),
     .report_kind  (report_kind),
     .stall        (stall),
     .active       (status_active),

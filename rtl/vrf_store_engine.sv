@@ -8,6 +8,7 @@ module vrf_store_engine #(
   input  logic                    clock_enable,
   input  logic                    scan_en,
   input  logic                    reset,
+  input  logic                    reset_request,
   input  logic                    start,
   input  logic [NUMBER_BITS-1:0]  vs,
   input  logic [3:0]              lane_read_free,
@@ -170,18 +171,22 @@ module vrf_store_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_request) begin
       lsu_st_valid <= 1'b0;
+    end else if (move) begin
+      lsu_st_valid <= 1'b1;
+    end else if (port_take) begin
+      lsu_st_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       port_last_q <= 1'b0;
       moved_q <= 3'd0;
-    end else begin
-      if (move) begin
-        lsu_st_valid <= 1'b1;
-        port_last_q <= moved_q == 3'd7;
-        moved_q <= moved_q + 3'd1;
-      end else if (port_take) begin
-        lsu_st_valid <= 1'b0;
-      end
+    end else if (move) begin
+      port_last_q <= moved_q == 3'd7;
+      moved_q <= moved_q + 3'd1;
     end
   end
 
