@@ -43,11 +43,14 @@ module vrf_store_engine #(
   logic                    reading;
   logic                    room;
   logic                    drain_ready;
+  logic                    drain_idle;
   logic                    move;
   logic                    port_take;
   logic [2:0]              moved_q;
   logic                    port_last_q;
   logic                    port_clk;
+  logic                    port_armed;
+  logic                    port_idle;
   logic                    arrive;
   logic [1:0]              arrive_lane;
   logic                    arrive_half;
@@ -124,7 +127,8 @@ module vrf_store_engine #(
 
   assign drain_ready = filled_q[drain_entry_q] == 2'b11;
   assign port_take = lsu_st_valid && lsu_st_ready;
-  assign move = drain_ready && (!lsu_st_valid || lsu_st_ready);
+  assign drain_idle = drain_ready && !lsu_st_valid;
+  assign move = drain_idle || (drain_ready && lsu_st_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -159,9 +163,14 @@ module vrf_store_engine #(
   // The register's own clock gate takes the move, so that lsu_st_ready reaches one enable pin and not the
   // selects of 256 multiplexers. The gate stands beside the unit's gate on the free clock, with the unit's
   // enable in its own, because behind it the builder clocked the register 36 ps after the spine's mean.
+  // Ready arrives late in the cycle and the gate's enable has the earliest deadline, so ready enters the
+  // enable and the move at their last gate.
+  assign port_armed = drain_ready && clock_enable;
+  assign port_idle = port_armed && !lsu_st_valid;
+
   vrf_clock_gate u_port_gate (
     .clk         (free_clk),
-    .enable      (move && clock_enable),
+    .enable      (port_idle || (port_armed && lsu_st_ready)),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
