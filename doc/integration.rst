@@ -204,18 +204,19 @@ The register file contents are never reset.
      - ready again
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - edge A + 1, A being the first edge that samples it low
+     - the handshake outputs are low after edge A, A being the first edge that samples it low, and the rest of the domain is reset at A + 1
      - ``disp_ready`` rises by edge Z + 6, Z being the first edge that samples it high, so the first instruction is taken at Z + 7
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - ``axi_clk`` edge A + 1
-     - the slave's ready outputs are high from Z + 1, so the first read is taken at Z + 2 and the first write at Z + 3
+     - the handshake outputs are low after ``axi_clk`` edge A, and ``CTRL`` is reset at A + 1
+     - ``s_axi_arready`` is high from Z + 1, so the first read is taken at Z + 2, and a write whose valids are high in the cycle after Z is taken at Z + 2
 
 The 8 cycles of ``rst_n`` cover the port register, the two distribution registers to each lane, the lane's own reset register, the lane clock gate's latch and the three-stage multiply-accumulate pipeline.
 
-At edge A + 1 of ``rst_n`` every instruction taken and not yet reported is discarded and is never reported.
-``disp_ready``, ``cmpl_valid``, ``lsu_ld_ready`` and ``lsu_st_valid`` are low from A + 1 while ``rst_n`` stays low.
-The load-store unit must drop every outstanding load and store beat at edge A + 1 and start again at beat 0 of the next instruction.
+``disp_ready``, ``cmpl_valid``, ``lsu_ld_ready`` and ``lsu_st_valid`` are low after edge A of ``rst_n`` and while it stays low, so the last transfer on those ports before the reset is the one at edge A.
+Every instruction taken at or before A and not yet reported is discarded and is never reported.
+The load-store unit must drop every outstanding load and store beat once it samples ``rst_n`` low and start again at beat 0 of the next instruction.
+The AXI4-Lite slave's readies and response valids are likewise low after edge A of ``axi_rst_n``.
 A register that a discarded instruction writes may hold its old words, its new words or a mix of both.
 ``axi_rst_n`` discards the AXI4-Lite transfers whose response was not yet taken and returns ``CTRL`` to its reset value.
 The Dittany-VRF interface, section Resets, gives both in full.

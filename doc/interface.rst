@@ -463,7 +463,8 @@ The last transfer that the AXI4-Lite port can make before the reset is the one a
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles.
 Let Z be the first ``axi_clk`` edge at which it is sampled high again.
-The slave's ready outputs are high from edge Z + 1 on, so the first read can be taken at edge Z + 2 and the first write, whose ready follows both valids by a cycle, at edge Z + 3.
+``s_axi_arready`` is high from edge Z + 1 on, so the first read can be taken at edge Z + 2.
+The write readies rise a cycle after the slave sees both write valids, so a write whose valids are high in the cycle after Z (one held across the reset, for example) is taken at edge Z + 2, and one offered later a cycle after it is offered.
 Instructions, the counters, ``STATUS.ERROR`` and the ``clk`` ports are unaffected by ``axi_rst_n``.
 
 Both resets together

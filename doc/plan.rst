@@ -521,7 +521,9 @@ Reset distribution
 ``rst_n`` is registered once at the port; that register resets all of the spine, so the reset acts on the spine and its port registers at the same edge, A + 1.
 The four handshake output registers (``disp_ready``, ``lsu_ld_ready``, ``lsu_st_valid`` and ``cmpl_valid``) also take the port's ``rst_n`` itself into their synchronous reset, so they are low in the cycle after edge A and no transfer is taken at A + 1.
 Each take inside the spine is decoded from those registers, which are the port values, and the completion that the queue releases at edge A is not shown, so the event counters and ``STATUS.ERROR`` count and flag the completion that ``cmpl_valid`` shows (``report_shown``) and not the queue's release.
-``rst_n`` arrives half a period into the cycle, so it has 500 ps at 1.0 GHz to reach those registers and the counters' enables through one gate; the outputs stay registered, and their budgets and the port skew are unchanged.
+``rst_n`` arrives half a period into the cycle, which leaves it 465 ps at 1.0 GHz (553 ps at 850 MHz) after the clock uncertainty, less the lead of the capturing register's clock on the port reference (the counters are clocked about 75 ps ahead of it).
+It now reaches 134 registers in place of one, and its path into the 32-bit counters' enables is the longest of them (about 15 ps of slack at 1.0 GHz in the layout's own timing).
+The outputs stay registered, with only the inverter behind the scan flop's QN and buffers after the register, so their budgets and the port skew are measured as before.
 Two further registers carry it to each lane's ``rst_n``, and the lane registers it once more, so the lane's control flops are reset from edge A + 4 on.
 Let Z be the first edge at which ``rst_n`` is sampled high again; the lane reset registers release at Z + 3.
 The lane clock enables are forced on from A + 1 to edge Z + 6, so that the lanes see both the reset and its release, and ``disp_ready`` rises at Z + 6, so no command reaches a lane still in reset.

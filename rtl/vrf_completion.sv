@@ -114,8 +114,8 @@ module vrf_completion (
       cmpl_error <= 1'b0;
     end else begin
       cmpl_valid <= report_shown;
-      cmpl_error <= report && entry_q[0][9:8] == KIND_REFUSED;
-      if (report) begin
+      cmpl_error <= report_shown && entry_q[0][9:8] == KIND_REFUSED;
+      if (report_shown) begin
         cmpl_tag <= entry_q[0][7:0];
       end
     end

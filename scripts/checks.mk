@@ -17,16 +17,21 @@ check-reset_x:
 	@mkdir -p $(checks_dir)
 	@cd $(rtl_root) && $(call verdict,reset_x,$(abspath $(checks_dir))/reset_x.log,$(call reset_x_run,$(abspath $(checks_dir))))
 
-# The RTL with one reset taken out must fail on that output.
+# The RTL with one reset taken out must fail on that output, once for an output judged from A + 1 and
+# once for a handshake output judged from the cycle after A.
 reset_x_case := $(checks_dir)/reset_x_case
+reset_x_cases := reset_x_bvalid_unreset:s_axi_bvalid reset_x_ready_after_a:disp_ready
 check-reset_x-test:
-	@rm -rf $(reset_x_case) && mkdir -p $(reset_x_case) && cp -r rtl models tests $(reset_x_case)
-	@patch -s -p1 -d $(reset_x_case) < tests/cases/reset_x_bvalid_unreset.patch
-	@if cd $(reset_x_case) && $(call verdict,reset_x,reset_x.log,$(call reset_x_run,.)); then \
-	  echo "reset_x passed tests/cases/reset_x_bvalid_unreset.patch"; false; \
-	fi
-	@grep "s_axi_bvalid is unknown" $(reset_x_case)/reset_x.log
-	@echo "reset_x refused tests/cases/reset_x_bvalid_unreset.patch, as it must"
+	@for entry in $(reset_x_cases); do \
+	  case=$${entry%%:*}; output=$${entry#*:}; \
+	  rm -rf $(reset_x_case) && mkdir -p $(reset_x_case) && cp -r rtl models tests $(reset_x_case) || exit 1; \
+	  patch -s -p1 -d $(reset_x_case) < tests/cases/$$case.patch || exit 1; \
+	  if (cd $(reset_x_case) && $(call verdict,reset_x,reset_x.log,$(call reset_x_run,.))); then \
+	    echo "reset_x passed tests/cases/$$case.patch"; exit 1; \
+	  fi; \
+	  grep "$$output is unknown" $(reset_x_case)/reset_x.log || exit 1; \
+	  echo "reset_x refused tests/cases/$$case.patch, as it must"; \
+	done
 
 # bench checks bound into the RTL, for the mutant survivors that no port shows
 # Sign-off's bench may not reach inside the design, so these bound checks run here, on the workload run.

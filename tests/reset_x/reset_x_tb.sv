@@ -64,13 +64,16 @@ module reset_x_tb;
 `endif
 
   // reset bookkeeping
-  // A reset acts at edge A + 1, so its outputs are judged from the edge after that on.
+  // The handshake outputs are closed from edge A and judged from there on, the other outputs from the
+  // edge after A + 1, at which the reset registers act.
   int clk_edges = 0;
   int axi_edges = 0;
   int clk_low_edges = 0;
   int axi_low_edges = 0;
   bit clk_judged = 1'b0;
   bit axi_judged = 1'b0;
+  bit clk_closed = 1'b0;
+  bit axi_closed = 1'b0;
   int clk_checked = 0;
   int axi_checked = 0;
   int unknowns = 0;
@@ -80,12 +83,14 @@ module reset_x_tb;
   always @(posedge clk) begin
     clk_edges <= clk_edges + 1;
     clk_low_edges <= rst_n ? 0 : clk_low_edges + 1;
+    if (!rst_n) clk_closed <= 1'b1;
     if (!rst_n && clk_low_edges >= 1) clk_judged <= 1'b1;
   end
 
   always @(posedge axi_clk) begin
     axi_edges <= axi_edges + 1;
     axi_low_edges <= axi_rst_n ? 0 : axi_low_edges + 1;
+    if (!axi_rst_n) axi_closed <= 1'b1;
     if (!axi_rst_n && axi_low_edges >= 1) axi_judged <= 1'b1;
   end
 
@@ -102,16 +107,18 @@ module reset_x_tb;
 
   // control outputs, sampled mid-cycle
   always @(negedge clk) begin
-    if (clk_judged) begin
+    if (clk_closed) begin
       clk_checked++;
       judge(0, "disp_ready", disp_ready, "clk", clk_edges);
       judge(1, "cmpl_valid", cmpl_valid, "clk", clk_edges);
-      judge(2, "cmpl_tag", cmpl_tag, "clk", clk_edges);
-      judge(3, "cmpl_error", cmpl_error, "clk", clk_edges);
       judge(4, "lsu_ld_ready", lsu_ld_ready, "clk", clk_edges);
       judge(5, "lsu_st_valid", lsu_st_valid, "clk", clk_edges);
     end
-    if (axi_judged && axi_clk) begin
+    if (clk_judged) begin
+      judge(2, "cmpl_tag", cmpl_tag, "clk", clk_edges);
+      judge(3, "cmpl_error", cmpl_error, "clk", clk_edges);
+    end
+    if (axi_closed && axi_clk) begin
       axi_checked++;
       judge(6, "s_axi_awready", s_axi_awready, "axi_clk", axi_edges);
       judge(7, "s_axi_wready", s_axi_wready, "axi_clk", axi_edges);
