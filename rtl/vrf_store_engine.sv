@@ -51,6 +51,7 @@ module vrf_store_engine #(
   logic                    port_clk;
   logic                    port_armed;
   logic                    port_idle;
+  logic                    port_enable;
   logic                    arrive;
   logic [1:0]              arrive_lane;
   logic                    arrive_half;
@@ -164,13 +165,22 @@ module vrf_store_engine #(
   // selects of 256 multiplexers. The gate stands beside the unit's gate on the free clock, with the unit's
   // enable in its own, because behind it the builder clocked the register 36 ps after the spine's mean.
   // Ready arrives late in the cycle and the gate's enable has the earliest deadline, so ready enters the
-  // enable and the move at their last gate.
+  // move at its last gate, and the enable's last gate is a kit cell that synthesis keeps, with ready on
+  // its own input. Written as logic, synthesis shared the enable with the move and put ready two gates and
+  // a buffer deep, which moved the 1.0 GHz slack at the gate by up to 20 ps between layouts.
   assign port_armed = drain_ready && clock_enable;
   assign port_idle = port_armed && !lsu_st_valid;
 
+  AO21x1_ASAP7_75t_R u_port_enable (
+    .A1 (port_armed),
+    .A2 (lsu_st_ready),
+    .B  (port_idle),
+    .Y  (port_enable)
+  );
+
   vrf_clock_gate u_port_gate (
     .clk         (free_clk),
-    .enable      (port_idle || (port_armed && lsu_st_ready)),
+    .enable      (port_enable),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );

@@ -3,7 +3,7 @@ include tools/checks.mk
 checks_dir ?= build/checks$(suffix)
 # the bench and the own benches build the derivative's top with this define
 bench_defines := $(if $(VARIANT),+define+VRF_R64)
-cell_verilog := $(platform)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_verilog := $(platform)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(platform)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 
 # $(call verdict,name,log,command): runs the command and keeps its status for the verdict
 verdict = status=0; $(3) || status=$$?; python3 $(CURDIR)/scripts/verdict.py $(1) $(2) $$status
