@@ -1115,6 +1115,33 @@ module dittany_vrf_tb;
   endtask
 
   // workload
+  // The 32-register block keeps the registers 0 to 23 that its power figures were measured on.
+  // On the derivative TMMA k accumulates into group k mod 16 and takes its pair from the group that
+  // workload_group gives, odd groups first. The first pass over the groups reads registers 4g and
+  // 4g + 1, the second 4g + 2 and 4g + 3 but only in twelve groups. The four that it leaves (4, 6, 8
+  // and 10) are stored twice, since each STORE reads 4g + 2 or 4g + 3 of the previous TMMA's group.
+  // No operand group is a destination of TMMAs k - 4 to k, so that no reload waits on the scoreboard.
+  function automatic int workload_group(int k);
+    int m = k % 16;
+    return m < 8 ? 2 * m + 1 : (2 * m + 12) % 16;
+  endfunction
+
+  function automatic void workload_tmma(int k, output int vd, output int va, output int vb);
+    if (REGISTERS == 32) begin
+      vd = 4 * (k % 3);
+      va = 12 + 2 * (k % 6);
+    end else begin
+      vd = 4 * (k % 16);
+      va = 4 * workload_group(k) + 2 * ((k / 16) % 2);
+    end
+    vb = va + 1;
+  endfunction
+
+  function automatic int workload_store(int k);
+    if (REGISTERS == 32) return 4 * ((k + 2) % 3) + (k / 2) % 4;
+    return 4 * ((k + 15) % 16) + 2 + (k / 16) % 2;
+  endfunction
+
   task automatic test_workload();
     int stream = 28;
     int first = 4;
@@ -1123,21 +1150,28 @@ module dittany_vrf_tb;
     real mean;
     longint edges[$];
     max_cycles = 6000;
-    load_all(0, 23);
+    if (REGISTERS == 32) load_all(0, 23);
+    else load_all();
     drain();
 
-    // three groups in turn, operands in six pairs, each pair reloaded three TMMAs ahead
+    // operand pairs reloaded three TMMAs ahead, one register of the previous group stored
     tmma_report_edges.delete();
     for (int k = 0; k < stream; k++) begin
-      int pair = k % 6;
-      int next = (k + 3) % 6;
-      core.tmma(4 * (k % 3), 12 + 2 * pair, 13 + 2 * pair, k % 4 == 3);
+      int vd;
+      int va;
+      int vb;
+      int next_vd;
+      int next_va;
+      int next_vb;
+      workload_tmma(k, vd, va, vb);
+      workload_tmma(k + 3, next_vd, next_va, next_vb);
+      core.tmma(vd, va, vb, k % 4 == 3);
       if (k % 2 == 0) begin
-        core.load(12 + 2 * next);
-        core.load(13 + 2 * next);
+        core.load(next_va);
+        core.load(next_vb);
       end else begin
-        core.load(12 + 2 * next + (k / 2) % 2);
-        core.store(4 * ((k + 2) % 3) + (k / 2) % 4);
+        core.load((k / 2) % 2 ? next_vb : next_va);
+        core.store(workload_store(k));
       end
     end
     while (tmma_report_edges.size() < first + 1) @(tick);
@@ -1163,7 +1197,8 @@ module dittany_vrf_tb;
     gates_idle = 0;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     if ($test$plusargs("bound_checks")) check_idle_gates(1000);
-    check_registers(0, 23);
+    if (REGISTERS == 32) check_registers(0, 23);
+    else check_registers();
   endtask
 
   // idle clock gates
