@@ -1142,9 +1142,76 @@ module dittany_vrf_tb;
     return 4 * ((k + 15) % 16) + 2 + (k / 16) % 2;
   endfunction
 
+  // Word w of register r lies in bank (w / 2 + r) mod 4 at address 2r + (w mod 2) in every lane, and
+  // a LOAD, a STORE, the A and strip reads of a TMMA and its write-backs each move every word of their
+  // registers. Initial-value reads are not counted, so a destination group counts as written only.
+  bit [2 * REGISTERS - 1:0] stream_written[4];
+  bit [2 * REGISTERS - 1:0] stream_read[4];
+  bit stream_watch = 0;
+  int stream_noted = 0;
+
+  function automatic void mark_register(int r, bit write);
+    for (int w = 0; w < 8; w++) begin
+      if (write) stream_written[(w / 2 + r) % 4][2 * r + w % 2] = 1;
+      else stream_read[(w / 2 + r) % 4][2 * r + w % 2] = 1;
+    end
+  endfunction
+
+  function automatic void note_instruction(pending_t entry);
+    int vr = register_of(entry.instr.vr);
+    stream_noted++;
+    if (entry.error) return;
+    case (entry.instr.opcode)
+      OP_LOAD: mark_register(vr, 1);
+      OP_STORE: mark_register(vr, 0);
+      default: begin
+        for (int m = 0; m < 4; m++) mark_register(vr + m, 1);
+        mark_register(register_of(entry.instr.va), 0);
+        mark_register(register_of(entry.instr.vb), 0);
+      end
+    endcase
+  endfunction
+
+  // instructions taken in the stream
+  task automatic watch_stream(int first);
+    int next = first;
+    while (stream_watch) begin
+      foreach (model.pending[n])
+        if (model.pending[n].order >= next) begin
+          note_instruction(model.pending[n]);
+          next = model.pending[n].order + 1;
+        end
+      @(tick);
+    end
+  endtask
+
+  function automatic void check_stream_words(int taken);
+    int written = 0;
+    int read = 0;
+    int first_missing = -1;
+    for (int bank = 0; bank < 4; bank++)
+      for (int address = 0; address < 2 * REGISTERS; address++) begin
+        written += stream_written[bank][address];
+        read += stream_read[bank][address];
+        if (first_missing < 0 && !(stream_written[bank][address] && stream_read[bank][address]))
+          first_missing = 2 * REGISTERS * bank + address;
+      end
+    $display("stream bank words in each lane: %0d of %0d written, %0d of %0d read, from %0d instructions",
+             written, 8 * REGISTERS, read, 8 * REGISTERS, stream_noted);
+    if (stream_noted != taken)
+      fail($sformatf("%0d instructions of the stream noted, %0d taken", stream_noted, taken));
+    if (first_missing >= 0) begin
+      int bank = first_missing / (2 * REGISTERS);
+      int address = first_missing % (2 * REGISTERS);
+      fail($sformatf("stream misses %0d written and %0d read bank words, the first at bank %0d address %0d (v%0d half %0d)",
+                     8 * REGISTERS - written, 8 * REGISTERS - read, bank, address, address / 2, address % 2));
+    end
+  endfunction
+
   task automatic test_workload();
     int stream = 28;
     int first = 4;
+    int first_order;
     real start_ns;
     real end_ns;
     real mean;
@@ -1156,6 +1223,11 @@ module dittany_vrf_tb;
 
     // operand pairs reloaded three TMMAs ahead, one register of the previous group stored
     tmma_report_edges.delete();
+    first_order = model.dispatched;
+    stream_watch = 1;
+    fork
+      watch_stream(first_order);
+    join_none
     for (int k = 0; k < stream; k++) begin
       int vd;
       int va;
@@ -1178,6 +1250,7 @@ module dittany_vrf_tb;
     start_ns = $realtime;
     drain();
     end_ns = $realtime;
+    stream_watch = 0;
 
     edges = tmma_report_edges;
     if (edges.size() != stream)
@@ -1189,6 +1262,7 @@ module dittany_vrf_tb;
       $display("FIGURE busy_end_ns %0.3f", end_ns);
       if (mean > 64.0) fail($sformatf("TMMA completions %0.2f cycles apart, more than 64", mean));
     end
+    if (REGISTERS == 64) check_stream_words(model.dispatched - first_order);
 
     wait_cycles(16);
     $display("FIGURE idle_start_ns %0.3f", $realtime);
