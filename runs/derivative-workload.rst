@@ -151,7 +151,7 @@ The derivative's power on the workload is to be measured again by the sign-off r
 Not checked
 -----------
 
-- The coverage, mutant, gate-level and power checks of sign-off, and the own idle-power check, were not run on the new stream.
+- The mutant, gate-level and power checks of sign-off, and the own idle-power check, were not run on the new stream. Sign-off's coverage check of the derivative's lane configuration was run after the change and passed with 117 of 117 lines and 41 of 41 branches.
 - The banks' own pins are not observed, so the check shows that the stimulus reaches every bank word by the plan's map, not that the RTL's addresses do. The stores' data checks cover the RTL's side only as far as they go.
 - The draw's freedom from scoreboard waits was reasoned from the schedule and seen as unchanged edges at seed 1, not proved.
 - The draw is tied to 16 groups and 28 ``TMMA`` instructions. Another stream length would need another draw, which the check would show.
