@@ -10,7 +10,7 @@ Bank words of a register
 ------------------------
 
 By the bank map (Dittany-VRF plan, Register slices and bank map, and The 64-register derivative), word w of register r lies in bank (w div 2 + r) mod 4 at address 2r + (w mod 2).
-Address a of any bank therefore holds a word of register a div 2, in half a mod 2, and the four banks hold the four word pairs of that half.
+Address a of the four banks therefore holds words h, h + 2, h + 4 and h + 6 of register a div 2, where h = a mod 2 is the half.
 Every access that the stream makes moves both halves of its registers in all four banks of every lane.
 
 .. list-table::
