@@ -122,6 +122,63 @@ module dittany_vrf_tb;
   bit rst_level = 0;
   bit axi_rst_level = 0;
 
+  // Offers are requeued at edge A and offered again at once, or, with hold_offers, held until the reset
+  // ends and then dropped. A load beat on offer at edge A is held either way, so that a port which takes
+  // a transfer during the reset is seen to.
+  bit hold_offers = 0;
+  bit held_load = 0;
+  beat_t held_beat;
+
+  // transfers by the edge that takes them, for the reset_edge run
+  localparam int TRANSFER_DISPATCH = 0;
+  localparam int TRANSFER_LOAD = 1;
+  localparam int TRANSFER_STORE = 2;
+  localparam int TRANSFER_COMPLETION = 3;
+  localparam int TRANSFER_WRITE = 4;
+  localparam int TRANSFER_READ = 5;
+  localparam int TRANSFER_WRITE_RESPONSE = 6;
+  localparam int TRANSFER_READ_RESPONSE = 7;
+
+  typedef struct {
+    int kind;
+    longint edge_taken;
+  } transfer_t;
+
+  bit tracing = 0;
+  longint trace_start = 0;
+  transfer_t trace[$];
+  int watched_output = 0;
+  bit watched_samples[longint];
+
+  function automatic void note_transfer(int kind, longint edge_taken);
+    transfer_t entry;
+    if (!tracing) return;
+    entry.kind = kind;
+    entry.edge_taken = edge_taken - trace_start;
+    trace.push_back(entry);
+  endfunction
+
+  // the nine handshake outputs that a reset closes, clk domain first
+  function automatic logic output_level(int index);
+    case (index)
+      0: return disp_ready;
+      1: return lsu_ld_ready;
+      2: return lsu_st_valid;
+      3: return cmpl_valid;
+      4: return s_axi_awready;
+      5: return s_axi_wready;
+      6: return s_axi_arready;
+      7: return s_axi_bvalid;
+      default: return s_axi_rvalid;
+    endcase
+  endfunction
+
+  function automatic void watch_outputs();
+    if (!tracing) return;
+    if (watched_output < 4 || axi_clk === 1'b1)
+      watched_samples[cycle - trace_start] = output_level(watched_output) === 1'b1;
+  endfunction
+
   // dispatcher
   typedef struct {
     instr_t instr;
@@ -257,7 +314,7 @@ module dittany_vrf_tb;
   int same_edge_status = 0;
   int reads_at_set = 0;
 
-  // transfers that a reset met at the edge where it acts
+  // transfers that a reset met at its edge A
   longint dispatch_edge = -1;
   longint store_beat_edge = -1;
   longint write_taken_edge = -1;
@@ -436,6 +493,7 @@ module dittany_vrf_tb;
   always @(negedge clk) begin
     cycle++;
     track_resets();
+    watch_outputs();
     check_outputs();
     monitor_completion();
     update_counters();
@@ -459,23 +517,31 @@ module dittany_vrf_tb;
   function automatic void track_resets();
     if (rst_n === 1'b0) begin
       rst_low_edges++;
-      if (rst_low_edges == 2) clk_reset_acts();
+      if (rst_low_edges == 1) clk_reset_acts();
     end else begin
-      if (rst_low_edges > 0) rst_release_edge = cycle;
+      if (rst_low_edges > 0) begin
+        rst_release_edge = cycle;
+        held_load = 0;
+        if (hold_offers) offering = 0;
+      end
       rst_low_edges = 0;
     end
     if (axi_clk === 1'b1) begin
       if (axi_rst_n === 1'b0) begin
         axi_rst_low_edges++;
-        if (axi_rst_low_edges == 2) axi_reset_acts();
+        if (axi_rst_low_edges == 1) axi_reset_acts();
       end else begin
-        if (axi_rst_low_edges > 0) axi_release_edge = cycle;
+        if (axi_rst_low_edges > 0) begin
+          axi_release_edge = cycle;
+          if (hold_offers && write_state == 1) write_state = 0;
+          if (hold_offers && read_state == 1) read_state = 0;
+        end
         axi_rst_low_edges = 0;
       end
     end
   endfunction
 
-  // the reset acts at this edge, A + 1
+  // edge A, the last edge at which the clk ports are open
   function automatic void clk_reset_acts();
     armed = 1;
     if (dispatch_edge == cycle) hits_dispatch++;
@@ -488,11 +554,13 @@ module dittany_vrf_tb;
       lives[model.pending[n].order].ended = cycle;
     end
     model.discard_all();
+    held_load = load_offering;
+    held_beat = lsu_ld_data;
     load_jobs.delete();
     store_jobs.delete();
     load_offering = 0;
     last_st_valid = 0;
-    if (offering) begin
+    if (offering && !hold_offers) begin
       dispatch_queue.push_front(offered);
       offering = 0;
     end
@@ -501,16 +569,20 @@ module dittany_vrf_tb;
 
   function automatic void axi_reset_acts();
     axi_armed = 1;
-    if (write_taken_edge >= cycle - 2) hits_write++;
-    if (read_taken_edge >= cycle - 2) hits_read++;
+    if (write_taken_edge == cycle) hits_write++;
+    if (read_taken_edge == cycle) hits_read++;
     if (write_state == 2 || read_state == 2) hits_response++;
-    if (ctrl_write_edge >= cycle - 2) hits_ctrl_write++;
-    if (write_state == 1) write_queue.push_front(write_current);
-    if (read_state == 1) read_queue.push_front(read_current);
-    write_state = 0;
-    read_state = 0;
-    aw_on = 0;
-    w_on = 0;
+    if (ctrl_write_edge == cycle) hits_ctrl_write++;
+    if (!hold_offers) begin
+      if (write_state == 1) write_queue.push_front(write_current);
+      if (read_state == 1) read_queue.push_front(read_current);
+      write_state = 0;
+      read_state = 0;
+      aw_on = 0;
+      w_on = 0;
+    end
+    if (write_state == 2) write_state = 0;
+    if (read_state == 2) read_state = 0;
     last_bvalid = 0;
     last_rvalid = 0;
   endfunction
@@ -526,9 +598,9 @@ module dittany_vrf_tb;
     if ($isunknown({disp_ready, cmpl_valid, lsu_ld_ready, lsu_st_valid}))
       fail($sformatf("unknown control output: disp_ready %b cmpl_valid %b lsu_ld_ready %b lsu_st_valid %b",
                      disp_ready, cmpl_valid, lsu_ld_ready, lsu_st_valid));
-    if (rst_low_edges >= 2) begin
+    if (rst_low_edges >= 1) begin
       if (disp_ready !== 1'b0 || cmpl_valid !== 1'b0 || lsu_ld_ready !== 1'b0 || lsu_st_valid !== 1'b0)
-        fail($sformatf("output high while rst_n is low: disp_ready %b cmpl_valid %b lsu_ld_ready %b lsu_st_valid %b",
+        fail($sformatf("output high after edge A of rst_n: disp_ready %b cmpl_valid %b lsu_ld_ready %b lsu_st_valid %b",
                        disp_ready, cmpl_valid, lsu_ld_ready, lsu_st_valid));
       return;
     end
@@ -560,7 +632,13 @@ module dittany_vrf_tb;
     pending_t entry;
     string message;
     completed_now.delete();
-    if (!armed || rst_low_edges >= 2 || cmpl_valid !== 1'b1) return;
+    if (!armed || cmpl_valid !== 1'b1) return;
+    if (rst_low_edges >= 1) begin
+      fail($sformatf("completion of tag %0d shown at edge %0d, after edge A of rst_n", cmpl_tag, cycle));
+      note_transfer(TRANSFER_COMPLETION, cycle + 1);
+      return;
+    end
+    note_transfer(TRANSFER_COMPLETION, cycle + 1);
     if ($isunknown({cmpl_tag, cmpl_error})) begin
       fail($sformatf("unknown completion tag %h or error %b", cmpl_tag, cmpl_error));
       return;
@@ -594,14 +672,8 @@ module dittany_vrf_tb;
     ctrl_prev_may0 = ctrl_may0;
     ctrl_prev_may1 = ctrl_may1;
     if (axi_clk === 1'b1 && ctrl_write_edge == cycle) begin
-      // a write taken near axi_rst_n may or may not have acted
-      if (axi_rst_low_edges >= 1) begin
-        ctrl_may0 |= !ctrl_write_value;
-        ctrl_may1 |= ctrl_write_value;
-      end else begin
-        ctrl_may0 = !ctrl_write_value;
-        ctrl_may1 = ctrl_write_value;
-      end
+      ctrl_may0 = !ctrl_write_value;
+      ctrl_may1 = ctrl_write_value;
     end
     if (axi_clk === 1'b1 && axi_rst_low_edges >= 2) begin
       ctrl_may0 = 0;
@@ -624,7 +696,7 @@ module dittany_vrf_tb;
     bit set = 0;
     foreach (completed_now[n]) if (completed_now[n] == COUNT_ERROR) set = 1;
     if (set && read_state == 2 && read_current.address == ADDR_STATUS && read_sample_edge == cycle) reads_at_set++;
-    error_flag.step(rst_low_edges >= 2, clear, axi_rst_low_edges >= 1, set);
+    error_flag.step(rst_low_edges >= 2, clear, set);
   endfunction
 
   // STATUS.BUSY, judged once the instructions around the sample have ended
@@ -660,6 +732,7 @@ module dittany_vrf_tb;
     lives.push_back(life);
     taken_count++;
     dispatch_edge = edge_taken;
+    note_transfer(TRANSFER_DISPATCH, edge_taken);
     if (refused(instr)) return;
     if (instr.opcode == OP_LOAD) begin
       for (int n = load_jobs.size() - 1; n >= 0; n--)
@@ -710,7 +783,10 @@ module dittany_vrf_tb;
     end
     disp_valid = offering;
     disp_instr = offering ? encode(offered.instr, offered.filler) : {core.word(), core.word()};
-    if (offering && disp_ready === 1'b1) begin
+    if (offering && disp_ready === 1'b1 && rst_low_edges >= 1) begin
+      fail($sformatf("%s taken at edge %0d, after edge A of rst_n", describe(offered.instr), cycle + 1));
+      note_transfer(TRANSFER_DISPATCH, cycle + 1);
+    end else if (offering && disp_ready === 1'b1) begin
       commit_dispatch(cycle + 1);
       offering = 0;
     end
@@ -721,6 +797,15 @@ module dittany_vrf_tb;
     if (lsu_ld_ready === 1'b1 && load_jobs.size() > 0 && load_jobs[0].order >= 0 &&
         !load_ready_edge.exists(load_jobs[0].order))
       load_ready_edge[load_jobs[0].order] = cycle;
+    if (held_load) begin
+      lsu_ld_valid = 1;
+      lsu_ld_data = held_beat;
+      if (lsu_ld_ready === 1'b1) begin
+        fail($sformatf("load beat taken at edge %0d, after edge A of rst_n", cycle + 1));
+        note_transfer(TRANSFER_LOAD, cycle + 1);
+      end
+      return;
+    end
     if (!load_offering && armed && load_jobs.size() > 0) begin
       may_offer = core.range(0, 99) >= load_gap_percent;
       if (load_jobs[0].beat_delay > 0 &&
@@ -738,6 +823,7 @@ module dittany_vrf_tb;
                        load_jobs[0].beat, load_jobs[0].tag));
       if (edge_taken - last_load_beat_edge < 2) fail("load beats taken at two consecutive edges");
       last_load_beat_edge = edge_taken;
+      note_transfer(TRANSFER_LOAD, edge_taken);
       if (load_jobs[0].beat == 0 && load_jobs[0].order >= 0) load_first_beat_edge[load_jobs[0].order] = edge_taken;
       load_jobs[0].beat++;
       if (load_jobs[0].beat == 8) begin
@@ -760,7 +846,11 @@ module dittany_vrf_tb;
       if (store_jobs[0].beat == 7 && cycle + 1 < store_jobs[0].last_beat_edge) ready = 0;
     end
     lsu_st_ready = ready;
-    if (ready && armed && rst_low_edges < 2 && lsu_st_valid === 1'b1 && store_jobs.size() > 0) begin
+    if (ready && rst_low_edges >= 1 && lsu_st_valid === 1'b1) begin
+      fail($sformatf("store beat taken at edge %0d, after edge A of rst_n", cycle + 1));
+      note_transfer(TRANSFER_STORE, cycle + 1);
+    end
+    if (ready && armed && rst_low_edges < 1 && lsu_st_valid === 1'b1 && store_jobs.size() > 0) begin
       longint edge_taken = cycle + 1;
       store_job_t job = store_jobs[0];
       beat_t expected = beat_of(job.data, job.beat);
@@ -774,6 +864,7 @@ module dittany_vrf_tb;
           memory[beat_address(job.memory_base, job.memory_row, job.beat) + n] = lsu_st_data[8*n +: 8];
       store_jobs[0].beat++;
       store_beat_edge = edge_taken;
+      note_transfer(TRANSFER_STORE, edge_taken);
       if (store_jobs[0].beat == 8) begin
         store_done_edge[job.order] = edge_taken;
         void'(store_jobs.pop_front());
@@ -796,13 +887,13 @@ module dittany_vrf_tb;
       s_axi_rready = 0;
       return;
     end
-    in_reset = axi_rst_low_edges >= 2;
+    in_reset = axi_rst_low_edges >= 1;
 
     if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
       fail("unknown AXI handshake output");
     if (in_reset) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-        fail("AXI handshake output high while axi_rst_n is low");
+        fail("AXI handshake output high after edge A of axi_rst_n");
     end else begin
       if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
       if (s_axi_awready === 1'b1 && s_axi_bvalid === 1'b1) fail("write ready while a write response waits");
@@ -815,7 +906,7 @@ module dittany_vrf_tb;
     end
 
     // write response
-    if (last_bvalid && !last_bready && axi_rst_low_edges < 2) begin
+    if (last_bvalid && !last_bready && !in_reset) begin
       if (s_axi_bvalid !== 1'b1) fail("s_axi_bvalid fell before the response was taken");
       else if (s_axi_bresp !== last_bresp) fail("s_axi_bresp changed before the response was taken");
     end
@@ -828,6 +919,10 @@ module dittany_vrf_tb;
     last_bvalid = s_axi_bvalid === 1'b1;
     last_bready = ready;
     last_bresp = s_axi_bresp;
+    if (s_axi_bvalid === 1'b1 && ready) begin
+      if (in_reset) fail($sformatf("write response taken at edge %0d, after edge A of axi_rst_n", cycle + 2));
+      note_transfer(TRANSFER_WRITE_RESPONSE, cycle + 2);
+    end
     if (write_state == 2) begin
       write_steps++;
       if (s_axi_bvalid === 1'b1 && ready) write_state = 0;
@@ -836,7 +931,7 @@ module dittany_vrf_tb;
     end
 
     // read response
-    if (last_rvalid && !last_rready && axi_rst_low_edges < 2) begin
+    if (last_rvalid && !last_rready && !in_reset) begin
       if (s_axi_rvalid !== 1'b1) fail("s_axi_rvalid fell before the response was taken");
       else if (s_axi_rdata !== last_rdata) fail("s_axi_rdata changed before the response was taken");
     end
@@ -852,6 +947,10 @@ module dittany_vrf_tb;
     last_rvalid = s_axi_rvalid === 1'b1;
     last_rready = ready;
     last_rdata = s_axi_rdata;
+    if (s_axi_rvalid === 1'b1 && ready) begin
+      if (in_reset) fail($sformatf("read response taken at edge %0d, after edge A of axi_rst_n", cycle + 2));
+      note_transfer(TRANSFER_READ_RESPONSE, cycle + 2);
+    end
     if (read_state == 2) begin
       read_steps++;
       if (s_axi_rvalid === 1'b1 && ready) read_state = 0;
@@ -882,7 +981,11 @@ module dittany_vrf_tb;
       address_taken = aw_on && s_axi_awready === 1'b1;
       data_taken = w_on && s_axi_wready === 1'b1;
       if (address_taken != data_taken) fail("write address and data taken at different edges");
-      if (address_taken && data_taken) begin
+      if ((address_taken || data_taken) && in_reset) begin
+        fail($sformatf("write to %03h taken at edge %0d, after edge A of axi_rst_n", write_current.address, cycle + 2));
+        note_transfer(TRANSFER_WRITE, cycle + 2);
+      end else if (address_taken && data_taken) begin
+        note_transfer(TRANSFER_WRITE, cycle + 2);
         write_state = 2;
         write_steps = 0;
         write_taken_edge = cycle + 2;
@@ -923,7 +1026,11 @@ module dittany_vrf_tb;
       s_axi_arvalid = 1;
       s_axi_araddr = read_current.address;
       read_steps++;
-      if (s_axi_arready === 1'b1) begin
+      if (s_axi_arready === 1'b1 && in_reset) begin
+        fail($sformatf("read of %03h taken at edge %0d, after edge A of axi_rst_n", read_current.address, cycle + 2));
+        note_transfer(TRANSFER_READ, cycle + 2);
+      end else if (s_axi_arready === 1'b1) begin
+        note_transfer(TRANSFER_READ, cycle + 2);
         read_state = 2;
         read_steps = 0;
         read_sample_edge = cycle + 2;
@@ -2028,7 +2135,7 @@ module dittany_vrf_tb;
         fail($sformatf("no refused word reported %0d edges from the edge that took a clearing write", offset));
     if (reads_at_set == 0) fail("no read of STATUS was taken at an edge that set ERROR");
 
-    // rst_n clears it where it acts, with reads of STATUS across that edge
+    // rst_n clears it at A + 1, with reads of STATUS across that edge
     for (int delay = 0; delay < 6; delay++) begin
       core.refused();
       drain();
@@ -2063,7 +2170,7 @@ module dittany_vrf_tb;
     axi_read(ADDR_STATUS);
     axi_drain();
 
-    // a clearing write taken around the edge where axi_rst_n acts
+    // a clearing write taken around edge A of axi_rst_n
     for (int delay = 0; delay < 10; delay++) begin
       core.refused();
       drain();
@@ -2092,27 +2199,27 @@ module dittany_vrf_tb;
     read_all_registers();
   endtask
 
-  // an rst_n whose A + 1 is offset edges after the edge at which request is taken
+  // an rst_n whose edge A is offset edges after the edge at which request is taken
   task automatic sweep_dispatch(int offset, request_t request);
     longint base;
     @(tick);
     base = cycle;
     fork
       begin
-        while (cycle < base + (offset > 1 ? offset - 1 : 0)) @(tick);
+        while (cycle < base + (offset > 0 ? offset : 0)) @(tick);
         pulse_rst();
       end
       begin
-        while (cycle < base + (offset < 1 ? 1 - offset : 0)) @(tick);
+        while (cycle < base + (offset < 0 ? -offset : 0)) @(tick);
         core.push(request);
       end
     join
   endtask
 
-  // an rst_n whose A + 1 falls delay edges after now
+  // an rst_n whose edge A falls delay edges after now
   task automatic rst_after(int delay);
     longint base = cycle;
-    while (cycle < base + delay - 3) @(tick);
+    while (cycle < base + delay - 2) @(tick);
     pulse_rst();
   endtask
 
@@ -2184,7 +2291,7 @@ module dittany_vrf_tb;
     for (int delay = -1; delay < 5; delay++) begin
       longint finish;
       aim_meeting(delay + 2, finish);
-      while (cycle < finish + delay - 3) @(tick);
+      while (cycle < finish + delay - 2) @(tick);
       pulse_rst();
       drain();
       load_all(8, 11);
@@ -2246,13 +2353,13 @@ module dittany_vrf_tb;
     axi_drain();
     check_registers();
 
-    $display("transfers at the edge where a reset acts: dispatch %0d, load beat %0d, store beat %0d,",
+    $display("transfers at edge A of a reset: dispatch %0d, load beat %0d, store beat %0d,",
              hits_dispatch, hits_load, hits_store);
     $display("  AXI write %0d, AXI read %0d, AXI response %0d, counter read %0d, CTRL write %0d",
              hits_write, hits_read, hits_response, hits_counter_read, hits_ctrl_write);
     if (hits_dispatch == 0 || hits_load == 0 || hits_store == 0 || hits_write == 0 || hits_read == 0 ||
         hits_response == 0 || hits_counter_read == 0 || hits_ctrl_write == 0)
-      fail("a kind of transfer never met the edge where a reset acts");
+      fail("a kind of transfer never met edge A of a reset");
   endtask
 
   // resets in the middle of traffic, then a STORE or a TMMA first after an idle gap
@@ -2303,6 +2410,223 @@ module dittany_vrf_tb;
     end
     axi_poll = 0;
     axi_drain();
+    check_registers();
+  endtask
+
+  `include "reset_edge_cases.svh"
+
+  int edge_hits = 0;
+
+  function automatic string output_name(int index);
+    case (index)
+      0: return "disp_ready";
+      1: return "lsu_ld_ready";
+      2: return "lsu_st_valid";
+      3: return "cmpl_valid";
+      4: return "s_axi_awready";
+      5: return "s_axi_wready";
+      6: return "s_axi_arready";
+      7: return "s_axi_bvalid";
+      default: return "s_axi_rvalid";
+    endcase
+  endfunction
+
+  function automatic void edge_stimulus(int stimulus);
+    case (stimulus)
+      STIMULUS_QUEUE_FULL: begin
+        core.load(20, 0, 40);
+        for (int n = 0; n < 4; n++) core.store(20);
+        core.store(21);
+      end
+      STIMULUS_LOAD: core.load(22);
+      STIMULUS_STORE: core.store(23);
+      STIMULUS_REFUSED: core.raw(4'hE, 0, 0, 0);
+      STIMULUS_LOAD_REPORT: core.load(24);
+      STIMULUS_WRITE_ADDRESS_FIRST, STIMULUS_WRITE_DATA_FIRST, STIMULUS_WRITE: begin
+        core.raw(4'hE, 0, 0, 0);
+        axi_write(ADDR_STATUS, 32'h2, 4'hF,
+                  stimulus == STIMULUS_WRITE ? 0 : stimulus == STIMULUS_WRITE_ADDRESS_FIRST ? 2 : -2, 12);
+      end
+      STIMULUS_READ_BEHIND_READ: begin
+        axi_read(ADDR_ID);
+        axi_read(ADDR_STATUS);
+      end
+      default: axi_read(ADDR_STATUS);
+    endcase
+  endfunction
+
+  // both resets, then the stimulus from an edge of the given axi_clk phase, traced from that edge
+  task automatic edge_start(int row, bit phase, output longint start);
+    pulse_both();
+    wait_cycles(12);
+    do @(tick); while ((axi_clk === 1'b1) != phase);
+    start = cycle;
+    trace.delete();
+    watched_samples.delete();
+    watched_output = RESET_EDGE_CASE[row][0];
+    trace_start = start;
+    tracing = 1;
+    edge_stimulus(RESET_EDGE_CASE[row][1]);
+  endtask
+
+  // relative to the start, from which axi_clk edges are the even edges in phase 1
+  function automatic bit axi_edge(longint relative, bit phase);
+    return (relative % 2 == 0) == phase;
+  endfunction
+
+  function automatic longint first_rise();
+    longint step = watched_output < 4 ? 1 : 2;
+    foreach (watched_samples[e])
+      if (e > 0 && watched_samples[e] && watched_samples.exists(e - step) && !watched_samples[e - step]) return e;
+    return -1;
+  endfunction
+
+  function automatic void trace_until(ref transfer_t from[$], input longint last, ref transfer_t to[$]);
+    to.delete();
+    foreach (from[n]) if (from[n].edge_taken <= last) to.push_back(from[n]);
+  endfunction
+
+  // the stimulus once without a reset to find the rise, and again with edge A placed on it
+  task automatic reset_edge_case(int row);
+    int output_index = RESET_EDGE_CASE[row][0];
+    int resets = RESET_EDGE_CASE[row][2];
+    int placement = RESET_EDGE_CASE[row][3];
+    bit [11:0] first_read = 12'(RESET_EDGE_CASE[row][4]);
+    bit clk_output = output_index < 4;
+    bit phase = 0;
+    longint start = 0;
+    longint rise = -1;
+    longint clk_a = -1;
+    longint axi_a = -1;
+    bit clk_landed = 0;
+    bit axi_landed = 0;
+    bit opens_axi = resets == RESET_CLK && clk_output;
+    longint read_edge = -1;
+    transfer_t probe[$];
+    transfer_t before_probe[$];
+    transfer_t before_reset[$];
+    bit matched;
+    bit low_before;
+    bit high_at;
+    bit own_domain;
+    bit hit;
+    int late = 0;
+    string clk_place = "none";
+    string axi_place = "none";
+    string verdict;
+    bit [11:0] reads[$] = '{ADDR_STATUS, ADDR_TMMA_COUNT, ADDR_LOAD_COUNT, ADDR_STORE_COUNT, ADDR_ERROR_COUNT,
+                           ADDR_STALL_COUNT};
+
+    // without the reset, from the phase that puts the rise where the case asks
+    for (int tries = 0; tries < 2 && rise < 0; tries++) begin
+      phase = tries;
+      edge_start(row, phase, start);
+      wait_cycles(100);
+      drain();
+      axi_drain();
+      tracing = 0;
+      rise = first_rise();
+      if (rise < 0) break;
+      if (clk_output && axi_edge(rise, phase) != (placement == 0 || resets == RESET_AXI)) rise = -2;
+    end
+    if (rise < 0) begin
+      fail($sformatf("reset_edge case %0d: %s %s without a reset", row, output_name(output_index),
+                     rise == -1 ? "never rises" : "rises on neither clk edge asked for"));
+      return;
+    end
+    probe = trace;
+
+    // edge A of each reset in the case, relative to the start
+    if (clk_output) begin
+      clk_a = rise;
+      axi_a = rise + (axi_edge(rise, phase) ? 0 : 1);
+    end else begin
+      axi_a = rise;
+      clk_a = rise + placement;
+    end
+    if ((resets & RESET_CLK) == 0) clk_a = -1;
+    if ((resets & RESET_AXI) == 0) axi_a = -1;
+
+    edge_start(row, phase, start);
+    fork
+      if (clk_a >= 0) begin
+        while (cycle < start + clk_a - 2) @(tick);
+        rst_level = 0;
+        if (opens_axi) begin
+          axi_read(first_read);
+          foreach (reads[n]) if (reads[n] != first_read) axi_read(reads[n]);
+        end
+        while (cycle < start + clk_a) @(tick);
+        clk_landed = rst_low_edges == 1;
+        dispatch_queue.delete();
+        while (cycle < start + clk_a + 6) @(tick);
+        rst_level = 1;
+      end
+      if (axi_a >= 0) begin
+        while (cycle < start + axi_a - 2) @(tick);
+        axi_rst_level = 0;
+        while (cycle < start + axi_a) @(tick);
+        axi_landed = axi_rst_low_edges == 1;
+        write_queue.delete();
+        read_queue.delete();
+        while (cycle < start + axi_a + 6) @(tick);
+        axi_rst_level = 1;
+      end
+    join
+    wait_cycles(12);
+    read_all_registers();
+    drain();
+    axi_drain();
+    tracing = 0;
+
+    // cover point: the same transfers up to the rise, the output low before it, and edge A on it
+    trace_until(probe, rise, before_probe);
+    trace_until(trace, rise, before_reset);
+    matched = before_probe.size() == before_reset.size();
+    foreach (before_probe[n])
+      if (matched && (before_probe[n].kind != before_reset[n].kind ||
+                      before_probe[n].edge_taken != before_reset[n].edge_taken))
+        matched = 0;
+    low_before = watched_samples.exists(rise - (clk_output ? 1 : 2)) && !watched_samples[rise - (clk_output ? 1 : 2)];
+    high_at = watched_samples.exists(rise) && watched_samples[rise];
+    own_domain = clk_output ? clk_a >= 0 : axi_a >= 0;
+    if (opens_axi)
+      foreach (trace[n])
+        if (read_edge < 0 && trace[n].kind == TRANSFER_READ && trace[n].edge_taken > clk_a) read_edge = trace[n].edge_taken;
+    hit = matched && low_before && (clk_a < 0 || clk_landed) && (axi_a < 0 || axi_landed) &&
+          (own_domain || high_at) && (!opens_axi || read_edge == clk_a + (axi_edge(clk_a, phase) ? 2 : 1));
+
+    // no transfer in a reset domain from A + 1 to Z
+    foreach (trace[n]) begin
+      longint taken = trace[n].edge_taken;
+      if (trace[n].kind < TRANSFER_WRITE && clk_a >= 0 && taken > clk_a && taken <= rst_release_edge - start) late++;
+      if (trace[n].kind >= TRANSFER_WRITE && axi_a >= 0 && taken > axi_a && taken <= axi_release_edge - start) late++;
+    end
+
+    if (late > 0) fail($sformatf("reset_edge case %0d: %0d transfers taken after edge A while its reset was low", row, late));
+    if (!hit)
+      fail($sformatf("reset_edge case %0d missed its edge: transfers up to the rise %s, output before it %s, A landed %0d %0d, read at A + 1 at S + %0d",
+                     row, matched ? "as without the reset" : "differ", low_before ? "low" : "not low", clk_landed,
+                     axi_landed, read_edge));
+    else edge_hits++;
+    if (clk_a >= 0 && axi_edge(clk_a, phase)) clk_place = $sformatf("S + %0d (axi_clk edge)", clk_a);
+    else if (clk_a >= 0) clk_place = $sformatf("S + %0d (between axi_clk edges)", clk_a);
+    if (axi_a >= 0) axi_place = $sformatf("S + %0d", axi_a);
+    if (hit) verdict = "hit";
+    else verdict = "missed";
+    $display("reset_edge case %0d: %s rises at S + %0d without a reset; rst_n A %s, axi_rst_n A %s; %s",
+             row, output_name(output_index), rise, clk_place, axi_place, verdict);
+  endtask
+
+  task automatic test_reset_edge();
+    max_cycles = 40000;
+    hold_offers = 1;
+    load_all();
+    drain();
+    for (int row = 0; row < RESET_EDGE_CASES; row++) reset_edge_case(row);
+    $display("reset_edge: %0d of %0d cases placed edge A on the rise of their output", edge_hits, RESET_EDGE_CASES);
+    if (edge_hits != RESET_EDGE_CASES) fail("a reset_edge case missed its edge");
+    hold_offers = 0;
     check_registers();
   endtask
 
@@ -2369,6 +2693,7 @@ module dittany_vrf_tb;
       "counters": test_counters();
       "reset_sweep": test_reset_sweep();
       "reset_traffic": test_reset_traffic();
+      "reset_edge": test_reset_edge();
       "random": test_random();
       "status": test_status();
       default: fail($sformatf("unknown test '%s'", test_name));

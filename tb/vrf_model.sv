@@ -214,7 +214,7 @@ package vrf_model_pkg;
       return "";
     endfunction
 
-    // rst_n: every unreported instruction is dropped and its targets become unknown
+    // edge A of rst_n: every unreported instruction is dropped and its targets become unknown
     function void discard_all();
       foreach (pending[n]) begin
         instr_t instr = pending[n].instr;
@@ -236,8 +236,7 @@ package vrf_model_pkg;
     endfunction
   endclass
 
-  // event counters as a range, because COUNT_EN may be uncertain around an
-  // axi_rst_n and stall cycles are not predicted
+  // event counters as a range, because stall cycles are not predicted
   class counter_model;
     longint low[5];
     longint high[5];
@@ -267,14 +266,13 @@ package vrf_model_pkg;
     endfunction
   endclass
 
-  // STATUS.ERROR as the set of values it may hold, because a clearing write
-  // taken at the edge where axi_rst_n acts may or may not have cleared it
+  // STATUS.ERROR as the set of values it may hold, read the same way as CTRL
   class error_flag_model;
     bit may0 = 1;
     bit may1 = 0;
 
     // one clk edge: a set wins over a clear at the same edge, and rst_n over both
-    function void step(bit reset, bit clear, bit clear_uncertain, bit set);
+    function void step(bit reset, bit clear, bit set);
       if (reset) begin
         may0 = 1;
         may1 = 0;
@@ -282,7 +280,7 @@ package vrf_model_pkg;
       end
       if (clear) begin
         may0 = 1;
-        if (!clear_uncertain) may1 = 0;
+        may1 = 0;
       end
       if (set) begin
         may0 = 0;
