@@ -2508,7 +2508,7 @@ module dittany_vrf_tb;
     bit matched;
     bit low_before;
     bit high_at;
-    bit own_domain;
+    longint own_edge;
     bit hit;
     int late = 0;
     string clk_place = "none";
@@ -2579,7 +2579,8 @@ module dittany_vrf_tb;
     axi_drain();
     tracing = 0;
 
-    // cover point: the same transfers up to the rise, the output low before it, and edge A on it
+    // Hit: the same transfers up to the rise, the output low before it, each A where placed, and the
+    // output's own domain reset exactly at the rise or, with the other domain's reset alone, rising there.
     trace_until(probe, rise, before_probe);
     trace_until(trace, rise, before_reset);
     matched = before_probe.size() == before_reset.size();
@@ -2589,12 +2590,13 @@ module dittany_vrf_tb;
         matched = 0;
     low_before = watched_samples.exists(rise - (clk_output ? 1 : 2)) && !watched_samples[rise - (clk_output ? 1 : 2)];
     high_at = watched_samples.exists(rise) && watched_samples[rise];
-    own_domain = clk_output ? clk_a >= 0 : axi_a >= 0;
+    own_edge = clk_output ? clk_a : axi_a;
     if (opens_axi)
       foreach (trace[n])
         if (read_edge < 0 && trace[n].kind == TRANSFER_READ && trace[n].edge_taken > clk_a) read_edge = trace[n].edge_taken;
     hit = matched && low_before && (clk_a < 0 || clk_landed) && (axi_a < 0 || axi_landed) &&
-          (own_domain || high_at) && (!opens_axi || read_edge == clk_a + (axi_edge(clk_a, phase) ? 2 : 1));
+          (own_edge >= 0 ? own_edge == rise : high_at) &&
+          (!opens_axi || read_edge == clk_a + (axi_edge(clk_a, phase) ? 2 : 1));
 
     // no transfer in a reset domain from A + 1 to Z
     foreach (trace[n]) begin
@@ -2605,9 +2607,9 @@ module dittany_vrf_tb;
 
     if (late > 0) fail($sformatf("reset_edge case %0d: %0d transfers taken after edge A while its reset was low", row, late));
     if (!hit)
-      fail($sformatf("reset_edge case %0d missed its edge: transfers up to the rise %s, output before it %s, A landed %0d %0d, read at A + 1 at S + %0d",
-                     row, matched ? "as without the reset" : "differ", low_before ? "low" : "not low", clk_landed,
-                     axi_landed, read_edge));
+      fail($sformatf("reset_edge case %0d missed its edge: transfers up to the rise %s, output before it %s, own A at S + %0d, rise at S + %0d, A landed %0d %0d, first read after A at S + %0d",
+                     row, matched ? "as without the reset" : "differ", low_before ? "low" : "not low", own_edge, rise,
+                     clk_landed, axi_landed, read_edge));
     else edge_hits++;
     if (clk_a >= 0 && axi_edge(clk_a, phase)) clk_place = $sformatf("S + %0d (axi_clk edge)", clk_a);
     else if (clk_a >= 0) clk_place = $sformatf("S + %0d (between axi_clk edges)", clk_a);
