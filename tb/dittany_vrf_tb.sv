@@ -2529,9 +2529,12 @@ module dittany_vrf_tb;
       if (rise < 0) break;
       if (clk_output && axi_edge(rise, phase) != (placement == 0 || resets == RESET_AXI)) rise = -2;
     end
+    if (rise == -1) begin
+      fail($sformatf("reset_edge case %0d: %s never rises without a reset", row, output_name(output_index)));
+      return;
+    end
     if (rise < 0) begin
-      fail($sformatf("reset_edge case %0d: %s %s without a reset", row, output_name(output_index),
-                     rise == -1 ? "never rises" : "rises on neither clk edge asked for"));
+      fail($sformatf("reset_edge case %0d: %s rises on the other clk edge from both phases", row, output_name(output_index)));
       return;
     end
     probe = trace;
@@ -2606,11 +2609,18 @@ module dittany_vrf_tb;
     end
 
     if (late > 0) fail($sformatf("reset_edge case %0d: %0d transfers taken after edge A while its reset was low", row, late));
-    if (!hit)
-      fail($sformatf("reset_edge case %0d missed its edge: transfers up to the rise %s, output before it %s, own A at S + %0d, rise at S + %0d, A landed %0d %0d, first read after A at S + %0d",
-                     row, matched ? "as without the reset" : "differ", low_before ? "low" : "not low", own_edge, rise,
-                     clk_landed, axi_landed, read_edge));
-    else edge_hits++;
+    if (!hit) begin
+      string reasons = "";
+      if (!matched) reasons = {reasons, "; transfers before the rise differ"};
+      if (!low_before) reasons = {reasons, "; output not low before the rise"};
+      if ((clk_a >= 0 && !clk_landed) || (axi_a >= 0 && !axi_landed)) reasons = {reasons, "; a reset missed its edge A"};
+      if (own_edge >= 0 && own_edge != rise)
+        reasons = {reasons, $sformatf("; own edge A at S + %0d, rise at S + %0d", own_edge, rise)};
+      if (own_edge < 0 && !high_at) reasons = {reasons, "; output did not rise with the other domain's reset"};
+      if (opens_axi && read_edge != clk_a + (axi_edge(clk_a, phase) ? 2 : 1))
+        reasons = {reasons, $sformatf("; first read after A at S + %0d", read_edge)};
+      fail($sformatf("reset_edge case %0d missed its edge%s", row, reasons));
+    end else edge_hits++;
     if (clk_a >= 0 && axi_edge(clk_a, phase)) clk_place = $sformatf("S + %0d (axi_clk edge)", clk_a);
     else if (clk_a >= 0) clk_place = $sformatf("S + %0d (between axi_clk edges)", clk_a);
     if (axi_a >= 0) axi_place = $sformatf("S + %0d", axi_a);
