@@ -8,6 +8,7 @@ module vrf_store_engine #(
   input  logic                    clock_enable,
   input  logic                    scan_en,
   input  logic                    reset,
+  input  logic                    reset_request,
   input  logic                    start,
   input  logic [NUMBER_BITS-1:0]  vs,
   input  logic [3:0]              lane_read_free,
@@ -42,11 +43,15 @@ module vrf_store_engine #(
   logic                    reading;
   logic                    room;
   logic                    drain_ready;
+  logic                    drain_idle;
   logic                    move;
   logic                    port_take;
   logic [2:0]              moved_q;
   logic                    port_last_q;
   logic                    port_clk;
+  logic                    port_armed;
+  logic                    port_idle;
+  logic                    port_enable;
   logic                    arrive;
   logic [1:0]              arrive_lane;
   logic                    arrive_half;
@@ -123,7 +128,8 @@ module vrf_store_engine #(
 
   assign drain_ready = filled_q[drain_entry_q] == 2'b11;
   assign port_take = lsu_st_valid && lsu_st_ready;
-  assign move = drain_ready && (!lsu_st_valid || lsu_st_ready);
+  assign drain_idle = drain_ready && !lsu_st_valid;
+  assign move = drain_idle || (drain_ready && lsu_st_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -158,9 +164,23 @@ module vrf_store_engine #(
   // The register's own clock gate takes the move, so that lsu_st_ready reaches one enable pin and not the
   // selects of 256 multiplexers. The gate stands beside the unit's gate on the free clock, with the unit's
   // enable in its own, because behind it the builder clocked the register 36 ps after the spine's mean.
+  // Ready arrives late in the cycle and the gate's enable has the earliest deadline, so ready enters the
+  // move at its last gate, and the enable's last gate is a kit cell that synthesis keeps, with ready on
+  // its own input. Written as logic, synthesis shared the enable with the move and put ready two gates and
+  // a buffer deep, which moved the 1.0 GHz slack at the gate by up to 20 ps between layouts.
+  assign port_armed = drain_ready && clock_enable;
+  assign port_idle = port_armed && !lsu_st_valid;
+
+  AO21x1_ASAP7_75t_R u_port_enable (
+    .A1 (port_armed),
+    .A2 (lsu_st_ready),
+    .B  (port_idle),
+    .Y  (port_enable)
+  );
+
   vrf_clock_gate u_port_gate (
     .clk         (free_clk),
-    .enable      (move && clock_enable),
+    .enable      (port_enable),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -170,18 +190,22 @@ module vrf_store_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_request) begin
       lsu_st_valid <= 1'b0;
+    end else if (move) begin
+      lsu_st_valid <= 1'b1;
+    end else if (port_take) begin
+      lsu_st_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       port_last_q <= 1'b0;
       moved_q <= 3'd0;
-    end else begin
-      if (move) begin
-        lsu_st_valid <= 1'b1;
-        port_last_q <= moved_q == 3'd7;
-        moved_q <= moved_q + 3'd1;
-      end else if (port_take) begin
-        lsu_st_valid <= 1'b0;
-      end
+    end else if (move) begin
+      port_last_q <= moved_q == 3'd7;
+      moved_q <= moved_q + 3'd1;
     end
   end
 
