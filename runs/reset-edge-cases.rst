@@ -193,3 +193,34 @@ A placement check
 
 A scratch copy of the bench that places the own domain's edge A one edge after the rise (``clk`` outputs) or one ``axi_clk`` cycle after it (AXI outputs) was run once, at 32 registers, on the RTL of commit d3e85fb (which closes the outputs at edge A), and not committed.
 All 36 cases that reset the output's own domain missed, for example ``reset_edge case 0 missed its edge: ... own A at S + 63, rise at S + 62``, and the 15 cases that reset only the other domain hit, because the copy moves no other edge.
+
+Release 1.7 RTL
+---------------
+
+Main's RTL commit, which closes the handshake outputs at edge A, was merged into this branch at commit cf66d1e.
+On the merge, the sign-off's bench check of both lane configurations (``signoff run signoff/vrf_lane.toml --only design,bench`` and the same with ``signoff/vrf_lane_r64.toml``) passed its twelve runs, each ending in BENCH PASS.
+The reset_edge run is not among them, because the designs list twelve runs, the most that the design check allows.
+It was run with the sign-off's own build and command line at both counts, and in the team's simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 32 registers
+     - 64 registers
+   * - sign-off design and bench, twelve runs
+     - 12 of 12, 1.34 s of simulation
+     - 12 of 12, 1.81 s of simulation
+   * - reset_edge, sign-off's Verilator build
+     - BENCH PASS, 51 of 51 hits, 16,690 cycles, 0.17 s
+     - BENCH PASS, 51 of 51 hits, 18,482 cycles, 0.24 s
+   * - reset_edge, the team's simulator
+     - BENCH PASS, 51 of 51 hits, 16,690 cycles
+     - BENCH PASS, 51 of 51 hits, 18,482 cycles
+   * - sign-off coverage of the lane, twelve runs
+     - 100% of 117 lines, 100% of 41 branches
+     - 100% of 117 lines, 100% of 41 branches
+
+Every rise edge is the same as on release 1.6, so the outputs rise where they did and only their reset changed.
+No case failed, and no transfer was taken in a reset domain from A + 1 to Z.
+Mutants, gate-level runs and the top configuration's coverage, which holds the spine's reset logic, were not run.
