@@ -1307,6 +1307,7 @@ module dittany_vrf_tb;
   endtask
 
   `include "carry_boundary_case.svh"
+  `include "adder_level2_case.svh"
 
   // tiles through a row-major memory image
   task automatic test_tiles();
@@ -1404,6 +1405,7 @@ module dittany_vrf_tb;
     end
 
     carry_boundary_case();
+    adder_level2_case();
   endtask
 
   task automatic settle(output int first);
