@@ -78,6 +78,49 @@ check-mac-test:
 	  echo "mac refused tests/cases/$$case.patch, as it must"; \
 	done
 
+# The tiles run must fail with the prefix adder's second-level term cleared at each position from 3 to 18, at both
+# register counts, both whole and with the adder case alone in place of the tiles. Position 2 is run and its outcome
+# printed, but it is not required to fail, because that term is never true. The case must also fail on its own count
+# when its second instruction loses its last product.
+level2_positions := $(shell seq 2 18)
+level2_run = $(call simulate,$(1),dittany_vrf_tb,$$define -f rtl/lane$$suffix.f -f rtl/spine$$suffix.f +incdir+tests/cases \
+  tb/vrf_model.sv tb/dittany_vrf_tb.sv $(call cell_models,$(cell_verilog)) +test=tiles)
+level2_alone := s/"tiles": test_tiles();/"tiles": adder_level2_case();/
+
+.PHONY: check-adder_level2-test
+check-adder_level2-test:
+	@status=0; \
+	for position in $(level2_positions) weak; do \
+	  folder=$(checks_dir)/adder_level2_$$position; rm -rf $$folder && mkdir -p $$folder && cp -r rtl models tb tests $$folder; \
+	  if [ $$position = weak ]; then \
+	    sed -i "s/if (k != 15) return 8'd0;/if (k != 15 || n == 1) return 8'd0;/" $$folder/tests/cases/adder_level2_case.svh; \
+	    grep -q "n == 1) return 8'd0;" $$folder/tests/cases/adder_level2_case.svh || exit 1; \
+	  else \
+	    patch -s -p1 -d $$folder < tests/cases/adder_level2_term.patch || exit 1; \
+	    sed -i "s/position == 10)/position == $$position)/" $$folder/rtl/vrf_prefix_adder.sv; \
+	    grep -q "level == 2 && position == $$position)" $$folder/rtl/vrf_prefix_adder.sv || exit 1; \
+	  fi; \
+	  for run in whole alone; do \
+	    if [ $$run = alone ]; then \
+	      sed -i '$(level2_alone)' $$folder/tb/dittany_vrf_tb.sv; \
+	      grep -q '"tiles": adder_level2_case();' $$folder/tb/dittany_vrf_tb.sv || exit 1; \
+	    fi; \
+	    for suffix in "" _r64; do \
+	      define=$$([ -n "$$suffix" ] && echo +define+VRF_R64); log=$$run$$suffix.log; \
+	      (cd $$folder && $(call level2_run,$$log)); \
+	      if grep -q "^BENCH FAIL" $$folder/$$log; then result=fails; \
+	      elif grep -q "^BENCH PASS" $$folder/$$log; then result=passes; \
+	      else result=broken; fi; \
+	      if [ $$position = weak ]; then first=$$(grep -m1 "adder level 2 case: cell" $$folder/$$log); \
+	      else first=$$(grep -m1 "^ERROR.*STORE" $$folder/$$log); fi; \
+	      if [ $$position != 2 ] && { [ $$result != fails ] || [ -z "$$first" ]; }; then status=1; fi; \
+	      echo "adder_level2 $$position $$run $${suffix:-_r32} $$result: $${first:-no error}"; \
+	    done; \
+	    [ $$position = weak ] && break; \
+	  done; \
+	done; \
+	exit $$status
+
 # the logic that the mutants of the mutant record change, read from the mutated models of sign-off runs, a
 # report for the run records
 # The models keep no names below the level's top, so the cell of each mutant is the one that mutants.csv gives.
