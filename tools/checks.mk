@@ -3,8 +3,9 @@ SIM := poppy
 # $(call simulate,log,tops,sources and options)
 simulate = $(SIM) sim $(foreach top,$(2),--top $(top)) --seed 1 --threads 4 $(3) > $(1) 2>&1
 
-# the same on one thread, for runs that go four side by side
-simulate_serial = $(SIM) sim $(foreach top,$(2),--top $(top)) --seed 1 --threads 1 $(3) > $(1) 2>&1
+# the same with one thread to simulate and one to build, for runs that go side by side
+# A run still takes up to 1.7 cores, so two at a time keep within four.
+simulate_serial = $(SIM) sim $(foreach top,$(2),--top $(top)) --seed 1 --threads 1 --build-threads 1 -j 1 $(3) > $(1) 2>&1
 
 # $(call cell_models,files): cell models read as a library, without their timing
 cell_models = $(foreach file,$(1),-v $(file)) -nospecify
