@@ -12,3 +12,7 @@ cell_models = $(foreach file,$(1),-v $(file)) -nospecify
 
 # $(call check_layout,log,script,variables)
 check_layout = $(3) THREADS=4 $(PNR) -exit $(2) > $(1) 2>&1
+
+# $(call equivalence_rtl,top,folder,golden sources,revised sources): two versions of the RTL proved equal through a
+# netlist of the revised one
+equivalence_rtl = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=2 tools/equiv_rtl.sh $(1) $(2) "$(3)" "$(4)"
