@@ -121,6 +121,67 @@ check-adder_level2-test:
 	done; \
 	exit $$status
 
+# The same term cleared in one cell of one lane alone, for every cell, lane and position from 3 to 18 at both register
+# counts, with the adder case run in place of the tiles: every run must fail on a store, and the copy with no cell
+# named must pass. The runs go two side by side.
+level2_cell_runs := $(foreach count,32 64,$(foreach lane,0 1 2 3,$(foreach row,0 1 2 3,$(foreach column,0 1 2 3,\
+  $(foreach position,$(shell seq 3 18),$(count):$(lane):$(row):$(column):$(position)))))) 32:none 64:none
+level2_cell_run = set -- $$(echo $$0 | tr : " "); suffix=$$([ $$1 = 64 ] && echo _r64); \
+  define=$$([ $$1 = 64 ] && echo +define+VRF_R64); cell=$$([ $$2 != none ] && echo +level2_lane=$$2 +level2_row=$$3 \
+  +level2_column=$$4 +level2_position=$$5); \
+  $(call simulate_serial,logs/$$0.log,dittany_vrf_tb,$$define -f rtl/lane$$suffix.f -f rtl/spine$$suffix.f \
+  +incdir+tests/cases tb/vrf_model.sv tb/dittany_vrf_tb.sv $(call cell_models,$(cell_verilog)) +test=tiles $$cell)
+
+.PHONY: check-adder_level2-cells
+check-adder_level2-cells:
+	@folder=$(checks_dir)/adder_level2_cells; rm -rf $$folder && mkdir -p $$folder/logs && cp -r rtl models tb tests $$folder; \
+	patch -s -p1 -d $$folder < tests/cases/adder_level2_term_one_cell.patch || exit 1; \
+	sed -i '$(level2_alone)' $$folder/tb/dittany_vrf_tb.sv; \
+	grep -q '"tiles": adder_level2_case();' $$folder/tb/dittany_vrf_tb.sv || exit 1; \
+	cd $$folder && printf '%s\n' $(level2_cell_runs) | xargs -P 2 -n 1 sh -c '$(level2_cell_run)'; \
+	status=0; \
+	for run in $(level2_cell_runs); do \
+	  log=logs/$$run.log; \
+	  if grep -q "^BENCH FAIL" $$log && grep -q "^ERROR.*STORE" $$log; then result=fails; \
+	  elif grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL\|^ERROR" $$log; then result=passes; \
+	  else result=broken; fi; \
+	  case $$run in *:none) expected=passes;; *) expected=fails;; esac; \
+	  echo "$$run $$result"; \
+	  [ $$result = $$expected ] || { echo "adder_level2 cells: $$run $$result, expected to be $$expected"; status=1; }; \
+	done > results.txt; \
+	grep "^adder_level2 cells:" results.txt | head -20; \
+	for count in 32 64; do \
+	  for position in $$(seq 3 18); do \
+	    echo "adder_level2 cells r$$count position $$position: $$(grep -c "^$$count:[0-3]:[0-3]:[0-3]:$$position fails" results.txt) of 64 cells fail"; \
+	  done; \
+	  echo "adder_level2 cells r$$count no cell named: $$(grep "^$$count:none" results.txt | cut -d" " -f2)"; \
+	done; \
+	[ $$(wc -l < results.txt) -ge $(words $(level2_cell_runs)) ] || status=1; \
+	exit $$status
+
+# The cell with the term at position 2 cleared is proved equal to the cell as written, which is why the tiles run
+# passes on it. The same proof must fail with the term at position 3 cleared.
+level2_cell_sources := rtl/vrf_prefix_adder.sv rtl/vrf_mac.sv
+
+.PHONY: check-adder_level2-proof
+check-adder_level2-proof:
+	@status=0; \
+	for position in 2 3; do \
+	  folder=$(checks_dir)/adder_level2_proof_$$position; rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder; \
+	  patch -s -p1 -d $$folder < tests/cases/adder_level2_term.patch || exit 1; \
+	  sed -i "s/position == 10)/position == $$position)/" $$folder/rtl/vrf_prefix_adder.sv; \
+	  grep -q "level == 2 && position == $$position)" $$folder/rtl/vrf_prefix_adder.sv || exit 1; \
+	  if $(call equivalence_rtl,vrf_mac,$$folder/equiv,$(level2_cell_sources),$(addprefix $$folder/,$(level2_cell_sources))) \
+	    > $$folder/equiv.log 2>&1; then result=equal; else result=unequal; fi; \
+	  cat $$folder/equiv.log; \
+	  expected=$$([ $$position = 2 ] && echo equal || echo unequal); \
+	  if [ $$result = equal ] && [ $$(grep -c "Verdict: EQUIVALENT (exit 0)" $$folder/equiv.log) != 2 ]; then result=broken; fi; \
+	  if [ $$result = unequal ] && ! grep -q "golden RTL: Verdict: NOT-EQUIVALENT" $$folder/equiv.log; then result=broken; fi; \
+	  echo "adder_level2 proof, term at position $$position cleared: $$result, expected $$expected"; \
+	  [ $$result = $$expected ] || status=1; \
+	done; \
+	exit $$status
+
 # the logic that the mutants of the mutant record change, read from the mutated models of sign-off runs, a
 # report for the run records
 # The models keep no names below the level's top, so the cell of each mutant is the one that mutants.csv gives.
