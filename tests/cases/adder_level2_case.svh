@@ -1,9 +1,9 @@
 // second-level merges of the prefix adder at positions 2 to 18
 
 // B is zero but for row 15 and D zero but for column 15, so each element adds fifteen zero products and then one
-// odd product of 5,000 to 14,000. Every zero product comes with the same rows (column operand 0), so an initial
+// odd product of 6,000 to 14,000. Every zero product comes with the same rows (column operand 0), so an initial
 // value whose window at p does not decide the merge there on a zero step stays unchanged and undecided up to step
-// 15. If the window then decides it, the lost carry can no longer be undone by a later step.
+// 15. If the window then decides it at step 15, no later step can undo the wrong sum.
 
 function automatic bit [7:0] level2_case_row(int i, int k);
   if (k == 15) return 8'(i % 4 == 0 ? 95 : i % 4 == 1 ? 115 : i % 4 == 2 ? 83 : 111);
