@@ -126,6 +126,7 @@ task automatic adder_level2_case();
   bit [18:3] wanted[64];
   bit [18:2] covered[64];
   bit [26:0] zero_rows = level2_case_rows(8'd0, 8'd0);
+  bit [18:2] required;
   int decided_at_2 = 0;
   int pairs = 0;
 
@@ -177,15 +178,14 @@ task automatic adder_level2_case();
 
   // Bit 0 of the carry row is a constant 0, so the first level's generate at 0 is never true and the term at
   // position 2 never decides. Position 2 is counted only if some step decides it after all.
-  foreach (covered[place]) begin
-    bit [18:2] required = {16'hffff, decided_at_2 > 0};
+  required = {16'hffff, decided_at_2 > 0};
+  foreach (covered[place]) pairs += $countones(covered[place] & required);
+  $display("adder level 2 case: %0d of %0d pairs of cell and position covered, positions 3 to 18 in 64 cells; position 2 decided by %0d elements",
+           pairs, decided_at_2 > 0 ? 17 * 64 : 16 * 64, decided_at_2);
+  foreach (covered[place])
     if ((covered[place] & required) != required)
       fail($sformatf("adder level 2 case: cell (%0d,%0d) of lane %0d misses positions %b (18 down to 2)",
                      (place / 4) % 4, place % 4, place / 16, required & ~covered[place]));
-    pairs += $countones(covered[place] & required);
-  end
-  $display("adder level 2 case: %0d of %0d pairs of cell and position covered, positions 3 to 18 in 64 cells; position 2 decided by %0d elements",
-           pairs, decided_at_2 > 0 ? 17 * 64 : 16 * 64, decided_at_2);
 
   // run
   for (int m = 0; m < 4; m++) begin
