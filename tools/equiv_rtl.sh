@@ -49,7 +49,13 @@ log_file: 'eqcheck_$side.log'
 JOB
   side_status=0
   "$EQUIV" --config "job_$side.yaml" > "run_$side.log" 2>&1 || side_status=$?
-  echo "equivalence of the revised netlist with the $side RTL: $(grep -m1 -o 'Verdict: [A-Z-]* (exit [0-9]*)' "run_$side.log" || echo "no verdict, exit $side_status")"
+  # exit 1 is a difference found, and any other exit but 0 is no answer
+  case $side_status in
+    0) result=equal ;;
+    1) result="unequal, first at $(grep -m1 -o 'Found difference for PO: [^ ]*' "run_$side.log" | cut -d' ' -f5)" ;;
+    *) result="no answer (exit $side_status)" ;;
+  esac
+  echo "equivalence of the revised netlist with the $side RTL: $result"
   [ $side_status = 0 ] || status=1
 done
 exit $status
