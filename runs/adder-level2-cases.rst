@@ -56,7 +56,7 @@ The run fails unless every cell of every lane is covered at every position from 
 Position 2 cannot be covered.
 Bit 0 of the cell's carry row is the constant 0, so the generate at bit 0, and the first level's generate at 0 that passes it on, are never true, and the term at position 2 is 0 for every input.
 ``make check-adder_level2-proof`` proves the cell with that term cleared equal to the cell as written, through a netlist of the changed cell that is proved against both versions of the RTL, in 3 s.
-The same proof with the term at position 3 cleared fails (``Verdict: NOT-EQUIVALENT``, first at ``sum[4]``).
+The same proof with the term at position 3 cleared fails against the cell as written, first at ``sum[4]``.
 The bench still counts the elements that decide position 2 and requires position 2 as well if any does.
 
 Runs with the term cleared

@@ -175,8 +175,8 @@ check-adder_level2-proof:
 	    > $$folder/equiv.log 2>&1; then result=equal; else result=unequal; fi; \
 	  cat $$folder/equiv.log; \
 	  expected=$$([ $$position = 2 ] && echo equal || echo unequal); \
-	  if [ $$result = equal ] && [ $$(grep -c "Verdict: EQUIVALENT (exit 0)" $$folder/equiv.log) != 2 ]; then result=broken; fi; \
-	  if [ $$result = unequal ] && ! grep -q "golden RTL: Verdict: NOT-EQUIVALENT" $$folder/equiv.log; then result=broken; fi; \
+	  if [ $$result = equal ] && [ $$(grep -c "RTL: equal$$" $$folder/equiv.log) != 2 ]; then result=broken; fi; \
+	  if [ $$result = unequal ] && ! grep -q "golden RTL: unequal" $$folder/equiv.log; then result=broken; fi; \
 	  echo "adder_level2 proof, term at position $$position cleared: $$result, expected $$expected"; \
 	  [ $$result = $$expected ] || status=1; \
 	done; \
