@@ -1523,6 +1523,7 @@ module dittany_vrf_tb;
   endtask
 
   `include "carry_boundary_case.svh"
+  `include "adder_level2_case.svh"
 
   // tiles through a row-major memory image
   task automatic test_tiles();
@@ -1620,6 +1621,7 @@ module dittany_vrf_tb;
     end
 
     carry_boundary_case();
+    adder_level2_case();
   endtask
 
   task automatic settle(output int first);
