@@ -2814,7 +2814,11 @@ module dittany_vrf_tb;
       "phases": test_phases();
       "completions": test_completions();
       "counters": test_counters();
-      "reset_sweep": test_reset_sweep();
+      // Sign-off takes at most 12 runs, so the edge cases follow the sweep in its run.
+      "reset_sweep": begin
+        test_reset_sweep();
+        test_reset_edge();
+      end
       "reset_traffic": test_reset_traffic();
       "reset_edge": test_reset_edge();
       "random": test_random();
