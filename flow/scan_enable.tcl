@@ -95,10 +95,14 @@ foreach iterm $partitions {
 }
 
 # leaves and branches
+# A level may set a smaller fanout for the port buffer than for the branches, so that one buffer near the
+# middle of the branches, and not the port buffer at the edge, drives the longest wires.
+set trunk_fanout $scan_enable_branch_fanout
+if {[info exists scan_enable_trunk_fanout]} { set trunk_fanout $scan_enable_trunk_fanout }
 set level 0
 set limit $scan_enable_leaf_fanout
 set cell $scan_enable_leaf_cell
-while {[llength $items] > $scan_enable_branch_fanout} {
+while {[llength $items] > $trunk_fanout} {
   incr level
   set index 0
   foreach group [split_groups $items $limit] {

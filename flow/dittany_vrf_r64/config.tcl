@@ -18,6 +18,9 @@ set south_band 21.6
 # On the taller die the port buffer's net, with 16 branch buffers and the four lane buffers on it, reached the
 # branch buffers with 0.42 ns of slew (limit 0.32 ns). Branches of 8 add a level and leave it 8 loads.
 set scan_enable_branch_fanout 8
+# The port buffer's net reached branch buffers 300 um away across the taller die and gave them 0.367 ns of
+# slew at SS (limit 0.32 ns) in the first 1.7 layout, so the port buffer drives one buffer among the branches.
+set scan_enable_trunk_fanout 1
 
 # after the tree
 # With the 32-register top's margins of release 1.5 the load port's data inputs came out at -0.7 ps of hold at
