@@ -41,5 +41,43 @@ if {[llength $nets]} {
   if {[llength $nets]} { error "eco: [[lindex $nets 0] getName] still has wires below $route_bottom_layer" }
 }
 
+# delay cells at named load pins
+# A level may list load pins, each with a delay cell, for a hold miss that only flat timing shows after
+# routing. The other cells are locked while the new ones are legalized, and only the nets that the new cells
+# cut are routed again.
+if {[info exists eco_hold_pins] && [llength $eco_hold_pins]} {
+  foreach lib [corner_libraries $lib_dir SS] { read_liberty $lib }
+  foreach lib $macro_libs { read_liberty $lib }
+  unset_dont_use $hold_cells
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+  set index 0
+  foreach {pin cell} $eco_hold_pins {
+    set load [get_pins $pin]
+    if {$load eq ""} { error "eco: no pin $pin" }
+    lappend touched [get_full_name [get_nets -of_objects $load]]
+    incr index
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
+    lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == output"]]]
+    puts "eco: $cell ahead of $pin"
+  }
+  detailed_placement
+  foreach inst $placed { $inst setPlacementStatus PLACED }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $build/eco_hold_drc.rpt
+}
+
 write_db $build/eco.odb
 write_def $build/eco.def

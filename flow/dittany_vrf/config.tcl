@@ -103,6 +103,12 @@ set input_hold_margins {clk_outside -13 axi_outside 10}
 # cells without cost to setup, and it is repaired to the general margin against the flat reference.
 set input_hold_port_margins {lsu_ld_ 0}
 
+# delay cells after routing
+# rst_n reaches the handshake output registers through one gate since 1.7, and its path to cmpl_valid had
+# -0.1 ps of flat hold at SS on the routed top. Repairing rst_n to the general margin instead cost the store
+# port's 1.0 GHz setup 19 ps through the hold delay that the repair placed on lsu_st_ready's paths.
+set eco_hold_pins {{u_spine.u_completion.cmpl_valid$_SDFF_PP0_/D} HB1xp67_ASAP7_75t_R}
+
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 

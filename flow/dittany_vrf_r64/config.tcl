@@ -33,6 +33,7 @@ set input_hold_margins {clk_outside -5 axi_outside 10}
 # 32-register top's lead of 35 ps, over the 50 ps limit of 1.0 GHz.
 set early_gates {u_spine.u_load_gate.u_icg 20}
 set input_hold_port_margins {lsu_ld_ 2}
+set eco_hold_pins {}
 
 # bumps
 # The phase search over the derivative's outline brings every lane centre within 21.9 um of a bump of each
