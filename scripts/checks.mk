@@ -410,3 +410,18 @@ check-bank_gate-test:
 	  done; \
 	  tail -n 1 $$folder/bank_gate.log; \
 	done
+
+# the derivative top's surviving mutants, each proved equal at every port to the model without a mutant
+# A sign-off run writes its mutant folder under build/. Each item is NUMBER:START, where START 1 applies a
+# first reset with no mutant on before both copies run free (the Dittany-VRF interface, section Clocks). The
+# control is a mutant that the bench catches, which the same set-up must refuse with a counterexample.
+.PHONY: check-mutant-proofs
+mutants ?= build/signoff/dittany_vrf_r64/mutants
+mutant_proofs ?= 15:0 13:0 6:1 1:1
+mutant_controls ?= 96:0
+mutant_proof_seconds ?= 3600
+check-mutant-proofs:
+	@mkdir -p $(checks_dir)
+	@$(call verdict,mutant_proofs,$(checks_dir)/mutant_proofs.log,\
+	  bash scripts/mutant_proofs.sh $(mutants) build/mutant_proofs "$(mutant_proofs)" "$(mutant_controls)" $(mutant_proof_seconds) \
+	  > $(checks_dir)/mutant_proofs.log 2>&1; status=$$?; cat $(checks_dir)/mutant_proofs.log; exit $$status)

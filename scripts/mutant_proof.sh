@@ -43,7 +43,11 @@ write_rtlil stepped.il" > /dev/null || { verdict "FAIL reading the model"; exit 
 
 # miter.aig: both copies whole; merged.aig: one copy with the kept flops in both
 miter() {
-  python3 "$root/scripts/pair_initial_state.py" "$@" stepped.il paired.il > pair.log || return 1
+  if [ "${1:-}" = --unpaired ]; then
+    cp stepped.il paired.il
+  else
+    python3 "$root/scripts/pair_initial_state.py" "$@" stepped.il paired.il > pair.log || return 1
+  fi
   yosys -q -l aig.log -p "
 read_rtlil paired.il
 opt_expr
@@ -54,7 +58,7 @@ opt_clean
 dffunmap
 aigmap
 opt_clean
-write_aiger -zinit -map $name.aim -ywmap $name.ywa $name.aig" > /dev/null
+write_aiger -zinit -map $name.aim -ywmap $name.ywa $name.aig" > /dev/null 2> aig.warnings
 }
 
 # property names of a miter, in the order of its outputs
@@ -62,30 +66,33 @@ property() {
   python3 -c "import json, sys; print(' '.join(json.load(open('$1'))['asserts'][int(sys.argv[1])]).lstrip('\\\\'))" "$2"
 }
 
-# a counterexample of the whole miter at a given depth, with the port inputs step by step
+# a counterexample of property OUTPUT of the whole miter at a given depth, with the port inputs step by step
 trace() {
-  yosys-abc -c "read_aiger miter.aig; fold; bmc3 -F $(($1 + 1)); write_cex -n $2.cex" > $2.log 2>&1
-  python3 "$root/scripts/mutant_trace.py" miter.aim miter.ywa $2.cex > $2.txt
+  python3 "$root/scripts/aiger_property.py" miter.aig $2.aig $3
+  yosys-abc -c "read_aiger $2.aig; fold; bmc3 -F $(($1 + 1)); write_cex -n $2.cex" > $2.log 2>&1
+  python3 "$root/scripts/mutant_trace.py" miter.aim miter.ywa $2.cex --property $3 > $2.txt
 }
 
-name=miter
-miter || { verdict "FAIL pairing: $(tail -1 pair.log)"; exit 1; }
-cat pair.log >> result
-
 # reach: every goal is an assertion of its own, and each must fail
+# The goals and the input rules read the first copy alone, so the second copy is left out of the model and
+# needs no start state of its own.
+name=miter
 if [ "$task" = reach ]; then
+  miter --unpaired
   goals=$(python3 -c "import json; print(len(json.load(open('miter.ywa'))['asserts']))")
   timeout "$(left)" yosys-abc -c "read_aiger miter.aig; fold; strash; bmc3 -a -v" > reach.log 2>&1
   hits=0
   while read -r output frame; do
     hits=$((hits + 1))
     goal=$(property miter.ywa "$output")
-    trace "$frame" "$goal"
+    trace "$frame" "$goal" "$output"
     echo "$goal reached in step $frame" >> result
   done < <(grep "was asserted in frame" reach.log | sed 's/Output *\([0-9]*\) was asserted in frame *\([0-9]*\).*/\1 \2/')
   if [ "$hits" = "$goals" ]; then verdict "PASS $hits of $goals goals reached"; else verdict "FAIL $hits of $goals goals reached"; fi
   exit $?
 fi
+miter || { verdict "FAIL pairing: $(tail -1 pair.log)"; exit 1; }
+cat pair.log >> result
 
 # register correspondence on the whole miter
 timeout "$(left)" yosys-abc -c "read_aiger miter.aig; fold; strash; orpos; &get; &scorr; &put; print_stats; orpos; dsat" > correspondence.log 2>&1
@@ -99,46 +106,42 @@ fi
 # assertion that compares what both copies load into it, and then kept in both copies in the next round.
 name=merged
 touch kept.names
-for round in 1 2 3 4 5 6 7 8; do
+for round in 1 2 3 4 5 6 7 8 9 10; do
   [ "$(left)" -gt 120 ] || { verdict "FAIL no time left in round $round"; exit 1; }
   miter --merge --keep kept.names --names shared.names || { verdict "FAIL pairing: $(tail -1 pair.log)"; exit 1; }
-  timeout "$(left)" yosys-abc -c "read_aiger merged.aig; fold; strash; &get; &scorr; &put; print_stats; write_aiger reduced.aig; bmc3 -a -F 40 -T 300" \
-    > round$round.log 2>&1
-  echo "round $round: $(wc -l < kept.names) flops kept, $(grep "lat =" round$round.log | tail -1 | sed 's/.*\(lat =.*\) lev.*/\1/')" >> result
-  found=0
+  timeout "$(left)" yosys-abc -c "read_aiger merged.aig; fold; strash; &get; &scorr; &put; print_stats; pdr -a" > round$round.log 2>&1
+  summary=$(grep "^Properties:" round$round.log | tail -1)
+  echo "round $round: $(wc -l < kept.names) flops kept, $(grep "lat =" round$round.log | tail -1 | sed 's/.*\(lat =.*\) lev.*/\1/'), ${summary:-no summary}" >> result
+  [ -n "$summary" ] || { verdict "FAIL pdr gave no summary in round $round"; exit 1; }
+  if [[ $summary =~ Disproved\ =\ 0\.\ Undecided\ =\ 0\. ]]; then
+    verdict "PASS proved in round $round with $(wc -l < kept.names) flops kept in both copies"
+    exit $?
+  fi
+  [[ $summary =~ Undecided\ =\ 0\. ]] || { verdict "FAIL undecided in round $round"; exit 1; }
+  failures=$(grep "was asserted in frame" round$round.log | sed 's/Output *\([0-9]*\) was asserted in frame *\([0-9]*\).*/\1 \2/')
+  port=
+  added=0
   while read -r output frame; do
     property=$(property merged.ywa "$output")
     if [[ $property == shared_* ]]; then
       grep "^$property " shared.names | cut -d' ' -f2- >> kept.names
-      found=1
-    else
-      # a port or a bank write: confirmed on the whole miter before it counts
-      trace "$frame" counterexample
-      if grep -q "^fails: " counterexample.txt; then
-        cat counterexample.txt >> result
-        verdict "FAIL counterexample at $property in step $frame"
-        exit 1
-      fi
-      found=1
+      added=$((added + 1))
+    elif [ -z "$port" ]; then
+      port="$property $frame"
     fi
-  done < <(grep "was asserted in frame" round$round.log | sed 's/Output *\([0-9]*\) was asserted in frame *\([0-9]*\).*/\1 \2/')
-  [ $found = 1 ] && continue
+  done <<< "$failures"
+  [ $added -gt 0 ] && continue
 
-  timeout "$(left)" yosys-abc -c "read_aiger reduced.aig; orpos; print_stats; pdr" > pdr$round.log 2>&1
-  if grep -q "Property proved" pdr$round.log; then
-    verdict "PASS proved by pdr in round $round, $(wc -l < kept.names) flops kept, $(grep "lat =" pdr$round.log | sed 's/.*\(lat =.*\) lev.*/\1/')"
-    exit $?
-  elif grep -q "was asserted in frame" pdr$round.log; then
-    frame=$(grep "was asserted in frame" pdr$round.log | sed 's/.*frame *\([0-9]*\).*/\1/')
-    yosys-abc -c "read_aiger reduced.aig; bmc3 -a -F $((frame + 1))" > deep$round.log 2>&1
-    echo "pdr found a failure in step $frame beyond the bounded search" >> result
-    while read -r output _; do
-      property=$(property merged.ywa "$output")
-      [[ $property == shared_* ]] && grep "^$property " shared.names | cut -d' ' -f2- >> kept.names
-    done < <(grep "was asserted in frame" deep$round.log | sed 's/Output *\([0-9]*\) was asserted in frame *\([0-9]*\).*/\1 \2/')
+  # no flop left to keep: a port or a bank write differs, which the whole miter must show as well
+  set -- $port
+  output=$(python3 -c "import json, sys; print([' '.join(a).lstrip('\\\\') for a in json.load(open('miter.ywa'))['asserts']].index(sys.argv[1]))" "$1")
+  trace "$2" counterexample "$output"
+  if grep -q "^fails: " counterexample.txt; then
+    cat counterexample.txt >> result
+    verdict "FAIL counterexample at $1 in step $2"
   else
-    verdict "FAIL undecided in round $round: $(tail -1 pdr$round.log)"
-    exit 1
+    verdict "FAIL $1 fails in step $2 of the shared model and not in the whole miter"
   fi
+  exit 1
 done
-verdict "FAIL undecided after 8 rounds"
+verdict "FAIL undecided after 10 rounds"

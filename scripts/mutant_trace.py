@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser(description="port inputs of a counterexample of
 parser.add_argument("map", help="the .aim file that write_aiger wrote with the miter")
 parser.add_argument("witness", help="the .ywa file of the same miter")
 parser.add_argument("cex", help="write_cex -n file of yosys-abc")
+parser.add_argument("--property", type=int, default=None, help="number of the property, where the file held it alone")
 arguments = parser.parse_args()
 
 # input bits by index
@@ -35,6 +36,8 @@ if length is None:
     sys.exit(f"mutant_trace: {arguments.cex} holds no counterexample")
 
 asserts = [" ".join(name).lstrip("\\") for name in json.load(open(arguments.witness))["asserts"]]
+if arguments.property is not None:
+    failing = [arguments.property]
 for output in failing:
     print(f"fails: {asserts[output] if output < len(asserts) else f'output {output}'} in step {length - 1}")
 

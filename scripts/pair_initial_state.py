@@ -65,22 +65,37 @@ for match in flops:
 # flops that hold a copy's state, grouped by their name with the copy's name taken out
 # A name that clk2fflogic gives carries numbers of its own, so twins are matched in order within a group.
 tags = {copy: (f"\\{copy}.", f"${copy}.", f"\\{copy}_") for copy in (arguments.first, arguments.second)}
+
+
+def copy_key(signal):
+    for copy, copy_tags in tags.items():
+        if any(tag in signal for tag in copy_tags):
+            key = signal
+            for tag in copy_tags:
+                key = key.replace(tag, tag.replace(copy, "COPY"))
+            return copy, re.sub(r"\$\d+(?=[#$]|$)", "", key)
+    return None, None
+
+
+# A flop that clk2fflogic makes of the clock gate's latch has no name of its own. Its state is held through
+# the multiplexer that also takes its sampled input, which does have one, so it is grouped by that input.
+second_input = {match.group(2).strip(): match.group(1).strip() for match in
+                re.finditer(r"^  cell \$mux \S+\n    parameter \\WIDTH \d+\n    connect \\A .*\n    connect \\B (.*)\n"
+                            r"    connect \\S .*\n    connect \\Y (.*)\n", text, re.M)}
 groups = {arguments.first: defaultdict(list), arguments.second: defaultdict(list)}
 outside = 0
 for match in flops:
     q = match.group(4).strip()
     if q in driven:
         continue
-    tagged = False
-    for copy, copy_tags in tags.items():
-        if any(tag in q for tag in copy_tags):
-            key = q
-            for tag in copy_tags:
-                key = key.replace(tag, tag.replace(copy, "COPY"))
-            key = re.sub(r"\$\d+(?=[#$]|$)", "", key)
-            groups[copy][key].append(match)
-            tagged = True
-    outside += not tagged
+    copy, key = copy_key(q)
+    if copy is None and "peepopt" in q and match.group(3).strip() in second_input:
+        copy, key = copy_key(second_input[match.group(3).strip()])
+        key = key and f"held by {key}"
+    if copy is None:
+        outside += 1
+    else:
+        groups[copy][key].append(match)
 
 
 def flop_name(q):

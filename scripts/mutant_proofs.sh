@@ -1,0 +1,48 @@
+#!/bin/bash
+# mutant_proofs.sh MUTANTS WORK "PROOFS" "CONTROLS" SECONDS
+# PROOFS and CONTROLS are lists of NUMBER:START. Each proof must pass, each control must fail with a
+# counterexample at a port, and the reach goals must be met from each start that a proof uses.
+set -uo pipefail
+mutants=$1
+work=$2
+proofs=$3
+controls=$4
+seconds=$5
+jobs=${MUTANT_JOBS:-4}
+
+rm -rf "$work"
+mkdir -p "$work"
+numbers=$(for item in $proofs $controls; do echo "${item%%:*}"; done)
+python3 scripts/mutant_model.py "$mutants" "$work/model.v" --describe $numbers > "$work/model.log" 2>&1 || {
+  cat "$work/model.log"; echo "mutant_proofs FAIL the proof model could not be written"; exit 1; }
+cat "$work/model.log"
+
+starts=$(for item in $proofs; do echo "${item#*:}"; done | sort -u)
+{
+  for item in $proofs; do echo "proof ${item%%:*} ${item#*:}"; done
+  for item in $controls; do echo "control ${item%%:*} ${item#*:}"; done
+  for start in $starts; do echo "reach 150 $start"; done
+} > "$work/tasks"
+
+# at most $jobs runs at a time, each on one thread
+while read -r kind number start; do
+  task=prove
+  [ "$kind" = reach ] && task=reach
+  echo "bash scripts/mutant_proof.sh $work/model.v $work/${kind}_${number}_start$start $number $start $task $seconds > $work/${kind}_${number}_start$start.log 2>&1"
+done < "$work/tasks" | xargs -P "$jobs" -I{} sh -c "{}"
+
+status=PASS
+parts=()
+while read -r kind number start; do
+  result=$(tail -1 "$work/${kind}_${number}_start$start/result" 2>/dev/null)
+  result=${result:-no result}
+  case $kind in
+    proof) [[ $result == PASS* ]] || status=FAIL ;;
+    control) [[ $result == "FAIL counterexample at "* ]] || status=FAIL ;;
+    reach) [[ $result == PASS* ]] || status=FAIL ;;
+  esac
+  echo "$kind $number from start $start: $result"
+  parts+=("$kind $number: ${result%% *}")
+done < "$work/tasks"
+echo "mutant_proofs $status $(IFS=,; echo "${parts[*]}" | sed 's/,/, /g')"
+[ $status = PASS ]
