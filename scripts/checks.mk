@@ -417,11 +417,11 @@ check-bank_gate-test:
 # control is a mutant that the bench catches, which the same set-up must refuse with a counterexample.
 .PHONY: check-mutant-proofs
 mutants ?= build/signoff/dittany_vrf_r64/mutants
-mutant_proofs ?= 15:0 13:0 6:1 1:1
-mutant_controls ?= 96:0
-mutant_proof_seconds ?= 3600
+mutant_proofs ?= 13:0 6:1 1:1 15:0
+mutant_controls ?= 96:0 96:1
+mutant_proof_seconds ?= 2400
 check-mutant-proofs:
 	@mkdir -p $(checks_dir)
 	@$(call verdict,mutant_proofs,$(checks_dir)/mutant_proofs.log,\
-	  bash scripts/mutant_proofs.sh $(mutants) build/mutant_proofs "$(mutant_proofs)" "$(mutant_controls)" $(mutant_proof_seconds) \
-	  > $(checks_dir)/mutant_proofs.log 2>&1; status=$$?; cat $(checks_dir)/mutant_proofs.log; exit $$status)
+	  ( bash scripts/mutant_proofs.sh $(mutants) build/mutant_proofs "$(mutant_proofs)" "$(mutant_controls)" $(mutant_proof_seconds) \
+	    > $(checks_dir)/mutant_proofs.log 2>&1; run=$$?; grep -E "^(mutant|proof|control|reach) " $(checks_dir)/mutant_proofs.log; exit $$run ))

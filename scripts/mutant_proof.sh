@@ -66,10 +66,11 @@ property() {
   python3 -c "import json, sys; print(' '.join(json.load(open('$1'))['asserts'][int(sys.argv[1])]).lstrip('\\\\'))" "$2"
 }
 
-# a counterexample of property OUTPUT of the whole miter at a given depth, with the port inputs step by step
+# the shortest counterexample of property OUTPUT of the whole miter within FRAMES steps, with the port inputs
+# step by step; the property alone keeps the search to its own cone
 trace() {
   python3 "$root/scripts/aiger_property.py" miter.aig $2.aig $3
-  yosys-abc -c "read_aiger $2.aig; fold; bmc3 -F $(($1 + 1)); write_cex -n $2.cex" > $2.log 2>&1
+  timeout 900 yosys-abc -c "read_aiger $2.aig; fold; bmc3 -F $1; write_cex -n $2.cex" > $2.log 2>&1
   python3 "$root/scripts/mutant_trace.py" miter.aim miter.ywa $2.cex --property $3 > $2.txt
 }
 
@@ -85,7 +86,7 @@ if [ "$task" = reach ]; then
   while read -r output frame; do
     hits=$((hits + 1))
     goal=$(property miter.ywa "$output")
-    trace "$frame" "$goal" "$output"
+    trace "$((frame + 1))" "$goal" "$output"
     echo "$goal reached in step $frame" >> result
   done < <(grep "was asserted in frame" reach.log | sed 's/Output *\([0-9]*\) was asserted in frame *\([0-9]*\).*/\1 \2/')
   if [ "$hits" = "$goals" ]; then verdict "PASS $hits of $goals goals reached"; else verdict "FAIL $hits of $goals goals reached"; fi
@@ -109,19 +110,26 @@ touch kept.names
 for round in 1 2 3 4 5 6 7 8 9 10; do
   [ "$(left)" -gt 120 ] || { verdict "FAIL no time left in round $round"; exit 1; }
   miter --merge --keep kept.names --names shared.names || { verdict "FAIL pairing: $(tail -1 pair.log)"; exit 1; }
-  timeout "$(left)" yosys-abc -c "read_aiger merged.aig; fold; strash; &get; &scorr; &put; print_stats; pdr -a" > round$round.log 2>&1
+  # a short search first, which finds most flops to keep, and the whole search once it finds none
+  timeout "$(left)" yosys-abc -c "read_aiger merged.aig; fold; strash; &get; &scorr; &put; print_stats; write_aiger reduced.aig; pdr -a -T 120" \
+    > round$round.log 2>&1
   summary=$(grep "^Properties:" round$round.log | tail -1)
+  if [[ $summary =~ Disproved\ =\ 0\.\ Undecided\ =\ [1-9] ]]; then
+    timeout "$(left)" yosys-abc -c "read_aiger reduced.aig; print_stats; pdr -a" > round${round}_whole.log 2>&1
+    cat round${round}_whole.log >> round$round.log
+    summary=$(grep "^Properties:" round$round.log | tail -1)
+  fi
   echo "round $round: $(wc -l < kept.names) flops kept, $(grep "lat =" round$round.log | tail -1 | sed 's/.*\(lat =.*\) lev.*/\1/'), ${summary:-no summary}" >> result
   [ -n "$summary" ] || { verdict "FAIL pdr gave no summary in round $round"; exit 1; }
   if [[ $summary =~ Disproved\ =\ 0\.\ Undecided\ =\ 0\. ]]; then
     verdict "PASS proved in round $round with $(wc -l < kept.names) flops kept in both copies"
     exit $?
   fi
-  [[ $summary =~ Undecided\ =\ 0\. ]] || { verdict "FAIL undecided in round $round"; exit 1; }
   failures=$(grep "was asserted in frame" round$round.log | sed 's/Output *\([0-9]*\) was asserted in frame *\([0-9]*\).*/\1 \2/')
   port=
   added=0
   while read -r output frame; do
+    [ -n "$output" ] || continue
     property=$(property merged.ywa "$output")
     if [[ $property == shared_* ]]; then
       grep "^$property " shared.names | cut -d' ' -f2- >> kept.names
@@ -131,16 +139,18 @@ for round in 1 2 3 4 5 6 7 8 9 10; do
     fi
   done <<< "$failures"
   [ $added -gt 0 ] && continue
+  [[ $summary =~ Undecided\ =\ 0\. ]] || { verdict "FAIL undecided in round $round"; exit 1; }
 
   # no flop left to keep: a port or a bank write differs, which the whole miter must show as well
+  # pdr numbers its frames in its own way, so the depth is searched again.
   set -- $port
   output=$(python3 -c "import json, sys; print([' '.join(a).lstrip('\\\\') for a in json.load(open('miter.ywa'))['asserts']].index(sys.argv[1]))" "$1")
-  trace "$2" counterexample "$output"
+  trace 200 counterexample "$output"
   if grep -q "^fails: " counterexample.txt; then
     cat counterexample.txt >> result
-    verdict "FAIL counterexample at $1 in step $2"
+    verdict "FAIL counterexample at $1 in step $(sed -n 's/^fails: .* in step //p' counterexample.txt)"
   else
-    verdict "FAIL $1 fails in step $2 of the shared model and not in the whole miter"
+    verdict "FAIL $1 fails in the shared model and the whole miter shows no counterexample within 200 steps"
   fi
   exit 1
 done
