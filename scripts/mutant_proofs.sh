@@ -12,7 +12,7 @@ jobs=${MUTANT_JOBS:-4}
 
 rm -rf "$work"
 mkdir -p "$work"
-numbers=$(for item in $proofs $controls; do echo "${item%%:*}"; done)
+numbers=$(for item in $proofs $controls; do echo "${item%%:*}"; done | sort -nu)
 python3 scripts/mutant_model.py "$mutants" "$work/model.v" --describe $numbers > "$work/model.log" 2>&1 || {
   cat "$work/model.log"; echo "mutant_proofs FAIL the proof model could not be written"; exit 1; }
 cat "$work/model.log"
@@ -36,13 +36,16 @@ parts=()
 while read -r kind number start; do
   result=$(tail -1 "$work/${kind}_${number}_start$start/result" 2>/dev/null)
   result=${result:-no result}
+  outcome=${result%% *}
   case $kind in
     proof) [[ $result == PASS* ]] || status=FAIL ;;
-    control) [[ $result == "FAIL counterexample at "* ]] || status=FAIL ;;
+    control)
+      outcome=refused
+      [[ $result == "FAIL counterexample at "* ]] || { status=FAIL; outcome="not refused"; } ;;
     reach) [[ $result == PASS* ]] || status=FAIL ;;
   esac
   echo "$kind $number from start $start: $result"
-  parts+=("$kind $number: ${result%% *}")
+  parts+=("$kind $number from start $start: $outcome")
 done < "$work/tasks"
 echo "mutant_proofs $status $(IFS=,; echo "${parts[*]}" | sed 's/,/, /g')"
 [ $status = PASS ]
