@@ -408,6 +408,7 @@ The tiles run fails on mutant 26 at the first stores of the second round, in C(9
    ERROR cycle 6079 (7148.904 ns): STORE v5 (tag 211) beat 5: first difference at byte 3: expected 00, seen 88
 
 The other four survivors cannot be shown at the ports.
+Mutant 15, and mutant 1 after a first reset, were later proved to change no port in any cycle, and 6 and 13 are open (run record Mutant proofs of the derivative's top).
 
 .. list-table::
    :header-rows: 1

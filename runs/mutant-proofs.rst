@@ -1,0 +1,251 @@
+Mutant proofs of the derivative's top
+======================================
+
+The sign-off's mutant check of the derivative's top (``signoff/dittany_vrf_r64.toml``) leaves four survivors of its draw over all modules, mutants 1, 6, 13 and 15, which no run of the bench tells apart from the design (run record Mutant survivors, section Top of the derivative and the second-level generate).
+This record gives formal proofs that a survivor changes no output port in any cycle, made on the sign-off's own mutated model, and what is still open.
+
+.. list-table:: The survivors as the model takes them
+   :header-rows: 1
+
+   * - mutant
+     - change (``mutants.csv``)
+     - assignment that takes the select bit
+   * - 1
+     - lane 1's ``lane_reset_n`` stuck at 1
+     - ``_21473_ = _19690_ | _21640_[1]``
+   * - 6
+     - ``reset`` stuck at 1 in ``reset || lanes_active``, the sequencer clock gate's enable
+     - ``_21479_ = _24680_ | _21640_[6]``
+   * - 13
+     - reset value of bit 0 of the crossbar's ``due_second_q`` inverted
+     - ``_21486_ = 1'h0 ^ _21640_[13]``
+   * - 15
+     - test enable stuck at 1 on the read gate of bank 1 of lane 1
+     - ``_21489_ = scan_en | _21640_[15]``
+
+The assignments are read from the model by ``scripts/mutant_model.py``, and the net names hold only for the mutant folder of the release 1.6 sign-off run used here.
+
+Model
+-----
+
+``make check-mutant-proofs mutants=FOLDER`` reads ``mutated.v`` and ``mutants.csv`` of a sign-off run's mutant folder under ``build/``.
+``scripts/mutant_model.py`` replaces the instance of the select module by a port ``signoff_on`` and brings the ports of the 16 bank instances out to the top, and nothing else of the model is changed.
+The harness (``tests/mutant_proofs/mutant_harness.sv``) holds two copies of that model: ``clean`` with no select bit set, and ``mutant`` with the bit of the mutant under proof.
+Both copies share every input, ``scan_en`` and ``scan_in`` are tied to 0, and every output port is compared in every step, together with the writes of each bank.
+
+The solver's step is half a ``clk`` cycle.
+``clk`` and ``axi_clk`` come from a two-bit phase counter, so that ``axi_clk`` runs at half the rate and rises with every second rising edge of ``clk``.
+Every flop and latch of the model is rebuilt on the solver's step (Yosys ``clk2fflogic``), so a gated clock is a real signal and a clock pulse that a gate lets through or cuts off is seen.
+The clock gate cell is modelled with its latch (``tests/mutant_proofs/icg_cell.sv``), which is transparent while ``CLK`` is low and holds ``ENA | SE``, followed by an AND gate with ``CLK``, as in the bank gate proof.
+
+Both copies start from one state.
+Every flop and latch of the mutant copy shows its twin's value in the first step, and that value is free, for registers with a reset and without one alike (``scripts/pair_initial_state.py``).
+With start 1 both resets are held low from the first step, ``rst_n`` for 8 ``clk`` edges and ``axi_rst_n`` for 4 ``axi_clk`` edges, and the mutant's select bit is set only after the eighth ``clk`` edge, so the shared state is one that the model reaches from any state through a reset of the minimum length.
+The Dittany-VRF interface (section Clocks) asks for both resets after a scan load leaves the block in an arbitrary state, and a state at power-up is as arbitrary.
+With start 0 the mutant is on from the first step and no reset is required.
+
+Assumptions
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption
+     - reason
+   * - ``scan_en`` and ``scan_in`` are 0
+     - functional mode
+   * - the inputs of each domain change only in the step in which its clock rises
+     - The ports are driven by registers on the same clocks. In the zero-delay model a value in the step of an edge is seen after that edge, as a register launch is.
+   * - once ``rst_n`` is sampled low it stays low for 8 ``clk`` edges, ``axi_rst_n`` for 4 ``axi_clk`` edges
+     - the interface's minimum reset lengths (section Resets), with either reset free to fall at any edge
+   * - ``disp_valid`` with ``disp_instr``, and ``lsu_ld_valid`` with ``lsu_ld_data``, stay high and unchanged after an edge at which valid was high and ready low, unless ``rst_n`` was sampled low at that edge
+     - an offer stays until it is taken, except across a reset (section Ports)
+   * - the same for ``s_axi_awvalid`` with ``s_axi_awaddr``, ``s_axi_wvalid`` with ``s_axi_wdata`` and ``s_axi_wstrb``, and ``s_axi_arvalid`` with ``s_axi_araddr``, on ``axi_clk`` and ``axi_rst_n``
+     - the AXI4-Lite rule for valid and payload
+   * - start 1 only: both resets low from the first step for their minimum lengths
+     - see Model
+
+The instruction word, ``lsu_st_ready``, ``s_axi_bready`` and ``s_axi_rready`` are free in every cycle, and so are the AXI valids during a reset.
+The ready outputs that the handshake rules read are those of the clean copy.
+
+Reductions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reduction
+     - what it assumes, and why it is sound
+   * - each bank is replaced by its read register, which loads a free word at an edge of ``rclk`` with ``ren_in`` high, and by a record of its last write (``tests/mutant_proofs/bank_abstraction.sv``)
+     - The read words are free in every step, which covers every content of the banks, so a proof holds for every initial content and every sequence of writes. The mutant copy reads the clean copy's word whenever the two read addresses are equal, which is what two equal banks return, and the banks stay equal as long as both copies write alike, which the assertion on the write record checks in every step (a bit that flips at every write, and the address, data and mask of the last one).
+   * - register correspondence (ABC ``&scorr``) on the whole two-copy miter
+     - merges only signals proved equal by induction from the shared start, so the miter's output keeps its meaning
+   * - one copy shared, with the flops that the mutant may load differently kept in both copies
+     - Every other flop of the mutant copy is replaced by its twin of the clean copy, and an assertion compares the values that the two copies load into it in every step. If no such assertion and no port assertion ever fails, the two copies hold equal values in every shared flop in every step, by induction over the steps from the shared start, so the ports are equal. A flop whose assertion fails is kept in both copies in the next round, which is always sound and only costs size.
+   * - samplers that ``clk2fflogic`` makes of one signal with one fixed initial value are merged
+     - they are the same flop
+   * - the clock gates' latches, which ``clk2fflogic`` turns into flops without names, are paired by the named latch input that they sample
+     - the pairing only decides which twin shows which value in the first step
+
+The kept flops are found afresh in every run by name, so nothing depends on the net numbers of a particular mutated model.
+A port assertion that fails in the shared model counts only when the whole two-copy miter fails it too, searched by bounded model checking on that property alone up to 200 steps.
+
+Method
+------
+
+``scripts/mutant_proof.sh`` writes the two-copy miter as AIGER with Yosys, with the assumptions as constraints, and runs ABC on it.
+When register correspondence reduces the miter's output to constant 0, which ``dsat`` confirms, the mutant is proved.
+Otherwise the shared model is built with no flop kept, reduced by register correspondence, and ``pdr -a`` decides every assertion on its own, first within 120 s and, when nothing fails in that time, without a bound.
+Each round keeps the flops of the failing load assertions and starts again, up to 10 rounds, and the mutant is proved in the round in which every assertion is proved.
+A result other than a proof or a confirmed counterexample, a time-out among them, fails the run.
+``scripts/mutant_proofs.sh`` runs the proofs, the controls and the reach goals, at most four at a time with one thread each, and ``make check-mutant-proofs`` passes only when every listed proof passes, every control ends in a confirmed counterexample at a port and every reach goal is met.
+
+Results
+-------
+
+The runs were made by ``make check-mutant-proofs`` with the scripts of commit 9f7ff89 and the mutant folder of the release 1.6 sign-off run of the derivative's top copied into ``build/signoff/dittany_vrf_r64/mutants``, four runs at a time with one thread each, and a bound of 2,400 s a run.
+The RTL of that run is the RTL of this commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - start
+     - how it ended
+     - flops kept in both copies
+     - run time
+     - result
+   * - 15
+     - 0
+     - register correspondence on the whole miter (98,738 flops, 1,083,123 AND nodes as written) reduces its output to constant 0, and ``dsat`` finds it unsatisfiable
+     - none
+     - 231 s
+     - proved
+   * - 1
+     - 1
+     - round 1: the shared model (49,618 flops, 984,925 AND nodes as written) has 3,117 assertions, and ``pdr -a`` proves every one in 2.2 s on the 986 flops and 8,630 AND nodes that register correspondence leaves
+     - none
+     - 454 s
+     - proved
+   * - 13
+     - 0
+     - rounds 1 to 4 keep 1, 3, 5 and 6 flops, and in round 5 ``pdr -a`` proves 3,099 of 3,111 assertions and leaves 12 undecided at the bound (frame 12 after 922 s of the unbounded search)
+     - ``due_second_q``, ``due_third_q`` and spine input register 0, their samplers and those of their inputs
+     - 2,400 s, the bound
+     - open
+   * - 6
+     - 1
+     - round 1 keeps 2 flops and round 2 two more, and in round 3 ``pdr -a`` proves 2,743 of 3,074 assertions and leaves 331 undecided at the bound (frame 25 after 1,255 s of the unbounded search)
+     - the sequencer gate's latch, its input, the flops that stand for the 40 gates' latches, and the sampler of the sequencer's gated clock
+     - 2,400 s, the bound
+     - open
+
+The last lines of ``build/checks/mutant_proofs.log``::
+
+   proof 13 from start 0: FAIL undecided in round 5 after 2400 s
+   proof 6 from start 1: FAIL undecided in round 3 after 2400 s
+   proof 1 from start 1: PASS proved in round 1 with 0 flops kept in both copies after 454 s
+   proof 15 from start 0: PASS proved, the miter output is constant 0 after register correspondence after 231 s
+   control 96 from start 0: FAIL counterexample at axi_write_equal in step 1 after 831 s
+   control 96 from start 1: FAIL counterexample at axi_write_equal in step 17 after 823 s
+   reach 150 from start 0: PASS 4 of 4 goals reached after 15 s
+   reach 150 from start 1: PASS 4 of 4 goals reached after 16 s
+
+The target ended with status 2 after 40 minutes, because the proofs of 13 and 6 did not close.
+The report lines of the two proofs::
+
+   whole miter after register correspondence: lat =    0  and =      0
+   PASS proved, the miter output is constant 0 after register correspondence after 231 s
+
+   round 1: 0 flops kept, lat =  986  and =   8630 , Properties:  All = 3117. Proved = 3117. Disproved = 0. Undecided = 0.
+   PASS proved in round 1 with 0 flops kept in both copies after 454 s
+
+Mutant 15 leaves every flop equal in both copies apart from the latch of the mutated gate, whose clock edges change the read register of bank 1 of lane 1 only where ``ren_in`` is high, and there both copies load it.
+Mutant 1 leaves every flop equal from a first reset on: where lane 1's ``lane_reset_n`` is low, the lane control outputs that its command registers load instead of their reset values hold those reset values.
+
+Mutant 13 makes the copies differ in ``due_second_q``, ``due_third_q`` and spine input register 0, as the record Mutant survivors argues.
+In round 5 the 12 assertions left undecided are exactly the loads of the store buffer (eight words of 64 bits, on the store gate's clock) and of the four lanes' down-link registers (128 bits each, on the sequencer's clock), the two readers of that register.
+The proof needs an invariant that no read of lane 0 is due while the register differs, and pdr did not find it within the bound, on 7,327 flops and 55,802 AND nodes.
+
+Mutant 6 makes the copies differ in the sequencer gate's latch and gated clock.
+With those kept, the load assertions of 331 flops behind the sequencer gate stay undecided, each of which needs the invariant that the flop's next value equals its value whenever the gate's enable is low.
+In round 2 two assertions failed, on the gated clock's sampler and on the flops that stand for the gates' latches, which are the flops kept in round 3, and no flop that holds state of the design has failed.
+
+Control
+-------
+
+Mutant 96 of the control draw, caught by the counters run, inverts ``axi_rst_n_q`` in the reset condition of ``s_axi_wready``, which is reset logic next to that of mutants 1 and 13.
+The same set-up refuses it from both starts, in the shared model after two rounds and then in the whole miter, searched on the failing property alone.
+The inputs of the counterexamples, step by step, as ``scripts/mutant_trace.py`` prints them (only the inputs that change, a step being half a ``clk`` cycle)::
+
+   control 96 from start 0: FAIL counterexample at axi_write_equal in step 1 after 831 s
+   fails: axi_write_equal in step 1
+   step   0: axi_rst_n=0 ... s_axi_awvalid=1 ... s_axi_wvalid=1
+   step   1: s_axi_awvalid=0 s_axi_wvalid=0
+
+   control 96 from start 1: FAIL counterexample at axi_write_equal in step 17 after 823 s
+   fails: axi_write_equal in step 17
+   step   0: axi_rst_n=0 disp_instr=0 disp_valid=0 ... rst_n=0 ... s_axi_wvalid=0
+   step   1: s_axi_wstrb=8
+   step   5: s_axi_awvalid=1
+   step  13: s_axi_wstrb=0 s_axi_wvalid=1
+   step  17: s_axi_awvalid=0 s_axi_wvalid=0
+
+In both traces ``axi_rst_n`` stays low throughout, and the copies' ``s_axi_wready`` part at the ``axi_clk`` edge after both write valids are high, which in the free start is the first edge.
+
+Reach goals
+-----------
+
+Each goal is an assertion that it is never met, in the same harness with the port assertions left out, and bounded model checking on the same constraints must break it.
+The goals and the input rules read only the clean copy, so the mutant copy is outside their cone.
+
+.. list-table:: Step in which each goal is first met
+   :header-rows: 1
+
+   * - goal
+     - start 0
+     - start 1
+   * - ``reset_after_start``: ``rst_n`` sampled low after having been sampled high, after the first 8 ``clk`` edges
+     - 17
+     - 21
+   * - ``dispatch_taken``: ``disp_valid`` and ``disp_ready`` high at an edge, ``rst_n`` high
+     - 1
+     - 33
+   * - ``axi_write_taken``: both write valids and readies high at an ``axi_clk`` edge, ``axi_rst_n`` high
+     - 1
+     - 29
+   * - ``axi_read_taken``: ``s_axi_arvalid`` and ``s_axi_arready`` high at an ``axi_clk`` edge, ``axi_rst_n`` high
+     - 1
+     - 29
+
+From start 0 the free start state may already hold the readies high.
+From start 1 the first instruction is taken at the edge Z + 7 that the interface gives (section Resets), with ``rst_n`` released in step 17::
+
+   fails: dispatch_taken in step 33
+   step   0: axi_rst_n=0 disp_instr=0 disp_valid=0 lsu_ld_data=0 lsu_ld_valid=0 lsu_st_ready=0 rst_n=0 ...
+   step  17: rst_n=1
+   step  31: disp_valid=1
+   step  33: disp_valid=0 rst_n=0
+
+Goals for a load beat, a store beat and a completion were not written, so the load and store handshake rules are shown satisfiable only with their valids low.
+
+Equivalence checker
+-------------------
+
+The equivalence checker was tried first on mutant 15 (``tools/mutant_equiv.sh``).
+It refused the mutated model as its golden design, because its reader of Yosys prints takes no named-pin instance of a library cell, and the model keeps the banks and clock gates as such instances (Tools, section Files, with its log excerpt).
+Its job language holds input constants but no rule that relates an input to an output or to an earlier cycle, so the handshake and reset rules could not have been stated there either, and Yosys and ABC run the proofs.
+
+Open points
+-----------
+
+- Mutants 13 and 6 are open, for the reasons under Results, so ``make check-mutant-proofs`` fails while they are listed. Neither is shown to act on a port: no assertion on a port or a bank write failed in any of their rounds.
+- Mutant 1 is proved from start 1 only, with the first reset applied before the mutant is on. It was not run from start 0, where its command registers may load before any reset.
+- Mutants 13 and 15 were run from start 0 and mutant 6 from start 1 only.
+- The banks' contents are free in every read, so a mutant that acted only through what a bank holds could fail the proof without acting on a port. No such failure was seen.
+- The handshake rules were assumed in every run, and neither proof was repeated without them, so it is not known whether they are needed.
+- The model has no delays. The latch stands for the timing that the flow checks, namely that a gate's enable settles before the rising edge at its clock pin. The scan mode is not covered, because ``scan_en`` is held at 0.
+- The soundness of the shared model rests on the induction argument under Reductions, which no tool checked.
+- A name that ``clk2fflogic`` gives to the flop that stands for a clock gate's latch is the same for all 40 gates once its number is taken out, so keeping one of them keeps all. This costs size and is sound.
+- The runs read the mutant folder of the release 1.6 sign-off run. No sign-off run of the mutants was made on this commit, and the release 1.7 RTL has not been run.
+- The reach goals cover a reset after the start, an instruction taken, and an AXI write and read taken. No goal asks for a load beat, a store beat or a completion.

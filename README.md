@@ -43,7 +43,7 @@ Targets of release 1.6 that are not met:
 - Standard-cell power is lower in total at every level measured (lane 3.853 against 3.863 mW, top 4.632 against 4.672 mW at 850 MHz), but the clock class rose: lane 1.522 against 1.495 mW, top 1.508 against 1.456 mW, from the second gated tree under the load engine's own gate and a longer spine root.
 - The flat `clk` skew rose from 77.7 to 92.3 ps of its 100 ps in the 32-register block, because the load engine's registers are now clocked ahead of the mean on purpose, and the derivative top's SLVT share rose from 5.0% to 7.8%.
 
-Open items of the locked bench, listed until its lock lifts: the derivative's workload never reaches bank addresses 64 to 127; the derivative top's surviving mutants 1, 6, 13 and 15 are argued, not shown, to act on no port; level-2 adder positions 2 to 18 have no directed case.
+Open items of the locked bench, listed until its lock lifts: the derivative's workload never reaches bank addresses 64 to 127; of the derivative top's surviving mutants, 15 and, after a first reset, 1 are proved to act on no port, and 6 and 13 are still only argued (run record Mutant proofs of the derivative's top); level-2 adder positions 2 to 18 have no directed case.
 The design review lists rows K1 (the lane scan pins' functional budgets in the integration notes) and K5 (a transfer at the edge at which a reset acts is taken and then discarded) as open.
 
 The power goals are 16.0 / 18.8 mW (lane) and 70.0 / 82.3 mW (top) for the 32-register block, and 20.8 / 24.4 mW and 89.2 / 104.8 mW for the derivative, whose banks count at 2.4 / 2.824 mW each, twice the specification's 64 x 64 figure, because the kit's view cannot tell the deeper bank's power.
@@ -73,6 +73,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make derive-pins` | the derivative's pin tables, drawn from the 32-register block's |
 | `make hold-buffer-classes` | the hold buffers of the lane and the top by the endpoint class that they serve |
 | `make timing-classes` | flat setup at SS and hold at FF by class of path, at both grades, from the sign-off runs' netlists and parasitics |
+| `make check-mutant-proofs` | formal proofs on a sign-off run's mutated model that the derivative top's surviving mutants change no port, with a caught mutant as control and reach goals for the input rules |
 | `make mutant-terms` | the adder terms and gate pins that the mutant record's mutants change, read from the mutated models of the sign-off runs |
 
 `build/` may be a link to a folder elsewhere; the Makefile creates it if it is missing.
