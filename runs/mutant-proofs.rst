@@ -104,7 +104,7 @@ Results
 -------
 
 The runs were made by ``make check-mutant-proofs`` with the scripts of commit 9f7ff89 and the mutant folder of the release 1.6 sign-off run of the derivative's top copied into ``build/signoff/dittany_vrf_r64/mutants``, four runs at a time with one thread each, and a bound of 2,400 s a run.
-The RTL of that run is the RTL of this commit.
+The RTL of that sign-off run is the RTL of this commit, and commit 57c9dea changed only how the target prints its summary.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,7 @@ The last lines of ``build/checks/mutant_proofs.log``::
    reach 150 from start 1: PASS 4 of 4 goals reached after 16 s
 
 The target ended with status 2 after 40 minutes, because the proofs of 13 and 6 did not close.
+With only the proof that closes listed, ``make check-mutant-proofs mutant_proofs=15:0 mutant_controls=`` on commit 57c9dea passed in 188 s (proof in 186 s, reach goals from start 0 in 16 s).
 The report lines of the two proofs::
 
    whole miter after register correspondence: lat =    0  and =      0
