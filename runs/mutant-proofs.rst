@@ -165,7 +165,7 @@ Mutant 15 leaves every flop equal in both copies apart from the latch of the mut
 Mutant 1 leaves every flop equal from a first reset on: where lane 1's ``lane_reset_n`` is low, the lane control outputs that its command registers load instead of their reset values hold those reset values.
 
 Mutant 13 makes the copies differ in ``due_second_q``, ``due_third_q`` and spine input register 0, as the record Mutant survivors argues.
-In round 5 the 12 assertions left undecided are exactly the loads of the store buffer (eight words of 64 bits, on the store gate's clock) and of the four lanes' down-link registers (128 bits each, on the sequencer's clock), the two readers of that register.
+In round 5 the 12 assertions left undecided are exactly the loads (read from pdr's results in an earlier run with the same six flops kept) of the store buffer (eight words of 64 bits, on the store gate's clock) and of the four lanes' down-link registers (128 bits each, on the sequencer's clock), the two readers of that register.
 The proof needs an invariant that no read of lane 0 is due while the register differs, and pdr did not find it within the bound, on 7,327 flops and 55,802 AND nodes.
 
 Mutant 6 makes the copies differ in the sequencer gate's latch and gated clock.
@@ -240,7 +240,7 @@ Its job language holds input constants but no rule that relates an input to an o
 Open points
 -----------
 
-- Mutants 13 and 6 are open, for the reasons under Results, so ``make check-mutant-proofs`` fails while they are listed. Neither is shown to act on a port: no assertion on a port or a bank write failed in any of their rounds.
+- Mutants 13 and 6 are open, for the reasons under Results, so ``make check-mutant-proofs`` fails while they are listed. Neither is shown to act on a port either. No port assertion failed in their rounds, which says little while a round is unfinished.
 - Mutant 1 is proved from start 1 only, with the first reset applied before the mutant is on. It was not run from start 0, where its command registers may load before any reset.
 - Mutants 13 and 15 were run from start 0 and mutant 6 from start 1 only.
 - The banks' contents are free in every read, so a mutant that acted only through what a bank holds could fail the proof without acting on a port. No such failure was seen.
