@@ -167,6 +167,10 @@ Mutant 1 leaves every flop equal from a first reset on: where lane 1's ``lane_re
 Mutant 13 makes the copies differ in ``due_second_q``, ``due_third_q`` and spine input register 0, as the record Mutant survivors argues.
 In round 5 the 12 assertions left undecided are exactly the loads (read from pdr's results in an earlier run with the same six flops kept) of the store buffer (eight words of 64 bits, on the store gate's clock) and of the four lanes' down-link registers (128 bits each, on the sequencer's clock), the two readers of that register.
 The proof needs an invariant that no read of lane 0 is due while the register differs, and pdr did not find it within the bound, on 7,327 flops and 55,802 AND nodes.
+After the target's run, each of the 12 was given to pdr alone, on round 5's shared model with only that assertion (``scripts/aiger_property.py``, then register correspondence and ``pdr -T 420`` or ``-T 240``), by hand and four at a time.
+All eight store buffer words were proved, in 86 to 132 s each, so the store path cannot show the difference.
+The down-link loads of lanes 0 and 1 stayed undecided at 420 s, and those of lanes 2 and 3 were not tried, so the strip path is the part of mutant 13 that is open.
+The target does not run this schedule.
 
 Mutant 6 makes the copies differ in the sequencer gate's latch and gated clock.
 With those kept, the load assertions of 331 flops behind the sequencer gate stay undecided, each of which needs the invariant that the flop's next value equals its value whenever the gate's enable is low.
@@ -240,7 +244,7 @@ Its job language holds input constants but no rule that relates an input to an o
 Open points
 -----------
 
-- Mutants 13 and 6 are open, for the reasons under Results, so ``make check-mutant-proofs`` fails while they are listed. Neither is shown to act on a port either. No port assertion failed in their rounds, which says little while a round is unfinished.
+- Mutants 13 and 6 are open, for the reasons under Results (for 13, the four lanes' down-link loads), so ``make check-mutant-proofs`` fails while they are listed. Neither is shown to act on a port either. No port assertion failed in their rounds, which says little while a round is unfinished.
 - Mutant 1 is proved from start 1 only, with the first reset applied before the mutant is on. It was not run from start 0, where its command registers may load before any reset.
 - Mutants 13 and 15 were run from start 0 and mutant 6 from start 1 only.
 - The banks' contents are free in every read, so a mutant that acted only through what a bank holds could fail the proof without acting on a port. No such failure was seen.
