@@ -121,18 +121,18 @@ Clocks
    * - ``clk``
      - 850 MHz, 1176 ps, or 1.0 GHz, 1000 ps
      - 100 MHz
-     - 440.6 to 532.9 ps over 20,991 registers, the 16 banks first (release 1.6)
-     - 92.3 ps (limit 100 ps); 77.7 ps in 1.5
+     - 433.9 to 529.5 ps over 20,991 registers, the 16 banks first (release 1.7)
+     - 95.5 ps (limit 100 ps); 92.3 ps in 1.6
    * - ``axi_clk``
      - 425 MHz, 2352 ps, or 500 MHz, 2000 ps
      - 100 MHz
-     - 478.4 to 503.0 ps over 229 registers
-     - 24.6 ps
+     - 508.3 to 517.2 ps over 229 registers
+     - 8.8 ps
 
 ``axi_clk`` is divided from ``clk`` by the core, and every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``.
 The block times the two as one synchronous system with the uncertainty of its constraints, 35 ps for setup and 8 ps for hold.
 The core must therefore deliver both clocks to the block's ports in phase, with an error that fits inside that uncertainty.
-The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 440 to 535 ps from port to register at SS, and the core's clock tree must count that insertion in its balancing.
+The ``axi_clk`` tree is lengthened with delay cells to the latency of ``clk``, so both clocks take about 430 to 550 ps from port to register at SS in either block, and the core's clock tree must count that insertion in its balancing.
 Since release 1.6 the load engine's registers are clocked about 30 ps ahead of the spine's mean, inside the spread above, and port delays still count from the mean arrival at the block's registers (section Port budgets).
 
 Port budgets
@@ -248,7 +248,7 @@ The flat check times the paths from it in the shift mode, as an input of ``clk``
 
 A change of ``scan_en`` is therefore timed at the shift frequency only, and the tester must switch it while both clocks run at 100 MHz or are stopped.
 
-.. list-table:: Scan chains (stitching reports of the release 1.6 layouts; 64-register derivative in brackets)
+.. list-table:: Scan chains (floorplan check of the release 1.7 layouts; 64-register derivative in brackets)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bit
@@ -262,7 +262,7 @@ A change of ``scan_en`` is therefore timed at the shift frequency only, and the 
    * - 20 to 23
      - spine
      - ``clk``
-     - 778, 782, 783, 780 (792, 799, 807, 796)
+     - 776, 781, 784, 782 (797, 794, 804, 799)
    * - 24
      - spine, the ``axi_clk`` registers
      - ``axi_clk``
@@ -489,7 +489,7 @@ The lane places are 0.540 and 87.156 um in x, and 23.760 and 181.440 um in y, wi
 The derivative's lane clock pin is at y = 73.98 um, the middle of its east edge, and its pins lie between y = 28.236 and 119.724 um.
 The supply pins are the M9 straps, and the static drop holds for the block placed on the core's bump array at the derivative's own phase.
 
-The derivative's clock contract is that of the 32-register block with its own insertion: from port to register at SS, ``clk`` takes 461.0 to 532.3 ps over 21,094 registers with 71.3 ps of skew, and ``axi_clk`` 512.3 to 517.6 ps over 229 registers with 5.3 ps (``make check-clock_skew`` with ``VARIANT=r64``, run record Sign-off runs of release 1.6).
+The derivative's clock contract is that of the 32-register block with its own insertion: from port to register at SS, ``clk`` takes 463.8 to 549.0 ps over 21,094 registers with 85.2 ps of skew, and ``axi_clk`` 500.8 to 522.8 ps over 229 registers with 22.0 ps (``make check-clock_skew`` with ``VARIANT=r64``, run record Sign-off runs of release 1.7).
 The core's clock tree must count about 460 to 535 ps of insertion for the derivative, where the 32-register block takes about 440 to 535 ps, and must still deliver both clocks in phase.
 Its static drop, 1.54% at 850 MHz and 1.80% at 1.0 GHz at the top and 0.12% and 0.14% in the lane, holds only at its own bump phase.
 

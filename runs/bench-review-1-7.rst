@@ -6,8 +6,8 @@ Edge A is the first edge of a domain's clock at which its reset is sampled low, 
 The bench applies its reset model at edge A, where release 1.6 applied it at A + 1, and it fails every handshake output of the domain that is high in the cycle after A and every transfer taken from A + 1 while the reset is low.
 It builds for either block as before, sets no parameter of the design and reaches nothing inside it.
 
-The bench has a thirteenth run, ``reset_edge``, whose cases are in ``tests/cases/reset_edge_cases.svh``.
-The run is not in the plusargs lists of the designs, because the sign-off's design check allows twelve runs at most (see Open items).
+The reset-edge cases, in ``tests/cases/reset_edge_cases.svh``, run after the sweep in the reset_sweep run, because the sign-off's design check allows twelve runs at most and the designs list twelve.
+``+test=reset_edge`` runs them alone.
 
 Reset model
 -----------
@@ -220,8 +220,7 @@ A scratch copy of the bench that places edge A one edge past the rise missed all
 Open items and weaknesses
 -------------------------
 
-- The sign-off's design check allows twelve runs, and the designs already list twelve. With ``+test=reset_edge`` added after ``+test=reset_traffic`` it fails (``fail bench/runs: 13 runs (at most 12)``) and the bench check does not run, so the designs were left unchanged. The run is therefore outside sign-off, coverage and mutants until a run is merged or the limit moves.
-- Coverage was not run with reset_edge, for the same reason. The lane configurations' coverage is of the lane alone and is already 100% without it, and the spine, which holds the reset logic, is covered only by the top configuration, which was not run. Mutants and gate-level runs were not made.
+- With ``+test=reset_edge`` as a thirteenth entry the design check failed (``fail bench/runs: 13 runs (at most 12)``), so the cases were folded into the reset_sweep run, which now takes both. Sign-off's bench, coverage, mutant and gate-level checks therefore run them, in the release 1.7 sign-off runs (run record Sign-off runs of release 1.7).
 - The cover point of a case whose own domain is reset rests on the run without the reset: on a design that meets the rule the output stays low, so the rise is shown by the matching transfers and the same start state, not seen.
 - Only the placement 1 cases with ``rst_n`` alone read a register at A + 1. Placement 0 reads at A + 2, after the counters and ``ERROR`` are cleared, so those cases cannot tell whether a completion shown at A was counted.
 - Each output is met at one kind of rise: ``disp_ready`` from a full queue (not its rise after Z), ``lsu_st_valid`` at the first beat of a ``STORE`` (not between beats), ``cmpl_valid`` for a refused word and a ``LOAD``, ``s_axi_arready`` after a read response, and the write readies with the two valids two cycles apart.

@@ -618,3 +618,73 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 3,279, 2,625, 3,340, 2,808
      - signoff-release-1-6.rst
+   * - 61
+     - both blocks, RTL and testbench
+     - reset-edge cases on the RTL of release 1.6: every case that resets its output's own domain fails at both register counts; on the 1.7 RTL all 51 hit and pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - reset-edge-cases.rst
+   * - 62
+     - both blocks, testbench
+     - derivative's workload over all 64 registers (512 of 512 bank words written and read, 64 cycles a tile) and the adder's second-level case (1,024 of 1,024 cell and position pairs), with their bad inputs refused
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - derivative-workload.rst, adder-level2-cases.rst
+   * - 63
+     - ``dittany_vrf_r64``, RTL model of sign-off
+     - formal proofs that the derivative top's surviving mutants change no port: 15 proved, 1 proved after a first reset, 13 and 6 undecided at the bound (release 1.6 mutant folder)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - mutant-proofs.rst
+   * - 64
+     - ``dittany_vrf``, ``dittany_vrf_r64``, 1.0 GHz
+     - top layouts of the 1.7 RTL from d3e85fb to 70df1fd, the flow's timing and sign-off's slack, clocks and electrical checks; store port gate enable through a kit AO21, derivative's ``scan_en`` port buffer driving one buffer
+     - +17.4 / +14.4 (sign-off, at cf66d1e and 70df1fd)
+     - 0
+     - +12.6, +11.3 (FF)
+     - 0
+     - not run
+     - 2,683, 2,775
+     - layout-1-7.rst
+   * - 65
+     - all four levels, both grades
+     - clean checkout of 70df1fd, ``make signoff``: the 32-register lane and top SIGNOFF PASS at both grades; the block's flat timing check fails (hold -0.1 ps at SS, ``rst_n`` to ``cmpl_valid``)
+     - +184.3 / +108.3, +117.1 / +17.4
+     - 0
+     - +12.7, +12.6 (FF); flat -0.1 (SS)
+     - 0
+     - 0 router, 0 drc
+     - 3,279, 2,683
+     - signoff-release-1-7.rst
+   * - 66
+     - ``vrf_lane_r64``, ``dittany_vrf_r64``, both grades
+     - the same checkout, ``make VARIANT=r64 signoff-block`` on the 70df1fd layouts: SIGNOFF PASS in four configurations, own checks pass
+     - +183.7 / +94.5, +102.4 / +14.4
+     - 0
+     - +18.1, +11.3 (FF); flat +5.0
+     - 0
+     - 0 router, 0 drc
+     - 3,340, 2,775
+     - signoff-release-1-7.rst
+   * - 67
+     - ``dittany_vrf``, both grades
+     - the same checkout at 3abaf1c (a delay cell ahead of ``cmpl_valid``'s D in the eco stage): SIGNOFF PASS at both grades, own checks of the block pass, hand-offs of both blocks
+     - +117.1 / +17.4
+     - 0
+     - +12.6 (FF); flat +10.4 (SS), +5.8 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 2,683
+     - signoff-release-1-7.rst

@@ -199,8 +199,9 @@ Release 1.7 RTL
 
 Main's RTL commit, which closes the handshake outputs at edge A, was merged into this branch with main at commit cf66d1e (merge commit 8189bb1).
 On the merge, the sign-off's bench check of both lane configurations (``signoff run signoff/vrf_lane.toml --only design,bench`` and the same with ``signoff/vrf_lane_r64.toml``) passed its twelve runs, each ending in BENCH PASS.
-The reset_edge run is not among them, because the designs list twelve runs, the most that the design check allows.
+The reset_edge run was not among them, because the designs list twelve runs, the most that the design check allows.
 It was run with the sign-off's own build and command line at both counts, and in the team's simulator.
+The cases were then folded into the reset_sweep run, after its sweep (commit a813f5a), and the sign-off's bench check passed all twelve runs at both counts with ``reset_edge: 51 of 51 cases placed edge A on the rise of their output`` in the reset_sweep log.
 
 .. list-table::
    :header-rows: 1
