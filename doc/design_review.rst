@@ -513,8 +513,8 @@ It reported the faults below and found none in the other steps of those cases.
    * - K5
      - A dispatch, a load beat or a store beat can be taken at edge A + 1, at which the reset acts, and is then discarded, while the requirements say that no port accepts a transfer while the logic behind it is in reset.
      - medium
-     - Not changed in 1.6: the bench is locked and the function of release 1.5 stays. The interface states that such a transfer is discarded. Clearing the ready and valid outputs from the sampled ``rst_n`` is left to a release that may change the bench.
-     - the bench's reset-in-traffic runs, which check the stated outcome
+     - Closed in 1.7: the four ``clk`` handshake outputs take the sampled ``rst_n`` and the five AXI ones the sampled ``axi_rst_n`` into their synchronous reset, so the last transfer before a reset is the one at edge A (rows L1 to L3 below).
+     - the bench's ``reset_edge`` run, and ``make check-reset_x``
    * - K6
      - The flow leaves ``scan_en`` free in the functional repair, where it has no delay, so the clock gates' test-enable pins have no constrained path there.
      - low
@@ -525,3 +525,71 @@ It reported the faults below and found none in the other steps of those cases.
      - low
      - It was set for 30 ps and landed 40 ps ahead; the plan says so.
      - run record Layout of release 1.6
+
+Release 1.7: ports closed at the reset edge
+-------------------------------------------
+
+Rows L1 to L5 are the gaps that release 1.7 closes.
+The change of the reset edge (Dittany-VRF interface, section Resets, and Dittany-VRF plan, section Reset distribution) was then read by a reader who had only the requirements, those two sections and the RTL behind them, and who worked six cases edge by edge: a dispatch on each side of edge A, a load and a held store beat, a refused instruction's completion leaving the queue at A with the counters read around A + 1, AXI writes to ``STATUS`` and ``CTRL`` whose ready would rise at A, ``rst_n`` at both ``clk`` edges of an ``axi_clk`` cycle with and without ``axi_rst_n``, and the timing of the new reset paths.
+Its faults are rows L6 to L10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The AXI slave marks a write's take by its ready alone, so a ready suppressed after edge A would still clear ``STATUS.ERROR`` or change ``CTRL`` if the take were decoded from anything but the port's value.
+     - high
+     - The take is the ready register, which is the port's value, so a ready held low by ``axi_rst_n`` takes nothing.
+     - the ``reset_edge`` run's ``s_axi_awready`` and ``s_axi_wready`` cases
+   * - L2
+     - The counters and ``STATUS.ERROR`` acted on the completion queue's release, so a completion released at edge A but never shown would be counted and flagged.
+     - high
+     - They act on ``report_shown``, the next value of ``cmpl_valid``.
+     - the ``reset_edge`` run's ``cmpl_valid`` case, which reads ``STATUS`` and the counters at A + 1 and after Z
+   * - L3
+     - No case placed edge A where an output would rise, so the outputs' state in the cycle after A was never judged.
+     - high
+     - A ``reset_edge`` run with one case for each of the nine outputs, written from the interface and seen to fail on the RTL of release 1.6.
+     - run record Reset-edge cases
+   * - L4
+     - The derivative top's surviving mutants 1, 6, 13 and 15 were argued, not shown, to act on no port.
+     - medium
+     - Partly closed. Unbounded proofs on the sign-off's own mutated model, two copies from one free start, prove 1.6's mutant 15 (1.7's 16) from that start and mutant 1 from a first reset of minimum length. 1.6's mutant 13 (1.7's 12), 1.6's mutant 6 and 1.7's new survivor 6 (the reset value of the sequencer's ``abuf_q``) stay undecided at the bound and remain survivors, and a control caught by the bench was not refused either (run record Mutant proofs of the derivative's top).
+     - ``make check-mutant-proofs``, which fails while 12 and 6 are listed
+   * - L5
+     - Level-2 adder positions 2 to 18 had no directed case, so a cleared term there was caught only by chance.
+     - medium
+     - The tiles run has an adder case that decides the term at its last step in every cell of every lane for positions 3 to 18, at both register counts. The term at position 2 is always zero, and clearing it is proved to change nothing (run record Second-level adder cases at positions 2 to 18).
+     - ``make check-adder_level2-test``, ``make check-adder_level2-cells`` and ``make check-adder_level2-proof``
+   * - L6
+     - The bench of release 1.6 counts transfers at A + 1 and judges outputs from A + 1 on, so its ``reset_sweep`` run fails on the new RTL, and it never judged the cycle after A.
+     - high
+     - The bench's reset model acts at edge A (run record Testbench for release 1.7).
+     - every bench run at both register counts
+   * - L7
+     - The plan gave ``rst_n`` 500 ps through one gate to the new registers, where 465 ps remain after the clock uncertainty at 1.0 GHz, the counters are clocked about 75 ps ahead of the port reference, and the path into the counters' enables is the longest of the 134 registers that ``rst_n`` now reaches.
+     - medium
+     - The plan states the budget and the path.
+     - sign-off's setup items at both grades
+   * - L8
+     - The integration notes, row K5 and the four-state reset check still gave A + 1 for the outputs.
+     - medium
+     - All three follow the interface. ``make check-reset_x`` judges the handshake outputs from the cycle after A and refuses a copy whose ``disp_ready`` lacks the sampled reset.
+     - ``make check-reset_x``, ``make check-reset_x-test``
+   * - L9
+     - ``cmpl_error`` and ``cmpl_tag`` took the queue's release at edge A while ``cmpl_valid`` stayed low, so ``cmpl_error`` could be high without ``cmpl_valid``, against row C4.
+     - low
+     - Both follow ``report_shown``.
+     - the ``reset_edge`` run's ``cmpl_valid`` case, and sign-off's equivalence check
+   * - L10
+     - A write held across ``axi_rst_n`` is taken at Z + 2, where the interface gave Z + 3 for the first write (true before 1.7 as well).
+     - low
+     - The interface and the integration notes give Z + 2 for a write whose valids are high in the cycle after Z.
+     - the bench's AXI model, which accepts a write at whatever edge its readies allow after Z; no case aims at Z + 2
+

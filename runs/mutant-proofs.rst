@@ -241,6 +241,30 @@ The equivalence checker was tried first on mutant 15 (``tools/mutant_equiv.sh``)
 It refused the mutated model as its golden design, because its reader of Yosys prints takes no named-pin instance of a library cell, and the model keeps the banks and clock gates as such instances (Tools, section Files, with its log excerpt).
 Its job language holds input constants but no rule that relates an input to an output or to an earlier cycle, so the handshake and reset rules could not have been stated there either, and Yosys and ABC run the proofs.
 
+Release 1.7 draw
+----------------
+
+The RTL of release 1.7 moved the draw of the derivative's top.
+Its sign-off run at commit 70df1fd (run record Sign-off runs of release 1.7) leaves mutants 1, 6, 12 and 16 of the draw over all modules: 1, 12 and 16 are the faults of 1.6's mutants 1, 13 and 15, and 6 inverts the reset value of the sequencer's ``abuf_q`` (``rtl/vrf_sequencer.sv:74``), which 1.6 did not draw.
+1.6's mutant 6, the sequencer gate's enable stuck on, is not in the 1.7 draw.
+``tests/mutant_proofs/ao21_cell.sv`` models the kit AO21 cell that the 1.7 store engine instantiates, so that the model can be read.
+``make check-mutant-proofs mutants=build/signoff/r64_mutants_17 mutant_proofs="16:0 1:1 12:0 6:1" mutant_controls="4:0 3:1" mutant_proof_seconds=1800``, on a copy of that run's mutant folder, four runs at a time::
+
+   proof 16 from start 0: PASS proved, the miter output is constant 0 after register correspondence after 195 s
+   proof 1 from start 1: PASS proved in round 1 with 0 flops kept in both copies after 360 s
+   proof 12 from start 0: FAIL undecided in round 5 after 1800 s
+   proof 6 from start 1: FAIL pdr gave no summary in round 6 after 1800 s
+   control 4 from start 0: FAIL counterexample at axi_read_equal in step 1 after 992 s
+   control 3 from start 1: FAIL undecided in round 5 after 1573 s
+   reach 150 from start 0: PASS 4 of 4 goals reached after 14 s
+   reach 150 from start 1: PASS 4 of 4 goals reached after 16 s
+
+Mutant 16 is proved from the shared free start and mutant 1 from a first reset, as their 1.6 twins were.
+Mutant 12 stays open for the reason given for 1.6's mutant 13, and the new mutant 6 is undecided at the bound.
+Control 4, the reset term of ``s_axi_arready`` inverted, is refused at once.
+Control 3, ``rst_n`` stuck at 1 where the spine forms ``reset_request``, which the counters run catches, was not refused within the bound from start 1: the set-up found no counterexample for a mutant that acts on four ports in the cycle after edge A, which shows that an undecided run here says nothing about a mutant.
+The target's default list is now that of the 1.7 draw (``16:0 1:1 12:0 6:1``, controls ``4:0 4:1``), and it fails while 12 and 6 are listed.
+
 Open points
 -----------
 
@@ -252,5 +276,6 @@ Open points
 - The model has no delays. The latch stands for the timing that the flow checks, namely that a gate's enable settles before the rising edge at its clock pin. The scan mode is not covered, because ``scan_en`` is held at 0.
 - The soundness of the shared model rests on the induction argument under Reductions, which no tool checked.
 - A name that ``clk2fflogic`` gives to the flop that stands for a clock gate's latch is the same for all 40 gates once its number is taken out, so keeping one of them keeps all. This costs size and is sound.
-- The runs read the mutant folder of the release 1.6 sign-off run. No sign-off run of the mutants was made on this commit, and the release 1.7 RTL has not been run.
+- The first runs read the mutant folder of the release 1.6 sign-off run; the release 1.7 draw was run as in section Release 1.7 draw, with a bound of 1,800 s.
+- Control 3 of the 1.7 draw, caught by the bench, was not refused within the bound, so the set-up can miss a mutant that acts on a port.
 - The reach goals cover a reset after the start, an instruction taken, and an AXI write and read taken. No goal asks for a load beat, a store beat or a completion.

@@ -409,6 +409,7 @@ The tiles run fails on mutant 26 at the first stores of the second round, in C(9
 
 The other four survivors cannot be shown at the ports.
 Mutant 15, and mutant 1 after a first reset, were later proved to change no port in any cycle, and 6 and 13 are open (run record Mutant proofs of the derivative's top).
+In the release 1.7 draw the derivative's top leaves mutants 1, 6, 12 and 16, of which 1, 12 and 16 are the faults of 1.6's 1, 13 and 15 and 6 inverts the reset value of the sequencer's ``abuf_q``, and the 32-register top leaves 6 and 12 of the same kinds and 93, 94 and 105 of its control draw; 16 and 1 are proved, and 12 and 6 are open (the same record, section Release 1.7 draw).
 
 .. list-table::
    :header-rows: 1

@@ -526,8 +526,8 @@ check-bank_gate-test:
 # control is a mutant that the bench catches, which the same set-up must refuse with a counterexample.
 .PHONY: check-mutant-proofs
 mutants ?= build/signoff/dittany_vrf_r64/mutants
-mutant_proofs ?= 13:0 6:1 1:1 15:0
-mutant_controls ?= 96:0 96:1
+mutant_proofs ?= 16:0 1:1 12:0 6:1
+mutant_controls ?= 4:0 4:1
 mutant_proof_seconds ?= 2400
 check-mutant-proofs:
 	@mkdir -p $(checks_dir)

@@ -26,7 +26,7 @@ left() {
 }
 
 # two copies on the solver's step
-models="$root/tests/mutant_proofs/icg_cell.sv $root/tests/mutant_proofs/bank_abstraction.sv $root/tests/mutant_proofs/mutant_harness.sv"
+models="$root/tests/mutant_proofs/icg_cell.sv $root/tests/mutant_proofs/ao21_cell.sv $root/tests/mutant_proofs/bank_abstraction.sv $root/tests/mutant_proofs/mutant_harness.sv"
 yosys -q -l read.log -p "
 read_slang --top mutant_harness -G MUTANT=$mutant -G ARMED_AFTER_RESET=$start -G REACH=$reach $model $models
 hierarchy -top mutant_harness
