@@ -30,9 +30,126 @@ Every release is rebuilt from its own commit, with an empty build folder, by the
    * - 1.6
      - e46b562
      - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
+   * - 1.7
+     - 3abaf1c
+     - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
 
 A checkout of an earlier commit needs the installed tools of its own tools/README.rst.
 Releases 1.0 to 1.3 are built for 850 MHz alone.
+
+Release 1.7
+-----------
+
+Release 1.7 closes every handshake port of a clock domain at edge A, the first edge at which its reset is sampled low, so that the last transfer before a reset is the one at A and no port takes a transfer while the logic behind it is in reset (Dittany-VRF interface, section Resets).
+It also closes the bench's open items of release 1.6: cases at the reset edge for each of the nine handshake outputs, the derivative's workload over every bank address, directed cases for the adder's second level at positions 3 to 18, and proofs for the derivative top's surviving mutants where they closed.
+The outlines, the pin tables, the flow and every limit are those of release 1.6, and the bench is no longer locked.
+A clean checkout of commit 70df1fd ran ``make signoff``, which stopped at the 32-register block's own checks (flat hold -0.1 ps at SS on one path); commit 3abaf1c adds one delay cell at that path in the top's eco stage and changes no other layout, and in the same checkout the derivative's block, the 32-register top's two configurations and every own check then passed, followed by ``make handoff`` for both blocks, ``make release`` and ``make digests`` (run record Sign-off runs of release 1.7).
+The release runs of all eight configurations at 3abaf1c give SIGNOFF PASS at the release bars, the record check included.
+The lanes' digests equal those of release 1.6.
+
+Digests of release 1.7
+^^^^^^^^^^^^^^^^^^^^^^
+
+Content digests of the final layouts from ``make digests`` in that checkout, time stamps left out.
+
+::
+
+    83eba855bff2eebb39c103fc98e930c49403362f6d8d6752ec2785d6d453c314  build/vrf_lane/final.def
+    8105efcf9700c2350ee7d12aab69692758b4b9938585cd17c0d4975209d7cf42  build/vrf_lane/final.gds
+    77b1d57d9e55f5c2d5a78cbc03db37f03c79829841179a00246c19acb728cc55  build/dittany_vrf/final.def
+    0908ffb6236de1453873581bc83254c40c05061cba7539ba7ffb147c00c7910c  build/dittany_vrf/final.gds
+    495d8b791a9c420f8bf2b09be7855b937e2c727d3f0c152aef13574b5332b64b  build/vrf_lane_r64/final.def
+    d8658cc54b2de30c4f823a99282168f08a725361860507c7e22e0a9902d67ca5  build/vrf_lane_r64/final.gds
+    d900779ebef57af9a22d2177d2412cb49baba6461a747e2202b6caba1328c113  build/dittany_vrf_r64/final.def
+    3f2565e61adda126a3f41f8a22dd257d7b76f6809fc9fa6cb7e62b47c74f2a83  build/dittany_vrf_r64/final.gds
+
+Changes
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+   * - ``disp_ready``, ``lsu_ld_ready``, ``lsu_st_valid`` and ``cmpl_valid`` take the sampled ``rst_n``, and the AXI readies and response valids the sampled ``axi_rst_n``, into their synchronous reset
+     - no port takes a transfer while the logic behind it is in reset; the last transfer before a reset is the one at edge A (rows K5 and L1 of the design review)
+   * - the counters, ``STATUS.ERROR``, ``cmpl_error`` and ``cmpl_tag`` follow the completion that ``cmpl_valid`` shows
+     - a completion released by the queue at edge A is never shown, so it must be neither counted nor flagged (rows L2 and L9)
+   * - the store port's move and clock-gate enable take ``lsu_st_ready`` at their last gate, the enable through a kit AO21 cell kept by synthesis
+     - the 1.0 GHz top's gate enable had -8.0 ps on the first 1.7 layout (run record Layout of release 1.7)
+   * - the derivative top's ``scan_en`` port buffer drives one buffer among the branches
+     - slew at two far branch buffers (0.367 ns against 0.32 ns) on one 1.7 layout
+   * - the bench's reset model acts at edge A, and 51 reset-edge cases, one or more for each of the nine handshake outputs, run after the sweep in the reset_sweep run
+     - rows L3 and L6; the cases fail on the RTL of release 1.6 (run record Reset edge cases)
+   * - the derivative's workload draws its registers from all 64 and checks that every address of every bank is written and read
+     - the workload reached bank addresses 0 to 47 alone (run record Derivative's workload over all 64 registers)
+   * - the tiles run has a second-level adder case for positions 3 to 18 in every cell, and position 2 is proved redundant
+     - row L5 (run record Second-level adder cases at positions 2 to 18)
+   * - ``make check-reset_x`` judges the handshake outputs from the cycle after edge A and refuses a second bad input
+     - row L8
+   * - the interface's Resets section, its row under Requests that meet, the integration notes and the plan's reset logic state edge A
+     - the function of release 1.7
+
+Against release 1.6
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Sign-off runs and own checks; 850 MHz / 1.0 GHz where they differ
+   :header-rows: 1
+
+   * - item
+     - 32-register top, 1.6
+     - 32-register top, 1.7
+     - derivative's top, 1.6
+     - derivative's top, 1.7
+   * - setup at SS
+     - +106.4 / +3.1 ps
+     - +117.1 / +17.4 ps
+     - +121.8 / +19.3 ps
+     - +102.4 / +14.4 ps
+   * - flat setup at SS
+     - +120.9 / +18.8 ps
+     - +117.8 / +29.8 ps
+     - +110.3 / +22.3 ps
+     - +111.9 / +23.9 ps
+   * - hold at FF, top and flat
+     - +11.5, +11.5 ps
+     - +12.6, +5.8 ps
+     - +10.1, +10.1 ps
+     - +11.3, +5.0 ps
+   * - hold buffers of the top's cell area
+     - 3.0%
+     - 4.4%
+     - 3.4%
+     - 3.3%
+   * - flat ``clk`` skew
+     - 92.3 ps
+     - 95.5 ps
+     - 71.3 ps
+     - 85.2 ps
+   * - power on the workload
+     - 48.57 / 56.76 mW
+     - 48.65 / 56.86 mW
+     - 69.33 / 81.19 mW
+     - 65.34 / 76.49 mW (new workload)
+   * - mutants caught, all and control
+     - 27, 17
+     - 28, 17
+     - 26, 20
+     - 26, 20
+
+The lanes' layouts are those of release 1.6, rebuilt from the same inputs, and their sign-off figures are unchanged, apart from the derivative lane's power, which follows the new workload (14.97 / 17.52 mW against 16.05 / 18.79 mW).
+
+Open, or noticed and left alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Mutants 12 and 6 of the derivative top's draw stay undecided by the proofs and remain survivors, as do the 32-register top's 6 and 12 of the same kinds, and a control caught by the bench was not refused by the same set-up (run record Mutant proofs of the derivative's top).
+- ``make signoff`` did not run in one pass at one commit: the 32-register lane's runs and the derivative's block ran on the layouts of 70df1fd, which 3abaf1c builds from identical inputs, and the 32-register top's runs at 3abaf1c.
+- The flat ``clk`` skew of the 32-register block is 95.5 ps of its 100 ps, and flat hold at FF is +5.8 ps and +5.0 ps, on the paths of ``lsu_st_ready`` and ``lsu_ld_data``, whose minimum input delay is zero while their maximum is 590 ps. The 32-register top's hold buffers rose to 4.4% of its cell area.
+- The store engine instantiates a kit cell (AO21) in its RTL, so that synthesis keeps ``lsu_st_ready`` one gate from the store port gate's enable.
+- The reset-edge cases meet each output at one kind of rise, with both resets at their minimum lengths; their cover points for the outputs that their own reset closes rest on a matching run without the reset; and the reads at A + 1 tell a counted completion apart only when A falls between two ``axi_clk`` edges (run record Testbench for release 1.7).
+- The adder's second-level term at position 2 has no case, because it is always zero, which ``make check-adder_level2-proof`` proves.
+- The 32-register block's workload reaches bank addresses 0 to 47, as in every earlier release.
+- Row K1 of the design review stays open.
 
 Release 1.6
 -----------

@@ -688,3 +688,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 2,683
      - signoff-release-1-7.rst
+   * - 68
+     - all four levels, both grades
+     - release runs (``--release``) of the eight configurations at 3abaf1c in the same checkout, after both hand-offs: SIGNOFF PASS in all eight; ``make digests``, the lanes' equal to release 1.6's
+     - as runs 65 to 67
+     - 0
+     - as runs 65 to 67
+     - 0
+     - 0 router, 0 drc
+     - 3,279, 2,683, 3,340, 2,775
+     - signoff-release-1-7.rst

@@ -4,18 +4,18 @@ dittany_vrf,bench_busy_start_ns,999.6
 dittany_vrf,bench_cycles_per_tile,64
 dittany_vrf,bench_idle_end_ns,3925.49
 dittany_vrf,bench_idle_start_ns,2749.49
-dittany_vrf,cell_area_um2,2624.57
+dittany_vrf,cell_area_um2,2682.97
 dittany_vrf,core_area_um2,43301
 dittany_vrf,die_area_um2,43770.4
 dittany_vrf,excepted_endpoints,0
 dittany_vrf,exceptions,2
-dittany_vrf,hold_slack_ns,0.011514
+dittany_vrf,hold_slack_ns,0.012555
 dittany_vrf,period_ns,1.176
-dittany_vrf,power_mw,48.5712
-dittany_vrf,setup_slack_ns,0.106364
-dittany_vrf,synth_cells,11524
+dittany_vrf,power_mw,48.6535
+dittany_vrf,setup_slack_ns,0.117118
+dittany_vrf,synth_cells,11555
 dittany_vrf,timed_endpoints,15974
-dittany_vrf,wire_length_um,192415
+dittany_vrf,wire_length_um,190487
 dittany_vrf_1_3,bench_busy_end_ns,2730.67
 dittany_vrf_1_3,bench_busy_start_ns,999.6
 dittany_vrf_1_3,bench_cycles_per_tile,64
@@ -38,52 +38,52 @@ dittany_vrf_1ghz,bench_busy_start_ns,850
 dittany_vrf_1ghz,bench_cycles_per_tile,64
 dittany_vrf_1ghz,bench_idle_end_ns,3338
 dittany_vrf_1ghz,bench_idle_start_ns,2338
-dittany_vrf_1ghz,cell_area_um2,2624.57
+dittany_vrf_1ghz,cell_area_um2,2682.97
 dittany_vrf_1ghz,core_area_um2,43301
 dittany_vrf_1ghz,die_area_um2,43770.4
 dittany_vrf_1ghz,excepted_endpoints,0
 dittany_vrf_1ghz,exceptions,2
-dittany_vrf_1ghz,hold_slack_ns,0.011514
+dittany_vrf_1ghz,hold_slack_ns,0.012555
 dittany_vrf_1ghz,period_ns,1
-dittany_vrf_1ghz,power_mw,56.7636
-dittany_vrf_1ghz,setup_slack_ns,0.003106
-dittany_vrf_1ghz,synth_cells,11524
+dittany_vrf_1ghz,power_mw,56.8595
+dittany_vrf_1ghz,setup_slack_ns,0.017442
+dittany_vrf_1ghz,synth_cells,11555
 dittany_vrf_1ghz,timed_endpoints,15974
-dittany_vrf_1ghz,wire_length_um,192415
-dittany_vrf_r64,bench_busy_end_ns,2730.67
-dittany_vrf_r64,bench_busy_start_ns,999.6
+dittany_vrf_1ghz,wire_length_um,190487
+dittany_vrf_r64,bench_busy_end_ns,3671.47
+dittany_vrf_r64,bench_busy_start_ns,1940.4
 dittany_vrf_r64,bench_cycles_per_tile,64
-dittany_vrf_r64,bench_idle_end_ns,3925.49
-dittany_vrf_r64,bench_idle_start_ns,2749.49
-dittany_vrf_r64,cell_area_um2,2807.67
+dittany_vrf_r64,bench_idle_end_ns,4866.29
+dittany_vrf_r64,bench_idle_start_ns,3690.29
+dittany_vrf_r64,cell_area_um2,2774.84
 dittany_vrf_r64,core_area_um2,46318.3
 dittany_vrf_r64,die_area_um2,46828.4
 dittany_vrf_r64,excepted_endpoints,0
 dittany_vrf_r64,exceptions,2
-dittany_vrf_r64,hold_slack_ns,0.010131
+dittany_vrf_r64,hold_slack_ns,0.011306
 dittany_vrf_r64,period_ns,1.176
-dittany_vrf_r64,power_mw,69.329
-dittany_vrf_r64,setup_slack_ns,0.121766
-dittany_vrf_r64,synth_cells,12009
+dittany_vrf_r64,power_mw,65.3364
+dittany_vrf_r64,setup_slack_ns,0.10244
+dittany_vrf_r64,synth_cells,12007
 dittany_vrf_r64,timed_endpoints,16336
-dittany_vrf_r64,wire_length_um,214454
-dittany_vrf_r64_1ghz,bench_busy_end_ns,2322
-dittany_vrf_r64_1ghz,bench_busy_start_ns,850
+dittany_vrf_r64,wire_length_um,220619
+dittany_vrf_r64_1ghz,bench_busy_end_ns,3122
+dittany_vrf_r64_1ghz,bench_busy_start_ns,1650
 dittany_vrf_r64_1ghz,bench_cycles_per_tile,64
-dittany_vrf_r64_1ghz,bench_idle_end_ns,3338
-dittany_vrf_r64_1ghz,bench_idle_start_ns,2338
-dittany_vrf_r64_1ghz,cell_area_um2,2807.67
+dittany_vrf_r64_1ghz,bench_idle_end_ns,4138
+dittany_vrf_r64_1ghz,bench_idle_start_ns,3138
+dittany_vrf_r64_1ghz,cell_area_um2,2774.84
 dittany_vrf_r64_1ghz,core_area_um2,46318.3
 dittany_vrf_r64_1ghz,die_area_um2,46828.4
 dittany_vrf_r64_1ghz,excepted_endpoints,0
 dittany_vrf_r64_1ghz,exceptions,2
-dittany_vrf_r64_1ghz,hold_slack_ns,0.010131
+dittany_vrf_r64_1ghz,hold_slack_ns,0.011306
 dittany_vrf_r64_1ghz,period_ns,1
-dittany_vrf_r64_1ghz,power_mw,81.1849
-dittany_vrf_r64_1ghz,setup_slack_ns,0.019293
-dittany_vrf_r64_1ghz,synth_cells,12009
+dittany_vrf_r64_1ghz,power_mw,76.4903
+dittany_vrf_r64_1ghz,setup_slack_ns,0.01444
+dittany_vrf_r64_1ghz,synth_cells,12007
 dittany_vrf_r64_1ghz,timed_endpoints,16336
-dittany_vrf_r64_1ghz,wire_length_um,214454
+dittany_vrf_r64_1ghz,wire_length_um,220619
 vrf_lane,bench_busy_end_ns,2730.67
 vrf_lane,bench_busy_start_ns,999.6
 vrf_lane,bench_cycles_per_tile,64
@@ -96,7 +96,7 @@ vrf_lane,excepted_endpoints,0
 vrf_lane,exceptions,2
 vrf_lane,hold_slack_ns,0.012719
 vrf_lane,period_ns,1.176
-vrf_lane,power_mw,10.9847
+vrf_lane,power_mw,10.9848
 vrf_lane,setup_slack_ns,0.184255
 vrf_lane,synth_cells,15460
 vrf_lane,timed_endpoints,19996
@@ -113,16 +113,16 @@ vrf_lane_1ghz,excepted_endpoints,0
 vrf_lane_1ghz,exceptions,2
 vrf_lane_1ghz,hold_slack_ns,0.012719
 vrf_lane_1ghz,period_ns,1
-vrf_lane_1ghz,power_mw,12.8299
+vrf_lane_1ghz,power_mw,12.83
 vrf_lane_1ghz,setup_slack_ns,0.108256
 vrf_lane_1ghz,synth_cells,15460
 vrf_lane_1ghz,timed_endpoints,19996
 vrf_lane_1ghz,wire_length_um,163142
-vrf_lane_r64,bench_busy_end_ns,2730.67
-vrf_lane_r64,bench_busy_start_ns,999.6
+vrf_lane_r64,bench_busy_end_ns,3671.47
+vrf_lane_r64,bench_busy_start_ns,1940.4
 vrf_lane_r64,bench_cycles_per_tile,64
-vrf_lane_r64,bench_idle_end_ns,3925.49
-vrf_lane_r64,bench_idle_start_ns,2749.49
+vrf_lane_r64,bench_idle_end_ns,4866.29
+vrf_lane_r64,bench_idle_start_ns,3690.29
 vrf_lane_r64,cell_area_um2,3339.67
 vrf_lane_r64,core_area_um2,7638.05
 vrf_lane_r64,die_area_um2,7854.01
@@ -130,16 +130,16 @@ vrf_lane_r64,excepted_endpoints,0
 vrf_lane_r64,exceptions,2
 vrf_lane_r64,hold_slack_ns,0.018116
 vrf_lane_r64,period_ns,1.176
-vrf_lane_r64,power_mw,16.0538
+vrf_lane_r64,power_mw,14.9727
 vrf_lane_r64,setup_slack_ns,0.183726
 vrf_lane_r64,synth_cells,15506
 vrf_lane_r64,timed_endpoints,20044
 vrf_lane_r64,wire_length_um,173123
-vrf_lane_r64_1ghz,bench_busy_end_ns,2322
-vrf_lane_r64_1ghz,bench_busy_start_ns,850
+vrf_lane_r64_1ghz,bench_busy_end_ns,3122
+vrf_lane_r64_1ghz,bench_busy_start_ns,1650
 vrf_lane_r64_1ghz,bench_cycles_per_tile,64
-vrf_lane_r64_1ghz,bench_idle_end_ns,3338
-vrf_lane_r64_1ghz,bench_idle_start_ns,2338
+vrf_lane_r64_1ghz,bench_idle_end_ns,4138
+vrf_lane_r64_1ghz,bench_idle_start_ns,3138
 vrf_lane_r64_1ghz,cell_area_um2,3339.67
 vrf_lane_r64_1ghz,core_area_um2,7638.05
 vrf_lane_r64_1ghz,die_area_um2,7854.01
@@ -147,7 +147,7 @@ vrf_lane_r64_1ghz,excepted_endpoints,0
 vrf_lane_r64_1ghz,exceptions,2
 vrf_lane_r64_1ghz,hold_slack_ns,0.018116
 vrf_lane_r64_1ghz,period_ns,1
-vrf_lane_r64_1ghz,power_mw,18.7943
+vrf_lane_r64_1ghz,power_mw,17.523
 vrf_lane_r64_1ghz,setup_slack_ns,0.094464
 vrf_lane_r64_1ghz,synth_cells,15506
 vrf_lane_r64_1ghz,timed_endpoints,20044

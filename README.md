@@ -11,40 +11,46 @@ The first two pictures are the 32-register top, the last two the derivative's to
 
 ## Status
 
-Release 1.6 recovers the hold buffers of both blocks at their causes, with the function, the outlines, the pin tables and every limit of release 1.5 (the Dittany-VRF release notes).
-The release runs (`signoff run --release`) of all eight configurations at commit e46b562 give SIGNOFF PASS at the release bars, the record check included, so release 1.6 replaces release 1.5 (commit c574ecb).
+Release 1.7 closes every handshake port of a clock domain at the edge at which its reset is first sampled low (edge A), so that no port takes a transfer while the logic behind it is in reset, and it closes the bench's open items of release 1.6, with the outlines, the pin tables, the flow and every limit of release 1.6 (the Dittany-VRF release notes).
+The reset logic is stated in the Dittany-VRF interface (section Resets) and the Dittany-VRF plan (section Reset distribution), and rows K5 and L1 to L10 of the design review give the faults and the tests that cover them.
 
-The 1.6 layouts were built in a clean checkout of commit a5df26e with an empty build folder, and `make signoff` ran there: SIGNOFF PASS in seven configurations, with every own check of the 32-register block passing at both grades, while the derivative's top failed the port skew at 1.0 GHz (51.8 ps against 50 ps).
-Commit e46b562 changes the derivative's top alone (a load-engine lead of 20 ps in place of 35), and in the same checkout its two configurations give SIGNOFF PASS and its own checks all pass; both hand-offs were built there.
-The other six layouts are unchanged by that commit, so the eight configurations pass on the layouts that e46b562 builds, but not from one run of `make signoff`.
-`make release` and `make digests` then ran in that checkout; the digests are in the release notes.
-Figures are from those runs (run record Sign-off runs of release 1.6): the 32-register block's and the derivative lane's at a5df26e, the derivative top's at e46b562.
+The release runs (`signoff run --release`) of all eight configurations at commit 3abaf1c give SIGNOFF PASS at the release bars, the record check included, so release 1.7 replaces release 1.6 (commit e46b562).
+
+A clean checkout of commit 70df1fd with an empty build folder ran `make signoff`.
+The lanes of both blocks and both tops gave SIGNOFF PASS at both grades, and every own check of the derivative passed, but the 32-register block's flat timing check failed on one path (hold -0.1 ps at SS from `rst_n` to `cmpl_valid`), which also failed its clock skew and tap spread checks, since they read the same run.
+Commit 3abaf1c puts one delay cell ahead of that pin in the top's eco stage and changes no other layout (the lanes and the derivative's top are built from identical inputs).
+In the same checkout, at 3abaf1c, the derivative's block ran `make VARIANT=r64 signoff-block` first (on the layouts of 70df1fd, which 3abaf1c does not change), and then the 32-register top's two configurations passed again, with every own check of the 32-register block, followed by `make handoff` for both blocks, `make release` and `make digests`.
+The eight configurations were therefore signed off by the runs of one checkout over two commits, not by one run of `make signoff` (run record Sign-off runs of release 1.7).
+Figures are from those runs: the 32-register lane's at 70df1fd, all others at 3abaf1c (the derivative's block on the same layouts).
 
 | target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
 |---|---|---|---|---|---|---|
-| hold buffers, release 1.6 target at most 3.0% (lane), 4.0% (top) | under 10% of cell area | 1.1% (1.5: 4.3%) | 3.0% (1.5: 6.8%), flat 1.4% | 1.5% (1.5: 4.4%) | 3.4% (1.5: 6.2%), flat 1.8% | `make check-hold_buffers`, `make hold-buffer-classes` |
-| setup at SS, 5% OCV, extracted; 1.6 target at 1.0 GHz at least +30 ps at the top and flat | slack >= 0 | +184.3 / +108.3 ps | +106.4 / +3.1 ps; flat +120.9 / +18.8 ps (1.5: +17.4, flat +27.4 ps) | +183.7 / +94.5 ps | +121.8 / +19.3 ps; flat +110.3 / +22.3 ps (1.5: +20.9, flat +11.3 ps) | sign-off; `make check-flat_timing`, `make checks-1ghz` |
-| hold at SS and FF; 1.6 target no lower than 1.5 | slack >= 0 | +42.3, +12.7 ps (1.5: +12.3) | +33.3, +11.5 ps; flat +24.7, +11.5 ps (1.5: +11.0, +11.0) | +53.7, +18.1 ps (1.5: +12.5) | +31.3, +10.1 ps; flat +21.1, +10.1 ps (1.5: +7.9, +4.4) | sign-off; `make check-flat_timing` |
-| power at TT on the workload | goals below | 10.99 / 12.83 mW | 48.57 / 56.76 mW | 16.05 / 18.79 mW | 69.33 / 81.19 mW | sign-off |
-| skew in the `clk` domain | 100 ps | 32.8 ps | 46.7 ps; flat 92.3 ps (1.5: 77.7 ps) |  | 36.6 ps; flat 71.3 ps | sign-off; `make check-clock_skew` |
-| insertion delay | 595 ps |  | flat 440.6 to 532.9 ps |  | flat 461.0 to 532.3 ps | `make check-clock_skew` |
-| tap arrival spread at SS | 20 ps |  | 0.3 ps |  | 0.8 ps | `make check-tap_spread` |
-| SLVT share | at most 35% of cells | 0.1% | 3.6%, flat 0.8% |  | 7.8%, flat 1.7% | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load |  | 2.4% / 2.4% |  | 2.2% / 2.2% | `make check-idle_power`, `make checks-1ghz` |
-| static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | 0.15% / 0.17% | 1.54% / 1.80% | sign-off |
+| setup at SS, 5% OCV, extracted | slack >= 0 | +184.3 / +108.3 ps | +117.1 / +17.4 ps (1.6: +106.4 / +3.1); flat +117.8 / +29.8 ps | +183.7 / +94.5 ps | +102.4 / +14.4 ps (1.6: +121.8 / +19.3); flat +111.9 / +23.9 ps | sign-off; `make check-flat_timing`, `make checks-1ghz` |
+| hold at SS and FF | slack >= 0 | +42.3, +12.7 ps | +36.6, +12.6 ps; flat +10.4, +5.8 ps (1.6: flat +11.5 at FF) | +53.7, +18.1 ps | +35.0, +11.3 ps; flat +18.3, +5.0 ps (1.6: flat +10.1 at FF) | sign-off; `make check-flat_timing` |
+| hold buffers | under 10% of cell area | 1.1% | 4.4% (1.6: 3.0%), flat 1.7% | 1.5% | 3.3% (1.6: 3.4%), flat 1.8% | `make check-hold_buffers` |
+| power at TT on the workload | goals below | 10.99 / 12.83 mW | 48.65 / 56.86 mW | 14.97 / 17.52 mW (1.6: 16.05 / 18.79, on a workload that reached addresses 0 to 47) | 65.34 / 76.49 mW (1.6: 69.33 / 81.19) | sign-off |
+| skew in the `clk` domain | 100 ps | 32.8 ps | 29.1 ps; flat 95.5 ps (1.6: 92.3 ps) | 28.8 ps | 37.4 ps; flat 85.2 ps (1.6: 71.3 ps) | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps |  | flat 433.9 to 529.5 ps |  | flat 463.8 to 549.0 ps | `make check-clock_skew` |
+| port skew | 50 ps at 1.0 GHz |  | 21.0 ps |  | 18.0 ps | sign-off |
+| tap arrival spread at SS | 20 ps |  | 0.6 ps |  | 2.0 ps | `make check-tap_spread` |
+| SLVT share | at most 35% of cells | 0.1% | 5.2%, flat 1.2% | 0.1% | 6.7%, flat 1.4% | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load |  | 2.2% / 2.2% |  | 2.4% / 2.4% | `make check-idle_power`, `make checks-1ghz` |
+| static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | 0.16% / 0.19% | 1.43% / 1.68% | sign-off |
 | DRC and router markers | none | 0 | 0 | 0 | 0 | sign-off |
 | die area | goal 8,001 and 47,984 um2 (32 registers), 8,348 and 49,371 um2 (64) | 7,473.2 um2 | 43,770.4 um2 | 7,854.0 um2 | 46,828.4 um2 | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | 64 | 64 | bench workload |
-| spare cells | 1 to 2% of the other standard cells | 1.98% of 18,157 | 1.81% of 18,802 | 1.76% of 18,763 | 1.82% of 20,357 | `make check-spares` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 27, 17 | 30, 16 | 26, 20 | sign-off |
+| spare cells | 1 to 2% of the other standard cells | 1.98% of 18,157 | 1.72% of 19,716 | 1.76% of 18,763 | 1.88% of 19,732 | `make check-spares` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 28, 17 | 30, 16 | 26, 20 | sign-off |
 
-Targets of release 1.6 that are not met:
-- Setup at 1.0 GHz is short of +30 ps: the 32-register top has +3.1 ps at SS (flat +18.8 ps), less than release 1.5's +17.4 ps, and the derivative's top +19.3 ps (flat +22.3 ps), against +20.9 ps (flat +11.3 ps) in 1.5. The thinnest paths run from `lsu_st_ready` to the store port's clock gate and the store control registers, whose input hold delay the same net carries, and they moved by up to 30 ps between layouts that differed in hold margins alone. Seven changes aimed at them failed (run record Layout of release 1.6), and the cause that is left, `lsu_st_ready` on clock-gate enables, changes the function if it is removed.
-- Standard-cell power is lower in total at every level measured (lane 3.853 against 3.863 mW, top 4.632 against 4.672 mW at 850 MHz), but the clock class rose: lane 1.522 against 1.495 mW, top 1.508 against 1.456 mW, from the second gated tree under the load engine's own gate and a longer spine root.
-- The flat `clk` skew rose from 77.7 to 92.3 ps of its 100 ps in the 32-register block, because the load engine's registers are now clocked ahead of the mean on purpose, and the derivative top's SLVT share rose from 5.0% to 7.8%.
+The derivative's workload now writes and reads every address of every bank, so its power figures measure a different stream from those of release 1.6; the 32-register block's stream is unchanged.
+The flat `clk` skew of the 32-register block is 95.5 ps of its 100 ps, the highest of any release, and flat hold at FF fell to +5.8 ps and +5.0 ps from +11.5 ps and +10.1 ps, from the paths of `lsu_st_ready` and `lsu_ld_data` with their zero minimum input delay.
+The 32-register top's hold buffers rose from 3.0% to 4.4% of its cell area.
+Setup at 1.0 GHz rose at the 32-register top from +3.1 ps to +17.4 ps, since `lsu_st_ready` now reaches the store port's clock gate through one kit cell (run record Layout of release 1.7), and fell at the derivative's from +19.3 ps to +14.4 ps.
 
-Open items of the locked bench, listed until its lock lifts: the derivative's workload never reaches bank addresses 64 to 127; of the derivative top's surviving mutants, 15 and, after a first reset, 1 are proved to act on no port, and 6 and 13 are still only argued (run record Mutant proofs of the derivative's top); level-2 adder positions 2 to 18 have no directed case.
-The design review lists rows K1 (the lane scan pins' functional budgets in the integration notes) and K5 (a transfer at the edge at which a reset acts is taken and then discarded) as open.
+Of the derivative top's surviving mutants, the 1.7 draw's 16 (1.6's 15) is proved to change no port from a free start and mutant 1 from a first reset, on the sign-off's own mutated model; 12 (1.6's 13) and the new survivor 6 stay undecided at the proof's bound and remain survivors, and a control that the bench catches was not refused either, so the proof set-up can miss a mutant (run record Mutant proofs of the derivative's top).
+The level-2 adder's positions 3 to 18 have a directed case in every cell at both register counts, and position 2 is proved to take no part in the sum (run record Second-level adder cases at positions 2 to 18).
+The derivative's workload reaches every address 0 to 127 of every bank and still runs at 64 cycles a tile (run record Derivative's workload over all 64 registers); the 32-register block's workload reaches addresses 0 to 47 of each bank, as before, and no target asks for more.
+Row K1 of the design review (the lane scan pins' functional budgets in the integration notes) stays open.
 
 The power goals are 16.0 / 18.8 mW (lane) and 70.0 / 82.3 mW (top) for the 32-register block, and 20.8 / 24.4 mW and 89.2 / 104.8 mW for the derivative, whose banks count at 2.4 / 2.824 mW each, twice the specification's 64 x 64 figure, because the kit's view cannot tell the deeper bank's power.
 Power and drop figures are estimates, because the banks have a typical view only and count at the limits' figure on top of what their view states.
@@ -74,6 +80,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make hold-buffer-classes` | the hold buffers of the lane and the top by the endpoint class that they serve |
 | `make timing-classes` | flat setup at SS and hold at FF by class of path, at both grades, from the sign-off runs' netlists and parasitics |
 | `make check-mutant-proofs` | formal proofs on a sign-off run's mutated model that the derivative top's surviving mutants change no port, with a caught mutant as control and reach goals for the input rules |
+| `make check-adder_level2-test`, `make check-adder_level2-cells`, `make check-adder_level2-proof` | the bench with the adder's second-level term cleared at each position from 2 to 18, or in one cell at a time, and the proof that the term at position 2 changes nothing |
 | `make mutant-terms` | the adder terms and gate pins that the mutant record's mutants change, read from the mutated models of the sign-off runs |
 
 `build/` may be a link to a folder elsewhere; the Makefile creates it if it is missing.
