@@ -43,7 +43,7 @@ Release 1.7
 Release 1.7 closes every handshake port of a clock domain at edge A, the first edge at which its reset is sampled low, so that the last transfer before a reset is the one at A and no port takes a transfer while the logic behind it is in reset (Dittany-VRF interface, section Resets).
 It also closes the bench's open items of release 1.6: cases at the reset edge for each of the nine handshake outputs, the derivative's workload over every bank address, directed cases for the adder's second level at positions 3 to 18, and proofs for the derivative top's surviving mutants where they closed.
 The outlines, the pin tables, the flow and every limit are those of release 1.6, and the bench is no longer locked.
-A clean checkout of commit 70df1fd ran ``make signoff``, which stopped at the 32-register block's own checks (flat hold -0.1 ps at SS on one path); commit 3abaf1c adds one delay cell at that path in the top's eco stage and changes no other layout, and in the same checkout the derivative's block, the 32-register top's two configurations and every own check then passed, followed by ``make handoff`` for both blocks, ``make release`` and ``make digests`` (run record Sign-off runs of release 1.7).
+A clean checkout of commit 70df1fd ran ``make signoff``, which stopped at the 32-register block's own checks (flat hold -0.1 ps at SS on one path); commit 3abaf1c adds one delay cell at that path in the top's eco stage and changes no other layout. In the same checkout the derivative's block then passed at 70df1fd, with its own checks, and at 3abaf1c the 32-register top's two configurations and the block's own checks passed, followed by ``make handoff`` for both blocks, ``make release`` and ``make digests`` (run record Sign-off runs of release 1.7).
 The release runs of all eight configurations at 3abaf1c give SIGNOFF PASS at the release bars, the record check included.
 The lanes' digests equal those of release 1.6.
 

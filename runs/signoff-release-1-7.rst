@@ -106,6 +106,7 @@ Release runs
 
 ``make handoff`` and ``make VARIANT=r64 handoff`` built and read back every hand-off view of both blocks, and ``make release`` then ran the release runs of all eight configurations at 3abaf1c: SIGNOFF PASS in all eight, the record check included (excerpt ``runs/excerpts/release-1_7.txt``).
 ``make digests`` gave the digests in the release notes; those of both lanes equal release 1.6's, so the lanes' layouts are unchanged.
+The derivative's top and the 32-register top, rebuilt in another build folder at a later commit with the flow of 3abaf1c, gave the same digests as the release's layouts, so the derivative's layout of 70df1fd is the one that 3abaf1c builds.
 The whole sequence in that checkout, from ``make signoff`` at 70df1fd to ``make digests``, took from 04:48 to 08:21.
 
 Not run

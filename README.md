@@ -18,10 +18,10 @@ The release runs (`signoff run --release`) of all eight configurations at commit
 
 A clean checkout of commit 70df1fd with an empty build folder ran `make signoff`.
 The lanes of both blocks and both tops gave SIGNOFF PASS at both grades, and every own check of the derivative passed, but the 32-register block's flat timing check failed on one path (hold -0.1 ps at SS from `rst_n` to `cmpl_valid`), which also failed its clock skew and tap spread checks, since they read the same run.
-Commit 3abaf1c puts one delay cell ahead of that pin in the top's eco stage and changes no other layout (the lanes and the derivative's top are built from identical inputs).
-In the same checkout, at 3abaf1c, the derivative's block ran `make VARIANT=r64 signoff-block` first (on the layouts of 70df1fd, which 3abaf1c does not change), and then the 32-register top's two configurations passed again, with every own check of the 32-register block, followed by `make handoff` for both blocks, `make release` and `make digests`.
+Commit 3abaf1c puts one delay cell ahead of that pin in the top's eco stage and changes no other layout: the derivative's top, rebuilt at a later commit with the flow of 3abaf1c, has the digests of the 70df1fd layout, and the lanes' digests equal release 1.6's.
+In the same checkout the derivative's block then ran `make VARIANT=r64 signoff-block`, still at 70df1fd, and every own check of the derivative passed; the checkout was then moved to 3abaf1c, where the 32-register top's two configurations passed again, with every own check of the 32-register block, followed by `make handoff` for both blocks, `make release` and `make digests`.
 The eight configurations were therefore signed off by the runs of one checkout over two commits, not by one run of `make signoff` (run record Sign-off runs of release 1.7).
-Figures are from those runs: the 32-register lane's at 70df1fd, all others at 3abaf1c (the derivative's block on the same layouts).
+Figures are from those runs: the lanes' and the derivative top's at 70df1fd, the 32-register top's at 3abaf1c.
 
 | target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
 |---|---|---|---|---|---|---|
