@@ -556,7 +556,7 @@ Its faults are rows L6 to L10.
      - No case placed edge A where an output would rise, so the outputs' state in the cycle after A was never judged.
      - high
      - A ``reset_edge`` run with one case for each of the nine outputs, written from the interface and seen to fail on the RTL of release 1.6.
-     - run record Reset-edge cases
+     - run record Reset edge cases
    * - L4
      - The derivative top's surviving mutants 1, 6, 13 and 15 were argued, not shown, to act on no port.
      - medium

@@ -158,7 +158,7 @@ Runs
 ----
 
 Each run used ``-j 4``.
-The release 1.6 column is the release 1.6 bench on the release 1.6 RTL (commit 8a500c1, into ``build/signoff/base32`` and ``base64``), and the release 1.7 column is this bench at merge commit 8189bb1, which brings in main at commit cf66d1e, whose RTL closes the outputs at edge A (into ``b32`` and ``b64``).
+The release 1.6 column is the release 1.6 bench on the release 1.6 RTL (commit 8a500c1, into ``build/signoff/base32`` and ``base64``), and the release 1.7 column is this bench at merge commit 8189bb1, with the RTL of commit cf66d1e, which closes the outputs at edge A (into ``b32`` and ``b64``).
 The reset_edge lines are that run on the sign-off's own Verilator build of the same commit, with the sign-off's command line.
 
 .. list-table::

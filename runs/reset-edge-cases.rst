@@ -17,7 +17,7 @@ Every handshake output of the domain must be low in the cycle after A.
 
 Release 1.6 closes these outputs one edge later, after A + 1, and discards what it takes at A + 1.
 The bench run ``reset_edge`` places edge A on the edge at which each of the nine outputs would rise.
-Its cases were written from the interface alone, before the RTL of either release was read, and the run was then made on the release 1.6 RTL of this branch to see it fail.
+Its cases were written from the interface alone, before the RTL of either release was read, and the run was then made on the release 1.6 RTL (commit 8a500c1) to see it fail.
 
 The run
 -------
@@ -197,7 +197,7 @@ All 36 cases that reset the output's own domain missed, for example ``reset_edge
 Release 1.7 RTL
 ---------------
 
-Main's RTL commit, which closes the handshake outputs at edge A, was merged into this branch with main at commit cf66d1e (merge commit 8189bb1).
+The RTL that closes the handshake outputs at edge A (commit cf66d1e) was then merged with the bench (merge commit 8189bb1).
 On the merge, the sign-off's bench check of both lane configurations (``signoff run signoff/vrf_lane.toml --only design,bench`` and the same with ``signoff/vrf_lane_r64.toml``) passed its twelve runs, each ending in BENCH PASS.
 The reset_edge run was not among them, because the designs list twelve runs, the most that the design check allows.
 It was run with the sign-off's own build and command line at both counts, and in the team's simulator.
