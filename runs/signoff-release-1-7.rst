@@ -113,4 +113,4 @@ Not run
 -------
 
 ``make signoff`` did not run in one pass at one commit, as set out above.
-CI ran locally in a clean clone of 70df1fd with an empty home folder and passed in 1,078 s; 3abaf1c and the documents after it were not run through CI before landing.
+CI ran locally in clean clones with an empty home folder and passed, in 1,078 s at 70df1fd and in 767 s at d750d22; the commits after d750d22 change documents and records alone.
