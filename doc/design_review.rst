@@ -529,7 +529,7 @@ It reported the faults below and found none in the other steps of those cases.
 Release 1.7: ports closed at the reset edge
 -------------------------------------------
 
-Rows L1 to L5 are the gaps that release 1.7 closes.
+Rows L1 to L5 are the gaps that release 1.7 sets out to close, and L4 is closed in part.
 The change of the reset edge (Dittany-VRF interface, section Resets, and Dittany-VRF plan, section Reset distribution) was then read by a reader who had only the requirements, those two sections and the RTL behind them, and who worked six cases edge by edge: a dispatch on each side of edge A, a load and a held store beat, a refused instruction's completion leaving the queue at A with the counters read around A + 1, AXI writes to ``STATUS`` and ``CTRL`` whose ready would rise at A, ``rst_n`` at both ``clk`` edges of an ``axi_clk`` cycle with and without ``axi_rst_n``, and the timing of the new reset paths.
 Its faults are rows L6 to L10.
 
