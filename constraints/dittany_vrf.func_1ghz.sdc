@@ -39,8 +39,7 @@ set_output_delay {*}$clk_outside -min 0 [get_ports cmpl_*]
 
 # load and store
 set_input_delay {*}$clk_outside -max 590 [get_ports {lsu_ld_valid lsu_ld_data* lsu_st_ready}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {lsu_ld_valid lsu_ld_data*}]
-set_input_delay {*}$clk_outside -min 0 [get_ports lsu_st_ready]
+set_input_delay {*}$clk_outside -min 0 [get_ports {lsu_ld_valid lsu_ld_data* lsu_st_ready}]
 set_output_delay {*}$clk_outside -max 590 [get_ports {lsu_ld_ready lsu_st_valid lsu_st_data*}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {lsu_ld_ready lsu_st_valid lsu_st_data*}]
 
@@ -60,7 +59,11 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$axi_outside -max 1000 [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 
-# scan chains, half of the period of their clock
+# scan chains
+# The scan ports carry no data in the functional mode: scan_en is held low, which closes every scan
+# multiplexer, and the outside does not capture scan_out (the Dittany-VRF interface, section Scan). Their
+# budgets of half the period of their clock serve the hold checks here and the shift mode, which times their
+# setup.
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
   scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
@@ -75,3 +78,7 @@ set_input_delay {*}$axi_outside -max 1000 [get_ports {scan_in[24]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[24]}]
 set_output_delay {*}$axi_outside -max 1000 [get_ports {scan_out[24]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[24]}]
+# Setup of the scan ports rests on the shift mode, since they carry no data in this one; each keeps its hold check.
+set_false_path -setup -from [concat $clk_scan_in [get_ports {scan_in[24]}]]
+# the same for the outputs, which the outside captures only in the shift mode
+set_false_path -setup -to [concat $clk_scan_out [get_ports {scan_out[24]}]]

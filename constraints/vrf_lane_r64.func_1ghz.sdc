@@ -40,7 +40,14 @@ set_input_delay {*}$outside -max 470 [get_ports clk_en]
 set_input_delay {*}$outside -min 0 [get_ports clk_en]
 
 # scan chains
+# The scan pins carry no data in the functional mode: scan_en is held low, which closes every scan
+# multiplexer, and the spine captures no scan_out (the Dittany-VRF interface, section Scan). Their budgets
+# serve the hold checks here and the shift mode, which times their setup.
 set_input_delay {*}$outside -max 570 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 570 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Setup of the scan pins rests on the shift mode, since they carry no data in this one; each keeps its hold check.
+set_false_path -setup -from [get_ports scan_in*]
+# the same for the outputs
+set_false_path -setup -to [get_ports scan_out*]

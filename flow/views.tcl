@@ -17,12 +17,15 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-# constraints without port drivers
+# constraints without port drivers and without the scan pins' functional exceptions
 # A driving cell on the clock port would be counted into every arc of the model, so the views are written without them.
+# The functional mode takes the scan pins' setup out, but the top's shift mode times it through the same views,
+# so the model keeps those arcs.
 set source [open $sdc]
 set text [read $source]
 close $source
 set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_false_path -setup .*scan_}]
 set views_sdc $view_dir/views_$corner.sdc
 set target [open $views_sdc w]
 puts $target [join $lines \n]

@@ -25,6 +25,7 @@ module vrf_completion (
   localparam logic [1:0] KIND_LOAD = 2'd1;
   localparam logic [1:0] KIND_STORE = 2'd2;
   localparam logic [1:0] KIND_REFUSED = 2'd3;
+  localparam int STORE_SOURCE = 3;
 
   logic [SOURCES-1:0]             finishing;
   logic [SOURCES-1:0][7:0]        finishing_tag;
@@ -51,9 +52,11 @@ module vrf_completion (
     end
   end
 
+  // The store's tag is fixed while its store is busy, so its register loads it at every edge, and the
+  // store's finish, which lsu_st_ready decides, enables no register here.
   for (genvar source = 0; source < SOURCES; source++) begin : g_finished
     always_ff @(posedge clk) begin
-      if (finishing[source]) begin
+      if (finishing[source] || source == STORE_SOURCE) begin
         finished_tag_q[source] <= finishing_tag[source];
       end
     end

@@ -374,9 +374,6 @@ module vrf_spine #(
     .REGISTERS (REGISTERS)
   ) u_store (
     .clk            (store_clk),
-    .free_clk       (clk),
-    .clock_enable   (load_store_enable),
-    .scan_en        (scan_en),
     .reset          (reset),
     .reset_request  (reset_request),
     .start          (issue_store),

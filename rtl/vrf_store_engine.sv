@@ -4,9 +4,6 @@ module vrf_store_engine #(
   localparam int ADDRESS_BITS = $clog2(2 * REGISTERS)
 ) (
   input  logic                    clk,
-  input  logic                    free_clk,
-  input  logic                    clock_enable,
-  input  logic                    scan_en,
   input  logic                    reset,
   input  logic                    reset_request,
   input  logic                    start,
@@ -27,18 +24,26 @@ module vrf_store_engine #(
 );
 
   localparam int STAGES = 5;
+  localparam int ENTRIES = 3;
+  localparam int SLICES = 16;
+  localparam int SLICE_BITS = 256 / SLICES;
+
+  // the entries are taken in turn, 0, 1, 2, 0, ...
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return entry == 2'd2 ? 2'd0 : entry + 2'd1;
+  endfunction
 
   logic [3:0]              read_beat_q;
   logic                    read_half_q;
   logic [1:0]              reserved_q;
-  logic                    fill_entry_q;
-  logic                    drain_entry_q;
-  logic [1:0][1:0]         filled_q;
-  logic [1:0][3:0][63:0]   buffer_q;
+  logic [1:0]              fill_entry_q;
+  logic [1:0]              drain_entry_q;
+  logic [ENTRIES-1:0][1:0] filled_q;
+  logic [ENTRIES-1:0][3:0][63:0] entry_q;
   logic [STAGES-1:0]       stage_valid_q;
   logic [STAGES-1:0][1:0]  stage_lane_q;
   logic [STAGES-1:0]       stage_half_q;
-  logic [STAGES-1:0]       stage_entry_q;
+  logic [STAGES-1:0][1:0]  stage_entry_q;
   logic [1:0]              last_read_q;
   logic                    reading;
   logic                    room;
@@ -48,14 +53,12 @@ module vrf_store_engine #(
   logic                    port_take;
   logic [2:0]              moved_q;
   logic                    port_last_q;
-  logic                    port_clk;
-  logic                    port_armed;
-  logic                    port_idle;
-  logic                    port_enable;
+  logic [SLICES-1:0][ENTRIES-1:0] shown_q;
+  logic [255:0]            entry_bits [ENTRIES];
   logic                    arrive;
   logic [1:0]              arrive_lane;
   logic                    arrive_half;
-  logic                    arrive_entry;
+  logic [1:0]              arrive_entry;
 
   // read transfers
   assign reading = !read_beat_q[3];
@@ -113,16 +116,17 @@ module vrf_store_engine #(
 
   assign read_done = last_read_q[1];
 
-  // beat buffer
+  // beat buffer of three entries
   assign arrive = stage_valid_q[STAGES-1];
   assign arrive_lane = stage_lane_q[STAGES-1];
   assign arrive_half = stage_half_q[STAGES-1];
   assign arrive_entry = stage_entry_q[STAGES-1];
 
+  // Each entry is loaded only from the lanes' data, under an enable that registered state decides.
   always_ff @(posedge clk) begin
     if (arrive) begin
-      buffer_q[arrive_entry][{1'b0, arrive_half}] <= spine_in[arrive_lane][63:0];
-      buffer_q[arrive_entry][{1'b1, arrive_half}] <= spine_in[arrive_lane][127:64];
+      entry_q[arrive_entry][{1'b0, arrive_half}] <= spine_in[arrive_lane][63:0];
+      entry_q[arrive_entry][{1'b1, arrive_half}] <= spine_in[arrive_lane][127:64];
     end
   end
 
@@ -146,47 +150,48 @@ module vrf_store_engine #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill_entry_q <= 1'b0;
-      drain_entry_q <= 1'b0;
+      fill_entry_q <= 2'd0;
+      drain_entry_q <= 2'd0;
       reserved_q <= 2'd0;
     end else begin
       if (read && read_half_q) begin
-        fill_entry_q <= !fill_entry_q;
+        fill_entry_q <= next_entry(fill_entry_q);
       end
       if (move) begin
-        drain_entry_q <= !drain_entry_q;
+        drain_entry_q <= next_entry(drain_entry_q);
       end
       reserved_q <= reserved_q + {1'b0, read && !read_half_q} - {1'b0, move};
     end
   end
 
-  // store port register
-  // The register's own clock gate takes the move, so that lsu_st_ready reaches one enable pin and not the
-  // selects of 256 multiplexers. The gate stands beside the unit's gate on the free clock, with the unit's
-  // enable in its own, because behind it the builder clocked the register 36 ps after the spine's mean.
-  // Ready arrives late in the cycle and the gate's enable has the earliest deadline, so ready enters the
-  // move at its last gate, and the enable's last gate is a kit cell that synthesis keeps, with ready on
-  // its own input. Written as logic, synthesis shared the enable with the move and put ready two gates and
-  // a buffer deep, which moved the 1.0 GHz slack at the gate by up to 20 ps between layouts.
-  assign port_armed = drain_ready && clock_enable;
-  assign port_idle = port_armed && !lsu_st_valid;
+  // store port
+  // The port shows the entry that holds the beat moved last. Three entries hold the two beats of the
+  // buffer and the one at the port, so a beat is never copied: the move only turns the pointer to the
+  // drained entry, which is the next in turn. The one-hot pointer is kept in one copy per slice of
+  // SLICE_BITS data bits, so that each copy drives its slice's selects directly, and every bit of the
+  // port is its entries' registers through one AND-OR gate. lsu_st_ready reaches the copies' D pins and
+  // no clock gate. While lsu_st_valid is low the port shows whatever the shown entry holds.
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (reset) begin
+        shown_q[slice] <= 3'b100;
+      end else if (move) begin
+        shown_q[slice] <= {shown_q[slice][1:0], shown_q[slice][2]};
+      end
+    end
+  end
 
-  AO21x1_ASAP7_75t_R u_port_enable (
-    .A1 (port_armed),
-    .A2 (lsu_st_ready),
-    .B  (port_idle),
-    .Y  (port_enable)
-  );
-
-  vrf_clock_gate u_port_gate (
-    .clk         (free_clk),
-    .enable      (port_enable),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    lsu_st_data <= buffer_q[drain_entry_q];
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_bits[entry] = entry_q[entry];
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bit_index = slice * SLICE_BITS; bit_index < (slice + 1) * SLICE_BITS; bit_index++) begin
+        lsu_st_data[bit_index] = (shown_q[slice][0] && entry_bits[0][bit_index]) ||
+                                 (shown_q[slice][1] && entry_bits[1][bit_index]) ||
+                                 (shown_q[slice][2] && entry_bits[2][bit_index]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -216,6 +221,20 @@ module vrf_store_engine #(
   entry_filled_once: assert property (
     @(posedge clk) disable iff (reset)
     1'b1 |=> arrive |-> !filled_q[arrive_entry][arrive_half] && !(move && arrive_entry == drain_entry_q)
+  );
+
+  // A beat never lands in the entry that the port shows, valid or not: the shown beat is at most two
+  // older than the arriving one, since the arriving one's reservation waited for the move of the beat two
+  // before it.
+  shown_entry_kept: assert property (
+    @(posedge clk) disable iff (reset)
+    1'b1 |=> arrive |-> !shown_q[0][arrive_entry]
+  );
+
+  // The pointer's copies agree, and each names one entry.
+  shown_copies_equal: assert property (
+    @(posedge clk) disable iff (reset)
+    1'b1 |=> $onehot(shown_q[0]) && shown_q == {SLICES{shown_q[0]}}
   );
 
   reserve_bound: assert property (
