@@ -36,6 +36,10 @@ set_clock_gating {*}$gating
 
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# a level's own additions for synthesis alone
+if {[info exists ::env(SYNTH_EXTRA_SDC)] && $::env(SYNTH_EXTRA_SDC) ne ""} {
+  read_sdc -read_dir /opt/signoff $::env(SYNTH_EXTRA_SDC)
+}
 
 synthesize -stages $out/stages
 write_hints $out/hints
