@@ -45,9 +45,16 @@ if {[llength $nets]} {
 # A level may list load pins, each with a delay cell, for a hold miss that only flat timing shows after
 # routing. The other cells are locked while the new ones are legalized, and only the nets that the new cells
 # cut are routed again.
-if {[info exists eco_hold_pins] && [llength $eco_hold_pins]} {
+# A top that trims hold cells times both corners here, and a level that adds cells needs the slow one.
+set hold_trim [expr {[info exists hold_trim_ports] && [llength $hold_trim_ports]}]
+if {$hold_trim} {
+  source flow/dittany_vrf/corners.tcl
+} elseif {[info exists eco_hold_pins] && [llength $eco_hold_pins]} {
   foreach lib [corner_libraries $lib_dir SS] { read_liberty $lib }
   foreach lib $macro_libs { read_liberty $lib }
+}
+
+if {[info exists eco_hold_pins] && [llength $eco_hold_pins]} {
   unset_dont_use $hold_cells
   set placed {}
   foreach inst [$block getInsts] {
@@ -78,6 +85,13 @@ if {[info exists eco_hold_pins] && [llength $eco_hold_pins]} {
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $build/eco_hold_drc.rpt
 }
+
+# hold cells that the extracted wires show to be more than the paths of the listed ports need
+# The repair on global routes puts more hold delay on some short paths from these ports than the extracted
+# wires show they need, and each picosecond of it at FF costs about two of setup at SS. A cell is taken out
+# where the worst hold slack through it stays above the hold margin by its own delay and 3 ps, one cell for
+# each register in a round, and the nets that it joined are routed again.
+if {$hold_trim} { source flow/hold_trim.tcl }
 
 write_db $build/eco.odb
 write_def $build/eco.def

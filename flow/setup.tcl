@@ -29,10 +29,59 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL
 # The list above bars every cell named *xp*, the hold buffers HB1xp67 to HB4xp67 among them. Hold repair alone
 # may use them, because they give more delay for their area than any buffer.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# A level may list input ports in hold_branch_ports. The nets of their fan-out that lead to more than one
+# register are left alone during hold repair, so that the delay for their short paths goes on each register's
+# own branch and not on the trunk that every path from the port shares.
 proc with_hold_cells {script} {
   unset_dont_use $::hold_cells
+  set trunk {}
+  if {[info exists ::hold_branch_ports]} {
+    set trunk [shared_fanout_nets $::hold_branch_ports]
+    puts "hold repair leaves [llength $trunk] shared nets of $::hold_branch_ports alone"
+    if {[llength $trunk]} { set_dont_touch $trunk }
+  }
   uplevel 1 $script
+  if {[llength $trunk]} { unset_dont_touch $trunk }
   set_dont_use $::dont_use
+}
+
+# registers and blocks that a net reaches through logic, by name, memoized in the array ends
+proc fanout_ends {net ends_name} {
+  upvar 1 $ends_name ends
+  set name [$net getName]
+  if {[info exists ends($name)]} { return $ends($name) }
+  set ends($name) {}
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      lappend found [$inst getName]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lappend found {*}[fanout_ends [$output getNet] ends]
+    }
+  }
+  set ends($name) [lsort -unique $found]
+  return $ends($name)
+}
+
+proc shared_fanout_nets {ports} {
+  set block [ord::get_db_block]
+  array set ends {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "no port $port" }
+    fanout_ends [$bterm getNet] ends
+  }
+  set shared {}
+  foreach name [array names ends] {
+    if {[llength $ends($name)] > 1} { lappend shared $name }
+  }
+  return [lsort $shared]
 }
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -77,6 +77,7 @@ module vrf_spine #(
   logic                        sequencer_clk;
   logic                        load_clk;
   logic                        store_clk;
+  logic                        store_control_clk;
   logic                        sequencer_enable;
   logic                        load_store_enable;
   logic                        tmma_active;
@@ -233,6 +234,15 @@ module vrf_spine #(
     .gated_clk   (store_clk)
   );
 
+  // The store registers that lsu_st_ready reaches have a gate of their own, on the same enable, so that the
+  // clock tree can clock them ahead of the rest of the store engine.
+  vrf_clock_gate u_store_control_gate (
+    .clk         (clk),
+    .enable      (load_store_enable),
+    .test_enable (scan_en),
+    .gated_clk   (store_control_clk)
+  );
+
   // dispatch queue
   vrf_dispatch #(
     .REGISTERS (REGISTERS)
@@ -374,6 +384,7 @@ module vrf_spine #(
     .REGISTERS (REGISTERS)
   ) u_store (
     .clk            (store_clk),
+    .control_clk    (store_control_clk),
     .reset          (reset),
     .reset_request  (reset_request),
     .start          (issue_store),

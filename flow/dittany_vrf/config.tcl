@@ -52,6 +52,9 @@ set scan_enable_branch_cell BUFx8_ASAP7_75t_R
 # the spine's placement changed in 1.6; branches of 8 add a level, as in the derivative.
 set scan_enable_branch_fanout 8
 set scan_enable_trunk_cell BUFx12f_ASAP7_75t_R
+# The port buffer drives one buffer among the branches, as in the derivative since 1.7: with the store port's
+# registers moved in 1.8 its net gave a branch buffer 0.327 ns of slew at SS.
+set scan_enable_trunk_fanout 1
 
 # clock tree
 set tree_buffer BUFx12f_ASAP7_75t_R
@@ -61,9 +64,9 @@ set tap_gap 1.62
 set tree_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set delay_cell BUFx2_ASAP7_75t_R
 # gates clocked ahead of the spine's mean, with their lead in ps at SS
-# The load engine takes lsu_ld_data at a minimum input delay of zero. The store engine stays at the mean,
-# because its buffer feeds the store port register on the free clock.
-set early_gates {u_spine.u_load_gate.u_icg 35}
+# The load engine takes lsu_ld_data and the store engine's control registers take lsu_st_ready, both at a
+# minimum input delay of zero. The store engine's beat entries stay at the mean.
+set early_gates {u_spine.u_load_gate.u_icg 35 u_spine.u_store_control_gate.u_icg 35}
 
 # endpoints allowed to stay unconstrained
 # Each lane ties its scan outputs low until the chains are stitched, so its timing view has no arc to them.
@@ -101,7 +104,16 @@ set hold_margin 13
 set input_hold_margins {clk_outside -13 axi_outside 10}
 # The load port's registers are clocked ahead of the mean, so lsu_ld_data takes its hold delay from cheap delay
 # cells without cost to setup, and it is repaired to the general margin against the flat reference.
-set input_hold_port_margins {lsu_ld_ 0}
+# lsu_st_ready is repaired to 10 ps of flat hold and the load port to 6 ps, what their paths need and no
+# more, since each picosecond of hold delay at FF costs two to three of setup at SS.
+set input_hold_port_margins {lsu_ld_ -7 lsu_st_ready -3}
+
+# lsu_st_ready reaches some 70 store and completion registers, lsu_ld_valid the load engine's count and rst_n
+# 134 registers. Their trunks are kept free of hold cells, which would delay every path from the port for the
+# sake of the shortest, and the eco stage takes out the hold cells on the paths of these ports that the
+# extracted wires show to be more than needed.
+set hold_branch_ports {lsu_st_ready lsu_ld_valid rst_n}
+set hold_trim_ports {lsu_st_ready lsu_ld_* rst_n}
 
 # delay cells after routing
 # rst_n reaches the handshake output registers through one gate since 1.7, and its path to cmpl_valid had

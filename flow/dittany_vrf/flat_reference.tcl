@@ -39,8 +39,9 @@ proc at_mean_arrival {clock} {
 # the level's constraints for repair
 # The procedure above takes the place of the sign-off one, and each input's minimum delay is lowered by the
 # input hold margin of its clock, named by the SDC's reference variable, or by the margin of the first port
-# pattern that its line names, so that hold at the ports is repaired for both references at once. A margin of 0
-# for every clock leaves the delays as written, and then no port margin applies.
+# pattern that the port matches, so that hold at the ports is repaired for both references at once. A line
+# whose ports take different margins is split. A margin of 0 for every clock leaves the delays as written, and
+# then no port margin applies.
 proc flat_reference_constraints {sdc {margins ""}} {
   set port_margins {}
   if {$margins eq ""} {
@@ -56,15 +57,28 @@ proc flat_reference_constraints {sdc {margins ""}} {
   set lines {}
   foreach line [split $text \n] {
     if {[regexp {^set_input_delay \{\*\}\$(\w+) -min 0 (.*)$} $line -> reference ports] && [dict exists $margins $reference]} {
-      set margin [dict get $margins $reference]
-      foreach {pattern port_margin} $port_margins {
-        if {[string first $pattern $ports] >= 0} {
-          set margin $port_margin
-          break
+      # a list held in a variable counts as one name
+      if {![regexp {^\[get_ports \{(.*)\}\]$} $ports -> names]} { set names [list $ports] }
+      set groups {}
+      foreach name $names {
+        set margin [dict get $margins $reference]
+        foreach {pattern port_margin} $port_margins {
+          if {[string first $pattern $name] >= 0} {
+            set margin $port_margin
+            break
+          }
+        }
+        dict lappend groups $margin $name
+      }
+      if {[dict size $groups] == 1} {
+        lappend lines "set_input_delay {*}\$$reference -min [expr {-[lindex [dict keys $groups] 0]}] $ports"
+      } else {
+        dict for {margin group} $groups {
+          lappend lines "set_input_delay {*}\$$reference -min [expr {-$margin}] \[get_ports {$group}\]"
         }
       }
-      set line "set_input_delay {*}\$$reference -min [expr {-$margin}] $ports"
       incr lowered
+      continue
     }
     lappend lines $line
   }

@@ -8,14 +8,15 @@ final-top: build/$(top)/final.gds build/$(top)/top.gds signoff/$(top).bumps.toml
 
 # The spine's inferred gates stay outside its two RTL gates. With gates behind them too (391 in all), the
 # spine's clock tree spread the flat clk skew to 88 ps and its hold buffers to 11.7% of the top's cells.
-top_synth_settings := SYNTH_NESTED_GATES=0
-build/$(top)/synth.inputs: $(top_sources) $(lane_views) $(top_flow_sdc) $(common) FORCE
+top_synth_sdc := constraints/dittany_vrf.synth_1ghz.sdc
+top_synth_settings := SYNTH_NESTED_GATES=0 SYNTH_EXTRA_SDC=$(top_synth_sdc)
+build/$(top)/synth.inputs: $(top_sources) $(lane_views) $(top_flow_sdc) $(top_synth_sdc) $(common) FORCE
 	$(call stamp_settings,$(top_synth_settings))
 build/$(top)/synth.v: build/$(top)/synth.inputs
 	$(top_synth_settings) $(call synthesize,$(top),build/$(top),$(top_flow_sdc),$(top_sources),build/$(lane)/$(lane)_SS.lib,build/$(lane)/$(lane).lef)
 
 # synthesis against the placed lane, for the early checks alone
-build/$(top)/early/synth.inputs: $(top_sources) $(placed_lane_views) $(top_flow_sdc) $(common) FORCE
+build/$(top)/early/synth.inputs: $(top_sources) $(placed_lane_views) $(top_flow_sdc) $(top_synth_sdc) $(common) FORCE
 	$(call stamp_settings,$(top_synth_settings))
 build/$(top)/early/synth.v: build/$(top)/early/synth.inputs
 	$(top_synth_settings) $(call synthesize,$(top),build/$(top)/early,$(top_flow_sdc),$(top_sources),build/$(lane)/placed/$(lane)_SS.lib,build/$(lane)/placed/$(lane).lef)
@@ -55,7 +56,7 @@ build/$(top)/route.inputs: build/$(top)/cts.odb build/$(lane)/$(lane)_FF.lib flo
 build/$(top)/route.odb: build/$(top)/route.inputs
 	$(call layout,$(top),flow/dittany_vrf/route.tcl,route)
 
-build/$(top)/eco.inputs: build/$(top)/route.odb flow/eco.tcl $(top_settings) $(common) FORCE
+build/$(top)/eco.inputs: build/$(top)/route.odb build/$(lane)/$(lane)_FF.lib flow/eco.tcl flow/hold_trim.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/flat_reference.tcl build/$(lane)/scan_chains.tsv flow/dittany_vrf/reports.tcl $(top_settings) $(top_flow_sdc) $(common) FORCE
 	$(stamp)
 build/$(top)/eco.odb: build/$(top)/eco.inputs
 	$(call layout,$(top),flow/eco.tcl,eco)
