@@ -33,7 +33,7 @@ cat "$root/tests/store_port_proof/store_port_harness.sv" "$root/rtl/vrf_clock_ga
 # tasks
 # A task of mode prove runs two solvers, for the base case and the induction, so at most four run at once.
 run() {
-  timeout "$seconds" sby -f --prefix "$work/store_port" "$sby_file" "$1" > "$1.log" 2>&1
+  timeout "$seconds" sby -f -d "$work/$1" "$sby_file" "$1" > "$1.log" 2>&1
 }
 run proof &
 proof=$!
@@ -46,10 +46,10 @@ wait $proof
 
 # summaries
 summary() {
-  grep "\] summary: " "$work/store_port_$1/logfile.txt" 2>/dev/null | sed 's/.*\] summary: *//'
+  grep "\] summary: " "$work/$1/logfile.txt" 2>/dev/null | sed 's/.*\] summary: *//'
 }
 status() {
-  cut -d' ' -f1 "$work/store_port_$1/status" 2>/dev/null || echo none
+  cut -d' ' -f1 "$work/$1/status" 2>/dev/null || echo none
 }
 seconds_of() {
   summary "$1" | sed -n 's/^Elapsed clock time .*(\([0-9]*\))$/\1/p'
@@ -67,7 +67,7 @@ fi
 
 # every cover must be reached
 covers=$(grep -c ": cover (" "$root/tests/store_port_proof/store_port_harness.sv")
-covered=$(grep -o "Reached cover statement in step [0-9]* at store_port_harness: [a-z_]*" "$work/store_port_reach/logfile.txt" 2>/dev/null | \
+covered=$(grep -o "Reached cover statement in step [0-9]* at store_port_harness: [a-z_]*" "$work/reach/logfile.txt" 2>/dev/null | \
   sed 's/.* step \([0-9]*\) at store_port_harness: \(.*\)/\2 in step \1/')
 reached=$(grep -c . <<< "$covered")
 if [ "$(status reach)" = PASS ] && [ "$reached" = "$covers" ]; then
