@@ -698,3 +698,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 3,279, 2,683, 3,340, 2,775
      - signoff-release-1-7.rst
+   * - 69
+     - store engine, RTL
+     - unbounded proof that the three-entry store engine of fad8ef6 equals release 1.7's at every port from a reset: closed by k-induction with a lemma in 330 s, ten covers reached, a late copy refused
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - store-port-proof.rst
