@@ -80,6 +80,7 @@ endef
 include flow/vrf_lane/rules.mk
 include flow/dittany_vrf/rules.mk
 include scripts/checks.mk
+include scripts/store_port_proof.mk
 include flow/handoff.mk
 
 # checks

@@ -54,17 +54,28 @@ set trim_guard 3.0
 set trimmed 0
 for {set round 1} {$round <= 4} {incr round} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  read_constraints [flat_reference_constraints $sdc]
 
-  # candidates: cells whose worst hold slack stays above the margin without them, one for each register
-  set candidates {}
+  # candidates: cells whose worst hold slack stays above the margin without them in both modes, one for
+  # each register
+  # The shift mode counts the same ports from its own reference, and a cell that the functional mode can
+  # spare may be what holds a path there.
   set cells [trim_hold_cells $hold_trim_ports]
+  set spare {}
+  foreach constraints [list $shift_sdc [flat_reference_constraints $sdc]] {
+    delete_clock -all
+    read_constraints $constraints
+    foreach name $cells {
+      set path [lindex [find_timing_paths -through [get_pins $name/A] -path_delay min] 0]
+      if {$path eq ""} continue
+      set excess [expr {[get_property $path slack] - [pin_delay $name] - $trim_guard - $hold_margin}]
+      if {![dict exists $spare $name] || $excess < [dict get $spare $name]} { dict set spare $name $excess }
+    }
+  }
   puts "hold trim: round $round, [llength $cells] hold cells on the paths"
+  set candidates {}
   foreach name $cells {
-    set path [lindex [find_timing_paths -through [get_pins $name/A] -path_delay min] 0]
-    if {$path eq ""} continue
-    set excess [expr {[get_property $path slack] - [pin_delay $name] - $trim_guard - $hold_margin}]
-    puts [format "hold trim: %s slack %.1f delay %.1f" $name [get_property $path slack] [pin_delay $name]]
+    if {![dict exists $spare $name]} continue
+    set excess [dict get $spare $name]
     if {$excess >= 0} {
       array unset reached
       array set reached {}

@@ -77,9 +77,17 @@ proc shared_fanout_nets {ports} {
     if {$bterm eq "NULL"} { error "no port $port" }
     fanout_ends [$bterm getNet] ends
   }
+  # A net that a register takes directly stays open to repair, since a cell for that register alone would
+  # cut the net.
   set shared {}
   foreach name [array names ends] {
-    if {[llength $ends($name)] > 1} { lappend shared $name }
+    if {[llength $ends($name)] < 2} continue
+    set direct 0
+    foreach iterm [[$block findNet $name] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} { set direct 1 }
+    }
+    if {!$direct} { lappend shared $name }
   }
   return [lsort $shared]
 }

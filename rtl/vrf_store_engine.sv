@@ -53,7 +53,6 @@ module vrf_store_engine #(
   logic                    move;
   logic                    port_take;
   logic [2:0]              moved_q;
-  logic                    port_last_q;
   logic [SLICES-1:0][ENTRIES-1:0] shown_q;
   logic [1:0]              move_case;
   logic [1:0][ENTRIES-1:0][1:0] filled_next;
@@ -61,7 +60,6 @@ module vrf_store_engine #(
   logic [1:0][1:0]         reserved_next;
   logic [1:0][SLICES-1:0][ENTRIES-1:0] shown_next;
   logic [1:0]              valid_next;
-  logic [1:0]              port_last_next;
   logic [1:0][2:0]         moved_next;
   logic [255:0]            entry_bits [ENTRIES];
   logic                    arrive;
@@ -165,7 +163,6 @@ module vrf_store_engine #(
         shown_next[ready][slice] = move_case[ready] ? {shown_q[slice][1:0], shown_q[slice][2]} : shown_q[slice];
       end
       valid_next[ready] = move_case[ready] || (lsu_st_valid && !ready[0]);
-      port_last_next[ready] = move_case[ready] ? moved_q == 3'd7 : port_last_q;
       moved_next[ready] = move_case[ready] ? moved_q + 3'd1 : moved_q;
     end
   end
@@ -236,15 +233,15 @@ module vrf_store_engine #(
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
-      port_last_q <= 1'b0;
       moved_q <= 3'd0;
     end else begin
-      port_last_q <= port_last_next[lsu_st_ready];
       moved_q <= moved_next[lsu_st_ready];
     end
   end
 
-  assign finish = port_take && port_last_q;
+  // The count of moves wraps to zero at the eighth, so a valid port holds the store's last beat exactly when
+  // the count is zero.
+  assign finish = port_take && moved_q == 3'd0;
 
   // Each check starts a clock after its attempt, so that it is disabled by the reset
   // register before it can judge a random power-up state.

@@ -1,5 +1,6 @@
 set top dittany_vrf
 set sdc constraints/dittany_vrf.func_1ghz.sdc
+set shift_sdc constraints/dittany_vrf.shift.sdc
 set lane_master vrf_lane
 set bank_master fakeregfile_64x64
 set macro_libs [list build/$lane_master/${lane_master}_SS.lib]
@@ -104,14 +105,15 @@ set hold_margin 13
 set input_hold_margins {clk_outside -13 axi_outside 10}
 # The load port's registers are clocked ahead of the mean, so lsu_ld_data takes its hold delay from cheap delay
 # cells without cost to setup, and it is repaired to the general margin against the flat reference.
-# lsu_st_ready is repaired to 10 ps of flat hold and the load port to 6 ps, what their paths need and no
-# more, since each picosecond of hold delay at FF costs two to three of setup at SS.
-set input_hold_port_margins {lsu_ld_ -7 lsu_st_ready -3}
+# lsu_st_ready is repaired to the general margin and the load port to 10 ps of flat hold, which the
+# extracted wires leave at about 10 and 6 ps, the release's floors. Each picosecond of hold delay at FF costs
+# two to three of setup at SS.
+set input_hold_port_margins {lsu_ld_ -3 lsu_st_ready 0}
 
 # lsu_st_ready reaches some 70 store and completion registers, lsu_ld_valid the load engine's count and rst_n
 # 134 registers. Their trunks are kept free of hold cells, which would delay every path from the port for the
-# sake of the shortest, and the eco stage takes out the hold cells on the paths of these ports that the
-# extracted wires show to be more than needed.
+# sake of the shortest, and the eco stage takes out the hold cells on their paths that the extracted wires
+# show to be more than needed.
 set hold_branch_ports {lsu_st_ready lsu_ld_valid rst_n}
 set hold_trim_ports {lsu_st_ready lsu_ld_* rst_n}
 

@@ -56,7 +56,7 @@ build/$(top)/route.inputs: build/$(top)/cts.odb build/$(lane)/$(lane)_FF.lib flo
 build/$(top)/route.odb: build/$(top)/route.inputs
 	$(call layout,$(top),flow/dittany_vrf/route.tcl,route)
 
-build/$(top)/eco.inputs: build/$(top)/route.odb build/$(lane)/$(lane)_FF.lib flow/eco.tcl flow/hold_trim.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/flat_reference.tcl build/$(lane)/scan_chains.tsv flow/dittany_vrf/reports.tcl $(top_settings) $(top_flow_sdc) $(common) FORCE
+build/$(top)/eco.inputs: build/$(top)/route.odb build/$(lane)/$(lane)_FF.lib flow/eco.tcl flow/hold_trim.tcl flow/dittany_vrf/corners.tcl flow/dittany_vrf/flat_reference.tcl build/$(lane)/scan_chains.tsv flow/dittany_vrf/reports.tcl $(top_settings) $(top_flow_sdc) constraints/dittany_vrf.shift.sdc $(common) FORCE
 	$(stamp)
 build/$(top)/eco.odb: build/$(top)/eco.inputs
 	$(call layout,$(top),flow/eco.tcl,eco)

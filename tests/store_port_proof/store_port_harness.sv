@@ -34,6 +34,16 @@ module store_port_harness #(
     .gated_clk   (store_clk)
   );
 
+  // the new engine's control registers have a gate of their own on the same enable, as in the spine
+  logic store_control_clk;
+
+  vrf_clock_gate u_store_control_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable),
+    .test_enable (1'b0),
+    .gated_clk   (store_control_clk)
+  );
+
   // new engine, or its late copy
   logic                    new_lsu_st_valid, old_lsu_st_valid;
   logic [255:0]            new_lsu_st_data, old_lsu_st_data;
@@ -74,6 +84,7 @@ module store_port_harness #(
       .REGISTERS (REGISTERS)
     ) engine (
       .clk            (store_clk),
+      .control_clk    (store_control_clk),
       .reset          (reset),
       .reset_request  (reset_request),
       .start          (start),
@@ -224,7 +235,7 @@ module store_port_harness #(
         g_new.engine.read_beat_q == old.read_beat_q && g_new.engine.read_half_q == old.read_half_q &&
         g_new.engine.reserved_q == old.reserved_q && g_new.engine.stage_valid_q == old.stage_valid_q &&
         g_new.engine.last_read_q == old.last_read_q && g_new.engine.lsu_st_valid == old.lsu_st_valid &&
-        g_new.engine.moved_q == old.moved_q && g_new.engine.port_last_q == old.port_last_q);
+        g_new.engine.moved_q == old.moved_q && (!old.lsu_st_valid || (g_new.engine.moved_q == 3'd0) == old.port_last_q));
 
       fill_position: assert (
         g_new.engine.reserved_q >= {1'b0, g_new.engine.read_half_q} && pending <= 2'd2 && new_drain <= 2'd2 &&
