@@ -1145,3 +1145,91 @@ The registers behind ``lsu_st_ready`` are clocked at the mean, so its minimum de
 Three changes were tried on the 1.0 GHz layouts: ``lsu_st_ready`` as the last select of each control register, which synthesis folded back into the logic and which fanned it out to every control register; the store engine's gate set for 30 ps ahead of the mean (40 ps as built), which cost the store port register 754 hold buffers; and a gate for each quarter of the store port register, which moved the thinnest path to the completion unit.
 None gave the 30 ps that release 1.6 aims at, so the store engine's RTL is that of release 1.5 and what the interface specifies at the store port is unchanged.
 A fix at the cause would take ``lsu_st_ready`` off the clock gates' enables, which changes when the completion unit sees a store finish and so the function, and is left to a release that may change the bench.
+
+The store port of release 1.8
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.8 takes ``lsu_st_ready`` off every clock gate.
+The beat buffer has three entries of 256 bits, taken in turn, and the store port shows the entry that holds the beat moved last, so a beat is never copied into a port register.
+A move only turns a one-hot pointer to the next entry.
+The pointer is kept in 16 copies, one for each slice of 16 data bits, and each bit of ``lsu_st_data`` is its three entry bits through one AND-OR gate (AO222) selected by its slice's copy.
+Each entry loads only from the spine input registers, under an enable that the read pipeline's registers decide.
+The reservation of the read slots is that of release 1.7: a beat is reserved at its first read only while fewer than two beats wait in the buffer, so the beat in an entry is at most two behind the one arriving and an arriving beat never lands in the entry shown.
+Assertions ``shown_entry_kept`` and ``shown_copies_equal`` check both in every run of the bench.
+
+``lsu_st_data`` then leaves the block from registers through one gate, which the interface allows (Dittany-VRF interface, Ports).
+Its budget at 1.0 GHz is 1000 - 590 - 35 = 375 ps for clock to output, the AO222, the port buffer and the wire, less the port skew.
+
+.. list-table:: Registers that ``lsu_st_ready`` reaches, worst setup slack at 1.0 GHz (ps); placement with ideal clocks, final with the built tree and extracted wires, both from the top's port reference (run record Store port of release 1.8)
+   :header-rows: 1
+
+   * - registers
+     - count
+     - placed, 32 / 64 registers
+     - final, 32 / 64 registers
+   * - pointer copies ``shown_q``
+     - 48
+     - 93.3 / 119.3
+     - 57.9 / 43.5
+   * - ``filled_q``
+     - 6
+     - 151.2 / 104.8
+     - 48.0 / 43.9
+   * - ``moved_q``
+     - 3
+     - 120.5 / 82.4
+     - 51.4 / 52.6
+   * - ``drain_entry_q``, ``reserved_q``
+     - 4
+     - 139.7 / 130.0
+     - 61.2 / 47.6
+   * - ``lsu_st_valid``
+     - 1
+     - 236.2 / 242.6
+     - 80.3 / 104.9
+   * - ``store_busy`` (scoreboard), ``finished_q[3]`` (completion)
+     - 2
+     - 98.3 / 100.0
+     - 76.1 / 70.7
+
+These are D pins alone.
+The store's finish (``finish = port_take && moved_q == 0``, since the move count wraps to zero at a store's eighth beat) sets ``store_busy`` free and enters the completion queue at the edge of the last take, as before.
+The completion's store tag register loads ``store_tag`` at every edge, because that register of the scoreboard is fixed while the store is busy, so the finish enables nothing there and synthesis can put no gate behind it.
+
+Each of those registers takes one of two next states, computed from registered state for a stalled and for a ready port, and the ready selects between them.
+Synthesis takes ``lsu_st_ready`` 260 ps, ``lsu_ld_valid`` 230 ps and ``rst_n`` 200 ps later than their budgets, from constraints that it alone reads, so that it keeps them near the registers: the registers behind them are clocked ahead of the port reference at SS, and their hold delay costs as much again, which synthesis cannot see.
+The registers that the ready reaches have a clock gate of their own (``u_store_control_gate``) on the store engine's enable, hung ahead of the spine's mean like the load engine's (section The south band in the clock schedule); it reaches about 20 ps of lead.
+
+Hold at FF against the flat reference sets the floor of each path and setup at SS against the top's reference its ceiling, and the two references lie about 30 ps apart at SS and 10 ps at FF.
+Each picosecond of hold delay at FF costs two to three at SS, so the delay goes where it is needed and no further:
+
+- hold repair leaves alone the nets of the fan-out of ``lsu_st_ready``, ``lsu_ld_valid`` and ``rst_n`` that lead to more than one register, so that the delay goes on each register's own branch;
+- the flat reference gives each port its own repair margin, and a line of the constraints whose ports take different margins is split (``lsu_st_ready`` is repaired to the general margin in the 32-register top and to 16 ps in the derivative, the load port to 10 ps and 8 ps);
+- the eco stage takes out each hold cell on the paths of those ports whose worst hold slack through it, in the functional mode against the flat reference and in the shift mode, stays above the hold margin by the cell's own delay and 3 ps, one cell for each register in a round, and routes the nets that it joined again.
+
+Three forms were laid out for the 1.0 GHz grade.
+
+.. list-table:: Store port forms at 1.0 GHz, the top's sign-off setup slack at SS
+   :header-rows: 1
+
+   * - form
+     - 32-register top
+     - what limited it
+   * - gate clones at the leaves: 16 gates of 16 flops, enable written as logic (on the 1.7 lanes and constraints)
+     - -6.3 ps, 14 endpoints short
+     - each clone's clock pin hangs on a leaf of the spine's tree, still about 110 ps ahead of the reference, and its enable check takes 67 ps
+   * - three entries and the pointer copies, first build (commit fad8ef6)
+     - +4.8 ps (derivative +8.4 ps)
+     - ``lsu_st_ready`` six gates deep into the store's control registers, with 85 ps of hold cells on its trunk
+   * - three entries with the changes above
+     - see the release notes, section 1.8
+     -
+
+Scan ports in the functional mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scan_in`` and ``scan_out`` carry no data while ``scan_en`` is low (Dittany-VRF interface, Scan).
+The functional constraints of both levels therefore keep only the hold checks of the scan ports and pins, with a false path for setup from every ``scan_in`` and to every ``scan_out``.
+Their setup is timed in the shift mode at 100 MHz, as before.
+The exception is true because every scan multiplexer selects its functional input while ``scan_en`` is held low by case analysis, which the equivalence check of each scan-inserted netlist against the RTL with ``scan_en`` at 0 proves, and because the outside captures ``scan_out`` only in the shift mode.
+The lane's timing views are written from its functional constraints without those two lines, so that the top's shift mode still finds the arcs of the lane's scan pins.
