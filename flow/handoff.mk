@@ -16,7 +16,7 @@ handoff_gds := $(addprefix $(handoff_dir)/,$(lane).gds $(top).gds $(top)_flat.gd
 handoff_files := $(handoff_dir)/$(lane).lef $(handoff_lane_libs) \
   $(addprefix $(handoff_dir)/,$(lane).v $(top).v $(top)_flat.v) $(handoff_gds) \
   $(handoff_lane_spef) $(handoff_top_spef) $(handoff_sdc) \
-  $(addprefix $(handoff_dir)/,budgets.rpt budgets_1ghz.rpt htree.tcl tap_arrival_SS.rpt tap_arrival_FF.rpt idle_power.rpt)
+  $(addprefix $(handoff_dir)/,budgets.rpt budgets_1ghz.rpt budgets_shift.rpt htree.tcl tap_arrival_SS.rpt tap_arrival_FF.rpt idle_power.rpt)
 handoff_reads := $(addprefix $(handoff_logs)/,$(foreach mode,$(handoff_modes),read_top_$(mode).log read_lane_$(mode).log) \
   read_flat.log read_gds_$(lane).log read_gds_$(top).log read_gds_$(top)_flat.log \
   taps_SS.log taps_FF.log htree.log idle_power.log)
@@ -96,6 +96,7 @@ $(handoff_logs)/read_top_%.log: $(handoff_dir)/$(lane).lef $(handoff_lane_libs) 
 
 $(handoff_dir)/budgets.rpt: $(handoff_logs)/read_top_func.log ;
 $(handoff_dir)/budgets_1ghz.rpt: $(handoff_logs)/read_top_func_1ghz.log ;
+$(handoff_dir)/budgets_shift.rpt: $(handoff_logs)/read_top_shift.log ;
 
 $(handoff_logs)/read_lane_%.log: $(handoff_dir)/$(lane).v $(handoff_lane_spef) $(handoff_dir)/$(lane).%.sdc \
     flow/handoff/read_lane.tcl $(lane_settings) $(common)

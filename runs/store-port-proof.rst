@@ -120,6 +120,19 @@ The run was made by ``make -f Makefile -f scripts/store_port_proof.mk check-stor
 The induction step closed after 284 s, on a window of three steps, and the base case of 32 steps ended at 328 s.
 The late copy was refused in 87 s and failed the port in 28 s.
 
+Commit ca227a8 changed the engine after that run.
+Every register that ``lsu_st_ready`` reaches takes one of two next states selected by the ready, those registers are clocked by ``control_clk`` from a gate of their own on the same enable (modelled in the harness by a second ``vrf_clock_gate`` on the same clock and enable), and the finish takes ``moved_q == 0`` in place of ``port_last_q``, which the lemma now states as ``(moved_q == 0) == port_last_q`` while 1.7's port is valid.
+The target was run again on that commit, with ``make check-store-port-proof``::
+
+   proof PASS closed by k-induction of depth 32 in 423 s
+   reach PASS 10 of 10 covers reached in 32 s
+   late PASS refused with a counterexample: shown_position in step 23
+   late_port PASS port counterexample: store_data_equal in step 23
+   store_port_proof PASS after 423 s
+
+The covers were reached in the same steps as below.
+The late copy is still the copy of commit fad8ef6's engine, with one clock and ``port_last_q``, so the negative test shows that the harness and the lemma refuse a late port, not that the lemma holds for every later form of the engine.
+
 .. list-table:: Step in which each cover is first reached (a cycle is two steps)
    :header-rows: 1
 

@@ -102,11 +102,10 @@ if {$mode eq "func"} {
 }
 view $top.$mode.sdc OK "$session: read without warnings, [dict get $results SS] at SS"
 
-if {![string match func* $mode]} { exit 0 }
-
-# port budgets of the lane in its four placements
+# port budgets of the lane in its four placements, in each mode
 # Each lane pin is traced to the registers or ports behind it, and its worst slack at SS (setup) and FF (hold)
-# is taken from the lane's own views, which carry the budgets of the lane's own constraints.
+# is taken from the lane's own views, which carry the budgets of the lane's own constraints. In the functional
+# modes the scan pins have no setup check, and their setup shows as untimed.
 set registers {}
 foreach pin [concat [all_registers -clock_pins] [all_registers -data_pins]] { dict set registers [get_full_name $pin] 1 }
 
@@ -147,7 +146,7 @@ set groups [list \
   in "scan_en" {scan_en} \
   out "up_data" {up_data*} \
   out "scan_out" {scan_out*}]
-set budgets [string map {func budgets} $mode].rpt
+set budgets [string map {func budgets shift budgets_shift} $mode].rpt
 set report [open $handoff/$budgets w]
 puts $report "# port budgets of $lane_master in the top, from the lane views and $top.$mode.sdc with extracted wires"
 puts $report "# slack in ps: setup at SS, hold at FF"
