@@ -181,6 +181,7 @@ Minimum delays are 0.
 
 The functional ports are registered inside the block.
 The resets and scan ports have no budget in the requirements, so the block assumes that the core drives them from a register within half a period of their clock, at each grade.
+The scan ports carry no data while ``scan_en`` is low (Dittany-VRF interface, section Scan), so the functional modes time only their hold, and their setup is timed in the shift mode.
 The lanes' chains run from the block's scan ports to the lanes' scan pins through buffers alone, with no spine register between (``build/handoff/budgets.rpt``, hand-off).
 
 Hold is met at these minimum delays of 0 with either of two means of the clock arrival, and it does not depend on the grade.
@@ -379,10 +380,47 @@ The lane's budgets are those of its functional constraints, ``vrf_lane.func.sdc`
 That leaves the lane 1176 - 35 - 570 = 571 ps for each registered port path.
 The spine side is given 470 ps of the cycle and 100 ps for the difference between spine and lane clock arrival.
 At 1.0 GHz the lane's constraints, ``vrf_lane.func_1ghz.sdc``, keep those delays, which leaves the lane 395 ps, apart from ``clk_en``, whose input delay of 470 ps leaves it 495 ps, because the lane's clock gate takes it at the pin, about 245 ps ahead of the lane's registers.
-The scan pins take the same budget, although they come from the block's ports and not from spine registers.
+The scan pins come from the block's scan ports through buffers and not from spine registers, and they have budgets of their own.
+
+.. list-table:: Budgets of the lane's scan pins (ps, from the mean clock arrival at the lane's registers)
+   :header-rows: 1
+
+   * - mode
+     - ``scan_in`` input delay, max / min
+     - ``scan_out`` output delay, max / min
+     - checked
+   * - functional, 850 MHz and 1.0 GHz
+     - 570 / 0
+     - 570 / 0
+     - hold only; the maximum delays are kept for the shift mode's views and time nothing here
+   * - shift, 100 MHz at both grades
+     - 2000 / 0
+     - 2000 / 0
+     - setup and hold
+
+In the top the lane scan pins meet these budgets with room in every placement.
+
+.. list-table:: Worst slack at the lane scan pins in the top, extracted wires (ps; layouts of commit ca227a8, hand-off budget reports)
+   :header-rows: 1
+
+   * - mode
+     - 32 registers: setup at SS
+     - hold at FF
+     - 64 registers: setup at SS
+     - hold at FF
+   * - functional, both grades
+     - untimed
+     - +51.6
+     - untimed
+     - +67.2
+   * - shift
+     - +7282.2
+     - +51.6
+     - +7198.4
+     - +67.2
 
 The lane views at the top bear this out in every placement.
-At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +642.7 ps (+466.7 ps at 1.0 GHz), into ``clk_en`` and ``rst_n`` +367.0 ps (+191.0 ps), out of ``up_data`` +467.3 ps (+291.3 ps), and on the scan pins +138.1 ps (+50.1 ps).
+At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +642.7 ps (+466.7 ps at 1.0 GHz), into ``clk_en`` and ``rst_n`` +367.0 ps (+191.0 ps), and out of ``up_data`` +467.3 ps (+291.3 ps).
 At FF the worst hold slack on any timed lane pin is +45.5 ps (``build/handoff/budgets.rpt`` and ``budgets_1ghz.rpt``, hand-off).
 Hold between spine and lane registers is otherwise left to flat timing, which passes at FF with +48.6 ps from lane to spine registers and +46.4 ps from spine to lane registers.
 

@@ -503,6 +503,7 @@ Drivers are BUFx2_ASAP7_75t_R and loads 4 fF.
 
 The resets and scan ports have no budget in the requirements, so the core is assumed to drive them from a register within half a period of its clock.
 Minimum delays are 0.
+Since release 1.8 the functional modes time only the hold of the scan ports (section Scan ports in the functional mode).
 
 Sign-off refers the top's ports to the mean over the spine's registers, and flat timing to the mean over both levels' registers, most of them in the lanes.
 The top's repair takes the second, with each lane's registers at its tap plus the tree latency of its view.
