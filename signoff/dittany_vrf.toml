@@ -83,6 +83,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and every clock gate's test enable joins scan_en after synthesis"
 
+# The scan ports carry no data in the functional mode, whose constraints keep only their hold (Dittany-VRF
+# interface, section Scan), so sign-off takes them for asynchronous inputs there. Inside a lane they reach only
+# scan multiplexers, which scan_en holds on the functional input; the spine's own chains end in its scan
+# multiplexers, which the case analysis closes here.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan data, which no register takes while scan_en is low, as the equivalence of the scan-inserted netlists with scan_en at 0 shows"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
