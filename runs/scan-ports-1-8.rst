@@ -18,6 +18,13 @@ Hold stays timed, since the sign-off requires a clocked port to keep its hold ch
 The lane's timing views are written from its functional constraints without those two lines (``flow/views.tcl``), so that the top's shift mode still finds the setup arcs of the lane's scan pins.
 Changing the lane's constraints changed its layout, so the lanes of both blocks were laid out again and signed off (run record Sign-off runs of release 1.8).
 
+A false path makes an input asynchronous for the sign-off's crossing check, and the first top run of release 1.8 failed it on the ports that reach the lanes' scan pins::
+
+   fail unlisted/func: 20 crossings with no [[crossing]] entry: scan_in[19] (asynchronous) to u_lane3.scan_in[4] (clk).
+
+Inside a lane those pins reach only scan multiplexers, but the lane is a timing view at the top, so the case analysis cannot close them there, while the spine's own chains end in multiplexers that it does close.
+The four top configurations list the crossing from ``scan_in`` to ``u_lane*.scan_in`` in the functional mode with scheme ``other``, which the sign-off takes on its reason and prints as not verified.
+
 Why the exception is true
 -------------------------
 
@@ -35,4 +42,5 @@ The Dittany-VRF integration notes now give them for each mode and grade, and the
 Not covered
 -----------
 
-The false path rests on the case analysis of ``scan_en`` and on the rule for ``scan_out``; a core that captured ``scan_out`` in the functional mode would be outside the interface.
+The false path rests on the case analysis of ``scan_en`` and on the rule for ``scan_out``. A core that captured ``scan_out`` in the functional mode would be outside the interface.
+The crossing entry is listed, not verified, by the sign-off's crossing check.
