@@ -187,7 +187,8 @@ Hold is met at these minimum delays of 0 with either of two means of the clock a
 Flat timing of both levels takes the mean over the registers of both levels and passes hold with +36.9 ps at SS and +11.0 ps at FF.
 The top's own sign-off run takes the mean over the top's registers with the lanes as views and passes with +38.5 ps at SS and +11.0 ps at FF.
 The hand-off constraints take their reference pins from that second mean, which lies after the flat mean at both corners, so the flat launch is the earlier one for hold.
-Setup at the ports holds at both grades: flat, the worst port path at 1.0 GHz is from ``lsu_st_ready`` to the store port register's gate, +27.4 ps, and at 850 MHz +203.4 ps on the same class (``make timing-classes``).
+Setup at the ports held at both grades in release 1.4, timed flat: the worst port path at 1.0 GHz ran from ``lsu_st_ready`` to the store port register's gate, +27.4 ps, and at 850 MHz +203.4 ps on the same class (``make timing-classes``, run record Release runs of release 1.4).
+Release 1.8 removes that gate, and ``lsu_st_ready`` reaches register data pins alone (Dittany-VRF plan, section The store port of release 1.8).
 
 Resets
 ------

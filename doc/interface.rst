@@ -10,7 +10,7 @@ Ports
 -----
 
 Every port is registered inside the block, apart from the clocks and ``scan_en``.
-An output is the output of a register, or of registers through at most one gate: the handshake outputs take their reset through the gate ahead of their register, and ``lsu_st_data`` shows one of the store engine's three beat registers through one AND-OR gate per bit.
+An output is the output of a register, or of registers through at most one gate, not counting the inverter and buffers that drive a register's own output: ``lsu_st_data`` shows one of the store engine's three beat registers through one AND-OR gate per bit.
 All ports lie in the middle half of the south edge.
 
 .. list-table::
@@ -156,7 +156,7 @@ Scan
 ----
 
 The 25 scan chains shift while ``scan_en`` is high, at 100 MHz, chains 0 to 23 on ``clk`` and chain 24 on ``axi_clk``.
-While ``scan_en`` is low the scan ports carry no data: every scan multiplexer selects the functional input, so ``scan_in`` reaches no register, and ``scan_out`` must not be captured outside.
+While ``scan_en`` is low the scan ports carry no data: every scan flop takes its functional input, so no register takes ``scan_in``, and ``scan_out`` must not be captured outside.
 Their setup is therefore timed in the shift mode alone, and their hold in both modes.
 
 Instruction word
