@@ -593,3 +593,98 @@ Its faults are rows L6 to L10.
      - The interface and the integration notes give Z + 2 for a write whose valids are high in the cycle after Z.
      - the bench's AXI model, which accepts a write at whatever edge its readies allow after Z; no case aims at Z + 2
 
+
+Release 1.8: the store port restructured for margin at 1.0 GHz
+---------------------------------------------------------------
+
+Rows M1 to M4 are the plan's own rows for the store port of release 1.8 (Dittany-VRF plan, sections The store port of release 1.8 and Scan ports in the functional mode).
+The change was then read at commit e68eae3 with only the requirements-level view: the interface, the plan, the integration notes, the store engine against release 1.7's, the spine's gates and scoreboard, the completion queue, the constraints, the flow's hold repair and trim, and the store port proof with its run record.
+Six cases were worked edge by edge through both engines: back-pressure on every beat, ``lsu_st_ready`` high on every beat, a stall on the eighth beat, ``rst_n`` sampled low (``reset_request``) while a beat is offered, two stores back to back, and the store gate's enable falling while a beat waits.
+In each, the pointer, the entries, the reservation, ``lsu_st_valid``, ``lsu_st_data`` while valid, the finish and the completion's store tag agree with 1.7 at every edge, and the last case cannot arise, because ``store_busy`` holds the enable high until the take of the eighth beat.
+``make check-store-port-proof`` was run on the unchanged sources of e68eae3, and the final netlist and lane views of the sign-off run then under way at that commit were read for rows M1, M2 and N8.
+No bench run, layout or sign-off check was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A ring of entries whose select comes from one registered pointer through a buffer tree to 256 selects puts several gates after the register, against the rule that every port is registered, and leaves the select no budget, as in run C of release 1.4.
+     - high
+     - In place since fad8ef6. The pointer has one copy per slice of 16 bits, and the interface allows an output from registers through one gate. The output path has 1000 - 590 - 35 = 375 ps at 1.0 GHz, less the port skew. In the final netlist at e68eae3 all 48 pointer flops are present and every bit of ``lsu_st_data`` is a flop's output inverter, with a buffer on some pointer bits, one AO222 and a port buffer. Since a347af5 the pointer copies and ``lsu_st_valid`` are clocked from ``u_store_control_gate``, 35 ps (derivative 20 ps) ahead of the spine's mean, so that lead now counts in the port skew. Open until the release 1.8 sign-off is recorded.
+     - sign-off's setup and port-skew items of both 1.0 GHz tops, and the output class of ``make timing-classes``; none yet recorded for release 1.8
+   * - M2
+     - ``lsu_st_ready`` still reached a load enable through the store's finish: the finish enabled the completion's 8-bit finished tag, and synthesis gates groups of four bits or more on its own.
+     - medium
+     - In place. The completion's store tag loads at every edge, because ``store_tag`` is fixed while a store is busy. The finish takes the wrapped move count (ca227a8). The plan and the run record list every register that the ready reaches, with its slack (64 D pins at ca227a8). In the final netlist at e68eae3, a trace forward from the port also ends at 64 D pins and at no clock gate.
+     - the list in the plan and in run record Store port of release 1.8, and the completion checks of the locked bench (not run in this review)
+   * - M3
+     - A flat hold target of +10 ps could not be met at the derivative's load port, which stood at +5.0 ps in 1.7, and this release does not change that port.
+     - medium
+     - Only partly in place. The target is at least +10 ps on the store port's paths and no worse than 1.7 on every other class. Hold delay for the ready goes on its own branches, and the tops' hold buffers are held to 5% of cell area. The flow estimate of ca227a8 gives 14.8 and 14.0 ps on the ready's paths. In the derivative the settings set a lower target than the documents state (N1). Open until sign-off.
+     - ``make timing-classes`` and ``make check-hold_buffers`` at both grades; not yet run for release 1.8
+   * - M4
+     - Register correspondence cannot close an equivalence of the two engines, which keep a beat in different places, and at the engine's ports ``start`` and the clock enable are not constrained by the interface.
+     - medium
+     - In place. The proof runs at the engine's ports with the beat-storage lemma, and each input rule has a cover. The rules follow from the spine's RTL. ``issue_store`` waits for ``store_busy``, whose priority of reset, issue and finish the harness's busy copies. ``load_store_enable`` holds ``reset``, ``store_busy`` and the store at the queue head. ``reset`` and ``reset_request`` are left free, which covers more than the spine can do. The harness reads the current engine, and both gates in it share one enable without skew, so the control gate's lead is left to static timing. At e68eae3 the check passed: ``proof PASS closed by k-induction of depth 32 in 417 s``, 10 of 10 covers, and the late copy refused at ``shown_position`` and at ``store_data_equal`` in step 23. The record is out of date (N2).
+     - ``make check-store-port-proof``
+   * - N1
+     - The derivative's port margins run the other way from the documents. Hold repair lowers each minimum input delay by its margin, so ``lsu_st_ready -6`` gives the ready a delay of +6 ps and a flat target of 10 - 6 = 4 ps, and ``lsu_ld_ 2`` gives the load port 12 ps. The derivative's settings, the plan and the run record give 16 and 8 ps. The 32-register top reads the same way as the code (load port 13 - 3 = 10 ps). The trim then takes cells out on the ready's paths down to 10 + 3 - 6 = 7 ps of flat hold, below the +10 ps of M3.
+     - medium
+     - Open. Either the derivative's margins change sign (``lsu_st_ready 6``, ``lsu_ld_ -2``), which needs its top laid out again, or the settings' comment, the plan and the run record give 4 and 12 ps.
+     - ``make timing-classes`` at the derivative's 1.0 GHz sign-off, not yet run; nothing checks the repair target against the documents
+   * - N2
+     - Run record Store port proof of the three-entry engine still gives its results at 227d800. It states that both engines take their clock from one gate, and that ``port_last_q`` is equal in both engines, which the current engine no longer has. Its Model and lemma tables therefore no longer describe the harness that the check runs.
+     - medium
+     - Open. The record needs the run at the current commit and the harness's second gate, with the lemma mapping ``moved_q == 0`` onto 1.7's ``port_last_q``.
+     - ``make check-store-port-proof``, which passes at e68eae3 (M4)
+   * - N3
+     - The late copy, the proof's negative test, is 227d800's engine with a late pointer. It has no ``control_clk``, no two next states selected by the ready, and its finish still comes from ``port_last_q``. Its header calls it a copy of the current engine. No fault in the forms added since then has been shown to fail the proof. In two mutants probed against the harness (not kept), ``lsu_st_valid`` taking the next state of the inverted ready failed ``store_valid_equal`` in step 21. The finish at the seventh move (``moved_q == 7``) was left undecided: the bounded check reached step 39 of 60 in 1,500 s, and a store's first finish lies at step 72, so that depth could not reach it anyway.
+     - low
+     - Open. A late copy taken from the current engine, and a finish mutant checked to a depth beyond 72 steps.
+     - the late tasks of ``make check-store-port-proof`` for the old form only; nothing for the finish
+   * - N4
+     - The trim's shift-mode check counts from the top's own reference, while the shift items of flat timing count from the flat mean. In the eco logs of the run under way at e68eae3, that mean is 11.1 ps earlier at FF and 29.6 ps earlier at SS in the 32-register top, and 0 and 15.8 ps earlier in the derivative. The guard of hold margin plus 3 ps (16 and 13 ps) covers FF but not SS, so a cell that flat timing's shift mode needs at SS can be taken out. Both corners and both modes are otherwise timed before a cell goes.
+     - low
+     - Open. Time the shift mode against the flat reference in the trim, or add the gap to the guard.
+     - shift items of ``make check-flat_timing`` at SS and FF
+   * - N5
+     - Hold repair leaves a shared net open when a register or block takes it directly, but not when a clock gate does, while the fan-out walk treats clock gates as ends. In the final netlist at e68eae3, ``rst_n`` reaches 20 clock-gate enables of the counters beside 7 D pins, and two nets feed those enables directly. If they stay dont_touch, hold delay for those enables has no net to go on. Whether the database counts a clock gate as sequential was not checked.
+     - low
+     - Open. Count a clock gate's enable as a direct load.
+     - sign-off's hold items at FF
+   * - N6
+     - Row K1 is not closed by the scan exceptions. The exceptions themselves are sound. The setup false path from ``scan_in`` holds because every scan flop takes its functional input with ``scan_en`` at 0, which the equivalence checks with ``scan_en`` held at 0 support (not run here). The one to ``scan_out`` rests on the interface's rule that the outside does not capture it, which no check of the block can show. The hold lines are kept at a minimum of 0. Yet the integration notes still give the lane's scan pins the link pins' budget of 570 ps and quote functional setup slack on them (+138.1 / +50.1 ps, from release 1.4), which neither level now times.
+     - medium
+     - Open. The notes should state that the functional budgets of the scan ports and pins serve hold alone and that their setup is timed in the shift mode, and should take the figures from the release 1.8 hand-off.
+     - the hand-off's budgets report at release 1.8, not yet run
+   * - N7
+     - The lane views keep the scan pins' setup arcs only because a pattern on the text of the constraint line drops the false paths. The views of the run under way have ``setup_rising`` and ``hold_rising`` on ``scan_in[0]``, but no check of the top was found that fails if a view loses them, because flat timing times the chains flat.
+     - low
+     - Open. Add a check that each view has both arcs on every scan pin.
+     - none
+   * - N8
+     - The interface's new output rule cited the handshake outputs' reset gate, which lies ahead of the register and is no case of a gate after it. The rule also counted gates where the kit's flops have only an inverted output, so every registered output already passes the flop's output inverter and a port buffer.
+     - low
+     - The interface counts no output inverter or buffer and drops the handshake example (7dda28d).
+     - none. No check counts the gates between a register and a port, and the netlist was read by hand for ``lsu_st_data`` only
+   * - N9
+     - The integration notes still gave the worst 1.0 GHz port path as ``lsu_st_ready`` into the store port register's gate, a gate that release 1.8 removes.
+     - low
+     - The figure is given as release 1.4's, with the change of 1.8 (7dda28d).
+     - ``make timing-classes`` at release 1.8, not yet run
+   * - N10
+     - Nothing fails if synthesis merges the 16 pointer copies, which are equal registers. The assertion ``shown_copies_equal`` checks the RTL alone, and the 48 flops of the final netlist at e68eae3 are there only because synthesis kept them this time.
+     - low
+     - Open. Count the copies in the synthesized netlist, or mark them kept.
+     - none
+   * - N11
+     - The plan's table of store port forms refers to the release notes, section 1.8, for its third row, and that section does not exist yet.
+     - low
+     - Open until the release records of 1.8.
+     - none
