@@ -601,7 +601,7 @@ Rows M1 to M4 are the plan's own rows for the store port of release 1.8 (Dittany
 The change was then read at commit e68eae3 with only the requirements-level view: the interface, the plan, the integration notes, the store engine against release 1.7's, the spine's gates and scoreboard, the completion queue, the constraints, the flow's hold repair and trim, and the store port proof with its run record.
 Six cases were worked edge by edge through both engines: back-pressure on every beat, ``lsu_st_ready`` high on every beat, a stall on the eighth beat, ``rst_n`` sampled low (``reset_request``) while a beat is offered, two stores back to back, and the store gate's enable falling while a beat waits.
 In each, the pointer, the entries, the reservation, ``lsu_st_valid``, ``lsu_st_data`` while valid, the finish and the completion's store tag agree with 1.7 at every edge, and the last case cannot arise, because ``store_busy`` holds the enable high until the take of the eighth beat.
-``make check-store-port-proof`` was run on the unchanged sources of e68eae3, and the final netlist and lane views of the sign-off run then under way at that commit were read for rows M1, M2 and N8.
+``make check-store-port-proof`` was run on the unchanged sources of e68eae3, and the final netlist and lane views of the sign-off run then under way at that commit were read for rows M1, M2, N5, N7 and N10.
 No bench run, layout or sign-off check was run.
 
 .. list-table::
