@@ -493,8 +493,8 @@ It reported the faults below and found none in the other steps of those cases.
    * - K1
      - The integration notes give the lane's scan pins the 570 ps of the link pins at both grades, while the block's scan ports have 588 ps (500 ps at 1.0 GHz) and reach the lane pins through buffers, so the stated lane scan-pin slack does not follow at 1.0 GHz.
      - high
-     - Not changed in 1.6. The scan pins carry data only in the shift mode, at 100 MHz, where the chains across the lane pins are timed flat in both directions; the functional-mode budgets of those pins time paths that the functional mode never captures. The notes' figures are left as stated and the mismatch is listed as open.
-     - flat timing's shift-mode items (``make check-flat_timing``), which cross every lane scan pin
+     - Not changed in 1.6. The scan pins carry data only in the shift mode, at 100 MHz, where the chains across the lane pins are timed flat in both directions; the functional-mode budgets of those pins time paths that the functional mode never captures. The notes' figures are left as stated and the mismatch is listed as open. Closed in release 1.8: the functional modes time only the scan pins' hold, and the integration notes give the pins their own budgets in each mode and grade (row N6).
+     - flat timing's shift-mode items (``make check-flat_timing``), which cross every lane scan pin, and the hand-off's budget reports
    * - K2
      - The plan called the store port register both gated and clocked from the free clock.
      - medium
@@ -636,12 +636,12 @@ No bench run, layout or sign-off check was run.
    * - N1
      - The derivative's port margins run the other way from the documents. Hold repair lowers each minimum input delay by its margin, so ``lsu_st_ready -6`` gives the ready a delay of +6 ps and a flat target of 10 - 6 = 4 ps, and ``lsu_ld_ 2`` gives the load port 12 ps. The derivative's settings, the plan and the run record give 16 and 8 ps. The 32-register top reads the same way as the code (load port 13 - 3 = 10 ps). The trim then takes cells out on the ready's paths down to 10 + 3 - 6 = 7 ps of flat hold, below the +10 ps of M3.
      - medium
-     - Open. Either the derivative's margins change sign (``lsu_st_ready 6``, ``lsu_ld_ -2``), which needs its top laid out again, or the settings' comment, the plan and the run record give 4 and 12 ps.
-     - ``make timing-classes`` at the derivative's 1.0 GHz sign-off, not yet run; nothing checks the repair target against the documents
+     - The settings' comment, the plan and run record Store port of release 1.8 now give 4 and 12 ps. The margins were left as set, because a change of sign needs the derivative's top laid out again; that layout meets the +10 ps on the ready's paths by its own figures (14.0 ps in the flow at ca227a8), which its settings do not guarantee. Open.
+     - the flat hold of the ready's paths in ``make check-flat_timing`` and ``make timing-classes`` at the derivative's sign-off; nothing checks the repair target against the documents
    * - N2
      - Run record Store port proof of the three-entry engine still gives its results at 227d800. It states that both engines take their clock from one gate, and that ``port_last_q`` is equal in both engines, which the current engine no longer has. Its Model and lemma tables therefore no longer describe the harness that the check runs.
      - medium
-     - Open. The record needs the run at the current commit and the harness's second gate, with the lemma mapping ``moved_q == 0`` onto 1.7's ``port_last_q``.
+     - The record gives the run at ca227a8 (423 s), the harness's second gate and the lemma's ``(moved_q == 0) == port_last_q`` (commit 7878ab5 and this one). Its Model and lemma tables otherwise still describe 227d800.
      - ``make check-store-port-proof``, which passes at e68eae3 (M4)
    * - N3
      - The late copy, the proof's negative test, is 227d800's engine with a late pointer. It has no ``control_clk``, no two next states selected by the ready, and its finish still comes from ``port_last_q``. Its header calls it a copy of the current engine. No fault in the forms added since then has been shown to fail the proof. In two mutants probed against the harness (not kept), ``lsu_st_valid`` taking the next state of the inverted ready failed ``store_valid_equal`` in step 21. The finish at the seventh move (``moved_q == 7``) was left undecided: the bounded check reached step 39 of 60 in 1,500 s, and a store's first finish lies at step 72, so that depth could not reach it anyway.
@@ -656,13 +656,13 @@ No bench run, layout or sign-off check was run.
    * - N5
      - Hold repair leaves a shared net open when a register or block takes it directly, but not when a clock gate does, while the fan-out walk treats clock gates as ends. In the final netlist at e68eae3, ``rst_n`` reaches 20 clock-gate enables of the counters beside 7 D pins, and two nets feed those enables directly. If they stay dont_touch, hold delay for those enables has no net to go on. Whether the database counts a clock gate as sequential was not checked.
      - low
-     - Open. Count a clock gate's enable as a direct load.
+     - None needed: the database counts the kit's clock gate as sequential (``isSequential`` is 1 for ``ICGx1_ASAP7_75t_R``), so a net that feeds a gate's enable directly stays open to repair.
      - sign-off's hold items at FF
    * - N6
      - Row K1 is not closed by the scan exceptions. The exceptions themselves are sound. The setup false path from ``scan_in`` holds because every scan flop takes its functional input with ``scan_en`` at 0, which the equivalence checks with ``scan_en`` held at 0 support (not run here). The one to ``scan_out`` rests on the interface's rule that the outside does not capture it, which no check of the block can show. The hold lines are kept at a minimum of 0. Yet the integration notes still give the lane's scan pins the link pins' budget of 570 ps and quote functional setup slack on them (+138.1 / +50.1 ps, from release 1.4), which neither level now times.
      - medium
-     - Open. The notes should state that the functional budgets of the scan ports and pins serve hold alone and that their setup is timed in the shift mode, and should take the figures from the release 1.8 hand-off.
-     - the hand-off's budgets report at release 1.8, not yet run
+     - The integration notes now state it and give the lane scan pins their budgets in each mode and grade, with the slack from the hand-off reports of the layouts of ca227a8 (commit 25b05ca), and the functional setup figures are gone. K1 closes with this row.
+     - the hand-off's ``budgets.rpt``, ``budgets_1ghz.rpt`` and ``budgets_shift.rpt``
    * - N7
      - The lane views keep the scan pins' setup arcs only because a pattern on the text of the constraint line drops the false paths. The views of the run under way have ``setup_rising`` and ``hold_rising`` on ``scan_in[0]``, but no check of the top was found that fails if a view loses them, because flat timing times the chains flat.
      - low

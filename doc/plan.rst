@@ -1205,7 +1205,7 @@ Hold at FF against the flat reference sets the floor of each path and setup at S
 Each picosecond of hold delay at FF costs two to three at SS, so the delay goes where it is needed and no further:
 
 - hold repair leaves alone the nets of the fan-out of ``lsu_st_ready``, ``lsu_ld_valid`` and ``rst_n`` that lead to more than one register, so that the delay goes on each register's own branch;
-- the flat reference gives each port its own repair margin, and a line of the constraints whose ports take different margins is split (``lsu_st_ready`` is repaired to the general margin in the 32-register top and to 16 ps in the derivative, the load port to 10 ps and 8 ps);
+- the flat reference gives each port its own repair margin, and a line of the constraints whose ports take different margins is split (``lsu_st_ready`` is repaired to the general margin of 13 ps of flat hold in the 32-register top and to 4 ps in the derivative, the load port to 10 ps and 12 ps);
 - the eco stage takes out each hold cell on the paths of those ports whose worst hold slack through it, in the functional mode against the flat reference and in the shift mode, stays above the hold margin by the cell's own delay and 3 ps, one cell for each register in a round, and routes the nets that it joined again.
 
 Three forms were laid out for the 1.0 GHz grade.
@@ -1223,7 +1223,7 @@ Three forms were laid out for the 1.0 GHz grade.
      - +4.8 ps (derivative +8.4 ps)
      - ``lsu_st_ready`` six gates deep into the store's control registers, with 85 ps of hold cells on its trunk
    * - three entries with the changes above
-     - see the release notes, section 1.8
+     - see the Dittany-VRF release notes, section Release 1.8
      -
 
 Scan ports in the functional mode

@@ -55,11 +55,11 @@ Changes
      - +26.4 / +23.8, shift-mode hold failed at ``u_reset.rst_n_q`` after the trim
      - +34.7 / not run
    * - (working copy)
-     - the trim checks the shift mode too; a trunk net that a register takes directly stays open to repair; ready repaired to the general margin, the load port to 10 ps
+     - the trim checks the shift mode too; a trunk net that a register takes directly stays open to repair; ready repaired to the general margin of 13 ps of flat hold, the load port to 10 ps
      - +19.9 / +19.7
      - +25.8 / +27.6
    * - ca227a8
-     - the finish from the wrapped move count, so ``port_last_q`` goes; the derivative's control gate with a 20 ps lead and ready repaired to 16 ps
+     - the finish from the wrapped move count, so ``port_last_q`` goes; the derivative's control gate with a 20 ps lead and a port margin of -6 ps for the ready, which sets its repair target to 4 ps of flat hold (the settings' comment first said 16 ps)
      - +47.0 / see Sign-off runs of release 1.8
      - +42.9 / see Sign-off runs of release 1.8
 

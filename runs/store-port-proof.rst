@@ -10,7 +10,7 @@ Model
 -----
 
 The harness (``tests/store_port_proof/store_port_harness.sv``) holds the engine of ``rtl/vrf_store_engine.sv`` and a copy of 1.7's engine with the module renamed (``vrf_store_engine_1_7.sv``), both fed from the same inputs.
-Both engines take their ``clk`` from one ``vrf_clock_gate`` on the free clock, with the test enable at 0, as the spine's ``u_store_gate`` gives it.
+Both engines take their ``clk`` from one ``vrf_clock_gate`` on the free clock, with the test enable at 0, as the spine's ``u_store_gate`` gives it, and since commit ca227a8 the new engine's ``control_clk`` comes from a second gate on the same clock and enable, as ``u_store_control_gate`` gives it.
 1.7's engine also gets the free clock as ``free_clk`` and the gate's enable as ``clock_enable``, as the 1.7 spine wired it, with ``scan_en`` at 0.
 The clock gate cell and the AO21 are the models of ``tests/mutant_proofs/``, so the gate is a latch that is transparent while its clock is low, followed by an AND gate.
 

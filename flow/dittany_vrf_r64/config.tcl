@@ -31,8 +31,9 @@ set hold_margin 10
 set input_hold_margins {clk_outside -5 axi_outside 10}
 # The load engine's control registers (taken_q) came 51.8 ps ahead of the port registers' mean at SS with the
 # 32-register top's lead of 35 ps, over the 50 ps limit of 1.0 GHz.
-# The store engine's control gate takes the same lead. lsu_st_ready is repaired to 16 ps of flat hold, which
-# the extracted wires leave at about 10 ps (13 ps left 6.2 ps).
+# The store engine's control gate takes the same lead. Each margin lowers the port's minimum input delay, so
+# lsu_st_ready is repaired to 10 - 6 = 4 ps of flat hold and the load port to 12 ps; the ready's paths came out
+# at 14 ps and more in the 1.8 layout, where a margin of -3 had left 6.2 ps.
 set early_gates {u_spine.u_load_gate.u_icg 20 u_spine.u_store_control_gate.u_icg 20}
 set input_hold_port_margins {lsu_ld_ 2 lsu_st_ready -6}
 set eco_hold_pins {}
