@@ -646,8 +646,8 @@ No bench run, layout or sign-off check was run.
    * - N3
      - The late copy, the proof's negative test, is 227d800's engine with a late pointer. It has no ``control_clk``, no two next states selected by the ready, and its finish still comes from ``port_last_q``. Its header calls it a copy of the current engine. No fault in the forms added since then has been shown to fail the proof. In two mutants probed against the harness (not kept), ``lsu_st_valid`` taking the next state of the inverted ready failed ``store_valid_equal`` in step 21. The finish at the seventh move (``moved_q == 7``) was left undecided: the bounded check reached step 39 of 60 in 1,500 s, and a store's first finish lies at step 72, so that depth could not reach it anyway.
      - low
-     - Open. A late copy taken from the current engine, and a finish mutant checked to a depth beyond 72 steps.
-     - the late tasks of ``make check-store-port-proof`` for the old form only; nothing for the finish
+     - The late copy is taken from the engine of ca227a8, with the same fault, and the proof refuses it in step 23 at ``shown_position`` and at ``store_data_equal`` (run record Store port proof of the three-entry engine). A finish mutant checked beyond 72 steps is open.
+     - the late tasks of ``make check-store-port-proof``; nothing for the finish
    * - N4
      - The trim's shift-mode check counts from the top's own reference, while the shift items of flat timing count from the flat mean. In the eco logs of the run under way at e68eae3, that mean is 11.1 ps earlier at FF and 29.6 ps earlier at SS in the 32-register top, and 0 and 15.8 ps earlier in the derivative. The guard of hold margin plus 3 ps (16 and 13 ps) covers FF but not SS, so a cell that flat timing's shift mode needs at SS can be taken out. Both corners and both modes are otherwise timed before a cell goes.
      - low
@@ -681,7 +681,7 @@ No bench run, layout or sign-off check was run.
    * - N10
      - Nothing fails if synthesis merges the 16 pointer copies, which are equal registers. The assertion ``shown_copies_equal`` checks the RTL alone, and the 48 flops of the final netlist at e68eae3 are there only because synthesis kept them this time.
      - low
-     - Open. Count the copies in the synthesized netlist, or mark them kept.
+     - The synthesis script keeps every register under its own name (``set_keep_registers``, which the equivalence checks need), so equal registers are not merged. No check counts the copies. Open.
      - none
    * - N11
      - The plan's table of store port forms refers to the release notes, section 1.8, for its third row, and that section does not exist yet.

@@ -131,7 +131,15 @@ The target was run again on that commit, with ``make check-store-port-proof``::
    store_port_proof PASS after 423 s
 
 The covers were reached in the same steps as below.
-The late copy is still the copy of commit fad8ef6's engine, with one clock and ``port_last_q``, so the negative test shows that the harness and the lemma refuse a late port, not that the lemma holds for every later form of the engine.
+That run still took its late copy from the engine of commit 227d800.
+The late copy was then taken again from the engine of ca227a8, with its second clock, its two next states selected by the ready and its finish from the move count, and the same fault: after a stall, the pointer holds at the move and turns one edge later.
+The target then gave::
+
+   proof PASS closed by k-induction of depth 32 in 505 s
+   reach PASS 10 of 10 covers reached in 40 s
+   late PASS refused with a counterexample: shown_position in step 23
+   late_port PASS port counterexample: store_data_equal in step 23
+   store_port_proof PASS after 506 s
 
 .. list-table:: Step in which each cover is first reached (a cycle is two steps)
    :header-rows: 1

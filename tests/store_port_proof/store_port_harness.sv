@@ -61,6 +61,7 @@ module store_port_harness #(
       .REGISTERS (REGISTERS)
     ) engine (
       .clk            (store_clk),
+      .control_clk    (store_control_clk),
       .reset          (reset),
       .reset_request  (reset_request),
       .start          (start),

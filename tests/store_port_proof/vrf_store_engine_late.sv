@@ -6,6 +6,7 @@ module vrf_store_engine_late #(
   localparam int ADDRESS_BITS = $clog2(2 * REGISTERS)
 ) (
   input  logic                    clk,
+  input  logic                    control_clk,
   input  logic                    reset,
   input  logic                    reset_request,
   input  logic                    start,
@@ -54,8 +55,14 @@ module vrf_store_engine_late #(
   logic                    move;
   logic                    port_take;
   logic [2:0]              moved_q;
-  logic                    port_last_q;
   logic [SLICES-1:0][ENTRIES-1:0] shown_q;
+  logic [1:0]              move_case;
+  logic [1:0][ENTRIES-1:0][1:0] filled_next;
+  logic [1:0][1:0]         drain_entry_next;
+  logic [1:0][1:0]         reserved_next;
+  logic [1:0][SLICES-1:0][ENTRIES-1:0] shown_next;
+  logic [1:0]              valid_next;
+  logic [1:0][2:0]         moved_next;
   logic [255:0]            entry_bits [ENTRIES];
   logic                    arrive;
   logic [1:0]              arrive_lane;
@@ -137,32 +144,54 @@ module vrf_store_engine_late #(
   assign drain_idle = drain_ready && !lsu_st_valid;
   assign move = drain_idle || (drain_ready && lsu_st_ready);
 
-  always_ff @(posedge clk) begin
+  // next state for a stalled (0) and a ready (1) port
+  // Every register that lsu_st_ready reaches takes one of two values computed from registered state alone,
+  // and the ready selects between them at the register's input, so that all of its paths are about equally
+  // short and the hold delay that they need costs the longest no more than the shortest.
+  assign move_case = {drain_ready, drain_idle};
+
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      filled_next[ready] = filled_q;
+      if (move_case[ready]) begin
+        filled_next[ready][drain_entry_q] = 2'b00;
+      end
+      if (arrive) begin
+        filled_next[ready][arrive_entry][arrive_half] = 1'b1;
+      end
+      drain_entry_next[ready] = move_case[ready] ? next_entry(drain_entry_q) : drain_entry_q;
+      reserved_next[ready] = reserved_q + {1'b0, read && !read_half_q} - {1'b0, move_case[ready]};
+      for (int slice = 0; slice < SLICES; slice++) begin
+        shown_next[ready][slice] = move_case[ready] ? {shown_q[slice][1:0], shown_q[slice][2]} : shown_q[slice];
+      end
+      valid_next[ready] = move_case[ready] || (lsu_st_valid && !ready[0]);
+      moved_next[ready] = move_case[ready] ? moved_q + 3'd1 : moved_q;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       filled_q <= '0;
     end else begin
-      if (move) begin
-        filled_q[drain_entry_q] <= 2'b00;
-      end
-      if (arrive) begin
-        filled_q[arrive_entry][arrive_half] <= 1'b1;
-      end
+      filled_q <= filled_next[lsu_st_ready];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_entry_q <= 2'd0;
+    end else if (read && read_half_q) begin
+      fill_entry_q <= next_entry(fill_entry_q);
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
       drain_entry_q <= 2'd0;
       reserved_q <= 2'd0;
     end else begin
-      if (read && read_half_q) begin
-        fill_entry_q <= next_entry(fill_entry_q);
-      end
-      if (move) begin
-        drain_entry_q <= next_entry(drain_entry_q);
-      end
-      reserved_q <= reserved_q + {1'b0, read && !read_half_q} - {1'b0, move};
+      drain_entry_q <= drain_entry_next[lsu_st_ready];
+      reserved_q <= reserved_next[lsu_st_ready];
     end
   end
 
@@ -176,7 +205,7 @@ module vrf_store_engine_late #(
   logic stalled_q;
   logic turn_late_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       stalled_q <= 1'b0;
       turn_late_q <= 1'b0;
@@ -186,12 +215,14 @@ module vrf_store_engine_late #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
       if (reset) begin
         shown_q[slice] <= 3'b100;
-      end else if ((move && !stalled_q) || turn_late_q) begin
+      end else if (turn_late_q) begin
         shown_q[slice] <= {shown_q[slice][1:0], shown_q[slice][2]};
+      end else if (!(move && stalled_q)) begin
+        shown_q[slice] <= shown_next[lsu_st_ready][slice];
       end
     end
   end
@@ -209,27 +240,25 @@ module vrf_store_engine_late #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset || reset_request) begin
       lsu_st_valid <= 1'b0;
-    end else if (move) begin
-      lsu_st_valid <= 1'b1;
-    end else if (port_take) begin
-      lsu_st_valid <= 1'b0;
+    end else begin
+      lsu_st_valid <= valid_next[lsu_st_ready];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
-      port_last_q <= 1'b0;
       moved_q <= 3'd0;
-    end else if (move) begin
-      port_last_q <= moved_q == 3'd7;
-      moved_q <= moved_q + 3'd1;
+    end else begin
+      moved_q <= moved_next[lsu_st_ready];
     end
   end
 
-  assign finish = port_take && port_last_q;
+  // The count of moves wraps to zero at the eighth, so a valid port holds the store's last beat exactly when
+  // the count is zero.
+  assign finish = port_take && moved_q == 3'd0;
 
   // Each check starts a clock after its attempt, so that it is disabled by the reset
   // register before it can judge a random power-up state.
