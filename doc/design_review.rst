@@ -616,7 +616,7 @@ No bench run, layout or sign-off check was run.
    * - M1
      - A ring of entries whose select comes from one registered pointer through a buffer tree to 256 selects puts several gates after the register, against the rule that every port is registered, and leaves the select no budget, as in run C of release 1.4.
      - high
-     - In place since fad8ef6. The pointer has one copy per slice of 16 bits, and the interface allows an output from registers through one gate. The output path has 1000 - 590 - 35 = 375 ps at 1.0 GHz, less the port skew. In the final netlist at e68eae3 all 48 pointer flops are present and every bit of ``lsu_st_data`` is a flop's output inverter, with a buffer on some pointer bits, one AO222 and a port buffer. Since a347af5 the pointer copies and ``lsu_st_valid`` are clocked from ``u_store_control_gate``, 35 ps (derivative 20 ps) ahead of the spine's mean, so that lead now counts in the port skew. Open until the release 1.8 sign-off is recorded.
+     - In place since fad8ef6. The pointer has one copy per slice of 16 bits, and the interface allows an output from registers through one gate. The output path has 1000 - 590 - 35 = 375 ps at 1.0 GHz, less the port skew. In the final netlist at e68eae3 all 48 pointer flops are present and every bit of ``lsu_st_data`` is a flop's output inverter, with a buffer on some pointer bits, one AO222 and a port buffer. Since a347af5 the pointer copies and ``lsu_st_valid`` are clocked from ``u_store_control_gate``, 35 ps ahead of the spine's mean in the 32-register top (at the mean in the derivative, whose gate's delay cell overshoots its 20 ps target), so that lead now counts in the port skew. Open until the release 1.8 sign-off is recorded.
      - sign-off's setup and port-skew items of both 1.0 GHz tops, and the output class of ``make timing-classes``; none yet recorded for release 1.8
    * - M2
      - ``lsu_st_ready`` still reached a load enable through the store's finish: the finish enabled the completion's 8-bit finished tag, and synthesis gates groups of four bits or more on its own.
@@ -636,8 +636,8 @@ No bench run, layout or sign-off check was run.
    * - N1
      - The derivative's port margins run the other way from the documents. Hold repair lowers each minimum input delay by its margin, so ``lsu_st_ready -6`` gives the ready a delay of +6 ps and a flat target of 10 - 6 = 4 ps, and ``lsu_ld_ 2`` gives the load port 12 ps. The derivative's settings, the plan and the run record give 16 and 8 ps. The 32-register top reads the same way as the code (load port 13 - 3 = 10 ps). The trim then takes cells out on the ready's paths down to 10 + 3 - 6 = 7 ps of flat hold, below the +10 ps of M3.
      - medium
-     - The settings' comment, the plan and run record Store port of release 1.8 now give 4 and 12 ps. The margins were left as set, because a change of sign needs the derivative's top laid out again; that layout meets the +10 ps on the ready's paths by its own figures (14.0 ps in the flow at ca227a8), which its settings do not guarantee. Open.
-     - the flat hold of the ready's paths in ``make check-flat_timing`` and ``make timing-classes`` at the derivative's sign-off; nothing checks the repair target against the documents
+     - The derivative's margin for ``lsu_st_ready`` is now +3, which repairs it to 13 ps of flat hold as in the 32-register top, and its settings, the plan and run record Store port of release 1.8 state the targets as set (13 ps for the ready, 12 ps for the load port). A layout with -6 had left 4.8 ps on the ready's paths, and one with +6 left 23.8 ps of setup in the flow.
+     - the flat hold of the ready's paths in ``make check-flat_timing`` at the derivative's sign-off; nothing checks the repair target against the documents
    * - N2
      - Run record Store port proof of the three-entry engine still gives its results at 227d800. It states that both engines take their clock from one gate, and that ``port_last_q`` is equal in both engines, which the current engine no longer has. Its Model and lemma tables therefore no longer describe the harness that the check runs.
      - medium

@@ -1199,13 +1199,13 @@ The completion's store tag register loads ``store_tag`` at every edge, because t
 
 Each of those registers takes one of two next states, computed from registered state for a stalled and for a ready port, and the ready selects between them.
 Synthesis takes ``lsu_st_ready`` 260 ps, ``lsu_ld_valid`` 230 ps and ``rst_n`` 200 ps later than their budgets, from constraints that it alone reads, so that it keeps them near the registers: the registers behind them are clocked ahead of the port reference at SS, and their hold delay costs as much again, which synthesis cannot see.
-The registers that the ready reaches have a clock gate of their own (``u_store_control_gate``) on the store engine's enable, hung ahead of the spine's mean like the load engine's (section The south band in the clock schedule); it reaches about 20 ps of lead.
+The registers that the ready reaches have a clock gate of their own (``u_store_control_gate``) on the store engine's enable, hung ahead of the spine's mean like the load engine's (section The south band in the clock schedule), with a lead of 35 ps in the 32-register top (its 62 registers at 454.7 ps against the spine's 489.4 ps at SS). The derivative asks for 20 ps, but the delay cell that the tree stage adds in front of the gate overshoots and leaves its registers at the spine's mean (508.5 against 507.9 ps).
 
 Hold at FF against the flat reference sets the floor of each path and setup at SS against the top's reference its ceiling, and the two references lie about 30 ps apart at SS and 10 ps at FF.
 Each picosecond of hold delay at FF costs two to three at SS, so the delay goes where it is needed and no further:
 
 - hold repair leaves alone the nets of the fan-out of ``lsu_st_ready``, ``lsu_ld_valid`` and ``rst_n`` that lead to more than one register, so that the delay goes on each register's own branch;
-- the flat reference gives each port its own repair margin, and a line of the constraints whose ports take different margins is split (``lsu_st_ready`` is repaired to the general margin of 13 ps of flat hold in the 32-register top and to 4 ps in the derivative, the load port to 10 ps and 12 ps);
+- the flat reference gives each port its own repair margin, and a line of the constraints whose ports take different margins is split (``lsu_st_ready`` is repaired to 13 ps of flat hold in both tops, the load port to 10 ps in the 32-register top and 12 ps in the derivative);
 - the eco stage takes out each hold cell on the paths of those ports whose worst hold slack through it, in the functional mode against the flat reference and in the shift mode, stays above the hold margin by the cell's own delay and 3 ps, one cell for each register in a round, and routes the nets that it joined again.
 
 Three forms were laid out for the 1.0 GHz grade.

@@ -52,15 +52,23 @@ proc mean_arrival {pins} {
 
 # delay ahead of a tree until its registers' mean arrival reaches the lanes'
 # Each cell goes between the tree's source and the cell before it. The loop stops within 10 ps of the target,
-# about half the delay of one cell.
+# about half the delay of one cell, and a last cell that takes the mean further past the target than it stood
+# short comes out again: the 1.8 spine ended 13.1 ps late, which took the flat skew over its limit.
 proc delay_tree {name pins load_pins location target} {
   set count 0
   set mean [mean_arrival $pins]
   while {$count < 40 && $target - $mean > 10.0} {
+    set short [expr {$target - $mean}]
     set cell [insert_buffer -buffer_cell $::delay_cell -load_pins $load_pins -location $location \
       -buffer_name ${name}_delay -net_name ${name}_delayed]
     estimate_parasitics -placement
     set mean [mean_arrival $pins]
+    if {$mean - $target > $short} {
+      remove_buffers [get_cells [get_full_name $cell]]
+      estimate_parasitics -placement
+      set mean [mean_arrival $pins]
+      break
+    }
     set load_pins [get_pins [get_full_name $cell]/A]
     incr count
   }

@@ -32,10 +32,11 @@ set input_hold_margins {clk_outside -5 axi_outside 10}
 # The load engine's control registers (taken_q) came 51.8 ps ahead of the port registers' mean at SS with the
 # 32-register top's lead of 35 ps, over the 50 ps limit of 1.0 GHz.
 # The store engine's control gate takes the same lead. Each margin lowers the port's minimum input delay, so
-# lsu_st_ready is repaired to 10 - 6 = 4 ps of flat hold and the load port to 12 ps; the ready's paths came out
-# at 14 ps and more in the 1.8 layout, where a margin of -3 had left 6.2 ps.
+# lsu_st_ready is repaired to 10 + 3 = 13 ps of flat hold, as in the 32-register top, and the load port to
+# 10 - 2 = 12 ps. A margin of -6 left the ready's paths 4.8 ps of flat hold, and one of +6 left the store's
+# control registers 23.8 ps of setup at 1.0 GHz in the flow's view.
 set early_gates {u_spine.u_load_gate.u_icg 20 u_spine.u_store_control_gate.u_icg 20}
-set input_hold_port_margins {lsu_ld_ 2 lsu_st_ready -6}
+set input_hold_port_margins {lsu_ld_ 2 lsu_st_ready 3}
 set eco_hold_pins {}
 
 # bumps
