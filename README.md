@@ -79,6 +79,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make derive-pins` | the derivative's pin tables, drawn from the 32-register block's |
 | `make hold-buffer-classes` | the hold buffers of the lane and the top by the endpoint class that they serve |
 | `make timing-classes` | flat setup at SS and hold at FF by class of path, at both grades, from the sign-off runs' netlists and parasitics |
+| `make check-store-port-proof` | the unbounded proof that the store engine equals release 1.7's at its ports from a reset, with a cover for each input rule and a late copy of the engine that the same proof must refuse (run record Store port proof of the three-entry engine) |
 | `make check-mutant-proofs` | formal proofs on a sign-off run's mutated model that the derivative top's surviving mutants change no port, with a caught mutant as control and reach goals for the input rules |
 | `make check-adder_level2-test`, `make check-adder_level2-cells`, `make check-adder_level2-proof` | the bench with the adder's second-level term cleared at each position from 2 to 18, or in one cell at a time, and the proof that the term at position 2 changes nothing |
 | `make mutant-terms` | the adder terms and gate pins that the mutant record's mutants change, read from the mutated models of the sign-off runs |
