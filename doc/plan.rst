@@ -1161,7 +1161,7 @@ Assertions ``shown_entry_kept`` and ``shown_copies_equal`` check both in every r
 ``lsu_st_data`` then leaves the block from registers through one gate, which the interface allows (Dittany-VRF interface, Ports).
 Its budget at 1.0 GHz is 1000 - 590 - 35 = 375 ps for clock to output, the AO222, the port buffer and the wire, less the port skew.
 
-.. list-table:: Registers that ``lsu_st_ready`` reaches, worst setup slack at 1.0 GHz (ps); placement with ideal clocks, final with the built tree and extracted wires, both from the top's port reference (run record Store port of release 1.8)
+.. list-table:: Registers that ``lsu_st_ready`` reaches, worst setup slack at 1.0 GHz (ps); placement with ideal clocks, final with the built tree and extracted wires, both from the top's port reference, layouts of commit 364a72b (run record Store port of release 1.8)
    :header-rows: 1
 
    * - registers
@@ -1171,27 +1171,27 @@ Its budget at 1.0 GHz is 1000 - 590 - 35 = 375 ps for clock to output, the AO222
    * - pointer copies ``shown_q``
      - 48
      - 93.3 / 119.3
-     - 57.9 / 43.5
+     - 61.2 / 38.9
    * - ``filled_q``
      - 6
      - 151.2 / 104.8
-     - 48.0 / 43.9
+     - 50.5 / 57.7
    * - ``moved_q``
      - 3
      - 120.5 / 82.4
-     - 51.4 / 52.6
+     - 70.3 / 54.8
    * - ``drain_entry_q``, ``reserved_q``
      - 4
      - 139.7 / 130.0
-     - 61.2 / 47.6
+     - 65.3 / 62.9
    * - ``lsu_st_valid``
      - 1
      - 236.2 / 242.6
-     - 80.3 / 104.9
+     - 114.9 / 93.6
    * - ``store_busy`` (scoreboard), ``finished_q[3]`` (completion)
      - 2
      - 98.3 / 100.0
-     - 76.1 / 70.7
+     - 77.0 / 77.0
 
 These are D pins alone.
 The store's finish (``finish = port_take && moved_q == 0``, since the move count wraps to zero at a store's eighth beat) sets ``store_busy`` free and enters the completion queue at the edge of the last take, as before.

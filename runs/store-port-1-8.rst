@@ -59,9 +59,20 @@ Changes
      - +19.9 / +19.7
      - +25.8 / +27.6
    * - ca227a8
-     - the finish from the wrapped move count, so ``port_last_q`` goes; the derivative's control gate with a 20 ps lead and a port margin of -6 ps for the ready, which sets its repair target to 4 ps of flat hold (the settings' comment first said 16 ps)
-     - +47.0 / see Sign-off runs of release 1.8
-     - +42.9 / see Sign-off runs of release 1.8
+     - the finish from the wrapped move count, so ``port_last_q`` goes; the derivative's control gate asked for a 20 ps lead, and a port margin of -6 ps for the ready, which sets its repair target to 4 ps of flat hold
+     - +47.0 / +45.9 (whole run on main's build), but flat ``clk`` skew 108.2 ps against the limit of 100 ps
+     - +42.9 / not run
+   * - (trials, not committed)
+     - the derivative's margin for the ready at +6, 0 and +3 ps
+     - 
+     - +23.8, +57.5, +37.9 in the flow, with 13.9, 8.3 and 12.1 ps of flat hold on the ready's paths; +3 was kept
+   * - 364a72b
+     - a last spine delay cell that overshoots the target by more than the mean stood short comes out again; the derivative's margin for the ready at +3 ps (13 ps of flat hold)
+     - +52.7 / +55.2
+     - +37.9 / +42.0
+
+In the 32-register top of ca227a8 the spine's delay chain ended 13.1 ps past the lanes' mean, after a fifth cell that the loop added 10.7 ps short of it, and the spine's registers behind inferred gates came last at 551.3 ps, against the banks' read clocks at 443.1 ps.
+With the fifth cell out, the spine's mean lies 11.3 ps short of the lanes', and the flat skew estimate from the flow's own extraction falls to 89.9 ps.
 
 Raising the synthesis delay of ``lsu_st_ready`` to 900 ps gave +33.9 ps in the flow at the 32-register top and -0.6 ps at the derivative's, where one register's hold and setup could no longer both be met, and 850 ps was kept.
 Sixteen copies of the pointer were kept against four, which moved the thinnest path to the dispatch port (+2.9 ps in the flow) through the layout's changes elsewhere.
@@ -69,7 +80,7 @@ Sixteen copies of the pointer were kept against four, which moved the thinnest p
 What the ready reaches
 ----------------------
 
-.. list-table:: Pins that ``lsu_st_ready`` reaches (all D pins), worst and best slack over each group in ps: setup at placement (ideal clocks), setup and hold after the eco stage (built tree, extracted wires), all against the top's port reference, layouts of commit ca227a8
+.. list-table:: Pins that ``lsu_st_ready`` reaches (all D pins), worst and best slack over each group in ps: setup at placement (ideal clocks), setup at SS and hold at FF after the eco stage (built tree, extracted wires), all against the top's own port reference, layouts of commit 364a72b
    :header-rows: 1
 
    * - registers
@@ -83,64 +94,64 @@ What the ready reaches
    * - ``u_store.shown_q``
      - 48
      - +93.3 to +153.5
-     - +57.9 to +81.6
-     - +34.7 to +50.9
+     - +61.2 to +88.9
+     - +30.4 to +51.5
      - +119.3 to +172.4
-     - +43.5 to +77.6
-     - +20.7 to +44.3
+     - +38.9 to +83.5
+     - +19.6 to +38.8
    * - ``u_scoreboard.store_busy``
      - 1
      - +98.3
-     - +85.6
-     - +54.9
+     - +77.0
+     - +55.5
      - +100.0
-     - +70.7
-     - +63.5
+     - +77.0
+     - +54.6
    * - ``u_completion.finished_q``
      - 1
      - +111.5
-     - +76.1
-     - +52.7
+     - +82.8
+     - +43.7
      - +136.0
-     - +90.4
-     - +46.7
+     - +112.5
+     - +39.8
    * - ``u_store.moved_q``
      - 3
      - +120.5 to +176.8
-     - +51.4 to +65.6
-     - +37.9 to +45.9
+     - +70.3 to +82.5
+     - +33.7 to +41.7
      - +82.4 to +137.6
-     - +52.6 to +67.1
-     - +24.4 to +36.1
+     - +54.8 to +84.4
+     - +22.7 to +24.6
    * - ``u_store.drain_entry_q``
      - 2
      - +139.7 to +140.3
-     - +62.6 to +62.7
-     - +36.8 to +36.9
+     - +77.2 to +77.4
+     - +35.8 to +35.9
      - +138.4 to +145.3
-     - +47.6 to +48.2
-     - +28.2 to +28.8
+     - +67.9 to +68.0
+     - +27.6 to +28.1
    * - ``u_store.reserved_q``
      - 2
      - +149.2 to +169.9
-     - +61.2 to +69.8
-     - +33.9 to +40.8
+     - +65.3 to +81.5
+     - +36.3 to +47.7
      - +130.0 to +137.9
-     - +62.9 to +63.0
-     - +33.8 to +33.8
+     - +62.9 to +83.5
+     - +25.1 to +30.5
    * - ``u_store.filled_q``
      - 6
      - +151.2 to +206.3
-     - +48.0 to +73.8
-     - +30.4 to +48.6
+     - +50.5 to +81.9
+     - +31.8 to +48.7
      - +104.8 to +136.5
-     - +43.9 to +56.8
-     - +23.0 to +44.7
+     - +57.7 to +68.5
+     - +24.5 to +41.3
    * - ``u_store.lsu_st_valid``
      - 1
      - +236.2
-     - +80.3
-     - +38.4
+     - +114.9
+     - +29.0
      - +242.6
-     - +104.9
-     - +22.0
+     - +93.6
+     - +29.9
