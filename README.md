@@ -11,6 +11,15 @@ The first two pictures are the 32-register top, the last two the derivative's to
 
 ## Status
 
+Release 1.8 is in progress at commit 364a72b, and release 1.7 remains the released design until the sequence below has passed at one commit.
+Release 1.8 restructures the store port for margin at 1.0 GHz, with the function, the outlines, the pin tables and every limit of release 1.7, and the bench of release 1.7 locked.
+The store engine keeps its beats in three entries and shows the entry of the beat moved last through one AND-OR gate per bit, so `lsu_st_ready` reaches 64 D pins and no clock gate, and no kit cell other than the clock-gate wrapper's latch is instantiated in the RTL (the Dittany-VRF plan, section The store port of release 1.8).
+An unbounded proof shows the store engine equal to release 1.7's at its ports from a reset (`make check-store-port-proof`).
+The functional modes time only the hold of the scan ports, which carry no data there (the Dittany-VRF interface, section Scan), and row K1 of the design review closes.
+On the layouts of 364a72b the 1.0 GHz tops give +55.2 ps (32 registers) and +42.0 ps (64 registers) of setup in the sign-off command's `--only slack,clocks,electrical` runs, against +17.4 and +14.4 ps in release 1.7.
+A clean checkout of 364a72b with an empty build folder runs `make signoff`, `make handoff` for both blocks, `make release` and `make digests`; until that sequence has passed, no configuration of release 1.8 is signed off, and the table below gives release 1.7.
+The design review's rows M1 to M4 and N1 to N11 give the faults found in release 1.8 and what covers them.
+
 Release 1.7 closes every handshake port of a clock domain at the edge at which its reset is first sampled low (edge A), so that no port takes a transfer while the logic behind it is in reset, and it closes the bench's open items of release 1.6, with the outlines, the pin tables, the flow and every limit of release 1.6 (the Dittany-VRF release notes).
 The reset logic is stated in the Dittany-VRF interface (section Resets) and the Dittany-VRF plan (section Reset distribution), and rows K5 and L1 to L10 of the design review give the faults and the tests that cover them.
 
