@@ -661,7 +661,7 @@ No bench run, layout or sign-off check was run.
    * - N6
      - Row K1 is not closed by the scan exceptions. The exceptions themselves are sound. The setup false path from ``scan_in`` holds because every scan flop takes its functional input with ``scan_en`` at 0, which the equivalence checks with ``scan_en`` held at 0 support (not run here). The one to ``scan_out`` rests on the interface's rule that the outside does not capture it, which no check of the block can show. The hold lines are kept at a minimum of 0. Yet the integration notes still give the lane's scan pins the link pins' budget of 570 ps and quote functional setup slack on them (+138.1 / +50.1 ps, from release 1.4), which neither level now times.
      - medium
-     - The integration notes now state it and give the lane scan pins their budgets in each mode and grade, with the slack from the hand-off reports of the layouts of ca227a8 (commit 25b05ca), and the functional setup figures are gone. K1 closes with this row.
+     - The integration notes now state it and give the lane scan pins their budgets in each mode and grade, with the slack from the hand-off reports of the layouts of 364a72b, and the functional setup figures are gone. K1 closes with this row.
      - the hand-off's ``budgets.rpt``, ``budgets_1ghz.rpt`` and ``budgets_shift.rpt``
    * - N7
      - The lane views keep the scan pins' setup arcs only because a pattern on the text of the constraint line drops the false paths. The views of the run under way have ``setup_rising`` and ``hold_rising`` on ``scan_in[0]``, but no check of the top was found that fails if a view loses them, because flat timing times the chains flat.

@@ -401,7 +401,7 @@ The scan pins come from the block's scan ports through buffers and not from spin
 
 In the top the lane scan pins meet these budgets with room in every placement.
 
-.. list-table:: Worst slack at the lane scan pins in the top, extracted wires (ps; layouts of commit ca227a8, hand-off budget reports)
+.. list-table:: Worst slack at the lane scan pins in the top, extracted wires (ps; layouts of commit 364a72b, hand-off budget reports)
    :header-rows: 1
 
    * - mode
@@ -411,14 +411,14 @@ In the top the lane scan pins meet these budgets with room in every placement.
      - hold at FF
    * - functional, both grades
      - untimed
-     - +51.6
+     - +52.9
      - untimed
-     - +67.2
+     - +68.3
    * - shift
-     - +7282.2
-     - +51.6
-     - +7198.4
-     - +67.2
+     - +7269.5
+     - +52.9
+     - +7206.0
+     - +68.3
 
 The lane views at the top bear this out in every placement.
 At SS the worst setup slack into a lane's ``ctl_*`` and ``dn_data`` pins is +642.7 ps (+466.7 ps at 1.0 GHz), into ``clk_en`` and ``rst_n`` +367.0 ps (+191.0 ps), and out of ``up_data`` +467.3 ps (+291.3 ps).
