@@ -708,3 +708,43 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - not run
      - not measured
      - store-port-proof.rst
+   * - 70
+     - ``dittany_vrf``, 1.0 GHz, in a checkout of its own
+     - store port register behind 16 clock gates at the leaves, enable written as logic, on the lanes and constraints of release 1.7: ``--only slack`` fails at the gates' enables
+     - -6.3
+     - 14 endpoints
+     - +13.0 (FF)
+     - 0
+     - not checked
+     - not measured
+     - store-port-1-8.rst
+   * - 71
+     - both tops, 1.0 GHz
+     - three entries and pointer copies at fad8ef6 to the changes of 364a72b, each laid out and read at the flow's timing, some with ``--only slack,clocks,electrical``
+     - +4.8 / +8.4 at fad8ef6 to +55.2 / +42.0 at 364a72b
+     - 0
+     - see the record
+     - 0
+     - not checked
+     - 2,751, 2,910 at 364a72b
+     - store-port-1-8.rst
+   * - 72
+     - all four levels, both grades
+     - functional setup of the scan ports and pins taken out, hold kept; the tops' crossing check lists ``scan_in`` into the lanes' scan pins
+     - as run 73
+     - 0
+     - as run 73
+     - 0
+     - 0 router, 0 drc
+     - as run 73
+     - scan-ports-1-8.rst
+   * - 73
+     - all four levels, both grades
+     - a clean checkout of 364a72b: ``make signoff`` (SIGNOFF PASS in all eight configurations with ``--record``, every own check of both blocks at both grades), both hand-offs, ``make release`` and ``make digests``
+     - +105.2, +55.2, +96.3, +42.0 (1.0 GHz); flat +53.3, +45.1
+     - 0
+     - +12.2, +7.5, +18.2, +10.7 (FF); flat +0.3, +8.0 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 3,281, 2,751, 3,330, 2,910
+     - signoff-release-1-8.rst
