@@ -33,9 +33,195 @@ Every release is rebuilt from its own commit, with an empty build folder, by the
    * - 1.7
      - 3abaf1c
      - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
+   * - 1.8
+     - 364a72b
+     - ``make signoff``, ``make handoff``, ``make release``, ``make digests``
 
 A checkout of an earlier commit needs the installed tools of its own tools/README.rst.
 Releases 1.0 to 1.3 are built for 850 MHz alone.
+
+Release 1.8
+-----------
+
+Release 1.8 restructures the store port for margin at 1.0 GHz and takes the store engine's kit cell out of the RTL (Dittany-VRF plan, section The store port of release 1.8).
+The store engine keeps its beats in three entries and shows the entry of the beat moved last through one AND-OR gate per bit, so ``lsu_st_ready`` reaches 64 D pins and no clock gate, and an unbounded proof shows the engine equal to release 1.7's at its ports from a reset.
+The functional modes time only the hold of the scan ports, which carry no data there (Dittany-VRF interface, section Scan), and row K1 of the design review closes.
+The function, the outlines, the pin tables and every limit are those of release 1.7, and the bench of release 1.7 is locked.
+A clean checkout of commit 364a72b with an empty build folder ran ``make signoff``, ``make handoff`` for both blocks, ``make release`` and ``make digests`` in one sequence (run record Sign-off runs of release 1.8).
+The release runs of all eight configurations at 364a72b give SIGNOFF PASS at the release bars, the record check included, so release 1.8 replaces release 1.7.
+The sequence took from 11:52 to 14:49.
+
+Digests of release 1.8
+^^^^^^^^^^^^^^^^^^^^^^
+
+Content digests of the final layouts from ``make digests`` in that checkout, time stamps left out.
+
+::
+
+    1dd31d2ec2aefc07bc27d83475bd35d9a96c5b391f6b1f09340b939c52cafb24  build/vrf_lane/final.def
+    878fdd4c9e59574e319498647e529f7ceb6bc2e08c784b64e65f655b4bfd9a05  build/vrf_lane/final.gds
+    eff2a012195d054a799d215ec54a4fcd234f322bfc84ca4279f5fe8f8ea68d06  build/dittany_vrf/final.def
+    efe1151f953d6fa81109b1503075f89f2e2143a7d06f58910c3684a69d61822f  build/dittany_vrf/final.gds
+    772b9e1b4ff7c18a39c1274934129d9e27002685046ba39e5fa312648679f884  build/vrf_lane_r64/final.def
+    8065b18c4d85f4e707cc6b88d5921dbec349aac1e2e8340a36b31aac5e180eaa  build/vrf_lane_r64/final.gds
+    7a3ba3b9ec1179396a25981ba1cb63eb1d02c102fd6f836f5fd1c5f7df6dd36d  build/dittany_vrf_r64/final.def
+    5ae3f8851423ba911060c52c901b1897aa960b005e8bb6c802459e4633ba6822  build/dittany_vrf_r64/final.gds
+
+Changes
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+   * - the store engine keeps its beats in three entries taken in turn, and ``lsu_st_data`` shows the entry of the beat moved last through one AO222 per bit, selected by a one-hot pointer kept in 16 copies; the store port register, its clock gate and the kit AO21 cell go
+     - ``lsu_st_ready`` reaches 64 D pins and no clock gate (Dittany-VRF plan, section The store port of release 1.8; rows M1 and M2 of the design review)
+   * - every register that ``lsu_st_ready`` reaches takes one of two next states selected by the ready, on a clock gate of its own (``u_store_control_gate``), and the store's finish takes the wrapped move count
+     - the ready enters those registers at their last gates, and one register fewer depends on it (run record Store port of release 1.8)
+   * - the completion's store tag register loads at every edge
+     - the finish enables no register, so synthesis can put no gate behind it (row M2)
+   * - synthesis takes ``lsu_st_ready``, ``lsu_ld_valid`` and ``rst_n`` later than their budgets, from constraints that it alone reads
+     - it keeps those inputs near their registers, where the layout's clock lead and hold delay would otherwise cost setup
+   * - hold repair leaves the shared trunks of those ports alone, each port takes its own repair margin, and the eco stage takes out hold cells on their paths that the extracted wires show are not needed, in both modes
+     - hold delay on the ports' short paths goes on each register's own branch, and no further than needed (row M3)
+   * - a last spine delay cell that overshoots the lanes' mean by more than it stood short comes out again
+     - the spine ended 13.1 ps late on one layout, and flat ``clk`` skew reached 108.2 ps
+   * - the 32-register top's ``scan_en`` port buffer drives one buffer among the branches, as the derivative's since 1.7
+     - 0.327 ns of slew at one branch buffer (limit 0.32 ns) on a 1.8 layout
+   * - the functional modes of both levels time only the hold of the scan ports and pins, and the tops list the crossing from ``scan_in`` into the lanes' scan pins
+     - the scan ports carry no data in the functional mode (Dittany-VRF interface, section Scan); row K1 closes (run record Scan ports in the functional mode)
+   * - ``lsu_st_ready``'s minimum input delay shares the load port's line in both functional constraints, and the flat reference gives each port of a line its own repair margin
+     - the review of release 1.7 asked for the merge
+   * - ``make check-store-port-proof``: an unbounded proof that the store engine equals release 1.7's at its ports from a reset
+     - row M4 (run record Store port proof of the three-entry engine)
+   * - the hand-off adds ``budgets_shift.rpt``, the lane pins' slack in the shift mode
+     - the integration notes give the lane's scan pins their own budgets in each mode (row N6)
+
+Against release 1.7
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Sign-off runs of 364a72b and of 3abaf1c (1.7), and own checks in the same sequences; 850 MHz / 1.0 GHz where they differ
+   :header-rows: 1
+
+   * - item
+     - 32-register block, 1.7
+     - 32-register block, 1.8
+     - derivative, 1.7
+     - derivative, 1.8
+   * - lane setup at SS
+     - +184.3 / +108.3 ps
+     - +181.2 / +105.2 ps
+     - +183.7 / +94.5 ps
+     - +183.0 / +96.3 ps
+   * - lane hold at SS, TT, FF
+     - +42.3, +25.3, +12.7 ps
+     - +43.2, +25.5, +12.2 ps
+     - +53.7, +32.3, +18.1 ps
+     - +52.8, +31.9, +18.2 ps
+   * - top setup at SS
+     - +117.1 / +17.4 ps
+     - +190.0 / +55.2 ps
+     - +102.4 / +14.4 ps
+     - +179.2 / +42.0 ps
+   * - top setup at TT, FF at 1.0 GHz
+     - +130.3, +185.9 ps
+     - +153.3, +201.2 ps
+     - +126.5, +184.7 ps
+     - +145.8, +197.4 ps
+   * - top hold at SS, TT, FF
+     - +36.6, +24.6, +12.6 ps
+     - +37.9, +19.7, +7.5 ps
+     - +35.0, +19.8, +11.3 ps
+     - +37.2, +22.4, +10.7 ps
+   * - flat setup at SS
+     - +117.8 / +29.8 ps (at ``scan_out[7]``)
+     - +185.3 / +53.3 ps
+     - +111.9 / +23.9 ps (from ``scan_in[0]``)
+     - +178.6 / +45.1 ps
+   * - flat hold at SS, FF
+     - +10.4, +5.8 ps
+     - +31.9, +0.3 ps (``lsu_ld_data[249]``)
+     - +18.3, +5.0 ps
+     - +31.8, +8.0 ps
+   * - flat ``clk`` skew, insertion at SS
+     - 95.5 ps, 433.9 to 529.5 ps
+     - 88.7 ps, 444.2 to 532.9 ps
+     - 85.2 ps, 463.8 to 549.0 ps
+     - 80.7 ps, 467.8 to 548.5 ps
+   * - top ``clk`` skew, mean insertion, port skew
+     - 29.1, 484.1, 21.0 ps
+     - 42.6, 476.8, 31.5 ps
+     - 37.4, 489.9, 18.0 ps
+     - 36.7, 496.1, 22.9 ps
+   * - tap arrival spread at SS
+     - 0.6 ps
+     - 0.6 ps
+     - 2.0 ps
+     - 0.6 ps
+   * - hold buffers, lane and top
+     - 1.1%, 4.4%
+     - 1.1%, 3.0%
+     - 1.5%, 3.3%
+     - 1.4%, 2.3%
+   * - SLVT share, lane and top
+     - 0.1%, 5.2%
+     - 0.0%, 4.1%
+     - 0.1%, 6.7%
+     - 0.0%, 2.4%
+   * - lane power on the workload
+     - 10.98 / 12.83 mW
+     - 10.99 / 12.84 mW
+     - 14.97 / 17.52 mW
+     - 14.96 / 17.50 mW
+   * - top power on the workload
+     - 48.65 / 56.86 mW
+     - 49.02 / 57.30 mW (+0.8%)
+     - 65.34 / 76.49 mW
+     - 65.18 / 76.31 mW
+   * - idle power of full load
+     - 2.2%
+     - 1.7%
+     - 2.4%
+     - 1.7%
+   * - static IR drop, top
+     - 0.86% / 1.00%
+     - 0.86% / 1.00%
+     - 1.43% / 1.68%
+     - 1.43% / 1.67%
+   * - top cells, cell area
+     - 20,090, 2,683.0 um2
+     - 19,742, 2,750.7 um2
+     - 20,139, 2,774.8 um2
+     - 20,788, 2,909.8 um2
+   * - lane cells, cell area
+     - 18,553, 3,278.5 um2
+     - 18,526, 3,281.3 um2
+     - 19,126, 3,339.7 um2
+     - 19,076, 3,329.7 um2
+   * - mutants caught, lane and top, all and control
+     - 30/18, 28/17
+     - 30/18, 28/17
+     - 30/16, 26/20
+     - 30/16, 26/20
+
+The lanes were laid out again, because the scan pins' functional constraints changed, and their figures moved by at most 3.1 ps.
+The store port's control registers are clocked 35 ps ahead of the spine's mean in the 32-register top, which with the three entries raised its port skew from 21.0 to 31.5 ps of the 50 ps limit at 1.0 GHz.
+The 32-register top's cell area grew by 2.5% and the derivative's by 4.9%, from the third beat entry and its AND-OR gates, less the port register and its gate.
+
+Open, or noticed and left alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Flat hold at FF of the 32-register block fell to +0.3 ps on ``lsu_ld_data``, below release 1.7's floor of +5.0 ps for every class of path other than the store port's. Its repair target was lowered from 13 to 10 ps of flat hold for the load port's setup, which the final layout does not need (+55.2 ps at 1.0 GHz). The limit is met; the target is missed, and raising the target again needs the top laid out and signed off again.
+- Flat hold at FF on the store port's own paths is +23.2 ps (32 registers) and +12.1 ps (derivative) in the flow's flat reference on its extracted wires, above the +10 ps aimed at. ``make timing-classes`` puts ``lsu_st_ready`` and the load port in one class (``lsu_in``, +0.3 and +10.3 ps at FF), so the flat check gives no figure for the store port alone.
+- ``make timing-classes``, run in the release checkout after the sequence, fails its setup items because the class ``scan_in`` has no timed path in the functional mode any more, which is what release 1.8 intends; the script still expects one, and the other classes are given (``lsu_in`` +53.3 and ``lsu_out`` +69.3 ps of flat setup at 1.0 GHz in the 32-register block).
+- Each release run, and each sign-off of the 1.8 layouts, ran in the sequence at 364a72b. The configurations did not all pass on main's build before it: the lanes and the 32-register top passed there at ca227a8, whose top then failed the flat ``clk`` skew (108.2 ps), and the fix of 364a72b and the derivative's last margin were checked only by ``--only slack,clocks,electrical`` runs before the sequence.
+- The derivative's store control gate asks for a 20 ps lead, but the delay cell that the tree stage puts in front of it overshoots, so its registers sit at the spine's mean.
+- The crossing from ``scan_in`` into the lanes' scan pins is listed with scheme ``other``, taken on its reason and not verified by the sign-off.
+- ``make check-mutant-proofs`` names the survivors of release 1.7's draw. The 1.8 draw of the derivative's top has survivors 1, 7, 13 and 16, the first and last as before and 7 and 13 of the same kinds as 1.7's 6 and 12, and the proofs were not run again.
+- Rows N7 (no check that the lane views keep the scan pins' arcs), N10 (no check counts the pointer copies), N3 (no finish mutant checked beyond the first store) and N4 (the trim's shift mode counts from the top's reference) of the design review stay open.
+- The weaknesses of the reset-edge cases and the mutant proofs listed under release 1.7 stay as they are, because the bench is locked.
+- The 32-register block's workload reaches bank addresses 0 to 47, as in every earlier release.
 
 Release 1.7
 -----------

@@ -4,18 +4,18 @@ dittany_vrf,bench_busy_start_ns,999.6
 dittany_vrf,bench_cycles_per_tile,64
 dittany_vrf,bench_idle_end_ns,3925.49
 dittany_vrf,bench_idle_start_ns,2749.49
-dittany_vrf,cell_area_um2,2682.97
+dittany_vrf,cell_area_um2,2750.74
 dittany_vrf,core_area_um2,43301
 dittany_vrf,die_area_um2,43770.4
-dittany_vrf,excepted_endpoints,0
-dittany_vrf,exceptions,2
-dittany_vrf,hold_slack_ns,0.012555
+dittany_vrf,excepted_endpoints,50
+dittany_vrf,exceptions,4
+dittany_vrf,hold_slack_ns,0.007536
 dittany_vrf,period_ns,1.176
-dittany_vrf,power_mw,48.6535
-dittany_vrf,setup_slack_ns,0.117118
-dittany_vrf,synth_cells,11555
-dittany_vrf,timed_endpoints,15974
-dittany_vrf,wire_length_um,190487
+dittany_vrf,power_mw,49.0236
+dittany_vrf,setup_slack_ns,0.189996
+dittany_vrf,synth_cells,11934
+dittany_vrf,timed_endpoints,16180
+dittany_vrf,wire_length_um,193386
 dittany_vrf_1_3,bench_busy_end_ns,2730.67
 dittany_vrf_1_3,bench_busy_start_ns,999.6
 dittany_vrf_1_3,bench_cycles_per_tile,64
@@ -38,117 +38,117 @@ dittany_vrf_1ghz,bench_busy_start_ns,850
 dittany_vrf_1ghz,bench_cycles_per_tile,64
 dittany_vrf_1ghz,bench_idle_end_ns,3338
 dittany_vrf_1ghz,bench_idle_start_ns,2338
-dittany_vrf_1ghz,cell_area_um2,2682.97
+dittany_vrf_1ghz,cell_area_um2,2750.74
 dittany_vrf_1ghz,core_area_um2,43301
 dittany_vrf_1ghz,die_area_um2,43770.4
-dittany_vrf_1ghz,excepted_endpoints,0
-dittany_vrf_1ghz,exceptions,2
-dittany_vrf_1ghz,hold_slack_ns,0.012555
+dittany_vrf_1ghz,excepted_endpoints,50
+dittany_vrf_1ghz,exceptions,4
+dittany_vrf_1ghz,hold_slack_ns,0.007536
 dittany_vrf_1ghz,period_ns,1
-dittany_vrf_1ghz,power_mw,56.8595
-dittany_vrf_1ghz,setup_slack_ns,0.017442
-dittany_vrf_1ghz,synth_cells,11555
-dittany_vrf_1ghz,timed_endpoints,15974
-dittany_vrf_1ghz,wire_length_um,190487
+dittany_vrf_1ghz,power_mw,57.2951
+dittany_vrf_1ghz,setup_slack_ns,0.055213
+dittany_vrf_1ghz,synth_cells,11934
+dittany_vrf_1ghz,timed_endpoints,16180
+dittany_vrf_1ghz,wire_length_um,193386
 dittany_vrf_r64,bench_busy_end_ns,3671.47
 dittany_vrf_r64,bench_busy_start_ns,1940.4
 dittany_vrf_r64,bench_cycles_per_tile,64
 dittany_vrf_r64,bench_idle_end_ns,4866.29
 dittany_vrf_r64,bench_idle_start_ns,3690.29
-dittany_vrf_r64,cell_area_um2,2774.84
+dittany_vrf_r64,cell_area_um2,2909.83
 dittany_vrf_r64,core_area_um2,46318.3
 dittany_vrf_r64,die_area_um2,46828.4
-dittany_vrf_r64,excepted_endpoints,0
-dittany_vrf_r64,exceptions,2
-dittany_vrf_r64,hold_slack_ns,0.011306
+dittany_vrf_r64,excepted_endpoints,50
+dittany_vrf_r64,exceptions,4
+dittany_vrf_r64,hold_slack_ns,0.010722
 dittany_vrf_r64,period_ns,1.176
-dittany_vrf_r64,power_mw,65.3364
-dittany_vrf_r64,setup_slack_ns,0.10244
-dittany_vrf_r64,synth_cells,12007
-dittany_vrf_r64,timed_endpoints,16336
-dittany_vrf_r64,wire_length_um,220619
+dittany_vrf_r64,power_mw,65.1816
+dittany_vrf_r64,setup_slack_ns,0.179227
+dittany_vrf_r64,synth_cells,12572
+dittany_vrf_r64,timed_endpoints,16542
+dittany_vrf_r64,wire_length_um,229364
 dittany_vrf_r64_1ghz,bench_busy_end_ns,3122
 dittany_vrf_r64_1ghz,bench_busy_start_ns,1650
 dittany_vrf_r64_1ghz,bench_cycles_per_tile,64
 dittany_vrf_r64_1ghz,bench_idle_end_ns,4138
 dittany_vrf_r64_1ghz,bench_idle_start_ns,3138
-dittany_vrf_r64_1ghz,cell_area_um2,2774.84
+dittany_vrf_r64_1ghz,cell_area_um2,2909.83
 dittany_vrf_r64_1ghz,core_area_um2,46318.3
 dittany_vrf_r64_1ghz,die_area_um2,46828.4
-dittany_vrf_r64_1ghz,excepted_endpoints,0
-dittany_vrf_r64_1ghz,exceptions,2
-dittany_vrf_r64_1ghz,hold_slack_ns,0.011306
+dittany_vrf_r64_1ghz,excepted_endpoints,50
+dittany_vrf_r64_1ghz,exceptions,4
+dittany_vrf_r64_1ghz,hold_slack_ns,0.010722
 dittany_vrf_r64_1ghz,period_ns,1
-dittany_vrf_r64_1ghz,power_mw,76.4903
-dittany_vrf_r64_1ghz,setup_slack_ns,0.01444
-dittany_vrf_r64_1ghz,synth_cells,12007
-dittany_vrf_r64_1ghz,timed_endpoints,16336
-dittany_vrf_r64_1ghz,wire_length_um,220619
+dittany_vrf_r64_1ghz,power_mw,76.3104
+dittany_vrf_r64_1ghz,setup_slack_ns,0.042007
+dittany_vrf_r64_1ghz,synth_cells,12572
+dittany_vrf_r64_1ghz,timed_endpoints,16542
+dittany_vrf_r64_1ghz,wire_length_um,229364
 vrf_lane,bench_busy_end_ns,2730.67
 vrf_lane,bench_busy_start_ns,999.6
 vrf_lane,bench_cycles_per_tile,64
 vrf_lane,bench_idle_end_ns,3925.49
 vrf_lane,bench_idle_start_ns,2749.49
-vrf_lane,cell_area_um2,3278.55
+vrf_lane,cell_area_um2,3281.32
 vrf_lane,core_area_um2,7276.47
 vrf_lane,die_area_um2,7473.24
-vrf_lane,excepted_endpoints,0
-vrf_lane,exceptions,2
-vrf_lane,hold_slack_ns,0.012719
+vrf_lane,excepted_endpoints,10
+vrf_lane,exceptions,4
+vrf_lane,hold_slack_ns,0.01224
 vrf_lane,period_ns,1.176
-vrf_lane,power_mw,10.9848
-vrf_lane,setup_slack_ns,0.184255
+vrf_lane,power_mw,10.9919
+vrf_lane,setup_slack_ns,0.181212
 vrf_lane,synth_cells,15460
-vrf_lane,timed_endpoints,19996
-vrf_lane,wire_length_um,163142
+vrf_lane,timed_endpoints,19986
+vrf_lane,wire_length_um,163259
 vrf_lane_1ghz,bench_busy_end_ns,2322
 vrf_lane_1ghz,bench_busy_start_ns,850
 vrf_lane_1ghz,bench_cycles_per_tile,64
 vrf_lane_1ghz,bench_idle_end_ns,3338
 vrf_lane_1ghz,bench_idle_start_ns,2338
-vrf_lane_1ghz,cell_area_um2,3278.55
+vrf_lane_1ghz,cell_area_um2,3281.32
 vrf_lane_1ghz,core_area_um2,7276.47
 vrf_lane_1ghz,die_area_um2,7473.24
-vrf_lane_1ghz,excepted_endpoints,0
-vrf_lane_1ghz,exceptions,2
-vrf_lane_1ghz,hold_slack_ns,0.012719
+vrf_lane_1ghz,excepted_endpoints,10
+vrf_lane_1ghz,exceptions,4
+vrf_lane_1ghz,hold_slack_ns,0.01224
 vrf_lane_1ghz,period_ns,1
-vrf_lane_1ghz,power_mw,12.83
-vrf_lane_1ghz,setup_slack_ns,0.108256
+vrf_lane_1ghz,power_mw,12.8383
+vrf_lane_1ghz,setup_slack_ns,0.105212
 vrf_lane_1ghz,synth_cells,15460
-vrf_lane_1ghz,timed_endpoints,19996
-vrf_lane_1ghz,wire_length_um,163142
+vrf_lane_1ghz,timed_endpoints,19986
+vrf_lane_1ghz,wire_length_um,163259
 vrf_lane_r64,bench_busy_end_ns,3671.47
 vrf_lane_r64,bench_busy_start_ns,1940.4
 vrf_lane_r64,bench_cycles_per_tile,64
 vrf_lane_r64,bench_idle_end_ns,4866.29
 vrf_lane_r64,bench_idle_start_ns,3690.29
-vrf_lane_r64,cell_area_um2,3339.67
+vrf_lane_r64,cell_area_um2,3329.66
 vrf_lane_r64,core_area_um2,7638.05
 vrf_lane_r64,die_area_um2,7854.01
-vrf_lane_r64,excepted_endpoints,0
-vrf_lane_r64,exceptions,2
-vrf_lane_r64,hold_slack_ns,0.018116
+vrf_lane_r64,excepted_endpoints,10
+vrf_lane_r64,exceptions,4
+vrf_lane_r64,hold_slack_ns,0.018199
 vrf_lane_r64,period_ns,1.176
-vrf_lane_r64,power_mw,14.9727
-vrf_lane_r64,setup_slack_ns,0.183726
+vrf_lane_r64,power_mw,14.9553
+vrf_lane_r64,setup_slack_ns,0.182955
 vrf_lane_r64,synth_cells,15506
-vrf_lane_r64,timed_endpoints,20044
-vrf_lane_r64,wire_length_um,173123
+vrf_lane_r64,timed_endpoints,20034
+vrf_lane_r64,wire_length_um,172466
 vrf_lane_r64_1ghz,bench_busy_end_ns,3122
 vrf_lane_r64_1ghz,bench_busy_start_ns,1650
 vrf_lane_r64_1ghz,bench_cycles_per_tile,64
 vrf_lane_r64_1ghz,bench_idle_end_ns,4138
 vrf_lane_r64_1ghz,bench_idle_start_ns,3138
-vrf_lane_r64_1ghz,cell_area_um2,3339.67
+vrf_lane_r64_1ghz,cell_area_um2,3329.66
 vrf_lane_r64_1ghz,core_area_um2,7638.05
 vrf_lane_r64_1ghz,die_area_um2,7854.01
-vrf_lane_r64_1ghz,excepted_endpoints,0
-vrf_lane_r64_1ghz,exceptions,2
-vrf_lane_r64_1ghz,hold_slack_ns,0.018116
+vrf_lane_r64_1ghz,excepted_endpoints,10
+vrf_lane_r64_1ghz,exceptions,4
+vrf_lane_r64_1ghz,hold_slack_ns,0.018199
 vrf_lane_r64_1ghz,period_ns,1
-vrf_lane_r64_1ghz,power_mw,17.523
-vrf_lane_r64_1ghz,setup_slack_ns,0.094464
+vrf_lane_r64_1ghz,power_mw,17.5025
+vrf_lane_r64_1ghz,setup_slack_ns,0.09633
 vrf_lane_r64_1ghz,synth_cells,15506
-vrf_lane_r64_1ghz,timed_endpoints,20044
-vrf_lane_r64_1ghz,wire_length_um,173123
+vrf_lane_r64_1ghz,timed_endpoints,20034
+vrf_lane_r64_1ghz,wire_length_um,172466
