@@ -106,3 +106,4 @@ Not run
 -------
 
 The eight configurations did not each pass on main's build at 364a72b before the sequence, as set out above.
+CI ran locally in clean clones with an empty home folder and passed, in 1,176 s at ae677a9 and in 863 s at 3d024ab.
