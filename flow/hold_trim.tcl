@@ -57,11 +57,13 @@ for {set round 1} {$round <= 4} {incr round} {
 
   # candidates: cells whose worst hold slack stays above the margin without them in both modes, one for
   # each register
-  # The shift mode counts the same ports from its own reference, and a cell that the functional mode can
-  # spare may be what holds a path there.
+  # A cell that the functional mode can spare may be what holds a path in the shift mode. Both modes count
+  # the ports from the flat reference at each corner, since the top's own reference lies up to 30 ps later
+  # than the flat mean at SS and 11 ps at FF, and one slack over both corners cannot carry both gaps.
   set cells [trim_hold_cells $hold_trim_ports]
   set spare {}
-  foreach constraints [list $shift_sdc [flat_reference_constraints $sdc]] {
+  set shift_reference [flat_reference_constraints $shift_sdc {clk_outside 0 axi_outside 0} shift_reference]
+  foreach constraints [list $shift_reference [flat_reference_constraints $sdc]] {
     delete_clock -all
     read_constraints $constraints
     foreach name $cells {

@@ -103,12 +103,13 @@ set hold_margin 13
 # their minimum input delays are raised by the general hold margin. A margin on top cost the 1.0 GHz load and
 # store port paths their setup in hold buffers. The axi_clk ports have the same reference in both.
 set input_hold_margins {clk_outside -13 axi_outside 10}
-# The load port's registers are clocked ahead of the mean, so lsu_ld_data takes its hold delay from cheap delay
-# cells without cost to setup, and it is repaired to the general margin against the flat reference.
-# lsu_st_ready is repaired to the general margin and the load port to 10 ps of flat hold, which the
-# extracted wires leave at about 10 and 6 ps, the release's floors. Each picosecond of hold delay at FF costs
-# two to three of setup at SS.
-set input_hold_port_margins {lsu_ld_ -3 lsu_st_ready 0}
+# lsu_st_ready and lsu_ld_valid are repaired to the general margin and 10 ps of flat hold. Each picosecond of
+# hold delay on their paths at FF costs two to three of setup at SS.
+# The load data bits reach only their beat registers, whose setup has some 340 ps to spare at 1.0 GHz, so they
+# take hold delay at no cost. Their repair target is 22 ps: in the 1.8 layout they lost up to 4.3 ps from the
+# global routes to the extracted wires, and up to 8.7 ps more from the flow's flat reference to sign-off's
+# flat mean at FF, which left lsu_ld_data[249] at +0.3 ps in sign-off.
+set input_hold_port_margins {lsu_ld_data 9 lsu_ld_valid -3 lsu_st_ready 0}
 
 # lsu_st_ready reaches some 70 store and completion registers, lsu_ld_valid the load engine's count and rst_n
 # 134 registers. Their trunks are kept free of hold cells, which would delay every path from the port for the

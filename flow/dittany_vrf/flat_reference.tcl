@@ -42,7 +42,7 @@ proc at_mean_arrival {clock} {
 # pattern that the port matches, so that hold at the ports is repaired for both references at once. A line
 # whose ports take different margins is split. A margin of 0 for every clock leaves the delays as written, and
 # then no port margin applies.
-proc flat_reference_constraints {sdc {margins ""}} {
+proc flat_reference_constraints {sdc {margins ""} {stem flat_reference}} {
   set port_margins {}
   if {$margins eq ""} {
     set margins $::input_hold_margins
@@ -83,7 +83,7 @@ proc flat_reference_constraints {sdc {margins ""}} {
     lappend lines $line
   }
   if {!$lowered} { error "flat reference: no minimum input delay of 0 in $sdc" }
-  set file $::build/flat_reference.sdc
+  set file $::build/$stem.sdc
   set target [open $file w]
   puts -nonewline $target [string map [list $hook "$hook\nsource flow/dittany_vrf/flat_reference.tcl"] [join $lines \n]]
   close $target

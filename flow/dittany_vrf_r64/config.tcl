@@ -31,12 +31,14 @@ set hold_margin 10
 set input_hold_margins {clk_outside -5 axi_outside 10}
 # The load engine's control registers (taken_q) came 51.8 ps ahead of the port registers' mean at SS with the
 # 32-register top's lead of 35 ps, over the 50 ps limit of 1.0 GHz.
-# The store engine's control gate takes the same lead. Each margin lowers the port's minimum input delay, so
-# lsu_st_ready is repaired to 10 + 3 = 13 ps of flat hold, as in the 32-register top, and the load port to
-# 10 - 2 = 12 ps. A margin of -6 left the ready's paths 4.8 ps of flat hold, and one of +6 left the store's
-# control registers 23.8 ps of setup at 1.0 GHz in the flow's view.
+# The store engine's control gate takes the same lead.
 set early_gates {u_spine.u_load_gate.u_icg 20 u_spine.u_store_control_gate.u_icg 20}
-set input_hold_port_margins {lsu_ld_ 2 lsu_st_ready 3}
+# Each margin lowers the port's minimum input delay, so lsu_st_ready is repaired to 13 ps of flat hold, as in
+# the 32-register top, and lsu_ld_valid to 12 ps. A margin of -6 left the ready's paths 4.8 ps of flat hold,
+# and one of +6 left the store's control registers 23.8 ps of setup at 1.0 GHz in the flow's view.
+# The load data bits cost no setup and are repaired to 18 ps: in the 1.8 layout they lost up to 5.4 ps from
+# the global routes to the extracted wires and up to 1.2 ps more to sign-off's flat mean at FF.
+set input_hold_port_margins {lsu_ld_data 8 lsu_ld_valid 2 lsu_st_ready 3}
 set eco_hold_pins {}
 
 # bumps
