@@ -11,7 +11,8 @@ simulate_serial = $(SIM) sim $(foreach top,$(2),--top $(top)) --seed 1 --threads
 cell_models = $(foreach file,$(1),-v $(file)) -nospecify
 
 # $(call check_layout,log,script,variables)
-check_layout = $(3) THREADS=4 $(PNR) -exit $(2) > $(1) 2>&1
+check_threads ?= 4
+check_layout = $(3) THREADS=$(check_threads) $(PNR) -exit $(2) > $(1) 2>&1
 
 # $(call equivalence_rtl,top,folder,golden sources,revised sources): two versions of the RTL proved equal through a
 # netlist of the revised one
