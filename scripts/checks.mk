@@ -306,21 +306,37 @@ check-clock_skew-test: $(checks_dir)/flat_late_tap.log
 check-tap_spread-test: $(checks_dir)/flat_late_tap.log
 	@$(call refused,tap_spread,$<,tests/cases/flat_late_tap.sdc,^tap_spread FAIL spread [0-9.]* ps)
 
-# flat setup at SS and hold at FF by class of path, at both grades, from the sign-off runs of the 850 MHz
-# configurations (their netlists and parasitics serve both grades), a report for the run records
-.PHONY: timing-classes
+# flat setup at SS and hold at FF by class of path, in the grade's functional mode and in the shift mode, one
+# session a mode and corner
+.PHONY: check-timing_classes timing-classes
+
+func_mode ?= func
+
+# $(call class_session,log,corner,mode,constraints)
+class_session = mkdir -p $(checks_dir); status=0; \
+  $(call check_layout,$(1),scripts/timing_classes.tcl,LEVEL=$(top) BUILD=build/$(top) CORNER=$(2) MODE=$(3) FLAT_SDC=$(4) \
+    TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
+    TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
+    TOP_SPEF=$(top_signoff)/parasitics/$(2).spef LANE_SPEF=$(lane_signoff)/parasitics/$(2).spef) || status=$$?; \
+  echo $$status > $(1).status
+
+func_class_logs := $(addprefix $(checks_dir)/classes_$(func_mode)_,SS.log FF.log)
+shift_class_logs := $(addprefix $(checks_dir)/classes_shift_,SS.log FF.log)
+
+$(func_class_logs): $(checks_dir)/classes_$(func_mode)_%.log: FORCE
+	@$(call class_session,$@,$*,$(func_mode),$(flat_sdc))
+
+$(shift_class_logs): $(checks_dir)/classes_shift_%.log: FORCE
+	@$(call class_session,$@,$*,shift,$(flat_shift_sdc))
+
+check-timing_classes: $(func_class_logs) $(shift_class_logs)
+	@grep -h "^table " $^ | cut -c7-
+	@python3 scripts/verdict.py timing_classes \
+	  $(foreach log,$^,$(patsubst classes_%.log,timing_classes_%,$(notdir $(log))) $(log) $(call status_of,$(log)))
+
 timing-classes:
-	@mkdir -p $(checks_dir)
-	@status=0; for item in SS:850:constraints/dittany_vrf.func.sdc FF:850:constraints/dittany_vrf.func.sdc \
-	    SS:1ghz:constraints/dittany_vrf.func_1ghz.sdc FF:1ghz:constraints/dittany_vrf.func_1ghz.sdc; do \
-	  corner=$${item%%:*}; rest=$${item#*:}; grade=$${rest%%:*}; sdc=$${rest#*:}; log=$(checks_dir)/classes_$${grade}_$$corner.log; \
-	  $(call check_layout,$$log,scripts/shortfall.tcl,LEVEL=$(top) BUILD=build/$(top) CORNER=$$corner FLAT_SDC=$$sdc \
-	    TOP_DEF=$(top_def) LANE_DEF=$(lane_def) \
-	    TOP_NETLIST=$(top_signoff)/layout/final.v LANE_NETLIST=$(lane_signoff)/layout/final.v \
-	    TOP_SPEF=$(top_signoff)/parasitics/$$corner.spef LANE_SPEF=$(lane_signoff)/parasitics/$$corner.spef) || status=1; \
-	  echo "$$grade $$corner: $$(grep -h "^shortfall " $$log)"; \
-	  grep -h "^class " $$log | grep -v "link_" ; \
-	done; exit $$status
+	@status=0; $(MAKE) --no-print-directory check-timing_classes || status=1; \
+	$(MAKE) --no-print-directory check-timing_classes $(grade_1ghz) || status=1; exit $$status
 
 # scan shift through every chain, on the final netlists of both levels
 .PHONY: check-scan_shift check-scan_shift-test
@@ -464,10 +480,11 @@ checks-test: $(addsuffix -test,$(addprefix check-,$(own_checks)))
 
 # The checks that depend on the clock period again at the 1.0 GHz grade, on the same layouts. The others read
 # cells, chains or the RTL, which the grade does not change.
-grade_checks := flat_timing clock_skew tap_spread idle_power
+grade_checks := flat_timing timing_classes clock_skew tap_spread idle_power
+grade_1ghz = checks_dir=build/checks$(suffix)_1ghz bench_period=1.0 flat_sdc=constraints/dittany_vrf.func_1ghz.sdc func_mode=func_1ghz \
+  top_signoff=build/signoff/$(top)_1ghz lane_signoff=build/signoff/$(lane)_1ghz
 checks-1ghz:
-	$(MAKE) -k $(addprefix check-,$(grade_checks)) checks_dir=build/checks$(suffix)_1ghz bench_period=1.0 \
-	  flat_sdc=constraints/dittany_vrf.func_1ghz.sdc top_signoff=build/signoff/$(top)_1ghz lane_signoff=build/signoff/$(lane)_1ghz
+	$(MAKE) -k $(addprefix check-,$(grade_checks)) $(grade_1ghz)
 
 # gated bank against the ungated one, proved on the register file model for the 64-word bank and the
 # derivative's 128-word bank
