@@ -308,7 +308,7 @@ check-tap_spread-test: $(checks_dir)/flat_late_tap.log
 
 # flat setup at SS and hold at FF by class of path, in the grade's functional mode and in the shift mode, one
 # session a mode and corner
-.PHONY: check-timing_classes timing-classes
+.PHONY: check-timing_classes check-timing_classes-test timing-classes
 
 func_mode ?= func
 
@@ -333,6 +333,13 @@ check-timing_classes: $(func_class_logs) $(shift_class_logs)
 	@grep -h "^table " $^ | cut -c7-
 	@python3 scripts/verdict.py timing_classes \
 	  $(foreach log,$^,$(patsubst classes_%.log,timing_classes_%,$(notdir $(log))) $(log) $(call status_of,$(log)))
+
+# The functional constraints without the false paths of the scan ports must fail on setup from scan_in.
+$(checks_dir)/classes_scan_timed.log: FORCE
+	@$(call class_session,$@,SS,func,tests/cases/timing_classes_scan_timed.sdc)
+
+check-timing_classes-test: $(checks_dir)/classes_scan_timed.log
+	@$(call refused,timing_classes_func_SS,$<,tests/cases/timing_classes_scan_timed.sdc,^timing_classes_func_SS FAIL .*setup from scan_in timed)
 
 timing-classes:
 	@status=0; $(MAKE) --no-print-directory check-timing_classes || status=1; \
@@ -472,7 +479,7 @@ check-spares-test:
 	@$(call spare_refused,stripped,the top without its spares with $(spare_list),$(spare_case)/stripped.def,$(spare_list),\
 	  no spare cells)
 
-own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks mac spares bank_gate
+own_checks := flat_timing timing_classes clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks mac spares bank_gate
 
 .PHONY: checks checks-test checks-1ghz
 checks: $(addprefix check-,$(own_checks))
