@@ -213,8 +213,8 @@ Open, or noticed and left alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - Flat hold at FF of the 32-register block fell to +0.3 ps on ``lsu_ld_data``, below release 1.7's floor of +5.0 ps for every class of path other than the store port's. Its repair target was lowered from 13 to 10 ps of flat hold for the load port's setup, which the final layout does not need (+55.2 ps at 1.0 GHz). The limit is met; the target is missed, and raising the target again needs the top laid out and signed off again.
-- Flat hold at FF on the store port's own paths is +23.2 ps (32 registers) and +12.1 ps (derivative) in the flow's flat reference on its extracted wires, above the +10 ps aimed at. ``make timing-classes`` puts ``lsu_st_ready`` and the load port in one class (``lsu_in``, +0.3 and +10.3 ps at FF), so the flat check gives no figure for the store port alone.
-- ``make timing-classes``, run in the release checkout after the sequence, fails its setup items because the class ``scan_in`` has no timed path in the functional mode any more, which is what release 1.8 intends; the script still expects one, and the other classes are given (``lsu_in`` +53.3 and ``lsu_out`` +69.3 ps of flat setup at 1.0 GHz in the 32-register block).
+- Flat hold at FF on the store port's own paths is +23.2 ps (32 registers) and +12.1 ps (derivative) in the flow's flat reference on its extracted wires, above the +10 ps aimed at. ``make timing-classes`` gives the store port a class of its own (``lsu_st_ready``), with +16.5 and +11.7 ps of flat hold at FF on the sign-off runs of the 1.8 layouts, against +0.3 and +10.3 ps for the load data (``lsu_ld_data``).
+- ``make timing-classes``, run in the release checkout after the sequence, failed its setup items because it still expected a timed path from ``scan_in`` in the functional mode, which release 1.8 removes. The check now holds a table of what each mode times, which calls setup from ``scan_in`` and to ``scan_out`` untimed in the functional modes and asks the timer for each. Run as an own check on the sign-off runs of the 1.8 layouts, it passes for both blocks at both grades, and the only release target of flat hold that it reports missed is the 32-register block's load data.
 - Each release run, and each sign-off of the 1.8 layouts, ran in the sequence at 364a72b. The configurations did not all pass on main's build before it: the lanes and the 32-register top passed there at ca227a8, whose top then failed the flat ``clk`` skew (108.2 ps), and the fix of 364a72b and the derivative's last margin were checked only by ``--only slack,clocks,electrical`` runs before the sequence.
 - The derivative's store control gate asks for a 20 ps lead, but the delay cell that the tree stage puts in front of it overshoots, so its registers sit at the spine's mean.
 - The crossing from ``scan_in`` into the lanes' scan pins is listed with scheme ``other``, taken on its reason and not verified by the sign-off.
