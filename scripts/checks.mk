@@ -456,7 +456,31 @@ check-spares-test:
 	@$(call spare_refused,stripped,the top without its spares with $(spare_list),$(spare_case)/stripped.def,$(spare_list),\
 	  no spare cells)
 
-own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks mac spares bank_gate
+# the store pointer's copies on the final top netlists, as the layout wrote it and as the sign-off reads it
+.PHONY: check-store_pointer check-store_pointer-test
+
+store_pointer_netlists ?= $(top_netlist) $(top_signoff)/layout/final.v
+# $(call store_pointer,log,netlists)
+store_pointer = ( status=0; python3 scripts/store_pointer.py $(foreach lef,$(spare_lefs),--lef $(lef)) $(2) > $(1) 2>&1 || status=$$?; \
+  grep -v "^store_pointer " $(1); exit $$status )
+
+check-store_pointer:
+	@mkdir -p $(checks_dir)
+	@$(call verdict,store_pointer,$(checks_dir)/store_pointer.log,$(call store_pointer,$(checks_dir)/store_pointer.log,$(store_pointer_netlists)))
+
+# The sign-off's netlist with copy 5 merged into copy 4 must fail, naming the pair.
+store_pointer_case := $(checks_dir)/store_pointer_merged
+check-store_pointer-test:
+	@mkdir -p $(checks_dir)
+	@python3 tests/cases/store_pointer_merged.py $(top_signoff)/layout/final.v > $(store_pointer_case).v
+	@if $(call store_pointer,$(store_pointer_case).log,$(store_pointer_case).v) > /dev/null; then \
+	  echo "store_pointer passed tests/cases/store_pointer_merged.py"; false; fi
+	@grep -v "^ *[0-9]" $(store_pointer_case).log | head -n 5
+	@grep "^store_pointer FAIL .*merged copies 4+5" $(store_pointer_case).log
+	@echo "store_pointer refused tests/cases/store_pointer_merged.py, as it must"
+
+own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks mac spares bank_gate \
+  store_pointer
 
 .PHONY: checks checks-test checks-1ghz
 checks: $(addprefix check-,$(own_checks))
