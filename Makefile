@@ -38,6 +38,8 @@ top_settings := flow/dittany_vrf/config.tcl $(if $(VARIANT),flow/$(top)/config.t
 lane_configs := $(lane) $(lane)_1ghz
 top_configs := $(top) $(top)_1ghz
 lane_flow_sdc := constraints/$(lane).func_1ghz.sdc
+# The lane's timing views are written from constraints of their own, without the scan pins' false paths.
+lane_views_sdc := constraints/$(lane).views.sdc
 top_flow_sdc := constraints/dittany_vrf.func_1ghz.sdc
 top_build ?= build/$(top)
 top_config ?= $(top)

@@ -17,20 +17,10 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-# constraints without port drivers and without the scan pins' functional exceptions
-# A driving cell on the clock port would be counted into every arc of the model, so the views are written without them.
-# The functional mode takes the scan pins' setup out, but the top's shift mode times it through the same views,
-# so the model keeps those arcs.
-set source [open $sdc]
-set text [read $source]
-close $source
-set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}]
-set lines [lsearch -all -inline -not -regexp $lines {^\s*set_false_path -setup .*scan_}]
-set views_sdc $view_dir/views_$corner.sdc
-set target [open $views_sdc w]
-puts $target [join $lines \n]
-close $target
-read_constraints $views_sdc
+# constraints of the views
+# The lane's view constraints carry no port drivers and no false path on the scan pins' setup, so the model keeps
+# the scan_in setup arcs that the top's shift mode times.
+read_constraints $::env(VIEW_SDC)
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib
 if {$corner eq "SS"} {

@@ -56,19 +56,19 @@ build/$(lane)/final.gds: $(lane_gds_inputs)
 # views
 # The top is built and signed off against the routed lane's views alone. The placed lane's views, under
 # their own folder, serve the early checks, which must not wait for the lane's back end.
-build/$(lane)/views.inputs: build/$(lane)/final.odb flow/views.tcl $(lane_settings) $(lane_flow_sdc) $(common) FORCE
+build/$(lane)/views.inputs: build/$(lane)/final.odb flow/views.tcl $(lane_settings) $(lane_views_sdc) $(common) FORCE
 	$(stamp)
 build/$(lane)/$(lane)_SS.lib build/$(lane)/$(lane)_TT.lib build/$(lane)/$(lane)_FF.lib build/$(lane)/$(lane).lef &: build/$(lane)/views.inputs
-	$(call layout,$(lane),flow/views.tcl,views_SS,CORNER=SS VIEW_STAGE=final VIEW_DIR=build/$(lane))
-	$(call layout,$(lane),flow/views.tcl,views_TT,CORNER=TT VIEW_STAGE=final VIEW_DIR=build/$(lane))
-	$(call layout,$(lane),flow/views.tcl,views_FF,CORNER=FF VIEW_STAGE=final VIEW_DIR=build/$(lane))
+	$(call layout,$(lane),flow/views.tcl,views_SS,VIEW_SDC=$(lane_views_sdc) CORNER=SS VIEW_STAGE=final VIEW_DIR=build/$(lane))
+	$(call layout,$(lane),flow/views.tcl,views_TT,VIEW_SDC=$(lane_views_sdc) CORNER=TT VIEW_STAGE=final VIEW_DIR=build/$(lane))
+	$(call layout,$(lane),flow/views.tcl,views_FF,VIEW_SDC=$(lane_views_sdc) CORNER=FF VIEW_STAGE=final VIEW_DIR=build/$(lane))
 
-build/$(lane)/placed/views.inputs: build/$(lane)/place.odb flow/views.tcl $(lane_settings) $(lane_flow_sdc) $(common) FORCE
+build/$(lane)/placed/views.inputs: build/$(lane)/place.odb flow/views.tcl $(lane_settings) $(lane_views_sdc) $(common) FORCE
 	$(stamp)
 build/$(lane)/placed/$(lane)_SS.lib build/$(lane)/placed/$(lane)_TT.lib build/$(lane)/placed/$(lane)_FF.lib build/$(lane)/placed/$(lane).lef &: build/$(lane)/placed/views.inputs
-	$(call layout,$(lane),flow/views.tcl,placed/views_SS,CORNER=SS VIEW_STAGE=place VIEW_DIR=build/$(lane)/placed)
-	$(call layout,$(lane),flow/views.tcl,placed/views_TT,CORNER=TT VIEW_STAGE=place VIEW_DIR=build/$(lane)/placed)
-	$(call layout,$(lane),flow/views.tcl,placed/views_FF,CORNER=FF VIEW_STAGE=place VIEW_DIR=build/$(lane)/placed)
+	$(call layout,$(lane),flow/views.tcl,placed/views_SS,VIEW_SDC=$(lane_views_sdc) CORNER=SS VIEW_STAGE=place VIEW_DIR=build/$(lane)/placed)
+	$(call layout,$(lane),flow/views.tcl,placed/views_TT,VIEW_SDC=$(lane_views_sdc) CORNER=TT VIEW_STAGE=place VIEW_DIR=build/$(lane)/placed)
+	$(call layout,$(lane),flow/views.tcl,placed/views_FF,VIEW_SDC=$(lane_views_sdc) CORNER=FF VIEW_STAGE=place VIEW_DIR=build/$(lane)/placed)
 
 build/$(lane)/final.png: build/$(lane)/final.odb flow/picture.tcl
 	PICTURE_DEF=build/$(lane)/final.def PICTURE_BANK=$(bank) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
