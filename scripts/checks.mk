@@ -479,8 +479,38 @@ check-store_pointer-test:
 	@grep "^store_pointer FAIL .*merged copies 4+5" $(store_pointer_case).log
 	@echo "store_pointer refused tests/cases/store_pointer_merged.py, as it must"
 
+# setup and hold arcs on the scan_in pins of the lane views that the top is built against, and the views'
+# constraints held to the functional constraints of the 1.0 GHz grade
+.PHONY: check-lane_views check-lane_views-test
+
+lane_views_libs ?= $(foreach corner,SS TT FF,build/$(lane)/$(lane)_$(corner).lib)
+# $(call lane_views,log,views,view constraints)
+lane_views = ( status=0; python3 scripts/lane_views.py --constraints $(lane_flow_sdc) $(3) $(2) > $(1) 2>&1 || status=$$?; \
+  grep -v "^lane_views " $(1); exit $$status )
+
+check-lane_views:
+	@mkdir -p $(checks_dir)
+	@$(call verdict,lane_views,$(checks_dir)/lane_views.log,$(call lane_views,$(checks_dir)/lane_views.log,$(lane_views_libs),$(lane_views_sdc)))
+
+# The SS view without the setup arc of scan_in[2] must fail on that pin and arc, and view constraints with one
+# input delay changed must fail on that command.
+lane_views_case := $(checks_dir)/lane_views
+check-lane_views-test:
+	@mkdir -p $(lane_views_case)
+	@python3 tests/cases/lane_views_arc_removed.py build/$(lane)/$(lane)_SS.lib > $(lane_views_case)/$(lane)_SS.lib
+	@if $(call lane_views,$(lane_views_case)/arc.log,$(lane_views_case)/$(lane)_SS.lib,$(lane_views_sdc)) > /dev/null; then \
+	  echo "lane_views passed tests/cases/lane_views_arc_removed.py"; false; fi
+	@grep "^lane_views FAIL .*scan_in\[2\] has no setup_rising arc against clk" $(lane_views_case)/arc.log
+	@echo "lane_views refused tests/cases/lane_views_arc_removed.py, as it must"
+	@sed -f tests/cases/lane_views_sdc_changed.sed $(lane_views_sdc) > $(lane_views_case)/$(lane).views.sdc
+	@! cmp -s $(lane_views_sdc) $(lane_views_case)/$(lane).views.sdc
+	@if $(call lane_views,$(lane_views_case)/sdc.log,$(lane_views_libs),$(lane_views_case)/$(lane).views.sdc) > /dev/null; then \
+	  echo "lane_views passed tests/cases/lane_views_sdc_changed.sed"; false; fi
+	@grep "^lane_views FAIL .*command [0-9]* is set_input_delay .*-max 560 " $(lane_views_case)/sdc.log
+	@echo "lane_views refused tests/cases/lane_views_sdc_changed.sed, as it must"
+
 own_checks := flat_timing clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks mac spares bank_gate \
-  store_pointer
+  store_pointer lane_views
 
 .PHONY: checks checks-test checks-1ghz
 checks: $(addprefix check-,$(own_checks))
