@@ -19,7 +19,7 @@ handoff_files := $(handoff_dir)/$(lane).lef $(handoff_lane_libs) \
   $(addprefix $(handoff_dir)/,budgets.rpt budgets_1ghz.rpt budgets_shift.rpt htree.tcl tap_arrival_SS.rpt tap_arrival_FF.rpt idle_power.rpt)
 handoff_reads := $(addprefix $(handoff_logs)/,$(foreach mode,$(handoff_modes),read_top_$(mode).log read_lane_$(mode).log) \
   read_flat.log read_gds_$(lane).log read_gds_$(top).log read_gds_$(top)_flat.log \
-  taps_SS.log taps_FF.log htree.log idle_power.log)
+  taps_SS.log taps_FF.log htree.log idle_power.log lane_views.log)
 
 handoff: $(handoff_files) $(handoff_reads)
 	@python3 flow/handoff/manifest.py --logs $(handoff_logs) --out $(handoff_dir)/manifest.txt $(handoff_files)
@@ -73,6 +73,11 @@ $(handoff_dir)/$(top)_flat.gds: $(top_build)/final.gds
 $(handoff_gds):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the scan_in setup and hold arcs of the lane views, which the top's shift mode times
+$(handoff_logs)/lane_views.log: $(handoff_lane_libs) scripts/lane_views.py
+	@mkdir -p $(@D)
+	-python3 scripts/lane_views.py $(handoff_lane_libs) > $@ 2>&1
 
 # H-tree
 # The copy must be the script whose hash the top's H-tree stage recorded.
@@ -141,7 +146,8 @@ $(handoff_logs)/idle_power.log: build/$(lane)/final.odb $(top_build)/final.odb $
 
 # the read-backs on bad views
 # Each must refuse: the abstract as the flow writes it, the lane's stream offered as the top's, a flat
-# netlist without the lane module, and a manifest that names a file not written.
+# netlist without the lane module, a manifest that names a file not written, and a lane view without the setup
+# arc of scan_in[2].
 handoff_test := $(checks_dir)/handoff
 .PHONY: handoff-test
 handoff-test: $(handoff_files)
@@ -161,4 +167,10 @@ handoff-test: $(handoff_files)
 	@if python3 flow/handoff/manifest.py --logs $(handoff_logs) --out $(handoff_test)/manifest.txt \
 	  $(handoff_files) $(handoff_dir)/$(lane)_SSG.lib > /dev/null; then echo "manifest passed a missing file"; false; fi
 	@grep "^$(lane)_SSG.lib .* FAIL *missing" $(handoff_test)/manifest.txt
+	@mkdir -p $(handoff_test)/views/logs
+	@python3 tests/cases/lane_views_arc_removed.py $(handoff_dir)/$(lane)_SS.lib > $(handoff_test)/views/$(lane)_SS.lib
+	@python3 scripts/lane_views.py $(handoff_test)/views/$(lane)_SS.lib > $(handoff_test)/views/logs/lane_views.log 2>&1 || true
+	@if python3 flow/handoff/manifest.py --logs $(handoff_test)/views/logs --out $(handoff_test)/views/manifest.txt \
+	  $(handoff_test)/views/$(lane)_SS.lib > /dev/null; then echo "manifest passed a lane view without a scan_in setup arc"; false; fi
+	@grep "^$(lane)_SS.lib .* FAIL *scan_in\[2\] has no setup_rising arc against clk" $(handoff_test)/views/manifest.txt
 	@echo "the read-backs refused every bad view, as they must"
