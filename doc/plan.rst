@@ -1158,6 +1158,19 @@ Each entry loads only from the spine input registers, under an enable that the r
 The reservation of the read slots is that of release 1.7: a beat is reserved at its first read only while fewer than two beats wait in the buffer, so the beat in an entry is at most two behind the one arriving and an arriving beat never lands in the entry shown.
 Assertions ``shown_entry_kept`` and ``shown_copies_equal`` check both in every run of the bench.
 
+Synthesis or the layout's repair could merge two copies or move a select to another slice, which no simulation would show.
+The own check ``store_pointer`` therefore reads the final top netlist as the layout writes it and as sign-off reads it, and finds the 48 registers of ``shown_q`` by name, 16 copies of 3 bits.
+Through any buffers and inverters, each register may drive only three kinds of load:
+
+- the selects of its own slice's 16 port bits, that is gates whose outputs reach those ``lsu_st_data`` bits and nothing else;
+- its own copy's next-state logic, that is cells in the fan-in of its own copy's three D pins and of no other copy's;
+- a scan input (a register's SI pin, a lane's ``scan_in`` or a ``scan_out`` port).
+
+Any other load fails, and so does a slice whose 16 bits are not all selected by its own copy.
+On the 1.8 netlists of both tops every copy drives 48 selects, 6 next-state inputs and 3 scan inputs.
+In the derivative's top, synthesis built the 16 bits of slice 2 (``lsu_st_data[32]`` to ``[47]``) from two gates each, an AOI22 and an OAI21 (bit 32 from a NAND2 that the layout's repair turned into a NOR2 and an AO221), so the single AND-OR gate above does not hold for those bits.
+The derivative's sign-off timed them with the rest, and the check lists them as bits selected through two gates.
+
 ``lsu_st_data`` then leaves the block from registers through one gate, which the interface allows (Dittany-VRF interface, Ports).
 Its budget at 1.0 GHz is 1000 - 590 - 35 = 375 ps for clock to output, the AO222, the port buffer and the wire, less the port skew.
 
@@ -1233,4 +1246,6 @@ Scan ports in the functional mode
 The functional constraints of both levels therefore keep only the hold checks of the scan ports and pins, with a false path for setup from every ``scan_in`` and to every ``scan_out``.
 Their setup is timed in the shift mode at 100 MHz, as before.
 The exception is true because every scan multiplexer selects its functional input while ``scan_en`` is held low by case analysis, which the equivalence check of each scan-inserted netlist against the RTL with ``scan_en`` at 0 proves, and because the outside captures ``scan_out`` only in the shift mode.
-The lane's timing views are written from its functional constraints without those two lines, so that the top's shift mode still finds the arcs of the lane's scan pins.
+The lane's timing views are written from view constraints of their own (``constraints/vrf_lane.views.sdc``, and ``constraints/vrf_lane_r64.views.sdc`` for the derivative), which hold the functional constraints of the 1.0 GHz grade without those two lines and without the port drivers, so that the top's shift mode still finds the setup arcs of the lane's scan pins.
+The own check ``lane_views`` holds every other command of the view constraints equal to the functional file, in order, and finds setup and hold arcs against ``clk`` on every ``scan_in`` pin of each view at SS, TT and FF.
+The hand-off reads the same arcs back from its copies of the views.

@@ -54,6 +54,7 @@ The 32-register block's workload reaches addresses 0 to 47 of each bank, as befo
 The power goals are 16.0 / 18.8 mW (lane) and 70.0 / 82.3 mW (top) for the 32-register block, and 20.8 / 24.4 mW and 89.2 / 104.8 mW for the derivative, whose banks count at 2.4 / 2.824 mW each, twice the specification's 64 x 64 figure, because the kit's view cannot tell the deeper bank's power.
 Power and drop figures are estimates, because the banks have a typical view only and count at the limits' figure on top of what their view states.
 The table of runs lists every run, and run record Mutant survivors the mutants that survive and why; `make check-bound_checks` runs the checks bound into the RTL for them.
+`make check-store_pointer` holds each copy of the store port's pointer to its own slice on the final top netlists, and `make check-lane_views` finds the setup and hold arcs of every `scan_in` pin in the lane views.
 `make check-bank_gate` proves the gated bank equal to the ungated one on the register file model, for the 64 x 64 bank and the derivative's 128 x 64 bank, and `make check-mac` tests one multiply-accumulate cell against a reference model over every operand pair.
 The bank ports are clocked about 50 ps ahead of the flops for their input hold.
 The spare cells serve no function until a change connects them, against the requirements' rule that every cell serves the function (the design review, row B5).
