@@ -173,24 +173,6 @@ class Design:
             bits.add(int(match.group(1)))
         return bits, bool(bits) and all(STORE_PORT.match(end) for end in direct) and len(direct) == len(ends)
 
-    def cone(self, pins):
-        # cells in the fan-in of the given pins, up to registers, blocks and ports
-        cells, queue = set(), [self.instances[name][1][pin] for name, pin in pins]
-        seen = set()
-        while queue:
-            net = queue.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            driver = self.drivers.get(net)
-            if driver is None or driver[0] in self.sequential:
-                continue
-            cells.add(driver[0])
-            for pin, other in self.instances[driver[0]][1].items():
-                if self.drivers.get(other) != (driver[0], pin):
-                    queue.append(other)
-        return cells
-
 
 def check(path, directions, blocks):
     ports, instances = read_netlist(path)
@@ -221,8 +203,6 @@ def check(path, directions, blocks):
 
     copies = {copy: [registers[copy * ENTRIES + bit] for bit in range(ENTRIES) if copy * ENTRIES + bit in registers]
               for copy in range(SLICES)}
-    rotation = {copy: design.cone([(name, "D") for name in names if "D" in instances[name][1]])
-                for copy, names in copies.items()}
     register_copy = {name: index // ENTRIES for index, name in registers.items()}
 
     rows = []
@@ -279,18 +259,22 @@ def check(path, directions, blocks):
                                               f"[{','.join(str(bit) for bit in sorted(bits))}] in slice {','.join(map(str, slices))}")
                                 merged.update((copy, other) for other in others)
                             continue
-                        owners = sorted(other for other, cells in rotation.items() if load in cells)
-                        if owners == [copy]:
+                        ends = design.reach(load)[0] if load not in design.sequential else {f"{load}/{pin}"}
+                        owners = sorted({register_copy[end.rsplit("/", 1)[0]] for end in ends
+                                         if end.endswith("/D") and end.rsplit("/", 1)[0] in register_copy})
+                        strays = sorted(end for end in ends if not (end.endswith("/D") and end.rsplit("/", 1)[0] in register_copy))
+                        if owners == [copy] and not strays:
                             counts["rotation"] += 1
-                        elif owners:
+                        elif any(other != copy for other in owners):
                             counts["other"] += 1
                             faults.append(f"{label} drives {load} ({master}.{pin}), in the next-state logic of "
                                           f"cop{'y' if len(owners) == 1 else 'ies'} {','.join(map(str, owners))}")
                             merged.update((copy, other) for other in owners if other != copy)
                         else:
                             counts["other"] += 1
+                            reached = ", ".join(strays[:3]) + (" and more" if len(strays) > 3 else "")
                             faults.append(f"{label} drives {load} ({master}.{pin}), which is neither a select, "
-                                          f"next-state logic of its copy nor a scan input")
+                                          f"next-state logic of its copy alone nor a scan input, and reaches {reached or 'nothing'}")
         expected = set(range(copy * SLICE_BITS, (copy + 1) * SLICE_BITS))
         if selected != expected and copies[copy]:
             missing = sorted(expected - selected)
@@ -314,7 +298,11 @@ def main():
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
-    directions, blocks = read_lef(arguments.lef)
+    try:
+        directions, blocks = read_lef(arguments.lef)
+    except OSError as error:
+        print(f"store_pointer FAIL no cell views: {error}")
+        return 1
     verdicts = []
     failed = False
     for path in arguments.netlists:
