@@ -468,7 +468,8 @@ check-store_pointer:
 	@mkdir -p $(checks_dir)
 	@$(call verdict,store_pointer,$(checks_dir)/store_pointer.log,$(call store_pointer,$(checks_dir)/store_pointer.log,$(store_pointer_netlists)))
 
-# The sign-off's netlist with copy 5 merged into copy 4 must fail, naming the pair.
+# The sign-off's netlist with copy 5 merged into copy 4 must fail, naming the pair, and so must the netlist with
+# one next-state input of copy 7 taken from copy 8.
 store_pointer_case := $(checks_dir)/store_pointer_merged
 check-store_pointer-test:
 	@mkdir -p $(checks_dir)
@@ -478,6 +479,12 @@ check-store_pointer-test:
 	@grep -v "^ *[0-9]" $(store_pointer_case).log | head -n 5
 	@grep "^store_pointer FAIL .*merged copies 4+5" $(store_pointer_case).log
 	@echo "store_pointer refused tests/cases/store_pointer_merged.py, as it must"
+	@python3 tests/cases/store_pointer_next_state.py $(top_signoff)/layout/final.v $(spare_lefs) > $(store_pointer_case)_next.v
+	@if $(call store_pointer,$(store_pointer_case)_next.log,$(store_pointer_case)_next.v) > /dev/null; then \
+	  echo "store_pointer passed tests/cases/store_pointer_next_state.py"; false; fi
+	@grep "^  copy 8 bit 0 .* in the next-state logic of copy 7$$" $(store_pointer_case)_next.log
+	@grep "^store_pointer FAIL .*merged copies 7+8" $(store_pointer_case)_next.log
+	@echo "store_pointer refused tests/cases/store_pointer_next_state.py, as it must"
 
 # setup and hold arcs on the scan_in pins of the lane views that the top is built against, and the views'
 # constraints held to the functional constraints of the 1.0 GHz grade
