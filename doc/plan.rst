@@ -1167,8 +1167,8 @@ Through any buffers and inverters, each register may drive only three kinds of l
 - a scan input (a register's SI pin, a lane's ``scan_in`` or a ``scan_out`` port).
 
 Any other load fails, and so does a slice whose 16 bits are not all selected by its own copy.
-On the 1.8 netlists of both tops every copy drives 48 selects, 6 next-state inputs and 3 scan inputs.
-In the derivative's top, synthesis built the 16 bits of slice 2 (``lsu_st_data[32]`` to ``[47]``) from two gates each, an AOI22 and an OAI21 (bit 32 from a NAND2 that the layout's repair turned into a NOR2 and an AO221), so the single AND-OR gate above does not hold for those bits.
+On the final netlists of both tops from the layouts of commit 364a72b (release 1.8), every copy drives 48 selects, 6 next-state inputs and 3 scan inputs.
+In the derivative's top there, synthesis built the 16 bits of slice 2 (``lsu_st_data[32]`` to ``[47]``) from two gates each, an AOI22 and an OAI21 (bit 32 from a NAND2 that the layout's repair turned into a NOR2 and an AO221), so the single AND-OR gate above does not hold for those bits.
 The derivative's sign-off timed them with the rest, and the check lists them as bits selected through two gates.
 
 ``lsu_st_data`` then leaves the block from registers through one gate, which the interface allows (Dittany-VRF interface, Ports).
