@@ -1163,7 +1163,7 @@ The own check ``store_pointer`` therefore reads the final top netlist as the lay
 Through any buffers and inverters, each register may drive only three kinds of load:
 
 - the selects of its own slice's 16 port bits, that is gates whose outputs reach those ``lsu_st_data`` bits and nothing else;
-- its own copy's next-state logic, that is cells in the fan-in of its own copy's three D pins and of no other copy's;
+- its own copy's next-state logic, that is cells whose outputs reach its own copy's D pins and nothing else;
 - a scan input (a register's SI pin, a lane's ``scan_in`` or a ``scan_out`` port).
 
 Any other load fails, and so does a slice whose 16 bits are not all selected by its own copy.
