@@ -479,7 +479,68 @@ check-spares-test:
 	@$(call spare_refused,stripped,the top without its spares with $(spare_list),$(spare_case)/stripped.def,$(spare_list),\
 	  no spare cells)
 
-own_checks := flat_timing timing_classes clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks mac spares bank_gate
+# the store pointer's copies on the final top netlists, as the layout wrote it and as the sign-off reads it
+.PHONY: check-store_pointer check-store_pointer-test
+
+store_pointer_netlists ?= $(top_netlist) $(top_signoff)/layout/final.v
+# $(call store_pointer,log,netlists)
+store_pointer = ( status=0; python3 scripts/store_pointer.py $(foreach lef,$(spare_lefs),--lef $(lef)) $(2) > $(1) 2>&1 || status=$$?; \
+  grep -v "^store_pointer " $(1); exit $$status )
+
+check-store_pointer:
+	@mkdir -p $(checks_dir)
+	@$(call verdict,store_pointer,$(checks_dir)/store_pointer.log,$(call store_pointer,$(checks_dir)/store_pointer.log,$(store_pointer_netlists)))
+
+# The sign-off's netlist with copy 5 merged into copy 4 must fail, naming the pair, and so must the netlist with
+# one next-state input of copy 7 taken from copy 8.
+store_pointer_case := $(checks_dir)/store_pointer_merged
+check-store_pointer-test:
+	@mkdir -p $(checks_dir)
+	@python3 tests/cases/store_pointer_merged.py $(top_signoff)/layout/final.v > $(store_pointer_case).v
+	@if $(call store_pointer,$(store_pointer_case).log,$(store_pointer_case).v) > /dev/null; then \
+	  echo "store_pointer passed tests/cases/store_pointer_merged.py"; false; fi
+	@grep -v "^ *[0-9]" $(store_pointer_case).log | head -n 5
+	@grep "^store_pointer FAIL .*merged copies 4+5" $(store_pointer_case).log
+	@echo "store_pointer refused tests/cases/store_pointer_merged.py, as it must"
+	@python3 tests/cases/store_pointer_next_state.py $(top_signoff)/layout/final.v $(spare_lefs) > $(store_pointer_case)_next.v
+	@if $(call store_pointer,$(store_pointer_case)_next.log,$(store_pointer_case)_next.v) > /dev/null; then \
+	  echo "store_pointer passed tests/cases/store_pointer_next_state.py"; false; fi
+	@grep "^  copy 8 bit 0 .* in the next-state logic of copy 7$$" $(store_pointer_case)_next.log
+	@grep "^store_pointer FAIL .*merged copies 7+8" $(store_pointer_case)_next.log
+	@echo "store_pointer refused tests/cases/store_pointer_next_state.py, as it must"
+
+# setup and hold arcs on the scan_in pins of the lane views that the top is built against, and the views'
+# constraints held to the functional constraints of the 1.0 GHz grade
+.PHONY: check-lane_views check-lane_views-test
+
+lane_views_libs ?= $(foreach corner,SS TT FF,build/$(lane)/$(lane)_$(corner).lib)
+# $(call lane_views,log,views,view constraints)
+lane_views = ( status=0; python3 scripts/lane_views.py --constraints $(lane_flow_sdc) $(3) $(2) > $(1) 2>&1 || status=$$?; \
+  grep -v "^lane_views " $(1); exit $$status )
+
+check-lane_views:
+	@mkdir -p $(checks_dir)
+	@$(call verdict,lane_views,$(checks_dir)/lane_views.log,$(call lane_views,$(checks_dir)/lane_views.log,$(lane_views_libs),$(lane_views_sdc)))
+
+# The SS view without the setup arc of scan_in[2] must fail on that pin and arc, and view constraints with one
+# input delay changed must fail on that command.
+lane_views_case := $(checks_dir)/lane_views
+check-lane_views-test:
+	@mkdir -p $(lane_views_case)
+	@python3 tests/cases/lane_views_arc_removed.py build/$(lane)/$(lane)_SS.lib > $(lane_views_case)/$(lane)_SS.lib
+	@if $(call lane_views,$(lane_views_case)/arc.log,$(lane_views_case)/$(lane)_SS.lib,$(lane_views_sdc)) > /dev/null; then \
+	  echo "lane_views passed tests/cases/lane_views_arc_removed.py"; false; fi
+	@grep "^lane_views FAIL .*scan_in\[2\] has no setup_rising arc against clk" $(lane_views_case)/arc.log
+	@echo "lane_views refused tests/cases/lane_views_arc_removed.py, as it must"
+	@sed -f tests/cases/lane_views_sdc_changed.sed $(lane_views_sdc) > $(lane_views_case)/$(lane).views.sdc
+	@! cmp -s $(lane_views_sdc) $(lane_views_case)/$(lane).views.sdc
+	@if $(call lane_views,$(lane_views_case)/sdc.log,$(lane_views_libs),$(lane_views_case)/$(lane).views.sdc) > /dev/null; then \
+	  echo "lane_views passed tests/cases/lane_views_sdc_changed.sed"; false; fi
+	@grep "^lane_views FAIL .*command [0-9]* is set_input_delay .*-max 560 " $(lane_views_case)/sdc.log
+	@echo "lane_views refused tests/cases/lane_views_sdc_changed.sed, as it must"
+
+own_checks := flat_timing timing_classes clock_skew tap_spread hold_buffers slvt_share idle_power scan_shift reset_x bound_checks mac spares bank_gate \
+  store_pointer lane_views
 
 .PHONY: checks checks-test checks-1ghz
 checks: $(addprefix check-,$(own_checks))
