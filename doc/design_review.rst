@@ -651,8 +651,8 @@ No bench run, layout or sign-off check was run.
    * - N4
      - The trim's shift-mode check counts from the top's own reference, while the shift items of flat timing count from the flat mean. In the eco logs of the run under way at e68eae3, that mean is 11.1 ps earlier at FF and 29.6 ps earlier at SS in the 32-register top, and 0 and 15.8 ps earlier in the derivative. The guard of hold margin plus 3 ps (16 and 13 ps) covers FF but not SS, so a cell that flat timing's shift mode needs at SS can be taken out. Both corners and both modes are otherwise timed before a cell goes.
      - low
-     - Open. Time the shift mode against the flat reference in the trim, or add the gap to the guard.
-     - shift items of ``make check-flat_timing`` at SS and FF
+     - Closed in release 1.9. The trim reads the shift constraints through the flow's flat reference procedure, so each corner's slack counts from the flat reference at that corner (Dittany-VRF plan, section Hold at the load port). On the new layouts the derivative's trim keeps ``hold7071`` on ``rst_n``, which the top's reference would have taken out.
+     - shift items of ``make check-flat_timing`` at SS and FF, and run record Load port hold and the trim's shift mode in release 1.9
    * - N5
      - Hold repair leaves a shared net open when a register or block takes it directly, but not when a clock gate does, while the fan-out walk treats clock gates as ends. In the final netlist at e68eae3, ``rst_n`` reaches 20 clock-gate enables of the counters beside 7 D pins, and two nets feed those enables directly. If they stay dont_touch, hold delay for those enables has no net to go on. Whether the database counts a clock gate as sequential was not checked.
      - low
@@ -666,8 +666,8 @@ No bench run, layout or sign-off check was run.
    * - N7
      - The lane views keep the scan pins' setup arcs only because a pattern on the text of the constraint line drops the false paths. The views of the run under way have ``setup_rising`` and ``hold_rising`` on ``scan_in[0]``, but no check of the top was found that fails if a view loses them, because flat timing times the chains flat.
      - low
-     - Open. Add a check that each view has both arcs on every scan pin.
-     - none
+     - Closed in release 1.9. The views are written from constraints of their own that never carry the scan false path (``constraints/vrf_lane.views.sdc`` and the derivative's), and the own check ``lane_views`` finds ``setup_rising`` and ``hold_rising`` against ``clk`` on every ``scan_in`` pin of each view at SS, TT and FF. ``scan_out`` has no such arcs and is not checked. The views written this way equal the 1.8 views byte for byte.
+     - ``make check-lane_views`` in ``make signoff``, and the hand-off's read-back of its copies; ``check-lane_views-test`` refuses a view without the setup arc of ``scan_in[2]``
    * - N8
      - The interface's new output rule cited the handshake outputs' reset gate, which lies ahead of the register and is no case of a gate after it. The rule also counted gates where the kit's flops have only an inverted output, so every registered output already passes the flop's output inverter and a port buffer.
      - low
@@ -681,10 +681,10 @@ No bench run, layout or sign-off check was run.
    * - N10
      - Nothing fails if synthesis merges the 16 pointer copies, which are equal registers. The assertion ``shown_copies_equal`` checks the RTL alone, and the 48 flops of the final netlist at e68eae3 are there only because synthesis kept them this time.
      - low
-     - The synthesis script keeps every register under its own name (``set_keep_registers``, which the equivalence checks need), so equal registers are not merged. No check counts the copies. Open.
-     - none
+     - Closed in release 1.9. The own check ``store_pointer`` reads each final top netlist, the layout's and the sign-off's, finds the 48 registers of ``shown_q`` in 16 copies of 3 bits, and allows each copy only its own slice's selects, its own next-state logic and a scan input. It found that the derivative builds slice 2 from two gates a bit (AOI22 and OAI21), which the interface's rule of one gate after a register does not allow (row P6).
+     - ``make check-store_pointer`` in ``make signoff``; ``check-store_pointer-test`` refuses netlists with copy 5 merged into copy 4 and with a next-state input of copy 7 taken from copy 8
    * - N11
      - The plan's table of store port forms refers to the release notes, section 1.8, for its third row, and that section does not exist yet.
      - low
-     - Open until the release records of 1.8.
-     - none
+     - Closed. The release notes have a section Release 1.8 with the table of forms' results.
+     - the Dittany-VRF release notes, section Release 1.8

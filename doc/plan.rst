@@ -924,7 +924,7 @@ The top keeps the outline and the pins of release 1.3.
 The lanes still start at 54% utilization, so their width follows their cells, and the spine takes what the four lanes leave of the top's width (section Floorplan).
 
 The 64-register derivative
--------------------------
+--------------------------
 
 The core of the processor's next product has 64 vector registers.
 Release 1.5 adds a derivative of the block for it, built from the same sources with other banks and another outline: four lanes ``vrf_lane_r64`` and a top ``dittany_vrf_r64``.
@@ -1218,8 +1218,8 @@ Hold at FF against the flat reference sets the floor of each path and setup at S
 Each picosecond of hold delay at FF costs two to three at SS, so the delay goes where it is needed and no further:
 
 - hold repair leaves alone the nets of the fan-out of ``lsu_st_ready``, ``lsu_ld_valid`` and ``rst_n`` that lead to more than one register, so that the delay goes on each register's own branch;
-- the flat reference gives each port its own repair margin, and a line of the constraints whose ports take different margins is split (``lsu_st_ready`` is repaired to 13 ps of flat hold in both tops, the load port to 10 ps in the 32-register top and 12 ps in the derivative);
-- the eco stage takes out each hold cell on the paths of those ports whose worst hold slack through it, in the functional mode against the flat reference and in the shift mode, stays above the hold margin by the cell's own delay and 3 ps, one cell for each register in a round, and routes the nets that it joined again.
+- the flat reference gives each port its own repair margin, and a line of the constraints whose ports take different margins is split (``lsu_st_ready`` is repaired to 13 ps of flat hold in both tops, ``lsu_ld_valid`` to 10 ps in the 32-register top and 12 ps in the derivative, and the load data bits to 22 and 18 ps, section Hold at the load port);
+- the eco stage takes out each hold cell on the paths of those ports whose worst hold slack through it, in the functional mode and in the shift mode, both against the flat reference at each corner, stays above the hold margin by the cell's own delay and 3 ps, one cell for each register in a round, and routes the nets that it joined again.
 
 Three forms were laid out for the 1.0 GHz grade.
 
@@ -1249,3 +1249,18 @@ The exception is true because every scan multiplexer selects its functional inpu
 The lane's timing views are written from view constraints of their own (``constraints/vrf_lane.views.sdc``, and ``constraints/vrf_lane_r64.views.sdc`` for the derivative), which hold the functional constraints of the 1.0 GHz grade without those two lines and without the port drivers, so that the top's shift mode still finds the setup arcs of the lane's scan pins.
 The own check ``lane_views`` holds every other command of the view constraints equal to the functional file, in order, and finds setup and hold arcs against ``clk`` on every ``scan_in`` pin of each view at SS, TT and FF.
 The hand-off reads the same arcs back from its copies of the views.
+
+Hold at the load port
+^^^^^^^^^^^^^^^^^^^^^
+
+Each ``lsu_ld_data`` bit reaches only the D pin of its beat register, which loads under the registered ``lsu_ld_ready``.
+In release 1.8 the 32-register top repaired those bits to 10 ps against the flow's flat reference and signed off with +0.3 ps at FF.
+On the 1.8 layouts the bits lost up to 3.7 ps (one bit in twenty) from global routes to extracted wires, and up to 8.7 ps more in the 32-register top (1.2 ps in the derivative) from the flow's flat reference to sign-off's flat mean, whose launch lies 10.0 ps (4.9 ps) earlier at FF (run record Load port hold and the trim's shift mode in release 1.9).
+The data bits therefore take a repair target of their own, 22 ps in the 32-register top and 18 ps in the derivative, so that sign-off's flat check keeps at least 10 ps.
+``lsu_ld_valid`` keeps 10 and 12 ps, with its hold delay on its own branches, since it reaches the load count and the take logic.
+
+The bits' setup at 1.0 GHz is not free: it was +76.6 and +81.1 ps flat in release 1.8, and the hold delay costs about 2.2 ps of setup for each picosecond of hold, as on the other port paths.
+In the 32-register top the data bits are now the worst 1.0 GHz path at the top.
+
+The eco stage's trim reads the shift constraints through the same flat reference procedure as the functional ones, with no port margin, so that each corner's slack counts from the flat reference at that corner.
+The top's own reference lies up to 30 ps later than the flat mean at SS and 11 ps at FF, so a single guard over the worst of both corners could not cover the shift mode.
