@@ -3,6 +3,7 @@ module store_port_harness #(
   parameter bit LATE = 0,
   parameter bit LEMMA = 1,
   parameter bit REACH = 0,
+  parameter bit SINGLE = 0,
   localparam int NUMBER_BITS = $clog2(REGISTERS),
   localparam int ADDRESS_BITS = $clog2(2 * REGISTERS)
 ) (
@@ -197,6 +198,40 @@ module store_port_harness #(
     end
   end
 
+  // one store at full rate
+  // The spine issues the store in the first cycle after the reset, and store_vs holds from the edge that
+  // takes it. Every cycle after that has the engines' clock running, the port ready and every lane free.
+  logic issued = 1'b0;
+  logic issued_before = 1'b0;
+
+  always_ff @(posedge free_clk) begin
+    if (start) begin
+      issued <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge step) begin
+    issued_before <= issued;
+  end
+
+  always_comb begin
+    if (SINGLE) begin
+      if (started) begin
+        assume (!reset);
+      end
+      if (!reset) begin
+        assume (!reset_request);
+      end
+      assume (start == (!reset && !issued));
+      if (issued_before) begin
+        assume (vs == vs_before);
+      end
+      assume (clock_enable);
+      assume (lsu_st_ready);
+      assume (lane_read_free == 4'b1111);
+    end
+  end
+
   // ports
   always_comb begin
     if (started && !REACH) begin
@@ -329,7 +364,7 @@ module store_port_harness #(
   end
 
   always_comb begin
-    if (REACH && started && !free_clk) begin
+    if (REACH && !SINGLE && started && !free_clk) begin
       store_issued: cover (start && !reset);
       store_finished: cover (old_finish && !reset);
       second_store_issued: cover (start && !reset && finished);
@@ -342,6 +377,13 @@ module store_port_harness #(
       lane_slot_taken: cover (!old.read_beat_q[3] && old.room && !lane_read_free[old.read_lane] && !reset);
       reset_in_store: cover (reset && busy && old.read_beat_q == 4'd4);
       reset_request_at_port: cover (reset_request && old_lsu_st_valid && !reset);
+    end
+  end
+
+  always_comb begin
+    if (REACH && SINGLE && started && !free_clk) begin
+      single_finished: cover (old_finish);
+      single_idle: cover (finished && !busy && !old_lsu_st_valid);
     end
   end
 
