@@ -646,8 +646,8 @@ No bench run, layout or sign-off check was run.
    * - N3
      - The late copy, the proof's negative test, is 227d800's engine with a late pointer. It has no ``control_clk``, no two next states selected by the ready, and its finish still comes from ``port_last_q``. Its header calls it a copy of the current engine. No fault in the forms added since then has been shown to fail the proof. In two mutants probed against the harness (not kept), ``lsu_st_valid`` taking the next state of the inverted ready failed ``store_valid_equal`` in step 21. The finish at the seventh move (``moved_q == 7``) was left undecided: the bounded check reached step 39 of 60 in 1,500 s, and a store's first finish lies at step 72, so that depth could not reach it anyway.
      - low
-     - The late copy is taken from the engine of ca227a8, with the same fault, and the proof refuses it in step 23 at ``shown_position`` and at ``store_data_equal`` (run record Store port proof of the three-entry engine). A finish mutant checked beyond 72 steps is open.
-     - the late tasks of ``make check-store-port-proof``; nothing for the finish
+     - The late copy is taken from the engine of ca227a8, with the same fault, and the proof refuses it in step 23 at ``shown_position`` and at ``store_data_equal`` (run record Store port proof of the three-entry engine). Closed in release 1.9: the check gains a bounded task of depth 88 with the inputs pinned to one full-rate store, whose first finish lies at step 72, and the engine with its finish at the seventh move (``moved_q == 7``) fails it at ``finish_equal`` alone, in step 67. The unbounded proof on that copy ends undecided (its base case passes and its induction step fails), so only the bounded task refuses it.
+     - the late tasks of ``make check-store-port-proof``, and ``check-store-port-proof-test`` for the finish
    * - N4
      - The trim's shift-mode check counts from the top's own reference, while the shift items of flat timing count from the flat mean. In the eco logs of the run under way at e68eae3, that mean is 11.1 ps earlier at FF and 29.6 ps earlier at SS in the 32-register top, and 0 and 15.8 ps earlier in the derivative. The guard of hold margin plus 3 ps (16 and 13 ps) covers FF but not SS, so a cell that flat timing's shift mode needs at SS can be taken out. Both corners and both modes are otherwise timed before a cell goes.
      - low
@@ -688,3 +688,49 @@ No bench run, layout or sign-off check was run.
      - low
      - Closed. The release notes have a section Release 1.8 with the table of forms' results.
      - the Dittany-VRF release notes, section Release 1.8
+
+
+Release 1.9: the hand-off items of release 1.8
+----------------------------------------------
+
+Rows P1 to P5 are the plan's own rows for release 1.9 (Dittany-VRF plan, section Hold at the load port), and row P6 is a fault that one of the new checks found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Splitting the ``lsu_ld_`` margin and a floor in the trim would repeat release 1.8's setting. The top already repaired those ports to 10 ps in the flow and the trim kept 13 ps, yet sign-off's flat check gave +0.3 ps. The draft also named ``lsu_ld_valid`` as the beat registers' enable, which is the registered ``lsu_ld_ready``.
+     - high
+     - The losses after the repair were measured on the 1.8 layouts, up to 3.7 ps to the extracted wires and up to 8.7 ps (derivative 1.2 ps) to sign-off's flat reference, whose launch lies 10.0 ps (4.9 ps) earlier at FF. The data bits are repaired to 22 and 18 ps, ``lsu_ld_valid`` keeps 10 and 12 ps (run record Load port hold and the trim's shift mode in release 1.9).
+     - the ``lsu_ld_data`` class of ``make check-timing_classes`` (at least +10 ps) and ``make check-flat_timing``, in ``make signoff``
+   * - P2
+     - The trim takes one worst slack over SS and FF, so the SS gap of the shift mode (29.6 ps in the 32-register top) added to its guard would raise the FF floor on the ready's paths from 16 to 45.6 ps and keep cells that release 1.8 trimmed.
+     - medium
+     - The shift mode is timed against the flow's flat reference at each corner, so each corner's gap applies to that corner's slack alone. The ready's flat setup at 1.0 GHz moved from +53.3 to +52.1 ps (32 registers) and from +45.1 to +44.3 ps (derivative).
+     - shift items of ``make check-flat_timing`` at SS and FF; the trim's run record
+   * - P3
+     - A class check that reports paths untimed because a constraint removes them never sees a timed one, so with the false path gone the setup from ``scan_in`` is simply timed and passes.
+     - medium
+     - ``make check-timing_classes`` holds its own table of what each mode times: setup from ``scan_in`` and to ``scan_out`` untimed in the functional modes, everything else timed, the shift mode included, where the scan flops' D arcs do not depend on the enable. It asks the timer for each untimed pair and fails on a timed path, and fails on a timed class without a path. ``lsu_st_ready``, ``lsu_ld_data``, ``lsu_ld_valid``, ``rst_n`` and ``scan_in`` have a class each.
+     - ``check-timing_classes-test``, which refuses a functional constraint file without the scan false path (setup from ``scan_in[6]`` timed at -140.9 ps)
+   * - P4
+     - The unbounded store port proof cannot refuse an early finish, because a refusal counts only on a base-case failure at depth 32, and a store's first finish lies at step 72.
+     - medium
+     - A bounded task of depth 88 with the inputs pinned to one full-rate store (one start after the reset, the port ready and every lane free in every cycle), beside a cover task that reaches the finish in step 72. It passes on the engine in 167 s, and the early-finish copy fails it at ``finish_equal`` alone, in step 67 (run record Store port proof of the three-entry engine). Stalls, busy lanes, a reset during the store and a second store rest on the unbounded proof alone.
+     - ``make check-store-port-proof`` (455 s) and ``check-store-port-proof-test`` (97 s)
+   * - P5
+     - Two drafted structural checks failed on correct inputs. Each pointer copy also drives its next-state logic and a scan input, so "drives only its slice's selects" fails on a good netlist. The lane views are written from the functional constraints alone, with no shift-mode view, and ``scan_out`` has no setup or hold arcs.
+     - low
+     - The pointer check counts the 48 registers and allows each copy its known kinds of load. The views are written from constraints without the functional false path, and the view check looks at ``scan_in`` pins only.
+     - ``check-store_pointer-test`` and ``check-lane_views-test``, each refusing its bad inputs
+   * - P6
+     - The store pointer check found that the derivative's netlist selects ``lsu_st_data[32]`` to ``[47]`` through two gates a bit (an AOI22 and an OAI21; bit 32 through a NOR2 and an AO221 after the layout's repair), against the interface's rule of at most one gate after the registers. The 32-register top has one AO222 a bit.
+     - low
+     - Open. The interface states the exception. Sign-off times those bits within the output budget, and the check reports them. Keeping one AND-OR gate a bit through synthesis and repair is left for a later release.
+     - ``make check-store_pointer`` (lists the 16 bits)
