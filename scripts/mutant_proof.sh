@@ -21,8 +21,16 @@ verdict() {
   echo "$1 after $((SECONDS - began)) s" | tee -a result
   [[ $1 == PASS* ]]
 }
+# at least 1, because timeout takes 0 as no limit
 left() {
-  echo $((seconds - (SECONDS - began)))
+  local rest=$((seconds - (SECONDS - began)))
+  echo $((rest > 1 ? rest : 1))
+}
+# pdr's own limit: at most CAP seconds (0 for none) and a minute short of the time left
+limit() {
+  local most=$(($(left) - 60))
+  [ "$1" -gt 0 ] && [ "$1" -lt $most ] && most=$1
+  echo $((most > 1 ? most : 1))
 }
 
 # two copies on the solver's step
@@ -70,7 +78,7 @@ property() {
 # step by step; the property alone keeps the search to its own cone
 trace() {
   python3 "$root/scripts/aiger_property.py" miter.aig $2.aig $3
-  timeout 900 yosys-abc -c "read_aiger $2.aig; fold; bmc3 -F $1; write_cex -n $2.cex" > $2.log 2>&1
+  timeout "$(left)" yosys-abc -c "read_aiger $2.aig; fold; bmc3 -F $1; write_cex -n $2.cex" > $2.log 2>&1
   python3 "$root/scripts/mutant_trace.py" miter.aim miter.ywa $2.cex --property $3 > $2.txt
 }
 
@@ -111,15 +119,17 @@ for round in 1 2 3 4 5 6 7 8 9 10; do
   [ "$(left)" -gt 120 ] || { verdict "FAIL no time left in round $round"; exit 1; }
   miter --merge --keep kept.names --names shared.names || { verdict "FAIL pairing: $(tail -1 pair.log)"; exit 1; }
   # a short search first, which finds most flops to keep, and the whole search once it finds none
-  timeout "$(left)" yosys-abc -c "read_aiger merged.aig; fold; strash; &get; &scorr; &put; print_stats; write_aiger reduced.aig; pdr -a -T 120" \
+  # pdr gets its own limit below the time-out so that it prints its summary and the frame it reached.
+  timeout "$(left)" yosys-abc -c "read_aiger merged.aig; fold; strash; &get; &scorr; &put; print_stats; write_aiger reduced.aig; pdr -a -T $(limit 120)" \
     > round$round.log 2>&1
   summary=$(grep "^Properties:" round$round.log | tail -1)
   if [[ $summary =~ Disproved\ =\ 0\.\ Undecided\ =\ [1-9] ]]; then
-    timeout "$(left)" yosys-abc -c "read_aiger reduced.aig; print_stats; pdr -a" > round${round}_whole.log 2>&1
+    timeout "$(left)" yosys-abc -c "read_aiger reduced.aig; print_stats; pdr -a -T $(limit 0)" > round${round}_whole.log 2>&1
     cat round${round}_whole.log >> round$round.log
     summary=$(grep "^Properties:" round$round.log | tail -1)
   fi
-  echo "round $round: $(wc -l < kept.names) flops kept, $(grep "lat =" round$round.log | tail -1 | sed 's/.*\(lat =.*\) lev.*/\1/'), ${summary:-no summary}" >> result
+  frame=$(sed -n 's/^Reached timeout .* in frame \([0-9]*\)\./\1/p' round$round.log | tail -1)
+  echo "round $round: $(wc -l < kept.names) flops kept, $(grep "lat =" round$round.log | tail -1 | sed 's/.*\(lat =.*\) lev.*/\1/'), ${summary:-no summary}${frame:+, timeout in frame $frame}" >> result
   [ -n "$summary" ] || { verdict "FAIL pdr gave no summary in round $round"; exit 1; }
   if [[ $summary =~ Disproved\ =\ 0\.\ Undecided\ =\ 0\. ]]; then
     verdict "PASS proved in round $round with $(wc -l < kept.names) flops kept in both copies"
@@ -128,27 +138,38 @@ for round in 1 2 3 4 5 6 7 8 9 10; do
   failures=$(grep "was asserted in frame" round$round.log | sed 's/Output *\([0-9]*\) was asserted in frame *\([0-9]*\).*/\1 \2/')
   port=
   added=0
-  while read -r output frame; do
+  while read -r output frame_failed; do
     [ -n "$output" ] || continue
     property=$(property merged.ywa "$output")
     if [[ $property == shared_* ]]; then
       grep "^$property " shared.names | cut -d' ' -f2- >> kept.names
       added=$((added + 1))
     elif [ -z "$port" ]; then
-      port="$property $frame"
+      port="$property $frame_failed"
     fi
   done <<< "$failures"
   [ $added -gt 0 ] && continue
-  [[ $summary =~ Undecided\ =\ 0\. ]] || { verdict "FAIL undecided in round $round"; exit 1; }
+  undecided=$(sed -n 's/.*Undecided = *\([0-9]*\)\..*/\1/p' <<< "$summary")
+  if [ -z "$port" ]; then
+    if [ "$undecided" != 0 ]; then
+      verdict "FAIL undecided in round $round, $undecided assertions open, pdr at frame ${frame:-unknown}"
+    else
+      verdict "FAIL round $round failed assertions that name neither a flop nor a port"
+    fi
+    exit 1
+  fi
 
   # no flop left to keep: a port or a bank write differs, which the whole miter must show as well
-  # pdr numbers its frames in its own way, so the depth is searched again.
+  # The port is searched even while other assertions are undecided, because a confirmed port failure
+  # decides the run. pdr numbers its frames in its own way, so the depth is searched again.
   set -- $port
   output=$(python3 -c "import json, sys; print([' '.join(a).lstrip('\\\\') for a in json.load(open('miter.ywa'))['asserts']].index(sys.argv[1]))" "$1")
   trace 200 counterexample "$output"
   if grep -q "^fails: " counterexample.txt; then
     cat counterexample.txt >> result
     verdict "FAIL counterexample at $1 in step $(sed -n 's/^fails: .* in step //p' counterexample.txt)"
+  elif [ "$undecided" != 0 ]; then
+    verdict "FAIL undecided in round $round, $undecided assertions open, pdr at frame ${frame:-unknown}, and $1 fails in the shared model but the whole miter shows no counterexample within 200 steps"
   else
     verdict "FAIL $1 fails in the shared model and the whole miter shows no counterexample within 200 steps"
   fi
