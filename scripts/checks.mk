@@ -521,16 +521,17 @@ check-bank_gate-test:
 	done
 
 # the derivative top's surviving mutants, each proved equal at every port to the model without a mutant
-# A sign-off run writes its mutant folder under build/. Each item is NUMBER:START, where START 1 applies a
-# first reset with no mutant on before both copies run free (the Dittany-VRF interface, section Clocks). The
-# control is a mutant that the bench catches, which the same set-up must refuse with a counterexample.
+# A sign-off run writes its mutant folder under build/. The survivors and controls are read from its report,
+# and the table gives each one's start by the draw's own description: start 1 applies a first reset with no
+# mutant on before both copies run free (the Dittany-VRF interface, section Clocks). A control is a mutant that
+# the bench catches, which the same set-up must refuse with a counterexample. Runs go in the table's order, so
+# the longest are listed first.
 .PHONY: check-mutant-proofs
 mutants ?= build/signoff/dittany_vrf_r64/mutants
-mutant_proofs ?= 16:0 1:1 12:0 6:1
-mutant_controls ?= 4:0 4:1
+mutant_table ?= tests/mutant_proofs/starts.csv
 mutant_proof_seconds ?= 2400
 check-mutant-proofs:
 	@mkdir -p $(checks_dir)
 	@$(call verdict,mutant_proofs,$(checks_dir)/mutant_proofs.log,\
-	  ( bash scripts/mutant_proofs.sh $(mutants) build/mutant_proofs "$(mutant_proofs)" "$(mutant_controls)" $(mutant_proof_seconds) \
-	    > $(checks_dir)/mutant_proofs.log 2>&1; run=$$?; grep -E "^(mutant|proof|control|reach) " $(checks_dir)/mutant_proofs.log; exit $$run ))
+	  ( bash scripts/mutant_proofs.sh $(mutants) build/mutant_proofs $(mutant_table) $(mutant_proof_seconds) \
+	    > $(checks_dir)/mutant_proofs.log 2>&1; run=$$?; grep -E "^(mutant|mutant_draw:|proof|control|reach) " $(checks_dir)/mutant_proofs.log; exit $$run ))

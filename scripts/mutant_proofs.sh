@@ -1,26 +1,27 @@
 #!/bin/bash
-# mutant_proofs.sh MUTANTS WORK "PROOFS" "CONTROLS" SECONDS
-# PROOFS and CONTROLS are lists of NUMBER:START. Each proof must pass, each control must fail with a
-# counterexample at a port, and the reach goals must be met from each start that a proof uses.
+# mutant_proofs.sh MUTANTS WORK TABLE SECONDS
+# The survivors and controls come from the draw's report in MUTANTS, each with the start that TABLE gives for
+# its description. Each proof must pass, each control must fail with a counterexample at a port, and the reach
+# goals must be met from each start that a proof uses.
 set -uo pipefail
 mutants=$1
 work=$2
-proofs=$3
-controls=$4
-seconds=$5
-jobs=${MUTANT_JOBS:-4}
+table=$3
+seconds=$4
+jobs=${MUTANT_JOBS:-3}
 
 rm -rf "$work"
 mkdir -p "$work"
-numbers=$(for item in $proofs $controls; do echo "${item%%:*}"; done | sort -nu)
+python3 scripts/mutant_draw.py "$mutants" "$table" > "$work/draw" 2> "$work/draw.log" || {
+  cat "$work/draw.log"; echo "mutant_proofs FAIL the draw does not match $table"; exit 1; }
+numbers=$(cut -d' ' -f2 "$work/draw" | sort -nu)
 python3 scripts/mutant_model.py "$mutants" "$work/model.v" --describe $numbers > "$work/model.log" 2>&1 || {
   cat "$work/model.log"; echo "mutant_proofs FAIL the proof model could not be written"; exit 1; }
 cat "$work/model.log"
 
-starts=$(for item in $proofs; do echo "${item#*:}"; done | sort -u)
+starts=$(awk '$1 == "proof" { print $3 }' "$work/draw" | sort -u)
 {
-  for item in $proofs; do echo "proof ${item%%:*} ${item#*:}"; done
-  for item in $controls; do echo "control ${item%%:*} ${item#*:}"; done
+  cat "$work/draw"
   for start in $starts; do echo "reach 150 $start"; done
 } > "$work/tasks"
 
