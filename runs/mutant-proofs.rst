@@ -29,6 +29,8 @@ Model
 -----
 
 ``make check-mutant-proofs mutants=FOLDER`` reads ``mutated.v`` and ``mutants.csv`` of a sign-off run's mutant folder under ``build/``.
+The survivors and the controls are taken from the verdicts in ``mutants.csv``, and ``tests/mutant_proofs/starts.csv`` gives each one's start, keyed by the draw's own description of the mutant.
+The check fails when the draw has a survivor that the table does not list, when a row of the table names no mutant of the draw or one of another verdict than its role needs, and when a start used by a proof has no control.
 ``scripts/mutant_model.py`` replaces the instance of the select module by a port ``signoff_on`` and brings the ports of the 16 bank instances out to the top, and nothing else of the model is changed.
 The harness (``tests/mutant_proofs/mutant_harness.sv``) holds two copies of that model: ``clean`` with no select bit set, and ``mutant`` with the bit of the mutant under proof.
 Both copies share every input, ``scan_en`` and ``scan_in`` are tied to 0, and every output port is compared in every step, together with the writes of each bank.
@@ -95,10 +97,11 @@ Method
 
 ``scripts/mutant_proof.sh`` writes the two-copy miter as AIGER with Yosys, with the assumptions as constraints, and runs ABC on it.
 When register correspondence reduces the miter's output to constant 0, which ``dsat`` confirms, the mutant is proved.
-Otherwise the shared model is built with no flop kept, reduced by register correspondence, and ``pdr -a`` decides every assertion on its own, first within 120 s and, when nothing fails in that time, without a bound.
+Otherwise the shared model is built with no flop kept, reduced by register correspondence, and ``pdr -a`` decides every assertion on its own, first within 120 s and, when nothing fails in that time, until a minute before the run's bound, where pdr stops itself and reports the frame it reached.
 Each round keeps the flops of the failing load assertions and starts again, up to 10 rounds, and the mutant is proved in the round in which every assertion is proved.
-A result other than a proof or a confirmed counterexample, a time-out among them, fails the run.
-``scripts/mutant_proofs.sh`` runs the proofs, the controls and the reach goals, at most four at a time with one thread each, and ``make check-mutant-proofs`` passes only when every listed proof passes, every control ends in a confirmed counterexample at a port and every reach goal is met.
+When a round fails no load assertion but fails a port assertion, that port is searched on the whole miter by bounded model checking, also while other assertions are still undecided.
+A result other than a proof or a confirmed counterexample, a time-out among them, fails the run, and an undecided run states its round, the frame that pdr reached and its run time.
+``scripts/mutant_proofs.sh`` runs the proofs, the controls and the reach goals in the table's order, at most three at a time with one thread each, and ``make check-mutant-proofs`` passes only when every proof passes, every control ends in a confirmed counterexample at a port and every reach goal is met.
 
 Results
 -------
@@ -263,19 +266,134 @@ Mutant 16 is proved from the shared free start and mutant 1 from a first reset, 
 Mutant 12 stays open for the reason given for 1.6's mutant 13, and the new mutant 6 is undecided at the bound.
 Control 4, the reset term of ``s_axi_arready`` inverted, is refused at once.
 Control 3, ``rst_n`` stuck at 1 where the spine forms ``reset_request``, which the counters run catches, was not refused within the bound from start 1: the set-up found no counterexample for a mutant that acts on four ports in the cycle after edge A, which shows that an undecided run here says nothing about a mutant.
-The target's default list is now that of the 1.7 draw (``16:0 1:1 12:0 6:1``, controls ``4:0 4:1``), and it fails while 12 and 6 are listed.
+At release 1.7 the target's default list was that of the 1.7 draw (``16:0 1:1 12:0 6:1``), with control 4 from both starts (``4:0 4:1``) rather than the controls of the run above.
+
+Release 1.8 draw
+----------------
+
+The sign-off run of the derivative's top for release 1.8 (run record Sign-off runs of release 1.8) leaves mutants 1, 7, 13 and 16 of its draw over all modules.
+They are the faults of 1.7's mutants 1, 6, 12 and 16.
+
+.. list-table:: Survivors of the 1.8 draw
+   :header-rows: 1
+
+   * - mutant
+     - change (``mutants.csv``)
+     - start
+   * - 1
+     - lane 1's ``lane_reset_n`` stuck at 1 (``rtl/vrf_lane.sv:109``)
+     - 1
+   * - 7
+     - reset value of the sequencer's ``abuf_q`` inverted (``rtl/vrf_sequencer.sv:74``)
+     - 1
+   * - 13
+     - reset value of bit 0 of the crossbar's ``due_second_q`` inverted (``rtl/vrf_crossbar.sv:34``)
+     - 0
+   * - 16
+     - test enable stuck at 1 on the read gate of bank 1 of lane 1 (``rtl/vrf_clock_gate.sv:8``)
+     - 0
+
+The controls are the two that 1.7's run used, both caught by the counters run in the 1.8 draw.
+Mutant 4 inverts the reset term of ``s_axi_arready`` (``rtl/vrf_axi_regs.sv:117``) and runs from start 0.
+Mutant 3 holds ``rst_n`` at 1 where the spine forms ``reset_request`` (``rtl/vrf_spine.sv:204``) and runs from start 1.
+The table's starts are those of the 1.7 twins.
+
+``make check-mutant-proofs`` at commit c436536, with ``build/signoff`` linked to the release 1.8 sign-off runs, read the draw from ``build/signoff/dittany_vrf_r64/mutants`` and ran three at a time with the default bound of 2,400 s.
+The whole target took 2,704 s (45 minutes) and ended with status 2, because proofs 13 and 7 were undecided::
+
+   proof 13 from start 0: FAIL undecided in round 5, 16 assertions open, pdr at frame 11 after 2340 s
+   proof 7 from start 1: FAIL undecided in round 5, 11 assertions open, pdr at frame 26 after 2340 s
+   control 3 from start 1: FAIL counterexample at disp_ready_equal in step 31 after 1390 s
+   control 4 from start 0: FAIL counterexample at axi_read_equal in step 1 after 1013 s
+   proof 16 from start 0: PASS proved, the miter output is constant 0 after register correspondence after 194 s
+   proof 1 from start 1: PASS proved in round 1 with 0 flops kept in both copies after 363 s
+   reach 150 from start 0: PASS 4 of 4 goals reached after 17 s
+   reach 150 from start 1: PASS 4 of 4 goals reached after 16 s
+
+.. list-table:: Results on the 1.8 draw
+   :header-rows: 1
+
+   * - mutant
+     - start
+     - result
+     - how it ended
+     - run time
+   * - 16
+     - 0
+     - proved
+     - register correspondence reduces the whole miter's output to constant 0
+     - 194 s
+   * - 1
+     - 1
+     - proved
+     - round 1, every one of 3,163 assertions proved on 997 flops
+     - 363 s
+   * - 13
+     - 0
+     - undecided
+     - round 5 with 6 flops kept, 16 of 3,157 assertions open, pdr at frame 11 after 1,002 s of the whole search
+     - 2,340 s
+   * - 7
+     - 1
+     - undecided
+     - round 5 with 11 flops kept, 11 of 3,152 assertions open, pdr at frame 26 after 754 s of the whole search
+     - 2,340 s
+   * - control 3
+     - 1
+     - refused
+     - ``disp_ready`` differs in step 31, after ``rst_n`` falls again in step 29
+     - 1,390 s
+   * - control 4
+     - 0
+     - refused
+     - ``s_axi_arready`` differs in step 1
+     - 1,013 s
+
+An undecided run ends 60 s before the bound, because pdr is given the time left less a minute to stop on its own.
+The 16 open assertions of mutant 13 are the loads of twelve 64-bit words of one 768-bit register and of four 128-bit registers.
+By width these are the store engine's ``entry_q`` (three entries of four words) and the four lanes' down-link registers, the same two readers that kept 1.6's mutant 13 open.
+The model's nets carry no names, so this match was made by width only.
+The 11 open assertions of mutant 7 are loads of single-bit flops.
+
+Control 3 was refused because a port failure is now searched on the whole miter while other assertions are undecided.
+In round 4 the shared model failed ``disp_ready_equal`` and ``load_port_equal`` and no load assertion, with 35 assertions undecided, and bounded model checking on the whole miter found the trace::
+
+   fails: disp_ready_equal in step 31
+   step   0: axi_rst_n=0 disp_instr=0 disp_valid=0 lsu_ld_data=0 lsu_ld_valid=0 lsu_st_ready=0 rst_n=0 ...
+   step  17: rst_n=1
+   step  29: rst_n=0
+   step  31:
+
+Cause of 1.7's unrefused control
+--------------------------------
+
+In 1.7's run, control 3 reached round 5 at 1,573 s, where ``pdr -a`` failed the port assertions ``disp_ready_equal`` and ``load_port_equal`` and no load assertion, and left 34 load assertions undecided.
+The script of that run searched a port failure on the whole miter only when no assertion was undecided, so it stopped with ``undecided`` and never looked for the trace.
+Bounded model checking on that run's own whole miter, restricted to ``disp_ready_equal`` and run by hand after the fact, found the counterexample in step 31 within 4 s, the same trace as above.
+The set-up was therefore able to refuse the control, and the rule that skipped the search was at fault.
+It is fixed in ``scripts/mutant_proof.sh``: when a round adds no flop to keep and a port assertion fails, that port is searched on the whole miter, and the run counts as undecided only when that search finds nothing.
+The same rule could have hidden a port failure of a survivor.
+In 1.7's runs of survivors 12 and 6 and in the 1.8 runs of 13 and 7, every failing assertion of a round added one flop to keep (the counts in each run's ``result`` agree), so no port assertion failed there and the rule hid nothing.
+
+Both controls now come from ``tests/mutant_proofs/starts.csv``.
+A table without survivor 7 and without a control from start 0 was seen to fail before the proofs began::
+
+   mutant_draw: survivor 7 is not in build/starts_without_7.csv: rtl/vrf_sequencer.sv:74: the value after 'abuf_q <= 1'b0;' inverted, in the logic of u_spine.u_sequencer.abuf_q
+   mutant_draw: no control from start 0 in build/starts_without_7.csv
+   mutant_proofs FAIL the draw does not match build/starts_without_7.csv
 
 Open points
 -----------
 
-- Mutants 13 and 6 are open, for the reasons under Results (for 13, the four lanes' down-link loads), so ``make check-mutant-proofs`` fails while they are listed. Neither is shown to act on a port either. No port assertion failed in their rounds, which says little while a round is unfinished.
+- Mutants 13 and 7 of the 1.8 draw are undecided at the bound of 2,400 s, so ``make check-mutant-proofs`` fails while they survive. Neither is shown to act on a port either. No port assertion failed in their rounds, which says little while a round is unfinished.
+- Mutants 13 and 6 of the 1.6 draw stay open, for the reasons under Results (for 13, the four lanes' down-link loads).
 - Mutant 1 is proved from start 1 only, with the first reset applied before the mutant is on. It was not run from start 0, where its command registers may load before any reset.
-- Mutants 13 and 15 were run from start 0 and mutant 6 from start 1 only.
+- Mutants 13 and 15 were run from start 0 and mutant 6 from start 1 only. In the 1.8 draw, 13 and 16 were run from start 0 and 1 and 7 from start 1 only.
 - The banks' contents are free in every read, so a mutant that acted only through what a bank holds could fail the proof without acting on a port. No such failure was seen.
 - The handshake rules were assumed in every run, and neither proof was repeated without them, so it is not known whether they are needed.
 - The model has no delays. The latch stands for the timing that the flow checks, namely that a gate's enable settles before the rising edge at its clock pin. The scan mode is not covered, because ``scan_en`` is held at 0.
 - The soundness of the shared model rests on the induction argument under Reductions, which no tool checked.
 - A name that ``clk2fflogic`` gives to the flop that stands for a clock gate's latch is the same for all 40 gates once its number is taken out, so keeping one of them keeps all. This costs size and is sound.
 - The first runs read the mutant folder of the release 1.6 sign-off run; the release 1.7 draw was run as in section Release 1.7 draw, with a bound of 1,800 s.
-- Control 3 of the 1.7 draw, caught by the bench, was not refused within the bound, so the set-up can miss a mutant that acts on a port.
+- Control 3 of the 1.7 draw was not refused in that run because of the rule given under Cause of 1.7's unrefused control. The fixed script was not run again on the 1.7 draw, and the fix was seen to work on the 1.8 draw's control 3 and, by hand, on the 1.7 run's own miter.
 - The reach goals cover a reset after the start, an instruction taken, and an AXI write and read taken. No goal asks for a load beat, a store beat or a completion.

@@ -47,7 +47,8 @@ Flat hold at FF on the store port's own paths is +23.2 ps and +12.1 ps in the fl
 The 32-register block's flat hold at FF fell to +0.3 ps on `lsu_ld_data`, under release 1.7's +5.0 ps, because the load port's repair target was lowered from 13 to 10 ps; the limit is met, the target is missed, and it stays open.
 The port skew of the 32-register top rose from 21.0 to 31.5 ps, since the registers that `lsu_st_ready` reaches are clocked 35 ps ahead of the spine's mean.
 
-The survivors of the mutant draws are of the kinds of release 1.7; `make check-mutant-proofs` still names the 1.7 draw of the derivative's top, whose survivors 16, 1, 12 and 6 are 16, 1, 13 and 7 in the 1.8 draw, and it was not run again.
+The survivors of the mutant draws are of the kinds of release 1.7.
+`make check-mutant-proofs` reads the survivors and controls from the mutant report of the derivative top's sign-off run. On the 1.8 draw it proves 16 and 1, leaves 13 and 7 undecided at its bound, and refuses both controls (run record Mutant proofs of the derivative's top, section Release 1.8 draw).
 The weaknesses of the reset-edge cases and the mutant proofs listed under release 1.7 in the release notes stay, because the bench is locked.
 The 32-register block's workload reaches addresses 0 to 47 of each bank, as before, and no target asks for more.
 
