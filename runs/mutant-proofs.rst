@@ -355,6 +355,16 @@ By width these are the store engine's ``entry_q`` (three entries of four words) 
 The model's nets carry no names, so this match was made by width only.
 The 11 open assertions of mutant 7 are loads of single-bit flops.
 
+After the target's run, proofs 13 and 7 were run again with ``scripts/mutant_proof.sh`` alone, two at a time on the same proof model, with a bound of 5,400 s::
+
+   proof 13 from start 0: FAIL undecided in round 5, 16 assertions open, pdr at frame 17 after 5340 s
+   proof 7 from start 1: FAIL no time left in round 6 after 5342 s
+
+Mutant 13 stayed at the same 16 assertions after 4,017 s of the whole search.
+For mutant 7 the whole search of round 5 failed 8 of the 11 open load assertions after 3,805 s (frame 56), which adds 8 flops to keep, and round 6 was not reached in time.
+No port assertion failed in either run.
+With the target's three runs at a time, a bound of about 5,400 s still lets the whole check end in about 1.6 hours, but the default stays at 2,400 s because neither proof closed at the longer bound.
+
 Control 3 was refused because a port failure is now searched on the whole miter while other assertions are undecided.
 In round 4 the shared model failed ``disp_ready_equal`` and ``load_port_equal`` and no load assertion, with 35 assertions undecided, and bounded model checking on the whole miter found the trace::
 
@@ -385,7 +395,7 @@ A table without survivor 7 and without a control from start 0 was seen to fail b
 Open points
 -----------
 
-- Mutants 13 and 7 of the 1.8 draw are undecided at the bound of 2,400 s, so ``make check-mutant-proofs`` fails while they survive. Neither is shown to act on a port either. No port assertion failed in their rounds, which says little while a round is unfinished.
+- Mutants 13 and 7 of the 1.8 draw are undecided at the bound of 2,400 s and at 5,400 s, so ``make check-mutant-proofs`` fails while they survive. How long mutant 7's rounds would take to close is not known. Neither is shown to act on a port either. No port assertion failed in their rounds, which says little while a round is unfinished.
 - Mutants 13 and 6 of the 1.6 draw stay open, for the reasons under Results (for 13, the four lanes' down-link loads).
 - Mutant 1 is proved from start 1 only, with the first reset applied before the mutant is on. It was not run from start 0, where its command registers may load before any reset.
 - Mutants 13 and 15 were run from start 0 and mutant 6 from start 1 only. In the 1.8 draw, 13 and 16 were run from start 0 and 1 and 7 from start 1 only.
