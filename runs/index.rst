@@ -748,3 +748,23 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 3,281, 2,751, 3,330, 2,910
      - signoff-release-1-8.rst
+   * - 74
+     - both tops, 1.0 GHz
+     - load data bits repaired to 22 and 18 ps of flat hold, the trim's shift mode against the flat reference; laid out at 8e53997 and read with ``--only slack,clocks,electrical``, ``make check-flat_timing`` and ``make check-timing_classes``
+     - +48.3 / +41.1; flat +47.9 / +44.3
+     - 0
+     - +10.5 / +11.3 (FF); flat +7.7, +8.9; load data +13.1, +16.2 (FF)
+     - 0
+     - not checked
+     - 2,750, 2,912
+     - load-port-hold-1-9.rst
+   * - 75
+     - all four levels, both grades
+     - main's build at 19bb0b0: whole sign-off of all eight configurations without ``--record`` (SIGNOFF PASS in each) and every own check of both blocks at both grades
+     - +105.2, +48.3, +96.3, +41.1 (1.0 GHz); flat +47.9, +44.3
+     - 0
+     - +12.2, +10.5, +18.2, +11.3 (FF); flat +7.7, +8.9 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 3,281, 2,750, 3,330, 2,912
+     - signoff-pre-1-9.rst

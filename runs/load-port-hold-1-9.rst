@@ -71,7 +71,7 @@ The 32-register top takes out 5 cells (1.8: 7) and the derivative 11 (1.8: 14).
 Results
 -------
 
-Both tops were laid out again from the routing stage at commit 8e53997, at 8 threads, and read with the sign-off command's ``--only slack,clocks,electrical`` runs at 1.0 GHz and with ``make check-flat_timing`` and ``make check-timing_classes`` on those runs' netlists and parasitics, the lanes' from the 1.8 sign-off runs (the lanes are unchanged).
+Both tops were laid out again from the floorplan stage (synthesis unchanged) with the settings of commit 8e53997, at 8 threads, and read with the sign-off command's ``--only slack,clocks,electrical`` runs at 1.0 GHz and with ``make check-flat_timing`` and ``make check-timing_classes`` on those runs' netlists and parasitics, the lanes' from the 1.8 sign-off runs (the lanes are unchanged).
 
 .. list-table:: 1.0 GHz, release 1.8 against commit 8e53997 (ps)
    :header-rows: 1

@@ -11,41 +11,44 @@ The first two pictures are the 32-register top, the last two the derivative's to
 
 ## Status
 
-Release 1.8 restructures the store port for margin at 1.0 GHz, with the function, the outlines, the pin tables and every limit of release 1.7, and with the bench of release 1.7 locked (the Dittany-VRF release notes).
-The store engine keeps its beats in three entries and shows the entry of the beat moved last through one AND-OR gate per bit, so `lsu_st_ready` reaches 64 D pins and no clock gate, and the RTL instantiates no kit cell other than the clock-gate wrapper's latch (the Dittany-VRF plan, section The store port of release 1.8).
-An unbounded proof shows the store engine equal to release 1.7's at its ports from a reset (`make check-store-port-proof`, run record Store port proof of the three-entry engine).
-The functional modes time only the hold of the scan ports, which carry no data there (the Dittany-VRF interface, section Scan), and the integration notes give the lane's scan pins their own budgets, which closes row K1 of the design review.
-Rows M1 to M4 and N1 to N11 of the design review give the faults found in release 1.8 and what covers them.
+Release 1.8 (commit 364a72b) is the released design.
+Release 1.9 closes the hand-off items that release 1.8 left open, with the function, the outlines, the pin tables, every limit and the lanes' layouts of release 1.8, and with the bench of release 1.7 locked (the Dittany-VRF plan, section Hold at the load port, and the design review, rows P1 to P6).
 
-A clean checkout of commit 364a72b with an empty build folder ran `make signoff`, `make handoff` for both blocks, `make release` and `make digests` in one sequence.
-The release runs (`signoff run --release`) of all eight configurations at 364a72b give SIGNOFF PASS at the release bars, the record check included, so release 1.8 replaces release 1.7 (commit 3abaf1c).
-Every own check of both blocks passed at both grades in that sequence, and every figure below is from it (run record Sign-off runs of release 1.8).
-The configurations did not each pass on main's build at 364a72b before the sequence: the last change to the clock tree and the derivative's last margin were checked there by the sign-off command's `--only slack,clocks,electrical` runs alone.
+- The load data bits are repaired to a hold target of their own, set from the losses measured on the 1.8 layouts (run record Load port hold and the trim's shift mode in release 1.9), and the hold trim times the shift mode against the flat reference at each corner.
+- `make check-timing_classes` holds its own table of what each mode times, gives `lsu_st_ready`, the load data, `lsu_ld_valid`, `rst_n` and `scan_in` a class each, and runs in `make signoff` at both grades.
+- `make check-store_pointer` finds the 48 registers of the store port's pointer in 16 copies on each final top netlist, each driving only its own slice's selects, its own next-state logic and a scan input.
+- The lane views are written from constraints of their own without the scan false path (byte for byte equal to the 1.8 views), and `make check-lane_views` finds setup and hold arcs on every `scan_in` pin of each view.
+- `make check-store-port-proof` gains a bounded task past a store's first finish, which refuses the engine whose finish comes one move early (`check-store-port-proof-test`).
+- `make check-mutant-proofs` reads the survivors and controls from the derivative top's own sign-off run, and the control that release 1.7's set-up could not refuse is now refused.
+
+Every one of the eight configurations gave SIGNOFF PASS on main's build, on the layouts of commit 19bb0b0 (the flow as of 8e53997), and every own check of both blocks passed at both grades there (run record Sign-off runs before release 1.9).
+The release sequence (a clean checkout with an empty build folder running `make signoff`, both hand-offs, `make release` and `make digests`) has not yet run for release 1.9, so release 1.9 is not released, and the figures below come from the runs on main's build.
 
 | target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
 |---|---|---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | slack >= 0 | +181.2 / +105.2 ps | +190.0 / +55.2 ps (1.7: +117.1 / +17.4); flat +185.3 / +53.3 ps (1.7: +117.8 / +29.8) | +183.0 / +96.3 ps | +179.2 / +42.0 ps (1.7: +102.4 / +14.4); flat +178.6 / +45.1 ps (1.7: +111.9 / +23.9) | sign-off; `make check-flat_timing`, `make checks-1ghz` |
-| hold at SS and FF | slack >= 0 | +43.2, +12.2 ps | +37.9, +7.5 ps; flat +31.9, +0.3 ps (1.7: flat +10.4, +5.8) | +52.8, +18.2 ps | +37.2, +10.7 ps; flat +31.8, +8.0 ps (1.7: flat +18.3, +5.0) | sign-off; `make check-flat_timing` |
-| hold buffers | under 10% of cell area | 1.1% | 3.0% (1.7: 4.4%), flat 1.4% | 1.4% | 2.3% (1.7: 3.3%), flat 1.6% | `make check-hold_buffers` |
-| power at TT on the workload | goals below | 10.99 / 12.84 mW | 49.02 / 57.30 mW (1.7: 48.65 / 56.86) | 14.96 / 17.50 mW | 65.18 / 76.31 mW (1.7: 65.34 / 76.49) | sign-off |
-| skew in the `clk` domain | 100 ps | 31.6 ps | 42.6 ps; flat 88.7 ps (1.7: 95.5 ps) | 25.4 ps | 36.7 ps; flat 80.7 ps (1.7: 85.2 ps) | sign-off; `make check-clock_skew` |
-| insertion delay | 595 ps |  | flat 444.2 to 532.9 ps |  | flat 467.8 to 548.5 ps | `make check-clock_skew` |
-| port skew | 50 ps at 1.0 GHz |  | 31.5 ps (1.7: 21.0) |  | 22.9 ps (1.7: 18.0) | sign-off |
-| tap arrival spread at SS | 20 ps |  | 0.6 ps |  | 0.6 ps | `make check-tap_spread` |
-| SLVT share | at most 35% of cells | 0.0% | 4.1%, flat 0.9% | 0.0% | 2.4%, flat 0.6% | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load |  | 1.7% / 1.7% |  | 1.7% / 1.7% | `make check-idle_power`, `make checks-1ghz` |
+| setup at SS, 5% OCV, extracted | slack >= 0 | +181.2 / +105.2 ps | +189.9 / +48.3 ps (1.8: +190.0 / +55.2); flat +185.8 / +47.9 ps (1.8: +185.3 / +53.3) | +183.0 / +96.3 ps | +181.2 / +41.1 ps (1.8: +179.2 / +42.0); flat +180.8 / +44.3 ps (1.8: +178.6 / +45.1) | sign-off; `make check-flat_timing`, `make checks-1ghz` |
+| hold at SS and FF | slack >= 0 | +43.2, +12.2 ps | +42.2, +10.5 ps; flat +39.0, +7.7 ps (1.8: flat +31.9, +0.3) | +52.8, +18.2 ps | +35.7, +11.3 ps; flat +30.3, +8.9 ps (1.8: flat +31.8, +8.0) | sign-off; `make check-flat_timing` |
+| flat hold at FF, load data / store port | target 10 ps | | +13.1 / +16.8 ps (1.8: +0.3 / +16.5) | | +16.2 / +10.6 ps (1.8: +10.3 / +11.7) | `make check-timing_classes` |
+| hold buffers | under 10% of cell area | 1.1% | 3.2% (1.8: 3.0%), flat 1.5% | 1.4% | 2.4% (1.8: 2.3%), flat 1.6% | `make check-hold_buffers` |
+| power at TT on the workload | goals below | 10.99 / 12.84 mW | 49.02 / 57.29 mW (1.8: 49.02 / 57.30) | 14.96 / 17.50 mW | 65.18 / 76.31 mW (1.8: the same) | sign-off |
+| skew in the `clk` domain | 100 ps | 31.6 ps | 43.2 ps; flat 88.6 ps (1.8: 88.7 ps) | 25.4 ps | 37.0 ps; flat 80.8 ps (1.8: 80.7 ps) | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps |  | flat 448.0 to 536.6 ps |  | flat 465.9 to 546.7 ps | `make check-clock_skew` |
+| port skew | 50 ps at 1.0 GHz |  | 32.0 ps (1.8: 31.5) |  | 23.0 ps (1.8: 22.9) | sign-off |
+| tap arrival spread at SS | 20 ps |  | 0.4 ps |  | 0.3 ps | `make check-tap_spread` |
+| SLVT share | at most 35% of cells | 0.0% | 4.2%, flat 0.9% | 0.0% | 2.6%, flat 0.6% | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load |  | 1.8% / 1.8% |  | 1.7% / 1.7% | `make check-idle_power`, `make checks-1ghz` |
 | static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | 0.16% / 0.19% | 1.43% / 1.67% | sign-off |
 | DRC and router markers | none | 0 | 0 | 0 | 0 | sign-off |
 | die area | goal 8,001 and 47,984 um2 (32 registers), 8,348 and 49,371 um2 (64) | 7,473.2 um2 | 43,770.4 um2 | 7,854.0 um2 | 46,828.4 um2 | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | 64 | 64 | bench workload |
-| spare cells | 1 to 2% of the other standard cells | 1.99% of 18,130 | 1.76% of 19,368 | 1.76% of 18,713 | 1.82% of 20,381 | `make check-spares` |
+| spare cells | 1 to 2% of the other standard cells | 1.99% of 18,130 | 1.75% of 19,433 | 1.76% of 18,713 | 1.82% of 20,380 | `make check-spares` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 28, 17 | 30, 16 | 26, 20 | sign-off |
 
-Release 1.8 aimed at +30 ps of setup at 1.0 GHz at each top and in each flat check, and reaches +55.2 and +53.3 ps (32 registers) and +42.0 and +45.1 ps (64 registers).
-Of its other targets, flat `clk` skew, hold buffers, power within 2% of release 1.7's, the mutants and coverage are met.
-Flat hold at FF on the store port's own paths is +23.2 ps and +12.1 ps in the flow's flat reference, above the +10 ps aimed at; `make timing-classes` gives no figure for them alone, and its setup items fail on the `scan_in` class, which has no timed path in the functional mode any more (the release notes).
-The 32-register block's flat hold at FF fell to +0.3 ps on `lsu_ld_data`, under release 1.7's +5.0 ps, because the load port's repair target was lowered from 13 to 10 ps; the limit is met, the target is missed, and it stays open.
-The port skew of the 32-register top rose from 21.0 to 31.5 ps, since the registers that `lsu_st_ready` reaches are clocked 35 ps ahead of the spine's mean.
+Of release 1.9's targets, these are met on those runs: at least +10 ps of flat hold at FF on the load data and the store port's paths, +5 ps on every other class in both modes, 1.0 GHz setup of at least +30 ps and no more than 10 ps below release 1.8 at each top and flat, hold buffers, power, mutants and coverage.
+The 32-register top's 1.0 GHz setup fell by 6.9 ps (flat 5.4 ps), because the load data bits' hold delay costs setup, which the plan had taken as free (their flat setup went from +76.6 to +47.9 ps), and these bits are now its worst path.
+Flat `clk` skew of the derivative is 80.8 ps against release 1.8's 80.7 ps (80.77 against 80.72 ps before rounding), so the target of at most release 1.8's is missed by 0.05 ps: the whole tree arrives 1.8 ps earlier than in 1.8, the lanes' banks (the earliest sinks) slightly more than the spine's latest registers; no attempt was made to win it back.
+The derivative's netlist selects `lsu_st_data[32]` to `[47]` through two gates a bit, against the interface's rule of one gate after the registers, which the new store pointer check found (the design review, row P6); it is timed by sign-off within the output budget and stays open.
+The port skew of the 32-register top is 32.0 of 50 ps, since the registers that `lsu_st_ready` reaches are clocked 35 ps ahead of the spine's mean; the derivative's store control gate still gets no lead.
 
 The survivors of the mutant draws are of the kinds of release 1.7.
 `make check-mutant-proofs` reads the survivors and controls from the mutant report of the derivative top's sign-off run. On the 1.8 draw it proves 16 and 1, leaves 13 and 7 undecided at its bound, and refuses both controls (run record Mutant proofs of the derivative's top, section Release 1.8 draw).
@@ -79,8 +82,8 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make digests` | content digests of the final DEF and GDS of all four levels, time stamps left out |
 | `make derive-pins` | the derivative's pin tables, drawn from the 32-register block's |
 | `make hold-buffer-classes` | the hold buffers of the lane and the top by the endpoint class that they serve |
-| `make timing-classes` | flat setup at SS and hold at FF by class of path, at both grades, from the sign-off runs' netlists and parasitics |
-| `make check-store-port-proof` | the unbounded proof that the store engine equals release 1.7's at its ports from a reset, with a cover for each input rule and a late copy of the engine that the same proof must refuse (run record Store port proof of the three-entry engine) |
+| `make timing-classes` | flat setup at SS and hold at FF by class of path in each mode, at both grades, from the sign-off runs' netlists and parasitics, against its own table of what each mode times (`check-timing_classes` in `make checks`) |
+| `make check-store-port-proof` | the unbounded proof that the store engine equals release 1.7's at its ports from a reset, with a cover for each input rule and a late copy of the engine that the same proof must refuse, and a bounded task of one full-rate store past its finish; `check-store-port-proof-test` shows that task refusing an engine that finishes one move early (run record Store port proof of the three-entry engine) |
 | `make check-mutant-proofs` | formal proofs on a sign-off run's mutated model that the derivative top's surviving mutants change no port, with a caught mutant as control and reach goals for the input rules |
 | `make check-adder_level2-test`, `make check-adder_level2-cells`, `make check-adder_level2-proof` | the bench with the adder's second-level term cleared at each position from 2 to 18, or in one cell at a time, and the proof that the term at position 2 changes nothing |
 | `make mutant-terms` | the adder terms and gate pins that the mutant record's mutants change, read from the mutated models of the sign-off runs |
