@@ -69,3 +69,15 @@ Its earliest sinks are the lanes' bank clocks (465.9 ps, 1.8: 467.8 ps) and its 
 The change comes from the top's wiring near the tree after the new hold cells, not from the tree's settings, and no attempt was made to win back the 0.05 ps.
 
 The derivative top's mutant draw equals release 1.8's, apart from the bench run that first caught mutant 25, so its survivors are again 16, 1, 13 and 7.
+
+Checks outside ``make signoff``
+-------------------------------
+
+On the same build and sources (commit 72d17f7):
+
+- ``make check-store-port-proof`` passed in 317 s (k-induction at depth 32, ten covers, the late copy refused, the bounded task of one full-rate store clean to depth 88), and ``check-store-port-proof-test`` refused the engine that finishes one move early at ``finish_equal`` in step 67.
+- ``make check-mutant-proofs`` on this build's draw failed, as it must while survivors stay undecided: 16 and 1 proved, 13 undecided in round 5 with 16 assertions open at frame 13, 7 out of time in round 6, both at the 2,400 s bound; controls 3 and 4 refused (``disp_ready_equal`` in step 31, ``axi_read_equal`` in step 1).
+- ``check-timing_classes-test``, ``check-store_pointer-test`` and ``check-lane_views-test`` of both blocks refused their bad inputs, as they must.
+- ``signoff lock`` passed with the bench of release 1.7.
+
+The local CI (``.ci/run`` in a clean clone of ba27801 with an empty home folder) passed in 813 s.

@@ -51,7 +51,7 @@ The derivative's netlist selects `lsu_st_data[32]` to `[47]` through two gates a
 The port skew of the 32-register top is 32.0 of 50 ps, since the registers that `lsu_st_ready` reaches are clocked 35 ps ahead of the spine's mean; the derivative's store control gate still gets no lead.
 
 The survivors of the mutant draws are of the kinds of release 1.7.
-`make check-mutant-proofs` reads the survivors and controls from the mutant report of the derivative top's sign-off run. On the 1.8 draw it proves 16 and 1, leaves 13 and 7 undecided at its bound, and refuses both controls (run record Mutant proofs of the derivative's top, section Release 1.8 draw).
+`make check-mutant-proofs` reads the survivors and controls from the mutant report of the derivative top's sign-off run. On the 1.8 draw, and on main's build, whose draw has the same survivors, it proves 16 and 1, leaves 13 and 7 undecided at its bound of 2,400 s (13 at frame 13 of its fifth round, 7 in its sixth round; 5,400 s did not close them either), and refuses both controls, so the check fails (run record Mutant proofs of the derivative's top, section Release 1.8 draw, and run record Sign-off runs before release 1.9).
 The weaknesses of the reset-edge cases and the mutant proofs listed under release 1.7 in the release notes stay, because the bench is locked.
 The 32-register block's workload reaches addresses 0 to 47 of each bank, as before, and no target asks for more.
 
