@@ -79,5 +79,6 @@ On the same build and sources (commit 72d17f7):
 - ``make check-mutant-proofs`` on this build's draw failed, as it must while survivors stay undecided: 16 and 1 proved, 13 undecided in round 5 with 16 assertions open at frame 13, 7 out of time in round 6, both at the 2,400 s bound; controls 3 and 4 refused (``disp_ready_equal`` in step 31, ``axi_read_equal`` in step 1).
 - ``check-timing_classes-test``, ``check-store_pointer-test`` and ``check-lane_views-test`` of both blocks refused their bad inputs, as they must.
 - ``signoff lock`` passed with the bench of release 1.7.
+- ``make handoff`` of both blocks read back 29 of 29 files each, the new ``lane_views`` read-back of the hand-off's lane views included.
 
 The local CI (``.ci/run`` in a clean clone of ba27801 with an empty home folder) passed in 813 s.
