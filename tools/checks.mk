@@ -7,6 +7,12 @@ simulate = $(SIM) sim $(foreach top,$(2),--top $(top)) --seed 1 --threads 4 $(3)
 # A run still takes up to 1.7 cores, so two at a time keep within four.
 simulate_serial = $(SIM) sim $(foreach top,$(2),--top $(top)) --seed 1 --threads 1 --build-threads 1 -j 1 $(3) > $(1) 2>&1
 
+# $(call simulate_random_start,log,top,seed,part,sources and options): every register of each instance of the part
+# starts from a two-state value drawn from the seed. The part's own assertions are left out, because they judge
+# states that only a reset makes reachable.
+simulate_random_start = $(SIM) sim --top $(2) --seed $(3) --threads 4 --two-state=random:$(3) --two-state-module $(4) \
+  --two-state-no-assert $(5) > $(1) 2>&1
+
 # $(call cell_models,files): cell models read as a library, without their timing
 cell_models = $(foreach file,$(1),-v $(file)) -nospecify
 
