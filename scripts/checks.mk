@@ -13,9 +13,19 @@ verdict = status=0; $(3) || status=$$?; python3 $(CURDIR)/scripts/verdict.py $(1
 # reset from an unknown state
 reset_x_run = $(call simulate,$(1)/reset_x.log,reset_x_tb,$(bench_defines) -f rtl/lane$(suffix).f -f rtl/spine$(suffix).f tests/reset_x/reset_x_tb.sv $(call cell_models,$(cell_verilog)))
 
+# reset after a power-up or a scan load, 16 random starts in each run
+# About one start in twenty leaves a load-store handshake open at edge A with its engine idle, so twelve
+# runs of 16 starts are needed to meet that state reliably.
+reset_power_up_seeds := $(shell seq 1 12)
+reset_power_up_run = $(call simulate_random_start,$(1)/reset_power_up_$(2).log,reset_x_power_up_tb,$(2),$(top),$(bench_defines) \
+  +seed=$(2) -f rtl/lane$(suffix).f -f rtl/spine$(suffix).f tests/reset_x/reset_x_tb.sv $(call cell_models,$(cell_verilog)))
+
 check-reset_x:
 	@mkdir -p $(checks_dir)
 	@cd $(rtl_root) && $(call verdict,reset_x,$(abspath $(checks_dir))/reset_x.log,$(call reset_x_run,$(abspath $(checks_dir))))
+	@cd $(rtl_root) && failed=0; for seed in $(reset_power_up_seeds); do \
+	  $(call verdict,power_up,$(abspath $(checks_dir))/reset_power_up_$$seed.log,$(call reset_power_up_run,$(abspath $(checks_dir)),$$seed)) || failed=1; \
+	done; exit $$failed
 
 # The RTL with one reset taken out must fail on that output, once for an output judged from A + 1 and
 # once for a handshake output judged from the cycle after A.

@@ -270,3 +270,208 @@ module reset_x_tb;
   end
 
 endmodule
+
+// Both resets after a power-up or a scan load, which leave every register of the block at an arbitrary
+// value. Each copy of the block is one start: rst_n is high for 0 to 6 cycles and then low for its
+// minimum, and the load-store unit offers a load beat and takes store beats throughout.
+module reset_x_power_up_tb;
+
+  parameter int STARTS = 16;
+
+  localparam real PERIOD_NS = 1.176;
+  localparam int RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 10;
+  localparam int LAST_HIGH_CYCLES = 6;
+  localparam int WATCHED_CYCLES = 24;
+
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+
+  initial begin
+    forever begin
+      #(PERIOD_NS / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(PERIOD_NS / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ports of each start
+  logic [STARTS-1:0] rst_n;
+  logic [STARTS-1:0] axi_rst_n;
+  logic [STARTS-1:0] disp_ready;
+  logic [STARTS-1:0] cmpl_valid;
+  logic [STARTS-1:0] lsu_ld_ready;
+  logic [STARTS-1:0] lsu_st_valid;
+  logic [STARTS-1:0] s_axi_awready;
+  logic [STARTS-1:0] s_axi_wready;
+  logic [STARTS-1:0] s_axi_bvalid;
+  logic [STARTS-1:0] s_axi_arready;
+  logic [STARTS-1:0] s_axi_rvalid;
+
+  for (genvar k = 0; k < STARTS; k++) begin : g_start
+    logic [7:0] cmpl_tag;
+    logic cmpl_error;
+    logic [255:0] lsu_st_data;
+    logic [1:0] s_axi_bresp;
+    logic [31:0] s_axi_rdata;
+    logic [1:0] s_axi_rresp;
+    logic [24:0] scan_out;
+
+`ifdef VRF_R64
+    dittany_vrf_r64 dut (
+`else
+    dittany_vrf dut (
+`endif
+      .clk           (clk),
+      .axi_clk       (axi_clk),
+      .rst_n         (rst_n[k]),
+      .axi_rst_n     (axi_rst_n[k]),
+      .disp_valid    (1'b0),
+      .disp_instr    (64'd0),
+      .disp_ready    (disp_ready[k]),
+      .cmpl_valid    (cmpl_valid[k]),
+      .cmpl_tag      (cmpl_tag),
+      .cmpl_error    (cmpl_error),
+      .lsu_ld_valid  (1'b1),
+      .lsu_ld_data   ({8{32'h0f5a_c3e1}}),
+      .lsu_ld_ready  (lsu_ld_ready[k]),
+      .lsu_st_valid  (lsu_st_valid[k]),
+      .lsu_st_data   (lsu_st_data),
+      .lsu_st_ready  (1'b1),
+      .s_axi_awvalid (1'b0),
+      .s_axi_awready (s_axi_awready[k]),
+      .s_axi_awaddr  (12'd0),
+      .s_axi_wvalid  (1'b0),
+      .s_axi_wready  (s_axi_wready[k]),
+      .s_axi_wdata   (32'd0),
+      .s_axi_wstrb   (4'd0),
+      .s_axi_bvalid  (s_axi_bvalid[k]),
+      .s_axi_bready  (1'b1),
+      .s_axi_bresp   (s_axi_bresp),
+      .s_axi_arvalid (1'b0),
+      .s_axi_arready (s_axi_arready[k]),
+      .s_axi_araddr  (12'd0),
+      .s_axi_rvalid  (s_axi_rvalid[k]),
+      .s_axi_rready  (1'b1),
+      .s_axi_rdata   (s_axi_rdata),
+      .s_axi_rresp   (s_axi_rresp),
+      .scan_en       (1'b0),
+      .scan_in       (25'd0),
+      .scan_out      (scan_out)
+    );
+  end
+
+  // Start k holds rst_n high for k mod 7 edges, so edge A is edge k mod 7 + 1. Both resets fall
+  // together, and axi_rst_n stays low for at least four axi_clk edges.
+  function automatic int edge_a(int k);
+    return k % (LAST_HIGH_CYCLES + 1) + 1;
+  endfunction
+
+  int seed = 0;
+  int clk_edges = 0;
+  int axi_a[STARTS];
+  int axi_z[STARTS];
+  int failures = 0;
+  int opened_before_a = 0;
+  int load_store_before_a = 0;
+  string first_failure = "";
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    for (int k = 0; k < STARTS; k++) begin
+      rst_n[k] = edge_a(k) > 1;
+      axi_rst_n[k] = edge_a(k) > 1;
+      axi_a[k] = -1;
+      axi_z[k] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_edges <= clk_edges + 1;
+    if (axi_clk) begin
+      for (int k = 0; k < STARTS; k++) begin
+        if (!axi_rst_n[k] && axi_a[k] < 0) axi_a[k] <= clk_edges + 1;
+        if (axi_rst_n[k] && axi_a[k] >= 0 && axi_z[k] < 0) axi_z[k] <= clk_edges + 1;
+      end
+    end
+  end
+
+  function automatic void expect_level(int k, string name, logic value, logic expected, string where);
+    if (value === expected) return;
+    failures++;
+    if (first_failure == "") first_failure = $sformatf("start %0d %s", k, name);
+    $display("power_up start %0d: %s is %b after edge %s (%.3f ns), expected %b", k, name, value, where, $realtime,
+             expected);
+  endfunction
+
+  // the random start in the cycle before edge A
+  function automatic void note_start(int k);
+    if (lsu_ld_ready[k] === 1'b1 || lsu_st_valid[k] === 1'b1) load_store_before_a++;
+    if ({disp_ready[k], cmpl_valid[k], lsu_ld_ready[k], lsu_st_valid[k]} !== 4'b0000) opened_before_a++;
+  endfunction
+
+  initial begin
+    #(PERIOD_NS / 4.0);
+    for (int k = 0; k < STARTS; k++) if (edge_a(k) == 1) note_start(k);
+  end
+
+  // Samples fall between edges. The sample after edge E is named by E, counted from edge A of the start's
+  // rst_n, or from Z, the first edge that samples it high again.
+  always @(negedge clk) begin
+    for (int k = 0; k < STARTS; k++) begin
+      automatic int a = edge_a(k);
+      automatic int z = a + RESET_CYCLES;
+      automatic string where = clk_edges >= z ? $sformatf("Z + %0d", clk_edges - z) :
+                               clk_edges > a ? $sformatf("A + %0d", clk_edges - a) : "A";
+
+      if (clk_edges == a - 1) note_start(k);
+
+      // closed from edge A while rst_n is low, and nothing to take or report once it is high
+      if (clk_edges >= a && clk_edges < z + WATCHED_CYCLES) begin
+        expect_level(k, "cmpl_valid", cmpl_valid[k], 1'b0, where);
+        expect_level(k, "lsu_ld_ready", lsu_ld_ready[k], 1'b0, where);
+        expect_level(k, "lsu_st_valid", lsu_st_valid[k], 1'b0, where);
+      end
+      if (clk_edges >= a && clk_edges < z) expect_level(k, "disp_ready", disp_ready[k], 1'b0, where);
+      if (clk_edges >= z + 6 && clk_edges < z + WATCHED_CYCLES)
+        expect_level(k, "disp_ready", disp_ready[k], 1'b1, where);
+
+      // the AXI port after its own edges alone, the same way
+      if (axi_clk && axi_a[k] >= 0 && clk_edges < z + WATCHED_CYCLES) begin
+        automatic string axi_where = axi_z[k] < 0 ? $sformatf("axi A + %0d", (clk_edges - axi_a[k]) / 2)
+                                                  : $sformatf("axi Z + %0d", (clk_edges - axi_z[k]) / 2);
+        expect_level(k, "s_axi_awready", s_axi_awready[k], 1'b0, axi_where);
+        expect_level(k, "s_axi_wready", s_axi_wready[k], 1'b0, axi_where);
+        expect_level(k, "s_axi_bvalid", s_axi_bvalid[k], 1'b0, axi_where);
+        expect_level(k, "s_axi_rvalid", s_axi_rvalid[k], 1'b0, axi_where);
+        if (axi_z[k] < 0) expect_level(k, "s_axi_arready", s_axi_arready[k], 1'b0, axi_where);
+        else if (clk_edges >= axi_z[k] + 2) expect_level(k, "s_axi_arready", s_axi_arready[k], 1'b1, axi_where);
+      end
+
+      // both resets for the next edge
+      rst_n[k] = !(clk_edges + 1 >= a && clk_edges + 1 < z);
+      axi_rst_n[k] = !(clk_edges + 1 >= a && clk_edges + 1 < a + AXI_RESET_CYCLES);
+    end
+  end
+
+  initial begin
+    repeat (LAST_HIGH_CYCLES + 1 + RESET_CYCLES + WATCHED_CYCLES + 2) @(posedge clk);
+    @(negedge clk);
+    if (opened_before_a == 0) begin
+      $display("power_up FAIL seed %0d: no start had a clk handshake output high before edge A, so the random start did not act",
+               seed);
+      $error("no random start");
+    end else if (failures == 0) begin
+      $display("power_up PASS seed %0d: %0d random starts, rst_n high 0 to %0d cycles before edge A, lsu_ld_ready or lsu_st_valid high before A in %0d",
+               seed, STARTS, LAST_HIGH_CYCLES, load_store_before_a);
+    end else begin
+      $display("power_up FAIL seed %0d: %0d samples wrong, first %s; lsu_ld_ready or lsu_st_valid high before A in %0d of %0d starts",
+               seed, failures, first_failure, load_store_before_a, STARTS);
+      $error("handshake outputs after a random start");
+    end
+    $finish;
+  end
+
+endmodule
