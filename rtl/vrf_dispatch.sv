@@ -108,9 +108,9 @@ module vrf_dispatch #(
     end
   end
 
-  // An instruction taken at the next edge enters the queue one edge later, so a ready
-  // cycle counts as a taken entry until the port register has passed it on.
-  assign reserved = {1'b0, count_d} + {3'b000, disp_ready};
+  // An instruction taken at this edge enters the queue one edge later, so it counts as an
+  // entry until the port register has passed it on.
+  assign reserved = {1'b0, count_d} + {3'b000, take};
 
   // ready falls at the edge that first samples rst_n low, a cycle before the reset register acts
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module vrf_scoreboard #(
   input  logic                        head_is_load,
   input  logic                        head_is_store,
   input  logic                        head_is_tmma,
+  input  logic                        head_transposed,
   input  logic                        head_refused,
   input  logic [NUMBER_BITS-1:0]      head_vr,
   input  logic [NUMBER_BITS-1:0]      head_va,
@@ -25,6 +26,9 @@ module vrf_scoreboard #(
   input  logic [1:0]                  tmma_writing,
   input  logic                        load_writing,
   output logic [1:0]                  issue_tmma,
+  output logic [1:0]                  tmma_start,
+  output logic                        tmma_start_transposed,
+  output logic [1:0]                  tmma_running,
   output logic                        issue_load,
   output logic                        issue_store,
   output logic                        issue_refused,
@@ -68,7 +72,10 @@ module vrf_scoreboard #(
   logic                      store_conflict;
   logic                      tmma_conflict;
   logic                      conflict;
-  logic                      tmma_may_start;
+  logic [1:0]                tmma_waiting;
+  logic [1:0]                tmma_transposed;
+  logic [1:0]                start_allowed;
+  logic                      tmma_slot_free;
   logic [2:0]                busy_count;
   logic                      completion_room;
   logic                      issue_tmma_any;
@@ -115,12 +122,12 @@ module vrf_scoreboard #(
   assign stall = head_valid && !head_refused && conflict;
 
   // free slots
-  assign tmma_may_start = (!tmma_busy[0] || !tmma_busy[1]) && (!tmma_busy[0] || tmma_late[0]) && (!tmma_busy[1] || tmma_late[1]);
+  assign tmma_slot_free = !tmma_busy[0] || !tmma_busy[1];
   assign busy_count = {2'b00, tmma_busy[0]} + {2'b00, tmma_busy[1]} + {2'b00, load_busy} + {2'b00, store_busy};
   assign completion_room = ({1'b0, completion_used} + {1'b0, busy_count}) <= 4'd4;
 
   // issue
-  assign issue_tmma_any = head_valid && head_is_tmma && !tmma_conflict && tmma_may_start;
+  assign issue_tmma_any = head_valid && head_is_tmma && !tmma_conflict && tmma_slot_free;
   assign context_choice = tmma_busy[0];
   assign issue_tmma[0] = issue_tmma_any && !context_choice;
   assign issue_tmma[1] = issue_tmma_any && context_choice;
@@ -129,18 +136,33 @@ module vrf_scoreboard #(
   assign issue_refused = head_valid && head_refused && completion_room;
   assign pop = issue_tmma_any || issue_load || issue_store || issue_refused;
 
+  // TMMA start
+  // A TMMA takes its slot at issue and starts once the other slot is idle or late, so a second
+  // TMMA starts 64 cycles after the older one and leaves the queue head at once. At most one slot
+  // waits, and only while the other runs, so two starts never fall on one edge.
+  assign tmma_running = tmma_busy & ~tmma_waiting;
+  assign start_allowed[0] = !tmma_running[1] || tmma_late[1];
+  assign start_allowed[1] = !tmma_running[0] || tmma_late[0];
+  assign tmma_start = (issue_tmma | tmma_waiting) & start_allowed;
+  assign tmma_start_transposed = tmma_waiting != 2'b00 ? |(tmma_waiting & tmma_transposed) : head_transposed;
+
   // slot records
   for (genvar i = 0; i < 2; i++) begin : g_context_record
     always_ff @(posedge clk) begin
       if (reset) begin
         tmma_busy[i] <= 1'b0;
+        tmma_waiting[i] <= 1'b0;
         a_valid_q[i] <= 1'b0;
         b_valid_q[i] <= 1'b0;
       end else if (issue_tmma[i]) begin
+        tmma_waiting[i] <= !start_allowed[i];
         tmma_busy[i] <= 1'b1;
         a_valid_q[i] <= 1'b1;
         b_valid_q[i] <= 1'b1;
       end else begin
+        if (tmma_start[i]) begin
+          tmma_waiting[i] <= 1'b0;
+        end
         if (tmma_finish[i]) begin
           tmma_busy[i] <= 1'b0;
         end
@@ -159,6 +181,7 @@ module vrf_scoreboard #(
         tmma_vb[i] <= head_vb;
         tmma_group[i] <= head_vr[NUMBER_BITS-1:2];
         tmma_tag[i] <= head_tag;
+        tmma_transposed[i] <= head_transposed;
       end
     end
   end
@@ -218,6 +241,11 @@ module vrf_scoreboard #(
       1'b1 |=> tmma_writing[i] |-> !(|(group_bits(tmma_group[i]) & read_masks))
     );
   end
+
+  start_alone: assert property (
+    @(posedge clk) disable iff (reset)
+    1'b1 |=> tmma_start != 2'b11 && tmma_waiting != 2'b11 && ((tmma_waiting & ~tmma_busy) == 2'b00)
+  );
 
   finish_of_busy: assert property (
     @(posedge clk) disable iff (reset)

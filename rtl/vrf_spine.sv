@@ -98,6 +98,9 @@ module vrf_spine #(
   logic                        queue_pending;
 
   logic [1:0]                  issue_tmma;
+  logic [1:0]                  tmma_start;
+  logic                        tmma_start_transposed;
+  logic [1:0]                  tmma_running;
   logic                        issue_load;
   logic                        issue_store;
   logic                        issue_refused;
@@ -209,7 +212,10 @@ module vrf_spine #(
   assign load_store_active = load_busy || store_busy || (head_valid && (head_is_load || head_is_store));
   assign lanes_active = tmma_active || load_store_active;
   assign sequencer_enable = reset || lanes_active;
-  assign load_store_enable = reset || load_store_active;
+
+  // The load and store gates also open on the port's rst_n, because the engines clear their handshake
+  // outputs at edge A, before the reset register acts.
+  assign load_store_enable = reset || reset_request || load_store_active;
 
   vrf_clock_gate u_sequencer_gate (
     .clk         (clk),
@@ -279,6 +285,7 @@ module vrf_spine #(
     .head_is_load    (head_is_load),
     .head_is_store   (head_is_store),
     .head_is_tmma    (head_is_tmma),
+    .head_transposed (head_transposed),
     .head_refused    (head_refused),
     .head_vr         (head_vr),
     .head_va         (head_va),
@@ -294,6 +301,9 @@ module vrf_spine #(
     .tmma_writing    (tmma_writing),
     .load_writing    (load_transfer),
     .issue_tmma      (issue_tmma),
+    .tmma_start      (tmma_start),
+    .tmma_start_transposed (tmma_start_transposed),
+    .tmma_running    (tmma_running),
     .issue_load      (issue_load),
     .issue_store     (issue_store),
     .issue_refused   (issue_refused),
@@ -318,9 +328,9 @@ module vrf_spine #(
   ) u_sequencer (
     .clk                 (sequencer_clk),
     .reset               (reset),
-    .busy                (tmma_busy),
-    .start               (issue_tmma),
-    .start_transposed    (head_transposed),
+    .busy                (tmma_running),
+    .start               (tmma_start),
+    .start_transposed    (tmma_start_transposed),
     .va                  (tmma_va),
     .vb                  (tmma_vb),
     .group               (tmma_group),
