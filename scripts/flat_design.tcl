@@ -32,10 +32,13 @@ link_design $top
 foreach lane $lanes {
   if {[get_cells -quiet $lane] eq ""} { stop "$top_netlist has no $lane" }
 }
+
+# parasitics of each level
+# They are read ahead of the constraints, because the port references follow the clock arrivals, wires
+# included, at the moment the constraints are read.
+read_spef $top_spef
+foreach lane $lanes { read_spef -path $lane $lane_spef }
+
 set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]
-
-# parasitics of each level
-read_spef $top_spef
-foreach lane $lanes { read_spef -path $lane $lane_spef }
