@@ -43,7 +43,7 @@ From release 1.4 one layout of the block serves two grades, signed off against t
      - 16.0 and 70.0 mW
      - 18.8 and 82.3 mW
 
-The outline, the pins and their order, the lane abstract's pins, the clock contract, the bump phase, the shift mode and the register map are the same at both grades, and ``ID`` reads 0x44560204 at both, because the function is that of release 1.3.
+The outline, the pins and their order, the lane abstract's pins, the clock contract, the bump phase, the shift mode and the register map, ``ID`` included, are the same at both grades.
 
 Outline and pins
 ----------------
@@ -202,26 +202,17 @@ The register file contents are never reset.
 
    * - reset
      - minimum length
-     - acts at
      - ready again
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - the handshake outputs are low after edge A, A being the first edge that samples it low, and the rest of the domain is reset at A + 1
      - ``disp_ready`` rises by edge Z + 6, Z being the first edge that samples it high, so the first instruction is taken at Z + 7
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - the handshake outputs are low after ``axi_clk`` edge A, and ``CTRL`` is reset at A + 1
      - ``s_axi_arready`` is high from Z + 1, so the first read is taken at Z + 2, and a write whose valids are high in the cycle after Z is taken at Z + 2
 
 The 8 cycles of ``rst_n`` cover the port register, the two distribution registers to each lane, the lane's own reset register, the lane clock gate's latch and the three-stage multiply-accumulate pipeline.
 
-``disp_ready``, ``cmpl_valid``, ``lsu_ld_ready`` and ``lsu_st_valid`` are low after edge A of ``rst_n`` and while it stays low, so the last transfer on those ports before the reset is the one at edge A.
-Every instruction taken at or before A and not yet reported is discarded and is never reported.
-The load-store unit must drop every outstanding load and store beat once it samples ``rst_n`` low and start again at beat 0 of the next instruction.
-The AXI4-Lite slave's readies and response valids are likewise low after edge A of ``axi_rst_n``.
-A register that a discarded instruction writes may hold its old words, its new words or a mix of both.
-``axi_rst_n`` discards the AXI4-Lite transfers whose response was not yet taken and returns ``CTRL`` to its reset value.
-The Dittany-VRF interface, section Resets, gives both in full.
+What each reset does at the ports is given in the Dittany-VRF interface, section Resets, among it the last transfer before the reset, the instructions and AXI4-Lite transfers that it discards, and the load and store beats that the load-store unit must drop.
 
 Scan
 ----
@@ -481,7 +472,7 @@ Release 1.4 against 1.3
 -----------------------
 
 Release 1.4 is built again from its RTL, so every layer of both levels differs from release 1.3, and the integrator must take every hand-off file anew.
-The outline, the pins with their layers, shapes and order, the bump phase, the clock contract and the register map are those of release 1.3, and ``ID`` still reads 0x44560204.
+The outline, the pins with their layers, shapes and order, the bump phase, the clock contract and the register map, ``ID`` included, are those of release 1.3.
 The lane is 3.24 um wider, with its pins in the same places along its east edge, and the spine between the lanes is 33.534 um wide in place of 40 um.
 The four registers that release 1.3 added are scan flops in the chains, so scan patterns reach them and their logic.
 The load port register loads at every edge at which ``lsu_ld_ready`` is high, the store port register has a clock gate of its own, and the multiplier keeps its product in carry-save form, none of which the ports show.
@@ -491,8 +482,7 @@ The 64-register derivative
 
 ``dittany_vrf_r64`` is the block for cores with 64 vector registers.
 It has the ports, clocks, modes, port budgets, resets and scan chains of ``dittany_vrf``, runs the same instructions at the same rate, and is signed off at both grades from the same commit.
-The Dittany-VRF interface gives its instruction word, whose register fields take bits 27, 28 and 29 as their high bits, and its register ``VREG_COUNT`` at 0x00C, which reads 64.
-``ID`` reads 0x44560204 on both blocks, so software tells them apart by ``VREG_COUNT``, which reads zero on ``dittany_vrf``.
+The Dittany-VRF interface gives its instruction word, whose register fields take bits 27, 28 and 29 as their high bits (section Instruction word), and its register ``VREG_COUNT``, by which software tells the two blocks apart (section Control registers).
 Code for 32 registers runs unchanged on the derivative only if it keeps bits 29 to 27 of every instruction at zero, which the 32-register block ignores.
 
 .. list-table:: What the integrator must take anew for the derivative

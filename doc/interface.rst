@@ -318,7 +318,7 @@ An instruction finishes:
    * - instruction
      - finishes at the edge
    * - ``LOAD``
-     - at which the last of its words is written to the register file
+     - at which the last of its words is written to the register file, within 10 cycles of the edge that takes its last beat
    * - ``STORE``
      - at which its last beat is taken by the load-store unit
    * - ``TMMA``, ``TMMA.T``
@@ -332,6 +332,8 @@ A completion is reported at most 8 cycles after its instruction finishes.
 
 Issue timing
 ------------
+
+A bound of N cycles from edge E is met at edge E + N at the latest, and an output raised within N cycles is high in the cycle that ends at E + N, so a transfer can be taken there.
 
 With an empty dispatch queue and nothing in flight, an instruction taken at edge D issues by edge D + 3.
 A ``TMMA`` or ``TMMA.T`` that issues while no other one executes ends its reads of ``va`` within 8 cycles of its issue, its reads of ``vb`` within 60 cycles and the writes of its group within 86 cycles.
@@ -350,7 +352,7 @@ Control registers
 
 The AXI4-Lite slave has 12-bit byte addresses.
 Every access is a whole 32-bit word, ``wstrb`` is ignored, and both responses are always OKAY (0).
-Addresses not listed read as zero and ignore writes.
+Addresses not listed, among them every address whose bits 1:0 are not zero, read as zero and ignore writes.
 Bits not listed read as zero.
 
 .. list-table::
@@ -375,7 +377,7 @@ Bits not listed read as zero.
      - ``STATUS``
      - read, write one to clear
      - 0x00000000
-     - bit 0 ``BUSY``: an instruction is queued or in flight, read only; bit 1 ``ERROR``: a completion with ``cmpl_error`` has been reported since the bit was last cleared
+     - bit 0 ``BUSY``: an instruction has been taken and not yet reported, read only; bit 1 ``ERROR``: a completion with ``cmpl_error`` has been reported since the bit was last cleared
    * - 0x00C
      - ``VREG_COUNT``
      - read
@@ -405,7 +407,7 @@ Bits not listed read as zero.
      - ``STALL_COUNT``
      - read
      - 0
-     - cycles in which the head of the dispatch queue is held by the scoreboard
+     - cycles in which the scoreboard finds a conflict for the head of the dispatch queue, whether or not a slot of its kind is free
 
 The counters are 32 bits wide and wrap.
 They live in the ``clk`` domain and are reset by ``rst_n`` alone.
@@ -413,17 +415,20 @@ A completion is counted at the edge at which ``cmpl_valid`` rises for it, if ``C
 A stall cycle is counted at the edge that ends it, under the same condition.
 
 Write handshake: ``s_axi_awready`` and ``s_axi_wready`` rise together in the cycle after ``s_axi_awvalid`` and ``s_axi_wvalid`` are both seen high with no write response waiting, so address and data are taken at the same edge.
-The register is written at that edge, and ``s_axi_bvalid`` rises after it and stays high until ``s_axi_bready``.
+A response taken at the edge that sees both write valids still counts as waiting, so the readies then rise a cycle later.
+The register is written at the edge that takes the write, and ``s_axi_bvalid`` rises at that edge, so the response can be taken at the next ``axi_clk`` edge.
+``s_axi_bvalid`` stays high until ``s_axi_bready``.
 
 Read handshake: ``s_axi_arready`` is high while no read response is waiting.
-At the edge that takes the address, the addressed register is sampled, and ``s_axi_rvalid`` rises after it and stays high until ``s_axi_rready``.
-A counter read so returns the count of the completions and stall cycles counted at ``clk`` edges before that ``axi_clk`` edge.
+At the edge that takes the address, the addressed register is sampled, so a counter read returns the count of the completions and stall cycles counted at ``clk`` edges before that ``axi_clk`` edge.
+``s_axi_rvalid`` rises at the next ``axi_clk`` edge and stays high until ``s_axi_rready``, so the data can be taken two edges after the address.
 
 When a write of ``CTRL`` and a read of ``CTRL`` are taken at the same edge, the read returns the old value.
 A write of ``COUNT_EN`` acts on events at ``clk`` edges after the edge that takes it.
 
 ``ID`` bits 15:8 give the revision of the block, so that software can tell the revisions apart.
-Revisions up to release 1.2 read 0x01 there (``ID`` 0x44560104), and releases 1.3 to 1.5 of both blocks read 0x02.
+Releases 1.0 to 1.2 read 0x01 there (``ID`` 0x44560104).
+Every release from 1.3 on, and the derivative from its first release (1.5), reads 0x02, the value in the table (``ID`` 0x44560204).
 Both blocks read the same ``ID``. Software tells them apart by ``VREG_COUNT``, which reads 64 on the derivative and zero on ``dittany_vrf``.
 
 ``STATUS.ERROR`` is sticky and lives in the ``clk`` domain.
@@ -431,6 +436,7 @@ It is set at the ``clk`` edge at which a completion with ``cmpl_error`` is repor
 A write of ``STATUS`` whose bit 1 is 1 clears it at the edge that takes the write, and a write whose bit 1 is 0 leaves it unchanged.
 When a set and a clear fall on the same edge, the bit ends up set.
 A read of ``STATUS`` returns ``ERROR`` as set or cleared at the ``clk`` edges before the ``axi_clk`` edge that takes the read, as for the counters.
+``BUSY`` is registered once more than ``ERROR``, so a read taken at ``axi_clk`` edge E returns ``BUSY`` as it was after ``clk`` edge E - 2, two ``clk`` cycles earlier.
 When a write and a read of ``STATUS`` are taken at the same edge, the read returns the old value.
 ``rst_n`` clears the bit, and ``axi_rst_n`` leaves it unchanged.
 Bits 31:2 of ``STATUS`` read as zero, and ``BUSY`` ignores writes.
