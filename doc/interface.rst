@@ -272,9 +272,12 @@ Dispatch
 --------
 
 An instruction is taken at an edge at which ``disp_valid`` and ``disp_ready`` are high.
-``disp_ready`` is high while the four-entry dispatch queue has a free entry, apart from the reset and its settling cycles.
+``disp_ready`` is high in every cycle in which the four-entry dispatch queue has a free entry, counting the instructions that have been taken and have not issued, apart from the reset and its settling cycles.
 Instructions leave the queue in order.
 The head of the queue issues when the scoreboard finds no conflict with older instructions in flight, and when an execution slot of its kind is free: two for ``TMMA`` and ``TMMA.T``, one for ``LOAD``, one for ``STORE``.
+A ``TMMA`` or ``TMMA.T`` that issues while another one executes waits in its slot for its start (section Issue timing).
+It is in flight from its issue, so its reads and the writes of its group hold younger instructions from then on, and a ``LOAD`` or ``STORE`` behind it with no conflict issues without waiting for that start.
+A third ``TMMA`` or ``TMMA.T`` waits at the head of the queue until the first one's slot is free.
 A refused instruction at the head of the queue issues, and completes at once, at an edge that ends a cycle in which at most four instructions are outstanding.
 An instruction is outstanding from the edge at which it issues to the edge at which its ``cmpl_valid`` rises, so a finished instruction that waits in the completion queue counts as well as one in an execution slot.
 With two ``TMMA``, a ``LOAD`` and a ``STORE`` in flight and one finished instruction not yet reported, a refused instruction therefore waits although the completion queue has free entries.
@@ -336,15 +339,18 @@ Issue timing
 A bound of N cycles from edge E is met at edge E + N at the latest, and an output raised within N cycles is high in the cycle that ends at E + N, so a transfer can be taken there.
 
 With an empty dispatch queue and nothing in flight, an instruction taken at edge D issues by edge D + 3.
-A ``TMMA`` or ``TMMA.T`` that issues while no other one executes ends its reads of ``va`` within 8 cycles of its issue, its reads of ``vb`` within 60 cycles and the writes of its group within 86 cycles.
+A ``TMMA`` or ``TMMA.T`` that issues while no other one executes starts at its issue.
+It ends its reads of ``va`` within 8 cycles of its start, its reads of ``vb`` within 60 cycles and the writes of its group within 86 cycles.
 A ``LOAD`` that issues raises ``lsu_ld_ready`` within 4 cycles, and a ``STORE`` raises ``lsu_st_valid`` within 12 cycles.
 These bounds hold whatever the data, so a ``LOAD`` of ``va`` right behind such a ``TMMA`` takes its first beat within 15 cycles of the edge at which the ``TMMA`` was taken.
-A second ``TMMA`` or ``TMMA.T`` that issues while one executes, with no conflict between them, ends its reads of ``va`` within 69 cycles of the older one's issue, because it starts 64 cycles after the older one.
+
+A second ``TMMA`` or ``TMMA.T`` that issues while one executes starts 64 cycles after the older one started, or at its own issue if that is later, and the bounds on its reads and writes above count from its start.
+One that issues within 64 cycles of the older one's start therefore ends its reads of ``va`` within 69 cycles of that start.
 
 Sustained rate
 --------------
 
-A stream of ``TMMA`` instructions with no conflicts between them issues one every 64 cycles, and their completions come 64 cycles apart in the steady state.
+A stream of ``TMMA`` instructions with no conflicts between them starts one every 64 cycles, and their completions come 64 cycles apart in the steady state.
 Two ``LOAD`` instructions, or a ``LOAD`` and a ``STORE``, fit beside each ``TMMA`` without slowing it, given a load-store unit that offers and takes beats at once.
 
 Control registers

@@ -180,8 +180,8 @@ All offsets are from T0, and each line applies to every lane unless a lane is na
    * - 69
      - the last word is written: the instruction finishes
 
-A ``TMMA`` may start when no other ``TMMA`` is executing, or when the one executing has reached offset 52 or later.
-So a stream starts one every 64 cycles.
+A ``TMMA`` starts at its issue when no other ``TMMA`` is executing.
+Otherwise its context waits and starts when the one executing reaches offset 52, or at its issue if that is later, so a stream starts one every 64 cycles.
 The next instruction's A reads (offsets 52, 53 of the current one) and first strip (54 to 57) fall where the current one has no read, and its steps follow the current one's last.
 The initial-value register is consumed by the accumulate of step 0 (offset 16g + 4), and refilled for the next group at 16g + 15; the write-back register is loaded at 16g + 19 and emptied by 16g + 21.
 A ``TMMA`` of the same group behind another reads group g's initial value at least 40 cycles after the older one wrote it back.
@@ -350,6 +350,7 @@ Scoreboard
 There are four execution slots: two ``TMMA`` contexts, one load and one store.
 Each slot keeps a read mask and a write mask of the 32 registers, and a ``TMMA`` context keeps its A read mask and B read mask apart, so that ``va`` equal to ``vb`` stays held until the last strip read.
 A new instruction is compared with the OR of the masks of all slots in flight, all of which are older, by the rules of the Dittany-VRF interface.
+A ``TMMA`` issues into a free context as soon as it has no conflict, and its masks are set at its issue, so they hold younger instructions while the context waits for its start.
 The same-group exception compares the group alone: a ``TMMA`` may issue behind a ``TMMA`` context whose write mask equals its own, when the older context's read masks do not meet the new group and the new one's reads do not meet any write mask.
 Masks clear as follows.
 
