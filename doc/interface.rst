@@ -464,7 +464,7 @@ The last transfer that any ``clk`` port can make before the reset is the one at 
 - a completion that would have been presented after A is neither presented, nor counted, nor does it set ``STATUS.ERROR``;
 - a register that a discarded instruction writes may hold its old words, its new words or a mix of both;
 - beats taken or offered at or before A belong to discarded instructions. The load-store unit must drop every outstanding load and store beat and start again at beat 0 of the next instruction;
-- the event counters and ``STATUS.ERROR`` are cleared at edge A + 1, and ``STATUS.BUSY`` reads zero from then on.
+- the event counters and ``STATUS.ERROR`` are cleared at edge A + 1, and a read taken after edge A + 1 returns ``STATUS.BUSY`` as zero.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles, which covers the reset distribution registers, the lane clock gates and the longest pipeline.
 Let Z be the first edge at which ``rst_n`` is sampled high again.
