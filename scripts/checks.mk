@@ -28,7 +28,8 @@ check-reset_x:
 	done; exit $$failed
 
 # The RTL with one reset taken out must fail on that output, once for an output judged from A + 1 and
-# once for a handshake output judged from the cycle after A.
+# once for a handshake output judged from the cycle after A. The RTL with the load and store gates closed
+# at edge A must fail the power-up starts on lsu_ld_ready or lsu_st_valid in the cycle after A.
 reset_x_case := $(checks_dir)/reset_x_case
 reset_x_cases := reset_x_bvalid_unreset:s_axi_bvalid reset_x_ready_after_a:disp_ready
 check-reset_x-test:
@@ -42,6 +43,14 @@ check-reset_x-test:
 	  grep "$$output is unknown" $(reset_x_case)/reset_x.log || exit 1; \
 	  echo "reset_x refused tests/cases/$$case.patch, as it must"; \
 	done
+	@rm -rf $(reset_x_case) && mkdir -p $(reset_x_case) && cp -r rtl models tests $(reset_x_case)
+	@patch -s -p1 -d $(reset_x_case) < tests/cases/reset_x_gates_closed_at_a.patch
+	@failed=0; for seed in $(reset_power_up_seeds); do \
+	  (cd $(reset_x_case) && $(call verdict,power_up,reset_power_up_$$seed.log,$(call reset_power_up_run,.,$$seed))) > /dev/null || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "power_up passed tests/cases/reset_x_gates_closed_at_a.patch"; exit 1; fi
+	@grep -h "lsu_ld_ready is 1 after edge A \|lsu_st_valid is 1 after edge A " $(reset_x_case)/reset_power_up_*.log | head -n 3
+	@echo "power_up refused tests/cases/reset_x_gates_closed_at_a.patch, as it must"
 
 # bench checks bound into the RTL, for the mutant survivors that no port shows
 # Sign-off's bench may not reach inside the design, so these bound checks run here, on the workload run.
