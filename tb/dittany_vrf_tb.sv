@@ -82,6 +82,8 @@ module dittany_vrf_tb;
   longint max_cycles = 20000;
   int errors = 0;
   event tick;
+  longint judged_free = 0;
+  longint judged_full = 0;
 
   vrf_model model;
   counter_model counters;
@@ -98,6 +100,7 @@ module dittany_vrf_tb;
   endfunction
 
   task automatic finish_run();
+    $display("disp_ready judged in %0d cycles with a free queue entry and %0d with a full queue", judged_free, judged_full);
     $display("%0d clk cycles", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -554,6 +557,7 @@ module dittany_vrf_tb;
       lives[model.pending[n].order].ended = cycle;
     end
     model.discard_all();
+    issued_below = model.dispatched;
     held_load = load_offering;
     held_beat = lsu_ld_data;
     load_jobs.delete();
@@ -593,6 +597,49 @@ module dittany_vrf_tb;
     return 0;
   endfunction
 
+  // Instructions leave the queue in order, so every instruction older than one seen to issue has issued
+  // too. A LOAD has issued once lsu_ld_ready is high for it, a STORE once lsu_st_valid is, and any
+  // instruction once it is reported.
+  int issued_below = 0;
+  int waiting_at_most = 0;
+  int waiting_at_least = 0;
+
+  function automatic void note_issue(int order);
+    if (order + 1 > issued_below) issued_below = order + 1;
+  endfunction
+
+  function automatic void note_issues();
+    if (lsu_ld_ready === 1'b1 && load_jobs.size() > 0 && load_jobs[0].order >= 0) note_issue(load_jobs[0].order);
+    if (lsu_st_valid === 1'b1 && store_jobs.size() > 0) note_issue(store_jobs[0].order);
+  endfunction
+
+  function automatic bit reads_or_writes(instr_t instr, int r);
+    case (instr.opcode)
+      OP_LOAD, OP_STORE: return register_of(instr.vr) == r;
+      default: return register_of(instr.va) == r || register_of(instr.vb) == r || in_group(register_of(instr.vr), r);
+    endcase
+  endfunction
+
+  // Instructions taken that cannot have issued yet: the first that an older LOAD or STORE holds, and all
+  // behind it. A LOAD holds its slot and its register until after its last beat, and a STORE holds its
+  // slot until its last beat is taken.
+  function automatic int certainly_waiting();
+    foreach (model.pending[x]) begin
+      pending_t younger = model.pending[x];
+      if (younger.order < issued_below || younger.error) continue;
+      for (int y = 0; y < x; y++) begin
+        pending_t older = model.pending[y];
+        if (older.error) continue;
+        if (older.instr.opcode == OP_LOAD && !load_done_edge.exists(older.order) &&
+            (younger.instr.opcode == OP_LOAD || reads_or_writes(younger.instr, register_of(older.instr.vr))))
+          return model.dispatched - younger.order;
+        if (older.instr.opcode == OP_STORE && !store_done_edge.exists(older.order) && younger.instr.opcode == OP_STORE)
+          return model.dispatched - younger.order;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void check_outputs();
     if (!armed) return;
     if ($isunknown({disp_ready, cmpl_valid, lsu_ld_ready, lsu_st_valid}))
@@ -608,10 +655,20 @@ module dittany_vrf_tb;
     if (rst_low_edges == 0 && rst_release_edge >= 0 && cycle == rst_release_edge + 6 && disp_ready !== 1'b1)
       fail("disp_ready still low at edge Z + 6 after rst_n");
 
-    // dispatch queue with a free entry
-    if (rst_low_edges == 0 && cycle > rst_release_edge + 6 && disp_ready !== 1'b1 &&
-        pending_history[0] <= 3 && pending_history[1] <= 3 && model.pending.size() <= 3)
-      fail($sformatf("disp_ready low with only %0d instructions in the block", model.pending.size()));
+    // dispatch queue, free or full
+    note_issues();
+    waiting_at_most = model.dispatched - issued_below;
+    waiting_at_least = certainly_waiting();
+    if (cycle > rst_release_edge + 6 && waiting_at_most <= 3) begin
+      judged_free++;
+      if (disp_ready !== 1'b1)
+        fail($sformatf("disp_ready low with at most %0d instructions taken and not issued", waiting_at_most));
+    end
+    if (waiting_at_least >= 4) begin
+      judged_full++;
+      if (disp_ready !== 1'b0)
+        fail($sformatf("disp_ready high with %0d instructions taken that cannot have issued", waiting_at_least));
+    end
 
     if (lsu_ld_ready === 1'b1 && rst_low_edges == 0 && !load_taking_beats())
       fail("lsu_ld_ready high while no LOAD is taking beats");
@@ -650,6 +707,7 @@ module dittany_vrf_tb;
     end
     lives[entry.order].ended = cycle;
     lives[entry.order].reported = 1;
+    note_issue(entry.order);
     completed_now.push_back(model.counter_of(entry));
     if (entry.error) return;
     case (entry.instr.opcode)
@@ -1835,7 +1893,42 @@ module dittany_vrf_tb;
       fail($sformatf("%0d instructions taken behind a held LOAD, expected 5 (the LOAD and a full queue)",
                      taken_count - taken_before));
     drain();
+    free_entry_case();
     check_registers();
+  endtask
+
+  // three STOREs queued behind one whose beats are held, so one entry stays free, then a fourth that
+  // fills the queue
+  task automatic free_entry_case();
+    int first;
+    int low = 0;
+    int high = 0;
+    longint offered_at;
+    settle(first);
+    store_stall_percent = 100;
+    for (int r = 1; r <= 4; r++) core.store(r);
+    wait_offered();
+    while (!store_valid_edge.exists(first)) @(tick);
+    for (int n = 0; n < 24; n++) begin
+      @(tick);
+      if (disp_ready !== 1'b1) low++;
+    end
+    if (low > 0) fail($sformatf("disp_ready low in %0d of 24 cycles with one queue entry free behind a held STORE", low));
+
+    offered_at = cycle + 1;
+    core.store(5);
+    wait_offered();
+    if (lives[first + 4].taken != offered_at + 1)
+      fail($sformatf("STORE offered with one queue entry free from edge %0d taken at edge %0d", offered_at,
+                     lives[first + 4].taken));
+    for (int n = 0; n < 24; n++) begin
+      @(tick);
+      if (disp_ready !== 1'b0) high++;
+    end
+    if (high > 0) fail($sformatf("disp_ready high in %0d of 24 cycles with a full queue behind a held STORE", high));
+    $display("free entry: disp_ready low in %0d of 24 cycles with one entry free, high in %0d of 24 with none", low, high);
+    store_stall_percent = 0;
+    drain();
   endtask
 
   // loads and stores beside running TMMAs
