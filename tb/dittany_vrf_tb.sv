@@ -1947,7 +1947,99 @@ module dittany_vrf_tb;
     end
     drain();
     quiet_knobs();
+    second_tmma_case(0);
+    second_tmma_case(1);
+    third_tmma_case();
+    grouped_stream();
     check_registers();
+  endtask
+
+  // A second TMMA issues into the free context while the first runs, so the LOAD and the STORE behind
+  // it issue at once and the queue takes four more instructions at once. With no waits each instruction
+  // issues one edge after the one ahead of it, and the first by D + 3, so instruction k of the burst
+  // issues by D + 3 + k. The LOAD (k = 2) then takes its first beat within 4 more cycles and the STORE
+  // (k = 3) raises lsu_st_valid within 12.
+  task automatic second_tmma_case(bit same_group);
+    int first;
+    int beat_cycles;
+    int valid_cycles;
+    int stores[4] = '{23, 30, 19, 31};
+    settle(first);
+    if (same_group) begin
+      core.tmma(0, 26, 13);
+      core.tmma(0, 13, 26, 1);
+    end else begin
+      core.tmma(0, 26, 13, 1);
+      core.tmma(4, 13, 26);
+    end
+    core.load(16);
+    core.store(27);
+    foreach (stores[n]) core.store(stores[n]);
+    drain();
+
+    for (int n = 1; n < 8; n++)
+      if (lives[first + n].taken != lives[first].taken + n)
+        fail($sformatf("second TMMA, %s: instruction %0d taken at edge %0d, %0d edges after the first, not back to back",
+                       same_group ? "same group" : "two groups", n, lives[first + n].taken,
+                       lives[first + n].taken - lives[first].taken));
+    beat_cycles = int'(load_first_beat_edge[first + 2] - lives[first + 2].taken);
+    valid_cycles = int'(store_valid_edge[first + 3] - lives[first + 3].taken);
+    $display("second TMMA, %s: first load beat %0d cycles after the LOAD was taken, bound 7; lsu_st_valid %0d after the STORE, bound 14",
+             same_group ? "same group" : "two groups", beat_cycles, valid_cycles);
+    if (beat_cycles > 7)
+      fail($sformatf("second TMMA, %s: first beat of the LOAD behind it taken %0d cycles after the LOAD, bound 7",
+                     same_group ? "same group" : "two groups", beat_cycles));
+    if (valid_cycles > 14)
+      fail($sformatf("second TMMA, %s: lsu_st_valid of the STORE behind it %0d cycles after the STORE, bound 14",
+                     same_group ? "same group" : "two groups", valid_cycles));
+  endtask
+
+  // A third TMMA issues once the first one's slot is free, which is at its finish and so no later than
+  // its report. The LOAD behind it issues an edge later and takes its first beat within 4 more cycles.
+  task automatic third_tmma_case();
+    int first;
+    int beat_cycles;
+    settle(first);
+    core.tmma(0, 16, 17);
+    core.tmma(4, 18, 19, 1);
+    core.tmma(8, 20, 21);
+    core.load(24);
+    drain();
+    beat_cycles = int'(load_first_beat_edge[first + 3] - lives[first].ended);
+    $display("third TMMA: first beat of the LOAD behind it %0d cycles after the first TMMA was reported, bound 6", beat_cycles);
+    if (beat_cycles > 6)
+      fail($sformatf("third TMMA: first beat of the LOAD behind it taken %0d cycles after the first TMMA was reported, bound 6",
+                     beat_cycles));
+  endtask
+
+  // TMMA, TMMA, LOAD, LOAD, LOAD, LOAD, six times, with no conflict between them. The first TMMA starts
+  // by D + 3 and each next one 64 cycles after the one before, and the last finishes within 86 cycles
+  // of its start and is reported within 8 more.
+  task automatic grouped_stream();
+    int tiles = 12;
+    int first;
+    int span;
+    int bound = 3 + 64 * (tiles - 1) + 86 + 8;
+    longint reports[$];
+    settle(first);
+    for (int k = 0; k < tiles; k++) begin
+      core.tmma(4 * (k % 4), 16 + 2 * (k % 4), 17 + 2 * (k % 4), k % 3 == 2);
+      if (k % 2 == 1)
+        for (int n = 0; n < 4; n++) core.load(24 + (2 * k + n) % 8);
+    end
+    drain();
+    for (int order = first; order < model.dispatched; order++)
+      if (lives[order].reported && (order - first) % 6 < 2) reports.push_back(lives[order].ended);
+    if (reports.size() != tiles) begin
+      fail($sformatf("grouped stream: %0d of %0d TMMA reported", reports.size(), tiles));
+      return;
+    end
+    span = int'(reports[tiles - 1] - lives[first].taken);
+    $display("grouped stream: %0d TMMA reported %0d cycles after the first was taken, bound %0d; reports %0.2f cycles apart",
+             tiles, span, bound, real'(reports[tiles - 1] - reports[0]) / real'(tiles - 1));
+    if (span > bound)
+      fail($sformatf("grouped stream: last of %0d TMMA reported %0d cycles after the first was taken, bound %0d at 64 cycles a TMMA",
+                     tiles, span, bound));
   endtask
 
   // lags from taken or last beat to report, each measured alone
