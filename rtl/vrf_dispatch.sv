@@ -45,7 +45,7 @@ module vrf_dispatch #(
   logic [2:0]                 count_q;
   logic [2:0]                 count_d;
   logic [1:0]                 fill;
-  logic [3:0]                 reserved;
+  logic [3:0]                 held;
 
   // port register
   assign take = disp_valid && disp_ready;
@@ -109,15 +109,16 @@ module vrf_dispatch #(
   end
 
   // An instruction taken at this edge enters the queue one edge later, so it counts as an
-  // entry until the port register has passed it on.
-  assign reserved = {1'b0, count_d} + {3'b000, take};
+  // entry until the port register has passed it on. The pop comes late from the scoreboard, so
+  // the count is compared for both of its values.
+  assign held = {1'b0, count_q} + {3'b000, port_valid_q} + {3'b000, take};
 
   // ready falls at the edge that first samples rst_n low, a cycle before the reset register acts
   always_ff @(posedge clk) begin
     if (reset || reset_request) begin
       disp_ready <= 1'b0;
     end else begin
-      disp_ready <= settled && (reserved < 4'd4);
+      disp_ready <= settled && (pop ? held <= 4'd4 : held <= 4'd3);
     end
   end
 
