@@ -75,7 +75,9 @@ set open_endpoints [list {scan_out\[[0-9]\]} {scan_out\[1[0-9]\]}]
 
 # placement
 set place_density 0.55
-set setup_margin 0
+# Setup is repaired to 40 ps at 1.0 GHz at placement, after the tree and on the global routes, so that the
+# port and issue paths keep 30 ps in sign-off, whose port reference can lie a few ps later than the flow's.
+set setup_margin 40
 
 # spare cells
 set spare_set {
