@@ -522,6 +522,7 @@ Reset distribution
 
 ``rst_n`` is registered once at the port; that register resets all of the spine, so the reset acts on the spine and its port registers at the same edge, A + 1.
 The four handshake output registers (``disp_ready``, ``lsu_ld_ready``, ``lsu_st_valid`` and ``cmpl_valid``) also take the port's ``rst_n`` itself into their synchronous reset, so they are low in the cycle after edge A and no transfer is taken at A + 1.
+``lsu_ld_ready`` and ``lsu_st_valid`` sit behind the load and store engines' clock gates, whose load-store enable is therefore on while the port's ``rst_n`` is low, as well as during reset and while a ``LOAD`` or ``STORE`` is in flight or at the queue head, so the gates pass edge A from any state.
 Each take inside the spine is decoded from those registers, which are the port values, and the completion that the queue releases at edge A is not shown, so the event counters and ``STATUS.ERROR`` count and flag the completion that ``cmpl_valid`` shows (``report_shown``) and not the queue's release.
 ``rst_n`` arrives half a period into the cycle, which leaves it 465 ps at 1.0 GHz (553 ps at 850 MHz) after the clock uncertainty, less the lead of the capturing register's clock on the port reference (the counters are clocked about 75 ps ahead of it).
 It now reaches 134 registers in place of one, and its path into the 32-bit counters' enables is the longest of them (about 15 ps of slack at 1.0 GHz in the layout's own timing).
