@@ -768,3 +768,13 @@ Area is the standard-cell area in um2 with taps, ties and repair buffers, banks 
      - 0 router, 0 drc
      - 3,281, 2,750, 3,330, 2,912
      - signoff-pre-1-9.rst
+   * - 76
+     - all four levels, both grades
+     - main's build at 46f3894: lanes rebuilt (release 1.8's digests), both tops laid out from the mended spine with a setup margin of 40 ps, ``make signoff`` (SIGNOFF PASS in each of the eight configurations) and every own check of both blocks at both grades
+     - +105.2, +34.2, +96.3, +44.8 (1.0 GHz); flat +38.6, +46.4
+     - 0
+     - +12.2, +12.0, +18.2, +12.3 (FF); flat +12.1, +8.2 (FF)
+     - 0
+     - 0 router, 0 drc
+     - 3,281, 2,725, 3,330, 2,910
+     - spine-port-rules.rst
