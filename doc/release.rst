@@ -40,6 +40,178 @@ Every release is rebuilt from its own commit, with an empty build folder, by the
 A checkout of an earlier commit needs the installed tools of its own tools/README.rst.
 Releases 1.0 to 1.3 are built for 850 MHz alone.
 
+Main after release 1.8
+----------------------
+
+Main carries the hand-off items of release 1.9 and the mends of three port-rule defects of the spine, and is not yet released.
+The outlines, the pin tables, every limit and the lanes' layouts are those of release 1.8, and the function changes only where the Dittany-VRF interface now states it (sections Resets, Dispatch and Issue timing).
+``make signoff`` on main's build at commit 46f3894 rebuilt the lanes, whose digests equal release 1.8's, and both tops from the mended spine, and all eight configurations gave SIGNOFF PASS there with every own check of both blocks passing at both grades (run record Port rules of the spine and the flat port reference).
+The release sequence has not run.
+
+Content digests of those layouts from ``make digests``, time stamps left out.
+
+::
+
+    1dd31d2ec2aefc07bc27d83475bd35d9a96c5b391f6b1f09340b939c52cafb24  build/vrf_lane/final.def
+    878fdd4c9e59574e319498647e529f7ceb6bc2e08c784b64e65f655b4bfd9a05  build/vrf_lane/final.gds
+    b356662cb9104694821f980cf52429b27e26022d5d6f307f768c3af721f1fd6b  build/dittany_vrf/final.def
+    81fef766f46389ce040667918b37cd8ec4f1d7951be351f30b6cda3df6eef7d6  build/dittany_vrf/final.gds
+    772b9e1b4ff7c18a39c1274934129d9e27002685046ba39e5fa312648679f884  build/vrf_lane_r64/final.def
+    8065b18c4d85f4e707cc6b88d5921dbec349aac1e2e8340a36b31aac5e180eaa  build/vrf_lane_r64/final.gds
+    42c479520b530fd06b13ad52e5de15d4601fca3025421fb3d52a6bd187115875  build/dittany_vrf_r64/final.def
+    ffd439f7003f8c5d605af71908cf5b033da28666e0734e7e7c386024e5624a64  build/dittany_vrf_r64/final.gds
+
+Changes on main
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+   * - the load and store engines' clock gates also open while the port's ``rst_n`` is low
+     - ``lsu_ld_ready`` and ``lsu_st_valid`` were cleared only at A + 1 from a start state with both engines idle, so a beat offered early was taken at A + 1
+   * - the head ``TMMA`` issues into a free slot once it has no conflict, with its masks and transposed flag set at issue, and starts once the other slot is idle or late
+     - a second ``TMMA`` held the queue head, and every ``LOAD`` and ``STORE`` behind it, until the first reached offset 52
+   * - ``disp_ready`` counts an instruction taken at the edge as an entry, and the count is compared for both values of ``pop``
+     - every ready cycle counted as an entry, so the ready fell every other cycle with one entry free
+   * - the flat timing check reads both levels' parasitics before the constraints
+     - the port references were chosen on cell delays alone; on the 32-register top of 46f3894 the new order moves the ports' flat hold at FF by up to 2.1 ps and their setup at SS by up to 7.7 ps, and no figure crosses a limit or target
+   * - the top flow repairs setup to 40 ps at 1.0 GHz
+     - the mended 32-register top gave +27.1 ps at 1.0 GHz with a margin of 0
+   * - ``make check-reset_x`` adds 192 random two-state starts, and the bench checks ``disp_ready`` exactly and times a second and third ``TMMA`` with the ``LOAD`` and ``STORE`` behind them
+     - each fails on the RTL of 903006b
+   * - the load data bits take a hold repair target of their own (22 and 18 ps), and the trim times the shift mode against the flat reference at each corner
+     - release 1.8 left the 32-register block at +0.3 ps of flat hold on ``lsu_ld_data`` (run record Load port hold and the trim's shift mode in release 1.9)
+   * - ``make check-timing_classes``, ``make check-store_pointer`` and ``make check-lane_views`` in ``make signoff``; a bounded task in ``make check-store-port-proof``; ``make check-mutant-proofs`` reads its draw from the sign-off run
+     - rows P3 to P5, N3, N7 and N10 of the design review
+
+Against release 1.8
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Sign-off runs of 46f3894 on main's build and of 364a72b (1.8), and own checks in the same runs; 850 MHz / 1.0 GHz where they differ
+   :header-rows: 1
+
+   * - item
+     - 32-register block, 1.8
+     - 32-register block, 46f3894
+     - derivative, 1.8
+     - derivative, 46f3894
+   * - lane setup at SS
+     - +181.2 / +105.2 ps
+     - +181.2 / +105.2 ps
+     - +183.0 / +96.3 ps
+     - +183.0 / +96.3 ps
+   * - lane hold at SS, TT, FF
+     - +43.2, +25.5, +12.2 ps
+     - +43.2, +25.5, +12.2 ps
+     - +52.8, +31.9, +18.2 ps
+     - +52.8, +31.9, +18.2 ps
+   * - top setup at SS
+     - +190.0 / +55.2 ps
+     - +167.2 / +34.2 ps
+     - +179.2 / +42.0 ps
+     - +150.7 / +44.8 ps
+   * - top setup at TT, FF at 1.0 GHz
+     - +153.3, +201.2 ps
+     - +145.0, +195.3 ps
+     - +145.8, +197.4 ps
+     - +143.2, +193.3 ps
+   * - top hold at SS, TT, FF
+     - +37.9, +19.7, +7.5 ps
+     - +36.7, +23.9, +12.0 ps
+     - +37.2, +22.4, +10.7 ps
+     - +35.9, +24.0, +12.3 ps
+   * - flat setup at SS
+     - +185.3 / +53.3 ps
+     - +171.4 / +38.6 ps (``lsu_st_ready``)
+     - +178.6 / +45.1 ps
+     - +166.3 / +46.4 ps (``lsu_st_data[47]``)
+   * - flat hold at SS, FF
+     - +31.9, +0.3 ps
+     - +25.5, +12.1 ps
+     - +31.8, +8.0 ps
+     - +24.0, +8.2 ps (``scan_in[21]``)
+   * - flat hold at FF, load data, ``lsu_st_ready``
+     - +0.3, +16.5 ps
+     - +24.9, +15.1 ps
+     - +10.3, +11.7 ps
+     - +14.2, +14.1 ps
+   * - flat ``clk`` skew, insertion at SS
+     - 88.7 ps, 444.2 to 532.9 ps
+     - 94.3 ps, 441.6 to 535.9 ps
+     - 80.7 ps, 467.8 to 548.5 ps
+     - 86.0 ps, 461.8 to 547.7 ps
+   * - top ``clk`` skew, mean insertion, port skew
+     - 42.6, 476.8, 31.5 ps
+     - 46.9, 478.7, 27.2 ps
+     - 36.7, 496.1, 22.9 ps
+     - 40.3, 496.0, 27.4 ps
+   * - tap arrival spread at SS
+     - 0.6 ps
+     - 1.2 ps
+     - 0.6 ps
+     - 2.1 ps
+   * - hold buffers, lane and top
+     - 1.1%, 3.0%
+     - 1.1%, 2.5%
+     - 1.4%, 2.3%
+     - 1.4%, 2.7%
+   * - SLVT share, lane and top
+     - 0.0%, 4.1%
+     - 0.0%, 3.7%
+     - 0.0%, 2.4%
+     - 0.0%, 3.5%
+   * - lane power on the workload
+     - 10.99 / 12.84 mW
+     - 11.00 / 12.85 mW
+     - 14.96 / 17.50 mW
+     - 14.96 / 17.51 mW
+   * - top power on the workload
+     - 49.02 / 57.30 mW
+     - 49.14 / 57.43 mW (+0.2%)
+     - 65.18 / 76.31 mW
+     - 65.75 / 76.97 mW (+0.9%)
+   * - idle power of full load
+     - 1.7%
+     - 1.7%
+     - 1.7%
+     - 1.7%
+   * - static IR drop, top
+     - 0.86% / 1.00%
+     - 0.86% / 1.00%
+     - 1.43% / 1.67%
+     - 1.43% / 1.67%
+   * - top cells, cell area
+     - 19,742, 2,750.7 um2
+     - 19,439, 2,725.1 um2
+     - 20,788, 2,909.8 um2
+     - 21,055, 2,910.4 um2
+   * - lane cells, cell area
+     - 18,526, 3,281.3 um2
+     - 18,526, 3,281.3 um2
+     - 19,076, 3,329.7 um2
+     - 19,076, 3,329.7 um2
+   * - mutants caught, lane and top, all and control
+     - 30/18, 28/17
+     - 30/18, 28/17
+     - 30/16, 26/20
+     - 30/16, 26/20
+
+The lanes are those of release 1.8, and their figures equal 1.8's but for lane power, which the changed workload moves by 0.01 mW.
+The tops lost 22.8 and 28.5 ps of setup at 850 MHz and kept more than +150 ps.
+
+Open, or noticed and left alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The 32-register top's 1.0 GHz setup is +34.2 ps, flat +38.6 ps, 21.0 and 14.7 ps below release 1.8, against release 1.9's allowance of 10 ps. Its worst paths run from ``lsu_st_ready`` and ``lsu_ld_valid`` through their hold delay. The setup margin of 40 ps won back 7.1 ps, and no further attempt was made.
+- Flat ``clk`` skew is 94.3 and 86.0 ps, above release 1.8's 88.7 and 80.7 ps, which release 1.9 asks not to exceed. The lanes' banks arrive 2.6 and 6.0 ps earlier than in 1.8. No attempt was made to win it back.
+- The derivative's netlist selects 81 bits of ``lsu_st_data`` through two gates or more (16 on the layouts of 19bb0b0), against the interface's rule of one gate (row P6).
+- The random two-state starts of ``make check-reset_x`` run with the block's own assertions off, and at the rate seen on 903006b the 192 starts would all miss the defect about once in a few thousand draws.
+- The bench's exact ``disp_ready`` check sees a ``TMMA`` or a refused instruction issue only through its report or a younger instruction, and its full-queue side covers only queues held by a ``LOAD`` or a ``STORE``.
+- ``make check-mutant-proofs`` failed on the draw of 19bb0b0 (13 and 7 undecided at 2,400 s) and has not yet been run on the draw of 46f3894.
+- The store port proof's bounded task covers one full-rate store.
+
 Release 1.8
 -----------
 

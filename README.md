@@ -12,47 +12,48 @@ The first two pictures are the 32-register top, the last two the derivative's to
 ## Status
 
 Release 1.8 (commit 364a72b) is the released design.
-Release 1.9 closes the hand-off items that release 1.8 left open, with the function, the outlines, the pin tables, every limit and the lanes' layouts of release 1.8, and with the bench of release 1.7 locked (the Dittany-VRF plan, section Hold at the load port, and the design review, rows P1 to P6).
+Main carries the hand-off items of release 1.9 (the Dittany-VRF plan, section Hold at the load port, and the design review, rows P1 to P6) and the mends of three port-rule defects of the spine, with the outlines, the pin tables, every limit and the lanes' layouts of release 1.8.
 
-- The load data bits are repaired to a hold target of their own, set from the losses measured on the 1.8 layouts (run record Load port hold and the trim's shift mode in release 1.9), and the hold trim times the shift mode against the flat reference at each corner.
-- `make check-timing_classes` holds its own table of what each mode times, gives `lsu_st_ready`, the load data, `lsu_ld_valid`, `rst_n` and `scan_in` a class each, and runs in `make signoff` at both grades.
-- `make check-store_pointer` finds the 48 registers of the store port's pointer in 16 copies on each final top netlist, each driving only its own slice's selects, its own next-state logic and a scan input.
-- The lane views are written from constraints of their own without the scan false path (byte for byte equal to the 1.8 views), and `make check-lane_views` finds setup and hold arcs on every `scan_in` pin of each view.
-- `make check-store-port-proof` gains a bounded task past a store's first finish, which refuses the engine whose finish comes one move early (`check-store-port-proof-test`).
-- `make check-mutant-proofs` reads the survivors and controls from the derivative top's own sign-off run, and the control that release 1.7's set-up could not refuse is now refused.
+- `lsu_ld_ready` and `lsu_st_valid` are low in the cycle after edge A of `rst_n` from any start state, since the load and store engines' clock gates now open on the port's `rst_n` (the Dittany-VRF interface, section Resets).
+- A second `TMMA` issues into the free slot as soon as it has no conflict and waits there for its start, 64 cycles after the older one, so the `LOAD` and `STORE` behind it issue at once (sections Dispatch and Issue timing).
+- `disp_ready` counts only taken instructions, so it stays high while the queue has a free entry.
+- The flat timing check reads both levels' parasitics before the constraints, so its port references are chosen on the clock arrivals with their wires, as the integration notes' port budgets assume.
+- The load data bits are repaired to a hold target of their own, the hold trim times the shift mode against the flat reference at each corner, and the top flow repairs setup to 40 ps at 1.0 GHz.
+- `make check-reset_x` adds 192 starts from random two-state values with `rst_n` high for 0 to 6 cycles before it falls, the bench checks `disp_ready` exactly and times a second and a third `TMMA` and the `LOAD` and `STORE` behind them, and each of these fails on the RTL of 903006b (run record Port rules of the spine and the flat port reference).
+- `make check-timing_classes`, `make check-store_pointer` and `make check-lane_views` run in `make signoff`, `make check-store-port-proof` has a bounded task past a store's first finish, and `make check-mutant-proofs` reads the survivors and controls from the derivative top's own sign-off run.
 
-Every one of the eight configurations gave SIGNOFF PASS on main's build, on the layouts of commit 19bb0b0 (the flow as of 8e53997), and every own check of both blocks passed at both grades there (run record Sign-off runs before release 1.9).
-The release sequence (a clean checkout with an empty build folder running `make signoff`, both hand-offs, `make release` and `make digests`) has not yet run for release 1.9, so release 1.9 is not released, and the figures below come from the runs on main's build.
+Every one of the eight configurations gave SIGNOFF PASS on main's build at commit 46f3894, with both tops laid out again from the mended spine and the lanes rebuilt with release 1.8's digests, and every own check of both blocks passed at both grades there (`make signoff`, run record Port rules of the spine and the flat port reference).
+The release sequence (a clean checkout with an empty build folder running `make signoff`, both hand-offs, `make release` and `make digests`) has not run for release 1.9, so release 1.9 is not released, and the figures below come from the runs at 46f3894.
 
 | target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
 |---|---|---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | slack >= 0 | +181.2 / +105.2 ps | +189.9 / +48.3 ps (1.8: +190.0 / +55.2); flat +185.8 / +47.9 ps (1.8: +185.3 / +53.3) | +183.0 / +96.3 ps | +181.2 / +41.1 ps (1.8: +179.2 / +42.0); flat +180.8 / +44.3 ps (1.8: +178.6 / +45.1) | sign-off; `make check-flat_timing`, `make checks-1ghz` |
-| hold at SS and FF | slack >= 0 | +43.2, +12.2 ps | +42.2, +10.5 ps; flat +39.0, +7.7 ps (1.8: flat +31.9, +0.3) | +52.8, +18.2 ps | +35.7, +11.3 ps; flat +30.3, +8.9 ps (1.8: flat +31.8, +8.0) | sign-off; `make check-flat_timing` |
-| flat hold at FF, load data / store port | target 10 ps | | +13.1 / +16.8 ps (1.8: +0.3 / +16.5) | | +16.2 / +10.6 ps (1.8: +10.3 / +11.7) | `make check-timing_classes` |
-| hold buffers | under 10% of cell area | 1.1% | 3.2% (1.8: 3.0%), flat 1.5% | 1.4% | 2.4% (1.8: 2.3%), flat 1.6% | `make check-hold_buffers` |
-| power at TT on the workload | goals below | 10.99 / 12.84 mW | 49.02 / 57.29 mW (1.8: 49.02 / 57.30) | 14.96 / 17.50 mW | 65.18 / 76.31 mW (1.8: the same) | sign-off |
-| skew in the `clk` domain | 100 ps | 31.6 ps | 43.2 ps; flat 88.6 ps (1.8: 88.7 ps) | 25.4 ps | 37.0 ps; flat 80.8 ps (1.8: 80.7 ps) | sign-off; `make check-clock_skew` |
-| insertion delay | 595 ps |  | flat 448.0 to 536.6 ps |  | flat 465.9 to 546.7 ps | `make check-clock_skew` |
-| port skew | 50 ps at 1.0 GHz |  | 32.0 ps (1.8: 31.5) |  | 23.0 ps (1.8: 22.9) | sign-off |
-| tap arrival spread at SS | 20 ps |  | 0.4 ps |  | 0.3 ps | `make check-tap_spread` |
-| SLVT share | at most 35% of cells | 0.0% | 4.2%, flat 0.9% | 0.0% | 2.6%, flat 0.6% | `make check-slvt_share` |
-| idle power at TT, H-tree included | at most 15% of full load |  | 1.8% / 1.8% |  | 1.7% / 1.7% | `make check-idle_power`, `make checks-1ghz` |
+| setup at SS, 5% OCV, extracted | slack >= 0 | +181.2 / +105.2 ps | +167.2 / +34.2 ps (1.8: +190.0 / +55.2); flat +171.4 / +38.6 ps (1.8: +185.3 / +53.3) | +183.0 / +96.3 ps | +150.7 / +44.8 ps (1.8: +179.2 / +42.0); flat +166.3 / +46.4 ps (1.8: +178.6 / +45.1) | sign-off; `make check-flat_timing`, `make checks-1ghz` |
+| hold at SS and FF | slack >= 0 | +43.2, +12.2 ps | +36.7, +12.0 ps; flat +25.5, +12.1 ps (1.8: flat +31.9, +0.3) | +52.8, +18.2 ps | +35.9, +12.3 ps; flat +24.0, +8.2 ps (1.8: flat +31.8, +8.0) | sign-off; `make check-flat_timing` |
+| flat hold at FF, load data / store port | target 10 ps | | +24.9 / +15.1 ps (1.8: +0.3 / +16.5) | | +14.2 / +14.1 ps (1.8: +10.3 / +11.7) | `make check-timing_classes` |
+| hold buffers | under 10% of cell area | 1.1% | 2.5% (1.8: 3.0%), flat 1.4% | 1.4% | 2.7% (1.8: 2.3%), flat 1.7% | `make check-hold_buffers` |
+| power at TT on the workload | goals below | 11.00 / 12.85 mW | 49.14 / 57.43 mW (1.8: 49.02 / 57.30) | 14.96 / 17.51 mW | 65.75 / 76.97 mW (1.8: 65.18 / 76.31) | sign-off |
+| skew in the `clk` domain | 100 ps | 31.6 ps | 46.9 ps; flat 94.3 ps (1.8: 88.7 ps) | 25.4 ps | 40.3 ps; flat 86.0 ps (1.8: 80.7 ps) | sign-off; `make check-clock_skew` |
+| insertion delay | 595 ps |  | flat 441.6 to 535.9 ps |  | flat 461.8 to 547.7 ps | `make check-clock_skew` |
+| port skew | 50 ps at 1.0 GHz |  | 27.2 ps (1.8: 31.5) |  | 27.4 ps (1.8: 22.9) | sign-off |
+| tap arrival spread at SS | 20 ps |  | 1.2 ps |  | 2.1 ps | `make check-tap_spread` |
+| SLVT share | at most 35% of cells | 0.0% | 3.7%, flat 0.8% | 0.0% | 3.5%, flat 0.8% | `make check-slvt_share` |
+| idle power at TT, H-tree included | at most 15% of full load |  | 1.7% / 1.7% |  | 1.7% / 1.7% | `make check-idle_power`, `make checks-1ghz` |
 | static IR drop, worse rail | 1% lane, 2% top | 0.17% / 0.20% | 0.86% / 1.00% | 0.16% / 0.19% | 1.43% / 1.67% | sign-off |
 | DRC and router markers | none | 0 | 0 | 0 | 0 | sign-off |
 | die area | goal 8,001 and 47,984 um2 (32 registers), 8,348 and 49,371 um2 (64) | 7,473.2 um2 | 43,770.4 um2 | 7,854.0 um2 | 46,828.4 um2 | sign-off |
 | sustained rate | 64 cycles per tile | 64 | 64 | 64 | 64 | bench workload |
-| spare cells | 1 to 2% of the other standard cells | 1.99% of 18,130 | 1.75% of 19,433 | 1.76% of 18,713 | 1.82% of 20,380 | `make check-spares` |
+| spare cells | 1 to 2% of the other standard cells | 1.99% of 18,130 | 1.78% of 19,065 | 1.76% of 18,713 | 1.79% of 20,648 | `make check-spares` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 28, 17 | 30, 16 | 26, 20 | sign-off |
 
-Of release 1.9's targets, these are met on those runs: at least +10 ps of flat hold at FF on the load data and the store port's paths, +5 ps on every other class in both modes, 1.0 GHz setup of at least +30 ps and no more than 10 ps below release 1.8 at each top and flat, hold buffers, power, mutants and coverage.
-The 32-register top's 1.0 GHz setup fell by 6.9 ps (flat 5.4 ps), because the load data bits' hold delay costs setup, which the plan had taken as free (their flat setup went from +76.6 to +47.9 ps), and these bits are now its worst path.
-Flat `clk` skew of the derivative is 80.8 ps against release 1.8's 80.7 ps (80.77 against 80.72 ps before rounding), so the target of at most release 1.8's is missed by 0.05 ps: the whole tree arrives 1.8 ps earlier than in 1.8, the lanes' banks (the earliest sinks) slightly more than the spine's latest registers; no attempt was made to win it back.
-The derivative's netlist selects `lsu_st_data[32]` to `[47]` through two gates a bit, against the interface's rule of one gate after the registers, which the new store pointer check found (the design review, row P6); it is timed by sign-off within the output budget and stays open.
-The port skew of the 32-register top is 32.0 of 50 ps, since the registers that `lsu_st_ready` reaches are clocked 35 ps ahead of the spine's mean; the derivative's store control gate still gets no lead.
+Of release 1.9's targets, these are met on those runs: at least +10 ps of flat hold at FF on the load data and the store port's paths and +5 ps on every other class in both modes, at least +100 ps of setup at 850 MHz at every level and flat, the derivative's 1.0 GHz setup, hold buffers, power within 1% of release 1.8, mutants and coverage.
+Two are missed, and neither was attempted again after the mends.
+The 32-register top's 1.0 GHz setup is +34.2 ps (flat +38.6 ps), 21.0 ps (14.7 ps) below release 1.8 against an allowance of 10 ps: with the flow's setup margin of 0 the mended top gave +27.1 ps, its worst paths running from `lsu_ld_valid` and `lsu_st_ready` through their hold delay, and the margin of 40 ps won 7.1 ps of it.
+Flat `clk` skew is 94.3 ps and 86.0 ps against release 1.8's 88.7 and 80.7 ps: the lanes' banks, the earliest sinks, arrive 2.6 ps (derivative 6.0 ps) earlier than in release 1.8, with the lanes' taps 5.6 to 6.4 ps (2.2 to 4.4 ps) earlier than on the layouts of 19bb0b0, and the spine's latest registers 3.0 ps later (0.8 ps earlier).
+The derivative's netlist selects 81 bits of `lsu_st_data` through two gates or more, against the interface's rule of one gate after the registers (the design review, row P6); sign-off times them within the output budget, and the row stays open.
 
-The survivors of the mutant draws are of the kinds of release 1.7.
-`make check-mutant-proofs` reads the survivors and controls from the mutant report of the derivative top's sign-off run. On the 1.8 draw, and on main's build, whose draw has the same survivors, it proves 16 and 1, leaves 13 and 7 undecided at its bound of 2,400 s (13 at frame 13 of its fifth round, 7 in its sixth round; 5,400 s did not close them either), and refuses both controls, so the check fails (run record Mutant proofs of the derivative's top, section Release 1.8 draw, and run record Sign-off runs before release 1.9).
-The weaknesses of the reset-edge cases and the mutant proofs listed under release 1.7 in the release notes stay, because the bench is locked.
+The survivors of the mutant draws are of the kinds of release 1.7, and the derivative top's draw has the same four survivors as release 1.8's.
+`make check-mutant-proofs` reads the survivors and controls from the mutant report of the derivative top's sign-off run. On the draw of 19bb0b0 it proved 16 and 1, left 13 and 7 undecided at its bound of 2,400 s and refused both controls, so it failed (run record Mutant proofs of the derivative's top); it has not yet been run on the draw of 46f3894, whose control mutant 3 moved to line 207 of the spine.
+The weaknesses of the reset-edge cases and the mutant proofs listed under release 1.7 in the release notes stay.
 The 32-register block's workload reaches addresses 0 to 47 of each bank, as before, and no target asks for more.
 
 The power goals are 16.0 / 18.8 mW (lane) and 70.0 / 82.3 mW (top) for the 32-register block, and 20.8 / 24.4 mW and 89.2 / 104.8 mW for the derivative, whose banks count at 2.4 / 2.824 mW each, twice the specification's 64 x 64 figure, because the kit's view cannot tell the deeper bank's power.
