@@ -48,7 +48,7 @@ The release sequence (a clean checkout with an empty build folder running `make 
 Of release 1.9's targets, these are met on those runs: at least +10 ps of flat hold at FF on the load data and the store port's paths and +5 ps on every other class in both modes, at least +100 ps of setup at 850 MHz at every level and flat, the derivative's 1.0 GHz setup, hold buffers, power within 1% of release 1.8, mutants and coverage.
 Two are missed, and neither was attempted again after the mends.
 The 32-register top's 1.0 GHz setup is +34.2 ps (flat +38.6 ps), 21.0 ps (14.7 ps) below release 1.8 against an allowance of 10 ps: with the flow's setup margin of 0 the mended top gave +27.1 ps, its worst paths running from `lsu_ld_valid` and `lsu_st_ready` through their hold delay, and the margin of 40 ps won 7.1 ps of it.
-Flat `clk` skew is 94.3 ps and 86.0 ps against release 1.8's 88.7 and 80.7 ps: the lanes' banks, the earliest sinks, arrive 2.6 ps (derivative 6.0 ps) earlier than in release 1.8, with the lanes' taps 5.6 to 6.4 ps (2.2 to 4.4 ps) earlier than on the layouts of 19bb0b0, and the spine's latest registers 3.0 ps later (0.8 ps earlier).
+Flat `clk` skew is 94.3 ps and 86.0 ps against release 1.8's 88.7 and 80.7 ps: the lanes' banks, the earliest sinks, arrive 2.6 ps (derivative 6.0 ps) earlier than in release 1.8, with the lanes' taps 5.6 to 6.4 ps (2.2 to 4.4 ps) earlier than on the layouts of 19bb0b0, and the spine's latest registers 3.0 ps later (0.8 ps earlier), 5.0 ps (14.4 ps) after the lanes' latest flops, since the tree stage aims the spine's mean at the lanes' on estimated wires.
 The derivative's netlist selects 81 bits of `lsu_st_data` through two gates or more, against the interface's rule of one gate after the registers (the design review, row P6); sign-off times them within the output budget, and the row stays open.
 
 The survivors of the mutant draws are of the kinds of release 1.7, and the derivative top's draw has the same four survivors as release 1.8's.
