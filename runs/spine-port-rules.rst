@@ -179,6 +179,6 @@ Release 1.9 asks for 1.0 GHz setup no more than 10 ps below release 1.8 at each 
 The 32-register top misses the first by 11.0 ps at the top and 4.7 ps flat, and both blocks miss the second, by 5.6 and 5.3 ps.
 The banks, the earliest sinks, arrive 2.6 and 6.0 ps earlier than in 1.8, and the taps 5.6 to 6.4 ps (derivative 2.2 to 4.4 ps) earlier than on the layouts of 19bb0b0, while the spine's latest registers moved by 3.0 and -0.8 ps.
 The spine's latest registers (the reset distribution and the counters at 535.9 ps, the scoreboard at 547.7 ps) arrive 5.0 and 14.4 ps after the lanes' latest flops, since the tree stage aims the spine's mean at the lanes' on estimated wires and the routed spine comes out later.
-Within one lane the earliest bank and the latest flop lie 88.0 ps (derivative 71.5 ps) apart, so an earlier spine can win the derivative's skew back, and leaves the 32-register top near 89 ps at its tap spread of 1.2 ps.
+Within one lane the earliest bank and the latest flop lie 88.0 ps (derivative 69.4 ps) apart, so an earlier spine can win the derivative's skew back, and leaves the 32-register top near 89 ps at its tap spread of 1.2 ps.
 Neither miss was attempted again.
 ``make handoff`` and the release sequence were not run on these layouts.
