@@ -205,7 +205,7 @@ Open, or noticed and left alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - The 32-register top's 1.0 GHz setup is +34.2 ps, flat +38.6 ps, 21.0 and 14.7 ps below release 1.8, against release 1.9's allowance of 10 ps. Its worst paths run from ``lsu_st_ready`` and ``lsu_ld_valid`` through their hold delay. The setup margin of 40 ps won back 7.1 ps, and no further attempt was made.
-- Flat ``clk`` skew is 94.3 and 86.0 ps, above release 1.8's 88.7 and 80.7 ps, which release 1.9 asks not to exceed. The lanes' banks arrive 2.6 and 6.0 ps earlier than in 1.8, and the spine's latest registers arrive 5.0 and 14.4 ps after the lanes' latest flops (535.9 against 530.9 ps, and 547.7 against 533.3 ps), because the tree stage aims the spine's mean at the lanes' on estimated wires and the spine comes out later once routed. Within one lane the earliest bank and the latest flop lie 88.0 ps (derivative 69.4 ps) apart, so clocking the spine's late registers earlier can win the derivative's target back, while the 32-register top then still stands at about 89 ps with this tap spread (1.2 ps). No attempt was made.
+- Flat ``clk`` skew is 94.3 and 86.0 ps, above release 1.8's 88.7 and 80.7 ps, which release 1.9 asks not to exceed. The lanes' banks arrive 2.6 and 6.0 ps earlier than in 1.8, and the spine's latest registers arrive 5.0 and 14.4 ps after the lanes' latest flops (535.9 against 530.9 ps, and 547.7 against 533.3 ps), because the tree stage aims the spine's mean at the lanes' on estimated wires and the spine comes out later once routed. Within one lane the earliest bank and the latest flop lie 88.0 ps (derivative 69.4 ps) apart, so clocking the spine's late registers earlier can win the derivative's target back, while the 32-register top then still stands at about 89 ps with this tap spread (1.2 ps). The port references follow the lanes' registers, which are most of the block's, so each ps that the spine's port registers move earlier costs a ps of input setup, and the derivative's 1.0 GHz setup (+44.8 ps) is then what pays. No attempt was made.
 - The derivative's netlist selects 81 bits of ``lsu_st_data`` through two gates or more (16 on the layouts of 19bb0b0), against the interface's rule of one gate (row P6).
 - The random two-state starts of ``make check-reset_x`` run with the block's own assertions off, and at the rate seen on 903006b the 192 starts would all miss the defect about once in a few thousand draws.
 - The bench's exact ``disp_ready`` check sees a ``TMMA`` or a refused instruction issue only through its report or a younger instruction, and its full-queue side covers only queues held by a ``LOAD`` or a ``STORE``.
