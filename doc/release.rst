@@ -209,7 +209,7 @@ Open, or noticed and left alone
 - The derivative's netlist selects 81 bits of ``lsu_st_data`` through two gates or more (16 on the layouts of 19bb0b0), against the interface's rule of one gate (row P6).
 - The random two-state starts of ``make check-reset_x`` run with the block's own assertions off, and at the rate seen on 903006b the 192 starts would all miss the defect about once in a few thousand draws.
 - The bench's exact ``disp_ready`` check sees a ``TMMA`` or a refused instruction issue only through its report or a younger instruction, and its full-queue side covers only queues held by a ``LOAD`` or a ``STORE``.
-- ``make check-mutant-proofs`` failed on the draw of 19bb0b0 (13 and 7 undecided at 2,400 s) and has not yet been run on the draw of 46f3894.
+- ``make check-mutant-proofs`` fails on the draw of 46f3894: it proves survivors 16 and 1, leaves 13 and 7 undecided at 2,400 s, refuses control 4, and no longer refuses control 3 within its bound, whose search kept refining its abstraction without reaching a port (the same control was refused on the draw of 19bb0b0).
 - The store port proof's bounded task covers one full-rate store.
 
 Release 1.8

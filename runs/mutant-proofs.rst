@@ -392,8 +392,30 @@ A table without survivor 7 and without a control from start 0 was seen to fail b
    mutant_draw: no control from start 0 in build/starts_without_7.csv
    mutant_proofs FAIL the draw does not match build/starts_without_7.csv
 
+Draw of 46f3894
+---------------
+
+After the spine's mends, the sign-off run of the derivative's top at 46f3894 drew the same survivors (1, 7, 13 and 16) and the same controls as the 1.8 draw, but control 3, the port's ``rst_n`` stuck at 1 in the handshake outputs' reset request, now lies at line 207 of the spine, so its row in ``tests/mutant_proofs/starts.csv`` moved with it.
+``make check-mutant-proofs`` at b5ac837 on main's build took 65 minutes with three runs at a time.
+
+::
+
+   control 3 from start 1: FAIL no time left in round 5 after 2343 s
+   control 4 from start 0: FAIL counterexample at axi_read_equal in step 1 after 1547 s
+   proof 16 from start 0: PASS proved, the miter output is constant 0 after register correspondence after 298 s
+   proof 1 from start 1: PASS proved in round 1 with 0 flops kept in both copies after 584 s
+   proof 13 from start 0: FAIL undecided in round 5, 16 assertions open, pdr at frame 7 after 2341 s
+   proof 7 from start 1: FAIL undecided in round 5, 10 assertions open, pdr at frame 13 after 2341 s
+
+Survivors 16 and 1 are proved and 13 and 7 stay undecided, as on the draw of 19bb0b0.
+Control 3 is no longer refused.
+Its rounds disproved 8, 3, 1 and 9 assertions, each a load assertion that added flops to keep (0, 8, 11 and 12), and the fourth round took 525 s, so the search never reached a port before the bound.
+With the mend the load and store gates open on the same request that the mutant removes, so the mutant now differs from the design in more registers at edge A, which is the likely cause; it was not examined further.
+
 Open points
 -----------
+
+- Control 3 of the draw of 46f3894 is not refused within 2,400 s, so the check cannot show on that draw that its set-up finds a port failure from start 1.
 
 - Mutants 13 and 7 of the 1.8 draw are undecided at the bound of 2,400 s and at 5,400 s, so ``make check-mutant-proofs`` fails while they survive. How long mutant 7's rounds would take to close is not known. Neither is shown to act on a port either. No port assertion failed in their rounds, which says little while a round is unfinished.
 - Mutants 13 and 6 of the 1.6 draw stay open, for the reasons under Results (for 13, the four lanes' down-link loads).

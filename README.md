@@ -52,7 +52,7 @@ Flat `clk` skew is 94.3 ps and 86.0 ps against release 1.8's 88.7 and 80.7 ps: t
 The derivative's netlist selects 81 bits of `lsu_st_data` through two gates or more, against the interface's rule of one gate after the registers (the design review, row P6); sign-off times them within the output budget, and the row stays open.
 
 The survivors of the mutant draws are of the kinds of release 1.7, and the derivative top's draw has the same four survivors as release 1.8's.
-`make check-mutant-proofs` reads the survivors and controls from the mutant report of the derivative top's sign-off run. On the draw of 19bb0b0 it proved 16 and 1, left 13 and 7 undecided at its bound of 2,400 s and refused both controls, so it failed (run record Mutant proofs of the derivative's top); it has not yet been run on the draw of 46f3894, whose control mutant 3 moved to line 207 of the spine.
+`make check-mutant-proofs` reads the survivors and controls from the mutant report of the derivative top's sign-off run. On the draw of 46f3894, whose survivors are those of release 1.8, it proves 16 and 1 and leaves 13 and 7 undecided at its bound of 2,400 s, as on the draw of 19bb0b0. It refuses control 4 (at `axi_read_equal` in step 1) but no longer refuses control 3 (`rst_n` taken out of the handshake outputs' reset request), whose search refined its abstraction for four rounds without reaching a port and ran out of time in the fifth, so the check fails (run 65 minutes, `make check-mutant-proofs` at b5ac837 on main's build; run record Mutant proofs of the derivative's top).
 The weaknesses of the reset-edge cases and the mutant proofs listed under release 1.7 in the release notes stay.
 The 32-register block's workload reaches addresses 0 to 47 of each bank, as before, and no target asks for more.
 
