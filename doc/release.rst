@@ -45,7 +45,7 @@ Main after release 1.8
 
 Main carries the hand-off items of release 1.9 and the mends of three port-rule defects of the spine, and is not yet released.
 The outlines, the pin tables, every limit and the lanes' layouts are those of release 1.8, and the function changes only where the Dittany-VRF interface now states it (sections Resets, Dispatch and Issue timing).
-``make signoff`` on main's build at commit 46f3894 rebuilt the lanes, whose digests equal release 1.8's, and both tops from the mended spine, and all eight configurations gave SIGNOFF PASS there with every own check of both blocks passing at both grades (run record Port rules of the spine and the flat port reference).
+``make signoff`` on main's build at commit 46f3894 rebuilt the lanes, whose digests equal release 1.8's, and both tops from the mended spine, and all eight configurations gave SIGNOFF PASS there with every own check of ``make signoff`` passing for both blocks at both grades (run record Port rules of the spine and the flat port reference).
 The release sequence has not run.
 
 Content digests of those layouts from ``make digests``, time stamps left out.

@@ -22,7 +22,7 @@ Main carries the hand-off items of release 1.9 (the Dittany-VRF plan, section Ho
 - `make check-reset_x` adds 192 starts from random two-state values with `rst_n` high for 0 to 6 cycles before it falls, the bench checks `disp_ready` exactly and times a second and a third `TMMA` and the `LOAD` and `STORE` behind them, and each of these fails on the RTL of 903006b (run record Port rules of the spine and the flat port reference).
 - `make check-timing_classes`, `make check-store_pointer` and `make check-lane_views` run in `make signoff`, `make check-store-port-proof` has a bounded task past a store's first finish, and `make check-mutant-proofs` reads the survivors and controls from the derivative top's own sign-off run.
 
-Every one of the eight configurations gave SIGNOFF PASS on main's build at commit 46f3894, with both tops laid out again from the mended spine and the lanes rebuilt with release 1.8's digests, and every own check of both blocks passed at both grades there (`make signoff`, run record Port rules of the spine and the flat port reference).
+Every one of the eight configurations gave SIGNOFF PASS on main's build at commit 46f3894, with both tops laid out again from the mended spine and the lanes rebuilt with release 1.8's digests, and every own check that `make signoff` runs passed for both blocks at both grades there (run record Port rules of the spine and the flat port reference); `make check-store-port-proof` passed on the same tree, and `make check-mutant-proofs` fails, as below.
 The release sequence (a clean checkout with an empty build folder running `make signoff`, both hand-offs, `make release` and `make digests`) has not run for release 1.9, so release 1.9 is not released, and the figures below come from the runs at 46f3894.
 
 | target | limit | 32-register lane, 850 MHz / 1.0 GHz | 32-register top, or flat | 64-register lane | 64-register top, or flat | from |
@@ -46,7 +46,7 @@ The release sequence (a clean checkout with an empty build folder running `make 
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 28, 17 | 30, 16 | 26, 20 | sign-off |
 
 Of release 1.9's targets, these are met on those runs: at least +10 ps of flat hold at FF on the load data and the store port's paths and +5 ps on every other class in both modes, at least +100 ps of setup at 850 MHz at every level and flat, the derivative's 1.0 GHz setup, hold buffers, power within 1% of release 1.8, mutants and coverage.
-Two are missed, and neither was attempted again after the mends.
+Two are missed. The setup margin of 40 ps was the one attempt at the first after the mends, and none was made at the second.
 The 32-register top's 1.0 GHz setup is +34.2 ps (flat +38.6 ps), 21.0 ps (14.7 ps) below release 1.8 against an allowance of 10 ps: with the flow's setup margin of 0 the mended top gave +27.1 ps, its worst paths running from `lsu_ld_valid` and `lsu_st_ready` through their hold delay, and the margin of 40 ps won 7.1 ps of it.
 Flat `clk` skew is 94.3 ps and 86.0 ps against release 1.8's 88.7 and 80.7 ps: the lanes' banks, the earliest sinks, arrive 2.6 ps (derivative 6.0 ps) earlier than in release 1.8, with the lanes' taps 5.6 to 6.4 ps (2.2 to 4.4 ps) earlier than on the layouts of 19bb0b0, and the spine's latest registers 3.0 ps later (0.8 ps earlier), 5.0 ps (14.4 ps) after the lanes' latest flops, since the tree stage aims the spine's mean at the lanes' on estimated wires.
 The derivative's netlist selects 81 bits of `lsu_st_data` through two gates or more, against the interface's rule of one gate after the registers (the design review, row P6); sign-off times them within the output budget, and the row stays open.
