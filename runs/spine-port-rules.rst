@@ -138,8 +138,8 @@ Sign-off at 46f3894
 
 ``make signoff`` ran on main's build at commit 46f3894 from 03:20 to 05:27: the whole sign-off of each of the eight configurations with ``--record``, lane before top, and ``make -k checks checks-1ghz check-floorplan-lane check-floorplan-top`` for each block.
 The lanes' layouts were rebuilt on this machine from their sources and equal release 1.8's digests, and both tops were laid out from the mended spine with the setup margin of 40 ps.
-Every configuration gave SIGNOFF PASS, and every own check passed at both grades, among them the 192 random starts of ``reset_x`` on each block (runs/excerpts/signoff-46f3894.txt).
-``make check-store-port-proof`` passed in 766 s on the same tree.
+Every configuration gave SIGNOFF PASS, and every own check of ``make signoff`` passed at both grades, among them the 192 random starts of ``reset_x`` on each block (runs/excerpts/signoff-46f3894.txt).
+``make check-store-port-proof`` passed in 766 s on the same tree, and ``make check-mutant-proofs`` failed (run record Mutant proofs of the derivative's top, section Draw of 46f3894).
 
 .. list-table:: Tops, release 1.8 against 46f3894 (ps)
    :header-rows: 1
