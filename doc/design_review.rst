@@ -681,7 +681,7 @@ No bench run, layout or sign-off check was run.
    * - N10
      - Nothing fails if synthesis merges the 16 pointer copies, which are equal registers. The assertion ``shown_copies_equal`` checks the RTL alone, and the 48 flops of the final netlist at e68eae3 are there only because synthesis kept them this time.
      - low
-     - Closed in release 1.9. The own check ``store_pointer`` reads each final top netlist, the layout's and the sign-off's, finds the 48 registers of ``shown_q`` in 16 copies of 3 bits, and allows each copy only its own slice's selects, its own next-state logic and a scan input. It found that the derivative builds slice 2 from two gates a bit (AOI22 and OAI21), which the interface's rule of one gate after a register does not allow (row P6).
+     - Closed in release 1.9. The own check ``store_pointer`` reads each final top netlist, the layout's and the sign-off's, finds the 48 registers of ``shown_q`` in 16 copies of 3 bits, and allows each copy only its own slice's selects, its own next-state logic and a scan input. It also counts the bits selected through two gates or more, which the interface's rule of one gate after a register does not allow (row P6).
      - ``make check-store_pointer`` in ``make signoff``; ``check-store_pointer-test`` refuses netlists with copy 5 merged into copy 4 and with a next-state input of copy 7 taken from copy 8
    * - N11
      - The plan's table of store port forms refers to the release notes, section 1.8, for its third row, and that section does not exist yet.
@@ -730,7 +730,7 @@ Rows P1 to P5 are the plan's own rows for release 1.9 (Dittany-VRF plan, section
      - The pointer check counts the 48 registers and allows each copy its known kinds of load. The views are written from constraints without the functional false path, and the view check looks at ``scan_in`` pins only.
      - ``check-store_pointer-test`` and ``check-lane_views-test``, each refusing its bad inputs
    * - P6
-     - The store pointer check found that the derivative's netlist selects ``lsu_st_data[32]`` to ``[47]`` through two gates a bit (an AOI22 and an OAI21; bit 32 through a NOR2 and an AO221 after the layout's repair), against the interface's rule of at most one gate after the registers. The 32-register top has one AO222 a bit.
+     - The derivative's signed-off netlist selects 81 bits of ``lsu_st_data`` through two gates or more, against the interface's rule of at most one gate after the registers: all 16 bits of slices 0, 2, 4, 6 and 7 and one bit of slice 13 (``make check-store_pointer`` in the sign-off at 46f3894, run record Port rules of the spine and the flat port reference, section Store pointer check at 46f3894). The 32-register top has one AO222 a bit.
      - low
-     - Open. The interface states the exception. Sign-off times those bits within the output budget, and the check reports them. Keeping one AND-OR gate a bit through synthesis and repair is left for a later release.
-     - ``make check-store_pointer`` (lists the 16 bits)
+     - Open. The interface states that some bits of the derivative take two gates or more. Sign-off times every bit within the output budget, and the check reports the count. Keeping one AND-OR gate a bit through synthesis and repair is left for a later release.
+     - ``make check-store_pointer`` (the bits selected through two gates or more, for each copy and in all)

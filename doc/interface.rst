@@ -11,7 +11,7 @@ Ports
 
 Every port is registered inside the block, apart from the clocks and ``scan_en``.
 An output is the output of a register, or of registers through at most one gate, not counting the inverter and buffers that drive a register's own output: ``lsu_st_data`` shows one of the store engine's three beat registers through one AND-OR gate per bit.
-The derivative's netlist does not keep to this for ``lsu_st_data[32]`` to ``[47]``, which synthesis built from two gates a bit (an AOI22 and an OAI21); sign-off times them within the same output budget (design review, row P6).
+The derivative's netlist selects some bits of ``lsu_st_data`` through two gates or more, and sign-off times every bit within the same output budget (design review, row P6).
 All ports lie in the middle half of the south edge.
 
 .. list-table::

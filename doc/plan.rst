@@ -1169,11 +1169,10 @@ Through any buffers and inverters, each register may drive only three kinds of l
 - a scan input (a register's SI pin, a lane's ``scan_in`` or a ``scan_out`` port).
 
 Any other load fails, and so does a slice whose 16 bits are not all selected by its own copy.
-On the final netlists of both tops from the layouts of commit 364a72b (release 1.8), every copy drives 48 selects, 6 next-state inputs and 3 scan inputs.
-In the derivative's top there, synthesis built the 16 bits of slice 2 (``lsu_st_data[32]`` to ``[47]``) from two gates each, an AOI22 and an OAI21 (bit 32 from a NAND2 that the layout's repair turned into a NOR2 and an AO221), so the single AND-OR gate above does not hold for those bits.
-The derivative's sign-off timed them with the rest, and the check lists them as bits selected through two gates.
+On the final netlists of both tops signed off at 46f3894, every copy drives 48 selects and 3 scan inputs, and 6 next-state inputs, or 7 in the derivative's copies 0 and 4.
+In the derivative, the single AND-OR gate above does not hold for some bits, which synthesis and the layout's repair built from two gates or more: the check counts them, design review row P6 gives their count, and sign-off times them with the rest.
 
-``lsu_st_data`` then leaves the block from registers through one gate, which the interface allows (Dittany-VRF interface, Ports).
+In the 32-register top, ``lsu_st_data`` then leaves the block from registers through one gate, which the interface allows (Dittany-VRF interface, Ports).
 Its budget at 1.0 GHz is 1000 - 590 - 35 = 375 ps for clock to output, the AO222, the port buffer and the wire, less the port skew.
 
 .. list-table:: Registers that ``lsu_st_ready`` reaches, worst setup slack at 1.0 GHz (ps); placement with ideal clocks, final with the built tree and extracted wires, both from the top's port reference, layouts of commit 364a72b (run record Store port of release 1.8)

@@ -182,3 +182,31 @@ The spine's latest registers (the reset distribution and the counters at 535.9 p
 Within one lane the earliest bank and the latest flop lie 88.0 ps (derivative 69.4 ps) apart, so an earlier spine can win the derivative's skew back, and leaves the 32-register top near 89 ps at its tap spread of 1.2 ps.
 Neither miss was attempted again.
 ``make handoff`` and the release sequence were not run on these layouts.
+
+Store pointer check at 46f3894
+------------------------------
+
+``make check-store_pointer`` of the sign-off at 46f3894 read both final netlists of each top, the layout's and the sign-off's, and gave the same table for both.
+In the 32-register top every copy selects its 16 bits through one gate.
+In the derivative's top the copies of slices 0, 2, 4, 6 and 7 select all 16 of their bits through two gates or more, and copy 13 one bit, 81 bits in all, where the same check on the layouts of 19bb0b0 counted the 16 bits of slice 2 alone (run record Sign-off runs before release 1.9, whose excerpt holds its verdict line); copies 0 and 4 now drive 7 next-state inputs where the others drive 6.
+Both tops were synthesized and laid out again from the mended spine, with the setup margin of 40 ps, and the gates that synthesis and the layout's repair chose for these selects changed with them; no step of the flow asks for one gate a bit.
+
+::
+
+    build/signoff/dittany_vrf_r64/layout/final.v
+    copy registers selects bits 2+ gates next state scan other
+       0         3      48   16       16          7    3     0
+       1         3      48   16        0          6    3     0
+       2         3      48   16       16          6    3     0
+       3         3      48   16        0          6    3     0
+       4         3      48   16       16          7    3     0
+       5         3      48   16        0          6    3     0
+       6         3      48   16       16          6    3     0
+       7         3      48   16       16          6    3     0
+       8         3      48   16        0          6    3     0
+      ...
+      13         3      48   16        1          6    3     0
+      ...
+    store_pointer PASS ... 81 bits selected through two gates or more
+
+The check passes, since it counts these bits and does not refuse them; the interface's Ports section and design review row P6 state the exception.
